@@ -123,9 +123,11 @@ clock cannot acknowledge the stop.
    ``stopped``. Without a receive clock the stop times out after 1 us.
 #. Drain the descriptor FIFO until it is empty after ``stopped``.
 #. Assert ``rx_reset``, which resets the receiver and both halves of the
-   descriptor and grant FIFOs. Windows granted and not committed are free
-   again. A chunk that was started but neither committed nor aborted is
-   reported by the resolver with ``ABORT``.
+   descriptor and grant FIFOs. Windows granted and not committed stay
+   granted and are written into the emptied grant FIFO again before the
+   reset ends, because L already counts them. A chunk that was started but
+   neither committed nor aborted is reported by the resolver with
+   ``ABORT``.
 #. Present E, the open file and the slot enables to the receiver, which loads
    them while in reset.
 #. Release ``rx_reset`` once the receive clock has been present for 10 us.
@@ -225,8 +227,7 @@ last word, before the receiver writes ``DESC_COMMIT``.
 Window ``w`` belongs to lane ``w / 2``. A window is free, granted, filled or
 parsing. The resolver keeps the free list and pushes free windows into the
 grant FIFO, lanes in turn, while the FIFO has room. A ``DESC_COMMIT`` makes
-the window filled. A lane's ``window_done`` frees it. An rx reset makes
-every granted window free.
+the window filled. A lane's ``window_done`` frees it.
 
 A tail entry is busy from the commit of its chunk until the lane of the
 next chunk reports ``tail_done``, or until the next chunk is dispatched with
@@ -234,9 +235,10 @@ a head mode other than ``HEAD_TAIL``. The entry of a file's last chunk is
 free at its commit.
 
 The send limit is ``L = E + min(W, T)``, where E counts committed chunks,
-``W`` is the number of windows that are free or granted, and ``T`` is the
-number of consecutive free tail entries from entry ``E mod 16``. L is
-registered and never decreases.
+``W`` is the number of windows granted and not yet committed, and ``T`` is
+the number of consecutive free tail entries from entry ``E mod 16``. The
+resolver grants every free window at once, so a chunk below L always finds
+a grant. L is registered and never decreases.
 
 6.2 File state and dispatch
 ---------------------------
@@ -377,3 +379,65 @@ takes effect at the receiver's next ``DESC_MARK``. A slot is busy while the
 mask of the last ``DESC_MARK`` still enables it, while a file on it is open
 or in flight, or while a chunk of it has started and not been committed or
 aborted. The resolver computes ``slot_busy``.
+
+11. Protocol models
+===================
+
+11.1 Models
+-----------
+
+The chunk protocol and the reset sequences are model-checked in Murphi
+before their RTL. ``make model`` runs both models with rumur and then checks
+that each planted fault in ``formal/murphi/mutants.tsv`` is caught.
+
+.. table:: Protocol models
+
+   ====================  ==============================================================  ==================================================
+   Model                 Scope                                                           Sizes
+   ====================  ==============================================================  ==================================================
+   ``chunk_protocol``    bridge with stale E and L and its resend timer, inbound link    5 chunks in 3 files, 2 windows, 3 tail entries,
+                         with one corrupted chunk, receiver acceptance, descriptor       one CRC error, one link loss
+                         FIFO, grants, send limit, tail entries, lanes with result
+                         queues, ordered release, one link loss with the rx reset
+                         sequence
+   ``reset_protocol``    files A (two chunks) and B (one chunk), receiver open-file      one link loss, one core reset
+                         check, resolver file state, files in flight, packer rows,
+                         core reset with kept E, bridge restart of lost files
+   ====================  ==============================================================  ==================================================
+
+Both models check that chunks are released in order and exactly once, that
+every chunk or file is eventually released from every reachable state
+(rumur liveness), and that no state is stuck. ``chunk_protocol`` also checks
+that L and E never fall, that a chunk below L always finds a window, that no
+tail entry or window is overwritten before its reader has used it, and that
+the receiver's E equals the core's after the drain. ``reset_protocol`` checks
+that no chunk joins a row it does not continue and that a file ends only
+with its whole row.
+
+11.2 Findings
+-------------
+
+The models decided three rules that the architecture left open.
+
+#. Windows granted before an rx reset must be granted again before the reset
+   ends. Otherwise L counts a window the receiver no longer holds and a chunk
+   sent below L is discarded (the second planted fault).
+#. L must also count free tail entries. With windows alone, chunk ``s + 3``
+   is accepted while tail entry ``s mod 3`` still waits for the lane of chunk
+   ``s + 1`` (the first planted fault, the same case at full size as in the
+   design review table).
+#. The bridge restarts a lost file from its first chunk only when no chunk it
+   sent is still in flight, and places it behind the remaining chunks of a
+   file already in progress. A non-first chunk of a file that is not open is
+   refused with ``NOT_OPEN`` (the third planted fault shows the wrong row
+   otherwise).
+
+11.3 Limits of the models
+-------------------------
+
+A chunk is one message in both models, so frames, CRC words and the word
+count check are not modelled. Sequence numbers do not wrap. The slot enables
+and ``DESC_MARK``, the transmit FIFO with R and resends, and the lane's
+head modes are not modelled. The packer is always at a record boundary when
+a core reset arrives. Each model explores every interleaving of its rules,
+which covers every relative timing of the crossings but no absolute delay.

@@ -1,0 +1,48 @@
+# ============================================================================
+# Makefile : lint, tests, models and implementation runs
+# ============================================================================
+
+ROOT     := $(abspath .)
+PYTHON   ?= python3
+BUILD    := $(ROOT)/build
+$(shell mkdir -p $(BUILD))
+
+PKG_SV   := rtl/pkg/csv_pkg.sv
+RTL_SV   := $(PKG_SV) $(filter-out $(PKG_SV),$(sort $(wildcard rtl/*/*.sv)))
+PRIM_V   := $(sort $(wildcard sim/prim/*.v))
+
+.PHONY: test lint model-tests unit tb-smoke mutants model release rate coverage clean
+
+# ---------------------------------------------------------------- CI
+test: lint model-tests unit tb-smoke synth pack-check mutants
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module csv_top -Irtl/pkg \
+	  $(RTL_SV) $(PRIM_V) 2> $(BUILD)/lint.log || { cat $(BUILD)/lint.log; exit 1; }
+	$(PYTHON) flow/lint_report.py $(BUILD)/lint.log
+
+model-tests:
+	PYTHONPATH=model $(PYTHON) -m pytest -q tests/model
+
+unit:
+	$(PYTHON) tests/unit/run.py
+
+tb-smoke:
+	$(PYTHON) tb/run.py --smoke
+
+mutants:
+	$(PYTHON) tests/mutation/run.py
+
+# ---------------------------------------------------------------- outside CI
+model:
+	$(PYTHON) formal/murphi/run_models.py
+
+release: seeds
+	$(MAKE) GRADE=8 timing-report
+	$(PYTHON) tb/run.py --full
+	$(PYTHON) tb/run.py --coverage
+
+clean:
+	rm -rf $(BUILD)/*
+
+include flow/fpga.mk

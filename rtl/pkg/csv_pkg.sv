@@ -16,13 +16,13 @@ package csv_pkg;
   localparam int OUT_COLUMNS    = 32;
   localparam int TEXT_BYTES     = 32;
   localparam int FRAME_WORDS    = 48;
-  localparam int DEC_CASTERS    = 3;               // per lane
-  localparam int DATE_CASTERS   = 2;               // per lane
+  localparam int DEC_CASTERS    = 1;               // per lane, one field a cycle
+  localparam int DATE_CASTERS   = 1;               // per lane, one field a cycle
   localparam int TXF_WORDS      = 2048;            // transmit FIFO, 64-bit words
   localparam int QUEUE_WORDS    = 1024;            // lane result queue, 144-bit words
   localparam int CAST_LATENCY   = 10;              // decimal and date casters, cycles
-  localparam int DEC_INTERVAL   = 3;               // cycles between inputs of one decimal caster
-  localparam int DATE_INTERVAL  = 2;               // cycles between inputs of one date caster
+  localparam int DEC_INTERVAL   = 1;               // cycles between inputs of one decimal caster
+  localparam int DATE_INTERVAL  = 1;               // cycles between inputs of one date caster
   localparam int DESC_DEPTH_LOG2 = 5;              // rx to core descriptor FIFO
 
   // ---------------------------------------------------------------- link markers

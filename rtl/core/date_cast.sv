@@ -1,0 +1,169 @@
+// ============================================================================
+// date_cast.sv : ISO date to days since 1970-01-01
+// ============================================================================
+
+module date_cast
+  import csv_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+
+  input  logic           in_valid,          // one field a cycle
+  input  logic [255:0]   in_bytes,
+  input  logic [5:0]     in_length,
+
+  output logic           out_valid,         // CAST_LATENCY cycles after in_valid
+  output logic [63:0]    out_value,         // sign-extended days
+  output null_reason_t   out_reason         // NR_VALID, NR_SYNTAX or NR_DATE
+);
+
+  // The input register and four compute stages, then a plain delay.
+  localparam int COMPUTE_STAGES = 5;
+  localparam int DELAY_STAGES   = CAST_LATENCY - COMPUTE_STAGES;
+
+  if (DELAY_STAGES < 1) begin : g_latency_check
+    $error("date_cast needs CAST_LATENCY of at least 6");
+  end
+
+  // Days from 0000-01-01 to 1970-01-01.
+  localparam logic signed [23:0] EPOCH_DAYS = 24'sd719528;
+
+  // ---------------------------------------------------------------- valid pipeline
+  logic [CAST_LATENCY:1] valid_pipe;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) valid_pipe <= '0;
+    else        valid_pipe <= {valid_pipe[CAST_LATENCY-1:1], in_valid};
+
+  // ---------------------------------------------------------------- stage 1: input register
+  logic [79:0] raw_bytes;
+  logic [5:0]  raw_length;
+
+  always_ff @(posedge clk)
+    if (in_valid) begin
+      raw_bytes  <= in_bytes[79:0];
+      raw_length <= in_length;
+    end
+
+  // ---------------------------------------------------------------- stage 2: syntax and digit pairs
+  function automatic logic [6:0] pair_value(input logic [3:0] tens, input logic [3:0] ones);
+    return {tens, 3'b000} + {2'b00, tens, 1'b0} + 7'(ones);
+  endfunction
+
+  logic [7:0] character [10];
+  logic       syntax_error;
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) character[i] = raw_bytes[8*i +: 8];
+    syntax_error = raw_length != 10 || character[4] != "-" || character[7] != "-";
+    for (int i = 0; i < 10; i++)
+      if (i != 4 && i != 7 && (character[i] < "0" || character[i] > "9")) syntax_error = 1'b1;
+  end
+
+  logic [6:0] s2_century, s2_rest, s2_month, s2_day;
+  logic       s2_syntax;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[1]) begin
+      s2_century <= pair_value(character[0][3:0], character[1][3:0]);
+      s2_rest    <= pair_value(character[2][3:0], character[3][3:0]);
+      s2_month   <= pair_value(character[5][3:0], character[6][3:0]);
+      s2_day     <= pair_value(character[8][3:0], character[9][3:0]);
+      s2_syntax  <= syntax_error;
+    end
+
+  // ---------------------------------------------------------------- stage 3: calendar checks, multipliers
+  // With year = 100 * century + rest, the leap days before the year are
+  // 25 * century + ceil(rest / 4) - ceil(year / 100) + ceil(year / 400),
+  // which reduces to the terms below. 36524 = 365 * 100 + 25 - 1.
+  logic       leap_year;
+  logic [4:0] rest_quarter;
+  logic [4:0] month_length;
+  logic [8:0] days_before_month;
+  logic       date_error;
+
+  always_comb begin
+    leap_year    = (s2_rest != 0) ? s2_rest[1:0] == 2'd0 : s2_century[1:0] == 2'd0;
+    rest_quarter = 5'((s2_rest + 7'd3) >> 2);
+
+    unique case (s2_month)
+      7'd1:    begin month_length = 5'd31; days_before_month = 9'd0;   end
+      7'd2:    begin month_length = leap_year ? 5'd29 : 5'd28; days_before_month = 9'd31; end
+      7'd3:    begin month_length = 5'd31; days_before_month = 9'd59;  end
+      7'd4:    begin month_length = 5'd30; days_before_month = 9'd90;  end
+      7'd5:    begin month_length = 5'd31; days_before_month = 9'd120; end
+      7'd6:    begin month_length = 5'd30; days_before_month = 9'd151; end
+      7'd7:    begin month_length = 5'd31; days_before_month = 9'd181; end
+      7'd8:    begin month_length = 5'd31; days_before_month = 9'd212; end
+      7'd9:    begin month_length = 5'd30; days_before_month = 9'd243; end
+      7'd10:   begin month_length = 5'd31; days_before_month = 9'd273; end
+      7'd11:   begin month_length = 5'd30; days_before_month = 9'd304; end
+      7'd12:   begin month_length = 5'd31; days_before_month = 9'd334; end
+      default: begin month_length = 5'd0;  days_before_month = 9'd0;   end
+    endcase
+
+    // A day of 32 or more cannot pass the five-bit compare.
+    date_error = month_length == 0 || s2_day == 0 || s2_day > 7'(month_length);
+  end
+
+  logic [21:0] s3_century_days;
+  logic [15:0] s3_year_days;
+  logic [9:0]  s3_small_days;
+  logic        s3_syntax, s3_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[2]) begin
+      s3_century_days <= 22'(s2_century * 17'd36524);
+      s3_year_days    <= 16'(s2_rest * 9'd365);
+      s3_small_days   <= 10'(s2_century[6:2]) + 10'(rest_quarter)
+                       + 10'(s2_rest == 0 && s2_century[1:0] != 0)
+                       + 10'(days_before_month) + 10'(leap_year && s2_month > 2)
+                       + 10'(s2_day) - 10'd1;
+      s3_syntax       <= s2_syntax;
+      s3_date         <= date_error;
+    end
+
+  // ---------------------------------------------------------------- stages 4 and 5: sum
+  logic        [22:0] s4_large_days;
+  logic signed [23:0] s4_small_days;
+  logic signed [23:0] s5_days;
+  logic               s4_syntax, s4_date, s5_syntax, s5_date;
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[3]) begin
+      s4_large_days <= 23'(s3_century_days) + 23'(s3_year_days);
+      s4_small_days <= 24'(s3_small_days) - EPOCH_DAYS;
+      s4_syntax     <= s3_syntax;
+      s4_date       <= s3_date;
+    end
+    if (valid_pipe[4]) begin
+      s5_days   <= signed'(24'(s4_large_days)) + s4_small_days;
+      s5_syntax <= s4_syntax;
+      s5_date   <= s4_date;
+    end
+  end
+
+  // ---------------------------------------------------------------- delay to CAST_LATENCY
+  logic [31:0] result;             // reason in 31:24, days in 23:0
+
+  always_comb
+    if (s5_syntax)    result = {NR_SYNTAX, 24'd0};
+    else if (s5_date) result = {NR_DATE, 24'd0};
+    else              result = {NR_VALID, s5_days};
+
+  logic [31:0] delay_line [DELAY_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int i = 0; i < DELAY_STAGES; i++) delay_line[i] <= '0;
+    end else begin
+      if (valid_pipe[COMPUTE_STAGES]) delay_line[0] <= result;
+      for (int i = 1; i < DELAY_STAGES; i++)
+        if (valid_pipe[COMPUTE_STAGES + i]) delay_line[i] <= delay_line[i-1];
+    end
+
+  assign out_valid  = valid_pipe[CAST_LATENCY];
+  assign out_value  = 64'(signed'(delay_line[DELAY_STAGES-1][23:0]));
+  assign out_reason = null_reason_t'(delay_line[DELAY_STAGES-1][31:24]);
+
+endmodule

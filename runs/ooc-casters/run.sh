@@ -1,0 +1,76 @@
+#!/bin/bash
+# ============================================================================
+# run.sh : out-of-context timing of the decimal and date casters
+# ============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/ooc-casters
+seeds=${*:-1 2 3 4}
+freq_8=${FREQ_8:-120}
+freq_7=${FREQ_7:-100}
+jobs=2
+
+for tool in yosys nextpnr-ecp5; do
+  command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
+mkdir -p "$out"
+cd "$out"
+rm -f ./*.log ./*.json ./*.rc summary.txt
+
+# ---------------------------------------------------------------- synthesis
+for unit in decimal_cast date_cast; do
+  yosys -q -l $unit.yosys.log \
+    -p "read_slang $root/rtl/pkg/csv_pkg.sv $root/rtl/core/$unit.sv --top $unit" \
+    -p "synth_ecp5 -nowidelut -top $unit -json $unit.json" \
+    -p "tee -o $unit.stat.txt stat" > /dev/null
+done
+
+# ---------------------------------------------------------------- place and route
+for unit in decimal_cast date_cast; do
+  for seed in $seeds; do
+    echo "$unit 8 $freq_8 $seed"
+    echo "$unit 7 $freq_7 $seed"
+  done
+done > jobs.txt
+
+# Each job leaves its exit code in a .rc file, so a crash cannot pass unseen.
+xargs -P $jobs -L 1 sh -c '
+  unit=$0 grade=$1 freq=$2 seed=$3
+  name=${unit}_g${grade}_s${seed}
+  nextpnr-ecp5 --85k --package CABGA554 --speed $grade --json $unit.json \
+    --out-of-context --freq $freq --placer static --seed $seed \
+    -l $name.log > /dev/null 2>&1
+  echo $? > $name.rc
+' < jobs.txt || true
+
+# ---------------------------------------------------------------- figures
+status=0
+printf "%-14s %5s %4s %7s %9s %5s %6s %5s %6s\n" unit grade seed target fmax_mhz rc comb ff mult > summary.txt
+while read -r unit grade freq seed; do
+  name=${unit}_g${grade}_s${seed}
+  rc=$(cat $name.rc 2> /dev/null || echo missing)
+  fmax=$(grep "Max frequency for clock 'clk'" $name.log 2> /dev/null | tail -1 | sed -n "s/.*'clk': *\([0-9.]*\) MHz.*/\1/p")
+  comb=$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' $name.log 2> /dev/null | tail -1)
+  ff=$(sed -n 's/.*TRELLIS_FF: *\([0-9]*\)\/.*/\1/p' $name.log 2> /dev/null | tail -1)
+  mult=$(sed -n 's/.*MULT18X18D: *\([0-9]*\)\/.*/\1/p' $name.log 2> /dev/null | tail -1)
+  printf "%-14s %5s %4s %7s %9s %5s %6s %5s %6s\n" $unit $grade $seed $freq "${fmax:-none}" "$rc" \
+    "${comb:-none}" "${ff:-none}" "${mult:-none}" >> summary.txt
+  if [ "$rc" != 0 ]; then
+    echo "FAIL: $name nextpnr exit code $rc"; status=1
+  fi
+  if [ -z "$fmax" ] || [ -z "$comb" ] || [ -z "$ff" ] || [ -z "$mult" ]; then
+    echo "FAIL: $name figures missing from the log"; status=1
+  elif ! awk -v f="$fmax" -v t="$freq" 'BEGIN { exit !(f >= t) }'; then
+    echo "FAIL: $name reaches $fmax MHz, target $freq MHz"; status=1
+  fi
+done < jobs.txt
+
+cat summary.txt
+for unit in decimal_cast date_cast; do
+  echo "$unit synthesis:"
+  grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|MULT18X18D)$" $unit.stat.txt || { echo "FAIL: no cell counts for $unit"; status=1; }
+done
+[ $status = 0 ] && echo "PASS: every run met its target" || echo "FAIL"
+exit $status

@@ -11,10 +11,13 @@ PKG_SV   := rtl/pkg/csv_pkg.sv
 RTL_SV   := $(PKG_SV) $(filter-out $(PKG_SV),$(sort $(wildcard rtl/*/*.sv)))
 PRIM_V   := $(sort $(wildcard sim/prim/*.v))
 
-.PHONY: test lint model-tests unit tb-smoke mutants model release rate coverage clean
+.PHONY: test docs lint model-tests unit tb-smoke mutants model release rate coverage clean
 
 # ---------------------------------------------------------------- CI
-test: lint model-tests unit tb-smoke synth pack-check mutants
+test: docs lint model-tests unit tb-smoke synth pack-check mutants
+
+docs:
+	for f in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$f /dev/null || exit 1; done
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module csv_top -Irtl/pkg \

@@ -10,57 +10,113 @@ Silverside CSV accelerator: review
 ===========
 
 The plan was reviewed before design work by working concrete cases through
-it. A second set of cases was raised on the plan later, and the protocol
-models found three more. Every finding below changed the specification
-unless its row says otherwise. The last column names the test or run that
-shows the fix, and section 2 states which of them have been run.
+it (DR-01 to DR-11). A second set of cases was raised on the plan later
+(DR-12 to DR-16), the protocol models found two more (DR-17 and DR-18), and
+the caster design changed the caster count (DR-19). Every finding changed the
+specification. The last column names the test or run that shows the fix.
+The README's status table says which of them have been run and passed.
 
-.. table:: Review findings
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 8 35 35 15
 
-   ======  ========  ================================================================  ===================================================================  ===================================
-   ID      Severity  Failing case                                                      Fix                                                                  Covered by
-   ======  ========  ================================================================  ===================================================================  ===================================
-   DR-01   high      A one-chunk file ending ``2,3.75`` without a line break leaves    The lane of a last chunk ends the open field and row at the chunk     cases ``last_record_*``,
-                     its last row open for ever, or glues it to the next file.        end, drops a final CR, and a quote still open makes the field         ``dr01_*``
-                                                                                       ``QUOTE``.
-   DR-02   high      A free-window count read one grant late lets the bridge send     E and L in every header and idle word; L never falls; a chunk at      ``chunk_protocol`` model, case
-                     the next file's first chunk into no window.                      or beyond L is discarded with ``LIMIT``.                              ``dr02_one_window_short_chunks``
-   DR-03   high      An abort record queued behind 1.38 MB of twelve-fold rows        E travels in headers and idle words, so the retry point never         scenario ``dr03_link_loss_throttled``
-                     reaches the bridge 1.43 ms late.                                  waits behind rows.
-   DR-04   high      8 KiB result queues stall the lanes: 720 MB/s at 90 MHz.          16 KiB result queues read 128 bits wide.                              full-length rate run
-   DR-05   high      A core reset alone while rx writes a chunk lets the window be    A core reset forces an rx reset; every crossing resets both halves;  ``reset_protocol`` model, scenarios
-                     granted twice and the half row be sent.                          the transmit FIFO commits whole records.                              ``dr05_core_reset_*``
-   DR-06   high      An rx reset zeroes E; a lost clock holds the heartbeat in        E is reloaded from the core; heartbeat and relock timer are outside  scenarios ``dr06_*``
-                     reset; a tx reset clears the resend state.                        the rx reset; resend state lives in the core domain.
-   DR-07   medium    Tail entries indexed by window are overwritten when a later      16 tail entries indexed by sequence, freed when the next chunk's      ``chunk_protocol`` model, case
-                     chunk lands in the same window first.                             lane has read them.                                                   ``dr07_stalled_head``
-   DR-08   medium    A slot rewritten between two chunks of one file packs one row    The slot is latched at the first chunk; an open file makes its slot  scenarios ``dr08_*``
-                     under two schemas.                                               busy; a chunk naming another slot is discarded with ``SLOT``.
-   DR-09   medium    PLL A unlock left QSPI and registers on a glitching clock.        PLL A unlock resets tx and ctrl.                                      scenario ``dr09_pll_a_unlock``
-   DR-10   medium    The scanner carry cannot close at 125 MHz on grade 7 with        Word summaries for both entry states without feedback, combined in   run ``ooc-scanner``
-                     eight bytes a word in one loop.                                  a pipeline.
-   DR-11   low       Resets were missing from the crossing list.                      Reset rows added with their method and order.                         crossing report of the routed design
-   DR-12   high      A return frame hit by a bit error is gone: the bridge cannot     The bridge acknowledges the return stream with R in inbound idle      scenario ``dr12_return_frame_error``
-                     ask again and the chunk is already below E.                      and trailer words; words are freed only below R; a resend toggle
-                                                                                       or retraining resends from R.
-   DR-13   high      After a core reset E stays 41 and chunk 41 of the lost file is   E is kept; a non-first chunk of a file that is not open is refused   ``reset_protocol`` model, scenario
-                     parsed from a cleared quote state.                               with ``NOT_OPEN``; every file in flight is reported lost.             ``dr13_core_reset_rest_of_file``
-   DR-14   high      A commanded reset cleared asynchronously in a setup window       Commanded resets first stop the logic next to kept state; kept       scenarios ``dr14_*``
-                     loads a mix of bits into a kept pointer; an rx reset clears the  pointers live in the core domain; the rx reset drains the
-                     descriptor write pointer while old entries are still readable.   descriptor FIFO and then resets both halves.
-   DR-15   high      L counts windows but not tail entries, so chunk 19 overwrites    ``L = E + min(W, T)`` with T the run of free tail entries from E.     ``chunk_protocol`` model and its
-                     the tail entry that chunk 4's lane still needs.                                                                                         first planted fault
-   DR-16   medium    A first chunk naming a disabled slot is cast with a             A first chunk naming a disabled slot is refused with ``SLOT_OFF``;   scenario ``dr16_disabled_slot``
-                     half-written schema.                                             a disable applies from the next file, confirmed by ``DESC_MARK``.
-   DR-17   medium    After an rx reset L still counts windows whose grants were       Windows granted before the reset are granted again before it ends.   ``chunk_protocol`` model and its
-                     flushed, so a chunk below L finds no window.                                                                                            second planted fault
-   DR-18   medium    A bridge that restarts a lost file while chunks are in flight,   The bridge restarts a lost file only when E has settled, behind      ``reset_protocol`` model
-                     or ahead of a file in progress, loses the file in progress.      the rest of a file in progress.
-   ======  ========  ================================================================  ===================================================================  ===================================
-
-2. Coverage status
-==================
-
-The protocol models and their planted faults are run by ``make model``. The
-status of each testbench scenario and run is kept in the README's table of
-met and open items.
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - A one-chunk file ending ``2,3.75`` without a line break leaves its last row open for ever, or glues it to the next file.
+     - The lane of a last chunk ends the open field and row at the chunk end, drops a final CR, and a quote still open makes the field ``QUOTE``.
+     - cases ``last_record`` and ``dr_last_no_break``
+   * - DR-02
+     - high
+     - A free-window count read one grant late lets the bridge send the next file's first chunk into no window.
+     - E and L in every header and idle word. L never falls, and a chunk at or beyond L is discarded with ``LIMIT``.
+     - ``chunk_protocol`` model, case ``dr_short_last_chunk``
+   * - DR-03
+     - high
+     - An abort record queued behind 1.38 MB of twelve-fold rows reaches the bridge 1.43 ms late.
+     - E travels in headers and idle words, so the retry point never waits behind rows.
+     - case ``dr_expansion`` with a link loss
+   * - DR-04
+     - high
+     - 8 KiB result queues stall the lanes, giving 720 MB/s at 90 MHz.
+     - 16 KiB result queues read 128 bits wide.
+     - full-length rate run
+   * - DR-05
+     - high
+     - A core reset alone while rx writes a chunk lets a window be granted twice and a half row be sent.
+     - A core reset forces an rx reset, every crossing resets both halves, and the transmit FIFO commits whole records.
+     - ``reset_protocol`` model, scenario ``smoke_reset_core``
+   * - DR-06
+     - high
+     - An rx reset zeroes E, a lost clock holds the heartbeat in reset, and a tx reset clears the resend state.
+     - E is reloaded from the core, heartbeat and relock timer are outside the rx reset, and the resend state lives in the core domain.
+     - scenarios ``smoke_reset_rx``, ``smoke_link_loss``, ``smoke_reset_tx``
+   * - DR-07
+     - medium
+     - Tail entries indexed by window are overwritten when a later chunk lands in the same window first.
+     - 16 tail entries indexed by sequence, each freed when the next chunk's lane has read it.
+     - ``chunk_protocol`` model, case ``dr_stalled_head``
+   * - DR-08
+     - medium
+     - A slot rewritten between two chunks of one file packs one row under two schemas.
+     - The slot is latched at the first chunk, an open file makes its slot busy, and a chunk naming another slot is discarded with ``SLOT``.
+     - scenario ``smoke_schema_busy``
+   * - DR-09
+     - medium
+     - PLL A unlock left QSPI and registers on a glitching clock.
+     - PLL A unlock resets tx and ctrl.
+     - scenario ``pll_a_unlock``
+   * - DR-10
+     - medium
+     - The scanner carry cannot close at 125 MHz on grade 7 with eight bytes a word in one loop.
+     - Word summaries for both entry states without feedback, combined in a pipeline.
+     - run ``ooc-scanner``
+   * - DR-11
+     - low
+     - Resets were missing from the crossing list.
+     - Reset rows added with their method and order.
+     - crossing report of the routed design
+   * - DR-12
+     - high
+     - A return frame hit by a bit error is lost. The bridge cannot ask again and the chunk is already below E.
+     - The bridge acknowledges the return stream with R in inbound idle and trailer words. Words are freed only below R, and a resend toggle or retraining resends from R.
+     - scenario ``smoke_tx_corrupt``
+   * - DR-13
+     - high
+     - After a core reset E stays 41 and chunk 41 of the lost file is parsed from a cleared quote state.
+     - E is kept, a non-first chunk of a file that is not open is refused with ``NOT_OPEN``, and every file in flight is reported lost.
+     - ``reset_protocol`` model and its planted fault, scenario ``smoke_reset_core``
+   * - DR-14
+     - high
+     - A commanded reset cleared asynchronously in a setup window loads a mix of bits into a kept pointer. An rx reset clears the descriptor write pointer while old entries are still readable.
+     - Commanded resets first stop the logic next to kept state, kept pointers live in the core domain, and the rx reset drains the descriptor FIFO before it resets both halves.
+     - scenarios ``smoke_reset_tx``, ``smoke_reset_rx``, ``smoke_reset_core``
+   * - DR-15
+     - high
+     - L counts windows but not tail entries, so chunk 19 overwrites the tail entry that chunk 4's lane still needs.
+     - ``L = E + min(W, T)`` with T the run of free tail entries from E.
+     - ``chunk_protocol`` model and its first planted fault
+   * - DR-16
+     - medium
+     - A first chunk naming a disabled slot is cast with a half-written schema.
+     - A first chunk naming a disabled slot is refused with ``SLOT_OFF``, and a disable applies from the next file once ``DESC_MARK`` confirms it.
+     - scenario ``disabled_slot``
+   * - DR-17
+     - medium
+     - After an rx reset L still counts windows whose grants were flushed, so a chunk below L finds no window.
+     - Windows granted before the reset are granted again before a chunk can arrive.
+     - ``chunk_protocol`` model and its second planted fault
+   * - DR-18
+     - medium
+     - A bridge that restarts a lost file while chunks are in flight, or ahead of a file in progress, loses the file in progress.
+     - The bridge restarts a lost file only when E has settled, behind the rest of a file in progress.
+     - ``reset_protocol`` model
+   * - DR-19
+     - low
+     - Three decimal and two date casters a lane, each taking every third or second field, were planned for one field a cycle. The casters built take a field every cycle, so the extra ones would idle.
+     - One decimal and one date caster a lane. The rate is unchanged at one projected field a cycle.
+     - unit benches of the casters, run ``ooc-casters``

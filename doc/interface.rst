@@ -302,14 +302,14 @@ bytes up to its delimiter:
 
 .. table:: Field states
 
-   ============  =========================  ==========================  ============
-   State         Quote                      Other byte                  Start state
-   ============  =========================  ==========================  ============
-   ``START``     to ``QUOTED``, not kept    kept, to ``PLAIN``          yes
+   ============  =========================  ==================================  ============
+   State         Quote                      Other byte                          Start state
+   ============  =========================  ==================================  ============
+   ``START``     to ``QUOTED``, not kept    kept, to ``PLAIN``                  yes
    ``PLAIN``     kept, malformed            kept
    ``QUOTED``    to ``CLOSED``, not kept    kept
    ``CLOSED``    kept, to ``QUOTED``        kept, malformed, to ``PLAIN``
-   ============  =========================  ==========================  ============
+   ============  =========================  ==================================  ============
 
 So the opening and closing quotes of a quoted field are removed and each
 doubled quote inside becomes one quote. A malformed field is null with
@@ -503,28 +503,27 @@ W1C write one to clear, WS write one to trigger (reads zero).
 
 .. table:: Registers
 
-   ===============  ===========  ======  ==========  =====================================
-   Address          Name         Access  Reset       Fields
-   ===============  ===========  ======  ==========  =====================================
-   0x0000           ID           R       0x4353_5631 ASCII ``CSV1``
-   0x0001           VERSION      R       0x0001_0000 major in 31:16, minor in 15:0
-   0x0002           CONTROL      WS      0           0 rx reset, 1 tx reset, 2 core reset,
-                                                     3 ctrl reset, 8 snapshot counters
-   0x0003           STATUS       R       \-          see table Status register
-   0x0004           ERROR        W1C     0           see table Error register
-   0x0005           IRQ_ENABLE   R/W     0           a bit per ERROR bit
-   0x0006           SLOT_ENABLE  R/W     0           3:0 enable per slot; 11:8 slot busy (R)
-   0x0007           LAST_ABORT   R       0           31:16 seq, 15:8 reason, 7:0 count mod 256
-   0x0008           LAST_LOST    R       0           31:16 file, 15:8 reason, 7:0 count mod 256
-   0x0009           LINK_STATE   R       \-          31:16 E, 15:0 L
-   0x0010 to 0x001F COUNTER_n    R       0           counters, see table Counters
-   0x0100 + 0x200k  SLOT_k       R/W     0           8:0 input columns (1 to 256),
-                                                     16 header flag
-   0x0200 + 0x200k  COLUMN_k_i   R/W     0           for column ``i`` (0 to 255) of slot
-   + i                                               ``k``: 7 projected, 6:5 type
-                                                     (0 text, 1 decimal, 2 date),
-                                                     4:0 scale (0 to 18)
-   ===============  ===========  ======  ==========  =====================================
+   ===================  ===========  ======  ===========  ==========================================
+   Address              Name         Access  Reset        Fields
+   ===================  ===========  ======  ===========  ==========================================
+   0x0000               ID           R       0x4353_5631  ASCII ``CSV1``
+   0x0001               VERSION      R       0x0001_0000  major in 31:16, minor in 15:0
+   0x0002               CONTROL      WS      0            0 rx reset, 1 tx reset, 2 core reset,
+                                                          3 ctrl reset, 8 snapshot counters
+   0x0003               STATUS       R       \-           see table Status register
+   0x0004               ERROR        W1C     0            see table Error register
+   0x0005               IRQ_ENABLE   R/W     0            a bit per ERROR bit
+   0x0006               SLOT_ENABLE  R/W     0            3:0 enable per slot, 11:8 slot busy (R)
+   0x0007               LAST_ABORT   R       0            31:16 seq, 15:8 reason, 7:0 count mod 256
+   0x0008               LAST_LOST    R       0            31:16 file, 15:8 reason, 7:0 count mod 256
+   0x0009               LINK_STATE   R       \-           31:16 E, 15:0 L
+   0x0010 to 0x001F     COUNTER_n    R       0            counters, see table Counters
+   0x0100 + 0x200k      SLOT_k       R/W     0            8:0 input columns (1 to 256),
+                                                          16 header flag
+   0x0200 + 0x200k + i  COLUMN_k_i   R/W     0            column ``i`` (0 to 255) of slot ``k``:
+                                                          7 projected, 6:5 type (0 text, 1 decimal,
+                                                          2 date), 4:0 scale (0 to 18)
+   ===================  ===========  ======  ===========  ==========================================
 
 Writes to ``SLOT_k`` and ``COLUMN_k_i`` are accepted only while slot ``k``
 is disabled and not busy. A slot is busy while a file on it is open or a

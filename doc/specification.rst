@@ -149,28 +149,28 @@ Every crossing is listed once, with its method.
 
 .. table:: Crossings
 
-   ====================================  ===========  ================================================================
-   Crossing                              Direction    Method
-   ====================================  ===========  ================================================================
-   window and tail data                  rx to core   dual-clock block RAM, read only after the commit descriptor
-   descriptors                           rx to core   ``cdc_fifo``, 32 entries, both halves reset by the rx reset
-   window grants                         core to rx   ``cdc_fifo``, 8 entries, both halves reset by the rx reset
-   E, open file, L, slot enables         core to rx   ``cdc_value``
-   slot enable in force                  rx to core   ``DESC_MARK`` in the descriptor FIFO
-   R, locked, resend                     rx to core   ``cdc_value``
-   R, locked, resend                     rx to tx     ``cdc_value``
-   aligned, peer aligned                 rx to tx     ``cdc_sync``
-   E, L, core ready                      core to tx   ``cdc_value``
-   return stream                         core to tx   transmit FIFO, gray pointers, whole records
-   registers and schemas                 ctrl to core request held until acknowledged
-   counters                              all to ctrl  snapshot handshake
-   events and status                     all to ctrl  ``cdc_pulse`` and ``cdc_sync``
-   heartbeat                             rx to core   toggle, ``cdc_sync``
-   QSPI pins                             pads to ctrl ``cdc_sync``
-   soft resets                           ctrl to all  ``cdc_pulse``, then asynchronous assert and synchronous release
-   PLL lock                              PLL to all   asynchronous assert, ``cdc_reset`` release
-   gearing restart                       rx and tx    ECLKSYNCB stopped, CLKDIVF reset and released, ECLKSYNCB started
-   ====================================  ===========  ================================================================
+   ====================================  =============  ================================================================
+   Crossing                              Direction      Method
+   ====================================  =============  ================================================================
+   window and tail data                  rx to core     dual-clock block RAM, read only after the commit descriptor
+   descriptors                           rx to core     ``cdc_fifo``, 32 entries, both halves reset by the rx reset
+   window grants                         core to rx     ``cdc_fifo``, 8 entries, both halves reset by the rx reset
+   E, open file, L, slot enables         core to rx     ``cdc_value``
+   slot enable in force                  rx to core     ``DESC_MARK`` in the descriptor FIFO
+   R, locked, resend                     rx to core     ``cdc_value``
+   R, locked, resend                     rx to tx       ``cdc_value``
+   aligned, peer aligned                 rx to tx       ``cdc_sync``
+   E, L, core ready                      core to tx     ``cdc_value``
+   return stream                         core to tx     transmit FIFO, gray pointers, whole records
+   registers and schemas                 ctrl to core   request held until acknowledged
+   counters                              all to ctrl    snapshot handshake
+   events and status                     all to ctrl    ``cdc_pulse`` and ``cdc_sync``
+   heartbeat                             rx to core     toggle, ``cdc_sync``
+   QSPI pins                             pads to ctrl   ``cdc_sync``
+   soft resets                           ctrl to all    ``cdc_pulse``, then asynchronous assert and synchronous release
+   PLL lock                              PLL to all     asynchronous assert, ``cdc_reset`` release
+   gearing restart                       rx and tx      ECLKSYNCB stopped, CLKDIVF reset and released, ECLKSYNCB started
+   ====================================  =============  ================================================================
 
 5. Link receiver
 ================

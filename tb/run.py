@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run.py : build and run the device testbench scenarios
+# ============================================================================
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "tb"
+TB = ROOT / "tb"
+
+TB_SOURCES = ["tb_pkg.sv", "tb_link.sv", "tb_bridge.sv", "tb_top.sv"]
+VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-j", "2"]
+
+RESULT_LINE = re.compile(r"^TB (PASS|FAIL)\b(.*)$")
+KNOWN_LINE = re.compile(r"^(TB |- |\s*$|.*: \$finish called at |VCD info)")
+
+
+# ---------------------------------------------------------------- sources
+def design_sources():
+    """Packages first (rtl/pkg ahead of unit packages), then the RTL and the primitive models."""
+    rtl = sorted((ROOT / "rtl").rglob("*.sv"))
+    packages = sorted((p for p in rtl if p.name.endswith("_pkg.sv")), key=lambda p: (p.parent.name != "pkg", str(p)))
+    others = [p for p in rtl if p not in packages]
+    prims = sorted((ROOT / "sim" / "prim").glob("*.v"))
+    return packages + others + prims
+
+
+def digest(paths, extra=""):
+    h = hashlib.sha256(extra.encode())
+    for p in paths:
+        h.update(str(p).encode())
+        h.update(Path(p).read_bytes())
+    return h.hexdigest()
+
+
+def build_verilator(loopback):
+    name = "loopback" if loopback else "device"
+    out = BUILD / name
+    if loopback:
+        sources = [TB / "tb_pkg.sv", TB / "tb_link.sv", TB / "tb_bridge.sv", TB / "tb_loopback.sv", TB / "tb_top.sv"]
+        flags = VERILATOR_FLAGS + ["+define+TB_LOOPBACK"]
+    else:
+        if not (ROOT / "rtl" / "top" / "csv_top.sv").exists():
+            return None, "rtl/top/csv_top.sv does not exist"
+        sources = design_sources() + [TB / s for s in TB_SOURCES]
+        flags = VERILATOR_FLAGS + ["-Wno-MULTIDRIVEN"]
+    binary = out / "obj" / "tb_sim"
+    stamp = out / "stamp"
+    key = digest(sources, " ".join(flags))
+    if binary.exists() and stamp.exists() and stamp.read_text() == key:
+        return binary, None
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    command = ["verilator", *flags, "-Mdir", str(out / "obj"), "-o", "tb_sim", *map(str, sources)]
+    with open(out / "build.log", "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not binary.exists():
+        return None, f"Verilator build failed, see {out / 'build.log'}"
+    stamp.write_text(key)
+    return binary, None
+
+
+PRIMITIVES = ["CLKDIVF", "DELAYF", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX2F"]
+
+
+def elaborate_for_icarus(out):
+    """Icarus cannot parse the RTL, so Yosys elaborates it into plain Verilog.
+
+    The primitives are read as stubs holding only their parameters and ports,
+    so they stay instances, and Icarus then takes the behavioural models.
+    """
+    rtl = [p for p in design_sources() if p.suffix == ".sv"]
+    prims = sorted((ROOT / "sim" / "prim").glob("*.v"))
+    (out / "stub").mkdir(exist_ok=True)
+    stubs = []
+    for prim in prims:
+        header = re.search(r"\bmodule\b.*?\);", prim.read_text(), re.S)
+        if header is None:
+            return None, f"no module header in {prim}"
+        stub = out / "stub" / prim.name
+        stub.write_text(header.group(0) + "\nendmodule\n")
+        stubs.append(stub)
+    blackboxes = " ".join(f"--blackboxed-module {m}" for m in PRIMITIVES)
+    files = " ".join(str(p) for p in stubs + rtl)
+    netlist = out / "csv_top_elaborated.v"
+    script = (f"read_slang {files} --top csv_top --allow-use-before-declare {blackboxes}; "
+              f"hierarchy -top csv_top; proc; opt_clean; bmuxmap; demuxmap; bwmuxmap; write_verilog -noattr {netlist}")
+    with open(out / "yosys.log", "w") as log:
+        result = subprocess.run(["yosys", "-p", script], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not netlist.exists():
+        return None, f"Yosys elaboration failed, see {out / 'yosys.log'}"
+    return [netlist, *prims], None
+
+
+def build_icarus(loopback):
+    name = "icarus_loopback" if loopback else "icarus"
+    out = BUILD / name
+    if loopback:
+        inputs = [TB / "tb_pkg.sv", TB / "tb_link.sv", TB / "tb_bridge.sv", TB / "tb_loopback.sv", TB / "tb_top.sv"]
+        defines = ["-DTB_LOOPBACK"]
+    else:
+        if not (ROOT / "rtl" / "top" / "csv_top.sv").exists():
+            return None, "rtl/top/csv_top.sv does not exist"
+        inputs = design_sources() + [TB / s for s in TB_SOURCES]
+        defines = []
+    image = out / "tb.vvp"
+    stamp = out / "stamp"
+    key = digest(inputs, " ".join(defines))
+    if image.exists() and stamp.exists() and stamp.read_text() == key:
+        return image, None
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    sources = inputs
+    if not loopback:
+        design, error = elaborate_for_icarus(out)
+        if error:
+            return None, error
+        sources = design + [TB / s for s in TB_SOURCES]
+    command = ["iverilog", "-g2012", "-s", "tb_top", *defines, "-o", str(image), *map(str, sources)]
+    with open(out / "build.log", "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not image.exists():
+        return None, f"Icarus build failed, see {out / 'build.log'}"
+    stamp.write_text(key)
+    return image, None
+
+
+# ---------------------------------------------------------------- vectors
+def make_vectors(case):
+    case_dir = ROOT / "tests" / "cases" / case
+    if not (case_dir / "case.json").exists():
+        return None, f"no case {case}"
+    out = BUILD / "vectors" / case
+    inputs = sorted(case_dir.iterdir()) + sorted((ROOT / "model" / "csvref").glob("*.py"))
+    key = digest(inputs)
+    stamp = out / "stamp"
+    if stamp.exists() and stamp.read_text() == key:
+        return out, None
+    if out.exists():
+        shutil.rmtree(out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    env = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
+    result = subprocess.run([sys.executable, "-m", "csvref.vectors", str(case_dir), str(out)],
+                            cwd=ROOT, env=env, capture_output=True, text=True)
+    if result.returncode != 0:
+        return None, f"vector generation failed: {result.stderr.strip().splitlines()[-1:]}"
+    for name in ("chunks.memh", "regs.memh", "expected.memh", "meta.txt"):
+        if not (out / name).exists():
+            return None, f"vector generation wrote no {name}"
+    stamp.write_text(key)
+    return out, None
+
+
+def mutate_vectors(source, target, rule):
+    """Copies a vector folder and plants one fault in it."""
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    (target / "stamp").unlink(missing_ok=True)
+    kind, _, argument = rule.partition(":")
+    if kind == "expected_word":
+        lines = (target / "expected.memh").read_text().split()
+        index = int(argument) % len(lines)
+        lines[index] = f"{int(lines[index], 16) ^ 1:016x}"
+        (target / "expected.memh").write_text("\n".join(lines) + "\n")
+    elif kind == "delete":
+        (target / argument).unlink()
+    else:
+        raise ValueError(f"unknown mutation {rule}")
+
+
+# ---------------------------------------------------------------- scenarios
+def read_scenarios(path):
+    runs = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) < 2:
+            raise ValueError(f"{path.name}:{number}: need a name and a case")
+        runs.append({"name": fields[0], "case": fields[1], "args": fields[2:], "line": number})
+    names = [r["name"] for r in runs]
+    if len(names) != len(set(names)):
+        raise ValueError(f"{path.name}: duplicate scenario names")
+    return runs
+
+
+def judge(output, returncode, expect):
+    """Returns (passed, reason) from the simulator output."""
+    results, unparsed, failures = [], [], []
+    for line in output.splitlines():
+        match = RESULT_LINE.match(line)
+        if match:
+            results.append(match.group(1))
+            if match.group(1) == "FAIL":
+                failures.append(match.group(2).strip())
+        elif not KNOWN_LINE.match(line):
+            unparsed.append(line.strip())
+    if expect is not None:
+        if failures and expect in failures[0]:
+            return True, f"failed as expected: {failures[0]}"
+        if failures:
+            return False, f"failed for another reason: {failures[0]}"
+        return False, f"did not fail with '{expect}'"
+    if failures:
+        return False, failures[0]
+    if unparsed:
+        return False, f"unparsed output: {unparsed[0][:120]}"
+    if results != ["PASS"]:
+        return False, f"no single result line (saw {results or 'none'})"
+    if returncode != 0:
+        return False, f"simulator exit code {returncode}"
+    return True, ""
+
+
+def measures(output):
+    found = {}
+    for line in output.splitlines():
+        if line.startswith("TB MEASURE "):
+            for item in line[len("TB MEASURE "):].split():
+                key, _, value = item.partition("=")
+                found[key] = value
+    return found
+
+
+def run_one(run, simulator, binary, wall_limit, four_state):
+    vectors, error = make_vectors(run["case"])
+    if error:
+        return False, error, {}
+    plusargs, expect, original = [], None, vectors
+    for arg in run["args"]:
+        if arg.startswith("@mutate="):
+            target = BUILD / "mutated" / run["name"]
+            mutate_vectors(vectors, target, arg[len("@mutate="):])
+            vectors = target
+        elif arg.startswith("@expect="):
+            expect = arg[len("@expect="):].replace("~", " ")
+        elif arg.startswith("@wall_s="):
+            wall_limit = int(arg[len("@wall_s="):])
+        elif arg.startswith("+"):
+            plusargs.append(arg)
+        else:
+            return False, f"scenarios.txt line {run['line']}: cannot parse '{arg}'", {}
+    if vectors != original:
+        plusargs.append(f"+loop_vectors={original}")
+    plusargs.append(f"+vectors={vectors}")
+    if four_state:
+        plusargs.append("+xcheck")
+    if simulator == "icarus":
+        command = ["vvp", "-n", str(binary), *plusargs]
+    else:
+        command = [str(binary), *plusargs]
+    log_path = BUILD / "logs" / f"{run['name']}{'.icarus' if simulator == 'icarus' else ''}.log"
+    log_path.parent.mkdir(parents=True, exist_ok=True)
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=wall_limit)
+        output, returncode = result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired as timeout:
+        output = (timeout.stdout or b"").decode(errors="replace") if isinstance(timeout.stdout, bytes) else (timeout.stdout or "")
+        log_path.write_text(output)
+        return False, f"wall-clock time-out after {wall_limit} s", {}
+    log_path.write_text(output)
+    passed, reason = judge(output, returncode, expect)
+    return passed, reason, measures(output)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Device testbench runner")
+    parser.add_argument("--list", choices=["ci", "full"], default="ci",
+                        help="ci: scenarios on smoke_ cases; full: every scenario")
+    parser.add_argument("--only", nargs="*", default=None, help="scenario names to run")
+    parser.add_argument("--loopback", action="store_true", help="run against the stand-in device")
+    parser.add_argument("--icarus", action="store_true", help="four-state run under Icarus Verilog")
+    parser.add_argument("--scenarios", default=str(TB / "scenarios.txt"))
+    parser.add_argument("--wall", type=int, default=900, help="wall-clock limit per run, seconds")
+    options = parser.parse_args()
+
+    try:
+        runs = read_scenarios(Path(options.scenarios))
+    except (OSError, ValueError) as error:
+        print(f"cannot read scenarios: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    if options.only is not None:
+        runs = [r for r in runs if r["name"] in options.only]
+        missing = set(options.only) - {r["name"] for r in runs}
+        if missing:
+            print(f"unknown scenarios: {' '.join(sorted(missing))}")
+            print("0 passed, 1 failed")
+            return 1
+    elif options.list == "ci":
+        runs = [r for r in runs if r["case"].startswith("smoke_")]
+    if not options.loopback:
+        runs = [r for r in runs if not any(a.startswith("+loop_") for a in r["args"])]
+    if options.only is None:
+        runs = [r for r in runs if r["name"].startswith("icarus_") == options.icarus]
+
+    simulator = "icarus" if options.icarus else "verilator"
+    started = time.time()
+    binary, error = (build_icarus if options.icarus else build_verilator)(options.loopback)
+    print(f"build {simulator} {'loopback' if options.loopback else 'device'}: "
+          f"{'ok' if binary else error} ({time.time() - started:.0f} s)", flush=True)
+
+    passed = failed = 0
+    for run in runs:
+        started = time.time()
+        if binary is None:
+            ok, reason, found = False, f"cannot start: {error}", {}
+        else:
+            ok, reason, found = run_one(run, simulator, binary, options.wall, options.icarus)
+        wall = time.time() - started
+        shown = " ".join(f"{k}={found[k]}" for k in ("sim_time_us", "input_MBps", "relock_us") if k in found)
+        print(f"{'PASS' if ok else 'FAIL'} {run['name']:<28} {run['case']:<20} {wall:6.1f} s  {shown}  {reason}".rstrip(),
+              flush=True)
+        passed += ok
+        failed += not ok
+    if not runs:
+        print("no scenario selected")
+        failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,938 @@
+// ============================================================================
+// tb_bridge.sv : host bridge model with return stream checker
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_bridge #(
+  parameter int MAX_CHUNK_WORDS = 1 << 21,
+  parameter int MAX_EXPECT_WORDS = 1 << 21,
+  parameter int MAX_CHUNKS = 8192,
+  parameter int MAX_FILES = 2048,
+  parameter int MAX_POSITIONS = 32768
+) (
+  output logic        rx_clk_pad,
+  output logic [15:0] rx_data_pad,
+  input  logic        tx_clk_pad,
+  input  logic [15:0] tx_data_pad
+);
+
+  import tb_pkg::*;
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  string       vector_dir;
+  logic [63:0] chunk_mem  [MAX_CHUNK_WORDS];
+  logic [63:0] expect_mem [MAX_EXPECT_WORDS];
+  int          chunk_words_total;
+  int          expect_words;
+  int          chunk_count;
+  int          file_count;
+  int          meta_chunks, meta_files, meta_rows;
+  int          file_end_count = 0;
+
+  // chunk tables
+  int          chunk_base   [MAX_CHUNKS];      // line of the header word
+  int          chunk_words  [MAX_CHUNKS];
+  int          chunk_bytes  [MAX_CHUNKS];
+  int          chunk_file   [MAX_CHUNKS];      // file index
+  int          chunk_position [MAX_CHUNKS];    // latest send position
+
+  // file tables
+  int          file_first_chunk [MAX_FILES];
+  int          file_chunks      [MAX_FILES];
+  logic [15:0] file_id          [MAX_FILES];
+  int          file_expect_start [MAX_FILES];  // word index in the expected stream
+  int          file_record_start [MAX_FILES];
+  logic        file_ended       [MAX_FILES];
+  logic        file_lost_seen   [MAX_FILES];
+
+  // send list: position p has sequence p mod 2^16
+  int          send_chunk [MAX_POSITIONS];
+  int          position_count;
+  longint      sent_end_ps [MAX_POSITIONS];
+  int          sent_epoch  [MAX_POSITIONS];
+
+  logic failed = 1'b0;
+
+  // Only the first failure is reported, because $finish lets the caller run on.
+  task automatic fail(string message);
+    if (failed) return;
+    $display("TB FAIL %s (t=%0.3f us)", message, $realtime / 1.0e6);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  function automatic int read_meta(string path, string key);
+    int fd, value, found, code;
+    string line;
+    fd = $fopen(path, "r");
+    found = -1;
+    if (fd == 0) return -1;
+    while (!$feof(fd)) begin
+      line = "";
+      code = $fgets(line, fd);
+      if (code <= 0) break;
+      for (int i = 1; i < line.len(); i++) begin
+        if (line.substr(i, i) == "=" && line.substr(0, i - 1) == key)
+          if ($sscanf(line.substr(i + 1, line.len() - 1), "%d", value) == 1) found = value;
+      end
+    end
+    $fclose(fd);
+    return found;
+  endfunction
+
+  task automatic load_vectors();
+    int line, count;
+    int expect_file, expect_record, type_code, length;
+    string meta;
+    logic [63:0] header, first_word;
+
+    if (!$value$plusargs("vectors=%s", vector_dir)) fail("no +vectors=<folder>");
+    meta = {vector_dir, "/meta.txt"};
+    meta_chunks = read_meta(meta, "chunks");
+    chunk_words_total = read_meta(meta, "chunk_words");
+    expect_words = read_meta(meta, "expected_words");
+    meta_files = read_meta(meta, "files");
+    meta_rows = read_meta(meta, "rows");
+    if (meta_chunks <= 0 || chunk_words_total <= 0 || expect_words < 0 || meta_files <= 0)
+      fail($sformatf("meta.txt unreadable or incomplete in %s", vector_dir));
+    if (chunk_words_total > MAX_CHUNK_WORDS || expect_words > MAX_EXPECT_WORDS || meta_chunks > MAX_CHUNKS)
+      fail("vectors exceed the testbench memories");
+
+    for (int i = 0; i < chunk_words_total; i++) chunk_mem[i] = 'x;
+    $readmemh({vector_dir, "/chunks.memh"}, chunk_mem, 0, chunk_words_total - 1);
+    if (expect_words > 0) begin
+      for (int i = 0; i < expect_words; i++) expect_mem[i] = 'x;
+      $readmemh({vector_dir, "/expected.memh"}, expect_mem, 0, expect_words - 1);
+    end
+
+    // chunk walk
+    line = 0;
+    chunk_count = 0;
+    file_count = 0;
+    while (line < chunk_words_total) begin
+      header = chunk_mem[line];
+      if ($isunknown(header) || header[63:56] != MARK_SOF)
+        fail($sformatf("chunks.memh line %0d is not a chunk header", line + 1));
+      if (int'(header[49:34]) != chunk_count)
+        fail($sformatf("chunks.memh chunk %0d carries sequence %0d", chunk_count, header[49:34]));
+      chunk_base[chunk_count] = line;
+      chunk_bytes[chunk_count] = int'(header[29:16]) + 1;
+      chunk_words[chunk_count] = (chunk_bytes[chunk_count] + 7) / 8;
+      if (header[31]) begin
+        file_first_chunk[file_count] = chunk_count;
+        file_chunks[file_count] = 0;
+        file_id[file_count] = header[15:0];
+        file_count++;
+      end else if (file_count == 0 || file_id[file_count - 1] != header[15:0]) begin
+        fail($sformatf("chunk %0d continues a file that was not started", chunk_count));
+      end
+      chunk_file[chunk_count] = file_count - 1;
+      file_chunks[file_count - 1]++;
+      line += 1 + chunk_words[chunk_count];
+      chunk_count++;
+    end
+    if (line != chunk_words_total || chunk_count != meta_chunks)
+      fail($sformatf("chunks.memh holds %0d chunks in %0d lines, meta.txt says %0d in %0d",
+                     chunk_count, line, meta_chunks, chunk_words_total));
+    if (file_count != meta_files)
+      fail($sformatf("chunks.memh starts %0d files, meta.txt says %0d", file_count, meta_files));
+
+    // expected walk: file boundaries after FILE_END and FILE_LOST
+    line = 0;
+    expect_file = 0;
+    expect_record = 0;
+    file_expect_start[0] = 0;
+    file_record_start[0] = 0;
+    while (line < expect_words) begin
+      first_word = expect_mem[line];
+      if ($isunknown(first_word)) fail($sformatf("expected.memh line %0d unreadable", line + 1));
+      type_code = int'(first_word[63:56]);
+      length = (type_code == REC_ROW) ? row_words(first_word) : 1;
+      if (type_code < 1 || type_code > 5 || type_code == REC_ABORT || length < 2 && type_code == REC_ROW)
+        fail($sformatf("expected.memh line %0d holds no valid record", line + 1));
+      line += length;
+      expect_record++;
+      if (type_code == REC_FILE_END) file_end_count++;
+      if (type_code == REC_FILE_END || type_code == REC_FILE_LOST) begin
+        expect_file++;
+        if (expect_file < MAX_FILES) begin
+          file_expect_start[expect_file] = line;
+          file_record_start[expect_file] = expect_record;
+        end
+      end
+    end
+    if (line != expect_words) fail("expected.memh ends inside a record");
+    if (expect_file != file_count)
+      fail($sformatf("expected.memh closes %0d files, chunks.memh sends %0d", expect_file, file_count));
+
+    // initial send order is the vector order
+    for (int k = 0; k < chunk_count; k++) begin
+      send_chunk[k] = k;
+      chunk_position[k] = k;
+    end
+    position_count = chunk_count;
+    for (int f = 0; f < file_count; f++) begin
+      file_ended[f] = 1'b0;
+      file_lost_seen[f] = 1'b0;
+    end
+    for (int p = 0; p < MAX_POSITIONS; p++) begin
+      sent_end_ps[p] = -1;
+      sent_epoch[p] = -1;
+    end
+    $display("TB vectors %s: %0d chunks, %0d files, %0d expected words, %0d rows",
+             vector_dir, chunk_count, file_count, expect_words, meta_rows);
+  endtask
+
+  // ==========================================================================
+  // Scenario knobs
+  // ==========================================================================
+
+  int     bridge_ppm = 80;
+  int     drift_ppm = 40;                     // triangle drift amplitude
+  int     drift_period_us = 200;
+  int     clock_phase_ps = 1000;              // forwarded clock edge after the data edge
+  logic [191:0] data_delay = '0;
+  int     skew_ps [16];
+  int     crc_error_chunk = -1;
+  int     crc_error_frame = 0;
+  int     drop_at_us = -1;
+  int     drop_us = 0;
+  int     corrupt_at_us = -1;
+  int     stall_at_us = -1;
+  int     stall_us = 0;
+  int     gap_words = 0;
+  int     timeout_us = 4000;
+  int     allowed_crc_errors = 0;
+
+  task automatic read_knobs();
+    string text;
+    int code, value;
+    void'($value$plusargs("bridge_ppm=%d", bridge_ppm));
+    void'($value$plusargs("drift_ppm=%d", drift_ppm));
+    void'($value$plusargs("drift_period_us=%d", drift_period_us));
+    void'($value$plusargs("clock_phase_ps=%d", clock_phase_ps));
+    void'($value$plusargs("crc_error_chunk=%d", crc_error_chunk));
+    void'($value$plusargs("crc_error_frame=%d", crc_error_frame));
+    void'($value$plusargs("drop_at_us=%d", drop_at_us));
+    void'($value$plusargs("drop_us=%d", drop_us));
+    void'($value$plusargs("corrupt_at_us=%d", corrupt_at_us));
+    void'($value$plusargs("stall_at_us=%d", stall_at_us));
+    void'($value$plusargs("stall_us=%d", stall_us));
+    void'($value$plusargs("gap_words=%d", gap_words));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+
+    // default skews spread over +/-600 ps, or +skew_seed=n for another spread
+    value = 7;
+    void'($value$plusargs("skew_seed=%d", value));
+    for (int p = 0; p < 16; p++) skew_ps[p] = ((p * 7 + value * 13) % 16) * 80 - 600;
+    if ($value$plusargs("skew_ps=%s", text)) begin
+      code = $sscanf(text, "%d", value);
+      if (code != 1) fail("+skew_ps needs an integer");
+      for (int p = 0; p < 16; p++) skew_ps[p] = (p % 2 == 0) ? value : -value;
+    end
+    for (int p = 0; p < 16; p++) begin
+      if (skew_ps[p] < -600 || skew_ps[p] > 600) fail("skew outside +/-600 ps");
+      data_delay[12*p +: 12] = 12'(600 + skew_ps[p]);
+    end
+    if (clock_phase_ps < 0 || clock_phase_ps > 1399) fail("+clock_phase_ps outside 0 to 1399");
+    if (corrupt_at_us >= 0) allowed_crc_errors++;
+  endtask
+
+  // ==========================================================================
+  // Forwarded clock and transmitter pads
+  // ==========================================================================
+
+  logic  bit_edge = 1'b0;
+  logic  clock_enable = 1'b1;
+  logic  word_taken;
+  logic [63:0] next_word = '0;
+  int    clock_delay;
+
+  tb_link_ser transmitter (
+    .bit_edge       (bit_edge),
+    .clock_enable   (clock_enable),
+    .word           (next_word),
+    .word_taken     (word_taken),
+    .clock_delay_ps (clock_delay),
+    .data_delay_ps  (data_delay),
+    .clk_pad        (rx_clk_pad),
+    .data_pad       (rx_data_pad)
+  );
+
+  real   edge_time_ps = 0.0;
+  real   ppm_now = 0.0;
+
+  function automatic real drift_at(real t_ps);
+    real phase;
+    if (drift_period_us <= 0) return 0.0;
+    phase = t_ps / (real'(drift_period_us) * 1.0e6);
+    phase = phase - $floor(phase);
+    return (phase < 0.5) ? real'(drift_ppm) * (4.0 * phase - 1.0)
+                         : real'(drift_ppm) * (3.0 - 4.0 * phase);
+  endfunction
+
+  initial begin
+    clock_delay = 600 + 1000;
+    #1;
+    clock_delay = 600 + clock_phase_ps;
+    edge_time_ps = real'($time);
+    forever begin
+      ppm_now = real'(bridge_ppm) + drift_at(edge_time_ps);
+      edge_time_ps = edge_time_ps + 2000.0 / (1.0 + ppm_now * 1.0e-6);
+      #(longint'(edge_time_ps) - $time);
+      bit_edge = ~bit_edge;
+    end
+  end
+
+  // ==========================================================================
+  // Receiver of the return link
+  // ==========================================================================
+
+  logic        search = 1'b1;
+  logic [63:0] rx_word;
+  logic        rx_toggle;
+  longint      rx_last_edge;
+
+  tb_link_deser receiver (
+    .clk_pad         (tx_clk_pad),
+    .data_pad        (tx_data_pad),
+    .sample_delay_ps (1000),
+    .search          (search),
+    .word            (rx_word),
+    .word_toggle     (rx_toggle),
+    .last_edge_ps    (rx_last_edge)
+  );
+
+  // link state seen from the device
+  logic        aligned = 1'b0;              // own receiver aligned
+  logic        peer_seen = 1'b0;            // device sent TRAIN_LOCKED, idle or a frame
+  logic        device_trained = 1'b0;
+  logic        device_ready = 1'b0;
+  logic [15:0] device_expected = '0;
+  logic [15:0] device_limit = '0;
+  int          position_expected = 0;       // E as an absolute position
+  int          position_limit = 0;
+  int          train_good = 0;
+  int          train_index = 0;
+  int          bad_words = 0;
+
+  // acknowledgement
+  logic [15:0] ack_offset = '0;             // R
+  logic        resend = 1'b0;
+  logic        resend_waiting = 1'b0;
+  longint      resend_time = 0;
+  logic        stalled = 1'b0;
+
+  longint      quiet_since_ps = -1;         // idle at R since, for draining
+
+  // frame under reception
+  logic        in_frame = 1'b0;
+  logic [63:0] frame_header;
+  logic [63:0] frame_payload [FRAME_WORDS];
+  int          frame_fill = 0;
+  logic [31:0] frame_crc;
+  logic        corrupt_pending = 1'b0;
+
+  // statistics
+  int          crc_errors = 0;
+  int          frames_accepted = 0;
+  int          frames_refused = 0;
+  int          resend_toggles = 0;
+  longint      words_accepted = 0;
+
+  task automatic toggle_resend(string why);
+    resend = ~resend;
+    resend_waiting = 1'b1;
+    resend_time = $time;
+    resend_toggles++;
+    $display("TB resend toggle at R=%0d: %s (t=%0.3f us)", ack_offset, why, $realtime / 1.0e6);
+  endtask
+
+  task automatic take_link_fields(logic [63:0] w);
+    int position;
+    device_ready = w[49];
+    device_trained = w[48];
+    device_expected = w[31:16];
+    device_limit = w[15:0];
+    position = seq_unwrap(device_expected, position_expected);
+    if (position > position_expected) begin
+      position_expected = position;
+      expected_advanced();
+    end
+    position_limit = seq_unwrap(device_limit, position_expected);
+  endtask
+
+  function automatic int training_kind(logic [63:0] w);
+    if (w == train_word(0) || w == train_word(1)) return 1;
+    if (w == locked_word(0) || w == locked_word(1)) return 2;
+    if (w == train_word(2) || w == train_word(3)) return 3;
+    return 0;
+  endfunction
+
+  always @(rx_toggle) receive_word(rx_word);
+
+  task automatic receive_word(logic [63:0] w);
+    int kind;
+    logic [31:0] crc;
+    int count;
+
+    // ---------------------------------------------------------------- alignment
+    if (!aligned) begin
+      if (w == train_word(train_index) || w == locked_word(train_index)) begin
+        train_good++;
+        train_index = (train_index + 1) % 4;
+        if (train_good >= 16) begin
+          aligned = 1'b1;
+          search = 1'b0;
+          bad_words = 0;
+          $display("TB bridge receiver aligned (t=%0.3f us)", $realtime / 1.0e6);
+        end
+      end else begin
+        train_good = (w == train_word(0) || w == locked_word(0)) ? 1 : 0;
+        train_index = train_good;
+      end
+      return;
+    end
+
+    // ---------------------------------------------------------------- frame body
+    if (in_frame) begin
+      count = int'(frame_header[55:50]) + 1;
+      if (frame_fill < count) begin
+        if (corrupt_pending) begin
+          w[0] = ~w[0];
+          corrupt_pending = 1'b0;
+          $display("TB corrupted an outbound payload word at offset %0d (t=%0.3f us)",
+                   frame_header[47:32] + 16'(frame_fill), $realtime / 1.0e6);
+        end
+        frame_payload[frame_fill] = w;
+        frame_fill++;
+        return;
+      end
+      in_frame = 1'b0;
+      crc = crc_word(CRC_INIT, frame_header);
+      for (int i = 0; i < count; i++) crc = crc_word(crc, frame_payload[i]);
+      if (w[31:24] != MARK_EOF || w[63:32] != crc_final(crc) || w[23:0] != 24'd0) begin
+        crc_errors++;
+        if (crc_errors > allowed_crc_errors)
+          fail($sformatf("CRC error in the return stream at offset %0d with no injected error",
+                         frame_header[47:32]));
+        if (!stalled && !resend_waiting) toggle_resend("bad CRC");
+        return;
+      end
+      take_link_fields(frame_header);
+      peer_seen = 1'b1;
+      accept_frame(count);
+      return;
+    end
+
+    // ---------------------------------------------------------------- outside frames
+    kind = training_kind(w);
+    if (w[63:56] == MARK_SOF) begin
+      bad_words = 0;
+      quiet_since_ps = -1;
+      in_frame = 1'b1;
+      frame_header = w;
+      frame_fill = 0;
+    end else if (w[63:56] == MARK_IDLE && w[55:50] == 6'd0) begin
+      bad_words = 0;
+      peer_seen = 1'b1;
+      take_link_fields(w);
+      if (w[47:32] == ack_offset) begin
+        resend_waiting = 1'b0;
+        if (quiet_since_ps < 0) quiet_since_ps = $time;
+      end else if (!stalled) begin
+        if (!resend_waiting && seq_diff(w[47:32], ack_offset) > 0) toggle_resend("idle offset beyond R");
+        else if (resend_waiting && $time - resend_time > 64'd20_000_000) toggle_resend("no resend after 20 us");
+      end
+    end else if (kind == 1) begin
+      bad_words = 0;
+      if (peer_seen) begin
+        $display("TB device sends TRAIN: its receiver lost alignment (t=%0.3f us)", $realtime / 1.0e6);
+        peer_lost();
+      end
+      peer_seen = 1'b0;
+      device_trained = 1'b0;
+    end else if (kind == 2) begin
+      bad_words = 0;
+      peer_seen = 1'b1;
+    end else if (kind == 3) begin
+      bad_words = 0;
+    end else begin
+      bad_words++;
+      if (bad_words >= 4) begin
+        $display("TB bridge receiver lost alignment (t=%0.3f us)", $realtime / 1.0e6);
+        aligned = 1'b0;
+        search = 1'b1;
+        train_good = 0;
+        train_index = 0;
+        if (peer_seen) peer_lost();
+        peer_seen = 1'b0;
+        device_trained = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic accept_frame(int count);
+    int offset_gap;
+    offset_gap = seq_diff(frame_header[47:32], ack_offset);
+    if (stalled) begin
+      frames_refused++;
+      return;
+    end
+    if (offset_gap == 0) begin
+      frames_accepted++;
+      resend_waiting = 1'b0;
+      for (int i = 0; i < count; i++) take_stream_word(frame_payload[i]);
+      ack_offset = ack_offset + 16'(count);
+      words_accepted += count;
+    end else if (offset_gap > 0) begin
+      frames_refused++;
+      if (!resend_waiting) toggle_resend($sformatf("frame offset %0d above R", frame_header[47:32]));
+      else if ($time - resend_time > 64'd20_000_000) toggle_resend("no resend after 20 us");
+    end else begin
+      frames_refused++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Return stream checker
+  // ==========================================================================
+
+  logic [63:0] record [$];
+  int          record_length = 0;
+  int          expect_pointer = 0;        // word index into expected.memh
+  int          expect_record = 0;
+  int          current_file = 0;
+  int          row_in_file = 0;
+  int          aborts_seen = 0;
+  int          lost_seen = 0;
+  int          rows_seen = 0;
+  int          core_resets = 0;
+  logic        stream_done = 1'b0;
+
+  task automatic take_stream_word(logic [63:0] w);
+    int type_code;
+    if (record.size() == 0) begin
+      type_code = int'(w[63:56]);
+      if (type_code == REC_ROW) begin
+        record_length = row_words(w);
+        if (record_length < 2) fail($sformatf("ROW record with length %0d", record_length));
+      end else if (type_code >= 2 && type_code <= 5) begin
+        record_length = 1;
+      end else begin
+        fail($sformatf("bad record type 0x%02h in word %016h after record %0d", w[63:56], w, expect_record));
+      end
+    end
+    record.push_back(w);
+    if (record.size() == record_length) begin
+      check_record();
+      record.delete();
+    end
+  endtask
+
+  function automatic string words_text(int from, int count, logic is_expect);
+    string text;
+    text = "";
+    for (int i = 0; i < count && i < 8; i++)
+      text = {text, $sformatf(" %016h", is_expect ? expect_mem[from + i] : record[i])};
+    if (count > 8) text = {text, " ..."};
+    return text;
+  endfunction
+
+  task automatic check_record();
+    logic [63:0] head, want;
+    int want_length, lost_file;
+    head = record[0];
+
+    // ---------------------------------------------------------------- aborts
+    if (head[63:56] == REC_ABORT) begin
+      aborts_seen++;
+      if (reason_name(head[55:48]) == "UNKNOWN")
+        fail($sformatf("ABORT record with unknown reason %0d: %016h", head[55:48], head));
+      $display("TB ABORT seq %0d file %0d reason %s (t=%0.3f us)",
+               head[47:32], head[31:16], reason_name(head[55:48]), $realtime / 1.0e6);
+      abort_seen(head[47:32]);
+      return;
+    end
+
+    // ---------------------------------------------------------------- files lost to a core reset
+    if (head[63:56] == REC_FILE_LOST && head[55:48] == REASON_CORE) begin
+      if (core_resets == 0) fail($sformatf("FILE_LOST with reason CORE without a core reset: %016h", head));
+      lost_file = -1;
+      for (int f = current_file; f < file_count; f++)
+        if (lost_file < 0 && file_id[f] == head[31:16] && !file_ended[f]) lost_file = f;
+      if (lost_file < 0) fail($sformatf("FILE_LOST for file %0d, which is not in flight", head[31:16]));
+      lost_seen++;
+      file_lost_seen[lost_file] = 1'b1;
+      $display("TB FILE_LOST file %0d reason CORE after %0d of its rows (t=%0.3f us)",
+               head[31:16], (lost_file == current_file) ? row_in_file : 0, $realtime / 1.0e6);
+      if (lost_file == current_file) begin
+        expect_pointer = file_expect_start[current_file];
+        expect_record = file_record_start[current_file];
+        row_in_file = 0;
+      end
+      return;
+    end
+
+    // ---------------------------------------------------------------- compare
+    if (expect_pointer >= expect_words)
+      fail($sformatf("record beyond the expected stream: %s", words_text(0, record.size(), 1'b0)));
+    want = expect_mem[expect_pointer];
+    want_length = (want[63:56] == REC_ROW) ? row_words(want) : 1;
+    if (want[63:56] == REC_CHUNK_DONE) want[47:32] = 16'(chunk_position[int'(want[47:32])]);
+    if (want_length != record.size() || want != head || !same_tail(want_length)) begin
+      $display("TB expected:%s", words_text(expect_pointer, want_length, 1'b1));
+      if (want[63:56] == REC_CHUNK_DONE)
+        $display("TB   (CHUNK_DONE sequence adjusted to %0d)", want[47:32]);
+      $display("TB received:%s", words_text(0, record.size(), 1'b0));
+      fail($sformatf("mismatch at record %0d (file %0d, row %0d of the file, expected word %0d)",
+                     expect_record, file_id[current_file], row_in_file, expect_pointer));
+    end
+    if (head[63:56] == REC_ROW) begin
+      row_in_file++;
+      rows_seen++;
+    end
+    expect_pointer += want_length;
+    expect_record++;
+    if (head[63:56] == REC_FILE_END || head[63:56] == REC_FILE_LOST) begin
+      file_ended[current_file] = 1'b1;
+      current_file++;
+      row_in_file = 0;
+    end
+    if (expect_pointer == expect_words) stream_done = 1'b1;
+  endtask
+
+  function automatic logic same_tail(int length);
+    for (int i = 1; i < length; i++)
+      if (record[i] !== expect_mem[expect_pointer + i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Chunk sender
+  // ==========================================================================
+
+  logic        enable = 1'b0;               // schemas loaded, traffic may start
+  logic        pause = 1'b0;                // no new chunk while set
+  int          next_position = 0;           // N
+  int          epoch = 0;
+  logic        rewind_pending = 1'b0;
+  int          sending_position = -1;
+  int          sending_word = 0;
+  int          sending_frame = 0;
+  logic        traffic_started = 1'b0;
+  longint      traffic_start_ps = 0;
+  longint      last_commit_ps = 0;
+  longint      bytes_committed = 0;
+  int          chunks_sent = 0;
+  int          rewinds = 0;
+  logic        crc_error_done = 1'b0;
+  logic        stall_throttled = 1'b0;      // L held the bridge while acknowledgements stalled
+
+  // relock measurement
+  longint      relock_from_ps = -1;
+  longint      relock_ps = -1;
+
+  logic [63:0] out_words [$];
+  logic        out_trailer [$];
+  logic        out_last [$];
+  int          out_position [$];
+  int          train_out = 0;
+
+  task automatic request_rewind(string why);
+    if (!rewind_pending) $display("TB rewind to E=%0d requested: %s (t=%0.3f us)",
+                                   position_expected, why, $realtime / 1.0e6);
+    rewind_pending = 1'b1;
+  endtask
+
+  int last_counted = 0;
+
+  task automatic expected_advanced();
+    int chunk;
+    while (last_counted < position_expected) begin
+      if (last_counted < position_count) begin
+        chunk = send_chunk[last_counted];
+        bytes_committed += chunk_bytes[chunk];
+      end
+      last_counted++;
+    end
+    last_commit_ps = $time;
+    if (relock_from_ps >= 0 && relock_ps < 0) begin
+      relock_ps = $time - relock_from_ps;
+      $display("TB MEASURE relock_us=%0.3f", real'(relock_ps) / 1.0e6);
+    end
+  endtask
+
+  task automatic abort_seen(logic [15:0] seq);
+    int position;
+    position = seq_unwrap(seq, position_expected);
+    if (position >= position_expected && position < next_position && sent_epoch[position] == epoch)
+      request_rewind($sformatf("ABORT for chunk %0d", seq));
+  endtask
+
+  task automatic peer_lost();
+    if (sending_position >= 0) begin
+      $display("TB chunk %0d cut by the link", sending_position);
+      out_words.delete();
+      out_trailer.delete();
+      out_last.delete();
+      out_position.delete();
+      sending_position = -1;
+    end
+    request_rewind("device retrains");
+  endtask
+
+  function automatic logic [63:0] chunk_header(int position, int count);
+    logic [63:0] h;
+    h = chunk_mem[chunk_base[send_chunk[position]]];
+    h[55:50] = 6'(count - 1);
+    h[49:34] = 16'(position);
+    return h;
+  endfunction
+
+  task automatic queue_frame();
+    int chunk, count;
+    logic [63:0] h, w;
+    logic [31:0] crc;
+    chunk = send_chunk[sending_position];
+    count = chunk_words[chunk] - sending_word;
+    if (count > FRAME_WORDS) count = FRAME_WORDS;
+    h = chunk_header(sending_position, count);
+    crc = crc_word(CRC_INIT, h);
+    out_words.push_back(h);
+    out_trailer.push_back(1'b0);
+    out_last.push_back(1'b0);
+    out_position.push_back(sending_position);
+    for (int i = 0; i < count; i++) begin
+      w = chunk_mem[chunk_base[chunk] + 1 + sending_word + i];
+      crc = crc_word(crc, w);
+      out_words.push_back(w);
+      out_trailer.push_back(1'b0);
+      out_last.push_back(1'b0);
+      out_position.push_back(sending_position);
+    end
+    crc = crc_final(crc);
+    if (chunk == crc_error_chunk && sending_frame == crc_error_frame && !crc_error_done) begin
+      crc = crc ^ 32'h0000_0100;
+      crc_error_done = 1'b1;
+      $display("TB injected a CRC error in frame %0d of chunk %0d (t=%0.3f us)",
+               sending_frame, chunk, $realtime / 1.0e6);
+    end
+    sending_word += count;
+    sending_frame++;
+    out_words.push_back({crc, MARK_EOF, 24'd0});
+    out_trailer.push_back(1'b1);
+    out_last.push_back(sending_word == chunk_words[chunk]);
+    out_position.push_back(sending_position);
+    for (int i = 0; i < gap_words && sending_word == chunk_words[chunk]; i++) begin
+      out_words.push_back(idle_word());
+      out_trailer.push_back(1'b1);
+      out_last.push_back(1'b0);
+      out_position.push_back(-1);
+    end
+    if (sending_word == chunk_words[chunk]) sending_position = -1;
+  endtask
+
+  function automatic logic [63:0] idle_word();
+    return {32'hBC00_0000, 8'h00, ack_offset, aligned, resend, 6'd0};
+  endfunction
+
+  // Chooses the next words to send; called whenever the queue is empty.
+  task automatic plan_words();
+    logic can_start;
+    if (!aligned || !peer_seen) begin
+      for (int i = 0; i < 4; i++) begin
+        out_words.push_back(aligned ? locked_word(i) : train_word(i));
+        out_trailer.push_back(1'b0);
+        out_last.push_back(1'b0);
+        out_position.push_back(-1);
+      end
+      return;
+    end
+
+    if (sending_position < 0 && rewind_pending) begin
+      rewind_pending = 1'b0;
+      if (next_position != position_expected) rewinds++;
+      next_position = position_expected;
+      epoch++;
+    end
+
+    // a stalled head chunk that E has not passed within 4 us is resent
+    if (sending_position < 0 && position_expected < next_position && sent_epoch[position_expected] == epoch
+        && sent_end_ps[position_expected] >= 0 && $time - sent_end_ps[position_expected] > 64'd4_000_000) begin
+      request_rewind($sformatf("chunk %0d not committed 4 us after its last frame", position_expected));
+      rewind_pending = 1'b0;
+      rewinds++;
+      next_position = position_expected;
+      epoch++;
+    end
+
+    if (stalled && enable && next_position < position_count && next_position >= position_limit)
+      stall_throttled = 1'b1;
+
+    can_start = enable && !pause && device_trained && device_ready && next_position < position_count
+                && next_position < position_limit;
+    if (sending_position < 0 && can_start) begin
+      if (next_position >= MAX_POSITIONS) fail("send positions exhausted");
+      sending_position = next_position;
+      sending_word = 0;
+      sending_frame = 0;
+      sent_epoch[next_position] = epoch;
+      sent_end_ps[next_position] = -1;
+      next_position++;
+      chunks_sent++;
+      if (!traffic_started) begin
+        traffic_started = 1'b1;
+        traffic_start_ps = $time;
+        $display("TB traffic starts (t=%0.3f us)", $realtime / 1.0e6);
+      end
+    end
+
+    if (sending_position >= 0) queue_frame();
+    else begin
+      out_words.push_back(idle_word());
+      out_trailer.push_back(1'b1);
+      out_last.push_back(1'b0);
+      out_position.push_back(-1);
+    end
+  endtask
+
+  always @(word_taken) begin
+    logic [63:0] w;
+    int position;
+    if (out_words.size() == 0) plan_words();
+    w = out_words.pop_front();
+    position = out_position.pop_front();
+    if (out_trailer.pop_front()) w[23:0] = {ack_offset, aligned, resend, 6'd0};
+    if (out_last.pop_front() && position >= 0) sent_end_ps[position] = $time;
+    next_word = w;
+  end
+
+  // ==========================================================================
+  // Faults, time-out and the run summary
+  // ==========================================================================
+
+  initial begin
+    for (int p = 0; p < 16; p++) skew_ps[p] = 0;
+    read_knobs();
+    load_vectors();
+  end
+
+  // forwarded clock loss
+  initial begin
+    #2;
+    if (drop_at_us >= 0) begin
+      wait (traffic_started);
+      #(longint'(drop_at_us) * 1_000_000);
+      $display("TB forwarded clock stops for %0d us (t=%0.3f us)", drop_us, $realtime / 1.0e6);
+      clock_enable = 1'b0;
+      #(longint'(drop_us) * 1_000_000);
+      clock_enable = 1'b1;
+      relock_from_ps = $time;
+      $display("TB forwarded clock returns (t=%0.3f us)", $realtime / 1.0e6);
+    end
+  end
+
+  // outbound corruption
+  initial begin
+    #2;
+    if (corrupt_at_us >= 0) begin
+      wait (traffic_started);
+      #(longint'(corrupt_at_us) * 1_000_000);
+      corrupt_pending = 1'b1;
+    end
+  end
+
+  // acknowledgement stall
+  initial begin
+    #2;
+    if (stall_at_us >= 0) begin
+      wait (traffic_started);
+      #(longint'(stall_at_us) * 1_000_000);
+      $display("TB acknowledgements stall for %0d us at R=%0d (t=%0.3f us)", stall_us, ack_offset,
+               $realtime / 1.0e6);
+      stalled = 1'b1;
+      #(longint'(stall_us) * 1_000_000);
+      stalled = 1'b0;
+      $display("TB acknowledgements resume (t=%0.3f us)", $realtime / 1.0e6);
+      $display("TB MEASURE stall_throttled=%0d", stall_throttled);
+      toggle_resend("stall ended");
+    end
+  end
+
+  // ==========================================================================
+  // Core reset support
+  // ==========================================================================
+
+  int committed_at_reset = 0;
+
+  task automatic core_reset_begin();
+    pause = 1'b1;
+    core_resets++;
+    committed_at_reset = position_expected;
+    $display("TB core reset: chunks below %0d seen committed, %0d sent (t=%0.3f us)",
+             committed_at_reset, next_position, $realtime / 1.0e6);
+  endtask
+
+  // Waits for the whole return stream, checks the FILE_LOST records and sends
+  // every unfinished file again from its first chunk at the current E.
+  task automatic core_reset_finish();
+    int first_open, position, chunk;
+    quiet_since_ps = -1;
+    while (!(aligned && peer_seen && device_trained && device_ready && sending_position < 0
+             && quiet_since_ps >= 0 && $time - quiet_since_ps > 64'd5_000_000))
+      #(100_000);
+
+    first_open = -1;
+    for (int f = 0; f < file_count; f++) begin
+      if (!file_ended[f] && first_open < 0) first_open = f;
+      if (!file_ended[f] && !file_lost_seen[f] && chunk_position[file_first_chunk[f]] < committed_at_reset)
+        fail($sformatf("file %0d was in flight at the core reset but got no FILE_LOST", file_id[f]));
+    end
+
+    if (first_open >= 0) begin
+      position = position_expected;
+      for (int f = first_open; f < file_count; f++) begin
+        for (int i = 0; i < file_chunks[f]; i++) begin
+          chunk = file_first_chunk[f] + i;
+          if (position >= MAX_POSITIONS) fail("send positions exhausted");
+          send_chunk[position] = chunk;
+          chunk_position[chunk] = position;
+          sent_epoch[position] = -1;
+          sent_end_ps[position] = -1;
+          position++;
+        end
+        file_lost_seen[f] = 1'b0;
+      end
+      position_count = position;
+      $display("TB resending from file %0d at sequence %0d (t=%0.3f us)", file_id[first_open],
+               position_expected, $realtime / 1.0e6);
+    end
+    rewind_pending = 1'b0;
+    next_position = position_expected;
+    epoch++;
+    pause = 1'b0;
+  endtask
+
+  function automatic logic all_committed();
+    return position_expected >= position_count;
+  endfunction
+
+  task automatic print_summary();
+    real span_us;
+    span_us = real'(last_commit_ps - traffic_start_ps) / 1.0e6;
+    $display("TB MEASURE sim_time_us=%0.3f", $realtime / 1.0e6);
+    if (span_us > 0.0)
+      $display("TB MEASURE input_MBps=%0.1f bytes=%0d span_us=%0.3f", real'(bytes_committed) / span_us,
+               bytes_committed, span_us);
+    $display("TB MEASURE records=%0d rows=%0d aborts=%0d files_lost=%0d chunks_sent=%0d rewinds=%0d",
+             expect_record, rows_seen, aborts_seen, lost_seen, chunks_sent, rewinds);
+    $display("TB MEASURE frames_accepted=%0d frames_refused=%0d crc_errors=%0d resend_toggles=%0d words=%0d",
+             frames_accepted, frames_refused, crc_errors, resend_toggles, words_accepted);
+  endtask
+
+endmodule

@@ -1,0 +1,377 @@
+// ============================================================================
+// tb_top.sv : self-checking device testbench with bridge and QSPI master
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_top;
+
+  import tb_pkg::*;
+
+  // ==========================================================================
+  // Oscillator and board reset
+  // ==========================================================================
+
+  int   osc_ppm = -30;
+  logic osc_25m = 1'b0;
+  logic reset_n = 1'b0;
+  real  osc_edge_ps = 0.0;
+
+  initial begin
+    void'($value$plusargs("osc_ppm=%d", osc_ppm));
+    forever begin
+      osc_edge_ps = osc_edge_ps + 20000.0 / (1.0 + real'(osc_ppm) * 1.0e-6);
+      #(longint'(osc_edge_ps) - $time);
+      osc_25m = ~osc_25m;
+    end
+  end
+
+  // ==========================================================================
+  // Device
+  // ==========================================================================
+
+  wire         rx_clk_pad;
+  wire  [15:0] rx_data_pad;
+  wire         tx_clk_pad;
+  wire  [15:0] tx_data_pad;
+  logic        qspi_sck = 1'b0;
+  logic        qspi_cs_n = 1'b1;
+  wire  [3:0]  qspi_io;
+  wire         irq_n;
+  wire  [3:0]  status_led;
+
+  logic [3:0]  host_io = '0;
+  logic        host_oe = 1'b0;
+  assign qspi_io = host_oe ? host_io : 4'bz;
+
+`ifdef TB_LOOPBACK
+  tb_loopback dut (
+`else
+  csv_top dut (
+`endif
+    .osc_25m     (osc_25m),
+    .reset_n     (reset_n),
+    .rx_clk_pad  (rx_clk_pad),
+    .rx_data_pad (rx_data_pad),
+    .tx_clk_pad  (tx_clk_pad),
+    .tx_data_pad (tx_data_pad),
+    .qspi_sck    (qspi_sck),
+    .qspi_cs_n   (qspi_cs_n),
+    .qspi_io     (qspi_io),
+    .irq_n       (irq_n),
+    .status_led  (status_led)
+  );
+
+  tb_bridge bridge (
+    .rx_clk_pad  (rx_clk_pad),
+    .rx_data_pad (rx_data_pad),
+    .tx_clk_pad  (tx_clk_pad),
+    .tx_data_pad (tx_data_pad)
+  );
+
+  // ==========================================================================
+  // QSPI master
+  // ==========================================================================
+
+  longint sck_half_ps = 80_000;             // 6.25 MHz
+
+  task automatic qspi_nibble(logic [3:0] value);
+    host_io = value;
+    #(sck_half_ps) qspi_sck = 1'b1;
+    #(sck_half_ps) qspi_sck = 1'b0;
+  endtask
+
+  task automatic qspi_start(logic [7:0] command, logic [15:0] address);
+    qspi_cs_n = 1'b0;
+    host_oe = 1'b1;
+    qspi_nibble(command[7:4]);
+    qspi_nibble(command[3:0]);
+    for (int i = 3; i >= 0; i--) qspi_nibble(address[4*i +: 4]);
+  endtask
+
+  task automatic qspi_end();
+    #(sck_half_ps);
+    qspi_cs_n = 1'b1;
+    host_oe = 1'b0;
+    #(4 * sck_half_ps);
+  endtask
+
+  task automatic qspi_write(logic [15:0] address, logic [31:0] data);
+    qspi_start(8'h02, address);
+    for (int i = 7; i >= 0; i--) qspi_nibble(data[4*i +: 4]);
+    qspi_end();
+  endtask
+
+  // Data is sampled at the falling edge after each data rising edge.
+  task automatic qspi_read(logic [15:0] address, output logic [31:0] data);
+    qspi_start(8'h0B, address);
+    host_oe = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      #(sck_half_ps) qspi_sck = 1'b1;
+      #(sck_half_ps) qspi_sck = 1'b0;
+    end
+    for (int i = 7; i >= 0; i--) begin
+      #(sck_half_ps) qspi_sck = 1'b1;
+      #(sck_half_ps);
+      data[4*i +: 4] = qspi_io;
+      qspi_sck = 1'b0;
+    end
+    qspi_end();
+  endtask
+
+  // ==========================================================================
+  // Scenario
+  // ==========================================================================
+
+  string       vector_dir;
+  string       reset_kind = "";
+  int          reset_at_us = -1;
+  int          schema_busy_at_us = -1;
+  int          schema_busy_slot = 0;
+  int          timeout_us = 4000;
+  logic        xcheck = 1'b0;
+  int          register_count = 0;
+  logic [47:0] register_list [4096];
+  logic [3:0]  enable_mask = '0;
+  logic        scenario_busy = 1'b0;
+  int          sck_half_ns = 80;
+
+  task automatic fail(string message);
+    bridge.fail(message);
+  endtask
+
+  task automatic load_registers();
+    logic [31:0] value;
+    register_count = bridge.read_meta({vector_dir, "/meta.txt"}, "regs");
+    if (register_count <= 0 || register_count > 4096) fail("meta.txt gives no register count");
+    for (int i = 0; i < register_count; i++) register_list[i] = 'x;
+    $readmemh({vector_dir, "/regs.memh"}, register_list, 0, register_count - 1);
+    for (int i = 0; i < register_count; i++) begin
+      if ($isunknown(register_list[i])) fail($sformatf("regs.memh line %0d unreadable", i + 1));
+      qspi_write(register_list[i][47:32], register_list[i][31:0]);
+      if (register_list[i][47:32] == REG_SLOT_ENABLE) enable_mask = register_list[i][3:0];
+    end
+
+    // schema read-back
+    for (int i = 0; i < register_count; i++) begin
+      if (register_list[i][47:32] >= 16'h0100) begin
+        qspi_read(register_list[i][47:32], value);
+        if (value !== register_list[i][31:0])
+          fail($sformatf("register 0x%04h reads %08h after writing %08h", register_list[i][47:32], value,
+                         register_list[i][31:0]));
+      end
+    end
+    qspi_read(REG_SLOT_ENABLE, value);
+    if (value[3:0] !== enable_mask) fail($sformatf("SLOT_ENABLE reads %08h, %01h was written", value, enable_mask));
+    qspi_read(REG_ERROR, value);
+    if (value[4:3] !== 2'b00) fail($sformatf("ERROR reads %08h after the schema load", value));
+    $display("TB %0d register writes done (t=%0.3f us)", register_count, $realtime / 1.0e6);
+  endtask
+
+  task automatic wait_for_id();
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      qspi_read(REG_ID, value);
+      if (value === ID_VALUE) begin
+        $display("TB ID %08h read (t=%0.3f us)", value, $realtime / 1.0e6);
+        return;
+      end
+      #(5_000_000);
+    end
+    fail($sformatf("ID never read as %08h, last %08h", ID_VALUE, value));
+  endtask
+
+  // Reads ID back to back after a reset until it answers; the first transfer
+  // overlaps the end of a ctrl reset to within two SCK periods.
+  task automatic access_after_reset(string kind);
+    logic [31:0] value;
+    longint start;
+    start = $time;
+`ifdef TB_CTRL_RESET_NET
+    if (kind == "ctrl") begin
+      wait (`TB_CTRL_RESET_NET === 1'b0);
+      wait (`TB_CTRL_RESET_NET === 1'b1);
+      @(posedge `TB_CTRL_CLOCK_NET);
+    end
+`endif
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      qspi_read(REG_ID, value);
+      if (value === ID_VALUE) begin
+        $display("TB QSPI answers %0.3f us after the %s reset command (attempt %0d)",
+                 real'($time - start) / 1.0e6, kind, attempt + 1);
+        return;
+      end
+    end
+    fail($sformatf("QSPI gives no ID after the %s reset", kind));
+  endtask
+
+  task automatic commanded_reset();
+    logic [31:0] value;
+    int bit_number;
+    if (reset_kind == "rx") bit_number = 0;
+    else if (reset_kind == "tx") bit_number = 1;
+    else if (reset_kind == "core") bit_number = 2;
+    else if (reset_kind == "ctrl") bit_number = 3;
+    else fail($sformatf("+reset=%s is not rx, tx, core or ctrl", reset_kind));
+
+    wait (bridge.traffic_started);
+    #(longint'(reset_at_us) * 1_000_000);
+    scenario_busy = 1'b1;
+    if (bit_number == 1) bridge.allowed_crc_errors += 2;
+    if (bit_number == 2) bridge.core_reset_begin();
+    $display("TB %s reset commanded (t=%0.3f us)", reset_kind, $realtime / 1.0e6);
+    qspi_write(REG_CONTROL, 32'd1 << bit_number);
+    access_after_reset(reset_kind);
+
+    if (bit_number == 3) begin
+      qspi_write(REG_IRQ_ENABLE, 32'h0000_003F);
+      qspi_read(REG_IRQ_ENABLE, value);
+      if (value !== 32'h0000_003F) fail($sformatf("IRQ_ENABLE reads %08h after a write following the ctrl reset", value));
+      qspi_write(REG_IRQ_ENABLE, 32'h0);
+      qspi_read(REG_SLOT_ENABLE, value);
+      if (value[3:0] !== enable_mask) fail($sformatf("slot enables %01h lost in the ctrl reset", value[3:0]));
+    end
+    if (bit_number == 2) begin
+      #(30_000_000);
+      bridge.core_reset_finish();
+    end
+    scenario_busy = 1'b0;
+  endtask
+
+  // Disables a slot in use, writes its schema, expects the write refused.
+  task automatic schema_busy_test();
+    logic [31:0] value, column;
+    logic [15:0] column_address;
+    wait (bridge.traffic_started);
+    #(longint'(schema_busy_at_us) * 1_000_000);
+    scenario_busy = 1'b1;
+    column_address = 16'h0200 + 16'(schema_busy_slot) * 16'h0200;
+    qspi_read(column_address, column);
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enable_mask & ~(4'd1 << schema_busy_slot)});
+    qspi_read(REG_SLOT_ENABLE, value);
+    $display("TB slot %0d disabled, SLOT_ENABLE %08h (t=%0.3f us)", schema_busy_slot, value, $realtime / 1.0e6);
+    if (!value[8 + schema_busy_slot]) fail($sformatf("slot %0d not busy at the schema test", schema_busy_slot));
+    qspi_write(column_address, column ^ 32'h0000_0080);
+    qspi_read(REG_ERROR, value);
+    if (!value[3]) fail($sformatf("schema write to a busy slot not refused, ERROR %08h", value));
+    qspi_read(column_address, value);
+    if (value !== column) fail($sformatf("refused schema write changed COLUMN to %08h", value));
+    qspi_write(REG_ERROR, 32'h0000_0008);
+    qspi_read(REG_ERROR, value);
+    if (value[3]) fail("ERROR.SCHEMA_LOCKED not cleared by writing one");
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enable_mask});
+    $display("TB schema write refused with SCHEMA_LOCKED, slot re-enabled (t=%0.3f us)", $realtime / 1.0e6);
+    scenario_busy = 1'b0;
+  endtask
+
+  task automatic final_report();
+    logic [31:0] value;
+    string text;
+    qspi_write(REG_CONTROL, 32'h0000_0100);
+    qspi_read(REG_STATUS, value);
+    text = $sformatf("STATUS=%08h", value);
+    qspi_read(REG_ERROR, value);
+    text = {text, $sformatf(" ERROR=%08h", value)};
+    qspi_read(REG_LINK_STATE, value);
+    text = {text, $sformatf(" LINK_STATE=%08h", value)};
+    $display("TB registers %s", text);
+    text = "";
+    for (int i = 0; i < 11; i++) begin
+      qspi_read(REG_COUNTER + 16'(i), value);
+      text = {text, $sformatf(" %0d", value)};
+    end
+    $display("TB counters%s", text);
+    if (reset_kind == "ctrl") return;
+    qspi_read(REG_COUNTER + 16'h0000, value);
+    if (value != 32'(bridge.position_expected))
+      fail($sformatf("chunks committed counter %0d, bridge saw E=%0d", value, bridge.position_expected));
+    qspi_read(REG_COUNTER + 16'h0003, value);
+    if (value != 32'(bridge.file_end_count))
+      fail($sformatf("files ended counter %0d, expected stream ends %0d files", value, bridge.file_end_count));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "";
+    void'($value$plusargs("reset=%s", reset_kind));
+    void'($value$plusargs("reset_at_us=%d", reset_at_us));
+    void'($value$plusargs("schema_busy_at_us=%d", schema_busy_at_us));
+    void'($value$plusargs("schema_busy_slot=%d", schema_busy_slot));
+    void'($value$plusargs("timeout_us=%d", timeout_us));
+    if ($test$plusargs("xcheck")) xcheck = 1'b1;
+    if ($value$plusargs("sck_half_ns=%d", sck_half_ns)) sck_half_ps = longint'(sck_half_ns) * 1000;
+    if (sck_half_ps < 80_000) fail("SCK above 6.25 MHz");
+
+    reset_n = 1'b0;
+    #(2_000_000);
+    reset_n = 1'b1;
+    #(20_000_000);
+
+    // +skip_registers sends traffic with no schema, for link bring-up only
+    if (!$test$plusargs("skip_registers")) begin
+      wait_for_id();
+      load_registers();
+    end
+    bridge.enable = 1'b1;
+
+    fork
+      if (reset_kind != "") commanded_reset();
+      if (schema_busy_at_us >= 0) schema_busy_test();
+    join_none
+
+    #(1_000_000);
+    while (!(bridge.stream_done && bridge.all_committed() && !scenario_busy)) #(1_000_000);
+    $display("TB stream complete (t=%0.3f us)", $realtime / 1.0e6);
+    if (bridge.relock_from_ps >= 0 && bridge.relock_ps < 0) fail("no chunk accepted after the clock returned");
+    if (bridge.relock_ps >= longint'(1_000_000_000))
+      fail($sformatf("relock took %0.3f us", real'(bridge.relock_ps) / 1.0e6));
+    #(5_000_000);
+    final_report();
+    bridge.print_summary();
+    $display("TB PASS");
+    $finish;
+  end
+
+  initial begin
+    #1;
+    #(longint'(timeout_us) * 1_000_000);
+    $display("TB progress: record %0d of the expected stream, E=%0d of %0d chunks, %0d sent",
+             bridge.expect_record, bridge.position_expected, bridge.position_count, bridge.chunks_sent);
+    bridge.print_summary();
+    fail($sformatf("time-out after %0d us", timeout_us));
+  end
+
+  // ==========================================================================
+  // Unknown control outputs (four-state simulators)
+  // ==========================================================================
+
+  // +xcheck_stop_us=n ends the run after n us of clean outputs, without the
+  // data check, to keep the slow four-state run short.
+  initial begin
+    int settle_us, stop_us;
+    longint checked_until;
+    settle_us = 20;
+    stop_us = 0;
+    void'($value$plusargs("xcheck_after_us=%d", settle_us));
+    void'($value$plusargs("xcheck_stop_us=%d", stop_us));
+    #1;
+    if (xcheck) begin
+      wait (reset_n === 1'b1);
+      #(longint'(settle_us) * 1_000_000);
+      $display("TB checking control outputs for X from t=%0.3f us", $realtime / 1.0e6);
+      checked_until = $time + longint'(stop_us) * 1_000_000;
+      forever begin
+        if (stop_us > 0 && $time >= checked_until) begin
+          $display("TB PASS control outputs known for %0d us; data not checked in this run", stop_us);
+          $finish;
+        end
+        if ($isunknown(tx_clk_pad) || $isunknown(tx_data_pad))
+          fail($sformatf("unknown transmit pad: clock %b data %b", tx_clk_pad, tx_data_pad));
+        if (irq_n === 1'bx) fail("irq_n unknown");
+        for (int i = 0; i < 4; i++)
+          if (qspi_io[i] === 1'bx) fail($sformatf("qspi_io[%0d] unknown: device output enable or data X", i));
+        #(50_000);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_parse_lane.py : lane script and expected queue words
+# ============================================================================
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from csvref.codes import ColumnType, NullReason, TAIL_REACH, TEXT_BYTES
+from csvref.dialect import Chunking, scan_file
+from csvref.stream import Column, FileSpec, Slot, field_value
+from csvref.vectors import load_case
+
+SEED       = 7231
+LANE       = 1
+FIRST_SEQ  = 0xFFF0                # the sequence wraps during the run
+FILES      = 36
+OURS       = 0.65                  # share of chunks sent to the lane under test
+CASES      = ("smoke_basic", "smoke_edges", "smoke_files", "smoke_values", "edge_crlf",
+              "edge_quoted_newline", "edge_doubled_quote", "edge_comma_last", "text_widths")
+
+QW_SCALAR, QW_TEXT, QW_TEXT_2, QW_ROW_END, QW_CHUNK_END = 1, 2, 3, 4, 5
+HEAD_NONE, HEAD_TAIL, HEAD_SKIP = 0, 1, 2
+
+QUOTE = 0x22
+COMMA = 0x2C
+LF    = 0x0A
+SATURATE = 511
+
+
+# ---------------------------------------------------------------- packed records
+def pack(fields):
+    """Pack (value, width) pairs, most significant first."""
+    value = 0
+    for item, width in fields:
+        if item < 0 or item >= 1 << width:
+            raise ValueError(f"{item} does not fit {width} bits")
+        value = (value << width) | item
+    return value
+
+
+def lane_command(seq, window, length, first, last, file_id, slot, head, head_offset,
+                 prev_length, q_start, column, end_offset):
+    return pack([(seq & 0xFFFF, 16), (window, 3), (length - 1, 14), (first, 1), (last, 1),
+                  (file_id, 16), (slot, 2), (head, 2), (head_offset, 14),
+                  (max(prev_length - 1, 0), 14), (q_start, 1), (min(column, SATURATE), 9),
+                  (end_offset, 15)])
+
+
+def qword(kind, column=0, length=0, extra=0, data=0):
+    return pack([(kind, 4), (column, 5), (length, 6), (extra, 1), (data, 128)])
+
+
+def qmask(kind=True, column=False, length=False, extra=False, data=0):
+    return pack([((1 << 4) - 1 if kind else 0, 4), (31 if column else 0, 5),
+                 (63 if length else 0, 6), (1 if extra else 0, 1), (data, 128)])
+
+
+def field_words(rank, column, item, breaks_tail):
+    """Queue words of one projected field, each as (word, compare mask)."""
+    reason, value = field_value(item, column, breaks_tail)
+    if reason != NullReason.VALID:
+        return [(qword(QW_SCALAR, rank, data=int(reason) << 64),
+                 qmask(column=True, data=0xFF << 64))]
+    if column.type != ColumnType.TEXT:
+        return [(qword(QW_SCALAR, rank, data=value & ((1 << 64) - 1)),
+                 qmask(column=True, data=(1 << 72) - 1))]
+
+    # text: only the kept bytes are compared
+    words = []
+    head = value[:16]
+    words.append((qword(QW_TEXT, rank, len(value), data=int.from_bytes(head, "little")),
+                  qmask(column=True, length=True, data=(1 << 8 * len(head)) - 1)))
+    if len(value) > 16:
+        rest = value[16:]
+        words.append((qword(QW_TEXT_2, rank, data=int.from_bytes(rest, "little")),
+                      qmask(column=True, data=(1 << 8 * len(rest)) - 1)))
+    return words
+
+
+# ---------------------------------------------------------------- structure scan
+def structure(data):
+    """Quote state before every byte and the structural delimiters of a file."""
+    state = []
+    delimiters = []
+    quoted = 0
+    for offset, byte in enumerate(data):
+        state.append(quoted)
+        if byte == QUOTE:
+            quoted ^= 1
+        elif not quoted and byte in (COMMA, LF):
+            delimiters.append(offset)
+    state.append(quoted)
+    return state, delimiters
+
+
+# ---------------------------------------------------------------- one file
+def file_chunks(spec, slot, slot_number):
+    """Per chunk: (data, command fields, expected words, tail read) for the lane."""
+    chunking = Chunking(spec.chunks)
+    rows = scan_file(spec.data, spec.complete).rows
+    state, delimiters = structure(spec.data)
+    delimiter_set = set(delimiters)
+    ranks = {index: rank for rank, index in enumerate(slot.projected)}
+
+    # expected words by the chunk that emits them
+    emitted = [[] for _ in spec.chunks]
+    for row in rows:
+        for index, item in enumerate(row.fields):
+            chunk = chunking.chunk_of(item.end)
+            if index < len(slot.columns) and slot.columns[index].projected:
+                emitted[chunk] += field_words(ranks[index], slot.columns[index], item,
+                                              chunking.breaks_tail_rule(item))
+        chunk = chunking.chunk_of(row.end)
+        extra = len(row.fields) > len(slot.columns)
+        emitted[chunk].append((qword(QW_ROW_END, extra=int(extra)), qmask(extra=True)))
+
+    # open field and column at every chunk start
+    result = []
+    field_start = 0
+    column = 0
+    scanned = 0
+    for index, size in enumerate(spec.chunks):
+        start = chunking.starts[index]
+        end = start + size
+        first = index == 0
+        last = spec.complete and index == len(spec.chunks) - 1
+
+        for offset in range(scanned, start):
+            if offset in delimiter_set:
+                column = 0 if spec.data[offset] == LF else min(column + 1, SATURATE)
+                field_start = offset + 1
+        scanned = start
+
+        if first or field_start == start:
+            head, head_offset = HEAD_NONE, 0
+        elif index and field_start >= chunking.starts[index - 1] and \
+                field_start >= start - TAIL_REACH:
+            head, head_offset = HEAD_TAIL, field_start - chunking.starts[index - 1]
+        else:
+            head, head_offset = HEAD_SKIP, 0
+
+        inside = [offset for offset in delimiters if start <= offset < end]
+        end_offset = size if last else (inside[-1] - start + 1 if inside else 0)
+        command = dict(length=size, first=int(first), last=int(last), file_id=spec.file_id,
+                       slot=slot_number, head=head, head_offset=head_offset,
+                       prev_length=spec.chunks[index - 1] if index else 0,
+                       q_start=0 if first else state[start], column=0 if first else column,
+                       end_offset=end_offset)
+        words = emitted[index] + [(qword(QW_CHUNK_END), qmask())]
+        result.append((spec.data[start:end], command, words))
+    return result
+
+
+# ---------------------------------------------------------------- random files
+def decimal_text(rng):
+    pick = rng.random()
+    if pick < 0.5:
+        whole = "".join(rng.choice("0123456789") for _ in range(rng.randint(0, 10)))
+        fraction = "".join(rng.choice("0123456789") for _ in range(rng.randint(0, 8)))
+        text = rng.choice(("", "-", "+")) + (whole or "0") + ("." + fraction if fraction else "")
+    elif pick < 0.7:
+        text = rng.choice(("0.5", "-2.5", "1.005", "0.000000000000000005", "-0.125",
+                           "9223372036854775807", "-9223372036854775808", "9223372036854775808",
+                           "123456789012345678.5", "1.", ".5", "-0", "007"))
+    elif pick < 0.85:
+        text = rng.choice(("1e5", "1.2.3", "+", "-", ".", "12a", " 1", "--1"))
+    else:
+        text = ""
+    return text
+
+
+def date_text(rng):
+    pick = rng.random()
+    year = rng.randint(0, 9999)
+    if pick < 0.6:
+        return f"{year:04d}-{rng.randint(1, 12):02d}-{rng.randint(1, 28):02d}"
+    if pick < 0.8:
+        return rng.choice(("1900-02-29", "2000-02-29", "2023-02-29", "2024-02-29", "0000-02-29",
+                           "9999-12-31", "2024-04-31", "2024-13-01", "2024-00-10"))
+    return rng.choice(("2024/01/01", "2024-1-01", "20240101", "", "2024-01-011"))
+
+
+def text_value(rng):
+    pick = rng.random()
+    if pick < 0.5:
+        alphabet = "abcdefgh ,\n\r\"xyz0123"
+        return "".join(rng.choice(alphabet) for _ in range(rng.randint(0, 20)))
+    if pick < 0.8:
+        return "".join(rng.choice("pqrs,\"") for _ in range(rng.randint(28, 36)))
+    return "".join(rng.choice("long text,\n\"") for _ in range(rng.randint(100, 300)))
+
+
+def field_text(rng, column):
+    if column is not None and column.type == ColumnType.DECIMAL:
+        raw = decimal_text(rng)
+    elif column is not None and column.type == ColumnType.DATE:
+        raw = date_text(rng)
+    else:
+        raw = text_value(rng)
+
+    pick = rng.random()
+    if pick < 0.01:
+        return raw + '"'                          # stray quote, flips the structure
+    if pick < 0.04:
+        return '"' + raw.replace('"', '""') + '"x'    # text after the closing quote
+    needs_quotes = any(character in raw for character in ',\n"') or (raw == "" and rng.random() < 0.3)
+    if needs_quotes or rng.random() < 0.2:
+        return '"' + raw.replace('"', '""') + '"'
+    return raw
+
+
+def random_file(rng, slot):
+    rows = []
+    for _ in range(rng.randint(1, 60)):
+        if rng.random() < 0.05:
+            rows.append("")
+            continue
+        count = len(slot.columns) + rng.choice((0, 0, 0, 0, -1, 1, 3))
+        count = max(count, 1)
+        fields = [field_text(rng, slot.columns[index] if index < len(slot.columns) else None)
+                  for index in range(count)]
+        rows.append(",".join(fields))
+    ending = rng.choice(("\n", "\r\n"))
+    text = ending.join(rows)
+    text += rng.choice((ending, ending, "", "\r"))
+    return text.encode("latin-1") or b"x"
+
+
+def random_chunks(rng, data):
+    """Cut points, often just after a CR, a quote or a delimiter."""
+    sizes = []
+    position = 0
+    while position < len(data):
+        pick = rng.random()
+        if pick < 0.35:
+            size = rng.randint(1, 40)
+        elif pick < 0.8:
+            size = rng.randint(41, 400)
+        else:
+            size = rng.randint(401, 3000)
+        cut = min(position + size, len(data))
+        if rng.random() < 0.4:
+            for probe in range(cut, min(cut + 64, len(data))):
+                if data[probe - 1] in (0x0D, QUOTE, COMMA, LF) and probe > position:
+                    cut = probe
+                    break
+        sizes.append(cut - position)
+        position = cut
+    return sizes
+
+
+def random_slots(rng):
+    def column(projected, kind, scale=0):
+        return Column(projected, kind, scale)
+
+    text, decimal, date = ColumnType.TEXT, ColumnType.DECIMAL, ColumnType.DATE
+    return {
+        0: Slot([column(True, text), column(True, decimal, 2), column(False, text),
+                 column(True, date), column(True, decimal, 18), column(True, text)]),
+        1: Slot([column(True, text)], header=True),
+        2: Slot([column(index % 5 != 4, (text, decimal, date)[index % 3], index % 19)
+                 for index in range(40)]),
+        3: Slot([column(False, text), column(True, decimal, 0), column(True, decimal, 5)]),
+    }
+
+
+# ---------------------------------------------------------------- script
+def lane_column_word(slot, index):
+    column = slot.columns[index]
+    rank = slot.projected.index(index) if column.projected else 0
+    return pack([(int(column.projected), 1), (int(column.type), 2), (column.scale, 5), (rank, 5)])
+
+
+def schema_lines(slots):
+    lines = []
+    for number, slot in sorted(slots.items()):
+        for index in range(len(slot.columns)):
+            lines.append(f"S {number:x} {index:x} {lane_column_word(slot, index):x}")
+        lines.append(f"I {number:x} {len(slot.columns):x} {len(slot.projected):x} {int(slot.header)}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out", type=Path)
+    parser.add_argument("--plant", action="store_true", help="corrupt one expected word")
+    arguments = parser.parse_args()
+
+    rng = random.Random(SEED)
+    root = Path(__file__).resolve().parent.parent
+
+    # groups of (slots, files)
+    groups = []
+    slots = random_slots(rng)
+    files = []
+    for number in range(FILES):
+        slot_number = rng.randrange(4)
+        data = random_file(rng, slots[slot_number])
+        files.append(FileSpec(0x100 + number, slot_number, data, random_chunks(rng, data)))
+    groups.append((slots, files))
+    for name in CASES:
+        case_slots, case_files = load_case(root / "cases" / name)
+        groups.append((case_slots, case_files))
+
+    script = []
+    expected = []
+    seq = FIRST_SEQ
+    ours = 0
+    window_user = {}                  # our window -> index of the command that last used it
+    our_seqs = []
+    heads = [0, 0, 0]
+    for slots, files in groups:
+        script.append("W")
+        script += schema_lines(slots)
+        for spec in files:
+            for data, command, words in file_chunks(spec, slots[spec.slot], spec.slot):
+                mine = rng.random() < OURS
+
+                # windows are reused after their command ends, and tail entry
+                # seq mod 16 after the lane of seq - 15 has read it
+                barrier = sum(1 for earlier in our_seqs if earlier <= seq - 15)
+                if mine:
+                    window = 2 * LANE + ours % 2
+                    barrier = max(barrier, window_user.get(window, -1) + 1)
+                else:
+                    window = rng.choice([w for w in range(8) if w // 2 != LANE])
+                words_count = (len(data) + 7) // 8
+                script.append(f"C {seq & 0xFFFF:x} {window:x} {words_count:x} {barrier:x} {seq:x}")
+                padded = data + bytes(-len(data) % 8)
+                script += [f"{int.from_bytes(padded[i:i + 8], 'little'):016x}"
+                           for i in range(0, len(padded), 8)]
+                if mine:
+                    packed = lane_command(seq, window, **command)
+                    script.append(f"K {packed:x} {seq:x} {command['head']:x}")
+                    expected += [f"{word:036x} {mask:036x} {seq & 0xFFFF:x}" for word, mask in words]
+                    window_user[window] = ours
+                    our_seqs.append(seq)
+                    heads[command["head"]] += 1
+                    ours += 1
+                seq += 1
+
+    if arguments.plant:
+        index = len(expected) // 2
+        word, mask, where = expected[index].split()
+        expected[index] = f"{int(word, 16) ^ (1 << 100):036x} {int(mask, 16) | (1 << 100):036x} {where}"
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "script.txt").write_text("\n".join(script) + "\n")
+    (arguments.out / "expected.hex").write_text("\n".join(expected) + "\n")
+    print(f"{seq - FIRST_SEQ} chunks, {ours} for the lane, heads none/tail/skip {heads}, "
+          f"{len(expected)} queue words")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

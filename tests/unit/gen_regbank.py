@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_regbank.py : QSPI register transfers and expected reads
+# ============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+ID, VERSION, CONTROL, STATUS, ERROR, IRQ_ENABLE = 0x0000, 0x0001, 0x0002, 0x0003, 0x0004, 0x0005
+SLOT_ENABLE, LAST_ABORT, LAST_LOST, LINK_STATE = 0x0006, 0x0007, 0x0008, 0x0009
+COUNTER = 0x0010
+
+# levels the bench drives on the regbank inputs
+STATUS_VALUE     = 0xA5
+LAST_ABORT_VALUE = 0x0123_0A07
+LAST_LOST_VALUE  = 0x0456_0D02
+LINK_STATE_VALUE = 0x0010_0018
+SLOT_BUSY        = 0x2
+COUNTER_VALUES   = [0x1000_0000 + 0x0101_0101 * index for index in range(16)]
+
+EVENTS = {"abort": 0, "lost": 1, "link_lost": 2, "bad_ack": 5}
+
+
+def slot_address(slot):
+    return 0x0100 + 0x200 * slot
+
+
+def column_address(slot, column):
+    return 0x0200 + 0x200 * slot + column
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out", type=Path)
+    parser.add_argument("--plant", action="store_true", help="corrupt one expected read")
+    arguments = parser.parse_args()
+
+    script = []
+
+    def write(address, data):
+        script.append(f"W {address:04x} {data:08x}")
+
+    def read(address, expect):
+        script.append(f"R {address:04x} {expect:08x}")
+
+    def pulses(name, count):
+        script.append(f"P {name} {count}")
+
+    # reset values and constant registers
+    read(ID, 0x4353_5631)
+    read(VERSION, 0x0001_0000)
+    read(CONTROL, 0)
+    read(ERROR, 0)
+    read(IRQ_ENABLE, 0)
+    read(LAST_ABORT, LAST_ABORT_VALUE)
+    read(LAST_LOST, LAST_LOST_VALUE)
+    read(LINK_STATE, LINK_STATE_VALUE)
+    read(STATUS, STATUS_VALUE)
+    script.append("I 0")
+
+    # read and write back to back
+    write(IRQ_ENABLE, 0x15)
+    read(IRQ_ENABLE, 0x15)
+    write(IRQ_ENABLE, 0x2A)
+    read(IRQ_ENABLE, 0x2A)
+    write(IRQ_ENABLE, 0x3F)
+    read(IRQ_ENABLE, 0x3F)
+
+    # write strobes: each bit its own pulse, and CONTROL reads zero
+    write(CONTROL, 1 << 0)
+    pulses("rx", 1)
+    write(CONTROL, 1 << 1)
+    pulses("tx", 1)
+    write(CONTROL, 1 << 2)
+    pulses("core", 1)
+    write(CONTROL, (1 << 0) | (1 << 2))
+    pulses("rx", 2)
+    pulses("core", 2)
+    pulses("tx", 1)
+    read(CONTROL, 0)
+    pulses("ctrl", 0)
+
+    # sticky errors, write one to clear, interrupt
+    script.append("I 0")
+    for name in ("abort", "lost", "link_lost", "bad_ack"):
+        script.append(f"E {name}")
+    read(ERROR, 0x27)
+    script.append("I 1")
+    write(ERROR, 0x05)
+    read(ERROR, 0x22)
+    script.append("I 1")
+    write(ERROR, 0x00)
+    read(ERROR, 0x22)
+    write(IRQ_ENABLE, 0x01)
+    script.append("I 0")
+    write(IRQ_ENABLE, 0x20)
+    script.append("I 1")
+    write(ERROR, 0x3F)
+    read(ERROR, 0x00)
+    script.append("I 0")
+
+    # slot enables and schema writes
+    write(SLOT_ENABLE, 0x5)
+    pulses("slot", 1)
+    read(SLOT_ENABLE, (SLOT_BUSY << 8) | 0x5)
+    write(slot_address(1), 0x0001_0003)
+    pulses("schema", 1)
+    script.append(f"Q {slot_address(1):04x} 00010003")
+    write(column_address(1, 2), 0xA2)
+    script.append(f"Q {column_address(1, 2):04x} 000000a2")
+    script.append("S refuse")
+    write(column_address(3, 255), 0x80)
+    pulses("schema", 3)
+    read(ERROR, 0x08)
+    script.append("S accept")
+    script.append("L refuse")
+    write(SLOT_ENABLE, 0xF)
+    read(ERROR, 0x18)
+    script.append("L accept")
+    write(ERROR, 0x18)
+    read(ERROR, 0x00)
+
+    # counters come from the snapshot
+    write(CONTROL, 1 << 8)
+    pulses("snap", 1)
+    for index in range(11):
+        read(COUNTER + index, COUNTER_VALUES[index])
+
+    # transfers cut by CS_N rising have no effect
+    for nibbles in (1, 2, 5, 6, 9, 13):
+        script.append(f"C {IRQ_ENABLE:04x} 0000000c {nibbles}")
+        read(IRQ_ENABLE, 0x20)
+    script.append(f"C {CONTROL:04x} 00000002 13")
+    pulses("tx", 1)
+    script.append(f"D {ID:04x} 7")
+    read(ID, 0x4353_5631)
+    pulses("writes", 0)
+
+    # a ctrl reset ends a transfer without effect and restores reset values
+    script.append(f"Z {IRQ_ENABLE:04x} 00000011 9")
+    read(IRQ_ENABLE, 0)
+    read(ERROR, 0)
+    write(IRQ_ENABLE, 0x07)
+    read(IRQ_ENABLE, 0x07)
+    write(CONTROL, 1 << 3)
+    pulses("ctrl", 1)
+
+    if arguments.plant:
+        for index, line in enumerate(script):
+            if line.startswith("R 0005"):
+                fields = line.split()
+                fields[2] = f"{int(fields[2], 16) ^ 0x40:08x}"
+                script[index] = " ".join(fields)
+                break
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "script.txt").write_text("\n".join(script) + "\n")
+    levels = [STATUS_VALUE, LAST_ABORT_VALUE, LAST_LOST_VALUE, LINK_STATE_VALUE, SLOT_BUSY]
+    (arguments.out / "levels.hex").write_text("".join(f"{value:08x}\n" for value in levels + COUNTER_VALUES))
+    print(f"{len(script)} steps")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,321 @@
+// ============================================================================
+// tb_parse_lane.sv : parse lane against model queue words
+// ============================================================================
+
+module tb_parse_lane;
+  import csv_pkg::*;
+
+  localparam int LANE        = 1;
+  localparam int MAX_REPORTS = 10;
+  localparam int COMMIT_WAIT = 8;          // core cycles from the last window write to the command
+  localparam int STALL_LIMIT = 50000;      // core cycles without progress
+
+  logic clk = 1'b0;
+  logic rx_clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5.5 clk = ~clk;
+  always #4 rx_clk = ~rx_clk;
+
+  // ---------------------------------------------------------------- device
+  win_write_t   win_write = '0;
+  logic         cmd_valid = 1'b0;
+  lane_cmd_t    cmd = '0;
+  logic         cmd_ready;
+  logic         tail_done;
+  logic [15:0]  tail_done_seq;
+  logic         window_done;
+  logic [2:0]   window_done_index;
+  logic         schema_write = 1'b0;
+  logic [1:0]   schema_slot = '0;
+  logic [7:0]   schema_column = '0;
+  lane_column_t schema_data = '0;
+  slot_info_t   slot_info [SLOTS];
+  logic         queue_valid;
+  qword_t       queue_data;
+  logic         queue_pop = 1'b0;
+
+  parse_lane #(.LANE(LANE)) dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .rx_clk            (rx_clk),
+    .win_write         (win_write),
+    .cmd_valid         (cmd_valid),
+    .cmd               (cmd),
+    .cmd_ready         (cmd_ready),
+    .tail_done         (tail_done),
+    .tail_done_seq     (tail_done_seq),
+    .window_done       (window_done),
+    .window_done_index (window_done_index),
+    .schema_write      (schema_write),
+    .schema_slot       (schema_slot),
+    .schema_column     (schema_column),
+    .schema_data       (schema_data),
+    .slot_info         (slot_info),
+    .queue_valid       (queue_valid),
+    .queue_data        (queue_data),
+    .queue_pop         (queue_pop)
+  );
+
+  // ---------------------------------------------------------------- reporting
+  int checks = 0;
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= MAX_REPORTS) $display("FAIL %s", text);
+  endtask
+
+  function automatic string word_text(input qword_t word);
+    return $sformatf("kind %0d column %0d length %0d extra %0d data %032h", word.kind, word.column,
+                     word.length, word.extra, word.data);
+  endfunction
+
+  // ---------------------------------------------------------------- expected words
+  logic [143:0] want_words [$];
+  logic [143:0] want_masks [$];
+  int           want_seqs [$];
+
+  task automatic load_expected(input string path);
+    int fd, count, seq;
+    logic [143:0] word, mask;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("FAIL cannot open %s", path);
+      $finish;
+    end
+    while (!$feof(fd)) begin
+      count = $fscanf(fd, "%h %h %h\n", word, mask, seq);
+      if (count == 3) begin
+        want_words.push_back(word);
+        want_masks.push_back(mask);
+        want_seqs.push_back(seq);
+      end else if (count > 0 || !$feof(fd)) begin
+        $display("FAIL unparsed line %0d in %s", want_words.size() + 1, path);
+        $finish;
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // ---------------------------------------------------------------- queue monitor
+  // Pops follow a fixed pseudo-random pattern with long pauses, so the
+  // queue fills and the lane stalls now and then.
+  int     popped = 0;
+  int     chunk_ends = 0;
+  int     word_in_chunk = 0;
+  longint core_cycle = 0;
+  longint progress_cycle = 0;
+  logic [31:0] pattern = 32'h1234_5678;
+
+  always @(negedge clk) begin
+    pattern = pattern * 32'd1103515245 + 32'd12345;
+    if (core_cycle % 6000 < 1500) queue_pop = 1'b0;
+    else                          queue_pop = pattern[20:18] != 3'd0;
+  end
+
+  always @(posedge clk) begin
+    core_cycle++;
+    if (rst_n && queue_valid && queue_pop) begin
+      progress_cycle = core_cycle;
+      if (popped >= want_words.size()) begin
+        fail($sformatf("unexpected queue word %s", word_text(queue_data)));
+      end else begin
+        checks++;
+        if (((queue_data ^ want_words[popped]) & want_masks[popped]) != 0)
+          fail($sformatf("chunk seq %0h word %0d: got %s, want %s", want_seqs[popped], word_in_chunk,
+                         word_text(queue_data), word_text(want_words[popped])));
+      end
+      popped++;
+      word_in_chunk++;
+      if (queue_data.kind == QW_CHUNK_END) begin
+        chunk_ends++;
+        word_in_chunk = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- release monitor
+  int window_due [$];
+  int tail_due [$];
+  int windows_done = 0;
+  int tails_done = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && window_done) begin
+      progress_cycle = core_cycle;
+      checks++;
+      if (window_due.size() == 0)
+        fail($sformatf("window_done for window %0d without a command", window_done_index));
+      else if (window_done_index != window_due.pop_front())
+        fail($sformatf("command %0d: window_done names window %0d", windows_done, window_done_index));
+      windows_done++;
+    end
+    if (rst_n && tail_done) begin
+      checks++;
+      if (tail_due.size() == 0)
+        fail($sformatf("tail_done for seq %0h without a tail command", tail_done_seq));
+      else if (tail_done_seq != 16'(tail_due.pop_front()))
+        fail($sformatf("tail_done names seq %0h out of order", tail_done_seq));
+      tails_done++;
+    end
+  end
+
+  task automatic wait_for(input int done, input string reason);
+    while (windows_done < done) begin
+      @(posedge clk);
+      if (core_cycle - progress_cycle > STALL_LIMIT) begin
+        fail($sformatf("stalled %0d cycles waiting for %s: %0d of %0d windows done, %0d of %0d words",
+                       STALL_LIMIT, reason, windows_done, done, popped, want_words.size()));
+        $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
+        $finish;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- script
+  string folder;
+  int    script;
+  int    issued = 0;
+  int    chunks = 0;
+
+  task automatic write_chunk(input int seq, input int window, input int count);
+    string line;
+    logic [63:0] data;
+    for (int word = 0; word < count; word++) begin
+      if ($fgets(line, script) == 0 || $sscanf(line, "%h", data) != 1) begin
+        $display("FAIL script ends inside chunk %0h", seq);
+        $finish;
+      end
+      @(negedge rx_clk);
+      win_write.en         = 1'b1;
+      win_write.window     = 3'(window);
+      win_write.word       = 11'(word);
+      win_write.tail_entry = 4'(seq);
+      win_write.data       = data;
+    end
+    @(negedge rx_clk);
+    win_write = '0;
+  endtask
+
+  task automatic issue(input logic [107:0] packed_command, input int head);
+    lane_cmd_t command;
+    command = lane_cmd_t'(packed_command);
+    repeat (COMMIT_WAIT) @(negedge clk);
+    cmd_valid = 1'b1;
+    cmd = command;
+    do @(posedge clk); while (!cmd_ready);
+    @(negedge clk);
+    cmd_valid = 1'b0;
+    cmd = '0;
+    window_due.push_back(command.window);
+    if (head == HEAD_TAIL) tail_due.push_back(int'(command.seq - 16'd1));
+    issued++;
+  endtask
+
+  task automatic run_script(input string path);
+    string line, kind;
+    int a, b, c, d, e;
+    logic [107:0] packed_command;
+    script = $fopen(path, "r");
+    if (script == 0) begin
+      $display("FAIL cannot open %s", path);
+      $finish;
+    end
+    while ($fgets(line, script) != 0) begin
+      case (line.substr(0, 0))
+        "W": begin
+          wait_for(issued, "the queue to drain before a schema change");
+          while (chunk_ends < issued) begin
+            @(posedge clk);
+            if (core_cycle - progress_cycle > STALL_LIMIT) begin
+              fail($sformatf("stalled with %0d of %0d chunk ends popped", chunk_ends, issued));
+              $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
+              $finish;
+            end
+          end
+        end
+        "S": begin
+          if ($sscanf(line, "%s %h %h %h", kind, a, b, c) != 4) begin
+            $display("FAIL unparsed script line: %s", line);
+            $finish;
+          end
+          @(negedge clk);
+          schema_write  = 1'b1;
+          schema_slot   = 2'(a);
+          schema_column = 8'(b);
+          schema_data   = lane_column_t'(13'(c));
+          @(negedge clk);
+          schema_write  = 1'b0;
+        end
+        "I": begin
+          if ($sscanf(line, "%s %h %h %h %h", kind, a, b, c, d) != 5) begin
+            $display("FAIL unparsed script line: %s", line);
+            $finish;
+          end
+          slot_info[a] = '{in_columns: 9'(b), out_columns: 6'(c), header: d[0]};
+        end
+        "C": begin
+          if ($sscanf(line, "%s %h %h %h %h %h", kind, a, b, c, d, e) != 6) begin
+            $display("FAIL unparsed script line: %s", line);
+            $finish;
+          end
+          wait_for(d, "a window or tail entry");
+          write_chunk(a, b, c);
+          chunks++;
+        end
+        "K": begin
+          if ($sscanf(line, "%s %h %h %h", kind, packed_command, a, b) != 4) begin
+            $display("FAIL unparsed script line: %s", line);
+            $finish;
+          end
+          issue(packed_command, b);
+        end
+        default: begin
+          $display("FAIL unparsed script line: %s", line);
+          $finish;
+        end
+      endcase
+    end
+    $fclose(script);
+  endtask
+
+  // ---------------------------------------------------------------- main
+  initial begin
+    foreach (slot_info[s]) slot_info[s] = '0;
+    if ($bits(lane_cmd_t) != 108 || $bits(qword_t) != 144) begin
+      $display("FAIL lane_cmd_t is %0d bits and qword_t %0d, the script assumes 108 and 144",
+               $bits(lane_cmd_t), $bits(qword_t));
+      $finish;
+    end
+    if (!$value$plusargs("data=%s", folder)) begin
+      $display("FAIL no +data= argument");
+      $finish;
+    end
+    load_expected({folder, "/expected.hex"});
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    progress_cycle = core_cycle;
+
+    run_script({folder, "/script.txt"});
+    wait_for(issued, "the last windows");
+    while (popped < want_words.size()) begin
+      @(posedge clk);
+      if (core_cycle - progress_cycle > STALL_LIMIT) begin
+        fail($sformatf("stalled with %0d of %0d queue words popped", popped, want_words.size()));
+        break;
+      end
+    end
+    repeat (200) @(posedge clk);
+
+    if (tail_due.size() != 0) fail($sformatf("%0d tail_done pulses missing", tail_due.size()));
+    if (popped != want_words.size()) fail($sformatf("%0d queue words, want %0d", popped, want_words.size()));
+    $display("INFO %0d chunks written, %0d commands, %0d tails read, %0d core cycles",
+             chunks, issued, tails_done, core_cycle);
+    $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
+    $finish;
+  end
+
+endmodule

@@ -31,7 +31,8 @@ unit:
 	$(PYTHON) tests/unit/run.py
 
 tb-smoke:
-	$(PYTHON) tb/run.py --smoke
+	$(PYTHON) tb/run.py --jobs 6
+	$(PYTHON) tb/run.py --icarus
 
 mutants:
 	$(PYTHON) tests/mutation/run.py
@@ -42,8 +43,7 @@ model:
 
 release: seeds
 	$(MAKE) GRADE=8 timing-report
-	$(PYTHON) tb/run.py --full
-	$(PYTHON) tb/run.py --coverage
+	$(PYTHON) tb/run.py --list full --jobs 8
 
 clean:
 	rm -rf $(BUILD)/*

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import hashlib
 import os
 import re
@@ -286,6 +287,7 @@ def main():
     parser.add_argument("--icarus", action="store_true", help="four-state run under Icarus Verilog")
     parser.add_argument("--scenarios", default=str(TB / "scenarios.txt"))
     parser.add_argument("--wall", type=int, default=900, help="wall-clock limit per run, seconds")
+    parser.add_argument("--jobs", type=int, default=1, help="runs side by side")
     options = parser.parse_args()
 
     try:
@@ -314,14 +316,22 @@ def main():
     print(f"build {simulator} {'loopback' if options.loopback else 'device'}: "
           f"{'ok' if binary else error} ({time.time() - started:.0f} s)", flush=True)
 
-    passed = failed = 0
-    for run in runs:
+    def attempt(run):
         started = time.time()
         if binary is None:
             ok, reason, found = False, f"cannot start: {error}", {}
         else:
             ok, reason, found = run_one(run, simulator, binary, options.wall, options.icarus)
-        wall = time.time() - started
+        return ok, reason, found, time.time() - started
+
+    # vectors are made once per case before runs go side by side
+    for case in sorted({r["case"] for r in runs}):
+        make_vectors(case)
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        results = list(pool.map(attempt, runs))
+    for run, (ok, reason, found, wall) in zip(runs, results):
         shown = " ".join(f"{k}={found[k]}" for k in ("sim_time_us", "input_MBps", "relock_us") if k in found)
         print(f"{'PASS' if ok else 'FAIL'} {run['name']:<28} {run['case']:<20} {wall:6.1f} s  {shown}  {reason}".rstrip(),
               flush=True)

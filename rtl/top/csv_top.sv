@@ -313,7 +313,9 @@ module csv_top
     if (!core_rst_n) core_ready_core <= 1'b0;
     else             core_ready_core <= 1'b1;
 
-  resolver u_resolver (
+  resolver #(
+    .CORE_MHZ           (CORE_75MHZ ? 75 : 90)
+  ) u_resolver (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .por_n              (core_por_n),

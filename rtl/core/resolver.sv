@@ -1,0 +1,674 @@
+// ============================================================================
+// resolver.sv : window list, file state, quote carry and chunk dispatch
+// ============================================================================
+
+module resolver
+  import csv_pkg::*;
+#(
+  parameter int CORE_MHZ = 90
+) (
+  input  logic           clk,               // core_clk
+  input  logic           rst_n,             // core reset (logic that a core reset clears)
+  input  logic           por_n,             // power-up only, for state kept through a core reset
+  input  logic           stop_request,      // core stop: hold kept state before the core reset
+
+  // descriptors from rx
+  input  logic           desc_valid,
+  input  rx_desc_t       desc,
+  output logic           desc_pop,
+
+  // window grants to rx
+  output logic           grant_valid,
+  output logic [2:0]     grant_window,
+  input  logic           grant_full,
+
+  // lanes
+  output logic [LANES-1:0] cmd_valid,
+  output lane_cmd_t      cmd,               // shared, qualified by cmd_valid
+  input  logic [LANES-1:0] cmd_ready,
+  input  logic [LANES-1:0] tail_done,
+  input  logic [15:0]    tail_done_seq [LANES],
+  input  logic [LANES-1:0] window_done,
+  input  logic [2:0]     window_done_index [LANES],
+
+  // release order to the packer
+  output logic           order_valid,
+  output order_t         order_data,
+  input  logic           order_ready,
+
+  // link state
+  output logic [15:0]    expected,          // E, committed chunks
+  output logic [15:0]    limit,             // L
+  output logic           file_open,
+  output logic [15:0]    open_file,
+  output logic [1:0]     open_slot,
+
+  // slots
+  input  logic [3:0]     slot_enable,
+  output logic [3:0]     slot_busy,
+
+  // rx reset sequence
+  input  logic           rx_reset_command,  // pulse from ctrl
+  input  logic           link_lost,         // pulse from the heartbeat monitor
+  input  logic           rx_clock_present,
+  output logic           rx_stop_request,
+  input  logic           rx_stopped,
+  output logic           rx_reset,          // asserts the rx reset and the core halves of rx crossings
+
+  // counters
+  output logic [31:0]    chunks_committed,
+  output logic [31:0]    chunks_aborted,
+  output logic [31:0]    bytes_committed,
+  output logic [31:0]    link_losses
+);
+
+  // ---------------------------------------------------------------- constants
+  localparam int ORDER_LOG2    = 6;
+  localparam int ORDER_DEPTH   = 1 << ORDER_LOG2;
+  localparam int LIST_LOG2     = 7;
+  localparam int LIST_DEPTH    = 1 << LIST_LOG2;
+  localparam int STOP_TIMEOUT  = CORE_MHZ;       // 1 us
+  localparam int DRAIN_QUIET   = 8;
+  localparam int HOLD_CYCLES   = 64;
+  localparam int SETTLE_CYCLES = 8;
+
+  typedef enum logic [1:0] {
+    WIN_FREE,
+    WIN_GRANTED,
+    WIN_BUSY
+  } window_state_t;
+
+  // Where the field still open at the last committed chunk's end starts
+  typedef enum logic [1:0] {
+    FIELD_NEXT,                 // byte 0 of the next chunk
+    FIELD_LAST,                 // in the last committed chunk, at field_offset
+    FIELD_OLDER                 // in an earlier chunk
+  } field_start_t;
+
+  typedef enum logic [2:0] {
+    RX_RUN,
+    RX_STOP,
+    RX_DRAIN,
+    RX_ABORT,
+    RX_HOLD,
+    RX_SETTLE
+  } rx_state_t;
+
+  typedef enum logic [1:0] {
+    WALK_START,
+    WALK_FETCH,
+    WALK_PUSH,
+    WALK_DONE
+  } walk_state_t;
+
+  // Order queue entry, the fields of order_t that carry information
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [1:0]  lane;
+    logic [1:0]  slot;
+    logic        first;
+    logic        last;
+    logic [3:0]  reason;
+    logic [15:0] seq;
+    logic [15:0] file;
+  } order_entry_t;
+
+  typedef struct packed {
+    logic [15:0] file;
+    logic [1:0]  slot;
+  } list_entry_t;
+
+  // ---------------------------------------------------------------- run control
+  // Kept registers are written only while running and not stopping, so the
+  // asynchronous core reset never meets one of them in the middle of a write.
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) running <= 1'b0;
+    else        running <= 1'b1;
+
+  wire kept_write = running && !stop_request;
+
+  // ---------------------------------------------------------------- state declarations
+  rx_state_t          rx_state;
+  logic [9:0]         rx_timer;
+  abort_reason_t      rx_cause;
+  logic               rx_pending;
+  abort_reason_t      rx_pending_cause;
+  walk_state_t        walk_state;
+  logic [LIST_LOG2:0] walk_pointer;
+  list_entry_t        walk_entry;
+
+  window_state_t      window_state [WINDOWS];
+  logic [TAIL_ENTRIES-1:0] tail_busy;
+  logic [1:0]         grant_lane;
+
+  logic               field_quote;
+  logic [8:0]         field_column;
+  field_start_t       field_start;
+  logic [13:0]        field_offset;
+  logic [13:0]        last_length_m1;
+
+  logic [15:0]        expected_count;
+  logic [15:0]        limit_value;
+  logic               started_valid;
+  logic [15:0]        started_seq;
+  logic [15:0]        started_file;
+  logic [1:0]         started_slot;
+  logic [3:0]         mark_mask;
+
+  logic               order_push;
+  order_entry_t       order_new;
+  logic               order_room;
+  wire                order_pop  = order_valid && order_ready;
+
+  logic [LIST_LOG2:0] list_head;
+  logic [LIST_LOG2:0] list_tail;
+  logic [LIST_LOG2:0] slot_files [SLOTS];
+  logic               list_room;
+  wire                walk_active = (walk_state != WALK_DONE);
+
+  // ---------------------------------------------------------------- descriptor stage
+  logic       d_valid;
+  rx_desc_t   d;
+  logic       d_take;
+  logic       process_enable;
+
+  assign process_enable = kept_write && !walk_active &&
+                          (rx_state == RX_RUN || rx_state == RX_STOP || rx_state == RX_DRAIN);
+
+  assign desc_pop = process_enable && desc_valid && (!d_valid || d_take);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        d_valid <= 1'b0;
+    else if (desc_pop) d_valid <= 1'b1;
+    else if (d_take)   d_valid <= 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        d <= '0;
+    else if (desc_pop) d <= desc;
+
+  // ---------------------------------------------------------------- lane command
+  chunk_header_t  h;
+  entry_summary_t s;
+  logic           q_in;
+  logic [8:0]     column_in;
+  field_start_t   start_in;
+  head_mode_t     head;
+  logic [9:0]     column_sum;
+  logic [8:0]     column_out;
+  logic [14:0]    end_offset;
+  logic [1:0]     lane;
+  logic           cmd_free;
+  logic           is_start, is_commit, is_abort, is_mark;
+  logic           lose_open;
+  logic           commit_take;
+  logic           abort_take;
+
+  assign h         = d.header;
+  assign is_start  = d_valid && d.kind == DESC_START;
+  assign is_commit = d_valid && d.kind == DESC_COMMIT;
+  assign is_abort  = d_valid && d.kind == DESC_ABORT;
+  assign is_mark   = d_valid && d.kind == DESC_MARK;
+  assign lane      = d.window[2:1];
+
+  assign q_in      = h.first ? 1'b0 : field_quote;
+  assign column_in = h.first ? 9'd0 : field_column;
+  assign start_in  = field_start_t'(h.first ? FIELD_NEXT : field_start);
+  assign s         = q_in ? d.summary.q1 : d.summary.q0;
+
+  // A field that starts in the last committed chunk can be rebuilt from
+  // its tail entry only within TAIL_REACH bytes of that chunk's end.
+  always_comb begin
+    case (start_in)
+      FIELD_NEXT: head = HEAD_NONE;
+      FIELD_LAST: head = head_mode_t'(({1'b0, field_offset} + 15'(TAIL_REACH) > {1'b0, last_length_m1})
+                                      ? HEAD_TAIL : HEAD_SKIP);
+      default:    head = HEAD_SKIP;
+    endcase
+  end
+
+  assign column_sum = {1'b0, column_in} + {1'b0, s.commas};
+  assign column_out = s.saw_lf ? s.commas : (column_sum[9] ? 9'd511 : column_sum[8:0]);
+
+  always_comb begin
+    if (h.last)            end_offset = {1'b0, h.length_m1} + 15'd1;
+    else if (s.has_delim)  end_offset = {1'b0, s.last_delim} + 15'd1;
+    else                   end_offset = '0;
+  end
+
+  assign cmd_free    = ~|(cmd_valid & ~cmd_ready);
+  assign lose_open   = is_commit && h.first && file_open;
+  assign commit_take = process_enable && is_commit && !lose_open && cmd_free && order_room &&
+                       (!h.first || list_room);
+  assign abort_take  = process_enable && is_abort && order_room;
+  assign d_take      = commit_take || abort_take || (process_enable && (is_start || is_mark));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cmd_valid <= '0;
+      cmd       <= '0;
+    end else begin
+      cmd_valid <= cmd_valid & ~cmd_ready;
+      if (commit_take) begin
+        cmd_valid            <= '0;
+        cmd_valid[lane]      <= 1'b1;
+        cmd.seq              <= h.seq;
+        cmd.window           <= d.window;
+        cmd.length_m1        <= h.length_m1;
+        cmd.first            <= h.first;
+        cmd.last             <= h.last;
+        cmd.file             <= h.file;
+        cmd.slot             <= h.slot;
+        cmd.head             <= head;
+        cmd.head_offset      <= h.first ? 14'd0 : field_offset;
+        cmd.prev_length_m1   <= h.first ? 14'd0 : last_length_m1;
+        cmd.q_start          <= q_in;
+        cmd.column           <= column_in;
+        cmd.end_offset       <= end_offset;
+      end
+    end
+
+  // ---------------------------------------------------------------- committed file state
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      file_open      <= 1'b0;
+      open_file      <= '0;
+      open_slot      <= '0;
+      field_quote    <= 1'b0;
+      field_column   <= '0;
+      field_start    <= FIELD_NEXT;
+      field_offset   <= '0;
+      last_length_m1 <= '0;
+    end else if (process_enable && lose_open && order_room) begin
+      file_open <= 1'b0;
+    end else if (commit_take) begin
+      file_open      <= !h.last;
+      open_file      <= h.file;
+      open_slot      <= h.slot;
+      field_quote    <= q_in ^ d.summary.parity;
+      field_column   <= column_out;
+      last_length_m1 <= h.length_m1;
+      if (s.has_delim) begin
+        field_start  <= field_start_t'((s.last_delim == h.length_m1) ? FIELD_NEXT : FIELD_LAST);
+        field_offset <= s.last_delim + 14'd1;
+      end else begin
+        field_start  <= field_start_t'((start_in == FIELD_NEXT) ? FIELD_LAST : FIELD_OLDER);
+        field_offset <= '0;
+      end
+    end
+
+  // ---------------------------------------------------------------- windows and grants
+  logic [LANES-1:0] lane_has_free;
+  logic [2:0]       free_window [LANES];
+  logic             grant_found;
+  logic [1:0]       grant_pick;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_has_free[l] = window_state[2*l] == WIN_FREE || window_state[2*l+1] == WIN_FREE;
+      free_window[l]   = (window_state[2*l] == WIN_FREE) ? 3'(2*l) : 3'(2*l+1);
+    end
+    grant_found = 1'b0;
+    grant_pick  = grant_lane;
+    for (int k = LANES - 1; k >= 0; k--)
+      if (lane_has_free[2'(grant_lane + 2'(k))]) begin
+        grant_found = 1'b1;
+        grant_pick  = 2'(grant_lane + 2'(k));
+      end
+  end
+
+  assign grant_valid  = kept_write && rx_state == RX_RUN && grant_found && !grant_full;
+  assign grant_window = free_window[grant_pick];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) grant_lane <= '0;
+    else if (grant_valid) grant_lane <= grant_pick + 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int w = 0; w < WINDOWS; w++) window_state[w] <= WIN_FREE;
+    end else begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (rx_state == RX_ABORT && window_state[w] == WIN_GRANTED)
+          window_state[w] <= WIN_FREE;
+        if (grant_valid && grant_window == 3'(w))
+          window_state[w] <= WIN_GRANTED;
+        if (commit_take && d.window == 3'(w))
+          window_state[w] <= WIN_BUSY;
+        for (int l = 0; l < LANES; l++)
+          if (window_done[l] && window_done_index[l] == 3'(w))
+            window_state[w] <= WIN_FREE;
+      end
+    end
+
+  // ---------------------------------------------------------------- tail entries
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) tail_busy <= '0;
+    else begin
+      for (int l = 0; l < LANES; l++)
+        if (tail_done[l]) tail_busy[tail_done_seq[l][3:0]] <= 1'b0;
+      if (commit_take && head != HEAD_TAIL)
+        tail_busy[4'(h.seq[3:0] - 4'd1)] <= 1'b0;
+      if (commit_take && !h.last)
+        tail_busy[h.seq[3:0]] <= 1'b1;
+    end
+
+  // ---------------------------------------------------------------- send limit
+  // W, T and E are sampled together and L is formed a cycle later, so L
+  // always belongs to one consistent state and can lag but never lead.
+  logic [3:0]  count_windows;
+  logic [3:0]  count_tails;
+  logic [7:0]  tail_ahead;
+  logic [3:0]  snap_windows;
+  logic [3:0]  snap_tails;
+  logic [15:0] snap_expected;
+  logic        snap_valid;
+
+  always_comb begin
+    count_windows = '0;
+    for (int w = 0; w < WINDOWS; w++)
+      if (window_state[w] != WIN_BUSY) count_windows = count_windows + 4'd1;
+
+    tail_ahead  = 8'({tail_busy, tail_busy} >> expected_count[3:0]);
+    count_tails = 4'd8;
+    for (int i = 7; i >= 0; i--)
+      if (tail_ahead[i]) count_tails = 4'(i);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      snap_windows  <= '0;
+      snap_tails    <= '0;
+      snap_expected <= '0;
+      snap_valid    <= 1'b0;
+    end else begin
+      snap_windows  <= count_windows;
+      snap_tails    <= count_tails;
+      snap_expected <= expected_count;
+      snap_valid    <= running;
+    end
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) limit_value <= '0;
+    else if (kept_write && snap_valid)
+      limit_value <= snap_expected + 16'((snap_windows < snap_tails) ? snap_windows : snap_tails);
+
+  // ---------------------------------------------------------------- kept chunk state
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) expected_count <= '0;
+    else if (kept_write && commit_take) expected_count <= expected_count + 16'd1;
+
+  // A started chunk is remembered through a core reset so that the reset
+  // can report it with ABORT.
+  logic rx_abort_push;
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) begin
+      started_valid <= 1'b0;
+      started_seq   <= '0;
+      started_file  <= '0;
+      started_slot  <= '0;
+    end else if (kept_write) begin
+      if (process_enable && is_start) begin
+        started_valid <= 1'b1;
+        started_seq   <= h.seq;
+        started_file  <= h.file;
+        started_slot  <= h.slot;
+      end else if (commit_take || abort_take || rx_abort_push) begin
+        started_valid <= 1'b0;
+      end
+    end
+
+  assign expected = expected_count;
+  assign limit    = limit_value;
+
+  // ---------------------------------------------------------------- files in flight
+  // Files leave in the order they enter, because FILE_END and FILE_LOST are
+  // written in file order, so the list is a queue. Its head moves only on an
+  // order pop, which a stopped packer never gives.
+  list_entry_t list_memory [LIST_DEPTH];
+  wire         list_insert = commit_take && h.first;
+  wire         list_remove = order_pop && (order_data.kind == ORD_FILE_LOST ||
+                                           (order_data.kind == ORD_CHUNK && order_data.last));
+
+  always_ff @(posedge clk)
+    if (list_insert) list_memory[list_tail[LIST_LOG2-1:0]] <= {h.file, h.slot};
+
+  always_ff @(posedge clk)
+    walk_entry <= list_memory[walk_pointer[LIST_LOG2-1:0]];
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) begin
+      list_head <= '0;
+      list_tail <= '0;
+      for (int k = 0; k < SLOTS; k++) slot_files[k] <= '0;
+    end else begin
+      if (list_remove) list_head <= list_head + 1'b1;
+      if (list_insert) list_tail <= list_tail + 1'b1;
+      for (int k = 0; k < SLOTS; k++) begin
+        case ({list_insert && h.slot == 2'(k), list_remove && order_data.slot == 2'(k)})
+          2'b10:   slot_files[k] <= slot_files[k] + 1'b1;
+          2'b01:   slot_files[k] <= slot_files[k] - 1'b1;
+          default: ;
+        endcase
+      end
+    end
+
+  // Report every file in flight as lost after a core reset
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      walk_state   <= WALK_START;
+      walk_pointer <= '0;
+    end else begin
+      case (walk_state)
+        WALK_START:
+          if (running) begin
+            walk_pointer <= list_head;
+            walk_state   <= WALK_FETCH;
+          end
+        WALK_FETCH:
+          walk_state <= walk_state_t'((walk_pointer == list_tail) ? WALK_DONE : WALK_PUSH);
+        WALK_PUSH:
+          if (order_room) begin
+            walk_pointer <= walk_pointer + 1'b1;
+            walk_state   <= WALK_FETCH;
+          end
+        default: ;
+      endcase
+    end
+
+  // ---------------------------------------------------------------- rx reset sequence
+  assign rx_abort_push = rx_state == RX_ABORT && kept_write && !walk_active &&
+                         started_valid && order_room;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rx_state         <= RX_ABORT;
+      rx_timer         <= '0;
+      rx_cause         <= AB_CORE;
+      rx_reset         <= 1'b1;
+      rx_stop_request  <= 1'b0;
+      rx_pending       <= 1'b0;
+      rx_pending_cause <= AB_LINK;
+    end else begin
+      case (rx_state)
+        RX_RUN:
+          if (kept_write && (link_lost || rx_reset_command || rx_pending)) begin
+            rx_state        <= RX_STOP;
+            rx_timer        <= '0;
+            rx_cause        <= abort_reason_t'(link_lost ? AB_LINK : rx_reset_command ? AB_RX_RESET
+                                                                                  : rx_pending_cause);
+            rx_stop_request <= 1'b1;
+            rx_pending      <= 1'b0;
+          end
+        RX_STOP: begin
+          rx_timer <= rx_timer + 1'b1;
+          if (rx_stopped || rx_timer == 10'(STOP_TIMEOUT - 1)) begin
+            rx_state <= RX_DRAIN;
+            rx_timer <= '0;
+          end
+        end
+        // The stopped flag and the descriptor write pointer cross on separate
+        // synchronizers, so the FIFO counts as drained only after it has been
+        // seen empty for a few cycles.
+        RX_DRAIN:
+          if (desc_valid || d_valid) rx_timer <= '0;
+          else if (rx_timer != 10'(DRAIN_QUIET - 1)) rx_timer <= rx_timer + 1'b1;
+          else begin
+            rx_state        <= RX_ABORT;
+            rx_reset        <= 1'b1;
+            rx_stop_request <= 1'b0;
+          end
+        RX_ABORT:
+          if (kept_write && !walk_active && (!started_valid || order_room)) begin
+            rx_state <= RX_HOLD;
+            rx_timer <= '0;
+          end
+        // The reload values must settle through their crossing before the
+        // release, so the hold restarts whenever the slot enables move.
+        RX_HOLD:
+          if (slot_enable != mark_mask) rx_timer <= '0;
+          else if (rx_timer != 10'(HOLD_CYCLES)) rx_timer <= rx_timer + 1'b1;
+          else if (rx_clock_present && kept_write) begin
+            rx_state <= RX_SETTLE;
+            rx_timer <= '0;
+            rx_reset <= 1'b0;
+          end
+        // A loss or command after the release starts a new sequence, because
+        // the receiver is already running again.
+        default: begin
+          rx_timer <= rx_timer + 1'b1;
+          if (rx_timer == 10'(SETTLE_CYCLES - 1)) rx_state <= RX_RUN;
+          if (link_lost || rx_reset_command) begin
+            rx_pending       <= 1'b1;
+            rx_pending_cause <= abort_reason_t'(link_lost ? AB_LINK : AB_RX_RESET);
+          end
+        end
+      endcase
+    end
+
+  // ---------------------------------------------------------------- slot use
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) mark_mask <= '1;
+    else if (rx_state == RX_ABORT || rx_state == RX_HOLD) mark_mask <= slot_enable;
+    else if (process_enable && is_mark) mark_mask <= d.mark;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) slot_busy <= '1;
+    else
+      for (int k = 0; k < SLOTS; k++)
+        slot_busy[k] <= mark_mask[k] || slot_files[k] != '0 ||
+                        (file_open && open_slot == 2'(k)) ||
+                        (started_valid && started_slot == 2'(k));
+
+  // ---------------------------------------------------------------- order queue
+  always_comb begin
+    order_push = 1'b0;
+    order_new  = '0;
+    if (walk_state == WALK_PUSH && order_room) begin
+      order_push       = 1'b1;
+      order_new.kind   = 2'(ORD_FILE_LOST);
+      order_new.slot   = walk_entry.slot;
+      order_new.reason = 4'(AB_CORE);
+      order_new.file   = walk_entry.file;
+    end else if (rx_abort_push) begin
+      order_push       = 1'b1;
+      order_new.kind   = 2'(ORD_ABORT);
+      order_new.slot   = started_slot;
+      order_new.reason = 4'(rx_cause);
+      order_new.seq    = started_seq;
+      order_new.file   = started_file;
+    end else if (process_enable && lose_open && order_room) begin
+      order_push       = 1'b1;
+      order_new.kind   = 2'(ORD_FILE_LOST);
+      order_new.slot   = open_slot;
+      order_new.reason = 4'(AB_NEW_FILE);
+      order_new.file   = open_file;
+    end else if (commit_take) begin
+      order_push       = 1'b1;
+      order_new.kind   = 2'(ORD_CHUNK);
+      order_new.lane   = lane;
+      order_new.slot   = h.slot;
+      order_new.first  = h.first;
+      order_new.last   = h.last;
+      order_new.seq    = h.seq;
+      order_new.file   = h.file;
+    end else if (abort_take) begin
+      order_push       = 1'b1;
+      order_new.kind   = 2'(ORD_ABORT);
+      order_new.slot   = h.slot;
+      order_new.reason = 4'(d.reason);
+      order_new.seq    = h.seq;
+      order_new.file   = h.file;
+    end
+  end
+
+  // New entries are registered before the queue write, and the room flags
+  // are registered too, so they keep a margin for the entries in flight.
+  order_entry_t        order_memory [ORDER_DEPTH];
+  logic [ORDER_LOG2:0] order_write;
+  logic [ORDER_LOG2:0] order_read;
+  order_entry_t        order_head;
+  logic                order_pending;
+  order_entry_t        order_staged;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      order_pending <= 1'b0;
+      order_staged  <= '0;
+    end else begin
+      order_pending <= order_push;
+      order_staged  <= order_new;
+    end
+
+  always_ff @(posedge clk)
+    if (order_pending) order_memory[order_write[ORDER_LOG2-1:0]] <= order_staged;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read  <= '0;
+      order_room  <= 1'b0;
+      list_room   <= 1'b0;
+    end else begin
+      if (order_pending) order_write <= order_write + 1'b1;
+      if (order_pop)     order_read  <= order_read + 1'b1;
+      order_room <= (order_write - order_read) <= (ORDER_LOG2+1)'(ORDER_DEPTH - 4);
+      list_room  <= (list_tail - list_head) <= (LIST_LOG2+1)'(LIST_DEPTH - 2);
+    end
+
+  assign order_head  = order_memory[order_read[ORDER_LOG2-1:0]];
+  assign order_valid = (order_write != order_read);
+
+  always_comb begin
+    order_data        = '0;
+    order_data.kind   = order_kind_t'({2'b00, order_head.kind});
+    order_data.lane   = order_head.lane;
+    order_data.slot   = order_head.slot;
+    order_data.first  = order_head.first;
+    order_data.last   = order_head.last;
+    order_data.reason = {4'b0, order_head.reason};
+    order_data.seq    = order_head.seq;
+    order_data.file   = order_head.file;
+  end
+
+  // ---------------------------------------------------------------- counters
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      chunks_committed <= '0;
+      chunks_aborted   <= '0;
+      bytes_committed  <= '0;
+      link_losses      <= '0;
+    end else begin
+      if (commit_take) begin
+        chunks_committed <= chunks_committed + 1'b1;
+        bytes_committed  <= bytes_committed + 32'(h.length_m1) + 32'd1;
+      end
+      if (order_push && order_new.kind == 2'(ORD_ABORT))
+        chunks_aborted <= chunks_aborted + 1'b1;
+      if (link_lost)
+        link_losses <= link_losses + 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,1047 @@
+// ============================================================================
+// link_rx.sv : inbound alignment, framing, acceptance and window writes
+// ============================================================================
+
+module link_rx
+  import csv_pkg::*;
+(
+  input  logic           clk,               // rx_clk, 125 MHz
+  input  logic           rst_n,             // rx reset, released in rx_clk
+
+  // gearing
+  input  logic [63:0]    raw,               // IDDRX2F outputs, pair p in 4p+3:4p, bit 4p earliest
+  output logic [15:0]    delay_move,        // DELAYF controls
+  output logic [15:0]    delay_direction,
+  output logic [15:0]    delay_load,
+
+  // link state
+  output logic           aligned,
+  output logic           peer_aligned,      // far side sent TRAIN_LOCKED, idle or a frame
+  output logic [15:0]    ack_offset,        // R from the last good trailer or idle word
+  output logic           ack_locked,
+  output logic           ack_resend,        // resend toggle as received
+  output logic           framing_lost,      // pulse: alignment lost
+
+  // values loaded while in reset and updated while running
+  input  logic [15:0]    reload_expected,   // E, taken while rst_n is low
+  input  logic           reload_file_open,
+  input  logic [15:0]    reload_file,
+  input  logic [1:0]     reload_slot,
+  input  logic [15:0]    limit,             // L
+  input  logic [3:0]     slot_enable,
+  input  logic           slot_enable_update,// pulse: slot_enable changed, answer with DESC_MARK
+  input  logic           core_ready,
+
+  // stop before a commanded reset
+  input  logic           stop_request,
+  output logic           stopped,
+
+  // window grants from the core
+  input  logic           grant_valid,
+  input  logic [2:0]     grant_window,
+  output logic           grant_pop,
+
+  // chunk data
+  output win_write_t     win_write,
+
+  // descriptors to the core
+  output logic           desc_valid,
+  output rx_desc_t       desc,
+  input  logic           desc_full,
+
+  // counters
+  output logic [31:0]    crc_errors
+);
+
+  localparam int PAIRS = 16;
+  localparam int TAPS  = 128;
+
+  localparam logic [63:0] TRAIN_WORD  [4] = '{64'h5555_5555_5555_5555, 64'h3333_3333_3333_3333,
+                                              64'hFFFF_FFFF_FFFF_FFFF, 64'h0000_0000_0000_0000};
+  localparam logic [63:0] LOCKED_WORD [4] = '{64'hAAAA_AAAA_AAAA_AAAA, 64'hCCCC_CCCC_CCCC_CCCC,
+                                              64'h0000_0000_0000_0000, 64'hFFFF_FFFF_FFFF_FFFF};
+
+  // ==========================================================================
+  // CRC-32 matrices
+  // ==========================================================================
+
+  function automatic logic [31:0] crc_advance(input logic [31:0] state, input logic [63:0] data);
+    logic feedback;
+    for (int i = 0; i < 64; i++) begin
+      feedback = state[0] ^ data[i];
+      state    = state >> 1;
+      if (feedback) state = state ^ 32'hEDB8_8320;
+    end
+    return state;
+  endfunction
+
+  function automatic logic [31:0][31:0] state_masks();
+    logic [31:0][31:0] masks;
+    logic [31:0]       column;
+    for (int b = 0; b < 32; b++) begin
+      column = crc_advance(32'(1) << b, 64'd0);
+      for (int o = 0; o < 32; o++) masks[o][b] = column[o];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [31:0][63:0] data_masks();
+    logic [31:0][63:0] masks;
+    logic [31:0]       column;
+    for (int b = 0; b < 64; b++) begin
+      column = crc_advance(32'd0, 64'(1) << b);
+      for (int o = 0; o < 32; o++) masks[o][b] = column[o];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][31:0] STATE_MASK = state_masks();
+  localparam logic [31:0][63:0] DATA_MASK  = data_masks();
+  localparam logic [31:0]       CRC_START  = crc_advance(32'hFFFF_FFFF, 64'd0);
+
+  // ==========================================================================
+  // Bit and word slip
+  // ==========================================================================
+
+  // history[p][19:16] is the newest nibble and bit i of it is older than
+  // bit i+1. A pair is delayed by 4 * slip_words + slip_bits bit times.
+  logic [63:0] raw_q;
+  logic [19:0] history    [PAIRS];
+  logic [3:0]  nibble     [PAIRS][3];
+  logic [1:0]  slip_bits  [PAIRS];
+  logic [1:0]  slip_words [PAIRS];      // 0 to 2
+  logic [63:0] word_a;
+  logic        valid_a;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      raw_q  <= '0;
+      word_a <= '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        history[p] <= '0;
+        nibble[p]  <= '{default: '0};
+      end
+    end else begin
+      raw_q <= raw;
+      for (int p = 0; p < PAIRS; p++) begin
+        logic [3:0] shifted [4];
+        for (int b = 0; b < 4; b++)
+          shifted[b] = history[p][16 - b +: 4];
+        history[p]   <= {raw_q[4*p +: 4], history[p][19:4]};
+        nibble[p][0] <= shifted[slip_bits[p]];
+        for (int k = 1; k < 3; k++)
+          nibble[p][k] <= nibble[p][k-1];
+        word_a[4*p +: 4] <= slip_words[p][1] ? nibble[p][2] : nibble[p][{1'b0, slip_words[p][0]}];
+      end
+    end
+
+  // ==========================================================================
+  // Training
+  // ==========================================================================
+
+  typedef enum logic [3:0] {
+    TR_LOAD, TR_SCAN, TR_PICK, TR_CENTRE_LOAD, TR_CENTRE_MOVE, TR_PHASE,
+    TR_MAX, TR_SLIP, TR_SYNC, TR_VERIFY, TR_ALIGNED
+  } train_state_t;
+
+  localparam int TAP_CYCLES    = 96;      // per tap: settle, 64 words, runs, move
+  localparam int MEASURE_START = 8;
+  localparam int MEASURE_END   = 72;
+  localparam int MIN_EYE       = 4;       // taps
+
+  // Eye runs of every pair, updated one pair a cycle by rotating the ring
+  // past a single update unit. Entry p is back at position p after 16 steps.
+  typedef struct packed {
+    logic [7:0] run_length;
+    logic [7:0] best_length;
+    logic [6:0] best_tap;                 // end of the widest run, then its centre
+  } eye_t;
+
+  train_state_t train_state;
+  logic [6:0]   tick;
+  logic [6:0]   tap;
+  logic [6:0]   moves;
+  logic [4:0]   step;
+  logic [3:0]   arrival_q;
+  logic signed [4:0] lag_q;
+  logic signed [5:0] target;
+  logic [8:0]   verify_count;
+  logic [1:0]   verify_index;
+  logic signed [4:0] max_lag;
+  logic         too_far;
+  logic         framing_event;
+  logic [3:0]   train_match;              // word k of either training sequence
+
+  logic [PAIRS-1:0] nibble_bad, word_start, tap_error, tap_good, tap_same, phase_found, centred;
+  logic [7:0]   window_sig     [PAIRS];
+  logic [7:0]   signature      [PAIRS];
+  logic [7:0]   last_signature [PAIRS];
+  logic [3:0]   arrival        [PAIRS];    // bit time of training word 0, modulo 16
+  eye_t         eye            [PAIRS];
+
+  // An 8-bit window tells all 16 rotations of the pattern apart once it is
+  // complemented to start with 0, which also hides a TRAIN to TRAIN_LOCKED
+  // change. Between two training periods a bit repeats or flips with that
+  // change, and a flip may start part way through a nibble, so only a
+  // change pattern with more than one edge counts as an error.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_check
+    logic [7:0] window;
+    logic [3:0] change;
+    assign window        = history[p][11:4];
+    assign window_sig[p] = window[0] ? ~window : window;
+    assign change        = history[p][19:16] ^ history[p][3:0];
+    assign nibble_bad[p] = !(change inside {4'b0000, 4'b1111, 4'b0001, 4'b0011,
+                                             4'b0111, 4'b1000, 4'b1100, 4'b1110});
+    assign word_start[p] = {nibble[p][0], nibble[p][1]} inside {
+                             {TRAIN_PATTERN[7:4], TRAIN_PATTERN[3:0]},
+                             {~TRAIN_PATTERN[7:4], ~TRAIN_PATTERN[3:0]}};
+  end
+
+  function automatic logic signed [4:0] lag_of(input logic [3:0] arrival_p, input logic [3:0] arrival_0);
+    logic [3:0] difference;
+    difference = arrival_p - arrival_0;
+    return 5'(signed'(difference));
+  endfunction
+
+  function automatic eye_t eye_update(input eye_t current, input logic good, input logic same,
+                                      input logic [6:0] tap_now);
+    eye_t       next;
+    logic       extend, better;
+    logic [7:0] length;
+    // compared with the old length to keep a single carry chain
+    extend = current.run_length != 0 && same;
+    length = extend ? current.run_length + 8'd1 : 8'd1;
+    better = extend ? current.run_length >= current.best_length : current.best_length == 0;
+    next   = current;
+    next.run_length = good ? length : 8'd0;
+    if (good && better) begin
+      next.best_length = length;
+      next.best_tap    = tap_now;
+    end
+    return next;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      train_state  <= TR_LOAD;
+      tick         <= '0;
+      tap          <= '0;
+      moves        <= '0;
+      step         <= '0;
+      arrival_q    <= '0;
+      lag_q        <= '0;
+      target       <= '0;
+      verify_count <= '0;
+      verify_index <= '0;
+      max_lag      <= '0;
+      too_far      <= 1'b0;
+      aligned      <= 1'b0;
+      delay_load   <= '1;
+      delay_move   <= '0;
+      tap_error    <= '0;
+      tap_good     <= '0;
+      tap_same     <= '0;
+      phase_found  <= '0;
+      centred      <= '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        slip_bits[p]      <= '0;
+        slip_words[p]     <= '0;
+        signature[p]      <= '0;
+        last_signature[p] <= '0;
+        arrival[p]        <= '0;
+        eye[p]            <= '0;
+      end
+    end else begin
+      tick <= (tick == 7'(TAP_CYCLES - 1)) ? 7'd0 : tick + 7'd1;
+
+      // lag of pair step[3:0], ready two cycles later
+      arrival_q <= arrival[step[3:0]];
+      lag_q     <= lag_of(arrival_q, arrival[0]);
+
+      case (train_state)
+        // taps to zero
+        TR_LOAD: begin
+          aligned    <= 1'b0;
+          delay_load <= '1;
+          delay_move <= '0;
+          if (tick == 7'(TAP_CYCLES - 1)) begin
+            delay_load  <= '0;
+            tap         <= '0;
+            train_state <= TR_SCAN;
+          end
+        end
+
+        // eye scan, all pairs measured together
+        TR_SCAN: begin
+          if (tick == 7'(MEASURE_START)) begin
+            tap_error <= '0;
+            for (int p = 0; p < PAIRS; p++) signature[p] <= window_sig[p];
+          end else if (tick > 7'(MEASURE_START) && tick < 7'(MEASURE_END)) begin
+            tap_error <= tap_error | nibble_bad;
+          end else if (tick == 7'(MEASURE_END)) begin
+            for (int p = 0; p < PAIRS; p++) begin
+              tap_good[p]       <= !tap_error[p] && !nibble_bad[p] && window_sig[p] == signature[p];
+              tap_same[p]       <= signature[p] == last_signature[p];
+              last_signature[p] <= signature[p];
+            end
+          end else if (tick > 7'(MEASURE_END) && tick <= 7'(MEASURE_END + PAIRS)) begin
+            for (int p = 0; p < PAIRS - 1; p++) eye[p] <= eye[p+1];
+            eye[PAIRS-1] <= eye_update(tap == 0 ? '0 : eye[0], tap_good[0], tap_same[0], tap);
+            tap_good <= {tap_good[0], tap_good[PAIRS-1:1]};
+            tap_same <= {tap_same[0], tap_same[PAIRS-1:1]};
+          end
+
+          // MOVE falls as tick 95 starts, nine cycles before the next measurement
+          delay_move <= (tick == 7'd92 || tick == 7'd93) && tap != 7'(TAPS - 1) ? '1 : '0;
+          if (tick == 7'(TAP_CYCLES - 1)) begin
+            if (tap == 7'(TAPS - 1)) begin
+              step        <= '0;
+              too_far     <= 1'b0;
+              train_state <= TR_PICK;
+            end else begin
+              tap <= tap + 7'd1;
+            end
+          end
+        end
+
+        // eye centres, then taps back to zero
+        TR_PICK: begin
+          eye_t entry;
+          entry = eye[0];
+          entry.best_tap = entry.best_tap - 7'((entry.best_length - 8'd1) >> 1);
+          for (int p = 0; p < PAIRS - 1; p++) eye[p] <= eye[p+1];
+          eye[PAIRS-1] <= entry;
+          if (eye[0].best_length < 8'(MIN_EYE)) too_far <= 1'b1;
+          step <= step + 5'd1;
+          if (step == 5'(PAIRS - 1)) begin
+            step        <= '0;
+            train_state <= TR_CENTRE_LOAD;
+          end
+        end
+
+        TR_CENTRE_LOAD: begin
+          delay_load <= too_far ? '0 : '1;
+          step       <= step + 5'd1;
+          if (too_far) begin
+            train_state <= TR_LOAD;
+          end else if (step == 5'd7) begin
+            delay_load  <= '0;
+            step        <= '0;
+            moves       <= '0;
+            for (int p = 0; p < PAIRS; p++) centred[p] <= eye[p].best_tap == 7'd0;
+            train_state <= TR_CENTRE_MOVE;
+          end
+        end
+
+        // one MOVE pulse every four cycles until each pair reaches its centre
+        TR_CENTRE_MOVE: begin
+          step <= {3'd0, step[1:0] + 2'd1};
+          for (int p = 0; p < PAIRS; p++) begin
+            delay_move[p] <= step[1:0] < 2'd2 && !centred[p];
+            if (step[1:0] == 2'd3 && eye[p].best_tap == moves + 7'd1) centred[p] <= 1'b1;
+          end
+          if (step[1:0] == 2'd3) moves <= moves + 7'd1;
+          if (&centred) begin
+            delay_move  <= '0;
+            step        <= '0;
+            phase_found <= '0;
+            train_state <= TR_PHASE;
+          end
+        end
+
+        // Word 0 of the training sequence, tried at each bit slip for eight
+        // cycles. The tick phase where it shows gives the pair's arrival.
+        TR_PHASE: begin
+          step <= step + 5'd1;
+          for (int p = 0; p < PAIRS; p++) begin
+            slip_bits[p] <= step[4:3];
+            if (step[2:0] >= 3'd4 && word_start[p] && !phase_found[p]) begin
+              phase_found[p] <= 1'b1;
+              arrival[p]     <= {tick[1:0], 2'b00} - 4'(step[4:3]);
+            end
+          end
+          if (step == 5'd31) begin
+            max_lag     <= -5'sd8;
+            train_state <= TR_MAX;
+          end
+        end
+
+        // latest pair relative to pair 0, two cycles behind the pair count
+        TR_MAX: begin
+          step <= step + 5'd1;
+          if (step >= 5'd2 && lag_q > max_lag) max_lag <= lag_q;
+          if (!(&phase_found)) begin
+            train_state <= TR_LOAD;
+          end else if (step == 5'(PAIRS + 1)) begin
+            step        <= '0;
+            train_state <= TR_SLIP;
+          end
+        end
+
+        // every pair delayed to the word boundary of the latest one
+        TR_SLIP: begin
+          logic signed [5:0] delay;
+          step   <= step + 5'd1;
+          target <= 6'(max_lag) + 6'({4'd0, 2'(-arrival[0] - 4'(max_lag))});
+          delay  = target - 6'(lag_q);
+          if (step >= 5'd2) begin
+            for (int p = 0; p < PAIRS; p++)
+              if (step == 5'(p + 2)) begin
+                slip_bits[p]  <= delay[1:0];
+                slip_words[p] <= delay[3:2];
+              end
+            if (delay > 6'sd11) too_far <= 1'b1;
+          end
+          if (step == 5'(PAIRS + 1)) begin
+            step        <= '0;
+            train_state <= TR_SYNC;
+          end
+        end
+
+        // 256 training words on every pair
+        TR_SYNC: begin
+          step <= step + 5'd1;
+          if (too_far) begin
+            train_state <= TR_LOAD;
+          end else if (step >= 5'd6 && train_match[0]) begin
+            verify_index <= 2'd1;
+            verify_count <= '0;
+            train_state  <= TR_VERIFY;
+          end else if (step == 5'd20) begin
+            train_state <= TR_LOAD;
+          end
+        end
+
+        TR_VERIFY: begin
+          if (train_match[verify_index]) begin
+            verify_index <= verify_index + 2'd1;
+            verify_count <= verify_count + 9'd1;
+            if (verify_count == 9'd255) begin
+              aligned     <= 1'b1;
+              train_state <= TR_ALIGNED;
+            end
+          end else begin
+            train_state <= TR_LOAD;
+          end
+        end
+
+        TR_ALIGNED: begin
+          if (framing_event) begin
+            aligned     <= 1'b0;
+            train_state <= TR_LOAD;
+          end
+        end
+
+        default: train_state <= TR_LOAD;
+      endcase
+    end
+
+  assign delay_direction = '0;
+  assign valid_a         = aligned;
+
+  // ==========================================================================
+  // Word kinds and frame boundaries
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    K_NONE, K_OUTSIDE, K_HEADER, K_PAYLOAD, K_TRAILER
+  } word_kind_t;
+
+  typedef enum logic [1:0] {F_OUTSIDE, F_PAYLOAD, F_TRAILER} frame_state_t;
+
+  // ---------------------------------------------------------------- word classes
+  // Registered before the frame logic because the 64-bit compares and
+  // their routing take most of a cycle on their own.
+  logic        is_header, is_idle, is_train, is_locked, is_training;
+  logic [63:0] word_s;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_s      <= '0;
+      is_header   <= 1'b0;
+      is_idle     <= 1'b0;
+      is_train    <= 1'b0;
+      is_locked   <= 1'b0;
+      is_training <= 1'b0;
+      train_match <= '0;
+    end else begin
+      word_s      <= word_a;
+      is_header   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(FRAME_WORDS);
+      is_idle     <= word_a[63:24] == {MARK_IDLE, 32'd0} && word_a[5:0] == '0;
+      is_train    <= word_a == TRAIN_WORD[0] || word_a == TRAIN_WORD[1];
+      is_locked   <= word_a == LOCKED_WORD[0] || word_a == LOCKED_WORD[1];
+      is_training <= word_a == TRAIN_WORD[0] || word_a == TRAIN_WORD[1] || word_a == LOCKED_WORD[0]
+                     || word_a == LOCKED_WORD[1] || word_a == '0 || word_a == '1;
+      for (int k = 0; k < 4; k++)
+        train_match[k] <= word_a == TRAIN_WORD[k] || word_a == LOCKED_WORD[k];
+    end
+
+  frame_state_t frame_state;
+  logic [5:0]   frame_left;
+  logic [1:0]   bad_words;
+  word_kind_t   kind_b;
+  logic [63:0]  word_b;
+  logic         idle_b, lost_b;
+  logic [31:0]  crc_data_b;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      frame_state   <= F_OUTSIDE;
+      frame_left    <= '0;
+      bad_words     <= '0;
+      framing_event <= 1'b0;
+      peer_aligned  <= 1'b0;
+      kind_b        <= K_NONE;
+      word_b        <= '0;
+      idle_b        <= 1'b0;
+      lost_b        <= 1'b0;
+      crc_data_b    <= '0;
+    end else begin
+      word_kind_t kind;
+      logic       lost;
+
+      kind = K_NONE;
+      lost = 1'b0;
+      if (!valid_a) begin
+        frame_state <= F_OUTSIDE;
+        bad_words   <= '0;
+        peer_aligned <= 1'b0;
+      end else begin
+        case (frame_state)
+          F_OUTSIDE: begin
+            kind = K_OUTSIDE;
+            if (is_header) begin
+              kind        = K_HEADER;
+              frame_left  <= word_s[55:50];
+              frame_state <= F_PAYLOAD;
+            end
+            if (is_header || is_idle || is_training) begin
+              bad_words <= '0;
+            end else begin
+              bad_words <= bad_words + 2'd1;
+              if (bad_words == 2'd3) lost = 1'b1;
+            end
+            if (is_locked || is_idle || is_header) peer_aligned <= 1'b1;
+            else if (is_train)                     peer_aligned <= 1'b0;
+          end
+          F_PAYLOAD: begin
+            kind = K_PAYLOAD;
+            frame_left <= frame_left - 6'd1;
+            if (frame_left == 0) frame_state <= F_TRAILER;
+          end
+          default: begin
+            kind = K_TRAILER;
+            frame_state <= F_OUTSIDE;
+          end
+        endcase
+      end
+
+      framing_event <= lost;
+      kind_b        <= kind;
+      word_b        <= word_s;
+      idle_b        <= is_idle;
+      lost_b        <= lost;
+      for (int o = 0; o < 32; o++)
+        crc_data_b[o] <= ^(word_s & DATA_MASK[o]);
+    end
+
+  assign framing_lost = framing_event;
+
+  // ==========================================================================
+  // CRC
+  // ==========================================================================
+
+  // Only the state half of the CRC is in the loop. The data half was taken
+  // a cycle earlier.
+  logic [31:0] crc_state;
+  word_kind_t  kind_c;
+  logic [63:0] word_c;
+  logic        idle_c, lost_c, crc_good_c;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      crc_state  <= '1;
+      kind_c     <= K_NONE;
+      word_c     <= '0;
+      idle_c     <= 1'b0;
+      lost_c     <= 1'b0;
+      crc_good_c <= 1'b0;
+    end else begin
+      logic [31:0] advanced;
+      for (int o = 0; o < 32; o++)
+        advanced[o] = ^(crc_state & STATE_MASK[o]);
+      if (kind_b == K_HEADER)       crc_state <= CRC_START ^ crc_data_b;
+      else if (kind_b == K_PAYLOAD) crc_state <= advanced ^ crc_data_b;
+
+      kind_c     <= kind_b;
+      word_c     <= word_b;
+      idle_c     <= idle_b;
+      lost_c     <= lost_b;
+      crc_good_c <= ~crc_state == word_b[63:32] && word_b[31:24] == MARK_EOF;
+    end
+
+  // ==========================================================================
+  // Chunk acceptance
+  // ==========================================================================
+
+  typedef enum logic [1:0] {M_NONE, M_ACCEPT, M_DISCARD} chunk_mode_t;
+
+  localparam int QUEUE_DEPTH = 16;
+  localparam int EVENT_STAGES = 5;        // matches the scanner latency
+
+  chunk_mode_t   mode;
+  chunk_header_t chunk;
+  logic [2:0]    chunk_window;
+  logic [11:0]   chunk_words;             // 1 to 2048
+  logic [11:0]   chunk_received;          // words announced by the chunk's frames so far
+  logic [11:0]   write_index;
+  logic [11:0]   write_left;               // chunk words not yet written
+  logic          index_ok, index_last;     // write_left above 0, equal to 1
+  logic          stop_q;
+  logic [1:0]    new_events_q;
+  logic          frame_write, frame_length_bad, frame_completes;
+  logic          held_valid;
+  logic [2:0]    held_window;
+  logic          stopping, mark_pending;
+  logic [4:0]    occupancy;               // events generated and not yet in the FIFO
+  logic [15:0]   limit_q;
+
+  logic [15:0]   expected;
+  logic          file_open;
+  logic [15:0]   open_file;
+  logic [1:0]    open_slot;
+  logic [3:0]    slot_mask;
+
+  logic          deferred_valid;
+  rx_desc_t      deferred;
+
+  // ---------------------------------------------------------------- header checks
+  // Taken a cycle ahead from the word behind the chunk stage. A commit in
+  // the cycle between changes E and the open file, so both outcomes are
+  // kept and the chunk stage picks one. The other inputs cannot change in
+  // that cycle, or only towards a safe answer (L never decreases).
+  chunk_header_t header_b, header_c;
+  logic [6:0]    frame_words_b;
+  logic [11:0]   header_words_b, header_words_c;
+  logic [11:0]   remaining;
+  logic          same_fields_c, fits_c;
+  logic          more_completes_c, more_length_ok_c, new_completes_c, new_length_ok_c;
+  logic [1:0]    duplicate_c, gap_c, not_open_c, other_slot_c;
+  logic          over_limit_c, slot_off_c, core_off_c;
+  logic          committed;               // a commit in the previous cycle
+  logic          room_accept, room_event;
+  logic          same_chunk;
+
+  assign header_b       = word_b[49:0];
+  assign header_c       = word_c[49:0];
+  assign frame_words_b  = 7'(word_b[55:50]) + 7'd1;
+  assign header_words_b = 12'(header_b.length_m1[13:3]) + 12'd1;
+  assign remaining      = chunk_words - chunk_received;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      header_words_c   <= '0;
+      same_fields_c    <= 1'b0;
+      fits_c           <= 1'b0;
+      more_completes_c <= 1'b0;
+      more_length_ok_c <= 1'b0;
+      new_completes_c  <= 1'b0;
+      new_length_ok_c  <= 1'b0;
+      duplicate_c      <= '0;
+      gap_c            <= '0;
+      not_open_c       <= '0;
+      other_slot_c     <= '0;
+      over_limit_c     <= 1'b0;
+      slot_off_c       <= 1'b0;
+      core_off_c       <= 1'b0;
+      room_accept      <= 1'b0;
+      room_event       <= 1'b0;
+    end else begin
+      logic signed [15:0] to_expected, to_next, to_limit;
+      logic [15:0]        next_file;
+      logic [1:0]         next_slot;
+
+      to_expected = signed'(header_b.seq - expected);
+      to_next     = signed'(header_b.seq - expected - 16'd1);
+      to_limit    = signed'(header_b.seq - limit_q);
+      next_file   = chunk.first ? chunk.file : open_file;
+      next_slot   = chunk.first ? chunk.slot : open_slot;
+
+      header_words_c   <= header_words_b;
+      same_fields_c    <= header_b == chunk;
+      fits_c           <= 12'(frame_words_b) <= remaining;
+      more_completes_c <= 12'(frame_words_b) == remaining;
+      more_length_ok_c <= 12'(frame_words_b) == remaining
+                          || (frame_words_b == 7'(FRAME_WORDS) && remaining > 12'(FRAME_WORDS));
+      new_completes_c  <= 12'(frame_words_b) == header_words_b;
+      new_length_ok_c  <= 12'(frame_words_b) == header_words_b
+                          || (frame_words_b == 7'(FRAME_WORDS) && header_words_b > 12'(FRAME_WORDS));
+      duplicate_c      <= {to_next < 0, to_expected < 0};
+      gap_c            <= {to_next > 0, to_expected > 0};
+      over_limit_c     <= to_limit >= 0;
+      slot_off_c       <= header_b.first && !slot_mask[header_b.slot];
+      not_open_c       <= {!header_b.first && (chunk.last || header_b.file != next_file),
+                           !header_b.first && (!file_open || header_b.file != open_file)};
+      other_slot_c     <= {!header_b.first && header_b.slot != next_slot,
+                           !header_b.first && header_b.slot != open_slot};
+      core_off_c       <= !core_ready;
+
+      // The occupancy seen here lags the events by two cycles and grows by
+      // at most two a cycle, so the margins keep the queue from overflowing.
+      room_accept <= occupancy <= 5'(QUEUE_DEPTH - 8);
+      room_event  <= occupancy <= 5'(QUEUE_DEPTH - 6);
+    end
+
+  assign same_chunk = mode != M_NONE && same_fields_c && fits_c;
+
+  // decisions of this cycle
+  logic          valid_word;
+  logic          take_header, take_payload, take_trailer, take_idle;
+  logic          old_ends, accept, discard_reported;
+  abort_reason_t new_reason, trailer_reason;
+  logic          trailer_commit, trailer_abort;
+  logic          take_link, take_stop, take_mark;
+  logic          held_usable;
+  logic [2:0]    accept_window;
+  logic          write_now;
+  logic [1:0]    new_events;
+  rx_desc_t      event_first, event_second;
+  logic          event_first_valid, event_second_valid;
+
+  function automatic rx_desc_t make_desc(input desc_kind_t kind, input chunk_header_t header,
+                                         input logic [2:0] window, input abort_reason_t reason,
+                                         input logic [3:0] mark);
+    rx_desc_t d;
+    d         = '0;
+    d.kind    = kind;
+    d.header  = header;
+    d.window  = window;
+    d.reason  = reason;
+    d.mark    = mark;
+    return d;
+  endfunction
+
+  always_comb begin
+    rx_desc_t opened;
+
+    valid_word   = kind_c != K_NONE && !stopping;
+    take_header  = valid_word && kind_c == K_HEADER;
+    take_payload = valid_word && kind_c == K_PAYLOAD;
+    take_trailer = valid_word && kind_c == K_TRAILER;
+    take_idle    = valid_word && kind_c == K_OUTSIDE && idle_c;
+
+    // acceptance table order, then resources
+    old_ends    = take_header && !same_chunk && mode == M_ACCEPT;
+    held_usable = held_valid || old_ends;
+    if (duplicate_c[committed])                      new_reason = AB_DUP;
+    else if (gap_c[committed])                       new_reason = AB_GAP;
+    else if (over_limit_c)                           new_reason = AB_LIMIT;
+    else if (slot_off_c)                             new_reason = AB_SLOT_OFF;
+    else if (not_open_c[committed])                  new_reason = AB_NOT_OPEN;
+    else if (other_slot_c[committed])                new_reason = AB_SLOT;
+    else if (core_off_c)                             new_reason = AB_CORE;
+    else if (!held_usable && !grant_valid)           new_reason = AB_LIMIT;
+    else if (desc_full || !room_accept)              new_reason = AB_LIMIT;
+    else                                             new_reason = AB_NONE;
+
+    accept           = take_header && !same_chunk && new_reason == AB_NONE;
+    discard_reported = take_header && !same_chunk && new_reason != AB_NONE && room_event;
+    accept_window    = held_usable ? (held_valid ? held_window : chunk_window) : grant_window;
+    grant_pop        = accept && !held_usable;
+
+    // trailer of a frame of the accepted chunk
+    trailer_reason = !crc_good_c ? AB_CRC : AB_LENGTH;
+    trailer_abort  = take_trailer && frame_write && (!crc_good_c || frame_length_bad);
+    trailer_commit = take_trailer && frame_write && crc_good_c && !frame_length_bad && frame_completes;
+
+    // events that wait for a quiet cycle
+    take_link = kind_c == K_OUTSIDE && lost_c && !stopping && !deferred_valid;
+    take_stop = stop_q && !stopping && !take_link && !deferred_valid
+                && !(valid_word && kind_c inside {K_HEADER, K_TRAILER});
+    take_mark = mark_pending && !stopping && !take_link && !take_stop && !deferred_valid
+                && mode != M_ACCEPT && !(valid_word && kind_c inside {K_HEADER, K_TRAILER})
+                && kind_b != K_HEADER && room_event;
+
+    write_now = take_payload && !take_stop && frame_write && index_ok;
+
+    // at most two events, the second waits a cycle
+    event_first        = '0;
+    event_second       = '0;
+    event_first_valid  = 1'b0;
+    event_second_valid = 1'b0;
+    if (old_ends) begin
+      event_first       = make_desc(DESC_ABORT, chunk, chunk_window,
+                                    header_c == chunk ? AB_LENGTH : AB_FRAME, '0);
+      event_first_valid = 1'b1;
+    end
+    opened = '0;
+    if (accept || discard_reported) begin
+      opened = accept ? make_desc(DESC_START, header_c, accept_window, AB_NONE, '0)
+                      : make_desc(DESC_ABORT, header_c, '0, new_reason, '0);
+      if (old_ends) begin
+        event_second       = opened;
+        event_second_valid = 1'b1;
+      end else begin
+        event_first       = opened;
+        event_first_valid = 1'b1;
+      end
+    end
+    if (trailer_abort) begin
+      event_first       = make_desc(DESC_ABORT, chunk, chunk_window, trailer_reason, '0);
+      event_first_valid = 1'b1;
+    end
+    if (trailer_commit) begin
+      event_first       = make_desc(DESC_COMMIT, chunk, chunk_window, AB_NONE, '0);
+      event_first_valid = 1'b1;
+    end
+    if ((take_link || take_stop) && mode == M_ACCEPT) begin
+      event_first       = make_desc(DESC_ABORT, chunk, chunk_window,
+                                    take_link ? AB_LINK : (core_ready ? AB_RX_RESET : AB_CORE), '0);
+      event_first_valid = 1'b1;
+    end
+    if (take_mark) begin
+      event_first       = make_desc(DESC_MARK, '0, '0, AB_NONE, slot_enable);
+      event_first_valid = 1'b1;
+    end
+    new_events = 2'(event_first_valid) + 2'(event_second_valid);
+  end
+
+  // ---------------------------------------------------------------- chunk state
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      mode             <= M_NONE;
+      chunk            <= '0;
+      chunk_window     <= '0;
+      chunk_words      <= '0;
+      chunk_received   <= '0;
+      write_index      <= '0;
+      frame_write      <= 1'b0;
+      frame_length_bad <= 1'b0;
+      frame_completes  <= 1'b0;
+      held_valid       <= 1'b0;
+      held_window      <= '0;
+      stopping         <= 1'b0;
+      mark_pending     <= 1'b0;
+      limit_q          <= '0;
+      committed        <= 1'b0;
+      stop_q           <= 1'b0;
+      write_left       <= '0;
+      index_ok         <= 1'b0;
+      index_last       <= 1'b0;
+    end else begin
+      limit_q <= limit;
+      stop_q  <= stop_request;
+
+      if (slot_enable_update) mark_pending <= 1'b1;
+      if (take_mark)          mark_pending <= 1'b0;
+
+      committed <= trailer_commit;
+
+      if (take_header) begin
+        if (same_chunk) begin
+          chunk_received   <= chunk_received + 12'(word_c[55:50]) + 12'd1;
+          frame_write      <= mode == M_ACCEPT;
+          frame_completes  <= more_completes_c;
+          frame_length_bad <= !more_length_ok_c;
+        end else begin
+          chunk            <= header_c;
+          chunk_words      <= header_words_c;
+          chunk_received   <= 12'(word_c[55:50]) + 12'd1;
+          write_index      <= '0;
+          write_left       <= header_words_c;
+          index_ok         <= 1'b1;
+          index_last       <= header_words_c == 12'd1;
+          frame_write      <= accept;
+          frame_completes  <= new_completes_c;
+          frame_length_bad <= !new_length_ok_c;
+          mode             <= accept ? M_ACCEPT : M_DISCARD;
+          if (old_ends) begin
+            held_valid  <= 1'b1;
+            held_window <= chunk_window;
+          end
+          if (accept) begin
+            chunk_window <= accept_window;
+            held_valid   <= 1'b0;
+          end
+        end
+      end
+
+      if (write_now) begin
+        write_index <= write_index + 12'd1;
+        write_left  <= write_left - 12'd1;
+        index_ok    <= write_left != 12'd1;
+        index_last  <= write_left == 12'd2;
+      end
+
+      if (take_trailer) begin
+        frame_write <= 1'b0;
+        if (trailer_abort) begin
+          held_valid  <= 1'b1;
+          held_window <= chunk_window;
+          mode        <= chunk_received >= chunk_words ? M_NONE : M_DISCARD;
+        end else if (trailer_commit) begin
+          mode <= M_NONE;
+        end else if (mode == M_DISCARD && chunk_received >= chunk_words) begin
+          mode <= M_NONE;
+        end
+      end
+
+      if ((take_link || take_stop) && mode == M_ACCEPT) begin
+        held_valid  <= 1'b1;
+        held_window <= chunk_window;
+        mode        <= M_NONE;
+        frame_write <= 1'b0;
+      end
+      if (take_link) begin
+        mode        <= M_NONE;
+        frame_write <= 1'b0;
+      end
+      if (take_stop) begin
+        stopping    <= 1'b1;
+        mode        <= M_NONE;
+        frame_write <= 1'b0;
+      end
+    end
+
+  // ---------------------------------------------------------------- values kept over the reset
+  // Loaded on every clock while the reset is held, so the receiver starts
+  // with the core's view of E, the open file and the slot enables.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      expected  <= reload_expected;
+      file_open <= reload_file_open;
+      open_file <= reload_file;
+      open_slot <= reload_slot;
+      slot_mask <= slot_enable;
+    end else begin
+      if (trailer_commit) begin
+        expected <= expected + 16'd1;
+        if (chunk.first) begin
+          open_file <= chunk.file;
+          open_slot <= chunk.slot;
+        end
+        file_open <= !chunk.last;
+      end
+      if (take_mark) slot_mask <= slot_enable;
+    end
+
+  // ---------------------------------------------------------------- window writes
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      win_write <= '0;
+    end else begin
+      win_write.en         <= write_now;
+      win_write.window     <= chunk_window;
+      win_write.word       <= write_index[10:0];
+      win_write.tail_entry <= chunk.seq[3:0];
+      win_write.data       <= word_c;
+    end
+
+  // ---------------------------------------------------------------- scanner
+  logic           summary_valid;
+  chunk_summary_t summary, summary_q;
+
+  chunk_scanner u_scanner (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (write_now),
+    .in_first    (write_index == 0),
+    .in_last     (index_last),
+    .in_bytes    (index_last ? 4'(chunk.length_m1[2:0]) + 4'd1 : 4'd8),
+    .in_data     (word_c),
+    .out_valid   (summary_valid),
+    .out_summary (summary)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)             summary_q <= '0;
+    else if (summary_valid) summary_q <= summary;
+
+  // ==========================================================================
+  // Descriptor queue
+  // ==========================================================================
+
+  // Events wait here for the scanner, so a commit leaves with its summary
+  // and every descriptor keeps its order.
+  logic     event_valid [EVENT_STAGES];
+  rx_desc_t event_pipe  [EVENT_STAGES];
+
+  rx_desc_t   queue [QUEUE_DEPTH];
+  logic [4:0] queue_write, queue_read;
+  logic       queue_pop;
+
+  assign desc_valid = queue_write != queue_read;
+  assign desc       = queue[queue_read[3:0]];
+  assign queue_pop  = desc_valid && !desc_full;
+
+  always_ff @(posedge clk)
+    if (event_valid[EVENT_STAGES-1]) begin
+      rx_desc_t leaving;
+      leaving = event_pipe[EVENT_STAGES-1];
+      if (leaving.kind == DESC_COMMIT) leaving.summary = summary_q;
+      queue[queue_write[3:0]] <= leaving;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+      deferred       <= '0;
+      queue_write    <= '0;
+      queue_read     <= '0;
+      occupancy      <= '0;
+      new_events_q   <= '0;
+      stopped        <= 1'b0;
+      for (int s = 0; s < EVENT_STAGES; s++) begin
+        event_valid[s] <= 1'b0;
+        event_pipe[s]  <= '0;
+      end
+    end else begin
+      if (deferred_valid) begin
+        event_valid[0] <= 1'b1;
+        event_pipe[0]  <= deferred;
+      end else begin
+        event_valid[0] <= event_first_valid;
+        event_pipe[0]  <= event_first;
+      end
+      deferred_valid <= event_second_valid || (deferred_valid && event_first_valid);
+      if (event_second_valid)                     deferred <= event_second;
+      else if (deferred_valid && event_first_valid) deferred <= event_first;
+
+      for (int s = 1; s < EVENT_STAGES; s++) begin
+        event_valid[s] <= event_valid[s-1];
+        event_pipe[s]  <= event_pipe[s-1];
+      end
+
+      if (event_valid[EVENT_STAGES-1]) queue_write <= queue_write + 5'd1;
+      if (queue_pop)                   queue_read  <= queue_read + 5'd1;
+      // Counted a cycle late to keep the adder off the decision path. The
+      // room margins allow for it.
+      new_events_q <= new_events;
+      occupancy    <= occupancy + 5'(new_events_q) - 5'(queue_pop);
+      stopped      <= stopping && !deferred_valid && !event_valid[0] && !event_valid[1]
+                      && !event_valid[2] && !event_valid[3] && !event_valid[4] && !desc_valid;
+    end
+
+  // ---------------------------------------------------------------- acknowledgements
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ack_offset <= '0;
+      ack_locked <= 1'b0;
+      ack_resend <= 1'b0;
+    end else if (take_idle || (take_trailer && crc_good_c)) begin
+      ack_offset <= word_c[23:8];
+      ack_locked <= word_c[7];
+      ack_resend <= word_c[6];
+    end
+
+  // ---------------------------------------------------------------- CRC error counter
+  // Not cleared by the rx reset, so the count survives link losses. The
+  // stop before every commanded reset keeps it still while the reset lands.
+  logic [31:0] crc_count = '0;
+
+  always_ff @(posedge clk)
+    if (take_trailer && !crc_good_c) crc_count <= crc_count + 32'd1;
+
+  assign crc_errors = crc_count;
+
+endmodule

@@ -1023,12 +1023,16 @@ module link_rx
     end
 
   // ---------------------------------------------------------------- acknowledgements
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      ack_offset <= '0;
-      ack_locked <= 1'b0;
-      ack_resend <= 1'b0;
-    end else if (take_idle || (take_trailer && crc_good_c)) begin
+  // Kept through the rx reset: cleared values would cross as a false R and a
+  // false resend toggle before the first idle word after retraining.
+  initial begin
+    ack_offset = '0;
+    ack_locked = 1'b0;
+    ack_resend = 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n && (take_idle || (take_trailer && crc_good_c))) begin
       ack_offset <= word_c[23:8];
       ack_locked <= word_c[7];
       ack_resend <= word_c[6];

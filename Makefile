@@ -7,7 +7,7 @@ PYTHON   ?= python3
 BUILD    := $(ROOT)/build
 $(shell mkdir -p $(BUILD))
 
-PKG_SV   := rtl/pkg/csv_pkg.sv
+PKG_SV   := rtl/pkg/csv_pkg.sv $(filter-out rtl/pkg/csv_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_SV   := $(PKG_SV) $(filter-out $(PKG_SV),$(sort $(wildcard rtl/*/*.sv)))
 PRIM_V   := $(sort $(wildcard sim/prim/*.v))
 
@@ -20,8 +20,8 @@ docs:
 	for f in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$f /dev/null || exit 1; done
 
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module csv_top -Irtl/pkg \
-	  $(RTL_SV) $(PRIM_V) 2> $(BUILD)/lint.log || { cat $(BUILD)/lint.log; exit 1; }
+	verilator --lint-only -Wall -Wno-fatal --top-module csv_top flow/lint.vlt \
+	  $(RTL_SV) $(PRIM_V) > $(BUILD)/lint.log 2>&1 || { cat $(BUILD)/lint.log; exit 1; }
 	$(PYTHON) flow/lint_report.py $(BUILD)/lint.log
 
 model-tests:

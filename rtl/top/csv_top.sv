@@ -242,7 +242,7 @@ module csv_top
 
   always_ff @(posedge rx_clk or negedge rx_por_n)
     if (!rx_por_n)     ack_rx <= '0;
-    else if (rx_rst_n) ack_rx <= {ack_offset, ack_locked, ack_resend};
+    else               ack_rx <= {ack_offset, ack_locked, ack_resend};
 
   cdc_value #(
     .WIDTH              (18)

@@ -1,0 +1,19 @@
+// ============================================================================
+// lint.vlt : Verilator lint waivers
+// ============================================================================
+
+`verilator_config
+
+// primitive models are simulation code, not design
+lint_off -file "*/sim/prim/*"
+lint_off -rule ZERODLY -file "*/sim/prim/*"
+lint_off -rule ZERODLY -file "sim/prim/*"
+lint_off -file "sim/prim/*"
+
+// style classes the team does not enforce
+lint_off -rule TIMESCALEMOD
+lint_off -rule PINCONNECTEMPTY
+lint_off -rule UNUSEDSIGNAL
+lint_off -rule UNUSEDPARAM
+lint_off -rule DECLFILENAME
+lint_off -rule PROCASSINIT

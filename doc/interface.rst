@@ -15,21 +15,25 @@ table below lists the ports of the top level ``csv_top``.
 
 .. table:: Top-level ports
 
-   ==================  =====  =====  =================================================
-   Port                Dir    Width  Function
-   ==================  =====  =====  =================================================
-   ``osc_25m``         in     1      25 MHz oscillator, reference of PLL A and PLL B
-   ``reset_n``         in     1      board reset, active low, asynchronous
-   ``rx_clk_p/n``      in     1      forwarded receive clock, 250 MHz, LVDS
-   ``rx_data_p/n``     in     16     receive data pairs, 500 Mb/s DDR, LVDS
-   ``tx_clk_p/n``      out    1      forwarded transmit clock, 250 MHz, LVDS
-   ``tx_data_p/n``     out    16     transmit data pairs, 500 Mb/s DDR, LVDS
-   ``qspi_sck``        in     1      QSPI clock, 6.25 MHz at most
-   ``qspi_cs_n``       in     1      QSPI chip select, active low
-   ``qspi_io``         inout  4      QSPI data
-   ``irq_n``           out    1      interrupt, active low, open drain
-   ``status_led``      out    4      link up, rx trained, peer locked, error
-   ==================  =====  =====  =================================================
+   ====================  =====  =====  ==================================================
+   Port                  Dir    Width  Function
+   ====================  =====  =====  ==================================================
+   ``osc_25m``           in     1      25 MHz oscillator, reference of PLL A and PLL B
+   ``reset_n``           in     1      board reset, active low, asynchronous
+   ``rx_clk_pad``        in     1      forwarded receive clock, 250 MHz, LVDS
+   ``rx_data_pad``       in     16     receive data pairs, 500 Mb/s DDR, LVDS
+   ``tx_clk_pad``        out    1      forwarded transmit clock, 250 MHz, LVDS
+   ``tx_data_pad``       out    16     transmit data pairs, 500 Mb/s DDR, LVDS
+   ``qspi_sck``          in     1      QSPI clock, 6.25 MHz at most
+   ``qspi_cs_n``         in     1      QSPI chip select, active low
+   ``qspi_io``           inout  4      QSPI data
+   ``irq_n``             out    1      interrupt, active low, open drain
+   ``status_led``        out    4      receive clock present, receiver aligned,
+                                       bridge locked, interrupt (bits 0 to 3)
+   ====================  =====  =====  ==================================================
+
+Each LVDS pair is one port on the true ball of its pair, and the complement
+ball is taken with it.
 
 2. Link physical layer
 ======================

@@ -41,7 +41,15 @@ PLAN = [
 
 BANK_VCCIO = {6: "2.5", 3: "2.5", 2: "2.5", 0: "3.3", 1: "3.3"}
 
-REQUIRED_FREQUENCY_PORTS = {"osc_25m": 25.0, "rx_clk_pad": 250.0}
+REQUIRED_FREQUENCY = {
+    ("PORT", "osc_25m"):    25.0,
+    ("PORT", "rx_clk_pad"): 250.0,
+    ("NET",  "tx_eclk"):    250.0,
+    ("NET",  "tx_clk"):     125.0,
+    ("NET",  "rx_clk"):     125.0,
+    ("NET",  "core_clk"):   90.0,
+    ("NET",  "ctrl_clk"):   50.0,
+}
 
 
 # ---------------------------------------------------------------- LPF parser
@@ -178,9 +186,12 @@ def check(locate, iobuf, frequency, balls, netlist_ports):
         rows.append((port, pair, info["bank"], info["side"], info["pio"], info["function"] or "-",
                      io_type, extra))
 
-    for port, mhz in REQUIRED_FREQUENCY_PORTS.items():
-        if frequency.get(("PORT", port)) != mhz:
-            errors.append(f"{port}: FREQUENCY PORT {mhz} MHz missing")
+    for (kind, name), mhz in REQUIRED_FREQUENCY.items():
+        if frequency.get((kind, name)) != mhz:
+            errors.append(f"{name}: FREQUENCY {kind} {mhz} MHz missing or changed")
+    for kind, name in frequency:
+        if (kind, name) not in REQUIRED_FREQUENCY:
+            errors.append(f"{name}: FREQUENCY {kind} not in the clock plan")
     return rows, errors
 
 

@@ -1,0 +1,356 @@
+// ============================================================================
+// schema_store.sv : schema slots, write lock and lane copies
+// ============================================================================
+
+module schema_store
+  import csv_pkg::*;
+(
+  // ctrl side
+  input  logic          ctrl_clk,
+  input  logic          ctrl_rst_n,
+  input  logic          schema_write,
+  input  logic [15:0]   schema_address,
+  input  logic [31:0]   schema_wdata,
+  output logic          schema_write_done,
+  output logic          schema_write_refused,
+  input  logic [3:0]    slot_enable_request,
+  input  logic          slot_enable_write,
+  output logic          slot_enable_refused,
+  output logic [3:0]    slot_enable_ctrl,
+  output logic [3:0]    slot_busy_ctrl,
+
+  // core side: schemas and enables survive a core reset
+  input  logic          core_clk,
+  input  logic          core_por_n,
+  input  logic          core_rst_n,
+  input  logic [3:0]    slot_busy,
+  output logic [3:0]    slot_enable,
+  output logic          lane_write,
+  output logic [1:0]    lane_slot,
+  output logic [7:0]    lane_column,
+  output lane_column_t  lane_data,
+  output slot_info_t    slot_info [SLOTS]
+);
+
+  // ==========================================================================
+  // ctrl side of the request crossing
+  // ==========================================================================
+
+  // The crossing is cleared whenever either side is in reset. Each side
+  // takes the joint reset through cdc_reset and then a plain synchronizer,
+  // so the clear arrives synchronously. A request made while the core is
+  // down is refused at once.
+  logic link_reset_ctrl_n, core_up_ctrl;
+
+  cdc_reset u_link_reset_ctrl (
+    .clk    (ctrl_clk),
+    .arst_n (core_por_n & ctrl_rst_n),
+    .rst_n  (link_reset_ctrl_n)
+  );
+
+  cdc_sync u_core_up (
+    .clk   (ctrl_clk),
+    .rst_n (ctrl_rst_n),
+    .d     (link_reset_ctrl_n),
+    .q     (core_up_ctrl)
+  );
+
+  logic        request_toggle, request_busy;
+  logic        answer_toggle = 1'b0;
+  logic        answer_sync, answer_refused;
+  logic        request_enable;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+
+  cdc_sync u_answer (
+    .clk   (ctrl_clk),
+    .rst_n (ctrl_rst_n),
+    .d     (answer_toggle),
+    .q     (answer_sync)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) begin
+      request_toggle       <= 1'b0;
+      request_busy         <= 1'b0;
+      schema_write_done    <= 1'b0;
+      schema_write_refused <= 1'b0;
+      slot_enable_refused  <= 1'b0;
+    end else begin
+      schema_write_done    <= 1'b0;
+      schema_write_refused <= 1'b0;
+      slot_enable_refused  <= 1'b0;
+
+      if (!core_up_ctrl) begin
+        request_toggle       <= 1'b0;
+        request_busy         <= 1'b0;
+        schema_write_refused <= schema_write;
+        slot_enable_refused  <= slot_enable_write;
+      end else begin
+        // answer
+        if (request_busy && answer_sync == request_toggle) begin
+          request_busy         <= 1'b0;
+          schema_write_done    <= !request_enable && !answer_refused;
+          schema_write_refused <= !request_enable && answer_refused;
+          slot_enable_refused  <= request_enable && answer_refused;
+        end
+
+        // new request, or refusal while one is open
+        if (schema_write || slot_enable_write) begin
+          if (request_busy) begin
+            schema_write_refused <= schema_write;
+            slot_enable_refused  <= slot_enable_write;
+          end else begin
+            request_toggle <= !request_toggle;
+            request_busy   <= 1'b1;
+          end
+        end
+      end
+    end
+
+  // The held request has no reset, because the core side may still be
+  // writing the kept schema from it when a ctrl reset is asserted.
+  always_ff @(posedge ctrl_clk)
+    if ((schema_write || slot_enable_write) && !request_busy && core_up_ctrl) begin
+      request_enable  <= slot_enable_write;
+      request_address <= schema_address;
+      request_data    <= slot_enable_write ? {28'd0, slot_enable_request} : schema_wdata;
+    end
+
+  // ---------------------------------------------------------------- status views
+  cdc_sync #(.WIDTH(8)) u_slot_state (
+    .clk   (ctrl_clk),
+    .rst_n (ctrl_rst_n),
+    .d     ({slot_busy, slot_enable}),
+    .q     ({slot_busy_ctrl, slot_enable_ctrl})
+  );
+
+  // ==========================================================================
+  // core side
+  // ==========================================================================
+
+  // The core side has no asynchronous reset except on the enables and slot
+  // information. A reset from either side clears the request state
+  // synchronously, so no write to the kept schema memory can see its inputs
+  // change inside a setup window.
+  logic link_reset_core_n, link_up_core;
+
+  cdc_reset u_link_reset_core (
+    .clk    (core_clk),
+    .arst_n (core_por_n & ctrl_rst_n),
+    .rst_n  (link_reset_core_n)
+  );
+
+  cdc_sync u_link_up (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (link_reset_core_n),
+    .q     (link_up_core)
+  );
+
+  // The request toggle takes one flop more than the reset, so a toggle
+  // cleared by a ctrl reset never looks like a new request.
+  logic request_sync, request_late = 1'b0;
+
+  cdc_sync u_request (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (request_toggle),
+    .q     (request_sync)
+  );
+
+  always_ff @(posedge core_clk) request_late <= request_sync;
+
+  // ---------------------------------------------------------------- kept schemas
+  // Schemas start from power-up values and no reset clears them, so they
+  // always match the register bank's copy that reads return.
+  column_entry_t columns [SLOTS * IN_COLUMNS];
+  logic [8:0]    slot_in_columns [SLOTS];
+  logic          slot_header [SLOTS];
+
+  initial begin
+    for (int i = 0; i < SLOTS * IN_COLUMNS; i++) columns[i] = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_in_columns[i] = '0;
+      slot_header[i]     = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- request decode
+  typedef enum logic [2:0] {
+    IDLE,
+    COUNT,
+    CHECK,
+    COPY,
+    FINISH,
+    ANSWER
+  } state_t;
+
+  state_t      state = IDLE;
+  logic        seen_toggle = 1'b0;
+  logic        refused = 1'b0;
+  logic [3:0]  pending = '0;
+  logic [1:0]  walk_slot = '0;
+  logic [8:0]  walk_index = '0;
+  logic        read_valid = 1'b0;
+  logic [7:0]  read_index = '0;
+  logic [5:0]  projected_count = '0;
+  logic [8:0]  counted = '0;
+  logic        schema_accept = 1'b0;
+
+  logic [15:0] offset;
+  logic [1:0]  target_slot;
+  logic        target_slot_register, target_column;
+
+  assign offset               = request_address - 16'h0100;
+  assign target_slot          = offset[10:9];
+  assign target_slot_register = (offset[15:11] == '0) && (offset[8:0] == '0);
+  assign target_column        = (offset[15:11] == '0) && offset[8];
+
+  logic request_new;
+
+  assign request_new = (state == IDLE) && (request_late != seen_toggle);
+
+  // ---------------------------------------------------------------- schema writes
+  always_ff @(posedge core_clk)
+    if (schema_accept && target_column)
+      columns[{target_slot, offset[7:0]}] <= column_entry_t'(request_data[7:0]);
+
+  always_ff @(posedge core_clk)
+    if (schema_accept && target_slot_register) begin
+      slot_in_columns[target_slot] <= request_data[8:0];
+      slot_header[target_slot]     <= request_data[16];
+    end
+
+  // ---------------------------------------------------------------- column walk
+  column_entry_t read_entry;
+  logic [8:0]    walk_in_columns;
+  logic          read_inside;
+
+  assign walk_in_columns = slot_in_columns[walk_slot];
+
+  always_ff @(posedge core_clk)
+    read_entry <= columns[{walk_slot, walk_index[7:0]}];
+
+  assign read_inside = {1'b0, read_index} < walk_in_columns;
+
+  // ---------------------------------------------------------------- control
+  logic [1:0] first_pending;
+
+  always_comb begin
+    first_pending = '0;
+    for (int k = SLOTS - 1; k >= 0; k--)
+      if (pending[k]) first_pending = 2'(k);
+  end
+
+  always_ff @(posedge core_clk) begin
+    schema_accept <= 1'b0;
+    read_valid    <= 1'b0;
+    lane_write    <= 1'b0;
+
+    if (!link_up_core) begin
+      state         <= IDLE;
+      seen_toggle   <= 1'b0;
+      answer_toggle <= 1'b0;
+      refused       <= 1'b0;
+      pending       <= '0;
+    end else
+      case (state)
+        IDLE:
+          if (request_new) begin
+            seen_toggle <= request_late;
+            refused     <= 1'b0;
+            if (request_enable) begin
+              pending <= request_data[3:0] & ~slot_enable;
+              state   <= FINISH;
+            end else begin
+              if (target_slot_register || target_column) begin
+                if (slot_enable[target_slot] || slot_busy[target_slot]) refused <= 1'b1;
+                else                                                   schema_accept <= 1'b1;
+              end
+              state <= ANSWER;
+            end
+          end
+
+        // first pass: count the projected columns inside the input count
+        COUNT: begin
+          if (walk_index != 9'd256) walk_index <= walk_index + 9'd1;
+          read_valid <= (walk_index != 9'd256);
+          read_index <= walk_index[7:0];
+          if (read_valid && read_inside && read_entry.projected) counted <= counted + 9'd1;
+          if (walk_index == 9'd256 && !read_valid) state <= CHECK;
+        end
+
+        CHECK:
+          if (walk_in_columns == 9'd0 || walk_in_columns > 9'(IN_COLUMNS) || counted > 9'(OUT_COLUMNS)) begin
+            refused                <= 1'b1;
+            pending[walk_slot]     <= 1'b0;
+            state                  <= FINISH;
+          end else begin
+            walk_index      <= '0;
+            projected_count <= '0;
+            state           <= COPY;
+          end
+
+        // second pass: number the projected columns and write the lane copies
+        COPY: begin
+          if (walk_index != 9'd256) walk_index <= walk_index + 9'd1;
+          read_valid <= (walk_index != 9'd256);
+          read_index <= walk_index[7:0];
+          if (read_valid) begin
+            lane_write  <= 1'b1;
+            lane_slot   <= walk_slot;
+            lane_column <= read_index;
+            lane_data   <= '0;
+            if (read_inside) begin
+              lane_data.projected <= read_entry.projected;
+              lane_data.col_type  <= read_entry.col_type;
+              lane_data.scale     <= read_entry.scale;
+              lane_data.rank      <= projected_count[4:0];
+              if (read_entry.projected) projected_count <= projected_count + 6'd1;
+            end
+          end
+          if (walk_index == 9'd256 && !read_valid) begin
+            pending[walk_slot] <= 1'b0;
+            state              <= FINISH;
+          end
+        end
+
+        // next newly enabled slot, or the answer
+        FINISH:
+          if (pending != '0) begin
+            walk_slot  <= first_pending;
+            walk_index <= '0;
+            counted    <= '0;
+            state      <= COUNT;
+          end else
+            state <= ANSWER;
+
+        // The answer toggles one cycle after the result settles, so the
+        // ctrl side reads a stable result.
+        default: begin
+          answer_toggle <= seen_toggle;
+          state         <= IDLE;
+        end
+      endcase
+  end
+
+  assign answer_refused = refused;
+
+  // ---------------------------------------------------------------- kept enables
+  // Enables and slot information change only here. A disable is taken at
+  // once, an enable only after the lane copies are written.
+  always_ff @(posedge core_clk or negedge core_por_n)
+    if (!core_por_n) begin
+      slot_enable <= '0;
+      for (int k = 0; k < SLOTS; k++) slot_info[k] <= '0;
+    end else if (link_up_core) begin
+      if (request_new && request_enable)
+        slot_enable <= slot_enable & request_data[3:0];
+      else if (state == COPY && walk_index == 9'd256 && !read_valid) begin
+        slot_enable[walk_slot] <= 1'b1;
+        slot_info[walk_slot]   <= {walk_in_columns, projected_count, slot_header[walk_slot]};
+      end
+    end
+
+endmodule

@@ -1,0 +1,411 @@
+// ============================================================================
+// lane_compact.sv : projection, group splitting and field slots
+// ============================================================================
+
+module lane_compact
+  import csv_pkg::*, lane_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          advance,            // every stage from the splitter on
+  output logic          go,                 // tokenizer and projection stages advance
+
+  input  logic          group_valid,
+  input  token_group_t  group,
+
+  input  logic          schema_write,
+  input  logic [1:0]    schema_slot,
+  input  logic [7:0]    schema_column,
+  input  lane_column_t  schema_data,
+  input  slot_info_t    slot_info [SLOTS],
+
+  output logic          event_valid,
+  output lane_event_t   event_q
+);
+
+  // ================================================================ schema copy
+  // Projected flags sit in LUT RAM, four slots to a word, because every field
+  // end of a group is looked up in the same cycle. Type, scale and rank are
+  // needed once per item and sit in block RAM.
+  // The copy is kept through a core reset like the schema store itself, so
+  // its write register has a power-up value instead of a reset.
+  // verilator lint_off PROCASSINIT
+  logic         write_q = 1'b0;
+  // verilator lint_on PROCASSINIT
+  logic [1:0]   write_slot;
+  logic [7:0]   write_column;
+  lane_column_t write_data;
+
+  always_ff @(posedge clk) begin
+    write_q      <= schema_write;
+    write_slot   <= schema_slot;
+    write_column <= schema_column;
+    write_data   <= schema_data;
+  end
+
+  logic [3:0]  projected_map [256];
+  logic [11:0] column_ram [SLOTS*256];
+
+  always_ff @(posedge clk)
+    if (write_q) begin
+      logic [3:0] bits;
+      bits = projected_map[write_column];
+      bits[write_slot] = write_data.projected;
+      projected_map[write_column] <= bits;
+    end
+
+  always_ff @(posedge clk)
+    if (write_q)
+      column_ram[{write_slot, write_column}] <= {write_data.col_type, write_data.scale, write_data.rank};
+
+  // ================================================================ projection
+  // Items later only select byte runs, so the compaction of runs is done
+  // here, ahead of the stall.
+  function automatic logic [31:0] compact_bytes(input logic [31:0] bytes, input logic [3:0] mask);
+    logic [31:0] result;
+    logic [2:0]  below;
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      below = '0;
+      for (int j = 0; j < i; j++)
+        below = below + 3'(mask[j]);
+      for (int k = 0; k < 4; k++)
+        if (mask[i] && below == 3'(k))
+          result[8*k +: 8] = result[8*k +: 8] | bytes[8*i +: 8];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] count_bits(input logic [3:0] mask);
+    return 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+  endfunction
+
+  localparam int STAGED_DEPTH = 4;
+
+  staged_group_t   staged;
+  logic            staged_valid;
+  staged_group_t   projection;
+  logic [8:0]      in_columns;
+
+  assign in_columns = slot_info[group.slot].in_columns;
+
+  always_comb begin
+    logic [3:0]      lead_mask, rest_mask;
+    logic [3:0][3:0] run_mask;
+
+    projection = '0;
+    for (int k = 0; k < 5; k++) begin
+      logic [3:0] bits;
+      bits                    = projected_map[group.column[k][7:0]];
+      projection.extra[k]     = group.column[k] >= in_columns;
+      projection.projected[k] = group.ends[k] && !projection.extra[k] && bits[group.slot];
+      projection.events[k]    = projection.projected[k] || group.row_end[k];
+      projection.column[k]    = group.column[k][7:0];
+    end
+    projection.events[5] = group.marker;
+
+    // byte runs
+    for (int i = 0; i < 4; i++) begin
+      logic below, above;
+      below = 1'b0;
+      above = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && group.ends[j])  below = 1'b1;
+        if (j >= i && group.ends[j]) above = 1'b1;
+      end
+      lead_mask[i]              = group.keep[i] && !below;
+      rest_mask[i]              = group.keep[i] && below && !above;
+      projection.first_delim[i] = group.ends[i] && !below;
+    end
+    for (int d = 0; d < 4; d++)
+      for (int i = 0; i < 4; i++) begin
+        logic between;
+        between = 1'b0;
+        for (int j = 0; j < 4; j++)
+          if (j >= i && j < d && group.ends[j]) between = 1'b1;
+        run_mask[d][i] = i < d && group.keep[i] && !between;
+      end
+
+    projection.lead       = compact_bytes(group.bytes, lead_mask);
+    projection.lead_count = count_bits(lead_mask);
+    projection.rest       = compact_bytes(group.bytes, rest_mask);
+    projection.rest_count = count_bits(rest_mask);
+    for (int d = 0; d < 4; d++) begin
+      logic [31:0] run;
+      run                     = compact_bytes(group.bytes, run_mask[d]);
+      projection.run[d]       = run[15:0];
+      projection.run_count[d] = 2'(count_bits(run_mask[d]));
+    end
+
+    projection.ends       = group.ends;
+    projection.row_end    = group.row_end;
+    projection.malformed  = group.malformed;
+    projection.closed     = group.closed;
+    projection.long_field = group.long_field;
+    projection.slot       = group.slot;
+    projection.first      = group.first;
+    projection.last       = group.last;
+    projection.seq        = group.seq;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)  staged_valid <= 1'b0;
+    else if (go) staged_valid <= group_valid;
+
+  always_ff @(posedge clk)
+    if (go) staged <= projection;
+
+  // ---------------------------------------------------------------- staged FIFO
+  // The stages in front move on a registered room flag, so no stall from the
+  // splitter or the dispatch reaches their logic.
+  staged_group_t staged_fifo [STAGED_DEPTH];
+  logic [1:0]    staged_write, staged_read;
+  logic [2:0]    staged_count, staged_count_next;
+  logic          staged_push, staged_pop;
+
+  logic            take_group, split_more;
+  staged_group_t   held;
+  logic            held_valid;
+  logic [5:0]      remaining;
+  logic [5:0]      low_event, second_event;
+  logic            first_item;
+
+  assign take_group        = advance && !split_more;
+  assign staged_push       = go && staged_valid;
+  assign staged_pop        = take_group && staged_count != '0;
+  assign staged_count_next = staged_count + 3'(staged_push) - 3'(staged_pop);
+
+  always_ff @(posedge clk)
+    if (staged_push) staged_fifo[staged_write] <= staged;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      staged_write <= '0;
+      staged_read  <= '0;
+      staged_count <= '0;
+      go           <= 1'b0;
+    end else begin
+      if (staged_push) staged_write <= staged_write + 2'd1;
+      if (staged_pop)  staged_read  <= staged_read + 2'd1;
+      staged_count <= staged_count_next;
+      go           <= staged_count_next < 3'(STAGED_DEPTH);
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      remaining  <= '0;
+      first_item <= 1'b1;
+    end else if (take_group) begin
+      held_valid <= staged_count != '0;
+      remaining  <= staged_count != '0 ? staged_fifo[staged_read].events : 6'b0;
+      first_item <= 1'b1;
+    end else if (advance) begin
+      remaining  <= remaining & ~low_event;
+      first_item <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (take_group) held <= staged_fifo[staged_read];
+
+  // ================================================================ splitting
+  // A group leaves in items that end just before its second remaining event,
+  // so every item carries one event at most. Every later item starts at its
+  // own event delimiter.
+  always_comb begin
+    low_event    = '0;
+    second_event = '0;
+    for (int k = 5; k >= 0; k--)
+      if (remaining[k]) begin
+        second_event = low_event;
+        low_event    = '0;
+        low_event[k] = 1'b1;
+      end
+  end
+
+  assign split_more = held_valid && second_event != '0;
+
+  item_t      item;
+  logic [9:0] column_address;
+
+  always_comb begin
+    logic final_item;
+    final_item = second_event == '0;
+
+    item = '0;
+    if (first_item) begin
+      item.lead       = held.lead;
+      item.lead_count = held.lead_count;
+      item.has_delim  = held.ends[3:0] != '0;
+      item.from_open  = low_event[3:0] == held.first_delim;
+    end else begin
+      item.has_delim  = low_event[3:0] != '0;
+      item.from_open  = 1'b1;
+    end
+
+    for (int d = 0; d < 4; d++)
+      if (low_event[d]) begin
+        item.inner       = 32'(held.run[d]);
+        item.inner_count = 3'(held.run_count[d]);
+      end
+
+    if (final_item) begin
+      item.rest       = held.rest;
+      item.rest_count = held.rest_count;
+    end else begin
+      for (int d = 0; d < 4; d++)
+        if (second_event[d]) begin
+          item.rest       = 32'(held.run[d]);
+          item.rest_count = 3'(held.run_count[d]);
+        end
+    end
+
+    column_address = {held.slot, held.column[4]};
+    for (int k = 0; k < 5; k++)
+      if (low_event[k]) begin
+        item.field      = held.projected[k];
+        item.row_end    = held.row_end[k];
+        item.malformed  = held.malformed[k];
+        item.closed     = held.closed[k];
+        item.long_field = held.long_field[k];
+        item.extra      = held.extra[k];
+        column_address  = {held.slot, held.column[k]};
+      end
+    item.chunk_end = low_event[5];
+    item.first     = held.first;
+    item.last      = held.last;
+    item.seq       = held.seq;
+  end
+
+  // ================================================================ field slot
+  item_t        work;
+  logic         work_valid;
+  logic [11:0]  column_info;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) work_valid <= 1'b0;
+    else if (advance) work_valid <= held_valid;
+
+  always_ff @(posedge clk)
+    if (advance) work <= item;
+
+  // The column RAM reads every cycle and is shown the held item's address
+  // again while the stage stalls, so no hold multiplexer follows its slow
+  // output.
+  logic [9:0] column_read;
+
+  always_ff @(posedge clk)
+    if (advance) column_read <= column_address;
+
+  always_ff @(posedge clk)
+    column_info <= column_ram[advance ? column_address : column_read];
+
+  // The fill level is kept both binary and one-hot. Level 33 marks a field
+  // that has outgrown its slot and has no one-hot bit.
+  logic [31:0][7:0] slot_bytes;
+  logic [5:0]       fill;
+  logic [32:0]      fill_hot;
+
+  logic [31:0][7:0] merged;
+  logic [5:0]       open_length;
+  logic [5:0]       lead_fill;
+
+  always_comb begin
+    merged = slot_bytes;
+    for (int j = 0; j < 32; j++)
+      for (int k = 0; k < 4; k++)
+        if (j >= k && fill_hot[j-k] && work.lead_count > 3'(k))
+          merged[j] = work.lead[8*k +: 8];
+    open_length = fill + 6'(work.lead_count);
+    lead_fill   = open_length > 6'd33 ? 6'd33 : open_length;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      slot_bytes <= '0;
+      fill       <= '0;
+      fill_hot   <= 33'd1;
+    end else if (advance && work_valid) begin
+      if (work.chunk_end) begin
+        slot_bytes <= '0;
+        fill       <= '0;
+        fill_hot   <= 33'd1;
+      end else if (work.has_delim) begin
+        slot_bytes <= 256'(work.rest);
+        fill       <= 6'(work.rest_count);
+        fill_hot   <= 33'd1 << work.rest_count;
+      end else begin
+        slot_bytes <= merged;
+        fill       <= lead_fill;
+        fill_hot   <= fill_hot << work.lead_count;
+      end
+    end
+
+  // ================================================================ event
+  lane_event_t  finished;
+
+  // Length tests of the open field come from the one-hot fill, away from
+  // the adder, because they feed the null reason and the word count.
+  always_comb begin
+    logic [5:0]   length;
+    logic         long_field, length_zero, over_half;
+    logic         open_long, open_over_half;
+    null_reason_t text_reason, cast_reason;
+    logic [1:0]   text_words, cast_words;
+
+    open_long      = fill_hot == '0;
+    open_over_half = fill_hot[32:17] != '0 || fill_hot == '0;
+    for (int j = 29; j <= 32; j++)
+      if (fill_hot[j] && work.lead_count > 3'(32 - j)) open_long = 1'b1;
+    for (int j = 13; j <= 16; j++)
+      if (fill_hot[j] && work.lead_count > 3'(16 - j)) open_over_half = 1'b1;
+
+    length      = work.from_open ? open_length : 6'(work.inner_count);
+    length_zero = work.from_open ? fill_hot[0] && work.lead_count == '0 : work.inner_count == '0;
+    over_half   = work.from_open && open_over_half;
+    long_field  = work.long_field || (work.from_open && open_long);
+
+    finished           = '0;
+    finished.bytes     = work.from_open ? merged : 256'(work.inner);
+    finished.length    = length;
+    finished.col_type  = col_type_t'(column_info[11:10]);
+    finished.scale     = column_info[9:5];
+    finished.rank      = column_info[4:0];
+    finished.field     = work.field;
+    finished.row_end   = work.row_end;
+    finished.chunk_end = work.chunk_end;
+    finished.extra     = work.extra;
+    finished.first     = work.first;
+    finished.last      = work.last;
+    finished.seq       = work.seq;
+
+    // null precedence, resolved for a text and for a cast column before the
+    // late column type picks one
+    if (long_field)
+      cast_reason = NR_LONG;
+    else if (work.malformed)
+      cast_reason = NR_QUOTE;
+    else if (length_zero)
+      cast_reason = NR_EMPTY;
+    else
+      cast_reason = NR_VALID;
+    text_reason = cast_reason == NR_EMPTY && work.closed ? NR_VALID : cast_reason;
+
+    text_words = !work.field ? 2'd0 : text_reason == NR_VALID && over_half ? 2'd2 : 2'd1;
+    cast_words = work.field ? 2'd1 : 2'd0;
+
+    text_words = text_words + 2'(work.row_end) + 2'(work.chunk_end) - 2'd1;
+    cast_words = cast_words + 2'(work.row_end) + 2'(work.chunk_end) - 2'd1;
+
+    finished.reason   = finished.col_type == COL_TEXT ? text_reason : cast_reason;
+    finished.words_m1 = finished.col_type == COL_TEXT ? text_words : cast_words;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) event_valid <= 1'b0;
+    else if (advance) event_valid <= work_valid && (work.field || work.row_end || work.chunk_end);
+
+  always_ff @(posedge clk)
+    if (advance) event_q <= finished;
+
+endmodule

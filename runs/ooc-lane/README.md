@@ -1,0 +1,141 @@
+# Parse lane: out-of-context timing
+
+## 1. Setup
+
+One `parse_lane` is synthesized with yosys (`synth_ecp5 -nowidelut`) together
+with its caster instances and placed and routed alone by nextpnr-ecp5 in
+out-of-context mode (LFE5U-85F, CABGA554, static placer). `run.sh` runs
+grade 8 and grade 7 on seeds 1 to 4, two runs at a time, and fails on a
+synthesis or nextpnr failure, a report without figures, a missed target or a
+block RAM count other than planned. Figures are taken from the nextpnr JSON
+report.
+
+Every unit is timed a third above its clock. The targets are listed below.
+
+| Clock    | Grade 8    | Grade 7    | Derivation          |
+|----------|------------|------------|---------------------|
+| `clk`    | 120 MHz    | 100 MHz    | 90 and 75 MHz x 4/3 |
+| `rx_clk` | 166.7 MHz  | 166.7 MHz  | 125 MHz x 4/3       |
+
+The casters are the ones in `rtl/core` at the time of the run, with
+`DEC_CASTERS` and `DATE_CASTERS` of the package (one of each). Setting
+`CASTERS` to other sources times the lane with stand-ins, which was used to
+find the lane's own paths.
+
+Block RAM use is checked from the netlist. The table shows the plan that the
+script enforces.
+
+| Memory                 | DP16KD |
+|------------------------|--------|
+| chunk windows          | 16     |
+| tail copy              | 2      |
+| result queue           | 8      |
+| column types and ranks | 1      |
+
+## 2. Runs and fixes
+
+All figures below are post-route `clk` maxima, seed 1 unless stated.
+
+**Group splitter.** The first run reached 85.4 MHz on grade 8. The worst path
+ran through the item selection of the splitter, where lowest-event isolation
+(`remaining & -remaining`) and the byte compaction with a running index were
+built from carry chains, 11.7 ns in all. The byte runs of a group (lead, rest
+and the run ending at each delimiter) are now compacted one stage earlier, and
+the splitter only selects runs by one-hot event positions.
+
+**Stall enable.** The next run reached 104.4 MHz. The dispatch hold reached
+the field-state registers of the tokenizer, where synthesis had folded the
+enable into seven LUT levels of state logic (`hold` at 1.95 ns, arrival 9.58
+ns). The tokenizer and the projection stage now advance on a registered room
+flag of a four-entry FIFO in front of the splitter, and the hold stops only
+the stages from the splitter on. A first version put the FIFO before the
+projection lookups and gave 101.8 MHz (grade 8) and 92.7 MHz (grade 7)
+because two LUT RAM reads then sat in series.
+
+**Field-state loop.** With register-only stand-ins for the casters the lane
+reached 107.4 MHz on grade 8. The worst path was the field state machine
+walked over four bytes, eleven LUT levels from the state register back to
+itself. The walk is now computed one stage earlier for all four entry
+states, and the loop only selects a walk (125.8 MHz grade 8, 108.1 MHz
+grade 7, stand-ins).
+
+**Byte classes and lengths.** The run on all seeds showed two lane paths
+just under 120 MHz: the fetch FIFO read through the byte compares of the
+classifier (114.4 MHz, seed 2) and the open-field length adder through the
+null reason (119.3 MHz, seed 3). The block RAM output is now registered once
+more and classified before the FIFO, and the length tests of the open field
+come from the one-hot fill level.
+
+**Column RAM.** The column type, read from block RAM in the compaction
+stage, then led every worst path (4.26 ns clock-to-output on grade 8, 5.05
+ns on grade 7, 107.7 MHz on seed 2). The RAM now reads every cycle and is
+shown the held address again during a stall, and the null reason and word
+count are resolved for both column kinds before the type picks one. Moving
+that selection into the dispatch stage was tried and dropped, because it put
+the selection in front of the caster input enables (98.0 MHz, seed 3).
+
+The table compares the first and the final lane on seed 1.
+
+| Lane version | Casters | Grade 8 | Grade 7 |
+|--------------|---------|---------|---------|
+| first        | real    | 85.4    | not run |
+| final        | real    | 126.1 | 104.7 |
+| final        | stand-in | 127.2 | 110.9 |
+
+## 3. Final results
+
+The final run with the real casters gives the figures below (`clk` in MHz,
+`rx_clk` met on every run with 253 MHz or more).
+
+| Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Met     |
+|-------|--------|--------|--------|--------|--------|---------|
+| 8     | 126.10 | 120.13 | 119.73 | 113.64 | 120    | 2 of 4  |
+| 7     | 104.67 | 101.87 | 103.40 | 106.78 | 100    | 4 of 4  |
+
+The two grade 8 misses have different causes. Seed 3 is the lane's column
+RAM path, 8.35 ns with 4.26 ns of it the block RAM clock-to-output:
+
+```
+clk-to-q  4.26   4.26 u_compact.column_ram.0.0
+setup     0.00   8.35 u_compact.event_q_TRELLIS_FF_Q_271
+```
+
+Seed 4 lies inside the decimal caster, ten LUT levels from `s3_nibbles` to
+`s4_above`:
+
+```
+clk-to-q  0.40   0.40 u_queue.g_decimal[0].u_cast.s3_nibbles_TRELLIS_FF_Q_7
+setup     0.00   8.80 u_queue.g_decimal[0].u_cast.s4_above_TRELLIS_FF_Q
+```
+
+The netlist holds 5040 LUT4, 354 CCU2C, 252 TRELLIS_DPR16X4, 4234
+TRELLIS_FF, 27 DP16KD and 8 MULT18X18D, casters included.
+
+With the stand-ins the lane alone gives the figures below.
+
+| Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Met     |
+|-------|--------|--------|--------|--------|--------|---------|
+| 8     | 127.19 | 129.28 | 118.11 | 123.40 | 120    | 3 of 4  |
+| 7     | 110.91 | 107.31 | 102.43 | 100.04 | 100    | 4 of 4  |
+
+The grade 8 miss on seed 3 runs from the cast delay line (LUT RAM read at
+`delay_write - CAST_LATENCY`) into the result register, 8.47 ns. Seed 4 of
+grade 7 meets by 0.04 MHz on the column RAM path.
+
+## 4. Open points
+
+The grade 8 target is not met on every seed. The rule of the project asks
+for the committed seed and one of three others, and seeds 1 and 2 meet it,
+but the lane has less than 1% of margin on two paths, so a change elsewhere
+in the lane can lose it. The next fixes in line are the block RAM output
+register of the column RAM (read one stage earlier, from the splitter's
+input) and a registered read of the cast delay line. The decimal caster path
+belongs to that unit.
+
+`run.sh` was seen to fail on a missed target (every run above) and on a
+synthesis failure (`CASTERS=/nonexistent.sv` stops at yosys).
+
+nextpnr-ecp5 reports no hold figures out of context, so hold was not
+checked. The window and tail write ports are timed in `rx_clk` only. The
+crossing into the read port is covered by the protocol (read only after the
+commit descriptor), not by timing.

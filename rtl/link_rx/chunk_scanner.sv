@@ -29,59 +29,72 @@ module chunk_scanner
     logic [2:0] last_pos;
   } word_summary_t;
 
-  // ---------------------------------------------------------------- input registers
+  // ---------------------------------------------------------------- byte classes
   logic        valid_0, first_0, last_0;
-  logic [3:0]  bytes_0;
-  logic [63:0] data_0;
+  logic [7:0]  quote_0, comma_0, lf_0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       valid_0 <= 1'b0;
       first_0 <= 1'b0;
       last_0  <= 1'b0;
-      bytes_0 <= '0;
-      data_0  <= '0;
+      quote_0 <= '0;
+      comma_0 <= '0;
+      lf_0    <= '0;
     end else begin
       valid_0 <= in_valid;
       first_0 <= in_first;
       last_0  <= in_last;
-      bytes_0 <= in_bytes;
-      data_0  <= in_data;
-    end
-
-  // ---------------------------------------------------------------- byte classes
-  logic        valid_1, first_1, last_1;
-  logic [10:0] word_1, word_count;
-  logic [7:0]  quote_1, comma_1, lf_1;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      valid_1    <= 1'b0;
-      first_1    <= 1'b0;
-      last_1     <= 1'b0;
-      word_1     <= '0;
-      word_count <= '0;
-      quote_1    <= '0;
-      comma_1    <= '0;
-      lf_1       <= '0;
-    end else begin
-      valid_1 <= valid_0;
-      first_1 <= first_0;
-      last_1  <= last_0;
-      if (valid_0) begin
-        word_1     <= first_0 ? 11'd0 : word_count;
-        word_count <= (first_0 ? 11'd0 : word_count) + 11'd1;
-      end
       for (int b = 0; b < 8; b++) begin
-        quote_1[b] <= (b < bytes_0) && data_0[8*b +: 8] == QUOTE;
-        comma_1[b] <= (b < bytes_0) && data_0[8*b +: 8] == COMMA;
-        lf_1[b]    <= (b < bytes_0) && data_0[8*b +: 8] == LF;
+        quote_0[b] <= (b < in_bytes) && in_data[8*b +: 8] == QUOTE;
+        comma_0[b] <= (b < in_bytes) && in_data[8*b +: 8] == COMMA;
+        lf_0[b]    <= (b < in_bytes) && in_data[8*b +: 8] == LF;
       end
     end
 
   // ---------------------------------------------------------------- structural bytes
   // Index s is the quote state at the start of the word. A byte is
   // structural when the quotes ahead of it in the word leave state 0.
+  logic        valid_1, first_1, last_1, parity_1;
+  logic [10:0] word_1, word_count;
+  logic [7:0]  lfs_1 [2];
+  logic [7:0]  commas_1 [2];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      valid_1    <= 1'b0;
+      first_1    <= 1'b0;
+      last_1     <= 1'b0;
+      parity_1   <= 1'b0;
+      word_1     <= '0;
+      word_count <= '0;
+      lfs_1      <= '{default: '0};
+      commas_1   <= '{default: '0};
+    end else begin
+      logic [7:0] prefix;
+      logic [7:0] structural;
+
+      valid_1  <= valid_0;
+      first_1  <= first_0;
+      last_1   <= last_0;
+      parity_1 <= ^quote_0;
+      if (valid_0) begin
+        word_1     <= first_0 ? 11'd0 : word_count;
+        word_count <= (first_0 ? 11'd0 : word_count) + 11'd1;
+      end
+
+      prefix[0] = 1'b0;
+      for (int b = 1; b < 8; b++)
+        prefix[b] = prefix[b-1] ^ quote_0[b-1];
+
+      for (int s = 0; s < 2; s++) begin
+        structural  = ~(prefix ^ {8{s[0]}});
+        lfs_1[s]    <= lf_0 & structural;
+        commas_1[s] <= comma_0 & structural;
+      end
+    end
+
+  // ---------------------------------------------------------------- delimiters after the last line feed
   logic        valid_2, first_2, last_2, parity_2;
   logic [10:0] word_2;
   logic [1:0]  saw_lf_2;
@@ -101,29 +114,21 @@ module chunk_scanner
         delims_2[s]      <= '0;
       end
     end else begin
-      logic [7:0] prefix;
-      logic [7:0] structural, lfs, commas, after_lf;
+      logic [7:0] after_lf;
 
       valid_2  <= valid_1;
       first_2  <= first_1;
       last_2   <= last_1;
       word_2   <= word_1;
-      parity_2 <= ^quote_1;
-
-      prefix[0] = 1'b0;
-      for (int b = 1; b < 8; b++)
-        prefix[b] = prefix[b-1] ^ quote_1[b-1];
+      parity_2 <= parity_1;
 
       for (int s = 0; s < 2; s++) begin
-        structural = ~(prefix ^ {8{s[0]}});
-        lfs        = lf_1 & structural;
-        commas     = comma_1 & structural;
         after_lf[7] = 1'b1;
         for (int b = 6; b >= 0; b--)
-          after_lf[b] = after_lf[b+1] & ~lfs[b+1];
-        saw_lf_2[s]      <= |lfs;
-        tail_commas_2[s] <= commas & after_lf;
-        delims_2[s]      <= lfs | commas;
+          after_lf[b] = after_lf[b+1] & ~lfs_1[s][b+1];
+        saw_lf_2[s]      <= |lfs_1[s];
+        tail_commas_2[s] <= commas_1[s] & after_lf;
+        delims_2[s]      <= lfs_1[s] | commas_1[s];
       end
     end
 
@@ -179,6 +184,7 @@ module chunk_scanner
         logic          carried;
         entry_summary_t previous;
         word_summary_t  word_sum;
+        logic [9:0]     sum [2];
 
         carried = first_3 ? 1'b0 : parity;
         parity <= carried ^ parity_3;
@@ -189,12 +195,16 @@ module chunk_scanner
 
           chunk_sum[e].saw_lf    <= previous.saw_lf | word_sum.saw_lf;
           chunk_sum[e].has_delim <= previous.has_delim | word_sum.has_delim;
-          if (word_sum.saw_lf)
+
+          // Both sums are formed and the parity picks one after the carry
+          // chains, which keeps the parity loop short. A carry out of nine
+          // bits saturates the count, and a first word starts it afresh.
+          for (int s = 0; s < 2; s++)
+            sum[s] = {1'b0, chunk_sum[e].commas} + 10'(word_sum_3[s].commas);
+          if (word_sum.saw_lf || first_3)
             chunk_sum[e].commas <= 9'(word_sum.commas);
-          else if (previous.commas > 9'd511 - 9'(word_sum.commas))
-            chunk_sum[e].commas <= 9'd511;
           else
-            chunk_sum[e].commas <= previous.commas + 9'(word_sum.commas);
+            chunk_sum[e].commas <= sum[e[0] ^ carried][9] ? 9'd511 : sum[e[0] ^ carried][8:0];
           if (word_sum.has_delim)
             chunk_sum[e].last_delim <= {word_3, word_sum.last_pos};
           else

@@ -113,10 +113,19 @@ module link_rx
   logic [63:0] word_a;
   logic        valid_a;
 
+  // Every training word repeats one nibble on all pairs, so each pair's
+  // nibble is matched here and the 64-bit compares become 16-input ANDs.
+  logic [PAIRS-1:0] train_nibble  [4];    // pair shows its nibble of TRAIN word k
+  logic [PAIRS-1:0] locked_nibble [4];    // the same for TRAIN_LOCKED
+  logic [PAIRS-1:0] word_start;           // word 0 of the sequence starts in nibble[p][1:0]
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      raw_q  <= '0;
-      word_a <= '0;
+      raw_q         <= '0;
+      word_a        <= '0;
+      train_nibble  <= '{default: '0};
+      locked_nibble <= '{default: '0};
+      word_start    <= '0;
       for (int p = 0; p < PAIRS; p++) begin
         history[p] <= '0;
         nibble[p]  <= '{default: '0};
@@ -125,13 +134,22 @@ module link_rx
       raw_q <= raw;
       for (int p = 0; p < PAIRS; p++) begin
         logic [3:0] shifted [4];
+        logic [3:0] selected;
         for (int b = 0; b < 4; b++)
           shifted[b] = history[p][16 - b +: 4];
         history[p]   <= {raw_q[4*p +: 4], history[p][19:4]};
         nibble[p][0] <= shifted[slip_bits[p]];
         for (int k = 1; k < 3; k++)
           nibble[p][k] <= nibble[p][k-1];
-        word_a[4*p +: 4] <= slip_words[p][1] ? nibble[p][2] : nibble[p][{1'b0, slip_words[p][0]}];
+        selected         = slip_words[p][1] ? nibble[p][2] : nibble[p][{1'b0, slip_words[p][0]}];
+        word_a[4*p +: 4] <= selected;
+        for (int k = 0; k < 4; k++) begin
+          train_nibble[k][p]  <= selected == TRAIN_WORD[k][3:0];
+          locked_nibble[k][p] <= selected == LOCKED_WORD[k][3:0];
+        end
+        word_start[p] <= {shifted[slip_bits[p]], nibble[p][0]} inside {
+                           {TRAIN_PATTERN[7:4], TRAIN_PATTERN[3:0]},
+                           {~TRAIN_PATTERN[7:4], ~TRAIN_PATTERN[3:0]}};
       end
     end
 
@@ -157,10 +175,24 @@ module link_rx
     logic [6:0] best_tap;                 // end of the widest run, then its centre
   } eye_t;
 
+  // compares of an entry, taken a cycle before its update
+  typedef struct packed {
+    logic run_nonzero;
+    logic best_zero;
+    logic run_not_below;                  // run_length >= best_length
+  } eye_ahead_t;
+
   train_state_t train_state;
   logic [6:0]   tick;
   logic [6:0]   tap;
-  logic [6:0]   moves;
+  logic [6:0]   moves;                    // MOVE pulses sent, plus one
+  logic         tick_last, tick_start, tick_measure, tick_end, tick_ring, tick_move;
+  logic         slip_write;
+  logic [PAIRS-1:0] slip_select;          // pair whose slip is written next
+  logic         in_phase;                 // train_state is TR_PHASE
+  logic         step_at_7, step_at_15, step_at_17, step_at_20, step_at_31;
+  logic         tap_last, all_centred, all_found, verify_done;
+  logic signed [5:0] slip_delay;
   logic [4:0]   step;
   logic [3:0]   arrival_q;
   logic signed [4:0] lag_q;
@@ -172,12 +204,13 @@ module link_rx
   logic         framing_event;
   logic [3:0]   train_match;              // word k of either training sequence
 
-  logic [PAIRS-1:0] nibble_bad, word_start, tap_error, tap_good, tap_same, phase_found, centred;
+  logic [PAIRS-1:0] nibble_bad, tap_error, tap_good, tap_same, phase_found, centred;
   logic [7:0]   window_sig     [PAIRS];
   logic [7:0]   signature      [PAIRS];
   logic [7:0]   last_signature [PAIRS];
   logic [3:0]   arrival        [PAIRS];    // bit time of training word 0, modulo 16
   eye_t         eye            [PAIRS];
+  eye_ahead_t   eye_ahead;                // compares of the entry at eye[0] in the next cycle
 
   // An 8-bit window tells all 16 rotations of the pattern apart once it is
   // complemented to start with 0, which also hides a TRAIN to TRAIN_LOCKED
@@ -192,9 +225,6 @@ module link_rx
     assign change        = history[p][19:16] ^ history[p][3:0];
     assign nibble_bad[p] = !(change inside {4'b0000, 4'b1111, 4'b0001, 4'b0011,
                                              4'b0111, 4'b1000, 4'b1100, 4'b1110});
-    assign word_start[p] = {nibble[p][0], nibble[p][1]} inside {
-                             {TRAIN_PATTERN[7:4], TRAIN_PATTERN[3:0]},
-                             {~TRAIN_PATTERN[7:4], ~TRAIN_PATTERN[3:0]}};
   end
 
   function automatic logic signed [4:0] lag_of(input logic [3:0] arrival_p, input logic [3:0] arrival_0);
@@ -203,15 +233,23 @@ module link_rx
     return 5'(signed'(difference));
   endfunction
 
-  function automatic eye_t eye_update(input eye_t current, input logic good, input logic same,
-                                      input logic [6:0] tap_now);
+  function automatic eye_ahead_t eye_compare(input eye_t entry);
+    eye_ahead_t flags;
+    flags.run_nonzero   = entry.run_length != 0;
+    flags.best_zero     = entry.best_length == 0;
+    flags.run_not_below = entry.run_length >= entry.best_length;
+    return flags;
+  endfunction
+
+  function automatic eye_t eye_update(input eye_t current, input eye_ahead_t flags, input logic good,
+                                      input logic same, input logic [6:0] tap_now);
     eye_t       next;
     logic       extend, better;
     logic [7:0] length;
     // compared with the old length to keep a single carry chain
-    extend = current.run_length != 0 && same;
+    extend = flags.run_nonzero && same;
     length = extend ? current.run_length + 8'd1 : 8'd1;
-    better = extend ? current.run_length >= current.best_length : current.best_length == 0;
+    better = extend ? flags.run_not_below : flags.best_zero;
     next   = current;
     next.run_length = good ? length : 8'd0;
     if (good && better) begin
@@ -225,8 +263,28 @@ module link_rx
     if (!rst_n) begin
       train_state  <= TR_LOAD;
       tick         <= '0;
+      eye_ahead    <= '0;
+      tick_last    <= 1'b0;
+      tick_start   <= 1'b0;
+      tick_measure <= 1'b0;
+      tick_end     <= 1'b0;
+      tick_ring    <= 1'b0;
+      tick_move    <= 1'b0;
       tap          <= '0;
       moves        <= '0;
+      slip_write   <= 1'b0;
+      slip_select  <= '0;
+      in_phase     <= 1'b0;
+      step_at_7    <= 1'b0;
+      step_at_15   <= 1'b0;
+      step_at_17   <= 1'b0;
+      step_at_20   <= 1'b0;
+      step_at_31   <= 1'b0;
+      tap_last     <= 1'b0;
+      all_centred  <= 1'b0;
+      all_found    <= 1'b0;
+      verify_done  <= 1'b0;
+      slip_delay   <= '0;
       step         <= '0;
       arrival_q    <= '0;
       lag_q        <= '0;
@@ -244,15 +302,46 @@ module link_rx
       phase_found  <= '0;
       centred      <= '0;
       for (int p = 0; p < PAIRS; p++) begin
-        slip_bits[p]      <= '0;
-        slip_words[p]     <= '0;
         signature[p]      <= '0;
         last_signature[p] <= '0;
         arrival[p]        <= '0;
         eye[p]            <= '0;
       end
     end else begin
-      tick <= (tick == 7'(TAP_CYCLES - 1)) ? 7'd0 : tick + 7'd1;
+      // tick phases decoded a cycle ahead
+      tick         <= tick_last ? 7'd0 : tick + 7'd1;
+      tick_last    <= tick == 7'(TAP_CYCLES - 2);
+      tick_start   <= tick == 7'(MEASURE_START - 1);
+      tick_measure <= tick >= 7'(MEASURE_START) && tick <= 7'(MEASURE_END - 2);
+      tick_end     <= tick == 7'(MEASURE_END - 1);
+      tick_ring    <= tick >= 7'(MEASURE_END) && tick <= 7'(MEASURE_END + PAIRS - 1);
+      tick_move    <= tick == 7'd91 || tick == 7'd92;
+
+      // when the ring moves in this cycle, eye[1] is the next entry
+      eye_ahead <= eye_compare(train_state == TR_SCAN && tick_ring ? eye[1] : eye[0]);
+
+      // Slip of one pair, written a cycle after its delay is known so that
+      // the subtraction and the range check do not share a cycle.
+      slip_write  <= 1'b0;
+      slip_select <= '0;
+      if (slip_write && slip_delay > 6'sd11) too_far <= 1'b1;
+
+      // Transition conditions registered a cycle ahead, so that the state
+      // bits see flops and not compares. Every state that tests a step
+      // value counts up by one a cycle, and no state is entered at a step
+      // one below a value it tests, so the early compare is exact.
+      begin
+        logic counting;
+        counting   = train_state inside {TR_PICK, TR_CENTRE_LOAD, TR_PHASE, TR_MAX, TR_SLIP, TR_SYNC};
+        step_at_7  <= counting && step == 5'd6;
+        step_at_15 <= counting && step == 5'(PAIRS - 2);
+        step_at_17 <= counting && step == 5'(PAIRS);
+        step_at_20 <= counting && step == 5'd19;
+        step_at_31 <= counting && step == 5'd30;
+      end
+      tap_last    <= tap == 7'(TAPS - 1);
+      verify_done <= train_state == TR_VERIFY && verify_count == 9'd254;
+      all_found   <= &(phase_found | (train_state == TR_PHASE && step[2] ? word_start : '0));
 
       // lag of pair step[3:0], ready two cycles later
       arrival_q <= arrival[step[3:0]];
@@ -264,7 +353,8 @@ module link_rx
           aligned    <= 1'b0;
           delay_load <= '1;
           delay_move <= '0;
-          if (tick == 7'(TAP_CYCLES - 1)) begin
+          for (int p = 0; p < PAIRS; p++) eye[p] <= '0;
+          if (tick_last) begin
             delay_load  <= '0;
             tap         <= '0;
             train_state <= TR_SCAN;
@@ -273,28 +363,28 @@ module link_rx
 
         // eye scan, all pairs measured together
         TR_SCAN: begin
-          if (tick == 7'(MEASURE_START)) begin
+          if (tick_start) begin
             tap_error <= '0;
             for (int p = 0; p < PAIRS; p++) signature[p] <= window_sig[p];
-          end else if (tick > 7'(MEASURE_START) && tick < 7'(MEASURE_END)) begin
+          end else if (tick_measure) begin
             tap_error <= tap_error | nibble_bad;
-          end else if (tick == 7'(MEASURE_END)) begin
+          end else if (tick_end) begin
             for (int p = 0; p < PAIRS; p++) begin
               tap_good[p]       <= !tap_error[p] && !nibble_bad[p] && window_sig[p] == signature[p];
               tap_same[p]       <= signature[p] == last_signature[p];
               last_signature[p] <= signature[p];
             end
-          end else if (tick > 7'(MEASURE_END) && tick <= 7'(MEASURE_END + PAIRS)) begin
+          end else if (tick_ring) begin
             for (int p = 0; p < PAIRS - 1; p++) eye[p] <= eye[p+1];
-            eye[PAIRS-1] <= eye_update(tap == 0 ? '0 : eye[0], tap_good[0], tap_same[0], tap);
+            eye[PAIRS-1] <= eye_update(eye[0], eye_ahead, tap_good[0], tap_same[0], tap);
             tap_good <= {tap_good[0], tap_good[PAIRS-1:1]};
             tap_same <= {tap_same[0], tap_same[PAIRS-1:1]};
           end
 
           // MOVE falls as tick 95 starts, nine cycles before the next measurement
-          delay_move <= (tick == 7'd92 || tick == 7'd93) && tap != 7'(TAPS - 1) ? '1 : '0;
-          if (tick == 7'(TAP_CYCLES - 1)) begin
-            if (tap == 7'(TAPS - 1)) begin
+          delay_move <= tick_move && !tap_last ? '1 : '0;
+          if (tick_last) begin
+            if (tap_last) begin
               step        <= '0;
               too_far     <= 1'b0;
               train_state <= TR_PICK;
@@ -313,7 +403,7 @@ module link_rx
           eye[PAIRS-1] <= entry;
           if (eye[0].best_length < 8'(MIN_EYE)) too_far <= 1'b1;
           step <= step + 5'd1;
-          if (step == 5'(PAIRS - 1)) begin
+          if (step_at_15) begin
             step        <= '0;
             train_state <= TR_CENTRE_LOAD;
           end
@@ -324,27 +414,34 @@ module link_rx
           step       <= step + 5'd1;
           if (too_far) begin
             train_state <= TR_LOAD;
-          end else if (step == 5'd7) begin
+          end else if (step_at_7) begin
+            logic [PAIRS-1:0] at_zero;
+            for (int p = 0; p < PAIRS; p++) at_zero[p] = eye[p].best_tap == 7'd0;
             delay_load  <= '0;
             step        <= '0;
-            moves       <= '0;
-            for (int p = 0; p < PAIRS; p++) centred[p] <= eye[p].best_tap == 7'd0;
+            moves       <= 7'd1;
+            centred     <= at_zero;
+            all_centred <= &at_zero;
             train_state <= TR_CENTRE_MOVE;
           end
         end
 
         // one MOVE pulse every four cycles until each pair reaches its centre
         TR_CENTRE_MOVE: begin
+          logic [PAIRS-1:0] reached;
           step <= {3'd0, step[1:0] + 2'd1};
           for (int p = 0; p < PAIRS; p++) begin
             delay_move[p] <= step[1:0] < 2'd2 && !centred[p];
-            if (step[1:0] == 2'd3 && eye[p].best_tap == moves + 7'd1) centred[p] <= 1'b1;
+            reached[p]    = step[1:0] == 2'd3 && eye[p].best_tap == moves;
+            if (reached[p]) centred[p] <= 1'b1;
           end
+          all_centred <= &(centred | reached);
           if (step[1:0] == 2'd3) moves <= moves + 7'd1;
-          if (&centred) begin
+          if (all_centred) begin
             delay_move  <= '0;
             step        <= '0;
             phase_found <= '0;
+            in_phase    <= 1'b1;
             train_state <= TR_PHASE;
           end
         end
@@ -354,14 +451,14 @@ module link_rx
         TR_PHASE: begin
           step <= step + 5'd1;
           for (int p = 0; p < PAIRS; p++) begin
-            slip_bits[p] <= step[4:3];
             if (step[2:0] >= 3'd4 && word_start[p] && !phase_found[p]) begin
               phase_found[p] <= 1'b1;
               arrival[p]     <= {tick[1:0], 2'b00} - 4'(step[4:3]);
             end
           end
-          if (step == 5'd31) begin
+          if (step_at_31) begin
             max_lag     <= -5'sd8;
+            in_phase    <= 1'b0;
             train_state <= TR_MAX;
           end
         end
@@ -370,9 +467,9 @@ module link_rx
         TR_MAX: begin
           step <= step + 5'd1;
           if (step >= 5'd2 && lag_q > max_lag) max_lag <= lag_q;
-          if (!(&phase_found)) begin
+          if (!all_found) begin
             train_state <= TR_LOAD;
-          end else if (step == 5'(PAIRS + 1)) begin
+          end else if (step_at_17) begin
             step        <= '0;
             train_state <= TR_SLIP;
           end
@@ -384,15 +481,10 @@ module link_rx
           step   <= step + 5'd1;
           target <= 6'(max_lag) + 6'({4'd0, 2'(-arrival[0] - 4'(max_lag))});
           delay  = target - 6'(lag_q);
-          if (step >= 5'd2) begin
-            for (int p = 0; p < PAIRS; p++)
-              if (step == 5'(p + 2)) begin
-                slip_bits[p]  <= delay[1:0];
-                slip_words[p] <= delay[3:2];
-              end
-            if (delay > 6'sd11) too_far <= 1'b1;
-          end
-          if (step == 5'(PAIRS + 1)) begin
+          slip_write <= step >= 5'd2;
+          for (int p = 0; p < PAIRS; p++) slip_select[p] <= step == 5'(p + 2);
+          slip_delay <= delay;
+          if (step_at_17) begin
             step        <= '0;
             train_state <= TR_SYNC;
           end
@@ -407,7 +499,7 @@ module link_rx
             verify_index <= 2'd1;
             verify_count <= '0;
             train_state  <= TR_VERIFY;
-          end else if (step == 5'd20) begin
+          end else if (step_at_20) begin
             train_state <= TR_LOAD;
           end
         end
@@ -416,7 +508,7 @@ module link_rx
           if (train_match[verify_index]) begin
             verify_index <= verify_index + 2'd1;
             verify_count <= verify_count + 9'd1;
-            if (verify_count == 9'd255) begin
+            if (verify_done) begin
               aligned     <= 1'b1;
               train_state <= TR_ALIGNED;
             end
@@ -434,6 +526,25 @@ module link_rx
 
         default: train_state <= TR_LOAD;
       endcase
+    end
+
+  // ---------------------------------------------------------------- slips
+  // Kept apart from the sequencer so that their enables are one state bit
+  // and one select bit, not the whole state decode.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        slip_bits[p]  <= '0;
+        slip_words[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PAIRS; p++)
+        if (in_phase) begin
+          slip_bits[p] <= step[4:3];
+        end else if (slip_select[p]) begin
+          slip_bits[p]  <= slip_delay[1:0];
+          slip_words[p] <= slip_delay[3:2];
+        end
     end
 
   assign delay_direction = '0;
@@ -454,10 +565,12 @@ module link_rx
   // their routing take most of a cycle on their own.
   logic        is_header, is_idle, is_train, is_locked, is_training;
   logic [63:0] word_s;
+  logic [3:0]  crc_part_s [32];          // data CRC of each 16-bit quarter of word_s
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       word_s      <= '0;
+      crc_part_s  <= '{default: '0};
       is_header   <= 1'b0;
       is_idle     <= 1'b0;
       is_train    <= 1'b0;
@@ -466,14 +579,17 @@ module link_rx
       train_match <= '0;
     end else begin
       word_s      <= word_a;
+      for (int o = 0; o < 32; o++)
+        for (int g = 0; g < 4; g++)
+          crc_part_s[o][g] <= ^(word_a[16*g +: 16] & DATA_MASK[o][16*g +: 16]);
       is_header   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(FRAME_WORDS);
       is_idle     <= word_a[63:24] == {MARK_IDLE, 32'd0} && word_a[5:0] == '0;
-      is_train    <= word_a == TRAIN_WORD[0] || word_a == TRAIN_WORD[1];
-      is_locked   <= word_a == LOCKED_WORD[0] || word_a == LOCKED_WORD[1];
-      is_training <= word_a == TRAIN_WORD[0] || word_a == TRAIN_WORD[1] || word_a == LOCKED_WORD[0]
-                     || word_a == LOCKED_WORD[1] || word_a == '0 || word_a == '1;
+      is_train    <= &train_nibble[0] || &train_nibble[1];
+      is_locked   <= &locked_nibble[0] || &locked_nibble[1];
+      is_training <= &train_nibble[0] || &train_nibble[1] || &locked_nibble[0] || &locked_nibble[1]
+                     || &train_nibble[2] || &train_nibble[3];
       for (int k = 0; k < 4; k++)
-        train_match[k] <= word_a == TRAIN_WORD[k] || word_a == LOCKED_WORD[k];
+        train_match[k] <= &train_nibble[k] || &locked_nibble[k];
     end
 
   frame_state_t frame_state;
@@ -542,7 +658,7 @@ module link_rx
       idle_b        <= is_idle;
       lost_b        <= lost;
       for (int o = 0; o < 32; o++)
-        crc_data_b[o] <= ^(word_s & DATA_MASK[o]);
+        crc_data_b[o] <= ^crc_part_s[o];
     end
 
   assign framing_lost = framing_event;
@@ -587,7 +703,7 @@ module link_rx
   typedef enum logic [1:0] {M_NONE, M_ACCEPT, M_DISCARD} chunk_mode_t;
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int EVENT_STAGES = 5;        // matches the scanner latency
+  localparam int EVENT_STAGES = 4;        // with the capture stage, the scanner latency
 
   chunk_mode_t   mode;
   chunk_header_t chunk;
@@ -598,7 +714,7 @@ module link_rx
   logic [11:0]   write_left;               // chunk words not yet written
   logic          index_ok, index_last;     // write_left above 0, equal to 1
   logic          stop_q;
-  logic [1:0]    new_events_q;
+  logic          pair_q;                  // two events taken in the previous cycle
   logic          frame_write, frame_length_bad, frame_completes;
   logic          held_valid;
   logic [2:0]    held_window;
@@ -607,6 +723,7 @@ module link_rx
   logic [15:0]   limit_q;
 
   logic [15:0]   expected;
+  logic [15:0]   expected_next;           // expected plus one
   logic          file_open;
   logic [15:0]   open_file;
   logic [1:0]    open_slot;
@@ -621,9 +738,10 @@ module link_rx
   // kept and the chunk stage picks one. The other inputs cannot change in
   // that cycle, or only towards a safe answer (L never decreases).
   chunk_header_t header_b, header_c;
-  logic [6:0]    frame_words_b;
   logic [11:0]   header_words_b, header_words_c;
-  logic [11:0]   remaining;
+  logic [11:0]   remaining;               // chunk_words - chunk_received, kept as a register
+  logic          received_all;            // chunk_received >= chunk_words, a cycle late
+  logic [11:0]   remaining_m1;            // remaining - 1
   logic          same_fields_c, fits_c;
   logic          more_completes_c, more_length_ok_c, new_completes_c, new_length_ok_c;
   logic [1:0]    duplicate_c, gap_c, not_open_c, other_slot_c;
@@ -634,9 +752,7 @@ module link_rx
 
   assign header_b       = word_b[49:0];
   assign header_c       = word_c[49:0];
-  assign frame_words_b  = 7'(word_b[55:50]) + 7'd1;
   assign header_words_b = 12'(header_b.length_m1[13:3]) + 12'd1;
-  assign remaining      = chunk_words - chunk_received;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -662,20 +778,21 @@ module link_rx
       logic [1:0]         next_slot;
 
       to_expected = signed'(header_b.seq - expected);
-      to_next     = signed'(header_b.seq - expected - 16'd1);
+      to_next     = signed'(header_b.seq - expected_next);
       to_limit    = signed'(header_b.seq - limit_q);
       next_file   = chunk.first ? chunk.file : open_file;
       next_slot   = chunk.first ? chunk.slot : open_slot;
 
       header_words_c   <= header_words_b;
       same_fields_c    <= header_b == chunk;
-      fits_c           <= 12'(frame_words_b) <= remaining;
-      more_completes_c <= 12'(frame_words_b) == remaining;
-      more_length_ok_c <= 12'(frame_words_b) == remaining
-                          || (frame_words_b == 7'(FRAME_WORDS) && remaining > 12'(FRAME_WORDS));
-      new_completes_c  <= 12'(frame_words_b) == header_words_b;
-      new_length_ok_c  <= 12'(frame_words_b) == header_words_b
-                          || (frame_words_b == 7'(FRAME_WORDS) && header_words_b > 12'(FRAME_WORDS));
+      // word counts compared minus one, to keep the adders off these paths
+      fits_c           <= 12'(word_b[55:50]) < remaining;
+      more_completes_c <= 12'(word_b[55:50]) == remaining_m1;
+      more_length_ok_c <= 12'(word_b[55:50]) == remaining_m1
+                          || (word_b[55:50] == 6'(FRAME_WORDS - 1) && remaining > 12'(FRAME_WORDS));
+      new_completes_c  <= 11'(word_b[55:50]) == header_b.length_m1[13:3];
+      new_length_ok_c  <= 11'(word_b[55:50]) == header_b.length_m1[13:3]
+                          || (word_b[55:50] == 6'(FRAME_WORDS - 1) && header_b.length_m1[13:3] >= 11'(FRAME_WORDS));
       duplicate_c      <= {to_next < 0, to_expected < 0};
       gap_c            <= {to_next > 0, to_expected > 0};
       over_limit_c     <= to_limit >= 0;
@@ -697,14 +814,13 @@ module link_rx
   // decisions of this cycle
   logic          valid_word;
   logic          take_header, take_payload, take_trailer, take_idle;
-  logic          old_ends, accept, discard_reported;
+  logic          old_ends, accept;
   abort_reason_t new_reason, trailer_reason;
   logic          trailer_commit, trailer_abort;
   logic          take_link, take_stop, take_mark;
   logic          held_usable;
   logic [2:0]    accept_window;
   logic          write_now;
-  logic [1:0]    new_events;
   rx_desc_t      event_first, event_second;
   logic          event_first_valid, event_second_valid;
 
@@ -722,7 +838,7 @@ module link_rx
   endfunction
 
   always_comb begin
-    rx_desc_t opened;
+    logic header_fail, resources_ok;
 
     valid_word   = kind_c != K_NONE && !stopping;
     take_header  = valid_word && kind_c == K_HEADER;
@@ -744,8 +860,13 @@ module link_rx
     else if (desc_full || !room_accept)              new_reason = AB_LIMIT;
     else                                             new_reason = AB_NONE;
 
-    accept           = take_header && !same_chunk && new_reason == AB_NONE;
-    discard_reported = take_header && !same_chunk && new_reason != AB_NONE && room_event;
+    // The same outcome without the reason code, which only the descriptor
+    // needs. A refused chunk is reported whenever there is room for an event.
+    header_fail  = duplicate_c[committed] || gap_c[committed] || over_limit_c || slot_off_c
+                   || not_open_c[committed] || other_slot_c[committed] || core_off_c;
+    resources_ok = (held_usable || grant_valid) && !desc_full && room_accept;
+
+    accept           = take_header && !same_chunk && !header_fail && resources_ok;
     accept_window    = held_usable ? (held_valid ? held_window : chunk_window) : grant_window;
     grant_pop        = accept && !held_usable;
 
@@ -755,30 +876,94 @@ module link_rx
     trailer_commit = take_trailer && frame_write && crc_good_c && !frame_length_bad && frame_completes;
 
     // events that wait for a quiet cycle
-    take_link = kind_c == K_OUTSIDE && lost_c && !stopping && !deferred_valid;
-    take_stop = stop_q && !stopping && !take_link && !deferred_valid
+    take_link = kind_c == K_OUTSIDE && lost_c && !stopping && !pair_q;
+    take_stop = stop_q && !stopping && !take_link && !pair_q
                 && !(valid_word && kind_c inside {K_HEADER, K_TRAILER});
-    take_mark = mark_pending && !stopping && !take_link && !take_stop && !deferred_valid
+    take_mark = mark_pending && !stopping && !take_link && !take_stop && !pair_q
                 && mode != M_ACCEPT && !(valid_word && kind_c inside {K_HEADER, K_TRAILER})
                 && kind_b != K_HEADER && room_event;
 
     write_now = take_payload && !take_stop && frame_write && index_ok;
+  end
 
-    // at most two events, the second waits a cycle
+  // ---------------------------------------------------------------- event capture
+  // Each decision is registered with the fields its descriptor needs, and
+  // the descriptor is built a cycle later, off the decision path.
+  logic          capture_old_ends, capture_open, capture_accept, capture_trailer_abort;
+  logic          capture_trailer_commit, capture_cut, capture_link, capture_core_ready, capture_mark;
+  logic          capture_same_fields;
+  chunk_header_t capture_chunk, capture_header;
+  logic [2:0]    capture_chunk_window, capture_accept_window;
+  abort_reason_t capture_new_reason, capture_trailer_reason;
+  logic [3:0]    capture_mask;
+  logic [1:0]    capture_count;           // events captured, for the occupancy
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pair_q                 <= 1'b0;
+      capture_old_ends       <= 1'b0;
+      capture_open           <= 1'b0;
+      capture_accept         <= 1'b0;
+      capture_trailer_abort  <= 1'b0;
+      capture_trailer_commit <= 1'b0;
+      capture_cut            <= 1'b0;
+      capture_link           <= 1'b0;
+      capture_core_ready     <= 1'b0;
+      capture_mark           <= 1'b0;
+      capture_same_fields    <= 1'b0;
+      capture_chunk          <= '0;
+      capture_header         <= '0;
+      capture_chunk_window   <= '0;
+      capture_accept_window  <= '0;
+      capture_new_reason     <= AB_NONE;
+      capture_trailer_reason <= AB_NONE;
+      capture_mask           <= '0;
+      capture_count          <= '0;
+    end else begin
+      // An accepted chunk also had room for an event, so a new header
+      // always opens an event when there is room for one.
+      pair_q                 <= old_ends && room_event;
+      capture_old_ends       <= old_ends;
+      capture_open           <= take_header && !same_chunk && room_event;
+      capture_accept         <= accept;
+      capture_trailer_abort  <= trailer_abort;
+      capture_trailer_commit <= trailer_commit;
+      capture_cut            <= (take_link || take_stop) && mode == M_ACCEPT;
+      capture_link           <= take_link;
+      capture_core_ready     <= core_ready;
+      capture_mark           <= take_mark;
+      capture_same_fields    <= same_fields_c;
+      capture_chunk          <= chunk;
+      capture_header         <= header_c;
+      capture_chunk_window   <= chunk_window;
+      capture_accept_window  <= accept_window;
+      capture_new_reason     <= new_reason;
+      capture_trailer_reason <= trailer_reason;
+      capture_mask           <= slot_enable;
+      capture_count          <= old_ends && room_event ? 2'd2
+                                : 2'(old_ends || (take_header && !same_chunk && room_event) || trailer_abort
+                                     || trailer_commit || ((take_link || take_stop) && mode == M_ACCEPT)
+                                     || take_mark);
+    end
+
+  // at most two events, the second waits a cycle
+  always_comb begin
+    rx_desc_t opened;
+
     event_first        = '0;
     event_second       = '0;
     event_first_valid  = 1'b0;
     event_second_valid = 1'b0;
-    if (old_ends) begin
-      event_first       = make_desc(DESC_ABORT, chunk, chunk_window,
-                                    header_c == chunk ? AB_LENGTH : AB_FRAME, '0);
+    if (capture_old_ends) begin
+      event_first       = make_desc(DESC_ABORT, capture_chunk, capture_chunk_window,
+                                    capture_same_fields ? AB_LENGTH : AB_FRAME, '0);
       event_first_valid = 1'b1;
     end
     opened = '0;
-    if (accept || discard_reported) begin
-      opened = accept ? make_desc(DESC_START, header_c, accept_window, AB_NONE, '0)
-                      : make_desc(DESC_ABORT, header_c, '0, new_reason, '0);
-      if (old_ends) begin
+    if (capture_open) begin
+      opened = capture_accept ? make_desc(DESC_START, capture_header, capture_accept_window, AB_NONE, '0)
+                              : make_desc(DESC_ABORT, capture_header, '0, capture_new_reason, '0);
+      if (capture_old_ends) begin
         event_second       = opened;
         event_second_valid = 1'b1;
       end else begin
@@ -786,24 +971,24 @@ module link_rx
         event_first_valid = 1'b1;
       end
     end
-    if (trailer_abort) begin
-      event_first       = make_desc(DESC_ABORT, chunk, chunk_window, trailer_reason, '0);
+    if (capture_trailer_abort) begin
+      event_first       = make_desc(DESC_ABORT, capture_chunk, capture_chunk_window,
+                                    capture_trailer_reason, '0);
       event_first_valid = 1'b1;
     end
-    if (trailer_commit) begin
-      event_first       = make_desc(DESC_COMMIT, chunk, chunk_window, AB_NONE, '0);
+    if (capture_trailer_commit) begin
+      event_first       = make_desc(DESC_COMMIT, capture_chunk, capture_chunk_window, AB_NONE, '0);
       event_first_valid = 1'b1;
     end
-    if ((take_link || take_stop) && mode == M_ACCEPT) begin
-      event_first       = make_desc(DESC_ABORT, chunk, chunk_window,
-                                    take_link ? AB_LINK : (core_ready ? AB_RX_RESET : AB_CORE), '0);
+    if (capture_cut) begin
+      event_first       = make_desc(DESC_ABORT, capture_chunk, capture_chunk_window,
+                                    capture_link ? AB_LINK : (capture_core_ready ? AB_RX_RESET : AB_CORE), '0);
       event_first_valid = 1'b1;
     end
-    if (take_mark) begin
-      event_first       = make_desc(DESC_MARK, '0, '0, AB_NONE, slot_enable);
+    if (capture_mark) begin
+      event_first       = make_desc(DESC_MARK, '0, '0, AB_NONE, capture_mask);
       event_first_valid = 1'b1;
     end
-    new_events = 2'(event_first_valid) + 2'(event_second_valid);
   end
 
   // ---------------------------------------------------------------- chunk state
@@ -814,6 +999,9 @@ module link_rx
       chunk_window     <= '0;
       chunk_words      <= '0;
       chunk_received   <= '0;
+      remaining        <= '0;
+      remaining_m1     <= '1;
+      received_all     <= 1'b0;
       write_index      <= '0;
       frame_write      <= 1'b0;
       frame_length_bad <= 1'b0;
@@ -832,6 +1020,10 @@ module link_rx
       limit_q <= limit;
       stop_q  <= stop_request;
 
+      // A trailer comes at least two cycles after the header that set the
+      // counts, so the late compare is always current when it is used.
+      received_all <= chunk_received >= chunk_words;
+
       if (slot_enable_update) mark_pending <= 1'b1;
       if (take_mark)          mark_pending <= 1'b0;
 
@@ -840,6 +1032,8 @@ module link_rx
       if (take_header) begin
         if (same_chunk) begin
           chunk_received   <= chunk_received + 12'(word_c[55:50]) + 12'd1;
+          remaining        <= remaining + ~12'(word_c[55:50]);
+          remaining_m1     <= remaining_m1 + ~12'(word_c[55:50]);
           frame_write      <= mode == M_ACCEPT;
           frame_completes  <= more_completes_c;
           frame_length_bad <= !more_length_ok_c;
@@ -847,6 +1041,8 @@ module link_rx
           chunk            <= header_c;
           chunk_words      <= header_words_c;
           chunk_received   <= 12'(word_c[55:50]) + 12'd1;
+          remaining        <= 12'(header_c.length_m1[13:3]) - 12'(word_c[55:50]);
+          remaining_m1     <= 12'(header_c.length_m1[13:3]) + ~12'(word_c[55:50]);
           write_index      <= '0;
           write_left       <= header_words_c;
           index_ok         <= 1'b1;
@@ -878,10 +1074,10 @@ module link_rx
         if (trailer_abort) begin
           held_valid  <= 1'b1;
           held_window <= chunk_window;
-          mode        <= chunk_received >= chunk_words ? M_NONE : M_DISCARD;
+          mode        <= received_all ? M_NONE : M_DISCARD;
         end else if (trailer_commit) begin
           mode <= M_NONE;
-        end else if (mode == M_DISCARD && chunk_received >= chunk_words) begin
+        end else if (mode == M_DISCARD && received_all) begin
           mode <= M_NONE;
         end
       end
@@ -908,14 +1104,16 @@ module link_rx
   // with the core's view of E, the open file and the slot enables.
   always_ff @(posedge clk)
     if (!rst_n) begin
-      expected  <= reload_expected;
+      expected      <= reload_expected;
+      expected_next <= reload_expected + 16'd1;
       file_open <= reload_file_open;
       open_file <= reload_file;
       open_slot <= reload_slot;
       slot_mask <= slot_enable;
     end else begin
       if (trailer_commit) begin
-        expected <= expected + 16'd1;
+        expected      <= expected + 16'd1;
+        expected_next <= expected_next + 16'd1;
         if (chunk.first) begin
           open_file <= chunk.file;
           open_slot <= chunk.slot;
@@ -969,8 +1167,10 @@ module link_rx
   rx_desc_t   queue [QUEUE_DEPTH];
   logic [4:0] queue_write, queue_read;
   logic       queue_pop;
+  logic [4:0] queue_entries;
+  logic       queue_valid;
 
-  assign desc_valid = queue_write != queue_read;
+  assign desc_valid = queue_valid;
   assign desc       = queue[queue_read[3:0]];
   assign queue_pop  = desc_valid && !desc_full;
 
@@ -987,9 +1187,10 @@ module link_rx
       deferred_valid <= 1'b0;
       deferred       <= '0;
       queue_write    <= '0;
+      queue_entries  <= '0;
+      queue_valid    <= 1'b0;
       queue_read     <= '0;
       occupancy      <= '0;
-      new_events_q   <= '0;
       stopped        <= 1'b0;
       for (int s = 0; s < EVENT_STAGES; s++) begin
         event_valid[s] <= 1'b0;
@@ -1014,12 +1215,22 @@ module link_rx
 
       if (event_valid[EVENT_STAGES-1]) queue_write <= queue_write + 5'd1;
       if (queue_pop)                   queue_read  <= queue_read + 5'd1;
-      // Counted a cycle late to keep the adder off the decision path. The
-      // room margins allow for it.
-      new_events_q <= new_events;
-      occupancy    <= occupancy + 5'(new_events_q) - 5'(queue_pop);
-      stopped      <= stopping && !deferred_valid && !event_valid[0] && !event_valid[1]
-                      && !event_valid[2] && !event_valid[3] && !event_valid[4] && !desc_valid;
+
+      // entry count and its empty flag, formed ahead of the pop
+      begin
+        logic [4:0] kept, popped;
+        kept          = queue_entries + 5'(event_valid[EVENT_STAGES-1]);
+        popped        = kept - 5'd1;
+        queue_entries <= queue_pop ? popped : kept;
+        queue_valid   <= queue_pop ? popped != 0 : kept != 0;
+      end
+      // Counted from the capture stage, a cycle after the decision. The
+      // room margins allow for it. Both results are formed ahead of the pop.
+      occupancy    <= queue_pop ? occupancy + 5'(capture_count) - 5'd1 : occupancy + 5'(capture_count);
+      stopped      <= stopping && !(capture_old_ends || capture_open || capture_trailer_abort
+                                    || capture_trailer_commit || capture_cut || capture_mark)
+                      && !deferred_valid && !event_valid[0] && !event_valid[1]
+                      && !event_valid[2] && !event_valid[3] && !desc_valid;
     end
 
   // ---------------------------------------------------------------- acknowledgements

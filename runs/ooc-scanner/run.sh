@@ -42,11 +42,12 @@ rm -f "$out"/*.rc
 place chunk_scanner 1 & place chunk_scanner 2 & wait
 place chunk_scanner 3 & place chunk_scanner 4 & wait
 place link_rx 1 & place link_rx 2 & wait
+place link_rx 3 & place link_rx 4 & wait
 
 # ---------------------------------------------------------------- figures
 status=0
 printf '%-14s %-5s %-9s %-7s %-8s %-6s\n' unit seed fmax_MHz target COMB FF
-for run in chunk_scanner:1 chunk_scanner:2 chunk_scanner:3 chunk_scanner:4 link_rx:1 link_rx:2; do
+for run in chunk_scanner:{1..4} link_rx:{1..4}; do
   unit=${run%:*}
   seed=${run#*:}
   log=$out/$unit.seed$seed.log

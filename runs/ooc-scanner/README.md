@@ -18,47 +18,56 @@ and places it with
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json <unit>.json \
       --out-of-context --freq 167 --placer static --seed <n>
 
-for seeds 1 to 4 of the scanner and seeds 1 and 2 of the receiver, two runs at
-a time. The script fails when a tool fails, when a frequency or utilisation
-figure cannot be read from a log, or when a figure is below the target. The
-target can be given as the first argument.
+for seeds 1 to 4 of both units, two runs at a time. The script fails when a
+tool fails, when a frequency or utilisation figure cannot be read from a
+log, or when a figure is below the target. The target can be given as the
+first argument.
+
+nextpnr prints one critical path per clock, which hides every other
+failing path. To see them all, a run is repeated with
+`--write <unit>.routed.json --post-route runs/ooc-scanner/route_delays.py`
+and `ROUTE_DELAYS=<unit>.delays.json` in the environment, and then
+
+    runs/ooc-scanner/endpoints.py <unit>.json <unit>.routed.json <unit>.delays.json 5.988
+
+times every flip-flop and RAM write input and groups the endpoints above the
+period by start register, end register and source line. On seed 1 of the
+committed receiver its worst endpoint is 7.58 ns, the figure of the nextpnr
+critical path of the same run. It fails on an empty delay file and on
+missing arguments.
 
 ## 3. Results
 
-The table gives the post-route figures of the run at 167 MHz. COMB and FF are
-the nextpnr utilisation counts.
+The table gives the post-route figures of `run.sh` at 167 MHz. COMB and FF
+are the nextpnr utilisation counts.
 
 | Unit          | Seed | Fmax (MHz) | Target (MHz) | COMB | FF   | Result |
 |---------------|------|------------|--------------|------|------|--------|
-| chunk_scanner | 1    | 206.36     | 167          | 304  | 251  | pass   |
-| chunk_scanner | 2    | 207.86     | 167          | 304  | 251  | pass   |
-| chunk_scanner | 3    | 212.81     | 167          | 304  | 251  | pass   |
-| chunk_scanner | 4    | 201.61     | 167          | 304  | 251  | pass   |
-| link_rx       | 1    | 130.11     | 167          | 3628 | 2818 | fail   |
-| link_rx       | 2    | 122.09     | 167          | 3628 | 2818 | fail   |
+| chunk_scanner | 1    | 203.13     | 167          | 333  | 214  | pass   |
+| chunk_scanner | 2    | 213.31     | 167          | 333  | 214  | pass   |
+| chunk_scanner | 3    | 206.14     | 167          | 333  | 214  | pass   |
+| chunk_scanner | 4    | 226.50     | 167          | 333  | 214  | pass   |
+| link_rx       | 1    | 162.84     | 167          | 4288 | 3176 | fail   |
+| link_rx       | 2    | 156.01     | 167          | 4288 | 3176 | fail   |
+| link_rx       | 3    | 156.47     | 167          | 4288 | 3176 | fail   |
+| link_rx       | 4    | 161.76     | 167          | 4288 | 3176 | fail   |
 
-Yosys maps the scanner to 258 LUT4, 16 CCU2C and 251 flip-flops. The receiver
-with its scanner maps to 2942 LUT4, 179 CCU2C, 30 TRELLIS_DPR16X4 (the
-descriptor queue) and 2818 flip-flops.
+The receiver now closes above its 125 MHz clock on every seed with at
+least 24% margin, but misses the 167 MHz target on all four:
 
-The scanner's worst path is the same on every seed apart from routing:
-
-    Info: Max frequency for clock 'clk': 206.36 MHz (PASS at 167.00 MHz)
-    Info: 1.50 ns logic, 3.35 ns routing
-
-The receiver misses the target on both seeds:
-
-    ERROR: Max frequency for clock 'clk': 130.11 MHz (FAIL at 167.00 MHz)
-    Info: 3.47 ns logic, 4.22 ns routing
+    ERROR: Max frequency for clock 'clk': 162.84 MHz (FAIL at 167.00 MHz)
+    ERROR: Max frequency for clock 'clk': 156.01 MHz (FAIL at 167.00 MHz)
 
 ## 4. Receiver closure
+
+### 4.1 First steps
 
 The first receiver build made every chunk decision in one cycle. Its worst
 path ran from the header compare through the acceptance checks, the queue
 occupancy sum and the event select into the event pipeline enable, 14.9 ns in
-all. Each later step moved one path out of a single cycle, and the next worst
-path then showed. The table lists the steps on seed 1 (seed 2 where run).
-The three middle rows were run with the same commands by hand, seed 1 only.
+all. Each step moved one path out of a single cycle. The table lists the
+steps on seed 1 (seed 2 where run). Steps 1 to 3 were run by hand with the
+same commands, seed 1 only.
 
 | Step | Change                                                                 | Seed 1 (MHz) | Seed 2 (MHz) |
 |------|------------------------------------------------------------------------|--------------|--------------|
@@ -69,26 +78,74 @@ The three middle rows were run with the same commands by hand, seed 1 only.
 | 4    | eye run compare taken from the old length, one carry chain              | 118.11       | 124.83       |
 | 5    | word classes registered ahead of the frame logic                       | 130.11       | 122.09       |
 
-After step 5 the worst path on both seeds runs from the training sequencer's
-`step` counter through the state decode to the clock enable of its own
-registers, 7.69 ns on seed 1 and 8.19 ns on seed 2. It is control logic of
-the training sequencer that fans out to every pair. Seed 2 is also below the
-125 MHz clock itself, so the receiver does not yet close on grade 7.
+### 4.2 All failing paths
+
+After step 5 (rerun here at 131.89 MHz on seed 1) the endpoint report of
+seed 1 showed 307 endpoints above 5.988 ns in six families, not one. The descriptor decision (stopping, word
+kind, acceptance checks, grant and queue room) reached the event pipeline
+and the chunk registers at 7.58 ns. The eye ring update began with a
+`tap == 0` select and a compare chain. The training sequencer decoded its
+`step` and `tick` counters into the enables of every pair's registers. The
+header checks subtracted E plus one and the received word count in series
+with their compares. The scanner took the quote prefix, the structural
+masks and the line-feed masks in one stage. The 64-bit training word
+compares fed the word classes.
+
+Every step below kept the behaviour at the ports, the scanner latency of
+five cycles and the training time of a pass. The private receiver bench
+aligns, loses framing, realigns and stops at the same simulated times
+before and after.
+
+| Step | Change                                                                                   | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path after the step                         |
+|------|------------------------------------------------------------------------------------------|--------|--------|--------|--------|---------------------------------------------------|
+| 6    | tick phases and slip writes registered, descriptors built in a capture stage, E + 1 and the remaining word count kept as registers | 164.15 | 159.21 |        |        | scanner comma sum, length adder into header checks |
+| 7    | scanner stages rebalanced, eye compares a cycle ahead, training words matched per pair nibble, word counts compared minus one | (1)    | 163.00 |        |        | capture flags into the occupancy adder             |
+| 8    | one-hot slip select, data CRC as quarter parities a stage earlier, event count registered, both comma sums before the parity pick | 159.16 | 163.77 |        |        | state decode into the slip enables                 |
+| 9    | slips in their own block, remaining count from the length field, occupancy formed before the pop | 165.04 | 162.47 |        |        | queue pointer compare into the pop                 |
+| 10   | queue valid flag registered, TR_PHASE flag for the slips                                | 161.06 | 152.35 | 156.47 | 160.21 | training state bits into each other                |
+| 11   | sequencer conditions registered a cycle ahead (step values, last tap, all centred, all found, verify done) | 170.62 | 156.96 | 149.79 | 157.63 | training state bits into each other                |
+| 12   | two groups of assignments reordered in one block, no logic change                        | 156.47 | 157.70 | 168.58 | 159.11 | training state bits into each other                |
+| 13   | an unused decision signal removed, no logic change                                       | 162.84 | 156.01 | 156.47 | 161.76 | state bits (seeds 1, 2, 4), chunk decision (seed 3) |
+
+(1) The route of seed 1 was stopped after 4 min 42 s to keep to two runs
+at a time, and was not repeated.
+
+Steps 6 to 9 took the descriptor path, the header checks, the scanner and
+the word classes off the list. From step 10 on, the critical path of every
+seed ends at a one-hot state bit of the training sequencer, which yosys
+recodes from `train_state`. After step 11 the endpoint report lists one
+failing endpoint on seeds 2 and 4 and two on seed 3. All are state bits
+except one header decision on seed 3 (`same_fields_c` into the capture
+stage, 6.14 ns). The next-state logic of the state bits is five or six LUTs
+deep although every condition is now a flip-flop, and most of the delay is
+routing:
+
+    Info: 1.71 ns logic, 4.86 ns routing
+
+Steps 12 and 13 changed no logic, yet moved single seeds by up to 19 MHz
+and the COMB count by 15 cells, because synthesis maps a reordered netlist
+differently and the placer starts from there. A seed that passes once is
+therefore no evidence of closure. The receiver sits at about 6.1 to 6.4 ns
+on every seed, 0.15 to 0.42 ns above the period.
 
 ## 5. Open items
 
 The following remain open after these runs.
 
-* link_rx misses 167 MHz on both seeds, and misses 125 MHz on seed 2. The next
-  step is to register the training state decode and the per-pair enables.
-* Only two receiver seeds were run. Seeds 3 and 4 were not run.
-* The receiver uses about 3,600 COMB cells against the 2,500 LUTs that the
-  requirements allot to the link receiver. The CRC-32 takes about 480 LUT4.
-  An early build without the training logic mapped to 1,821 LUT4, so the
-  per-pair eye search was then about 1,900 LUT4. It has been cut since but
-  was not measured alone again.
+* link_rx misses 167 MHz on all four seeds, by 4.2 to 11.0 MHz. The next
+  step is to register the sequencer's next state itself, so that a transition takes effect a
+  cycle after its condition. Every state's own actions then need the same
+  delay, and a training pass grows by one cycle per transition, which
+  changes the pass length stated in the specification. On seed 3 the
+  chunk decision (stopping and word kind into the capture stage) is again
+  the worst path, at 6.39 ns, so it needs a further stage too.
+* The receiver grew from 3,628 to 4,288 COMB cells and from 2,818 to 3,176
+  flip-flops, about 18% and 13%. It already exceeded the 2,500 LUTs of the
+  requirements' estimate, and the growth is above the tenth allowed to an
+  existing unit on grade 7.
 * The runs are out of context, so paths from and to the ports are not timed,
-  and hold figures were not examined.
-* The script was seen to fail on an impossible target (400 MHz, every run
-  reported below target) and on a synthesis error, both with exit status 1.
-  A log with a missing figure was not tried.
+  and hold figures were not examined. The full-device route was not
+  repeated with this RTL.
+* `run.sh` was seen to fail on an impossible target (400 MHz), on a
+  synthesis error, and with a stand-in `nextpnr-ecp5` that writes no log
+  ("figure missing" for every run), each with exit status 1.

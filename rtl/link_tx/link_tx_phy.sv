@@ -63,7 +63,7 @@ module link_tx_phy (
   end
 
   // The clock pad sends 1010 from the same cell type, so its edges line up
-  // with the data transitions and the bridge centres its own sampling.
+  // with the data transitions. The host bridge centres its own sampling.
   ODDRX2F u_clock (
     .SCLK (tx_clk),
     .ECLK (eclk),

@@ -339,6 +339,18 @@ def smoke_values():
     return case
 
 
+def smoke_long():
+    case = Case("smoke_long", "one 24 KiB file of mixed columns in two chunks, open for "
+                "longer than a run of register transfers", seed=15)
+    columns = mixed_columns()
+    case.slot(0, columns)
+    data = b""
+    while len(data) < 24 * 1024:
+        data += random_rows(case.rng, columns, 1)
+    case.add_file(0, data, even_chunks(len(data)))
+    return case
+
+
 # ---------------------------------------------------------------- full-size cases
 def quotes_case():
     case = Case("quotes", "quote-heavy text with doubled quotes and embedded newlines, "
@@ -693,10 +705,11 @@ def file_cut():
     return case
 
 
-CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, quotes_case, edge_cases,
-         decimal_ties, decimal_overflow, date_leap, malformed, last_record, rows_spanning,
-         long_field, short_chunks, header_case, field_count, all_types, text_widths,
-         dr_last_no_break, dr_short_last_chunk, dr_expansion, dr_stalled_head, file_cut]
+CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, smoke_long, quotes_case,
+         edge_cases, decimal_ties, decimal_overflow, date_leap, malformed, last_record,
+         rows_spanning, long_field, short_chunks, header_case, field_count, all_types,
+         text_widths, dr_last_no_break, dr_short_last_chunk, dr_expansion, dr_stalled_head,
+         file_cut]
 
 
 def all_cases():

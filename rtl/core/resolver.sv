@@ -10,6 +10,7 @@ module resolver
   input  logic           clk,               // core_clk
   input  logic           rst_n,             // core reset (logic that a core reset clears)
   input  logic           por_n,             // power-up only, for state kept through a core reset
+  input  logic           count_rst_n,       // power-up or ctrl reset, for the counters
   input  logic           stop_request,      // core stop: hold kept state before the core reset
 
   // descriptors from rx
@@ -654,8 +655,11 @@ module resolver
   end
 
   // ---------------------------------------------------------------- counters
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // The counters are kept through a core reset and cleared together with
+  // the registers that read them. Their increments are gated by the core
+  // stop or come from the link watch, which the core reset leaves alone.
+  always_ff @(posedge clk or negedge count_rst_n)
+    if (!count_rst_n) begin
       chunks_committed <= '0;
       chunks_aborted   <= '0;
       bytes_committed  <= '0;

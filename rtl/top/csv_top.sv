@@ -257,12 +257,24 @@ module csv_top
     .dst_update         (ack_update_core)
   );
 
+  // The receiver never resets its CRC error count, so the errors are
+  // counted again here from power-up, and in core_clk from the last ctrl
+  // reset, because rx_clk may be absent through a ctrl reset.
+  logic [31:0] crc_errors_seen_rx, crc_errors_count_rx;
+
+  always_ff @(posedge rx_clk)
+    crc_errors_seen_rx <= crc_errors_rx;
+
+  always_ff @(posedge rx_clk or negedge rx_por_n)
+    if (!rx_por_n) crc_errors_count_rx <= '0;
+    else           crc_errors_count_rx <= crc_errors_count_rx + 32'(crc_errors_rx != crc_errors_seen_rx);
+
   cdc_value #(
     .WIDTH              (32)
   ) u_crc_errors (
     .src_clk            (rx_clk),
     .src_rst_n          (rx_por_n),
-    .src_value          (crc_errors_rx),
+    .src_value          (crc_errors_count_rx),
     .src_busy           (),
     .dst_clk            (core_clk),
     .dst_rst_n          (core_por_n),
@@ -319,6 +331,7 @@ module csv_top
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .por_n              (core_por_n),
+    .count_rst_n        (core_ctrl_core_n),
     .stop_request       (core_stop_request),
     .desc_valid         (!desc_empty_core),
     .desc               (desc_core),
@@ -641,8 +654,8 @@ module csv_top
     if (!core_rst_n) record_left <= '0;
     else if (tx_write) record_left <= record_left_next;
 
-  always_ff @(posedge core_clk or negedge core_por_n)
-    if (!core_por_n) begin
+  always_ff @(posedge core_clk or negedge core_ctrl_core_n)
+    if (!core_ctrl_core_n) begin
       abort_count      <= '0;
       lost_count       <= '0;
       last_abort_core  <= '0;
@@ -738,13 +751,21 @@ module csv_top
 
   logic [31:0] core_counters [9];
   logic [31:0] tx_counters [2];
+  logic [31:0] crc_errors_seen, crc_errors_count;
+
+  always_ff @(posedge core_clk)
+    crc_errors_seen <= crc_errors_core;
+
+  always_ff @(posedge core_clk or negedge core_ctrl_core_n)
+    if (!core_ctrl_core_n) crc_errors_count <= '0;
+    else                   crc_errors_count <= crc_errors_count + (crc_errors_core - crc_errors_seen);
 
   cdc_snapshot #(
     .WIDTH              (9 * 32)
   ) u_core_snapshot (
     .src_clk            (core_clk),
     .src_rst_n          (core_ctrl_core_n),
-    .src_value          ({nulls_written, bytes_committed, link_losses, crc_errors_core, files_lost,
+    .src_value          ({nulls_written, bytes_committed, link_losses, crc_errors_count, files_lost,
                           files_ended, rows_written, chunks_aborted, chunks_committed}),
     .dst_clk            (ctrl_clk),
     .dst_rst_n          (core_ctrl_ctrl_n),

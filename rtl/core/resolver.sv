@@ -626,6 +626,15 @@ module resolver
   always_ff @(posedge clk)
     if (order_pending) order_memory[order_write[ORDER_LOG2-1:0]] <= order_staged;
 
+  // The head entry is read out of the queue into a register ahead of its
+  // pop, so the packer sees a flop and not the LUT RAM read of the queue.
+  logic order_stored;
+  logic order_load;
+  logic order_out_valid;
+
+  assign order_stored = (order_write != order_read);
+  assign order_load   = order_stored && (!order_out_valid || order_pop);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       order_write <= '0;
@@ -634,13 +643,23 @@ module resolver
       list_room   <= 1'b0;
     end else begin
       if (order_pending) order_write <= order_write + 1'b1;
-      if (order_pop)     order_read  <= order_read + 1'b1;
+      if (order_load)    order_read  <= order_read + 1'b1;
       order_room <= (order_write - order_read) <= (ORDER_LOG2+1)'(ORDER_DEPTH - 4);
       list_room  <= (list_tail - list_head) <= (LIST_LOG2+1)'(LIST_DEPTH - 2);
     end
 
-  assign order_head  = order_memory[order_read[ORDER_LOG2-1:0]];
-  assign order_valid = (order_write != order_read);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      order_out_valid <= 1'b0;
+      order_head      <= '0;
+    end else if (order_load) begin
+      order_out_valid <= 1'b1;
+      order_head      <= order_memory[order_read[ORDER_LOG2-1:0]];
+    end else if (order_pop) begin
+      order_out_valid <= 1'b0;
+    end
+
+  assign order_valid = order_out_valid;
 
   always_comb begin
     order_data        = '0;

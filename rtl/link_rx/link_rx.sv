@@ -564,6 +564,8 @@ module link_rx
   // Registered before the frame logic because the 64-bit compares and
   // their routing take most of a cycle on their own.
   logic        is_header, is_idle, is_train, is_locked, is_training;
+  logic        is_resend;                // a header with the fields of the frame in progress
+  logic [49:0] frame_fields;
   logic [63:0] word_s;
   logic [3:0]  crc_part_s [32];          // data CRC of each 16-bit quarter of word_s
 
@@ -572,6 +574,7 @@ module link_rx
       word_s      <= '0;
       crc_part_s  <= '{default: '0};
       is_header   <= 1'b0;
+      is_resend   <= 1'b0;
       is_idle     <= 1'b0;
       is_train    <= 1'b0;
       is_locked   <= 1'b0;
@@ -583,6 +586,8 @@ module link_rx
         for (int g = 0; g < 4; g++)
           crc_part_s[o][g] <= ^(word_a[16*g +: 16] & DATA_MASK[o][16*g +: 16]);
       is_header   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(FRAME_WORDS);
+      is_resend   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(FRAME_WORDS)
+                     && word_a[49:0] == frame_fields;
       is_idle     <= word_a[63:24] == {MARK_IDLE, 32'd0} && word_a[5:0] == '0;
       is_train    <= &train_nibble[0] || &train_nibble[1];
       is_locked   <= &locked_nibble[0] || &locked_nibble[1];
@@ -597,13 +602,14 @@ module link_rx
   logic [1:0]   bad_words;
   word_kind_t   kind_b;
   logic [63:0]  word_b;
-  logic         idle_b, lost_b;
+  logic         idle_b, lost_b, cut_b;
   logic [31:0]  crc_data_b;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frame_state   <= F_OUTSIDE;
       frame_left    <= '0;
+      frame_fields  <= '0;
       bad_words     <= '0;
       framing_event <= 1'b0;
       peer_aligned  <= 1'b0;
@@ -611,13 +617,15 @@ module link_rx
       word_b        <= '0;
       idle_b        <= 1'b0;
       lost_b        <= 1'b0;
+      cut_b         <= 1'b0;
       crc_data_b    <= '0;
     end else begin
       word_kind_t kind;
-      logic       lost;
+      logic       lost, cut;
 
       kind = K_NONE;
       lost = 1'b0;
+      cut  = 1'b0;
       if (!valid_a) begin
         frame_state <= F_OUTSIDE;
         bad_words   <= '0;
@@ -627,9 +635,10 @@ module link_rx
           F_OUTSIDE: begin
             kind = K_OUTSIDE;
             if (is_header) begin
-              kind        = K_HEADER;
-              frame_left  <= word_s[55:50];
-              frame_state <= F_PAYLOAD;
+              kind         = K_HEADER;
+              frame_left   <= word_s[55:50];
+              frame_fields <= word_s[49:0];
+              frame_state  <= F_PAYLOAD;
             end
             if (is_header || is_idle || is_training) begin
               bad_words <= '0;
@@ -650,6 +659,17 @@ module link_rx
             frame_state <= F_OUTSIDE;
           end
         endcase
+
+        // A bridge that cuts a frame resends the chunk from its first
+        // frame, so the same header inside a frame starts a new one. Any
+        // other header there is taken as data, because payload bytes are
+        // free and may look like one.
+        if (frame_state != F_OUTSIDE && is_resend) begin
+          kind        = K_HEADER;
+          cut         = 1'b1;
+          frame_left  <= word_s[55:50];
+          frame_state <= F_PAYLOAD;
+        end
       end
 
       framing_event <= lost;
@@ -657,6 +677,7 @@ module link_rx
       word_b        <= word_s;
       idle_b        <= is_idle;
       lost_b        <= lost;
+      cut_b         <= cut;
       for (int o = 0; o < 32; o++)
         crc_data_b[o] <= ^crc_part_s[o];
     end
@@ -672,7 +693,7 @@ module link_rx
   logic [31:0] crc_state;
   word_kind_t  kind_c;
   logic [63:0] word_c;
-  logic        idle_c, lost_c, crc_good_c;
+  logic        idle_c, lost_c, crc_good_c, eof_c;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -682,6 +703,7 @@ module link_rx
       idle_c     <= 1'b0;
       lost_c     <= 1'b0;
       crc_good_c <= 1'b0;
+      eof_c      <= 1'b0;
     end else begin
       logic [31:0] advanced;
       for (int o = 0; o < 32; o++)
@@ -694,6 +716,7 @@ module link_rx
       idle_c     <= idle_b;
       lost_c     <= lost_b;
       crc_good_c <= ~crc_state == word_b[63:32] && word_b[31:24] == MARK_EOF;
+      eof_c      <= word_b[31:24] == MARK_EOF;
     end
 
   // ==========================================================================
@@ -784,7 +807,7 @@ module link_rx
       next_slot   = chunk.first ? chunk.slot : open_slot;
 
       header_words_c   <= header_words_b;
-      same_fields_c    <= header_b == chunk;
+      same_fields_c    <= header_b == chunk && !cut_b;
       // word counts compared minus one, to keep the adders off these paths
       fits_c           <= 12'(word_b[55:50]) < remaining;
       more_completes_c <= 12'(word_b[55:50]) == remaining_m1;
@@ -871,7 +894,7 @@ module link_rx
     grant_pop        = accept && !held_usable;
 
     // trailer of a frame of the accepted chunk
-    trailer_reason = !crc_good_c ? AB_CRC : AB_LENGTH;
+    trailer_reason = !eof_c ? AB_FRAME : !crc_good_c ? AB_CRC : AB_LENGTH;
     trailer_abort  = take_trailer && frame_write && (!crc_good_c || frame_length_bad);
     trailer_commit = take_trailer && frame_write && crc_good_c && !frame_length_bad && frame_completes;
 
@@ -1069,15 +1092,17 @@ module link_rx
         index_last  <= write_left == 12'd2;
       end
 
+      // A frame without its trailer was cut, and its chunk will be sent
+      // again from the first frame, so no later frame continues it.
       if (take_trailer) begin
         frame_write <= 1'b0;
         if (trailer_abort) begin
           held_valid  <= 1'b1;
           held_window <= chunk_window;
-          mode        <= received_all ? M_NONE : M_DISCARD;
+          mode        <= received_all || !eof_c ? M_NONE : M_DISCARD;
         end else if (trailer_commit) begin
           mode <= M_NONE;
-        end else if (mode == M_DISCARD && received_all) begin
+        end else if (mode == M_DISCARD && (received_all || !eof_c)) begin
           mode <= M_NONE;
         end
       end
@@ -1255,7 +1280,7 @@ module link_rx
   logic [31:0] crc_count = '0;
 
   always_ff @(posedge clk)
-    if (take_trailer && !crc_good_c) crc_count <= crc_count + 32'd1;
+    if (take_trailer && eof_c && !crc_good_c) crc_count <= crc_count + 32'd1;
 
   assign crc_errors = crc_count;
 

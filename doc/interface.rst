@@ -249,7 +249,8 @@ names the reason.
    =====  ====================================================  ==============
 
 An accepted chunk still aborts if a frame has a bad CRC (``CRC``), a header
-that differs (``FRAME``), more or fewer payload words than its length needs
+that differs or a frame cut before its trailer (``FRAME``), more or fewer
+payload words than its length needs
 (``LENGTH``), or if the link is lost while it is received (``LINK``) or an
 rx reset is commanded (``RX_RESET``). An aborted or discarded chunk leaves E
 unchanged, and the bridge resends from E. A committed chunk advances E by
@@ -279,7 +280,8 @@ The abort reasons are coded as follows.
    5     ``SLOT_OFF``  first chunk names a disabled slot
    6     ``NOT_OPEN``  chunk of a file that is not open
    7     ``SLOT``      chunk names another slot than its open file
-   8     ``FRAME``     frame header differs from the chunk's first frame
+   8     ``FRAME``     frame header differs from the chunk's first frame,
+                       or a frame cut before its trailer
    9     ``LENGTH``    payload word count does not match the length
    10    ``LINK``      link lost during the chunk
    11    ``RX_RESET``  rx reset commanded during the chunk

@@ -421,6 +421,13 @@ with the scanner summary, advances E and updates its open file: a first
 chunk opens its file and a last chunk closes it. Every discarded or aborted
 chunk gives one ``DESC_ABORT`` with its header fields and reason.
 
+A frame counts as cut when the word in its trailer position lacks the
+end-of-frame marker, or when a header with exactly the fields of the frame
+in progress arrives before its trailer. A cut aborts the chunk with
+``FRAME``, and the next header starts the chunk again. Only a real CRC error
+makes the receiver skip the chunk's later frames. Payload can look like a
+header, so no other header-like word inside a frame ends it.
+
 A new value of the slot enables is applied between chunks and answered with
 ``DESC_MARK`` carrying the mask now in force. A new value of L is applied at
 once, because L never decreases.
@@ -537,11 +544,46 @@ A projected decimal field goes to the lane's decimal casters in turn, a
 date field to its date casters in turn, and every other field (text and
 nulls found by the lane) through a delay of ``CAST_LATENCY`` cycles, so
 results leave in field order. A field the lane already knows to be null
-(``LONG``, ``QUOTE``, ``EMPTY``) is not cast. Each field becomes
-``QW_SCALAR`` (value, or any null with its reason in data bits 71:64), or
-``QW_TEXT`` with its length and first 16 bytes followed by ``QW_TEXT_2``
-when it has more than 16 bytes. The result queue holds 1024 words of 144
-bits. A full queue stalls the lane.
+(``LONG``, ``QUOTE``, ``EMPTY``) is not cast. A text field becomes
+``QW_TEXT`` with its length and first 16 bytes, followed by ``QW_TEXT_2``
+when it has more than 16 bytes. A decimal, date or null field becomes a
+scalar result: the 64-bit word that the row record carries for the column
+(the value, or the null reason in bits 7:0 with the other bits zero) and a
+null flag.
+
+Scalar results are packed two to a ``QW_SCALAR`` word. A scalar result is
+held until the lane's next result arrives. If that is a scalar result of the
+next column, both leave as one word of count 2, otherwise the held result
+leaves alone as a word of count 1. Read in order, the lane's results
+therefore pair greedily. A scalar result that does not close a pair opens one
+with the result directly after it whenever that is a scalar result of the
+next column. ``QW_ROW_END``, ``QW_CHUNK_END`` and text words come between
+the results they separate, so a pair never spans a row or a chunk, and no
+result is held past the end of its row or chunk. Pairing depends only on the
+order of results, not on their timing. At most one word is written to the
+queue a cycle. The ``QW_SCALAR`` word is laid out as follows.
+
+.. table:: QW_SCALAR word
+
+   ================  ============================================================
+   Field             Content
+   ================  ============================================================
+   ``kind``          ``QW_SCALAR`` (1)
+   ``column``        projected column of the first result (the second is the
+                     next column)
+   ``length[1:0]``   count of results, 1 or 2
+   ``length[2]``     the first result is null
+   ``length[3]``     the second result is null, 0 for a count of 1
+   ``length[5:4]``   zero
+   ``extra``         zero
+   ``data[63:0]``    word of the first result
+   ``data[127:64]``  word of the second result, zero for a count of 1
+   ================  ============================================================
+
+The result queue holds 1024 words of 144 bits. A word is reserved for every
+result when it is issued to the casters, and a pair returns the reservation
+of its second result when it forms, so the queue cannot overflow. A full
+queue stalls the lane.
 
 9. Packer
 =========
@@ -556,6 +598,14 @@ writes ``CHUNK_DONE``, and for a last chunk ``FILE_END``. A row open at a
 chunk end stays in the row buffer for the next chunk of its file.
 ``ORD_FILE_LOST`` drops the open row and writes ``FILE_LOST``.
 ``ORD_ABORT`` writes ``ABORT`` between records.
+
+The packer takes one queue word a cycle. A ``QW_SCALAR`` word of count 2
+gives two columns and both of its words are written to the row in that
+cycle, so a row of ``n`` scalar columns takes ``ceil(n/2) + 1`` cycles with
+its header. A word whose first column is not the row's next column is
+dropped whole, and the second result of a pair is dropped when the row has
+no column left for it. The row end then fills what is missing, so a faulty
+queue cannot misframe the stream.
 
 The packer writes a record only when the transmit FIFO has room for all of
 it, two words a cycle, and commits at its end, so the transmitter never sees

@@ -17,3 +17,7 @@ lint_off -rule UNUSEDSIGNAL
 lint_off -rule UNUSEDPARAM
 lint_off -rule DECLFILENAME
 lint_off -rule PROCASSINIT
+
+// The receiver loads E, the open file and the slot enables while its reset
+// is held, so rx_rst_n is also read as a synchronous enable on purpose.
+lint_off -rule SYNCASYNCNET -file "*rtl/top/csv_top.sv" -match "*rx_rst_n*"

@@ -128,7 +128,15 @@ module resolver
     if (!rst_n) running <= 1'b0;
     else        running <= 1'b1;
 
-  wire kept_write = running && !stop_request;
+  // The stop request is registered here first: it comes from crg across the
+  // die, and the core reset follows it only after the packer's answer.
+  logic stop_held;
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) stop_held <= 1'b0;
+    else        stop_held <= stop_request;
+
+  wire kept_write = running && !stop_held;
 
   // ---------------------------------------------------------------- state declarations
   rx_state_t          rx_state;

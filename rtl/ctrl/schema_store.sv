@@ -229,8 +229,16 @@ module schema_store
 
   assign walk_in_columns = slot_in_columns[walk_slot];
 
-  always_ff @(posedge core_clk)
-    read_entry <= columns[{walk_slot, walk_index[7:0]}];
+  // The block RAM output is registered once more before the walk uses it,
+  // because its clock-to-output leaves little of the core period.
+  column_entry_t ram_entry;
+  logic          ram_valid = 1'b0;
+  logic [7:0]    ram_index;
+
+  always_ff @(posedge core_clk) begin
+    ram_entry  <= columns[{walk_slot, walk_index[7:0]}];
+    read_entry <= ram_entry;
+  end
 
   assign read_inside = {1'b0, read_index} < walk_in_columns;
 
@@ -245,6 +253,7 @@ module schema_store
 
   always_ff @(posedge core_clk) begin
     schema_accept <= 1'b0;
+    ram_valid     <= 1'b0;
     read_valid    <= 1'b0;
     lane_write    <= 1'b0;
 
@@ -275,10 +284,12 @@ module schema_store
         // first pass: count the projected columns inside the input count
         COUNT: begin
           if (walk_index != 9'd256) walk_index <= walk_index + 9'd1;
-          read_valid <= (walk_index != 9'd256);
-          read_index <= walk_index[7:0];
+          ram_valid  <= (walk_index != 9'd256);
+          ram_index  <= walk_index[7:0];
+          read_valid <= ram_valid;
+          read_index <= ram_index;
           if (read_valid && read_inside && read_entry.projected) counted <= counted + 9'd1;
-          if (walk_index == 9'd256 && !read_valid) state <= CHECK;
+          if (walk_index == 9'd256 && !ram_valid && !read_valid) state <= CHECK;
         end
 
         CHECK:
@@ -295,8 +306,10 @@ module schema_store
         // second pass: number the projected columns and write the lane copies
         COPY: begin
           if (walk_index != 9'd256) walk_index <= walk_index + 9'd1;
-          read_valid <= (walk_index != 9'd256);
-          read_index <= walk_index[7:0];
+          ram_valid  <= (walk_index != 9'd256);
+          ram_index  <= walk_index[7:0];
+          read_valid <= ram_valid;
+          read_index <= ram_index;
           if (read_valid) begin
             lane_write  <= 1'b1;
             lane_slot   <= walk_slot;
@@ -310,7 +323,7 @@ module schema_store
               if (read_entry.projected) projected_count <= projected_count + 6'd1;
             end
           end
-          if (walk_index == 9'd256 && !read_valid) begin
+          if (walk_index == 9'd256 && !ram_valid && !read_valid) begin
             pending[walk_slot] <= 1'b0;
             state              <= FINISH;
           end
@@ -347,7 +360,7 @@ module schema_store
     end else if (link_up_core) begin
       if (request_new && request_enable)
         slot_enable <= slot_enable & request_data[3:0];
-      else if (state == COPY && walk_index == 9'd256 && !read_valid) begin
+      else if (state == COPY && walk_index == 9'd256 && !ram_valid && !read_valid) begin
         slot_enable[walk_slot] <= 1'b1;
         slot_info[walk_slot]   <= {walk_in_columns, projected_count, slot_header[walk_slot]};
       end

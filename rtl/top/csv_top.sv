@@ -262,12 +262,18 @@ module csv_top
   // reset, because rx_clk may be absent through a ctrl reset.
   logic [31:0] crc_errors_seen_rx, crc_errors_count_rx;
 
-  always_ff @(posedge rx_clk)
+  // The change is registered before the count, so the 32-bit compare and
+  // the 32-bit increment sit in separate cycles.
+  logic crc_error_new_rx;
+
+  always_ff @(posedge rx_clk) begin
     crc_errors_seen_rx <= crc_errors_rx;
+    crc_error_new_rx   <= crc_errors_rx != crc_errors_seen_rx;
+  end
 
   always_ff @(posedge rx_clk or negedge rx_por_n)
     if (!rx_por_n) crc_errors_count_rx <= '0;
-    else           crc_errors_count_rx <= crc_errors_count_rx + 32'(crc_errors_rx != crc_errors_seen_rx);
+    else           crc_errors_count_rx <= crc_errors_count_rx + 32'(crc_error_new_rx);
 
   cdc_value #(
     .WIDTH              (32)
@@ -753,12 +759,16 @@ module csv_top
   logic [31:0] tx_counters [2];
   logic [31:0] crc_errors_seen, crc_errors_count;
 
-  always_ff @(posedge core_clk)
+  logic [31:0] crc_errors_step;
+
+  always_ff @(posedge core_clk) begin
     crc_errors_seen <= crc_errors_core;
+    crc_errors_step <= crc_errors_core - crc_errors_seen;
+  end
 
   always_ff @(posedge core_clk or negedge core_ctrl_core_n)
     if (!core_ctrl_core_n) crc_errors_count <= '0;
-    else                   crc_errors_count <= crc_errors_count + (crc_errors_core - crc_errors_seen);
+    else                   crc_errors_count <= crc_errors_count + crc_errors_step;
 
   cdc_snapshot #(
     .WIDTH              (9 * 32)

@@ -11,8 +11,9 @@ Silverside CSV accelerator: review
 
 The plan was reviewed before design work by working concrete cases through
 it (DR-01 to DR-11). A second set of cases was raised on the plan later
-(DR-12 to DR-16), the protocol models found two more (DR-17 and DR-18), and
-the caster design changed the caster count (DR-19). Every finding changed the
+(DR-12 to DR-16), the protocol models found two more (DR-17 and DR-18),
+the caster design changed the caster count (DR-19), and the testbench and
+the budgets found three more (DR-20 to DR-22). Every finding changed the
 specification. The last column names the test or run that shows the fix.
 The README's status table says which of them have been run and passed.
 
@@ -120,3 +121,18 @@ The README's status table says which of them have been run and passed.
      - Three decimal and two date casters a lane, each taking every third or second field, were planned for one field a cycle. The casters built take a field every cycle, so the extra ones would idle.
      - One decimal and one date caster a lane. The rate is unchanged at one projected field a cycle.
      - unit benches of the casters, run ``ooc-casters``
+   * - DR-20
+     - high
+     - A bridge that cuts a chunk in mid-frame (for example after a tx reset makes it retrain) leaves the receiver one frame out of step, so every resend of the chunk is refused with ``LENGTH`` and the link hangs.
+     - A trailer position without the end-of-frame marker, or a repeat of the current frame's header, cuts the frame and aborts the chunk with ``FRAME``, and the next header starts it again.
+     - scenario ``smoke_reset_tx_traffic``
+   * - DR-21
+     - medium
+     - A core reset cleared the counters, while the register map gives their reset as power-up or a ctrl reset, so the committed-chunk count no longer matched E.
+     - Counters, ``LAST_ABORT`` and ``LAST_LOST`` clear only at power-up and on a ctrl reset.
+     - scenario ``smoke_reset_core``
+   * - DR-22
+     - high
+     - One scalar result per 144-bit queue word limits the packer to 8 bytes a core cycle when every projected column is a decimal or date, which is 720 MB/s at 90 MHz with output about the size of the input, and halves the queue's capacity.
+     - Two scalar results of consecutive columns share one queue word, and the packer writes both in one cycle.
+     - full-length rate run

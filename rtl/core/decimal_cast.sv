@@ -117,8 +117,7 @@ module decimal_cast
   // byte k places before the mark (k = -1 to 19).
   logic [51*4-1:0] padded;
   logic [21*4-1:0] window;
-  logic [31:0]     nonzero, prefix_any, suffix_any;
-  logic            running_any;
+  logic [31:0]     nonzero, above_mask, kept_mask, sticky_mask;
   logic            above_range, kept_nonzero, sticky_tail;
 
   always_comb begin
@@ -128,22 +127,18 @@ module decimal_cast
       if (s3_mark[b]) padded = padded >> (4 << b);
     window = padded[21*4-1:0];
 
-    for (int i = 0; i < 32; i++) nonzero[i] = |s3_nibbles[4*i +: 4];
-    running_any = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      running_any   |= nonzero[i];
-      prefix_any[i] = running_any;
-    end
-    running_any = 1'b0;
-    for (int i = 31; i >= 0; i--) begin
-      running_any   |= nonzero[i];
-      suffix_any[i] = running_any;
-    end
-
+    // Byte ranges are decoded from the mark as masks, to keep a subtraction
+    // and an indexed prefix OR out of this stage.
     // Digits at 10^19 and up stand at bytes up to the mark minus 20, always before the point.
-    above_range  = s3_mark >= 20 && prefix_any[5'(s3_mark - 6'd20)];
-    kept_nonzero = prefix_any[s3_mark > 31 ? 5'd31 : 5'(s3_mark)];
-    sticky_tail  = s3_mark <= 29 && suffix_any[5'(s3_mark + 6'd2)];
+    for (int i = 0; i < 32; i++) begin
+      nonzero[i]     = |s3_nibbles[4*i +: 4];
+      above_mask[i]  = 6'(i + 20) <= s3_mark;
+      kept_mask[i]   = 6'(i) <= s3_mark;
+      sticky_mask[i] = 6'(i) >= s3_mark + 6'd2;
+    end
+    above_range  = |(nonzero & above_mask);
+    kept_nonzero = |(nonzero & kept_mask);
+    sticky_tail  = |(nonzero & sticky_mask);
   end
 
   logic [21*4-1:0]   s4_window;

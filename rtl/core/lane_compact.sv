@@ -178,6 +178,19 @@ module lane_compact
   always_ff @(posedge clk)
     if (staged_push) staged_fifo[staged_write] <= staged;
 
+  // column address of each staged group's first item
+  logic [9:0] first_address;
+  logic [9:0] first_address_fifo [STAGED_DEPTH];
+
+  always_comb begin
+    first_address = {staged.slot, staged.column[4]};
+    for (int k = 4; k >= 0; k--)
+      if (staged.events[k]) first_address = {staged.slot, staged.column[k]};
+  end
+
+  always_ff @(posedge clk)
+    if (staged_push) first_address_fifo[staged_write] <= first_address;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       staged_write <= '0;
@@ -226,7 +239,6 @@ module lane_compact
   assign split_more = held_valid && second_event != '0;
 
   item_t      item;
-  logic [9:0] column_address;
 
   always_comb begin
     logic final_item;
@@ -260,7 +272,6 @@ module lane_compact
         end
     end
 
-    column_address = {held.slot, held.column[4]};
     for (int k = 0; k < 5; k++)
       if (low_event[k]) begin
         item.field      = held.projected[k];
@@ -269,7 +280,6 @@ module lane_compact
         item.closed     = held.closed[k];
         item.long_field = held.long_field[k];
         item.extra      = held.extra[k];
-        column_address  = {held.slot, held.column[k]};
       end
     item.chunk_end = low_event[5];
     item.first     = held.first;
@@ -289,16 +299,27 @@ module lane_compact
   always_ff @(posedge clk)
     if (advance) work <= item;
 
-  // The column RAM reads every cycle and is shown the held item's address
-  // again while the stage stalls, so no hold multiplexer follows its slow
-  // output.
-  logic [9:0] column_read;
+  // The column RAM is read a cycle ahead, at the address of the item the
+  // splitter shows next, and its output is registered once more, so the
+  // slow RAM output reaches only a register. Both registers load on
+  // advance, which keeps them in step with work through a stall.
+  logic [9:0]  next_address;
+  logic [11:0] column_early;
+
+  always_comb begin
+    next_address = first_address_fifo[staged_read];
+    if (split_more) begin
+      next_address = {held.slot, held.column[4]};
+      for (int k = 0; k < 5; k++)
+        if (second_event[k]) next_address = {held.slot, held.column[k]};
+    end
+  end
 
   always_ff @(posedge clk)
-    if (advance) column_read <= column_address;
+    if (advance) column_early <= column_ram[next_address];
 
   always_ff @(posedge clk)
-    column_info <= column_ram[advance ? column_address : column_read];
+    if (advance) column_info <= column_early;
 
   // The fill level is kept both binary and one-hot. Level 33 marks a field
   // that has outgrown its slot and has no one-hot bit.

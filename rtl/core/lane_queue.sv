@@ -52,20 +52,23 @@ module lane_queue
     if (step < field_words) begin
       word.word.column = event_q.rank;
       if (event_q.reason != NR_VALID) begin
-        word.word.kind         = QW_SCALAR;
-        word.word.data[71:64]  = event_q.reason;
+        word.word.kind        = QW_SCALAR;
+        word.word.length      = scalar_tag_t'{count: 2'd1, first_null: 1'b1, default: '0};
+        word.word.data[7:0]   = event_q.reason;
       end else if (event_q.col_type == COL_TEXT) begin
         word.word.kind   = step == 2'd0 ? QW_TEXT : QW_TEXT_2;
         word.word.length = event_q.length;
         word.word.data   = step == 2'd0 ? event_q.bytes[127:0] : event_q.bytes[255:128];
       end else if (event_q.col_type == COL_DECIMAL) begin
-        word.word.kind = QW_SCALAR;
-        word.decimal   = 1'b1;
-        word.caster    = decimal_turn;
+        word.word.kind   = QW_SCALAR;
+        word.word.length = scalar_tag_t'{count: 2'd1, default: '0};
+        word.decimal     = 1'b1;
+        word.caster      = decimal_turn;
       end else begin
-        word.word.kind = QW_SCALAR;
-        word.date      = 1'b1;
-        word.caster    = date_turn;
+        word.word.kind   = QW_SCALAR;
+        word.word.length = scalar_tag_t'{count: 2'd1, default: '0};
+        word.date        = 1'b1;
+        word.caster      = date_turn;
       end
     end else if (event_q.row_end) begin
       word.word.kind  = QW_ROW_END;
@@ -128,7 +131,9 @@ module lane_queue
 
   // ================================================================ cast delay
   // Every issued word waits CAST_LATENCY cycles, so cast results and the
-  // words around them reach the queue in field order.
+  // words around them reach the queue in field order. The delay line is
+  // read a cycle early into a register, to keep the LUT RAM read off the
+  // result path.
   delayed_t                delay_ram [DELAY_DEPTH];
   logic [3:0]              delay_write;
   logic [CAST_LATENCY-1:0] delay_valid;
@@ -136,6 +141,9 @@ module lane_queue
 
   always_ff @(posedge clk)
     delay_ram[delay_write] <= word;
+
+  always_ff @(posedge clk)
+    delayed <= delay_ram[delay_write - 4'(CAST_LATENCY - 1)];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -145,8 +153,6 @@ module lane_queue
       delay_write <= delay_write + 4'd1;
       delay_valid <= {delay_valid[CAST_LATENCY-2:0], issue};
     end
-
-  assign delayed = delay_ram[delay_write - 4'(CAST_LATENCY)];
 
   qword_t result;
   logic   result_valid;
@@ -174,9 +180,58 @@ module lane_queue
 
     result <= delayed.word;
     if (delayed.decimal || delayed.date) begin
-      result.data[71:64] <= cast_reason;
-      result.data[63:0]  <= cast_reason == NR_VALID ? value : 64'd0;
+      result.length     <= scalar_tag_t'{count: 2'd1, first_null: cast_reason != NR_VALID, default: '0};
+      result.data[63:0] <= cast_reason == NR_VALID ? value : 64'(cast_reason);
     end
+  end
+
+  // ================================================================ pairing
+  // A scalar result waits in the hold register for the next result. When
+  // that is a scalar of the next column, both leave as one word and the
+  // reservation of the second is returned. Any other result pushes the held
+  // word out, so at most one word is written a cycle. A row or chunk end
+  // always follows the last scalar of a row, so no result waits for long.
+  qword_t      held;
+  logic        held_valid;
+  logic [5:0]  held_successor;       // column after the held one
+  logic        pair;
+  logic        pair_q;
+  logic        release_held;
+  qword_t      paired;
+  scalar_tag_t held_tag, result_tag;
+  qword_t      stored;
+  logic        stored_valid;
+
+  assign held_tag     = scalar_tag_t'(held.length);
+  assign result_tag   = scalar_tag_t'(result.length);
+  assign pair         = held_valid && result_valid && held.kind == QW_SCALAR && result.kind == QW_SCALAR &&
+                        held_successor == {1'b0, result.column};
+  assign release_held = held_valid && (result_valid || held.kind != QW_SCALAR);
+
+  always_comb begin
+    paired              = held;
+    paired.length       = scalar_tag_t'{count: 2'd2, first_null: held_tag.first_null,
+                                        second_null: result_tag.first_null, default: '0};
+    paired.data[127:64] = result.data[63:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      held_valid   <= 1'b0;
+      stored_valid <= 1'b0;
+      pair_q       <= 1'b0;
+    end else begin
+      held_valid   <= (result_valid && !pair) || (held_valid && !release_held);
+      stored_valid <= release_held;
+      pair_q       <= pair;
+    end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && !pair) begin
+      held           <= result;
+      held_successor <= {1'b0, result.column} + 6'd1;
+    end
+    stored <= pair ? paired : held;
   end
 
   // ================================================================ result queue
@@ -187,12 +242,14 @@ module lane_queue
   logic [10:0] reserved_next;
 
   assign popped        = queue_pop && queue_valid;
-  assign reserved_next = reserved + 11'(issue) - 11'(popped);
+  assign reserved_next = reserved + 11'(issue) - 11'(popped) - 11'(pair_q);
 
   always_ff @(posedge clk)
-    if (result_valid) queue_ram[write_pointer[9:0]] <= result;
+    if (stored_valid) queue_ram[write_pointer[9:0]] <= stored;
 
-  // Words are reserved at dispatch, so the cast delay never meets a full queue.
+  // Words are reserved at dispatch, so the cast delay never meets a full
+  // queue. The reservation a pair saves is returned a cycle late, which
+  // keeps the pairing compare out of the credit path.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_pointer <= '0;
@@ -201,7 +258,7 @@ module lane_queue
     end else begin
       reserved      <= reserved_next;
       credit        <= reserved_next < 11'(QUEUE_WORDS);
-      if (result_valid) write_pointer <= write_pointer + 11'd1;
+      if (stored_valid) write_pointer <= write_pointer + 11'd1;
     end
 
   // ---------------------------------------------------------------- first-word-fall-through view

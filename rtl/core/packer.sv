@@ -67,7 +67,9 @@ module packer
     logic        text_2;
     logic        row_end;
     logic        chunk_end;
+    logic        pair;       // QW_SCALAR with two results
     logic        null_value;
+    logic        second_null;
     logic [5:0]  length;     // text length, at most 32
     logic [1:0]  text_count; // words of the column group
     qword_t      word;
@@ -156,18 +158,26 @@ module packer
   end
 
   always_comb begin
-    lane_entry            = '0;
-    lane_entry.word       = lane_word;
-    lane_entry.value      = (lane_word.kind == QW_SCALAR || lane_word.kind == QW_TEXT) &&
-                            {1'b0, lane_word.column} < out_columns;
-    lane_entry.text       = lane_word.kind == QW_TEXT;
-    lane_entry.text_2     = lane_word.kind == QW_TEXT_2;
-    lane_entry.row_end    = lane_word.kind == QW_ROW_END;
-    lane_entry.chunk_end  = lane_word.kind == QW_CHUNK_END;
-    lane_entry.null_value = lane_word.kind == QW_SCALAR && lane_word.data[71:64] != 8'd0;
-    lane_entry.length     = (lane_word.length > 6'd32) ? 6'd32 : lane_word.length;
-    lane_entry.text_count = 2'd1 + 2'(lane_word.length != 6'd0) + 2'(lane_word.length > 6'd8);
-    if (lane_word.kind == QW_SCALAR) lane_entry.text_count = 2'd1;
+    scalar_tag_t tag;
+    logic        scalar;
+
+    tag    = scalar_tag_t'(lane_word.length);
+    scalar = lane_word.kind == QW_SCALAR;
+
+    lane_entry             = '0;
+    lane_entry.word        = lane_word;
+    lane_entry.value       = (scalar || lane_word.kind == QW_TEXT) &&
+                             {1'b0, lane_word.column} < out_columns;
+    lane_entry.text        = lane_word.kind == QW_TEXT;
+    lane_entry.text_2      = lane_word.kind == QW_TEXT_2;
+    lane_entry.row_end     = lane_word.kind == QW_ROW_END;
+    lane_entry.chunk_end   = lane_word.kind == QW_CHUNK_END;
+    lane_entry.pair        = scalar && tag.count == 2'd2;
+    lane_entry.null_value  = scalar && tag.first_null;
+    lane_entry.second_null = scalar && tag.count == 2'd2 && tag.second_null;
+    lane_entry.length      = (lane_word.length > 6'd32) ? 6'd32 : lane_word.length;
+    lane_entry.text_count  = 2'd1 + 2'(lane_word.length != 6'd0) + 2'(lane_word.length > 6'd8);
+    if (scalar) lane_entry.text_count = 2'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -187,9 +197,10 @@ module packer
     end
 
   // ---------------------------------------------------------------- row assembly
-  // The lane sends a row's projected columns in order. A column word that
-  // is not the next column is dropped, and the row end fills every column
-  // not seen with MISSING, so a faulty queue cannot misframe the stream.
+  // The lane sends a row's projected columns in order. A column word whose
+  // first column is not the next one is dropped whole, and the row end fills
+  // every column not seen with MISSING, so a faulty queue cannot misframe
+  // the stream.
   logic [1:0]  fill_count;
   logic [31:0] fill_mask;
   logic [1:0]  emit_count;
@@ -200,11 +211,15 @@ module packer
   logic [RING_LOG2:0] row_length;
   logic        row_drop;
   logic        assemble;
+  logic        second_write;
 
   assign assemble   = run && a_state == A_CHUNK && in_valid && ring_ok && done_ok;
   assign fill_count = (columns_left >= 6'd3) ? 2'd3 : columns_left[1:0];
   assign fill_mask  = 32'(3'b111 >> (2'd3 - fill_count)) << next_column[4:0];
   assign row_length = write_pointer - row_start;
+
+  // The second result of a pair is written only if the row still owes its column.
+  assign second_write = in_entry.pair && columns_left > 6'd1;
 
   always_comb begin
     consume      = 1'b0;
@@ -220,7 +235,7 @@ module packer
         consume = 1'b1;
         if ({1'b0, in_word.column} == next_column) begin
           value_write = 1'b1;
-          emit_count  = in_entry.text_count;
+          emit_count  = in_entry.text_count + 2'(second_write);
         end
       end else if (in_entry.text_2) begin
         consume    = 1'b1;
@@ -244,11 +259,10 @@ module packer
     emit_word = '0;
     if (emit_fill)
       for (int k = 0; k < 3; k++) emit_word[k] = {56'd0, NR_MISSING};
-    else if (in_entry.null_value)
-      emit_word[0] = {56'd0, in_word.data[71:64]};
-    else if (in_entry.value && !in_entry.text)
+    else if (in_entry.value && !in_entry.text) begin
       emit_word[0] = in_word.data[63:0];
-    else if (in_entry.text) begin
+      emit_word[1] = in_word.data[127:64];
+    end else if (in_entry.text) begin
       emit_word[0] = {58'd0, in_entry.length};
       emit_word[1] = keep_bytes(in_word.data[63:0], in_entry.length, 0);
       emit_word[2] = keep_bytes(in_word.data[127:64], in_entry.length, 8);
@@ -461,11 +475,10 @@ module packer
           null_count  <= null_count + 6'(fill_count);
         end
         if (value_write) begin
-          next_column <= next_column + 6'd1;
-          if (in_entry.null_value) begin
-            nulls[next_column[4:0]] <= 1'b1;
-            null_count              <= null_count + 6'd1;
-          end
+          next_column <= next_column + 6'd1 + 6'(second_write);
+          nulls       <= nulls | 32'({second_write && in_entry.second_null, in_entry.null_value})
+                                   << next_column[4:0];
+          null_count  <= null_count + 6'(in_entry.null_value) + 6'(second_write && in_entry.second_null);
         end
         if (consume && (in_entry.value || in_entry.text_2)) begin
           text_more   <= value_write && in_entry.text && in_entry.length > 6'd16;
@@ -482,7 +495,7 @@ module packer
       else if (emit_fill)
         columns_left <= columns_left - 6'(fill_count);
       else if (value_write)
-        columns_left <= columns_left - 6'd1;
+        columns_left <= columns_left - 6'd1 - 6'(second_write);
     end
 
   // Space is checked a cycle early, so it keeps room for one more cycle of

@@ -154,19 +154,29 @@ package csv_pkg;
 
   // ---------------------------------------------------------------- lane result queue word
   typedef enum logic [3:0] {
-    QW_SCALAR   = 4'd1,        // decimal, date or any null: one 64-bit word
+    QW_SCALAR   = 4'd1,        // decimals, dates and nulls: one or two results
     QW_TEXT     = 4'd2,        // text length and bytes 0..15
     QW_TEXT_2   = 4'd3,        // text bytes 16..31
     QW_ROW_END  = 4'd4,
     QW_CHUNK_END = 4'd5
   } qword_kind_t;
 
+  // A QW_SCALAR word carries one or two results of consecutive columns of
+  // one row, each as its output word (value, or reason in bits 7:0). Its
+  // tag sits in the length bits.
+  typedef struct packed {
+    logic [1:0]  zero;
+    logic        second_null;
+    logic        first_null;
+    logic [1:0]  count;        // results, 1 or 2
+  } scalar_tag_t;
+
   typedef struct packed {
     qword_kind_t kind;
-    logic [4:0]  column;       // projected column index (rank)
-    logic [5:0]  length;       // QW_TEXT: kept bytes
+    logic [4:0]  column;       // projected column index (rank), of the first result
+    logic [5:0]  length;       // QW_TEXT: kept bytes, QW_SCALAR: scalar_tag_t
     logic        extra;        // QW_ROW_END: the row had extra fields
-    logic [127:0] data;        // QW_SCALAR: reason in 71:64, value in 63:0
+    logic [127:0] data;        // QW_SCALAR: first result in 63:0, second in 127:64
   } qword_t;                   // 144 bits
 
   // ---------------------------------------------------------------- release order

@@ -6,6 +6,7 @@
 import argparse
 import random
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 from csvref.codes import ColumnType, NullReason, TAIL_REACH, TEXT_BYTES
@@ -28,6 +29,7 @@ QUOTE = 0x22
 COMMA = 0x2C
 LF    = 0x0A
 SATURATE = 511
+WORD_MASK = (1 << 64) - 1
 
 
 # ---------------------------------------------------------------- packed records
@@ -58,15 +60,20 @@ def qmask(kind=True, column=False, length=False, extra=False, data=0):
                  (63 if length else 0, 6), (1 if extra else 0, 1), (data, 128)])
 
 
+@dataclass(frozen=True)
+class Scalar:
+    rank: int
+    null: int
+    word: int
+
+
 def field_words(rank, column, item, breaks_tail):
-    """Queue words of one projected field, each as (word, compare mask)."""
+    """Queue entries of one projected field: a scalar result, or text words with masks."""
     reason, value = field_value(item, column, breaks_tail)
     if reason != NullReason.VALID:
-        return [(qword(QW_SCALAR, rank, data=int(reason) << 64),
-                 qmask(column=True, data=0xFF << 64))]
+        return [Scalar(rank, 1, int(reason))]
     if column.type != ColumnType.TEXT:
-        return [(qword(QW_SCALAR, rank, data=value & ((1 << 64) - 1)),
-                 qmask(column=True, data=(1 << 72) - 1))]
+        return [Scalar(rank, 0, value & WORD_MASK)]
 
     # text: only the kept bytes are compared
     words = []
@@ -77,6 +84,35 @@ def field_words(rank, column, item, breaks_tail):
         rest = value[16:]
         words.append((qword(QW_TEXT_2, rank, data=int.from_bytes(rest, "little")),
                       qmask(column=True, data=(1 << 8 * len(rest)) - 1)))
+    return words
+
+
+def scalar_word(first, second=None):
+    count = 1 if second is None else 2
+    second_null = 0 if second is None else second.null
+    second_word = 0 if second is None else second.word
+    tag = pack([(0, 2), (second_null, 1), (first.null, 1), (count, 2)])
+    word = qword(QW_SCALAR, first.rank, tag, data=(second_word << 64) | first.word)
+    return word, qmask(column=True, length=True, extra=True, data=(1 << 128) - 1)
+
+
+def queue_words(entries):
+    """Pair scalar results greedily in queue order: a result that does not close a
+    pair opens one when the entry directly after it is a scalar of the next column."""
+    words = []
+    index = 0
+    while index < len(entries):
+        entry = entries[index]
+        following = entries[index + 1] if index + 1 < len(entries) else None
+        if not isinstance(entry, Scalar):
+            words.append(entry)
+            index += 1
+        elif isinstance(following, Scalar) and following.rank == entry.rank + 1:
+            words.append(scalar_word(entry, following))
+            index += 2
+        else:
+            words.append(scalar_word(entry))
+            index += 1
     return words
 
 
@@ -98,7 +134,7 @@ def structure(data):
 
 # ---------------------------------------------------------------- one file
 def file_chunks(spec, slot, slot_number):
-    """Per chunk: (data, command fields, expected words, tail read) for the lane."""
+    """Per chunk: (data, command fields, expected words) for the lane."""
     chunking = Chunking(spec.chunks)
     rows = scan_file(spec.data, spec.complete).rows
     state, delimiters = structure(spec.data)
@@ -149,7 +185,7 @@ def file_chunks(spec, slot, slot_number):
                        prev_length=spec.chunks[index - 1] if index else 0,
                        q_start=0 if first else state[start], column=0 if first else column,
                        end_offset=end_offset)
-        words = emitted[index] + [(qword(QW_CHUNK_END), qmask())]
+        words = queue_words(emitted[index] + [(qword(QW_CHUNK_END), qmask())])
         result.append((spec.data[start:end], command, words))
     return result
 
@@ -312,6 +348,7 @@ def main():
     window_user = {}                  # our window -> index of the command that last used it
     our_seqs = []
     heads = [0, 0, 0]
+    scalars = [0, 0, 0]
     for slots, files in groups:
         script.append("W")
         script += schema_lines(slots)
@@ -339,6 +376,9 @@ def main():
                     window_user[window] = ours
                     our_seqs.append(seq)
                     heads[command["head"]] += 1
+                    for word, _ in words:
+                        if word >> 140 == QW_SCALAR:
+                            scalars[(word >> 129) & 3] += 1
                     ours += 1
                 seq += 1
 
@@ -351,7 +391,7 @@ def main():
     (arguments.out / "script.txt").write_text("\n".join(script) + "\n")
     (arguments.out / "expected.hex").write_text("\n".join(expected) + "\n")
     print(f"{seq - FIRST_SEQ} chunks, {ours} for the lane, heads none/tail/skip {heads}, "
-          f"{len(expected)} queue words")
+          f"{len(expected)} queue words, scalar words single/paired {scalars[1:]}")
 
 
 if __name__ == "__main__":

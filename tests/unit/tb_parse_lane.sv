@@ -104,6 +104,7 @@ module tb_parse_lane;
   int     popped = 0;
   int     chunk_ends = 0;
   int     word_in_chunk = 0;
+  int     scalar_words [4] = '{0, 0, 0, 0};
   longint core_cycle = 0;
   longint progress_cycle = 0;
   logic [31:0] pattern = 32'h1234_5678;
@@ -126,6 +127,7 @@ module tb_parse_lane;
           fail($sformatf("chunk seq %0h word %0d: got %s, want %s", want_seqs[popped], word_in_chunk,
                          word_text(queue_data), word_text(want_words[popped])));
       end
+      if (queue_data.kind == QW_SCALAR) scalar_words[queue_data.length[1:0]]++;
       popped++;
       word_in_chunk++;
       if (queue_data.kind == QW_CHUNK_END) begin
@@ -314,6 +316,8 @@ module tb_parse_lane;
     if (popped != want_words.size()) fail($sformatf("%0d queue words, want %0d", popped, want_words.size()));
     $display("INFO %0d chunks written, %0d commands, %0d tails read, %0d core cycles",
              chunks, issued, tails_done, core_cycle);
+    $display("INFO scalar words: %0d single, %0d paired, %0d with another count",
+             scalar_words[1], scalar_words[2], scalar_words[0] + scalar_words[3]);
     $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
     $finish;
   end

@@ -7,6 +7,7 @@ module packer
 (
   input  logic           clk,               // core_clk
   input  logic           rst_n,
+  input  logic           count_rst_n,       // power-up and ctrl reset: counters
 
   input  logic           order_valid,
   input  order_t         order_data,
@@ -656,8 +657,8 @@ module packer
       c_nulls     <= b_nulls;
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n)
+    if (!count_rst_n) begin
       rows_written  <= '0;
       files_ended   <= '0;
       files_lost    <= '0;

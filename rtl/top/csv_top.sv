@@ -403,6 +403,7 @@ module csv_top
   packer u_packer (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .count_rst_n        (core_ctrl_core_n),
     .order_valid        (order_valid),
     .order_data         (order_data),
     .order_ready        (order_ready),

@@ -139,3 +139,17 @@ nextpnr-ecp5 reports no hold figures out of context, so hold was not
 checked. The window and tail write ports are timed in `rx_clk` only. The
 crossing into the read port is covered by the protocol (read only after the
 commit descriptor), not by timing.
+
+## 4. After the queue pairing
+
+The column RAM is now read a cycle ahead and its output registered, the
+delay-line read is registered, and two scalar results share one queue word.
+The same script on the changed RTL (real casters) gives:
+
+| Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Met    |
+|-------|--------|--------|--------|--------|--------|--------|
+| 8     | 129.02 | 124.12 | 128.97 | 120.18 | 120    | 4 of 4 |
+| 7     | 110.63 | 108.89 | 110.49 | 106.22 | 100    | 4 of 4 |
+
+Seed 4 on grade 8 keeps only 0.15% of margin, on a path inside `date_cast`
+(`s2_month`). The netlist is 5101 LUT4, 495 CCU2C, 4673 FF and 27 DP16KD.

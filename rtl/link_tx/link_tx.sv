@@ -187,10 +187,14 @@ module link_tx
   assign fifo_rewind = rewinding;
 
   // ---------------------------------------------------------------- framing
+  // The stage register holds TRAIN word 0 through a reset and the phase
+  // resets to 1, so the first staged word after a reset starts a whole
+  // sequence. The later stages reset to zero, which is itself a training
+  // word and must not be followed by anything but word 0.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       mode            <= MODE_TRAIN;
-      phase           <= '0;
+      phase           <= 2'd1;
       in_frame        <= 1'b0;
       left            <= '0;
       payload         <= 1'b0;
@@ -201,7 +205,7 @@ module link_tx
       hold            <= '0;
       resend_due      <= 1'b0;
       rewinding       <= 1'b0;
-      stage_word      <= '0;
+      stage_word      <= training_word(MODE_TRAIN, 2'd0);
       stage_kind      <= KIND_OTHER;
       stage_spoiled   <= 1'b0;
     end else begin

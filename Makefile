@@ -49,8 +49,10 @@ model:
 release: seeds
 	$(MAKE) GRADE=8 timing-report
 	$(PYTHON) tb/run.py --list full --jobs 8
+	$(MAKE) signoff
 
 clean:
 	rm -rf $(BUILD)/*
 
 include flow/fpga.mk
+include flow/signoff.mk

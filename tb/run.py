@@ -44,10 +44,14 @@ def digest(paths, extra=""):
     return h.hexdigest()
 
 
-def build_verilator(loopback):
-    name = "loopback" if loopback else "device"
+def build_verilator(loopback, coverage=False, netlist=None, cells=None):
+    name = "loopback" if loopback else "gate" if netlist else "device_coverage" if coverage else "device"
     out = BUILD / name
-    if loopback:
+    if netlist:
+        # gate-level netlist with the vendor cell models and the I/O primitives
+        sources = [Path(netlist), *map(Path, cells)] + sorted((ROOT / "sim" / "prim").glob("*.v")) + [TB / s for s in TB_SOURCES]
+        flags = VERILATOR_FLAGS + ["-Wno-MULTIDRIVEN"] + [f"-I{Path(c).parent}" for c in cells]
+    elif loopback:
         sources = [TB / "tb_pkg.sv", TB / "tb_link.sv", TB / "tb_bridge.sv", TB / "tb_loopback.sv", TB / "tb_top.sv"]
         flags = VERILATOR_FLAGS + ["+define+TB_LOOPBACK"]
     else:
@@ -55,6 +59,8 @@ def build_verilator(loopback):
             return None, "rtl/top/csv_top.sv does not exist"
         sources = design_sources() + [TB / s for s in TB_SOURCES]
         flags = VERILATOR_FLAGS + ["-Wno-MULTIDRIVEN"]
+    if coverage:
+        flags = flags + ["--coverage-line"]
     binary = out / "obj" / "tb_sim"
     stamp = out / "stamp"
     key = digest(sources, " ".join(flags))
@@ -237,7 +243,7 @@ def measures(output):
     return found
 
 
-def run_one(run, simulator, binary, wall_limit, four_state):
+def run_one(run, simulator, binary, wall_limit, four_state, coverage=False):
     vectors, error = make_vectors(run["case"])
     if error:
         return False, error, {}
@@ -260,11 +266,15 @@ def run_one(run, simulator, binary, wall_limit, four_state):
     plusargs.append(f"+vectors={vectors}")
     if four_state:
         plusargs.append("+xcheck")
+    if coverage:
+        (BUILD / "coverage").mkdir(parents=True, exist_ok=True)
+        plusargs.append(f"+verilator+coverage+file+{BUILD / 'coverage' / (run['name'] + '.dat')}")
     if simulator == "icarus":
         command = ["vvp", "-n", str(binary), *plusargs]
     else:
         command = [str(binary), *plusargs]
-    log_path = BUILD / "logs" / f"{run['name']}{'.icarus' if simulator == 'icarus' else ''}.log"
+    suffix = {"icarus": ".icarus", "gate": ".gate"}.get(simulator, "")
+    log_path = BUILD / "logs" / f"{run['name']}{suffix}.log"
     log_path.parent.mkdir(parents=True, exist_ok=True)
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=wall_limit)
@@ -288,7 +298,12 @@ def main():
     parser.add_argument("--scenarios", default=str(TB / "scenarios.txt"))
     parser.add_argument("--wall", type=int, default=900, help="wall-clock limit per run, seconds")
     parser.add_argument("--jobs", type=int, default=1, help="runs side by side")
+    parser.add_argument("--coverage", action="store_true", help="line coverage into build/tb/coverage")
+    parser.add_argument("--netlist", help="gate-level netlist to run instead of the RTL")
+    parser.add_argument("--cells", nargs="+", help="cell models for --netlist")
     options = parser.parse_args()
+    if bool(options.netlist) != bool(options.cells) or options.netlist and (options.icarus or options.loopback):
+        parser.error("--netlist needs --cells and runs under Verilator on the device only")
 
     try:
         runs = read_scenarios(Path(options.scenarios))
@@ -310,9 +325,12 @@ def main():
     if options.only is None:
         runs = [r for r in runs if r["name"].startswith("icarus_") == options.icarus]
 
-    simulator = "icarus" if options.icarus else "verilator"
+    simulator = "icarus" if options.icarus else "gate" if options.netlist else "verilator"
     started = time.time()
-    binary, error = (build_icarus if options.icarus else build_verilator)(options.loopback)
+    if options.icarus:
+        binary, error = build_icarus(options.loopback)
+    else:
+        binary, error = build_verilator(options.loopback, options.coverage, options.netlist, options.cells)
     print(f"build {simulator} {'loopback' if options.loopback else 'device'}: "
           f"{'ok' if binary else error} ({time.time() - started:.0f} s)", flush=True)
 
@@ -321,7 +339,7 @@ def main():
         if binary is None:
             ok, reason, found = False, f"cannot start: {error}", {}
         else:
-            ok, reason, found = run_one(run, simulator, binary, options.wall, options.icarus)
+            ok, reason, found = run_one(run, simulator, binary, options.wall, options.icarus, options.coverage)
         return ok, reason, found, time.time() - started
 
     # vectors are made once per case before runs go side by side

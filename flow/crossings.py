@@ -1,0 +1,766 @@
+#!/usr/bin/env python3
+# ============================================================================
+# crossings.py : clock crossing report of the synthesized and routed design
+# ============================================================================
+
+import argparse
+import fnmatch
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+DOMAIN_OF_CLOCK = {"rx_clk": "rx", "tx_clk": "tx", "core_clk": "core", "ctrl_clk": "ctrl"}
+PADS = "pads"
+PLL = "PLL"
+
+# Crossing classes and whether the routed delay is bounded
+SYNC = "synchronizer"
+GRAY = "gray pointer"
+HELD = "held value"
+SNAPSHOT = "snapshot value"
+RAM = "dual-clock RAM"
+RESET = "reset synchronizer"
+GEARING = "gearing control"
+BAD = "UNSYNCHRONIZED"
+BOUNDED = {GRAY, HELD, SNAPSHOT}
+
+CDC_CELLS = {"cdc_fifo", "cdc_value", "cdc_pulse", "cdc_snapshot"}
+
+# ---------------------------------------------------------------- rows and instances
+# Instances that implement each row of the crossing table. A row that rides
+# inside another crossing names that row instead of instances.
+ROW_INSTANCES = {
+    "window and tail data":                  ["g_lane[[]*[]].u_parse_lane.*"],
+    "descriptors":                           ["u_desc_fifo"],
+    "window grants":                         ["u_grant_fifo"],
+    "E, open file, L, slot enables":         ["u_reload_value"],
+    "slot enable in force":                  "descriptors",
+    "R, locked, resend/rx to core":          ["u_ack_core"],
+    "R, locked, resend/rx to tx":            ["u_ack_tx"],
+    "aligned, peer aligned":                 ["u_rx_status_tx"],
+    "E, L, core ready":                      ["u_link_state_tx"],
+    "return stream":                         ["u_tx_fifo", "u_tx_fifo.*"],
+    "registers and schemas":                 ["u_schema_store", "u_schema_store.*", "u_regbank.*"],
+    "counters":                              ["u_core_snapshot", "u_tx_snapshot"],
+    "events and status":                     ["u_abort_event", "u_lost_event", "u_link_lost_event",
+                                              "u_bad_ack_event", "u_status"],
+    "heartbeat":                             ["u_crg.u_seen"],
+    "QSPI pins":                             ["u_qspi_slave", "u_qspi_slave.*"],
+    "soft resets":                           ["u_crg.u_tx_command", "u_crg.u_core_command",
+                                              "u_rx_reset_command", "u_crg.u_tx_rst"],
+    "PLL lock":                              ["u_crg.u_ctrl_por", "u_crg.u_ctrl_rst", "u_crg.u_tx_por",
+                                              "u_crg.u_core_por"],
+    "gearing restart":                       ["u_link_rx_phy", "u_link_tx_phy"],
+}
+
+# Instances that release each row of the crossing reset table
+RESET_ROW_INSTANCES = {
+    "descriptors, grants":   ["u_crg.u_rx_rst", "u_crg.u_rx_rst_core"],
+    "core to rx values":     ["u_rx_por"],
+    "rx to core values":     [],
+    "core to tx values":     ["u_core_tx_core", "u_core_tx_tx"],
+    "rx to tx values":       ["u_rx_tx_rx", "u_rx_tx_tx"],
+    "core to ctrl":          ["u_core_ctrl_core", "u_core_ctrl_ctrl"],
+    "tx to ctrl":            ["u_tx_ctrl_tx", "u_tx_ctrl_ctrl"],
+}
+
+# Method text of the table and the classes each method allows
+METHOD_CLASSES = [
+    (r"dual-clock block RAM",              {RAM}),
+    (r"DESC_MARK",                         set()),
+    (r"``cdc_fifo``",                      {GRAY, RAM}),
+    (r"transmit FIFO, gray pointers",      {GRAY, RAM, HELD, SYNC, RESET}),
+    (r"request held until acknowledged",   {HELD, SYNC, RAM}),
+    (r"snapshot handshake",                {SNAPSHOT, SYNC}),
+    (r"``cdc_pulse``, then asynchronous",  {SYNC, RESET}),
+    (r"``cdc_reset`` release",             {RESET}),
+    (r"ECLKSYNCB stopped",                 {GEARING}),
+    (r"``cdc_value``",                     {HELD, SYNC}),
+    (r"``cdc_pulse`` and ``cdc_sync``",    {SYNC}),
+    (r"toggle, ``cdc_sync``",              {SYNC}),
+    (r"``cdc_sync``",                      {SYNC}),
+]
+
+
+class Failure(Exception):
+    pass
+
+
+# ---------------------------------------------------------------- specification table
+def read_table(spec_path, title, columns):
+    """Rows of the simple table with this title in section 4 of the specification."""
+    text = Path(spec_path).read_text()
+    section = re.search(r"^4\. Crossings\n=+\n(.*?)(?=^\d+\. .*\n=+\n)", text, re.M | re.S)
+    if not section:
+        raise Failure(f"{spec_path}: no section '4. Crossings'")
+    lines = section.group(1).splitlines()
+    starts = [i for i, line in enumerate(lines) if line.strip() == f".. table:: {title}"]
+    if len(starts) != 1:
+        raise Failure(f"{spec_path}: section 4 holds {len(starts)} tables titled '{title}'")
+    rules = [i for i, line in enumerate(lines) if i > starts[0] and re.fullmatch(r"\s*=+(\s+=+)+\s*", line)][:3]
+    if len(rules) != 3 or any(not lines[i].strip() == "" for i in range(starts[0] + 1, rules[0])):
+        raise Failure(f"{spec_path}: table '{title}' is not a simple table")
+    spans = [(m.start(), m.end()) for m in re.finditer(r"=+", lines[rules[0]])]
+
+    def cells(line):
+        return [line[a:(spans[k + 1][0] if k + 1 < len(spans) else len(line))].strip()
+                for k, (a, _) in enumerate(spans)]
+    if cells(lines[rules[0] + 1]) != columns:
+        raise Failure(f"{spec_path}: table '{title}' has columns {cells(lines[rules[0] + 1])}")
+    rows = []
+    for line in lines[rules[1] + 1:rules[2]]:
+        if not line.strip():
+            continue
+        row = cells(line)
+        if row[0]:
+            rows.append(row)
+        elif rows:
+            rows[-1] = [f"{old} {new}".strip() for old, new in zip(rows[-1], row)]
+        else:
+            raise Failure(f"{spec_path}: table '{title}' starts with a continuation line")
+    if not rows:
+        raise Failure(f"{spec_path}: table '{title}' has no rows")
+    return rows
+
+
+def parse_direction(text):
+    if text == "rx and tx":
+        return {"any"}, {"rx", "tx"}
+    match = re.fullmatch(r"(\S+) to (\S+)", text)
+    if not match:
+        raise Failure(f"crossing table direction '{text}' cannot be parsed")
+    names = {"all": {"any"}, "pads": {PADS}, "PLL": {PLL}}
+    source = names.get(match[1], {match[1]})
+    target = names.get(match[2], {match[2]})
+    return source, target
+
+
+def method_classes(text):
+    for pattern, classes in METHOD_CLASSES:
+        if re.search(pattern, text):
+            return classes
+    raise Failure(f"crossing table method '{text}' is not known to this check")
+
+
+# ---------------------------------------------------------------- netlist
+class Netlist:
+    def __init__(self, path, top):
+        data = json.loads(Path(path).read_text())
+        modules = data.get("modules", {})
+        if top is None:
+            tops = [n for n, m in modules.items() if str(m.get("attributes", {}).get("top", "0")).strip("0")]
+            if len(tops) != 1:
+                raise Failure(f"{path}: cannot tell the top module ({tops})")
+            top = tops[0]
+        if top not in modules:
+            raise Failure(f"{path}: no module {top}")
+        module = modules[top]
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.names = defaultdict(list)
+        for name, net in module["netnames"].items():
+            if net.get("hide_name", 0):
+                continue
+            for index, bit in enumerate(net["bits"]):
+                if isinstance(bit, int):
+                    self.names[bit].append((name, index, len(net["bits"])))
+        self.drivers = {}
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions")
+            if directions is None:
+                raise Failure(f"cell {name} ({cell['type']}) has no port directions")
+            for port, bits in cell["connections"].items():
+                if directions.get(port) == "output":
+                    for index, bit in enumerate(bits):
+                        if isinstance(bit, int):
+                            self.drivers[bit] = (name, port, index)
+        self.port_bits = {}
+        for name, port in self.ports.items():
+            if port["direction"] in ("input", "inout"):
+                for bit in port["bits"]:
+                    if isinstance(bit, int):
+                        self.port_bits[bit] = name
+
+    def bit_name(self, bit):
+        options = self.names.get(bit)
+        if not options:
+            return f"${bit}"
+        name, index, width = min(options, key=lambda o: (o[0].count("."), o[0]))
+        return name if width == 1 else f"{name}[{index}]"
+
+
+# ---------------------------------------------------------------- analysis
+def pseudo_dual_port(cell):
+    """A 36-bit block RAM writes DIA and DIB on port A and reads DOA and DOB on port B."""
+    widths = [cell["parameters"].get(f"DATA_WIDTH_{side}", "0") for side in "AB"]
+    return any(int(str(w).strip() or "0", 2) == 36 for w in widths)
+
+
+SOURCE_FILES = {}
+
+
+def source_file(cell):
+    for part in cell.get("attributes", {}).get("src", "").split("|"):
+        match = re.search(r"(rtl/.*?\.sv):", part)
+        if match:
+            return match[1]
+    return None
+
+
+def assigned_names(file):
+    """Names that the file assigns in clocked processes."""
+    if file not in SOURCE_FILES:
+        try:
+            text = (ROOT / file).read_text()
+        except OSError:
+            text = ""
+        SOURCE_FILES[file] = set(re.findall(r"\b(\w+)\s*(?:\[[^\]]*\]\s*)*<=", text))
+    return SOURCE_FILES[file]
+
+
+AUTONAME = re.compile(r"_(TRELLIS_FF|TRELLIS_DPR16X4|LUT4|CCU2C|DP16KD|MULT18X18D|PFUMX|L6MUX21)_")
+
+
+class Design:
+    PASS_THROUGH = {
+        "LUT4": ["A", "B", "C", "D"],
+        "CCU2C": ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"],
+        "PFUMX": ["ALUT", "BLUT", "C0"],
+        "L6MUX21": ["D0", "D1", "SD"],
+        "$_TBUF_": ["A", "E"],
+        "MULT18X18D": None,
+        "ALU54B": None,
+        "DELAYF": ["A"],
+        "ECLKBRIDGECS": None,
+    }
+
+    def __init__(self, netlist):
+        self.net = netlist
+        self.clock_domain = {}
+        self.cell_domain = {}
+        self.register = {}
+        self.instance_module = {}
+        self.errors = []
+        self.assign_domains()
+        self.name_registers()
+        self.memo = {}
+
+    # ------------------------------------------------ clocks
+    def domain_of_clock_bit(self, bit):
+        if bit in self.clock_domain:
+            return self.clock_domain[bit]
+        names = [n for n, _, _ in self.net.names.get(bit, [])]
+        top = sorted(n for n in names if "." not in n)
+        name = top[0] if top else (min(names, key=lambda n: (n.count("."), n)) if names else f"${bit}")
+        domain = DOMAIN_OF_CLOCK.get(name, name)
+        self.clock_domain[bit] = domain
+        return domain
+
+    def assign_domains(self):
+        cells = self.net.cells
+        for name, cell in cells.items():
+            kind, conn = cell["type"], cell["connections"]
+            if kind == "TRELLIS_FF":
+                self.cell_domain[name] = self.domain_of_clock_bit(conn["CLK"][0])
+            elif kind == "TRELLIS_DPR16X4":
+                self.cell_domain[name] = self.domain_of_clock_bit(conn["WCK"][0])
+            elif kind == "DP16KD":
+                self.cell_domain[name] = (self.domain_of_clock_bit(conn["CLKA"][0]),
+                                          self.domain_of_clock_bit(conn["CLKB"][0]))
+            elif kind in ("IDDRX2F", "ODDRX2F"):
+                self.cell_domain[name] = self.domain_of_clock_bit(conn["SCLK"][0])
+            elif kind == "CLKDIVF":
+                self.cell_domain[name] = self.domain_of_clock_bit(conn["CDIVX"][0])
+        # An edge clock synchronizer and a delay belong to the domain of the cell they feed
+        readers = defaultdict(list)
+        for name, cell in cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            readers[bit].append(name)
+        for kind, port in (("ECLKSYNCB", "ECLKO"), ("DELAYF", "Z")):
+            for name, cell in cells.items():
+                if cell["type"] != kind:
+                    continue
+                fed = {self.cell_domain.get(r) for r in readers[cell["connections"][port][0]]} - {None}
+                if len(fed) != 1:
+                    self.errors.append(f"{kind} {name} feeds cells of {len(fed)} domains")
+                    fed = {f"?{name}"}
+                self.cell_domain[name] = fed.pop()
+
+    # ------------------------------------------------ register names
+    def name_registers(self):
+        for name, cell in self.net.cells.items():
+            if cell["type"] != "TRELLIS_FF":
+                continue
+            bit = cell["connections"]["Q"][0]
+            file = source_file(cell)
+            options = self.net.names.get(bit, [])
+            plain = [o for o in options if not AUTONAME.search(o[0])]
+            if file:
+                assigned = assigned_names(file)
+                plain = [o for o in plain if o[0].rsplit(".", 1)[-1] in assigned]
+            options = plain or options
+            if options and not AUTONAME.search(options[0][0]):
+                full, index, width = max(options, key=lambda o: (o[0].count("."), o[0]))
+                register = full if width == 1 else f"{full}[{index}]"
+            else:
+                # only generated names are left, so the source line names the register
+                line = re.search(r"(rtl/.*?\.sv:\d+)", cell.get("attributes", {}).get("src", ""))
+                full = options[0][0] if options else name
+                register = line[1] if line else full
+            self.register[name] = (register, full, file)
+            if file and "." in full:
+                self.instance_module.setdefault(full.rsplit(".", 1)[0], Path(file).stem)
+
+    def cdc_instance(self, path):
+        """Outermost cdc cell that contains the instance path, or the path itself."""
+        parts = path.split(".")
+        best = path
+        for depth in range(len(parts), 0, -1):
+            prefix = ".".join(parts[:depth])
+            if self.instance_module.get(prefix) in CDC_CELLS:
+                best = prefix
+        return best
+
+    # ------------------------------------------------ sources
+    def sources_of_bit(self, bit):
+        """Direct sources of a bit: (kind, element, domain) or pass-through input bits."""
+        if not isinstance(bit, int):
+            return [], []
+        if bit in self.net.port_bits:
+            found = [("port", self.net.port_bits[bit], PADS)]
+        else:
+            found = []
+        driver = self.net.drivers.get(bit)
+        if driver is None:
+            return found, []
+        name, port, _ = driver
+        cell = self.net.cells[name]
+        kind = cell["type"]
+        conn = cell["connections"]
+        if kind == "TRELLIS_FF":
+            return found + [("ff", name, self.cell_domain[name])], []
+        if kind == "DP16KD":
+            domain = self.cell_domain[name][1 if pseudo_dual_port(cell) or port.startswith("DOB") else 0]
+            return found + [("bram", name, domain)], []
+        if kind == "TRELLIS_DPR16X4":
+            return found + [("lutram", name, self.cell_domain[name])], conn["RAD"]
+        if kind == "IDDRX2F":
+            return found + [("ff", name, self.cell_domain[name])], []
+        if kind == "EHXPLLL" and port == "LOCK":
+            return found + [("pll", name, PLL)], []
+        if kind in self.PASS_THROUGH:
+            inputs = self.PASS_THROUGH[kind]
+            if inputs is None:
+                inputs = [p for p, d in cell["port_directions"].items() if d == "input" and not p.startswith("CLK")]
+            return found, [b for p in inputs for b in conn.get(p, [])]
+        return found + [("clock" if kind in ("EHXPLLL", "CLKDIVF", "ECLKSYNCB") else "unknown",
+                         f"{name}.{port}", f"?{kind}")], []
+
+    def domains(self, bit):
+        """Set of source domains of a bit, memoized, without recursion."""
+        if not isinstance(bit, int):
+            return frozenset()
+        if bit in self.memo:
+            return self.memo[bit]
+        stack = [(bit, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.memo:
+                continue
+            direct, inputs = self.sources_of_bit(current)
+            inputs = [b for b in inputs if isinstance(b, int)]
+            if not expanded:
+                stack.append((current, True))
+                for b in inputs:
+                    if b not in self.memo:
+                        stack.append((b, False))
+                continue
+            result = set(d for _, _, d in direct)
+            for b in inputs:
+                result |= self.memo.get(b, frozenset())
+            self.memo[current] = frozenset(result)
+        return self.memo[bit]
+
+    def foreign_sources(self, bit, domain):
+        """Source elements outside the domain, with the combinational depth to each."""
+        found = {}
+        stack = [(bit, 0)]
+        seen = set()
+        while stack:
+            current, depth = stack.pop()
+            if not isinstance(current, int) or (current, depth) in seen:
+                continue
+            seen.add((current, depth))
+            if self.domains(current) <= {domain}:
+                continue
+            direct, inputs = self.sources_of_bit(current)
+            for kind, element, source_domain in direct:
+                if source_domain != domain:
+                    key = (kind, element, source_domain)
+                    found[key] = max(found.get(key, 0), depth)
+            step = 1 if inputs and self.net.cells[self.net.drivers[current][0]]["type"] != "TRELLIS_DPR16X4" else 0
+            for b in inputs:
+                stack.append((b, depth + step))
+        return found
+
+    # ------------------------------------------------ sinks
+    def sinks(self):
+        """Every data input pin bit with the domain and the role of the pin."""
+        for name, cell in self.net.cells.items():
+            kind, conn = cell["type"], cell["connections"]
+            domain = self.cell_domain.get(name)
+            if kind == "TRELLIS_FF":
+                asynchronous = cell["parameters"].get("SRMODE", "LSR_OVER_CE").strip() == "ASYNC"
+                for port in ("DI", "M", "CE", "LSR"):
+                    for bit in conn.get(port, []):
+                        role = "async reset" if port == "LSR" and asynchronous else "data"
+                        yield name, port, bit, domain, role
+            elif kind == "DP16KD":
+                for port, bits in conn.items():
+                    if cell["port_directions"][port] != "input" or port in ("CLKA", "CLKB"):
+                        continue
+                    side = 0 if re.match(r"[A-Z]+A\d*$", port) or pseudo_dual_port(cell) and port.startswith("DI") else 1
+                    for bit in bits:
+                        yield name, port, bit, domain[side], "data"
+            elif kind == "TRELLIS_DPR16X4":
+                for port in ("DI", "WAD", "WRE"):
+                    for bit in conn.get(port, []):
+                        yield name, port, bit, domain, "data"
+            elif kind == "ODDRX2F":
+                for port in ("D0", "D1", "D2", "D3"):
+                    yield name, port, conn[port][0], domain, "data"
+                yield name, "RST", conn["RST"][0], domain, "gearing"
+            elif kind == "IDDRX2F":
+                for port in ("RST", "ALIGNWD"):
+                    yield name, port, conn[port][0], domain, "gearing"
+            elif kind in ("CLKDIVF", "ECLKSYNCB"):
+                for port in ("RST", "ALIGNWD", "STOP"):
+                    if port in conn:
+                        yield name, port, conn[port][0], domain, "gearing"
+            elif kind == "DELAYF":
+                for port in ("LOADN", "MOVE", "DIRECTION"):
+                    yield name, port, conn[port][0], domain, "data"
+            elif kind == "EHXPLLL":
+                for port, bits in conn.items():
+                    if cell["port_directions"][port] == "input" and port not in ("CLKI", "CLKFB"):
+                        for bit in bits:
+                            yield name, port, bit, PLL, "data"
+            elif kind not in self.PASS_THROUGH and kind != "ECLKBRIDGECS":
+                self.errors.append(f"cell {name} of type {kind} is not known to this check")
+
+    # ------------------------------------------------ classification
+    def element_name(self, kind, element):
+        if kind == "ff" and element in self.register:
+            return self.register[element][0]
+        if kind in ("bram", "lutram"):
+            return re.sub(r"(\.\d+)+$", "", element)
+        return element
+
+    def classify(self, sink, port, role, source):
+        kind, element, _ = source
+        sink_cell = self.net.cells[sink]
+        sink_register = self.register.get(sink, (sink, sink, None))
+        sink_full, sink_file = sink_register[1], sink_register[2]
+        if role == "gearing":
+            return GEARING, sink.split(".", 1)[0]
+        if role == "async reset":
+            if sink_file and Path(sink_file).stem == "cdc_reset":
+                return RESET, sink_full.rsplit(".", 1)[0]
+            return BAD, sink_register[0]
+        if sink_cell["type"] == "TRELLIS_FF" and sink_file and Path(sink_file).stem == "cdc_sync" \
+                and sink_full.endswith(".meta") and port == "DI":
+            instance = self.cdc_instance(sink_full.rsplit(".", 1)[0])
+            source_name = self.element_name(kind, element)
+            if kind == "ff" and re.search(r"gray\b", source_name.split("[")[0]):
+                return GRAY, instance
+            return SYNC, instance
+        if kind == "lutram":
+            return RAM, self.cdc_instance(self.element_name(kind, element).rsplit(".", 1)[0])
+        if kind == "ff" and element in self.register:
+            _, source_full, source_file = self.register[element]
+            stem = Path(source_file).stem if source_file else ""
+            # The toggles of both cells land on first stages above, so what
+            # is left of them is the value register. A register that only
+            # kept a generated name is placed by the other end or its line.
+            named = [f for f in (source_full, sink_full) if not AUTONAME.search(f) and "." in f]
+            instance = named[0].rsplit(".", 1)[0] if named else self.register[element][0]
+            if stem == "cdc_value" and sink_file == source_file:
+                return HELD, self.cdc_instance(instance)
+            if stem == "cdc_snapshot":
+                if not (named and named[0] == source_full):
+                    instance = self.owner(element, source_file) or self.register[element][0]
+                return SNAPSHOT, self.cdc_instance(instance)
+        return BAD, sink_register[0]
+
+    def owner(self, cell_name, file):
+        """Instance of a register with a generated name, from the named registers of
+        the same file that drive its enable."""
+        cell = self.net.cells[cell_name]
+        stack = [(b, 0) for p in ("CE", "LSR") for b in cell["connections"].get(p, [])]
+        found = set()
+        while stack:
+            bit, depth = stack.pop()
+            driver = self.net.drivers.get(bit) if isinstance(bit, int) else None
+            if driver is None or depth > 4:
+                continue
+            name, _, _ = driver
+            if name in self.register:
+                register, full, source = self.register[name]
+                if source == file and not AUTONAME.search(full) and "." in full:
+                    found.add(full.rsplit(".", 1)[0])
+                continue
+            for port, bits in self.net.cells[name]["connections"].items():
+                if self.net.cells[name]["port_directions"].get(port) == "input":
+                    stack += [(b, depth + 1) for b in bits]
+        return found.pop() if len(found) == 1 else None
+
+    def crossings(self):
+        found = defaultdict(lambda: {"bits": set(), "sources": set(), "sinks": set(), "depth": 0})
+        for sink, port, bit, domain, role in self.sinks():
+            if not isinstance(bit, int):
+                continue
+            if domain is None:
+                self.errors.append(f"{sink}.{port}: no clock domain")
+                continue
+            if self.domains(bit) <= {domain}:
+                continue
+            for source, depth in self.foreign_sources(bit, domain).items():
+                kind, element, source_domain = source
+                if kind in ("clock", "unknown"):
+                    self.errors.append(f"{sink}.{port} is driven from {element} ({kind})")
+                    continue
+                klass, instance = self.classify(sink, port, role, source)
+                key = (instance, klass, source_domain, domain)
+                entry = found[key]
+                entry["bits"].add((sink, port, bit))
+                entry["sources"].add(self.element_name(kind, element))
+                entry["sinks"].add(self.register.get(sink, (sink,))[0])
+                entry["depth"] = max(entry["depth"], depth)
+        # Block RAMs with ports on two clocks
+        for name, cell in self.net.cells.items():
+            if cell["type"] != "DP16KD":
+                continue
+            clock_a, clock_b = self.cell_domain[name]
+            if clock_a == clock_b:
+                continue
+            conn = cell["connections"]
+            if pseudo_dual_port(cell):
+                writes, reads = [0], [1]
+            else:
+                writes = [side for side, port in ((0, "WEA"), (1, "WEB")) if conn.get(port, ["0"])[0] != "0"]
+                reads = [side for side in (0, 1)
+                         if any(isinstance(b, int) for p, bits in conn.items() if p.startswith("DO" + "AB"[side])
+                                for b in bits)]
+            for write in writes:
+                for read in reads:
+                    if write == read:
+                        continue
+                    memory = self.element_name("bram", name)
+                    key = (memory.rsplit(".", 1)[0], RAM, (clock_a, clock_b)[write], (clock_a, clock_b)[read])
+                    found[key]["bits"].add((name, "DP16KD", 0))
+                    found[key]["sources"].add(memory)
+                    found[key]["sinks"].add(memory)
+        return found
+
+
+# ---------------------------------------------------------------- nextpnr log
+def routed_delays(log_path):
+    text = Path(log_path).read_text()
+    routed = text.rfind("Info: Routing complete.")
+    if routed < 0:
+        raise Failure(f"{log_path}: no 'Routing complete' line, so no routed figures")
+    final = text[routed:]
+    targets = {}
+    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': [0-9.]+ MHz \((?:PASS|FAIL) at ([0-9.]+) MHz\)",
+                             final):
+        targets[match[1].replace("$glbnet$", "")] = float(match[2])
+    if not targets:
+        raise Failure(f"{log_path}: no clock targets after routing")
+
+    def clock(text):
+        if text == "<async>":
+            return "<async>"
+        match = re.fullmatch(r"(?:posedge|negedge) (\S+)", text)
+        if not match:
+            raise Failure(f"{log_path}: clock '{text}' cannot be parsed")
+        return match[1].replace("$glbnet$", "")
+
+    delays = {}
+    blocks = re.split(r"\n(?=Info: Critical path report for )", final)
+    for block in blocks:
+        match = re.match(r"Info: Critical path report for cross-domain path '([^']+)' -> '([^']+)':", block)
+        if not match:
+            continue
+        totals = re.findall(r"^Info:\s+[a-z-]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s", block, re.M)
+        if not totals:
+            raise Failure(f"{log_path}: cross-domain path {match[1]} -> {match[2]} has no delays")
+        start = re.search(r"Source (\S+)", block)
+        sinks = re.findall(r"Sink (\S+)", block)
+        delays[(clock(match[1]), clock(match[2]))] = (float(totals[-1]), start[1] if start else "?",
+                                                      sinks[-1] if sinks else "?")
+    summary = {}
+    for match in re.finditer(r"Info: Max delay (\S+(?: \S+)?)\s+-> (\S+(?: \S+)?)\s*: ([0-9.]+) ns", final):
+        summary[(clock(match[1].strip()), clock(match[2].strip()))] = float(match[3])
+    for pair, (total, _, _) in delays.items():
+        if pair in summary and abs(summary[pair] - total) > 0.011:
+            raise Failure(f"{log_path}: {pair[0]} -> {pair[1]} is {total} ns in its path and "
+                          f"{summary[pair]} ns in the summary")
+    if set(summary) != set(delays):
+        raise Failure(f"{log_path}: cross-domain paths and the max delay summary list different clock pairs")
+    return targets, delays
+
+
+# ---------------------------------------------------------------- report
+def clock_name(domain):
+    for name, short in DOMAIN_OF_CLOCK.items():
+        if short == domain:
+            return name
+    return domain
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List and check every clock crossing of the design.")
+    parser.add_argument("--netlist", required=True, help="yosys JSON of the synthesized design")
+    parser.add_argument("--log", required=True, help="nextpnr log of the routed design")
+    parser.add_argument("--spec", default=str(ROOT / "doc" / "specification.rst"))
+    parser.add_argument("--top", default=None)
+    parser.add_argument("--verbose", action="store_true", help="list the registers of every crossing")
+    args = parser.parse_args()
+
+    problems = []
+    try:
+        rows = read_table(args.spec, "Crossings", ["Crossing", "Direction", "Method"])
+        reset_rows = read_table(args.spec, "Crossing resets", ["Crossing", "Reset source", "Used by"])
+        directions = [parse_direction(r[1]) for r in rows]
+        methods = [method_classes(r[2]) for r in rows]
+        if Path(args.netlist).stat().st_mtime > Path(args.log).stat().st_mtime:
+            raise Failure(f"{args.log} is older than {args.netlist}, so it routed another netlist")
+        targets, delays = routed_delays(args.log)
+        design = Design(Netlist(args.netlist, args.top))
+        found = design.crossings()
+    except (OSError, ValueError, KeyError, Failure) as error:
+        print(f"crossings: cannot check: {error}")
+        return 1
+    problems += design.errors
+
+    # rows keyed as in ROW_INSTANCES; a repeated name is told apart by its direction
+    keys = []
+    names = [r[0] for r in rows]
+    for row in rows:
+        keys.append(row[0] if names.count(row[0]) == 1 else f"{row[0]}/{row[1]}")
+    for key in keys:
+        if key not in ROW_INSTANCES:
+            problems.append(f"table row '{key}' has no instances in this check")
+    for key in ROW_INSTANCES:
+        if key not in keys:
+            problems.append(f"row '{key}' of this check is not in the specification table")
+    reset_keys = [r[0] for r in reset_rows]
+    for key in reset_keys:
+        if key not in RESET_ROW_INSTANCES:
+            problems.append(f"crossing reset row '{key}' has no instances in this check")
+    for key in RESET_ROW_INSTANCES:
+        if key not in reset_keys:
+            problems.append(f"crossing reset row '{key}' of this check is not in the specification")
+
+    def direction_fits(index, source, target, reverse_ok):
+        sources, targets_ = directions[index]
+
+        def fits(a, b):
+            return ("any" in sources or a in sources) and ("any" in targets_ or b in targets_)
+        return fits(source, target) or (reverse_ok and fits(target, source))
+
+    report = []
+    row_hits = defaultdict(int)
+    for (instance, klass, source, target), entry in sorted(found.items()):
+        row_index = None
+        for index, key in enumerate(keys):
+            patterns = ROW_INSTANCES.get(key)
+            if isinstance(patterns, list) and any(fnmatch.fnmatchcase(instance, p) for p in patterns):
+                row_index = index
+                break
+        status = []
+        if klass == BAD:
+            status.append("unsynchronized")
+        reset_row = None
+        if row_index is None and klass == RESET:
+            reset_row = next((key for key in reset_keys
+                              if any(fnmatch.fnmatchcase(instance, p) for p in RESET_ROW_INSTANCES.get(key, []))),
+                             None)
+        if reset_row is not None:
+            row_text = f"reset: {reset_row}"
+        elif row_index is None:
+            status.append("no row")
+            row_text = "-"
+        else:
+            row_text = keys[row_index]
+            # both halves of a crossing are reset together, so its own reset
+            # synchronizers may point either way
+            handshake = klass in (SYNC, GRAY, RESET)
+            if not direction_fits(row_index, source, target, handshake):
+                status.append(f"direction is not '{rows[row_index][1]}'")
+            elif klass not in methods[row_index] and klass != RESET:
+                status.append(f"{klass} is not '{rows[row_index][2]}'")
+            elif direction_fits(row_index, source, target, False):
+                row_hits[row_index] += 1
+        delay_text, bound_text = "-", "-"
+        if klass in BOUNDED:
+            figure = delays.get((clock_name(source), clock_name(target)))
+            periods = [1000.0 / targets[c] for c in (clock_name(source), clock_name(target)) if c in targets]
+            if len(periods) != 2:
+                status.append("clock target missing from the log")
+            elif figure is None:
+                status.append("no routed figure")
+            else:
+                bound = min(periods)
+                delay_text, bound_text = f"{figure[0]:.2f}", f"{bound:.2f}"
+                if figure[0] >= bound:
+                    status.append("unbounded")
+        if entry["depth"] and klass in (SYNC, GRAY):
+            status.append(f"{entry['depth']} LUTs before the first stage")
+        report.append((instance, f"{source} to {target}", klass, str(len(entry["bits"])), delay_text, bound_text,
+                       row_text, "; ".join(status) or "ok", entry))
+        problems += [f"{instance} ({source} to {target}, {klass}): {s}" for s in status]
+
+    for index, key in enumerate(keys):
+        patterns = ROW_INSTANCES.get(key)
+        if isinstance(patterns, str):
+            carrier = keys.index(patterns) if patterns in keys else None
+            if carrier is None or row_hits[carrier] == 0:
+                problems.append(f"row '{key}' rides in '{patterns}', which was not found")
+        elif row_hits[index] == 0:
+            problems.append(f"row '{key}' ({rows[index][1]}, {rows[index][2]}) has no crossing in the netlist")
+
+    # Crossings
+    header = ("Instance", "Direction", "Class", "Bits", "Pair ns", "Bound ns", "Row", "Status")
+    table = [r[:8] for r in report]
+    widths = [max(len(r[i]) for r in table + [header]) for i in range(len(header))]
+    print("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
+    print("  ".join("-" * w for w in widths))
+    for row, full in zip(table, report):
+        print("  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip())
+        if args.verbose or row[2] == BAD:
+            entry = full[8]
+            print(f"    from {', '.join(sorted(entry['sources'])[:6])}{' ...' if len(entry['sources']) > 6 else ''}")
+            print(f"    to   {', '.join(sorted(entry['sinks'])[:6])}{' ...' if len(entry['sinks']) > 6 else ''}")
+    print()
+    print("Delay is the worst routed cross-domain path of the clock pair, bounded by the shorter period.")
+    print()
+    print(f"{'Clock pair':<24}{'Worst ns':>9}  Path")
+    for (a, b), (total, start, end) in sorted(delays.items()):
+        print(f"{a + ' to ' + b:<24}{total:>9.2f}  {start} -> {end}")
+    print()
+    for problem in problems:
+        print(f"ERROR: {problem}")
+    print(f"crossings: {len(report)} crossings, {len(rows)} table rows, {len(problems)} problems")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -21,3 +21,7 @@ lint_off -rule PROCASSINIT
 // The receiver loads E, the open file and the slot enables while its reset
 // is held, so rx_rst_n is also read as a synchronous enable on purpose.
 lint_off -rule SYNCASYNCNET -file "*rtl/top/csv_top.sv" -match "*rx_rst_n*"
+
+// The resolver's run flag loads core_por_n as data so that synthesis keeps
+// it apart from the other units' run flags.
+lint_off -rule SYNCASYNCNET -file "*rtl/top/csv_top.sv" -match "*core_por_n*"

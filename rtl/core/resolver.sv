@@ -124,9 +124,12 @@ module resolver
   // asynchronous core reset never meets one of them in the middle of a write.
   logic running;
 
+  // por_n is high whenever rst_n is released, so this loads 1 exactly as a
+  // constant would. A constant would make the flop identical to other units'
+  // run flags, and synthesis would merge them into one flop across the die.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) running <= 1'b0;
-    else        running <= 1'b1;
+    else        running <= por_n;
 
   // The stop request is registered here first: it comes from crg across the
   // die, and the core reset follows it only after the packer's answer.
@@ -682,6 +685,26 @@ module resolver
   end
 
   // ---------------------------------------------------------------- counters
+  // Increments are registered first and counted a cycle later, so the
+  // decisions that raise them do not reach the 32-bit adders in one cycle.
+  logic        count_commit;
+  logic        count_abort;
+  logic        count_loss;
+  logic [13:0] count_length;
+
+  always_ff @(posedge clk or negedge count_rst_n)
+    if (!count_rst_n) begin
+      count_commit <= 1'b0;
+      count_abort  <= 1'b0;
+      count_loss   <= 1'b0;
+      count_length <= '0;
+    end else begin
+      count_commit <= commit_take;
+      count_abort  <= order_push && order_new.kind == 2'(ORD_ABORT);
+      count_loss   <= link_lost;
+      count_length <= h.length_m1;
+    end
+
   // The counters are kept through a core reset and cleared together with
   // the registers that read them. Their increments are gated by the core
   // stop or come from the link watch, which the core reset leaves alone.
@@ -692,13 +715,13 @@ module resolver
       bytes_committed  <= '0;
       link_losses      <= '0;
     end else begin
-      if (commit_take) begin
+      if (count_commit) begin
         chunks_committed <= chunks_committed + 1'b1;
-        bytes_committed  <= bytes_committed + 32'(h.length_m1) + 32'd1;
+        bytes_committed  <= bytes_committed + 32'(count_length) + 32'd1;
       end
-      if (order_push && order_new.kind == 2'(ORD_ABORT))
+      if (count_abort)
         chunks_aborted <= chunks_aborted + 1'b1;
-      if (link_lost)
+      if (count_loss)
         link_losses <= link_losses + 1'b1;
     end
 

@@ -108,6 +108,8 @@ module link_tx
   logic [5:0]  left;
   logic        payload;            // in a frame with payload words left
   logic        started;
+  logic        starting;
+  logic        resend_held;
   logic        last_toggle;
   logic        resend_pending;
   logic        retrain_pending;
@@ -138,7 +140,7 @@ module link_tx
     else if (!peer_aligned) wanted = MODE_LOCKED;
     else                    wanted = MODE_RUN;
 
-  assign toggle_seen   = started && (resend_toggle != last_toggle);
+  assign toggle_seen   = started && (resend_held != last_toggle);
   assign resend_wanted = resend_pending || toggle_seen;
 
   // A resend waits for the end of the frame, because a frame cut short
@@ -186,6 +188,19 @@ module link_tx
   assign fifo_read   = payload && fifo_valid;
   assign fifo_rewind = rewinding;
 
+  // ---------------------------------------------------------------- resend toggle
+  // The toggle is registered on arrival because it fans out to the whole
+  // framer; started follows a cycle later so the first registered value is
+  // never taken for a toggle.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      resend_held <= 1'b0;
+      starting    <= 1'b0;
+    end else begin
+      resend_held <= resend_toggle;
+      starting    <= 1'b1;
+    end
+
   // ---------------------------------------------------------------- framing
   // The stage register holds TRAIN word 0 through a reset and the phase
   // resets to 1, so the first staged word after a reset starts a whole
@@ -209,8 +224,8 @@ module link_tx
       stage_kind      <= KIND_OTHER;
       stage_spoiled   <= 1'b0;
     end else begin
-      started     <= 1'b1;
-      last_toggle <= resend_toggle;
+      started     <= starting;
+      last_toggle <= resend_held;
       if (toggle_seen) resend_pending <= 1'b1;
 
       if (toggle_seen)    hold <= RESEND_HOLD;

@@ -600,6 +600,7 @@ module link_rx
   frame_state_t frame_state;
   logic [5:0]   frame_left;
   logic [1:0]   bad_words;
+  logic         retrained;                // training seen outside a frame since the last header
   word_kind_t   kind_b;
   logic [63:0]  word_b;
   logic         idle_b, lost_b, cut_b;
@@ -611,6 +612,7 @@ module link_rx
       frame_left    <= '0;
       frame_fields  <= '0;
       bad_words     <= '0;
+      retrained     <= 1'b0;
       framing_event <= 1'b0;
       peer_aligned  <= 1'b0;
       kind_b        <= K_NONE;
@@ -629,17 +631,26 @@ module link_rx
       if (!valid_a) begin
         frame_state <= F_OUTSIDE;
         bad_words   <= '0;
+        retrained   <= 1'b1;
         peer_aligned <= 1'b0;
       end else begin
         case (frame_state)
           F_OUTSIDE: begin
             kind = K_OUTSIDE;
+
+            // A bridge that retrains between two frames of a chunk resends
+            // the chunk from its first frame, and that header carries the
+            // same fields as the next frame would. Training in the gap
+            // therefore restarts the chunk at the next header.
             if (is_header) begin
               kind         = K_HEADER;
+              cut          = retrained;
               frame_left   <= word_s[55:50];
               frame_fields <= word_s[49:0];
               frame_state  <= F_PAYLOAD;
             end
+            if (is_training)    retrained <= 1'b1;
+            else if (is_header) retrained <= 1'b0;
             if (is_header || is_idle || is_training) begin
               bad_words <= '0;
             end else begin
@@ -1092,14 +1103,15 @@ module link_rx
         index_last  <= write_left == 12'd2;
       end
 
-      // A frame without its trailer was cut, and its chunk will be sent
-      // again from the first frame, so no later frame continues it.
+      // Only a bad CRC skips the rest of the chunk. After a cut frame or a
+      // word count that does not add up, the bridge sends the chunk again
+      // from its first frame, so no later frame may continue it.
       if (take_trailer) begin
         frame_write <= 1'b0;
         if (trailer_abort) begin
           held_valid  <= 1'b1;
           held_window <= chunk_window;
-          mode        <= received_all || !eof_c ? M_NONE : M_DISCARD;
+          mode        <= received_all || !eof_c || crc_good_c ? M_NONE : M_DISCARD;
         end else if (trailer_commit) begin
           mode <= M_NONE;
         end else if (mode == M_DISCARD && (received_all || !eof_c)) begin

@@ -256,8 +256,10 @@ rx reset is commanded (``RX_RESET``). An aborted or discarded chunk leaves E
 unchanged, and the bridge resends from E. A committed chunk advances E by
 one.
 
-The file checks (4 to 6) leave E unchanged too. A file whose chunk fails
-check 5 or 6, or that is reported with ``FILE_LOST``, can never complete, so
+The file checks (4 to 6) leave E unchanged too. A chunk refused by check 6
+leaves its file open, so its resend with the right slot is accepted. A file
+whose chunk fails check 5, or that is reported with ``FILE_LOST``, can never
+complete, so
 the bridge must restart it from its first chunk at sequence E. It does so
 only when no chunk it sent is still in flight (E has settled), and behind
 the remaining chunks of a file already in progress. A first chunk of a new file while another file is

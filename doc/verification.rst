@@ -61,25 +61,48 @@ scenario on a ``smoke_`` case.
 
 .. table:: CI scenarios
 
-   ======================  =================================================================
-   Scenario                Checks
-   ======================  =================================================================
-   ``smoke_basic``         two files, text longer than 16 bytes, rows bit-exact
-   ``smoke_edges``         quotes, doubled quotes, CR and LF split at chunk edges, with ppm
-                           offsets and drift
-   ``smoke_files``         short files back to back, a file cut by the next, skew +600 ps
-   ``smoke_values``        ties, overflow and impossible dates, skew -600 ps
-   ``smoke_crc_inject``    bad CRC in a chunk, go-back-N resend
-   ``smoke_link_loss``     forwarded clock dropped for 5 us, relock under 1 ms
-   ``smoke_tx_corrupt``    return frame corrupted, resend from R
-   ``smoke_ack_stall``     acknowledgements withheld for 60 us
-   ``smoke_reset_rx``      rx reset in mid-traffic, access in the first cycle after it
-   ``smoke_reset_tx``      tx reset in mid-traffic, no output lost
-   ``smoke_reset_core``    core reset in mid-traffic, files in flight lost and resent
-   ``smoke_reset_ctrl``    ctrl reset in mid-traffic, schemas kept, QSPI access after it
-   ``smoke_schema_busy``   schema write to a busy slot refused with ``SCHEMA_LOCKED``
-   ``smoke_neg_*``         the checker fails on a wrong word, a time-out and missing files
-   ======================  =================================================================
+   ========================  =================================================================
+   Scenario                  Checks
+   ========================  =================================================================
+   ``smoke_basic``           two files, text longer than 16 bytes, rows bit-exact
+   ``smoke_edges``           quotes, doubled quotes, CR and LF split at chunk edges, with ppm
+                             offsets and drift
+   ``smoke_files``           short files back to back, a file cut by the next, skew +600 ps
+   ``smoke_values``          ties, overflow and impossible dates, skew -600 ps
+   ``smoke_crc_inject``      bad CRC in a chunk, go-back-N resend
+   ``smoke_link_loss``       forwarded clock dropped for 5 us, relock under 1 ms
+   ``smoke_tx_corrupt``      return frame corrupted, resend from R
+   ``smoke_ack_stall``       acknowledgements withheld for 60 us
+   ``smoke_reset_rx``        rx reset in mid-traffic, access in the first cycle after it
+   ``smoke_reset_tx``        tx reset in mid-traffic, no output lost
+   ``smoke_reset_core``      core reset in mid-traffic, files in flight lost and resent
+   ``smoke_reset_ctrl``      ctrl reset in mid-traffic, schemas kept, QSPI access after it
+   ``smoke_schema_busy``     schema write to a busy slot refused with ``SCHEMA_LOCKED``
+   ``disabled_slot``         first chunk of a file on a disabled slot refused with
+                             ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
+   ``slot_change_mid_file``  a chunk of an open file sent once with another slot, refused with
+                             ``SLOT`` and E kept, then resent and accepted
+   ``pll_a_unlock``          PLL A lock held low for 4 us in mid-traffic, ctrl reset seen,
+                             QSPI answers, slot enables kept, transmitter retrains, no output
+                             lost
+   ``smoke_neg_*``           the checker fails on a wrong word, a time-out and missing files
+   ========================  =================================================================
+
+In ``disabled_slot`` the bridge holds the first chunk of a file until the
+previous file's ``FILE_END`` has arrived. The QSPI master then disables the
+file's slot and the chunk is released as soon as the write ends, so it
+starts after the write. Every ``ABORT`` for that chunk before the slot is
+enabled again must carry ``SLOT_OFF``, E must stay at the chunk in the link
+words and in ``LINK_STATE``, and the chunk must be accepted after the
+enable. In ``slot_change_mid_file`` every frame header of the chosen chunk
+carries the slot with bit 0 inverted on its first transmission only.
+
+``pll_a_unlock`` forces the lock output of PLL A inside ``crg`` low from the
+testbench. Verilator applies the force from a module bound into ``crg``,
+and Icarus forces the net of the flattened netlist. A netlist without
+``crg`` leaves the lock untouched, and the scenario then fails its ctrl
+reset check. Counters are cleared by the ctrl reset, so this scenario and
+``smoke_reset_ctrl`` do not compare them with the bridge.
 
 Outside CI, every other case runs with the same checks, and the scenarios
 ``expansion_link_loss``, ``expansion_stall`` and ``expansion_core_reset``

@@ -207,6 +207,14 @@ module tb_bridge #(
   int     gap_words = 0;
   int     timeout_us = 4000;
   int     allowed_crc_errors = 0;
+  int     wrong_slot_chunk = -1;
+
+  // watched chunk: every ABORT for it while armed must carry watch_reason
+  int         watch_position = -1;
+  logic [7:0] watch_reason = '0;
+  logic       watch_armed = 1'b0;
+  logic       watch_once = 1'b0;              // disarm at the first matching ABORT
+  int         watch_count = 0;
 
   task automatic read_knobs();
     string text;
@@ -224,6 +232,7 @@ module tb_bridge #(
     void'($value$plusargs("stall_us=%d", stall_us));
     void'($value$plusargs("gap_words=%d", gap_words));
     void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("wrong_slot_chunk=%d", wrong_slot_chunk));
 
     // default skews spread over +/-600 ps, or +skew_seed=n for another spread
     value = 7;
@@ -555,6 +564,7 @@ module tb_bridge #(
         fail($sformatf("ABORT record with unknown reason %0d: %016h", head[55:48], head));
       $display("TB ABORT seq %0d file %0d reason %s (t=%0.3f us)",
                head[47:32], head[31:16], reason_name(head[55:48]), $realtime / 1.0e6);
+      if (watch_armed && seq_unwrap(head[47:32], position_expected) == watch_position) watched_abort(head);
       abort_seen(head[47:32]);
       return;
     end
@@ -618,6 +628,10 @@ module tb_bridge #(
 
   logic        enable = 1'b0;               // schemas loaded, traffic may start
   logic        pause = 1'b0;                // no new chunk while set
+  int          hold_position = -1;          // position that may not start while set
+  logic        wrong_slot_sent = 1'b0;
+  logic        sending_wrong_slot = 1'b0;
+  int          device_retrains = 0;
   int          next_position = 0;           // N
   int          epoch = 0;
   logic        rewind_pending = 1'b0;
@@ -667,6 +681,18 @@ module tb_bridge #(
     end
   endtask
 
+  // The device keeps E at a refused chunk, so E seen here must still be its position.
+  task automatic watched_abort(logic [63:0] head);
+    if (head[55:48] != watch_reason)
+      fail($sformatf("ABORT for chunk %0d has reason %s, %s expected: %016h", head[47:32],
+                     reason_name(head[55:48]), reason_name(watch_reason), head));
+    if (position_expected != watch_position)
+      fail($sformatf("E is %0d at the %s ABORT of chunk %0d", position_expected, reason_name(watch_reason),
+                     watch_position));
+    watch_count++;
+    if (watch_once) watch_armed = 1'b0;
+  endtask
+
   task automatic abort_seen(logic [15:0] seq);
     int position;
     position = seq_unwrap(seq, position_expected);
@@ -675,6 +701,7 @@ module tb_bridge #(
   endtask
 
   task automatic peer_lost();
+    device_retrains++;
     if (sending_position >= 0) begin
       $display("TB chunk %0d cut by the link", sending_position);
       out_words.delete();
@@ -682,6 +709,7 @@ module tb_bridge #(
       out_last.delete();
       out_position.delete();
       sending_position = -1;
+      sending_wrong_slot = 1'b0;
     end
     request_rewind("device retrains");
   endtask
@@ -691,6 +719,7 @@ module tb_bridge #(
     h = chunk_mem[chunk_base[send_chunk[position]]];
     h[55:50] = 6'(count - 1);
     h[49:34] = 16'(position);
+    if (sending_wrong_slot) h[33:32] = h[33:32] ^ 2'b01;
     return h;
   endfunction
 
@@ -734,7 +763,10 @@ module tb_bridge #(
       out_last.push_back(1'b0);
       out_position.push_back(-1);
     end
-    if (sending_word == chunk_words[chunk]) sending_position = -1;
+    if (sending_word == chunk_words[chunk]) begin
+      sending_position = -1;
+      sending_wrong_slot = 1'b0;
+    end
   endtask
 
   function automatic logic [63:0] idle_word();
@@ -775,12 +807,19 @@ module tb_bridge #(
       stall_throttled = 1'b1;
 
     can_start = enable && !pause && device_trained && device_ready && next_position < position_count
-                && next_position < position_limit;
+                && next_position < position_limit && next_position != hold_position;
     if (sending_position < 0 && can_start) begin
       if (next_position >= MAX_POSITIONS) fail("send positions exhausted");
       sending_position = next_position;
       sending_word = 0;
       sending_frame = 0;
+      sending_wrong_slot = send_chunk[next_position] == wrong_slot_chunk && !wrong_slot_sent;
+      if (sending_wrong_slot) begin
+        wrong_slot_sent = 1'b1;
+        $display("TB chunk %0d sent with slot %0d in place of %0d (t=%0.3f us)", next_position,
+                 chunk_mem[chunk_base[wrong_slot_chunk]][33:32] ^ 2'b01,
+                 chunk_mem[chunk_base[wrong_slot_chunk]][33:32], $realtime / 1.0e6);
+      end
       sent_epoch[next_position] = epoch;
       sent_end_ps[next_position] = -1;
       next_position++;
@@ -820,6 +859,14 @@ module tb_bridge #(
     for (int p = 0; p < 16; p++) skew_ps[p] = 0;
     read_knobs();
     load_vectors();
+    if (wrong_slot_chunk >= 0) begin
+      if (wrong_slot_chunk >= chunk_count || chunk_mem[chunk_base[wrong_slot_chunk]][31])
+        fail($sformatf("+wrong_slot_chunk=%0d names no chunk that continues a file", wrong_slot_chunk));
+      watch_position = chunk_position[wrong_slot_chunk];
+      watch_reason = REASON_SLOT;
+      watch_once = 1'b1;
+      watch_armed = 1'b1;
+    end
   end
 
   // forwarded clock loss

@@ -40,6 +40,8 @@ package tb_pkg;
   localparam logic [7:0] REASON_DUP      = 8'd3;
   localparam logic [7:0] REASON_LIMIT    = 8'd4;
   localparam logic [7:0] REASON_SLOT_OFF = 8'd5;
+  localparam logic [7:0] REASON_NOT_OPEN = 8'd6;
+  localparam logic [7:0] REASON_SLOT     = 8'd7;
   localparam logic [7:0] REASON_LINK     = 8'd10;
   localparam logic [7:0] REASON_RX_RESET = 8'd11;
   localparam logic [7:0] REASON_CORE     = 8'd12;

@@ -128,6 +128,10 @@ module tb_top;
   int          reset_at_us = -1;
   int          schema_busy_at_us = -1;
   int          schema_busy_slot = 0;
+  int          disabled_slot_file = -1;
+  int          pll_a_unlock_at_us = -1;
+  int          pll_a_unlock_us = 4;
+  logic        pll_a_force = 1'b0;
   int          timeout_us = 4000;
   logic        xcheck = 1'b0;
   int          register_count = 0;
@@ -183,7 +187,7 @@ module tb_top;
 
   // Reads ID back to back after a reset until it answers; the first transfer
   // overlaps the end of a ctrl reset to within two SCK periods.
-  task automatic access_after_reset(string kind);
+  task automatic access_after_reset(string kind, string event_name);
     logic [31:0] value;
     longint start;
     start = $time;
@@ -197,12 +201,12 @@ module tb_top;
     for (int attempt = 0; attempt < 200; attempt++) begin
       qspi_read(REG_ID, value);
       if (value === ID_VALUE) begin
-        $display("TB QSPI answers %0.3f us after the %s reset command (attempt %0d)",
-                 real'($time - start) / 1.0e6, kind, attempt + 1);
+        $display("TB QSPI answers %0.3f us after the %s (attempt %0d)",
+                 real'($time - start) / 1.0e6, event_name, attempt + 1);
         return;
       end
     end
-    fail($sformatf("QSPI gives no ID after the %s reset", kind));
+    fail($sformatf("QSPI gives no ID after the %s", event_name));
   endtask
 
   task automatic commanded_reset();
@@ -221,7 +225,7 @@ module tb_top;
     if (bit_number == 2) bridge.core_reset_begin();
     $display("TB %s reset commanded (t=%0.3f us)", reset_kind, $realtime / 1.0e6);
     qspi_write(REG_CONTROL, 32'd1 << bit_number);
-    access_after_reset(reset_kind);
+    access_after_reset(reset_kind, {reset_kind, " reset command"});
 
     if (bit_number == 3) begin
       qspi_write(REG_IRQ_ENABLE, 32'h0000_003F);
@@ -264,6 +268,84 @@ module tb_top;
     scenario_busy = 1'b0;
   endtask
 
+  // Disables the slot of a held first chunk, enables it again after a SLOT_OFF.
+  task automatic disabled_slot_test();
+    logic [31:0] value;
+    logic [1:0]  slot;
+    int          chunk, position;
+    longint      deadline;
+    scenario_busy = 1'b1;
+    chunk = bridge.file_first_chunk[disabled_slot_file];
+    slot = bridge.chunk_mem[bridge.chunk_base[chunk]][33:32];
+    position = bridge.chunk_position[chunk];
+    if (!enable_mask[slot]) fail($sformatf("slot %0d of file %0d is not enabled by the case", slot, disabled_slot_file));
+
+    // previous file ended, next first chunk held
+    while (!(bridge.current_file >= disabled_slot_file && bridge.position_expected == position
+             && bridge.next_position == position && bridge.sending_position < 0))
+      #(100_000);
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enable_mask & ~(4'd1 << slot)});
+    $display("TB slot %0d disabled ahead of chunk %0d, file %0d (t=%0.3f us)", slot, position,
+             bridge.file_id[disabled_slot_file], $realtime / 1.0e6);
+    bridge.watch_position = position;
+    bridge.watch_reason = REASON_SLOT_OFF;
+    bridge.watch_armed = 1'b1;
+    bridge.hold_position = -1;
+    qspi_read(REG_SLOT_ENABLE, value);
+    if (value[slot]) fail($sformatf("slot %0d still enabled after the disable, SLOT_ENABLE %08h", slot, value));
+
+    deadline = $time + 200_000_000;
+    while (bridge.watch_count == 0 && $time < deadline) #(100_000);
+    if (bridge.watch_count == 0) fail($sformatf("no SLOT_OFF ABORT for chunk %0d within 200 us", position));
+    qspi_read(REG_LINK_STATE, value);
+    if (value[31:16] != 16'(position))
+      fail($sformatf("LINK_STATE reads E=%0d after the SLOT_OFF refusal of chunk %0d", value[31:16], position));
+
+    // re-enable, resend must be taken
+    bridge.watch_armed = 1'b0;
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enable_mask});
+    $display("TB slot %0d enabled again after %0d SLOT_OFF ABORT records (t=%0.3f us)", slot, bridge.watch_count,
+             $realtime / 1.0e6);
+    deadline = $time + 200_000_000;
+    while (bridge.position_expected <= position && $time < deadline) #(100_000);
+    if (bridge.position_expected <= position)
+      fail($sformatf("chunk %0d not accepted within 200 us of enabling slot %0d", position, slot));
+    scenario_busy = 1'b0;
+  endtask
+
+  // Holds the PLL A lock low, which must reset tx and ctrl, not core.
+  task automatic pll_a_unlock_test();
+    logic [31:0] value;
+    int retrains;
+    scenario_busy = 1'b1;
+    qspi_write(REG_IRQ_ENABLE, 32'h0000_0020);
+    wait (bridge.traffic_started);
+    #(longint'(pll_a_unlock_at_us) * 1_000_000);
+    bridge.allowed_crc_errors += 2;
+    retrains = bridge.device_retrains;
+    $display("TB PLL A lock forced low for %0d us (t=%0.3f us)", pll_a_unlock_us, $realtime / 1.0e6);
+    pll_a_force = 1'b1;
+    #(longint'(pll_a_unlock_us) * 1_000_000);
+    pll_a_force = 1'b0;
+    $display("TB PLL A lock released (t=%0.3f us)", $realtime / 1.0e6);
+    access_after_reset("pll_a", "PLL A lock returned");
+
+    qspi_read(REG_IRQ_ENABLE, value);
+    if (value !== 32'h0) fail($sformatf("IRQ_ENABLE reads %08h after the PLL A unlock, no ctrl reset", value));
+    qspi_write(REG_IRQ_ENABLE, 32'h0000_003F);
+    qspi_read(REG_IRQ_ENABLE, value);
+    if (value !== 32'h0000_003F) fail($sformatf("IRQ_ENABLE reads %08h after a write following the PLL A unlock", value));
+    qspi_write(REG_IRQ_ENABLE, 32'h0);
+    qspi_read(REG_SLOT_ENABLE, value);
+    if (value[3:0] !== enable_mask) fail($sformatf("slot enables %01h lost in the PLL A unlock", value[3:0]));
+    qspi_read(REG_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("STATUS reads %08h after the PLL A lock returned", value));
+    if (bridge.device_retrains == retrains) fail("the device transmitter did not retrain after the PLL A unlock");
+    if ($isunknown({irq_n, status_led, tx_clk_pad, tx_data_pad}))
+      fail($sformatf("control output unknown after the PLL A unlock: irq_n %b status_led %b", irq_n, status_led));
+    scenario_busy = 1'b0;
+  endtask
+
   task automatic final_report();
     logic [31:0] value;
     string text;
@@ -281,7 +363,8 @@ module tb_top;
       text = {text, $sformatf(" %0d", value)};
     end
     $display("TB counters%s", text);
-    if (reset_kind == "ctrl") return;
+    // a ctrl reset clears the counters
+    if (reset_kind == "ctrl" || pll_a_unlock_at_us >= 0) return;
     qspi_read(REG_COUNTER + 16'h0000, value);
     if (value != 32'(bridge.position_expected))
       fail($sformatf("chunks committed counter %0d, bridge saw E=%0d", value, bridge.position_expected));
@@ -297,6 +380,9 @@ module tb_top;
     void'($value$plusargs("schema_busy_at_us=%d", schema_busy_at_us));
     void'($value$plusargs("schema_busy_slot=%d", schema_busy_slot));
     void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("disabled_slot_file=%d", disabled_slot_file));
+    void'($value$plusargs("pll_a_unlock_at_us=%d", pll_a_unlock_at_us));
+    void'($value$plusargs("pll_a_unlock_us=%d", pll_a_unlock_us));
     if ($test$plusargs("xcheck")) xcheck = 1'b1;
     if ($value$plusargs("sck_half_ns=%d", sck_half_ns)) sck_half_ps = longint'(sck_half_ns) * 1000;
     if (sck_half_ps < 80_000) fail("SCK above 6.25 MHz");
@@ -311,17 +397,29 @@ module tb_top;
       wait_for_id();
       load_registers();
     end
+    if (disabled_slot_file >= 0) begin
+      if (disabled_slot_file == 0 || disabled_slot_file >= bridge.file_count)
+        fail($sformatf("+disabled_slot_file=%0d needs a file after the first", disabled_slot_file));
+      bridge.hold_position = bridge.chunk_position[bridge.file_first_chunk[disabled_slot_file]];
+    end
+`ifdef TB_LOOPBACK
+    if (pll_a_unlock_at_us >= 0) fail("+pll_a_unlock_at_us needs the device");
+`endif
     bridge.enable = 1'b1;
 
     fork
       if (reset_kind != "") commanded_reset();
       if (schema_busy_at_us >= 0) schema_busy_test();
+      if (disabled_slot_file >= 0) disabled_slot_test();
+      if (pll_a_unlock_at_us >= 0) pll_a_unlock_test();
     join_none
 
     #(1_000_000);
     while (!(bridge.stream_done && bridge.all_committed() && !scenario_busy)) #(1_000_000);
     $display("TB stream complete (t=%0.3f us)", $realtime / 1.0e6);
     if (bridge.relock_from_ps >= 0 && bridge.relock_ps < 0) fail("no chunk accepted after the clock returned");
+    if (bridge.wrong_slot_chunk >= 0 && bridge.watch_count == 0)
+      fail($sformatf("no SLOT ABORT for chunk %0d sent with a wrong slot", bridge.wrong_slot_chunk));
     if (bridge.relock_ps >= longint'(1_000_000_000))
       fail($sformatf("relock took %0.3f us", real'(bridge.relock_ps) / 1.0e6));
     #(5_000_000);
@@ -339,6 +437,20 @@ module tb_top;
     bridge.print_summary();
     fail($sformatf("time-out after %0d us", timeout_us));
   end
+
+  // ==========================================================================
+  // PLL A lock
+  // ==========================================================================
+
+  // Icarus runs the netlist that Yosys flattened, so the lock net has an
+  // escaped name there. Verilator forces it from the bound module below.
+`ifndef TB_LOOPBACK
+`ifdef __ICARUS__
+  always @(pll_a_force)
+    if (pll_a_force) force dut.\u_crg.pll_a_locked = 1'b0;
+    else release dut.\u_crg.pll_a_locked ;
+`endif
+`endif
 
   // ==========================================================================
   // Unknown control outputs (four-state simulators)
@@ -375,3 +487,21 @@ module tb_top;
   end
 
 endmodule
+
+// ============================================================================
+// PLL A lock override, bound into crg
+// ============================================================================
+
+// A bind to a missing module is ignored, so the flattened gate netlist
+// builds without this override and the unlock scenario then fails its checks.
+`ifndef TB_LOOPBACK
+`ifdef VERILATOR
+module tb_pll_a_override;
+  always @(tb_top.pll_a_force)
+    if (tb_top.pll_a_force) force u_crg.pll_a_locked = 1'b0;
+    else release u_crg.pll_a_locked;
+endmodule
+
+bind crg tb_pll_a_override u_pll_a_override ();
+`endif
+`endif

@@ -237,19 +237,36 @@ Every crossing is listed once, with its method.
    E, open file, L, slot enables         core to rx     ``cdc_value``
    slot enable in force                  rx to core     ``DESC_MARK`` in the descriptor FIFO
    R, locked, resend                     rx to core     ``cdc_value``
+   CRC error count                       rx to core     ``cdc_value``
+   framing loss                          rx to core     ``cdc_pulse``
+   rx stop request, stopped              core to rx     ``cdc_sync`` each way, each level held until answered
    R, locked, resend                     rx to tx       ``cdc_value``
    aligned, peer aligned                 rx to tx       ``cdc_sync``
    E, L, core ready                      core to tx     ``cdc_value``
    return stream                         core to tx     transmit FIFO, gray pointers, whole records
    registers and schemas                 ctrl to core   request held until acknowledged
+   schema write answers                  core to ctrl   ``cdc_value``
    counters                              all to ctrl    snapshot handshake
    events and status                     all to ctrl    ``cdc_pulse`` and ``cdc_sync``
+   LAST_ABORT, LAST_LOST, LINK_STATE     core to ctrl   ``cdc_value``
    heartbeat                             rx to core     toggle, ``cdc_sync``
    QSPI pins                             pads to ctrl   ``cdc_sync``
    soft resets                           ctrl to all    ``cdc_pulse``, then asynchronous assert and synchronous release
    PLL lock                              PLL to all     asynchronous assert, ``cdc_reset`` release
+   board reset                           pads to all    asynchronous assert, ``cdc_reset`` release
+   transmit gearing ready                ctrl to tx     asynchronous assert, ``cdc_reset`` release
    gearing restart                       rx and tx      ECLKSYNCB stopped, CLKDIVF reset and released, ECLKSYNCB started
    ====================================  =============  ================================================================
+
+The schema store holds a request in ctrl registers instead of a
+``cdc_value``, because the kept schema memory is written from them and must
+not see them change during a ctrl reset. They change only together with a
+new request toggle, and the toggle changes only after the answer to the
+previous request has returned. The core reads them only while the
+synchronized toggle has not yet been recorded, or while a flag raised by
+that edge is high, and it returns the recorded toggle with the result
+through ``cdc_value``. The crossing report proves each of these rules on the
+netlist.
 
 4.2 Crossing resets
 -------------------

@@ -7,6 +7,7 @@ import argparse
 import fnmatch
 import json
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -40,20 +41,28 @@ ROW_INSTANCES = {
     "E, open file, L, slot enables":         ["u_reload_value"],
     "slot enable in force":                  "descriptors",
     "R, locked, resend/rx to core":          ["u_ack_core"],
+    "CRC error count":                       ["u_crc_errors"],
+    "framing loss":                          ["u_framing_lost"],
+    "rx stop request, stopped":              ["u_rx_stop_request", "u_rx_stopped"],
     "R, locked, resend/rx to tx":            ["u_ack_tx"],
     "aligned, peer aligned":                 ["u_rx_status_tx"],
     "E, L, core ready":                      ["u_link_state_tx"],
     "return stream":                         ["u_tx_fifo", "u_tx_fifo.*"],
     "registers and schemas":                 ["u_schema_store", "u_schema_store.*", "u_regbank.*"],
+    "schema write answers":                  ["u_schema_store.u_answer"],
     "counters":                              ["u_core_snapshot", "u_tx_snapshot"],
     "events and status":                     ["u_abort_event", "u_lost_event", "u_link_lost_event",
                                               "u_bad_ack_event", "u_status"],
+    "LAST_ABORT, LAST_LOST, LINK_STATE":     ["u_event_values"],
     "heartbeat":                             ["u_crg.u_seen"],
     "QSPI pins":                             ["u_qspi_slave", "u_qspi_slave.*"],
     "soft resets":                           ["u_crg.u_tx_command", "u_crg.u_core_command",
                                               "u_rx_reset_command", "u_crg.u_tx_rst"],
     "PLL lock":                              ["u_crg.u_ctrl_por", "u_crg.u_ctrl_rst", "u_crg.u_tx_por",
                                               "u_crg.u_core_por"],
+    "board reset":                           ["u_crg.u_ctrl_por", "u_crg.u_ctrl_rst", "u_crg.u_tx_por",
+                                              "u_crg.u_core_por", "u_crg.u_seen_rst"],
+    "transmit gearing ready":                ["u_crg.u_tx_por"],
     "gearing restart":                       ["u_link_rx_phy", "u_link_tx_phy"],
 }
 
@@ -81,6 +90,7 @@ METHOD_CLASSES = [
     (r"ECLKSYNCB stopped",                 {GEARING}),
     (r"``cdc_value``",                     {HELD, SYNC}),
     (r"``cdc_pulse`` and ``cdc_sync``",    {SYNC}),
+    (r"^``cdc_pulse``$",                   {SYNC}),
     (r"toggle, ``cdc_sync``",              {SYNC}),
     (r"``cdc_sync``",                      {SYNC}),
 ]
@@ -523,6 +533,7 @@ class Design:
 
     def crossings(self):
         found = defaultdict(lambda: {"bits": set(), "sources": set(), "sinks": set(), "depth": 0})
+        records = []
         for sink, port, bit, domain, role in self.sinks():
             if not isinstance(bit, int):
                 continue
@@ -537,12 +548,24 @@ class Design:
                     self.errors.append(f"{sink}.{port} is driven from {element} ({kind})")
                     continue
                 klass, instance = self.classify(sink, port, role, source)
-                key = (instance, klass, source_domain, domain)
-                entry = found[key]
-                entry["bits"].add((sink, port, bit))
-                entry["sources"].add(self.element_name(kind, element))
-                entry["sinks"].add(self.register.get(sink, (sink,))[0])
-                entry["depth"] = max(entry["depth"], depth)
+                records.append({"sink": sink, "port": port, "bit": bit, "domain": domain, "source": source,
+                                "class": klass, "instance": instance, "depth": depth})
+
+        # unsynchronized bits that a proven request handshake covers
+        unsynchronized = [r for r in records if r["class"] == BAD]
+        proven, problems = held_requests(self, unsynchronized)
+        self.errors += problems
+        for index, instance in proven.items():
+            unsynchronized[index]["class"], unsynchronized[index]["instance"] = HELD, instance
+
+        for record in records:
+            kind, element, source_domain = record["source"]
+            key = (record["instance"], record["class"], source_domain, record["domain"])
+            entry = found[key]
+            entry["bits"].add((record["sink"], record["port"], record["bit"]))
+            entry["sources"].add(self.element_name(kind, element))
+            entry["sinks"].add(self.register.get(record["sink"], (record["sink"],))[0])
+            entry["depth"] = max(entry["depth"], record["depth"])
         # Block RAMs with ports on two clocks
         for name, cell in self.net.cells.items():
             if cell["type"] != "DP16KD":
@@ -568,6 +591,458 @@ class Design:
                     found[key]["sources"].add(memory)
                     found[key]["sinks"].add(memory)
         return found
+
+
+# ---------------------------------------------------------------- held requests
+# A unit may hold a request in its own registers instead of a cdc_value.
+# Such a crossing counts as a held value only when the netlist proves the
+# handshake around it: the held registers change only with a new request
+# toggle, the toggle waits for the answer, the receiver reads them only
+# while the synchronized toggle edge is pending or while flags raised by
+# that edge are high, and the answer returns only the recorded toggle.
+# Each proof is an implication over free register values, checked by z3,
+# so it holds in every state and not only in the reachable ones.
+class Proof:
+    LOGIC = {"LUT4": ["A", "B", "C", "D"], "PFUMX": ["ALUT", "BLUT", "C0"], "L6MUX21": ["D0", "D1", "SD"],
+             "CCU2C": ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"]}
+
+    def __init__(self, design, held):
+        self.design = design
+        self.net = design.net
+        self.held = set(held)
+        self.lines = []
+        self.known = set()
+        self.tainted_memo = {}
+        self.checks = []
+        self.index = {}
+
+    def declare(self, name):
+        if name not in self.known:
+            self.known.add(name)
+            self.lines.append(f"(declare-const {name} Bool)")
+        return name
+
+    def tainted(self, bit):
+        """True when a held register lies in the combinational cone of the bit."""
+        if not isinstance(bit, int):
+            return False
+        stack, order = [bit], []
+        while stack:
+            current = stack.pop()
+            if current in self.tainted_memo:
+                continue
+            self.tainted_memo[current] = None
+            order.append(current)
+            stack += [b for b in self.fanin(current) if isinstance(b, int) and b not in self.tainted_memo]
+        for current in reversed(order):
+            driver = self.net.drivers.get(current)
+            if driver and self.net.cells[driver[0]]["type"] == "TRELLIS_FF":
+                self.tainted_memo[current] = driver[0] in self.held
+            else:
+                self.tainted_memo[current] = any(self.tainted_memo.get(b) for b in self.fanin(current))
+        return self.tainted_memo[bit]
+
+    def fanin(self, bit):
+        driver = self.net.drivers.get(bit)
+        if driver is None or bit in self.net.port_bits:
+            return []
+        cell = self.net.cells[driver[0]]
+        # a memory output follows its stored words, which are state like a flop
+        if cell["type"] in ("TRELLIS_FF", "DP16KD"):
+            return []
+        if cell["type"] == "TRELLIS_DPR16X4":
+            return cell["connections"]["RAD"]
+        return [b for p, d in cell["port_directions"].items() if d == "input" for b in cell["connections"][p]]
+
+    def flop(self, cell, copy):
+        index = self.index.setdefault(cell, len(self.index))
+        return self.declare(f"q{copy if cell in self.held else 0}_{index}")
+
+    @staticmethod
+    def driver_flop(design, bit):
+        driver = design.net.drivers.get(bit) if isinstance(bit, int) else None
+        return driver[0] if driver and design.net.cells[driver[0]]["type"] == "TRELLIS_FF" else None
+
+    @staticmethod
+    def readers_through_logic(cells, readers, bit):
+        """Flop and memory pins that a bit reaches through combinational cells."""
+        found, stack, seen = set(), [bit], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for cell, port in readers[current]:
+                kind = cells[cell]["type"]
+                if kind in Proof.LOGIC or kind == "TRELLIS_DPR16X4" and port.startswith("RAD"):
+                    outputs = [p for p, d in cells[cell]["port_directions"].items() if d == "output"
+                               and (kind != "TRELLIS_DPR16X4" or p.startswith("DO"))]
+                    stack += [b for p in outputs for b in cells[cell]["connections"][p] if isinstance(b, int)]
+                else:
+                    found.add((cell, port))
+        return found
+
+    def copy_of(self, bit, copy):
+        return copy if copy and self.tainted(bit) else 0
+
+    def bit(self, bit, copy):
+        if bit in ("0", "1"):
+            return "true" if bit == "1" else "false"
+        if not isinstance(bit, int):
+            return self.declare(f"x{copy}_{len(self.known)}")
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            own = self.copy_of(current, copy)
+            name = f"n{own}_{current}"
+            if name in self.known:
+                stack.pop()
+                continue
+            driver = None if current in self.net.port_bits else self.net.drivers.get(current)
+            cell = self.net.cells[driver[0]] if driver else None
+            inputs = self.LOGIC.get(cell["type"]) if cell else None
+            operands = [cell["connections"].get(p, ["0"])[0] for p in inputs] if inputs else []
+            waiting = [b for b in operands if isinstance(b, int) and f"n{self.copy_of(b, copy)}_{b}" not in self.known]
+            if waiting:
+                stack += waiting
+                continue
+            stack.pop()
+            if cell is None:
+                expression = self.declare(f"p_{current}")
+            elif cell["type"] == "TRELLIS_FF":
+                expression = self.flop(driver[0], own)
+            elif inputs is None:
+                # any other cell is a free value, one per copy when a held register feeds it
+                expression = self.declare(f"o{own}_{current}")
+            else:
+                args = [f"n{self.copy_of(b, copy)}_{b}" if isinstance(b, int) else self.bit(b, copy) for b in operands]
+                if cell["type"] == "LUT4":
+                    expression = self.shannon(self.table(driver[0], "INIT"), args)
+                elif cell["type"] == "CCU2C":
+                    expression = self.carry(driver[0], driver[1], args)
+                else:
+                    expression = f"(ite {args[2]} {args[1 if cell['type'] == 'L6MUX21' else 0]} " \
+                                 f"{args[0 if cell['type'] == 'L6MUX21' else 1]})"
+            self.known.add(name)
+            self.lines.append(f"(define-fun {name} () Bool {expression})")
+        return f"n{self.copy_of(bit, copy)}_{bit}"
+
+    def table(self, cell, parameter):
+        init = str(self.net.cells[cell]["parameters"][parameter]).strip()
+        if not re.fullmatch(r"[01]{16}", init):
+            raise Failure(f"{cell} has {parameter} '{init}'")
+        return [init[15 - k] == "1" for k in range(16)]
+
+    def carry(self, cell, port, args):
+        """One output of a two-bit carry cell, as in the cell's simulation model."""
+        parameters = self.net.cells[cell]["parameters"]
+        carry = args[8]
+        for half in (0, 1):
+            table = self.table(cell, f"INIT{half}")
+            lut4 = self.shannon(table, args[4 * half:4 * half + 4])
+            lut2 = self.shannon(table[:4], args[4 * half:4 * half + 2])
+            inject = str(parameters.get(f"INJECT1_{half}", "YES")).strip() == "YES"
+            total = lut4 if inject else f"(xor {lut4} {carry})"
+            if port == f"S{half}":
+                return total
+            carry = f"(or (and (not {lut4}) {'false' if inject else lut2}) (and {lut4} {carry}))"
+        return carry
+
+    def shannon(self, table, inputs):
+        if all(table):
+            return "true"
+        if not any(table):
+            return "false"
+        half = len(table) // 2
+        low, high = self.shannon(table[:half], inputs[:-1]), self.shannon(table[half:], inputs[:-1])
+        return low if low == high else f"(ite {inputs[-1]} {high} {low})"
+
+    def pin(self, cell, port, copy, mux=None, default="0"):
+        value = self.bit(self.net.cells[cell]["connections"].get(port, [default])[0], copy)
+        if mux == "INV":
+            return f"(not {value})"
+        return value
+
+    def lsr(self, cell, copy):
+        return self.pin(cell, "LSR", copy, str(self.net.cells[cell]["parameters"].get("LSRMUX", "LSR")).strip())
+
+    def next(self, cell, copy):
+        """Value of a flop after the next clock edge."""
+        parameters = self.net.cells[cell]["parameters"]
+        ce = {"1": "true", "0": "false"}.get(str(parameters.get("CEMUX", "1")).strip())
+        if ce is None:
+            ce = self.pin(cell, "CE", copy, str(parameters["CEMUX"]).strip())
+        lsr = self.lsr(cell, copy)
+        value = "true" if str(parameters.get("REGSET", "RESET")).strip() == "SET" else "false"
+        return f"(ite {lsr} {value} (ite {ce} {self.pin(cell, 'DI', copy)} {self.flop(cell, copy)}))"
+
+    def require(self, label, formula):
+        self.checks.append((label, formula))
+
+    def failures(self):
+        """Labels of the implications that z3 does not prove."""
+        if not self.checks:
+            return []
+        script = ["(set-option :produce-models false)", *self.lines]
+        for _, formula in self.checks:
+            script += ["(push 1)", f"(assert (not {formula}))", "(check-sat)", "(pop 1)"]
+        try:
+            result = subprocess.run(["z3", "-in", "-smt2", "-T:600"], input="\n".join(script),
+                                    capture_output=True, text=True, timeout=900)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise Failure(f"z3 cannot prove the held requests: {error}")
+        answers = result.stdout.split()
+        if len(answers) != len(self.checks) or any(a not in ("sat", "unsat") for a in answers):
+            raise Failure(f"z3 gave no answer for every held-request check: {(result.stdout + result.stderr)[:200]}")
+        return [label for (label, _), answer in zip(self.checks, answers) if answer != "unsat"]
+
+
+def same(a, b):
+    return f"(= {a} {b})"
+
+
+def implies(a, b):
+    return f"(=> {a} {b})"
+
+
+def conjunction(terms):
+    terms = list(terms)
+    return "true" if not terms else terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+
+def held_requests(design, records):
+    """Records of unsynchronized crossings that a proven handshake covers, as {index: instance}."""
+    net, cells = design.net, design.net.cells
+    readers = defaultdict(list)
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        readers[bit].append((name, port))
+
+    def full(cell):
+        return design.register.get(cell, (None, cell, None))[1]
+
+    def inside(cell, prefix):
+        return cell.startswith(prefix + ".") or full(cell).startswith(prefix + ".")
+
+    def plain_copies(cell):
+        """The flop and the flops that copy it without logic, in order."""
+        chain = [cell]
+        while True:
+            copies = [r for r, port in readers[cells[chain[-1]]["connections"]["Q"][0]]
+                      if port == "DI" and cells[r]["type"] == "TRELLIS_FF" and r not in chain
+                      and str(cells[r]["parameters"].get("CEMUX", "1")).strip() == "1"
+                      and cells[r]["connections"].get("LSR", ["0"])[0] == "0"]
+            if len(copies) != 1:
+                return chain
+            chain.append(copies[0])
+
+    def cone(cell):
+        """Flops in the combinational cone of a flop's inputs."""
+        found, stack, seen = set(), [b for p in ("DI", "CE", "LSR") for b in cells[cell]["connections"].get(p, [])], set()
+        while stack:
+            bit = stack.pop()
+            if not isinstance(bit, int) or bit in seen:
+                continue
+            seen.add(bit)
+            driver = net.drivers.get(bit)
+            if driver is None:
+                continue
+            if cells[driver[0]]["type"] == "TRELLIS_FF":
+                found.add(driver[0])
+                continue
+            source = cells[driver[0]]
+            stack += [b for p, d in source["port_directions"].items() if d == "input" for b in source["connections"][p]]
+        return found
+
+    # first stages of cdc_sync fed straight from a flop
+    stages = []
+    for name, cell in cells.items():
+        register, path, file = design.register.get(name, (None, name, None))
+        if cell["type"] != "TRELLIS_FF" or not file or Path(file).stem != "cdc_sync" or not path.endswith(".meta"):
+            continue
+        source = Proof.driver_flop(design, cell["connections"]["DI"][0])
+        outputs = [r for r, port in readers[cell["connections"]["Q"][0]] if port == "DI" and cells[r]["type"] == "TRELLIS_FF"]
+        if source and len(outputs) == 1:
+            instance = path.rsplit(".", 1)[0]
+            stages.append((instance.rsplit(".", 1)[0] if "." in instance else "", source, outputs[0],
+                           design.cell_domain[source], design.cell_domain[name]))
+
+    proven, problems = {}, []
+    prefixes = sorted({p for p, *_ in stages if p})
+    for prefix in prefixes:
+        mine = [i for i, r in enumerate(records) if inside(r["sink"], prefix) and r["source"][0] == "ff"
+                and inside(r["source"][1], prefix)]
+        if not mine:
+            continue
+        # link resets seen by each side, released through cdc_reset and a synchronizer
+        resets = defaultdict(list)
+        for p, source, q, source_domain, domain in stages:
+            file = design.register.get(source, (None, None, None))[2]
+            if p == prefix and source_domain == domain and file and Path(file).stem == "cdc_reset":
+                resets[domain].append(q)
+        attempts = []
+        crossing = [(source, q, s, d) for p, source, q, s, d in stages
+                    if p == prefix and s != d and inside(source, prefix)]
+        for toggle, request_q, ctrl, core in crossing:
+            forward = [i for i in mine if records[i]["source"][2] == ctrl and records[i]["domain"] == core]
+            backward = [i for i in mine if records[i]["source"][2] == core and records[i]["domain"] == ctrl]
+            if not forward:
+                continue
+            result = prove_handshake(design, cells, readers, records, forward, backward, toggle,
+                                     plain_copies(request_q), cone, resets, ctrl, core, prefix)
+            if isinstance(result, str):
+                attempts.append(f"{prefix} ({ctrl} to {core}, held request): {result}")
+                continue
+            for i in result:
+                proven[i] = prefix
+        if any(i not in proven for i in mine):
+            problems += sorted(set(attempts))
+    return proven, problems
+
+
+def prove_handshake(design, cells, readers, records, forward, backward, toggle, chain, cone, resets, ctrl, core,
+                    prefix):
+    last = chain[-1]
+    inner = [c for c in cells if c.startswith(prefix + ".") and cells[c]["type"] == "TRELLIS_FF"]
+
+    def running(proof, *flops):
+        """Neither side in its link reset and the flops out of their own reset, which clears both halves."""
+        return conjunction([proof.flop(c, 0) for d in (ctrl, core) for c in resets[d]] +
+                           [f"(not {proof.lsr(c, 0)})" for c in flops])
+
+    def origin(cell):
+        """Flop of the receiving side whose value a returned flag carries, through synchronizers and held values."""
+        found, stack = set(), [(cell, 0)]
+        while stack:
+            current, depth = stack.pop()
+            source = Proof.driver_flop(design, cells[current]["connections"]["DI"][0])
+            if source is None or depth > 4:
+                continue
+            file = design.register.get(source, (None, None, None))[2]
+            if design.cell_domain[source] == core and not (file and Path(file).stem in CDC_CELLS | {"cdc_sync"}):
+                found.add(source)
+            else:
+                stack.append((source, depth + 1))
+        return found.pop() if len(found) == 1 else None
+
+    # recorder of the synchronized toggle, and the busy flag with its answer
+    base = Proof(design, [])
+    t, t_next = base.flop(toggle, 0), base.next(toggle, 0)
+    flipped = f"(not {same(t, t_next)})"
+    recorders = [c for c in inner if design.cell_domain[c] == core and c not in chain and last in cone(c)]
+    for c in recorders:
+        q, n = base.flop(c, 0), base.next(c, 0)
+        base.require(("recorder", c), f"(or {same(n, q)} {same(n, base.flop(last, 0))} (not {n}))")
+    pairs = [(b, a) for b in cone(toggle) if design.cell_domain[b] == ctrl and b != toggle
+             for a in cone(b) if design.cell_domain[a] == ctrl and a not in (b, toggle)]
+    for b, a in pairs:
+        q, n = base.flop(b, 0), base.next(b, 0)
+        base.require(("busy", b, a), implies(running(base, toggle, b), conjunction([
+            implies(flipped, f"(and (not {q}) {n})"),
+            implies(f"(and {q} (not {n}))", same(base.flop(a, 0), t))])))
+    failed = set(base.failures())
+    recorder = [c for c in recorders if ("recorder", c) not in failed]
+    handshake = [(b, a) for b, a in pairs if ("busy", b, a) not in failed and origin(a)]
+    if len(recorder) != 1:
+        return f"{len(recorder)} registers record the synchronized request toggle"
+    if len(handshake) != 1:
+        return f"{len(handshake)} busy flags wait for an answer toggle"
+    recorder, (busy, answer_flag) = recorder[0], handshake[0]
+    answer = origin(answer_flag)
+
+    # flags that rise only after the toggle edge, each level one cycle later
+    delayed = []
+    for _ in range(4):
+        base = Proof(design, [])
+        quiet = conjunction([same(base.flop(last, 0), base.flop(recorder, 0))] +
+                            [f"(not {base.flop(c, 0)})" for c in delayed])
+        candidates = [c for c in inner if design.cell_domain[c] == core and c not in chain + [recorder] + delayed
+                      and cone(c) & set([last] + delayed)]
+        for c in candidates:
+            base.require(("delayed", c), implies(quiet, f"(not {base.next(c, 0)})"))
+        failed = set(base.failures())
+        grown = [c for c in candidates if ("delayed", c) not in failed]
+        if not grown:
+            break
+        delayed += grown
+
+    # Flops that copy a held register on every edge, as synthesis adds in
+    # front of a block RAM, can capture a changing value. They carry no
+    # obligation themselves, and their readers and the readers of one more
+    # copy may use them only while every delayed flag is low. A third copy
+    # would be read after the toggle edge, so it is not accepted.
+    held = {records[i]["source"][1] for i in forward}
+    answer_held = {records[i]["source"][1] for i in backward}
+    sinks = {}
+    for i in forward + backward:
+        sinks.setdefault((records[i]["sink"], records[i]["port"]), "reply" if i in backward else "quiet")
+
+    def plain_copy(cell):
+        return cells[cell]["type"] == "TRELLIS_FF" and cell not in delayed and design.cell_domain[cell] == core \
+            and str(cells[cell]["parameters"].get("CEMUX", "1")).strip() == "1" \
+            and cells[cell]["connections"].get("LSR", ["0"])[0] == "0"
+
+    copies = set()
+    for level in ("quiet", "late"):
+        grown = {sink for (sink, port), kind in sinks.items() if kind == level and plain_copy(sink)} - copies
+        for copy in sorted(grown):
+            for sink, port in Proof.readers_through_logic(cells, readers, cells[copy]["connections"]["Q"][0]):
+                if design.cell_domain.get(sink) == core or cells[sink]["type"] == "DP16KD":
+                    sinks.setdefault((sink, port), "late")
+        copies |= grown
+    sinks = {key: kind for key, kind in sinks.items() if key[0] not in copies}
+    held |= copies
+
+    proof = Proof(design, held)
+    r, l = proof.flop(recorder, 0), proof.flop(last, 0)
+    quiet = conjunction([same(l, r)] + [f"(not {proof.flop(c, 0)})" for c in delayed])
+    late = conjunction(f"(not {proof.flop(c, 0)})" for c in delayed)
+    t, t_next = proof.flop(toggle, 0), proof.next(toggle, 0)
+    a, a_next = proof.flop(answer, 0), proof.next(answer, 0)
+    for x in sorted((held - copies) | answer_held):
+        parameters = cells[x]["parameters"]
+        if str(parameters.get("SRMODE", "")).strip() == "ASYNC" and cells[x]["connections"].get("LSR", ["0"])[0] != "0":
+            return f"held register {design.register[x][0]} has an asynchronous reset"
+    for x in sorted(held - copies):
+        proof.require(f"{design.register[x][0]} changes without a new request toggle",
+                      implies(running(proof, toggle), implies(f"(not {same(proof.next(x, 0), proof.flop(x, 0))})",
+                                                              f"(not {same(t, t_next)})")))
+    proof.require("the answer returns a toggle that was not recorded",
+                  implies(running(proof, answer, recorder), implies(f"(not {same(a, a_next)})", same(a_next, r))))
+    for x in sorted(answer_held):
+        proof.require(f"answer register {design.register[x][0]} changes outside a request",
+                      implies(running(proof, x, answer, recorder),
+                              implies(f"(not {same(proof.next(x, 0), proof.flop(x, 0))})",
+                                      f"(and (or (not {same(l, r)}) (not {same(r, a)})) {same(a, a_next)})")))
+    answered = f"(and {proof.flop(busy, 0)} {same(proof.flop(answer_flag, 0), t)})"
+    for (sink, port), level in sorted(sinks.items()):
+        reply = level == "reply"
+        condition = {"reply": f"(not {answered})", "quiet": quiet, "late": late}[level]
+        kind = cells[sink]["type"]
+        label = f"{design.register.get(sink, (sink,))[0]}.{port} is read outside the handshake"
+        if kind == "TRELLIS_FF":
+            proof.require(label, implies(condition, same(proof.next(sink, 0), proof.next(sink, 1))))
+        elif kind == "TRELLIS_DPR16X4" and not reply:
+            mux = str(cells[sink]["parameters"].get("WREMUX", "WRE")).strip()
+            proof.require(label, implies(condition, f"(not (or {proof.pin(sink, 'WRE', 0, mux)} "
+                                                    f"{proof.pin(sink, 'WRE', 1, mux)}))"))
+        elif kind == "DP16KD" and not reply:
+            side = "A" if re.match(r"[A-Z]+A\d*$", port) else "B"
+            outputs = [b for p, bits in cells[sink]["connections"].items() if p.startswith("DO" + side)
+                       for b in bits if isinstance(b, int)]
+            if pseudo_dual_port(cells[sink]) or any(readers[b] for b in outputs):
+                return f"{label}: port {side} of the RAM is read"
+            proof.require(label, implies(condition, f"(not (or {proof.pin(sink, 'WE' + side, 0)} "
+                                                    f"{proof.pin(sink, 'WE' + side, 1)}))"))
+        else:
+            return f"{label}: a {kind} cannot be checked"
+    failed = proof.failures()
+    if failed:
+        return f"not proved: {failed[0]}" + (f" and {len(failed) - 1} more" if len(failed) > 1 else "")
+    return forward + backward
 
 
 # ---------------------------------------------------------------- nextpnr log
@@ -679,12 +1154,12 @@ def main():
     report = []
     row_hits = defaultdict(int)
     for (instance, klass, source, target), entry in sorted(found.items()):
-        row_index = None
-        for index, key in enumerate(keys):
-            patterns = ROW_INSTANCES.get(key)
-            if isinstance(patterns, list) and any(fnmatch.fnmatchcase(instance, p) for p in patterns):
-                row_index = index
-                break
+        # an instance named by several rows takes the first whose direction fits
+        matches = [index for index, key in enumerate(keys) if isinstance(ROW_INSTANCES.get(key), list)
+                   and any(fnmatch.fnmatchcase(instance, p) for p in ROW_INSTANCES[key])]
+        strict = [i for i in matches if direction_fits(i, source, target, False)]
+        loose = [i for i in matches if direction_fits(i, source, target, klass in (SYNC, GRAY, RESET))]
+        row_index = (strict or loose or matches or [None])[0]
         status = []
         if klass == BAD:
             status.append("unsynchronized")

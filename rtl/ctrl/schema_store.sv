@@ -56,18 +56,10 @@ module schema_store
   );
 
   logic        request_toggle, request_busy;
-  logic        answer_toggle = 1'b0;
-  logic        answer_sync, answer_refused;
+  logic        answer_sync, answer_refused, answer_update;
   logic        request_enable;
   logic [15:0] request_address;
   logic [31:0] request_data;
-
-  cdc_sync u_answer (
-    .clk   (ctrl_clk),
-    .rst_n (ctrl_rst_n),
-    .d     (answer_toggle),
-    .q     (answer_sync)
-  );
 
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
     if (!ctrl_rst_n) begin
@@ -88,7 +80,7 @@ module schema_store
         slot_enable_refused  <= slot_enable_write;
       end else begin
         // answer
-        if (request_busy && answer_sync == request_toggle) begin
+        if (request_busy && answer_update && answer_sync == request_toggle) begin
           request_busy         <= 1'b0;
           schema_write_done    <= !request_enable && !answer_refused;
           schema_write_refused <= !request_enable && answer_refused;
@@ -134,6 +126,7 @@ module schema_store
   // synchronously, so no write to the kept schema memory can see its inputs
   // change inside a setup window.
   logic link_reset_core_n, link_up_core;
+  logic answer_toggle = 1'b0;
 
   cdc_reset u_link_reset_core (
     .clk    (core_clk),
@@ -348,7 +341,36 @@ module schema_store
       endcase
   end
 
-  assign answer_refused = refused;
+  // The result is a working register of the walk, so it returns with the
+  // answer toggle as one held value rather than being read directly. Its
+  // halves take their own copies of the joint reset, because the link
+  // resets above are also sampled as data. The ctrl side takes an answer
+  // only on an update, so the cleared value of a core reset is never
+  // mistaken for the answer to a request in flight.
+  logic answer_reset_core_n, answer_reset_ctrl_n;
+
+  cdc_reset u_answer_reset_core (
+    .clk    (core_clk),
+    .arst_n (core_por_n & ctrl_rst_n),
+    .rst_n  (answer_reset_core_n)
+  );
+
+  cdc_reset u_answer_reset_ctrl (
+    .clk    (ctrl_clk),
+    .arst_n (core_por_n & ctrl_rst_n),
+    .rst_n  (answer_reset_ctrl_n)
+  );
+
+  cdc_value #(.WIDTH(2)) u_answer (
+    .src_clk    (core_clk),
+    .src_rst_n  (answer_reset_core_n),
+    .src_value  ({answer_toggle, refused}),
+    .src_busy   (),
+    .dst_clk    (ctrl_clk),
+    .dst_rst_n  (answer_reset_ctrl_n),
+    .dst_value  ({answer_sync, answer_refused}),
+    .dst_update (answer_update)
+  );
 
   // ---------------------------------------------------------------- kept enables
   // Enables and slot information change only here. A disable is taken at

@@ -70,12 +70,12 @@ below stand in its way.
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal and date casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| Device testbench, CI list (21 scenarios on `smoke_` cases) plus the four-state run | CI_RESULT | CI_COMMIT |
+| Device testbench, CI list (21 scenarios on `smoke_` cases) plus the four-state run | 21 passed, 0 failed; four-state run 1 passed | commit 54bb991, `.ci/run` in a clean clone with an empty HOME (about 9 minutes) |
 | Device testbench, full list (49 runs, every case in `tests/cases`, bit-exact against the model) | 49 passed, 0 failed | commit 33a7a14 |
-| Unit benches (6) | 6 passed | commit b88d88d |
-| Reference model tests | 180 passed | commit b88d88d |
+| Unit benches (6) | 6 passed | commit 54bb991 |
+| Reference model tests | 180 passed | commit 54bb991 |
 | Murphi models and their 3 planted faults (`make model`) | 5 passed | commit 5568596, models unchanged since |
-| Planted faults in CI (9 runnable rows, 4 on constraints or flow, 1 equivalent) | 9 caught | commit 33a7a14 |
+| Planted faults in CI (9 runnable rows, 4 on constraints or flow, 1 equivalent) | 9 caught | commit 54bb991 |
 | Rate at 900 MB/s whenever the output fits: 16 MiB, output equal to input | 959.7 MB/s at 90 MHz and at 75 MHz | `runs/signoff-bringup` |
 | Relock after link loss under 1 ms | 116.7 us in `smoke_link_loss`, 133.5 us in `expansion_link_loss` | commit 33a7a14 |
 

@@ -17,7 +17,7 @@ REQUIRED = [
     ("flow/fpga.mk", r"--placer static\s+--seed \$\*", "placer and the seed of the run"),
     ("flow/fpga.mk", r"--report \$\(dir \$@\)report\.json", "timing report for every run"),
     ("flow/fpga.mk", r"--textcfg \$\(dir \$@\)csv_top\.config", "routed configuration for ecppack"),
-    ("flow/fpga.mk", r"--placed-svg \$\(dir \$@\)placed\.svg", "placement picture"),
+    ("flow/fpga.mk", r"--pre-route \$\(FPGA_ROOT\)/flow/place_dump\.py", "placement dump"),
     ("flow/fpga.mk", r"--lpf \$\(FPGA_LPF\) --lpf \$\(FPGA_OUT\)/grade\.lpf", "pin and clock constraints"),
     ("flow/fpga.mk", r"--85k --package CABGA554 --speed \$\(GRADE\)", "device, package and grade"),
 ]

@@ -96,11 +96,12 @@ FPGA_REPORT = python3 $(FPGA_ROOT)/flow/timing_report.py --netlist $(FPGA_OUT)/c
   $(addprefix --clock ,$(FPGA_CLOCKS)) $(addprefix --gearing ,$(FPGA_GEARING))
 
 $(FPGA_OUT)/seed%/timing.txt: $(FPGA_OUT)/seed%/pnr.stamp $(FPGA_OUT)/pack.log
-	rm -f $@ $(dir $@)csv_top.config $(dir $@)report.json
+	rm -f $@ $(dir $@)csv_top.config $(dir $@)report.json $(dir $@)placement.tsv
+	PLACE_DUMP=$(dir $@)placement.tsv \
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FPGA_OUT)/csv_top.json \
 	  --lpf $(FPGA_LPF) --lpf $(FPGA_OUT)/grade.lpf \
-	  --placer static --seed $* \
-	  --report $(dir $@)report.json --placed-svg $(dir $@)placed.svg \
+	  --placer static --seed $* --pre-route $(FPGA_ROOT)/flow/place_dump.py \
+	  --report $(dir $@)report.json \
 	  --textcfg $(dir $@)csv_top.config -q -l $(dir $@)nextpnr.log; \
 	pnr_status=$$?; \
 	$(FPGA_REPORT) --report $(dir $@)report.json --log $(dir $@)nextpnr.log > $@.tmp; \
@@ -139,8 +140,9 @@ $(FPGA_RUN)/csv_top.bit: $(FPGA_RUN)/timing.txt
 bit: $(FPGA_RUN)/csv_top.bit
 
 # ---------------------------------------------------------------- placement picture
+# Each unit in its own colour, with the spread of every unit
 placement-png:
-	sh $(FPGA_ROOT)/flow/placement_png.sh $(FPGA_RUN)/placed.svg $(FPGA_RUN)/placed.png
+	python3 $(FPGA_ROOT)/flow/placement_map.py $(FPGA_RUN)/placement.tsv --png $(FPGA_RUN)/placement.png
 
 fpga-clean:
 	rm -rf $(FPGA_BUILD)

@@ -103,9 +103,13 @@ The 3,200 ps scan always contains a complete eye up to 1,200 ps wide. A
 wider eye can be cut at the end of the scan, but the run chosen is still at
 least 1,200 ps, which leaves at least 425 ps per side.
 
-Training accepts an eye of 4 taps (100 ps). An eye narrower than 14 taps
-(350 ps, twice the quantization and drift) leaves no margin, so a link that
-trains with fewer taps is marginal and must be treated as a board fault.
+An eye narrower than 14 taps (350 ps, twice the quantization and drift)
+leaves no margin. Training therefore refuses a scan in which any pair's
+widest run is below 14 taps, sets ``EYE_NARROW`` and scans again, so a
+marginal board shows as a link that does not align instead of one that
+aligns without margin. ``RX_EYE`` reports the narrowest eye of the last
+scan in taps. The threshold is a tap count, so it moves with the real
+DELAYF step, which is assumed above.
 
 2. Transmit link
 ================

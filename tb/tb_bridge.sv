@@ -19,6 +19,8 @@ module tb_bridge #(
 
   import tb_pkg::*;
 
+  localparam logic [7:0] REASON_FRAME = 8'd8;
+
   // ==========================================================================
   // Vectors
   // ==========================================================================
@@ -208,6 +210,16 @@ module tb_bridge #(
   int     timeout_us = 4000;
   int     allowed_crc_errors = 0;
   int     wrong_slot_chunk = -1;
+  int     eye_taps = 0;                       // 0 leaves the eye open
+  int     eye_pair = -1;                      // -1 narrows every pair
+  logic   eye_first = 1'b0;                   // open the eye once the device refuses it
+  logic [191:0] eye_width = '0;
+  int     cut_chunk = -1;
+  int     cut_frame = 0;
+  int     cut_word = 0;                       // 0 cuts before the frame's header
+  logic   cut_done = 1'b0;
+  int     cut_position = -1;
+  int     cut_aborts = 0;
 
   // watched chunk: every ABORT for it while armed must carry watch_reason
   int         watch_position = -1;
@@ -233,6 +245,19 @@ module tb_bridge #(
     void'($value$plusargs("gap_words=%d", gap_words));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("wrong_slot_chunk=%d", wrong_slot_chunk));
+    void'($value$plusargs("cut_chunk=%d", cut_chunk));
+    void'($value$plusargs("cut_frame=%d", cut_frame));
+    void'($value$plusargs("cut_word=%d", cut_word));
+
+    // narrow eye, 25 ps a DELAYF tap
+    void'($value$plusargs("eye_taps=%d", eye_taps));
+    void'($value$plusargs("eye_pair=%d", eye_pair));
+    eye_first = $test$plusargs("eye_first");
+    if (eye_taps < 0 || eye_taps > 79) fail("+eye_taps outside 0 to 79");
+    if (eye_pair < -1 || eye_pair > 15) fail("+eye_pair outside 0 to 15");
+    if (eye_first && eye_taps == 0) fail("+eye_first needs +eye_taps");
+    for (int p = 0; p < 16; p++)
+      if (eye_pair < 0 || eye_pair == p) eye_width[12*p +: 12] = 12'(eye_taps * 25);
 
     // default skews spread over +/-600 ps, or +skew_seed=n for another spread
     value = 7;
@@ -268,6 +293,7 @@ module tb_bridge #(
     .word_taken     (word_taken),
     .clock_delay_ps (clock_delay),
     .data_delay_ps  (data_delay),
+    .eye_ps         (eye_width),
     .clk_pad        (rx_clk_pad),
     .data_pad       (rx_data_pad)
   );
@@ -565,6 +591,10 @@ module tb_bridge #(
       $display("TB ABORT seq %0d file %0d reason %s (t=%0.3f us)",
                head[47:32], head[31:16], reason_name(head[55:48]), $realtime / 1.0e6);
       if (watch_armed && seq_unwrap(head[47:32], position_expected) == watch_position) watched_abort(head);
+      if (cut_done && seq_unwrap(head[47:32], position_expected) == cut_position) begin
+        cut_abort(head);
+        return;
+      end
       abort_seen(head[47:32]);
       return;
     end
@@ -693,6 +723,29 @@ module tb_bridge #(
     if (watch_once) watch_armed = 1'b0;
   endtask
 
+  // The copy sent after the cut is already on the link, so the one FRAME
+  // abort of the cut copy needs no rewind. Any other abort of it fails.
+  task automatic cut_abort(logic [63:0] head);
+    cut_aborts++;
+    if (head[55:48] != REASON_FRAME)
+      fail($sformatf("ABORT for cut chunk %0d has reason %s, FRAME expected: %016h", cut_position,
+                     reason_name(head[55:48]), head));
+    if (cut_aborts > 1)
+      fail($sformatf("ABORT number %0d for cut chunk %0d, one expected: %016h", cut_aborts, cut_position, head));
+  endtask
+
+  task automatic check_cut();
+    if (!cut_done) fail($sformatf("chunk %0d was never cut", cut_chunk));
+    if (cut_aborts != 1) fail($sformatf("cut chunk %0d got %0d ABORT records, one expected", cut_position, cut_aborts));
+    if (device_retrains != 0) fail($sformatf("the device retrained %0d times in a run without link faults", device_retrains));
+    if (rewinds != 0) fail($sformatf("the bridge rewound %0d times after the cut", rewinds));
+  endtask
+
+  task automatic open_eye();
+    eye_width = '0;
+    $display("TB eye opened on every pair (t=%0.3f us)", $realtime / 1.0e6);
+  endtask
+
   task automatic abort_seen(logic [15:0] seq);
     int position;
     position = seq_unwrap(seq, position_expected);
@@ -714,10 +767,10 @@ module tb_bridge #(
     request_rewind("device retrains");
   endtask
 
-  function automatic logic [63:0] chunk_header(int position, int count);
+  function automatic logic [63:0] chunk_header(int position, int index);
     logic [63:0] h;
     h = chunk_mem[chunk_base[send_chunk[position]]];
-    h[55:50] = 6'(count - 1);
+    h[55:50] = 6'(index);
     h[49:34] = 16'(position);
     if (sending_wrong_slot) h[33:32] = h[33:32] ^ 2'b01;
     return h;
@@ -730,7 +783,31 @@ module tb_bridge #(
     chunk = send_chunk[sending_position];
     count = chunk_words[chunk] - sending_word;
     if (count > FRAME_WORDS) count = FRAME_WORDS;
-    h = chunk_header(sending_position, count);
+
+    // planned cut: part of a frame or none, then the chunk from its first frame
+    if (chunk == cut_chunk && !cut_done && sending_frame == cut_frame) begin
+      if (cut_word > 0) begin
+        out_words.push_back(chunk_header(sending_position, sending_frame));
+        out_trailer.push_back(1'b0);
+        out_last.push_back(1'b0);
+        out_position.push_back(sending_position);
+        for (int i = 0; i < cut_word; i++) begin
+          out_words.push_back(chunk_mem[chunk_base[chunk] + 1 + sending_word + i]);
+          out_trailer.push_back(1'b0);
+          out_last.push_back(1'b0);
+          out_position.push_back(sending_position);
+        end
+      end
+      $display("TB chunk %0d cut in frame %0d after %0d payload words, sent again from its first frame (t=%0.3f us)",
+               sending_position, sending_frame, cut_word, $realtime / 1.0e6);
+      cut_done = 1'b1;
+      cut_position = sending_position;
+      sending_word = 0;
+      sending_frame = 0;
+      count = (chunk_words[chunk] > FRAME_WORDS) ? FRAME_WORDS : chunk_words[chunk];
+    end
+
+    h = chunk_header(sending_position, sending_frame);
     crc = crc_word(CRC_INIT, h);
     out_words.push_back(h);
     out_trailer.push_back(1'b0);
@@ -866,6 +943,14 @@ module tb_bridge #(
       watch_reason = REASON_SLOT;
       watch_once = 1'b1;
       watch_armed = 1'b1;
+    end
+    if (cut_chunk >= 0) begin
+      if (cut_chunk >= chunk_count) fail($sformatf("+cut_chunk=%0d names no chunk", cut_chunk));
+      if (cut_frame < 0 || cut_frame * FRAME_WORDS >= chunk_words[cut_chunk])
+        fail($sformatf("+cut_frame=%0d is not a frame of chunk %0d", cut_frame, cut_chunk));
+      if (cut_word < 0 || cut_word > FRAME_WORDS || cut_frame * FRAME_WORDS + cut_word > chunk_words[cut_chunk])
+        fail($sformatf("+cut_word=%0d is not inside frame %0d of chunk %0d", cut_word, cut_frame, cut_chunk));
+      if (cut_frame == 0 && cut_word == 0) fail("a cut before the first frame cuts nothing");
     end
   end
 

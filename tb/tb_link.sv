@@ -8,9 +8,12 @@
 // Every change of bit_edge starts a new bit. A word is taken at every fourth
 // bit, pair p sending bits 4p to 4p+3, earliest first. The forwarded clock
 // toggles once a bit. Pads follow their nominal values after their own delay,
-// and every delay must stay below one bit time (2 ns) for the pads to follow.
+// and the clock delay must stay below one bit time (2 ns) for its pad to follow.
 // A zero delay is skipped, because Verilator resumes #0 at the next time step
 // that holds any event.
+//
+// A pair with a nonzero eye_ps drives a random level for the first part of
+// every bit, so only its last eye_ps picoseconds carry the bit.
 module tb_link_ser (
   input  logic          bit_edge,
   input  logic          clock_enable,
@@ -18,6 +21,7 @@ module tb_link_ser (
   output logic          word_taken,
   input  int            clock_delay_ps,
   input  logic [191:0]  data_delay_ps,      // 12 bits a pair
+  input  logic [191:0]  eye_ps,             // 12 bits a pair, 0 for an open eye
   output logic          clk_pad,
   output logic [15:0]   data_pad
 );
@@ -26,6 +30,8 @@ module tb_link_ser (
   logic [1:0]  bit_index = 2'd0;
   logic        clock_nominal = 1'b0;
   logic [15:0] data_nominal = '0;
+  logic [31:0] noise = 32'h2545_F491;
+  int          bit_count = 0;
   logic        clock_hold;
 
   initial begin
@@ -40,7 +46,11 @@ module tb_link_ser (
     end
     if (clock_enable) begin
       for (int p = 0; p < 16; p++) data_nominal[p] = current[4*p + int'(bit_index)];
+      noise = noise ^ (noise << 13);
+      noise = noise ^ (noise >> 17);
+      noise = noise ^ (noise << 5);
       clock_nominal = ~clock_nominal;
+      bit_count++;
     end
     bit_index = bit_index + 2'd1;
   end
@@ -51,14 +61,53 @@ module tb_link_ser (
     clk_pad = clock_hold;
   end
 
+  // Pad levels wait in a small ring with the time they are due, because a
+  // narrow eye puts two changes a bit on a pad and the delay can exceed the
+  // gap between them.
   for (genvar p = 0; p < 16; p++) begin : pair
-    logic hold;
-    logic pad = 1'b0;
-    always @(data_nominal[p]) begin
-      hold = data_nominal[p];
-      if (data_delay_ps[12*p +: 12] != 12'd0) #(int'(data_delay_ps[12*p +: 12]));
-      pad = hold;
+    logic   pad = 1'b0;
+    logic   last_level = 1'b0;
+    logic   ring_level [8];
+    longint ring_time  [8];
+    int     put = 0;
+    int     take = 0;
+    event   arrived;
+
+    // a level equal to the last one is dropped, to keep events few
+    task automatic push(logic level, longint due);
+      if (level == last_level) return;
+      ring_level[put % 8] = level;
+      ring_time[put % 8] = due;
+      put++;
+      last_level = level;
+      -> arrived;
+    endtask
+
+    // The noise starts 12 ps off the phase of the receiver's 25 ps sampling
+    // grid, so that the eye holds a whole number of taps with no sample on
+    // an edge.
+    always @(bit_count) begin
+      int delay, eye, shift;
+      delay = int'(data_delay_ps[12*p +: 12]);
+      eye = int'(eye_ps[12*p +: 12]);
+      if (eye == 0 || eye >= 2000) begin
+        push(data_nominal[p], $time + delay);
+      end else begin
+        shift = ((clock_delay_ps - delay - 12) % 25 + 25) % 25;
+        push(noise[p], $time + delay + shift);
+        push(data_nominal[p], $time + delay + shift + 2000 - eye);
+      end
     end
+
+    always begin
+      if (take == put) @(arrived);
+      if (take != put) begin
+        if (ring_time[take % 8] > $time) #(ring_time[take % 8] - $time);
+        pad = ring_level[take % 8];
+        take++;
+      end
+    end
+
     assign data_pad[p] = pad;
   end
 

@@ -106,6 +106,7 @@ module tb_loopback #(
     .word_taken     (tx_taken),
     .clock_delay_ps (0),
     .data_delay_ps  ('0),
+    .eye_ps         ('0),
     .clk_pad        (tx_clk_pad),
     .data_pad       (tx_data_pad)
   );
@@ -219,10 +220,19 @@ module tb_loopback #(
   logic [63:0] frame_header;
   logic [63:0] frame_payload [FRAME_WORDS];
   int          frame_fill = 0;
+  int          frame_count = 0;
+  logic        frame_taken = 1'b0;          // the frame belongs to the open chunk
 
   int          chunk_got = 0;
-  logic        discarding = 1'b0;
-  logic [15:0] discard_seq = '0;
+  int          chunk_index = 0;             // next frame the open chunk expects
+
+  function automatic int chunk_words_of(logic [63:0] h);
+    return (int'(h[29:16]) + 8) / 8;
+  endfunction
+
+  function automatic int last_index(logic [63:0] h);
+    return (chunk_words_of(h) - 1) / FRAME_WORDS;
+  endfunction
 
   always @(rx_toggle) if (reset_n && !relock_blind) inbound_word(rx_word);
 
@@ -257,7 +267,6 @@ module tb_loopback #(
   endtask
 
   task automatic inbound_word(logic [63:0] w);
-    int count;
     logic [31:0] crc;
     if (!rx_aligned) begin
       if (w == train_word(train_index) || w == locked_word(train_index)) begin
@@ -276,36 +285,36 @@ module tb_loopback #(
     end
 
     if (in_frame) begin
-      count = int'(frame_header[55:50]) + 1;
-      if (frame_fill < count) begin
+      // a cut frame: the first frame of the same chunk starts again
+      if (w[63:56] == MARK_SOF && w[55:50] == 6'd0 && w[49:0] == frame_header[49:0]) begin
+        inbound_header(w);
+        return;
+      end
+      if (frame_fill < frame_count) begin
         frame_payload[frame_fill] = w;
         frame_fill++;
         return;
       end
       in_frame = 1'b0;
       crc = crc_word(CRC_INIT, frame_header);
-      for (int i = 0; i < count; i++) crc = crc_word(crc, frame_payload[i]);
+      for (int i = 0; i < frame_count; i++) crc = crc_word(crc, frame_payload[i]);
       if (w[31:24] != MARK_EOF || w[63:32] != crc_final(crc)) begin
         crc_count++;
-        if (chunk_active && frame_header[49:34] == chunk_header[49:34]) begin
+        if (frame_taken) begin
           abort_chunk(chunk_header, REASON_CRC);
           chunk_active = 1'b0;
-          discarding = 1'b1;
-          discard_seq = chunk_header[49:34];
         end
         return;
       end
       take_ack(w);
-      inbound_frame(count);
+      if (frame_taken) inbound_frame();
       return;
     end
 
-    if (w[63:56] == MARK_SOF) begin
+    if (w[63:56] == MARK_SOF && w[55:50] <= 6'd42) begin
       bad_words = 0;
-      in_frame = 1'b1;
-      frame_header = w;
-      frame_fill = 0;
       peer_seen = 1'b1;
+      inbound_header(w);
     end else if (w[63:32] == 32'hBC00_0000) begin
       bad_words = 0;
       peer_seen = 1'b1;
@@ -343,45 +352,54 @@ module tb_loopback #(
     end
   endtask
 
-  task automatic inbound_frame(int count);
-    logic [63:0] h;
+  // Frame lengths follow from the chunk length and the frame index. A
+  // header past the chunk's last frame has no length, so its frame is
+  // skipped as a full one.
+  task automatic inbound_header(logic [63:0] h);
+    int          index;
     logic [7:0]  reason;
-    h = frame_header;
-    if (chunk_active && h[49:34] == chunk_header[49:34]) begin
-      if (h[49:0] != chunk_header[49:0] && h[49:34] == chunk_header[49:34] && h[33:0] != chunk_header[33:0]) begin
-        abort_chunk(chunk_header, 8'd8);
-        chunk_active = 1'b0;
+    index = int'(h[55:50]);
+    in_frame = 1'b1;
+    frame_header = h;
+    frame_fill = 0;
+    frame_count = chunk_words_of(h) - FRAME_WORDS * index;
+    if (frame_count <= 0 || frame_count > FRAME_WORDS) frame_count = FRAME_WORDS;
+    frame_taken = 1'b0;
+
+    // open chunk: next frame, or aborted
+    if (chunk_active) begin
+      if (index == chunk_index && index != 0 && h[49:0] == chunk_header[49:0]) begin
+        frame_taken = 1'b1;
         return;
       end
-    end else if (discarding && h[49:34] == discard_seq) begin
-      return;
-    end else begin
-      if (chunk_active) abort_chunk(chunk_header, 8'd8);
+      abort_chunk(chunk_header, index > last_index(chunk_header) && h[49:0] == chunk_header[49:0] ? 8'd9 : 8'd8);
       chunk_active = 1'b0;
-      discarding = 1'b0;
-      reason = 8'd0;
-      if (seq_diff(h[49:34], expected) < 0) reason = REASON_DUP;
-      else if (seq_diff(h[49:34], expected) > 0) reason = REASON_GAP;
-      else if (seq_diff(h[49:34], limit) >= 0) reason = REASON_LIMIT;
-      else if (h[31] && !slot_enable[h[33:32]]) reason = REASON_SLOT_OFF;
-      else if (!h[31] && (!file_open || open_file != h[15:0])) reason = 8'd6;
-      if (reason != 8'd0) begin
-        abort_chunk(h, reason);
-        discarding = 1'b1;
-        discard_seq = h[49:34];
-        return;
-      end
-      chunk_active = 1'b1;
-      chunk_header = h;
-      chunk_got = 0;
     end
 
-    chunk_got += count;
-    if (chunk_got == (int'(chunk_header[29:16]) + 8) / 8) commit_chunk();
-    else if (chunk_got > (int'(chunk_header[29:16]) + 8) / 8) begin
-      abort_chunk(chunk_header, 8'd9);
-      chunk_active = 1'b0;
+    // only a first frame opens a chunk, other frames are dropped unreported
+    if (index != 0) return;
+    reason = 8'd0;
+    if (seq_diff(h[49:34], expected) < 0) reason = REASON_DUP;
+    else if (seq_diff(h[49:34], expected) > 0) reason = REASON_GAP;
+    else if (seq_diff(h[49:34], limit) >= 0) reason = REASON_LIMIT;
+    else if (h[31] && !slot_enable[h[33:32]]) reason = REASON_SLOT_OFF;
+    else if (!h[31] && (!file_open || open_file != h[15:0])) reason = REASON_NOT_OPEN;
+    else if (!h[31] && open_slot != h[33:32]) reason = REASON_SLOT;
+    if (reason != 8'd0) begin
+      abort_chunk(h, reason);
+      return;
     end
+    chunk_active = 1'b1;
+    chunk_header = h;
+    chunk_got = 0;
+    chunk_index = 0;
+    frame_taken = 1'b1;
+  endtask
+
+  task automatic inbound_frame();
+    chunk_got += frame_count;
+    chunk_index++;
+    if (chunk_got == chunk_words_of(chunk_header)) commit_chunk();
   endtask
 
   task automatic commit_chunk();

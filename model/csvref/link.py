@@ -50,12 +50,13 @@ def text_words(text: bytes):
 
 
 # ---------------------------------------------------------------- inbound words
-def inbound_header(seq, slot, first, last, length, file_id, count=0):
+def inbound_header(seq, slot, first, last, length, file_id, index=0):
     if not 1 <= length <= 16384:
         raise ValueError(f"chunk length {length} outside 1 to 16384")
-    if not 0 <= count < FRAME_WORDS:
-        raise ValueError(f"frame word count {count + 1} outside 1 to {FRAME_WORDS}")
-    return ((MARK_SOF << 56) | (count << 50) | ((seq & 0xFFFF) << 34)
+    frames = -(-length // (8 * FRAME_WORDS))
+    if not 0 <= index < frames:
+        raise ValueError(f"frame index {index} outside 0 to {frames - 1} for {length} bytes")
+    return ((MARK_SOF << 56) | (index << 50) | ((seq & 0xFFFF) << 34)
             | ((slot & 3) << 32) | (int(bool(first)) << 31) | (int(bool(last)) << 30)
             | ((length - 1) << 16) | (file_id & 0xFFFF))
 
@@ -80,7 +81,7 @@ def inbound_frames(chunk: bytes, seq, slot, first, last, file_id,
     for offset in range(0, len(words), FRAME_WORDS):
         payload = words[offset:offset + FRAME_WORDS]
         header = inbound_header(seq, slot, first, last, len(chunk), file_id,
-                                count=len(payload) - 1)
+                                index=offset // FRAME_WORDS)
         crc = words_crc([header] + payload)
         frames.append([header] + payload
                       + [inbound_trailer(crc, acknowledged, locked, resend)])

@@ -10,7 +10,9 @@ module cdc_reset #(
   output logic rst_n
 );
 
-  logic [STAGES-1:0] chain;
+  // Power-up value asserted, as the GSR leaves it, so no flop sees an
+  // unknown reset before this clock's first edge.
+  logic [STAGES-1:0] chain = '0;
 
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) chain <= '0;

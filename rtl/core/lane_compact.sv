@@ -175,8 +175,32 @@ module lane_compact
   assign staged_pop        = take_group && staged_count != '0;
   assign staged_count_next = staged_count + 3'(staged_push) - 3'(staged_pop);
 
+  // The row end of an unprojected last field joins the projected field that
+  // ends before it in the same group, so the row end costs no item.
+  staged_group_t absorbed;
+
+  always_comb begin
+    logic [4:0] taken;
+    absorbed = staged;
+    taken    = '0;
+    for (int k = 1; k < 5; k++) begin
+      logic found;
+      found = 1'b0;
+      for (int j = k - 1; j >= 0; j--)
+        if (!found && staged.events[j]) begin
+          found = 1'b1;
+          if (staged.row_end[k] && !staged.projected[k] && staged.projected[j] && !staged.row_end[j]) begin
+            taken[k]            = 1'b1;
+            absorbed.row_end[j] = 1'b1;
+            absorbed.extra[j]   = staged.extra[k];
+          end
+        end
+    end
+    absorbed.events[4:0] = staged.events[4:0] & ~taken;
+  end
+
   always_ff @(posedge clk)
-    if (staged_push) staged_fifo[staged_write] <= staged;
+    if (staged_push) staged_fifo[staged_write] <= absorbed;
 
   // column address of each staged group's first item
   logic [9:0] first_address;
@@ -412,11 +436,10 @@ module lane_compact
       cast_reason = NR_VALID;
     text_reason = cast_reason == NR_EMPTY && work.closed ? NR_VALID : cast_reason;
 
-    text_words = !work.field ? 2'd0 : text_reason == NR_VALID && over_half ? 2'd2 : 2'd1;
-    cast_words = work.field ? 2'd1 : 2'd0;
-
-    text_words = text_words + 2'(work.row_end) + 2'(work.chunk_end) - 2'd1;
-    cast_words = cast_words + 2'(work.row_end) + 2'(work.chunk_end) - 2'd1;
+    // A row end leaves with the field's last word, so only a second text
+    // word adds a dispatch cycle.
+    text_words = work.field && text_reason == NR_VALID && over_half ? 2'd1 : 2'd0;
+    cast_words = 2'd0;
 
     finished.reason   = finished.col_type == COL_TEXT ? text_reason : cast_reason;
     finished.words_m1 = finished.col_type == COL_TEXT ? text_words : cast_words;

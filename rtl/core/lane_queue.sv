@@ -55,6 +55,11 @@ module lane_queue
         word.word.kind        = QW_SCALAR;
         word.word.length      = scalar_tag_t'{count: 2'd1, first_null: 1'b1, default: '0};
         word.word.data[7:0]   = event_q.reason;
+      end else if (event_q.col_type == COL_TEXT && event_q.length == 6'd0) begin
+        // An empty text column leaves as a scalar result of value 0, which is
+        // exactly its length word, so that it pairs like a decimal.
+        word.word.kind   = QW_SCALAR;
+        word.word.length = scalar_tag_t'{count: 2'd1, default: '0};
       end else if (event_q.col_type == COL_TEXT) begin
         word.word.kind   = step == 2'd0 ? QW_TEXT : QW_TEXT_2;
         word.word.length = event_q.length;
@@ -78,6 +83,12 @@ module lane_queue
       word.word.data[15:0]  = event_q.seq;
       word.word.data[16]    = event_q.first;
       word.word.data[17]    = event_q.last;
+    end
+
+    // a row end leaves with the field's last word
+    if (event_q.field && event_q.row_end && last_word) begin
+      word.word.kind  = qword_kind_t'({1'b1, word.word.kind[2:0]});
+      word.word.extra = event_q.extra;
     end
   end
 
@@ -186,52 +197,76 @@ module lane_queue
   end
 
   // ================================================================ pairing
-  // A scalar result waits in the hold register for the next result. When
-  // that is a scalar of the next column, both leave as one word and the
-  // reservation of the second is returned. Any other result pushes the held
-  // word out, so at most one word is written a cycle. A row or chunk end
-  // always follows the last scalar of a row, so no result waits for long.
+  // A value word waits in the hold register for the next result. A scalar
+  // result of the next column joins a held single scalar, and a row end
+  // folds into any held value word as its _END kind. Either way the second
+  // word's reservation is returned. A field that ends its row arrives as its
+  // _END kind already, and the word it forms leaves on the next cycle. Any
+  // other result pushes the held word out, so at most one word is written a
+  // cycle. A row or chunk end always follows the last value word of a row,
+  // so no word waits for long.
   qword_t      held;
   logic        held_valid;
+  logic        held_value;           // scalar or text word, can take a row end
+  logic        held_single;          // scalar word of count 1, can take a second
   logic [5:0]  held_successor;       // column after the held one
+  logic        result_value;
+  logic        result_scalar;
   logic        pair;
-  logic        pair_q;
+  logic        fold;
+  logic        saved_q;
   logic        release_held;
   qword_t      paired;
+  qword_t      ended;
   scalar_tag_t held_tag, result_tag;
   qword_t      stored;
   logic        stored_valid;
 
-  assign held_tag     = scalar_tag_t'(held.length);
-  assign result_tag   = scalar_tag_t'(result.length);
-  assign pair         = held_valid && result_valid && held.kind == QW_SCALAR && result.kind == QW_SCALAR &&
-                        held_successor == {1'b0, result.column};
-  assign release_held = held_valid && (result_valid || held.kind != QW_SCALAR);
+  assign held_tag      = scalar_tag_t'(held.length);
+  assign result_tag    = scalar_tag_t'(result.length);
+  assign result_value  = result.kind == QW_SCALAR || result.kind == QW_TEXT || result.kind == QW_TEXT_2;
+  assign result_scalar = result.kind == QW_SCALAR || result.kind == QW_SCALAR_END;
+  assign pair          = held_valid && result_valid && held_single && result_scalar &&
+                         held_successor == {1'b0, result.column};
+  assign fold          = held_valid && result_valid && held_value && result.kind == QW_ROW_END;
+  assign release_held  = held_valid && !pair && (result_valid || !held_value);
 
   always_comb begin
     paired              = held;
+    paired.kind         = result.kind;
+    paired.extra        = result.extra;
     paired.length       = scalar_tag_t'{count: 2'd2, first_null: held_tag.first_null,
                                         second_null: result_tag.first_null, default: '0};
     paired.data[127:64] = result.data[63:0];
+
+    ended       = held;
+    ended.kind  = qword_kind_t'({1'b1, held.kind[2:0]});
+    ended.extra = result.extra;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       held_valid   <= 1'b0;
       stored_valid <= 1'b0;
-      pair_q       <= 1'b0;
+      saved_q      <= 1'b0;
     end else begin
-      held_valid   <= (result_valid && !pair) || (held_valid && !release_held);
+      held_valid   <= pair || (result_valid && !fold) || (held_valid && !release_held);
       stored_valid <= release_held;
-      pair_q       <= pair;
+      saved_q      <= pair || fold;
     end
 
   always_ff @(posedge clk) begin
-    if (result_valid && !pair) begin
+    if (pair) begin
+      held        <= paired;
+      held_value  <= result_value;
+      held_single <= 1'b0;
+    end else if (result_valid && !fold) begin
       held           <= result;
+      held_value     <= result_value;
+      held_single    <= result.kind == QW_SCALAR;
       held_successor <= {1'b0, result.column} + 6'd1;
     end
-    stored <= pair ? paired : held;
+    stored <= fold ? ended : held;
   end
 
   // ================================================================ result queue
@@ -242,14 +277,14 @@ module lane_queue
   logic [10:0] reserved_next;
 
   assign popped        = queue_pop && queue_valid;
-  assign reserved_next = reserved + 11'(issue) - 11'(popped) - 11'(pair_q);
+  assign reserved_next = reserved + 11'(issue) - 11'(popped) - 11'(saved_q);
 
   always_ff @(posedge clk)
     if (stored_valid) queue_ram[write_pointer[9:0]] <= stored;
 
   // Words are reserved at dispatch, so the cast delay never meets a full
-  // queue. The reservation a pair saves is returned a cycle late, which
-  // keeps the pairing compare out of the credit path.
+  // queue. The reservation that a pair or a folded row end saves is
+  // returned a cycle late, which keeps the compare out of the credit path.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_pointer <= '0;

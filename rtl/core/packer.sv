@@ -43,7 +43,8 @@ module packer
   localparam int BANK_LOG2    = RING_LOG2 - 2;
   localparam int DONE_LOG2    = 5;           // finished records waiting for the FIFO
   localparam int DONE_DEPTH   = 1 << DONE_LOG2;
-  localparam int TX_MARGIN    = 8;
+  localparam int TX_MARGIN    = 10;
+  localparam int JOIN_BEATS   = 8;           // beats without a commit before a lone word is forced
 
   typedef enum logic [2:0] {
     A_IDLE,
@@ -54,19 +55,23 @@ module packer
     A_WAIT
   } assemble_state_t;
 
-  // A finished record is either a marker word or a row held in the ring
+  // A finished record is its first word (marker or row header) and, for a
+  // row, the words held in the ring
   typedef struct packed {
     logic        pop;       // pop the order when this record is committed
     logic        row;
     logic [8:0]  space;     // FIFO words needed to start it, margin included
-    logic [63:0] word;      // marker word, or null count in 13:8 and length in 7:0
+    logic [7:0]  words;     // ring words after the first word
+    logic [5:0]  nulls;     // null columns of a row
+    logic [63:0] word;
   } record_t;
 
   typedef struct packed {
     logic        value;      // QW_SCALAR or QW_TEXT of a projected column
     logic        text;
     logic        text_2;
-    logic        row_end;
+    logic        row_end;    // QW_ROW_END, or what is left of an _END word
+    logic        ends_row;   // _END kind: the row ends after the word
     logic        chunk_end;
     logic        pair;       // QW_SCALAR with two results
     logic        null_value;
@@ -112,6 +117,7 @@ module packer
   logic [RING_LOG2:0]    row_start;
   logic [RING_LOG2:0]    read_pointer;
   logic                  ring_ok;
+  logic                  keep_end;
 
   logic [5:0]            next_column;
   logic [5:0]            columns_left;
@@ -122,6 +128,8 @@ module packer
 
   logic                  done_push;
   record_t               done_new;
+  logic [1:0]            done_emit;       // words of the finishing cycle, added at the write
+  record_t               done_record;
   logic                  done_pop;
   logic                  done_ok;
   logic [DONE_LOG2:0]    done_write;
@@ -131,6 +139,7 @@ module packer
 
   logic                  early_pop;
   logic                  commit_pop;
+  logic                  out_allowed;
 
   assign chunk_slot    = slot_info[order_data.slot];
   assign chunk_columns = (chunk_slot.out_columns > 6'd32) ? 6'd32 : chunk_slot.out_columns;
@@ -161,17 +170,24 @@ module packer
   always_comb begin
     scalar_tag_t tag;
     logic        scalar;
+    logic        text;
+    logic        text_2;
+    logic        ends;
 
     tag    = scalar_tag_t'(lane_word.length);
-    scalar = lane_word.kind == QW_SCALAR;
+    scalar = lane_word.kind == QW_SCALAR || lane_word.kind == QW_SCALAR_END;
+    text   = lane_word.kind == QW_TEXT || lane_word.kind == QW_TEXT_END;
+    text_2 = lane_word.kind == QW_TEXT_2 || lane_word.kind == QW_TEXT_2_END;
+    ends   = lane_word.kind == QW_SCALAR_END || lane_word.kind == QW_TEXT_END ||
+             lane_word.kind == QW_TEXT_2_END;
 
     lane_entry             = '0;
     lane_entry.word        = lane_word;
-    lane_entry.value       = (scalar || lane_word.kind == QW_TEXT) &&
-                             {1'b0, lane_word.column} < out_columns;
-    lane_entry.text        = lane_word.kind == QW_TEXT;
-    lane_entry.text_2      = lane_word.kind == QW_TEXT_2;
-    lane_entry.row_end     = lane_word.kind == QW_ROW_END;
+    lane_entry.value       = (scalar || text) && {1'b0, lane_word.column} < out_columns;
+    lane_entry.text        = text;
+    lane_entry.text_2      = text_2;
+    lane_entry.ends_row    = ends;
+    lane_entry.row_end     = lane_word.kind == QW_ROW_END || (ends && !lane_entry.value && !text_2);
     lane_entry.chunk_end   = lane_word.kind == QW_CHUNK_END;
     lane_entry.pair        = scalar && tag.count == 2'd2;
     lane_entry.null_value  = scalar && tag.first_null;
@@ -193,6 +209,15 @@ module packer
         input_entry[input_write] <= lane_entry;
         input_write              <= !input_write;
       end
+
+      // An _END word whose row still owes columns stays as a row end. With
+      // one entry held, take_word writes the other one.
+      if (keep_end) begin
+        input_entry[input_read].value   <= 1'b0;
+        input_entry[input_read].text_2  <= 1'b0;
+        input_entry[input_read].row_end <= 1'b1;
+      end
+
       if (consume) input_read <= !input_read;
       input_count <= input_count + 2'(take_word) - 2'(consume);
     end
@@ -201,57 +226,87 @@ module packer
   // The lane sends a row's projected columns in order. A column word whose
   // first column is not the next one is dropped whole, and the row end fills
   // every column not seen with MISSING, so a faulty queue cannot misframe
-  // the stream.
+  // the stream. A row finishes in the cycle of its last words.
   logic [1:0]  fill_count;
   logic [31:0] fill_mask;
   logic [1:0]  emit_count;
   logic [2:0][63:0] emit_word;
   logic        emit_fill;
   logic        value_write;
-  logic        header_cycle;
-  logic [RING_LOG2:0] row_length;
+  logic        value_match;
+  logic        value_last;
+  logic        finish;
+  logic [7:0]  row_words;           // ring words of the open row before this cycle
+  logic [31:0] nulls_next;
+  logic [31:0] column_bit;
+  logic [5:0]  null_count_next;
   logic        row_drop;
   logic        assemble;
   logic        second_write;
 
-  assign assemble   = run && a_state == A_CHUNK && in_valid && ring_ok && done_ok;
-  assign fill_count = (columns_left >= 6'd3) ? 2'd3 : columns_left[1:0];
-  assign fill_mask  = 32'(3'b111 >> (2'd3 - fill_count)) << next_column[4:0];
-  assign row_length = write_pointer - row_start;
+  assign assemble    = run && a_state == A_CHUNK && in_valid && ring_ok && done_ok;
+  assign fill_count  = (columns_left >= 6'd3) ? 2'd3 : columns_left[1:0];
+  assign fill_mask   = 32'(3'b111 >> (2'd3 - fill_count)) << next_column[4:0];
+  assign column_bit  = 32'd1 << next_column[4:0];
+  assign value_match = {1'b0, in_word.column} == next_column;
 
   // The second result of a pair is written only if the row still owes its column.
   assign second_write = in_entry.pair && columns_left > 6'd1;
 
+  // the word leaves no column owed
+  assign value_last = value_match ? columns_left == 6'd1 || (columns_left == 6'd2 && in_entry.pair)
+                                  : columns_left == 6'd0;
+
   always_comb begin
-    consume      = 1'b0;
-    emit_count   = '0;
-    emit_fill    = 1'b0;
-    value_write  = 1'b0;
-    header_cycle = 1'b0;
+    consume     = 1'b0;
+    emit_count  = '0;
+    emit_fill   = 1'b0;
+    value_write = 1'b0;
+    finish      = 1'b0;
+    keep_end    = 1'b0;
 
     if (run && a_state == A_CHUNK && in_valid && in_entry.chunk_end) begin
       consume = 1'b1;
     end else if (assemble) begin
       if (in_entry.value) begin
-        consume = 1'b1;
-        if ({1'b0, in_word.column} == next_column) begin
+        if (value_match) begin
           value_write = 1'b1;
           emit_count  = in_entry.text_count + 2'(second_write);
         end
+        consume  = !in_entry.ends_row || value_last;
+        finish   = in_entry.ends_row && value_last;
+        keep_end = in_entry.ends_row && !value_last;
       end else if (in_entry.text_2) begin
-        consume    = 1'b1;
         emit_count = text_more ? 2'd1 + 2'(text_length > 6'd24) : 2'd0;
+        consume    = !in_entry.ends_row || columns_left == 6'd0;
+        finish     = in_entry.ends_row && columns_left == 6'd0;
+        keep_end   = in_entry.ends_row && columns_left != 6'd0;
       end else if (in_entry.row_end) begin
         if (columns_left != 6'd0) begin
           emit_fill  = 1'b1;
           emit_count = fill_count;
-        end else begin
-          consume      = 1'b1;
-          header_cycle = 1'b1;
         end
+        consume = columns_left <= 6'd3;
+        finish  = columns_left <= 6'd3;
       end else begin
         consume = 1'b1;
       end
+    end
+  end
+
+  // Null bitmap including this cycle's words, for the registers and the
+  // header. The column's bit is decoded from next_column alone, so the queue
+  // word only gates it.
+  always_comb begin
+    nulls_next      = nulls;
+    null_count_next = null_count;
+    if (emit_fill) begin
+      nulls_next      = nulls | fill_mask;
+      null_count_next = null_count + 6'(fill_count);
+    end else if (value_write) begin
+      nulls_next      = nulls | (in_entry.null_value ? column_bit : '0) |
+                        (second_write && in_entry.second_null ? column_bit << 1 : '0);
+      null_count_next = null_count + 6'(in_entry.null_value) + 6'(second_write && in_entry.second_null);
     end
   end
 
@@ -277,30 +332,25 @@ module packer
   // Ring writes and record pushes are registered and happen a cycle after
   // the decision. A record is therefore never read in the cycle its last
   // word is written.
-  logic               w_header;
   logic [1:0]         w_count;
   logic [RING_LOG2:0] w_base;
   logic [2:0][63:0]   w_word;
-  logic [63:0]        w_header_word;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      w_header      <= 1'b0;
-      w_count       <= '0;
-      w_base        <= '0;
-      w_word        <= '0;
-      w_header_word <= '0;
+      w_count <= '0;
+      w_base  <= '0;
+      w_word  <= '0;
     end else begin
-      w_header      <= header_cycle && !drop_header;
-      w_count       <= emit_count;
-      w_base        <= header_cycle ? row_start : write_pointer;
-      w_word        <= emit_word;
-      w_header_word <= {REC_ROW, 7'b0, in_word.extra, 16'(row_length), nulls};
+      w_count <= emit_count;
+      w_base  <= write_pointer;
+      w_word  <= emit_word;
     end
 
   // ---------------------------------------------------------------- ring banks
   // Word a of the ring is in bank a mod 4, so the three words of a text
   // field and the two words of an output beat each touch separate banks.
+  // Row headers are kept in the record list, not in the ring.
   logic [3:0]                 bank_write;
   logic [3:0][BANK_LOG2-1:0]  bank_write_address;
   logic [3:0][63:0]           bank_write_data;
@@ -311,9 +361,9 @@ module packer
     for (int b = 0; b < 4; b++) begin
       logic [1:0] offset;
       offset                = 2'(b) - w_base[1:0];
-      bank_write[b]         = w_header ? (offset == 2'd0) : ({1'b0, offset} < {1'b0, w_count});
+      bank_write[b]         = {1'b0, offset} < {1'b0, w_count};
       bank_write_address[b] = w_base[RING_LOG2-1:2] + BANK_LOG2'(2'(b) < w_base[1:0]);
-      bank_write_data[b]    = w_header ? w_header_word : (offset == 2'd3) ? '0 : w_word[offset];
+      bank_write_data[b]    = (offset == 2'd3) ? '0 : w_word[offset];
       bank_read_address[b]  = read_pointer[RING_LOG2-1:2] + BANK_LOG2'(2'(b) < read_pointer[1:0]);
     end
 
@@ -353,7 +403,7 @@ module packer
       A_CHUNK:
         if (consume && in_entry.chunk_end && current.last)
           row_drop = 1'b1;
-        else if (header_cycle && drop_header)
+        else if (finish && drop_header)
           row_drop = 1'b1;
       A_DONE:
         if (run && done_ok) begin
@@ -387,15 +437,30 @@ module packer
     if (!rst_n) begin
       done_push <= 1'b0;
       done_new  <= '0;
+      done_emit <= '0;
     end else begin
-      done_push <= mark_push || (header_cycle && !drop_header);
+      done_push <= mark_push || (finish && !drop_header);
       done_new  <= mark_new;
-      if (header_cycle) begin
+      done_emit <= '0;
+      if (finish) begin
         done_new.row   <= 1'b1;
-        done_new.space <= 9'(row_length) + 9'(TX_MARGIN);
-        done_new.word  <= {50'd0, null_count, 8'(row_length)};
+        done_new.words <= row_words;
+        done_new.nulls <= null_count_next;
+        done_new.word  <= {REC_ROW, 7'b0, in_word.extra, 16'd0, nulls_next};
+        done_emit      <= emit_count;
       end
     end
+
+  // Row lengths are completed here, a cycle after the decision, to keep the
+  // adders off the assembly path.
+  always_comb begin
+    done_record = done_new;
+    if (done_new.row) begin
+      done_record.words        = done_new.words + 8'(done_emit);
+      done_record.space        = 9'(done_record.words) + 9'(1 + TX_MARGIN);
+      done_record.word[47:32]  = 16'(done_record.words) + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -429,7 +494,7 @@ module packer
           end
         A_CHUNK:
           if (consume && in_entry.chunk_end) a_state <= A_DONE;
-          else if (header_cycle) begin
+          else if (finish) begin
             if (drop_header) drop_header <= 1'b0;
             else             file_rows   <= file_rows + 16'd1;
           end
@@ -444,12 +509,12 @@ module packer
       endcase
     end
 
-  // Row pointers and the row being built. The open row's header slot is
-  // always reserved at row_start, so a finished row only fills it in.
+  // Row pointers and the row being built
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       row_start     <= '0;
-      write_pointer <= (RING_LOG2+1)'(1);
+      row_words     <= '0;
+      write_pointer <= '0;
       next_column   <= '0;
       columns_left  <= '0;
       nulls         <= '0;
@@ -457,31 +522,28 @@ module packer
       text_length   <= '0;
       text_more     <= 1'b0;
     end else begin
-      if (row_drop || header_cycle) begin
+      if (row_drop || finish) begin
         if (row_drop) begin
-          write_pointer <= row_start + 1'b1;
+          write_pointer <= row_start;
         end else begin
-          row_start     <= write_pointer;
-          write_pointer <= write_pointer + 1'b1;
+          row_start     <= write_pointer + (RING_LOG2+1)'(emit_count);
+          write_pointer <= write_pointer + (RING_LOG2+1)'(emit_count);
         end
+        row_words   <= '0;
         next_column <= '0;
         nulls       <= '0;
         null_count  <= '0;
         text_more   <= 1'b0;
       end else begin
         write_pointer <= write_pointer + (RING_LOG2+1)'(emit_count);
-        if (emit_fill) begin
+        row_words     <= row_words + 8'(emit_count);
+        nulls         <= nulls_next;
+        null_count    <= null_count_next;
+        if (emit_fill)
           next_column <= next_column + 6'(fill_count);
-          nulls       <= nulls | fill_mask;
-          null_count  <= null_count + 6'(fill_count);
-        end
-        if (value_write) begin
+        if (value_write)
           next_column <= next_column + 6'd1 + 6'(second_write);
-          nulls       <= nulls | 32'({second_write && in_entry.second_null, in_entry.null_value})
-                                   << next_column[4:0];
-          null_count  <= null_count + 6'(in_entry.null_value) + 6'(second_write && in_entry.second_null);
-        end
-        if (consume && (in_entry.value || in_entry.text_2)) begin
+        if (assemble && (in_entry.value || in_entry.text_2)) begin
           text_more   <= value_write && in_entry.text && in_entry.length > 6'd16;
           text_length <= in_entry.length;
         end
@@ -491,7 +553,7 @@ module packer
       // row end needs no subtraction.
       if (a_state == A_IDLE && run && order_valid && order_data.kind == ORD_CHUNK)
         columns_left <= chunk_columns - (order_data.first ? 6'd0 : next_column);
-      else if (row_drop || header_cycle)
+      else if (row_drop || finish)
         columns_left <= out_columns;
       else if (emit_fill)
         columns_left <= columns_left - 6'(fill_count);
@@ -509,7 +571,7 @@ module packer
   record_t done_memory [DONE_DEPTH];
 
   always_ff @(posedge clk)
-    if (done_push) done_memory[done_write[DONE_LOG2-1:0]] <= done_new;
+    if (done_push) done_memory[done_write[DONE_LOG2-1:0]] <= done_record;
 
   assign done_head  = done_memory[done_read[DONE_LOG2-1:0]];
   assign done_empty = (done_write == done_read);
@@ -527,24 +589,34 @@ module packer
     end
 
   // ---------------------------------------------------------------- transmit
-  // A record starts only when the FIFO has room for all of it. The margin
-  // covers the words still in the two output stages and one cycle of lag
-  // in tx_space.
-  logic        out_busy;
-  logic [7:0]  out_left;
-  logic [7:0]  need;
-  logic        out_allowed;
-  logic        out_start;
-  logic        issue;
-  logic        issue_two;
-  logic        issue_last;
-  logic [5:0]  record_nulls;
+  // The FIFO is written in beats of two words, and a record may start in
+  // the second word of a beat after the last word of the one before. A
+  // record starts only when the FIFO has room for all of it. tx_space is
+  // registered, and the margin covers the four cycles of words that it
+  // does not yet show and the word beside the record in its beat.
+  // A beat commits when it ends on a record boundary. With no record ready
+  // to follow, or after JOIN_BEATS beats without a commit, a record's last
+  // word goes alone so that the commit is not held back.
+  logic [7:0]  left;            // ring words of the open record still to send
+  logic [3:0]  open_beats;
+  logic [11:0] space_seen;
+  record_t     front;           // next record to start, taken from the list
+  logic        front_valid;
+  logic        head_ok;
+  logic        beat;
+  logic        start;
+  logic        head_second;
+  logic        two;
+  logic [1:0]  ring_count;
+  logic [7:0]  left_next;
+  logic        commit;
 
   logic        b_valid;
-  logic        b_marker;
+  logic        b_head;
+  logic        b_head_second;
   logic [63:0] b_word;
   logic        b_two;
-  logic        b_last;
+  logic        b_commit;
   logic [1:0]  b_shift;
   logic        b_pop;
   logic        b_row;
@@ -552,64 +624,142 @@ module packer
   logic        b_file_lost;
   logic [5:0]  b_nulls;
 
-  assign need        = done_head.row ? done_head.word[7:0] : 8'd1;
   assign out_allowed = active && !stopped;
-  assign out_start   = !out_busy && out_allowed && !done_empty && tx_space >= 12'(done_head.space);
-  assign done_pop    = out_start;
-  assign issue       = out_busy || (out_start && done_head.row);
-  assign issue_two   = out_busy ? (out_left >= 8'd2) : (need >= 8'd2);
-  assign issue_last  = out_busy ? (out_left <= 8'd2) : (need <= 8'd2);
+  assign head_ok     = out_allowed && front_valid && space_seen >= 12'(front.space);
+  assign done_pop    = !done_empty && (!front_valid || start);
+  assign commit      = beat && left_next == 8'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      out_busy     <= 1'b0;
-      out_left     <= '0;
-      read_pointer <= '0;
-      record_nulls <= '0;
+      front       <= '0;
+      front_valid <= 1'b0;
+      space_seen  <= '0;
     end else begin
-      if (issue) read_pointer <= read_pointer + (issue_two ? (RING_LOG2+1)'(2) : (RING_LOG2+1)'(1));
-      if (out_busy) begin
-        out_left <= out_left - 8'd2;
-        if (issue_last) out_busy <= 1'b0;
-      end else if (out_start && done_head.row && !issue_last) begin
-        out_busy     <= 1'b1;
-        out_left     <= need - 8'd2;
-        record_nulls <= done_head.word[13:8];
+      if (done_pop) front <= done_head;
+      front_valid <= done_pop || (front_valid && !start);
+      space_seen  <= tx_space;
+    end
+
+  always_comb begin
+    beat        = 1'b0;
+    start       = 1'b0;
+    head_second = 1'b0;
+    two         = 1'b0;
+    ring_count  = '0;
+    left_next   = left;
+
+    if (left == 8'd0) begin
+      if (head_ok) begin
+        beat  = 1'b1;
+        start = 1'b1;
+        if (front.words != 8'd0) begin
+          two        = 1'b1;
+          ring_count = 2'd1;
+          left_next  = front.words - 8'd1;
+        end
       end
+    end else if (left == 8'd1) begin
+      beat       = 1'b1;
+      ring_count = 2'd1;
+      left_next  = '0;
+      if (head_ok && open_beats != 4'(JOIN_BEATS)) begin
+        two         = 1'b1;
+        start       = 1'b1;
+        head_second = 1'b1;
+        left_next   = front.words;
+      end
+    end else begin
+      beat       = 1'b1;
+      two        = 1'b1;
+      ring_count = 2'd2;
+      left_next  = left - 8'd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      left         <= '0;
+      open_beats   <= '0;
+      read_pointer <= '0;
+    end else begin
+      left         <= left_next;
+      read_pointer <= read_pointer + (RING_LOG2+1)'(ring_count);
+      if (commit)
+        open_beats <= '0;
+      else if (beat && open_beats != 4'(JOIN_BEATS))
+        open_beats <= open_beats + 4'd1;
     end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      b_valid     <= 1'b0;
-      b_marker    <= 1'b0;
-      b_word      <= '0;
-      b_two       <= 1'b0;
-      b_last      <= 1'b0;
-      b_shift     <= '0;
-      b_pop       <= 1'b0;
-      b_row       <= 1'b0;
-      b_file_end  <= 1'b0;
-      b_file_lost <= 1'b0;
-      b_nulls     <= '0;
+      b_valid       <= 1'b0;
+      b_head        <= 1'b0;
+      b_head_second <= 1'b0;
+      b_word        <= '0;
+      b_two         <= 1'b0;
+      b_commit      <= 1'b0;
+      b_shift       <= '0;
+      b_pop         <= 1'b0;
+      b_row         <= 1'b0;
+      b_file_end    <= 1'b0;
+      b_file_lost   <= 1'b0;
+      b_nulls       <= '0;
     end else begin
-      b_valid     <= issue || out_start;
-      b_marker    <= out_start && !done_head.row;
-      b_word      <= done_head.word;
-      b_two       <= issue && issue_two;
-      b_last      <= (out_start && !done_head.row) || (issue && issue_last);
-      b_shift     <= read_pointer[1:0];
-      b_pop       <= out_start && done_head.pop;
-      b_row       <= issue && issue_last;
-      b_file_end  <= out_start && !done_head.row && done_head.word[63:56] == REC_FILE_END;
-      b_file_lost <= out_start && !done_head.row && done_head.word[63:56] == REC_FILE_LOST;
-      b_nulls     <= out_busy ? record_nulls : done_head.word[13:8];
+      b_valid       <= beat;
+      b_head        <= start;
+      b_head_second <= head_second;
+      b_word        <= front.word;
+      b_two         <= two;
+      b_commit      <= commit;
+      b_shift       <= read_pointer[1:0];
+      b_pop         <= start && front.pop;
+      b_row         <= start && front.row;
+      b_file_end    <= start && !front.row && front.word[63:56] == REC_FILE_END;
+      b_file_lost   <= start && !front.row && front.word[63:56] == REC_FILE_LOST;
+      b_nulls       <= front.nulls;
+    end
+
+  // The ring banks have no output register, so their words are registered
+  // before the beat is put together.
+  logic             m_valid;
+  logic             m_head;
+  logic             m_head_second;
+  logic [63:0]      m_word;
+  logic             m_two;
+  logic             m_commit;
+  logic [1:0]       m_shift;
+  logic             m_pop;
+  logic [3:0][63:0] m_bank;
+
+  always_ff @(posedge clk)
+    m_bank <= bank_read_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      m_valid       <= 1'b0;
+      m_head        <= 1'b0;
+      m_head_second <= 1'b0;
+      m_word        <= '0;
+      m_two         <= 1'b0;
+      m_commit      <= 1'b0;
+      m_shift       <= '0;
+      m_pop         <= 1'b0;
+    end else begin
+      m_valid       <= b_valid;
+      m_head        <= b_head;
+      m_head_second <= b_head_second;
+      m_word        <= b_word;
+      m_two         <= b_two;
+      m_commit      <= b_commit;
+      m_shift       <= b_shift;
+      m_pop         <= b_pop;
     end
 
   logic [63:0] word_first;
   logic [63:0] word_second;
 
-  assign word_first  = bank_read_data[b_shift];
-  assign word_second = bank_read_data[2'(b_shift + 2'd1)];
+  assign word_first  = m_bank[m_shift];
+  assign word_second = m_bank[2'(m_shift + 2'd1)];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -619,23 +769,27 @@ module packer
       tx_commit  <= 1'b0;
       commit_pop <= 1'b0;
     end else begin
-      tx_write   <= b_valid;
-      tx_data    <= b_marker ? {64'd0, b_word} : {b_two ? word_second : 64'd0, word_first};
-      tx_two     <= b_valid && b_two;
-      tx_commit  <= b_valid && b_last;
-      commit_pop <= b_valid && b_pop;
+      tx_write   <= m_valid;
+      tx_two     <= m_valid && m_two;
+      tx_commit  <= m_valid && m_commit;
+      commit_pop <= m_valid && m_pop;
+      if (m_head_second)  tx_data <= {m_word, word_first};
+      else if (m_head)    tx_data <= {m_two ? word_first : 64'd0, m_word};
+      else                tx_data <= {m_two ? word_second : 64'd0, word_first};
     end
 
   assign order_ready = active && (early_pop || commit_pop);
 
   // ---------------------------------------------------------------- stop
-  // Finished records that fit are still sent during a stop. The ring and the
-  // record list hold at most 1024 words and 32 records, so this takes under
-  // 600 cycles, inside the 1024 allowed for the stop.
+  // Finished records that fit are still sent during a stop, including one
+  // still on its way into the list. The ring and the record list hold at
+  // most 1024 words and 33 records, so this takes under 600 cycles, inside
+  // the 1024 allowed for the stop.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                stopped <= 1'b0;
     else if (!stop_request)    stopped <= 1'b0;
-    else if (!out_busy && !out_start && !b_valid && !tx_write)
+    else if (left == 8'd0 && !beat && !b_valid && !m_valid && !tx_write && !done_push &&
+             (front_valid || done_empty))
                                stopped <= 1'b1;
 
   // ---------------------------------------------------------------- counters

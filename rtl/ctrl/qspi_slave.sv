@@ -91,9 +91,11 @@ module qspi_slave (
         active  <= 1'b0;
         driving <= 1'b0;
       end else if (start) begin
+        // CS_N that fell during a reset is seen in the cycle of the first
+        // SCK edge, so that edge is taken here as the first nibble.
         active  <= 1'b1;
-        nibbles <= '0;
-        command <= '0;
+        nibbles <= rise ? 5'd1 : 5'd0;
+        command <= rise ? {4'h0, io_sync} : 8'h00;
         driving <= 1'b0;
       end else if (active && rise) begin
         if (nibbles != 5'd31) nibbles <= nibbles + 5'd1;

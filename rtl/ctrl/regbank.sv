@@ -26,6 +26,7 @@ module regbank
   output logic [31:0] schema_wdata,
   input  logic        schema_write_done,
   input  logic        schema_write_refused,
+  input  logic [31:0] schema_rdata,         // SLOT_k or COLUMN_k_i, a cycle after reg_read
   output logic [3:0]  slot_enable_request,
   output logic        slot_enable_write,
   input  logic        slot_enable_refused,
@@ -40,6 +41,8 @@ module regbank
   input  logic [31:0] last_lost,
   input  logic        link_lost_event,
   input  logic        bad_ack_event,
+  input  logic        eye_narrow,
+  input  logic [6:0]  eye_taps,
   input  logic [31:0] link_state,
 
   // counters: snapshot request toggle out, stable snapshot in
@@ -61,6 +64,7 @@ module regbank
   localparam logic [15:0] ADDRESS_LAST_ABORT  = 16'h0007;
   localparam logic [15:0] ADDRESS_LAST_LOST   = 16'h0008;
   localparam logic [15:0] ADDRESS_LINK_STATE  = 16'h0009;
+  localparam logic [15:0] ADDRESS_RX_EYE      = 16'h000A;
 
   localparam logic [31:0] VALUE_ID      = 32'h4353_5631;
   localparam logic [31:0] VALUE_VERSION = 32'h0001_0000;
@@ -71,6 +75,8 @@ module regbank
   localparam int ERROR_SCHEMA_LOCKED = 3;
   localparam int ERROR_SCHEMA_BAD    = 4;
   localparam int ERROR_BAD_ACK       = 5;
+  localparam int ERROR_EYE_NARROW    = 6;
+  localparam int ERROR_BITS          = 7;
 
   // ---------------------------------------------------------------- schema address decode
   // SLOT_k sits at 0x0100 + 0x200k and COLUMN_k_i at 0x0200 + 0x200k + i, so
@@ -99,12 +105,12 @@ module regbank
   assign write_place = decode_schema(reg_address);
 
   // ---------------------------------------------------------------- writes and commands
-  logic [5:0] error;
-  logic [5:0] irq_enable;
-  logic [5:0] error_set;
-  logic       snapshot_pending;
-  logic       schema_pending;
-  logic       schema_collision;
+  logic [ERROR_BITS-1:0] error;
+  logic [ERROR_BITS-1:0] irq_enable;
+  logic [ERROR_BITS-1:0] error_set;
+  logic                  snapshot_pending;
+  logic                  schema_pending;
+  logic                  schema_collision;
 
   assign schema_collision = reg_write && (write_place.slot_register || write_place.column) && schema_pending;
 
@@ -116,6 +122,7 @@ module regbank
     error_set[ERROR_SCHEMA_LOCKED] = schema_write_refused || schema_collision;
     error_set[ERROR_SCHEMA_BAD]    = slot_enable_refused;
     error_set[ERROR_BAD_ACK]       = bad_ack_event;
+    error_set[ERROR_EYE_NARROW]    = eye_narrow;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -128,6 +135,8 @@ module regbank
       slot_enable_request <= '0;
       schema_write        <= 1'b0;
       schema_pending      <= 1'b0;
+      schema_address      <= '0;
+      schema_wdata        <= '0;
       irq_enable          <= '0;
       error               <= '0;
       irq                 <= 1'b0;
@@ -142,7 +151,7 @@ module regbank
       if (schema_write_done || schema_write_refused) schema_pending <= 1'b0;
 
       // An event in the cycle of a write-one-to-clear stays set.
-      if (reg_write && reg_address == ADDRESS_ERROR) error <= (error & ~reg_wdata[5:0]) | error_set;
+      if (reg_write && reg_address == ADDRESS_ERROR) error <= (error & ~reg_wdata[ERROR_BITS-1:0]) | error_set;
       else                                           error <= error | error_set;
 
       if (reg_write)
@@ -154,7 +163,7 @@ module regbank
             ctrl_reset_command <= reg_wdata[3];
           end
           ADDRESS_IRQ_ENABLE:
-            irq_enable <= reg_wdata[5:0];
+            irq_enable <= reg_wdata[ERROR_BITS-1:0];
           ADDRESS_SLOT_ENABLE: begin
             slot_enable_request <= reg_wdata[3:0];
             slot_enable_write   <= 1'b1;
@@ -163,18 +172,12 @@ module regbank
             if ((write_place.slot_register || write_place.column) && !schema_pending) begin
               schema_write   <= 1'b1;
               schema_pending <= 1'b1;
+              schema_address <= reg_address;
+              schema_wdata   <= reg_wdata;
             end
         endcase
 
       irq <= |(error & irq_enable);
-    end
-
-  // The held address and data have no reset, so a ctrl reset cannot change
-  // them under a schema write that is being answered.
-  always_ff @(posedge clk)
-    if (reg_write && (write_place.slot_register || write_place.column) && !schema_pending) begin
-      schema_address <= reg_address;
-      schema_wdata   <= reg_wdata;
     end
 
   // ---------------------------------------------------------------- counter snapshot
@@ -190,69 +193,42 @@ module regbank
     end else if (reg_write && reg_address == ADDRESS_CONTROL && reg_wdata[8])
       snapshot_pending <= 1'b1;
 
-  // ---------------------------------------------------------------- schema copy for reads
-  // The copy takes every write that the schema store accepted. Like the
-  // store it is kept through a ctrl reset, so its contents start from
-  // power-up values instead of a reset.
-  logic [7:0]  column_copy [SLOTS * IN_COLUMNS];
-  logic [16:0] slot_copy [SLOTS];
-  schema_place_t held_place;
-
-  initial begin
-    for (int i = 0; i < SLOTS * IN_COLUMNS; i++) column_copy[i] = '0;
-    for (int i = 0; i < SLOTS; i++) slot_copy[i] = '0;
-  end
-
-  assign held_place = decode_schema(schema_address);
-
-  always_ff @(posedge clk)
-    if (schema_write_done && schema_pending && held_place.column)
-      column_copy[{held_place.slot, held_place.index}] <= schema_wdata[7:0];
-
-  always_ff @(posedge clk)
-    if (schema_write_done && schema_pending && held_place.slot_register)
-      slot_copy[held_place.slot] <= {schema_wdata[16], 7'd0, schema_wdata[8:0]};
-
   // ---------------------------------------------------------------- reads
-  // Stage one selects the register and reads the column copy, stage two
-  // merges them, so reg_rdata is ready two cycles after reg_read.
+  // Stage one selects the register while the schema store reads its own
+  // copy, stage two merges them, so reg_rdata is ready two cycles after
+  // reg_read.
   schema_place_t read_place;
   logic [31:0]   register_value;
-  logic [7:0]    column_value;
-  logic          read_column;
+  logic          read_schema;
 
   assign read_place = decode_schema(reg_address);
-
-  always_ff @(posedge clk)
-    if (reg_read) column_value <= column_copy[{read_place.slot, read_place.index}];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       register_value <= '0;
-      read_column    <= 1'b0;
+      read_schema    <= 1'b0;
       reg_rdata      <= '0;
     end else begin
       if (reg_read) begin
-        read_column    <= read_place.column;
+        read_schema    <= read_place.slot_register || read_place.column;
         register_value <= '0;
         case (reg_address)
           ADDRESS_ID:          register_value <= VALUE_ID;
           ADDRESS_VERSION:     register_value <= VALUE_VERSION;
           ADDRESS_STATUS:      register_value <= {24'd0, status};
-          ADDRESS_ERROR:       register_value <= {26'd0, error};
-          ADDRESS_IRQ_ENABLE:  register_value <= {26'd0, irq_enable};
+          ADDRESS_ERROR:       register_value <= 32'(error);
+          ADDRESS_IRQ_ENABLE:  register_value <= 32'(irq_enable);
           ADDRESS_SLOT_ENABLE: register_value <= {20'd0, slot_busy, 4'd0, slot_enable};
           ADDRESS_LAST_ABORT:  register_value <= last_abort;
           ADDRESS_LAST_LOST:   register_value <= last_lost;
           ADDRESS_LINK_STATE:  register_value <= link_state;
+          ADDRESS_RX_EYE:      register_value <= 32'(eye_taps);
           default:
             if (reg_address[15:4] == 12'h001)
               register_value <= counters[reg_address[3:0]];
-            else if (read_place.slot_register)
-              register_value <= {15'd0, slot_copy[read_place.slot]};
         endcase
       end
-      reg_rdata <= read_column ? {24'd0, column_value} : register_value;
+      reg_rdata <= read_schema ? schema_rdata : register_value;
     end
 
 endmodule

@@ -18,6 +18,9 @@ module schema_store
   output logic          slot_enable_refused,
   output logic [3:0]    slot_enable_ctrl,
   output logic [3:0]    slot_busy_ctrl,
+  input  logic          schema_read,
+  input  logic [15:0]   schema_read_address,
+  output logic [31:0]   schema_rdata,
 
   // core side: schemas and enables survive a core reset
   input  logic          core_clk,
@@ -155,17 +158,25 @@ module schema_store
   always_ff @(posedge core_clk) request_late <= request_sync;
 
   // ---------------------------------------------------------------- kept schemas
-  // Schemas start from power-up values and no reset clears them, so they
-  // always match the register bank's copy that reads return.
+  // Schemas start from power-up values and no reset clears them. Each write
+  // also lands in a read-back copy that ctrl_clk reads, so a read returns
+  // what the store holds whichever resets fell while the write was answered.
   column_entry_t columns [SLOTS * IN_COLUMNS];
   logic [8:0]    slot_in_columns [SLOTS];
   logic          slot_header [SLOTS];
+  logic [7:0]    column_readback [SLOTS * IN_COLUMNS];
+  (* ram_style = "distributed" *)
+  logic [9:0]    slot_readback [SLOTS];
 
   initial begin
-    for (int i = 0; i < SLOTS * IN_COLUMNS; i++) columns[i] = '0;
+    for (int i = 0; i < SLOTS * IN_COLUMNS; i++) begin
+      columns[i]         = '0;
+      column_readback[i] = '0;
+    end
     for (int i = 0; i < SLOTS; i++) begin
       slot_in_columns[i] = '0;
       slot_header[i]     = 1'b0;
+      slot_readback[i]   = '0;
     end
   end
 
@@ -206,14 +217,49 @@ module schema_store
 
   // ---------------------------------------------------------------- schema writes
   always_ff @(posedge core_clk)
-    if (schema_accept && target_column)
-      columns[{target_slot, offset[7:0]}] <= column_entry_t'(request_data[7:0]);
+    if (schema_accept && target_column) begin
+      columns[{target_slot, offset[7:0]}]         <= column_entry_t'(request_data[7:0]);
+      column_readback[{target_slot, offset[7:0]}] <= request_data[7:0];
+    end
 
   always_ff @(posedge core_clk)
     if (schema_accept && target_slot_register) begin
       slot_in_columns[target_slot] <= request_data[8:0];
       slot_header[target_slot]     <= request_data[16];
+      slot_readback[target_slot]   <= {request_data[16], request_data[8:0]};
     end
+
+  // ---------------------------------------------------------------- read-back, ctrl_clk
+  // Both copies are dual-clock RAMs. A read meets a write of the same word
+  // only if it comes within a few core cycles of the write request, which
+  // QSPI framing rules out.
+  logic [15:0] read_offset;
+  logic [7:0]  column_read;
+  logic [9:0]  slot_read;
+  logic        read_slot_register, read_column;
+
+  assign read_offset = schema_read_address - 16'h0100;
+
+  always_ff @(posedge ctrl_clk)
+    if (schema_read) begin
+      column_read <= column_readback[{read_offset[10:9], read_offset[7:0]}];
+      slot_read   <= slot_readback[read_offset[10:9]];
+    end
+
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) begin
+      read_slot_register <= 1'b0;
+      read_column        <= 1'b0;
+    end else if (schema_read) begin
+      read_slot_register <= (read_offset[15:11] == '0) && (read_offset[8:0] == '0);
+      read_column        <= (read_offset[15:11] == '0) && read_offset[8];
+    end
+
+  always_comb begin
+    schema_rdata = '0;
+    if (read_slot_register) schema_rdata = {15'd0, slot_read[9], 7'd0, slot_read[8:0]};
+    if (read_column)        schema_rdata = {24'd0, column_read};
+  end
 
   // ---------------------------------------------------------------- column walk
   column_entry_t read_entry;

@@ -21,6 +21,8 @@ module link_rx
   output logic           ack_locked,
   output logic           ack_resend,        // resend toggle as received
   output logic           framing_lost,      // pulse: alignment lost
+  output logic           eye_narrow,        // pulse: training refused a pair's eye
+  output logic [6:0]     eye_taps,          // narrowest eye of the last scan, in taps
 
   // values loaded while in reset and updated while running
   input  logic [15:0]    reload_expected,   // E, taken while rst_n is low
@@ -53,8 +55,9 @@ module link_rx
   output logic [31:0]    crc_errors
 );
 
-  localparam int PAIRS = 16;
-  localparam int TAPS  = 128;
+  localparam int PAIRS        = 16;
+  localparam int TAPS         = 128;
+  localparam int CHUNK_FRAMES = 43;       // frames of a 16 KiB chunk, indices 0 to 42
 
   localparam logic [63:0] TRAIN_WORD  [4] = '{64'h5555_5555_5555_5555, 64'h3333_3333_3333_3333,
                                               64'hFFFF_FFFF_FFFF_FFFF, 64'h0000_0000_0000_0000};
@@ -157,15 +160,30 @@ module link_rx
   // Training
   // ==========================================================================
 
-  typedef enum logic [3:0] {
-    TR_LOAD, TR_SCAN, TR_PICK, TR_CENTRE_LOAD, TR_CENTRE_MOVE, TR_PHASE,
-    TR_MAX, TR_SLIP, TR_SYNC, TR_VERIFY, TR_ALIGNED
-  } train_state_t;
+  // One-hot sequencer. A transition clears the state bit and names its
+  // target in go, so each transition spends one cycle with no state bit set
+  // and no state action running. A state bit then depends on go and its own
+  // exit only, which keeps the bits apart from the transition logic.
+  localparam int TR_LOAD         = 0;
+  localparam int TR_SCAN         = 1;
+  localparam int TR_PICK         = 2;
+  localparam int TR_CENTRE_LOAD  = 3;
+  localparam int TR_CENTRE_MOVE  = 4;
+  localparam int TR_PHASE        = 5;
+  localparam int TR_MAX          = 6;
+  localparam int TR_SLIP         = 7;
+  localparam int TR_SYNC         = 8;
+  localparam int TR_VERIFY       = 9;
+  localparam int TR_ALIGNED      = 10;
+  localparam int TR_STATES       = 11;
+
+  localparam logic [TR_STATES-1:0] COUNTING = (1 << TR_PICK) | (1 << TR_CENTRE_LOAD) | (1 << TR_PHASE)
+                                              | (1 << TR_MAX) | (1 << TR_SLIP) | (1 << TR_SYNC);
 
   localparam int TAP_CYCLES    = 96;      // per tap: settle, 64 words, runs, move
   localparam int MEASURE_START = 8;
   localparam int MEASURE_END   = 72;
-  localparam int MIN_EYE       = 4;       // taps
+  localparam int MIN_EYE       = 14;      // taps, 350 ps at the nominal 25 ps step
 
   // Eye runs of every pair, updated one pair a cycle by rotating the ring
   // past a single update unit. Entry p is back at position p after 16 steps.
@@ -182,14 +200,15 @@ module link_rx
     logic run_not_below;                  // run_length >= best_length
   } eye_ahead_t;
 
-  train_state_t train_state;
+  logic [TR_STATES-1:0] state;
+  logic [TR_STATES-1:0] go;               // state entered after the transit cycle
   logic [6:0]   tick;
   logic [6:0]   tap;
   logic [6:0]   moves;                    // MOVE pulses sent, plus one
-  logic         tick_last, tick_start, tick_measure, tick_end, tick_ring, tick_move;
+  logic         tick_last, tick_move;
   logic         slip_write;
   logic [PAIRS-1:0] slip_select;          // pair whose slip is written next
-  logic         in_phase;                 // train_state is TR_PHASE
+  logic         in_phase;                 // state is TR_PHASE
   logic         step_at_7, step_at_15, step_at_17, step_at_20, step_at_31;
   logic         tap_last, all_centred, all_found, verify_done;
   logic signed [5:0] slip_delay;
@@ -201,10 +220,17 @@ module link_rx
   logic [1:0]   verify_index;
   logic signed [4:0] max_lag;
   logic         too_far;
+  logic [6:0]   narrowest;                // narrowest eye so far in the pick
   logic         framing_event;
   logic [3:0]   train_match;              // word k of either training sequence
 
-  logic [PAIRS-1:0] nibble_bad, tap_error, tap_good, tap_same, phase_found, centred;
+  // pair controls, decoded a cycle ahead of the cycle they act in
+  logic         eye_clear, eye_ring, eye_pick;
+  logic         scan_start, scan_measure, scan_end;
+  logic         phase_watch;
+  logic [3:0]   phase_arrival;
+
+  logic [PAIRS-1:0] nibble_bad, tap_error, tap_good, tap_same, phase_found, centred, at_centre;
   logic [7:0]   window_sig     [PAIRS];
   logic [7:0]   signature      [PAIRS];
   logic [7:0]   last_signature [PAIRS];
@@ -259,66 +285,69 @@ module link_rx
     return next;
   endfunction
 
+  // ---------------------------------------------------------------- sequencer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      train_state  <= TR_LOAD;
-      tick         <= '0;
-      eye_ahead    <= '0;
-      tick_last    <= 1'b0;
-      tick_start   <= 1'b0;
-      tick_measure <= 1'b0;
-      tick_end     <= 1'b0;
-      tick_ring    <= 1'b0;
-      tick_move    <= 1'b0;
-      tap          <= '0;
-      moves        <= '0;
-      slip_write   <= 1'b0;
-      slip_select  <= '0;
-      in_phase     <= 1'b0;
-      step_at_7    <= 1'b0;
-      step_at_15   <= 1'b0;
-      step_at_17   <= 1'b0;
-      step_at_20   <= 1'b0;
-      step_at_31   <= 1'b0;
-      tap_last     <= 1'b0;
-      all_centred  <= 1'b0;
-      all_found    <= 1'b0;
-      verify_done  <= 1'b0;
-      slip_delay   <= '0;
-      step         <= '0;
-      arrival_q    <= '0;
-      lag_q        <= '0;
-      target       <= '0;
-      verify_count <= '0;
-      verify_index <= '0;
-      max_lag      <= '0;
-      too_far      <= 1'b0;
-      aligned      <= 1'b0;
-      delay_load   <= '1;
-      delay_move   <= '0;
-      tap_error    <= '0;
-      tap_good     <= '0;
-      tap_same     <= '0;
-      phase_found  <= '0;
-      centred      <= '0;
-      for (int p = 0; p < PAIRS; p++) begin
-        signature[p]      <= '0;
-        last_signature[p] <= '0;
-        arrival[p]        <= '0;
-        eye[p]            <= '0;
-      end
+      state         <= TR_STATES'(1) << TR_LOAD;
+      go            <= '0;
+      tick          <= '0;
+      tick_last     <= 1'b0;
+      tick_move     <= 1'b0;
+      eye_clear     <= 1'b0;
+      eye_ring      <= 1'b0;
+      eye_pick      <= 1'b0;
+      scan_start    <= 1'b0;
+      scan_measure  <= 1'b0;
+      scan_end      <= 1'b0;
+      phase_watch   <= 1'b0;
+      phase_arrival <= '0;
+      tap           <= '0;
+      moves         <= '0;
+      slip_write    <= 1'b0;
+      slip_select   <= '0;
+      in_phase      <= 1'b0;
+      step_at_7     <= 1'b0;
+      step_at_15    <= 1'b0;
+      step_at_17    <= 1'b0;
+      step_at_20    <= 1'b0;
+      step_at_31    <= 1'b0;
+      tap_last      <= 1'b0;
+      all_centred   <= 1'b0;
+      all_found     <= 1'b0;
+      verify_done   <= 1'b0;
+      slip_delay    <= '0;
+      step          <= '0;
+      arrival_q     <= '0;
+      lag_q         <= '0;
+      target        <= '0;
+      verify_count  <= '0;
+      verify_index  <= '0;
+      max_lag       <= '0;
+      too_far       <= 1'b0;
+      narrowest     <= '1;
+      eye_narrow    <= 1'b0;
+      aligned       <= 1'b0;
+      delay_load    <= '1;
+      delay_move    <= '0;
+      phase_found   <= '0;
+      centred       <= '0;
+      at_centre     <= '0;
+      for (int p = 0; p < PAIRS; p++) arrival[p] <= '0;
     end else begin
-      // tick phases decoded a cycle ahead
-      tick         <= tick_last ? 7'd0 : tick + 7'd1;
-      tick_last    <= tick == 7'(TAP_CYCLES - 2);
-      tick_start   <= tick == 7'(MEASURE_START - 1);
-      tick_measure <= tick >= 7'(MEASURE_START) && tick <= 7'(MEASURE_END - 2);
-      tick_end     <= tick == 7'(MEASURE_END - 1);
-      tick_ring    <= tick >= 7'(MEASURE_END) && tick <= 7'(MEASURE_END + PAIRS - 1);
-      tick_move    <= tick == 7'd91 || tick == 7'd92;
+      tick      <= tick_last ? 7'd0 : tick + 7'd1;
+      tick_last <= tick == 7'(TAP_CYCLES - 2);
+      tick_move <= tick == 7'd91 || tick == 7'd92;
 
-      // when the ring moves in this cycle, eye[1] is the next entry
-      eye_ahead <= eye_compare(train_state == TR_SCAN && tick_ring ? eye[1] : eye[0]);
+      // Pair controls. The scan phases are far from both ends of a tap, so
+      // the state bit of this cycle is the state bit of the next.
+      scan_start    <= state[TR_SCAN] && tick == 7'(MEASURE_START - 1);
+      scan_measure  <= state[TR_SCAN] && tick >= 7'(MEASURE_START) && tick <= 7'(MEASURE_END - 2);
+      scan_end      <= state[TR_SCAN] && tick == 7'(MEASURE_END - 1);
+      eye_ring      <= state[TR_SCAN] && tick >= 7'(MEASURE_END) && tick <= 7'(MEASURE_END + PAIRS - 1);
+      eye_clear     <= go[TR_LOAD] || (state[TR_LOAD] && !tick_last);
+      eye_pick      <= go[TR_PICK] || (state[TR_PICK] && !step_at_15);
+      phase_watch   <= state[TR_PHASE] && step[2:0] inside {3'd3, 3'd4, 3'd5, 3'd6};
+      phase_arrival <= {tick[1:0] + 2'd1, 2'b00} - 4'((step + 5'd1) >> 3);
 
       // Slip of one pair, written a cycle after its delay is known so that
       // the subtraction and the range check do not share a cycle.
@@ -332,7 +361,7 @@ module link_rx
       // one below a value it tests, so the early compare is exact.
       begin
         logic counting;
-        counting   = train_state inside {TR_PICK, TR_CENTRE_LOAD, TR_PHASE, TR_MAX, TR_SLIP, TR_SYNC};
+        counting   = |(state & COUNTING);
         step_at_7  <= counting && step == 5'd6;
         step_at_15 <= counting && step == 5'(PAIRS - 2);
         step_at_17 <= counting && step == 5'(PAIRS);
@@ -340,54 +369,59 @@ module link_rx
         step_at_31 <= counting && step == 5'd30;
       end
       tap_last    <= tap == 7'(TAPS - 1);
-      verify_done <= train_state == TR_VERIFY && verify_count == 9'd254;
-      all_found   <= &(phase_found | (train_state == TR_PHASE && step[2] ? word_start : '0));
+      verify_done <= (state[TR_VERIFY] || go[TR_VERIFY]) && verify_count == 9'd254;
+      all_found   <= &(phase_found | (state[TR_PHASE] && step[2] ? word_start : '0));
+      for (int p = 0; p < PAIRS; p++)
+        at_centre[p] <= eye[p].best_tap == moves;
 
       // lag of pair step[3:0], ready two cycles later
       arrival_q <= arrival[step[3:0]];
       lag_q     <= lag_of(arrival_q, arrival[0]);
 
-      case (train_state)
+      if (eye_pick) begin
+        if (eye[0].best_length < 8'(MIN_EYE))   too_far   <= 1'b1;
+        if (eye[0].best_length < 8'(narrowest)) narrowest <= 7'(eye[0].best_length);
+      end
+
+      // too_far here comes from the eye check alone, because the slip check
+      // runs only after this state
+      eye_narrow <= state[TR_CENTRE_LOAD] && too_far;
+
+      for (int p = 0; p < PAIRS; p++) begin
+        if (phase_watch && word_start[p] && !phase_found[p]) begin
+          phase_found[p] <= 1'b1;
+          arrival[p]     <= phase_arrival;
+        end
+      end
+
+      go    <= '0;
+      state <= state | go;
+
+      unique0 case (1'b1)
         // taps to zero
-        TR_LOAD: begin
+        state[TR_LOAD]: begin
           aligned    <= 1'b0;
           delay_load <= '1;
           delay_move <= '0;
-          for (int p = 0; p < PAIRS; p++) eye[p] <= '0;
           if (tick_last) begin
-            delay_load  <= '0;
-            tap         <= '0;
-            train_state <= TR_SCAN;
+            delay_load      <= '0;
+            tap             <= '0;
+            state[TR_LOAD]  <= 1'b0;
+            go[TR_SCAN]     <= 1'b1;
           end
         end
 
         // eye scan, all pairs measured together
-        TR_SCAN: begin
-          if (tick_start) begin
-            tap_error <= '0;
-            for (int p = 0; p < PAIRS; p++) signature[p] <= window_sig[p];
-          end else if (tick_measure) begin
-            tap_error <= tap_error | nibble_bad;
-          end else if (tick_end) begin
-            for (int p = 0; p < PAIRS; p++) begin
-              tap_good[p]       <= !tap_error[p] && !nibble_bad[p] && window_sig[p] == signature[p];
-              tap_same[p]       <= signature[p] == last_signature[p];
-              last_signature[p] <= signature[p];
-            end
-          end else if (tick_ring) begin
-            for (int p = 0; p < PAIRS - 1; p++) eye[p] <= eye[p+1];
-            eye[PAIRS-1] <= eye_update(eye[0], eye_ahead, tap_good[0], tap_same[0], tap);
-            tap_good <= {tap_good[0], tap_good[PAIRS-1:1]};
-            tap_same <= {tap_same[0], tap_same[PAIRS-1:1]};
-          end
-
+        state[TR_SCAN]: begin
           // MOVE falls as tick 95 starts, nine cycles before the next measurement
           delay_move <= tick_move && !tap_last ? '1 : '0;
           if (tick_last) begin
             if (tap_last) begin
-              step        <= '0;
-              too_far     <= 1'b0;
-              train_state <= TR_PICK;
+              step           <= '0;
+              too_far        <= 1'b0;
+              narrowest      <= '1;
+              state[TR_SCAN] <= 1'b0;
+              go[TR_PICK]    <= 1'b1;
             end else begin
               tap <= tap + 7'd1;
             end
@@ -395,88 +429,83 @@ module link_rx
         end
 
         // eye centres, then taps back to zero
-        TR_PICK: begin
-          eye_t entry;
-          entry = eye[0];
-          entry.best_tap = entry.best_tap - 7'((entry.best_length - 8'd1) >> 1);
-          for (int p = 0; p < PAIRS - 1; p++) eye[p] <= eye[p+1];
-          eye[PAIRS-1] <= entry;
-          if (eye[0].best_length < 8'(MIN_EYE)) too_far <= 1'b1;
+        state[TR_PICK]: begin
           step <= step + 5'd1;
           if (step_at_15) begin
-            step        <= '0;
-            train_state <= TR_CENTRE_LOAD;
+            step                <= '0;
+            state[TR_PICK]      <= 1'b0;
+            go[TR_CENTRE_LOAD]  <= 1'b1;
           end
         end
 
-        TR_CENTRE_LOAD: begin
+        state[TR_CENTRE_LOAD]: begin
           delay_load <= too_far ? '0 : '1;
           step       <= step + 5'd1;
           if (too_far) begin
-            train_state <= TR_LOAD;
+            state[TR_CENTRE_LOAD] <= 1'b0;
+            go[TR_LOAD]           <= 1'b1;
           end else if (step_at_7) begin
             logic [PAIRS-1:0] at_zero;
             for (int p = 0; p < PAIRS; p++) at_zero[p] = eye[p].best_tap == 7'd0;
-            delay_load  <= '0;
-            step        <= '0;
-            moves       <= 7'd1;
-            centred     <= at_zero;
-            all_centred <= &at_zero;
-            train_state <= TR_CENTRE_MOVE;
+            delay_load            <= '0;
+            step                  <= '0;
+            moves                 <= 7'd1;
+            centred               <= at_zero;
+            all_centred           <= &at_zero;
+            state[TR_CENTRE_LOAD] <= 1'b0;
+            go[TR_CENTRE_MOVE]    <= 1'b1;
           end
         end
 
         // one MOVE pulse every four cycles until each pair reaches its centre
-        TR_CENTRE_MOVE: begin
+        state[TR_CENTRE_MOVE]: begin
           logic [PAIRS-1:0] reached;
           step <= {3'd0, step[1:0] + 2'd1};
           for (int p = 0; p < PAIRS; p++) begin
             delay_move[p] <= step[1:0] < 2'd2 && !centred[p];
-            reached[p]    = step[1:0] == 2'd3 && eye[p].best_tap == moves;
+            reached[p]    = step[1:0] == 2'd3 && at_centre[p];
             if (reached[p]) centred[p] <= 1'b1;
           end
           all_centred <= &(centred | reached);
           if (step[1:0] == 2'd3) moves <= moves + 7'd1;
           if (all_centred) begin
-            delay_move  <= '0;
-            step        <= '0;
-            phase_found <= '0;
-            in_phase    <= 1'b1;
-            train_state <= TR_PHASE;
+            delay_move            <= '0;
+            step                  <= '0;
+            phase_found           <= '0;
+            in_phase              <= 1'b1;
+            state[TR_CENTRE_MOVE] <= 1'b0;
+            go[TR_PHASE]          <= 1'b1;
           end
         end
 
         // Word 0 of the training sequence, tried at each bit slip for eight
         // cycles. The tick phase where it shows gives the pair's arrival.
-        TR_PHASE: begin
+        state[TR_PHASE]: begin
           step <= step + 5'd1;
-          for (int p = 0; p < PAIRS; p++) begin
-            if (step[2:0] >= 3'd4 && word_start[p] && !phase_found[p]) begin
-              phase_found[p] <= 1'b1;
-              arrival[p]     <= {tick[1:0], 2'b00} - 4'(step[4:3]);
-            end
-          end
           if (step_at_31) begin
-            max_lag     <= -5'sd8;
-            in_phase    <= 1'b0;
-            train_state <= TR_MAX;
+            max_lag         <= -5'sd8;
+            in_phase        <= 1'b0;
+            state[TR_PHASE] <= 1'b0;
+            go[TR_MAX]      <= 1'b1;
           end
         end
 
         // latest pair relative to pair 0, two cycles behind the pair count
-        TR_MAX: begin
+        state[TR_MAX]: begin
           step <= step + 5'd1;
           if (step >= 5'd2 && lag_q > max_lag) max_lag <= lag_q;
           if (!all_found) begin
-            train_state <= TR_LOAD;
+            state[TR_MAX] <= 1'b0;
+            go[TR_LOAD]   <= 1'b1;
           end else if (step_at_17) begin
-            step        <= '0;
-            train_state <= TR_SLIP;
+            step          <= '0;
+            state[TR_MAX] <= 1'b0;
+            go[TR_SLIP]   <= 1'b1;
           end
         end
 
         // every pair delayed to the word boundary of the latest one
-        TR_SLIP: begin
+        state[TR_SLIP]: begin
           logic signed [5:0] delay;
           step   <= step + 5'd1;
           target <= 6'(max_lag) + 6'({4'd0, 2'(-arrival[0] - 4'(max_lag))});
@@ -485,48 +514,111 @@ module link_rx
           for (int p = 0; p < PAIRS; p++) slip_select[p] <= step == 5'(p + 2);
           slip_delay <= delay;
           if (step_at_17) begin
-            step        <= '0;
-            train_state <= TR_SYNC;
+            step           <= '0;
+            state[TR_SLIP] <= 1'b0;
+            go[TR_SYNC]    <= 1'b1;
           end
         end
 
         // 256 training words on every pair
-        TR_SYNC: begin
+        state[TR_SYNC]: begin
           step <= step + 5'd1;
           if (too_far) begin
-            train_state <= TR_LOAD;
+            state[TR_SYNC] <= 1'b0;
+            go[TR_LOAD]    <= 1'b1;
           end else if (step >= 5'd6 && train_match[0]) begin
-            verify_index <= 2'd1;
-            verify_count <= '0;
-            train_state  <= TR_VERIFY;
+            verify_index   <= 2'd1;
+            verify_count   <= '0;
+            state[TR_SYNC] <= 1'b0;
+            go[TR_VERIFY]  <= 1'b1;
           end else if (step_at_20) begin
-            train_state <= TR_LOAD;
+            state[TR_SYNC] <= 1'b0;
+            go[TR_LOAD]    <= 1'b1;
           end
         end
 
-        TR_VERIFY: begin
-          if (train_match[verify_index]) begin
-            verify_index <= verify_index + 2'd1;
-            verify_count <= verify_count + 9'd1;
-            if (verify_done) begin
-              aligned     <= 1'b1;
-              train_state <= TR_ALIGNED;
-            end
-          end else begin
-            train_state <= TR_LOAD;
-          end
-        end
-
-        TR_ALIGNED: begin
+        state[TR_ALIGNED]: begin
           if (framing_event) begin
-            aligned     <= 1'b0;
-            train_state <= TR_LOAD;
+            aligned           <= 1'b0;
+            state[TR_ALIGNED] <= 1'b0;
+            go[TR_LOAD]       <= 1'b1;
           end
         end
 
-        default: train_state <= TR_LOAD;
+        default: ;
       endcase
+
+      // The word check also runs in the transit cycle into TR_VERIFY, so
+      // that the words follow word 0 without a gap.
+      if (state[TR_VERIFY] || go[TR_VERIFY]) begin
+        if (train_match[verify_index]) begin
+          verify_index <= verify_index + 2'd1;
+          verify_count <= verify_count + 9'd1;
+          if (verify_done) begin
+            aligned           <= 1'b1;
+            state[TR_VERIFY]  <= 1'b0;
+            go[TR_ALIGNED]    <= 1'b1;
+          end
+        end else begin
+          state[TR_VERIFY] <= 1'b0;
+          go[TR_LOAD]      <= 1'b1;
+        end
+      end
     end
+
+  // ---------------------------------------------------------------- eye ring and tap measurement
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      eye_ahead <= '0;
+      tap_error <= '0;
+      tap_good  <= '0;
+      tap_same  <= '0;
+      for (int p = 0; p < PAIRS; p++) begin
+        signature[p]      <= '0;
+        last_signature[p] <= '0;
+        eye[p]            <= '0;
+      end
+    end else begin
+      // when the ring moves in this cycle, eye[1] is the next entry
+      eye_ahead <= eye_compare(eye_ring ? eye[1] : eye[0]);
+
+      if (scan_start) begin
+        tap_error <= '0;
+        for (int p = 0; p < PAIRS; p++) signature[p] <= window_sig[p];
+      end else if (scan_measure) begin
+        tap_error <= tap_error | nibble_bad;
+      end else if (scan_end) begin
+        for (int p = 0; p < PAIRS; p++) begin
+          tap_good[p]       <= !tap_error[p] && !nibble_bad[p] && window_sig[p] == signature[p];
+          tap_same[p]       <= signature[p] == last_signature[p];
+          last_signature[p] <= signature[p];
+        end
+      end else if (eye_ring) begin
+        tap_good <= {tap_good[0], tap_good[PAIRS-1:1]};
+        tap_same <= {tap_same[0], tap_same[PAIRS-1:1]};
+      end
+
+      if (eye_clear) begin
+        for (int p = 0; p < PAIRS; p++) eye[p] <= '0;
+      end else if (eye_ring) begin
+        for (int p = 0; p < PAIRS - 1; p++) eye[p] <= eye[p+1];
+        eye[PAIRS-1] <= eye_update(eye[0], eye_ahead, tap_good[0], tap_same[0], tap);
+      end else if (eye_pick) begin
+        eye_t entry;
+        entry = eye[0];
+        entry.best_tap = entry.best_tap - 7'((entry.best_length - 8'd1) >> 1);
+        for (int p = 0; p < PAIRS - 1; p++) eye[p] <= eye[p+1];
+        eye[PAIRS-1] <= entry;
+      end
+    end
+
+  // ---------------------------------------------------------------- eye width
+  // Kept through the rx reset, so the register shows the last scan while
+  // the receiver trains again.
+  initial eye_taps = '0;
+
+  always_ff @(posedge clk)
+    if (go[TR_CENTRE_LOAD]) eye_taps <= narrowest;
 
   // ---------------------------------------------------------------- slips
   // Kept apart from the sequencer so that their enables are one state bit
@@ -564,9 +656,10 @@ module link_rx
   // Registered before the frame logic because the 64-bit compares and
   // their routing take most of a cycle on their own.
   logic        is_header, is_idle, is_train, is_locked, is_training;
-  logic        is_resend;                // a header with the fields of the frame in progress
+  logic        is_resend;                // index 0 with the fields of the frame in progress
   logic [49:0] frame_fields;
   logic [63:0] word_s;
+  logic [7:0]  index3_s;                 // three times the header index
   logic [3:0]  crc_part_s [32];          // data CRC of each 16-bit quarter of word_s
 
   always_ff @(posedge clk or negedge rst_n)
@@ -575,6 +668,7 @@ module link_rx
       crc_part_s  <= '{default: '0};
       is_header   <= 1'b0;
       is_resend   <= 1'b0;
+      index3_s    <= '0;
       is_idle     <= 1'b0;
       is_train    <= 1'b0;
       is_locked   <= 1'b0;
@@ -585,9 +679,9 @@ module link_rx
       for (int o = 0; o < 32; o++)
         for (int g = 0; g < 4; g++)
           crc_part_s[o][g] <= ^(word_a[16*g +: 16] & DATA_MASK[o][16*g +: 16]);
-      is_header   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(FRAME_WORDS);
-      is_resend   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(FRAME_WORDS)
-                     && word_a[49:0] == frame_fields;
+      is_header   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(CHUNK_FRAMES);
+      is_resend   <= word_a[63:56] == MARK_SOF && word_a[55:50] == '0 && word_a[49:0] == frame_fields;
+      index3_s    <= 8'(word_a[55:50]) + 8'({word_a[55:50], 1'b0});
       is_idle     <= word_a[63:24] == {MARK_IDLE, 32'd0} && word_a[5:0] == '0;
       is_train    <= &train_nibble[0] || &train_nibble[1];
       is_locked   <= &locked_nibble[0] || &locked_nibble[1];
@@ -600,10 +694,10 @@ module link_rx
   frame_state_t frame_state;
   logic [5:0]   frame_left;
   logic [1:0]   bad_words;
-  logic         retrained;                // training seen outside a frame since the last header
   word_kind_t   kind_b;
   logic [63:0]  word_b;
-  logic         idle_b, lost_b, cut_b;
+  logic         idle_b, lost_b;
+  logic         frame_last_b, frame_past_b;  // header of its chunk's last frame, or of none
   logic [31:0]  crc_data_b;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -612,45 +706,43 @@ module link_rx
       frame_left    <= '0;
       frame_fields  <= '0;
       bad_words     <= '0;
-      retrained     <= 1'b0;
       framing_event <= 1'b0;
       peer_aligned  <= 1'b0;
       kind_b        <= K_NONE;
       word_b        <= '0;
       idle_b        <= 1'b0;
       lost_b        <= 1'b0;
-      cut_b         <= 1'b0;
+      frame_last_b  <= 1'b0;
+      frame_past_b  <= 1'b0;
       crc_data_b    <= '0;
     end else begin
-      word_kind_t kind;
-      logic       lost, cut;
+      word_kind_t        kind;
+      logic              lost;
+      logic signed [8:0] above;          // (w - 1 - 48 index) / 16, rounded down
+      logic [5:0]        payload_m1;
+
+      // Frame k of a chunk of w words carries min(48, w - 48k) of them.
+      // With 48k = 3k * 16 only the top seven bits of w - 1 take part in
+      // the subtraction, and 3k was formed a stage earlier.
+      above      = signed'({2'b00, word_s[29:23]}) - signed'({1'b0, index3_s});
+      payload_m1 = above < 0 ? 6'd0 : above < 3 ? {above[1:0], word_s[22:19]} : 6'(FRAME_WORDS - 1);
 
       kind = K_NONE;
       lost = 1'b0;
-      cut  = 1'b0;
       if (!valid_a) begin
-        frame_state <= F_OUTSIDE;
-        bad_words   <= '0;
-        retrained   <= 1'b1;
+        frame_state  <= F_OUTSIDE;
+        bad_words    <= '0;
         peer_aligned <= 1'b0;
       end else begin
         case (frame_state)
           F_OUTSIDE: begin
             kind = K_OUTSIDE;
-
-            // A bridge that retrains between two frames of a chunk resends
-            // the chunk from its first frame, and that header carries the
-            // same fields as the next frame would. Training in the gap
-            // therefore restarts the chunk at the next header.
             if (is_header) begin
               kind         = K_HEADER;
-              cut          = retrained;
-              frame_left   <= word_s[55:50];
+              frame_left   <= payload_m1;
               frame_fields <= word_s[49:0];
               frame_state  <= F_PAYLOAD;
             end
-            if (is_training)    retrained <= 1'b1;
-            else if (is_header) retrained <= 1'b0;
             if (is_header || is_idle || is_training) begin
               bad_words <= '0;
             end else begin
@@ -672,13 +764,12 @@ module link_rx
         endcase
 
         // A bridge that cuts a frame resends the chunk from its first
-        // frame, so the same header inside a frame starts a new one. Any
-        // other header there is taken as data, because payload bytes are
-        // free and may look like one.
+        // frame, so index 0 with the fields of the frame in progress starts
+        // a new frame. Any other header there is taken as data, because
+        // payload bytes are free and may look like one.
         if (frame_state != F_OUTSIDE && is_resend) begin
           kind        = K_HEADER;
-          cut         = 1'b1;
-          frame_left  <= word_s[55:50];
+          frame_left  <= payload_m1;
           frame_state <= F_PAYLOAD;
         end
       end
@@ -688,7 +779,8 @@ module link_rx
       word_b        <= word_s;
       idle_b        <= is_idle;
       lost_b        <= lost;
-      cut_b         <= cut;
+      frame_last_b  <= above >= 0 && above < 3;
+      frame_past_b  <= above < 0;
       for (int o = 0; o < 32; o++)
         crc_data_b[o] <= ^crc_part_s[o];
     end
@@ -705,6 +797,7 @@ module link_rx
   word_kind_t  kind_c;
   logic [63:0] word_c;
   logic        idle_c, lost_c, crc_good_c, eof_c;
+  logic        frame_last_c, frame_past_c;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -715,6 +808,8 @@ module link_rx
       lost_c     <= 1'b0;
       crc_good_c <= 1'b0;
       eof_c      <= 1'b0;
+      frame_last_c <= 1'b0;
+      frame_past_c <= 1'b0;
     end else begin
       logic [31:0] advanced;
       for (int o = 0; o < 32; o++)
@@ -728,13 +823,15 @@ module link_rx
       lost_c     <= lost_b;
       crc_good_c <= ~crc_state == word_b[63:32] && word_b[31:24] == MARK_EOF;
       eof_c      <= word_b[31:24] == MARK_EOF;
+      frame_last_c <= frame_last_b;
+      frame_past_c <= frame_past_b;
     end
 
   // ==========================================================================
   // Chunk acceptance
   // ==========================================================================
 
-  typedef enum logic [1:0] {M_NONE, M_ACCEPT, M_DISCARD} chunk_mode_t;
+  typedef enum logic {M_NONE, M_ACCEPT} chunk_mode_t;
 
   localparam int QUEUE_DEPTH = 16;
   localparam int EVENT_STAGES = 4;        // with the capture stage, the scanner latency
@@ -742,14 +839,12 @@ module link_rx
   chunk_mode_t   mode;
   chunk_header_t chunk;
   logic [2:0]    chunk_window;
-  logic [11:0]   chunk_words;             // 1 to 2048
-  logic [11:0]   chunk_received;          // words announced by the chunk's frames so far
+  logic [5:0]    expect_index;            // next frame of the open chunk
   logic [11:0]   write_index;
   logic [11:0]   write_left;               // chunk words not yet written
   logic          index_ok, index_last;     // write_left above 0, equal to 1
-  logic          stop_q;
   logic          pair_q;                  // two events taken in the previous cycle
-  logic          frame_write, frame_length_bad, frame_completes;
+  logic          frame_write, frame_completes;
   logic          held_valid;
   logic [2:0]    held_window;
   logic          stopping, mark_pending;
@@ -773,11 +868,7 @@ module link_rx
   // that cycle, or only towards a safe answer (L never decreases).
   chunk_header_t header_b, header_c;
   logic [11:0]   header_words_b, header_words_c;
-  logic [11:0]   remaining;               // chunk_words - chunk_received, kept as a register
-  logic          received_all;            // chunk_received >= chunk_words, a cycle late
-  logic [11:0]   remaining_m1;            // remaining - 1
-  logic          same_fields_c, fits_c;
-  logic          more_completes_c, more_length_ok_c, new_completes_c, new_length_ok_c;
+  logic          same_fields_c, index_next_c, index_zero_c;
   logic [1:0]    duplicate_c, gap_c, not_open_c, other_slot_c;
   logic          over_limit_c, slot_off_c, core_off_c;
   logic          committed;               // a commit in the previous cycle
@@ -792,11 +883,8 @@ module link_rx
     if (!rst_n) begin
       header_words_c   <= '0;
       same_fields_c    <= 1'b0;
-      fits_c           <= 1'b0;
-      more_completes_c <= 1'b0;
-      more_length_ok_c <= 1'b0;
-      new_completes_c  <= 1'b0;
-      new_length_ok_c  <= 1'b0;
+      index_next_c     <= 1'b0;
+      index_zero_c     <= 1'b0;
       duplicate_c      <= '0;
       gap_c            <= '0;
       not_open_c       <= '0;
@@ -818,15 +906,10 @@ module link_rx
       next_slot   = chunk.first ? chunk.slot : open_slot;
 
       header_words_c   <= header_words_b;
-      same_fields_c    <= header_b == chunk && !cut_b;
-      // word counts compared minus one, to keep the adders off these paths
-      fits_c           <= 12'(word_b[55:50]) < remaining;
-      more_completes_c <= 12'(word_b[55:50]) == remaining_m1;
-      more_length_ok_c <= 12'(word_b[55:50]) == remaining_m1
-                          || (word_b[55:50] == 6'(FRAME_WORDS - 1) && remaining > 12'(FRAME_WORDS));
-      new_completes_c  <= 11'(word_b[55:50]) == header_b.length_m1[13:3];
-      new_length_ok_c  <= 11'(word_b[55:50]) == header_b.length_m1[13:3]
-                          || (word_b[55:50] == 6'(FRAME_WORDS - 1) && header_b.length_m1[13:3] >= 11'(FRAME_WORDS));
+      same_fields_c    <= header_b == chunk;
+      // expect_index moves only at a header, at least two words before the next
+      index_next_c     <= word_b[55:50] == expect_index;
+      index_zero_c     <= word_b[55:50] == '0;
       duplicate_c      <= {to_next < 0, to_expected < 0};
       gap_c            <= {to_next > 0, to_expected > 0};
       over_limit_c     <= to_limit >= 0;
@@ -843,15 +926,16 @@ module link_rx
       room_event  <= occupancy <= 5'(QUEUE_DEPTH - 6);
     end
 
-  assign same_chunk = mode != M_NONE && same_fields_c && fits_c;
+  assign same_chunk = mode == M_ACCEPT && same_fields_c && index_next_c;
 
   // decisions of this cycle
   logic          valid_word;
   logic          take_header, take_payload, take_trailer, take_idle;
-  logic          old_ends, accept;
+  logic          old_ends, opens, accept;
   abort_reason_t new_reason, trailer_reason;
   logic          trailer_commit, trailer_abort;
-  logic          take_link, take_stop, take_mark;
+  logic          take_link, take_stop;     // registered, decided from the frame stage
+  logic          take_mark;
   logic          held_usable;
   logic [2:0]    accept_window;
   logic          write_now;
@@ -880,8 +964,12 @@ module link_rx
     take_trailer = valid_word && kind_c == K_TRAILER;
     take_idle    = valid_word && kind_c == K_OUTSIDE && idle_c;
 
-    // acceptance table order, then resources
+    // Index 0 opens a chunk and ends the one still open. Any other header
+    // that does not continue the open chunk only ends it.
     old_ends    = take_header && !same_chunk && mode == M_ACCEPT;
+    opens       = take_header && index_zero_c;
+
+    // acceptance table order, then resources
     held_usable = held_valid || old_ends;
     if (duplicate_c[committed])                      new_reason = AB_DUP;
     else if (gap_c[committed])                       new_reason = AB_GAP;
@@ -900,24 +988,25 @@ module link_rx
                    || not_open_c[committed] || other_slot_c[committed] || core_off_c;
     resources_ok = (held_usable || grant_valid) && !desc_full && room_accept;
 
-    accept           = take_header && !same_chunk && !header_fail && resources_ok;
+    accept           = opens && !header_fail && resources_ok;
     accept_window    = held_usable ? (held_valid ? held_window : chunk_window) : grant_window;
     grant_pop        = accept && !held_usable;
 
     // trailer of a frame of the accepted chunk
-    trailer_reason = !eof_c ? AB_FRAME : !crc_good_c ? AB_CRC : AB_LENGTH;
-    trailer_abort  = take_trailer && frame_write && (!crc_good_c || frame_length_bad);
-    trailer_commit = take_trailer && frame_write && crc_good_c && !frame_length_bad && frame_completes;
+    trailer_reason = !eof_c ? AB_FRAME : AB_CRC;
+    trailer_abort  = take_trailer && frame_write && !crc_good_c;
+    trailer_commit = take_trailer && frame_write && crc_good_c && frame_completes;
 
     // events that wait for a quiet cycle
-    take_link = kind_c == K_OUTSIDE && lost_c && !stopping && !pair_q;
-    take_stop = stop_q && !stopping && !take_link && !pair_q
-                && !(valid_word && kind_c inside {K_HEADER, K_TRAILER});
     take_mark = mark_pending && !stopping && !take_link && !take_stop && !pair_q
                 && mode != M_ACCEPT && !(valid_word && kind_c inside {K_HEADER, K_TRAILER})
                 && kind_b != K_HEADER && room_event;
 
-    write_now = take_payload && !take_stop && frame_write && index_ok;
+    // A payload word in the cycle of a stop is still written. It lands in
+    // the window granted to the chunk that the stop aborts and in that
+    // chunk's tail entry, which passed the limit check as free, so no
+    // reader sees it and the stop stays off the write enable.
+    write_now = take_payload && frame_write && index_ok;
   end
 
   // ---------------------------------------------------------------- event capture
@@ -925,7 +1014,7 @@ module link_rx
   // the descriptor is built a cycle later, off the decision path.
   logic          capture_old_ends, capture_open, capture_accept, capture_trailer_abort;
   logic          capture_trailer_commit, capture_cut, capture_link, capture_core_ready, capture_mark;
-  logic          capture_same_fields;
+  logic          capture_past;            // the open chunk ends on a frame past its last
   chunk_header_t capture_chunk, capture_header;
   logic [2:0]    capture_chunk_window, capture_accept_window;
   abort_reason_t capture_new_reason, capture_trailer_reason;
@@ -944,7 +1033,7 @@ module link_rx
       capture_link           <= 1'b0;
       capture_core_ready     <= 1'b0;
       capture_mark           <= 1'b0;
-      capture_same_fields    <= 1'b0;
+      capture_past           <= 1'b0;
       capture_chunk          <= '0;
       capture_header         <= '0;
       capture_chunk_window   <= '0;
@@ -956,9 +1045,9 @@ module link_rx
     end else begin
       // An accepted chunk also had room for an event, so a new header
       // always opens an event when there is room for one.
-      pair_q                 <= old_ends && room_event;
+      pair_q                 <= old_ends && opens && room_event;
       capture_old_ends       <= old_ends;
-      capture_open           <= take_header && !same_chunk && room_event;
+      capture_open           <= opens && room_event;
       capture_accept         <= accept;
       capture_trailer_abort  <= trailer_abort;
       capture_trailer_commit <= trailer_commit;
@@ -966,7 +1055,7 @@ module link_rx
       capture_link           <= take_link;
       capture_core_ready     <= core_ready;
       capture_mark           <= take_mark;
-      capture_same_fields    <= same_fields_c;
+      capture_past           <= same_fields_c && frame_past_c;
       capture_chunk          <= chunk;
       capture_header         <= header_c;
       capture_chunk_window   <= chunk_window;
@@ -974,8 +1063,8 @@ module link_rx
       capture_new_reason     <= new_reason;
       capture_trailer_reason <= trailer_reason;
       capture_mask           <= slot_enable;
-      capture_count          <= old_ends && room_event ? 2'd2
-                                : 2'(old_ends || (take_header && !same_chunk && room_event) || trailer_abort
+      capture_count          <= old_ends && opens && room_event ? 2'd2
+                                : 2'(old_ends || (opens && room_event) || trailer_abort
                                      || trailer_commit || ((take_link || take_stop) && mode == M_ACCEPT)
                                      || take_mark);
     end
@@ -990,7 +1079,7 @@ module link_rx
     event_second_valid = 1'b0;
     if (capture_old_ends) begin
       event_first       = make_desc(DESC_ABORT, capture_chunk, capture_chunk_window,
-                                    capture_same_fields ? AB_LENGTH : AB_FRAME, '0);
+                                    capture_past ? AB_LENGTH : AB_FRAME, '0);
       event_first_valid = 1'b1;
     end
     opened = '0;
@@ -1031,14 +1120,9 @@ module link_rx
       mode             <= M_NONE;
       chunk            <= '0;
       chunk_window     <= '0;
-      chunk_words      <= '0;
-      chunk_received   <= '0;
-      remaining        <= '0;
-      remaining_m1     <= '1;
-      received_all     <= 1'b0;
+      expect_index     <= '0;
       write_index      <= '0;
       frame_write      <= 1'b0;
-      frame_length_bad <= 1'b0;
       frame_completes  <= 1'b0;
       held_valid       <= 1'b0;
       held_window      <= '0;
@@ -1046,49 +1130,50 @@ module link_rx
       mark_pending     <= 1'b0;
       limit_q          <= '0;
       committed        <= 1'b0;
-      stop_q           <= 1'b0;
+      take_link        <= 1'b0;
+      take_stop        <= 1'b0;
       write_left       <= '0;
       index_ok         <= 1'b0;
       index_last       <= 1'b0;
     end else begin
       limit_q <= limit;
-      stop_q  <= stop_request;
-
-      // A trailer comes at least two cycles after the header that set the
-      // counts, so the late compare is always current when it is used.
-      received_all <= chunk_received >= chunk_words;
+      // Link loss and stop are decided a cycle ahead from the frame stage.
+      // A lost word is the fourth bad word outside a frame, so no header
+      // precedes it. A stop waits for a cycle with no header or trailer in
+      // the chunk stage and none in the cycle before, which covers the
+      // second event of a header pair.
+      take_link <= kind_b == K_OUTSIDE && lost_b && !stopping && !take_stop;
+      take_stop <= stop_request && !stopping && !take_stop && !(kind_b == K_OUTSIDE && lost_b)
+                   && !(kind_b inside {K_HEADER, K_TRAILER}) && kind_c != K_HEADER;
 
       if (slot_enable_update) mark_pending <= 1'b1;
       if (take_mark)          mark_pending <= 1'b0;
 
       committed <= trailer_commit;
 
+      // A refused chunk leaves no chunk open, so its later frames and the
+      // frames after an abort are dropped until the next index 0.
       if (take_header) begin
         if (same_chunk) begin
-          chunk_received   <= chunk_received + 12'(word_c[55:50]) + 12'd1;
-          remaining        <= remaining + ~12'(word_c[55:50]);
-          remaining_m1     <= remaining_m1 + ~12'(word_c[55:50]);
-          frame_write      <= mode == M_ACCEPT;
-          frame_completes  <= more_completes_c;
-          frame_length_bad <= !more_length_ok_c;
+          expect_index    <= expect_index + 6'd1;
+          frame_write     <= 1'b1;
+          frame_completes <= frame_last_c;
         end else begin
-          chunk            <= header_c;
-          chunk_words      <= header_words_c;
-          chunk_received   <= 12'(word_c[55:50]) + 12'd1;
-          remaining        <= 12'(header_c.length_m1[13:3]) - 12'(word_c[55:50]);
-          remaining_m1     <= 12'(header_c.length_m1[13:3]) + ~12'(word_c[55:50]);
-          write_index      <= '0;
-          write_left       <= header_words_c;
-          index_ok         <= 1'b1;
-          index_last       <= header_words_c == 12'd1;
-          frame_write      <= accept;
-          frame_completes  <= new_completes_c;
-          frame_length_bad <= !new_length_ok_c;
-          mode             <= accept ? M_ACCEPT : M_DISCARD;
+          frame_write <= accept;
+          mode        <= accept ? M_ACCEPT : M_NONE;
           if (old_ends) begin
             held_valid  <= 1'b1;
             held_window <= chunk_window;
           end
+        end
+        if (opens) begin
+          chunk           <= header_c;
+          expect_index    <= 6'd1;
+          write_index     <= '0;
+          write_left      <= header_words_c;
+          index_ok        <= 1'b1;
+          index_last      <= header_words_c == 12'd1;
+          frame_completes <= frame_last_c;
           if (accept) begin
             chunk_window <= accept_window;
             held_valid   <= 1'b0;
@@ -1103,18 +1188,13 @@ module link_rx
         index_last  <= write_left == 12'd2;
       end
 
-      // Only a bad CRC skips the rest of the chunk. After a cut frame or a
-      // word count that does not add up, the bridge sends the chunk again
-      // from its first frame, so no later frame may continue it.
       if (take_trailer) begin
         frame_write <= 1'b0;
         if (trailer_abort) begin
           held_valid  <= 1'b1;
           held_window <= chunk_window;
-          mode        <= received_all || !eof_c || crc_good_c ? M_NONE : M_DISCARD;
+          mode        <= M_NONE;
         end else if (trailer_commit) begin
-          mode <= M_NONE;
-        end else if (mode == M_DISCARD && (received_all || !eof_c)) begin
           mode <= M_NONE;
         end
       end

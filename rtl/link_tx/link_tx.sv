@@ -7,6 +7,7 @@ module link_tx
 (
   input  logic           clk,               // tx_clk, 125 MHz
   input  logic           rst_n,             // tx reset
+  input  logic           count_rst_n,       // power-up and ctrl reset only
 
   // link state, already in tx_clk
   input  logic           rx_aligned,
@@ -107,10 +108,8 @@ module link_tx
   logic        in_frame;
   logic [5:0]  left;
   logic        payload;            // in a frame with payload words left
-  logic        started;
   logic        starting;
   logic        resend_held;
-  logic        last_toggle;
   logic        resend_pending;
   logic        retrain_pending;
   logic [5:0]  hold;
@@ -140,7 +139,6 @@ module link_tx
     else if (!peer_aligned) wanted = MODE_LOCKED;
     else                    wanted = MODE_RUN;
 
-  assign toggle_seen   = started && (resend_held != last_toggle);
   assign resend_wanted = resend_pending || toggle_seen;
 
   // A resend waits for the end of the frame, because a frame cut short
@@ -190,15 +188,18 @@ module link_tx
 
   // ---------------------------------------------------------------- resend toggle
   // The toggle is registered on arrival because it fans out to the whole
-  // framer; started follows a cycle later so the first registered value is
-  // never taken for a toggle.
+  // framer. Its edge is registered too, because it reaches every framing
+  // register through rewind_request. starting keeps the first registered
+  // value from being taken for a toggle.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       resend_held <= 1'b0;
       starting    <= 1'b0;
+      toggle_seen <= 1'b0;
     end else begin
       resend_held <= resend_toggle;
       starting    <= 1'b1;
+      toggle_seen <= starting && (resend_toggle != resend_held);
     end
 
   // ---------------------------------------------------------------- framing
@@ -213,8 +214,6 @@ module link_tx
       in_frame        <= 1'b0;
       left            <= '0;
       payload         <= 1'b0;
-      started         <= 1'b0;
-      last_toggle     <= 1'b0;
       resend_pending  <= 1'b0;
       retrain_pending <= 1'b1;
       hold            <= '0;
@@ -224,8 +223,6 @@ module link_tx
       stage_kind      <= KIND_OTHER;
       stage_spoiled   <= 1'b0;
     end else begin
-      started     <= starting;
-      last_toggle <= resend_held;
       if (toggle_seen) resend_pending <= 1'b1;
 
       if (toggle_seen)    hold <= RESEND_HOLD;
@@ -319,13 +316,24 @@ module link_tx
     end
 
   // ---------------------------------------------------------------- counters
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      resends    <= '0;
-      words_sent <= '0;
+  // The counters live through a tx reset, which can clear their count
+  // enables in the middle of a cycle. Each enable is therefore registered
+  // alone first, so a reset can cost one count at most and never leaves a
+  // counter with a mix of old and new bits.
+  logic resend_event;
+  logic read_event;
+
+  always_ff @(posedge clk or negedge count_rst_n)
+    if (!count_rst_n) begin
+      resend_event <= 1'b0;
+      read_event   <= 1'b0;
+      resends      <= '0;
+      words_sent   <= '0;
     end else begin
-      if (rewind_request && resend_pending) resends <= resends + 32'd1;
-      if (fifo_read)                        words_sent <= words_sent + 32'd1;
+      resend_event <= rewind_request && resend_pending;
+      read_event   <= fifo_read;
+      resends      <= resends + 32'(resend_event);
+      words_sent   <= words_sent + 32'(read_event);
     end
 
 endmodule

@@ -36,17 +36,25 @@ module tx_fifo
   output logic           empty              // core_clk: every word acknowledged
 );
 
-  localparam int BANK_WORDS = TXF_WORDS / 2;
   localparam int QUEUE      = 8;
 
   function automatic logic [15:0] to_gray(input logic [15:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [15:0] from_gray(input logic [15:0] value);
+  // Gray to binary in two steps: each byte is decoded alone, then the low
+  // byte is flipped by the parity of the high byte.
+  function automatic logic [15:0] from_gray_bytes(input logic [15:0] value);
     logic [15:0] result;
-    for (int i = 0; i < 16; i++) result[i] = ^(value >> i);
+    for (int i = 0; i < 8; i++) begin
+      result[i]     = ^(value[7:0] >> i);
+      result[i + 8] = ^(value[15:8] >> i);
+    end
     return result;
+  endfunction
+
+  function automatic logic [15:0] from_gray_join(input logic [15:0] value);
+    return {value[15:8], value[7:0] ^ {8{value[8]}}};
   endfunction
 
   // ==========================================================================
@@ -74,9 +82,7 @@ module tx_fifo
       if (wr_commit) commit_ptr <= wr_ptr_next;
     end
 
-  // ---------------------------------------------------------------- banks
-  logic [63:0] even_bank [BANK_WORDS];
-  logic [63:0] odd_bank  [BANK_WORDS];
+  // ---------------------------------------------------------------- bank inputs
   logic        even_write, odd_write;
   logic [9:0]  even_address, odd_address;
   logic [63:0] even_data, odd_data;
@@ -87,11 +93,6 @@ module tx_fifo
   assign odd_address  = wr_ptr[10:1];
   assign even_data    = wr_ptr[0] ? wr_data[127:64] : wr_data[63:0];
   assign odd_data     = wr_ptr[0] ? wr_data[63:0]   : wr_data[127:64];
-
-  always_ff @(posedge wr_clk) begin
-    if (even_write) even_bank[even_address] <= even_data;
-    if (odd_write)  odd_bank[odd_address]   <= odd_data;
-  end
 
   // ---------------------------------------------------------------- acknowledgement
   // A new R must lie in [R, committed]. Anything else is dropped and flagged.
@@ -189,6 +190,7 @@ module tx_fifo
   // ==========================================================================
 
   logic [15:0] even_sync, odd_sync;
+  logic [15:0] even_bytes, odd_bytes;
   logic [15:0] even_seen, odd_seen;
   logic [15:0] commit_at_rd;
   logic [15:0] count_gap;
@@ -197,7 +199,8 @@ module tx_fifo
   cdc_sync #(.WIDTH(16)) u_odd  (.clk(rd_clk), .rst_n(rd_por_n), .d(odd_gray),  .q(odd_sync));
 
   // Both counts lag on their own, so the committed prefix is the shorter of
-  // the two that they describe. The comparison gets a cycle of its own.
+  // the two that they describe. The decode takes two cycles and the
+  // comparison a third.
   logic [15:0] even_held, odd_held;
   logic        even_ahead;
 
@@ -205,6 +208,8 @@ module tx_fifo
 
   always_ff @(posedge rd_clk or negedge rd_por_n)
     if (!rd_por_n) begin
+      even_bytes   <= '0;
+      odd_bytes    <= '0;
       even_seen    <= '0;
       odd_seen     <= '0;
       even_held    <= '0;
@@ -212,8 +217,10 @@ module tx_fifo
       even_ahead   <= 1'b0;
       commit_at_rd <= '0;
     end else begin
-      even_seen    <= from_gray(even_sync);
-      odd_seen     <= from_gray(odd_sync);
+      even_bytes   <= from_gray_bytes(even_sync);
+      odd_bytes    <= from_gray_bytes(odd_sync);
+      even_seen    <= from_gray_join(even_bytes);
+      odd_seen     <= from_gray_join(odd_bytes);
       even_held    <= even_seen;
       odd_held     <= odd_seen;
       even_ahead   <= $signed(count_gap) > 0;
@@ -228,11 +235,10 @@ module tx_fifo
   cdc_reset u_read_rst (.clk(rd_clk), .arst_n(rd_rst_n && wr_por_n), .rst_n(read_rst_n));
 
   // ---------------------------------------------------------------- fetch
-  // A word takes three cycles from issue to the queue: the bank read, a
-  // plain register on the bank output and the queue write. The bank
-  // clock-to-output leaves no room for logic before that register. Eight
-  // queue entries cover the words in flight, so a frame streams without a
-  // gap once its first word is in the queue.
+  // A word takes three cycles from issue to the queue: the bank read, the
+  // bank output register and the queue write. Eight queue entries cover the
+  // words in flight, so a frame streams without a gap once its first word
+  // is in the queue.
   logic [15:0] rd_ptr;
   logic [15:0] rd_ptr_plus;
   logic [15:0] fetch_ptr;
@@ -244,7 +250,6 @@ module tx_fifo
   logic        issue;
   logic        push;
   logic        pop;
-  logic [63:0] even_q, odd_q;
   logic [63:0] even_r, odd_r;
   logic [63:0] queue [QUEUE];
   logic [2:0]  head, tail;
@@ -287,17 +292,168 @@ module tx_fifo
   assign push      = flight[1];
   assign pop       = rd_en && rd_valid;
 
-  // The banks are read every cycle and flight marks the issued reads.
-  always_ff @(posedge rd_clk) begin
-    even_q <= even_bank[fetch_ptr[10:1]];
-    odd_q  <= odd_bank[fetch_ptr[10:1]];
+  // ---------------------------------------------------------------- banks
+  // Each bank is four 1024 x 18 block RAMs, written on port A in wr_clk and
+  // read on port B in rd_clk every cycle, with flight marking the issued
+  // reads. The RAMs are instantiated because synthesis never sets the
+  // output register on an inferred memory, and without it the clock to
+  // output alone takes 5 ns of the 6 ns period at 167 MHz on grade 7.
+  logic [71:0] even_out, odd_out;
+
+  assign even_r = even_out[63:0];
+  assign odd_r  = odd_out[63:0];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      logic        write;
+      logic [9:0]  write_address;
+      logic [17:0] data_in;
+      logic [17:0] data_out;
+      logic [9:0]  read_address;
+
+      assign write         = (bank == 1) ? odd_write : even_write;
+      assign write_address = (bank == 1) ? odd_address : even_address;
+      assign data_in       = 18'(72'((bank == 1) ? odd_data : even_data) >> (18 * slice));
+      assign read_address  = fetch_ptr[10:1];
+
+      if (bank == 1) begin : g_odd
+        assign odd_out[18*slice +: 18] = data_out;
+      end else begin : g_even
+        assign even_out[18*slice +: 18] = data_out;
+      end
+
+      DP16KD #(
+        .DATA_WIDTH_A (18),
+        .DATA_WIDTH_B (18),
+        .REGMODE_A    ("NOREG"),
+        .REGMODE_B    ("OUTREG"),
+        .RESETMODE    ("SYNC"),
+        .WRITEMODE_A  ("NORMAL"),
+        .WRITEMODE_B  ("NORMAL"),
+        .GSR          ("DISABLED")
+      ) u_ram (
+        .CLKA  (wr_clk),
+        .CEA   (1'b1),
+        .OCEA  (1'b1),
+        .WEA   (write),
+        .RSTA  (1'b0),
+        .CSA2  (1'b0),
+        .CSA1  (1'b0),
+        .CSA0  (1'b0),
+        .ADA13 (write_address[9]),
+        .ADA12 (write_address[8]),
+        .ADA11 (write_address[7]),
+        .ADA10 (write_address[6]),
+        .ADA9  (write_address[5]),
+        .ADA8  (write_address[4]),
+        .ADA7  (write_address[3]),
+        .ADA6  (write_address[2]),
+        .ADA5  (write_address[1]),
+        .ADA4  (write_address[0]),
+        .ADA3  (1'b0),
+        .ADA2  (1'b0),
+        .ADA1  (1'b1),
+        .ADA0  (1'b1),
+        .DIA17 (data_in[17]),
+        .DIA16 (data_in[16]),
+        .DIA15 (data_in[15]),
+        .DIA14 (data_in[14]),
+        .DIA13 (data_in[13]),
+        .DIA12 (data_in[12]),
+        .DIA11 (data_in[11]),
+        .DIA10 (data_in[10]),
+        .DIA9  (data_in[9]),
+        .DIA8  (data_in[8]),
+        .DIA7  (data_in[7]),
+        .DIA6  (data_in[6]),
+        .DIA5  (data_in[5]),
+        .DIA4  (data_in[4]),
+        .DIA3  (data_in[3]),
+        .DIA2  (data_in[2]),
+        .DIA1  (data_in[1]),
+        .DIA0  (data_in[0]),
+        .DOA17 (),
+        .DOA16 (),
+        .DOA15 (),
+        .DOA14 (),
+        .DOA13 (),
+        .DOA12 (),
+        .DOA11 (),
+        .DOA10 (),
+        .DOA9  (),
+        .DOA8  (),
+        .DOA7  (),
+        .DOA6  (),
+        .DOA5  (),
+        .DOA4  (),
+        .DOA3  (),
+        .DOA2  (),
+        .DOA1  (),
+        .DOA0  (),
+        .CLKB  (rd_clk),
+        .CEB   (1'b1),
+        .OCEB  (1'b1),
+        .WEB   (1'b0),
+        .RSTB  (1'b0),
+        .CSB2  (1'b0),
+        .CSB1  (1'b0),
+        .CSB0  (1'b0),
+        .ADB13 (read_address[9]),
+        .ADB12 (read_address[8]),
+        .ADB11 (read_address[7]),
+        .ADB10 (read_address[6]),
+        .ADB9  (read_address[5]),
+        .ADB8  (read_address[4]),
+        .ADB7  (read_address[3]),
+        .ADB6  (read_address[2]),
+        .ADB5  (read_address[1]),
+        .ADB4  (read_address[0]),
+        .ADB3  (1'b0),
+        .ADB2  (1'b0),
+        .ADB1  (1'b0),
+        .ADB0  (1'b0),
+        .DIB17 (1'b0),
+        .DIB16 (1'b0),
+        .DIB15 (1'b0),
+        .DIB14 (1'b0),
+        .DIB13 (1'b0),
+        .DIB12 (1'b0),
+        .DIB11 (1'b0),
+        .DIB10 (1'b0),
+        .DIB9  (1'b0),
+        .DIB8  (1'b0),
+        .DIB7  (1'b0),
+        .DIB6  (1'b0),
+        .DIB5  (1'b0),
+        .DIB4  (1'b0),
+        .DIB3  (1'b0),
+        .DIB2  (1'b0),
+        .DIB1  (1'b0),
+        .DIB0  (1'b0),
+        .DOB17 (data_out[17]),
+        .DOB16 (data_out[16]),
+        .DOB15 (data_out[15]),
+        .DOB14 (data_out[14]),
+        .DOB13 (data_out[13]),
+        .DOB12 (data_out[12]),
+        .DOB11 (data_out[11]),
+        .DOB10 (data_out[10]),
+        .DOB9  (data_out[9]),
+        .DOB8  (data_out[8]),
+        .DOB7  (data_out[7]),
+        .DOB6  (data_out[6]),
+        .DOB5  (data_out[5]),
+        .DOB4  (data_out[4]),
+        .DOB3  (data_out[3]),
+        .DOB2  (data_out[2]),
+        .DOB1  (data_out[1]),
+        .DOB0  (data_out[0])
+      );
+    end
   end
 
-  always_ff @(posedge rd_clk) begin
-    even_r <= even_q;
-    odd_r  <= odd_q;
+  always_ff @(posedge rd_clk)
     if (push) queue[tail] <= flight_odd[1] ? odd_r : even_r;
-  end
 
   always_ff @(posedge rd_clk or negedge read_rst_n)
     if (!read_rst_n) begin

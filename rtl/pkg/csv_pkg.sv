@@ -76,7 +76,7 @@ package csv_pkg;
   localparam logic [7:0] REC_FILE_LOST  = 8'h05;
 
   // ---------------------------------------------------------------- inbound chunk header
-  // Fields of the inbound frame header other than marker and count.
+  // Fields of the inbound frame header other than marker and index.
   typedef struct packed {
     logic [15:0] seq;
     logic [1:0]  slot;
@@ -153,12 +153,16 @@ package csv_pkg;
   } lane_cmd_t;
 
   // ---------------------------------------------------------------- lane result queue word
+  // Bit 3 set on a value kind means that its row ends after the word.
   typedef enum logic [3:0] {
-    QW_SCALAR   = 4'd1,        // decimals, dates and nulls: one or two results
-    QW_TEXT     = 4'd2,        // text length and bytes 0..15
-    QW_TEXT_2   = 4'd3,        // text bytes 16..31
-    QW_ROW_END  = 4'd4,
-    QW_CHUNK_END = 4'd5
+    QW_SCALAR     = 4'd1,      // decimals, dates, nulls and empty text: one or two results
+    QW_TEXT       = 4'd2,      // text length and bytes 0..15
+    QW_TEXT_2     = 4'd3,      // text bytes 16..31
+    QW_ROW_END    = 4'd4,
+    QW_CHUNK_END  = 4'd5,
+    QW_SCALAR_END = 4'd9,
+    QW_TEXT_END   = 4'd10,
+    QW_TEXT_2_END = 4'd11
   } qword_kind_t;
 
   // A QW_SCALAR word carries one or two results of consecutive columns of
@@ -175,7 +179,7 @@ package csv_pkg;
     qword_kind_t kind;
     logic [4:0]  column;       // projected column index (rank), of the first result
     logic [5:0]  length;       // QW_TEXT: kept bytes, QW_SCALAR: scalar_tag_t
-    logic        extra;        // QW_ROW_END: the row had extra fields
+    logic        extra;        // QW_ROW_END and the _END kinds: the row had extra fields
     logic [127:0] data;        // QW_SCALAR: first result in 63:0, second in 127:64
   } qword_t;                   // 144 bits
 

@@ -302,7 +302,7 @@ module crg #(
 
   // The resolver's request is registered so that only a flop drives the
   // asynchronous reset tree. A core reset forces the rx reset.
-  logic rx_run;
+  logic rx_run = 1'b0;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) rx_run <= 1'b0;

@@ -78,6 +78,7 @@ module csv_top
   logic rx_tx_rx_n, rx_tx_tx_n;
   logic core_ctrl_core_n, core_ctrl_ctrl_n;
   logic tx_ctrl_tx_n, tx_ctrl_ctrl_n;
+  logic tx_count_rst_n;
 
   cdc_reset u_rx_por        (.clk(rx_clk),   .arst_n(core_por_n),              .rst_n(rx_por_n));
   cdc_reset u_core_tx_core  (.clk(core_clk), .arst_n(core_por_n & tx_rst_n),   .rst_n(core_tx_core_n));
@@ -88,6 +89,7 @@ module csv_top
   cdc_reset u_core_ctrl_ctrl(.clk(ctrl_clk), .arst_n(core_por_n & ctrl_rst_n), .rst_n(core_ctrl_ctrl_n));
   cdc_reset u_tx_ctrl_tx    (.clk(tx_clk),   .arst_n(tx_rst_n & ctrl_rst_n),   .rst_n(tx_ctrl_tx_n));
   cdc_reset u_tx_ctrl_ctrl  (.clk(ctrl_clk), .arst_n(tx_rst_n & ctrl_rst_n),   .rst_n(tx_ctrl_ctrl_n));
+  cdc_reset u_tx_count_rst  (.clk(tx_clk),   .arst_n(ctrl_rst_n),              .rst_n(tx_count_rst_n));
 
   // ==========================================================================
   // Receive link
@@ -96,6 +98,8 @@ module csv_top
   logic [63:0]    rx_raw;
   logic [15:0]    delay_move, delay_direction, delay_load;
   logic           rx_aligned, rx_peer_aligned, framing_lost;
+  logic           eye_narrow_rx;
+  logic [6:0]     eye_taps_rx;
   logic [15:0]    ack_offset;
   logic           ack_locked, ack_resend;
   logic           rx_stop_request_core, rx_stop_request_rx;
@@ -142,6 +146,8 @@ module csv_top
     .ack_locked         (ack_locked),
     .ack_resend         (ack_resend),
     .framing_lost       (framing_lost),
+    .eye_narrow         (eye_narrow_rx),
+    .eye_taps           (eye_taps_rx),
     .reload_expected    (reload_expected),
     .reload_file_open   (reload_file_open),
     .reload_file        (reload_file),
@@ -297,6 +303,31 @@ module csv_top
     .dst_clk            (core_clk),
     .dst_rst_n          (core_por_n),
     .dst_pulse          (framing_lost_core)
+  );
+
+  logic       eye_narrow_core;
+  logic [6:0] eye_taps_core;
+
+  cdc_pulse u_eye_narrow_core (
+    .src_clk            (rx_clk),
+    .src_rst_n          (rx_por_n),
+    .src_pulse          (eye_narrow_rx),
+    .dst_clk            (core_clk),
+    .dst_rst_n          (core_por_n),
+    .dst_pulse          (eye_narrow_core)
+  );
+
+  cdc_value #(
+    .WIDTH              (7)
+  ) u_eye_taps_core (
+    .src_clk            (rx_clk),
+    .src_rst_n          (rx_por_n),
+    .src_value          (eye_taps_rx),
+    .src_busy           (),
+    .dst_clk            (core_clk),
+    .dst_rst_n          (core_por_n),
+    .dst_value          (eye_taps_core),
+    .dst_update         ()
   );
 
   cdc_sync u_rx_stop_request (.clk(rx_clk),   .rst_n(rx_por_n),   .d(rx_stop_request_core), .q(rx_stop_request_rx));
@@ -502,6 +533,7 @@ module csv_top
   link_tx u_link_tx (
     .clk                (tx_clk),
     .rst_n              (tx_rst_n),
+    .count_rst_n        (tx_count_rst_n),
     .rx_aligned         (rx_aligned_tx),
     .peer_aligned       (rx_peer_aligned_tx),
     .core_ready         (core_ready_tx),
@@ -539,12 +571,15 @@ module csv_top
   logic [15:0]    reg_address;
   logic [31:0]    reg_wdata, reg_rdata;
   logic           schema_write, schema_write_done, schema_write_refused;
+  logic [31:0]    schema_rdata;
   logic [15:0]    schema_address;
   logic [31:0]    schema_wdata;
   logic [3:0]     slot_enable_request, slot_enable_ctrl, slot_busy_ctrl;
   logic           slot_enable_write, slot_enable_refused;
   logic [8:0]     status_ctrl;
   logic           abort_event, lost_event, link_lost_event, bad_ack_event;
+  logic           eye_narrow_ctrl;
+  logic [6:0]     eye_taps_ctrl;
   logic [31:0]    last_abort_ctrl, last_lost_ctrl, link_state_ctrl;
   logic           snapshot_request, snapshot_done, core_snapshot_done, tx_snapshot_done;
   logic [31:0]    counters [16];
@@ -585,6 +620,7 @@ module csv_top
     .schema_wdata         (schema_wdata),
     .schema_write_done    (schema_write_done),
     .schema_write_refused (schema_write_refused),
+    .schema_rdata         (schema_rdata),
     .slot_enable_request  (slot_enable_request),
     .slot_enable_write    (slot_enable_write),
     .slot_enable_refused  (slot_enable_refused),
@@ -597,6 +633,8 @@ module csv_top
     .last_lost            (last_lost_ctrl),
     .link_lost_event      (link_lost_event),
     .bad_ack_event        (bad_ack_event),
+    .eye_narrow           (eye_narrow_ctrl),
+    .eye_taps             (eye_taps_ctrl),
     .link_state           (link_state_ctrl),
     .snapshot_request     (snapshot_request),
     .snapshot_done        (snapshot_done),
@@ -617,6 +655,9 @@ module csv_top
     .slot_enable_refused  (slot_enable_refused),
     .slot_enable_ctrl     (slot_enable_ctrl),
     .slot_busy_ctrl       (slot_busy_ctrl),
+    .schema_read          (reg_read),
+    .schema_read_address  (reg_address),
+    .schema_rdata         (schema_rdata),
     .core_clk             (core_clk),
     .core_por_n           (core_por_n),
     .core_rst_n           (core_rst_n),
@@ -731,6 +772,28 @@ module csv_top
     .dst_clk            (ctrl_clk),
     .dst_rst_n          (core_ctrl_ctrl_n),
     .dst_pulse          (bad_ack_event)
+  );
+
+  cdc_pulse u_eye_narrow (
+    .src_clk            (core_clk),
+    .src_rst_n          (core_ctrl_core_n),
+    .src_pulse          (eye_narrow_core),
+    .dst_clk            (ctrl_clk),
+    .dst_rst_n          (core_ctrl_ctrl_n),
+    .dst_pulse          (eye_narrow_ctrl)
+  );
+
+  cdc_value #(
+    .WIDTH              (7)
+  ) u_eye_taps (
+    .src_clk            (core_clk),
+    .src_rst_n          (core_ctrl_core_n),
+    .src_value          (eye_taps_core),
+    .src_busy           (),
+    .dst_clk            (ctrl_clk),
+    .dst_rst_n          (core_ctrl_ctrl_n),
+    .dst_value          (eye_taps_ctrl),
+    .dst_update         ()
   );
 
   cdc_value #(

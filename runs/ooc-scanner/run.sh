@@ -4,13 +4,14 @@
 # ============================================================================
 #
 # Usage: runs/ooc-scanner/run.sh [target MHz]    (default 167, grade 7)
-# Results land in build/ooc-scanner/. The script fails when a tool fails,
-# a figure cannot be read from a log, or a figure misses the target.
+# Results land in build/ooc-scanner/, or in OOC_OUT when it is set. The
+# script fails when a tool fails, a figure cannot be read from a log, or a
+# figure misses the target.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/ooc-scanner
+out=${OOC_OUT:-$root/build/ooc-scanner}
 target=${1:-167}
 speed=7
 mkdir -p "$out"
@@ -39,10 +40,8 @@ place() {
 }
 
 rm -f "$out"/*.rc
-place chunk_scanner 1 & place chunk_scanner 2 & wait
-place chunk_scanner 3 & place chunk_scanner 4 & wait
-place link_rx 1 & place link_rx 2 & wait
-place link_rx 3 & place link_rx 4 & wait
+place chunk_scanner 1 & place chunk_scanner 2 & place chunk_scanner 3 & place chunk_scanner 4 & wait
+place link_rx 1 & place link_rx 2 & place link_rx 3 & place link_rx 4 & wait
 
 # ---------------------------------------------------------------- figures
 status=0

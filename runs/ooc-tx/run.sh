@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/ooc-tx
+out=${TX_OOC_OUT:-$root/build/ooc-tx}
 seeds=${*:-1 2 3 4}
 speed=7
 tx_mhz=${TX_MHZ:-167}
@@ -20,13 +20,15 @@ cd "$out"
 rm -f ./*.log ./*.rc ./*.json clocks.py summary.txt
 
 # ---------------------------------------------------------------- synthesis
-# The cell blackboxes are read first, as in the full-chip flow.
+# The cell blackboxes are read first, as in the full-chip flow. DP16KD is
+# declared only in the simulation library, which is read as a library file.
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+library="-v $(yosys-config --datdir)/ecp5/cells_sim.v -I $(yosys-config --datdir)/ecp5 --allow-lib-module-redef"
 rtl="$root/rtl/pkg/csv_pkg.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv \
      $root/rtl/common/cdc_value.sv $root/rtl/link_tx/tx_fifo.sv $root/rtl/link_tx/link_tx.sv \
      $root/runs/ooc-tx/tx_ooc.sv"
 yosys -q -l tx_ooc.yosys.log \
-  -p "read_slang $cells $rtl --top tx_ooc" \
+  -p "read_slang $library $cells $rtl --top tx_ooc" \
   -p "synth_ecp5 -nowidelut -top tx_ooc -json tx_ooc.json" \
   -p "tee -o tx_ooc.stat.txt stat" > /dev/null
 

@@ -20,6 +20,7 @@ module tx_ooc
 
   input  logic           tx_clk,
   input  logic           tx_rst_n,
+  input  logic           count_rst_n,
   input  logic           rx_aligned,
   input  logic           peer_aligned,
   input  logic           core_ready,
@@ -64,6 +65,7 @@ module tx_ooc
   link_tx u_link (
     .clk           (tx_clk),
     .rst_n         (tx_rst_n),
+    .count_rst_n   (count_rst_n),
     .rx_aligned    (rx_aligned),
     .peer_aligned  (peer_aligned),
     .core_ready    (core_ready),

@@ -180,6 +180,8 @@ module tb_rate;
   longint      steady_from_bytes = 0;
   longint      steady_to_ps = -1;
   longint      steady_to_bytes = 0;
+  longint      steady_from_words = 0;
+  longint      steady_to_words = 0;
   longint      words_received = 0;
   longint      first_output_ps = -1;
   longint      last_output_ps = 0;
@@ -203,10 +205,12 @@ module tb_rate;
       if (expected_position == chunk_count / 4) begin
         steady_from_ps = $time;
         steady_from_bytes = committed_bytes;
+        steady_from_words = words_received;
       end
       if (expected_position == 3 * chunk_count / 4) begin
         steady_to_ps = $time;
         steady_to_bytes = committed_bytes;
+        steady_to_words = words_received;
       end
     end
     limit_position = unwrap(w[15:0], expected_position);
@@ -280,6 +284,7 @@ module tb_rate;
   logic [31:0] send_crc;
   int     train_index = 0;
   longint first_send_ps = -1;
+  longint throttled_cycles = 0;
 
   always @(posedge link_clk) begin
     logic [63:0] w;
@@ -289,6 +294,11 @@ module tb_rate;
       w = train_word(train_index, aligned);
       train_index = (train_index + 1) % 4;
     end else begin
+      // a chunk held back by L alone
+      if (sending < 0 && enable && device_ready && device_trained && next_chunk < chunk_count
+          && next_chunk >= limit_position)
+        throttled_cycles++;
+
       if (sending < 0 && enable && device_ready && device_trained && next_chunk < chunk_count
           && next_chunk < limit_position) begin
         sending = next_chunk;
@@ -306,7 +316,7 @@ module tb_rate;
         count = chunk_words[sending] - sent_words;
         if (count > FRAME) count = FRAME;
         h = chunk_mem[chunk_base[sending]];
-        h[55:50] = 6'(count - 1);
+        h[55:50] = 6'(sent_words / FRAME);
         w = h;
         send_crc = crc_word(32'hFFFF_FFFF, w);
         frame_left = count;
@@ -404,9 +414,12 @@ module tb_rate;
     $display("RATE MEASURE input_bytes=%0d span_us=%0.3f input_MBps=%0.1f", committed_bytes, span_us,
              real'(committed_bytes) / span_us);
     if (steady_from_ps >= 0 && steady_to_ps > steady_from_ps)
-      $display("RATE MEASURE steady_MBps=%0.1f", real'(steady_to_bytes - steady_from_bytes) / steady_us);
+      $display("RATE MEASURE steady_MBps=%0.1f steady_output_MBps=%0.1f",
+               real'(steady_to_bytes - steady_from_bytes) / steady_us,
+               real'(steady_to_words - steady_from_words) * 8.0 / steady_us);
     $display("RATE MEASURE output_words=%0d output_MBps=%0.1f", words_received,
              real'(words_received) * 8.0 / out_us);
+    $display("RATE MEASURE throttled_us=%0.3f", real'(throttled_cycles) * 8.0e-3);
   endtask
 
   initial begin

@@ -26,8 +26,8 @@ def test_payload_words_little_endian():
 
 def test_inbound_header_by_hand():
     header = inbound_header(seq=5, slot=2, first=True, last=False, length=16384,
-                            file_id=0xBEEF, count=47)
-    assert header == 0x5CBC0016BFFFBEEF
+                            file_id=0xBEEF, index=42)
+    assert header == 0x5CA80016BFFFBEEF
     assert inbound_header(0x1_0003, 0, False, True, 1, 7) == 0x5C00000C40000007
 
 
@@ -40,7 +40,8 @@ def test_inbound_frames_of_full_chunk():
     for frame in frames:
         body = b"".join(word.to_bytes(8, "little") for word in frame[:-1])
         assert frame[-1] == (zlib.crc32(body) << 32) | 0xFD123480
-        assert (frame[0] >> 50) & 0x3F == len(frame) - 3
+    for index, frame in enumerate(frames):
+        assert (frame[0] >> 50) & 0x3F == index
 
 
 def test_idle_words():

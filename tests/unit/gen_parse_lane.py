@@ -9,7 +9,7 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-from csvref.codes import ColumnType, NullReason, TAIL_REACH, TEXT_BYTES
+from csvref.codes import CHUNK_BYTES, ColumnType, NullReason, TAIL_REACH, TEXT_BYTES
 from csvref.dialect import Chunking, scan_file
 from csvref.stream import Column, FileSpec, Slot, field_value
 from csvref.vectors import load_case
@@ -23,12 +23,15 @@ CASES      = ("smoke_basic", "smoke_edges", "smoke_files", "smoke_values", "edge
               "edge_quoted_newline", "edge_doubled_quote", "edge_comma_last", "text_widths")
 
 QW_SCALAR, QW_TEXT, QW_TEXT_2, QW_ROW_END, QW_CHUNK_END = 1, 2, 3, 4, 5
+QW_ENDS_ROW = 8                    # added to a value kind whose row ends after it
+VALUE_KINDS = (QW_SCALAR, QW_TEXT, QW_TEXT_2)
 HEAD_NONE, HEAD_TAIL, HEAD_SKIP = 0, 1, 2
 
 QUOTE = 0x22
 COMMA = 0x2C
 LF    = 0x0A
 SATURATE = 511
+COMMAND_CYCLES = 2                 # lane cycles of a command change, outside the byte rate
 WORD_MASK = (1 << 64) - 1
 
 
@@ -74,6 +77,8 @@ def field_words(rank, column, item, breaks_tail):
         return [Scalar(rank, 1, int(reason))]
     if column.type != ColumnType.TEXT:
         return [Scalar(rank, 0, value & WORD_MASK)]
+    if not value:
+        return [Scalar(rank, 0, 0)]               # the length word of an empty text
 
     # text: only the kept bytes are compared
     words = []
@@ -98,7 +103,8 @@ def scalar_word(first, second=None):
 
 def queue_words(entries):
     """Pair scalar results greedily in queue order: a result that does not close a
-    pair opens one when the entry directly after it is a scalar of the next column."""
+    pair opens one when the entry directly after it is a scalar of the next column.
+    A row end directly after a value word is folded into that word."""
     words = []
     index = 0
     while index < len(entries):
@@ -113,6 +119,11 @@ def queue_words(entries):
         else:
             words.append(scalar_word(entry))
             index += 1
+        if len(words) >= 2 and words[-1][0] >> 140 == QW_ROW_END and words[-2][0] >> 140 in VALUE_KINDS:
+            (end, _), (word, mask) = words.pop(), words.pop()
+            extra = (end >> 128) & 1
+            word += (QW_ENDS_ROW << 140) | (extra << 128)
+            words.append((word, mask | qmask(kind=False, extra=True)))
     return words
 
 
@@ -133,13 +144,17 @@ def structure(data):
 
 
 # ---------------------------------------------------------------- one file
-def file_chunks(spec, slot, slot_number):
+def slot_ranks(slot):
+    return {index: rank for rank, index in enumerate(slot.projected)}
+
+
+def file_chunks(spec, slot, slot_number, ranks=None):
     """Per chunk: (data, command fields, expected words) for the lane."""
     chunking = Chunking(spec.chunks)
     rows = scan_file(spec.data, spec.complete).rows
     state, delimiters = structure(spec.data)
     delimiter_set = set(delimiters)
-    ranks = {index: rank for rank, index in enumerate(slot.projected)}
+    ranks = ranks or slot_ranks(slot)
 
     # expected words by the chunk that emits them
     emitted = [[] for _ in spec.chunks]
@@ -303,18 +318,116 @@ def random_slots(rng):
     }
 
 
+# ---------------------------------------------------------------- directed groups
+def rank_gap_group():
+    """Scalar results adjacent in the queue whose ranks are not consecutive.
+
+    The schema store numbers projected columns without gaps, so only a lane
+    copy written here with a gap (ranks 0, 2 and 3 for columns 2, 4 and 5)
+    reaches this condition of the pairing rule. Slot 1 has the same columns
+    with the store's ranks, where the decimal and the date do pair.
+    """
+    text, decimal, date = ColumnType.TEXT, ColumnType.DECIMAL, ColumnType.DATE
+    columns = [Column(False, text), Column(False, text), Column(True, decimal, 2),
+               Column(False, text), Column(True, date), Column(True, decimal, 0)]
+    slots = {0: Slot(columns), 1: Slot(columns)}
+    ranks = {0: {2: 0, 4: 2, 5: 3}}
+    rows = (b"a,b,1.25,text,2024-02-29,7\n"
+            b"a,b,-3,x,1970-01-01\n"
+            b"a,b,,,,\n"
+            b"a,b,9.995,\"q,q\",2023-02-29,12\n"
+            b"a,b,0.5\n"
+            b"a,b,1,,2000-02-29,2,extra\n")
+    files = []
+    for number, slot in enumerate((0, 1, 0)):
+        data = rows * 3
+        cut = len(rows) + 11 * number
+        files.append(FileSpec(0x200 + number, slot, data, [cut, len(data) - cut]))
+    return slots, files, ranks, set()
+
+
+def rate_file(file_id, slot, row):
+    """Two full chunks cut at a row end and a short last chunk. The second
+    chunk is timed while the first is still in the lane."""
+    data = b""
+    number = 0
+    while len(data) < 2 * CHUNK_BYTES:
+        data += row(number)
+        number += 1
+    cut = data.rfind(b"\n", 0, CHUNK_BYTES) + 1
+    second = data.rfind(b"\n", 0, cut + CHUNK_BYTES) + 1
+    data = data[:second] + row(number)
+    return FileSpec(file_id, slot, data, [cut, second - cut, len(data) - second])
+
+
+def claimed_cycles(data, slot):
+    """Lane cycles for a chunk of plain fields at four bytes a cycle and at
+    most one projected field a cycle, with their projected field count."""
+    cycles = COMMAND_CYCLES
+    fields = 0
+    column = 0
+    for start in range(0, len(data), 4):
+        ends = 0
+        for byte in data[start:start + 4]:
+            if byte in (COMMA, LF):
+                if column < len(slot.columns) and slot.columns[column].projected:
+                    ends += 1
+                column = 0 if byte == LF else column + 1
+        cycles += max(ends, 1)
+        fields += ends
+    return cycles, fields
+
+
+def rate_group():
+    """Full chunks of short decimal and date fields, timed against the claim.
+
+    Slot 0 is a control with wide fields. Slot 1 alternates one-digit
+    decimals and dates, and slot 2 has sixteen one-digit decimals ahead of
+    sixteen dates, so its decimal caster takes a field every cycle. Slot 3
+    ends each 40-byte row with four empty decimals, a row whose output
+    (header and four words) is exactly its input.
+    """
+    text, decimal, date = ColumnType.TEXT, ColumnType.DECIMAL, ColumnType.DATE
+    slots = {
+        0: Slot([Column(True, date), Column(True, decimal, 2), Column(False, text)]),
+        1: Slot([Column(True, (decimal, date)[index % 2]) for index in range(32)]),
+        2: Slot([Column(True, decimal if index < 16 else date) for index in range(32)]),
+        3: Slot([Column(False, text)] + [Column(True, decimal) for _ in range(4)]),
+    }
+
+    def day(number):
+        return f"{1970 + number % 60:04d}-{1 + number % 12:02d}-{1 + number % 28:02d}".encode()
+
+    def digit(number):
+        return str(number % 10).encode()
+
+    rows = {
+        0: lambda number: b"%s,%07d.%02d,%s\n" % (day(number), number * 7919 % 10 ** 7, number % 100,
+                                                   b"t" * 12),
+        1: lambda number: b",".join(digit(number + k) if k % 2 == 0 else day(number + k)
+                                    for k in range(32)) + b"\n",
+        2: lambda number: b",".join([digit(number + k) for k in range(16)] +
+                                    [day(number + k) for k in range(16)]) + b"\n",
+        3: lambda number: b"%035d,,,,\n" % number,
+    }
+    files = [rate_file(0x300 + slot, slot, rows[slot]) for slot in sorted(rows)]
+    timed = {(spec.file_id, 1) for spec in files}
+    return slots, files, {}, timed
+
+
 # ---------------------------------------------------------------- script
-def lane_column_word(slot, index):
+def lane_column_word(slot, index, ranks):
     column = slot.columns[index]
-    rank = slot.projected.index(index) if column.projected else 0
+    rank = ranks[index] if column.projected else 0
     return pack([(int(column.projected), 1), (int(column.type), 2), (column.scale, 5), (rank, 5)])
 
 
-def schema_lines(slots):
+def schema_lines(slots, ranks):
     lines = []
     for number, slot in sorted(slots.items()):
+        slot_rank = ranks.get(number) or slot_ranks(slot)
         for index in range(len(slot.columns)):
-            lines.append(f"S {number:x} {index:x} {lane_column_word(slot, index):x}")
+            lines.append(f"S {number:x} {index:x} {lane_column_word(slot, index, slot_rank):x}")
         lines.append(f"I {number:x} {len(slot.columns):x} {len(slot.projected):x} {int(slot.header)}")
     return lines
 
@@ -336,10 +449,12 @@ def main():
         slot_number = rng.randrange(4)
         data = random_file(rng, slots[slot_number])
         files.append(FileSpec(0x100 + number, slot_number, data, random_chunks(rng, data)))
-    groups.append((slots, files))
+    groups.append((slots, files, {}, set()))
     for name in CASES:
         case_slots, case_files = load_case(root / "cases" / name)
-        groups.append((case_slots, case_files))
+        groups.append((case_slots, case_files, {}, set()))
+    groups.append(rank_gap_group())
+    groups.append(rate_group())
 
     script = []
     expected = []
@@ -349,12 +464,19 @@ def main():
     our_seqs = []
     heads = [0, 0, 0]
     scalars = [0, 0, 0]
-    for slots, files in groups:
+    timings = []
+    for slots, files, ranks, timed in groups:
         script.append("W")
-        script += schema_lines(slots)
+        script += schema_lines(slots, ranks)
+        script.append(f"P {int(bool(timed))}")
         for spec in files:
-            for data, command, words in file_chunks(spec, slots[spec.slot], spec.slot):
-                mine = rng.random() < OURS
+            chunks = file_chunks(spec, slots[spec.slot], spec.slot, ranks.get(spec.slot))
+            for number, (data, command, words) in enumerate(chunks):
+                mine = rng.random() < OURS or bool(timed)
+                if (spec.file_id, number) in timed:
+                    cycles, fields = claimed_cycles(data, slots[spec.slot])
+                    script.append(f"T {cycles:x} {fields:x} {len(data):x}")
+                    timings.append(f"{spec.file_id:x}:{len(data)}/{fields}/{cycles}")
 
                 # windows are reused after their command ends, and tail entry
                 # seq mod 16 after the lane of seq - 15 has read it
@@ -377,7 +499,7 @@ def main():
                     our_seqs.append(seq)
                     heads[command["head"]] += 1
                     for word, _ in words:
-                        if word >> 140 == QW_SCALAR:
+                        if word >> 140 in (QW_SCALAR, QW_SCALAR + QW_ENDS_ROW):
                             scalars[(word >> 129) & 3] += 1
                     ours += 1
                 seq += 1
@@ -391,7 +513,8 @@ def main():
     (arguments.out / "script.txt").write_text("\n".join(script) + "\n")
     (arguments.out / "expected.hex").write_text("\n".join(expected) + "\n")
     print(f"{seq - FIRST_SEQ} chunks, {ours} for the lane, heads none/tail/skip {heads}, "
-          f"{len(expected)} queue words, scalar words single/paired {scalars[1:]}")
+          f"{len(expected)} queue words, scalar words single/paired {scalars[1:]}, "
+          f"timed file:bytes/fields/cycles {' '.join(timings)}")
 
 
 if __name__ == "__main__":

@@ -60,10 +60,10 @@ BENCHES = [
                          "rtl/core/date_cast.sv", "rtl/core/lane_fetch.sv",
                          "rtl/core/lane_tokenizer.sv", "rtl/core/lane_compact.sv",
                          "rtl/core/lane_queue.sv", "rtl/core/parse_lane.sv"], run_timeout=90),
-    Bench("link_tx", [*CDC, "rtl/link_tx/tx_fifo.sv", "rtl/link_tx/link_tx.sv"],
+    Bench("link_tx", [*CDC, "sim/prim/DP16KD.v", "rtl/link_tx/tx_fifo.sv", "rtl/link_tx/link_tx.sv"],
           post_check="check_link_tx.py"),
     Bench("regbank", [*CDC, "rtl/common/cdc_snapshot.sv", "rtl/ctrl/qspi_slave.sv",
-                      "rtl/ctrl/regbank.sv"]),
+                      "rtl/ctrl/regbank.sv", "rtl/ctrl/schema_store.sv"]),
 ]
 
 RESULT_LINE = re.compile(r"^RESULT (\S+) checks=(\d+) errors=(\d+)$")

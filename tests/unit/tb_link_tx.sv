@@ -10,6 +10,8 @@ module tb_link_tx;
   localparam int FLOOR_DELAY  = 64;        // tx cycles for R to reach the read side
   localparam int TOLERANCE    = 16;        // tx cycles for a link state input to show
   localparam int RETOGGLE     = 3000;      // tx cycles before a lost resend request is repeated
+  localparam int OUTPUT_DEPTH = 3;         // words between the FIFO read and the output register
+  localparam int COUNT_RESET  = 5;         // tx cycles of the counter reset
   localparam longint LIMIT_CYCLES = 600000;
 
   localparam logic [63:0] TRAIN_WORDS  [4] = '{64'h5555_5555_5555_5555, 64'h3333_3333_3333_3333,
@@ -19,21 +21,24 @@ module tb_link_tx;
 
   logic wr_clk = 1'b0;
   logic rd_clk = 1'b0;
+  logic rx_clk = 1'b0;
 
   always #5.5 wr_clk = ~wr_clk;
   always #4 rd_clk = ~rd_clk;
+  always #3.95 rx_clk = ~rx_clk;
 
   // ---------------------------------------------------------------- devices
   logic         wr_por_n = 1'b0;
   logic         tx_rst_n = 1'b0;
+  logic         count_rst_n = 1'b0;
   logic         wr_freeze = 1'b0;
   logic         wr_en = 1'b0;
   logic [127:0] wr_data = '0;
   logic         wr_two = 1'b0;
   logic         wr_commit = 1'b0;
   logic [11:0]  wr_space;
-  logic         ack_update = 1'b0;
-  logic [15:0]  ack_offset = '0;
+  logic         ack_update;
+  logic [15:0]  ack_offset;
   logic         bad_ack;
   logic         empty;
 
@@ -42,7 +47,7 @@ module tb_link_tx;
   logic         core_ready = 1'b0;
   logic [15:0]  expected = 16'h0000;
   logic [15:0]  limit = 16'h0000;
-  logic         resend_toggle = 1'b0;
+  logic         resend_toggle;
   logic [63:0]  word;
   logic [31:0]  resends, words_sent;
 
@@ -77,6 +82,7 @@ module tb_link_tx;
   link_tx u_link (
     .clk           (rd_clk),
     .rst_n         (tx_rst_n),
+    .count_rst_n   (count_rst_n),
     .rx_aligned    (rx_aligned),
     .peer_aligned  (peer_aligned),
     .core_ready    (core_ready),
@@ -93,6 +99,47 @@ module tb_link_tx;
     .resends       (resends),
     .words_sent    (words_sent)
   );
+
+  // ---------------------------------------------------------------- inbound acknowledgements
+  // R and the resend toggle are driven straight into both clocks, or, while
+  // linked is set, taken from one rx_clk register through the crossings of
+  // the top level, so that a toggle and its R leave the receiver together.
+  logic         linked = 1'b0;
+  logic         drive_update = 1'b0;
+  logic [15:0]  drive_offset = '0;
+  logic         drive_toggle = 1'b0;
+  logic [15:0]  rx_offset = '0;
+  logic [16:0]  ack_rx = '0;
+  logic         link_update, link_toggle, link_unused;
+  logic [15:0]  link_offset, link_unused_tx;
+
+  always @(posedge rx_clk) ack_rx <= {rx_offset, drive_toggle};
+
+  cdc_value #(.WIDTH(17)) u_ack_core (
+    .src_clk    (rx_clk),
+    .src_rst_n  (wr_por_n),
+    .src_value  (ack_rx),
+    .src_busy   (),
+    .dst_clk    (wr_clk),
+    .dst_rst_n  (wr_por_n),
+    .dst_value  ({link_offset, link_unused}),
+    .dst_update (link_update)
+  );
+
+  cdc_value #(.WIDTH(17)) u_ack_tx (
+    .src_clk    (rx_clk),
+    .src_rst_n  (wr_por_n),
+    .src_value  (ack_rx),
+    .src_busy   (),
+    .dst_clk    (rd_clk),
+    .dst_rst_n  (wr_por_n),
+    .dst_value  ({link_unused_tx, link_toggle}),
+    .dst_update ()
+  );
+
+  assign ack_update    = linked ? link_update : drive_update;
+  assign ack_offset    = linked ? link_offset : drive_offset;
+  assign resend_toggle = linked ? link_toggle : drive_toggle;
 
   // ---------------------------------------------------------------- reporting
   int checks = 0;
@@ -119,7 +166,9 @@ module tb_link_tx;
   longint bridge_r = 0;
   bit     ack_hold = 1'b0;
   bit     withhold = 1'b0;
+  bit     accept_all = 1'b0;       // no frame taken as bad
   bit     writer_done = 1'b0;
+  bit     writer_hold = 1'b0;
   bit     force_toggle = 1'b0;
   longint exact_offset = -1;        // next frame after a settled rewind starts here
   bit     exact_after_rewind = 1'b0;
@@ -146,8 +195,10 @@ module tb_link_tx;
   bit          train_locked;
   bit          resend_outstanding = 1'b0;
   longint      toggle_cycle = 0;
-  int          toggles_since_reset = 0;
-  longint      payload_since_reset = 0;
+  int          toggles_since_count = 0;   // counted from the last counter reset
+  longint      payload_since_count = 0;
+  int          resets_since_count = 0;
+  logic        last_tx_rst_n = 1'b0;
   longint      toggle_due [$];
   int          accepted_frames = 0, cut_frames = 0, resent_frames = 0, training_words = 0;
   longint      rewind_cycle = -100;
@@ -232,7 +283,7 @@ module tb_link_tx;
     end
 
     pattern = pattern * 32'd1103515245 + 32'd12345;
-    if (withhold || pattern[23:19] == 5'd0) begin
+    if (withhold || (!accept_all && pattern[23:19] == 5'd0)) begin
       // taken as a bad CRC on the wire
       if (!resend_outstanding) request_resend();
     end else if (frame_offset == bridge_r) begin
@@ -259,8 +310,8 @@ module tb_link_tx;
     // resend requests reach the device after a delay
     if (toggle_due.size() != 0 && toggle_due[0] <= tx_cycle) begin
       void'(toggle_due.pop_front());
-      resend_toggle <= ~resend_toggle;
-      toggles_since_reset++;
+      drive_toggle <= ~drive_toggle;
+      toggles_since_count++;
     end
     if (force_toggle) begin
       force_toggle = 1'b0;
@@ -268,12 +319,12 @@ module tb_link_tx;
     end
     if (resend_outstanding && tx_cycle - toggle_cycle > RETOGGLE) request_resend();
 
+    if (!tx_rst_n && last_tx_rst_n) resets_since_count++;
+    last_tx_rst_n = tx_rst_n;
     if (!tx_rst_n) begin
       last_reset = tx_cycle;
       in_frame = 1'b0;
       train_phase = 0;
-      toggles_since_reset = 0;
-      payload_since_reset = 0;
     end else if (tx_cycle - last_reset <= 2) begin
       // the output register still holds its reset value
     end else if (in_frame) begin
@@ -286,7 +337,7 @@ module tb_link_tx;
       end else begin
         frame_words.push_back(word);
         frame_crc = crc_word(frame_crc, word);
-        payload_since_reset++;
+        payload_since_count++;
       end
     end else begin
       // ------------------------------------------------ outside a frame
@@ -387,6 +438,7 @@ module tb_link_tx;
         $finish;
       end
       words = {};
+      while (writer_hold) @(negedge wr_clk);
       for (int i = 0; i < length; i++) begin
         if ($fgets(line, records) == 0 || $sscanf(line, "%h", value) != 1) begin
           $display("FAIL record file ends inside a record");
@@ -470,16 +522,16 @@ module tb_link_tx;
       draw = draw * 32'd1103515245 + 32'd12345;
       repeat (8 + int'(draw[20:16])) @(negedge wr_clk);
       if (!ack_hold) begin
-        ack_update = 1'b1;
+        drive_update = 1'b1;
         if (draw[27:24] == 4'd0 && committed - device_r < 60000) begin
-          ack_offset = draw[28] ? 16'(device_r - 1 - longint'(draw[7:0]))
+          drive_offset = draw[28] ? 16'(device_r - 1 - longint'(draw[7:0]))
                                 : 16'(committed + 1 + longint'(draw[7:0]));
           bad_sent++;
         end else begin
-          ack_offset = 16'(bridge_r);
+          drive_offset = 16'(bridge_r);
         end
         @(negedge wr_clk);
-        ack_update = 1'b0;
+        drive_update = 1'b0;
       end
     end
   end
@@ -500,6 +552,60 @@ module tb_link_tx;
   task automatic settle(input int cycles);
     ack_hold = 1'b1;
     repeat (cycles) @(negedge rd_clk);
+  endtask
+
+  // ---------------------------------------------------------------- linked resend
+  // A toggle that comes with a new R, on an idle link. The FIFO must rewind
+  // to that R and not to the older one, which reaches the read side first,
+  // so the resend hold must outlast the longer path of R. R first moves one
+  // word, lead rx cycles ahead, so that its crossings are still busy with
+  // that move while the toggle's crossing may already be free again.
+  task automatic wait_idle();
+    for (int cycles = 0; bridge_r != committed || written != committed; cycles++) begin
+      if (cycles == 20000) begin
+        fail("link never went idle before a linked resend");
+        break;
+      end
+      @(negedge rd_clk);
+    end
+  endtask
+
+  task automatic linked_resend(input int lead);
+    repeat (4000) @(negedge rd_clk);
+    writer_hold = 1'b1;
+    wait_idle();
+    // The bridge takes every frame while R is held back, because a resend
+    // from an R that lags the bridge's own is not aligned to its frames.
+    settle(100);
+    accept_all = 1'b1;
+    writer_hold = 1'b0;
+    repeat (300) @(negedge rd_clk);
+    writer_hold = 1'b1;
+    wait_idle();
+    repeat (100) @(negedge rd_clk);
+    rx_offset = 16'(device_r);
+    repeat (20) @(negedge rd_clk);
+    linked = 1'b1;
+    checks++;
+    if (bridge_r <= device_r + 1) fail("R never moved ahead of the FIFO's before a linked resend");
+
+    @(negedge rx_clk);
+    rx_offset = 16'(device_r + 1);
+    repeat (lead) @(negedge rx_clk);
+    rx_offset = 16'(bridge_r);
+    drive_toggle = ~drive_toggle;
+    toggles_since_count++;
+    exact_offset = bridge_r;
+    exact_after_rewind = 1'b1;
+    toggle_cycle = tx_cycle;
+    writer_hold = 1'b0;
+
+    repeat (400) @(negedge rd_clk);
+    wait (link_toggle == drive_toggle);
+    @(negedge rd_clk);
+    linked = 1'b0;
+    ack_hold = 1'b0;
+    accept_all = 1'b0;
   endtask
 
   // ---------------------------------------------------------------- timeline
@@ -539,6 +645,7 @@ module tb_link_tx;
     wr_por_n = 1'b1;
     repeat (8) @(negedge rd_clk);
     tx_rst_n = 1'b1;
+    count_rst_n = 1'b1;
     repeat (200) @(negedge rd_clk);
     rx_aligned = 1'b1;
     repeat (200) @(negedge rd_clk);
@@ -559,6 +666,15 @@ module tb_link_tx;
         if (min_space > 200) fail($sformatf("FIFO never filled, least space %0d", min_space));
         change_state(16'h0123, 16'h0129, 1'b1);
 
+        // counter reset in mid-traffic, ahead of the tx resets below
+        repeat (2000) @(negedge rd_clk);
+        count_rst_n = 1'b0;
+        toggles_since_count = 0;
+        payload_since_count = 0;
+        resets_since_count = 0;
+        repeat (COUNT_RESET) @(negedge rd_clk);
+        count_rst_n = 1'b1;
+
         // settled resend: R is known on both sides
         repeat (8000) @(negedge rd_clk);
         settle(400);
@@ -567,6 +683,9 @@ module tb_link_tx;
         force_toggle = 1'b1;
         repeat (400) @(negedge rd_clk);
         ack_hold = 1'b0;
+
+        // toggle and R in one inbound word, R busy in its crossings
+        for (int lead = 2; lead <= 8; lead += 2) linked_resend(lead);
 
         // settled tx reset
         repeat (8000) @(negedge rd_clk);
@@ -627,15 +746,22 @@ module tb_link_tx;
     checks++;
     if (!empty) fail("FIFO not empty with every word acknowledged");
     if (wr_space != 12'(TXF_WORDS)) fail($sformatf("wr_space %0d with every word acknowledged", wr_space));
-    if (int'(words_sent) != payload_since_reset)
-      fail($sformatf("words_sent %0d, bridge saw %0d payload words since the reset", words_sent,
-                     payload_since_reset));
-    if (toggles_since_reset != 0 && (resends == 0 || resends > toggles_since_reset))
-      fail($sformatf("resends %0d for %0d toggles since the reset", resends, toggles_since_reset));
-    if (exact_checked != 3) fail($sformatf("%0d of 3 settled rewinds checked", exact_checked));
+    // The counters keep counting through a tx reset. Words taken from the
+    // FIFO in the last cycles before a tx reset never reach the bridge, and
+    // words taken just before or during the counter reset reach it after.
+    checks++;
+    if (longint'(words_sent) < payload_since_count - OUTPUT_DEPTH - COUNT_RESET ||
+        longint'(words_sent) > payload_since_count + OUTPUT_DEPTH * resets_since_count)
+      fail($sformatf("words_sent %0d, bridge saw %0d payload words since the counter reset, %0d tx resets",
+                     words_sent, payload_since_count, resets_since_count));
+    if (resets_since_count == 0) fail("no tx reset after the counter reset");
+    if (toggles_since_count > 1 && (resends == 0 || resends > toggles_since_count + 1))
+      fail($sformatf("resends %0d for %0d toggles since the counter reset", resends, toggles_since_count));
+    if (exact_checked != 7) fail($sformatf("%0d of 7 settled rewinds checked", exact_checked));
     if (bad_sent == 0) fail("no bad R was sent");
     $fclose(frame_log);
-    $display("INFO %0d resends for %0d toggles since the last reset", resends, toggles_since_reset);
+    $display("INFO %0d resends for %0d toggles, %0d words sent for %0d seen, since the counter reset",
+             resends, toggles_since_count, words_sent, payload_since_count);
     $display("INFO %0d frames accepted, %0d resent frames discarded, %0d cut, %0d training words, %0d bad R",
              accepted_frames, resent_frames, cut_frames, training_words, bad_sent);
     $display("RESULT link_tx checks=%0d errors=%0d", checks, errors);

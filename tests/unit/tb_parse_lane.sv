@@ -105,14 +105,17 @@ module tb_parse_lane;
   int     chunk_ends = 0;
   int     word_in_chunk = 0;
   int     scalar_words [4] = '{0, 0, 0, 0};
+  int     row_ends [2] = '{0, 0};
   longint core_cycle = 0;
   longint progress_cycle = 0;
   logic [31:0] pattern = 32'h1234_5678;
+  logic        pop_always = 1'b0;       // timed chunks: the queue never holds the lane back
 
   always @(negedge clk) begin
     pattern = pattern * 32'd1103515245 + 32'd12345;
-    if (core_cycle % 6000 < 1500) queue_pop = 1'b0;
-    else                          queue_pop = pattern[20:18] != 3'd0;
+    if (pop_always)                    queue_pop = 1'b1;
+    else if (core_cycle % 6000 < 1500) queue_pop = 1'b0;
+    else                               queue_pop = pattern[20:18] != 3'd0;
   end
 
   always @(posedge clk) begin
@@ -127,7 +130,9 @@ module tb_parse_lane;
           fail($sformatf("chunk seq %0h word %0d: got %s, want %s", want_seqs[popped], word_in_chunk,
                          word_text(queue_data), word_text(want_words[popped])));
       end
-      if (queue_data.kind == QW_SCALAR) scalar_words[queue_data.length[1:0]]++;
+      if (queue_data.kind inside {QW_SCALAR, QW_SCALAR_END}) scalar_words[queue_data.length[1:0]]++;
+      if (queue_data.kind inside {QW_SCALAR_END, QW_TEXT_END, QW_TEXT_2_END}) row_ends[1]++;
+      if (queue_data.kind == QW_ROW_END) row_ends[0]++;
       popped++;
       word_in_chunk++;
       if (queue_data.kind == QW_CHUNK_END) begin
@@ -143,6 +148,36 @@ module tb_parse_lane;
   int windows_done = 0;
   int tails_done = 0;
 
+  // Timed commands: the chunk time runs from the window_done of the command
+  // before, which the lane already held, so the command start is overlapped
+  // as in the device.
+  typedef struct {
+    int command;
+    int cycles;            // claimed: four bytes a cycle, one projected field a cycle
+    int fields;
+    int bytes;
+  } timing_t;
+
+  timing_t timing_due [$];
+  longint  window_done_cycle = 0;
+  int      timed_chunks = 0;
+
+  task automatic check_timing();
+    timing_t due;
+    longint  taken;
+    due   = timing_due.pop_front();
+    taken = core_cycle - window_done_cycle;
+    checks++;
+    timed_chunks++;
+    $display("INFO timed chunk %0d: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f cycles a field, %.3f bytes a cycle",
+             due.command, due.bytes, due.fields, taken, due.cycles, real'(taken) / due.fields,
+             real'(due.bytes) / taken);
+    if (taken > longint'(due.cycles))
+      fail($sformatf("timed chunk %0d took %0d cycles, claimed %0d (%.3f bytes a cycle, claimed %.3f)",
+                     due.command, taken, due.cycles, real'(due.bytes) / taken,
+                     real'(due.bytes) / due.cycles));
+  endtask
+
   always @(posedge clk) begin
     if (rst_n && window_done) begin
       progress_cycle = core_cycle;
@@ -151,6 +186,8 @@ module tb_parse_lane;
         fail($sformatf("window_done for window %0d without a command", window_done_index));
       else if (window_done_index != window_due.pop_front())
         fail($sformatf("command %0d: window_done names window %0d", windows_done, window_done_index));
+      if (timing_due.size() != 0 && timing_due[0].command == windows_done) check_timing();
+      window_done_cycle = core_cycle;
       windows_done++;
     end
     if (rst_n && tail_done) begin
@@ -273,6 +310,20 @@ module tb_parse_lane;
           end
           issue(packed_command, b);
         end
+        "P": begin
+          if ($sscanf(line, "%s %h", kind, a) != 2) begin
+            $display("FAIL unparsed script line: %s", line);
+            $finish;
+          end
+          pop_always = a[0];
+        end
+        "T": begin
+          if ($sscanf(line, "%s %h %h %h", kind, a, b, c) != 4) begin
+            $display("FAIL unparsed script line: %s", line);
+            $finish;
+          end
+          timing_due.push_back('{command: issued, cycles: a, fields: b, bytes: c});
+        end
         default: begin
           $display("FAIL unparsed script line: %s", line);
           $finish;
@@ -313,11 +364,13 @@ module tb_parse_lane;
     repeat (200) @(posedge clk);
 
     if (tail_due.size() != 0) fail($sformatf("%0d tail_done pulses missing", tail_due.size()));
+    if (timing_due.size() != 0) fail($sformatf("%0d timed chunks not measured", timing_due.size()));
     if (popped != want_words.size()) fail($sformatf("%0d queue words, want %0d", popped, want_words.size()));
     $display("INFO %0d chunks written, %0d commands, %0d tails read, %0d core cycles",
              chunks, issued, tails_done, core_cycle);
     $display("INFO scalar words: %0d single, %0d paired, %0d with another count",
              scalar_words[1], scalar_words[2], scalar_words[0] + scalar_words[3]);
+    $display("INFO row ends: %0d alone, %0d folded into a value word", row_ends[0], row_ends[1]);
     $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
     $finish;
   end

@@ -11,8 +11,11 @@ module tb_regbank;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
 
   always #10 clk = ~clk;
+  always #5.556 core_clk = ~core_clk;
 
   // ---------------------------------------------------------------- QSPI pins
   logic       sck = 1'b0;
@@ -49,14 +52,16 @@ module tb_regbank;
   logic        schema_write;
   logic [15:0] schema_address;
   logic [31:0] schema_wdata;
-  logic        schema_write_done = 1'b0, schema_write_refused = 1'b0;
+  logic        schema_write_done, schema_write_refused;
+  logic [31:0] schema_rdata;
   logic [3:0]  slot_enable_request;
   logic        slot_enable_write;
-  logic        slot_enable_refused = 1'b0;
-  logic [3:0]  slot_enable = '0;
-  logic [3:0]  slot_busy = '0;
+  logic        slot_enable_refused;
+  logic [3:0]  slot_enable, slot_busy;
   logic [7:0]  status = '0;
   logic        abort_event = 1'b0, lost_event = 1'b0, link_lost_event = 1'b0, bad_ack_event = 1'b0;
+  logic        eye_narrow = 1'b0;
+  logic [6:0]  eye_taps = '0;
   logic [31:0] last_abort = '0, last_lost = '0, link_state = '0;
   logic        snapshot_request;
   logic        snapshot_done = 1'b1;
@@ -80,6 +85,7 @@ module tb_regbank;
     .schema_wdata         (schema_wdata),
     .schema_write_done    (schema_write_done),
     .schema_write_refused (schema_write_refused),
+    .schema_rdata         (schema_rdata),
     .slot_enable_request  (slot_enable_request),
     .slot_enable_write    (slot_enable_write),
     .slot_enable_refused  (slot_enable_refused),
@@ -92,12 +98,64 @@ module tb_regbank;
     .last_lost            (last_lost),
     .link_lost_event      (link_lost_event),
     .bad_ack_event        (bad_ack_event),
+    .eye_narrow           (eye_narrow),
+    .eye_taps             (eye_taps),
     .link_state           (link_state),
     .snapshot_request     (snapshot_request),
     .snapshot_done        (snapshot_done),
     .counters             (counters),
     .irq                  (irq)
   );
+
+  // The real schema store answers, so a ctrl reset can fall between its
+  // write and its answer.
+  logic [3:0]   core_slot_busy = '0;
+  logic [3:0]   core_slot_enable;
+  logic         lane_write;
+  logic [1:0]   lane_slot;
+  logic [7:0]   lane_column;
+  lane_column_t lane_data;
+  slot_info_t   slot_info [SLOTS];
+
+  schema_store u_store (
+    .ctrl_clk             (clk),
+    .ctrl_rst_n           (rst_n),
+    .schema_write         (schema_write),
+    .schema_address       (schema_address),
+    .schema_wdata         (schema_wdata),
+    .schema_write_done    (schema_write_done),
+    .schema_write_refused (schema_write_refused),
+    .slot_enable_request  (slot_enable_request),
+    .slot_enable_write    (slot_enable_write),
+    .slot_enable_refused  (slot_enable_refused),
+    .slot_enable_ctrl     (slot_enable),
+    .slot_busy_ctrl       (slot_busy),
+    .schema_read          (reg_read),
+    .schema_read_address  (reg_address),
+    .schema_rdata         (schema_rdata),
+    .core_clk             (core_clk),
+    .core_por_n           (core_rst_n),
+    .core_rst_n           (core_rst_n),
+    .slot_busy            (core_slot_busy),
+    .slot_enable          (core_slot_enable),
+    .lane_write           (lane_write),
+    .lane_slot            (lane_slot),
+    .lane_column          (lane_column),
+    .lane_data            (lane_data),
+    .slot_info            (slot_info)
+  );
+
+  // what the store keeps, seen from outside
+  function automatic logic [31:0] kept_value(input logic [15:0] address);
+    logic [15:0] offset;
+    offset = address - 16'h0100;
+    if (offset[15:11] != '0) return '0;
+    if (offset[8:0] == '0)
+      return {15'd0, u_store.slot_header[offset[10:9]], 7'd0, u_store.slot_in_columns[offset[10:9]]};
+    if (offset[8])
+      return {24'd0, 8'(u_store.columns[{offset[10:9], offset[7:0]}])};
+    return '0;
+  endfunction
 
   // ---------------------------------------------------------------- reporting
   int checks = 0;
@@ -112,6 +170,7 @@ module tb_regbank;
   int rx_pulses = 0, tx_pulses = 0, core_pulses = 0, ctrl_pulses = 0;
   int schema_pulses = 0, slot_pulses = 0, snap_toggles = 0, write_pulses = 0;
   int complete_writes = 0;
+  bit answer_seen = 1'b0;
   logic last_snapshot = 1'b0;
   logic [15:0] schema_seen_address;
   logic [31:0] schema_seen_data;
@@ -129,6 +188,7 @@ module tb_regbank;
         schema_seen_address = schema_address;
         schema_seen_data    = schema_wdata;
       end
+      if (schema_write_done || schema_write_refused) answer_seen = 1'b1;
       if (snapshot_request !== last_snapshot) snap_toggles++;
       last_snapshot = snapshot_request;
 
@@ -137,33 +197,8 @@ module tb_regbank;
     end
   end
 
-  // ---------------------------------------------------------------- schema store and snapshot model
-  bit refuse_schema = 1'b0;
-  bit refuse_enable = 1'b0;
+  // ---------------------------------------------------------------- snapshot model
   logic [31:0] live [16];
-
-  always @(posedge clk) begin
-    if (schema_write) begin
-      repeat (4) @(posedge clk);
-      schema_write_done    <= !refuse_schema;
-      schema_write_refused <= refuse_schema;
-      @(posedge clk);
-      schema_write_done    <= 1'b0;
-      schema_write_refused <= 1'b0;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (slot_enable_write) begin
-      logic [3:0] request;
-      request = slot_enable_request;
-      repeat (4) @(posedge clk);
-      if (refuse_enable) slot_enable_refused <= 1'b1;
-      else               slot_enable <= request;
-      @(posedge clk);
-      slot_enable_refused <= 1'b0;
-    end
-  end
 
   logic snapshot_answer = 1'b0;
 
@@ -176,6 +211,18 @@ module tb_regbank;
       snapshot_done <= 1'b1;
     end
   end
+
+  // ---------------------------------------------------------------- ctrl reset timed from a schema write
+  bit arm_reset = 1'b0;
+  int reset_delay_ns;
+
+  always @(posedge clk)
+    if (arm_reset && rst_n && schema_write) begin
+      answer_seen = 1'b0;
+      #(reset_delay_ns * 1ns);
+      rst_n = 1'b0;
+      arm_reset = 1'b0;
+    end
 
   // ---------------------------------------------------------------- QSPI master
   task automatic clock_nibble(input logic [3:0] value, input bit drive);
@@ -244,17 +291,18 @@ module tb_regbank;
     end
     while ($fscanf(fd, "%h\n", value) == 1) values.push_back(value);
     $fclose(fd);
-    if (values.size() != 21) begin
-      $display("FAIL %s holds %0d values, want 21", path, values.size());
+    if (values.size() != 22) begin
+      $display("FAIL %s holds %0d values, want 22", path, values.size());
       $finish;
     end
-    status     = values[0][7:0];
-    last_abort = values[1];
-    last_lost  = values[2];
-    link_state = values[3];
-    slot_busy  = values[4][3:0];
+    status         = values[0][7:0];
+    last_abort     = values[1];
+    last_lost      = values[2];
+    link_state     = values[3];
+    core_slot_busy = values[4][3:0];
+    eye_taps       = values[5][6:0];
     for (int i = 0; i < 16; i++) begin
-      live[i] = values[5 + i];
+      live[i] = values[6 + i];
       counters[i] = '0;
     end
   endtask
@@ -280,17 +328,20 @@ module tb_regbank;
       "lost":      lost_event = 1'b1;
       "link_lost": link_lost_event = 1'b1;
       "bad_ack":   bad_ack_event = 1'b1;
+      "eye":       eye_narrow = 1'b1;
       default:     fail($sformatf("unknown event %s", name));
     endcase
     @(negedge clk);
-    {abort_event, lost_event, link_lost_event, bad_ack_event} = '0;
+    {abort_event, lost_event, link_lost_event, bad_ack_event, eye_narrow} = '0;
     repeat (4) @(negedge clk);
   endtask
+
+  int raced = 0;
 
   task automatic run_script(input string path);
     string line, kind, name;
     int address, value, count;
-    logic [31:0] data;
+    logic [31:0] data, kept;
     script = $fopen(path, "r");
     if (script == 0) begin
       $display("FAIL cannot open %s", path);
@@ -317,6 +368,30 @@ module tb_regbank;
         "D": begin
           void'($sscanf(line, "%s %h %d", kind, address, count));
           transfer_read(16'(address), count, data);
+        end
+        // CS_N falls during a ctrl reset and the first SCK edge comes in
+        // the first cycle after it.
+        "F": begin
+          void'($sscanf(line, "%s %h %h", kind, address, value));
+          @(negedge clk);
+          rst_n = 1'b0;
+          cs_n = 1'b0;
+          master_io = 4'h0;
+          master_oe = 1'b1;
+          repeat (10) @(negedge clk);
+          @(posedge clk);
+          #1ns rst_n = 1'b1;
+          #9ns sck = 1'b1;
+          #(HALF_BIT);
+          sck = 1'b0;
+          clock_nibble(4'h2, 1'b1);
+          for (int i = 0; i < 4; i++) clock_nibble(4'(address >> (12 - 4*i)), 1'b1);
+          for (int i = 0; i < 8; i++) clock_nibble(4'(value >> (28 - 4*i)), 1'b1);
+          master_oe = 1'b0;
+          #(HALF_BIT);
+          cs_n = 1'b1;
+          complete_writes++;
+          #(GAP);
         end
         "Z": begin
           void'($sscanf(line, "%s %h %h %d", kind, address, value, count));
@@ -345,13 +420,39 @@ module tb_regbank;
             fail($sformatf("schema write of %08h to %04h, want %08h to %04h", schema_seen_data,
                            schema_seen_address, value, address));
         end
-        "S": begin
-          void'($sscanf(line, "%s %s", kind, name));
-          refuse_schema = name == "refuse";
+        "K": begin
+          void'($sscanf(line, "%s %h %h", kind, address, value));
+          if (kept_value(16'(address)) !== value)
+            fail($sformatf("store keeps %08h at %04h, want %08h", kept_value(16'(address)), address, value));
         end
-        "L": begin
-          void'($sscanf(line, "%s %s", kind, name));
-          refuse_enable = name == "refuse";
+        "T": begin
+          void'($sscanf(line, "%s %d", kind, count));
+          #(count * 1us);
+        end
+        // A ctrl reset falls count ns after the schema write pulse. The
+        // read-back after it must equal what the store keeps.
+        "Y": begin
+          void'($sscanf(line, "%s %h %h %d", kind, address, value, count));
+          reset_delay_ns = count;
+          arm_reset = 1'b1;
+          transfer_write(16'(address), value, 14, 1'b0);
+          wait (!arm_reset);
+          repeat (10) @(negedge clk);
+          rst_n = 1'b1;
+          repeat (4) @(negedge clk);
+          transfer_read(16'(address), 18, data);
+          kept = kept_value(16'(address));
+          if (data !== kept)
+            fail($sformatf("read-back of %04h after a ctrl reset %0d ns into the write gave %08h, the store keeps %08h",
+                           address, count, data, kept));
+          if (kept === value && !answer_seen) raced++;
+        end
+        "H": begin
+          void'($sscanf(line, "%s %d", kind, count));
+          $display("INFO %0d swept writes were kept by the store with their answer cut by the reset", raced);
+          if (raced < count)
+            fail($sformatf("%0d writes kept by the store lost their answer to a ctrl reset, want at least %0d",
+                           raced, count));
         end
         default: begin
           $display("FAIL unparsed script line: %s", line);
@@ -371,6 +472,7 @@ module tb_regbank;
     load_levels({folder, "/levels.hex"});
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    core_rst_n = 1'b1;
     repeat (4) @(negedge clk);
     run_script({folder, "/script.txt"});
     $display("RESULT regbank checks=%0d errors=%0d", checks, errors);

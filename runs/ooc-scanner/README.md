@@ -18,8 +18,8 @@ and places it with
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json <unit>.json \
       --out-of-context --freq 167 --placer static --seed <n>
 
-for seeds 1 to 4 of both units, two runs at a time. The script fails when a
-tool fails, when a frequency or utilisation figure cannot be read from a
+for seeds 1 to 4 of both units, four runs at a time. `OOC_OUT` moves the
+results to another folder. The script fails when a tool fails, when a frequency or utilisation figure cannot be read from a
 log, or when a figure is below the target. The target can be given as the
 first argument.
 
@@ -47,16 +47,16 @@ are the nextpnr utilisation counts.
 | chunk_scanner | 2    | 213.31     | 167          | 333  | 214  | pass   |
 | chunk_scanner | 3    | 206.14     | 167          | 333  | 214  | pass   |
 | chunk_scanner | 4    | 226.50     | 167          | 333  | 214  | pass   |
-| link_rx       | 1    | 162.84     | 167          | 4288 | 3176 | fail   |
-| link_rx       | 2    | 156.01     | 167          | 4288 | 3176 | fail   |
-| link_rx       | 3    | 156.47     | 167          | 4288 | 3176 | fail   |
-| link_rx       | 4    | 161.76     | 167          | 4288 | 3176 | fail   |
+| link_rx       | 1    | 182.08     | 167          | 4219 | 3239 | pass   |
+| link_rx       | 2    | 174.98     | 167          | 4219 | 3239 | pass   |
+| link_rx       | 3    | 176.27     | 167          | 4219 | 3239 | pass   |
+| link_rx       | 4    | 177.62     | 167          | 4219 | 3239 | pass   |
 
-The receiver now closes above its 125 MHz clock on every seed with at
-least 24% margin, but misses the 167 MHz target on all four:
+These are the receiver of step 15 below (section 4.4), with the frame
+index and the eye minimum.
 
-    ERROR: Max frequency for clock 'clk': 162.84 MHz (FAIL at 167.00 MHz)
-    ERROR: Max frequency for clock 'clk': 156.01 MHz (FAIL at 167.00 MHz)
+    Info: Max frequency for clock 'clk': 174.98 MHz (PASS at 167.00 MHz)
+    PASS
 
 ## 4. Receiver closure
 
@@ -128,24 +128,87 @@ differently and the placer starts from there. A seed that passes once is
 therefore no evidence of closure. The receiver sits at about 6.1 to 6.4 ns
 on every seed, 0.15 to 0.42 ns above the period.
 
+### 4.3 Sequencer transitions and the stop decision
+
+The full routes of commit b88d88d on grade 8 (`runs/pnr-grade8-b88d88d`)
+missed rx_clk in link_rx in two places, both routing-bound fan-out. On one seed the stop and link-loss decision of the
+chunk stage (`take_stop`, `take_link`) fed the event logic and the window
+write enable in the same cycle. On another, `step` and the state bits of
+the training sequencer decoded straight into the enables of all 16 pairs.
+An endpoint report of the committed receiver (seed 1, 5.6 ns) showed the
+same two families at the top:
+
+    5146 endpoints, 16 above 5.600 ns, worst 6.14 ns
+      6.14    1  step_TRELLIS_FF_Q_CE_TRELLIS_FF_@ ->  DI via
+      5.97    1  take_stop_TRELLIS_FF_CE_Q_TRELLI@ ->  DI via
+      5.79    9  take_stop_TRELLIS_FF_CE@ ->  CE via
+
+Step 14 made three changes. The sequencer is one-hot by hand, and a
+transition clears the old state bit and sets the new one through a
+registered `go` vector, so every transition spends one cycle with no
+state bit set and no state action running. The word check of the last
+training phase also runs in that cycle, so no training word goes
+unchecked. The pair controls (eye ring clear, shift and pick, scan start,
+measure and end, phase watch) are registered and decoded a cycle ahead
+from the state bits and the tick counter, so no state decode sits in
+front of the 368 eye ring flip-flops. The stop and link-loss decisions
+are registered from the frame stage, and the stop no longer gates the
+window write enable, because the word written in the stop cycle lands in
+the window and tail entry of the chunk being aborted.
+
+| Step | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------|--------|--------|--------|--------|--------|
+| 13   | receiver before this step | 162.84 | 156.01 | 156.47 | 161.76 |
+| 14   | transit cycle per transition, registered pair controls, registered stop and link loss | 176.80 | 178.67 | 170.88 | 167.53 |
+
+A rerun of step 13 on seed 1 gave 162.87 MHz. Its seed 4 was still routing
+after 26 minutes and was stopped. The critical path of every seed after
+step 14 is still six LUTs deep (1.50 to 1.71 ns logic, 3.89 to 4.26 ns
+routing) and seed 4 passes by 0.02 ns, so a small change to the RTL can
+move it below the target again. Seven transitions of a pass now take a
+cycle each, and a training pass is 13,268 cycles instead of 13,261 (the
+specification, section Relock). The device smoke list passed on this
+receiver (21 passed, 0 failed).
+
+Copies of a pair control for each group of pairs were not kept,
+because yosys `opt_merge` folds registers with the same inputs into one
+flip-flop, with or without a `keep` attribute on the signal. Each
+control is therefore one flip-flop driving all pairs.
+
+### 4.4 Frame index and eye minimum
+
+Step 15 replaced the word count of the inbound header by the frame index
+and made training refuse an eye below 14 taps. The frame stage derives a
+frame's payload count from the length and the index. Three times the index
+is formed in the word class stage, so the frame stage has one 9-bit
+subtraction of the top seven length bits and a compare, and no multiply.
+The chunk stage compares the index with the next index of the open chunk
+instead of adding word counts, which removed the remaining-word adders.
+The narrowest eye is kept as a running minimum during the pick.
+
+| Step | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|------|--------|--------|--------|--------|--------|
+| 15   | frame index, eye minimum and eye outputs | 182.08 | 174.98 | 176.27 | 177.62 |
+
+The receiver shrank to 4,219 COMB cells and 3,239 flip-flops. The
+critical paths now carry 2.14 to 2.57 ns of logic and 2.92 to 3.57 ns of
+routing.
+
 ## 5. Open items
 
 The following remain open after these runs.
 
-* link_rx misses 167 MHz on all four seeds, by 4.2 to 11.0 MHz. The next
-  step is to register the sequencer's next state itself, so that a transition takes effect a
-  cycle after its condition. Every state's own actions then need the same
-  delay, and a training pass grows by one cycle per transition, which
-  changes the pass length stated in the specification. On seed 3 the
-  chunk decision (stopping and word kind into the capture stage) is again
-  the worst path, at 6.39 ns, so it needs a further stage too.
-* The receiver grew from 3,628 to 4,288 COMB cells and from 2,818 to 3,176
-  flip-flops, about 18% and 13%. It already exceeded the 2,500 LUTs of the
+* The lowest seed of link_rx meets 167 MHz by 0.3 ns. Step 14 passed seed
+  4 by 0.02 ns, so the margin moves by that much with small RTL changes.
+* The receiver grew from 3,628 to 4,219 COMB cells and from 2,818 to 3,239
+  flip-flops, about 16% and 15%. It already exceeded the 2,500 LUTs of the
   requirements' estimate, and the growth is above the tenth allowed to an
   existing unit on grade 7.
 * The runs are out of context, so paths from and to the ports are not timed,
-  and hold figures were not examined. The full-device route was not
-  repeated with this RTL.
+  and hold figures were not examined. A full route on grade 8 of this
+  receiver on top of commit ff50bca, not yet committed, met rx_clk at
+  151.77 MHz on seed 1 and 148.48 MHz on seed 4 (seed 4 missed core_clk
+  at 86.11 MHz outside the receiver). It needs a record from a commit.
 * `run.sh` was seen to fail on an impossible target (400 MHz), on a
   synthesis error, and with a stand-in `nextpnr-ecp5` that writes no log
   ("figure missing" for every run), each with exit status 1.

@@ -10,9 +10,11 @@ wrapper `tx_ooc.sv` connects the two units as the top level does.
 
 ## 2. Commands
 
-`runs/ooc-tx/run.sh [seeds]` reproduces the runs into `build/ooc-tx/`. It
-reads the ECP5 cell blackboxes and the RTL with `read_slang`, runs
-`synth_ecp5 -nowidelut`, and places every seed (1 to 4 unless given) with
+`runs/ooc-tx/run.sh [seeds]` reproduces the runs into `build/ooc-tx/`, or
+into the folder named by `TX_OOC_OUT`. It reads the ECP5 cell blackboxes,
+the simulation cell library as a library file (for `DP16KD`) and the RTL
+with `read_slang`, runs `synth_ecp5 -nowidelut`, and places every seed (1
+to 4 unless given) with
 
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json tx_ooc.json \
       --out-of-context --pre-pack clocks.py --placer static --seed <n>
@@ -24,69 +26,70 @@ its target, or when nextpnr returns an error.
 
 ## 3. Results
 
-The table gives the figures of the committed RTL. COMB, FF and RAM are the
-nextpnr utilisation counts.
+The table gives tx_clk in MHz for each seed, before and after the change
+recorded here. "Before" is the FIFO with inferred banks. The intermediate
+row is the same FIFO change with the transmitter counters moved to their
+own reset, before the resend toggle edge was registered.
 
-| Seed | tx_clk (MHz) | core_clk (MHz) | COMB | FF  | RAM | Result |
-|------|--------------|----------------|------|-----|-----|--------|
-| 1    | 164.26       | 144.22         | 1863 | 987 | 8   | fail   |
-| 2    | 160.13       | 145.94         | 1863 | 987 | 8   | fail   |
-| 3    | 164.83       | 138.45         | 1863 | 987 | 8   | fail   |
-| 4    | 160.88       | 136.13         | 1863 | 987 | 8   | fail   |
+| RTL                                 | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+|-------------------------------------|--------|--------|--------|--------|--------|
+| before, inferred banks              | 164.26 | 160.13 | 164.83 | 160.88 | fail   |
+| banks with output register          | 182.58 | 177.34 | 174.67 | 169.41 | pass   |
+| same, counters on their own reset   | 172.38 | 161.08 | 177.87 | 141.78 | fail   |
+| same, resend toggle edge registered | 184.30 | 183.82 | 183.45 | 167.93 | pass   |
 
-core_clk passes on every seed. tx_clk misses 167 MHz on all four, and the
-script exits with status 1:
+The last row is the RTL as it stands. core_clk reaches 126.98 to 140.31 MHz
+against its 100 MHz target. The design uses 1,885 TRELLIS_COMB, 894
+TRELLIS_FF (987 before) and 8 DP16KD on every seed.
 
-    FAIL: seed 1: tx_clk reaches 164.26 MHz, target 167 MHz
-    FAIL: seed 1: nextpnr exit code 1
+    seed  grade  tx_mhz     target   core_mhz     target     comb   ff     rams
+    1     7      184.30     167      126.98       100        1885   894    8
+    2     7      183.82     167      138.35       100        1885   894    8
+    3     7      183.45     167      140.31       100        1885   894    8
+    4     7      167.93     167      132.35       100        1885   894    8
+    PASS: every seed met both targets
 
-## 4. Failing paths
+## 4. Cause and fix
 
-On seeds 1, 3 and 4 the worst path starts at a FIFO block RAM read port
-and ends at the plain register that already sits directly after it, with
-no logic in between:
+Before the change, the worst path on seeds 1, 3 and 4 started at a FIFO
+block RAM read port and ended at the plain register directly after it.
 
     clk-to-q  5.05  5.05 Source u_fifo.odd_bank.0.1.DOB9
     routing   1.04  6.09 Net u_fifo.odd_q[27] (64,46) -> (64,43)
-    5.05 ns logic, 1.04 ns routing
 
-The unregistered block RAM output leaves 0.94 ns of the 5.99 ns period for
-one route, which no placement gave. A further register stage cannot help,
-because the first flop after the RAM is the endpoint. Yosys maps inferred
-memories with `REGMODE` fixed at `NOREG`, so only an instantiated block RAM
-can use its output register.
+Yosys maps inferred memories with `REGMODE` fixed at `NOREG`, so the FIFO
+banks are now eight instantiated `DP16KD` blocks (1024 x 18, port A written
+in core_clk, port B read in tx_clk) with `REGMODE_B` set to `OUTREG`. The
+output register takes the place of the plain register, so the read latency
+stays at two cycles and the rest of the fetch pipeline is unchanged.
+`DP16KD` is declared only in the yosys simulation cell library, which the
+full-chip synthesis and this script now read as a library file. The static
+placer converged on every seed. The RAM no longer appears in any worst
+path.
 
-On seed 2 the worst path is the gray to binary decode of the odd commit
-count (`u_odd.q` into `odd_seen`), seven LUTs in series, 6.25 ns with
-4.33 ns of routing. It needs its own fix whatever is done to the RAM.
+On seed 2 the worst path was the gray to binary decode of the odd commit
+count, seven LUTs in series. The decode is now done a byte at a time over
+two cycles, which delays the committed pointer seen by the read side by one
+cycle.
 
-## 5. Trial with the block RAM output register
+Moving the counters to their own reset added two registers on
+`rewind_request` and shifted the placement, and the framer path from the
+resend toggle edge through `rewind_request` into the stage register
+enables (seven LUTs) then missed on seeds 2 and 4 (7.05 ns on seed 4). The
+toggle edge is now registered, with the same cycle timing as before, which
+takes one LUT out of that path.
 
-The FIFO banks were rebuilt as eight `PDPW16KD` blocks (512 x 36, two per
-half of each bank's address range and word) with `REGMODE` set to
-`OUTREG`, replacing the plain register so that the read latency stayed at
-two cycles. `PDPW16KD` was used because the cell blackbox file that the
-full-chip synthesis reads declares it and not `DP16KD`. The unit
-testbench passed with the behavioural bank and with a scratch model of the
-primitive, and failed with 3,607 errors when the scratch model was given
-one cycle less latency.
+## 5. Earlier trial with PDPW16KD
 
-| Seed 1, placer | tx_clk (MHz) | Worst tx_clk path                         |
-|----------------|--------------|-------------------------------------------|
-| static         | none         | placement did not converge                |
-| heap           | 176.71       | gray decode of the odd count, 5.66 ns     |
-
-With the static placer the RAM overlap stayed at 50% for more than three
-minutes of iterations, and the run was stopped. A one-block test design
-behaved the same way. Because the full-chip flow uses the static placer,
-the trial was not kept and the committed FIFO is unchanged.
+The banks were once rebuilt as `PDPW16KD` blocks with `REGMODE` set to
+`OUTREG`. With the static placer the RAM overlap stayed at 50% for more
+than three minutes of iterations and the run was stopped, so that trial was
+not kept. The true dual-port `DP16KD` used now does not show this.
 
 ## 6. Open items
 
-* tx_clk misses 167 MHz on all four seeds, by 2.2 to 6.9 MHz.
-* A block RAM with its output register needs a cell that the static placer
-  handles. A `DP16KD` instance would need its declaration in the synthesis
-  read and a simulation model in every testbench file list.
-* The gray decode of the commit counts must be split over two stages.
+* Seed 4 meets tx_clk by 0.93 MHz. Its worst path is the framer path from
+  the registered toggle edge through `rewind_request` into the stage
+  register enables, 5.96 ns with 4.25 ns of routing.
 * Hold, the paths to and from the ports and the full-chip route were not
   examined.

@@ -45,8 +45,10 @@ elaborated by Yosys. It contains:
 
 - a 25 MHz oscillator and a bridge clock, each with its own ppm offset, the
   bridge clock drifting slowly;
-- the bridge transmitter, which trains, frames chunks with CRC-32, obeys L,
-  resends from E, and skews every pair by up to 600 ps;
+- the bridge transmitter, which trains, frames chunks with their frame index
+  and CRC-32, obeys L, resends from E, and skews every pair by up to 600 ps.
+  It can also narrow the eye of one pair or of all pairs, and cut a chunk
+  without training;
 - the bridge receiver, which aligns on the device's training, checks CRC
   and offsets, acknowledges with R and toggles resend on an error;
 - a QSPI master at 6.25 MHz that loads the schemas and reads registers;
@@ -73,7 +75,14 @@ scenario on a ``smoke_`` case.
    ``smoke_link_loss``       forwarded clock dropped for 5 us, relock under 1 ms
    ``smoke_tx_corrupt``      return frame corrupted, resend from R
    ``smoke_ack_stall``       acknowledgements withheld for 60 us
-   ``smoke_reset_rx``        rx reset in mid-traffic, access in the first cycle after it
+   ``smoke_cut_frame_edge``  chunk cut before its frame 10 and sent again from its first frame,
+                             one ``FRAME`` abort
+   ``smoke_cut_in_frame``    chunk cut after 30 payload words of its frame 2 and sent again,
+                             one ``FRAME`` abort
+   ``smoke_eye_first``       8-tap eye on pair 5 refused with ``EYE_NARROW``, retrain on an open
+                             eye
+   ``smoke_eye_minimum``     14-tap eye on every pair accepted
+   ``smoke_reset_rx``        rx reset in mid-traffic, cut chunk resent after retraining
    ``smoke_reset_tx``        tx reset in mid-traffic, no output lost
    ``smoke_reset_core``      core reset in mid-traffic, files in flight lost and resent
    ``smoke_reset_ctrl``      ctrl reset in mid-traffic, schemas kept, QSPI access after it
@@ -85,7 +94,10 @@ scenario on a ``smoke_`` case.
    ``pll_a_unlock``          PLL A lock held low for 4 us in mid-traffic, ctrl reset seen,
                              QSPI answers, slot enables kept, transmitter retrains, no output
                              lost
-   ``smoke_neg_*``           the checker fails on a wrong word, a time-out and missing files
+   ``smoke_first_*``         a transfer in the first cycle after each domain reset (3.3)
+   ``smoke_schema_*``        schema read-back after a reset in a schema write answer (3.5)
+   ``smoke_neg_*``           the checker fails on a wrong word, a time-out and missing files,
+                             and each reset assertion group fires on its planted fault (3.4)
    ========================  =================================================================
 
 In ``disabled_slot`` the bridge holds the first chunk of a file until the
@@ -96,6 +108,26 @@ enabled again must carry ``SLOT_OFF``, E must stay at the chunk in the link
 words and in ``LINK_STATE``, and the chunk must be accepted after the
 enable. In ``slot_change_mid_file`` every frame header of the chosen chunk
 carries the slot with bit 0 inverted on its first transmission only.
+
+In the cut scenarios the bridge stops sending a chunk at a frame boundary
+or inside a frame and sends the chunk again from its first frame at once,
+with no training, idle word or CRC error between. The device must abort the
+cut copy exactly once, with ``FRAME``, and accept the copy that follows, so
+``LAST_ABORT`` must read the chunk's sequence, ``FRAME`` and a count of 1,
+the aborted chunk counter must read 1, and neither side may retrain or
+rewind.
+
+The bridge narrows the eye of a pair (``+eye_taps=n``) by driving a random
+level for the first part of every bit, so that only the last ``25n`` ps carry
+the bit. The random level starts 12 ps off the phase of the DELAYF tap grid,
+so training measures exactly ``n`` taps whatever the skew. In
+``smoke_eye_first`` the eye of pair 5 stays at 8 taps until ``ERROR`` shows
+``EYE_NARROW``. ``RX_EYE`` must then read 8, the bridge opens the eye, and
+the testbench clears the bit. At the end of the run ``EYE_NARROW`` must be
+clear again and ``RX_EYE`` must read at least 14. In ``smoke_eye_minimum``
+every pair has a 14-tap eye, which must train without ``EYE_NARROW`` and read
+14 in ``RX_EYE``. The stand-in device does not model the eye and fails both
+runs.
 
 ``pll_a_unlock`` forces the lock output of PLL A inside ``crg`` low from the
 testbench. Verilator applies the force from a module bound into ``crg``,
@@ -108,6 +140,208 @@ Outside CI, every other case runs with the same checks, and the scenarios
 ``expansion_link_loss``, ``expansion_stall`` and ``expansion_core_reset``
 run the twelve-fold expansion case under a link loss, a stall and a core
 reset.
+
+3.3 Transfers after a reset
+---------------------------
+
+Each domain reset is commanded alone in mid-traffic through ``CONTROL`` by
+the ``smoke_reset_*`` scenarios. The ``smoke_first_*`` scenarios
+(``+first_access``) repeat the rx, tx, core and ctrl resets with a transfer
+at the domain's ports in the first cycle after the reset ends. The module
+``tb_first_access`` is bound into ``csv_top``. It watches the internal
+resets and times the transfer from them, and the run must end bit-exact
+against the model. The transfers and their required outcomes are listed
+below.
+
+.. table:: First-cycle transfers
+
+   ====================  ==============================================  ================================================
+   Scenario              Transfer                                        Required outcome
+   ====================  ==============================================  ================================================
+   ``smoke_first_rx``    header of chunk E on the pads in the first      no descriptor, grant or window word before the
+                         rx_clk cycle after ``rx_rst_n`` rises           receiver is aligned
+   ``smoke_first_rx``    header of chunk E at the deframer in the        ``DESC_START`` and ``DESC_COMMIT`` for chunk E
+                         first cycle after training completes
+   ``smoke_first_tx``    committed, unacknowledged words in the          no FIFO read in the first tx_clk cycle, every
+                         transmit FIFO when ``tx_rst_n`` rises           waiting word sent and acknowledged
+   ``smoke_first_core``  ``DESC_COMMIT`` waiting in the descriptor       no pop during the stop or the reset, chunk sent
+                         FIFO when the core reset is asserted            again and committed once
+   ``smoke_first_ctrl``  QSPI write of ``IRQ_ENABLE`` whose first SCK    the register reads back as written
+                         edge falls in the first ctrl_clk cycle after
+                         ``ctrl_rst_n`` rises
+   ====================  ==============================================  ================================================
+
+The receiver retrains after every rx reset, so a header at the release
+cannot be decoded and must be ignored. For the second header the testbench
+plants chunk E's frames in the bridge's word slots, so that the header
+reaches the deframer in the first cycle in which ``valid_a`` is high. The
+slot is computed from ``verify_count`` and from the lag between a bridge
+slot and the deframer, measured on the traffic before the reset and checked
+against the training word that verification expects. A bridge that
+follows the interface document would wait for ``TRAIN_LOCKED`` first.
+
+A core reset forces an rx reset, which clears both halves of the
+descriptor FIFO, so no descriptor can still be waiting when the core reset
+ends. The descriptor is therefore made to wait through the reset instead.
+The testbench holds the packer's stop answer low until a ``DESC_COMMIT``
+written during the stop is visible at the FIFO's read side, as a packer
+finishing a long record would. In the first core cycle after the reset the
+read half is still held by the rx reset.
+
+The ctrl write lowers CS_N 80 ns before its first SCK edge, inside the
+reset. It fails today: the write is lost and ``IRQ_ENABLE`` reads 0. The
+same write with its first SCK edge one cycle later is taken. ``qspi_slave``
+sees the start of the transfer and the first SCK edge in the same cycle and
+drops the edge.
+
+3.4 Reset assertions
+--------------------
+
+Every Verilator run of the device checks the assertions of
+``tb/assert_cdc.sv`` and ``tb/assert_ports.sv``, which ``tb/run.py``
+compiles with ``--assert``. Each is bound into a module and fires when a
+transfer completes, or a write strobe is given, while the logic that
+receives it is in reset. Values are sampled before each clock edge. A
+firing assertion ends the run with ``TB FAIL reset assertion <group>``. The
+loopback, Icarus and gate-level builds do not include them. The bound
+points are listed below.
+
+.. table:: Reset assertions
+
+   ================  =================  ==================================  ==========================================
+   Group             Bound into         Transfer                            Fires while in reset
+   ================  =================  ==================================  ==========================================
+   ``cdc_fifo``      ``cdc_fifo``       write (descriptors, grants)         either half of the FIFO
+   ``cdc_fifo``      ``cdc_fifo``       read (descriptors, grants)          either half of the FIFO
+   ``rx``            ``csv_top``        descriptor write by ``link_rx``     ``rx_rst_n`` or ``core_rst_n``
+   ``rx``            ``csv_top``        window and tail write               ``rx_rst_n`` or ``core_rst_n``
+   ``rx``            ``csv_top``        grant taken by ``link_rx``          ``rx_rst_n``
+   ``lane_cmd``      ``lane_fetch``     lane command                        the lane
+   ``queue``         ``lane_queue``     result queue pop                    the lane queue
+   ``queue``         ``packer``         result queue pop                    the packer
+   ``order``         ``packer``         order entry from the resolver       the packer
+   ``tx_fifo``       ``tx_fifo``        row stream write                    ``wr_freeze`` (core reset) or power-up
+   ``tx_fifo``       ``tx_fifo``        read                                read half, its synchronized copy or
+                                                                            power-up
+   ``tx_fifo``       ``link_tx``        read                                the transmitter
+   ``regbank``       ``regbank``        QSPI register write or read         the register bank
+   ``schema``        ``schema_store``   schema write or slot enable         ctrl side of the schema store
+   ``schema``        ``schema_store``   request taken by the core side      ``core_por_n``
+   ``schema``        ``schema_store``   lane schema copy write              ``core_por_n``
+   ================  =================  ==================================  ==========================================
+
+Each group is seen to fire once on a fault planted by ``tb/assert_plant.sv``
+with ``+plant=<group>``, in the ``smoke_neg_assert_*`` runs of the CI list.
+The plant holds the receiver's reset while its sender goes on, and where
+the receiver gates its ready or valid by that reset, it also forces that
+signal, as a receiver without the gate would. Data path faults last 3 us
+from 1 us after the first chunk, register faults start 30 us after
+power-up, inside the schema load.
+
+.. table:: Planted reset faults
+
+   ==============  ================================================================
+   Plant           Fault
+   ==============  ================================================================
+   ``cdc_fifo``    read reset of the descriptor FIFO held low
+   ``rx``          core reset asserted with the forced rx reset cut off
+   ``lane_cmd``    lane 0's fetch held in reset with ``cmd_ready`` forced high
+   ``queue``       lane 0's queue held in reset with ``queue_valid`` forced high
+   ``order``       packer held in reset with ``order_ready`` forced high
+   ``tx_write``    ``wr_freeze`` forced high while the packer writes
+   ``tx_read``     transmitter held in reset with ``fifo_read`` forced high
+   ``regbank``     register bank held in reset during the schema load
+   ``schema``      ctrl side of the schema store held in reset during the schema load
+   ==============  ================================================================
+
+3.5 Schema read-back after a reset
+----------------------------------
+
+``smoke_schema_ctrl_reset`` and ``smoke_schema_pll_a`` disable the slot of
+a projected decimal column after the schema load, write the column with
+its scale changed by one and then with its value from the case. The bound
+module ``tb_schema_answer`` starts a ctrl reset or a PLL A unlock one core
+cycle after the core side has written the kept schema, and the run fails
+unless the reset reaches the register bank before the answer. No QSPI
+command can follow a write that soon, so the ctrl reset is given as the
+one-cycle command pulse that a ``CONTROL`` write makes at ``crg``. The
+testbench then reads back every schema register of the case and sends the
+traffic. The rows prove which schema is in use, and every register must
+read back as that schema. Both runs fail today: the column reads back with
+the changed scale while the rows show the case's value.
+
+3.6 Gate-level netlist
+----------------------
+
+The smoke test also runs on the synthesized netlist. ``make gate-smoke``
+synthesizes the grade 8 design with the device flow, writes the netlist
+back as Verilog (``write_verilog -noattr``) and builds the device testbench
+around it under Verilator. ``smoke_basic`` must pass with every record
+bit-exact, and ``smoke_neg_mismatch`` must fail with a mismatch, which shows
+that the checker compares what the netlist returns. The netlist is a build
+product and is not kept in the repository.
+
+The cells of the netlist take the models below. The yosys files are read
+where they are installed.
+
+.. table:: Models of the netlist run
+
+   ============================================  =============================================
+   Cells                                         Model
+   ============================================  =============================================
+   LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4      yosys ``ecp5/common_sim.vh`` and
+                                                 ``ecp5/ccu2c_sim.vh``
+   ``$_TBUF_`` (QSPI data pins)                  yosys ``simcells.v``
+   DP16KD, MULT18X18D, EHXPLLL, DELAYF,          ``sim/prim``, the models of the RTL runs
+   IDDRX2F, ODDRX2F, ECLKSYNCB, CLKDIVF,
+   ECLKBRIDGECS
+   ============================================  =============================================
+
+The yosys ``ecp5/cells_sim.v`` is not read as a whole, because it declares
+DP16KD as an empty blackbox. The block RAM model holds 1,024 rows of 18
+bits and covers the widths of 1 to 36 bits, the byte enables, the three
+write modes, the chip selects, the output register and both reset modes.
+It stops the simulation if the two ports differ in width. A model given to
+``tb/run.py`` with ``--cells`` replaces the ``sim/prim`` model of the same
+name. Before the device run, ``make gate-smoke`` runs the model under
+Icarus against yosys's own mapping of four inferred memories
+(``sim/gate/bram_cases.sv``: 4, 9, 18 and 36 bits, byte enables, read
+before write, two clocks), with random traffic on 64 addresses each, and
+fails on any difference. Where both ports of a block have one width, the
+placement of a word inside a row is not visible, so that layout is not
+checked.
+
+Specify blocks are ignored, so the run checks logic, not timing. Every
+flip-flop starts at its set or reset value, as the device does after
+configuration. The reset assertions of section 3.4 are not bound into the
+netlist.
+
+The flat netlist verilates into about 200 C++ files of up to 2 MB. Built
+at -Os with two jobs, as the RTL is, it did not compile in 32 minutes, so
+``tb/run.py`` builds the netlist at -O1 (-O0 for the start-up code) with
+four jobs. The table gives the run of commit ff50bca on a shared machine,
+where the synthesis was already up to date and ``make gate-smoke`` took
+16 min 5 s.
+
+.. table:: Gate-level smoke test, commit ff50bca
+
+   ===================================  ===========  ==============================================
+   Step                                 Wall time    Result
+   ===================================  ===========  ==============================================
+   synthesis (``make synth GRADE=8``)   6 min 37 s   43,621 LUTs, 26,939 flip-flops, 127 DP16KD,
+                                                     32 MULT18X18D
+   block RAM model check (Icarus)       about 20 s   76,025 reads compared, no difference
+   Verilator build of the netlist       13 min 19 s  6.6 min to verilate, 6.2 min of C++ on four
+                                                     jobs
+   ``smoke_basic``                      141 s        passed, 579 words and 52 rows bit-exact
+   ``smoke_neg_mismatch``               99 s         failed as expected, mismatch at record 5
+   ===================================  ===========  ==============================================
+
+The two runs go side by side. In a copy of the same netlist with the INIT
+of one packer LUT inverted (``u_packer.bank_write_data_LUT4_Z``),
+``smoke_basic`` failed with a mismatch at record 0. The output register and
+the resets of the block RAM model are not reached by the model check, and
+the netlist of this commit uses neither.
 
 4. Unit benches
 ===============
@@ -127,7 +361,85 @@ The unit benches in ``tests/unit`` run under Verilator.
    ``regbank``         QSPI transfers at 6.25 MHz, every register, a cut transfer
    ==================  ===============================================================
 
-5. Checks of the checks
+5. Rate bench
+=============
+
+5.1 Environment
+---------------
+
+The rate bench (``tb/rate/tb_rate.sv``) runs ``csv_top`` under Verilator
+with ``link_rx_phy`` and ``link_tx_phy`` replaced by word-level models with
+the same ports (``tb/rate/rate_phy.sv``), so the link carries one 64-bit
+word every 8 ns and the rest of the design is built unchanged. The core
+clock comes from the PLL model at 90 MHz, or at 75 MHz in the build with
+``RATE_CORE_75MHZ=1``, and the bench measures it. The bench's bridge loads
+the schemas over QSPI, sends each chunk as soon as its sequence is below L,
+returns R in every inbound word, and compares every returned word with the
+model's ``expected.memh``.
+
+5.2 Cases
+---------
+
+``tb/rate/gen_rate.py`` writes the cases below from fixed seeds. Every file
+is many times the input that the eight chunk windows, the four result
+queues and the transmit FIFO can hold between them (about 200 KiB), so the
+figures are those of the steady state. Output/input counts every word of
+the return stream, markers included.
+
+.. table:: Rate cases
+
+   =================  ======  =====================================================  ============
+   Case               Size    Rows                                                   Output/input
+   =================  ======  =====================================================  ============
+   ``equal``          16 MiB  20 decimals, 4 dates and 8 texts projected, 5 texts    1.000
+                              not, 328 bytes
+   ``scalar1``        16 MiB  1 decimal projected, 1 text not                        0.80
+   ``scalar1_close``  16 MiB  1 date projected, 1 text not                           0.98
+   ``scalar2``        16 MiB  a decimal and a date projected, 1 text not             0.80
+   ``scalar2_close``  16 MiB  a date and a decimal projected, 1 text not             0.98
+   ``scalar3``        16 MiB  a date and 2 decimals projected, 1 text not            0.80
+   ``scalar3_close``  16 MiB  2 decimals and a date projected, 1 text not            0.98
+   ``short_text``     16 MiB  1 projected text of 0 to 6 bytes in one file, 2 in     0.89
+                              the next
+   ``wide256``        16 MiB  256 input columns of 0 to 4 bytes, 5 projected         0.078
+   ``alternating``    16 MiB  4 files whose chunks alternate between 11 short        0.67
+                              scalar columns (output 1.33 times the input) and the
+                              same columns with 1.2 to 1.8 KiB of unprojected text
+                              (0.06)
+   ``expansion``      2 MiB   16-byte rows, 1 text and 20 ``MISSING`` columns        12.0
+   =================  ======  =====================================================  ============
+
+The scalar columns of every case hold empty fields, syntax errors, rounding
+ties and impossible dates among their values, so nulls are part of the
+stream. In ``alternating`` the result queue of a lane on a heavy chunk fills
+and the lane waits for the packer, while the lanes on light chunks run
+ahead, so the lanes finish out of step.
+
+5.3 Figures and pass rules
+--------------------------
+
+The bench measures the committed input, that is the bytes of every chunk
+that E has passed. It gives the rate over the whole file, from the first
+chunk sent to the last commit, and over its middle half, from E reaching a
+quarter of the chunks to E reaching three quarters. It also gives the rate
+of returned words over the same spans and the time in which the bridge held
+a chunk back only because its sequence was not below L.
+
+A case with an output/input of 1 or less passes when the committed input
+reaches 900 MB/s over the whole file and over its middle half. The
+expansion case passes when the returned words reach 900 MB/s, against the
+960 MB/s payload limit of the link, over the whole stream and over the
+middle half, and L holds the bridge back for at least half of the span.
+Every run must return exactly the expected words, measure its core clock
+within 1% of the nominal, and print nothing that ``tb/rate/run.py`` does
+not recognize. A time-out, a missing figure or an unrecognized line fails
+the run.
+
+``make rate`` runs every case at both core clocks, six simulators at a
+time, and prints one line per run with both input rates, the output/input,
+the output rate, the share of the span held by L and the result.
+
+6. Checks of the checks
 =======================
 
 Every check was seen to fail on a bad input once. CI also plants faults in

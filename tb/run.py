@@ -15,12 +15,22 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "tb"
+BUILD = Path(os.environ.get("TB_BUILD", ROOT / "build" / "tb"))
 TB = ROOT / "tb"
 
 TB_SOURCES = ["tb_pkg.sv", "tb_link.sv", "tb_bridge.sv", "tb_top.sv"]
+ASSERT_SOURCES = sorted(TB.glob("assert_*.sv"))
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-j", "2"]
+
+# The flat netlist verilates into about 200 C++ files of up to 2 MB. Built at
+# -Os with two jobs they did not compile in 32 minutes, so the netlist is
+# built at -O1 (-O0 for the start-up code) with four jobs. The job counts
+# are given apart because the -j of VERILATOR_FLAGS would win over a second
+# -j.
+GATE_FLAGS = ["--build-jobs", "4", "--verilate-jobs", "4", "--output-split-cfuncs", "2000",
+              "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN", "--x-assign", "fast", "--x-initial", "fast",
+              "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
 
 RESULT_LINE = re.compile(r"^TB (PASS|FAIL)\b(.*)$")
 KNOWN_LINE = re.compile(r"^(TB |- |\s*$|.*: \$finish called at |VCD info)")
@@ -48,17 +58,21 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
     name = "loopback" if loopback else "gate" if netlist else "device_coverage" if coverage else "device"
     out = BUILD / name
     if netlist:
-        # gate-level netlist with the vendor cell models and the I/O primitives
-        sources = [Path(netlist), *map(Path, cells)] + sorted((ROOT / "sim" / "prim").glob("*.v")) + [TB / s for s in TB_SOURCES]
-        flags = VERILATOR_FLAGS + ["-Wno-MULTIDRIVEN"] + [f"-I{Path(c).parent}" for c in cells]
+        # gate-level netlist with the vendor cell models and the I/O primitives,
+        # where a model given with --cells replaces the sim/prim model of its name
+        replaced = {Path(c).stem for c in cells}
+        prims = [p for p in sorted((ROOT / "sim" / "prim").glob("*.v")) if p.stem not in replaced]
+        sources = [Path(netlist), *map(Path, cells)] + prims + [TB / s for s in TB_SOURCES]
+        flags = VERILATOR_FLAGS + GATE_FLAGS + [f"-I{Path(c).parent}" for c in cells]
     elif loopback:
         sources = [TB / "tb_pkg.sv", TB / "tb_link.sv", TB / "tb_bridge.sv", TB / "tb_loopback.sv", TB / "tb_top.sv"]
         flags = VERILATOR_FLAGS + ["+define+TB_LOOPBACK"]
     else:
         if not (ROOT / "rtl" / "top" / "csv_top.sv").exists():
             return None, "rtl/top/csv_top.sv does not exist"
-        sources = design_sources() + [TB / s for s in TB_SOURCES]
-        flags = VERILATOR_FLAGS + ["-Wno-MULTIDRIVEN"]
+        # reset assertions and first-cycle probes are bound into the RTL
+        sources = design_sources() + [TB / s for s in TB_SOURCES] + ASSERT_SOURCES
+        flags = VERILATOR_FLAGS + ["-Wno-MULTIDRIVEN", "--assert"]
     if coverage:
         flags = flags + ["--coverage-line"]
     binary = out / "obj" / "tb_sim"
@@ -78,7 +92,7 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
     return binary, None
 
 
-PRIMITIVES = ["CLKDIVF", "DELAYF", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX2F"]
+PRIMITIVES = ["CLKDIVF", "DELAYF", "DP16KD", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX2F"]
 
 
 def elaborate_for_icarus(out):

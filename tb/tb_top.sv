@@ -8,6 +8,10 @@ module tb_top;
 
   import tb_pkg::*;
 
+  localparam logic [15:0] REG_RX_EYE   = 16'h000A;
+  localparam logic [7:0]  REASON_FRAME = 8'd8;
+  localparam int          MIN_EYE_TAPS = 14;
+
   // ==========================================================================
   // Oscillator and board reset
   // ==========================================================================
@@ -139,6 +143,13 @@ module tb_top;
   logic [3:0]  enable_mask = '0;
   logic        scenario_busy = 1'b0;
   int          sck_half_ns = 80;
+  logic        first_access = 1'b0;
+  longint      first_access_start_ps = -1;   // set by tb_first_access
+  logic        first_access_done = 1'b0;
+  string       schema_answer_reset = "";     // ctrl or pll_a
+  logic        schema_answer_armed = 1'b0;
+  logic        schema_answer_fired = 1'b0;   // set by tb_schema_answer
+  string       schema_answer_error = "";     // reported once the rows have been checked
 
   task automatic fail(string message);
     bridge.fail(message);
@@ -209,6 +220,29 @@ module tb_top;
     fail($sformatf("QSPI gives no ID after the %s", event_name));
   endtask
 
+  // The ctrl reset command ends without the usual gap after CS_N, so that
+  // the next write can start while the reset is still asserted, timed by
+  // tb_first_access to put its first SCK edge in the first ctrl_clk cycle.
+  task automatic ctrl_first_access();
+    logic [31:0] value;
+    qspi_start(8'h02, REG_CONTROL);
+    for (int i = 7; i >= 0; i--) qspi_nibble(4'(32'h0000_0008 >> (4 * i)));
+    #(sck_half_ps);
+    qspi_cs_n = 1'b1;
+    host_oe = 1'b0;
+    wait (first_access_start_ps >= 0);
+    if (first_access_start_ps > $time) #(first_access_start_ps - $time);
+    qspi_write(REG_IRQ_ENABLE, 32'h0000_0015);
+    qspi_read(REG_IRQ_ENABLE, value);
+    if (value === 32'h0)
+      fail("IRQ_ENABLE write in the first cycle after the ctrl reset lost, reads 0");
+    else if (value !== 32'h0000_0015)
+      fail($sformatf("IRQ_ENABLE write in the first cycle after the ctrl reset half taken, reads %08h", value));
+    else
+      $display("TB IRQ_ENABLE write in the first cycle after the ctrl reset taken (t=%0.3f us)", $realtime / 1.0e6);
+    qspi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic commanded_reset();
     logic [31:0] value;
     int bit_number;
@@ -222,10 +256,14 @@ module tb_top;
     #(longint'(reset_at_us) * 1_000_000);
     scenario_busy = 1'b1;
     if (bit_number == 1) bridge.allowed_crc_errors += 2;
-    if (bit_number == 2) bridge.core_reset_begin();
+    if (bit_number == 2 && !first_access) bridge.core_reset_begin();
     $display("TB %s reset commanded (t=%0.3f us)", reset_kind, $realtime / 1.0e6);
-    qspi_write(REG_CONTROL, 32'd1 << bit_number);
-    access_after_reset(reset_kind, {reset_kind, " reset command"});
+    if (bit_number == 3 && first_access) begin
+      ctrl_first_access();
+    end else begin
+      qspi_write(REG_CONTROL, 32'd1 << bit_number);
+      access_after_reset(reset_kind, {reset_kind, " reset command"});
+    end
 
     if (bit_number == 3) begin
       qspi_write(REG_IRQ_ENABLE, 32'h0000_003F);
@@ -240,6 +278,59 @@ module tb_top;
       bridge.core_reset_finish();
     end
     scenario_busy = 1'b0;
+  endtask
+
+  // Rewrites a projected decimal column while tb_schema_answer lands a ctrl
+  // reset or PLL A unlock in the answer to the write, then reads the whole
+  // schema back. The rows that follow prove which schema is in use.
+  task automatic schema_answer_test();
+    logic [31:0] value, correct, wrong;
+    logic [15:0] address, offset;
+    logic [1:0]  slot;
+    int          pick;
+    pick = -1;
+    for (int i = 0; i < register_count; i++) begin
+      offset = register_list[i][47:32] - 16'h0100;
+      if (pick < 0 && offset[15:11] == '0 && offset[8] && register_list[i][7:5] == 3'b101
+          && enable_mask[offset[10:9]]) pick = i;
+    end
+    if (pick < 0) fail("the case has no projected decimal column for +schema_answer_reset");
+    address = register_list[pick][47:32];
+    offset  = address - 16'h0100;
+    slot    = offset[10:9];
+    correct = register_list[pick][31:0];
+    wrong   = (correct[4:0] == 5'd18) ? correct - 32'h1 : correct + 32'h1;
+
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enable_mask & ~(4'd1 << slot)});
+    qspi_write(address, wrong);
+    qspi_read(address, value);
+    if (value !== wrong) fail($sformatf("register 0x%04h reads %08h after writing %08h", address, value, wrong));
+    schema_answer_armed = 1'b1;
+    $display("TB column 0x%04h rewritten from %08h to %08h with a %s reset in the answer (t=%0.3f us)", address,
+             wrong, correct, schema_answer_reset, $realtime / 1.0e6);
+    qspi_write(address, correct);
+    wait (schema_answer_fired);
+    schema_answer_armed = 1'b0;
+    #(10_000_000);
+    wait_for_id();
+
+    for (int i = 0; i < register_count; i++)
+      if (register_list[i][47:32] >= 16'h0100) begin
+        qspi_read(register_list[i][47:32], value);
+        if (value !== register_list[i][31:0] && schema_answer_error == "")
+          schema_answer_error = $sformatf("schema register 0x%04h reads %08h after the %s reset in a write answer, rows show %08h in use",
+                                          register_list[i][47:32], value, schema_answer_reset, register_list[i][31:0]);
+      end
+    // the enable walks the slot's columns first
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enable_mask});
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      qspi_read(REG_SLOT_ENABLE, value);
+      if (value[3:0] === enable_mask) break;
+    end
+    if (value[3:0] !== enable_mask) fail($sformatf("SLOT_ENABLE reads %08h after the schema rewrite", value));
+    if (schema_answer_error == "")
+      $display("TB schema reads back as written after the %s reset (t=%0.3f us)", schema_answer_reset,
+               $realtime / 1.0e6);
   endtask
 
   // Disables a slot in use, writes its schema, expects the write refused.
@@ -346,6 +437,45 @@ module tb_top;
     scenario_busy = 1'b0;
   endtask
 
+  // Waits for the refusal of the narrow first eye, then opens the eye.
+  task automatic eye_first_training();
+    logic [31:0] value;
+    longint deadline;
+    deadline = $time + 600_000_000;
+    value = '0;
+    while (value[6] !== 1'b1 && $time < deadline) qspi_read(REG_ERROR, value);
+    if (value[6] !== 1'b1) fail($sformatf("no EYE_NARROW within 600 us of a %0d-tap eye, ERROR %08h", bridge.eye_taps, value));
+    qspi_read(REG_RX_EYE, value);
+    $display("TB EYE_NARROW seen, RX_EYE %08h (t=%0.3f us)", value, $realtime / 1.0e6);
+    if (value[6:0] != 7'(bridge.eye_taps))
+      fail($sformatf("RX_EYE reads %0d taps after refusing a %0d-tap eye", value[6:0], bridge.eye_taps));
+    bridge.open_eye();
+    qspi_write(REG_ERROR, 32'h0000_0040);
+  endtask
+
+  // A steady eye that the device refuses never trains, so the refusal is
+  // reported here rather than by the run's time-out.
+  task automatic eye_wait_trained();
+    logic [31:0] value;
+    longint deadline;
+    deadline = $time + 400_000_000;
+    while (!bridge.device_trained && $time < deadline) #(1_000_000);
+    qspi_read(REG_ERROR, value);
+    if (value[6] !== 1'b0) fail($sformatf("EYE_NARROW set for a %0d-tap eye, ERROR %08h", bridge.eye_taps, value));
+    if (!bridge.device_trained) fail($sformatf("device receiver not trained 400 us into a %0d-tap eye", bridge.eye_taps));
+  endtask
+
+  task automatic eye_report();
+    logic [31:0] value;
+    qspi_read(REG_ERROR, value);
+    if (value[6] !== 1'b0) fail($sformatf("EYE_NARROW set at the end of the run, ERROR %08h", value));
+    qspi_read(REG_RX_EYE, value);
+    if (!bridge.eye_first && value[6:0] != 7'(bridge.eye_taps))
+      fail($sformatf("RX_EYE reads %0d taps, the eye is %0d", value[6:0], bridge.eye_taps));
+    if (bridge.eye_first && value[6:0] < 7'(MIN_EYE_TAPS))
+      fail($sformatf("RX_EYE reads %0d taps after the eye was opened", value[6:0]));
+  endtask
+
   task automatic final_report();
     logic [31:0] value;
     string text;
@@ -363,8 +493,16 @@ module tb_top;
       text = {text, $sformatf(" %0d", value)};
     end
     $display("TB counters%s", text);
+    if (bridge.eye_taps > 0) eye_report();
+    if (bridge.cut_chunk >= 0) begin
+      qspi_read(REG_LAST_ABORT, value);
+      if (value !== {16'(bridge.cut_position), REASON_FRAME, 8'd1})
+        fail($sformatf("LAST_ABORT reads %08h after one FRAME abort of chunk %0d", value, bridge.cut_position));
+      qspi_read(REG_COUNTER + 16'h0001, value);
+      if (value != 32'd1) fail($sformatf("aborted chunks counter %0d after one cut", value));
+    end
     // a ctrl reset clears the counters
-    if (reset_kind == "ctrl" || pll_a_unlock_at_us >= 0) return;
+    if (reset_kind == "ctrl" || pll_a_unlock_at_us >= 0 || schema_answer_reset != "") return;
     qspi_read(REG_COUNTER + 16'h0000, value);
     if (value != 32'(bridge.position_expected))
       fail($sformatf("chunks committed counter %0d, bridge saw E=%0d", value, bridge.position_expected));
@@ -375,6 +513,8 @@ module tb_top;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "";
+    if ($test$plusargs("first_access")) first_access = 1'b1;
+    void'($value$plusargs("schema_answer_reset=%s", schema_answer_reset));
     void'($value$plusargs("reset=%s", reset_kind));
     void'($value$plusargs("reset_at_us=%d", reset_at_us));
     void'($value$plusargs("schema_busy_at_us=%d", schema_busy_at_us));
@@ -390,12 +530,18 @@ module tb_top;
     reset_n = 1'b0;
     #(2_000_000);
     reset_n = 1'b1;
+`ifdef TB_LOOPBACK
+    if (bridge.eye_taps > 0) fail("+eye_taps needs the device");
+`endif
     #(20_000_000);
 
     // +skip_registers sends traffic with no schema, for link bring-up only
     if (!$test$plusargs("skip_registers")) begin
       wait_for_id();
+      if (bridge.eye_first) eye_first_training();
       load_registers();
+      if (bridge.eye_taps > 0 && !bridge.eye_first) eye_wait_trained();
+      if (schema_answer_reset != "") schema_answer_test();
     end
     if (disabled_slot_file >= 0) begin
       if (disabled_slot_file == 0 || disabled_slot_file >= bridge.file_count)
@@ -418,8 +564,11 @@ module tb_top;
     while (!(bridge.stream_done && bridge.all_committed() && !scenario_busy)) #(1_000_000);
     $display("TB stream complete (t=%0.3f us)", $realtime / 1.0e6);
     if (bridge.relock_from_ps >= 0 && bridge.relock_ps < 0) fail("no chunk accepted after the clock returned");
+    if (bridge.cut_chunk >= 0) bridge.check_cut();
     if (bridge.wrong_slot_chunk >= 0 && bridge.watch_count == 0)
       fail($sformatf("no SLOT ABORT for chunk %0d sent with a wrong slot", bridge.wrong_slot_chunk));
+    if (schema_answer_error != "") fail(schema_answer_error);
+    if (first_access && !first_access_done) fail($sformatf("no first-cycle access after the %s reset", reset_kind));
     if (bridge.relock_ps >= longint'(1_000_000_000))
       fail($sformatf("relock took %0.3f us", real'(bridge.relock_ps) / 1.0e6));
     #(5_000_000);

@@ -46,7 +46,8 @@ mutants:
 model:
 	$(PYTHON) formal/murphi/run_models.py
 
-release: seeds
+# Run without -j, so that a missing tool ends the release before any run starts.
+release: tools seeds
 	$(MAKE) GRADE=8 timing-report
 	$(PYTHON) tb/run.py --list full --jobs 8
 	$(MAKE) signoff

@@ -13,9 +13,13 @@ The plan was reviewed before design work by working concrete cases through
 it (DR-01 to DR-11). A second set of cases was raised on the plan later
 (DR-12 to DR-16), the protocol models found two more (DR-17 and DR-18),
 the caster design changed the caster count (DR-19), and the testbench and
-the budgets found three more (DR-20 to DR-22). Every finding changed the
-specification. The last column names the test or run that shows the fix.
-The README's status table says which of them have been run and passed.
+the budgets found three more (DR-20 to DR-22). The later changes to the
+result queue word and the packer, and the frame index in inbound headers,
+were reviewed in the same way (DR-23 to DR-27). Every finding up to DR-22
+changed the specification. DR-24 is fixed and DR-23 is fixed in part.
+DR-25 and DR-26 are fixed by rules in the interface document, and DR-27
+by the corrected row shape table. The last column names the test or run that shows the fix. The
+README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -136,3 +140,28 @@ The README's status table says which of them have been run and passed.
      - One scalar result per 144-bit queue word limits the packer to 8 bytes a core cycle when every projected column is a decimal or date, which is 720 MB/s at 90 MHz with output about the size of the input, and halves the queue's capacity.
      - Two scalar results of consecutive columns share one queue word, and the packer writes both in one cycle.
      - full-length rate run
+   * - DR-23
+     - high
+     - Rows of 40 bytes whose output equals their input, a 35-byte unprojected text followed by four empty decimal columns. The lane spends a cycle on each projected field that ends in the same 4-byte group and one more on the row end, 14 cycles a row, so a 16 KiB chunk takes 5,727 cycles (2.86 bytes a cycle). Four lanes then carry 857 MB/s at 75 MHz, below the 900 MB/s target. Rows of one, two and three such columns give 960, 899.7 and 873 MB/s. The lane budget of the specification (section 13.1) assumes four bytes a cycle whenever the projected fields average four bytes, and its row shape budget (section 13.6) counts the packer only.
+     - Fixed in part. The row end is now issued with the last value word of its row, so these rows take 13 cycles (5,318 a chunk, 923 MB/s at 75 MHz and 1,108 MB/s at 90 MHz). Each projected field that ends in a group still costs a cycle, and the lane contract (specification, section 8.1) and the lane budget (section 13.1) now count it. Rows that end in eight or more empty scalar columns stay below 900 MB/s at 75 MHz, down to 880 MB/s for 32 columns, and this is a known miss. It needs a lane that ends two projected fields of one group a cycle, which is open.
+     - lane unit bench, timed chunk of 40-byte rows
+   * - DR-24
+     - low
+     - A 16 KiB chunk of one-digit decimals and dates (``1,2024-01-01,`` and so on, 32 columns a row) takes 4,759 lane cycles, where four bytes a cycle and one projected field a cycle give 4,682. Each row end that shares a 4-byte group with a projected field end costs a cycle that the lane contract (specification, section 8.1) does not state. The output of these rows is larger than their input, so no rate target is missed.
+     - Fixed. A row end is issued with the last word of the projected field that it ends, or of a projected field of its row that ends before it in the same group, and then costs no cycle. The lane contract (specification, section 8.1) counts the row ends that remain items. The chunks now take 4,681 cycles.
+     - lane unit bench, timed chunks of decimals and dates
+   * - DR-25
+     - medium
+     - Chunk 40 aborts with ``CRC`` in frame 3 while the bridge already sends chunk 41, which is refused with ``GAP``. On the abort record the bridge stops frame 2 of chunk 41 after 10 payload words and sends frame 0 of chunk 40. Inside a frame only index 0 of the same chunk is a header, so the receiver counts that header and its payload as the rest of the frame of chunk 41, finds no trailer marker, and then sees payload words outside a frame. The fourth of them is a framing loss, and the link retrains (about 224 us) where one resend was due.
+     - Fixed in the interface document (section 3.2): the bridge sends every frame it starts whole, unless it trains or cuts the frame to send the same chunk again from index 0. The testbench bridge rewinds only between chunks.
+     - scenarios ``smoke_cut_in_frame`` and ``smoke_cut_frame_edge`` for the allowed cuts. No scenario cuts to another chunk.
+   * - DR-26
+     - medium
+     - The bridge cuts chunk 40 after frame 10 and sends frame 0 again without training. The receiver ends the open copy with ``FRAME`` and accepts the new one. The interface document (section 4.1) has the bridge resend from E after an abort record. E is still 40 when that record arrives, so a bridge that acts at once cuts the new copy and sends frame 0 again, which causes another ``FRAME`` record. Chunk 40 never commits while the record comes back sooner than the 17.07 us that a full chunk takes on the link.
+     - Fixed in the chunk protocol (interface document, section 4.1): an abort record of a chunk below E and the one ``FRAME`` record of a copy that the bridge cut and sends again start no resend. The testbench bridge does both.
+     - scenario ``smoke_cut_frame_edge``, one ``FRAME`` record and no rewind
+   * - DR-27
+     - low
+     - Rows of 16 scalar columns, 17 words a record. Each record reaches its last word after 8 beats without a commit, so the forced commit sends that word alone every time and no record is joined. A row takes 9 beats, eight of two words and the lone last word, not the 8.5 of the row shape table. That is 15.1 bytes a cycle, as the text below the table says.
+     - Fixed in the specification's row shape table: 9 cycles and 15.1 bytes a cycle. The rate still holds, 0.111 rows a cycle against 0.088 needed at 75 MHz.
+     - none yet, the packer has no unit bench

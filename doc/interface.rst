@@ -93,6 +93,13 @@ the training sequence in the same rx_clk cycle. Alignment is declared when
 declared on 4 consecutive words, outside a frame, that are neither idle,
 training nor a valid frame header.
 
+A scan is refused when the widest run of any pair is shorter than 14 taps.
+The receiver then sets ``EYE_NARROW`` in ``ERROR`` and starts a new scan,
+and it goes on sending TRAIN. After every completed scan, refused or not,
+``RX_EYE`` holds the widest run of the narrowest pair, saturated at 127
+taps. It keeps that value through receiver resets until the next scan
+completes.
+
 3. Link framing
 ===============
 
@@ -122,8 +129,11 @@ exclusive OR ``0xFFFFFFFF``), as computed by zlib ``crc32``.
 -------------------------------------
 
 Every inbound frame carries bytes of one chunk only. A chunk of ``n`` bytes
-is ``ceil(n/8)`` payload words, sent in frames of 48 words and a last frame
-with the remainder. The unused bytes of a chunk's last word are zero.
+is ``w = ceil(n/8)`` payload words. Frame ``k`` of the chunk carries payload
+words ``48k`` to ``min(48k + 47, w - 1)``, so a chunk has ``ceil(w/48)``
+frames, at most 43, and each frame's word count follows from ``length`` and
+``index``. The frames of a chunk are sent in index order. The unused bytes
+of a chunk's last word are zero.
 
 .. table:: Inbound header word
 
@@ -131,7 +141,7 @@ with the remainder. The unused bytes of a chunk's last word are zero.
    Bits     Field         Meaning
    =======  ============  ================================================
    63:56    marker        ``0x5C``
-   55:50    count         payload words in this frame minus one (0 to 47)
+   55:50    index         index of the frame within its chunk (0 to 42)
    49:34    seq           chunk sequence number, modulo 2^16
    33:32    slot          schema slot of the file
    31       first         first chunk of a file
@@ -140,9 +150,33 @@ with the remainder. The unused bytes of a chunk's last word are zero.
    15:0     file          file identifier
    =======  ============  ================================================
 
-Every frame of a chunk repeats the same header fields except ``count``. A
-frame whose fields differ from the chunk's first frame aborts the chunk
-(reason ``FRAME``).
+Every frame of a chunk repeats the same header fields except ``index``. The
+receiver takes a header outside a frame as the table below shows. The open
+chunk is the accepted chunk whose last frame has not yet ended.
+
+.. table:: Inbound header handling
+
+   ==============================================  ==============================================
+   Header                                          Result
+   ==============================================  ==============================================
+   index 0                                         ends the open chunk, if any, with ``FRAME``,
+                                                   then opens a chunk under the acceptance checks
+   next index of the open chunk, same fields       continues the open chunk
+   index past the open chunk's last frame, same    ends the open chunk with ``LENGTH``
+   fields
+   any other header while a chunk is open          ends the open chunk with ``FRAME``
+   index other than 0 while no chunk is open       discarded without a record
+   ==============================================  ==============================================
+
+After a chunk ends, aborts or is refused, no chunk is open, so its further
+frames are discarded until a header with index 0 arrives. A word with the
+``SOF`` marker and an index above 42 is not a header. Inside a frame, a word
+is taken as a header only when it has index 0 and exactly the other fields
+of the frame in progress. It then cuts the frame and is handled as index 0
+above. Every other word there is payload, because payload bytes are free
+and may look like a header. The bridge must therefore send every frame that
+it starts whole, unless it trains or cuts the frame to send the same chunk
+again from index 0.
 
 .. table:: Inbound trailer and idle words
 
@@ -224,7 +258,10 @@ accepting or aborting a chunk leaves L unchanged and L never decreases.
 E and L are reported in every outbound header and idle word.
 
 The bridge may start a chunk only while its sequence is below L. After an
-abort record or a change of E it resends from E.
+abort record or a change of E it resends from E. Two abort records are
+exceptions and start no resend: one for a chunk below E (such as the ``DUP``
+of a late resend), and the one ``FRAME`` record of a copy that the bridge cut
+and is already sending again from index 0.
 
 4.2 Acceptance
 --------------
@@ -248,10 +285,10 @@ names the reason.
    7      the core is in reset                                   ``CORE``
    =====  ====================================================  ==============
 
-An accepted chunk still aborts if a frame has a bad CRC (``CRC``), a header
-that differs or a frame cut before its trailer (``FRAME``), more or fewer
-payload words than its length needs
-(``LENGTH``), or if the link is lost while it is received (``LINK``) or an
+An accepted chunk still aborts if a frame has a bad CRC (``CRC``), if a
+header does not continue it or a frame is cut before its trailer
+(``FRAME``), if a frame index lies past its last frame (``LENGTH``), or if
+the link is lost while it is received (``LINK``) or an
 rx reset is commanded (``RX_RESET``). An aborted or discarded chunk leaves E
 unchanged, and the bridge resends from E. A committed chunk advances E by
 one.
@@ -282,9 +319,9 @@ The abort reasons are coded as follows.
    5     ``SLOT_OFF``  first chunk names a disabled slot
    6     ``NOT_OPEN``  chunk of a file that is not open
    7     ``SLOT``      chunk names another slot than its open file
-   8     ``FRAME``     frame header differs from the chunk's first frame,
-                       or a frame cut before its trailer
-   9     ``LENGTH``    payload word count does not match the length
+   8     ``FRAME``     header that does not continue the open chunk, or a
+                       frame cut before its trailer
+   9     ``LENGTH``    frame index past the chunk's last frame
    10    ``LINK``      link lost during the chunk
    11    ``RX_RESET``  rx reset commanded during the chunk
    12    ``CORE``      core in reset, or core reset after acceptance
@@ -506,8 +543,10 @@ sent back to back with ``qspi_cs_n`` high for at least two SCK periods.
 7.2 Register map
 ----------------
 
-Reset values are after power-up or a ctrl reset. Access: R read, W write,
-W1C write one to clear, WS write one to trigger (reads zero).
+Reset values are after power-up or a ctrl reset, except that ``SLOT_k``
+and ``COLUMN_k_i`` are 0 only at power-up and keep their values through
+every reset. Access: R read, W write, W1C write one to clear, WS write one
+to trigger (reads zero).
 
 .. table:: Registers
 
@@ -525,6 +564,8 @@ W1C write one to clear, WS write one to trigger (reads zero).
    0x0007               LAST_ABORT   R       0            31:16 seq, 15:8 reason, 7:0 count mod 256
    0x0008               LAST_LOST    R       0            31:16 file, 15:8 reason, 7:0 count mod 256
    0x0009               LINK_STATE   R       \-           31:16 E, 15:0 L
+   0x000A               RX_EYE       R       \-           6:0 narrowest eye of the last completed
+                                                          training scan, in taps
    0x0010 to 0x001F     COUNTER_n    R       0            counters, see table Counters
    0x0100 + 0x200k      SLOT_k       R/W     0            8:0 input columns (1 to 256),
                                                           16 header flag
@@ -541,6 +582,10 @@ columns number more than 32, or whose input column count is 0, is refused
 and sets ``ERROR.SCHEMA_BAD``. Projected columns are numbered in input
 column order. A disable takes effect for first chunks that start after the
 write. A file already open on the slot completes under its schema.
+
+Reads of ``SLOT_k`` and ``COLUMN_k_i`` return the schema that the device
+holds. A ctrl reset or a PLL unlock that falls while a schema write is
+answered can keep or drop that write, and a read-back shows which.
 
 .. table:: Status register
 
@@ -568,6 +613,7 @@ write. A file already open on the slot completes under its schema.
    3     ``SCHEMA_LOCKED``   a schema write was refused
    4     ``SCHEMA_BAD``      a slot enable was refused
    5     ``BAD_ACK``         an R value outside the unacknowledged range
+   6     ``EYE_NARROW``      a training scan was refused for a narrow eye
    ====  ==================  ============================================
 
 Counters are 32 bits and wrap. A snapshot command copies every counter at
@@ -610,6 +656,8 @@ or resource.
    counter read while it counts                  the snapshot is read, so the value is consistent
    soft reset while a QSPI transfer is running   a ctrl reset ends the transfer without effect;
                                                  other resets do not touch QSPI
+   ctrl reset or PLL unlock while a schema       order free: the write is kept or dropped, and
+   write is answered                             the read-back shows which
    two ``resend`` toggles before the first ends  one resend from the latest R
    ``R`` and a new frame at once                 R frees words before the frame's words are read
    ============================================  ==============================================

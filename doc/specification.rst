@@ -146,7 +146,14 @@ table gives the sources that assert each one.
    ``core_rst_n``       core_clk     ``core_por_n``, core command after the stop (held 16 core cycles)
    ``rx_rst_n``         rx_clk       ``rx_reset`` from the resolver, ``core_rst_n``
    ``rx_reset_core_n``  core_clk     same as ``rx_rst_n``, released in core_clk
+   ``tx_count_rst_n``   tx_clk       ``ctrl_rst_n``, for the transmitter counters only
    ===================  ===========  ================================================================
+
+Every ``cdc_reset`` chain and the rx reset request ``rx_run`` power up
+asserted, as the GSR leaves them, so a four-state simulation also sees each
+reset asserted before the first edge of its clock. Without that, the
+receiver's acknowledgement registers, which have no reset, take an unknown
+value from the rx_clk edges that come before the first core_clk edge.
 
 Commands arrive from the register bank as ctrl_clk pulses. The tx and core
 commands cross with ``cdc_pulse``. The ctrl command is stretched by a
@@ -239,6 +246,7 @@ Every crossing is listed once, with its method.
    R, locked, resend                     rx to core     ``cdc_value``
    CRC error count                       rx to core     ``cdc_value``
    framing loss                          rx to core     ``cdc_pulse``
+   eye width, narrow eye                 rx to core     ``cdc_value`` and ``cdc_pulse``
    rx stop request, stopped              core to rx     ``cdc_sync`` each way, each level held until answered
    R, locked, resend                     rx to tx       ``cdc_value``
    aligned, peer aligned                 rx to tx       ``cdc_sync``
@@ -246,9 +254,11 @@ Every crossing is listed once, with its method.
    return stream                         core to tx     transmit FIFO, gray pointers, whole records
    registers and schemas                 ctrl to core   request held until acknowledged
    schema write answers                  core to ctrl   ``cdc_value``
+   schema read-back                      core to ctrl   dual-clock block RAM and LUT RAM, written with the kept schemas
    counters                              all to ctrl    snapshot handshake
    events and status                     all to ctrl    ``cdc_pulse`` and ``cdc_sync``
    LAST_ABORT, LAST_LOST, LINK_STATE     core to ctrl   ``cdc_value``
+   RX_EYE, EYE_NARROW                    core to ctrl   ``cdc_value`` and ``cdc_pulse``
    heartbeat                             rx to core     toggle, ``cdc_sync``
    QSPI pins                             pads to ctrl   ``cdc_sync``
    soft resets                           ctrl to all    ``cdc_pulse``, then asynchronous assert and synchronous release
@@ -284,11 +294,12 @@ table lists the sources.
    descriptors, grants   ``rx_rst_n``, ``rx_reset_core_n``    ``cdc_fifo`` halves
    core to rx values     ``core_por_n``                       E, open file, L, slot enables, core ready
    rx to core values     ``core_por_n``                       R, locked, resend, CRC error count,
-                                                              framing loss
+                                                              framing loss, eye width, narrow eye
    core to tx values     ``core_por_n`` and ``tx_rst_n``      E, L, core ready
    rx to tx values       ``core_por_n`` and ``tx_rst_n``      R, locked, resend
    core to ctrl          ``core_por_n`` and ``ctrl_rst_n``    events, LAST_ABORT, LAST_LOST, LINK_STATE,
-                                                              counter snapshot, rx reset command
+                                                              RX_EYE, EYE_NARROW, counter snapshot,
+                                                              rx reset command
    tx to ctrl            ``tx_rst_n`` and ``ctrl_rst_n``      counter snapshot
    ====================  ===================================  ==========================================
 
@@ -422,6 +433,11 @@ consecutive words that are neither training, idle nor a frame header raise
 resend from every idle word and from the trailer of every frame whose CRC
 is good.
 
+A scan refused for a narrow eye gives one ``eye_narrow`` pulse in rx_clk.
+``eye_taps`` changes once per completed scan and is kept through the rx
+reset. Both pass through core_clk to the register bank, where they become
+``EYE_NARROW`` and ``RX_EYE``.
+
 6.2 Acceptance
 --------------
 
@@ -432,18 +448,20 @@ a window from the grant FIFO (or the window of the last aborted chunk, which
 it keeps) and writes ``DESC_START``. If no grant is available although the
 sequence is below L, the chunk is discarded with ``LIMIT``. Every payload
 word is written to the window and to tail entry ``seq mod 16`` at word
-``word mod 32``. When the trailer of the chunk's last frame passes its CRC
-and the word count matches the length, the receiver writes ``DESC_COMMIT``
+``word mod 32``. When the trailer of the chunk's last frame passes its CRC,
+the receiver writes ``DESC_COMMIT``
 with the scanner summary, advances E and updates its open file: a first
 chunk opens its file and a last chunk closes it. Every discarded or aborted
 chunk gives one ``DESC_ABORT`` with its header fields and reason.
 
-A frame counts as cut when the word in its trailer position lacks the
-end-of-frame marker, or when a header with exactly the fields of the frame
-in progress arrives before its trailer. A cut aborts the chunk with
-``FRAME``, and the next header starts the chunk again. Only a real CRC error
-makes the receiver skip the chunk's later frames. Payload can look like a
-header, so no other header-like word inside a frame ends it.
+Headers are handled by the interface document's header table. The frame
+stage derives each frame's payload count from ``length`` and ``index``, so
+it finds the trailer of every frame, also of frames that are discarded. The
+chunk stage keeps the index of the open chunk's next frame. A frame counts
+as cut when the word in its trailer position lacks the end-of-frame marker,
+or when index 0 with exactly the fields of the frame in progress arrives
+before its trailer. A cut or a failed CRC ends the chunk, and its later
+frames are discarded until the next index 0.
 
 A new value of the slot enables is applied between chunks and answered with
 ``DESC_MARK`` carrying the mask now in force. A new value of L is applied at
@@ -546,13 +564,38 @@ the skipped field as ``LONG``. With ``HEAD_NONE`` it starts at window byte 0
 at a field start. It then parses window bytes up to ``end_offset``, reports
 ``window_done`` and writes ``QW_CHUNK_END``.
 
-Parsing follows the interface document's CSV dialect. A lane reads four
-bytes a cycle and emits at most one projected field a cycle, stalling its
-input otherwise. Fields at or above the slot's input column count are
-dropped and set ``extra`` on the row's ``QW_ROW_END``. A lane writes
-``QW_ROW_END`` at every structural line feed it parses and, for a last
-chunk, at the end when the open row holds a byte after the final carriage
-return is dropped.
+Parsing follows the interface document's CSV dialect. A lane reads one
+4-byte group a cycle and ends at most one projected field a cycle, stalling
+its input otherwise. Fields at or above the slot's input column count are
+dropped and set ``extra`` on the row's end. A lane ends a row at every
+structural line feed it parses and, for a last chunk, at the end when the
+open row holds a byte after the final carriage return is dropped. The row
+end reaches the queue as ``QW_ROW_END`` or folded into the row's last value
+word (section 8.2).
+
+A group costs one cycle for each item in it, and one cycle when it holds
+none. An item is a projected field end, or a row end that no projected
+field end carries. A row end is carried by the projected field that it
+ends, and by a projected field of its row that ends before it in the same
+group, which is the case when the row's last field is unprojected. A carried
+row end is issued with that field's last word and costs no cycle. The table
+gives the cycles of a command while its queue has room.
+
+.. table:: Lane cycles
+
+   ==============================================  ======================
+   Part of a command                               Cycles
+   ==============================================  ======================
+   4-byte group with no item or one item           1
+   4-byte group with more than one item            one an item
+   text field of more than 16 kept bytes           1 more (``QW_TEXT_2``)
+   command change, with its marker                 2
+   marker of a last chunk that ends an open row    1 more
+   ==============================================  ======================
+
+A row of 40 bytes made of a 35-byte unprojected field and four empty
+decimals, starting on a group boundary, has all four projected field ends
+in its last group and takes 13 cycles.
 
 8.2 Casting and the result queue
 --------------------------------
@@ -561,56 +604,86 @@ A projected decimal field goes to the lane's decimal casters in turn, a
 date field to its date casters in turn, and every other field (text and
 nulls found by the lane) through a delay of ``CAST_LATENCY`` cycles, so
 results leave in field order. A field the lane already knows to be null
-(``LONG``, ``QUOTE``, ``EMPTY``) is not cast. A text field becomes
-``QW_TEXT`` with its length and first 16 bytes, followed by ``QW_TEXT_2``
-when it has more than 16 bytes. A decimal, date or null field becomes a
-scalar result: the 64-bit word that the row record carries for the column
-(the value, or the null reason in bits 7:0 with the other bits zero) and a
-null flag.
+(``LONG``, ``QUOTE``, ``EMPTY``) is not cast. A text field of one byte or
+more becomes ``QW_TEXT`` with its length and first 16 bytes, followed by
+``QW_TEXT_2`` when it has more than 16 bytes. A decimal, date or null field
+and an empty text field become a scalar result: the 64-bit word that the
+row record carries for the column (the value, the null reason in bits 7:0
+with the other bits zero, or zero for the length word of an empty text) and
+a null flag.
 
-Scalar results are packed two to a ``QW_SCALAR`` word. A scalar result is
-held until the lane's next result arrives. If that is a scalar result of the
-next column, both leave as one word of count 2, otherwise the held result
-leaves alone as a word of count 1. Read in order, the lane's results
-therefore pair greedily. A scalar result that does not close a pair opens one
-with the result directly after it whenever that is a scalar result of the
-next column. ``QW_ROW_END``, ``QW_CHUNK_END`` and text words come between
-the results they separate, so a pair never spans a row or a chunk, and no
-result is held past the end of its row or chunk. Pairing depends only on the
-order of results, not on their timing. At most one word is written to the
-queue a cycle. The ``QW_SCALAR`` word is laid out as follows.
+Scalar results are packed two to a ``QW_SCALAR`` word, and a row end is
+folded into the value word before it. A value word (scalar or text) is held
+until the lane's next result arrives. A held scalar word of count 1 and a
+scalar result of the next column become one word of count 2, which is held
+in turn. A row end after a held value word turns it into the matching
+``_END`` kind with the row's ``extra`` flag, and no ``QW_ROW_END`` is
+written. A row end that a projected field carries (section 8.1) arrives
+already in the ``_END`` kind of the field's last word. Such a scalar result
+can still close a pair, and the word it forms leaves without waiting. Any
+other result lets the held word leave as it is. Read in order,
+the lane's results therefore pair greedily: a scalar result that does not
+close a pair opens one with the result directly after it whenever that is a
+scalar result of the next column. A ``QW_ROW_END`` word is left only where
+no value word of the row comes before the row end in the same chunk. Row
+ends, ``QW_CHUNK_END`` and text words come between the results they
+separate, so a pair never spans a row or a chunk, and no word is held past
+the end of its row or chunk. Pairing and folding depend only on the order
+of results, not on their timing. At most one word is written to the queue a
+cycle. The queue word kinds are listed below.
+
+.. table:: Queue word kinds
+
+   ====  =================  ====================================================
+   Code  Kind               Content
+   ====  =================  ====================================================
+   1     ``QW_SCALAR``      one or two scalar results
+   2     ``QW_TEXT``        text length and bytes 0 to 15
+   3     ``QW_TEXT_2``      text bytes 16 to 31
+   4     ``QW_ROW_END``     row end, ``extra`` set if the row had extra fields
+   5     ``QW_CHUNK_END``   chunk end, with the chunk's sequence number and
+                            first and last flags in ``data[17:0]``
+   9     ``QW_SCALAR_END``  ``QW_SCALAR``, and the row ends after it
+   10    ``QW_TEXT_END``    ``QW_TEXT``, and the row ends after it
+   11    ``QW_TEXT_2_END``  ``QW_TEXT_2``, and the row ends after it
+   ====  =================  ====================================================
+
+Bit 3 of the code marks the ``_END`` kinds. Their ``extra`` bit is the row's
+extra flag, as in ``QW_ROW_END``, and every other kind has ``extra`` zero.
+The ``QW_SCALAR`` word is laid out as follows.
 
 .. table:: QW_SCALAR word
 
    ================  ============================================================
    Field             Content
    ================  ============================================================
-   ``kind``          ``QW_SCALAR`` (1)
+   ``kind``          ``QW_SCALAR`` (1) or ``QW_SCALAR_END`` (9)
    ``column``        projected column of the first result (the second is the
                      next column)
    ``length[1:0]``   count of results, 1 or 2
    ``length[2]``     the first result is null
    ``length[3]``     the second result is null, 0 for a count of 1
    ``length[5:4]``   zero
-   ``extra``         zero
+   ``extra``         the row had extra fields (``QW_SCALAR_END``), else zero
    ``data[63:0]``    word of the first result
    ``data[127:64]``  word of the second result, zero for a count of 1
    ================  ============================================================
 
 The result queue holds 1024 words of 144 bits. A word is reserved for every
-result when it is issued to the casters, and a pair returns the reservation
-of its second result when it forms, so the queue cannot overflow. A full
-queue stalls the lane.
+result, and for every row end that no projected field carries (section
+8.1), when it is issued to the casters. A pair or a folded row end returns
+the reservation of its second part when it forms, so the queue cannot
+overflow. A full queue stalls the lane.
 
 9. Packer
 =========
 
 The packer takes order entries in sequence. For ``ORD_CHUNK`` it reads the
-lane's queue up to ``QW_CHUNK_END``. It builds each row in a row buffer:
-header, then one group per projected column in column order. At
-``QW_ROW_END`` it fills the columns not seen with ``MISSING``, sets the null
-bitmap, the extra flag and the length, and writes the row, unless it is the
-first row of a file whose slot has the header flag. After ``QW_CHUNK_END`` it
+lane's queue up to ``QW_CHUNK_END``. It builds each row in a row buffer,
+one group per projected column in column order. At ``QW_ROW_END``, or with
+an ``_END`` word, it fills the columns not seen with ``MISSING``, makes the
+header from the null bitmap, the extra flag and the length, and writes the
+row, unless it is the first row of a file whose slot has the header flag. After ``QW_CHUNK_END`` it
 writes ``CHUNK_DONE``, and for a last chunk ``FILE_END``. A row open at a
 chunk end stays in the row buffer for the next chunk of its file.
 ``ORD_FILE_LOST`` drops the open row and writes ``FILE_LOST``.
@@ -618,15 +691,27 @@ chunk end stays in the row buffer for the next chunk of its file.
 
 The packer takes one queue word a cycle. A ``QW_SCALAR`` word of count 2
 gives two columns and both of its words are written to the row in that
-cycle, so a row of ``n`` scalar columns takes ``ceil(n/2) + 1`` cycles with
-its header. A word whose first column is not the row's next column is
-dropped whole, and the second result of a pair is dropped when the row has
-no column left for it. The row end then fills what is missing, so a faulty
-queue cannot misframe the stream.
+cycle. A row is finished in the cycle of its last words, and its header is
+kept with the list of finished records rather than in the row buffer, so
+an ``_END`` word costs no cycle beyond its own and a row of ``n`` scalar
+columns takes ``ceil(n/2)`` cycles. ``MISSING`` columns are filled three a
+cycle, the last group in the cycle that finishes the row, and a
+``QW_ROW_END`` with no column left to fill takes a cycle of its own. A word
+whose first column is not the row's next column is dropped whole, and the
+second result of a pair is dropped when the row has no column left for it.
+The row end then fills what is missing, so a faulty queue cannot misframe
+the stream.
 
-The packer writes a record only when the transmit FIFO has room for all of
-it, two words a cycle, and commits at its end, so the transmitter never sees
-part of a record.
+The transmit FIFO is written in beats of two words. A record starts only
+when the FIFO has room for all of it, and it can start in the second word
+of a beat, after the last word of the record before, so records of any
+length leave at two words a cycle. A beat that ends on a record boundary
+commits, so the transmitter never sees part of a record. The last word of a
+record is written alone, with a commit, when no finished record can start
+beside it, or when eight beats have passed since the last commit, so that a
+stream of records that never ends on a beat boundary is still committed
+regularly. A record of one word (a marker, or a row of a slot with no
+projected column) takes a beat of its own.
 
 10. Transmitter
 ===============
@@ -642,14 +727,94 @@ in ``tx_clk`` sends from its read pointer up to the committed pointer. On
 new R from the bridge is taken only if it lies between the old R and the
 committed pointer, otherwise it is ignored and counted as a bad ack.
 
+Words with even and odd offsets are kept in two banks of 1024 words, so a
+write of two words touches each bank once. Each bank is four DP16KD block
+RAMs of 1024 x 18, written on port A in ``core_clk`` and read on port B in
+``tx_clk`` through the port's output register (``REGMODE_B`` ``OUTREG``). A
+read therefore takes two cycles, and the register after the RAM sees only
+the output register's clock to output. The RAMs are instantiated because
+synthesis never sets the output register of an inferred memory, and
+without it the RAM's clock to output alone takes 5.05 ns of the 5.99 ns
+period of the out-of-context target on grade 7. The committed pointer
+reaches ``tx_clk`` as gray-coded counts of even and odd words, which are
+decoded a byte at a time over two cycles.
+
 10.2 Framing
 ------------
 
 The transmitter sends training while the receiver is not aligned or the
 far side has not reported itself locked, then idle words and frames. A frame
-carries up to 48 committed words. A resend toggle ends the current frame,
-rewinds the FIFO and resends from R. Every header and idle word carries
-ready, trained, the stream offset, E and L.
+carries up to 48 committed words. A resend toggle lets the frame in progress
+finish, waits out the resend hold, rewinds the FIFO and resends from R.
+Every header and idle word carries ready, trained, the stream offset, E and
+L.
+
+10.3 Resend hold
+----------------
+
+The bridge sends a resend toggle together with its R, and both leave the
+receiver in one rx_clk register, but they reach the transmitter by
+different paths. The toggle crosses to ``tx_clk`` in one ``cdc_value``. R
+crosses to ``core_clk``, is checked and loaded into the FIFO's acknowledged
+pointer, and crosses again to ``tx_clk``, where it becomes the rewind
+target. The transmitter therefore waits 63 ``tx_clk`` cycles after the last
+toggle before it rewinds. A rewind to an older R loses nothing, because
+words are freed only below an R that the read side already holds and the
+bridge discards frames below its R, but the frames between the two values
+are sent again and the bridge accepts a frame only at its R.
+
+The table bounds both paths. A ``cdc_value`` transfer takes two to three
+destination cycles from the source edge that loads it, and a transfer
+still in flight holds a new value back for at most three cycles of each of
+its clocks.
+
+.. table:: Resend toggle and R paths
+
+   ==================================================  ===============  ===============
+   Step                                                75 MHz core      90 MHz core
+   ==================================================  ===============  ===============
+   toggle: rx holding register, 1 rx cycle             8 ns             8 ns
+   toggle: rx to tx transfer, at least 2 tx cycles     16 ns            16 ns
+   toggle: registered toggle and hold start            16 ns            16 ns
+   toggle path, shortest                               40 ns            40 ns
+   R: rx holding register, 1 rx cycle                  8 ns             8 ns
+   R: transfer in flight, 3 core and 3 rx cycles       64.0 ns          57.3 ns
+   R: rx to core transfer, 3 core cycles               40.0 ns          33.3 ns
+   R: acknowledged pointer, 1 core cycle               13.3 ns          11.1 ns
+   R: core holding register and transfer in flight     77.3 ns          68.4 ns
+   R: core to tx transfer, 3 tx cycles                 24 ns            24 ns
+   R path, longest                                     226.6 ns         202.1 ns
+   ==================================================  ===============  ===============
+
+The rewind takes its target one cycle after the hold has run out, so a hold
+of H cycles is enough while 40 ns + 8 ns x H covers the longest R path,
+that is from 24 cycles at 75 MHz and 21 cycles at 90 MHz. The hold of 63
+cycles is the largest value of its 6-bit counter, 2.6 times the figure at
+75 MHz, and costs at most 504 ns of idle link per resend.
+
+Every toggle restarts the hold. A bridge that repeats a resend request
+before the resent frame has reached it delays that frame again, and a
+bridge that repeats it at a shorter interval than the resend takes stops
+the return stream. The resent frame is complete at the bridge at most
+1.6 us after the toggle, the sum of the receive pipeline (80 ns, assumed as
+in section 13.3), the toggle path (40 ns), the hold (504 ns), a frame that
+opens as the toggle arrives (400 ns), the rewind and the first read (80 ns),
+the transmit pipeline and pads (50 ns, assumed) and the resent frame itself
+(400 ns). The bridge must therefore wait more than 1.6 us before it toggles
+again for the same R.
+
+10.4 Counters
+-------------
+
+The transmitter counts resends (rewinds caused by a resend toggle) and
+words sent (payload words taken from the FIFO, resent words included).
+Both are cleared only by power-up and a ctrl reset, through
+``tx_count_rst_n``, and keep counting through a tx reset. Because a tx reset
+can clear a count enable in the middle of a cycle, each enable is first
+registered alone, so a reset costs at most one count and never leaves a
+counter with a mix of old and new bits. Up to three words taken from the
+FIFO just before a tx reset are counted although they never reach the
+bridge.
 
 11. Control
 ===========
@@ -665,6 +830,16 @@ takes effect at the receiver's next ``DESC_MARK``. A slot is busy while the
 mask of the last ``DESC_MARK`` still enables it, while a file on it is open
 or in flight, or while a chunk of it has started and not been committed or
 aborted. The resolver computes ``slot_busy``.
+
+Every schema write that the store accepts is written in the same core_clk
+cycle into a read-back copy, a block RAM for the columns and a LUT RAM for
+the slot registers, whose read ports run on ``ctrl_clk``. Reads of
+``SLOT_k`` and ``COLUMN_k_i`` are served from it, so they return the kept
+schema whatever resets fall while a write is answered. The register bank
+therefore holds no schema copy of its own. A read could meet the write of
+its own word only within a few core cycles of the request, and QSPI framing
+rules that out because a read reaches the register bank at least 1.28 us
+(eight SCK periods) after the last nibble of a write.
 
 12. Protocol models
 ===================
@@ -754,11 +929,39 @@ The table derives the rates that the design rests on.
    ==========================  ======================================  ============  ============
 
 The lanes and the packer keep half (90 MHz) and a quarter (75 MHz) of the
-link rate in hand. A lane emits one projected field a cycle, so it reads
-fewer than four bytes a cycle only when its projected fields average less
-than four bytes with their delimiters. Each such field returns at least one
-8-byte word, so the output is then at least twice the input and the return
-link limits the input first.
+link rate in hand. A lane reads fewer than four bytes a cycle where a group
+holds more than one item (section 8.1), that is where projected fields end
+close together. When the output fits, a row with n projected fields has at
+least 8 + 8n input bytes, because each field returns at least one 8-byte
+word and the row an 8-byte header. The slowest such row has exactly that
+length, starts on a group boundary and ends in n empty scalar columns behind
+one unprojected field. Its n field ends then fill ceil(n/4) groups and cost
+n - ceil(n/4) cycles beyond one a group. The table gives that row for some
+n, with four lanes at each clock.
+
+.. table:: Lane rate of the slowest fitting rows
+
+   =======  =========  ==========  ============  ============  ============
+   Columns  Row bytes  Cycles a    Bytes a       Four lanes    Four lanes
+                       row         cycle         at 90 MHz     at 75 MHz
+   =======  =========  ==========  ============  ============  ============
+   1        16         4           4.00          1,440 MB/s    1,200 MB/s
+   2        24         7           3.43          1,234 MB/s    1,029 MB/s
+   3        32         10          3.20          1,152 MB/s    960 MB/s
+   4        40         13          3.08          1,108 MB/s    923 MB/s
+   8        72         24          3.00          1,080 MB/s    900 MB/s
+   16       136        46          2.96          1,064 MB/s    887 MB/s
+   32       264        90          2.93          1,056 MB/s    880 MB/s
+   =======  =========  ==========  ============  ============  ============
+
+At 90 MHz every fitting row keeps the 900 MB/s target. At 75 MHz rows that
+end in eight or more such columns miss it, by up to 2.2% for 32 columns, and
+rows of four keep 2.5% in hand where the budget above keeps a quarter for
+lane imbalance. The target stands, so this is a known miss at 75 MHz. A lane
+that ended two projected fields of one group a cycle would take 11 cycles
+for the 40-byte row and 74 for the 264-byte row (3.57 bytes a cycle,
+1,070 MB/s at 75 MHz). The lane unit bench times 16 KiB chunks of the
+40-byte row against the rule of section 8.1.
 
 13.2 Result queues
 ------------------
@@ -771,29 +974,33 @@ at 75 MHz (67%). A queue smaller than that stalls the lane on every chunk,
 so that each chunk finishes no earlier than the rest of its output after its
 predecessor, and the rate falls.
 
-The queue holds 1024 words. A decimal, date or null field takes one word
-for its 8 output bytes, a row end takes one word for the 8-byte row header,
-and a text field takes one word per 16 bytes, so a word holds between 8 and
-24 output bytes. The table gives the words that chunk n+1 needs when the
-output equals the input.
+The queue holds 1024 words. With one scalar result a word and a word for
+every row end, output made only of decimals, dates and nulls needs 2,048
+words per chunk when it equals the input, and 1,229 (90 MHz) or 1,366
+(75 MHz) of them for chunk n+1, which the queue cannot hold. Pairing and
+folding raise the output carried by a word. Scalar results of consecutive
+columns share a word, a row end adds its 8-byte header to the value word
+before it, and a text field carries up to 24 bytes a word. A word carries
+less than 16 output bytes only as a single scalar result followed by a text
+word (8 bytes, and the text word carries at least 16), as a row end left
+alone at a chunk edge, or as a ``QW_ROW_END`` of a slot with no projected
+column. The table gives the words that chunk n+1 needs when the output
+equals the input.
 
 .. table:: Result queue words needed
 
-   ==========================  ===============  =============  =============
-   Output of a 16 KiB chunk    Words per chunk  90 MHz (60%)   75 MHz (67%)
-   ==========================  ===============  =============  =============
-   text fields of 16 bytes     683              410            455
-   decimals, dates and nulls   2,048            1,229          1,366
-   ==========================  ===============  =============  =============
+   ===============================================  ===============  =============  =============
+   Output of a 16 KiB chunk                         Words per chunk  90 MHz (60%)   75 MHz (67%)
+   ===============================================  ===============  =============  =============
+   text fields of 9 to 16 bytes, 24 bytes a word    683              410            455
+   scalar columns, 16 bytes a word                  1,024            614            683
+   single scalars between short texts, 12 bytes     1,366            820            911
+   slot without projected columns, 8 bytes          2,048            1,229          1,366
+   ===============================================  ===============  =============  =============
 
-Text output fits. Output made only of decimals, dates and nulls fits while
-it is at most 13,653 bytes per chunk at 90 MHz (83% of the input) and
-12,288 bytes at 75 MHz (75%). When such output equals the input, the queue
-holds half a chunk. A chunk then finishes only every 22.8 us at 90 MHz and
-27.3 us at 75 MHz, which limits the input to 720 MB/s and 600 MB/s, short
-of the 900 MB/s target. Meeting the rate in that case takes 1,366 words,
-that is 2,048 words of 144 bits (16 block RAMs a lane) or two scalar results
-packed into one word.
+Every shape with a projected column fits the 1024 words at both clocks. A
+slot without projected columns does not, and is limited by the packer in
+any case (section 13.6).
 
 13.3 Transmit FIFO
 ------------------
@@ -829,10 +1036,11 @@ rate holds for any bridge turnaround up to 14.1 us.
 
 The requirement is to accept chunks again within 1 ms of relock. The loss
 itself is detected 2 us after the last heartbeat, before relock. Training
-takes 13,261 rx_clk cycles per pass, from the receiver's constants: 96 to
-load the taps, 128 taps of 96 cycles for the eye scan, at most 532 to pick
-and reach the eye centres, 68 for bit slip, at most 21 to find word 0, and
-256 verified words. The table counts from the first heartbeat toggle after
+takes 13,268 rx_clk cycles per pass, from the receiver's constants: 96 to
+load the taps, 128 taps of 96 cycles for the eye scan, at most 536 to pick
+and reach the eye centres, 71 for bit slip, at most 21 to find word 0, and
+256 verified words. The pick and the bit slip include one cycle for each
+change of sequencer state, seven in all. The table counts from the first heartbeat toggle after
 relock.
 
 .. table:: Relock time
@@ -856,7 +1064,7 @@ before the 1 ms is reached.
 --------------
 
 The estimate below is the one the design started from. The measured columns
-are filled from the named synthesis run of the full design. The design has
+come from ``make unit-table`` on commit ff50bca at grade 8. The design has
 one decimal and one date caster a lane, where the estimate counts twelve and
 eight.
 
@@ -866,16 +1074,16 @@ eight.
    Unit                                            Count  LUTs    RAMs  Multipliers  Measured  Measured  Measured
                                                                                      LUTs      RAMs      multipliers
    ==============================================  =====  ======  ====  ===========  ========  ========  ===========
-   link receiver, deskew, framing, chunk dispatch  1      2,500   8     0
-   parse lane with double-buffered chunk window    4      12,800  64    0
-   quote-carry resolver and ordered release        1      1,800   4     0
-   field compaction and projection                 4      14,000  32    0
-   decimal caster                                  12     10,800  0     72
-   date caster                                     8      4,000   0     16
-   result packer, null bitmaps, reorder            1      2,600   16    0
-   link transmitter                                1      1,500   4     0
-   register bank, schemas, counters                1      1,800   2     0
-   total                                                  51,800  130   88
+   link receiver, deskew, framing, chunk dispatch  1      2,500   8     0            4,170     0         0
+   parse lane with double-buffered chunk window    4      12,800  64    0            8,523     104       0
+   quote-carry resolver and ordered release        1      1,800   4     0            1,615     1         0
+   field compaction and projection                 4      14,000  32    0            12,999    4         0
+   decimal caster                                  12     10,800  0     72           9,136     0         24
+   date caster                                     8      4,000   0     16           1,228     0         8
+   result packer, null bitmaps, reorder            1      2,600   16    0            3,512     8         0
+   link transmitter                                1      1,500   4     0            1,782     8         0
+   register bank, schemas, counters                1      1,800   2     0            1,011     2         0
+   total                                                  51,800  130   88           45,432    127       32
    ==============================================  =====  ======  ====  ===========  ========  ========  ===========
 
 The LFE5U-85F has 83,640 LUTs, 208 block RAMs and 156 multipliers, so the
@@ -883,3 +1091,139 @@ estimate uses 62% of the LUTs, and 68% with a tenth of growth on grade 7.
 The block RAMs expected for the design number about 170 of the 208, more
 than the estimate because each lane's result queue takes eight, and 187
 with the growth.
+
+``make unit-table`` repeats the synthesis of the device flow with every
+instance kept as its own module, so that each unit can be counted alone.
+LUTs count LUT4 cells, two for each CCU2C carry cell and six for each
+TRELLIS_DPR16X4 LUT RAM (two slices in RAM mode and half of a write slice),
+as nextpnr counts them before packing. No logic is shared across
+instances, so the 45,432 LUTs and 27,523 flip-flops of the kept hierarchy
+are 4.2% and 2.2% above the 43,621 and 26,939 of the flat synthesis of the
+same commit. The measured total also holds the clock and reset generator
+and the crossings and glue of ``csv_top``, which have no row in the
+estimate. A parse lane is counted as its fetch stage with the chunk
+windows, its tokenizer and its result queue without the casters. The four
+compaction stages (``lane_compact``) are the compaction row.
+
+The table below gives the same run by instance group and is the baseline
+for grade 7, on which every unit may grow by at most a tenth. The link
+receiver holds ``link_rx`` with the chunk scanner and ``link_rx_phy``, the
+transmitter ``tx_fifo``, ``link_tx`` and ``link_tx_phy``, and the register
+bank ``regbank``, ``schema_store`` and ``qspi_slave``. The rest is every
+other instance of ``csv_top`` (the crossings between units) and its own
+logic. ``make unit-table GRADE=7`` compares its table with these figures,
+which ``flow/unit_baseline.tsv`` holds, and fails when a unit exceeds 110%
+of its LUTs, block RAMs or multipliers. Flip-flops are shown but not
+limited.
+
+.. table:: Units as built, grade 8, commit ff50bca
+
+   ===============  =========  ======  =========  ==========  ==========  ===========
+   Unit             Instances  LUTs    LUT RAMs   Flip-flops  Block RAMs  Multipliers
+   ===============  =========  ======  =========  ==========  ==========  ===========
+   link receiver    2          4,170   30         3,231       0           0
+   parse lane 0     1          5,386   270        2,951       27          0
+   parse lane 1     1          5,372   270        2,951       27          0
+   parse lane 2     1          5,377   270        2,951       27          0
+   parse lane 3     1          5,387   270        2,951       27          0
+   decimal casters  4          9,136   0          5,424       0           24
+   date casters     4          1,228   0          1,484       0           8
+   resolver         1          1,615   44         800         1           0
+   packer           1          3,512   38         1,724       8           0
+   transmitter      3          1,782   16         1,054       8           0
+   register bank    3          1,011   6          562         2           0
+   crg              1          181     0          102         0           0
+   rest             30         1,275   61         1,338       0           0
+   total            53         45,432  1,275      27,523      127         32
+   ===============  =========  ======  =========  ==========  ==========  ===========
+
+The parse lane rows include their compaction stage, and LUT RAMs counts
+the TRELLIS_DPR16X4 cells that the LUTs column already holds six times
+each.
+
+13.6 Row shapes
+---------------
+
+The 900 MB/s target applies to the committed input whenever the output
+fits, that is whenever a row's output is no larger than its input. The
+rows needed a core cycle are then at most ``900 MB/s / (output bytes x
+core clock)``, so the packer must write 10.0 output bytes a cycle at 90 MHz
+and 12.0 at 75 MHz for every row shape, the hardest case being output
+equal to input. A row costs the packer the larger of its assembly cycles
+(one a queue word, plus ``MISSING`` fill cycles) and its transmit beats
+(output words / 2, records joined across beats). The table gives each
+shape with the fewest output bytes a packer cycle that it allows. Scalar
+columns are decimals, dates, nulls or empty texts, and a short text has 1
+to 8 bytes.
+
+.. table:: Packer cycles per row
+
+   =============================  =====  ========  ======  ======  =======  ======  =========  =========
+   Row shape                      Queue  Assembly  Output  Row     Bytes a  Rows a  Needed at  Needed at
+                                  words  cycles    words   cycles  cycle    cycle   90 MHz     75 MHz
+   =============================  =====  ========  ======  ======  =======  ======  =========  =========
+   1 scalar column                1      1         2       1       16.0     1.000   0.625      0.750
+   2 scalar columns               1      1         3       1.5     16.0     0.667   0.417      0.500
+   3 scalar columns               2      2         4       2       16.0     0.500   0.313      0.375
+   16 scalar columns              8      8         17      9       15.1     0.111   0.074      0.088
+   1 text column, 1 to 8 bytes    1      1         3       1.5     16.0     0.667   0.417      0.500
+   1 text column, 9 to 16 bytes   1      1         4       2       16.0     0.500   0.313      0.375
+   1 text column, 17 to 24 bytes  2      2         5       2.5     16.0     0.400   0.250      0.300
+   1 text column, 25 to 32 bytes  2      2         6       3       16.0     0.333   0.208      0.250
+   scalar, short text, 1 pair     2      2         4       2       16.0     0.500   0.313      0.375
+   scalar, short text, 16 pairs   32     32        49      32      12.25    0.0313  0.0255     0.0306
+   1 of 40 columns projected      1      1         2       1       16.0     1.000   0.250      0.300
+   no field, 3 columns MISSING    1      1         4       2       16.0     0.500   0.313      0.375
+   1 field, 4 columns MISSING     1      3         6       3       16.0     0.333   0.208      0.250
+   no projected column            1      1         1       1       8.0      1.000   1.250      1.500
+   =============================  =====  ========  ======  ======  =======  ======  =========  =========
+
+Every shape with a projected column gives at least 12.25 bytes a cycle,
+so the packer keeps up at both clocks. The margin is smallest where scalar
+columns alternate with short text columns. The single scalar results
+cannot pair there, and m pairs of such columns give ``12 + 4/m`` bytes a
+cycle, 2% above the 12.0 needed at 75 MHz for the 16 pairs that 32 columns
+allow. Joining records across beats loses a word only when a record's last
+word is written alone. The commit forced after eight beats costs at most
+one word in 17, which leaves 15.1 bytes a cycle.
+
+A slot with no projected column fails. It gives 8.0 bytes a cycle, one
+header word a row, so its rows reach 900 MB/s only with at least 10 input
+bytes at 90 MHz and 12 at 75 MHz. Rows of 8 bytes, whose output still fits,
+run at 720 MB/s and 600 MB/s.
+
+Chunk changes add about five packer cycles per chunk (order entry,
+``QW_CHUNK_END``, ``CHUNK_DONE`` and refilling the input stage), under 1%
+of the 1,024 cycles that a 16 KiB chunk takes at 16 bytes a cycle.
+
+The lanes keep up with these shapes as well. Every projected field adds at
+least one 8-byte word to the output and every row an 8-byte header, so when
+the output fits a lane meets at most one projected field per 8 input bytes.
+Reading 4 bytes a cycle, a lane then takes at most 0.5 projected fields a
+cycle, against the one field a cycle of its field stage. A lane has one
+decimal and one date caster, each taking a field a cycle, so neither is
+loaded above 0.5 even when every projected field is of its type. The
+lane's queue dispatch issues one word a cycle, for every result and every
+row end that no field carries, and those number at most one per 8 output
+bytes, so it is also at most half loaded. The table gives the figures for the shapes above at
+output equal to input, with every scalar column of the caster's type.
+
+.. table:: Lane load when output equals input
+
+   ==================================  ===========  ================  ================  ============
+   Row shape                           Input bytes  Lane cycles       Projected fields  Load of one
+                                       a row        a row (4 B each)  a lane cycle      caster
+   ==================================  ===========  ================  ================  ============
+   1 scalar column                     16           4                 0.25              0.25
+   2 scalar columns                    24           6                 0.33              0.33
+   3 scalar columns                    32           8                 0.38              0.38
+   32 scalar columns                   264          66                0.48              0.48
+   1 short text column                 24           6                 0.17              0
+   scalar and short text alternating   24m + 8      6m + 2            below 0.34        below 0.17
+   ==================================  ===========  ================  ================  ============
+
+Four lanes give 1.44 GB/s at 90 MHz and 1.20 GB/s at 75 MHz (section 13.1)
+when no group holds more than one item, which the lane cycles of the table
+assume. Where projected fields end close together a lane reads less. The
+slowest fitting rows are derived in section 13.1, and at 75 MHz they miss
+900 MB/s.

@@ -153,3 +153,45 @@ The same script on the changed RTL (real casters) gives:
 
 Seed 4 on grade 8 keeps only 0.15% of margin, on a path inside `date_cast`
 (`s2_month`). The netlist is 5101 LUT4, 495 CCU2C, 4673 FF and 27 DP16KD.
+
+## 5. Row end with the last value word
+
+The dispatch stage now issues a row end in the last word of the projected
+field that ends the row, as that word's `_END` kind, and the compaction
+stage joins the row end of an unprojected last field to a projected field
+of the same row that ends before it in the same group. A row end then costs
+a cycle only where no such field carries it. The event word count of the
+compaction stage no longer adds the row end and the chunk end.
+
+Both runs use `run.sh` with the real casters, `OUT` set to a build folder of
+their own. "Before" is the RTL with the queue folding its held value word
+(section 4 plus the fold), "after" adds the change above.
+
+| Grade | RTL    | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Met    |
+|-------|--------|--------|--------|--------|--------|--------|--------|
+| 8     | before | 108.46 | 124.19 | 126.21 | 131.08 | 120    | 3 of 4 |
+| 8     | after  | 132.93 | 130.41 | 127.08 | 132.12 | 120    | 4 of 4 |
+| 7     | before | 101.09 | 106.60 | 110.47 | 108.64 | 100    | 4 of 4 |
+| 7     | after  | 115.02 | 110.30 | 115.49 | 112.25 | 100    | 4 of 4 |
+
+The grade 8 miss before the change ran from the item register through the
+event logic of the compaction stage (`finished`) into `event_q`, 9.22 ns
+with 7.37 ns of routing:
+
+```
+clk-to-q  0.40  0.40 Source u_compact.work_TRELLIS_FF_Q_17.Q
+setup     0.00  9.22 Source u_compact.event_q_TRELLIS_FF_Q_84.DI
+```
+
+After the change that path leads no run. The worst paths on both grades
+run from `event_q` into the input enables of the decimal caster (7.87 ns on grade 8 seed 3, 9.07 ns on
+grade 7 seed 2):
+
+```
+clk-to-q  0.40  0.40 Source u_compact.event_q_TRELLIS_FF_Q_27.Q
+setup     0.00  7.87 Source u_queue.g_decimal[0].u_cast.raw_scale_TRELLIS_FF_Q_4.CE
+```
+
+The netlist is 5158 LUT4 (36 more), 497 CCU2C (24 fewer), 4674 FF and
+27 DP16KD. `rx_clk` was met on every run with 299 MHz or more. Hold was not
+checked, as in the runs above.

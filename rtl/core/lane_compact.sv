@@ -36,6 +36,10 @@ module lane_compact
   logic [7:0]   write_column;
   lane_column_t write_data;
 
+  // Every lane registers the same schema write. Kept apart, so that synthesis
+  // does not merge the four lanes' registers into one copy that reaches
+  // across the device.
+  (* keep *)
   always_ff @(posedge clk) begin
     write_q      <= schema_write;
     write_slot   <= schema_slot;

@@ -439,10 +439,23 @@ module resolver
   // Files leave in the order they enter, because FILE_END and FILE_LOST are
   // written in file order, so the list is a queue. Its head moves only on an
   // order pop, which a stopped packer never gives.
+  // A removal takes effect a cycle after its pop, because order_ready comes
+  // from the packer late in the cycle. Slot use then clears a cycle later,
+  // which only keeps a slot busy for one more cycle.
   list_entry_t list_memory [LIST_DEPTH];
   wire         list_insert = commit_take && h.first;
-  wire         list_remove = order_pop && (order_data.kind == ORD_FILE_LOST ||
-                                           (order_data.kind == ORD_CHUNK && order_data.last));
+  logic        list_remove;
+  logic [1:0]  remove_slot;
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) begin
+      list_remove <= 1'b0;
+      remove_slot <= '0;
+    end else begin
+      list_remove <= order_pop && (order_data.kind == ORD_FILE_LOST ||
+                                   (order_data.kind == ORD_CHUNK && order_data.last));
+      remove_slot <= order_data.slot;
+    end
 
   always_ff @(posedge clk)
     if (list_insert) list_memory[list_tail[LIST_LOG2-1:0]] <= {h.file, h.slot};
@@ -459,7 +472,7 @@ module resolver
       if (list_remove) list_head <= list_head + 1'b1;
       if (list_insert) list_tail <= list_tail + 1'b1;
       for (int k = 0; k < SLOTS; k++) begin
-        case ({list_insert && h.slot == 2'(k), list_remove && order_data.slot == 2'(k)})
+        case ({list_insert && h.slot == 2'(k), list_remove && remove_slot == 2'(k)})
           2'b10:   slot_files[k] <= slot_files[k] + 1'b1;
           2'b01:   slot_files[k] <= slot_files[k] - 1'b1;
           default: ;

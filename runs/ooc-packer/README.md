@@ -1,0 +1,87 @@
+# Packer: out-of-context timing
+
+## 1. Setup
+
+The packer is synthesized alone with yosys (`synth_ecp5 -nowidelut`) and
+placed and routed by nextpnr-ecp5 in out-of-context mode (LFE5U-85F,
+CABGA554, static placer). Its only clock is core_clk, timed a third above
+the core clock of each grade.
+
+| Grade | Core clock | Target  |
+|-------|------------|---------|
+| 8     | 90 MHz     | 120 MHz |
+| 7     | 75 MHz     | 100 MHz |
+
+`runs/ooc-packer/run.sh` reproduces the runs into `build/ooc-packer/`. It
+places seeds 1 to 4 (`SEEDS`) on both grades, four runs at a time, and
+fails when a tool is missing, when synthesis gives no netlist, when a
+report or log has no figure, when a target is missed or when nextpnr exits
+with an error. `TARGET8` and `TARGET7` override the targets. Figures come
+from the nextpnr JSON report, the cell counts from its log. With
+`SEEDS=1 TARGET8=200` the script reports the grade 8 run (130.48 MHz) as
+missed and exits with status 1.
+
+## 2. Results
+
+The packer was changed so that a row finishes in the cycle of its last
+queue word and records share transmit beats (specification, sections 9 and
+13.6). The table compares the packer of commit ff50bca with the changed
+one. COMB, FF and RAM are the nextpnr counts.
+
+| Packer          | Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | COMB | FF   | RAM | Seeds met |
+|-----------------|-------|--------|--------|--------|--------|--------|------|------|-----|-----------|
+| ff50bca         | 8     | 113.31 | 125.11 | 123.52 | 119.36 | 120    | 3710 | 1724 | 8   | 2 of 4    |
+| ff50bca         | 7     | 107.74 | 113.80 | 108.14 | 109.78 | 100    | 3710 | 1724 | 8   | 4 of 4    |
+| changed, final  | 8     | 130.48 | 129.57 | 132.66 | 124.16 | 120    | 4078 | 2124 | 8   | 4 of 4    |
+| changed, final  | 7     | 118.12 | 115.10 | 114.50 | 112.03 | 100    | 4078 | 2124 | 8   | 4 of 4    |
+
+The final run prints
+
+    grade seed  clk MHz target   comb     ff  ram  result
+        8    4   124.16  120.0   4078   2124    8  met
+        7    4   112.03  100.0   4078   2124    8  met
+    PASS
+
+## 3. Paths
+
+The packer of ff50bca misses 120 MHz on seeds 1 and 4. Its worst path runs
+from the record list read pointer through the list's LUT RAM, the record
+length and the space compare into the transmit counters, 8.82 ns on seed 1
+with 5.82 ns of routing:
+
+    clk-to-q  0.40  0.40 Source done_read_TRELLIS_FF_Q_3.Q
+    routing   0.94  1.33 Net done_read[1] (55,50) -> (54,51)
+    logic     0.18  1.51 Source done_memory.0.37$DPRAM_COMB1.F
+
+The changed packer went through three placements on grade 8 before it met
+the target on every seed.
+
+| Step | Change                                                               | Grade 8, seeds 1 to 4 (MHz)   | Worst path                                 |
+|------|----------------------------------------------------------------------|-------------------------------|--------------------------------------------|
+| 1    | joined beats, next record held in a register, tx_space registered    | 110.42, 105.19, 108.72, 110.95 | queue word decode into the row length adder and the record register, 9.51 ns |
+| 2    | row length completed at the list write, null bit decoded from the column alone | 120.66, 118.86, 121.20, 121.67 | ring block RAM output through the bank select into `tx_data`, 8.41 ns |
+| 3    | ring words registered before the bank select, margin raised to 10 words | 130.48, 129.57, 132.66, 124.16 | queue word decode into `write_pointer`, 8.05 ns |
+
+In step 1 the record list read was no longer critical, but the finishing
+row's length was formed by two adders after the queue word decode. Step 2
+keeps the ring words of the open row in a counter and adds the last
+cycle's words when the record is written to the list. The worst path then
+started at the ring banks, which have no output register (4.26 ns
+clock-to-output), and crossed the four-way bank select and the beat select:
+
+    clk-to-q  4.26  4.26 Source g_bank[0].memory.0.1.DOB5
+    setup     0.00  8.41 Source tx_data_TRELLIS_FF_Q_4.DI
+
+Step 3 registers the four bank words and selects the beat a cycle later.
+The extra stage hides two more words from tx_space, so the FIFO margin of
+a record grew from 8 to 10 words. The remaining worst path on seed 4 is
+5.34 ns of routing and 2.34 ns of logic from the queue word into the ring
+write pointer. The cost is 368 LUT cells and 400 flip-flops over ff50bca,
+about 256 of the flip-flops in the bank register.
+
+## 4. Not checked
+
+The packer was not timed inside a full route of the design. The run times
+the packer's core_clk logic only. The path from the transmit FIFO's write
+pointer into `tx_space` belongs to the top level and ends at a register of
+the packer.

@@ -411,9 +411,10 @@ the return stream, markers included.
 
 The scalar columns of every case hold empty fields, syntax errors, rounding
 ties and impossible dates among their values, so nulls are part of the
-stream. In ``alternating`` the result queue of a lane on a heavy chunk fills
-and the lane waits for the packer, while the lanes on light chunks run
-ahead, so the lanes finish out of step.
+stream. A heavy chunk of ``alternating`` holds about 225 rows and needs more
+than 1,300 result queue words, more than the 1,024 that a queue holds, so
+its lane stalls whenever the packer is draining another lane. A light chunk
+needs about 80 words, so the lanes finish out of step.
 
 5.3 Figures and pass rules
 --------------------------

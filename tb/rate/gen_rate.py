@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# gen_rate.py : long rate case whose output equals its input
+# gen_rate.py : full-length rate cases of every row shape
 # ============================================================================
 
 import argparse
@@ -10,94 +10,279 @@ import string
 import sys
 from pathlib import Path
 
-CHUNK = 16384
-
-# Every row holds 20 decimal, 4 date and 8 text columns, all projected, and
-# 5 text columns that are not. A row is 328 bytes in and 328 bytes out:
-#   in   20 * 8 + 4 * 11 + 8 * 8 + 5 * 12                 = 328
-#   out  header 8 + 20 * 8 + 4 * 8 + 8 * (8 + 8)          = 328
-DECIMALS  = 20
-DATES     = 4
-TEXTS     = 8
-SKIPPED   = 5
+CHUNK   = 16384
+LETTERS = string.ascii_letters + string.digits + "._ "
 
 
-def columns():
-    layout = []
-    for index in range(DECIMALS):
-        layout.append({"projected": True, "type": "decimal", "scale": index % 7})
-    for _ in range(DATES):
-        layout.append({"projected": True, "type": "date", "scale": 0})
-    for _ in range(TEXTS):
-        layout.append({"projected": True, "type": "text", "scale": 0})
-    for _ in range(SKIPPED):
-        layout.append({"projected": False, "type": "text", "scale": 0})
-    return layout
+# ---------------------------------------------------------------- schema
+def column(kind, scale=0, projected=True):
+    return {"projected": projected, "type": kind, "scale": scale}
 
 
-def decimal(rng):
-    """Seven characters: a sign or digit, then digits with at most one point."""
-    body = "".join(rng.choice(string.digits) for _ in range(6))
-    point = rng.randrange(7)
-    if point < 6:
-        body = body[:point] + "." + body[point + 1:] if point else body
-    lead = rng.choice("+-0123456789")
-    return (lead + body)[:7]
+def unprojected():
+    return column("text", projected=False)
 
 
-def date(rng):
-    year = rng.randrange(1900, 2100)
-    month = rng.randrange(1, 13)
-    day = rng.randrange(1, 32 if rng.random() < 0.05 else 29)
-    if rng.random() < 0.02:
-        month, day = 2, 29
-    return f"{year:04d}-{month:02d}-{day:02d}"
+def record_bytes(layout):
+    """Return bytes of one row of layout when every field is valid and short."""
+    projected = [entry for entry in layout if entry["projected"]]
+    return 8 + sum(8 if entry["type"] != "text" else 16 for entry in projected)
 
 
+# ---------------------------------------------------------------- field values
 def text(rng, length):
-    return "".join(rng.choice(string.ascii_letters + string.digits + "._ ") for _ in range(length))
+    return "".join(rng.choice(LETTERS) for _ in range(length))
 
 
-def row(rng):
-    fields = [decimal(rng) for _ in range(DECIMALS)]
-    fields += [date(rng) for _ in range(DATES)]
-    fields += [text(rng, 7) for _ in range(TEXTS)]
-    fields += [text(rng, 11) for _ in range(SKIPPED)]
-    line = ",".join(fields) + "\n"
-    if len(line) != 328:
-        raise ValueError(f"row of {len(line)} bytes")
-    return line
+def number(rng):
+    draw = rng.random()
+    if draw < 0.03:
+        return ""
+    if draw < 0.04:
+        return rng.choice(["1.2.3", "12a", "-", "+.", "0x1F"])
+    if draw < 0.06:
+        return rng.choice(["0.125", "2.5", "-0.005", "1.0005", "-7.5"])
+    digits = "".join(rng.choice(string.digits) for _ in range(rng.randint(1, 7)))
+    point = rng.randrange(len(digits) + 2)
+    if point <= len(digits):
+        digits = digits[:point] + "." + digits[point:]
+    return rng.choice(["", "", "", "-", "+"]) + digits
+
+
+def day(rng):
+    draw = rng.random()
+    if draw < 0.03:
+        return ""
+    if draw < 0.05:
+        return rng.choice(["2023-02-29", "1900-02-29", "2024-13-01", "2024-04-31"])
+    if draw < 0.06:
+        return rng.choice(["2024-2-01", "20240201", "2024-02-1x"])
+    if draw < 0.08:
+        return f"{rng.choice([1996, 2000, 2024, 2400]):04d}-02-29"
+    return f"{rng.randrange(1, 9999):04d}-{rng.randrange(1, 13):02d}-{rng.randrange(1, 29):02d}"
+
+
+def label(rng, shortest, longest):
+    draw = rng.random()
+    if draw < 0.01:
+        return ""
+    if draw < 0.02:
+        return '""'
+    if draw < 0.04:
+        return '"' + text(rng, 1) + "," + text(rng, 1) + '"'
+    if draw < 0.05:
+        return '"' + text(rng, 1) + '""' + text(rng, 1) + '"'
+    return text(rng, rng.randint(shortest, longest))
+
+
+def filler(rng, length):
+    """Unprojected text of about length bytes, now and then quoted."""
+    length = max(0, length)
+    if length >= 6 and rng.random() < 0.02:
+        inner = text(rng, length - 5)
+        return '"' + inner[:1] + ',' + inner[1:] + '""' + '"'
+    return text(rng, length)
+
+
+VALUES = {"decimal": number, "date": day}
+
+
+# ---------------------------------------------------------------- row shapes
+def padded_row(rng, layout, ratio):
+    """Row of layout whose unprojected text brings output/input to ratio."""
+    fields = []
+    for entry in layout:
+        if not entry["projected"]:
+            fields.append(None)
+        elif entry["type"] == "text":
+            fields.append(label(rng, 1, 6))
+        else:
+            fields.append(VALUES[entry["type"]](rng))
+    output = record_bytes(layout)
+    used = sum(len(field) for field in fields if field is not None) + len(fields)
+    target = output / ratio
+    spare = int(target) + (rng.random() < target - int(target)) - used
+    gaps = [index for index, field in enumerate(fields) if field is None]
+    for position, index in enumerate(gaps):
+        share = spare // len(gaps) + (1 if position < spare % len(gaps) else 0)
+        fields[index] = filler(rng, share + rng.choice([-2, -1, 0, 1, 2]))
+    return ",".join(fields) + "\n"
+
+
+def scalar_shape(layout, ratio):
+    def rows(rng):
+        while True:
+            yield padded_row(rng, layout, ratio)
+    return rows
+
+
+# The unchanged rate case: 20 decimals, 4 dates and 8 texts projected and 5
+# texts unprojected, 328 bytes in and 328 bytes out a row.
+EQUAL_LAYOUT = ([column("decimal", index % 7) for index in range(20)] + [column("date")] * 4
+                + [column("text")] * 8 + [unprojected()] * 5)
+
+
+def equal_rows(rng):
+    def seven(rng):
+        body = "".join(rng.choice(string.digits) for _ in range(6))
+        point = rng.randrange(7)
+        if point < 6:
+            body = body[:point] + "." + body[point + 1:] if point else body
+        return (rng.choice("+-0123456789") + body)[:7]
+
+    def date(rng):
+        year = rng.randrange(1900, 2100)
+        month = rng.randrange(1, 13)
+        day = rng.randrange(1, 32 if rng.random() < 0.05 else 29)
+        if rng.random() < 0.02:
+            month, day = 2, 29
+        return f"{year:04d}-{month:02d}-{day:02d}"
+
+    while True:
+        fields = [seven(rng) for _ in range(20)] + [date(rng) for _ in range(4)]
+        fields += [text(rng, 7) for _ in range(8)] + [text(rng, 11) for _ in range(5)]
+        yield ",".join(fields) + "\n"
+
+
+# 256 input columns, five projected, short unprojected fields between
+WIDE_PROJECTED = {0: column("decimal", 2), 37: column("date"), 128: column("text"),
+                  200: column("decimal", 0), 255: column("decimal", 6)}
+WIDE_LAYOUT = [WIDE_PROJECTED.get(index, unprojected()) for index in range(256)]
+
+
+def wide_rows(rng):
+    while True:
+        fields = []
+        for index in range(256):
+            entry = WIDE_PROJECTED.get(index)
+            if entry is None:
+                fields.append(text(rng, rng.choice([0, 1, 1, 2, 2, 3, 4])))
+            elif entry["type"] == "text":
+                fields.append(label(rng, 1, 12))
+            else:
+                fields.append(VALUES[entry["type"]](rng))
+        yield ",".join(fields) + "\n"
+
+
+# Ten decimals and a date, then an unprojected text that is empty in heavy
+# rows and long in light rows.
+MIXED_LAYOUT = [column("decimal", index % 5) for index in range(10)] + [column("date"), unprojected()]
+
+
+def mixed_row(rng, heavy):
+    fields = [number(rng) for _ in range(10)] + [day(rng)]
+    fields.append("" if heavy else filler(rng, rng.randint(1200, 1800)))
+    return ",".join(fields) + "\n"
+
+
+def expansion_rows(rng):
+    while True:
+        yield text(rng, 15) + "\n"
+
+
+# ---------------------------------------------------------------- files
+def chunk_sizes(length):
+    sizes = [CHUNK] * (length // CHUNK)
+    if length % CHUNK:
+        sizes.append(length % CHUNK)
+    return sizes
+
+
+def fill(rows, target):
+    parts, size = [], 0
+    while size < target:
+        line = next(rows).encode()
+        parts.append(line)
+        size += len(line)
+    return b"".join(parts)
+
+
+def alternating(rng, target):
+    """Chunks that alternate between heavy rows and light rows."""
+    parts, size = [], 0
+    while size < target:
+        line = mixed_row(rng, heavy=(size // CHUNK) % 2 == 0).encode()
+        parts.append(line)
+        size += len(line)
+    return b"".join(parts)
+
+
+def case_files(name, rng, size):
+    """Return (slots, files) of a case, files as (slot, data)."""
+    if name == "equal":
+        return {0: EQUAL_LAYOUT}, [(0, fill(equal_rows(rng), size))]
+    if name in SCALAR:
+        layout, ratio = SCALAR[name]
+        return {0: layout}, [(0, fill(scalar_shape(layout, ratio)(rng), size))]
+    if name == "short_text":
+        one = [column("text"), unprojected()]
+        two = [unprojected(), column("text"), column("text")]
+        return {0: one, 1: two}, [(0, fill(scalar_shape(one, 0.9)(rng), size // 2)),
+                                  (1, fill(scalar_shape(two, 0.9)(rng), size // 2))]
+    if name == "wide256":
+        return {0: WIDE_LAYOUT}, [(0, fill(wide_rows(rng), size))]
+    if name == "alternating":
+        return {0: MIXED_LAYOUT}, [(0, alternating(rng, size // 4)) for _ in range(4)]
+    if name == "expansion":
+        return {0: [column("text")] * 21}, [(0, fill(expansion_rows(rng), size))]
+    raise ValueError(f"no rate case {name}")
+
+
+# ---------------------------------------------------------------- case table
+SCALAR = {
+    "scalar1":       ([column("decimal", 2), unprojected()], 0.8),
+    "scalar1_close": ([column("date"), unprojected()], 0.98),
+    "scalar2":       ([unprojected(), column("decimal", 0), column("date")], 0.8),
+    "scalar2_close": ([column("date"), column("decimal", 3), unprojected()], 0.98),
+    "scalar3":       ([column("date"), column("decimal", 4), unprojected(), column("decimal", 1)], 0.8),
+    "scalar3_close": ([column("decimal", 2), unprojected(), column("date"), column("decimal", 0)], 0.98),
+}
+
+CASES = {
+    "equal":         (16, "input", "20 decimals, 4 dates, 8 texts projected, output equal to input"),
+    "scalar1":       (16, "input", "1 decimal projected, unprojected text"),
+    "scalar1_close": (16, "input", "1 date projected, output close to input"),
+    "scalar2":       (16, "input", "decimal and date projected, unprojected text"),
+    "scalar2_close": (16, "input", "date and decimal projected, output close to input"),
+    "scalar3":       (16, "input", "date and 2 decimals projected, unprojected text"),
+    "scalar3_close": (16, "input", "2 decimals and a date projected, output close to input"),
+    "short_text":    (16, "input", "1 then 2 projected texts of 0 to 6 bytes, two files"),
+    "wide256":       (16, "input", "256 input columns, 5 projected"),
+    "alternating":   (16, "input", "4 files, chunks alternately heavy and light"),
+    "expansion":     (2,  "output", "16-byte rows, 1 text and 20 MISSING columns, twelve-fold"),
+}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the rate case folder.")
+    parser = argparse.ArgumentParser(description="Write one rate case folder.")
     parser.add_argument("folder")
-    parser.add_argument("--mib", type=float, default=8.0, help="file size in MiB")
+    parser.add_argument("--case", default="equal", choices=sorted(CASES))
+    parser.add_argument("--mib", type=float, help="file size in MiB, the case's own by default")
     parser.add_argument("--seed", type=int, default=90)
     args = parser.parse_args()
 
-    rng = random.Random(args.seed)
-    target = int(args.mib * (1 << 20))
-    rows = []
-    size = 0
-    while size < target:
-        rows.append(row(rng))
-        size += 328
-    data = "".join(rows).encode()
-    chunks = [CHUNK] * (len(data) // CHUNK)
-    if len(data) % CHUNK:
-        chunks.append(len(data) % CHUNK)
+    rng = random.Random(f"{args.case}/{args.seed}")
+    if args.case == "equal":
+        rng = random.Random(args.seed)
+    size = int((args.mib or CASES[args.case][0]) * (1 << 20))
+    slots, files = case_files(args.case, rng, size)
 
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "f0.csv").write_bytes(data)
+    entries = []
+    for index, (slot, data) in enumerate(files):
+        name = f"f{index}.csv"
+        (folder / name).write_bytes(data)
+        entries.append({"id": 4242 + index, "slot": slot, "data": name, "chunks": chunk_sizes(len(data))})
     case = {
-        "notes": f"rate case, {len(rows)} rows of 328 bytes, output equal to input",
-        "slots": {"0": {"header": False, "columns": columns()}},
-        "files": [{"id": 4242, "slot": 0, "data": "f0.csv", "chunks": chunks}],
+        "notes": f"rate case {args.case}: {CASES[args.case][2]}",
+        "slots": {str(number): {"header": False, "columns": layout} for number, layout in slots.items()},
+        "files": entries,
     }
     (folder / "case.json").write_text(json.dumps(case, indent=1) + "\n")
-    print(f"{folder}: {len(data)} bytes, {len(rows)} rows, {len(chunks)} chunks")
+    total = sum(len(data) for _, data in files)
+    chunks = sum(len(entry["chunks"]) for entry in entries)
+    print(f"{folder}: {args.case}, {total} bytes in {len(files)} files, {chunks} chunks")
     return 0
 
 

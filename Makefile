@@ -48,9 +48,10 @@ model:
 
 # Run without -j, so that a missing tool ends the release before any run starts.
 release: tools seeds
-	$(MAKE) GRADE=8 timing-report
+	$(MAKE) GRADE=$(GRADE) timing-report bit placement-png
+	$(MAKE) model
 	$(PYTHON) tb/run.py --list full --jobs 8
-	$(MAKE) signoff
+	$(MAKE) GRADE=$(GRADE) signoff
 
 clean:
 	rm -rf $(BUILD)/*

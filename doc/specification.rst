@@ -124,9 +124,11 @@ The table states what each reset does alone.
    ======  ==========================================  ===================================================================
 
 State kept through a core reset (E, the transmit FIFO write pointer and R,
-the list of files in flight, schemas and slot enables) is cleared only by
+the list of files in flight and the slot enables) is cleared only by
 ``core_por_n``: power-up and PLL B unlock. PLL B unlock therefore restarts
-the return stream and is a power-up of the core.
+the return stream and is a power-up of the core. The schemas sit in block
+and LUT RAM without a reset, so only configuration clears them and they
+are kept through PLL B unlock as well.
 
 3.2 Reset generation
 --------------------
@@ -418,6 +420,48 @@ database for every constraint file, and the check fails on any breach.
 * The oscillator is on URC_GPLL1T_IN.
 * No ball is used twice, complement balls included, and each bank holds
   only standards of its VCCIO.
+
+5.4 Floorplan
+-------------
+
+The design is placed without region constraints. The static placer keeps
+each unit together and pulls the receiver to bank 6 and the transmitter to
+banks 2 and 3 through their I/O and gearing cells. The resolver, the
+packer and the control logic form a band across the middle of the device
+between the two links, and the four lanes fill the areas above and below
+it, two each. A chunk therefore runs from the receiver on the left through
+the resolver into a lane, and back through the packer in the band to the
+transmitter on the right.
+
+The table gives where each unit sits in the committed seed's placement of
+the release route, in tiles of the 127 by 96 grid (x from the left, y from
+the top). Each range holds 90% of the unit's logic cells, with 5% cut at
+each end. ``flow/placement_map.py`` prints it from the cell locations that
+``flow/place_dump.py`` writes before routing, and draws the placement with
+one colour a unit (``placement-seed1.png`` of the release run record).
+
+.. table:: Unit placement, seed 1
+
+   ==========  ======  ========  ========  ========
+   Unit        Cells   x range   y range   Centre
+   ==========  ======  ========  ========  ========
+   link_rx     7,479   2-24      45-83     13,64
+   lane 0      12,418  28-71     43-91     50,73
+   lane 1      12,442  45-105    7-44      80,23
+   lane 2      12,480  18-63     5-44      43,22
+   lane 3      12,686  33-108    45-88     82,68
+   resolver    2,662   13-103    35-64     37,50
+   packer      5,621   39-112    38-62     84,49
+   link_tx     3,013   75-124    36-60     111,47
+   control     1,366   21-107    36-49     75,41
+   ==========  ======  ========  ========  ========
+
+A region would be given to nextpnr by a script that it runs before
+placement (``--pre-place``), with ``createRectangularRegion`` and
+``constrainCellToRegion``. None is used, because the receiver and the
+transmitter already stay within 25 and 50 columns of their banks, and the
+failing paths of the routes since commit d7d7c8e ran between units, not
+across a unit that was spread.
 
 6. Link receiver
 ================
@@ -1064,7 +1108,8 @@ before the 1 ms is reached.
 --------------
 
 The estimate below is the one the design started from. The measured columns
-come from ``make unit-table`` on commit ff50bca at grade 8. The design has
+come from ``make unit-table`` at grade 8 on commit 22dc17d, whose design
+files are those of the release commit 632149d. The design has
 one decimal and one date caster a lane, where the estimate counts twelve and
 eight.
 
@@ -1074,16 +1119,16 @@ eight.
    Unit                                            Count  LUTs    RAMs  Multipliers  Measured  Measured  Measured
                                                                                      LUTs      RAMs      multipliers
    ==============================================  =====  ======  ====  ===========  ========  ========  ===========
-   link receiver, deskew, framing, chunk dispatch  1      2,500   8     0            4,170     0         0
-   parse lane with double-buffered chunk window    4      12,800  64    0            8,523     104       0
-   quote-carry resolver and ordered release        1      1,800   4     0            1,615     1         0
-   field compaction and projection                 4      14,000  32    0            12,999    4         0
+   link receiver, deskew, framing, chunk dispatch  1      2,500   8     0            4,012     0         0
+   parse lane with double-buffered chunk window    4      12,800  64    0            8,535     104       0
+   quote-carry resolver and ordered release        1      1,800   4     0            1,575     1         0
+   field compaction and projection                 4      14,000  32    0            13,178    4         0
    decimal caster                                  12     10,800  0     72           9,136     0         24
    date caster                                     8      4,000   0     16           1,228     0         8
-   result packer, null bitmaps, reorder            1      2,600   16    0            3,512     8         0
-   link transmitter                                1      1,500   4     0            1,782     8         0
-   register bank, schemas, counters                1      1,800   2     0            1,011     2         0
-   total                                                  51,800  130   88           45,432    127       32
+   result packer, null bitmaps, reorder            1      2,600   16    0            3,547     8         0
+   link transmitter                                1      1,500   4     0            1,792     8         0
+   register bank, schemas, counters                1      1,800   2     0            980       2         0
+   total                                                  51,800  130   88           45,472    127       32
    ==============================================  =====  ======  ====  ===========  ========  ========  ===========
 
 The LFE5U-85F has 83,640 LUTs, 208 block RAMs and 156 multipliers, so the
@@ -1097,8 +1142,8 @@ instance kept as its own module, so that each unit can be counted alone.
 LUTs count LUT4 cells, two for each CCU2C carry cell and six for each
 TRELLIS_DPR16X4 LUT RAM (two slices in RAM mode and half of a write slice),
 as nextpnr counts them before packing. No logic is shared across
-instances, so the 45,432 LUTs and 27,523 flip-flops of the kept hierarchy
-are 4.2% and 2.2% above the 43,621 and 26,939 of the flat synthesis of the
+instances, so the 45,472 LUTs and 27,883 flip-flops of the kept hierarchy
+are 3.8% and 1.6% above the 43,812 and 27,438 of the flat synthesis of the
 same commit. The measured total also holds the clock and reset generator
 and the crossings and glue of ``csv_top``, which have no row in the
 estimate. A parse lane is counted as its fetch stage with the chunk
@@ -1116,25 +1161,25 @@ which ``flow/unit_baseline.tsv`` holds, and fails when a unit exceeds 110%
 of its LUTs, block RAMs or multipliers. Flip-flops are shown but not
 limited.
 
-.. table:: Units as built, grade 8, commit ff50bca
+.. table:: Units as built, grade 8, commit 22dc17d
 
    ===============  =========  ======  =========  ==========  ==========  ===========
    Unit             Instances  LUTs    LUT RAMs   Flip-flops  Block RAMs  Multipliers
    ===============  =========  ======  =========  ==========  ==========  ===========
-   link receiver    2          4,170   30         3,231       0           0
-   parse lane 0     1          5,386   270        2,951       27          0
-   parse lane 1     1          5,372   270        2,951       27          0
-   parse lane 2     1          5,377   270        2,951       27          0
-   parse lane 3     1          5,387   270        2,951       27          0
+   link receiver    2          4,012   30         3,241       0           0
+   parse lane 0     1          5,433   270        2,952       27          0
+   parse lane 1     1          5,420   270        2,952       27          0
+   parse lane 2     1          5,425   270        2,952       27          0
+   parse lane 3     1          5,435   270        2,952       27          0
    decimal casters  4          9,136   0          5,424       0           24
    date casters     4          1,228   0          1,484       0           8
-   resolver         1          1,615   44         800         1           0
-   packer           1          3,512   38         1,724       8           0
-   transmitter      3          1,782   16         1,054       8           0
-   register bank    3          1,011   6          562         2           0
+   resolver         1          1,575   44         803         1           0
+   packer           1          3,547   46         2,124       8           0
+   transmitter      3          1,792   16         959         8           0
+   register bank    3          980     6          548         2           0
    crg              1          181     0          102         0           0
-   rest             30         1,275   61         1,338       0           0
-   total            53         45,432  1,275      27,523      127         32
+   rest             35         1,308   61         1,390       0           0
+   total            58         45,472  1,283      27,883      127         32
    ===============  =========  ======  =========  ==========  ==========  ===========
 
 The parse lane rows include their compaction stage, and LUT RAMs counts

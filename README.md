@@ -24,7 +24,8 @@ second LVDS link. Registers, schemas and counters are reached over QSPI.
 | Folder | Contents |
 |---|---|
 | `rtl/` | design: `pkg`, `common` (crossing cells), `link_rx`, `core`, `link_tx`, `ctrl`, `top` |
-| `sim/prim/` | behavioural models of the ECP5 primitives used (PLL, DDR gearing, delays, edge clocks, multiplier) |
+| `sim/prim/` | behavioural models of the ECP5 primitives used (PLL, DDR gearing, delays, edge clocks, block RAM, multiplier) |
+| `sim/gate/` | check of the block RAM model against yosys's mapping of inferred memories |
 | `constraints/` | LPF with every ball, I/O standard and clock |
 | `flow/` | synthesis, place and route, pin and flow checks, timing, crossing and coverage reports |
 | `model/csvref/` | Python reference model of the return stream |
@@ -52,32 +53,37 @@ Runs outside CI:
 | `make pnr GRADE=8 SEED=1` | full place and route, report under `build/fpga/8/seed1` |
 | `make seeds GRADE=8` | seeds 1 to 4 side by side |
 | `make rate` | full-length rate run at 90 and 75 MHz |
+| `make bit GRADE=8`, `make placement-png GRADE=8` | bitstream and placement picture of the committed seed's route |
 | `make crossings`, `make coverage`, `make gate-smoke` | crossing report of a routed run, line coverage, smoke test on the netlist |
-| `make release` | every full-size run needed for a release |
+| `make unit-table GRADE=8` | resources per unit; with `GRADE=7` compared with the grade 8 baseline |
+| `make release` | every full-size run needed for a release, after checking that each tool is present |
 
 `build/` holds every result and can be deleted. Each stage is redone when
 the content of its inputs changes.
 
 ## Status
 
-Figures below name the commit or run record they come from. Release 1.0
-(the full product closed on grade 8 with every release check passing) is
-not reached yet: the items marked open in this section and the known issues
-below stand in its way.
+Release 1.0 is the full product closed on grade 8, tagged v1.0. Figures
+below name the commit or run record they come from. The design files of the
+release (`rtl/`, `constraints/`, `flow/synth.tcl`) are those of commit
+632149d. Later commits up to the tag change records, documents, flow and
+test scripts, and the block RAM simulation model (f058d55), not the
+design.
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal and date casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| Device testbench, CI list (21 scenarios on `smoke_` cases) plus the four-state run | 21 passed, 0 failed; four-state run 1 passed | commit 54bb991, `.ci/run` in a clean clone with an empty HOME (about 9 minutes) |
-| Device testbench, full list (49 runs, every case in `tests/cases`, bit-exact against the model) | 49 passed, 0 failed | commit 33a7a14 |
-| Unit benches (6) | 6 passed | commit 54bb991 |
-| Reference model tests | 180 passed | commit 54bb991 |
-| Murphi models and their 3 planted faults (`make model`) | 5 passed | commit 5568596, models unchanged since |
-| Planted faults in CI (9 runnable rows, 4 on constraints or flow, 1 equivalent) | 9 caught | commit 54bb991 |
-| Rate at 900 MB/s whenever the output fits: 16 MiB, output equal to input | 959.7 MB/s at 90 MHz and at 75 MHz | `runs/signoff-bringup` |
-| Relock after link loss under 1 ms | 116.7 us in `smoke_link_loss`, 133.5 us in `expansion_link_loss` | commit 33a7a14 |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 9 minutes | commit 632149d |
+| Device testbench, CI list (40 runs on `smoke_` cases, 12 of them checks seen to fail) plus the four-state run to 92 us | 40 passed, four-state run passed | commit 632149d |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 71 passed, 0 failed | `runs/release-1.0` |
+| Unit benches (6) | 6 passed | commit 632149d |
+| Reference model tests | 180 passed | commit 632149d |
+| Murphi models and their 3 planted faults (`make model`) | 5 passed (2 models, 3 planted faults caught) | `runs/release-1.0` |
+| Planted faults in CI (9 runnable rows, 4 on constraints or flow, 1 equivalent) | 9 caught | commit 632149d |
+| Rate at 900 MB/s whenever the output fits, 11 full-length cases at 90 and 75 MHz | 22 of 22 runs met: every input-bound case 959.7 MB/s (the inbound payload rate) over the whole file and its middle half, expansion returns 960.0 MB/s with the input held back | `runs/release-1.0` |
+| Relock after link loss under 1 ms | 116.8 us in `smoke_link_loss`, 133.6 us in `expansion_link_loss` | `runs/release-1.0` |
 
 ### Timing out of context
 
@@ -86,17 +92,22 @@ Each unit is timed alone with a target a third above its clock.
 | Unit | Grade and target | Seeds 1 to 4 (MHz) | Status | Record |
 |---|---|---|---|---|
 | chunk_scanner | 7 at 167 | 203.13 to 226.50 | met | `runs/ooc-scanner` |
-| link_rx (with scanner) | 7 at 167 | 154.97 to 162.87 (seed 4 not routed) | open | `runs/ooc-scanner`, known issues |
-| parse lane with compaction and casters | 8 at 120, 7 at 100 | 120.18 to 129.02, 106.22 to 110.63 | met | `runs/ooc-lane` |
+| link_rx (with scanner) | 7 at 167 | 174.98 to 182.08 | met | `runs/ooc-scanner` |
+| parse lane with compaction and casters | 8 at 120, 7 at 100 | 127.08 to 132.93, 110.30 to 115.49 | met | `runs/ooc-lane` |
 | decimal_cast | 8 at 120, 7 at 100 | 127.45 to 141.76, 115.49 to 124.88 | met | `runs/ooc-casters` |
 | date_cast | 8 at 120, 7 at 100 | 162.95 to 172.80, 141.42 to 149.68 | met | `runs/ooc-casters` |
-| link_tx with tx_fifo | 7 at 167 | 160.13 to 164.83 | open | `runs/ooc-tx`, known issues |
+| packer | 8 at 120, 7 at 100 | 124.16 to 132.66, 112.03 to 118.12 | met | `runs/ooc-packer` |
+| link_tx with tx_fifo | 7 at 167 | 167.93 to 184.30 | met | `runs/ooc-tx` |
+
+The lane figures are of commit 202ae68, before each lane kept its own
+schema write register (632149d).
 
 ### Full place and route on grade 8
 
 Every full route was run with `make seeds GRADE=8` (seeds 1 to 4 side by
 side, static placer). Seed 1 is the committed seed. Each run has its record,
-timing reports and a placement picture under `runs/`.
+timing reports and a placement picture under `runs/`. Figures are rx_clk,
+tx_clk, core_clk and ctrl_clk in MHz for seeds 1 to 4.
 
 | Commit | rx_clk (125 MHz) | tx_clk (125 MHz) | core_clk (90 MHz) | ctrl_clk (50 MHz) | Seeds closed | Record |
 |---|---|---|---|---|---|---|
@@ -105,96 +116,104 @@ timing reports and a placement picture under `runs/`.
 | d6afd99 | 137.87, 139.22, 124.16, 122.93 | 139.31, 132.98, 163.88, 149.54 | 96.47, 97.84, 103.72, 91.84 | 142.61, 147.54, 155.33, 145.39 | 1 and 2 | `runs/pnr-grade8-d6afd99` |
 | 276a698 | 138.03, 138.37, 128.70, 127.78 | 122.32, 131.44, 152.51, 131.11 | 94.33, 96.58, 77.74, 73.67 | 141.14, 133.73, 142.03, 139.35 | 2 | `runs/pnr-grade8-276a698` |
 | b88d88d | 123.12, 132.47, 141.88, 119.29 | 150.65, 168.66, 165.18, 159.08 | 100.19, 98.60, 95.97, 92.77 | 144.03, 130.84, 108.39, 116.89 | 2 and 3 | `runs/pnr-grade8-b88d88d` |
+| before d7d7c8e | 156.84, 144.38, 150.85, 140.75 | 164.47, 137.44, 152.09, 166.81 | 99.66, 100.20, 95.46, 88.46 | 139.26, 136.30, 156.08, 139.04 | 1, 2 and 3 | `runs/pnr-grade8-before-d7d7c8e` |
+| 632149d | 154.87, 153.87, 128.58, 135.57 | 157.80, 157.21, 168.66, 161.97 | 94.80, 104.34, 99.04, 98.75 | 135.46, 156.20, 149.84, 133.96 | 1 to 4 | `runs/release-1.0` |
 
 Hold is met on every seed of every run (nextpnr reports no hold path below
-0 ns). The latest route (b88d88d, the design as it stands apart from later
-testbench and document changes) uses 46,065 TRELLIS_COMB of 83,640 (55.1%),
-26,930 TRELLIS_FF (32.2%), 127 DP16KD of 208, 32 MULT18X18D of 156, 2
-EHXPLLL and 47 I/O. Commit d6afd99 met the release rule (seeds 1 and 2);
-b88d88d does not, because seed 1 misses rx_clk at 123.12 MHz.
+0 ns). The release route (632149d) uses 46,298 TRELLIS_COMB of 83,640 (55.4%), 27,438 TRELLIS_FF (32.8%), 127 DP16KD of 208, 32 MULT18X18D of 156, 2 EHXPLLL and 47 I/O (seed 1).
 
 ### Release checks
 
 | Check | Status |
 |---|---|
-| every port has its ball and I/O standard | met: `flow/pinplan.py`, 47 ports, 0 violations |
-| every clock met with hold, committed seed and one of three others | open on b88d88d: seeds 2 and 3 close, seed 1 misses rx_clk (123.12 MHz); met on d6afd99 (seeds 1 and 2) |
-| crossings listed, synchronized and bounded in the routed delays | met on a grade 8 route of the RTL of 6e9874b: 85 crossings, 0 problems (`runs/signoff-6e9874b`); that route missed rx_clk |
-| 90% line coverage of the RTL by the testbench | met: 97.7% of 3,255 lines over 52 runs (`runs/signoff-6e9874b`) |
-| smoke test on the synthesized netlist | open: not run, the Verilator build of the netlist did not finish in 32 minutes |
-| four-state run with no unknown control output after reset | open: `icarus_outputs` (to 40 us) passes, `icarus_error_read` (to 120 us) shows `qspi_io[1]` unknown at 81.2 us |
-| bitstream packs | open: `make bit` not run on a closed route of the final commit |
-| grade 7 re-closure at 75 MHz core | open: no full route on grade 7 yet |
-
+| every port has its ball and I/O standard | met: `flow/pinplan.py`, 47 ports, 0 violations (632149d) |
+| every clock met with hold, committed seed and one of three others | met on 632149d: all four seeds close (`runs/release-1.0`) |
+| crossings listed, synchronized and bounded in the routed delays | met on the seed 1 route of the release: 102 crossings, 28 table rows, 0 problems (`runs/release-1.0`) |
+| 90% line coverage of the RTL by the testbench | met: 97.8% of 3,425 lines over 71 runs (`runs/release-1.0`) |
+| smoke test on the synthesized netlist | met: `smoke_basic` bit-exact and `smoke_neg_mismatch` failing as expected on the grade 8 netlist (`runs/release-1.0`, commit f058d55, whose block RAM model declares the pin selects the netlist carries) |
+| four-state run with no unknown control output after reset | met: `icarus_outputs` to 92 us in CI, through the schema load and the ERROR read, and `icarus_error_read` to 120 us, both on commit 632149d |
+| external timing budgets, assumed figures marked | `doc/timing_budget.rst` (links, QSPI, oscillator) |
+| bitstream packs from the closed committed-seed route | met: `ecppack` packs the seed 1 route (`runs/release-1.0`); the bitstream is not kept |
+| per-unit resources against the requirements' table | measured per unit on 22dc17d (specification section 13.5); the table is the grade 7 baseline in `flow/unit_baseline.tsv` |
+| grade 7 re-closure at 75 MHz core | open: see known issue 1 |
 
 ## Known issues
 
 Each item says what is open, its best figure and what limits it.
 
-1. **Grade 7 not yet re-closed.** No full place and route has been run on
-   grade 7. Out of context every core unit meets 100 MHz on grade 7.
-2. **link_rx misses its out-of-context target.** On grade 7 at 167 MHz it
-   reaches 154.97 to 162.87 MHz (`runs/ooc-scanner`). The limit is the
-   training sequencer's next-state logic, which fans out to all 16 pairs and
-   is about 70% routing. It closes above its 125 MHz clock out of context and
-   in the full routes listed above on the seeds that pass, but a full route
-   can still miss rx_clk on it (seeds 3 and 4 of commit d6afd99).
-3. **link_tx with its FIFO misses its out-of-context target.** On grade 7 at
-   167 MHz it reaches 160.13 to 164.83 MHz (`runs/ooc-tx`). The path is the
-   block RAM clock-to-output (5.05 ns) into a plain register. Yosys maps
-   inferred memories without the output register, and an instantiated
-   PDPW16KD with its output register did not converge in the static placer.
-4. **Full-route closure depends on the seed.** The figures per seed are in
-   the table above and in `runs/`. Every failing path so far has been
-   routing-bound fan-out between units.
-5. **Short rows of scalar columns drain below 16 bytes a cycle.** The row
-   header costs a packer cycle, so rows of one to three decimal or date
-   columns drain at 8.00 to 11.99 bytes a core cycle. Rows of three such
-   columns with output about the size of the input reach about 800 MB/s at
-   75 MHz, short of 900 MB/s. The full-length rate case (wider rows) meets the
-   rate.
-6. **Crossing report depends on assumptions and z3.** Its proof of the
+1. **Grade 7 not yet re-closed.** The probe route of d8f0c94 on grade 7
+   (`runs/pnr-grade7-d8f0c94`, seeds 1 and 2) missed rx_clk (119.59 and
+   93.38 MHz) and tx_clk on seed 1 (116.66 MHz), while core_clk met 75 MHz
+   with 12% to 16% to spare. Those receiver and transmitter paths were
+   rewritten in d7d7c8e. The per-unit baseline for the growth limit is the
+   table of the specification's budgets (section 13.5).
+2. **Rate at 75 MHz for rows ending in many empty scalar columns.** A lane
+   ends one projected field a cycle. Rows whose output equals their input
+   and that end in eight or more contiguous empty scalar columns drain at
+   less than 900 MB/s at 75 MHz, down to 880 MB/s for 32 such columns
+   (lane bench, scratch case, specification section 13.1). Every such row
+   meets the rate at 90 MHz (1,056 MB/s at 32 columns). Ending two fields a
+   cycle would cost about 700 to 1,000 LUT4 a lane (estimate), beyond the
+   tenth of growth allowed on grade 7. Review row DR-23.
+3. **Slot with no projected column.** The packer writes one row header a
+   cycle, so rows of 8 input bytes on a slot that projects no column, whose
+   output of one header word equals their input, drain at 720 MB/s at
+   90 MHz and 600 MB/s at 75 MHz (specification section 13.6).
+4. **Crossing report depends on assumptions and z3.** Its proof of the
    schema request's held registers assumes at least two destination edges
    of synchronizer latency and a joint reset of both halves, and needs z3
    on the machine.
-7. **Coverage below 100% in places.** `csv_top.sv` is at 89.6% and
-   `link_tx.sv` at 91.1%; the design as a whole is at 97.7%.
-8. **Gate-level smoke not run.** The Verilator build of the synthesized
-   netlist was still compiling after 32 minutes and was stopped.
-9. **Unknown QSPI output in the four-state run.** Run to 120 us under
-   Icarus (`icarus_error_read`, outside CI), the device drives `qspi_io[1]`
-   unknown at 81.2 us, in the read of ``ERROR`` after the schema load, most
-   likely its ``BAD_ACK`` bit. The CI four-state run stops at 40 us and does
-   not reach it. The source of the unknown has not been traced.
-10. **Aborts lost at a core reset.** Descriptors still in the descriptor FIFO
-    when a core reset lands are flushed, so their ``ABORT`` records and the
-    abort counter miss them. The files are still reported with ``FILE_LOST``.
-11. **Frame boundary cuts without training.** Headers carry no frame index.
-    If a bridge cuts a chunk at a frame boundary and resends its first frame
-    without training or a CRC error between, the receiver takes it as the
-    next frame; it then recovers after one ``LENGTH`` abort and one more
-    resend. The testbench's bridge always trains when it cuts.
-12. **Packer stop at a core reset.** Finished rows that do not fit the
-    transmit FIFO during the stop are dropped and their files are reported
-    ``FILE_LOST`` with reason ``CORE``.
-13. **Transmitter counters.** ``resends`` and ``words sent`` are cleared by a
-    tx reset as well as by power-up and a ctrl reset.
-14. **Schema read-back after a ctrl reset.** A ctrl reset or PLL A unlock in
-    the few cycles while a schema write is answered can leave the register
-    bank's read-back copy without that write.
-15. **PLL B unlock restarts the return stream.** PLL B unlock is a power-up of
-    the core, which clears E, R and the transmit FIFO.
-16. **Training accepts a narrow eye.** Training accepts an eye of 4 taps
-    (about 100 ps); under about 14 taps the margin after tap error and drift
-    is gone (`doc/timing_budget.rst`).
-17. **Caster count.** The requirements' table counts 12 decimal and 8 date
-    casters; the design has one of each a lane (4 and 4), because each caster
-    takes a field every cycle (design review DR-19). A decimal caster is about
-    2,000 LUT cells, 2.2 times the table's per-caster estimate.
-18. **Checks that see less than they seem.** The lane bench never meets two
-    adjacent scalar results of non-consecutive columns, so it would not catch
-    a lane that dropped that condition of the pairing rule. No test shows
-    that the transmitter's 63-cycle resend hold is needed. nextpnr lists hold
-    paths only when they fail, so "met" means no path below 0 ns, not a
-    positive figure.
-
+5. **Coverage below 100% in places.** `csv_top.sv` is at 89.6%, `link_tx.sv` at 91.2% and
+   `link_rx.sv` at 94.6%; the design as a whole is at 97.8% (`runs/release-1.0`).
+6. **Aborts lost at a core reset.** Descriptors still in the descriptor FIFO
+   when a core reset lands are flushed, so their ``ABORT`` records and the
+   abort counter miss them. The files are still reported with ``FILE_LOST``.
+7. **Packer stop at a core reset.** Finished rows that do not fit the
+   transmit FIFO during the stop are dropped and their files are reported
+   ``FILE_LOST`` with reason ``CORE``. Rows already on their way into the
+   record list are now sent before the packer reports stopped.
+8. **PLL B unlock restarts the return stream.** PLL B unlock is a power-up of
+   the core, which clears E, R and the transmit FIFO.
+9. **Checks that see less than they seem.**
+   * The pairing rule's rank condition cannot be reached with the ranks the
+     schema store writes. The lane bench reaches it only with a lane schema
+     written by hand, so the condition has no effect at device level.
+   * The transmitter bench fails with a resend hold of 4 cycles or less,
+     not at the 24 cycles that the derivation in the specification (section
+     10.3) gives as the minimum. The 63 cycles rest on that derivation.
+   * nextpnr lists hold paths only when they fail, so "met" means no path
+     below 0 ns, not a positive figure.
+   * The eye model of the testbench is ideal (an exact valid window, no
+     jitter or drift), so the eye scenarios test the tap count and the
+     refusal, not the margin.
+   * The rate bench's bridge answers with R at once and has no skew or
+     frequency offset, and the inbound payload rate (959.7 MB/s) caps every
+     input-bound case, so the core's margin beyond it is not shown.
+   * The gate-level smoke run checks logic only. The reset assertions are
+     not bound into the netlist, and the bit layout inside a block RAM row
+     is not checked by the block RAM model test.
+   * There is no packer unit bench. That ``tx_commit`` falls only on record
+     boundaries is checked only through the bit-exact device runs.
+10. **Frames abandoned for another chunk.** Inside a frame only an index-0
+    header with exactly the fields of the frame in progress cuts it, so
+    that payload which looks like a header cannot cut a chunk on every
+    resend. A bridge that abandons a frame for another chunk without
+    training causes a framing loss and a retrain. The interface document
+    forbids it (review row DR-25).
+11. **Thin out-of-context margins.** The slowest link_rx seed passes 167 MHz
+    by 0.3 ns and the slowest link_tx seed by 0.93 MHz (`runs/ooc-scanner`,
+    `runs/ooc-tx`).
+12. **Words-sent counter at a tx reset.** Up to three words read from the
+    transmit FIFO just before a tx reset are counted but never sent.
+13. **Schema write meeting a reset.** A ctrl reset, PLL A unlock or board
+    reset while a schema write is answered can keep or drop the write. The
+    read-back always equals the schema in use, so the host learns which by
+    reading it back.
+14. **Registers without reset.** Registers that load on an enable and have
+    no reset can be unknown before their domain's first clock edge in a
+    four-state run. The reset chains power up asserted, which removed the
+    unknown on the QSPI output, but such registers were not all reviewed.
+15. **Lane cycles beyond one a field.** A text field of more than 16 bytes
+    costs one extra lane cycle, and a row end costs a cycle when the row's
+    last field is unprojected and the next row's projected field ends in the
+    same 4-byte group (specification section 8.1).

@@ -122,6 +122,15 @@ tx_clk, core_clk and ctrl_clk in MHz for seeds 1 to 4.
 Hold is met on every seed of every run (nextpnr reports no hold path below
 0 ns). The release route (632149d) uses 46,298 TRELLIS_COMB of 83,640 (55.4%), 27,438 TRELLIS_FF (32.8%), 127 DP16KD of 208, 32 MULT18X18D of 156, 2 EHXPLLL and 47 I/O (seed 1).
 
+### Full place and route on grade 7
+
+Grade 7 runs core_clk at 75 MHz. Figures as above, seeds 1 to 4.
+
+| Commit | rx_clk (125 MHz) | tx_clk (125 MHz) | core_clk (75 MHz) | ctrl_clk (50 MHz) | Seeds closed | Record |
+|---|---|---|---|---|---|---|
+| d8f0c94 | 119.59, 93.38 | 116.66, 144.74 | 87.15, 84.03 | 118.86, 129.68 | none (seeds 1 and 2 reported) | `runs/pnr-grade7-d8f0c94` |
+| 632149d | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/pnr-grade7-632149d` |
+
 ### Release checks
 
 | Check | Status |
@@ -135,18 +144,21 @@ Hold is met on every seed of every run (nextpnr reports no hold path below
 | external timing budgets, assumed figures marked | `doc/timing_budget.rst` (links, QSPI, oscillator) |
 | bitstream packs from the closed committed-seed route | met: `ecppack` packs the seed 1 route (`runs/release-1.0`); the bitstream is not kept |
 | per-unit resources against the requirements' table | measured per unit on 22dc17d (specification section 13.5); the table is the grade 7 baseline in `flow/unit_baseline.tsv` |
-| grade 7 re-closure at 75 MHz core | open: see known issue 1 |
+| grade 7 re-closure at 75 MHz core | not part of release 1.0: the release design closes seeds 1 to 3 on grade 7, the grade 7 release checks are open (known issue 1) |
 
 ## Known issues
 
 Each item says what is open, its best figure and what limits it.
 
-1. **Grade 7 not yet re-closed.** The probe route of d8f0c94 on grade 7
-   (`runs/pnr-grade7-d8f0c94`, seeds 1 and 2) missed rx_clk (119.59 and
-   93.38 MHz) and tx_clk on seed 1 (116.66 MHz), while core_clk met 75 MHz
-   with 12% to 16% to spare. Those receiver and transmitter paths were
-   rewritten in d7d7c8e. The per-unit baseline for the growth limit is the
-   table of the specification's budgets (section 13.5).
+1. **Grade 7 not yet released.** The release design (632149d) closes
+   grade 7 at 75 MHz core on seeds 1 to 3 without change, with thin
+   margins (rx_clk 127.02 MHz and core_clk 77.49 MHz on seed 1), and seed 4
+   misses rx_clk at 124.64 MHz on the fan-out of the receiver's stop
+   decision to its counter enables (`runs/pnr-grade7-632149d`). The grade
+   7 release checks (unit growth against the baseline of the
+   specification's section 13.5, crossings in the grade 7 delays, the
+   netlist smoke run, the bitstream and the external budgets for grade 7
+   I/O) have not been run.
 2. **Rate at 75 MHz for rows ending in many empty scalar columns.** A lane
    ends one projected field a cycle. Rows whose output equals their input
    and that end in eight or more contiguous empty scalar columns drain at

@@ -999,7 +999,7 @@ n, with four lanes at each clock.
    =======  =========  ==========  ============  ============  ============
 
 At 90 MHz every fitting row keeps the 900 MB/s target. At 75 MHz rows that
-end in eight or more such columns miss it, by up to 2.2% for 32 columns, and
+end in more than eight such columns miss it, by up to 2.2% for 32 columns, and
 rows of four keep 2.5% in hand where the budget above keeps a quarter for
 lane imbalance. The target stands, so this is a known miss at 75 MHz. A lane
 that ended two projected fields of one group a cycle would take 11 cycles

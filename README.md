@@ -161,9 +161,10 @@ Each item says what is open, its best figure and what limits it.
    I/O) have not been run.
 2. **Rate at 75 MHz for rows ending in many empty scalar columns.** A lane
    ends one projected field a cycle. Rows whose output equals their input
-   and that end in eight or more contiguous empty scalar columns drain at
-   less than 900 MB/s at 75 MHz, down to 880 MB/s for 32 such columns
-   (lane bench, scratch case, specification section 13.1). Every such row
+   and that end in more than eight contiguous empty scalar columns drain at
+   less than 900 MB/s at 75 MHz, 887 MB/s for 16 and 880 MB/s for 32 such
+   columns (specification section 13.1, derived from the lane cycle rule of
+   section 8.1 and measured for 32 columns on a scratch lane bench case). Every such row
    meets the rate at 90 MHz (1,056 MB/s at 32 columns). Ending two fields a
    cycle would cost about 700 to 1,000 LUT4 a lane (estimate), beyond the
    tenth of growth allowed on grade 7. Review row DR-23.
@@ -225,7 +226,13 @@ Each item says what is open, its best figure and what limits it.
     no reset can be unknown before their domain's first clock edge in a
     four-state run. The reset chains power up asserted, which removed the
     unknown on the QSPI output, but such registers were not all reviewed.
-15. **Lane cycles beyond one a field.** A text field of more than 16 bytes
+15. **Caster count.** The requirements' unit table counts 12 decimal and 8
+    date casters. The design has one of each a lane (4 and 4), because each
+    caster takes a field every cycle and a lane ends at most one projected
+    field a cycle (review row DR-19, specification sections 8.2 and 13.6).
+    A decimal caster is about 2,300 LUTs, 2.5 times the table's per-caster
+    estimate (section 13.5).
+16. **Lane cycles beyond one a field.** A text field of more than 16 bytes
     costs one extra lane cycle, and a row end costs a cycle when the row's
     last field is unprojected and the next row's projected field ends in the
     same 4-byte group (specification section 8.1).

@@ -63,8 +63,10 @@ the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is the full product closed on grade 8, tagged v1.0. Figures
-below name the commit or run record they come from. The design files of the
+Release 1.0 is the full product closed on grade 8, tagged v1.0. Release
+2.0 is the same design re-closed on grade 7 with core_clk at 75 MHz, tagged
+v2.0 (`runs/release-2.0`). Figures below name the commit or run record they
+come from. The design files of the
 release (`rtl/`, `constraints/`, `flow/synth.tcl`) are those of commit
 632149d. Later commits up to the tag change records, documents, flow and
 test scripts, and the block RAM simulation model (f058d55), not the
@@ -130,35 +132,37 @@ Grade 7 runs core_clk at 75 MHz. Figures as above, seeds 1 to 4.
 |---|---|---|---|---|---|---|
 | d8f0c94 | 119.59, 93.38 | 116.66, 144.74 | 87.15, 84.03 | 118.86, 129.68 | none (seeds 1 and 2 reported) | `runs/pnr-grade7-d8f0c94` |
 | 632149d | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/pnr-grade7-632149d` |
+| 632149d, from 03c00be | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/release-2.0` |
 
 ### Release checks
 
-| Check | Status |
-|---|---|
-| every port has its ball and I/O standard | met: `flow/pinplan.py`, 47 ports, 0 violations (632149d) |
-| every clock met with hold, committed seed and one of three others | met on 632149d: all four seeds close (`runs/release-1.0`) |
-| crossings listed, synchronized and bounded in the routed delays | met on the seed 1 route of the release: 102 crossings, 28 table rows, 0 problems (`runs/release-1.0`) |
-| 90% line coverage of the RTL by the testbench | met: 97.8% of 3,425 lines over 71 runs (`runs/release-1.0`) |
-| smoke test on the synthesized netlist | met: `smoke_basic` bit-exact and `smoke_neg_mismatch` failing as expected on the grade 8 netlist (`runs/release-1.0`, commit f058d55, whose block RAM model declares the pin selects the netlist carries) |
-| four-state run with no unknown control output after reset | met: `icarus_outputs` to 92 us in CI, through the schema load and the ERROR read, and `icarus_error_read` to 120 us, both on commit 632149d |
-| external timing budgets, assumed figures marked | `doc/timing_budget.rst` (links, QSPI, oscillator) |
-| bitstream packs from the closed committed-seed route | met: `ecppack` packs the seed 1 route (`runs/release-1.0`); the bitstream is not kept |
-| per-unit resources against the requirements' table | measured per unit on 22dc17d (specification section 13.5); the table is the grade 7 baseline in `flow/unit_baseline.tsv` |
-| grade 7 re-closure at 75 MHz core | not part of release 1.0: the release design closes seeds 1 to 3 on grade 7, the grade 7 release checks are open (known issue 1) |
+The grade 8 column is release 1.0 (`runs/release-1.0`), the grade 7 column
+release 2.0 (`runs/release-2.0`). Both are the design of 632149d. Checks
+that do not depend on the grade were run once, for release 1.0.
+
+| Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
+|---|---|---|
+| every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
+| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1 to 3 (seed 4 rx_clk 124.64 MHz) |
+| crossings listed, synchronized and bounded in the routed delays | met: 102 crossings, 28 rows, 0 problems | met: 102 crossings, 28 rows, 0 problems |
+| 90% line coverage of the RTL by the testbench | met: 97.8% of 3,425 lines over 71 runs | same RTL |
+| full device list, bit-exact | 71 passed, 0 failed | same RTL |
+| rate, 11 cases, whole file and middle half | met at 90 MHz (11 of 11) | met at 75 MHz (11 of 11) |
+| smoke test on the synthesized netlist | met (commit f058d55) | met on the grade 7 netlist |
+| four-state run with no unknown control output after reset | met: `icarus_outputs` to 92 us in CI, `icarus_error_read` to 120 us, both on 632149d | same RTL |
+| external timing budgets, assumed figures marked | `doc/timing_budget.rst` | grade 7 receive margin 440 ps a side; transmit launch assumed equal to grade 8 |
+| bitstream packs from the closed committed-seed route | met | met |
+| per-unit resources | baseline of the specification, section 13.5 (22dc17d) | every unit at 100% of the baseline (limit 110%) |
 
 ## Known issues
 
 Each item says what is open, its best figure and what limits it.
 
-1. **Grade 7 not yet released.** The release design (632149d) closes
-   grade 7 at 75 MHz core on seeds 1 to 3 without change, with thin
-   margins (rx_clk 127.02 MHz and core_clk 77.49 MHz on seed 1), and seed 4
-   misses rx_clk at 124.64 MHz on the fan-out of the receiver's stop
-   decision to its counter enables (`runs/pnr-grade7-632149d`). The grade
-   7 release checks (unit growth against the baseline of the
-   specification's section 13.5, crossings in the grade 7 delays, the
-   netlist smoke run, the bitstream and the external budgets for grade 7
-   I/O) have not been run.
+1. **Thin grade 7 margins.** Release 2.0 closes grade 7 on seeds 1 to 3
+   with 1.6% on rx_clk and 3.3% on core_clk on the committed seed, and
+   seed 4 misses rx_clk at 124.64 MHz (`runs/release-2.0`). The limit is
+   the fan-out of the receiver's registered stop decision to its counter
+   enables, almost all routing.
 2. **Rate at 75 MHz for rows ending in many empty scalar columns.** A lane
    ends one projected field a cycle. Rows whose output equals their input
    and that end in more than eight contiguous empty scalar columns drain at

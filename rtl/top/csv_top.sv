@@ -681,6 +681,22 @@ module csv_top
   logic [31:0]    last_abort_core, last_lost_core;
   logic           abort_event_core, lost_event_core;
 
+  // Seen one cycle after the packer writes, to keep this logic off the
+  // packer's write path.
+  logic           seen_write, seen_two;
+  logic [127:0]   seen_data;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      seen_write <= 1'b0;
+      seen_two   <= 1'b0;
+      seen_data  <= '0;
+    end else begin
+      seen_write <= tx_write;
+      seen_two   <= tx_two;
+      seen_data  <= tx_data;
+    end
+
   function automatic logic [15:0] words_after(input logic [63:0] word, input logic [15:0] left);
     if (left != '0)                                   return left - 1'b1;
     else if (word[63:56] == REC_ROW && word[47:32] != '0) return word[47:32] - 1'b1;
@@ -689,18 +705,18 @@ module csv_top
 
   always_comb begin
     record_start[0]  = (record_left == '0);
-    record_left_mid  = words_after(tx_data[63:0], record_left);
+    record_left_mid  = words_after(seen_data[63:0], record_left);
     record_start[1]  = (record_left_mid == '0);
-    record_left_next = tx_two ? words_after(tx_data[127:64], record_left_mid) : record_left_mid;
-    abort_record[0]  = tx_write && record_start[0] && tx_data[63:56] == REC_ABORT;
-    abort_record[1]  = tx_write && tx_two && record_start[1] && tx_data[127:120] == REC_ABORT;
-    lost_record[0]   = tx_write && record_start[0] && tx_data[63:56] == REC_FILE_LOST;
-    lost_record[1]   = tx_write && tx_two && record_start[1] && tx_data[127:120] == REC_FILE_LOST;
+    record_left_next = seen_two ? words_after(seen_data[127:64], record_left_mid) : record_left_mid;
+    abort_record[0]  = seen_write && record_start[0] && seen_data[63:56] == REC_ABORT;
+    abort_record[1]  = seen_write && seen_two && record_start[1] && seen_data[127:120] == REC_ABORT;
+    lost_record[0]   = seen_write && record_start[0] && seen_data[63:56] == REC_FILE_LOST;
+    lost_record[1]   = seen_write && seen_two && record_start[1] && seen_data[127:120] == REC_FILE_LOST;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) record_left <= '0;
-    else if (tx_write) record_left <= record_left_next;
+    else if (seen_write) record_left <= record_left_next;
 
   always_ff @(posedge core_clk or negedge core_ctrl_core_n)
     if (!core_ctrl_core_n) begin
@@ -716,13 +732,13 @@ module csv_top
       abort_event_core <= abort_record[0] | abort_record[1];
       lost_event_core  <= lost_record[0] | lost_record[1];
       if (abort_record[1])
-        last_abort_core <= {tx_data[111:96], tx_data[119:112], abort_count + 8'(abort_record[0]) + 8'd1};
+        last_abort_core <= {seen_data[111:96], seen_data[119:112], abort_count + 8'(abort_record[0]) + 8'd1};
       else if (abort_record[0])
-        last_abort_core <= {tx_data[47:32], tx_data[55:48], abort_count + 8'd1};
+        last_abort_core <= {seen_data[47:32], seen_data[55:48], abort_count + 8'd1};
       if (lost_record[1])
-        last_lost_core <= {tx_data[95:80], tx_data[119:112], lost_count + 8'(lost_record[0]) + 8'd1};
+        last_lost_core <= {seen_data[95:80], seen_data[119:112], lost_count + 8'(lost_record[0]) + 8'd1};
       else if (lost_record[0])
-        last_lost_core <= {tx_data[31:16], tx_data[55:48], lost_count + 8'd1};
+        last_lost_core <= {seen_data[31:16], seen_data[55:48], lost_count + 8'd1};
     end
 
   // ==========================================================================

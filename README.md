@@ -63,14 +63,15 @@ the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is the full product closed on grade 8, tagged v1.0. Release
-2.0 is the same design re-closed on grade 7 with core_clk at 75 MHz, tagged
-v2.0 (`runs/release-2.0`). Figures below name the commit or run record they
-come from. The design files of the
-release (`rtl/`, `constraints/`, `flow/synth.tcl`) are those of commit
-632149d. Later commits up to the tag change records, documents, flow and
-test scripts, and the block RAM simulation model (f058d55), not the
-design.
+Release 1.0 is the full product closed on grade 8, recorded at commit
+03c00be (`runs/release-1.0`). Release 2.0 is the same design re-closed on
+grade 7 with core_clk at 75 MHz, recorded at commit 6f2cfa1
+(`runs/release-2.0`). The repository holds no release tags, so a release
+is named by its commit. Figures below name the commit or run record they
+come from. The design files of both releases (`rtl/`, `constraints/`,
+`flow/synth.tcl`) are those of commit 632149d. The commits from 632149d
+up to 6f2cfa1 change records, documents, flow and test scripts, and the
+block RAM simulation model (f058d55), not the design.
 
 ### Function
 

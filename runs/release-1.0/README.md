@@ -1,5 +1,7 @@
 # Release 1.0 on grade 8
 
+Release 1.0 is recorded at commit 03c00be.
+
 ## Run
 
 The release runs were made from clean clones of the repository with an

@@ -1,12 +1,14 @@
 # Release 2.0 on grade 7
 
+Release 2.0 is recorded at commit 6f2cfa1.
+
 ## Run
 
 Release 2.0 is the design of release 1.0 (commit 632149d) re-closed on the
 LFE5U-85F-7 in the CABGA554 package, with core_clk at 75 MHz, the same pin
 plan, the same link and control clocks and the same rates. No design file
 changed for grade 7. The grade 7 runs were made from clean clones of commit
-03c00be (tag v1.0) with an empty HOME and an empty `build/`:
+03c00be (the commit of release 1.0) with an empty HOME and an empty `build/`:
 
 | Clone | Command | Stages |
 |---|---|---|

@@ -35,18 +35,23 @@ class Bench:
     run_timeout: int = 60
     post_check: str = ""
     plusargs: list = field(default_factory=list)
+    unit: str = ""                 # testbench and generator shared with another bench
+
+    @property
+    def source(self):
+        return self.unit or self.name
 
     @property
     def top(self):
-        return f"tb_{self.name}"
+        return f"tb_{self.source}"
 
     @property
     def testbench(self):
-        return UNIT / f"tb_{self.name}.sv"
+        return UNIT / f"tb_{self.source}.sv"
 
     @property
     def generator(self):
-        return UNIT / f"gen_{self.name}.py"
+        return UNIT / f"gen_{self.source}.py"
 
 
 CDC = ["rtl/common/cdc_sync.sv", "rtl/common/cdc_reset.sv", "rtl/common/cdc_pulse.sv",
@@ -64,7 +69,17 @@ BENCHES = [
           post_check="check_link_tx.py"),
     Bench("regbank", [*CDC, "rtl/common/cdc_snapshot.sv", "rtl/ctrl/qspi_slave.sv",
                       "rtl/ctrl/regbank.sv", "rtl/ctrl/schema_store.sv"]),
+    Bench("packer", ["rtl/core/packer.sv"], plusargs=["+option=0", "+name=packer"]),
+    Bench("packer_row_end_pairs", ["rtl/core/packer.sv"], unit="packer",
+          plusargs=["+option=1", "+name=packer_row_end_pairs"]),
 ]
+
+# Benches that are known to fail, each with its reason. A listed bench that
+# fails is reported as MISS and does not fail the run. A listed bench that
+# passes fails the run, so that it is taken off this list.
+EXPECTED_MISSES = {
+    "packer_row_end_pairs": "the packer does not yet write two rows for a QW_ROW_END of count 2",
+}
 
 RESULT_LINE = re.compile(r"^RESULT (\S+) checks=(\d+) errors=(\d+)$")
 KNOWN_LINE = re.compile(r"^(FAIL |INFO |- |\s*$)")
@@ -172,7 +187,7 @@ def run_bench(bench, plant):
     if missing:
         return False, 0, f"missing file {missing[0]}"
 
-    folder = BUILD / bench.name
+    folder = BUILD / bench.source
     data = folder / ("planted" if plant else "data")
     error = generate(bench, data, plant)
     if error:
@@ -181,8 +196,8 @@ def run_bench(bench, plant):
     if error:
         return False, 0, error
 
-    log = data / "run.log"
-    command = [str(binary), f"+data={data}"]
+    log = data / ("run.log" if bench.name == bench.source else f"run_{bench.name}.log")
+    command = [str(binary), f"+data={data}", *bench.plusargs]
     try:
         result = subprocess.run(command, cwd=data, capture_output=True, text=True,
                                 timeout=bench.run_timeout)
@@ -226,18 +241,28 @@ def main():
             print("0 passed, 1 failed")
             return 1
 
-    passed = failed = 0
+    passed = failed = missed = 0
     width = max(len(bench.name) for bench in benches)
     for bench in benches:
         start = time.monotonic()
         ok, checks, message = run_bench(bench, arguments.plant)
         elapsed = time.monotonic() - start
-        if ok:
+        listed = bench.name in EXPECTED_MISSES and not arguments.plant
+        if ok and listed:
+            failed += 1
+            print(f"FAIL {bench.name:<{width}}  passes but is listed in EXPECTED_MISSES", flush=True)
+        elif ok:
             passed += 1
             print(f"PASS {bench.name:<{width}}  {checks:>7} checks  {elapsed:6.1f} s", flush=True)
+        elif listed:
+            missed += 1
+            print(f"MISS {bench.name:<{width}}  {message}  {elapsed:6.1f} s "
+                  f"(expected: {EXPECTED_MISSES[bench.name]})", flush=True)
         else:
             failed += 1
             print(f"FAIL {bench.name:<{width}}  {message}", flush=True)
+    if missed:
+        print(f"{missed} expected {'miss' if missed == 1 else 'misses'}, listed in EXPECTED_MISSES")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

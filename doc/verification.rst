@@ -359,7 +359,104 @@ The unit benches in ``tests/unit`` run under Verilator.
    ``parse_lane``      queue words for all three head modes against the model's dialect
    ``link_tx``         frames, CRC checked again with zlib, offsets, R, resends, resets
    ``regbank``         QSPI transfers at 6.25 MHz, every register, a cut transfer
+   ``packer``          records from the packer rules, commits on record ends, beats,
+                       a full transmit FIFO, the stop before a core reset, counters
    ==================  ===============================================================
+
+4.1 Packer bench
+----------------
+
+The packer bench (``tb_packer.sv``) drives the packer alone. Its generator
+(``gen_packer.py``) writes orders and lane queue words and works out the
+records from the packer rules of the specification (section 9) and the
+record formats of the interface document (section 6). The lane words carry
+random bytes past each text's length, which the packer must clear. The
+bench shows lane words and orders at rates that change in phases, and
+models the transmit FIFO with ``tx_space`` equal to its capacity less every
+word written and not yet read. The reader takes committed words at 0 to 2
+a cycle and pauses for up to 3,000 cycles at a time. The case groups are
+listed below.
+
+.. table:: Packer bench groups
+
+   =================  ============================================================  ==========
+   Group              Cases                                                         FIFO words
+   =================  ============================================================  ==========
+   ``shapes``         26 files on slots of 2, 3, 16 and 32 columns: scalar pairs    2,048
+                      and singles, text of 1 to 32 bytes, the ``_END`` kinds,
+                      ``QW_ROW_END`` after a value word, rows split across chunks,
+                      short rows, the header flag, ``ORD_ABORT`` and
+                      ``ORD_FILE_LOST``
+   ``faults``         one fault in half of the rows: a repeated, skipped or         2,048
+                      renumbered column, a pair with no column left for its
+                      second result, a column past the slot's columns (with its
+                      ``QW_TEXT_2``), an ``_END`` word naming a wrong column
+   ``forced_commit``  2,000 rows of 2 words with a longer row now and then, lanes   2,048
+                      always ready, FIFO read at 2 words a cycle
+   ``small_room``     rows up to 161 words (32 text columns of 32 bytes)            192
+   ``header_only``    slots without projected columns, with and without the         2,048
+                      header flag, two files of 65,537 written rows
+   ``stop``           160 segments, each stopped and reset at cycle 20 to 400       2,048
+   ``row_end_pairs``  ``QW_ROW_END`` words of count 2                               2,048
+   =================  ============================================================  ==========
+
+The bench checks the rules below on every beat. A group fails if it
+reaches no record started in the second word of a beat (every group but
+``header_only`` and ``row_end_pairs``), no forced commit
+(``forced_commit``) or no two-row beat (``row_end_pairs``).
+
+* Every word equals the expected word at its place, so nothing is lost,
+  added or reordered.
+* ``tx_commit`` is set exactly on the beats whose last word ends a record.
+* A word written alone ends a record.
+* A record starts beside the end of the record before only if fewer than
+  eight beats have passed since the last commit.
+* A one-word record never shares its beat with the record after it, except
+  as the first row of a ``QW_ROW_END`` of count 2.
+* The FIFO never holds more words than its capacity.
+* At the end of each group, ``rows_written``, ``files_ended``,
+  ``files_lost`` and ``nulls_written`` equal the rows, ``FILE_END`` and
+  ``FILE_LOST`` records and null columns committed.
+
+In the ``stop`` group, ``stop_request`` rises at a random cycle and is held
+for 4 to 203 cycles after ``stopped``, with the FIFO read at 2 words a cycle
+in half of the stops. ``stopped`` must rise within 1,024 cycles, with every
+word written also committed, and nothing may be written or ordered while
+it is high. Each ``FILE_END`` or ``FILE_LOST`` order taken must have its
+record committed, no file still in flight may have one, and every
+``ORD_ABORT`` taken must have its ``ABORT`` committed. The bench then resets
+the packer for 16 cycles, drops the FIFO words not committed, and gives
+``ORD_FILE_LOST`` with reason ``CORE`` for each file still in flight,
+oldest first. A record finished in the cycle before ``stop_request`` may be
+sent or dropped, so the bench cannot tell whether such a record was
+rightly sent.
+
+The ``row_end_pairs`` group gives ``QW_ROW_END`` words that carry two row
+ends, on slots without projected columns: ``length[1:0]`` holds the number
+of row ends (1 or 2, 0 meaning 1), ``extra`` the first row's extra flag and
+``length[4]`` the second row's. Both header-only rows must be written in
+one transmit beat, unless the first is a file's dropped header row. The
+packer does not decode this form yet, so the group runs as its own bench,
+``packer_row_end_pairs``, which ``tests/unit/run.py`` lists in
+``EXPECTED_MISSES``. A listed bench that fails is reported as ``MISS`` and
+does not fail the run. A listed bench that passes fails the run, so the
+entry must be removed when the packer decodes the form.
+
+On commit 6fdc3fa, ``packer`` passed with 517,763 checks in 25 s from an
+empty build folder (generation, Verilator build and run), and
+``packer_row_end_pairs`` failed at the first word of count 2 of its first
+file, where the packer wrote one row. With ``--plant`` (one expected word
+changed) the bench failed at that word. The planted-fault row M012 on the
+packer, whose check is this bench, was caught. In copies of the packer
+changed by hand, the bench also failed when the join limit was 9 beats,
+the FIFO margin 2 words, every beat committed, the header flag ignored,
+``MISSING`` coded as ``LONG``, text bytes kept one past the length, a
+pair's second result kept with no column left, ``stopped`` raised with a
+beat in the read pipeline, or words sent while stopped. It passed with
+three changes to the stop condition: without the wait for a record on its
+way into the record list, which the rules above allow, and without the
+terms for the output register and the empty open record, which change
+nothing at the ports.
 
 5. Rate bench
 =============

@@ -28,13 +28,14 @@ PAIR_FIRST = 2                     # this one-word row and the next share one be
 ONE_WORD   = 4                     # record of one word
 
 # script line codes
-LINE_GROUP, LINE_SLOT, LINE_SEGMENT, LINE_ORDER, LINE_QUEUE, LINE_EXPECT, LINE_END = range(1, 8)
+LINE_GROUP, LINE_SLOT, LINE_SEGMENT, LINE_ORDER, LINE_QUEUE, LINE_EXPECT, LINE_END, LINE_RATE = \
+    range(1, 9)
 
 # coverage a group must reach
 NEED_FORCED, NEED_JOINED, NEED_PAIRS = 1, 2, 4
 
 # transmit FIFO drain and lane pacing profiles, decoded by the bench
-DRAIN_FAST, DRAIN_MIXED, DRAIN_SLOW = 0, 1, 2
+DRAIN_FAST, DRAIN_MIXED, DRAIN_SLOW, DRAIN_FULL = 0, 1, 2, 3
 PACE_EAGER, PACE_MIXED = 0, 1
 
 WORD_MASK = (1 << 64) - 1
@@ -386,6 +387,7 @@ class Stream:
         self.lanes = [[] for _ in range(LANES)]
         self.file_id = file_base
         self.seq = rng.randrange(1 << 16)
+        self.windows = []             # (file, first row, last row, claimed cycles a row x 2)
 
     def abort(self, file_id=None):
         reason = self.rng.choice(ABORT_REASONS)
@@ -395,7 +397,7 @@ class Stream:
 
     def add_file(self, slot_number, rows, rows_per_chunk=(1, 30), split_rate=0.3, faults=0.0,
                  lose=False, abort_rate=0.05, unpair=0.1, unfold=0.1, pair_ends=0.0,
-                 text_rate=0.75):
+                 text_rate=0.75, make_row=None):
         rng = self.rng
         slot = self.slots[slot_number]
         file_id = self.file_id
@@ -405,7 +407,7 @@ class Stream:
         chunks = [[]]
         left = rng.randint(*rows_per_chunk)
         for _ in range(rows):
-            items = row_results(rng, slot, text_rate=text_rate)
+            items = make_row(rng) if make_row else row_results(rng, slot, text_rate=text_rate)
             if rng.random() < split_rate and len(items) > 2:
                 cut = rng.randrange(1, len(items) - 1)
                 chunks[-1] += items[:cut]
@@ -500,6 +502,48 @@ def expected_lines(slots, stream):
     return lines, packer.records
 
 
+def rate_lines(stream, records):
+    """Word positions of the row headers that bound each timed window."""
+    headers = []                      # per file, the position of every row header
+    position = 0
+    in_rows = False
+    for words, _ in records:
+        if words[0] >> 56 == REC_ROW:
+            if not in_rows:
+                headers.append([])
+            headers[-1].append(position)
+            in_rows = True
+        else:
+            in_rows = False
+        position += len(words)
+    lines = []
+    for file_index, first, last, cycles_x2 in stream.windows:
+        limit = ((last - first) * cycles_x2 + 1) // 2 + 1
+        lines.append(f"{LINE_RATE} {headers[file_index][first]:x} {headers[file_index][last]:x} "
+                     f"{limit:x}")
+    return lines
+
+
+# ---------------------------------------------------------------- timed rows
+def scalar_row(columns):
+    def make(rng):
+        return [Scalar(c, 0, rng.getrandbits(64)) for c in range(columns)] + [RowEnd(0)]
+    return make
+
+
+def text_row(shortest, longest, scalar_first=False):
+    def make(rng):
+        items = [Scalar(0, 0, rng.getrandbits(64))] if scalar_first else []
+        length = rng.randint(shortest, longest)
+        items.append(Text(len(items), bytes(rng.getrandbits(8) for _ in range(length))))
+        return items + [RowEnd(0)]
+    return make
+
+
+def empty_row(rng):
+    return [RowEnd(0)]
+
+
 def build_groups(rng):
     groups = []
 
@@ -571,6 +615,27 @@ def build_groups(rng):
         stream.add_file(slot_number, rng.randint(1, 60), lose=rng.random() < 0.1,
                         pair_ends=0.6 if slot_number != 2 else 0.0)
     groups.append(("row_end_pairs", 1, slots, [(stream, 0)], 2048, DRAIN_MIXED, PACE_MIXED, NEED_PAIRS))
+
+    # Row shapes of the specification's packer cycle table, one file of
+    # 1000 rows each, timed over rows 100 to 900 with the FIFO never short
+    # of room. Cycles a row are given doubled.
+    plans = [
+        ([Slot(8, 3, 0, ["scalar"] * 3), Slot(32, 16, 0, ["scalar"] * 16),
+          Slot(2, 1, 0, ["text"]), Slot(5, 0, 0, [])],
+         [(0, scalar_row(3), 4), (0, empty_row, 4), (1, scalar_row(16), 18),
+          (2, text_row(1, 8), 3), (2, text_row(9, 16), 4), (2, text_row(17, 24), 5),
+          (2, text_row(25, 32), 6), (3, empty_row, 2)]),
+        ([Slot(3, 2, 0, ["scalar"] * 2), Slot(40, 1, 0, ["scalar"]),
+          Slot(4, 2, 0, ["scalar", "text"]), Slot(1, 0, 1, [])],
+         [(0, scalar_row(2), 3), (1, scalar_row(1), 2), (2, text_row(1, 8, True), 4)]),
+    ]
+    for number, (slots, files) in enumerate(plans):
+        stream = Stream(rng, slots, 0x8000 + 0x100 * number)
+        for index, (slot_number, make_row, cycles_x2) in enumerate(files):
+            stream.add_file(slot_number, 1000, rows_per_chunk=(1000, 1000), split_rate=0.0,
+                            abort_rate=0.0, unpair=0.0, unfold=0.0, make_row=make_row)
+            stream.windows.append((index, 100, 900, cycles_x2))
+        groups.append((f"rate_{number}", 0, slots, [(stream, 0)], 2048, DRAIN_FULL, PACE_EAGER, 0))
     return groups
 
 
@@ -609,6 +674,7 @@ def main():
             for lane, queue in enumerate(stream.lanes):
                 lines += [f"{LINE_QUEUE} {lane:x} {word:036x}" for word in queue]
             lines += [f"{LINE_EXPECT} {flags:x} {word:016x}" for flags, word in expected]
+            lines += rate_lines(stream, packed)
             words += len(expected)
             records += len(packed)
             pairs += sum(1 for _, pair in packed if pair)

@@ -22,6 +22,7 @@ module tb_packer;
   localparam int DRAIN_FAST  = 0;
   localparam int DRAIN_MIXED = 1;
   localparam int DRAIN_SLOW  = 2;
+  localparam int DRAIN_FULL  = 3;
   localparam int PACE_EAGER  = 0;
 
   logic clk = 1'b0;
@@ -137,6 +138,26 @@ module tb_packer;
   longint       cycle = 0;
   longint       progress = 0;
 
+  // Timed windows: cycles from one row header's write to another's
+  int     rate_from [$];
+  int     rate_to [$];
+  int     rate_limit [$];
+  longint rate_start = 0;
+
+  task automatic check_rate();
+    longint taken;
+    taken = cycle - rate_start;
+    checks++;
+    $display("INFO %s: words %0d to %0d written in %0d cycles, claimed at most %0d",
+             group_name, rate_from[0], rate_to[0], taken, rate_limit[0]);
+    if (taken > longint'(rate_limit[0]))
+      fail($sformatf("words %0d to %0d took %0d cycles, claimed at most %0d", rate_from[0],
+                     rate_to[0], taken, rate_limit[0]));
+    void'(rate_from.pop_front());
+    void'(rate_to.pop_front());
+    void'(rate_limit.pop_front());
+  endtask
+
   function automatic bit record_start(input int position);
     return position == 0 || (expected_flags[position - 1] & RECORD_END) != 0;
   endfunction
@@ -190,6 +211,8 @@ module tb_packer;
         position = write_position + i;
         word = tx_data[64*i +: 64];
         received.push_back(word);
+        if (rate_from.size() != 0 && position == rate_from[0]) rate_start = cycle;
+        if (rate_to.size() != 0 && position == rate_to[0]) check_rate();
         checks++;
         if (position >= expected.size())
           fail($sformatf("word %0d %016h beyond the %0d expected", position, word, expected.size()));
@@ -319,6 +342,10 @@ module tb_packer;
           drain = (pick < 4) ? 0 : 1;
           drain_left = 100 + draw(1900);
         end
+        DRAIN_FULL: begin
+          drain = 3;
+          drain_left = 1000;
+        end
         default: begin
           drain = (pick < 3) ? 0 : (pick < 5) ? 1 : (pick < 7) ? 2 : 3;
           drain_left = 50 + draw(2950);
@@ -383,6 +410,7 @@ module tb_packer;
       3, 4:    fields = 2;
       5, 6:    fields = 3;
       7:       fields = 1;
+      8:       fields = 4;
       default: fields = 0;
     endcase
     count = $sscanf(line, "%h %h %h %h %h %h %h %h", code, field_a, field_b, field_c, field_d,
@@ -398,6 +426,7 @@ module tb_packer;
         1: count = $sscanf(line, "%h", code);
         2: count = $sscanf(line, "%h %h", code, field_a);
         3: count = $sscanf(line, "%h %h %h", code, field_a, field_b);
+        4: count = $sscanf(line, "%h %h %h %h", code, field_a, field_b, field_c);
         5: count = $sscanf(line, "%h %h %h %h %h", code, field_a, field_b, field_c, field_d);
         default: ;
       endcase
@@ -578,6 +607,9 @@ module tb_packer;
     stops = 0;
     stops_writing = 0;
     records_dropped = 0;
+    rate_from.delete();
+    rate_to.delete();
+    rate_limit.delete();
     clear_stimulus();
   endtask
 
@@ -624,11 +656,16 @@ module tb_packer;
       while (code == 3) begin
         stop_at = int'(field_a);
         next_line();
-        while (code >= 4 && code <= 6) begin
+        while (code >= 4 && code <= 6 || code == 8) begin
           if (selected)
             case (code)
               4: orders.push_back(order_t'(field_a[63:0]));
               5: lane_words[int'(field_a)].push_back(field_b);
+              8: begin
+                rate_from.push_back(int'(field_a));
+                rate_to.push_back(int'(field_b));
+                rate_limit.push_back(int'(field_c));
+              end
               default: begin
                 expected.push_back(field_b[63:0]);
                 expected_flags.push_back(field_a[2:0]);
@@ -667,6 +704,7 @@ module tb_packer;
         if ((needs & NEED_FORCED) && forced == 0) fail("no commit was forced after eight beats");
         if ((needs & NEED_JOINED) && joined == 0) fail("no record started in the second word of a beat");
         if ((needs & NEED_PAIRS) && pairs == 0) fail("no two rows of one row end word were seen");
+        if (rate_from.size() != 0) fail($sformatf("%0d timed windows not reached", rate_from.size()));
         if (commit_position != expected.size())
           fail($sformatf("%0d of %0d expected words committed", commit_position, expected.size()));
       end

@@ -398,6 +398,9 @@ listed below.
                       header flag, two files of 65,537 written rows
    ``stop``           160 segments, each stopped and reset at cycle 20 to 400       2,048
    ``row_end_pairs``  ``QW_ROW_END`` words of count 2                               2,048
+   ``rate_0``,        one file of 1000 rows for each of eleven shapes of the        2,048
+   ``rate_1``         packer cycle table, lanes always ready, FIFO read at 2
+                      words a cycle
    =================  ============================================================  ==========
 
 The bench checks the rules below on every beat. A group fails if it
@@ -414,6 +417,9 @@ reaches no record started in the second word of a beat (every group but
 * A one-word record never shares its beat with the record after it, except
   as the first row of a ``QW_ROW_END`` of count 2.
 * The FIFO never holds more words than its capacity.
+* In the ``rate`` groups, rows 100 to 900 of each file are written within
+  800 times the row cycles of the packer cycle table (specification,
+  section 13.6), plus one cycle for the beat phase.
 * At the end of each group, ``rows_written``, ``files_ended``,
   ``files_lost`` and ``nulls_written`` equal the rows, ``FILE_END`` and
   ``FILE_LOST`` records and null columns committed.
@@ -442,17 +448,19 @@ packer does not decode this form yet, so the group runs as its own bench,
 does not fail the run. A listed bench that passes fails the run, so the
 entry must be removed when the packer decodes the form.
 
-On commit 6fdc3fa, ``packer`` passed with 517,763 checks in 25 s from an
-empty build folder (generation, Verilator build and run), and
-``packer_row_end_pairs`` failed at the first word of count 2 of its first
-file, where the packer wrote one row. With ``--plant`` (one expected word
-changed) the bench failed at that word. The planted-fault row M012 on the
-packer, whose check is this bench, was caught. In copies of the packer
+On commit 40b46a9, ``packer`` passed with 624,248 checks in 36 s from an
+empty build folder (generation, Verilator build and run), and every timed
+shape took exactly its claimed cycles. ``packer_row_end_pairs`` failed at
+the first word of count 2 of its first file, where the packer wrote one
+row. With ``--plant`` (one expected word changed) the bench failed at that
+word. The planted-fault row M012 on the packer, whose check is this bench,
+was caught. In copies of the packer
 changed by hand, the bench also failed when the join limit was 9 beats,
 the FIFO margin 2 words, every beat committed, the header flag ignored,
 ``MISSING`` coded as ``LONG``, text bytes kept one past the length, a
 pair's second result kept with no column left, ``stopped`` raised with a
-beat in the read pipeline, or words sent while stopped. It passed with
+beat in the read pipeline, words sent while stopped, or an input stage of
+one entry, which doubled the cycles of the timed rows. It passed with
 three changes to the stop condition: without the wait for a record on its
 way into the record list, which the rules above allow, and without the
 terms for the output register and the empty open record, which change

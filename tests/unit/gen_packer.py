@@ -274,12 +274,11 @@ class Packer:
 
     def __init__(self, slots):
         self.slots = slots
-        self.records = []             # (words, flags of the last word)
+        self.records = []             # (words, first row of a two-row beat)
         self.open_row()
         self.header_pending = False
         self.rows = 0
         self.columns = 0
-        self.slot_columns = 0
 
     def open_row(self):
         self.next = 0

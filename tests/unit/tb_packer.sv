@@ -138,11 +138,12 @@ module tb_packer;
   longint       cycle = 0;
   longint       progress = 0;
 
-  // Timed windows: cycles from one row header's write to another's
-  int     rate_from [$];
-  int     rate_to [$];
-  int     rate_limit [$];
-  longint rate_start = 0;
+  // ---------------------------------------------------------------- timed windows
+  // Cycles from the write of one row header to the write of another
+  int           rate_from [$];
+  int           rate_to [$];
+  int           rate_limit [$];
+  longint       rate_start = 0;
 
   task automatic check_rate();
     longint taken;

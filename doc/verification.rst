@@ -466,6 +466,12 @@ way into the record list, which the rules above allow, and without the
 terms for the output register and the empty open record, which change
 nothing at the ports.
 
+The checks that no RTL change above reached were seen to fail on inputs
+changed by hand: the one-word beat rule on an expected stream that split
+two-word rows into two records, the two-row coverage on a stream without
+two-row flags, and the stop's order and record checks with the bench's
+record of orders taken moved to the show of an order or left uncleared.
+
 5. Rate bench
 =============
 

@@ -404,9 +404,9 @@ listed below.
    =================  ============================================================  ==========
 
 The bench checks the rules below on every beat. A group fails if it
-reaches no record started in the second word of a beat (every group but
-``header_only`` and ``row_end_pairs``), no forced commit
-(``forced_commit``) or no two-row beat (``row_end_pairs``).
+reaches no record started in the second word of a beat (``shapes``,
+``faults``, ``forced_commit``, ``small_room`` and ``stop``), no forced
+commit (``forced_commit``) or no two-row beat (``row_end_pairs``).
 
 * Every word equals the expected word at its place, so nothing is lost,
   added or reordered.
@@ -454,23 +454,29 @@ shape took exactly its claimed cycles. ``packer_row_end_pairs`` failed at
 the first word of count 2 of its first file, where the packer wrote one
 row. With ``--plant`` (one expected word changed) the bench failed at that
 word. The planted-fault row M012 on the packer, whose check is this bench,
-was caught. In copies of the packer
-changed by hand, the bench also failed when the join limit was 9 beats,
-the FIFO margin 2 words, every beat committed, the header flag ignored,
-``MISSING`` coded as ``LONG``, text bytes kept one past the length, a
-pair's second result kept with no column left, ``stopped`` raised with a
-beat in the read pipeline, words sent while stopped, or an input stage of
-one entry, which doubled the cycles of the timed rows. It passed with
-three changes to the stop condition: without the wait for a record on its
-way into the record list, which the rules above allow, and without the
-terms for the output register and the empty open record, which change
-nothing at the ports.
+was caught.
 
-The checks that no RTL change above reached were seen to fail on inputs
+In copies of the packer changed by hand, the bench failed with each of
+these changes: a join limit of 9 beats, a FIFO margin of 2 words, every
+beat committed, no commit on a lone last word, a lone word inside a
+record, ``tx_commit`` held high, the header flag ignored, ``MISSING``
+coded as ``LONG``, text bytes kept one past the length, a pair's second
+result kept with no column left, an input stage of one entry (which
+doubled the cycles of the timed rows), lanes popped while empty,
+``order_ready`` held high or raised while stopped, ``files_ended``
+counting ``FILE_LOST``, and ``stopped`` never raised, toggling, raised in
+the middle of a record, raised with a beat in the read pipeline, or
+letting words out. It passed with three changes to the stop condition:
+without the wait for a record on its way into the record list, which the
+rules above allow, and without the terms for the output register and the
+empty open record, which change nothing at the ports.
+
+The checks that no change above reached were seen to fail on inputs
 changed by hand: the one-word beat rule on an expected stream that split
-two-word rows into two records, the two-row coverage on a stream without
-two-row flags, and the stop's order and record checks with the bench's
-record of orders taken moved to the show of an order or left uncleared.
+two-word rows into two records, the two-row beat coverage on a stream
+without two-row flags, and the stop's order and record checks with the
+bench's record of orders taken moved to the show of an order or left
+uncleared.
 
 5. Rate bench
 =============

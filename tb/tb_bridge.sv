@@ -221,6 +221,38 @@ module tb_bridge #(
   int     cut_position = -1;
   int     cut_aborts = 0;
 
+  // forbidden cut: a frame left unfinished for another chunk, without training
+  int     abandon_chunk = -1;
+  int     abandon_frame = 0;
+  int     abandon_word = 0;
+  logic   abandon_on_abort = 1'b0;            // at the abort record that rewinds, if another chunk is on the pads
+  logic   abandon_wanted = 1'b0;
+  logic   abandon_done = 1'b0;
+  int     abandon_position = -1;
+  logic   abandon_record_seen = 1'b0;
+  int     expect_retrains = -1;
+
+  // abort audit
+  string      expect_aborts = "";             // +expect_aborts=position:REASON,...
+  logic       audit_aborts = 1'b0;
+  int         drop_abort_record = 0;          // planted fault: the n-th ABORT record never reaches the checker
+  int         abort_records_in = 0;
+  int         abort_position [$];
+  logic [7:0] abort_reason [$];
+  logic [63:0] last_abort = '0;
+  int          audit_plant = -1;
+  logic [31:0] audit_plant_mask = '1;
+
+  // core reset with a burst of short chunks
+  int     burst_chunk = -1;
+  int     burst_chunks = 6;
+  int     burst_lead_ns = 0;
+  int     burst_start = -1;                   // positions of the burst
+  int     burst_end = -1;
+  int     burst_expected = -1;                // E once the reset is over
+  int     burst_abort_base = 0;               // first ABORT record logged after the burst began
+  string  burst_verdict = "";
+
   // watched chunk: every ABORT for it while armed must carry watch_reason
   int         watch_position = -1;
   logic [7:0] watch_reason = '0;
@@ -248,6 +280,19 @@ module tb_bridge #(
     void'($value$plusargs("cut_chunk=%d", cut_chunk));
     void'($value$plusargs("cut_frame=%d", cut_frame));
     void'($value$plusargs("cut_word=%d", cut_word));
+    void'($value$plusargs("abandon_chunk=%d", abandon_chunk));
+    void'($value$plusargs("abandon_frame=%d", abandon_frame));
+    void'($value$plusargs("abandon_word=%d", abandon_word));
+    abandon_on_abort = $test$plusargs("abandon_on_abort");
+    void'($value$plusargs("expect_retrains=%d", expect_retrains));
+    void'($value$plusargs("expect_aborts=%s", expect_aborts));
+    audit_aborts = $test$plusargs("audit_aborts");
+    void'($value$plusargs("drop_abort_record=%d", drop_abort_record));
+    void'($value$plusargs("audit_plant=%h", audit_plant));
+    void'($value$plusargs("audit_plant_mask=%h", audit_plant_mask));
+    void'($value$plusargs("burst_chunk=%d", burst_chunk));
+    void'($value$plusargs("burst_chunks=%d", burst_chunks));
+    void'($value$plusargs("burst_lead_ns=%d", burst_lead_ns));
 
     // narrow eye, 25 ps a DELAYF tap
     void'($value$plusargs("eye_taps=%d", eye_taps));
@@ -585,14 +630,28 @@ module tb_bridge #(
 
     // ---------------------------------------------------------------- aborts
     if (head[63:56] == REC_ABORT) begin
+      abort_records_in++;
+      if (abort_records_in == drop_abort_record) begin
+        $display("TB ABORT record %0d dropped ahead of the checker: %016h", abort_records_in, head);
+        return;
+      end
       aborts_seen++;
       if (reason_name(head[55:48]) == "UNKNOWN")
         fail($sformatf("ABORT record with unknown reason %0d: %016h", head[55:48], head));
       $display("TB ABORT seq %0d file %0d reason %s (t=%0.3f us)",
                head[47:32], head[31:16], reason_name(head[55:48]), $realtime / 1.0e6);
+      abort_position.push_back(seq_unwrap(head[47:32], position_expected));
+      abort_reason.push_back(head[55:48]);
+      last_abort = head;
       if (watch_armed && seq_unwrap(head[47:32], position_expected) == watch_position) watched_abort(head);
       if (cut_done && seq_unwrap(head[47:32], position_expected) == cut_position) begin
         cut_abort(head);
+        return;
+      end
+      // The abandoned copy is resent from its first frame after the retrain,
+      // so its one record, which can arrive after that, starts no resend.
+      if (abandon_done && !abandon_record_seen && seq_unwrap(head[47:32], position_expected) == abandon_position) begin
+        abandon_record_seen = 1'b1;
         return;
       end
       abort_seen(head[47:32]);
@@ -681,11 +740,35 @@ module tb_bridge #(
   longint      relock_from_ps = -1;
   longint      relock_ps = -1;
 
+  localparam int OUT_LINK = 0, OUT_HEADER = 1, OUT_PAYLOAD = 2, OUT_TRAILER = 3;
+
   logic [63:0] out_words [$];
   logic        out_trailer [$];
   logic        out_last [$];
   int          out_position [$];
+  int          out_kind [$];
   int          train_out = 0;
+
+  // frame on the pads
+  int          pad_frame_position = -1;
+  int          pad_frame_index = 0;
+  int          pad_frame_words = 0;
+
+  task automatic push_word(logic [63:0] w, logic trailer, logic last, int position, int kind);
+    out_words.push_back(w);
+    out_trailer.push_back(trailer);
+    out_last.push_back(last);
+    out_position.push_back(position);
+    out_kind.push_back(kind);
+  endtask
+
+  task automatic clear_words();
+    out_words.delete();
+    out_trailer.delete();
+    out_last.delete();
+    out_position.delete();
+    out_kind.delete();
+  endtask
 
   task automatic request_rewind(string why);
     if (!rewind_pending) $display("TB rewind to E=%0d requested: %s (t=%0.3f us)",
@@ -749,18 +832,34 @@ module tb_bridge #(
   task automatic abort_seen(logic [15:0] seq);
     int position;
     position = seq_unwrap(seq, position_expected);
-    if (position >= position_expected && position < next_position && sent_epoch[position] == epoch)
+    if (position >= position_expected && position < next_position && sent_epoch[position] == epoch) begin
       request_rewind($sformatf("ABORT for chunk %0d", seq));
+      if (abandon_on_abort && !abandon_done) abandon_wanted = 1'b1;
+    end
+  endtask
+
+  // Leaves the frame on the pads after its payload words so far and sends
+  // chunk E from its first frame at once.
+  task automatic abandon_for_expected();
+    $display("TB chunk %0d abandoned in frame %0d after %0d payload words for chunk %0d, without training (t=%0.3f us)",
+             pad_frame_position, pad_frame_index, pad_frame_words, position_expected, $realtime / 1.0e6);
+    abandon_done = 1'b1;
+    abandon_wanted = 1'b0;
+    abandon_position = pad_frame_position;
+    clear_words();
+    sending_position = -1;
+    sending_wrong_slot = 1'b0;
+    rewind_pending = 1'b0;
+    rewinds++;
+    next_position = position_expected;
+    epoch++;
   endtask
 
   task automatic peer_lost();
     device_retrains++;
     if (sending_position >= 0) begin
       $display("TB chunk %0d cut by the link", sending_position);
-      out_words.delete();
-      out_trailer.delete();
-      out_last.delete();
-      out_position.delete();
+      clear_words();
       sending_position = -1;
       sending_wrong_slot = 1'b0;
     end
@@ -784,19 +883,29 @@ module tb_bridge #(
     count = chunk_words[chunk] - sending_word;
     if (count > FRAME_WORDS) count = FRAME_WORDS;
 
+    // forbidden cut: part of a frame, then the next chunk from its first frame
+    if (chunk == abandon_chunk && !abandon_done && sending_frame == abandon_frame) begin
+      push_word(chunk_header(sending_position, sending_frame), 1'b0, 1'b0, sending_position, OUT_HEADER);
+      for (int i = 0; i < abandon_word; i++)
+        push_word(chunk_mem[chunk_base[chunk] + 1 + sending_word + i], 1'b0, 1'b0, sending_position, OUT_PAYLOAD);
+      if (!(next_position < position_count && next_position < position_limit))
+        fail($sformatf("no chunk below L to abandon chunk %0d for", sending_position));
+      $display("TB chunk %0d abandoned in frame %0d after %0d payload words for chunk %0d, without training (t=%0.3f us)",
+               sending_position, sending_frame, abandon_word, next_position, $realtime / 1.0e6);
+      abandon_done = 1'b1;
+      abandon_position = sending_position;
+      sending_wrong_slot = 1'b0;
+      start_next();
+      chunk = send_chunk[sending_position];
+      count = (chunk_words[chunk] > FRAME_WORDS) ? FRAME_WORDS : chunk_words[chunk];
+    end
+
     // planned cut: part of a frame or none, then the chunk from its first frame
     if (chunk == cut_chunk && !cut_done && sending_frame == cut_frame) begin
       if (cut_word > 0) begin
-        out_words.push_back(chunk_header(sending_position, sending_frame));
-        out_trailer.push_back(1'b0);
-        out_last.push_back(1'b0);
-        out_position.push_back(sending_position);
-        for (int i = 0; i < cut_word; i++) begin
-          out_words.push_back(chunk_mem[chunk_base[chunk] + 1 + sending_word + i]);
-          out_trailer.push_back(1'b0);
-          out_last.push_back(1'b0);
-          out_position.push_back(sending_position);
-        end
+        push_word(chunk_header(sending_position, sending_frame), 1'b0, 1'b0, sending_position, OUT_HEADER);
+        for (int i = 0; i < cut_word; i++)
+          push_word(chunk_mem[chunk_base[chunk] + 1 + sending_word + i], 1'b0, 1'b0, sending_position, OUT_PAYLOAD);
       end
       $display("TB chunk %0d cut in frame %0d after %0d payload words, sent again from its first frame (t=%0.3f us)",
                sending_position, sending_frame, cut_word, $realtime / 1.0e6);
@@ -809,17 +918,11 @@ module tb_bridge #(
 
     h = chunk_header(sending_position, sending_frame);
     crc = crc_word(CRC_INIT, h);
-    out_words.push_back(h);
-    out_trailer.push_back(1'b0);
-    out_last.push_back(1'b0);
-    out_position.push_back(sending_position);
+    push_word(h, 1'b0, 1'b0, sending_position, OUT_HEADER);
     for (int i = 0; i < count; i++) begin
       w = chunk_mem[chunk_base[chunk] + 1 + sending_word + i];
       crc = crc_word(crc, w);
-      out_words.push_back(w);
-      out_trailer.push_back(1'b0);
-      out_last.push_back(1'b0);
-      out_position.push_back(sending_position);
+      push_word(w, 1'b0, 1'b0, sending_position, OUT_PAYLOAD);
     end
     crc = crc_final(crc);
     if (chunk == crc_error_chunk && sending_frame == crc_error_frame && !crc_error_done) begin
@@ -830,16 +933,9 @@ module tb_bridge #(
     end
     sending_word += count;
     sending_frame++;
-    out_words.push_back({crc, MARK_EOF, 24'd0});
-    out_trailer.push_back(1'b1);
-    out_last.push_back(sending_word == chunk_words[chunk]);
-    out_position.push_back(sending_position);
-    for (int i = 0; i < gap_words && sending_word == chunk_words[chunk]; i++) begin
-      out_words.push_back(idle_word());
-      out_trailer.push_back(1'b1);
-      out_last.push_back(1'b0);
-      out_position.push_back(-1);
-    end
+    push_word({crc, MARK_EOF, 24'd0}, 1'b1, sending_word == chunk_words[chunk], sending_position, OUT_TRAILER);
+    for (int i = 0; i < gap_words && sending_word == chunk_words[chunk]; i++)
+      push_word(idle_word(), 1'b1, 1'b0, -1, OUT_LINK);
     if (sending_word == chunk_words[chunk]) begin
       sending_position = -1;
       sending_wrong_slot = 1'b0;
@@ -854,12 +950,7 @@ module tb_bridge #(
   task automatic plan_words();
     logic can_start;
     if (!aligned || !peer_seen) begin
-      for (int i = 0; i < 4; i++) begin
-        out_words.push_back(aligned ? locked_word(i) : train_word(i));
-        out_trailer.push_back(1'b0);
-        out_last.push_back(1'b0);
-        out_position.push_back(-1);
-      end
+      for (int i = 0; i < 4; i++) push_word(aligned ? locked_word(i) : train_word(i), 1'b0, 1'b0, -1, OUT_LINK);
       return;
     end
 
@@ -885,46 +976,57 @@ module tb_bridge #(
 
     can_start = enable && !pause && device_trained && device_ready && next_position < position_count
                 && next_position < position_limit && next_position != hold_position;
-    if (sending_position < 0 && can_start) begin
-      if (next_position >= MAX_POSITIONS) fail("send positions exhausted");
-      sending_position = next_position;
-      sending_word = 0;
-      sending_frame = 0;
-      sending_wrong_slot = send_chunk[next_position] == wrong_slot_chunk && !wrong_slot_sent;
-      if (sending_wrong_slot) begin
-        wrong_slot_sent = 1'b1;
-        $display("TB chunk %0d sent with slot %0d in place of %0d (t=%0.3f us)", next_position,
-                 chunk_mem[chunk_base[wrong_slot_chunk]][33:32] ^ 2'b01,
-                 chunk_mem[chunk_base[wrong_slot_chunk]][33:32], $realtime / 1.0e6);
-      end
-      sent_epoch[next_position] = epoch;
-      sent_end_ps[next_position] = -1;
-      next_position++;
-      chunks_sent++;
-      if (!traffic_started) begin
-        traffic_started = 1'b1;
-        traffic_start_ps = $time;
-        $display("TB traffic starts (t=%0.3f us)", $realtime / 1.0e6);
-      end
-    end
+    if (sending_position < 0 && can_start) start_next();
 
     if (sending_position >= 0) queue_frame();
-    else begin
-      out_words.push_back(idle_word());
-      out_trailer.push_back(1'b1);
-      out_last.push_back(1'b0);
-      out_position.push_back(-1);
+    else push_word(idle_word(), 1'b1, 1'b0, -1, OUT_LINK);
+  endtask
+
+  task automatic start_next();
+    if (next_position >= MAX_POSITIONS) fail("send positions exhausted");
+    sending_position = next_position;
+    sending_word = 0;
+    sending_frame = 0;
+    sending_wrong_slot = send_chunk[next_position] == wrong_slot_chunk && !wrong_slot_sent;
+    if (sending_wrong_slot) begin
+      wrong_slot_sent = 1'b1;
+      $display("TB chunk %0d sent with slot %0d in place of %0d (t=%0.3f us)", next_position,
+               chunk_mem[chunk_base[wrong_slot_chunk]][33:32] ^ 2'b01,
+               chunk_mem[chunk_base[wrong_slot_chunk]][33:32], $realtime / 1.0e6);
+    end
+    sent_epoch[next_position] = epoch;
+    sent_end_ps[next_position] = -1;
+    next_position++;
+    chunks_sent++;
+    if (next_position == burst_end && burst_expected < 0) pause = 1'b1;
+    if (!traffic_started) begin
+      traffic_started = 1'b1;
+      traffic_start_ps = $time;
+      $display("TB traffic starts (t=%0.3f us)", $realtime / 1.0e6);
     end
   endtask
 
   always @(word_taken) begin
     logic [63:0] w;
-    int position;
+    int position, kind;
+    if (abandon_wanted && out_kind.size() > 0 && out_kind[0] == OUT_PAYLOAD && pad_frame_words > 0
+        && pad_frame_position != position_expected)
+      abandon_for_expected();
     if (out_words.size() == 0) plan_words();
     w = out_words.pop_front();
     position = out_position.pop_front();
+    kind = out_kind.pop_front();
     if (out_trailer.pop_front()) w[23:0] = {ack_offset, aligned, resend, 6'd0};
     if (out_last.pop_front() && position >= 0) sent_end_ps[position] = $time;
+    if (kind == OUT_HEADER) begin
+      pad_frame_position = position;
+      pad_frame_index = int'(w[55:50]);
+      pad_frame_words = 0;
+    end else if (kind == OUT_PAYLOAD) begin
+      pad_frame_words++;
+    end else begin
+      pad_frame_words = 0;
+    end
     next_word = w;
   end
 
@@ -952,6 +1054,16 @@ module tb_bridge #(
         fail($sformatf("+cut_word=%0d is not inside frame %0d of chunk %0d", cut_word, cut_frame, cut_chunk));
       if (cut_frame == 0 && cut_word == 0) fail("a cut before the first frame cuts nothing");
     end
+    if (abandon_chunk >= 0) begin
+      if (abandon_chunk + 1 >= chunk_count) fail($sformatf("+abandon_chunk=%0d has no chunk after it", abandon_chunk));
+      if (abandon_frame < 0 || abandon_frame * FRAME_WORDS >= chunk_words[abandon_chunk])
+        fail($sformatf("+abandon_frame=%0d is not a frame of chunk %0d", abandon_frame, abandon_chunk));
+      if (abandon_word < 1 || abandon_frame * FRAME_WORDS + abandon_word >= chunk_words[abandon_chunk]
+          || abandon_word >= FRAME_WORDS)
+        fail($sformatf("+abandon_word=%0d does not leave frame %0d of chunk %0d unfinished", abandon_word,
+                       abandon_frame, abandon_chunk));
+    end
+    parse_expected_aborts();
   end
 
   // forwarded clock loss
@@ -1019,6 +1131,7 @@ module tb_bridge #(
              && quiet_since_ps >= 0 && $time - quiet_since_ps > 64'd5_000_000))
       #(100_000);
 
+    burst_expected = position_expected;
     first_open = -1;
     for (int f = 0; f < file_count; f++) begin
       if (!file_ended[f] && first_open < 0) first_open = f;
@@ -1050,6 +1163,224 @@ module tb_bridge #(
     pause = 1'b0;
   endtask
 
+  // ==========================================================================
+  // Core reset with descriptors waiting
+  // ==========================================================================
+
+  // The bridge holds chunk burst_chunk, commands a core reset over QSPI and
+  // releases burst_chunks short chunks back to back burst_lead_ns before the
+  // command's last SCK edge, so that their descriptors wait in the
+  // descriptor FIFO when the reset flushes it. It sends nothing more until
+  // the reset is over. A chunk that reached the receiver only after the
+  // reset would have no defined outcome, so the run fails on one.
+
+  // descriptor FIFO probe (tb_desc_probe)
+  logic   probe_present = 1'b0;
+  longint desc_seen_ps [MAX_POSITIONS];       // START or ABORT written, by position
+  longint flush_ps = -1;
+  int     flush_waiting = -1;
+  string  flush_list = "";
+
+  task automatic desc_written(logic [1:0] kind, logic [15:0] seq);
+    int position;
+    position = seq_unwrap(seq, position_expected);
+    if ((kind == 2'd0 || kind == 2'd2) && position >= 0 && position < MAX_POSITIONS) desc_seen_ps[position] = $time;
+  endtask
+
+  task automatic desc_flushed(int waiting, string list);
+    if (waiting > 0 || burst_start >= 0)
+      $display("TB descriptor FIFO reset with %0d descriptors waiting:%s (t=%0.3f us)", waiting, list,
+               $realtime / 1.0e6);
+    if (burst_start >= 0 && flush_ps < 0) begin
+      flush_ps = $time;
+      flush_waiting = waiting;
+      flush_list = list;
+    end
+  endtask
+
+  task automatic burst_core_reset();
+    longint release_ps;
+    int retrains, position;
+    string missing;
+    position = chunk_position[burst_chunk];
+    while (!(enable && position_expected == position && next_position == position && sending_position < 0
+             && position_limit - position >= burst_chunks))
+      #(100_000);
+    tb_top.scenario_busy = 1'b1;
+    burst_start = position;
+    burst_end = position + burst_chunks;
+    burst_abort_base = abort_position.size();
+    flush_ps = -1;
+    flush_waiting = -1;
+    retrains = device_retrains;
+    core_resets++;
+    $display("TB core reset commanded with a burst of %0d chunks from chunk %0d held (t=%0.3f us)", burst_chunks,
+             position, $realtime / 1.0e6);
+
+    // last SCK rising edge of the write: 13.5 nibble periods after CS_N falls
+    release_ps = $time + 27 * tb_top.sck_half_ps - longint'(burst_lead_ns) * 1000;
+    fork
+      tb_top.qspi_write(REG_CONTROL, 32'h0000_0004);
+      begin
+        #(release_ps - $time);
+        hold_position = burst_end;
+        $display("TB burst released (t=%0.3f us)", $realtime / 1.0e6);
+      end
+    join
+    while (device_retrains == retrains) #(100_000);
+    committed_at_reset = position_expected;
+    tb_top.access_after_reset("core", "core reset command");
+    #(30_000_000);
+    hold_position = -1;
+    core_reset_finish();
+
+    // every chunk of the burst that E has not passed is aborted
+    if (!probe_present) burst_verdict = "no descriptor FIFO probe in this build";
+    else if (flush_waiting <= 0) burst_verdict = "no descriptor was waiting when the core reset flushed the FIFO";
+    missing = "";
+    for (int p = burst_start; p < burst_end && burst_verdict == ""; p++) begin
+      if (desc_seen_ps[p] < 0 || desc_seen_ps[p] > flush_ps)
+        burst_verdict = $sformatf("burst chunk %0d did not reach the receiver before the core reset", p);
+      else if (p >= burst_expected && !aborted_since(p, burst_abort_base))
+        missing = {missing, $sformatf(" %0d", p)};
+    end
+    if (burst_verdict == "" && missing != "")
+      burst_verdict = $sformatf("no ABORT record after the core reset for chunk%s (E=%0d)", missing, burst_expected);
+    $display("TB burst: chunks %0d to %0d, E=%0d after the core reset, %0d descriptors were waiting%s%s",
+             burst_start, burst_end - 1, burst_expected, flush_waiting, burst_verdict == "" ? "" : ": ",
+             burst_verdict);
+    tb_top.scenario_busy = 1'b0;
+  endtask
+
+  function automatic logic aborted_since(int position, int first_record);
+    for (int i = first_record; i < abort_position.size(); i++)
+      if (abort_position[i] == position) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    #3;
+    if (burst_chunk >= 0) begin
+      if (burst_chunk + burst_chunks > chunk_count || burst_chunks < 1)
+        fail($sformatf("+burst_chunk=%0d +burst_chunks=%0d name no run of chunks", burst_chunk, burst_chunks));
+      for (int p = 0; p < MAX_POSITIONS; p++) desc_seen_ps[p] = -1;
+      hold_position = chunk_position[burst_chunk];
+      wait (enable);
+      burst_core_reset();
+    end
+  end
+
+  // ==========================================================================
+  // Abort audit
+  // ==========================================================================
+
+  int         expected_abort_position [$];
+  logic [7:0] expected_abort_reason [$];
+
+  function automatic logic [7:0] reason_code(string name);
+    for (int code = 1; code <= 13; code++)
+      if (reason_name(8'(code)) == name) return 8'(code);
+    return 8'd0;
+  endfunction
+
+  task automatic parse_expected_aborts();
+    string item, text;
+    int position, colon;
+    text = {expect_aborts, ","};
+    item = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != ",") begin
+        item = {item, text.substr(i, i)};
+        continue;
+      end
+      if (item == "") continue;
+      colon = -1;
+      for (int k = 0; k < item.len(); k++) if (item[k] == ":") colon = k;
+      if (colon < 1 || $sscanf(item.substr(0, colon - 1), "%d", position) != 1
+          || reason_code(item.substr(colon + 1, item.len() - 1)) == 0)
+        fail($sformatf("+expect_aborts item '%s' is not position:REASON", item));
+      expected_abort_position.push_back(position);
+      expected_abort_reason.push_back(reason_code(item.substr(colon + 1, item.len() - 1)));
+      item = "";
+    end
+  endtask
+
+  function automatic string abort_text(logic expected);
+    string text;
+    text = "";
+    if (expected)
+      foreach (expected_abort_position[i])
+        text = {text, $sformatf(" %0d:%s", expected_abort_position[i], reason_name(expected_abort_reason[i]))};
+    else
+      foreach (abort_position[i])
+        text = {text, $sformatf(" %0d:%s", abort_position[i], reason_name(abort_reason[i]))};
+    if (text == "") text = " none";
+    return text;
+  endfunction
+
+  // +audit_plant=<address> inverts the bits of +audit_plant_mask in that
+  // register as read, to see the comparison fail.
+  task automatic audit_read(logic [15:0] address, output logic [31:0] value);
+    tb_top.qspi_read(address, value);
+    if (int'(address) == audit_plant) value = value ^ audit_plant_mask;
+  endtask
+
+  // Run by tb_top after its final register report, with the counters snapshot taken.
+  task automatic end_checks();
+    logic [31:0] value, want;
+    int          left_position [$];
+    logic [7:0]  left_reason [$];
+    int          found;
+
+    if ((abandon_chunk >= 0 || abandon_on_abort) && !abandon_done) fail("no frame was abandoned for another chunk");
+    if (expect_retrains >= 0 && device_retrains != expect_retrains)
+      fail($sformatf("the device retrained %0d times, %0d expected", device_retrains, expect_retrains));
+    if (burst_chunk >= 0 && burst_start < 0) fail("the burst and its core reset never ran");
+    if (burst_verdict != "") fail(burst_verdict);
+
+    // the ABORT records are exactly the listed ones, in any order
+    if (expect_aborts != "") begin
+      left_position = abort_position;
+      left_reason = abort_reason;
+      foreach (expected_abort_position[i]) begin
+        found = -1;
+        foreach (left_position[k])
+          if (found < 0 && left_position[k] == expected_abort_position[i] && left_reason[k] == expected_abort_reason[i])
+            found = k;
+        if (found >= 0) begin
+          left_position.delete(found);
+          left_reason.delete(found);
+        end
+      end
+      if (left_position.size() != 0 || abort_position.size() != expected_abort_position.size())
+        fail($sformatf("ABORT records%s, expected%s", abort_text(1'b0), abort_text(1'b1)));
+    end
+
+    // counters and registers agree with the return stream
+    if (audit_aborts) begin
+      audit_read(REG_COUNTER + 16'h0001, value);
+      if (value != 32'(aborts_seen))
+        fail($sformatf("aborted chunks counter %0d, the return stream holds %0d ABORT records", value, aborts_seen));
+      audit_read(REG_LAST_ABORT, value);
+      want = (aborts_seen == 0) ? 32'd0 : {last_abort[47:32], last_abort[55:48], 8'(aborts_seen)};
+      if (value !== want)
+        fail($sformatf("LAST_ABORT reads %08h, the last ABORT record gives %08h", value, want));
+      audit_read(REG_ERROR, value);
+      if (value[0] !== (aborts_seen > 0))
+        fail($sformatf("ERROR reads %08h after %0d ABORT records", value, aborts_seen));
+      if (expect_retrains >= 0 && value[2] !== (expect_retrains > 0))
+        fail($sformatf("ERROR reads %08h after %0d framing losses", value, expect_retrains));
+      if (expect_retrains >= 0) begin
+        audit_read(REG_COUNTER + 16'h0006, value);
+        if (value != 32'(expect_retrains))
+          fail($sformatf("link losses counter %0d, %0d framing losses expected", value, expect_retrains));
+      end
+      audit_read(REG_STATUS, value);
+      if (value[4:3] !== 2'b11) fail($sformatf("STATUS reads %08h at the end, link not aligned both ways", value));
+      $display("TB abort audit: %0d ABORT records match the counter, LAST_ABORT and ERROR", aborts_seen);
+    end
+  endtask
+
   function automatic logic all_committed();
     return position_expected >= position_count;
   endfunction
@@ -1068,3 +1399,72 @@ module tb_bridge #(
   endtask
 
 endmodule
+
+// ============================================================================
+// Descriptor FIFO probe, bound into cdc_fifo
+// ============================================================================
+
+// Only the descriptor FIFO is wider than 64 bits. The gate netlist is flat,
+// so there the bind finds no cdc_fifo and the burst scenario fails for want
+// of the probe. Fields are taken from the top of the descriptor: kind,
+// chunk header (sequence first), window and abort reason.
+`ifndef TB_LOOPBACK
+`ifdef VERILATOR
+module tb_desc_probe #(
+  parameter int WIDTH = 64
+) (
+  input logic             wr_clk,
+  input logic             wr_rst_n,
+  input logic             wr_en,
+  input logic             wr_full,
+  input logic [WIDTH-1:0] wr_data,
+  input logic             rd_clk,
+  input logic             rd_rst_n,
+  input logic             rd_en,
+  input logic             rd_empty
+);
+
+  localparam int KIND   = WIDTH - 1;
+  localparam int SEQ    = WIDTH - 3;
+  localparam int REASON = WIDTH - 56;
+
+  logic [WIDTH-1:0] waiting [$];
+  logic             flushed = 1'b0;
+
+  initial if (WIDTH > 64) tb_top.bridge.probe_present = 1'b1;
+
+  always @(posedge wr_clk)
+    if (WIDTH > 64 && wr_rst_n && rd_rst_n && wr_en && !wr_full) begin
+      waiting.push_back(wr_data);
+      tb_top.bridge.desc_written(wr_data[KIND -: 2], wr_data[SEQ -: 16]);
+    end
+
+  always @(posedge rd_clk)
+    if (WIDTH > 64 && rd_rst_n && wr_rst_n && rd_en && !rd_empty && waiting.size() > 0)
+      void'(waiting.pop_front());
+
+  always @(negedge wr_rst_n or negedge rd_rst_n)
+    if (WIDTH > 64 && !flushed) begin
+      string list;
+      list = "";
+      foreach (waiting[i])
+        case (waiting[i][KIND -: 2])
+          2'd0:    list = {list, $sformatf(" START %0d", waiting[i][SEQ -: 16])};
+          2'd1:    list = {list, $sformatf(" COMMIT %0d", waiting[i][SEQ -: 16])};
+          2'd2:    list = {list, $sformatf(" ABORT %0d %s", waiting[i][SEQ -: 16],
+                                           tb_pkg::reason_name(waiting[i][REASON -: 8]))};
+          default: list = {list, " MARK"};
+        endcase
+      flushed = 1'b1;
+      tb_top.bridge.desc_flushed(waiting.size(), list);
+      waiting.delete();
+    end
+
+  always @(posedge wr_rst_n or posedge rd_rst_n)
+    if (wr_rst_n && rd_rst_n) flushed = 1'b0;
+
+endmodule
+
+bind cdc_fifo tb_desc_probe #(.WIDTH(WIDTH)) u_desc_probe (.*);
+`endif
+`endif

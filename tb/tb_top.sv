@@ -573,6 +573,7 @@ module tb_top;
       fail($sformatf("relock took %0.3f us", real'(bridge.relock_ps) / 1.0e6));
     #(5_000_000);
     final_report();
+    bridge.end_checks();
     bridge.print_summary();
     $display("TB PASS");
     $finish;

@@ -351,6 +351,28 @@ def smoke_long():
     return case
 
 
+def core_burst():
+    case = Case("core_burst", "a file expanding twelve-fold that keeps the return link "
+                "busy, then short chunks of a second file sent back to back, then a one-chunk file",
+                seed=16)
+    case.slot(0, [column("text") for _ in range(21)])
+    columns = mixed_columns()
+    case.slot(1, columns)
+    rows = [bytes(case.rng.choice(LETTERS[:62]) for _ in range(15)) + b"\n" for _ in range(192)]
+    data = b"".join(rows)
+    case.add_file(0, data, even_chunks(len(data), 1024))
+    data = random_rows(case.rng, columns, 5)
+    cuts, position = [], 0
+    while position < len(data):
+        size = min(case.rng.randint(8, 40), len(data) - position)
+        cuts.append(size)
+        position += size
+    case.add_file(1, data, cuts)
+    data = random_rows(case.rng, columns, 6)
+    case.add_file(1, data, [len(data)])
+    return case
+
+
 # ---------------------------------------------------------------- full-size cases
 def quotes_case():
     case = Case("quotes", "quote-heavy text with doubled quotes and embedded newlines, "
@@ -705,7 +727,8 @@ def file_cut():
     return case
 
 
-CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, smoke_long, quotes_case,
+CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, smoke_long, core_burst,
+         quotes_case,
          edge_cases, decimal_ties, decimal_overflow, date_leap, malformed, last_record,
          rows_spanning, long_field, short_chunks, header_case, field_count, all_types,
          text_widths, dr_last_no_break, dr_short_last_chunk, dr_expansion, dr_stalled_head,

@@ -1202,6 +1202,7 @@ module tb_bridge #(
     longint release_ps;
     int retrains, position;
     string missing;
+    if (!probe_present) fail("no descriptor FIFO probe in this build for the core reset burst");
     position = chunk_position[burst_chunk];
     while (!(enable && position_expected == position && next_position == position && sending_position < 0
              && position_limit - position >= burst_chunks))
@@ -1235,8 +1236,7 @@ module tb_bridge #(
     core_reset_finish();
 
     // every chunk of the burst that E has not passed is aborted
-    if (!probe_present) burst_verdict = "no descriptor FIFO probe in this build";
-    else if (flush_waiting <= 0) burst_verdict = "no descriptor was waiting when the core reset flushed the FIFO";
+    if (flush_waiting <= 0) burst_verdict = "no descriptor was waiting when the core reset flushed the FIFO";
     missing = "";
     for (int p = burst_start; p < burst_end && burst_verdict == ""; p++) begin
       if (desc_seen_ps[p] < 0 || desc_seen_ps[p] > flush_ps)
@@ -1318,6 +1318,19 @@ module tb_bridge #(
     return text;
   endfunction
 
+  function automatic int abort_count(logic expected, int position, logic [7:0] reason);
+    int count;
+    count = 0;
+    if (expected) begin
+      foreach (expected_abort_position[i])
+        if (expected_abort_position[i] == position && expected_abort_reason[i] == reason) count++;
+    end else begin
+      foreach (abort_position[i])
+        if (abort_position[i] == position && abort_reason[i] == reason) count++;
+    end
+    return count;
+  endfunction
+
   // +audit_plant=<address> inverts the bits of +audit_plant_mask in that
   // register as read, to see the comparison fail.
   task automatic audit_read(logic [15:0] address, output logic [31:0] value);
@@ -1328,9 +1341,7 @@ module tb_bridge #(
   // Run by tb_top after its final register report, with the counters snapshot taken.
   task automatic end_checks();
     logic [31:0] value, want;
-    int          left_position [$];
-    logic [7:0]  left_reason [$];
-    int          found;
+    logic        same;
 
     if ((abandon_chunk >= 0 || abandon_on_abort) && !abandon_done) fail("no frame was abandoned for another chunk");
     if (expect_retrains >= 0 && device_retrains != expect_retrains)
@@ -1340,20 +1351,11 @@ module tb_bridge #(
 
     // the ABORT records are exactly the listed ones, in any order
     if (expect_aborts != "") begin
-      left_position = abort_position;
-      left_reason = abort_reason;
-      foreach (expected_abort_position[i]) begin
-        found = -1;
-        foreach (left_position[k])
-          if (found < 0 && left_position[k] == expected_abort_position[i] && left_reason[k] == expected_abort_reason[i])
-            found = k;
-        if (found >= 0) begin
-          left_position.delete(found);
-          left_reason.delete(found);
-        end
-      end
-      if (left_position.size() != 0 || abort_position.size() != expected_abort_position.size())
-        fail($sformatf("ABORT records%s, expected%s", abort_text(1'b0), abort_text(1'b1)));
+      same = abort_position.size() == expected_abort_position.size();
+      foreach (abort_position[i])
+        if (abort_count(1'b0, abort_position[i], abort_reason[i]) != abort_count(1'b1, abort_position[i], abort_reason[i]))
+          same = 1'b0;
+      if (!same) fail($sformatf("ABORT records%s, expected%s", abort_text(1'b0), abort_text(1'b1)));
     end
 
     // counters and registers agree with the return stream

@@ -63,42 +63,48 @@ scenario on a ``smoke_`` case.
 
 .. table:: CI scenarios
 
-   ========================  =================================================================
-   Scenario                  Checks
-   ========================  =================================================================
-   ``smoke_basic``           two files, text longer than 16 bytes, rows bit-exact
-   ``smoke_edges``           quotes, doubled quotes, CR and LF split at chunk edges, with ppm
-                             offsets and drift
-   ``smoke_files``           short files back to back, a file cut by the next, skew +600 ps
-   ``smoke_values``          ties, overflow and impossible dates, skew -600 ps
-   ``smoke_crc_inject``      bad CRC in a chunk, go-back-N resend
-   ``smoke_link_loss``       forwarded clock dropped for 5 us, relock under 1 ms
-   ``smoke_tx_corrupt``      return frame corrupted, resend from R
-   ``smoke_ack_stall``       acknowledgements withheld for 60 us
-   ``smoke_cut_frame_edge``  chunk cut before its frame 10 and sent again from its first frame,
-                             one ``FRAME`` abort
-   ``smoke_cut_in_frame``    chunk cut after 30 payload words of its frame 2 and sent again,
-                             one ``FRAME`` abort
-   ``smoke_eye_first``       8-tap eye on pair 5 refused with ``EYE_NARROW``, retrain on an open
-                             eye
-   ``smoke_eye_minimum``     14-tap eye on every pair accepted
-   ``smoke_reset_rx``        rx reset in mid-traffic, cut chunk resent after retraining
-   ``smoke_reset_tx``        tx reset in mid-traffic, no output lost
-   ``smoke_reset_core``      core reset in mid-traffic, files in flight lost and resent
-   ``smoke_reset_ctrl``      ctrl reset in mid-traffic, schemas kept, QSPI access after it
-   ``smoke_schema_busy``     schema write to a busy slot refused with ``SCHEMA_LOCKED``
-   ``disabled_slot``         first chunk of a file on a disabled slot refused with
-                             ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
-   ``slot_change_mid_file``  a chunk of an open file sent once with another slot, refused with
-                             ``SLOT`` and E kept, then resent and accepted
-   ``pll_a_unlock``          PLL A lock held low for 4 us in mid-traffic, ctrl reset seen,
-                             QSPI answers, slot enables kept, transmitter retrains, no output
-                             lost
-   ``smoke_first_*``         a transfer in the first cycle after each domain reset (3.3)
-   ``smoke_schema_*``        schema read-back after a reset in a schema write answer (3.5)
-   ``smoke_neg_*``           the checker fails on a wrong word, a time-out and missing files,
-                             and each reset assertion group fires on its planted fault (3.4)
-   ========================  =================================================================
+   ===========================  =================================================================
+   Scenario                     Checks
+   ===========================  =================================================================
+   ``smoke_basic``              two files, text longer than 16 bytes, rows bit-exact
+   ``smoke_edges``              quotes, doubled quotes, CR and LF split at chunk edges, with ppm
+                                offsets and drift
+   ``smoke_files``              short files back to back, a file cut by the next, skew +600 ps
+   ``smoke_values``             ties, overflow and impossible dates, skew -600 ps
+   ``smoke_crc_inject``         bad CRC in a chunk, go-back-N resend
+   ``smoke_link_loss``          forwarded clock dropped for 5 us, relock under 1 ms
+   ``smoke_tx_corrupt``         return frame corrupted, resend from R
+   ``smoke_ack_stall``          acknowledgements withheld for 60 us
+   ``smoke_cut_frame_edge``     chunk cut before its frame 10 and sent again from its first frame,
+                                one ``FRAME`` abort
+   ``smoke_cut_in_frame``       chunk cut after 30 payload words of its frame 2 and sent again,
+                                one ``FRAME`` abort
+   ``smoke_abandon_frame``      chunk 0 left in frame 2 after 10 payload words for chunk 1, without
+                                training: one ``FRAME`` abort, one retrain, registers audited
+   ``smoke_abandon_on_abort``   bad CRC in the last frame of chunk 0, chunk 1 (refused with ``GAP``)
+                                left in mid-frame at that ``ABORT`` record (review row DR-25)
+   ``smoke_eye_first``          8-tap eye on pair 5 refused with ``EYE_NARROW``, retrain on an open
+                                eye
+   ``smoke_eye_minimum``        14-tap eye on every pair accepted
+   ``smoke_reset_rx``           rx reset in mid-traffic, cut chunk resent after retraining
+   ``smoke_reset_tx``           tx reset in mid-traffic, no output lost
+   ``smoke_reset_core``         core reset in mid-traffic, files in flight lost and resent
+   ``smoke_reset_ctrl``         ctrl reset in mid-traffic, schemas kept, QSPI access after it
+   ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
+   ``disabled_slot``            first chunk of a file on a disabled slot refused with
+                                ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
+   ``slot_change_mid_file``     a chunk of an open file sent once with another slot, refused with
+                                ``SLOT`` and E kept, then resent and accepted
+   ``pll_a_unlock``             PLL A lock held low for 4 us in mid-traffic, ctrl reset seen,
+                                QSPI answers, slot enables kept, transmitter retrains, no output
+                                lost
+   ``smoke_first_*``            a transfer in the first cycle after each domain reset (3.3)
+   ``smoke_schema_*``           schema read-back after a reset in a schema write answer (3.5)
+   ``smoke_neg_*``              the checker fails on a wrong word, a time-out and missing files,
+                                and each reset assertion group fires on its planted fault (3.4)
+   ``smoke_neg_abort_*``        the abort audit fails on a wrong list of expected records and on a
+                                record dropped ahead of the checker
+   ===========================  =================================================================
 
 In ``disabled_slot`` the bridge holds the first chunk of a file until the
 previous file's ``FILE_END`` has arrived. The QSPI master then disables the
@@ -116,6 +122,40 @@ cut copy exactly once, with ``FRAME``, and accept the copy that follows, so
 ``LAST_ABORT`` must read the chunk's sequence, ``FRAME`` and a count of 1,
 the aborted chunk counter must read 1, and neither side may retrain or
 rewind.
+
+In the abandon scenarios the bridge leaves a frame unfinished and sends
+another chunk from its first frame at once, which the interface forbids
+(review row DR-25). In ``smoke_abandon_frame`` chunk 0 is left in frame 2
+after 10 payload words for chunk 1. In ``smoke_abandon_on_abort`` frame 42
+of chunk 0 carries a bad CRC, and at its ``ABORT`` record the bridge leaves
+the frame of chunk 1 that it is sending after the payload word in progress
+and sends chunk 0 from its first frame. The device has refused chunk 1
+with ``GAP``, but it still counts that frame's words. Inside the frame the
+new header is payload, so the device must end the frame at its trailer
+position, lose framing on the fourth word outside a frame and retrain.
+The bridge resends from E after the retrain, and the first record for the
+abandoned copy starts no resend. The run passes only if the device
+retrained once (``+expect_retrains``), the ``ABORT`` records are exactly
+those listed with ``+expect_aborts`` (``0:FRAME``, or ``0:CRC`` and
+``1:GAP``) and every file is bit-exact, so no partial row was released.
+
+With ``+audit_aborts`` the registers are compared with the records
+received, once the stream is complete:
+
+- the aborted chunks counter equals the number of ``ABORT`` records;
+- ``LAST_ABORT`` holds the last record's sequence and reason and the record
+  count modulo 256;
+- ``ERROR.ABORT`` is set exactly when a record was received, and with
+  ``+expect_retrains`` ``ERROR.LINK_LOST`` is set and the link losses
+  counter equals the number of retrains;
+- ``STATUS`` shows both receivers aligned.
+
+The audit also runs in ``smoke_crc_inject``, ``smoke_link_loss``,
+``smoke_reset_rx`` and ``smoke_cut_in_frame``. ``smoke_neg_abort_list``
+expects a ``LINK`` record in place of the ``FRAME`` record, and
+``smoke_neg_abort_count`` drops the ``FRAME`` record ahead of the checker.
+With ``+audit_plant=<address>`` the bridge inverts the register it reads
+(or the bits of ``+audit_plant_mask``), which makes each comparison fail.
 
 The bridge narrows the eye of a pair (``+eye_taps=n``) by driving a random
 level for the first part of every bit, so that only the last ``25n`` ps carry
@@ -140,6 +180,32 @@ Outside CI, every other case runs with the same checks, and the scenarios
 ``expansion_link_loss``, ``expansion_stall`` and ``expansion_core_reset``
 run the twelve-fold expansion case under a link loss, a stall and a core
 reset.
+
+``core_reset_burst`` and ``core_reset_burst_late`` command a core reset
+while descriptors wait in the descriptor FIFO. Their case,
+``core_burst``, starts with a file that expands twelve-fold, so the packer
+still holds finished records when the core stop begins and the stop lasts
+long enough for the burst. The bridge holds the first chunk of the second
+file, writes the core reset bit of ``CONTROL`` and releases six short
+chunks back to back 1 us after the write's last SCK edge, or 200 ns before
+it in the late run.
+It sends nothing more until the reset is over. ``tb_desc_probe``, bound
+into ``cdc_fifo`` from ``tb/tb_bridge.sv``, follows every descriptor
+written and read and lists those still waiting when the reset clears the
+FIFO. The run fails unless a descriptor was waiting and every chunk of the
+burst reached the receiver before the reset. Every chunk of the burst that
+E has not passed once the reset is over must then have an ``ABORT``
+record, the abort audit must agree, every file in flight must be reported
+with ``FILE_LOST``, and the files sent again from their first chunk at E
+must return bit-exact. The probe is not in the Icarus, stand-in or
+gate-level builds, where these runs fail.
+
+Both runs fail today, which is a listed known issue. In
+``core_reset_burst`` the ``START`` and ``COMMIT`` descriptors of chunks 3
+to 8 are flushed, and none of the six chunks gets an ``ABORT`` record. In
+``core_reset_burst_late`` chunks 3 to 6 commit, ``COMMIT 7``, ``START 8``
+and ``COMMIT 8`` are flushed, and chunks 7 and 8 get no record, although
+the resolver had read ``START 7`` from the FIFO before the stop.
 
 3.3 Transfers after a reset
 ---------------------------

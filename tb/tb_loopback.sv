@@ -168,6 +168,7 @@ module tb_loopback #(
   int          files_ended = 0;
   int          files_lost = 0;
   int          crc_count = 0;
+  int          link_losses = 0;
 
   initial for (int k = 0; k < 4; k++) for (int i = 0; i < 257; i++) schema[k][i] = '0;
 
@@ -254,7 +255,10 @@ module tb_loopback #(
     peer_seen = 1'b0;
     train_good = 0;
     train_index = 0;
-    if (reason == REASON_LINK) error_bits[2] = 1'b1;
+    if (reason == REASON_LINK) begin
+      error_bits[2] = 1'b1;
+      link_losses++;
+    end
     if (reason == REASON_LINK && relock_delay_us > 0) begin
       relock_blind = 1'b1;
       fork
@@ -301,7 +305,7 @@ module tb_loopback #(
       if (w[31:24] != MARK_EOF || w[63:32] != crc_final(crc)) begin
         crc_count++;
         if (frame_taken) begin
-          abort_chunk(chunk_header, REASON_CRC);
+          abort_chunk(chunk_header, w[31:24] != MARK_EOF ? 8'd8 : REASON_CRC);
           chunk_active = 1'b0;
         end
         return;
@@ -595,6 +599,7 @@ module tb_loopback #(
       16'h0013:        return files_ended;
       16'h0014:        return files_lost;
       16'h0015:        return crc_count;
+      16'h0016:        return link_losses;
       default: begin
         for (int k = 0; k < 4; k++) begin
           if (address == 16'h0100 + 16'(k) * 16'h0200) return schema[k][0];

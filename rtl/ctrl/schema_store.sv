@@ -190,6 +190,10 @@ module schema_store
     ANSWER
   } state_t;
 
+  // The lane write strobe is kept out of every reset like the lane copies it
+  // writes, and starts from its power-up value instead.
+  initial lane_write = 1'b0;
+
   state_t      state = IDLE;
   logic        seen_toggle = 1'b0;
   logic        refused = 1'b0;

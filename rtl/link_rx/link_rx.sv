@@ -618,7 +618,7 @@ module link_rx
   initial eye_taps = '0;
 
   always_ff @(posedge clk)
-    if (go[TR_CENTRE_LOAD]) eye_taps <= narrowest;
+    if (rst_n && go[TR_CENTRE_LOAD]) eye_taps <= narrowest;
 
   // ---------------------------------------------------------------- slips
   // Kept apart from the sequencer so that their enables are one state bit
@@ -1369,10 +1369,13 @@ module link_rx
   // ---------------------------------------------------------------- CRC error counter
   // Not cleared by the rx reset, so the count survives link losses. The
   // stop before every commanded reset keeps it still while the reset lands.
+  // It is held while the reset is asserted, because the trailer decode is
+  // unknown before the first rx_clk edge in a four-state simulation and
+  // would leave the count unknown for good.
   logic [31:0] crc_count = '0;
 
   always_ff @(posedge clk)
-    if (take_trailer && eof_c && !crc_good_c) crc_count <= crc_count + 32'd1;
+    if (rst_n && take_trailer && eof_c && !crc_good_c) crc_count <= crc_count + 32'd1;
 
   assign crc_errors = crc_count;
 

@@ -45,6 +45,8 @@ module link_tx_phy (
   // to its pad, well away from the framing logic.
   logic [63:0] word_q;
 
+  initial word_q = '0;
+
   always_ff @(posedge tx_clk)
     word_q <= word;
 

@@ -272,6 +272,14 @@ module csv_top
   // the 32-bit increment sit in separate cycles.
   logic crc_error_new_rx;
 
+  // Power-up values instead of rx_por_n, which clears the count below. The
+  // seen value must outlast that reset, or the first edge after it would
+  // count an old error again.
+  initial begin
+    crc_errors_seen_rx = '0;
+    crc_error_new_rx   = 1'b0;
+  end
+
   always_ff @(posedge rx_clk) begin
     crc_errors_seen_rx <= crc_errors_rx;
     crc_error_new_rx   <= crc_errors_rx != crc_errors_seen_rx;
@@ -841,10 +849,14 @@ module csv_top
 
   logic [31:0] crc_errors_step;
 
-  always_ff @(posedge core_clk) begin
-    crc_errors_seen <= crc_errors_core;
-    crc_errors_step <= crc_errors_core - crc_errors_seen;
-  end
+  always_ff @(posedge core_clk or negedge core_por_n)
+    if (!core_por_n) begin
+      crc_errors_seen <= '0;
+      crc_errors_step <= '0;
+    end else begin
+      crc_errors_seen <= crc_errors_core;
+      crc_errors_step <= crc_errors_core - crc_errors_seen;
+    end
 
   always_ff @(posedge core_clk or negedge core_ctrl_core_n)
     if (!core_ctrl_core_n) crc_errors_count <= '0;

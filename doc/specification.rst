@@ -163,6 +163,163 @@ counter that only the ctrl power-up reset clears, because the register bank
 that sends the command is cleared by it. A flop, never a counter compare,
 drives each reset tree, to keep the tree free of glitches.
 
+Registers and memories without a reset are listed below. Each holds data
+that is used only while a flag with a reset marks it valid, or state that
+is kept through the domain resets and starts from a power-up value instead.
+After configuration every flip-flop of the device holds its power-up value,
+or zero where none is given, so the list matters after a domain reset and
+in a four-state simulation, where a register with neither starts unknown.
+Memories take no reset, because a reset would keep them out of block and
+LUT RAM, and their words are masked by the pointers or flags named. Data
+registers are left without a reset as well, because the two flip-flops of
+an ECP5 slice share one reset and one clock enable, and a reset on a wide
+register only constrains its packing.
+
+A register with a power-up value whose enable is decoded from registers
+with a reset loads only while that reset is released. In a four-state
+simulation a register with an asynchronous reset is unknown until the first
+edge of its clock, because its reset is asserted from power-up without an
+edge, and an unknown enable would leave such a register unknown for good.
+
+``flow/noreset.py`` finds every register and memory without a reset in the
+RTL after yosys ``proc`` and fails if one is missing from the table, or if
+the table names one that has a reset.
+
+.. table:: Registers without reset
+
+   ==================  ====================================  ==========================================================
+   Unit                Registers                             Reason
+   ==================  ====================================  ==========================================================
+   ``cdc_fifo``        ``mem``                               FIFO storage. A word is read only between the read and
+                                                             write pointers, which both resets of the crossing clear.
+   ``csv_top``         ``crc_errors_seen_rx``                Power-up value. They keep the receiver's CRC count through
+                       ``crc_error_new_rx``                  rx_por_n, which clears the count they feed, so that the
+                                                             first edge after that reset counts no old error.
+   ``date_cast``       ``raw_bytes`` ``raw_length``          Pipeline data. A stage loads only with its bit of
+                       ``s2_century`` ``s2_rest``            ``valid_pipe``, which has a reset, and the result leaves
+                       ``s2_month`` ``s2_day``               through ``delay_line``, which has a reset.
+                       ``s2_syntax`` ``s3_century_days``
+                       ``s3_year_days`` ``s3_small_days``
+                       ``s3_syntax`` ``s3_date``
+                       ``s4_large_days`` ``s4_small_days``
+                       ``s4_syntax`` ``s4_date``
+                       ``s5_days`` ``s5_syntax``
+                       ``s5_date``
+   ``decimal_cast``    ``raw_bytes`` ``raw_length``          Pipeline data. A stage loads only with its bit of
+                       ``raw_scale`` ``s2_length``           ``valid_pipe``, which has a reset, and the output
+                       ``s2_negative`` ``s2_nibbles``        registers have a reset.
+                       ``s2_points`` ``s2_scale``
+                       ``s2_syntax`` ``s3_mark``
+                       ``s3_negative`` ``s3_nibbles``
+                       ``s3_scale`` ``s3_syntax``
+                       ``s4_window`` ``s4_integer``
+                       ``s4_above`` ``s4_kept_nonzero``
+                       ``s4_negative`` ``s4_sticky``
+                       ``s4_syntax`` ``s5_quads``
+                       ``s5_above`` ``s5_negative``
+                       ``s5_round_up`` ``s5_syntax``
+                       ``s5_zero`` ``s6_product_1``
+                       ``s6_product_2`` ``s6_product_3a``
+                       ``s6_product_3b`` ``s6_product_4a``
+                       ``s6_product_4b`` ``s6_quad_0``
+                       ``s6_quad_2`` ``s6_quad_4``
+                       ``s6_above`` ``s6_negative``
+                       ``s6_round_up`` ``s6_syntax``
+                       ``s6_zero`` ``s7_low`` ``s7_middle``
+                       ``s7_upper`` ``s7_top``
+                       ``s7_quad_4`` ``s7_flags``
+                       ``s8_low`` ``s8_high`` ``s8_quad_4``
+                       ``s8_flags`` ``s9_magnitude``
+                       ``s9_flags``
+   ``lane_tokenizer``  ``class_q`` ``walk_class``            Group data. The field state takes them only while
+                       ``walks_q`` ``head_q``                ``walk_valid`` is set, and the compaction takes ``group``
+                       ``line_before_q`` ``line_seen_q``     only with ``group_valid``. Both flags and ``class_valid``
+                       ``commas_q`` ``commas_out_q``         have a reset.
+                       ``bytes_after_line_q``
+                       ``bytes_any_q`` ``group``
+   ``lane_fetch``      ``write_en``                          Power-up value. Loads every rx_clk cycle from the
+                                                             receiver's window write port, which the rx reset clears.
+                                                             The lane takes no rx reset.
+                       ``write_window`` ``write_word``       Write address and data, used only with ``write_en``.
+                       ``write_entry`` ``write_data``
+                       ``window_ram`` ``tail_ram``           Chunk windows and tail entries. A window is read only
+                                                             after its commit has crossed to core_clk, and a tail entry
+                                                             only after the chunk that wrote it has committed.
+                       ``held`` ``fifo``                     Command and byte FIFOs. Read only where ``held_valid`` is
+                                                             set or below ``fifo_count``, both with a reset.
+                       ``tail_done_seq``                     Load every cycle from the current command and are used
+                       ``window_done_index``                 only with ``tail_done`` and ``window_done``, which have a
+                                                             reset.
+                       ``pending`` ``pending_tail``          Read pipeline, used only with ``read_valid`` and
+                       ``pending_half`` ``tail_word``        ``arrived``, which have a reset.
+                       ``window_word`` ``arrived_entry``
+   ``lane_compact``    ``write_q``                           Power-up value. Write strobe of the lane schema copy,
+                                                             which is kept through a core reset like the schema store.
+                       ``write_slot`` ``write_column``       Schema write address and data, used only with ``write_q``.
+                       ``write_data``
+                       ``projected_map`` ``column_ram``      Lane schema copy. A slot is enabled only after its lane
+                                                             copies are written, and only chunks of an enabled slot are
+                                                             parsed.
+                       ``staged_fifo``                       Group FIFO, read only below ``staged_count``, which has a
+                       ``first_address_fifo``                reset.
+                       ``staged`` ``held`` ``work``          Group, item and field data, used only while
+                       ``column_early`` ``column_info``      ``staged_valid``, ``held_valid``, ``work_valid`` or
+                       ``event_q``                           ``event_valid`` is set, each with a reset.
+   ``lane_queue``      ``delay_ram`` ``delayed``             Cast delay line. A word is used only with its bit of
+                                                             ``delay_valid``, which has a reset.
+                       ``result`` ``held`` ``held_value``    Pairing data, used only with ``result_valid``,
+                       ``held_single`` ``held_successor``    ``held_valid`` and ``stored_valid``, which have a reset.
+                       ``stored``
+                       ``queue_ram`` ``read_word``           Result queue. Read only between its pointers, and the read
+                       ``out_buffer``                        word is used only with ``read_in_flight`` and below
+                                                             ``out_count``, all with a reset.
+   ``resolver``        ``list_memory`` ``order_memory``      File list and order queue. Read only between their
+                       ``walk_entry``                        pointers, which ``por_n`` and the core reset clear.
+   ``packer``          ``memory`` ``done_memory``            Record ring and finished records. Read only between their
+                       ``read_data`` ``m_bank``              pointers, and the ring words are used only with
+                                                             ``m_valid``, which has a reset.
+   ``link_rx``         ``expected`` ``expected_next``        Loaded from the core on every rx_clk edge while the rx
+                       ``file_open`` ``open_file``           reset is asserted (section 3.3). The reset is released
+                       ``open_slot`` ``slot_mask``           only after rx_clk edges, so they are known before the
+                                                             receiver leaves reset.
+                       ``ack_offset`` ``ack_locked``         Power-up value. Kept through the rx reset, so that the
+                       ``ack_resend`` ``crc_count``          acknowledgement, the CRC error count and the last eye scan
+                       ``eye_taps``                          survive a link loss. Each loads only while the reset is
+                                                             released.
+                       ``queue``                             Descriptor queue, read only while ``queue_valid`` is set,
+                                                             which has a reset.
+   ``link_rx_phy``     ``heartbeat``                         Power-up value. Kept out of every reset, so the link watch
+                                                             sees the clock return (section 3.4).
+   ``schema_store``    ``columns`` ``column_readback``       Power-up value. Kept schemas and their read-back copies
+                       ``slot_in_columns`` ``slot_header``   (section 3.1).
+                       ``slot_readback``
+                       ``request_enable``                    Held request in ctrl_clk, which the core side may still
+                       ``request_address`` ``request_data``  read when a ctrl reset is asserted. Used only on a new
+                                                             request toggle, which has a reset.
+                       ``request_late`` ``seen_toggle``      Power-up value. The core side is cleared synchronously
+                       ``answer_toggle`` ``state``           while ``link_up_core`` is low, so that no write to a kept
+                       ``refused`` ``pending``               schema sees its inputs change inside a setup window. The
+                       ``walk_slot`` ``walk_index``          walk registers are set before each walk.
+                       ``counted`` ``projected_count``
+                       ``read_index`` ``read_valid``
+                       ``ram_valid`` ``schema_accept``
+                       ``lane_write``
+                       ``ram_index`` ``ram_entry``           Walk pipeline, used only with ``ram_valid`` and
+                       ``read_entry``                        ``read_valid``.
+                       ``lane_slot`` ``lane_column``         Lane copy write data, used only with ``lane_write``.
+                       ``lane_data``
+                       ``column_read`` ``slot_read``         Read-back data, put on ``schema_rdata`` only by
+                                                             ``read_column`` and ``read_slot_register``, which have a
+                                                             reset.
+   ``link_tx_phy``     ``word_q``                            Power-up value. Pad register, loaded every tx_clk cycle
+                                                             from the transmitter, whose tx reset clears the word. No
+                                                             reset, so that it can be placed next to its pad.
+   ``tx_fifo``         ``u_ram`` ``queue``                   Row stream block RAMs and the read-ahead queue. Read only
+                                                             below the committed write pointer, and the queue only
+                                                             while ``rd_valid`` is set, both with a reset.
+   ==================  ====================================  ==========================================================
+
+
 3.3 Commanded resets
 --------------------
 

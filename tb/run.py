@@ -92,6 +92,11 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
     return binary, None
 
 
+# The four-state run of the device takes whole CI scenarios, from the schema
+# load to the last register read, with every output checked for X and Z.
+# The icarus_ scenarios stop early and run only when named with --only.
+FOUR_STATE_RUNS = ["smoke_values"]
+
 PRIMITIVES = ["CLKDIVF", "DELAYF", "DP16KD", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX2F"]
 
 
@@ -336,7 +341,9 @@ def main():
         runs = [r for r in runs if r["case"].startswith("smoke_")]
     if not options.loopback:
         runs = [r for r in runs if not any(a.startswith("+loop_") for a in r["args"])]
-    if options.only is None:
+    if options.only is None and options.icarus and not options.loopback:
+        runs = [r for r in runs if r["name"] in FOUR_STATE_RUNS]
+    elif options.only is None:
         runs = [r for r in runs if r["name"].startswith("icarus_") == options.icarus]
 
     simulator = "icarus" if options.icarus else "gate" if options.netlist else "verilator"

@@ -46,6 +46,7 @@ module tb_top;
 
   logic [3:0]  host_io = '0;
   logic        host_oe = 1'b0;
+  logic        qspi_read_data = 1'b0;       // the device drives qspi_io
   assign qspi_io = host_oe ? host_io : 4'bz;
 
 `ifdef TB_LOOPBACK
@@ -116,10 +117,12 @@ module tb_top;
     end
     for (int i = 7; i >= 0; i--) begin
       #(sck_half_ps) qspi_sck = 1'b1;
+      qspi_read_data = 1'b1;
       #(sck_half_ps);
       data[4*i +: 4] = qspi_io;
       qspi_sck = 1'b0;
     end
+    qspi_read_data = 1'b0;
     qspi_end();
   endtask
 
@@ -602,15 +605,24 @@ module tb_top;
 `endif
 
   // ==========================================================================
-  // Unknown control outputs (four-state simulators)
+  // Unknown outputs (four-state simulators)
   // ==========================================================================
 
-  // +xcheck_stop_us=n ends the run after n us of clean outputs, without the
-  // data check, to keep the slow four-state run short.
+  // Every output bit must be 0 or 1 from the release of reset_n to the end
+  // of the run. The QSPI data pins may float only while neither side drives
+  // them, and the device must drive them through the data phase of a read.
+  // +xcheck_stop_us=n ends the run after n us of known outputs, without the
+  // data check.
+  logic xcheck_on = 1'b0;
+
+  task automatic xcheck_fail(string name, string value);
+    fail($sformatf("%s unknown after reset: %s", name, value));
+  endtask
+
   initial begin
     int settle_us, stop_us;
     longint checked_until;
-    settle_us = 20;
+    settle_us = 0;
     stop_us = 0;
     void'($value$plusargs("xcheck_after_us=%d", settle_us));
     void'($value$plusargs("xcheck_stop_us=%d", stop_us));
@@ -618,21 +630,37 @@ module tb_top;
     if (xcheck) begin
       wait (reset_n === 1'b1);
       #(longint'(settle_us) * 1_000_000);
-      $display("TB checking control outputs for X from t=%0.3f us", $realtime / 1.0e6);
+      xcheck_on = 1'b1;
+      $display("TB checking every output for X and Z from t=%0.3f us", $realtime / 1.0e6);
       checked_until = $time + longint'(stop_us) * 1_000_000;
       forever begin
         if (stop_us > 0 && $time >= checked_until) begin
-          $display("TB PASS control outputs known for %0d us; data not checked in this run", stop_us);
+          $display("TB PASS outputs known for %0d us; data not checked in this run", stop_us);
           $finish;
         end
-        if ($isunknown(tx_clk_pad) || $isunknown(tx_data_pad))
-          fail($sformatf("unknown transmit pad: clock %b data %b", tx_clk_pad, tx_data_pad));
-        if (irq_n === 1'bx) fail("irq_n unknown");
+        if ($isunknown(tx_clk_pad))  xcheck_fail("tx_clk_pad", $sformatf("%b", tx_clk_pad));
+        if ($isunknown(tx_data_pad)) xcheck_fail("tx_data_pad", $sformatf("%b", tx_data_pad));
+        if ($isunknown(status_led))  xcheck_fail("status_led", $sformatf("%b", status_led));
+`ifdef TB_LOOPBACK
+        // the stand-in device drives irq_n open-drain
+        if (irq_n === 1'bx) xcheck_fail("irq_n", "x");
+`else
+        if ($isunknown(irq_n)) xcheck_fail("irq_n", $sformatf("%b", irq_n));
+`endif
         for (int i = 0; i < 4; i++)
-          if (qspi_io[i] === 1'bx) fail($sformatf("qspi_io[%0d] unknown: device output enable or data X", i));
+          if (qspi_io[i] === 1'bx || (qspi_read_data && qspi_io[i] === 1'bz))
+            xcheck_fail($sformatf("qspi_io[%0d]", i), $sformatf("%b %s", qspi_io[i],
+                        qspi_read_data ? "in a read data phase" : "outside a read data phase"));
         #(50_000);
       end
     end
+  end
+
+  // Each transmit bit is also sampled in its middle, 1 ns after the clock
+  // edge that starts it.
+  always @(tx_clk_pad) begin
+    #(1_000);
+    if (xcheck_on && $isunknown(tx_data_pad)) xcheck_fail("tx_data_pad", $sformatf("%b mid-bit", tx_data_pad));
   end
 
 endmodule

@@ -343,6 +343,75 @@ of one packer LUT inverted (``u_packer.bank_write_data_LUT4_Z``),
 the resets of the block RAM model are not reached by the model check, and
 the netlist of this commit uses neither.
 
+3.7 Four-state run
+------------------
+
+The four-state run shows that no output of the device is unknown after
+reset. ``tb/run.py --icarus`` has Yosys elaborate the RTL into plain Verilog
+(``read_slang``, ``proc``) and runs the device testbench on it under Icarus
+Verilog with ``+xcheck``. A register with a power-up value starts at that
+value and every other register starts unknown, as do memories. The
+primitives take the models of ``sim/prim``, whose registers start at zero as
+after configuration.
+
+In CI the run takes the whole ``smoke_values`` scenario: the ID read, the
+schema load with its read-back and the ``ERROR`` read, training, four
+chunks, every return record compared with the model, and the final reads of
+``STATUS``, ``ERROR``, ``LINK_STATE`` and the counters. From the release of
+``reset_n`` to the end of the run, the testbench fails on any X or Z on an
+output, as listed below.
+
+.. table:: Unknown output checks
+
+   ==================================================  ==============================================================
+   Output                                              Fails on
+   ==================================================  ==============================================================
+   ``tx_clk_pad``, ``tx_data_pad``, ``status_led``,    X or Z, sampled every 50 ns
+   ``irq_n``
+   ``tx_data_pad``                                     X or Z in the middle of any bit, 1 ns after each edge of
+                                                       ``tx_clk_pad``
+   ``qspi_io``                                         X at any sample, Z in the data phase of a read, when the
+                                                       device must drive the pins
+   ==================================================  ==============================================================
+
+The ``icarus_`` scenarios of ``tb/scenarios.txt`` end after a fixed time
+without the data check, and run only when named with ``--only``.
+
+.. table:: Four-state runs
+
+   ==================================  ==========  ==========  =============  ==============================================
+   Run                                 Commit      Simulated   Wall time      Result
+   ==================================  ==========  ==========  =============  ==============================================
+   ``smoke_values``, receiver CRC      (see text)  165.6 us    75 s build,    failed: ``qspi_io[0]`` X in the counter reads
+   count not yet held in reset                                 330 s run
+   ``smoke_values``                    ea5038a     190.1 us    66 s build,    passed, every record bit-exact
+                                                               307 s run
+   ``smoke_values``, ``ERROR``         ea5038a     69.4 us     197 s build,   failed: ``qspi_io[0]`` X in the read data
+   register without reset (planted)                            256 s run      phase of the ``ERROR`` read
+   ``icarus_outputs``, ``word_q``      c4ca5f8     72.0 us     235 s build,   passed, see below
+   without power-up value (planted)                            173 s run
+   ==================================  ==========  ==========  =============  ==============================================
+
+The first run was of the RTL between commits 7e7b36e and d932dc5, with
+the other changes of d932dc5 but not the enable of the receiver's CRC error
+count, which took an unknown trailer decode at the first rx_clk edge and
+stayed unknown. The planted runs use copies of the design. Moving the
+``error`` register of ``regbank`` out of its reset fails the run at the
+first ``ERROR`` read. Removing the power-up value of the transmit pad
+register (``word_q`` in ``link_tx_phy``) does not fail it, because the
+register loads on every tx_clk edge and no unknown reaches a pad after
+``reset_n`` is released. The wall times are of a machine shared with other
+runs, with 24 to 32 processes on 15 cores.
+
+The run takes about 6 minutes, twice the 3 minutes aimed at for this step
+of CI. The testbench alone, run against the stand-in device, takes a third
+of it, and Yosys optimization of the elaborated netlist (``opt -full``,
+``wreduce``) did not shorten it. Icarus takes an unknown ``if`` condition
+as false, so an unknown write enable of a memory writes nothing and an
+unknown inside the device shows only when it reaches an output. Only one
+scenario runs with four states, so the resets, link loss and faults of the
+other scenarios are not checked for unknown outputs.
+
 4. Unit benches
 ===============
 

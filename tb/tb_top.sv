@@ -648,9 +648,10 @@ module tb_top;
         if ($isunknown(irq_n)) xcheck_fail("irq_n", $sformatf("%b", irq_n));
 `endif
         for (int i = 0; i < 4; i++)
-          if (qspi_io[i] === 1'bx || (qspi_read_data && qspi_io[i] === 1'bz))
-            xcheck_fail($sformatf("qspi_io[%0d]", i), $sformatf("%b %s", qspi_io[i],
-                        qspi_read_data ? "in a read data phase" : "outside a read data phase"));
+          if (qspi_read_data && $isunknown(qspi_io[i]))
+            xcheck_fail($sformatf("qspi_io[%0d]", i), $sformatf("%b in a read data phase", qspi_io[i]));
+          else if (qspi_io[i] === 1'bx)
+            xcheck_fail($sformatf("qspi_io[%0d]", i), "x outside a read data phase");
         #(50_000);
       end
     end

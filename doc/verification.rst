@@ -386,10 +386,14 @@ without the data check, and run only when named with ``--only``.
    count not yet held in reset                                 330 s run
    ``smoke_values``                    ea5038a     190.1 us    66 s build,    passed, every record bit-exact
                                                                307 s run
+   ``smoke_values``                    0f29c72     190.1 us    176 s build,   passed, every record bit-exact
+                                                               431 s run
    ``smoke_values``, ``ERROR``         ea5038a     69.4 us     197 s build,   failed: ``qspi_io[0]`` X in the read data
    register without reset (planted)                            256 s run      phase of the ``ERROR`` read
    ``icarus_outputs``, ``word_q``      c4ca5f8     72.0 us     235 s build,   passed, see below
    without power-up value (planted)                            173 s run
+   ``icarus_neg_x_irq``, stand-in      0f29c72     60.1 us     40 s run       failed as expected: ``irq_n`` X
+   device with ``irq_n`` forced to X                                          (``--icarus --loopback``)
    ==================================  ==========  ==========  =============  ==============================================
 
 The first run was of the RTL between commits 7e7b36e and d932dc5, with
@@ -403,8 +407,8 @@ register loads on every tx_clk edge and no unknown reaches a pad after
 ``reset_n`` is released. The wall times are of a machine shared with other
 runs, with 24 to 32 processes on 15 cores.
 
-The run takes about 6 minutes, twice the 3 minutes aimed at for this step
-of CI. The testbench alone, run against the stand-in device, takes a third
+The run takes 6 to 10 minutes on this machine, two to three times the 3
+minutes aimed at for this step of CI. The testbench alone, run against the stand-in device, takes a third
 of it, and Yosys optimization of the elaborated netlist (``opt -full``,
 ``wreduce``) did not shorten it. Icarus takes an unknown ``if`` condition
 as false, so an unknown write enable of a memory writes nothing and an

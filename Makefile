@@ -11,10 +11,10 @@ PKG_SV   := rtl/pkg/csv_pkg.sv $(filter-out rtl/pkg/csv_pkg.sv,$(sort $(wildcard
 RTL_SV   := $(PKG_SV) $(filter-out $(PKG_SV),$(sort $(wildcard rtl/*/*.sv)))
 PRIM_V   := $(sort $(wildcard sim/prim/*.v))
 
-.PHONY: test docs flow-check lint model-tests unit tb-smoke mutants model release rate coverage clean
+.PHONY: test docs flow-check lint model-tests unit tb-smoke four-state mutants model release rate coverage clean
 
 # ---------------------------------------------------------------- CI
-test: docs flow-check lint model-tests unit tb-smoke synth pack-check mutants
+test: docs flow-check lint model-tests unit tb-smoke four-state synth pack-check mutants
 
 docs:
 	for f in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$f /dev/null || exit 1; done
@@ -23,6 +23,7 @@ flow-check:
 	$(PYTHON) flow/check_flow.py
 	$(PYTHON) flow/pinplan.py constraints/csv_top.lpf > $(BUILD)/pinplan.txt || { cat $(BUILD)/pinplan.txt; exit 1; }
 	@tail -n 1 $(BUILD)/pinplan.txt
+	$(PYTHON) flow/noreset.py
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module csv_top flow/lint.vlt \
@@ -37,6 +38,8 @@ unit:
 
 tb-smoke:
 	$(PYTHON) tb/run.py --jobs 6
+
+four-state:
 	$(PYTHON) tb/run.py --icarus
 
 mutants:

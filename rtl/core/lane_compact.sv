@@ -26,7 +26,8 @@ module lane_compact
   // ================================================================ schema copy
   // Projected flags sit in LUT RAM, four slots to a word, because every field
   // end of a group is looked up in the same cycle. Type, scale and rank are
-  // needed once per item and sit in block RAM.
+  // needed once per item and sit in block RAM, with a second copy of type
+  // and rank for the partner field of an item.
   // The copy is kept through a core reset like the schema store itself, so
   // its write register has a power-up value instead of a reset.
   // verilator lint_off PROCASSINIT
@@ -49,6 +50,7 @@ module lane_compact
 
   logic [3:0]  projected_map [256];
   logic [11:0] column_ram [SLOTS*256];
+  logic [6:0]  partner_ram [SLOTS*256];
 
   always_ff @(posedge clk)
     if (write_q) begin
@@ -61,6 +63,10 @@ module lane_compact
   always_ff @(posedge clk)
     if (write_q)
       column_ram[{write_slot, write_column}] <= {write_data.col_type, write_data.scale, write_data.rank};
+
+  always_ff @(posedge clk)
+    if (write_q)
+      partner_ram[{write_slot, write_column}] <= {write_data.col_type, write_data.rank};
 
   // ================================================================ projection
   // Items later only select byte runs, so the compaction of runs is done
@@ -107,6 +113,7 @@ module lane_compact
       projection.column[k]    = group.column[k][7:0];
     end
     projection.events[5] = group.marker;
+    projection.bare      = slot_info[group.slot].out_columns == '0;
 
     // byte runs
     for (int i = 0; i < 4; i++) begin
@@ -185,6 +192,8 @@ module lane_compact
 
   always_comb begin
     logic [4:0] taken;
+    logic [3:0] events;
+    logic [3:0] partnered;
     absorbed = staged;
     taken    = '0;
     for (int k = 1; k < 5; k++) begin
@@ -200,24 +209,54 @@ module lane_compact
           end
         end
     end
-    absorbed.events[4:0] = staged.events[4:0] & ~taken;
+
+    // partners, paired from the first byte on
+    events    = staged.events[3:0] & ~taken[3:0];
+    partnered = '0;
+    absorbed.partner = '0;
+    for (int k = 1; k < 4; k++) begin
+      logic found;
+      found = 1'b0;
+      for (int j = k - 1; j >= 0; j--)
+        if (!found && events[j]) begin
+          found = 1'b1;
+          if (events[k] && staged.projected[k] && staged.run_count[k] == '0 &&
+              staged.projected[j] && !partnered[j]) begin
+            partnered[k]        = 1'b1;
+            absorbed.partner[j] = 4'b0001 << k;
+          end
+        end
+    end
+    absorbed.events[4:0] = staged.events[4:0] & ~taken & ~{1'b0, partnered};
   end
 
   always_ff @(posedge clk)
     if (staged_push) staged_fifo[staged_write] <= absorbed;
 
-  // column address of each staged group's first item
-  logic [9:0] first_address;
+  // column addresses of each staged group's first item and its partner
+  logic [9:0] first_address, first_partner;
   logic [9:0] first_address_fifo [STAGED_DEPTH];
+  logic [9:0] first_partner_fifo [STAGED_DEPTH];
 
   always_comb begin
+    logic [3:0] partner;
     first_address = {staged.slot, staged.column[4]};
+    partner       = '0;
     for (int k = 4; k >= 0; k--)
-      if (staged.events[k]) first_address = {staged.slot, staged.column[k]};
+      if (staged.events[k]) begin
+        first_address = {staged.slot, staged.column[k]};
+        partner       = k < 3 ? absorbed.partner[k] : 4'b0000;
+      end
+    first_partner = {staged.slot, staged.column[3]};
+    for (int k = 0; k < 4; k++)
+      if (partner[k]) first_partner = {staged.slot, staged.column[k]};
   end
 
   always_ff @(posedge clk)
-    if (staged_push) first_address_fifo[staged_write] <= first_address;
+    if (staged_push) begin
+      first_address_fifo[staged_write] <= first_address;
+      first_partner_fifo[staged_write] <= first_partner;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -251,8 +290,8 @@ module lane_compact
 
   // ================================================================ splitting
   // A group leaves in items that end just before its second remaining event,
-  // so every item carries one event at most. Every later item starts at its
-  // own event delimiter.
+  // so every item carries one event at most, with its partner. Every later
+  // item starts at its own event delimiter.
   always_comb begin
     low_event    = '0;
     second_event = '0;
@@ -309,6 +348,17 @@ module lane_compact
         item.long_field = held.long_field[k];
         item.extra      = held.extra[k];
       end
+
+    for (int k = 0; k < 3; k++)
+      for (int d = 0; d < 4; d++)
+        if (low_event[k] && held.partner[k][d]) begin
+          item.second           = 1'b1;
+          item.second_row_end   = held.row_end[d];
+          item.second_malformed = held.malformed[d];
+          item.second_closed    = held.closed[d];
+          item.second_extra     = held.extra[d];
+        end
+    item.bare      = held.bare;
     item.chunk_end = low_event[5];
     item.first     = held.first;
     item.last      = held.last;
@@ -331,23 +381,35 @@ module lane_compact
   // splitter shows next, and its output is registered once more, so the
   // slow RAM output reaches only a register. Both registers load on
   // advance, which keeps them in step with work through a stall.
-  logic [9:0]  next_address;
+  logic [9:0]  next_address, next_partner;
   logic [11:0] column_early;
+  logic [6:0]  partner_early, partner_info;
 
   always_comb begin
     next_address = first_address_fifo[staged_read];
+    next_partner = first_partner_fifo[staged_read];
     if (split_more) begin
       next_address = {held.slot, held.column[4]};
+      next_partner = {held.slot, held.column[3]};
       for (int k = 0; k < 5; k++)
         if (second_event[k]) next_address = {held.slot, held.column[k]};
+      for (int k = 0; k < 3; k++)
+        for (int d = 0; d < 4; d++)
+          if (second_event[k] && held.partner[k][d]) next_partner = {held.slot, held.column[d]};
     end
   end
 
   always_ff @(posedge clk)
-    if (advance) column_early <= column_ram[next_address];
+    if (advance) begin
+      column_early  <= column_ram[next_address];
+      partner_early <= partner_ram[next_partner];
+    end
 
   always_ff @(posedge clk)
-    if (advance) column_info <= column_early;
+    if (advance) begin
+      column_info  <= column_early;
+      partner_info <= partner_early;
+    end
 
   // The fill level is kept both binary and one-hot. Level 33 marks a field
   // that has outgrown its slot and has no one-hot bit.
@@ -391,7 +453,15 @@ module lane_compact
     end
 
   // ================================================================ event
+  // The queue word that the result stage will hold is followed here in
+  // event order, so the dispatch takes its pairing decisions from registers.
   lane_event_t  finished;
+  logic         word_single;        // scalar word of count 1, can take a second
+  logic         word_value;         // value word, can take a row end
+  logic         word_bare;          // QW_ROW_END of count 1 of a slot without projected columns
+  logic [5:0]   word_successor;     // column after the single
+  logic         last_single, last_value, last_bare;
+  logic [5:0]   last_successor;
 
   // Length tests of the open field come from the one-hot fill, away from
   // the adder, because they feed the null reason and the word count.
@@ -401,6 +471,9 @@ module lane_compact
     logic         open_long, open_over_half;
     null_reason_t text_reason, cast_reason;
     logic [1:0]   text_words, cast_words;
+    logic         text_word, scalar, joins, merge, split;
+    logic         first_single, first_value, first_bare;
+    logic [5:0]   successor;
 
     open_long      = fill_hot == '0;
     open_over_half = fill_hot[32:17] != '0 || fill_hot == '0;
@@ -445,13 +518,74 @@ module lane_compact
     text_words = work.field && text_reason == NR_VALID && over_half ? 2'd1 : 2'd0;
     cast_words = 2'd0;
 
-    finished.reason   = finished.col_type == COL_TEXT ? text_reason : cast_reason;
-    finished.words_m1 = finished.col_type == COL_TEXT ? text_words : cast_words;
+    finished.reason = finished.col_type == COL_TEXT ? text_reason : cast_reason;
+
+    // partner result
+    finished.second         = work.second;
+    finished.second_rank    = partner_info[4:0];
+    finished.second_row_end = work.second_row_end;
+    finished.second_extra   = work.second_extra;
+    if (work.second_malformed)
+      finished.second_reason = NR_QUOTE;
+    else if (col_type_t'(partner_info[6:5]) == COL_TEXT && work.second_closed)
+      finished.second_reason = NR_VALID;
+    else
+      finished.second_reason = NR_EMPTY;
+
+    // pairing of the first result
+    text_word = work.field && finished.col_type == COL_TEXT && text_reason == NR_VALID && !length_zero;
+    scalar    = work.field && !text_word;
+    successor = {1'b0, finished.rank} + 6'd1;
+    if (scalar)
+      joins = word_single && word_successor == {1'b0, finished.rank};
+    else
+      joins = !work.field && work.row_end && (word_value || word_bare);
+
+    first_single = scalar && !joins && !work.row_end;
+    first_value  = work.field && !work.row_end;
+    first_bare   = !work.field && work.row_end && !joins && work.bare;
+
+    // pairing of the partner, which needs a cycle of its own only when
+    // both results open a queue word
+    merge = work.second && first_single && {1'b0, finished.second_rank} == successor;
+    split = work.second && !merge && !joins;
+
+    if (work.second) begin
+      last_single    = !merge && !work.second_row_end;
+      last_value     = !work.second_row_end;
+      last_bare      = 1'b0;
+      last_successor = {1'b0, finished.second_rank} + 6'd1;
+    end else begin
+      last_single    = first_single;
+      last_value     = first_value;
+      last_bare      = first_bare;
+      last_successor = successor;
+    end
+
+    finished.joins       = joins;
+    finished.merge      = merge;
+    finished.split      = split;
+    finished.open_first = first_single || first_value || first_bare;
+    finished.open_last  = last_single || last_value || last_bare;
+    finished.words_m1   = (finished.col_type == COL_TEXT ? text_words : cast_words) + 2'(split);
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) event_valid <= 1'b0;
     else if (advance) event_valid <= work_valid && (work.field || work.row_end || work.chunk_end);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_single    <= 1'b0;
+      word_value     <= 1'b0;
+      word_bare      <= 1'b0;
+      word_successor <= '0;
+    end else if (advance && work_valid && (work.field || work.row_end || work.chunk_end)) begin
+      word_single    <= last_single;
+      word_value     <= last_value;
+      word_bare      <= last_bare;
+      word_successor <= last_successor;
+    end
 
   always_ff @(posedge clk)
     if (advance) event_q <= finished;

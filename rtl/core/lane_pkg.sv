@@ -75,7 +75,9 @@ package lane_pkg;
   // ---------------------------------------------------------------- projected group
   // A tokenized group after the projection lookups, cut into byte runs: the
   // open field before the first delimiter (lead), the new open field after
-  // the last one (rest) and the run ending at each delimiter.
+  // the last one (rest) and the run ending at each delimiter. An event at
+  // position 0 to 2 can take the empty projected field after it as its
+  // partner, and the partner then leaves the events.
   typedef struct packed {
     logic [4:0]       ends;
     logic [4:0]       row_end;
@@ -93,7 +95,9 @@ package lane_pkg;
     logic [3:0][15:0] run;
     logic [3:0][1:0]  run_count;
     logic [3:0]       first_delim;
+    logic [2:0][3:0]  partner;      // one-hot position of the partner
     logic [1:0]       slot;
+    logic             bare;         // the slot projects no column
     logic             first;
     logic             last;
     logic [15:0]      seq;
@@ -117,12 +121,21 @@ package lane_pkg;
     logic        closed;
     logic        long_field;
     logic        extra;
+    logic        second;       // empty projected field after the event
+    logic        second_row_end;
+    logic        second_malformed;
+    logic        second_closed;
+    logic        second_extra;
+    logic        bare;
     logic        first;
     logic        last;
     logic [15:0] seq;
   } item_t;
 
   // ---------------------------------------------------------------- lane event
+  // The second result is the scalar result of an empty field, so it needs
+  // no caster. The pairing decisions are taken in event order ahead of the
+  // dispatch, for the queue word that the result stage will hold.
   typedef struct packed {
     logic [255:0] bytes;
     logic [5:0]   length;
@@ -134,7 +147,17 @@ package lane_pkg;
     logic         row_end;
     logic         chunk_end;
     logic         extra;
-    logic [1:0]   words_m1;    // queue words of the event, minus one
+    logic         second;
+    null_reason_t second_reason;
+    logic [4:0]   second_rank;
+    logic         second_row_end;
+    logic         second_extra;
+    logic         joins;        // the first word joins the held word
+    logic         merge;       // the second result closes the first one's pair
+    logic         split;       // the second result takes a cycle of its own
+    logic         open_first;  // the held word can take more after the first result
+    logic         open_last;   // and after the event
+    logic [1:0]   words_m1;    // dispatch cycles of the event, minus one
     logic         first;
     logic         last;
     logic [15:0]  seq;

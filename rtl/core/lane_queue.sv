@@ -20,12 +20,21 @@ module lane_queue
   localparam int DELAY_DEPTH = 16;
   localparam int OUT_DEPTH   = 4;
 
-  // cast result to be filled in, and by which caster
+  // cast result to be filled in, and by which caster, with the pairing
+  // decisions for the held word and a partner result that opens a word of
+  // its own
   typedef struct packed {
-    logic       decimal;
-    logic       date;
-    logic [1:0] caster;
-    qword_t     word;
+    logic         decimal;
+    logic         date;
+    logic [1:0]   caster;
+    logic         joins;
+    logic         open;
+    logic         single;
+    logic [4:0]   single_rank;
+    logic [1:0]   single_reason;
+    logic         single_end;
+    logic         single_extra;
+    qword_t       word;
   } delayed_t;
 
   // ================================================================ dispatch
@@ -40,13 +49,16 @@ module lane_queue
 
   logic [1:0] decimal_turn, date_turn;
   delayed_t   word;
+  logic       opens;
 
   always_comb begin
     logic       text_valid;
     logic [1:0] field_words;
+    logic       field_last;
 
     text_valid  = event_q.reason == NR_VALID && event_q.col_type == COL_TEXT;
     field_words = !event_q.field ? 2'd0 : text_valid && event_q.length > 6'd16 ? 2'd2 : 2'd1;
+    field_last  = event_q.field && step == field_words - 2'd1;
 
     word        = '0;
     if (step < field_words) begin
@@ -75,9 +87,17 @@ module lane_queue
         word.date        = 1'b1;
         word.caster      = date_turn;
       end
+    end else if (event_q.field) begin
+      word.word.kind        = event_q.second_row_end ? QW_SCALAR_END : QW_SCALAR;
+      word.word.column      = event_q.second_rank;
+      word.word.length      = scalar_tag_t'{count: 2'd1, first_null: event_q.second_reason != NR_VALID,
+                                            default: '0};
+      word.word.extra       = event_q.second_extra;
+      word.word.data[7:0]   = event_q.second_reason;
     end else if (event_q.row_end) begin
-      word.word.kind  = QW_ROW_END;
-      word.word.extra = event_q.extra;
+      word.word.kind   = QW_ROW_END;
+      word.word.length = 6'd1;
+      word.word.extra  = event_q.extra;
     end else begin
       word.word.kind        = QW_CHUNK_END;
       word.word.data[15:0]  = event_q.seq;
@@ -86,10 +106,29 @@ module lane_queue
     end
 
     // a row end leaves with the field's last word
-    if (event_q.field && event_q.row_end && last_word) begin
+    if (field_last && event_q.row_end) begin
       word.word.kind  = qword_kind_t'({1'b1, word.word.kind[2:0]});
       word.word.extra = event_q.extra;
     end
+
+    // The partner closes the first result's pair, or follows it in the
+    // same cycle when the first result joins the held word.
+    if (field_last && event_q.merge) begin
+      word.word.kind         = event_q.second_row_end ? QW_SCALAR_END : QW_SCALAR;
+      word.word.length[1:0]  = 2'd2;
+      word.word.length[3]    = event_q.second_reason != NR_VALID;
+      word.word.extra        = event_q.second_extra;
+      word.word.data[71:64]  = event_q.second_reason;
+    end
+    word.single        = field_last && event_q.second && !event_q.merge && !event_q.split;
+    word.single_rank   = event_q.second_rank;
+    word.single_reason = 2'(event_q.second_reason);
+    word.single_end    = event_q.second_row_end;
+    word.single_extra  = event_q.second_extra;
+
+    word.joins = step == 2'd0 && event_q.joins;
+    word.open = last_word ? event_q.open_last : field_last && event_q.open_first;
+    opens     = !word.joins || word.single;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -165,8 +204,8 @@ module lane_queue
       delay_valid <= {delay_valid[CAST_LATENCY-2:0], issue};
     end
 
-  qword_t result;
-  logic   result_valid;
+  delayed_t result;
+  logic     result_valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) result_valid <= 1'b0;
@@ -189,84 +228,77 @@ module lane_queue
         cast_reason = date_reason[k];
       end
 
-    result <= delayed.word;
+    result <= delayed;
     if (delayed.decimal || delayed.date) begin
-      result.length     <= scalar_tag_t'{count: 2'd1, first_null: cast_reason != NR_VALID, default: '0};
-      result.data[63:0] <= cast_reason == NR_VALID ? value : 64'(cast_reason);
+      result.word.length[2]  <= cast_reason != NR_VALID;
+      result.word.data[63:0] <= cast_reason == NR_VALID ? value : 64'(cast_reason);
     end
   end
 
   // ================================================================ pairing
-  // A value word waits in the hold register for the next result. A scalar
-  // result of the next column joins a held single scalar, and a row end
-  // folds into any held value word as its _END kind. Either way the second
-  // word's reservation is returned. A field that ends its row arrives as its
-  // _END kind already, and the word it forms leaves on the next cycle. Any
-  // other result pushes the held word out, so at most one word is written a
-  // cycle. A row or chunk end always follows the last value word of a row,
-  // so no word waits for long.
-  qword_t      held;
-  logic        held_valid;
-  logic        held_value;           // scalar or text word, can take a row end
-  logic        held_single;          // scalar word of count 1, can take a second
-  logic [5:0]  held_successor;       // column after the held one
-  logic        result_value;
-  logic        result_scalar;
-  logic        pair;
-  logic        fold;
-  logic        saved_q;
-  logic        release_held;
-  qword_t      paired;
-  qword_t      ended;
-  scalar_tag_t held_tag, result_tag;
-  qword_t      stored;
-  logic        stored_valid;
+  // The word last opened waits in the hold register while the dispatch
+  // marked it open. A result marked to joins completes it: a scalar result
+  // as the second of a pair, a row end as its _END kind, or a second row
+  // end of a slot without projected columns as a count of 2. Any other
+  // result pushes the held word out. A partner result that follows a
+  // joining result opens the next word in the same cycle, so at most one
+  // word is written a cycle.
+  qword_t held;
+  logic   held_valid;
+  logic   held_open;
+  logic   join_now;
+  logic   release_held;
+  qword_t joined;
+  qword_t single;
+  qword_t stored;
+  logic   stored_valid;
 
-  assign held_tag      = scalar_tag_t'(held.length);
-  assign result_tag    = scalar_tag_t'(result.length);
-  assign result_value  = result.kind == QW_SCALAR || result.kind == QW_TEXT || result.kind == QW_TEXT_2;
-  assign result_scalar = result.kind == QW_SCALAR || result.kind == QW_SCALAR_END;
-  assign pair          = held_valid && result_valid && held_single && result_scalar &&
-                         held_successor == {1'b0, result.column};
-  assign fold          = held_valid && result_valid && held_value && result.kind == QW_ROW_END;
-  assign release_held  = held_valid && !pair && (result_valid || !held_value);
+  assign join_now     = result_valid && result.joins;
+  assign release_held = held_valid && (result_valid ? !result.joins || result.single : !held_open);
 
   always_comb begin
-    paired              = held;
-    paired.kind         = result.kind;
-    paired.extra        = result.extra;
-    paired.length       = scalar_tag_t'{count: 2'd2, first_null: held_tag.first_null,
-                                        second_null: result_tag.first_null, default: '0};
-    paired.data[127:64] = result.data[63:0];
+    joined = held;
+    if (held.kind == QW_ROW_END) begin
+      joined.length[1:0] = 2'd2;
+      joined.length[4]   = result.word.extra;
+    end else if (result.word.kind == QW_ROW_END) begin
+      joined.kind  = qword_kind_t'({1'b1, held.kind[2:0]});
+      joined.extra = result.word.extra;
+    end else begin
+      joined.kind         = result.word.kind;
+      joined.extra        = result.word.extra;
+      joined.length[1:0]  = 2'd2;
+      joined.length[3]    = result.word.length[2];
+      joined.data[127:64] = result.word.data[63:0];
+    end
 
-    ended       = held;
-    ended.kind  = qword_kind_t'({1'b1, held.kind[2:0]});
-    ended.extra = result.extra;
+    single           = '0;
+    single.kind      = result.single_end ? QW_SCALAR_END : QW_SCALAR;
+    single.column    = result.single_rank;
+    single.length    = scalar_tag_t'{count: 2'd1, first_null: result.single_reason != '0, default: '0};
+    single.extra     = result.single_extra;
+    single.data[1:0] = result.single_reason;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       held_valid   <= 1'b0;
       stored_valid <= 1'b0;
-      saved_q      <= 1'b0;
     end else begin
-      held_valid   <= pair || (result_valid && !fold) || (held_valid && !release_held);
+      held_valid   <= result_valid || (held_valid && !release_held);
       stored_valid <= release_held;
-      saved_q      <= pair || fold;
     end
 
   always_ff @(posedge clk) begin
-    if (pair) begin
-      held        <= paired;
-      held_value  <= result_value;
-      held_single <= 1'b0;
-    end else if (result_valid && !fold) begin
-      held           <= result;
-      held_value     <= result_value;
-      held_single    <= result.kind == QW_SCALAR;
-      held_successor <= {1'b0, result.column} + 6'd1;
-    end
-    stored <= fold ? ended : held;
+    if (join_now && result.single)
+      held <= single;
+    else if (join_now)
+      held <= joined;
+    else if (result_valid)
+      held <= result.word;
+    if (result_valid)
+      held_open <= result.open;
+    stored <= join_now ? joined : held;
   end
 
   // ================================================================ result queue
@@ -277,14 +309,13 @@ module lane_queue
   logic [10:0] reserved_next;
 
   assign popped        = queue_pop && queue_valid;
-  assign reserved_next = reserved + 11'(issue) - 11'(popped) - 11'(saved_q);
+  assign reserved_next = reserved + 11'(issue && opens) - 11'(popped);
 
   always_ff @(posedge clk)
     if (stored_valid) queue_ram[write_pointer[9:0]] <= stored;
 
-  // Words are reserved at dispatch, so the cast delay never meets a full
-  // queue. The reservation that a pair or a folded row end saves is
-  // returned a cycle late, which keeps the compare out of the credit path.
+  // A word is reserved at dispatch by the result that opens it, so the
+  // cast delay never meets a full queue.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_pointer <= '0;

@@ -101,10 +101,16 @@ def scalar_word(first, second=None):
     return word, qmask(column=True, length=True, extra=True, data=(1 << 128) - 1)
 
 
-def queue_words(entries):
+def row_end_word(extra):
+    return qword(QW_ROW_END, length=1, extra=int(extra)), qmask(length=True, extra=True)
+
+
+def queue_words(entries, bare=False):
     """Pair scalar results greedily in queue order: a result that does not close a
     pair opens one when the entry directly after it is a scalar of the next column.
-    A row end directly after a value word is folded into that word."""
+    A row end directly after a value word is folded into that word. In a slot
+    without projected columns a row end directly after a row end of count 1
+    makes it a count of 2."""
     words = []
     index = 0
     while index < len(entries):
@@ -124,6 +130,11 @@ def queue_words(entries):
             extra = (end >> 128) & 1
             word += (QW_ENDS_ROW << 140) | (extra << 128)
             words.append((word, mask | qmask(kind=False, extra=True)))
+        elif bare and len(words) >= 2 and words[-1][0] >> 140 == QW_ROW_END and \
+                words[-2][0] >> 140 == QW_ROW_END and (words[-2][0] >> 129) & 3 == 1:
+            (second, _), (word, mask) = words.pop(), words.pop()
+            word += (1 << 129) + (((second >> 128) & 1) << 133)
+            words.append((word, mask))
     return words
 
 
@@ -166,7 +177,7 @@ def file_chunks(spec, slot, slot_number, ranks=None):
                                               chunking.breaks_tail_rule(item))
         chunk = chunking.chunk_of(row.end)
         extra = len(row.fields) > len(slot.columns)
-        emitted[chunk].append((qword(QW_ROW_END, extra=int(extra)), qmask(extra=True)))
+        emitted[chunk].append(row_end_word(extra))
 
     # open field and column at every chunk start
     result = []
@@ -200,7 +211,7 @@ def file_chunks(spec, slot, slot_number, ranks=None):
                        prev_length=spec.chunks[index - 1] if index else 0,
                        q_start=0 if first else state[start], column=0 if first else column,
                        end_offset=end_offset)
-        words = queue_words(emitted[index] + [(qword(QW_CHUNK_END), qmask())])
+        words = queue_words(emitted[index] + [(qword(QW_CHUNK_END), qmask())], not slot.projected)
         result.append((spec.data[start:end], command, words))
     return result
 

@@ -35,7 +35,8 @@ python3 - "$OUT/lane.json" << 'EOF' || fail "block RAM mapping"
 import collections, json, sys
 cells = json.load(open(sys.argv[1]))["modules"]["parse_lane"]["cells"]
 found = collections.Counter(name.rsplit(".", 2)[0] for name, cell in cells.items() if cell["type"] == "DP16KD")
-planned = {"u_fetch.window_ram": 16, "u_fetch.tail_ram": 2, "u_queue.queue_ram": 8, "u_compact.column_ram": 1}
+planned = {"u_fetch.window_ram": 16, "u_fetch.tail_ram": 2, "u_queue.queue_ram": 8, "u_compact.column_ram": 1,
+           "u_compact.partner_ram": 1}
 for memory, count in sorted(found.items()):
     print(f"  {memory:24s} {count:3d} DP16KD")
 sys.exit(0 if dict(found) == planned else 1)

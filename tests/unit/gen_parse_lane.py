@@ -372,20 +372,66 @@ def rate_file(file_id, slot, row):
 
 
 def claimed_cycles(data, slot):
-    """Lane cycles for a chunk of plain fields at four bytes a cycle and at
-    most one projected field a cycle, with their projected field count."""
+    """Lane cycles of a chunk of unquoted fields by the cycle rule, with its
+    projected field count. Items are projected field ends and row ends that
+    no projected field of the group carries. An empty projected field that
+    starts in the group joins the item before it, unless that item already
+    has a partner, and the pair costs a cycle more when both results open a
+    queue word. A text of more than 16 bytes costs a cycle more."""
+    if QUOTE in data:
+        raise ValueError("timed chunks hold no quotes")
+    ranks = slot_ranks(slot)
     cycles = COMMAND_CYCLES
     fields = 0
     column = 0
+    field_start = 0
+    single, value, successor = False, False, 0
     for start in range(0, len(data), 4):
-        ends = 0
-        for byte in data[start:start + 4]:
-            if byte in (COMMA, LF):
-                if column < len(slot.columns) and slot.columns[column].projected:
-                    ends += 1
-                column = 0 if byte == LF else column + 1
-        cycles += max(ends, 1)
-        fields += ends
+        events = []
+        for offset in range(start, min(start + 4, len(data))):
+            byte = data[offset]
+            if byte not in (COMMA, LF):
+                continue
+            index = column
+            projected = index < len(slot.columns) and slot.columns[index].projected
+            length = offset - field_start
+            text = projected and slot.columns[index].type == ColumnType.TEXT and length > 0
+            column = 0 if byte == LF else column + 1
+            field_start = offset + 1
+            if not (projected or byte == LF):
+                continue
+            fields += projected
+            before = events[-1] if events else None
+            if not projected and before and before["projected"] and not before["row_end"]:
+                before["row_end"] = True
+                continue
+            events.append(dict(projected=projected, row_end=byte == LF, rank=ranks.get(index, 0),
+                               text=text, long_text=text and length > 16, empty=length == 0,
+                               partner=None, taken=False))
+        for before, event in zip(events, events[1:]):
+            if event["projected"] and event["empty"] and before["projected"] and not before["taken"]:
+                before["partner"] = event
+                event["taken"] = True
+        items = [event for event in events if not event["taken"]]
+        cycles += max(len(items), 1)
+
+        # the queue word held after each item decides the partner's cycle
+        for item in items:
+            scalar = item["projected"] and not item["text"]
+            if scalar:
+                joins = single and item["rank"] == successor
+            else:
+                joins = not item["projected"] and value
+            cycles += item["long_text"]
+            first_single = scalar and not joins and not item["row_end"]
+            single, value, successor = first_single, item["projected"] and not item["row_end"], item["rank"] + 1
+            partner = item["partner"]
+            if partner:
+                merge = first_single and partner["rank"] == successor
+                cycles += not merge and not joins
+                single = not merge and not partner["row_end"]
+                value = not partner["row_end"]
+                successor = partner["rank"] + 1
     return cycles, fields
 
 
@@ -422,6 +468,114 @@ def rate_group():
         3: lambda number: b"%035d,,,,\n" % number,
     }
     files = [rate_file(0x300 + slot, slot, rows[slot]) for slot in sorted(rows)]
+    timed = {(spec.file_id, 1) for spec in files}
+    return slots, files, {}, timed
+
+
+def empty_group(rng):
+    """Runs of empty projected fields among short and text fields.
+
+    Slot 0 mixes types and puts unprojected columns between projected ones.
+    Slot 1 has eight decimals, so a row of empty fields gives every
+    alignment of two, three and four field ends in a group. Slot 2 ends in
+    two texts and has three input columns fewer than its rows now and then,
+    so row ends carry the extra flag. Chunks are cut anywhere, often inside
+    a run of empty fields.
+    """
+    text, decimal, date = ColumnType.TEXT, ColumnType.DECIMAL, ColumnType.DATE
+    slots = {
+        0: Slot([Column(True, decimal, 2), Column(True, text), Column(False, text), Column(True, date),
+                 Column(True, decimal, 0), Column(False, text), Column(True, text), Column(True, decimal, 3)]),
+        1: Slot([Column(True, decimal, index) for index in range(8)]),
+        2: Slot([Column(False, text), Column(True, date), Column(True, decimal, 1), Column(True, text),
+                 Column(True, text)]),
+    }
+
+    def value(column):
+        pick = rng.random()
+        if pick < 0.55:
+            return ""
+        if pick < 0.65:
+            return '""'
+        if column.type == text:
+            return rng.choice(("a", "bc", "text of twenty bytes", "x" * 17, "q"))
+        if column.type == date:
+            return rng.choice(("2024-02-29", "2023-02-29", "1970-01-01"))
+        return rng.choice(("1", "-2.5", "0.125", "7"))
+
+    files = []
+    for number in range(12):
+        slot_number = number % 3
+        slot = slots[slot_number]
+        rows = []
+        for _ in range(rng.randint(20, 60)):
+            count = len(slot.columns) + rng.choice((0, 0, 0, -2, 1, 3))
+            if rng.random() < 0.3:
+                rows.append("," * (max(count, 1) - 1))
+            else:
+                rows.append(",".join(value(slot.columns[index]) if index < len(slot.columns) else "z"
+                                     for index in range(max(count, 1))))
+        ending = rng.choice(("\n", "\r\n"))
+        data = (rng.choice(("", "p")) + ending.join(rows) + rng.choice((ending, ""))).encode()
+        sizes = []
+        position = 0
+        while position < len(data):
+            size = min(rng.choice((rng.randint(1, 9), rng.randint(10, 90))), len(data) - position)
+            sizes.append(size)
+            position += size
+        files.append(FileSpec(0x400 + number, slot_number, data, sizes))
+    return slots, files, {}, set()
+
+
+def bare_group(rng):
+    """Slots without projected columns, whose row ends share queue words.
+
+    Rows are empty now and then, longer than the slot's input columns (extra
+    flag), or cut by a chunk edge, and the last chunk of some files has no
+    final line break.
+    """
+    text = ColumnType.TEXT
+    slots = {0: Slot([Column(False, text)] * 3), 1: Slot([Column(False, text)], header=True)}
+    files = []
+    for number in range(8):
+        slot_number = number % 2
+        rows = []
+        for _ in range(rng.randint(10, 80)):
+            count = rng.choice((1, 2, 3, 3, 4, 6))
+            rows.append(",".join("ab"[: rng.randint(0, 2)] for _ in range(count)) if rng.random() < 0.9 else "")
+        data = ("\n".join(rows) + rng.choice(("\n", "", "\r\n"))).encode() or b"\n"
+        sizes = []
+        position = 0
+        while position < len(data):
+            size = min(rng.randint(1, 60), len(data) - position)
+            sizes.append(size)
+            position += size
+        files.append(FileSpec(0x500 + number, slot_number, data, sizes))
+    return slots, files, {}, set()
+
+
+def empty_rate_group():
+    """Full chunks of the slowest fitting rows, timed against the claim.
+
+    Slots 0 and 1 end each row in 16 and 32 empty decimals behind one
+    unprojected field, and slot 2 has 32 one-digit decimals behind it, all
+    with output equal to input. Slot 3 projects no column and has rows of 8
+    bytes, whose row ends pair in the queue.
+    """
+    text, decimal = ColumnType.TEXT, ColumnType.DECIMAL
+    slots = {
+        0: Slot([Column(False, text)] + [Column(True, decimal)] * 16),
+        1: Slot([Column(False, text)] + [Column(True, decimal)] * 32),
+        2: Slot([Column(False, text)] + [Column(True, decimal)] * 32),
+        3: Slot([Column(False, text)]),
+    }
+    rows = {
+        0: lambda number: b"%0119d" % number + b"," * 16 + b"\n",
+        1: lambda number: b"%0231d" % number + b"," * 32 + b"\n",
+        2: lambda number: b"%0199d," % number + b",".join(b"%d" % ((number + k) % 10) for k in range(32)) + b"\n",
+        3: lambda number: b"%07d\n" % (number % 10 ** 7),
+    }
+    files = [rate_file(0x600 + slot, slot, rows[slot]) for slot in sorted(rows)]
     timed = {(spec.file_id, 1) for spec in files}
     return slots, files, {}, timed
 
@@ -466,6 +620,10 @@ def main():
         groups.append((case_slots, case_files, {}, set()))
     groups.append(rank_gap_group())
     groups.append(rate_group())
+    directed = random.Random(SEED + 1)
+    groups.append(empty_group(directed))
+    groups.append(bare_group(directed))
+    groups.append(empty_rate_group())
 
     script = []
     expected = []

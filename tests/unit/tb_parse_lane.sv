@@ -105,7 +105,7 @@ module tb_parse_lane;
   int     chunk_ends = 0;
   int     word_in_chunk = 0;
   int     scalar_words [4] = '{0, 0, 0, 0};
-  int     row_ends [2] = '{0, 0};
+  int     row_ends [3] = '{0, 0, 0};
   longint core_cycle = 0;
   longint progress_cycle = 0;
   logic [31:0] pattern = 32'h1234_5678;
@@ -132,7 +132,8 @@ module tb_parse_lane;
       end
       if (queue_data.kind inside {QW_SCALAR, QW_SCALAR_END}) scalar_words[queue_data.length[1:0]]++;
       if (queue_data.kind inside {QW_SCALAR_END, QW_TEXT_END, QW_TEXT_2_END}) row_ends[1]++;
-      if (queue_data.kind == QW_ROW_END) row_ends[0]++;
+      if (queue_data.kind == QW_ROW_END && queue_data.length[1:0] == 2'd2) row_ends[2]++;
+      else if (queue_data.kind == QW_ROW_END) row_ends[0]++;
       popped++;
       word_in_chunk++;
       if (queue_data.kind == QW_CHUNK_END) begin
@@ -150,10 +151,12 @@ module tb_parse_lane;
 
   // Timed commands: the chunk time runs from the window_done of the command
   // before, which the lane already held, so the command start is overlapped
-  // as in the device.
+  // as in the device. The claim follows the lane cycle rule, and a chunk
+  // that is faster by more than one cycle fails as well, because the rule
+  // then no longer describes the lane.
   typedef struct {
     int command;
-    int cycles;            // claimed: four bytes a cycle, one projected field a cycle
+    int cycles;            // claimed by the cycle rule
     int fields;
     int bytes;
   } timing_t;
@@ -169,10 +172,9 @@ module tb_parse_lane;
     taken = core_cycle - window_done_cycle;
     checks++;
     timed_chunks++;
-    $display("INFO timed chunk %0d: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f cycles a field, %.3f bytes a cycle",
-             due.command, due.bytes, due.fields, taken, due.cycles, real'(taken) / due.fields,
-             real'(due.bytes) / taken);
-    if (taken > longint'(due.cycles))
+    $display("INFO timed chunk %0d: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f bytes a cycle",
+             due.command, due.bytes, due.fields, taken, due.cycles, real'(due.bytes) / taken);
+    if (taken > longint'(due.cycles) || taken < longint'(due.cycles) - 1)
       fail($sformatf("timed chunk %0d took %0d cycles, claimed %0d (%.3f bytes a cycle, claimed %.3f)",
                      due.command, taken, due.cycles, real'(due.bytes) / taken,
                      real'(due.bytes) / due.cycles));
@@ -370,7 +372,8 @@ module tb_parse_lane;
              chunks, issued, tails_done, core_cycle);
     $display("INFO scalar words: %0d single, %0d paired, %0d with another count",
              scalar_words[1], scalar_words[2], scalar_words[0] + scalar_words[3]);
-    $display("INFO row ends: %0d alone, %0d folded into a value word", row_ends[0], row_ends[1]);
+    $display("INFO row ends: %0d alone, %0d in pairs, %0d folded into a value word",
+             row_ends[0], row_ends[2], row_ends[1]);
     $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
     $finish;
   end

@@ -609,21 +609,33 @@ at a field start. It then parses window bytes up to ``end_offset``, reports
 ``window_done`` and writes ``QW_CHUNK_END``.
 
 Parsing follows the interface document's CSV dialect. A lane reads one
-4-byte group a cycle and ends at most one projected field a cycle, stalling
-its input otherwise. Fields at or above the slot's input column count are
-dropped and set ``extra`` on the row's end. A lane ends a row at every
-structural line feed it parses and, for a last chunk, at the end when the
-open row holds a byte after the final carriage return is dropped. The row
-end reaches the queue as ``QW_ROW_END`` or folded into the row's last value
-word (section 8.2).
+4-byte group a cycle and ends at most two projected fields a cycle, the
+second only when it is empty, stalling its input otherwise. Fields at or
+above the slot's input column count are dropped and set ``extra`` on the
+row's end. A lane ends a row at every structural line feed it parses and,
+for a last chunk, at the end when the open row holds a byte after the final
+carriage return is dropped. The row end reaches the queue as ``QW_ROW_END``,
+folded into the row's last value word or paired with the row end before it
+(section 8.2).
 
 A group costs one cycle for each item in it, and one cycle when it holds
 none. An item is a projected field end, or a row end that no projected
 field end carries. A row end is carried by the projected field that it
 ends, and by a projected field of its row that ends before it in the same
 group, which is the case when the row's last field is unprojected. A carried
-row end is issued with that field's last word and costs no cycle. The table
-gives the cycles of a command while its queue has room.
+row end is issued with that field's last word and costs no cycle.
+
+An empty projected field that starts inside the group, one with no kept
+byte such as ``,,`` or ``,"",``, is the partner of the item before it when
+that item is a projected field end and has no partner of its own. Partners
+are assigned from the group's first byte on, so the four empty fields of
+``,,,,`` form two items. A partner costs no cycle of its own, and its row
+end is carried with it. The two results of an item are issued in one cycle
+when they open at most one queue word between them under the pairing rule
+of section 8.2, and in two cycles otherwise. Both open a word when the
+first result does not close a pair and the partner does not close the first
+one's, which is the case when the first field is text or ends its row. The
+table gives the cycles of a command while its queue has room.
 
 .. table:: Lane cycles
 
@@ -632,6 +644,7 @@ gives the cycles of a command while its queue has room.
    ==============================================  ======================
    4-byte group with no item or one item           1
    4-byte group with more than one item            one an item
+   item whose two results open two queue words     1 more
    text field of more than 16 kept bytes           1 more (``QW_TEXT_2``)
    command change, with its marker                 2
    marker of a last chunk that ends an open row    1 more
@@ -639,7 +652,8 @@ gives the cycles of a command while its queue has room.
 
 A row of 40 bytes made of a 35-byte unprojected field and four empty
 decimals, starting on a group boundary, has all four projected field ends
-in its last group and takes 13 cycles.
+in its last group. They form two items of two fields, so the row takes 11
+cycles.
 
 8.2 Casting and the result queue
 --------------------------------
@@ -654,27 +668,46 @@ more becomes ``QW_TEXT`` with its length and first 16 bytes, followed by
 and an empty text field become a scalar result: the 64-bit word that the
 row record carries for the column (the value, the null reason in bits 7:0
 with the other bits zero, or zero for the length word of an empty text) and
-a null flag.
+a null flag. The partner of an item (section 8.1) is empty, so its scalar
+result is known without a caster: ``EMPTY``, ``QUOTE`` when the field is
+malformed, or the zero length word of a closed empty text (``""``). It
+passes through the delay with the first result of its item.
 
-Scalar results are packed two to a ``QW_SCALAR`` word, and a row end is
-folded into the value word before it. A value word (scalar or text) is held
-until the lane's next result arrives. A held scalar word of count 1 and a
-scalar result of the next column become one word of count 2, which is held
-in turn. A row end after a held value word turns it into the matching
-``_END`` kind with the row's ``extra`` flag, and no ``QW_ROW_END`` is
-written. A row end that a projected field carries (section 8.1) arrives
-already in the ``_END`` kind of the field's last word. Such a scalar result
-can still close a pair, and the word it forms leaves without waiting. Any
-other result lets the held word leave as it is. Read in order,
-the lane's results therefore pair greedily: a scalar result that does not
-close a pair opens one with the result directly after it whenever that is a
-scalar result of the next column. A ``QW_ROW_END`` word is left only where
-no value word of the row comes before the row end in the same chunk. Row
-ends, ``QW_CHUNK_END`` and text words come between the results they
-separate, so a pair never spans a row or a chunk, and no word is held past
-the end of its row or chunk. Pairing and folding depend only on the order
-of results, not on their timing. At most one word is written to the queue a
-cycle. The queue word kinds are listed below.
+Scalar results are packed two to a ``QW_SCALAR`` word, a row end is folded
+into the value word before it, and two row ends of a slot whose
+``out_columns`` is 0 share one ``QW_ROW_END`` word. Read in order, the
+lane's results form words by these rules:
+
+* A scalar result that does not close a pair opens one, and the result
+  directly after it closes the pair when that is a scalar result of the
+  next column.
+* A row end directly after a value word (scalar or text) without a row end
+  turns it into the matching ``_END`` kind with the row's ``extra`` flag,
+  and no ``QW_ROW_END`` is written. A row end that a projected field
+  carries (section 8.1) arrives already in the ``_END`` kind of the
+  field's last word, and such a scalar result can still close a pair.
+* In a slot whose ``out_columns`` is 0, a row end directly after a
+  ``QW_ROW_END`` of count 1 makes it a word of count 2.
+* Every other result opens a word of its own.
+
+The word last opened is held until the lane's next result arrives, unless
+it can take nothing more (an ``_END`` kind, a ``QW_ROW_END`` of count 2
+or outside such a slot, ``QW_CHUNK_END``), in
+which case it leaves in the next cycle. Row ends, ``QW_CHUNK_END`` and text
+words come between the results they separate, so a pair never spans a row
+or a chunk, two row ends never share a word across a chunk end, and no word
+is held past its chunk's ``QW_CHUNK_END``. A ``QW_ROW_END`` word is left
+only where no value word of the row comes before the row end in the same
+chunk. Words depend only on the order of results, not on their timing or on
+how fields fall into groups.
+
+The compaction stage follows the held word in result order and marks each
+result as opening a word or joining the held one, so the dispatch and the
+result stage act on registered marks. An item whose first result joins the
+held word and whose partner opens a new one is issued in one cycle. The
+result stage then writes the completed word and holds the partner's, so at
+most one word is written to the queue a cycle. The queue word kinds are
+listed below.
 
 .. table:: Queue word kinds
 
@@ -684,7 +717,7 @@ cycle. The queue word kinds are listed below.
    1     ``QW_SCALAR``      one or two scalar results
    2     ``QW_TEXT``        text length and bytes 0 to 15
    3     ``QW_TEXT_2``      text bytes 16 to 31
-   4     ``QW_ROW_END``     row end, ``extra`` set if the row had extra fields
+   4     ``QW_ROW_END``     one or two row ends with their ``extra`` flags
    5     ``QW_CHUNK_END``   chunk end, with the chunk's sequence number and
                             first and last flags in ``data[17:0]``
    9     ``QW_SCALAR_END``  ``QW_SCALAR``, and the row ends after it
@@ -713,11 +746,32 @@ The ``QW_SCALAR`` word is laid out as follows.
    ``data[127:64]``  word of the second result, zero for a count of 1
    ================  ============================================================
 
-The result queue holds 1024 words of 144 bits. A word is reserved for every
-result, and for every row end that no projected field carries (section
-8.1), when it is issued to the casters. A pair or a folded row end returns
-the reservation of its second part when it forms, so the queue cannot
-overflow. A full queue stalls the lane.
+The ``QW_ROW_END`` word is laid out as follows. A reader takes a count of
+0 as 1, which was the length of every ``QW_ROW_END`` before row ends were
+paired. Such a reader still reads every word correctly for a slot with a
+projected column, because the lane writes a count of 2 only for a slot
+whose ``out_columns`` is 0.
+
+.. table:: QW_ROW_END word
+
+   ================  ============================================================
+   Field             Content
+   ================  ============================================================
+   ``kind``          ``QW_ROW_END`` (4)
+   ``column``        zero
+   ``length[1:0]``   count of row ends, 1 or 2
+   ``length[3:2]``   zero
+   ``length[4]``     the second row had extra fields, 0 for a count of 1
+   ``length[5]``     zero
+   ``extra``         the first row had extra fields
+   ``data[127:0]``   zero
+   ================  ============================================================
+
+The result queue holds 1024 words of 144 bits. A word is reserved when the
+result that opens it is issued to the casters, and a result that joins the
+held word reserves nothing. Every word reserved is written exactly once, so
+the reservations count exactly the words in the delay, the result stage and
+the queue, and the queue cannot overflow. A full queue stalls the lane.
 
 9. Packer
 =========
@@ -977,35 +1031,51 @@ link rate in hand. A lane reads fewer than four bytes a cycle where a group
 holds more than one item (section 8.1), that is where projected fields end
 close together. When the output fits, a row with n projected fields has at
 least 8 + 8n input bytes, because each field returns at least one 8-byte
-word and the row an 8-byte header. The slowest such row has exactly that
-length, starts on a group boundary and ends in n empty scalar columns behind
-one unprojected field. Its n field ends then fill ceil(n/4) groups and cost
-n - ceil(n/4) cycles beyond one a group. The table gives that row for some
-n, with four lanes at each clock.
+word and the row an 8-byte header. The slowest such rows have exactly that
+length, start on a group boundary and put their n field ends as close
+together as they can, behind one unprojected field. In a row of n empty
+scalar columns the field ends fill ceil(n/4) groups and form two items a
+group. In a row of n scalar columns of one byte each, every group holds two
+field ends that cannot be partners and costs two cycles. The table gives
+both rows for some n, with four lanes at each clock.
 
 .. table:: Lane rate of the slowest fitting rows
 
-   =======  =========  ==========  ============  ============  ============
-   Columns  Row bytes  Cycles a    Bytes a       Four lanes    Four lanes
-                       row         cycle         at 90 MHz     at 75 MHz
-   =======  =========  ==========  ============  ============  ============
-   1        16         4           4.00          1,440 MB/s    1,200 MB/s
-   2        24         7           3.43          1,234 MB/s    1,029 MB/s
-   3        32         10          3.20          1,152 MB/s    960 MB/s
-   4        40         13          3.08          1,108 MB/s    923 MB/s
-   8        72         24          3.00          1,080 MB/s    900 MB/s
-   16       136        46          2.96          1,064 MB/s    887 MB/s
-   32       264        90          2.93          1,056 MB/s    880 MB/s
-   =======  =========  ==========  ============  ============  ============
+   =======  =========  ========  ==========  =======  ============  ============
+   Columns  Row bytes  Fields    Cycles a    Bytes a  Four lanes    Four lanes
+                                 row         cycle    at 90 MHz     at 75 MHz
+   =======  =========  ========  ==========  =======  ============  ============
+   1        16         either    4           4.00     1,440 MB/s    1,200 MB/s
+   2        24         empty     6           4.00     1,440 MB/s    1,200 MB/s
+   2        24         one byte  7           3.43     1,234 MB/s    1,029 MB/s
+   3        32         either    9           3.56     1,280 MB/s    1,067 MB/s
+   4        40         empty     11          3.64     1,309 MB/s    1,091 MB/s
+   4        40         one byte  12          3.33     1,200 MB/s    1,000 MB/s
+   8        72         empty     20          3.60     1,296 MB/s    1,080 MB/s
+   8        72         one byte  22          3.27     1,178 MB/s    982 MB/s
+   16       136        empty     38          3.58     1,288 MB/s    1,074 MB/s
+   16       136        one byte  42          3.24     1,166 MB/s    971 MB/s
+   32       264        empty     74          3.57     1,284 MB/s    1,070 MB/s
+   32       264        one byte  82          3.22     1,159 MB/s    966 MB/s
+   =======  =========  ========  ==========  =======  ============  ============
 
-At 90 MHz every fitting row keeps the 900 MB/s target. At 75 MHz rows that
-end in more than eight such columns miss it, by up to 2.2% for 32 columns, and
-rows of four keep 2.5% in hand where the budget above keeps a quarter for
-lane imbalance. The target stands, so this is a known miss at 75 MHz. A lane
-that ended two projected fields of one group a cycle would take 11 cycles
-for the 40-byte row and 74 for the 264-byte row (3.57 bytes a cycle,
-1,070 MB/s at 75 MHz). The lane unit bench times 16 KiB chunks of the
-40-byte row against the rule of section 8.1.
+Every row in the table keeps the 900 MB/s target at both clocks. The rows
+of one-byte fields are the slowest and approach 3.2 bytes a cycle
+(960 MB/s at 75 MHz) as n grows, because each cycle beyond one a group
+comes with two fields and 16 output bytes. The other ways to spend a cycle
+beyond one a group were checked by the same measure. A text field whose
+empty partner needs a cycle of its own brings at least 24 output bytes,
+and a partner in the next row brings two cycles with 32 bytes. A row end
+that no field carries costs a cycle beyond its group's own only after a
+row that ended in the same group, which holds at most three bytes and does
+not fit. None gives fewer than 16 output bytes a cycle, so a fitting row
+reads at least 3.2 bytes a cycle. This rests on these cases, not on a
+search of every row shape.
+
+The lane unit bench times 16 KiB chunks of the 40-byte row, of the rows of
+16 and 32 empty decimals and of the row of 32 one-byte decimals against
+the rule of section 8.1. At commit 9920f5e they took 3.64, 3.58, 3.57 and
+3.22 bytes a cycle, each within one cycle of the rule.
 
 13.2 Result queues
 ------------------
@@ -1024,12 +1094,13 @@ words per chunk when it equals the input, and 1,229 (90 MHz) or 1,366
 (75 MHz) of them for chunk n+1, which the queue cannot hold. Pairing and
 folding raise the output carried by a word. Scalar results of consecutive
 columns share a word, a row end adds its 8-byte header to the value word
-before it, and a text field carries up to 24 bytes a word. A word carries
-less than 16 output bytes only as a single scalar result followed by a text
-word (8 bytes, and the text word carries at least 16), as a row end left
-alone at a chunk edge, or as a ``QW_ROW_END`` of a slot with no projected
-column. The table gives the words that chunk n+1 needs when the output
-equals the input.
+before it, two row ends of a slot without projected columns share a word,
+and a text field carries up to 24 bytes a word. A word carries less than 16
+output bytes only as a single scalar result followed by a text word
+(8 bytes, and the text word carries at least 16), as a row end left alone
+at a chunk edge, or as the last row end of a chunk of a slot without
+projected columns when the chunk holds an odd number of them. The table
+gives the words that chunk n+1 needs when the output equals the input.
 
 .. table:: Result queue words needed
 
@@ -1039,12 +1110,11 @@ equals the input.
    text fields of 9 to 16 bytes, 24 bytes a word    683              410            455
    scalar columns, 16 bytes a word                  1,024            614            683
    single scalars between short texts, 12 bytes     1,366            820            911
-   slot without projected columns, 8 bytes          2,048            1,229          1,366
+   slot without projected columns, 16 bytes a word  1,024            614            683
    ===============================================  ===============  =============  =============
 
-Every shape with a projected column fits the 1024 words at both clocks. A
-slot without projected columns does not, and is limited by the packer in
-any case (section 13.6).
+Every shape fits the 1024 words at both clocks. The rate of a slot without
+projected columns is set by the packer (section 13.6).
 
 13.3 Transmit FIFO
 ------------------
@@ -1245,13 +1315,15 @@ The lanes keep up with these shapes as well. Every projected field adds at
 least one 8-byte word to the output and every row an 8-byte header, so when
 the output fits a lane meets at most one projected field per 8 input bytes.
 Reading 4 bytes a cycle, a lane then takes at most 0.5 projected fields a
-cycle, against the one field a cycle of its field stage. A lane has one
-decimal and one date caster, each taking a field a cycle, so neither is
-loaded above 0.5 even when every projected field is of its type. The
-lane's queue dispatch issues one word a cycle, for every result and every
-row end that no field carries, and those number at most one per 8 output
-bytes, so it is also at most half loaded. The table gives the figures for the shapes above at
-output equal to input, with every scalar column of the caster's type.
+cycle on average, against up to two a cycle of its field stage. A lane has
+one decimal and one date caster, each taking a field a cycle, and an empty
+partner field goes to neither, so no caster is loaded above 0.5 even when
+every projected field is of its type. The lane's queue dispatch takes one
+cycle for every item, for a second text word and for a partner that needs
+a cycle of its own (section 8.1). Each of these brings at least 8 output
+bytes, so the dispatch is also at most half loaded. The table gives the
+figures for the shapes above at output equal to input, with every scalar
+column of the caster's type.
 
 .. table:: Lane load when output equals input
 
@@ -1270,5 +1342,5 @@ output equal to input, with every scalar column of the caster's type.
 Four lanes give 1.44 GB/s at 90 MHz and 1.20 GB/s at 75 MHz (section 13.1)
 when no group holds more than one item, which the lane cycles of the table
 assume. Where projected fields end close together a lane reads less. The
-slowest fitting rows are derived in section 13.1, and at 75 MHz they miss
-900 MB/s.
+slowest fitting rows are derived in section 13.1 and keep at least 960 MB/s at
+75 MHz.

@@ -195,3 +195,53 @@ setup     0.00  7.87 Source u_queue.g_decimal[0].u_cast.raw_scale_TRELLIS_FF_Q_4
 The netlist is 5158 LUT4 (36 more), 497 CCU2C (24 fewer), 4674 FF and
 27 DP16KD. `rx_clk` was met on every run with 299 MHz or more. Hold was not
 checked, as in the runs above.
+
+## 6. Empty partner fields and paired row ends
+
+The lane now ends an empty projected field together with the projected
+field before it in the same group, and pairs the row ends of a slot without
+projected columns in one queue word. The partner's type and rank come from
+a second copy of the column RAM (`u_compact.partner_ram`, one DP16KD more),
+and the pairing of queue words is decided in event order in the compaction
+stage, so the dispatch only reads registered marks. `run.sh` now expects the
+partner RAM.
+
+Both runs use `run.sh` with the real casters. "Before" is the lane RTL of
+commit 7e7b36e (unchanged since 632149d), "after" is commit 0b02519.
+
+| Grade | RTL    | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Met    |
+|-------|--------|--------|--------|--------|--------|--------|--------|
+| 8     | before | 129.53 | 132.96 | 135.48 | 130.26 | 120    | 4 of 4 |
+| 8     | after  | 128.65 | 128.35 | 129.67 | 125.96 | 120    | 4 of 4 |
+| 7     | before | 110.12 | 114.21 | 107.26 | 101.50 | 100    | 4 of 4 |
+| 7     | after  | 108.50 | 109.45 | 113.03 | 108.11 | 100    | 4 of 4 |
+
+The dispatch path from `event_q` into the decimal caster enables and the
+cast delay line still leads most runs (7.94 ns on grade 8 seed 4, 9.14 ns on
+grade 7 seed 2). A new path leads grade 7 seed 4. It runs from the slot fill
+through the null reason of the first field into the pairing state, eight
+LUT levels in 9.25 ns:
+
+```
+clk-to-q  0.46  0.46 Source u_compact.merged_LUT4_Z_177_C_LUT4_Z_C_TRELLIS_FF_Q_2.Q
+setup     0.00  9.25 Source u_compact.last_single_TRELLIS_FF_DI.DI
+```
+
+The slowest seed before the change (grade 7 seed 4, 101.50 MHz) was the
+dispatch word into the delay line, 9.85 ns. That seed gains from the new
+placement rather than from a shorter path, so the margin of the dispatch
+path should not be read from it.
+
+The netlist changes as follows (yosys `stat` of `run.sh`, casters
+included).
+
+| Cells           | Before | After | Change |
+|-----------------|--------|-------|--------|
+| LUT4            | 5159   | 5578  | +419   |
+| CCU2C           | 503    | 512   | +9     |
+| TRELLIS_DPR16X4 | 254    | 264   | +10    |
+| TRELLIS_FF      | 4674   | 4751  | +77    |
+| DP16KD          | 27     | 28    | +1     |
+
+`rx_clk` was met on every run with 285 MHz or more. Hold was not checked,
+as in the runs above.

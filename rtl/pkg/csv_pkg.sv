@@ -178,8 +178,9 @@ package csv_pkg;
   typedef struct packed {
     qword_kind_t kind;
     logic [4:0]  column;       // projected column index (rank), of the first result
-    logic [5:0]  length;       // QW_TEXT: kept bytes, QW_SCALAR: scalar_tag_t
-    logic        extra;        // QW_ROW_END and the _END kinds: the row had extra fields
+    logic [5:0]  length;       // QW_TEXT: kept bytes, QW_SCALAR: scalar_tag_t,
+                               // QW_ROW_END: row ends (1 or 2, 0 read as 1) in 1:0, second extra in 4
+    logic        extra;        // QW_ROW_END and the _END kinds: the (first) row had extra fields
     logic [127:0] data;        // QW_SCALAR: first result in 63:0, second in 127:64
   } qword_t;                   // 144 bits
 

@@ -100,7 +100,8 @@ module tb_parse_lane;
 
   // ---------------------------------------------------------------- queue monitor
   // Pops follow a fixed pseudo-random pattern with long pauses, so the
-  // queue fills and the lane stalls now and then.
+  // queue fills and the lane stalls now and then. The pause at the start of
+  // every 60,000 cycles is long enough to fill all 1024 words.
   int     popped = 0;
   int     chunk_ends = 0;
   int     word_in_chunk = 0;
@@ -113,9 +114,24 @@ module tb_parse_lane;
 
   always @(negedge clk) begin
     pattern = pattern * 32'd1103515245 + 32'd12345;
-    if (pop_always)                    queue_pop = 1'b1;
-    else if (core_cycle % 6000 < 1500) queue_pop = 1'b0;
+    if (pop_always)                     queue_pop = 1'b1;
+    else if (core_cycle % 60000 < 9000) queue_pop = 1'b0;
+    else if (core_cycle % 6000 < 1500)  queue_pop = 1'b0;
     else                               queue_pop = pattern[20:18] != 3'd0;
+  end
+
+  // The reservation must cover every word written, and return to zero once
+  // every word has been popped.
+  int queue_most = 0;
+  int queue_full_cycles = 0;
+
+  always @(posedge clk) begin
+    int present;
+    present = int'(11'(dut.u_queue.write_pointer - dut.u_queue.read_pointer));
+    if (present > queue_most) queue_most = present;
+    if (rst_n && !dut.u_queue.credit) queue_full_cycles++;
+    if (rst_n && dut.u_queue.stored_valid && present >= QUEUE_WORDS)
+      fail($sformatf("queue word written with %0d words in the queue", present));
   end
 
   always @(posedge clk) begin
@@ -368,6 +384,10 @@ module tb_parse_lane;
     if (tail_due.size() != 0) fail($sformatf("%0d tail_done pulses missing", tail_due.size()));
     if (timing_due.size() != 0) fail($sformatf("%0d timed chunks not measured", timing_due.size()));
     if (popped != want_words.size()) fail($sformatf("%0d queue words, want %0d", popped, want_words.size()));
+    checks++;
+    if (dut.u_queue.reserved != '0)
+      fail($sformatf("%0d queue words still reserved after the last pop", dut.u_queue.reserved));
+    $display("INFO queue: at most %0d words held, %0d cycles without credit", queue_most, queue_full_cycles);
     $display("INFO %0d chunks written, %0d commands, %0d tails read, %0d core cycles",
              chunks, issued, tails_done, core_cycle);
     $display("INFO scalar words: %0d single, %0d paired, %0d with another count",

@@ -100,12 +100,13 @@ module tb_parse_lane;
 
   // ---------------------------------------------------------------- queue monitor
   // Pops follow a fixed pseudo-random pattern with long pauses, so the
-  // queue fills and the lane stalls now and then.
+  // queue fills and the lane stalls now and then. The pause at the start of
+  // every 60,000 cycles is long enough to fill all 1024 words.
   int     popped = 0;
   int     chunk_ends = 0;
   int     word_in_chunk = 0;
   int     scalar_words [4] = '{0, 0, 0, 0};
-  int     row_ends [2] = '{0, 0};
+  int     row_ends [3] = '{0, 0, 0};
   longint core_cycle = 0;
   longint progress_cycle = 0;
   logic [31:0] pattern = 32'h1234_5678;
@@ -113,9 +114,24 @@ module tb_parse_lane;
 
   always @(negedge clk) begin
     pattern = pattern * 32'd1103515245 + 32'd12345;
-    if (pop_always)                    queue_pop = 1'b1;
-    else if (core_cycle % 6000 < 1500) queue_pop = 1'b0;
+    if (pop_always)                     queue_pop = 1'b1;
+    else if (core_cycle % 60000 < 9000) queue_pop = 1'b0;
+    else if (core_cycle % 6000 < 1500)  queue_pop = 1'b0;
     else                               queue_pop = pattern[20:18] != 3'd0;
+  end
+
+  // The reservation must cover every word written, and return to zero once
+  // every word has been popped.
+  int queue_most = 0;
+  int queue_full_cycles = 0;
+
+  always @(posedge clk) begin
+    int present;
+    present = int'(11'(dut.u_queue.write_pointer - dut.u_queue.read_pointer));
+    if (present > queue_most) queue_most = present;
+    if (rst_n && !dut.u_queue.credit) queue_full_cycles++;
+    if (rst_n && dut.u_queue.stored_valid && present >= QUEUE_WORDS)
+      fail($sformatf("queue word written with %0d words in the queue", present));
   end
 
   always @(posedge clk) begin
@@ -132,7 +148,8 @@ module tb_parse_lane;
       end
       if (queue_data.kind inside {QW_SCALAR, QW_SCALAR_END}) scalar_words[queue_data.length[1:0]]++;
       if (queue_data.kind inside {QW_SCALAR_END, QW_TEXT_END, QW_TEXT_2_END}) row_ends[1]++;
-      if (queue_data.kind == QW_ROW_END) row_ends[0]++;
+      if (queue_data.kind == QW_ROW_END && queue_data.length[1:0] == 2'd2) row_ends[2]++;
+      else if (queue_data.kind == QW_ROW_END) row_ends[0]++;
       popped++;
       word_in_chunk++;
       if (queue_data.kind == QW_CHUNK_END) begin
@@ -150,10 +167,12 @@ module tb_parse_lane;
 
   // Timed commands: the chunk time runs from the window_done of the command
   // before, which the lane already held, so the command start is overlapped
-  // as in the device.
+  // as in the device. The claim follows the lane cycle rule, and a chunk
+  // that is faster by more than one cycle fails as well, because the rule
+  // then no longer describes the lane.
   typedef struct {
     int command;
-    int cycles;            // claimed: four bytes a cycle, one projected field a cycle
+    int cycles;            // claimed by the cycle rule
     int fields;
     int bytes;
   } timing_t;
@@ -169,10 +188,9 @@ module tb_parse_lane;
     taken = core_cycle - window_done_cycle;
     checks++;
     timed_chunks++;
-    $display("INFO timed chunk %0d: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f cycles a field, %.3f bytes a cycle",
-             due.command, due.bytes, due.fields, taken, due.cycles, real'(taken) / due.fields,
-             real'(due.bytes) / taken);
-    if (taken > longint'(due.cycles))
+    $display("INFO timed chunk %0d: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f bytes a cycle",
+             due.command, due.bytes, due.fields, taken, due.cycles, real'(due.bytes) / taken);
+    if (taken > longint'(due.cycles) || taken < longint'(due.cycles) - 1)
       fail($sformatf("timed chunk %0d took %0d cycles, claimed %0d (%.3f bytes a cycle, claimed %.3f)",
                      due.command, taken, due.cycles, real'(due.bytes) / taken,
                      real'(due.bytes) / due.cycles));
@@ -366,11 +384,16 @@ module tb_parse_lane;
     if (tail_due.size() != 0) fail($sformatf("%0d tail_done pulses missing", tail_due.size()));
     if (timing_due.size() != 0) fail($sformatf("%0d timed chunks not measured", timing_due.size()));
     if (popped != want_words.size()) fail($sformatf("%0d queue words, want %0d", popped, want_words.size()));
+    checks++;
+    if (dut.u_queue.reserved != '0)
+      fail($sformatf("%0d queue words still reserved after the last pop", dut.u_queue.reserved));
+    $display("INFO queue: at most %0d words held, %0d cycles without credit", queue_most, queue_full_cycles);
     $display("INFO %0d chunks written, %0d commands, %0d tails read, %0d core cycles",
              chunks, issued, tails_done, core_cycle);
     $display("INFO scalar words: %0d single, %0d paired, %0d with another count",
              scalar_words[1], scalar_words[2], scalar_words[0] + scalar_words[3]);
-    $display("INFO row ends: %0d alone, %0d folded into a value word", row_ends[0], row_ends[1]);
+    $display("INFO row ends: %0d alone, %0d in pairs, %0d folded into a value word",
+             row_ends[0], row_ends[2], row_ends[1]);
     $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
     $finish;
   end

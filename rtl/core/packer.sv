@@ -19,7 +19,7 @@ module packer
 
   input  slot_info_t     slot_info [SLOTS],
 
-  // stop before a core reset: finish or drop the row in progress, then hold
+  // stop before a core reset: send the finished records, then hold
   input  logic           stop_request,
   output logic           stopped,
 
@@ -45,6 +45,7 @@ module packer
   localparam int DONE_DEPTH   = 1 << DONE_LOG2;
   localparam int TX_MARGIN    = 10;
   localparam int JOIN_BEATS   = 8;           // beats without a commit before a lone word is forced
+  localparam int STOP_LATE    = 896;         // stop cycles after which no record starts
 
   typedef enum logic [2:0] {
     A_IDLE,
@@ -60,6 +61,8 @@ module packer
   typedef struct packed {
     logic        pop;       // pop the order when this record is committed
     logic        row;
+    logic        pair;      // two header-only rows, the second built at the beat
+    logic        second_extra;
     logic [8:0]  space;     // FIFO words needed to start it, margin included
     logic [7:0]  words;     // ring words after the first word
     logic [5:0]  nulls;     // null columns of a row
@@ -71,6 +74,8 @@ module packer
     logic        text;
     logic        text_2;
     logic        row_end;    // QW_ROW_END, or what is left of an _END word
+    logic        row_pair;   // QW_ROW_END of two rows
+    logic        second_extra;
     logic        ends_row;   // _END kind: the row ends after the word
     logic        chunk_end;
     logic        pair;       // QW_SCALAR with two results
@@ -88,14 +93,22 @@ module packer
   endfunction
 
   // ---------------------------------------------------------------- run control
+  // The stop request is registered before it reaches the assembly, because
+  // it comes from crg across the die. The stop starts a cycle later.
   logic active;
   logic run;
+  logic stop_held;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) active <= 1'b0;
-    else        active <= 1'b1;
-
-  assign run = active && !stop_request && !stopped;
+    if (!rst_n) begin
+      active    <= 1'b0;
+      run       <= 1'b0;
+      stop_held <= 1'b0;
+    end else begin
+      active    <= 1'b1;
+      run       <= !stop_request;
+      stop_held <= stop_request;
+    end
 
   // ---------------------------------------------------------------- declarations
   assemble_state_t       a_state;
@@ -103,6 +116,7 @@ module packer
   slot_info_t            chunk_slot;
   logic [5:0]            chunk_columns;
   logic [5:0]            out_columns;
+  logic                  no_columns;
   logic                  drop_header;
   logic [15:0]           file_rows;
 
@@ -118,6 +132,7 @@ module packer
   logic [RING_LOG2:0]    read_pointer;
   logic                  ring_ok;
   logic                  keep_end;
+  logic                  split_end;
 
   logic [5:0]            next_column;
   logic [5:0]            columns_left;
@@ -182,18 +197,20 @@ module packer
              lane_word.kind == QW_TEXT_2_END;
 
     lane_entry             = '0;
-    lane_entry.word        = lane_word;
-    lane_entry.value       = (scalar || text) && {1'b0, lane_word.column} < out_columns;
-    lane_entry.text        = text;
-    lane_entry.text_2      = text_2;
-    lane_entry.ends_row    = ends;
-    lane_entry.row_end     = lane_word.kind == QW_ROW_END || (ends && !lane_entry.value && !text_2);
-    lane_entry.chunk_end   = lane_word.kind == QW_CHUNK_END;
-    lane_entry.pair        = scalar && tag.count == 2'd2;
-    lane_entry.null_value  = scalar && tag.first_null;
-    lane_entry.second_null = scalar && tag.count == 2'd2 && tag.second_null;
-    lane_entry.length      = (lane_word.length > 6'd32) ? 6'd32 : lane_word.length;
-    lane_entry.text_count  = 2'd1 + 2'(lane_word.length != 6'd0) + 2'(lane_word.length > 6'd8);
+    lane_entry.word         = lane_word;
+    lane_entry.value        = (scalar || text) && {1'b0, lane_word.column} < out_columns;
+    lane_entry.text         = text;
+    lane_entry.text_2       = text_2;
+    lane_entry.ends_row     = ends;
+    lane_entry.row_end      = lane_word.kind == QW_ROW_END || (ends && !lane_entry.value && !text_2);
+    lane_entry.row_pair     = lane_word.kind == QW_ROW_END && lane_word.length[1:0] == 2'd2;
+    lane_entry.second_extra = lane_word.length[4];
+    lane_entry.chunk_end    = lane_word.kind == QW_CHUNK_END;
+    lane_entry.pair         = scalar && tag.count == 2'd2;
+    lane_entry.null_value   = scalar && tag.first_null;
+    lane_entry.second_null  = scalar && tag.count == 2'd2 && tag.second_null;
+    lane_entry.length       = (lane_word.length > 6'd32) ? 6'd32 : lane_word.length;
+    lane_entry.text_count   = 2'd1 + 2'(lane_word.length != 6'd0) + 2'(lane_word.length > 6'd8);
     if (scalar) lane_entry.text_count = 2'd1;
   end
 
@@ -218,6 +235,13 @@ module packer
         input_entry[input_read].row_end <= 1'b1;
       end
 
+      // Two row ends on a slot with projected columns are taken one at a
+      // time. The word stays as the second row's end.
+      if (split_end) begin
+        input_entry[input_read].row_pair   <= 1'b0;
+        input_entry[input_read].word.extra <= input_entry[input_read].second_extra;
+      end
+
       if (consume) input_read <= !input_read;
       input_count <= input_count + 2'(take_word) - 2'(consume);
     end
@@ -236,7 +260,10 @@ module packer
   logic        value_match;
   logic        value_last;
   logic        finish;
-  logic [7:0]  row_words;           // ring words of the open row before this cycle
+  logic        two_rows;            // a pair of header-only rows finishes
+  logic [7:0]  row_words;           // ring words of the open row, the last cycle's excluded
+  logic [1:0]  row_pending;         // ring words of the open row from the last cycle
+  logic [7:0]  row_words_now;
   logic [31:0] nulls_next;
   logic [31:0] column_bit;
   logic [5:0]  null_count_next;
@@ -263,7 +290,9 @@ module packer
     emit_fill   = 1'b0;
     value_write = 1'b0;
     finish      = 1'b0;
+    two_rows    = 1'b0;
     keep_end    = 1'b0;
+    split_end   = 1'b0;
 
     if (run && a_state == A_CHUNK && in_valid && in_entry.chunk_end) begin
       consume = 1'b1;
@@ -286,8 +315,10 @@ module packer
           emit_fill  = 1'b1;
           emit_count = fill_count;
         end
-        consume = columns_left <= 6'd3;
-        finish  = columns_left <= 6'd3;
+        two_rows  = in_entry.row_pair && no_columns && columns_left == 6'd0;
+        split_end = in_entry.row_pair && !two_rows && columns_left <= 6'd3;
+        consume   = columns_left <= 6'd3 && !split_end;
+        finish    = columns_left <= 6'd3;
       end else begin
         consume = 1'b1;
       end
@@ -331,10 +362,16 @@ module packer
   // ---------------------------------------------------------------- ring write stage
   // Ring writes and record pushes are registered and happen a cycle after
   // the decision. A record is therefore never read in the cycle its last
-  // word is written.
+  // word is written. The write pointer is added up in this stage, from
+  // registers, to keep the adder off the assembly path.
   logic [1:0]         w_count;
   logic [RING_LOG2:0] w_base;
   logic [2:0][63:0]   w_word;
+  logic               row_follow;       // the open row starts at the write pointer
+  logic [RING_LOG2:0] row_start_now;
+
+  assign write_pointer = w_base + (RING_LOG2+1)'(w_count);
+  assign row_start_now = row_follow ? write_pointer : row_start;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -342,8 +379,8 @@ module packer
       w_base  <= '0;
       w_word  <= '0;
     end else begin
-      w_count <= emit_count;
-      w_base  <= write_pointer;
+      w_count <= row_drop ? 2'd0 : emit_count;
+      w_base  <= row_drop ? row_start_now : write_pointer;
       w_word  <= emit_word;
     end
 
@@ -403,7 +440,7 @@ module packer
       A_CHUNK:
         if (consume && in_entry.chunk_end && current.last)
           row_drop = 1'b1;
-        else if (finish && drop_header)
+        else if (finish && drop_header && !two_rows)
           row_drop = 1'b1;
       A_DONE:
         if (run && done_ok) begin
@@ -433,31 +470,43 @@ module packer
     endcase
   end
 
+  // The row fields are registered every cycle and chosen by one registered
+  // flag, so that finish does not select the whole record. A pair whose
+  // first row is a dropped header row is pushed as its second row alone.
+  logic    done_row;
+  record_t row_new;
+  logic    first_extra;
+
+  assign first_extra = (two_rows && drop_header) ? in_entry.second_extra : in_word.extra;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       done_push <= 1'b0;
+      done_row  <= 1'b0;
       done_new  <= '0;
+      row_new   <= '0;
       done_emit <= '0;
     end else begin
-      done_push <= mark_push || (finish && !drop_header);
-      done_new  <= mark_new;
-      done_emit <= '0;
-      if (finish) begin
-        done_new.row   <= 1'b1;
-        done_new.words <= row_words;
-        done_new.nulls <= null_count_next;
-        done_new.word  <= {REC_ROW, 7'b0, in_word.extra, 16'd0, nulls_next};
-        done_emit      <= emit_count;
-      end
+      done_push            <= mark_push || (finish && (!drop_header || two_rows));
+      done_row             <= finish;
+      done_new             <= mark_new;
+      row_new.row          <= 1'b1;
+      row_new.pair         <= two_rows && !drop_header;
+      row_new.second_extra <= in_entry.second_extra;
+      row_new.words        <= row_words_now;
+      row_new.nulls        <= null_count_next;
+      row_new.word         <= {REC_ROW, 7'b0, first_extra, 16'd0, nulls_next};
+      done_emit            <= emit_count;
     end
 
   // Row lengths are completed here, a cycle after the decision, to keep the
   // adders off the assembly path.
   always_comb begin
     done_record = done_new;
-    if (done_new.row) begin
-      done_record.words        = done_new.words + 8'(done_emit);
-      done_record.space        = 9'(done_record.words) + 9'(1 + TX_MARGIN);
+    if (done_row) begin
+      done_record              = row_new;
+      done_record.words        = row_new.words + 8'(done_emit);
+      done_record.space        = 9'(done_record.words) + 9'(1 + TX_MARGIN) + 9'(row_new.pair);
       done_record.word[47:32]  = 16'(done_record.words) + 16'd1;
     end
   end
@@ -467,6 +516,7 @@ module packer
       a_state     <= A_IDLE;
       current     <= '0;
       out_columns <= '0;
+      no_columns  <= 1'b0;
       drop_header <= 1'b0;
       file_rows   <= '0;
       end_taken   <= 1'b0;
@@ -482,6 +532,7 @@ module packer
                 a_state     <= A_CHUNK;
                 end_taken   <= 1'b0;
                 out_columns <= chunk_columns;
+                no_columns  <= chunk_columns == 6'd0;
                 if (order_data.first) begin
                   file_rows   <= '0;
                   drop_header <= chunk_slot.header;
@@ -495,8 +546,8 @@ module packer
         A_CHUNK:
           if (consume && in_entry.chunk_end) a_state <= A_DONE;
           else if (finish) begin
-            if (drop_header) drop_header <= 1'b0;
-            else             file_rows   <= file_rows + 16'd1;
+            drop_header <= 1'b0;
+            file_rows   <= file_rows + 16'(2'(!drop_header) + 2'(two_rows));
           end
         A_DONE:
           if (mark_push) a_state <= assemble_state_t'(current.last ? A_FILE_END : A_IDLE);
@@ -510,11 +561,14 @@ module packer
     end
 
   // Row pointers and the row being built
+  assign row_words_now = row_words + 8'(row_pending);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       row_start     <= '0;
+      row_follow    <= 1'b0;
       row_words     <= '0;
-      write_pointer <= '0;
+      row_pending   <= '0;
       next_column   <= '0;
       columns_left  <= '0;
       nulls         <= '0;
@@ -522,21 +576,26 @@ module packer
       text_length   <= '0;
       text_more     <= 1'b0;
     end else begin
+      // The next row starts after the last words of the finished one, which
+      // the write pointer holds a cycle later.
+      if (row_follow) row_start <= write_pointer;
+
       if (row_drop || finish) begin
         if (row_drop) begin
-          write_pointer <= row_start;
+          row_follow <= 1'b0;
         end else begin
-          row_start     <= write_pointer + (RING_LOG2+1)'(emit_count);
-          write_pointer <= write_pointer + (RING_LOG2+1)'(emit_count);
+          row_follow <= 1'b1;
         end
         row_words   <= '0;
+        row_pending <= '0;
         next_column <= '0;
         nulls       <= '0;
         null_count  <= '0;
         text_more   <= 1'b0;
       end else begin
-        write_pointer <= write_pointer + (RING_LOG2+1)'(emit_count);
-        row_words     <= row_words + 8'(emit_count);
+        row_follow    <= 1'b0;
+        row_words     <= row_words_now;
+        row_pending   <= emit_count;
         nulls         <= nulls_next;
         null_count    <= null_count_next;
         if (emit_fill)
@@ -596,7 +655,8 @@ module packer
   // does not yet show and the word beside the record in its beat.
   // A beat commits when it ends on a record boundary. With no record ready
   // to follow, or after JOIN_BEATS beats without a commit, a record's last
-  // word goes alone so that the commit is not held back.
+  // word goes alone so that the commit is not held back. A pair of
+  // header-only rows takes a beat of its own.
   logic [7:0]  left;            // ring words of the open record still to send
   logic [3:0]  open_beats;
   logic [11:0] space_seen;
@@ -619,12 +679,16 @@ module packer
   logic        b_commit;
   logic [1:0]  b_shift;
   logic        b_pop;
-  logic        b_row;
+  logic [1:0]  b_rows;
+  logic        b_pair;
+  logic        b_second_extra;
   logic        b_file_end;
   logic        b_file_lost;
   logic [5:0]  b_nulls;
 
-  assign out_allowed = active && !stopped;
+  logic        stop_late;
+
+  assign out_allowed = active && !stopped && !stop_late;
   assign head_ok     = out_allowed && front_valid && space_seen >= 12'(front.space);
   assign done_pop    = !done_empty && (!front_valid || start);
   assign commit      = beat && left_next == 8'd0;
@@ -656,13 +720,15 @@ module packer
           two        = 1'b1;
           ring_count = 2'd1;
           left_next  = front.words - 8'd1;
+        end else if (front.pair) begin
+          two        = 1'b1;
         end
       end
     end else if (left == 8'd1) begin
       beat       = 1'b1;
       ring_count = 2'd1;
       left_next  = '0;
-      if (head_ok && open_beats != 4'(JOIN_BEATS)) begin
+      if (head_ok && open_beats != 4'(JOIN_BEATS) && !front.pair) begin
         two         = 1'b1;
         start       = 1'b1;
         head_second = 1'b1;
@@ -692,31 +758,35 @@ module packer
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      b_valid       <= 1'b0;
-      b_head        <= 1'b0;
-      b_head_second <= 1'b0;
-      b_word        <= '0;
-      b_two         <= 1'b0;
-      b_commit      <= 1'b0;
-      b_shift       <= '0;
-      b_pop         <= 1'b0;
-      b_row         <= 1'b0;
-      b_file_end    <= 1'b0;
-      b_file_lost   <= 1'b0;
-      b_nulls       <= '0;
+      b_valid        <= 1'b0;
+      b_head         <= 1'b0;
+      b_head_second  <= 1'b0;
+      b_word         <= '0;
+      b_two          <= 1'b0;
+      b_commit       <= 1'b0;
+      b_shift        <= '0;
+      b_pop          <= 1'b0;
+      b_rows         <= '0;
+      b_pair         <= 1'b0;
+      b_second_extra <= 1'b0;
+      b_file_end     <= 1'b0;
+      b_file_lost    <= 1'b0;
+      b_nulls        <= '0;
     end else begin
-      b_valid       <= beat;
-      b_head        <= start;
-      b_head_second <= head_second;
-      b_word        <= front.word;
-      b_two         <= two;
-      b_commit      <= commit;
-      b_shift       <= read_pointer[1:0];
-      b_pop         <= start && front.pop;
-      b_row         <= start && front.row;
-      b_file_end    <= start && !front.row && front.word[63:56] == REC_FILE_END;
-      b_file_lost   <= start && !front.row && front.word[63:56] == REC_FILE_LOST;
-      b_nulls       <= front.nulls;
+      b_valid        <= beat;
+      b_head         <= start;
+      b_head_second  <= head_second;
+      b_word         <= front.word;
+      b_two          <= two;
+      b_commit       <= commit;
+      b_shift        <= read_pointer[1:0];
+      b_pop          <= start && front.pop;
+      b_rows         <= (start && front.row) ? 2'd1 + 2'(front.pair) : 2'd0;
+      b_pair         <= start && front.pair;
+      b_second_extra <= front.second_extra;
+      b_file_end     <= start && !front.row && front.word[63:56] == REC_FILE_END;
+      b_file_lost    <= start && !front.row && front.word[63:56] == REC_FILE_LOST;
+      b_nulls        <= front.nulls;
     end
 
   // The ring banks have no output register, so their words are registered
@@ -729,6 +799,8 @@ module packer
   logic             m_commit;
   logic [1:0]       m_shift;
   logic             m_pop;
+  logic             m_pair;
+  logic             m_second_extra;
   logic [3:0][63:0] m_bank;
 
   always_ff @(posedge clk)
@@ -736,23 +808,27 @@ module packer
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      m_valid       <= 1'b0;
-      m_head        <= 1'b0;
-      m_head_second <= 1'b0;
-      m_word        <= '0;
-      m_two         <= 1'b0;
-      m_commit      <= 1'b0;
-      m_shift       <= '0;
-      m_pop         <= 1'b0;
+      m_valid        <= 1'b0;
+      m_head         <= 1'b0;
+      m_head_second  <= 1'b0;
+      m_word         <= '0;
+      m_two          <= 1'b0;
+      m_commit       <= 1'b0;
+      m_shift        <= '0;
+      m_pop          <= 1'b0;
+      m_pair         <= 1'b0;
+      m_second_extra <= 1'b0;
     end else begin
-      m_valid       <= b_valid;
-      m_head        <= b_head;
-      m_head_second <= b_head_second;
-      m_word        <= b_word;
-      m_two         <= b_two;
-      m_commit      <= b_commit;
-      m_shift       <= b_shift;
-      m_pop         <= b_pop;
+      m_valid        <= b_valid;
+      m_head         <= b_head;
+      m_head_second  <= b_head_second;
+      m_word         <= b_word;
+      m_two          <= b_two;
+      m_commit       <= b_commit;
+      m_shift        <= b_shift;
+      m_pop          <= b_pop;
+      m_pair         <= b_pair;
+      m_second_extra <= b_second_extra;
     end
 
   logic [63:0] word_first;
@@ -774,6 +850,7 @@ module packer
       tx_commit  <= m_valid && m_commit;
       commit_pop <= m_valid && m_pop;
       if (m_head_second)  tx_data <= {m_word, word_first};
+      else if (m_pair)    tx_data <= {REC_ROW, 7'b0, m_second_extra, 16'd1, 32'd0, m_word};
       else if (m_head)    tx_data <= {m_two ? word_first : 64'd0, m_word};
       else                tx_data <= {m_two ? word_second : 64'd0, word_first};
     end
@@ -781,31 +858,46 @@ module packer
   assign order_ready = active && (early_pop || commit_pop);
 
   // ---------------------------------------------------------------- stop
-  // Finished records that fit are still sent during a stop, including one
-  // still on its way into the list. The ring and the record list hold at
-  // most 1024 words and 33 records, so this takes under 600 cycles, inside
-  // the 1024 allowed for the stop.
+  // Finished records, one still on its way into the list included, are
+  // sent during a stop as the FIFO frees room for them. No record starts
+  // after STOP_LATE cycles, so that the longest one (161 words) and the
+  // pipeline behind it are through before crg's limit of 1024 cycles. The
+  // records still waiting then are dropped.
+  logic [9:0] stop_count;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stop_count <= '0;
+      stop_late  <= 1'b0;
+    end else if (!stop_held) begin
+      stop_count <= '0;
+      stop_late  <= 1'b0;
+    end else begin
+      stop_count <= stop_count + 10'd1;
+      if (stop_count == 10'(STOP_LATE - 1)) stop_late <= 1'b1;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                stopped <= 1'b0;
-    else if (!stop_request)    stopped <= 1'b0;
+    else if (!stop_held)       stopped <= 1'b0;
     else if (left == 8'd0 && !beat && !b_valid && !m_valid && !tx_write && !done_push &&
-             (front_valid || done_empty))
+             ((!front_valid && done_empty) || stop_late))
                                stopped <= 1'b1;
 
   // ---------------------------------------------------------------- counters
-  logic c_row;
+  logic [1:0] c_rows;
   logic c_file_end;
   logic c_file_lost;
   logic [5:0] c_nulls;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      c_row       <= 1'b0;
+      c_rows      <= '0;
       c_file_end  <= 1'b0;
       c_file_lost <= 1'b0;
       c_nulls     <= '0;
     end else begin
-      c_row       <= b_valid && b_row;
+      c_rows      <= b_valid ? b_rows : 2'd0;
       c_file_end  <= b_valid && b_file_end;
       c_file_lost <= b_valid && b_file_lost;
       c_nulls     <= b_nulls;
@@ -818,8 +910,8 @@ module packer
       files_lost    <= '0;
       nulls_written <= '0;
     end else begin
-      if (c_row) begin
-        rows_written  <= rows_written + 1'b1;
+      if (c_rows != 2'd0) begin
+        rows_written  <= rows_written + 32'(c_rows);
         nulls_written <= nulls_written + 32'(c_nulls);
       end
       if (c_file_end)  files_ended <= files_ended + 1'b1;

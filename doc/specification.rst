@@ -172,11 +172,11 @@ whose inputs are cleared asynchronously in its setup window could load a mix
 of old and new bits.
 
 For a commanded core reset, crg raises ``core_stop_request``. The packer
-finishes the record it is writing to the transmit FIFO or drops the
-uncommitted part, stops, and the resolver holds its kept state. When both
-have stopped, ``core_stopped`` rises and crg asserts the core reset. The stop
-waits at most 1024 core cycles. ``core_stop_request`` falls as the reset is
-asserted.
+stops building rows a cycle later, writes the finished records it holds as
+the transmit FIFO frees room for them, and stops (section 9.4). The
+resolver holds its kept state. When both have stopped, ``core_stopped``
+rises and crg asserts the core reset. The stop waits at most 1024 core
+cycles. ``core_stop_request`` falls as the reset is asserted.
 
 For an rx reset, the resolver runs the sequence below. It is the same for a
 command, a link loss, a framing loss and a core reset, except that a lost
@@ -722,16 +722,19 @@ overflow. A full queue stalls the lane.
 9. Packer
 =========
 
+9.1 Rows
+--------
+
 The packer takes order entries in sequence. For ``ORD_CHUNK`` it reads the
 lane's queue up to ``QW_CHUNK_END``. It builds each row in a row buffer,
 one group per projected column in column order. At ``QW_ROW_END``, or with
 an ``_END`` word, it fills the columns not seen with ``MISSING``, makes the
 header from the null bitmap, the extra flag and the length, and writes the
-row, unless it is the first row of a file whose slot has the header flag. After ``QW_CHUNK_END`` it
-writes ``CHUNK_DONE``, and for a last chunk ``FILE_END``. A row open at a
-chunk end stays in the row buffer for the next chunk of its file.
-``ORD_FILE_LOST`` drops the open row and writes ``FILE_LOST``.
-``ORD_ABORT`` writes ``ABORT`` between records.
+row, unless it is the first row of a file whose slot has the header flag.
+After ``QW_CHUNK_END`` it writes ``CHUNK_DONE``, and for a last chunk
+``FILE_END``. A row open at a chunk end stays in the row buffer for the
+next chunk of its file. ``ORD_FILE_LOST`` drops the open row and writes
+``FILE_LOST``. ``ORD_ABORT`` writes ``ABORT`` between records.
 
 The packer takes one queue word a cycle. A ``QW_SCALAR`` word of count 2
 gives two columns and both of its words are written to the row in that
@@ -746,16 +749,95 @@ second result of a pair is dropped when the row has no column left for it.
 The row end then fills what is missing, so a faulty queue cannot misframe
 the stream.
 
-The transmit FIFO is written in beats of two words. A record starts only
-when the FIFO has room for all of it, and it can start in the second word
-of a beat, after the last word of the record before, so records of any
-length leave at two words a cycle. A beat that ends on a record boundary
-commits, so the transmitter never sees part of a record. The last word of a
-record is written alone, with a commit, when no finished record can start
-beside it, or when eight beats have passed since the last commit, so that a
-stream of records that never ends on a beat boundary is still committed
-regularly. A record of one word (a marker, or a row of a slot with no
-projected column) takes a beat of its own.
+9.2 Rows of a slot with no projected column
+-------------------------------------------
+
+A slot with no projected column returns its rows as row headers alone, each
+a record of one word with ``words`` 1 and ``nulls`` zero. Its row ends can
+come two to a ``QW_ROW_END`` word. The packer reads that word as follows.
+
+.. table:: QW_ROW_END word as read by the packer
+
+   ===============  ===========================================================
+   Field            Content
+   ===============  ===========================================================
+   ``kind``         ``QW_ROW_END`` (4)
+   ``length[1:0]``  2 for two row ends, any other value for one
+   ``length[4]``    extra flag of the second row, 0 for one row end
+   ``extra``        extra flag of the first row
+   ===============  ===========================================================
+
+The other fields are not read. A word of two row ends on a slot with no
+projected column takes one cycle and finishes both rows. Their headers are
+written in one beat of their own, the first row in word 0 and the second in
+word 1, and the beat commits. The packer therefore finishes and writes two
+rows a cycle.
+
+The header row that a slot's header flag drops is the first row to finish
+in the file, so in a pair it can only be the first row. The packer then
+drops it and writes the second row as a one-word record alone, with the
+second row's extra flag. ``FILE_END`` and ``rows_written`` count every row
+written, both rows of a pair included.
+
+A word of two row ends on a slot with projected columns is read as two row
+ends in turn. The first ends its row with the row's ``MISSING`` fill. The
+word then stays as a single row end that carries the second row's extra
+flag, so the second row has every projected column ``MISSING``. The lane
+never writes such a word, and the rule only keeps the stream framed.
+
+9.3 Transmit beats
+------------------
+
+The transmit FIFO is written in beats of two words (``tx_two`` high), or of
+one word in word 0. A record is its header followed by its ring words. Its
+header is written in word 0 of a beat, with its first ring word beside it,
+or in word 1 directly after the last word of the record before. Its other
+ring words follow two a beat. Records of any length therefore leave at two
+words a cycle. A beat commits (``tx_commit`` high) exactly when its last
+word is the last word of a record, so the transmitter never sees part of a
+record.
+
+A record starts only when the registered ``tx_space`` is at least its
+length in words plus 10. The margin covers the words of the four cycles
+that ``tx_space`` does not yet show and the word beside the record in its
+beat. The last word of a record is written alone, with a commit, when the
+next record cannot start beside it: when no finished record is ready with
+room in the FIFO, when the next record is a pair of header-only rows, or when
+eight beats have passed since the last commit. The last rule keeps a
+stream of records that never ends on a beat boundary committed regularly.
+A record of one word that starts in word 0 is written alone, and a pair of
+header-only rows fills both words of its beat.
+
+9.4 Stop
+--------
+
+The packer registers ``stop_request`` before it uses it, because the
+request comes from crg across the die. Counting the first cycle in which
+``stop_request`` is high as cycle 0, the packer still works normally in
+cycle 0. From cycle 1 it pops no queue word, starts no order entry and
+finishes no row, and the row being built is dropped by the core reset that
+follows.
+
+Finished records, the one still on its way into the record list included,
+are written during the stop as in normal operation, each when the FIFO has
+room for it, and the orders of ``FILE_END`` and ``FILE_LOST`` records are
+popped at their commits. No record starts in cycle 897 or later.
+``stopped`` rises in the cycle after one in which no record is in progress,
+no beat is in the write pipeline and no word is written to the FIFO, and
+either no finished record is held or the cycle is 897 or later. Records
+still held then are dropped, and their files are reported ``FILE_LOST``
+with reason ``CORE`` after the reset (section 7.3). ``stopped`` falls two
+cycles after ``stop_request``, if the core reset has not cleared it first.
+
+The longest record, 161 words (section 13.3), takes 81 beats. One started
+in cycle 896 has its last word written to the FIFO in cycle 979, three
+register stages after its last beat, and ``stopped`` is high in cycle 981,
+within the 1024 cycles after which crg resets the core without it. The
+packer holds at most 1,024 ring words and 33 records. While the return link
+sends at its payload rate of 120 M words a second, the FIFO frees room for
+all of them within about 800 cycles at 90 MHz and 670 at 75 MHz, so
+finished rows are dropped only when the link is slower, as during a tx
+reset, training or a resend.
 
 10. Transmitter
 ===============
@@ -1220,7 +1302,7 @@ to 8 bytes.
    1 of 40 columns projected      1      1         2       1       16.0     1.000   0.250      0.300
    no field, 3 columns MISSING    1      1         4       2       16.0     0.500   0.313      0.375
    1 field, 4 columns MISSING     1      3         6       3       16.0     0.333   0.208      0.250
-   no projected column            1      1         1       1       8.0      1.000   1.250      1.500
+   no projected column            0.5    0.5       1       0.5     16.0     2.000   1.250      1.500
    =============================  =====  ========  ======  ======  =======  ======  =========  =========
 
 Every shape with a projected column gives at least 12.25 bytes a cycle,
@@ -1232,10 +1314,14 @@ allow. Joining records across beats loses a word only when a record's last
 word is written alone. The commit forced after eight beats costs at most
 one word in 17, which leaves 15.1 bytes a cycle.
 
-A slot with no projected column fails. It gives 8.0 bytes a cycle, one
-header word a row, so its rows reach 900 MB/s only with at least 10 input
-bytes at 90 MHz and 12 at 75 MHz. Rows of 8 bytes, whose output still fits,
-run at 720 MB/s and 600 MB/s.
+A slot with no projected column writes one header word a row. Its row is
+counted above with the row ends two to a queue word, which the packer
+finishes together and writes in one beat (section 9.2), so it gives 16.0
+bytes a cycle. Rows of 8 input bytes, the shortest whose output fits, then
+leave at two rows a cycle, 1.44 GB/s of input at 90 MHz and 1.20 GB/s at
+75 MHz. A queue word with a single row end gives one row a cycle and 8.0
+bytes, which keeps 900 MB/s only for rows of at least 10 input bytes at
+90 MHz and 12 at 75 MHz.
 
 Chunk changes add about five packer cycles per chunk (order entry,
 ``QW_CHUNK_END``, ``CHUNK_DONE`` and refilling the input stage), under 1%

@@ -79,7 +79,54 @@ a record grew from 8 to 10 words. The remaining worst path on seed 4 is
 write pointer. The cost is 368 LUT cells and 400 flip-flops over ff50bca,
 about 256 of the flip-flops in the bank register.
 
-## 4. Not checked
+## 4. Stop register, header-only row pairs and the write pointer
+
+Commit 0b4e09a changed the packer in three ways (specification, sections
+3.3, 9 and 13.6). It registers `stop_request` before the assembly uses it,
+because the worst core_clk path of the grade 8 release route ran from
+`u_crg.core_stop_request` across the die into the assembly logic (10.55 ns,
+`runs/release-1.0`). It finishes two header-only rows in one cycle and
+writes them in one beat. During a stop it waits for room in the transmit
+FIFO instead of dropping finished records.
+
+Before the change, the worst path of every grade 8 seed ended at the ring
+write pointer, from the queue word decode through `emit_count` and the
+pointer adder, and a grade 7 full route (`runs/pnr-grade7-632149d`) had
+`emit_count` into the record register as its worst packer path. The write
+pointer and the open row's length are now added up a cycle later from
+registers, and the row fields of the record are registered every cycle and
+chosen by one registered flag instead of by `finish`.
+
+The before run is commit 7e7b36e, whose packer is that of d7d7c8e, the
+"changed, final" rows above, and it gave the same figures again.
+
+| Packer  | Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | COMB | FF   | RAM | Seeds met |
+|---------|-------|--------|--------|--------|--------|--------|------|------|-----|-----------|
+| 7e7b36e | 8     | 130.48 | 129.57 | 132.66 | 124.16 | 120    | 4078 | 2124 | 8   | 4 of 4    |
+| 7e7b36e | 7     | 118.12 | 115.10 | 114.50 | 112.03 | 100    | 4078 | 2124 | 8   | 4 of 4    |
+| 0b4e09a | 8     | 134.73 | 134.32 | 147.49 | 147.19 | 120    | 4182 | 2178 | 8   | 4 of 4    |
+| 0b4e09a | 7     | 121.09 | 124.24 | 121.40 | 125.36 | 100    | 4182 | 2178 | 8   | 4 of 4    |
+
+The run of 0b4e09a prints
+
+    grade seed  clk MHz target   comb     ff  ram  result
+        8    2   134.32  120.0   4182   2178    8  met
+        7    1   121.09  100.0   4182   2178    8  met
+    PASS
+
+The worst paths no longer reach the write pointer. On six of the eight
+runs the worst path starts at the registered `tx_space` and runs through
+the record's space compare, the start decision and `left_next` into the
+beat counters, 7.45 ns on grade 8 seed 2 with 5.01 ns of routing. On the
+other two it runs from the `columns_left` compares through the pair and
+row end decisions into the null bitmap and null count, 8.24 ns on grade 7
+seed 3 with 5.16 ns of routing. A registered space decision for the next record would remove the
+first one, at the cost of two more words of FIFO margin. It was not made,
+because both grades keep 12% or more above their targets.
+
+The change costs 104 LUT cells and 54 flip-flops.
+
+## 5. Not checked
 
 The packer was not timed inside a full route of the design. The run times
 the packer's core_clk logic only. The path from the transmit FIFO's write

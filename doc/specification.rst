@@ -260,16 +260,19 @@ the table names one that has a reset.
                        ``projected_map`` ``column_ram``      Lane schema copy. A slot is enabled only after its lane
                                                              copies are written, and only chunks of an enabled slot are
                                                              parsed.
+                       ``partner_ram``                       Second schema copy for the partner field, written with
+                                                             ``column_ram``.
                        ``staged_fifo``                       Group FIFO, read only below ``staged_count``, which has a
                        ``first_address_fifo``                reset.
+                       ``first_partner_fifo``
                        ``staged`` ``held`` ``work``          Group, item and field data, used only while
                        ``column_early`` ``column_info``      ``staged_valid``, ``held_valid``, ``work_valid`` or
-                       ``event_q``                           ``event_valid`` is set, each with a reset.
+                       ``partner_early`` ``partner_info``    ``event_valid`` is set, each with a reset.
+                       ``event_q``
    ``lane_queue``      ``delay_ram`` ``delayed``             Cast delay line. A word is used only with its bit of
                                                              ``delay_valid``, which has a reset.
-                       ``result`` ``held`` ``held_value``    Pairing data, used only with ``result_valid``,
-                       ``held_single`` ``held_successor``    ``held_valid`` and ``stored_valid``, which have a reset.
-                       ``stored``
+                       ``result`` ``held`` ``held_open``     Pairing data, used only with ``result_valid``,
+                       ``stored``                            ``held_valid`` and ``stored_valid``, which have a reset.
                        ``queue_ram`` ``read_word``           Result queue. Read only between its pointers, and the read
                        ``out_buffer``                        word is used only with ``read_in_flight`` and below
                                                              ``out_count``, all with a reset.

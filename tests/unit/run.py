@@ -78,7 +78,6 @@ BENCHES = [
 # fails is reported as MISS and does not fail the run. A listed bench that
 # passes fails the run, so that it is taken off this list.
 EXPECTED_MISSES = {
-    "packer_row_end_pairs": "the packer does not yet write two rows for a QW_ROW_END of count 2",
 }
 
 RESULT_LINE = re.compile(r"^RESULT (\S+) checks=(\d+) errors=(\d+)$")

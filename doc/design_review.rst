@@ -18,7 +18,11 @@ result queue word and the packer, and the frame index in inbound headers,
 were reviewed in the same way (DR-23 to DR-27). Every finding up to DR-22
 changed the specification. DR-24 is fixed and DR-23 is fixed in part.
 DR-25 and DR-26 are fixed by rules in the interface document, and DR-27
-by the corrected row shape table. The last column names the test or run that shows the fix. The
+by the corrected row shape table. The change that ends an empty projected
+field with the field before it, pairs the row ends of a slot without
+projected columns and lets the packer write two header-only rows a beat
+was reviewed by reading its RTL and by simulation (DR-28 to DR-32, and
+section 2). The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
@@ -165,3 +169,28 @@ README's status table says which of them have been run and passed.
      - Rows of 16 scalar columns, 17 words a record. Each record reaches its last word after 8 beats without a commit, so the forced commit sends that word alone every time and no record is joined. A row takes 9 beats, eight of two words and the lone last word, not the 8.5 of the row shape table. That is 15.1 bytes a cycle, as the text below the table says.
      - Fixed in the specification's row shape table: 9 cycles and 15.1 bytes a cycle. The rate still holds, 0.111 rows a cycle against 0.088 needed at 75 MHz.
      - none yet, the packer has no unit bench
+   * - DR-28
+     - medium
+     - A slot without projected columns and a file made of one 100-byte row followed by 13 empty lines, repeated. Its output is 112 bytes for every 113 input bytes, so it fits the return link. Each empty line is a row end that no projected field carries, so it is an item of its own, and a group of four line feeds takes four cycles. A 16 KiB chunk takes 5,510 lane cycles (2.97 bytes a cycle), and four lanes carry 892 MB/s at 75 MHz (1,071 MB/s at 90 MHz). The row shape budgets (specification, sections 13.1 and 13.6) count only rows whose own output fits, and an empty line (one byte in, eight out) does not.
+     - Open. In a slot whose ``out_columns`` is 0, a row end can be made the partner of the row end before it in the same group (``lane_compact.sv``, partner assignment), as their queue word already pairs them. Four empty lines then take two cycles, every cycle beyond one a group carries 16 output bytes, and the measure of section 13.1 gives at least 3.2 bytes a cycle. Until then the specification must state that the target is held per row and the README must list this miss at 75 MHz.
+     - lane bench chunk of this file at commit 8bc7794, 5,510 cycles against 5,511 by the rule of section 8.1, run outside the repository. The lane bench holds no such chunk yet.
+   * - DR-29
+     - low
+     - A commanded core reset while the return link is slow (a transmit FIFO of 64 words drained at about a quarter word a cycle). At cycle 897 of the stop 31 finished records are still held and are dropped, one of them an ``ABORT``. Its ``ORD_ABORT`` order was popped when the record entered the list, so the stream carries one ``ABORT`` record fewer than the orders taken (21 against 22) while the abort counter counts it. The specification (section 9.4) says that the files of dropped records are reported ``FILE_LOST`` after the reset, which holds for rows and ``FILE_END`` but not for ``ABORT``.
+     - No change to the RTL. Popping ``ORD_ABORT`` at its commit would not help, because the order FIFO is cleared by the same core reset. The specification (section 9.4) and the README's known issues (next to the aborts lost at a core reset) must state that an ``ABORT`` record still held at cycle 897 is lost.
+     - packer unit bench with a stop group on a 64-word FIFO, run outside the repository at commit 8bc7794. Its check of ``ABORT`` orders against ``ABORT`` records fails there. The bench's own stop group (2,048 words) never reaches cycle 897 with a record held.
+   * - DR-30
+     - medium
+     - The packer unit bench lists its run ``packer_row_end_pairs`` as a known miss, because the packer it was written against read a ``QW_ROW_END`` of count 2 as one row. With this packer that run passes (228 two-row beats, 3,048 checks), and the unit runner fails every listed run that passes, so ``make test`` fails once the bench and this change are combined.
+     - Take ``packer_row_end_pairs`` off the list of known misses when the two are combined, and drop the README's note that the packer has no unit bench.
+     - ``python3 tests/unit/run.py --only packer_row_end_pairs`` on the combined tree
+   * - DR-31
+     - low
+     - No case in ``tests/cases`` has a slot without projected columns or a run of four empty fields (``,,,,``), and no rate case has either. The two-row beat, the header row dropped from a pair, the partner fields and the paired row end are therefore checked only by the lane and packer unit benches, and the rates of sections 13.1 and 13.6 for these shapes only by timed chunks of the lane bench, never through the device.
+     - Open. A generated case with a slot without projected columns (with and without the header flag), empty lines, and runs of empty fields cut at chunk edges must join the full list. Rate cases of 8-byte rows on such a slot and of the 264-byte rows of 32 one-byte decimals must join ``make rate``.
+     - none yet
+   * - DR-32
+     - low
+     - The README still describes the lane and packer before the change. Its known issue 2 says that a lane ends one projected field a cycle and lists rows of many empty scalar columns as a miss at 75 MHz, issue 3 gives 720 MB/s for 8-byte rows of a slot without projected columns, issue 7 does not say that the stop now waits for room until cycle 897, and issue 16 omits the cycle of a partner that opens a second queue word. DR-23 is still recorded as fixed in part. The test plan does not name the lane bench's partner, bare-slot and timed groups.
+     - Open for the README and the test plan, which must follow sections 8.1, 9.2, 9.4 and 13.1 of the specification. DR-23 is now fixed: its 40-byte row takes 11 cycles (1,091 MB/s at 75 MHz), and the slowest fitting row of section 13.1 keeps 966 MB/s.
+     - lane bench timed chunks at commit 9920f5e (section 13.1 of the specification)

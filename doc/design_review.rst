@@ -194,3 +194,75 @@ README's status table says which of them have been run and passed.
      - The README still describes the lane and packer before the change. Its known issue 2 says that a lane ends one projected field a cycle and lists rows of many empty scalar columns as a miss at 75 MHz, issue 3 gives 720 MB/s for 8-byte rows of a slot without projected columns, issue 7 does not say that the stop now waits for room until cycle 897, and issue 16 omits the cycle of a partner that opens a second queue word. DR-23 is still recorded as fixed in part. The test plan does not name the lane bench's partner, bare-slot and timed groups.
      - Open for the README and the test plan, which must follow sections 8.1, 9.2, 9.4 and 13.1 of the specification. DR-23 is now fixed: its 40-byte row takes 11 cycles (1,091 MB/s at 75 MHz), and the slowest fitting row of section 13.1 keeps 966 MB/s.
      - lane bench timed chunks at commit 9920f5e (section 13.1 of the specification)
+
+2. Cases worked through
+=======================
+
+The change of DR-28 to DR-32 was reviewed at commit 8bc7794, which holds
+the lane and packer RTL of the change. Cases were worked through by
+reading the RTL and by simulation. The lane cases ran on the lane unit
+bench, with its own script and with scripts written for the review whose
+queue words come from the same model. The packer cases ran on the packer
+unit bench, with groups added for the review. The table lists each case,
+how it was worked and what it showed.
+
+.. list-table:: Cases of the review
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Case
+     - Method
+     - Result
+   * - A group ``,,,,`` of four empty projected fields
+     - reading, simulation at every alignment
+     - The second and fourth fields are partners, so the group is two items, and each item is one queue word of count 2 when its ranks follow. Words equal the model.
+   * - An empty field that ends a row in the group of the next row's first field
+     - reading, simulation
+     - The next row's empty first field is the partner of the row's last field, and the row end folds into the first result's word. The item takes two cycles unless its first result closes a held pair. A timed chunk of rows ``1\n\n`` took 10,923 cycles against 10,924 by the rule.
+   * - Empty fields across a chunk edge, with ``HEAD_TAIL`` and ``HEAD_SKIP``
+     - reading, simulation (17 cut points, 8 tail and 2 skip heads)
+     - Tail and window bytes never share a group, so no partner crosses an edge. The skipped field's ``LONG`` result can take a partner. Words equal the model.
+   * - A held scalar word of count 1, then a field that closes it and an empty partner in one cycle
+     - reading, simulation
+     - The result stage writes the completed pair and holds the partner's word, and the partner reserves the one word it opens. Words equal the model.
+   * - Empty text, empty decimal, empty date and ``""``
+     - reading, simulation
+     - ``""`` is a zero length word in a text column and ``EMPTY`` in a decimal or date column, and a plain empty field is ``EMPTY`` in every column, as the interface document (sections 5.4 and 5.7) requires, for first results and partners alike.
+   * - Fields beyond the slot's input columns
+     - reading, simulation
+     - Extra fields are never projected and never partners. An extra last field's row end is carried by the projected field or partner before it, with the ``extra`` flag.
+   * - Queue reservation
+     - reading, simulation with the bench's pauses of 1,500 cycles in 6,000
+     - Only a result that opens a word reserves one, at most one a cycle, against a credit taken from the next count, so the queue cannot overflow. No word was lost or repeated while the queue was full.
+   * - A row end pair whose first row is a file's header row
+     - reading, simulation (packer bench, 228 two-row beats on slots with and without the header flag)
+     - The header row is dropped and the second row is written alone with its own ``extra`` flag. ``FILE_END`` and ``rows_written`` count it.
+   * - A row end pair at a chunk end and in a last chunk
+     - reading, simulation
+     - A chunk end clears the held row end, so no pair spans chunks. The end of a last chunk pairs with the row end before it, ahead of ``QW_CHUNK_END``.
+   * - Forced commit after eight beats, with two-row beats
+     - reading, simulation (packer bench, 26 and 6 forced commits beside 2,044 two-row beats)
+     - A two-row beat commits and never joins another record, so the record before it ends with a lone word. Every beat check passed.
+   * - ``tx_commit`` on record boundaries
+     - reading, simulation (every packer bench group)
+     - A beat commits exactly when its last word ends a record. No commit inside a record and no beat ending a record without one was seen.
+   * - A stop during a two-row beat
+     - reading, simulation (160 stops, 50 of them while writing)
+     - A pair is one record written in one beat, so a stop never splits it. Every record written before ``stopped`` was committed whole. A stop on a slow 64-word FIFO found DR-29.
+   * - Two header-only rows a cycle
+     - simulation (packer bench window, FIFO drained at two words a cycle)
+     - 800 rows in 400 cycles, as section 13.6 of the specification gives.
+   * - Slowest fitting rows
+     - model search, simulation
+     - The cycle rule of section 8.1, applied to 8,000 random draws of fitting row shapes, gave no chunk below 3.29 bytes a cycle. Four more timed shapes (a text with its empty partner, partners in the next row) matched the rule within one cycle on the RTL. Files whose rows do not fit one by one gave DR-28.
+   * - Device testbench
+     - simulation (``smoke_files``, ``header``, ``smoke_reset_core``, ``smoke_core_in_chunk``, ``field_count``, ``edge_comma_last``)
+     - 6 passed. None of these holds a slot without projected columns (DR-31).
+   * - Packer timing out of context
+     - ``runs/ooc-packer/run.sh``, seeds 1 and 2
+     - 134.73 and 134.32 MHz on grade 8 (target 120), 121.09 and 116.88 MHz on grade 7 (target 100). The standalone netlist grew from 3,048 to 3,138 LUT4 and from 2,124 to 2,178 flip-flops over commit 7e7b36e.
+
+The lane was not timed again, because the lane timing record holds the run
+of the change (commit 0b02519). Not run for this review: the full device
+list, ``make rate``, a full place and route on either grade, the four-state
+run, line coverage and the planted faults.

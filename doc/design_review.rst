@@ -172,7 +172,7 @@ README's status table says which of them have been run and passed.
    * - DR-28
      - medium
      - A slot without projected columns and a file made of one 100-byte row followed by 13 empty lines, repeated. Its output is 112 bytes for every 113 input bytes, so it fits the return link. Each empty line is a row end that no projected field carries, so it is an item of its own, and a group of four line feeds takes four cycles. A 16 KiB chunk takes 5,510 lane cycles (2.97 bytes a cycle), and four lanes carry 892 MB/s at 75 MHz (1,071 MB/s at 90 MHz). The row shape budgets (specification, sections 13.1 and 13.6) count only rows whose own output fits, and an empty line (one byte in, eight out) does not.
-     - Open. In a slot whose ``out_columns`` is 0, a row end can be made the partner of the row end before it in the same group (``lane_compact.sv``, partner assignment), as their queue word already pairs them. Four empty lines then take two cycles, every cycle beyond one a group carries 16 output bytes, and the measure of section 13.1 gives at least 3.2 bytes a cycle. Until then the specification must state that the target is held per row and the README must list this miss at 75 MHz.
+     - Open. In a slot whose ``out_columns`` is 0, a row end can be made the partner of the row end before it in the same group (``lane_compact.sv``, partner assignment), as their queue word already pairs them. Four empty lines then take two cycles, every cycle beyond one a group carries 16 output bytes, and the measure of section 13.1 gives at least 3.2 bytes a cycle. The parse lane has 39 LUTs of its tenth of growth left (section 2), so the fix must be paid for inside the lane. Until then the specification must state that the target is held per row and the README must list this miss at 75 MHz.
      - lane bench chunk of this file at commit 8bc7794, 5,510 cycles against 5,511 by the rule of section 8.1, run outside the repository. The lane bench holds no such chunk yet.
    * - DR-29
      - low
@@ -254,13 +254,16 @@ how it was worked and what it showed.
      - 800 rows in 400 cycles, as section 13.6 of the specification gives.
    * - Slowest fitting rows
      - model search, simulation
-     - The cycle rule of section 8.1, applied to 8,000 random draws of fitting row shapes, gave no chunk below 3.29 bytes a cycle. Four more timed shapes (a text with its empty partner, partners in the next row) matched the rule within one cycle on the RTL. Files whose rows do not fit one by one gave DR-28.
+     - The cycle rule of section 8.1, applied to 8,000 random draws of fitting row shapes, gave no chunk below 3.29 bytes a cycle. Four more timed shapes (a text with its empty partner, partners in the next row) matched the rule within one cycle on the RTL. On slots with projected columns, 3,000 draws of files that mix a long row with short rows that do not fit alone, the whole output fitting, gave no chunk below 3.19 bytes a cycle (960 MB/s at 75 MHz). Such files on a slot without projected columns gave DR-28.
    * - Device testbench
      - simulation (``smoke_files``, ``header``, ``smoke_reset_core``, ``smoke_core_in_chunk``, ``field_count``, ``edge_comma_last``)
      - 6 passed. None of these holds a slot without projected columns (DR-31).
    * - Packer timing out of context
      - ``runs/ooc-packer/run.sh``, seeds 1 and 2
      - 134.73 and 134.32 MHz on grade 8 (target 120), 121.09 and 116.88 MHz on grade 7 (target 100). The standalone netlist grew from 3,048 to 3,138 LUT4 and from 2,124 to 2,178 flip-flops over commit 7e7b36e.
+   * - Unit growth on grade 7
+     - ``make unit-table GRADE=7``
+     - Every unit within 110% of its baseline. The parse lanes are at 5,912 to 5,936 LUTs, 108.8% to 109.3%, so lane 1 has 39 LUTs of growth left. The packer is at 3,660 LUTs (103%), and crg at 199 LUTs (109.9%).
 
 The lane was not timed again, because the lane timing record holds the run
 of the change (commit 0b02519). Not run for this review: the full device

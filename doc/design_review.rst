@@ -254,7 +254,7 @@ how it was worked and what it showed.
      - 800 rows in 400 cycles, as section 13.6 of the specification gives.
    * - Slowest fitting rows
      - model search, simulation
-     - The cycle rule of section 8.1, applied to 8,000 random draws of fitting row shapes, gave no chunk below 3.29 bytes a cycle. Four more timed shapes (a text with its empty partner, partners in the next row) matched the rule within one cycle on the RTL. On slots with projected columns, 3,000 draws of files that mix a long row with short rows that do not fit alone, the whole output fitting, gave no chunk below 3.19 bytes a cycle (960 MB/s at 75 MHz). Such files on a slot without projected columns gave DR-28.
+     - The cycle rule of section 8.1, applied to about 8,000 random draws of fitting row shapes, gave no chunk below 3.29 bytes a cycle. Four more timed shapes (a text with its empty partner, partners in the next row) matched the rule within one cycle on the RTL. On slots with projected columns, about 3,000 draws of files that mix a long row with short rows that do not fit alone, the whole output fitting, gave no chunk below 3.19 bytes a cycle (960 MB/s at 75 MHz). Such files on a slot without projected columns gave DR-28.
    * - Device testbench
      - simulation (``smoke_files``, ``header``, ``smoke_reset_core``, ``smoke_core_in_chunk``, ``field_count``, ``edge_comma_last``)
      - 6 passed. None of these holds a slot without projected columns (DR-31).

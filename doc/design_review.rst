@@ -258,14 +258,20 @@ how it was worked and what it showed.
    * - Device testbench
      - simulation (``smoke_files``, ``header``, ``smoke_reset_core``, ``smoke_core_in_chunk``, ``field_count``, ``edge_comma_last``)
      - 6 passed. None of these holds a slot without projected columns (DR-31).
+   * - Dense random files of empty, quoted and malformed fields
+     - simulation (14 scripts, 8,305 chunks, 4,769 with a tail head and 1,612 with a skip head)
+     - Slots of one to nine columns of every type, some without projected columns or with the header flag, rows shorter and longer than the slot, chunks of 1 to 400 bytes. All 54,594 checks passed.
    * - Packer timing out of context
      - ``runs/ooc-packer/run.sh``, seeds 1 and 2
-     - 134.73 and 134.32 MHz on grade 8 (target 120), 121.09 and 116.88 MHz on grade 7 (target 100). The standalone netlist grew from 3,048 to 3,138 LUT4 and from 2,124 to 2,178 flip-flops over commit 7e7b36e.
+     - 134.73 and 134.32 MHz on grade 8 (target 120), 121.09 and 116.88 MHz on grade 7 (target 100). The packer's own record of commit 0b4e09a gives 124.24 MHz for grade 7 seed 2. The two netlists differ only in the comments of the package file, so a seed's figure moves by several percent on unrelated edits. The standalone netlist grew from 3,048 to 3,138 LUT4 and from 2,124 to 2,178 flip-flops over commit 7e7b36e.
    * - Unit growth on grade 7
      - ``make unit-table GRADE=7``
      - Every unit within 110% of its baseline. The parse lanes are at 5,912 to 5,936 LUTs, 108.8% to 109.3%, so lane 1 has 39 LUTs of growth left. The packer is at 3,660 LUTs (103%), and crg at 199 LUTs (109.9%).
 
-The lane was not timed again, because the lane timing record holds the run
-of the change (commit 0b02519). Not run for this review: the full device
+The later commits of the two changes, combined at commit 8bc77e0, add a
+queue overflow check to the lane bench and the packer's timing record, and
+change no RTL. The lane bench passed on them (51,371 checks). The lane was
+not timed again, because the lane timing record holds the run of the change
+(commit 0b02519). Not run for this review: the full device
 list, ``make rate``, a full place and route on either grade, the four-state
 run, line coverage and the planted faults.

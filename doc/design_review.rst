@@ -221,7 +221,7 @@ how it was worked and what it showed.
      - The next row's empty first field is the partner of the row's last field, and the row end folds into the first result's word. The item takes two cycles unless its first result closes a held pair. A timed chunk of rows ``1\n\n`` took 10,923 cycles against 10,924 by the rule.
    * - Empty fields across a chunk edge, with ``HEAD_TAIL`` and ``HEAD_SKIP``
      - reading, simulation (17 cut points, 8 tail and 2 skip heads)
-     - Tail and window bytes never share a group, so no partner crosses an edge. The skipped field's ``LONG`` result can take a partner. Words equal the model.
+     - Tail and window bytes never share a group, so no partner crosses an edge. The skipped field's ``LONG`` result takes a partner like any other first result. Words equal the model.
    * - A held scalar word of count 1, then a field that closes it and an empty partner in one cycle
      - reading, simulation
      - The result stage writes the completed pair and holds the partner's word, and the partner reserves the one word it opens. Words equal the model.
@@ -232,8 +232,8 @@ how it was worked and what it showed.
      - reading, simulation
      - Extra fields are never projected and never partners. An extra last field's row end is carried by the projected field or partner before it, with the ``extra`` flag.
    * - Queue reservation
-     - reading, simulation with the bench's pauses of 1,500 cycles in 6,000
-     - Only a result that opens a word reserves one, at most one a cycle, against a credit taken from the next count, so the queue cannot overflow. No word was lost or repeated while the queue was full.
+     - reading, simulation with the lane bench's overflow check
+     - Only a result that opens a word reserves one, at most one a cycle, against a credit taken from the next count, so the queue cannot overflow. The bench held at most 1,019 words and ran 2,088 cycles without credit, and no word was lost or repeated.
    * - A row end pair whose first row is a file's header row
      - reading, simulation (packer bench, 228 two-row beats on slots with and without the header flag)
      - The header row is dropped and the second row is written alone with its own ``extra`` flag. ``FILE_END`` and ``rows_written`` count it.
@@ -263,7 +263,7 @@ how it was worked and what it showed.
      - Slots of one to nine columns of every type, some without projected columns or with the header flag, rows shorter and longer than the slot, chunks of 1 to 400 bytes. All 54,594 checks passed.
    * - Packer timing out of context
      - ``runs/ooc-packer/run.sh``, seeds 1 and 2
-     - 134.73 and 134.32 MHz on grade 8 (target 120), 121.09 and 116.88 MHz on grade 7 (target 100). The packer's own record of commit 0b4e09a gives 124.24 MHz for grade 7 seed 2. The two netlists differ only in the comments of the package file, so a seed's figure moves by several percent on unrelated edits. The standalone netlist grew from 3,048 to 3,138 LUT4 and from 2,124 to 2,178 flip-flops over commit 7e7b36e.
+     - 134.73 and 134.32 MHz on grade 8 (target 120), 121.09 and 116.88 MHz on grade 7 (target 100). The packer's own record of commit 0b4e09a gives 124.24 MHz for grade 7 seed 2. Both runs synthesize the same packer source, whose package file differs only in comments, so a seed's figure moved by 6% without a change of logic. The standalone netlist grew from 3,048 to 3,138 LUT4 and from 2,124 to 2,178 flip-flops over commit 7e7b36e.
    * - Unit growth on grade 7
      - ``make unit-table GRADE=7``
      - Every unit within 110% of its baseline. The parse lanes are at 5,912 to 5,936 LUTs, 108.8% to 109.3%, so lane 1 has 39 LUTs of growth left. The packer is at 3,660 LUTs (103%), and crg at 199 LUTs (109.9%).

@@ -18,7 +18,11 @@ result queue word and the packer, and the frame index in inbound headers,
 were reviewed in the same way (DR-23 to DR-27). Every finding up to DR-22
 changed the specification. DR-24 is fixed and DR-23 is fixed in part.
 DR-25 and DR-26 are fixed by rules in the interface document, and DR-27
-by the corrected row shape table. The last column names the test or run that shows the fix. The
+by the corrected row shape table. The change that ends an empty projected
+field with the field before it, pairs the row ends of a slot without
+projected columns and lets the packer write two header-only rows a beat
+was reviewed by reading its RTL and by simulation (DR-28 to DR-32, and
+section 2). The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
@@ -165,3 +169,109 @@ README's status table says which of them have been run and passed.
      - Rows of 16 scalar columns, 17 words a record. Each record reaches its last word after 8 beats without a commit, so the forced commit sends that word alone every time and no record is joined. A row takes 9 beats, eight of two words and the lone last word, not the 8.5 of the row shape table. That is 15.1 bytes a cycle, as the text below the table says.
      - Fixed in the specification's row shape table: 9 cycles and 15.1 bytes a cycle. The rate still holds, 0.111 rows a cycle against 0.088 needed at 75 MHz.
      - none yet, the packer has no unit bench
+   * - DR-28
+     - medium
+     - A slot without projected columns and a file made of one 100-byte row followed by 13 empty lines, repeated. Its output is 112 bytes for every 113 input bytes, so it fits the return link. Each empty line is a row end that no projected field carries, so it is an item of its own, and a group of four line feeds takes four cycles. A 16 KiB chunk takes 5,510 lane cycles (2.97 bytes a cycle), and four lanes carry 892 MB/s at 75 MHz (1,071 MB/s at 90 MHz). The row shape budgets (specification, sections 13.1 and 13.6) count only rows whose own output fits, and an empty line (one byte in, eight out) does not.
+     - Open. In a slot whose ``out_columns`` is 0, a row end can be made the partner of the row end before it in the same group (``lane_compact.sv``, partner assignment), as their queue word already pairs them. Four empty lines then take two cycles, every cycle beyond one a group carries 16 output bytes, and the measure of section 13.1 gives at least 3.2 bytes a cycle. The parse lane has 39 LUTs of its tenth of growth left (section 2), so the fix must be paid for inside the lane. Until then the specification must state that the target is held per row and the README must list this miss at 75 MHz.
+     - lane bench chunk of this file at commit 8bc7794, 5,510 cycles against 5,511 by the rule of section 8.1, run outside the repository. The lane bench holds no such chunk yet.
+   * - DR-29
+     - low
+     - A commanded core reset while the return link is slow (a transmit FIFO of 64 words drained at about a quarter word a cycle). At cycle 897 of the stop 31 finished records are still held and are dropped, one of them an ``ABORT``. Its ``ORD_ABORT`` order was popped when the record entered the list, so the stream carries one ``ABORT`` record fewer than the orders taken (21 against 22) while the abort counter counts it. The specification (section 9.4) says that the files of dropped records are reported ``FILE_LOST`` after the reset, which holds for rows and ``FILE_END`` but not for ``ABORT``.
+     - No change to the RTL. Popping ``ORD_ABORT`` at its commit would not help, because the order FIFO is cleared by the same core reset. The specification (section 9.4) and the README's known issues (next to the aborts lost at a core reset) must state that an ``ABORT`` record still held at cycle 897 is lost.
+     - packer unit bench with a stop group on a 64-word FIFO, run outside the repository at commit 8bc7794. Its check of ``ABORT`` orders against ``ABORT`` records fails there. The bench's own stop group (2,048 words) never reaches cycle 897 with a record held.
+   * - DR-30
+     - medium
+     - The packer unit bench lists its run ``packer_row_end_pairs`` as a known miss, because the packer it was written against read a ``QW_ROW_END`` of count 2 as one row. With this packer that run passes (228 two-row beats, 3,048 checks), and the unit runner fails every listed run that passes, so ``make test`` fails once the bench and this change are combined.
+     - Take ``packer_row_end_pairs`` off the list of known misses when the two are combined, and drop the README's note that the packer has no unit bench.
+     - ``python3 tests/unit/run.py --only packer_row_end_pairs`` on the combined tree
+   * - DR-31
+     - low
+     - No case in ``tests/cases`` has a slot without projected columns or a run of four empty fields (``,,,,``), and no rate case has either. The two-row beat, the header row dropped from a pair, the partner fields and the paired row end are therefore checked only by the lane and packer unit benches, and the rates of sections 13.1 and 13.6 for these shapes only by timed chunks of the lane bench, never through the device.
+     - Open. A generated case with a slot without projected columns (with and without the header flag), empty lines, and runs of empty fields cut at chunk edges must join the full list. Rate cases of 8-byte rows on such a slot and of the 264-byte rows of 32 one-byte decimals must join ``make rate``.
+     - none yet
+   * - DR-32
+     - low
+     - The README still describes the lane and packer before the change. Its known issue 2 says that a lane ends one projected field a cycle and lists rows of many empty scalar columns as a miss at 75 MHz, issue 3 gives 720 MB/s for 8-byte rows of a slot without projected columns, issue 7 does not say that the stop now waits for room until cycle 897, and issue 16 omits the cycle of a partner that opens a second queue word. DR-23 is still recorded as fixed in part. The test plan does not name the lane bench's partner, bare-slot and timed groups.
+     - Open for the README and the test plan, which must follow sections 8.1, 9.2, 9.4 and 13.1 of the specification. DR-23 is now fixed: its 40-byte row takes 11 cycles (1,091 MB/s at 75 MHz), and the slowest fitting row of section 13.1 keeps 966 MB/s.
+     - lane bench timed chunks at commit 9920f5e (section 13.1 of the specification)
+
+2. Cases worked through
+=======================
+
+The change of DR-28 to DR-32 was reviewed at commit 8bc7794, which holds
+the lane and packer RTL of the change. Cases were worked through by
+reading the RTL and by simulation. The lane cases ran on the lane unit
+bench, with its own script and with scripts written for the review whose
+queue words come from the same model. The packer cases ran on the packer
+unit bench, with groups added for the review. The table lists each case,
+how it was worked and what it showed.
+
+.. list-table:: Cases of the review
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Case
+     - Method
+     - Result
+   * - A group ``,,,,`` of four empty projected fields
+     - reading, simulation at every alignment
+     - The second and fourth fields are partners, so the group is two items, and each item is one queue word of count 2 when its ranks follow. Words equal the model.
+   * - An empty field that ends a row in the group of the next row's first field
+     - reading, simulation
+     - The next row's empty first field is the partner of the row's last field, and the row end folds into the first result's word. The item takes two cycles unless its first result closes a held pair. A timed chunk of rows ``1\n\n`` took 10,923 cycles against 10,924 by the rule.
+   * - Empty fields across a chunk edge, with ``HEAD_TAIL`` and ``HEAD_SKIP``
+     - reading, simulation (17 cut points, 8 tail and 2 skip heads)
+     - Tail and window bytes never share a group, so no partner crosses an edge. The skipped field's ``LONG`` result takes a partner like any other first result. Words equal the model.
+   * - A held scalar word of count 1, then a field that closes it and an empty partner in one cycle
+     - reading, simulation
+     - The result stage writes the completed pair and holds the partner's word, and the partner reserves the one word it opens. Words equal the model.
+   * - Empty text, empty decimal, empty date and ``""``
+     - reading, simulation
+     - ``""`` is a zero length word in a text column and ``EMPTY`` in a decimal or date column, and a plain empty field is ``EMPTY`` in every column, as the interface document (sections 5.4 and 5.7) requires, for first results and partners alike.
+   * - Fields beyond the slot's input columns
+     - reading, simulation
+     - Extra fields are never projected and never partners. An extra last field's row end is carried by the projected field or partner before it, with the ``extra`` flag.
+   * - Queue reservation
+     - reading, simulation with the lane bench's overflow check
+     - Only a result that opens a word reserves one, at most one a cycle, against a credit taken from the next count, so the queue cannot overflow. The bench held at most 1,019 words and ran 2,088 cycles without credit, and no word was lost or repeated.
+   * - A row end pair whose first row is a file's header row
+     - reading, simulation (packer bench, 228 two-row beats on slots with and without the header flag)
+     - The header row is dropped and the second row is written alone with its own ``extra`` flag. ``FILE_END`` and ``rows_written`` count it.
+   * - A row end pair at a chunk end and in a last chunk
+     - reading, simulation
+     - A chunk end clears the held row end, so no pair spans chunks. The end of a last chunk pairs with the row end before it, ahead of ``QW_CHUNK_END``.
+   * - Forced commit after eight beats, with two-row beats
+     - reading, simulation (packer bench, 26 and 6 forced commits beside 2,044 two-row beats)
+     - A two-row beat commits and never joins another record, so the record before it ends with a lone word. Every beat check passed.
+   * - ``tx_commit`` on record boundaries
+     - reading, simulation (every packer bench group)
+     - A beat commits exactly when its last word ends a record. No commit inside a record and no beat ending a record without one was seen.
+   * - A stop during a two-row beat
+     - reading, simulation (160 stops, 50 of them while writing)
+     - A pair is one record written in one beat, so a stop never splits it. Every record written before ``stopped`` was committed whole. A stop on a slow 64-word FIFO found DR-29.
+   * - Two header-only rows a cycle
+     - simulation (packer bench window, FIFO drained at two words a cycle)
+     - 800 rows in 400 cycles, as section 13.6 of the specification gives.
+   * - Slowest fitting rows
+     - model search, simulation
+     - The cycle rule of section 8.1, applied to about 8,000 random draws of fitting row shapes, gave no chunk below 3.29 bytes a cycle. Four more timed shapes (a text with its empty partner, partners in the next row) matched the rule within one cycle on the RTL. On slots with projected columns, about 3,000 draws of files that mix a long row with short rows that do not fit alone, the whole output fitting, gave no chunk below 3.19 bytes a cycle (960 MB/s at 75 MHz). Such files on a slot without projected columns gave DR-28.
+   * - Device testbench
+     - simulation (``smoke_files``, ``header``, ``smoke_reset_core``, ``smoke_core_in_chunk``, ``field_count``, ``edge_comma_last``)
+     - 6 passed. None of these holds a slot without projected columns (DR-31).
+   * - Dense random files of empty, quoted and malformed fields
+     - simulation (14 scripts, 8,305 chunks, 4,769 with a tail head and 1,612 with a skip head)
+     - Slots of one to nine columns of every type, some without projected columns or with the header flag, rows shorter and longer than the slot, chunks of 1 to 400 bytes. All 54,594 checks passed.
+   * - Packer timing out of context
+     - ``runs/ooc-packer/run.sh``, seeds 1 and 2
+     - 134.73 and 134.32 MHz on grade 8 (target 120), 121.09 and 116.88 MHz on grade 7 (target 100). The packer's own record of commit 0b4e09a gives 124.24 MHz for grade 7 seed 2. Both runs synthesize the same packer source, whose package file differs only in comments, so a seed's figure moved by 6% without a change of logic. The standalone netlist grew from 3,048 to 3,138 LUT4 and from 2,124 to 2,178 flip-flops over commit 7e7b36e.
+   * - Unit growth on grade 7
+     - ``make unit-table GRADE=7``
+     - Every unit within 110% of its baseline. The parse lanes are at 5,912 to 5,936 LUTs, 108.8% to 109.3%, so lane 1 has 39 LUTs of growth left. The packer is at 3,660 LUTs (103%), and crg at 199 LUTs (109.9%).
+
+The later commits of the two changes, combined at commit 8bc77e0, add a
+queue overflow check to the lane bench and the packer's timing record, and
+change no RTL. The lane bench passed on them (51,371 checks). The lane was
+not timed again, because the lane timing record holds the run of the change
+(commit 0b02519). Not run for this review: the full device
+list, ``make rate``, a full place and route on either grade, the four-state
+run, line coverage and the planted faults.

@@ -127,8 +127,8 @@ module lane_queue
     word.single_extra  = event_q.second_extra;
 
     word.joins = step == 2'd0 && event_q.joins;
-    word.open = last_word ? event_q.open_last : field_last && event_q.open_first;
-    opens     = !word.joins || word.single;
+    word.open  = last_word ? event_q.open_last : field_last && event_q.open_first;
+    opens      = !word.joins || word.single;
   end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -353,7 +353,10 @@ module link_rx
       // the subtraction and the range check do not share a cycle.
       slip_write  <= 1'b0;
       slip_select <= '0;
-      if (slip_write && slip_delay > 6'sd11) too_far <= 1'b1;
+      // slip_delay > 11 as plain logic, because yosys maps the compare to a
+      // carry chain that does not fit the cycle with the too_far update
+      if (slip_write && !slip_delay[5] && (slip_delay[4] || (slip_delay[3] && slip_delay[2])))
+        too_far <= 1'b1;
 
       // Transition conditions registered a cycle ahead, so that the state
       // bits see flops and not compares. Every state that tests a step
@@ -660,6 +663,7 @@ module link_rx
   logic [49:0] frame_fields;
   logic [63:0] word_s;
   logic [7:0]  index3_s;                 // three times the header index
+  logic [7:0]  top_less3_s;              // top seven length bits minus three
   logic [3:0]  crc_part_s [32];          // data CRC of each 16-bit quarter of word_s
 
   always_ff @(posedge clk or negedge rst_n)
@@ -669,6 +673,7 @@ module link_rx
       is_header   <= 1'b0;
       is_resend   <= 1'b0;
       index3_s    <= '0;
+      top_less3_s <= '0;
       is_idle     <= 1'b0;
       is_train    <= 1'b0;
       is_locked   <= 1'b0;
@@ -682,6 +687,7 @@ module link_rx
       is_header   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(CHUNK_FRAMES);
       is_resend   <= word_a[63:56] == MARK_SOF && word_a[55:50] == '0 && word_a[49:0] == frame_fields;
       index3_s    <= 8'(word_a[55:50]) + 8'({word_a[55:50], 1'b0});
+      top_less3_s <= 8'(word_a[29:23]) - 8'd3;
       is_idle     <= word_a[63:24] == {MARK_IDLE, 32'd0} && word_a[5:0] == '0;
       is_train    <= &train_nibble[0] || &train_nibble[1];
       is_locked   <= &locked_nibble[0] || &locked_nibble[1];
@@ -718,14 +724,17 @@ module link_rx
     end else begin
       word_kind_t        kind;
       logic              lost;
-      logic signed [8:0] above;          // (w - 1 - 48 index) / 16, rounded down
+      logic              past, short;    // (w - 1 - 48 index) / 16 below 0, below 3
       logic [5:0]        payload_m1;
 
       // Frame k of a chunk of w words carries min(48, w - 48k) of them.
-      // With 48k = 3k * 16 only the top seven bits of w - 1 take part in
-      // the subtraction, and 3k was formed a stage earlier.
-      above      = signed'({2'b00, word_s[29:23]}) - signed'({1'b0, index3_s});
-      payload_m1 = above < 0 ? 6'd0 : above < 3 ? {above[1:0], word_s[22:19]} : 6'(FRAME_WORDS - 1);
+      // With 48k = 3k * 16 only the top seven bits t of w - 1 matter. The
+      // difference t - 3k is tested against 0 and 3 by two compares side by
+      // side, with 3k and t - 3 formed a stage earlier, and only its low two
+      // bits are formed.
+      past       = 8'(word_s[29:23]) < index3_s;
+      short      = top_less3_s[7] || 8'(top_less3_s[6:0]) < index3_s;
+      payload_m1 = past ? 6'd0 : short ? {word_s[24:23] - index3_s[1:0], word_s[22:19]} : 6'(FRAME_WORDS - 1);
 
       kind = K_NONE;
       lost = 1'b0;
@@ -779,8 +788,8 @@ module link_rx
       word_b        <= word_s;
       idle_b        <= is_idle;
       lost_b        <= lost;
-      frame_last_b  <= above >= 0 && above < 3;
-      frame_past_b  <= above < 0;
+      frame_last_b  <= !past && short;
+      frame_past_b  <= past;
       for (int o = 0; o < 32; o++)
         crc_data_b[o] <= ^crc_part_s[o];
     end
@@ -796,7 +805,7 @@ module link_rx
   logic [31:0] crc_state;
   word_kind_t  kind_c;
   logic [63:0] word_c;
-  logic        idle_c, lost_c, crc_good_c, eof_c;
+  logic        crc_good_c, eof_c;
   logic        frame_last_c, frame_past_c;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -804,8 +813,6 @@ module link_rx
       crc_state  <= '1;
       kind_c     <= K_NONE;
       word_c     <= '0;
-      idle_c     <= 1'b0;
-      lost_c     <= 1'b0;
       crc_good_c <= 1'b0;
       eof_c      <= 1'b0;
       frame_last_c <= 1'b0;
@@ -819,8 +826,6 @@ module link_rx
 
       kind_c     <= kind_b;
       word_c     <= word_b;
-      idle_c     <= idle_b;
-      lost_c     <= lost_b;
       crc_good_c <= ~crc_state == word_b[63:32] && word_b[31:24] == MARK_EOF;
       eof_c      <= word_b[31:24] == MARK_EOF;
       frame_last_c <= frame_last_b;
@@ -911,7 +916,10 @@ module link_rx
       index_next_c     <= word_b[55:50] == expect_index;
       index_zero_c     <= word_b[55:50] == '0;
       duplicate_c      <= {to_next < 0, to_expected < 0};
-      gap_c            <= {to_next > 0, to_expected > 0};
+      // above zero as not below and not equal, so no zero test follows the
+      // subtraction
+      gap_c            <= {to_next >= 0 && header_b.seq != expected_next,
+                           to_expected >= 0 && header_b.seq != expected};
       over_limit_c     <= to_limit >= 0;
       slot_off_c       <= header_b.first && !slot_mask[header_b.slot];
       not_open_c       <= {!header_b.first && (chunk.last || header_b.file != next_file),
@@ -928,9 +936,9 @@ module link_rx
 
   assign same_chunk = mode == M_ACCEPT && same_fields_c && index_next_c;
 
-  // decisions of this cycle
-  logic          valid_word;
-  logic          take_header, take_payload, take_trailer, take_idle;
+  // decisions
+  logic          take_header, take_payload, take_trailer;  // registered
+  logic          take_ack, take_crc_error;                 // registered
   logic          old_ends, opens, accept;
   abort_reason_t new_reason, trailer_reason;
   logic          trailer_commit, trailer_abort;
@@ -955,14 +963,33 @@ module link_rx
     return d;
   endfunction
 
+  // ---------------------------------------------------------------- word decisions
+  // Taken a cycle ahead from the frame stage with the stop folded in, so
+  // that the stop register drives these flops and not the enables of every
+  // counter. The CRC error counter and the acknowledgements get their own
+  // decision for the same reason.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_header    <= 1'b0;
+      take_payload   <= 1'b0;
+      take_trailer   <= 1'b0;
+      take_ack       <= 1'b0;
+      take_crc_error <= 1'b0;
+    end else begin
+      logic live, eof, crc_match;
+      live      = !stopping && !take_stop;
+      eof       = word_b[31:24] == MARK_EOF;
+      crc_match = ~crc_state == word_b[63:32];
+
+      take_header    <= live && kind_b == K_HEADER;
+      take_payload   <= live && kind_b == K_PAYLOAD;
+      take_trailer   <= live && kind_b == K_TRAILER;
+      take_ack       <= live && ((kind_b == K_OUTSIDE && idle_b) || (kind_b == K_TRAILER && eof && crc_match));
+      take_crc_error <= live && kind_b == K_TRAILER && eof && !crc_match;
+    end
+
   always_comb begin
     logic header_fail, resources_ok;
-
-    valid_word   = kind_c != K_NONE && !stopping;
-    take_header  = valid_word && kind_c == K_HEADER;
-    take_payload = valid_word && kind_c == K_PAYLOAD;
-    take_trailer = valid_word && kind_c == K_TRAILER;
-    take_idle    = valid_word && kind_c == K_OUTSIDE && idle_c;
 
     // Index 0 opens a chunk and ends the one still open. Any other header
     // that does not continue the open chunk only ends it.
@@ -999,7 +1026,7 @@ module link_rx
 
     // events that wait for a quiet cycle
     take_mark = mark_pending && !stopping && !take_link && !take_stop && !pair_q
-                && mode != M_ACCEPT && !(valid_word && kind_c inside {K_HEADER, K_TRAILER})
+                && mode != M_ACCEPT && !take_header && !take_trailer
                 && kind_b != K_HEADER && room_event;
 
     // A payload word in the cycle of a stop is still written. It lands in
@@ -1360,7 +1387,7 @@ module link_rx
   end
 
   always_ff @(posedge clk)
-    if (rst_n && (take_idle || (take_trailer && crc_good_c))) begin
+    if (rst_n && take_ack) begin
       ack_offset <= word_c[23:8];
       ack_locked <= word_c[7];
       ack_resend <= word_c[6];
@@ -1372,7 +1399,7 @@ module link_rx
   logic [31:0] crc_count = '0;
 
   always_ff @(posedge clk)
-    if (take_trailer && eof_c && !crc_good_c) crc_count <= crc_count + 32'd1;
+    if (take_crc_error) crc_count <= crc_count + 32'd1;
 
   assign crc_errors = crc_count;
 

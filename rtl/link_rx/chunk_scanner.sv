@@ -136,6 +136,7 @@ module chunk_scanner
   logic          valid_3, first_3, last_3, parity_3;
   logic [10:0]   word_3;
   word_summary_t word_sum_3 [2];
+  logic [1:0]    restart_3;               // comma count starts afresh
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -145,6 +146,7 @@ module chunk_scanner
       parity_3   <= 1'b0;
       word_3     <= '0;
       word_sum_3 <= '{default: '0};
+      restart_3  <= '0;
     end else begin
       valid_3  <= valid_2;
       first_3  <= first_2;
@@ -161,6 +163,7 @@ module chunk_scanner
           if (delims_2[s][b]) position = 3'(b);
         end
         word_sum_3[s].saw_lf    <= saw_lf_2[s];
+        restart_3[s]            <= saw_lf_2[s] || first_2;
         word_sum_3[s].commas    <= count;
         word_sum_3[s].has_delim <= |delims_2[s];
         word_sum_3[s].last_pos  <= position;
@@ -185,6 +188,7 @@ module chunk_scanner
         entry_summary_t previous;
         word_summary_t  word_sum;
         logic [9:0]     sum [2];
+        logic [8:0]     commas [2];
 
         carried = first_3 ? 1'b0 : parity;
         parity <= carried ^ parity_3;
@@ -196,15 +200,15 @@ module chunk_scanner
           chunk_sum[e].saw_lf    <= previous.saw_lf | word_sum.saw_lf;
           chunk_sum[e].has_delim <= previous.has_delim | word_sum.has_delim;
 
-          // Both sums are formed and the parity picks one after the carry
+          // Both counts are formed and the parity picks one after the carry
           // chains, which keeps the parity loop short. A carry out of nine
-          // bits saturates the count, and a first word starts it afresh.
-          for (int s = 0; s < 2; s++)
-            sum[s] = {1'b0, chunk_sum[e].commas} + 10'(word_sum_3[s].commas);
-          if (word_sum.saw_lf || first_3)
-            chunk_sum[e].commas <= 9'(word_sum.commas);
-          else
-            chunk_sum[e].commas <= sum[e[0] ^ carried][9] ? 9'd511 : sum[e[0] ^ carried][8:0];
+          // bits saturates the count, and a line feed or a first word starts
+          // it afresh.
+          for (int s = 0; s < 2; s++) begin
+            sum[s]    = {1'b0, chunk_sum[e].commas} + 10'(word_sum_3[s].commas);
+            commas[s] = restart_3[s] ? 9'(word_sum_3[s].commas) : sum[s][9] ? 9'd511 : sum[s][8:0];
+          end
+          chunk_sum[e].commas <= commas[e[0] ^ carried];
           if (word_sum.has_delim)
             chunk_sum[e].last_delim <= {word_3, word_sum.last_pos};
           else

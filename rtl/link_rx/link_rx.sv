@@ -114,7 +114,9 @@ module link_rx
   logic [1:0]  slip_bits  [PAIRS];
   logic [1:0]  slip_words [PAIRS];      // 0 to 2
   logic [63:0] word_a;
+  logic [63:0] word_class_a;            // copy of word_a for the word classes
   logic        valid_a;
+  logic [3:0]  selected   [PAIRS];
 
   // Every training word repeats one nibble on all pairs, so each pair's
   // nibble is matched here and the 64-bit compares become 16-input ANDs.
@@ -122,10 +124,13 @@ module link_rx
   logic [PAIRS-1:0] locked_nibble [4];    // the same for TRAIN_LOCKED
   logic [PAIRS-1:0] word_start;           // word 0 of the sequence starts in nibble[p][1:0]
 
+  always_comb
+    for (int p = 0; p < PAIRS; p++)
+      selected[p] = slip_words[p][1] ? nibble[p][2] : nibble[p][{1'b0, slip_words[p][0]}];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       raw_q         <= '0;
-      word_a        <= '0;
       train_nibble  <= '{default: '0};
       locked_nibble <= '{default: '0};
       word_start    <= '0;
@@ -137,24 +142,40 @@ module link_rx
       raw_q <= raw;
       for (int p = 0; p < PAIRS; p++) begin
         logic [3:0] shifted [4];
-        logic [3:0] selected;
         for (int b = 0; b < 4; b++)
           shifted[b] = history[p][16 - b +: 4];
         history[p]   <= {raw_q[4*p +: 4], history[p][19:4]};
         nibble[p][0] <= shifted[slip_bits[p]];
         for (int k = 1; k < 3; k++)
           nibble[p][k] <= nibble[p][k-1];
-        selected         = slip_words[p][1] ? nibble[p][2] : nibble[p][{1'b0, slip_words[p][0]}];
-        word_a[4*p +: 4] <= selected;
         for (int k = 0; k < 4; k++) begin
-          train_nibble[k][p]  <= selected == TRAIN_WORD[k][3:0];
-          locked_nibble[k][p] <= selected == LOCKED_WORD[k][3:0];
+          train_nibble[k][p]  <= selected[p] == TRAIN_WORD[k][3:0];
+          locked_nibble[k][p] <= selected[p] == LOCKED_WORD[k][3:0];
         end
         word_start[p] <= {shifted[slip_bits[p]], nibble[p][0]} inside {
                            {TRAIN_PATTERN[7:4], TRAIN_PATTERN[3:0]},
                            {~TRAIN_PATTERN[7:4], ~TRAIN_PATTERN[3:0]}};
       end
     end
+
+  // The CRC trees load every bit of word_a, so the word classes get their
+  // own copy. Both blocks are kept, because yosys otherwise merges the two
+  // registers into one.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      word_a <= '0;
+    else
+      for (int p = 0; p < PAIRS; p++)
+        word_a[4*p +: 4] <= selected[p];
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      word_class_a <= '0;
+    else
+      for (int p = 0; p < PAIRS; p++)
+        word_class_a[4*p +: 4] <= selected[p];
 
   // ==========================================================================
   // Training
@@ -231,6 +252,8 @@ module link_rx
   logic [3:0]   phase_arrival;
 
   logic [PAIRS-1:0] nibble_bad, tap_error, tap_good, tap_same, phase_found, centred, at_centre;
+  logic [PAIRS-1:0] at_zero;              // eye centre at tap 0
+  logic         all_at_zero;
   logic [7:0]   window_sig     [PAIRS];
   logic [7:0]   signature      [PAIRS];
   logic [7:0]   last_signature [PAIRS];
@@ -332,6 +355,8 @@ module link_rx
       phase_found   <= '0;
       centred       <= '0;
       at_centre     <= '0;
+      at_zero       <= '0;
+      all_at_zero   <= 1'b0;
       for (int p = 0; p < PAIRS; p++) arrival[p] <= '0;
     end else begin
       tick      <= tick_last ? 7'd0 : tick + 7'd1;
@@ -376,6 +401,12 @@ module link_rx
       all_found   <= &(phase_found | (state[TR_PHASE] && step[2] ? word_start : '0));
       for (int p = 0; p < PAIRS; p++)
         at_centre[p] <= eye[p].best_tap == moves;
+
+      // The ring stands still from the end of the pick, eight cycles before
+      // TR_CENTRE_LOAD reads these, so two register stages are exact.
+      for (int p = 0; p < PAIRS; p++)
+        at_zero[p] <= eye[p].best_tap == 7'd0;
+      all_at_zero <= &at_zero;
 
       // lag of pair step[3:0], ready two cycles later
       arrival_q <= arrival[step[3:0]];
@@ -448,13 +479,11 @@ module link_rx
             state[TR_CENTRE_LOAD] <= 1'b0;
             go[TR_LOAD]           <= 1'b1;
           end else if (step_at_7) begin
-            logic [PAIRS-1:0] at_zero;
-            for (int p = 0; p < PAIRS; p++) at_zero[p] = eye[p].best_tap == 7'd0;
             delay_load            <= '0;
             step                  <= '0;
             moves                 <= 7'd1;
             centred               <= at_zero;
-            all_centred           <= &at_zero;
+            all_centred           <= all_at_zero;
             state[TR_CENTRE_LOAD] <= 1'b0;
             go[TR_CENTRE_MOVE]    <= 1'b1;
           end
@@ -684,11 +713,12 @@ module link_rx
       for (int o = 0; o < 32; o++)
         for (int g = 0; g < 4; g++)
           crc_part_s[o][g] <= ^(word_a[16*g +: 16] & DATA_MASK[o][16*g +: 16]);
-      is_header   <= word_a[63:56] == MARK_SOF && word_a[55:50] < 6'(CHUNK_FRAMES);
-      is_resend   <= word_a[63:56] == MARK_SOF && word_a[55:50] == '0 && word_a[49:0] == frame_fields;
-      index3_s    <= 8'(word_a[55:50]) + 8'({word_a[55:50], 1'b0});
-      top_less3_s <= 8'(word_a[29:23]) - 8'd3;
-      is_idle     <= word_a[63:24] == {MARK_IDLE, 32'd0} && word_a[5:0] == '0;
+      is_header   <= word_class_a[63:56] == MARK_SOF && word_class_a[55:50] < 6'(CHUNK_FRAMES);
+      is_resend   <= word_class_a[63:56] == MARK_SOF && word_class_a[55:50] == '0
+                     && word_class_a[49:0] == frame_fields;
+      index3_s    <= 8'(word_class_a[55:50]) + 8'({word_class_a[55:50], 1'b0});
+      top_less3_s <= 8'(word_class_a[29:23]) - 8'd3;
+      is_idle     <= word_class_a[63:24] == {MARK_IDLE, 32'd0} && word_class_a[5:0] == '0;
       is_train    <= &train_nibble[0] || &train_nibble[1];
       is_locked   <= &locked_nibble[0] || &locked_nibble[1];
       is_training <= &train_nibble[0] || &train_nibble[1] || &locked_nibble[0] || &locked_nibble[1]
@@ -702,7 +732,7 @@ module link_rx
   logic [1:0]   bad_words;
   word_kind_t   kind_b;
   logic [63:0]  word_b;
-  logic         idle_b, lost_b;
+  logic         idle_b, lost_b, eof_b;
   logic         frame_last_b, frame_past_b;  // header of its chunk's last frame, or of none
   logic [31:0]  crc_data_b;
 
@@ -718,6 +748,7 @@ module link_rx
       word_b        <= '0;
       idle_b        <= 1'b0;
       lost_b        <= 1'b0;
+      eof_b         <= 1'b0;
       frame_last_b  <= 1'b0;
       frame_past_b  <= 1'b0;
       crc_data_b    <= '0;
@@ -788,6 +819,7 @@ module link_rx
       word_b        <= word_s;
       idle_b        <= is_idle;
       lost_b        <= lost;
+      eof_b         <= word_s[31:24] == MARK_EOF;
       frame_last_b  <= !past && short;
       frame_past_b  <= past;
       for (int o = 0; o < 32; o++)
@@ -826,8 +858,8 @@ module link_rx
 
       kind_c     <= kind_b;
       word_c     <= word_b;
-      crc_good_c <= ~crc_state == word_b[63:32] && word_b[31:24] == MARK_EOF;
-      eof_c      <= word_b[31:24] == MARK_EOF;
+      crc_good_c <= ~crc_state == word_b[63:32] && eof_b;
+      eof_c      <= eof_b;
       frame_last_c <= frame_last_b;
       frame_past_c <= frame_past_b;
     end
@@ -976,16 +1008,15 @@ module link_rx
       take_ack       <= 1'b0;
       take_crc_error <= 1'b0;
     end else begin
-      logic live, eof, crc_match;
+      logic live, crc_match;
       live      = !stopping && !take_stop;
-      eof       = word_b[31:24] == MARK_EOF;
       crc_match = ~crc_state == word_b[63:32];
 
       take_header    <= live && kind_b == K_HEADER;
       take_payload   <= live && kind_b == K_PAYLOAD;
       take_trailer   <= live && kind_b == K_TRAILER;
-      take_ack       <= live && ((kind_b == K_OUTSIDE && idle_b) || (kind_b == K_TRAILER && eof && crc_match));
-      take_crc_error <= live && kind_b == K_TRAILER && eof && !crc_match;
+      take_ack       <= live && ((kind_b == K_OUTSIDE && idle_b) || (kind_b == K_TRAILER && eof_b && crc_match));
+      take_crc_error <= live && kind_b == K_TRAILER && eof_b && !crc_match;
     end
 
   always_comb begin

@@ -69,7 +69,7 @@ def main():
             match = re.match(r"(.*)\[(\d+)\]$", net)
             if net in synth_bits:
                 bits = synth_bits[net][:1]
-            elif match and match.group(1) in synth_bits:
+            elif match and int(match.group(2)) < len(synth_bits.get(match.group(1), [])):
                 bits = [synth_bits[match.group(1)][int(match.group(2))]]
             else:
                 bits = []

@@ -43,19 +43,19 @@ are the nextpnr utilisation counts.
 
 | Unit          | Seed | Fmax (MHz) | Target (MHz) | COMB | FF   | Result |
 |---------------|------|------------|--------------|------|------|--------|
-| chunk_scanner | 1    | 203.13     | 167          | 333  | 214  | pass   |
-| chunk_scanner | 2    | 213.31     | 167          | 333  | 214  | pass   |
-| chunk_scanner | 3    | 206.14     | 167          | 333  | 214  | pass   |
-| chunk_scanner | 4    | 226.50     | 167          | 333  | 214  | pass   |
-| link_rx       | 1    | 182.08     | 167          | 4219 | 3239 | pass   |
-| link_rx       | 2    | 174.98     | 167          | 4219 | 3239 | pass   |
-| link_rx       | 3    | 176.27     | 167          | 4219 | 3239 | pass   |
-| link_rx       | 4    | 177.62     | 167          | 4219 | 3239 | pass   |
+| chunk_scanner | 1    | 219.15     | 167          | 346  | 216  | pass   |
+| chunk_scanner | 2    | 218.34     | 167          | 346  | 216  | pass   |
+| chunk_scanner | 3    | 218.48     | 167          | 346  | 216  | pass   |
+| chunk_scanner | 4    | 207.99     | 167          | 346  | 216  | pass   |
+| link_rx       | 1    | 175.04     | 167          | 4254 | 3336 | pass   |
+| link_rx       | 2    | 178.51     | 167          | 4254 | 3336 | pass   |
+| link_rx       | 3    | 174.83     | 167          | 4254 | 3336 | pass   |
+| link_rx       | 4    | 182.78     | 167          | 4254 | 3336 | pass   |
 
-These are the receiver of step 15 below (section 4.4), with the frame
-index and the eye minimum.
+These are the receiver and scanner of commit 4117d74, step 16 below
+(section 4.5).
 
-    Info: Max frequency for clock 'clk': 174.98 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock 'clk': 174.83 MHz (PASS at 167.00 MHz)
     PASS
 
 ## 4. Receiver closure
@@ -194,12 +194,107 @@ The receiver shrank to 4,219 COMB cells and 3,239 flip-flops. The
 critical paths now carry 2.14 to 2.57 ns of logic and 2.92 to 3.57 ns of
 routing.
 
+### 4.5 Stop decision and word paths
+
+The grade 7 full routes of the release design (`runs/pnr-grade7-632149d`)
+were limited on rx_clk by one path, almost all routing:
+
+    seed 1  rx_clk  u_link_rx.take_stop -> u_link_rx.crc_count CE   7.87 ns, 0.88 ns logic
+
+The start register is the stop flag `stopping`, the only chunk-stage
+register in the counter's enable, whose cell the netlist names after a
+neighbouring net. The flag gated every word decision of the chunk stage,
+so it reached the enables of the CRC error counter, the write index and
+remaining-word counters, E and the open file, the chunk registers and the
+acknowledgements. The route of seed 1 spent 6.99 ns reaching the counter's
+enables.
+
+Step 16 removed that fan-out and the next paths of the endpoint report
+(threshold 5.25 ns) where the fix was cheap. Every change keeps each
+decision and port in its cycle.
+
+* The header, payload and trailer decisions are registered a cycle ahead
+  from the frame stage with the stop folded in. The CRC error counter and
+  the acknowledgement registers get their own registered decision, so the
+  counter's 32 enables are driven by one flip-flop that the placer can put
+  next to them. The stop flag now drives seven flip-flops and the mark and
+  stopped logic.
+* The frame stage tests the top length bits minus three times the index
+  against 0 and 3 with two compares side by side instead of a subtraction
+  followed by two compares, and takes the low two bits alone.
+* The word classes read their own copy of the aligned word, because the CRC
+  trees load every bit of it. Both registers sit in separate blocks with
+  `(* keep *)`. With the attribute on the copy alone, `opt_merge` folded the
+  original into the copy (64 flip-flops fewer in the slip block and one
+  register with every load). In the netlist of 4117d74 the original drives
+  3 to 14 loads a bit and the copy 1 to 4.
+* The end-of-frame marker is compared a stage earlier, the header checks
+  form "above zero" as "not below and not equal", the slip range check is
+  plain logic instead of a carry chain, and the centre test at tap 0 is
+  registered while the eye ring stands still.
+* The scanner forms the restart of its comma count (line feed or first
+  word) a stage earlier, so the count mux after the adders has one input
+  fewer.
+
+The table gives the figures at 167 MHz before and after. The rows of
+7e7b36e and 4117d74 are `run.sh`. The row of 96ef184 and the endpoint
+column come from the same nextpnr command with `--write` and
+`--post-route` added (section 2), which gives the `run.sh` figures exactly
+on both other commits. The endpoint column counts endpoints above 5.25 ns
+in the report of `endpoints.py` for seeds 1 to 4.
+
+| Commit | Unit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Endpoints above 5.25 ns |
+|--------|------|--------|--------|--------|--------|-------------------------|
+| 7e7b36e | chunk_scanner | 203.13 | 213.31 | 206.14 | 226.50 | |
+| 4117d74 | chunk_scanner | 219.15 | 218.34 | 218.48 | 207.99 | |
+| 7e7b36e | link_rx | 182.08 | 174.98 | 176.27 | 177.62 | 11, 9, 13, 16 |
+| 96ef184 (decisions, frame compares only) | link_rx | 173.28 | 178.83 | 175.93 | 176.12 | |
+| 4117d74 | link_rx | 175.04 | 178.51 | 174.83 | 182.78 | 20, 10, 11, 3 |
+
+The stop path is gone from every report, but the out-of-context figures
+did not move. The worst path of each seed is now a different family, all
+within 0.2 ns of each other: the sequencer's `all_centred` (seed 1), the
+CRC compare into the registered decisions (seed 2), the eye ring signature
+(seed 3) and the header checks after the sequence subtraction (seed 4).
+Out of context the unit is placed in a compact block, so the fan-out that
+limited the full route never led here, and the gain of step 16 can only be
+judged in a full route.
+
+A further change registered `&(centred | at_centre)` for the centre moves,
+which took `all_centred` off seed 1, and gave 172.21, 170.10, 180.64 and
+173.70 MHz, with the worst paths moved to the eye update, the event queue
+enable and the header checks. It was not kept.
+
+On 4117d74 the unit benches (6) and the device smoke list (40 runs) passed,
+and the whole design synthesizes and packs for grade 7. In the synthesized
+design the word copy keeps its 64 flip-flops and the registered CRC error
+decision drives the 32 counter enables alone. The smoke list was also run
+on a scratch copy of the tree, not committed, in which csv_top places the
+receiver of 7e7b36e beside the new one on the same inputs and compares
+every output in every rx_clk cycle (the descriptor while it is valid). The
+40 runs showed no difference. The comparison was seen to fail on
+`smoke_basic` with the CRC error decision inverted. With `take_stop`
+dropped from the stop term of the registered decisions it stayed silent on
+`smoke_core_in_chunk`, `smoke_reset_core` and `smoke_reset_rx`. That is
+expected, because in that cycle the frame write flag is already clear, a
+stop never meets a header or trailer, and an idle word repeats R, so the
+comparison shows equal outputs and not equal internal state.
+
+The receiver grew to 4,254 COMB cells and 3,336 flip-flops, from 4,219 and
+3,239 (0.8% and 3.0%). `endpoints.py` stopped with an index error on a routed net whose
+bit lies beyond the width of its synthesized namesake. It now falls back to
+the cell name.
+
 ## 5. Open items
 
 The following remain open after these runs.
 
-* The lowest seed of link_rx meets 167 MHz by 0.3 ns. Step 14 passed seed
-  4 by 0.02 ns, so the margin moves by that much with small RTL changes.
+* The lowest seed of link_rx meets 167 MHz by 0.29 ns (174.83 MHz, commit
+  4117d74), as before step 16 (174.98 MHz). On every seed three to six path
+  families lie within 0.3 ns of the worst, and which one leads changes with
+  the seed.
+* Step 16 has not been through a full route. Whether it restores the
+  grade 7 rx_clk margin of the release design is not known.
 * The receiver grew from 3,628 to 4,219 COMB cells and from 2,818 to 3,239
   flip-flops, about 16% and 15%. It already exceeded the 2,500 LUTs of the
   requirements' estimate, and the growth is above the tenth allowed to an

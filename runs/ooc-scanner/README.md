@@ -251,8 +251,7 @@ in the report of `endpoints.py` for seeds 1 to 4.
 | 96ef184 (decisions, frame compares only) | link_rx | 173.28 | 178.83 | 175.93 | 176.12 | |
 | 4117d74 | link_rx | 175.04 | 178.51 | 174.83 | 182.78 | 20, 10, 11, 3 |
 
-The stop path is gone from every report, but the out-of-context figures
-did not move. The worst path of each seed is now a different family, all
+The out-of-context figures did not move. The worst path of each seed is now a different family, all
 within 0.2 ns of each other: the sequencer's `all_centred` (seed 1), the
 CRC compare into the registered decisions (seed 2), the eye ring signature
 (seed 3) and the header checks after the sequence subtraction (seed 4).
@@ -265,8 +264,9 @@ which took `all_centred` off seed 1, and gave 172.21, 170.10, 180.64 and
 173.70 MHz, with the worst paths moved to the eye update, the event queue
 enable and the header checks. It was not kept.
 
-On 4117d74 the unit benches (6) and the device smoke list (40 runs) passed,
-and the whole design synthesizes and packs for grade 7. In the synthesized
+On 4117d74 (tested before a one-word comment change) the unit benches (6)
+and the device smoke list (40 runs) passed, and the whole design
+synthesizes and packs for grade 7. Grade 8 synthesis was not run. In the synthesized
 design the word copy keeps its 64 flip-flops and the registered CRC error
 decision drives the 32 counter enables alone. The smoke list was also run
 on a scratch copy of the tree, not committed, in which csv_top places the
@@ -281,9 +281,9 @@ stop never meets a header or trailer, and an idle word repeats R, so the
 comparison shows equal outputs and not equal internal state.
 
 The receiver grew to 4,254 COMB cells and 3,336 flip-flops, from 4,219 and
-3,239 (0.8% and 3.0%). `endpoints.py` stopped with an index error on a routed net whose
-bit lies beyond the width of its synthesized namesake. It now falls back to
-the cell name.
+3,239 (0.8% and 3.0%). `endpoints.py` stopped with an index error on a
+routed net whose bit lies beyond the width of its synthesized namesake. It
+now falls back to the cell name.
 
 ## 5. Open items
 

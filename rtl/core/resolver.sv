@@ -11,7 +11,8 @@ module resolver
   input  logic           rst_n,             // core reset (logic that a core reset clears)
   input  logic           por_n,             // power-up only, for state kept through a core reset
   input  logic           count_rst_n,       // power-up or ctrl reset, for the counters
-  input  logic           stop_request,      // core stop: hold kept state before the core reset
+  input  logic           stop_request,      // core stop: drain the descriptor path, then hold
+  output logic           stopped,           // drained, kept state held until the core reset
 
   // descriptors from rx
   input  logic           desc_valid,
@@ -68,6 +69,9 @@ module resolver
   localparam int ORDER_DEPTH   = 1 << ORDER_LOG2;
   localparam int LIST_LOG2     = 7;
   localparam int LIST_DEPTH    = 1 << LIST_LOG2;
+  localparam int ABORT_LOG2    = 7;
+  localparam int ABORT_DEPTH   = 1 << ABORT_LOG2;
+  localparam int ABORT_RESERVE = 64;             // entries kept free for the drain before a core reset
   localparam int STOP_TIMEOUT  = CORE_MHZ;       // 1 us
   localparam int DRAIN_QUIET   = 8;
   localparam int HOLD_CYCLES   = 64;
@@ -102,17 +106,29 @@ module resolver
     WALK_DONE
   } walk_state_t;
 
-  // Order queue entry, the fields of order_t that carry information
+  // Order queue entry, the fields of order_t that carry information. A
+  // FILE_LOST entry has no sequence number, so it carries its reason there.
   typedef struct packed {
     logic [1:0]  kind;
     logic [1:0]  lane;
     logic [1:0]  slot;
     logic        first;
     logic        last;
-    logic [3:0]  reason;
     logic [15:0] seq;
     logic [15:0] file;
   } order_entry_t;
+
+  typedef struct packed {
+    logic [3:0]  reason;
+    logic [15:0] seq;
+    logic [15:0] file;
+  } abort_entry_t;
+
+  typedef enum logic [1:0] {
+    FETCH_IDLE,
+    FETCH_LOW,
+    FETCH_HIGH
+  } fetch_state_t;
 
   typedef struct packed {
     logic [15:0] file;
@@ -120,8 +136,9 @@ module resolver
   } list_entry_t;
 
   // ---------------------------------------------------------------- run control
-  // Kept registers are written only while running and not stopping, so the
-  // asynchronous core reset never meets one of them in the middle of a write.
+  // Kept registers are written only while running, and during a core stop
+  // only until the drain has finished and stopped is raised. The core reset
+  // follows stopped, so it never meets a kept register in the middle of a write.
   logic running;
 
   // por_n is high whenever rst_n is released, so this loads 1 exactly as a
@@ -139,7 +156,9 @@ module resolver
     if (!por_n) stop_held <= 1'b0;
     else        stop_held <= stop_request;
 
-  wire kept_write = running && !stop_held;
+  wire kept_write  = running && !stop_held;
+  wire draining    = running && stop_held && !stopped;
+  wire state_write = kept_write || draining;
 
   // ---------------------------------------------------------------- state declarations
   rx_state_t          rx_state;
@@ -174,6 +193,15 @@ module resolver
   logic               order_room;
   wire                order_pop  = order_valid && order_ready;
 
+  logic               abort_push;
+  abort_entry_t       abort_new;
+  logic               abort_room;
+  logic               abort_reserve;
+  logic               abort_second;
+  logic               abort_writing;
+  logic [ABORT_LOG2:0] abort_write;
+  logic [ABORT_LOG2:0] abort_read;
+
   logic [LIST_LOG2:0] list_head;
   logic [LIST_LOG2:0] list_tail;
   logic [LIST_LOG2:0] slot_files [SLOTS];
@@ -186,7 +214,7 @@ module resolver
   logic       d_take;
   logic       process_enable;
 
-  assign process_enable = kept_write && !walk_active &&
+  assign process_enable = state_write && (draining || !walk_active) && !abort_second &&
                           (rx_state == RX_RUN || rx_state == RX_STOP || rx_state == RX_DRAIN);
 
   assign desc_pop = process_enable && desc_valid && (!d_valid || d_take);
@@ -216,6 +244,7 @@ module resolver
   logic           lose_open;
   logic           commit_take;
   logic           abort_take;
+  abort_reason_t  desc_reason;
 
   assign h         = d.header;
   assign is_start  = d_valid && d.kind == DESC_START;
@@ -249,11 +278,17 @@ module resolver
     else                   end_offset = '0;
   end
 
+  // While draining for a core reset, a committed chunk is aborted instead,
+  // because the reset discards its window. So is the chunk that the stop
+  // cut, which the receiver reports as an rx reset.
   assign cmd_free    = ~|(cmd_valid & ~cmd_ready);
-  assign lose_open   = is_commit && h.first && file_open;
-  assign commit_take = process_enable && is_commit && !lose_open && cmd_free && order_room &&
-                       (!h.first || list_room);
-  assign abort_take  = process_enable && is_abort && order_room;
+  assign lose_open   = is_commit && h.first && file_open && !draining;
+  assign commit_take = process_enable && !draining && is_commit && !lose_open && cmd_free &&
+                       order_room && (!h.first || list_room);
+  assign abort_take  = process_enable && (is_abort || (draining && is_commit)) &&
+                       (draining ? abort_reserve : abort_room);
+  assign desc_reason = abort_reason_t'((is_commit || (d.reason == AB_RX_RESET && rx_cause == AB_CORE))
+                                       ? AB_CORE : d.reason);
   assign d_take      = commit_take || abort_take || (process_enable && (is_start || is_mark));
 
   always_ff @(posedge clk or negedge rst_n)
@@ -421,7 +456,7 @@ module resolver
       started_seq   <= '0;
       started_file  <= '0;
       started_slot  <= '0;
-    end else if (kept_write) begin
+    end else if (state_write) begin
       if (process_enable && is_start) begin
         started_valid <= 1'b1;
         started_seq   <= h.seq;
@@ -442,7 +477,6 @@ module resolver
   // A removal takes effect a cycle after its pop, because order_ready comes
   // from the packer late in the cycle. Slot use then clears a cycle later,
   // which only keeps a slot busy for one more cycle.
-  list_entry_t list_memory [LIST_DEPTH];
   wire         list_insert = commit_take && h.first;
   logic        list_remove;
   logic [1:0]  remove_slot;
@@ -456,12 +490,6 @@ module resolver
                                    (order_data.kind == ORD_CHUNK && order_data.last));
       remove_slot <= order_data.slot;
     end
-
-  always_ff @(posedge clk)
-    if (list_insert) list_memory[list_tail[LIST_LOG2-1:0]] <= {h.file, h.slot};
-
-  always_ff @(posedge clk)
-    walk_entry <= list_memory[walk_pointer[LIST_LOG2-1:0]];
 
   always_ff @(posedge clk or negedge por_n)
     if (!por_n) begin
@@ -504,8 +532,8 @@ module resolver
     end
 
   // ---------------------------------------------------------------- rx reset sequence
-  assign rx_abort_push = rx_state == RX_ABORT && kept_write && !walk_active &&
-                         started_valid && order_room;
+  assign rx_abort_push = rx_state == RX_ABORT && started_valid && !abort_second &&
+                         (draining ? abort_reserve : kept_write && !walk_active && abort_room);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -519,11 +547,11 @@ module resolver
     end else begin
       case (rx_state)
         RX_RUN:
-          if (kept_write && (link_lost || rx_reset_command || rx_pending)) begin
+          if (draining || (kept_write && (link_lost || rx_reset_command || rx_pending))) begin
             rx_state        <= RX_STOP;
             rx_timer        <= '0;
-            rx_cause        <= abort_reason_t'(link_lost ? AB_LINK : rx_reset_command ? AB_RX_RESET
-                                                                                  : rx_pending_cause);
+            rx_cause        <= abort_reason_t'(draining ? AB_CORE : link_lost ? AB_LINK :
+                                               rx_reset_command ? AB_RX_RESET : rx_pending_cause);
             rx_stop_request <= 1'b1;
             rx_pending      <= 1'b0;
           end
@@ -546,7 +574,7 @@ module resolver
             rx_stop_request <= 1'b0;
           end
         RX_ABORT:
-          if (kept_write && !walk_active && (!started_valid || order_room)) begin
+          if (kept_write && !walk_active && (!started_valid || rx_abort_push)) begin
             rx_state <= RX_HOLD;
             rx_timer <= '0;
           end
@@ -595,20 +623,13 @@ module resolver
       order_push       = 1'b1;
       order_new.kind   = 2'(ORD_FILE_LOST);
       order_new.slot   = walk_entry.slot;
-      order_new.reason = 4'(AB_CORE);
+      order_new.seq    = 16'(AB_CORE);
       order_new.file   = walk_entry.file;
-    end else if (rx_abort_push) begin
-      order_push       = 1'b1;
-      order_new.kind   = 2'(ORD_ABORT);
-      order_new.slot   = started_slot;
-      order_new.reason = 4'(rx_cause);
-      order_new.seq    = started_seq;
-      order_new.file   = started_file;
     end else if (process_enable && lose_open && order_room) begin
       order_push       = 1'b1;
       order_new.kind   = 2'(ORD_FILE_LOST);
       order_new.slot   = open_slot;
-      order_new.reason = 4'(AB_NEW_FILE);
+      order_new.seq    = 16'(AB_NEW_FILE);
       order_new.file   = open_file;
     end else if (commit_take) begin
       order_push       = 1'b1;
@@ -617,13 +638,6 @@ module resolver
       order_new.slot   = h.slot;
       order_new.first  = h.first;
       order_new.last   = h.last;
-      order_new.seq    = h.seq;
-      order_new.file   = h.file;
-    end else if (abort_take) begin
-      order_push       = 1'b1;
-      order_new.kind   = 2'(ORD_ABORT);
-      order_new.slot   = h.slot;
-      order_new.reason = 4'(d.reason);
       order_new.seq    = h.seq;
       order_new.file   = h.file;
     end
@@ -650,38 +664,190 @@ module resolver
   always_ff @(posedge clk)
     if (order_pending) order_memory[order_write[ORDER_LOG2-1:0]] <= order_staged;
 
-  // The head entry is read out of the queue into a register ahead of its
-  // pop, so the packer sees a flop and not the LUT RAM read of the queue.
   logic order_stored;
-  logic order_load;
-  logic order_out_valid;
 
   assign order_stored = (order_write != order_read);
-  assign order_load   = order_stored && (!order_out_valid || order_pop);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       order_write <= '0;
-      order_read  <= '0;
       order_room  <= 1'b0;
       list_room   <= 1'b0;
     end else begin
       if (order_pending) order_write <= order_write + 1'b1;
-      if (order_load)    order_read  <= order_read + 1'b1;
       order_room <= (order_write - order_read) <= (ORDER_LOG2+1)'(ORDER_DEPTH - 4);
       list_room  <= (list_tail - list_head) <= (LIST_LOG2+1)'(LIST_DEPTH - 2);
     end
+
+  // ---------------------------------------------------------------- kept list memory
+  // One block RAM holds the files in flight (words 0 to 127) and the abort
+  // list (words 512 to 767, two a entry). Both survive a core reset. Every
+  // write is registered first, and an abort entry takes two cycles, during
+  // which no descriptor is taken.
+  logic [17:0]    kept_memory [1024];
+  logic           memory_write;
+  logic [9:0]     memory_address;
+  logic [17:0]    memory_data;
+  logic [17:0]    abort_high;
+  logic [9:0]     read_address;
+  logic [17:0]    kept_read;
+  logic           stage_second;
+
+  fetch_state_t        fetch_state;
+  logic [ABORT_LOG2:0] abort_fetch;
+  logic                abort_head_valid;
+  abort_entry_t        abort_head;
+  logic                abort_start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      memory_write   <= 1'b0;
+      memory_address <= '0;
+      memory_data    <= '0;
+      abort_high     <= '0;
+      abort_second   <= 1'b0;
+      stage_second   <= 1'b0;
+    end else begin
+      memory_write <= list_insert || abort_push || abort_second;
+      abort_second <= abort_push;
+      stage_second <= abort_second;
+      if (abort_second) begin
+        memory_address <= {memory_address[9:1], 1'b1};
+        memory_data    <= abort_high;
+      end else if (abort_push) begin
+        memory_address <= {2'b10, abort_write[ABORT_LOG2-1:0], 1'b0};
+        memory_data    <= {abort_new.reason[1:0], abort_new.seq};
+        abort_high     <= {abort_new.reason[3:2], abort_new.file};
+      end else begin
+        memory_address <= {3'b000, list_tail[LIST_LOG2-1:0]};
+        memory_data    <= {h.file, h.slot};
+      end
+    end
+
+  assign abort_writing = abort_second || stage_second;
+
+  always_ff @(posedge clk)
+    if (memory_write) kept_memory[memory_address] <= memory_data;
+
+  assign read_address = walk_active ? {3'b000, walk_pointer[LIST_LOG2-1:0]}
+                                    : {2'b10, abort_fetch[ABORT_LOG2-1:0], fetch_state == FETCH_LOW};
+
+  always_ff @(posedge clk)
+    kept_read <= kept_memory[read_address];
+
+  assign walk_entry = list_entry_t'(kept_read);
+
+  // ---------------------------------------------------------------- abort list
+  // ABORT records may stand anywhere between records, so they bypass the
+  // order queue. Their list is kept through a core reset. An entry leaves it
+  // only when the packer pops it, and the fetch restarts from there after
+  // the reset.
+  always_comb
+    if (rx_abort_push) abort_new = {4'(rx_cause), started_seq, started_file};
+    else               abort_new = {4'(desc_reason), h.seq, h.file};
+
+  assign abort_push  = abort_take || rx_abort_push;
+  assign abort_start = running && !walk_active && !abort_head_valid && !abort_writing &&
+                       fetch_state == FETCH_IDLE && abort_fetch != abort_write;
+
+  logic head_abort;
+  logic abort_load;
+  logic order_load;
+  logic order_out_valid;
+  logic lost_first;
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n) begin
+      abort_write   <= '0;
+      abort_read    <= '0;
+      abort_room    <= 1'b0;
+      abort_reserve <= 1'b0;
+    end else begin
+      if (abort_push)               abort_write <= abort_write + 1'b1;
+      if (order_pop && head_abort)  abort_read  <= abort_read + 1'b1;
+      abort_room    <= (abort_write - abort_read) <= (ABORT_LOG2+1)'(ABORT_DEPTH - ABORT_RESERVE - 2);
+      abort_reserve <= (abort_write - abort_read) <= (ABORT_LOG2+1)'(ABORT_DEPTH - 2);
+    end
+
+  always_ff @(posedge clk or negedge por_n)
+    if (!por_n)        abort_fetch <= '0;
+    else if (!running) abort_fetch <= abort_read;
+    else if (fetch_state == FETCH_HIGH) abort_fetch <= abort_fetch + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      fetch_state      <= FETCH_IDLE;
+      abort_head_valid <= 1'b0;
+      abort_head       <= '0;
+    end else begin
+      case (fetch_state)
+        FETCH_IDLE: if (abort_start) fetch_state <= FETCH_LOW;
+        FETCH_LOW: begin
+          fetch_state       <= FETCH_HIGH;
+          abort_head.reason[1:0] <= kept_read[17:16];
+          abort_head.seq    <= kept_read[15:0];
+        end
+        default: begin
+          fetch_state       <= FETCH_IDLE;
+          abort_head.reason[3:2] <= kept_read[17:16];
+          abort_head.file   <= kept_read[15:0];
+          abort_head_valid  <= 1'b1;
+        end
+      endcase
+      if (abort_load) abort_head_valid <= 1'b0;
+    end
+
+  // ---------------------------------------------------------------- release order
+  // The head entry is read into a register ahead of its pop, so the packer
+  // sees a flop and not the LUT RAM read of the queue. An ABORT goes first
+  // whenever one is waiting, except after a core reset, where the files in
+  // flight are reported lost before any ABORT.
+  wire head_free  = !order_out_valid || order_pop;
+  wire take_abort = abort_head_valid && !lost_first;
+
+  assign abort_load = head_free && take_abort;
+  assign order_load = head_free && !take_abort && order_stored;
+
+  logic [3:0]   head_reason;
+  order_entry_t order_next;
+
+  assign order_next = order_memory[order_read[ORDER_LOG2-1:0]];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) order_read <= '0;
+    else if (order_load) order_read <= order_read + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       order_out_valid <= 1'b0;
       order_head      <= '0;
+      head_reason     <= '0;
+      head_abort      <= 1'b0;
+    end else if (abort_load) begin
+      order_out_valid <= 1'b1;
+      order_head      <= '0;
+      order_head.kind <= 2'(ORD_ABORT);
+      order_head.seq  <= abort_head.seq;
+      order_head.file <= abort_head.file;
+      head_reason     <= abort_head.reason;
+      head_abort      <= 1'b1;
     end else if (order_load) begin
       order_out_valid <= 1'b1;
-      order_head      <= order_memory[order_read[ORDER_LOG2-1:0]];
+      order_head      <= order_next;
+      head_reason     <= (order_next.kind == 2'(ORD_FILE_LOST)) ? order_next.seq[3:0] : 4'd0;
+      head_abort      <= 1'b0;
     end else if (order_pop) begin
       order_out_valid <= 1'b0;
     end
+
+  // The walk's FILE_LOST entries are the first in the queue after a reset,
+  // so the hold ends once the head is anything else.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) lost_first <= 1'b1;
+    else if (walk_state == WALK_DONE && !order_pending &&
+             (order_out_valid ? !(order_head.kind == 2'(ORD_FILE_LOST) && head_reason == 4'(AB_CORE))
+                              : !order_stored))
+      lost_first <= 1'b0;
 
   assign order_valid = order_out_valid;
 
@@ -692,10 +858,16 @@ module resolver
     order_data.slot   = order_head.slot;
     order_data.first  = order_head.first;
     order_data.last   = order_head.last;
-    order_data.reason = {4'b0, order_head.reason};
+    order_data.reason = {4'b0, head_reason};
     order_data.seq    = order_head.seq;
     order_data.file   = order_head.file;
   end
+
+  // ---------------------------------------------------------------- drain done
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) stopped <= 1'b0;
+    else        stopped <= running && stop_held && (rx_state == RX_ABORT || rx_state == RX_HOLD) &&
+                           !started_valid && !abort_push && !abort_writing;
 
   // ---------------------------------------------------------------- counters
   // Increments are registered first and counted a cycle later, so the
@@ -713,7 +885,7 @@ module resolver
       count_length <= '0;
     end else begin
       count_commit <= commit_take;
-      count_abort  <= order_push && order_new.kind == 2'(ORD_ABORT);
+      count_abort  <= abort_push;
       count_loss   <= link_lost;
       count_length <= h.length_m1;
     end

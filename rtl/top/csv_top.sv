@@ -357,10 +357,15 @@ module csv_top
   logic [127:0]     tx_data;
   logic [11:0]      tx_space;
   logic             tx_fifo_empty;
+  logic             resolver_stopped, packer_stopped;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) core_ready_core <= 1'b0;
     else             core_ready_core <= 1'b1;
+
+  // The core reset waits for both: the resolver drains the descriptor path
+  // into its kept abort list while the packer finishes its records.
+  assign core_stopped = resolver_stopped && packer_stopped;
 
   resolver #(
     .CORE_MHZ           (CORE_75MHZ ? 75 : 90)
@@ -370,6 +375,7 @@ module csv_top
     .por_n              (core_por_n),
     .count_rst_n        (core_ctrl_core_n),
     .stop_request       (core_stop_request),
+    .stopped            (resolver_stopped),
     .desc_valid         (!desc_empty_core),
     .desc               (desc_core),
     .desc_pop           (desc_pop_core),
@@ -443,7 +449,7 @@ module csv_top
     .queue_pop          (queue_pop),
     .slot_info          (slot_info),
     .stop_request       (core_stop_request),
-    .stopped            (core_stopped),
+    .stopped            (packer_stopped),
     .tx_write           (tx_write),
     .tx_data            (tx_data),
     .tx_two             (tx_two),

@@ -289,6 +289,7 @@ module link_tx
   logic [63:0] middle_word;
   kind_t       middle_kind;
   logic        middle_spoiled;
+  logic        word_payload;
   logic [31:0] low_term;
   logic [31:0] high_term;
 
@@ -301,6 +302,7 @@ module link_tx
       high_term      <= '0;
       crc            <= '1;
       word           <= '0;
+      word_payload   <= 1'b0;
     end else begin
       middle_word    <= stage_word;
       middle_kind    <= stage_kind;
@@ -313,13 +315,16 @@ module link_tx
 
       if (middle_kind == KIND_TRAILER) word <= {middle_spoiled ? crc : ~crc, MARK_EOF, 24'h0};
       else                             word <= middle_word;
+      word_payload <= middle_kind == KIND_PAYLOAD;
     end
 
   // ---------------------------------------------------------------- counters
   // The counters live through a tx reset, which can clear their count
   // enables in the middle of a cycle. Each enable is therefore registered
   // alone first, so a reset can cost one count at most and never leaves a
-  // counter with a mix of old and new bits.
+  // counter with a mix of old and new bits. A word is counted as it leaves
+  // the output register for the pad register, which the tx reset does not
+  // clear, so words still in the framer at a reset are not counted.
   logic resend_event;
   logic read_event;
 
@@ -331,7 +336,7 @@ module link_tx
       words_sent   <= '0;
     end else begin
       resend_event <= rewind_request && resend_pending;
-      read_event   <= fifo_read;
+      read_event   <= word_payload;
       resends      <= resends + 32'(resend_event);
       words_sent   <= words_sent + 32'(read_event);
     end

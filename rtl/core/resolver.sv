@@ -681,8 +681,8 @@ module resolver
 
   // ---------------------------------------------------------------- kept list memory
   // One block RAM holds the files in flight (words 0 to 127) and the abort
-  // list (words 512 to 767, two a entry). Both survive a core reset. Every
-  // write is registered first, and an abort entry takes two cycles, during
+  // list (words 512 to 767, two words an entry). Both survive a core reset.
+  // Every write is registered first. An abort entry takes two cycles, during
   // which no descriptor is taken.
   logic [17:0]    kept_memory [1024];
   logic           memory_write;
@@ -783,15 +783,15 @@ module resolver
       case (fetch_state)
         FETCH_IDLE: if (abort_start) fetch_state <= FETCH_LOW;
         FETCH_LOW: begin
-          fetch_state       <= FETCH_HIGH;
+          fetch_state            <= FETCH_HIGH;
           abort_head.reason[1:0] <= kept_read[17:16];
-          abort_head.seq    <= kept_read[15:0];
+          abort_head.seq         <= kept_read[15:0];
         end
         default: begin
-          fetch_state       <= FETCH_IDLE;
+          fetch_state            <= FETCH_IDLE;
           abort_head.reason[3:2] <= kept_read[17:16];
-          abort_head.file   <= kept_read[15:0];
-          abort_head_valid  <= 1'b1;
+          abort_head.file        <= kept_read[15:0];
+          abort_head_valid       <= 1'b1;
         end
       endcase
       if (abort_load) abort_head_valid <= 1'b0;

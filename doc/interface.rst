@@ -507,10 +507,34 @@ column of any type is one word holding its reason code in bits 7:0.
 last chunk, ``CHUNK_DONE`` is followed by ``FILE_END``, which counts the rows
 written for the file, the dropped header row excluded. ``FILE_LOST`` follows
 the last whole row of a file that will not complete, and the rows of that
-file written before it stand. A file lost to a core reset is reported with
-reason ``CORE`` once the reset ends, for every file whose ``FILE_END`` had not
-been written. Chunk sequence numbers in ``CHUNK_DONE`` and ``ABORT`` are the
-inbound ones.
+file written before it stand. Chunk sequence numbers in ``CHUNK_DONE`` and
+``ABORT`` are the inbound ones.
+
+6.4 Records after a core reset
+------------------------------
+
+A core reset keeps E and every whole record already in the transmit FIFO,
+and discards every chunk and open row in the core. After the reset, and
+before any record of a chunk accepted after it, the return stream carries
+the records below in this order:
+
+#. ``FILE_LOST`` with reason ``CORE`` for every file whose first chunk had
+   been committed (it was below E) and whose ``FILE_END`` had not been
+   written, oldest file first.
+#. Every ``ABORT`` that was due and not yet written when the reset was
+   commanded, in the order in which the device took the chunks' events.
+   These are one ``ABORT`` with reason ``CORE`` for every chunk at or above
+   E that the receiver had accepted, whether complete or cut by the stop,
+   and the ``ABORT`` with its own reason for every chunk refused or aborted
+   before the stop.
+
+A chunk below E gets no ``ABORT`` from the reset, because its file's
+``FILE_LOST`` covers it. Every chunk at or above E that was sent before the
+reset therefore ends with exactly one ``ABORT``, or with none if the
+receiver never saw its first header. The bridge restarts each lost file
+from its first chunk and resends every other chunk from E, as section 4.2
+states. The record counts in the counters include the records of this
+section, each counted once.
 
 7. Registers
 ============
@@ -617,7 +641,10 @@ answered can keep or drop that write, and a read-back shows which.
    ====  ==================  ============================================
 
 Counters are 32 bits and wrap. A snapshot command copies every counter at
-once, and reads return the snapshot.
+once, and reads return the snapshot. The abort count (0x0011) grows when an
+``ABORT`` becomes due, which can be before its record is written. The
+words-sent count (0x0019) includes resent words and the words of a frame
+that a tx reset cut.
 
 .. table:: Counters
 
@@ -625,7 +652,7 @@ once, and reads return the snapshot.
    Address  Counter
    =======  =====================================
    0x0010   chunks committed
-   0x0011   chunks discarded or aborted
+   0x0011   chunks discarded or aborted (``ABORT`` records due)
    0x0012   rows written
    0x0013   files ended
    0x0014   files lost
@@ -633,7 +660,7 @@ once, and reads return the snapshot.
    0x0016   link losses
    0x0017   return-stream resends
    0x0018   input bytes committed
-   0x0019   return-stream words sent
+   0x0019   return-stream payload words put on the pads
    0x001A   null fields written
    =======  =====================================
 

@@ -173,10 +173,51 @@ of old and new bits.
 
 For a commanded core reset, crg raises ``core_stop_request``. The packer
 finishes the record it is writing to the transmit FIFO or drops the
-uncommitted part, stops, and the resolver holds its kept state. When both
-have stopped, ``core_stopped`` rises and crg asserts the core reset. The stop
-waits at most 1024 core cycles. ``core_stop_request`` falls as the reset is
-asserted.
+uncommitted part, and stops. The resolver drains the descriptor path, as
+described below, and then holds its kept state. When both have stopped,
+``core_stopped`` rises and crg asserts the core reset. The stop waits at
+most 1024 core cycles. ``core_stop_request`` falls as the reset is asserted.
+
+The resolver drains by running the rx reset sequence below up to step 3
+with the cause ``CORE``, or by finishing the sequence already in progress.
+No window is granted and no chunk is dispatched during the drain, and every
+descriptor is taken as the table shows.
+
+.. table:: Descriptors taken during the core stop
+
+   ===============  ==============================================================
+   Descriptor       Result
+   ===============  ==============================================================
+   ``DESC_START``   the chunk is recorded as started, as in normal operation
+   ``DESC_COMMIT``  ``ABORT`` with ``CORE``, E unchanged, no lane command
+   ``DESC_ABORT``   ``ABORT`` with the receiver's reason, ``CORE`` in place of
+                    ``RX_RESET`` when the drain was started by the core stop
+   ``DESC_MARK``    the slot mask is updated, nothing is written
+   ===============  ==============================================================
+
+A chunk still recorded as started when the FIFO is empty, which happens
+only when the receive clock is missing, gets ``ABORT`` with the cause of the
+sequence. Every ``ABORT`` is entered in the abort list (section 7.4), which
+is kept through the core reset, and counted as it is entered. The resolver
+raises its stopped flag when the list entries are written and the receiver
+is in reset. The drain takes at most about 210 core cycles at 90 MHz: 90
+for the receiver stop time-out of 1 us, two for each of at most 48
+descriptors (32 in the crossing and 16 in the receiver's own queue) and the
+settling of the crossing.
+
+Chunks that the resolver committed before the stop are below E, so they
+cannot be sent again alone. A core reset reports them through the
+``FILE_LOST`` of their file and writes no ``ABORT`` for them. An ``ABORT``
+record that the packer had already taken from the resolver is sent only if
+it fits the transmit FIFO during the stop.
+
+A PLL B unlock gives no warning, so no stop can precede it, and core_clk
+itself may run irregularly while the PLL relocks. Registers that keep
+state through the core reset (E, the transmit FIFO pointers and R, the files
+in flight and the abort list) can therefore be corrupted in the middle of a
+write, and ``core_por_n`` clears them instead. Keeping them would need a
+second clock for that state and a proof of every crossing to it, which is
+far beyond a fix of a few LUTs.
 
 For an rx reset, the resolver runs the sequence below. It is the same for a
 command, a link loss, a framing loss and a core reset, except that a lost
@@ -578,9 +619,9 @@ recorded as byte 0 of the next chunk.
 
 A first chunk while a file is open writes ``ORD_FILE_LOST`` with
 ``NEW_FILE`` for the open file before its own ``ORD_CHUNK``. Every
-``DESC_ABORT`` gives ``ORD_ABORT``. Commands go to the lane of the chunk's
-window in sequence order. A lane takes a command while it has fewer than
-two.
+``DESC_ABORT`` gives an entry in the abort list (section 7.4). Commands go to
+the lane of the chunk's window in sequence order. A lane takes a command
+while it has fewer than two.
 
 7.3 Files in flight
 -------------------
@@ -590,6 +631,25 @@ a file enters it when its first chunk is dispatched and leaves it when the
 packer writes its ``FILE_END`` or ``FILE_LOST``. After a core reset the
 packer writes ``FILE_LOST`` with reason ``CORE`` for every file in the list,
 oldest first, before any other record.
+
+7.4 Abort list
+--------------
+
+An ``ABORT`` record may stand between any two records, so aborts do not
+pass through the order queue. Each one is entered in the abort list, with
+its reason, sequence and file, and the packer takes the oldest entry ahead
+of the next order queue entry whenever one waits. After a core reset the
+list is held until the walk's ``FILE_LOST`` entries have left the queue, so
+the host sees every ``FILE_LOST`` of the reset before its ``ABORT`` records.
+
+The list holds 128 entries in words 512 to 767 of the block RAM that holds
+the files in flight in words 0 to 127. An entry is two words, written in
+two cycles, during which no descriptor is taken. Its write and read
+pointers are cleared only by ``core_por_n``. An entry leaves the list when
+the packer pops it, and the read after a core reset starts again from the
+oldest entry not popped. Outside a core stop a ``DESC_ABORT`` is taken only
+while the list holds at most 62 entries, so 64 stay free for the drain,
+more than the 48 descriptors that the receiver and the crossing can hold.
 
 8. Parse lanes
 ==============
@@ -851,14 +911,17 @@ again for the same R.
 -------------
 
 The transmitter counts resends (rewinds caused by a resend toggle) and
-words sent (payload words taken from the FIFO, resent words included).
-Both are cleared only by power-up and a ctrl reset, through
-``tx_count_rst_n``, and keep counting through a tx reset. Because a tx reset
-can clear a count enable in the middle of a cycle, each enable is first
-registered alone, so a reset costs at most one count and never leaves a
-counter with a mix of old and new bits. Up to three words taken from the
-FIFO just before a tx reset are counted although they never reach the
-bridge.
+words sent (payload words handed from the output register to the pad
+register, resent words included). Both are cleared only by power-up and a
+ctrl reset, through ``tx_count_rst_n``, and keep counting through a tx
+reset. Because a tx reset can clear a count enable in the middle of a
+cycle, each enable is first registered alone, so a reset costs at most one
+count and never leaves a counter with a mix of old and new bits. The pad
+register has no reset, so a counted word always reaches the pads. The
+words between the FIFO and the output register when a tx reset lands are
+lost without a count and sent again from R. The words of a frame that the
+reset cuts are counted, because they were sent, although the bridge drops
+that frame.
 
 11. Control
 ===========

@@ -698,6 +698,8 @@ module resolver
   logic                abort_head_valid;
   abort_entry_t        abort_head;
   logic                abort_start;
+  logic                fetch_stall;
+  logic [17:0]         fetch_low;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -729,11 +731,13 @@ module resolver
   always_ff @(posedge clk)
     if (memory_write) kept_memory[memory_address] <= memory_data;
 
+  // A fetched entry waits in the read register, which is not enabled, while
+  // the head it goes to is still full.
   assign read_address = walk_active ? {3'b000, walk_pointer[LIST_LOG2-1:0]}
                                     : {2'b10, abort_fetch[ABORT_LOG2-1:0], fetch_state == FETCH_LOW};
 
   always_ff @(posedge clk)
-    kept_read <= kept_memory[read_address];
+    if (!fetch_stall) kept_read <= kept_memory[read_address];
 
   assign walk_entry = list_entry_t'(kept_read);
 
@@ -741,14 +745,16 @@ module resolver
   // ABORT records may stand anywhere between records, so they bypass the
   // order queue. Their list is kept through a core reset. An entry leaves it
   // only when the packer pops it, and the fetch restarts from there after
-  // the reset.
+  // the reset. An entry counts as written once its first word is, because
+  // the fetch reads its second word a cycle later than the first.
   always_comb
     if (rx_abort_push) abort_new = {4'(rx_cause), started_seq, started_file};
     else               abort_new = {4'(desc_reason), h.seq, h.file};
 
   assign abort_push  = abort_take || rx_abort_push;
-  assign abort_start = running && !walk_active && !abort_head_valid && !abort_writing &&
-                       fetch_state == FETCH_IDLE && abort_fetch != abort_write;
+  assign fetch_stall = !walk_active && fetch_state == FETCH_HIGH && abort_head_valid;
+  assign abort_start = running && !walk_active && abort_fetch != abort_write &&
+                       (fetch_state == FETCH_IDLE || (fetch_state == FETCH_HIGH && !abort_head_valid));
 
   logic head_abort;
   logic abort_load;
@@ -763,7 +769,7 @@ module resolver
       abort_room    <= 1'b0;
       abort_reserve <= 1'b0;
     end else begin
-      if (abort_push)               abort_write <= abort_write + 1'b1;
+      if (abort_second)             abort_write <= abort_write + 1'b1;
       if (order_pop && head_abort)  abort_read  <= abort_read + 1'b1;
       abort_room    <= (abort_write - abort_read) <= (ABORT_LOG2+1)'(ABORT_DEPTH - ABORT_RESERVE - 2);
       abort_reserve <= (abort_write - abort_read) <= (ABORT_LOG2+1)'(ABORT_DEPTH - 2);
@@ -772,27 +778,28 @@ module resolver
   always_ff @(posedge clk or negedge por_n)
     if (!por_n)        abort_fetch <= '0;
     else if (!running) abort_fetch <= abort_read;
-    else if (fetch_state == FETCH_HIGH) abort_fetch <= abort_fetch + 1'b1;
+    else if (fetch_state == FETCH_LOW) abort_fetch <= abort_fetch + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fetch_state      <= FETCH_IDLE;
+      fetch_low        <= '0;
       abort_head_valid <= 1'b0;
       abort_head       <= '0;
     end else begin
       case (fetch_state)
-        FETCH_IDLE: if (abort_start) fetch_state <= FETCH_LOW;
+        FETCH_IDLE:
+          if (abort_start) fetch_state <= FETCH_LOW;
         FETCH_LOW: begin
-          fetch_state            <= FETCH_HIGH;
-          abort_head.reason[1:0] <= kept_read[17:16];
-          abort_head.seq         <= kept_read[15:0];
+          fetch_state <= FETCH_HIGH;
+          fetch_low   <= kept_read;
         end
-        default: begin
-          fetch_state            <= FETCH_IDLE;
-          abort_head.reason[3:2] <= kept_read[17:16];
-          abort_head.file        <= kept_read[15:0];
-          abort_head_valid       <= 1'b1;
-        end
+        default:
+          if (!abort_head_valid) begin
+            fetch_state      <= abort_start ? FETCH_LOW : FETCH_IDLE;
+            abort_head       <= {kept_read[17:16], fetch_low[17:16], fetch_low[15:0], kept_read[15:0]};
+            abort_head_valid <= 1'b1;
+          end
       endcase
       if (abort_load) abort_head_valid <= 1'b0;
     end

@@ -263,7 +263,10 @@ thresholds are counted in core cycles.
    ====================  ===============  ===============  ================================
 
 ``link_lost`` pulses only after a toggle has been seen since the last loss,
-so a link that never came up reports no loss. ``rx_clock_present`` falls in
+so a link that never came up reports no loss. A loss during a core stop
+starts no sequence of its own. The drain goes on, without a receive clock
+its receiver stop times out, and the receiver trains again once the clock
+has been present for 10 us after the core reset. ``rx_clock_present`` falls in
 the cycle of the loss and counts only after the rx gearing start-up has
 finished. The time from relock to the first accepted chunk is derived in
 section 13.4 as about 0.22 ms of the 1 ms allowed.
@@ -644,8 +647,14 @@ the host sees every ``FILE_LOST`` of the reset before its ``ABORT`` records.
 
 The list holds 128 entries in words 512 to 767 of the block RAM that holds
 the files in flight in words 0 to 127. An entry is two words, written in
-two cycles, during which no descriptor is taken. Its write and read
-pointers are cleared only by ``core_por_n``. An entry leaves the list when
+two cycles, during which no descriptor is taken, and read in two cycles,
+so the list passes an ``ABORT`` every two cycles, the rate at which the
+packer takes them. A refused chunk takes at least three words on the link
+(24 ns), so at 90 MHz the list keeps up with any flood of refusals. At
+75 MHz two cycles are 26.7 ns, and a flood of refused one-word chunks can
+fill the list. It then holds back the descriptor FIFO, and the receiver
+refuses further chunks with ``LIMIT`` until the list drains. The write and
+read pointers are cleared only by ``core_por_n``. An entry leaves the list when
 the packer pops it, and the read after a core reset starts again from the
 oldest entry not popped. Outside a core stop a ``DESC_ABORT`` is taken only
 while the list holds at most 62 entries, so 64 stay free for the drain,

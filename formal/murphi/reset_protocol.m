@@ -3,8 +3,10 @@
 -- ============================================================================
 
 -- Two files, A of two chunks and B of one, with one link loss and one core
--- reset at any point. A file lost to the core reset is sent again from its
--- first chunk at the current E, as the bridge must do.
+-- reset at any point. The core stop drains the descriptor FIFO and aborts
+-- every chunk the receiver committed, so E does not pass it. A file lost to
+-- the core reset is sent again from its first chunk at the current E, as
+-- the bridge must do.
 
 const
   FILES    : 2;
@@ -83,6 +85,7 @@ var
   resets_left : 0..1;
   rx_reset_pending   : boolean;
   core_reset_pending : boolean;
+  aborts_core        : 0..DESC_CAP;
 
   -- return stream
   log         : array [0..LOG_MAX-1] of out_t;
@@ -279,9 +282,13 @@ rule "rx reset after the drain"
   rx_reset_pending & desc_count = 0
 ==>
 begin
-  assert rx_e = core_e "receiver E differs from the core's after the drain";
+  assert core_reset_pending | rx_e = core_e "receiver E differs from the core's after the drain";
   assert core_reset_pending | rx_open = open "receiver open file differs from the core's";
   if core_reset_pending then
+    assert rx_e = core_e + aborts_core "a committed chunk was discarded without an ABORT";
+    aborts_core := 0;
+    -- E is reloaded into the receiver
+    rx_e := core_e;
     -- core logic cleared; E and the files in flight are kept
     open := false; undefine open_file;
     for i := 0 to WORK_CAP-1 do undefine work[i]; endfor;
@@ -310,7 +317,10 @@ begin
   undefine desc[DESC_CAP-1];
   desc_count := desc_count - 1;
 
-  if d.kind = D_COMMIT then
+  if d.kind = D_COMMIT & core_reset_pending then
+    -- drained for the core reset: written as ABORT, E unchanged
+    aborts_core := aborts_core + 1;
+  elsif d.kind = D_COMMIT then
     core_e := core_e + 1;
     if is_first(d.chunk) then
       if open then
@@ -382,6 +392,7 @@ begin
   row_open := false; row_parts := 0;
   losses_left := 1; resets_left := 1;
   rx_reset_pending := false; core_reset_pending := false;
+  aborts_core := 0;
   log_count := 0;
 end;
 

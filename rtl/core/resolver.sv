@@ -131,8 +131,8 @@ module resolver
   } fetch_state_t;
 
   typedef struct packed {
-    logic [15:0] file;
     logic [1:0]  slot;
+    logic [15:0] file;
   } list_entry_t;
 
   // ---------------------------------------------------------------- run control
@@ -718,11 +718,11 @@ module resolver
         memory_data    <= abort_high;
       end else if (abort_push) begin
         memory_address <= {2'b10, abort_write[ABORT_LOG2-1:0], 1'b0};
-        memory_data    <= {abort_new.reason[1:0], abort_new.seq};
-        abort_high     <= {abort_new.reason[3:2], abort_new.file};
+        memory_data    <= {abort_new.reason[1:0], abort_new.file};
+        abort_high     <= {abort_new.reason[3:2], abort_new.seq};
       end else begin
         memory_address <= {3'b000, list_tail[LIST_LOG2-1:0]};
-        memory_data    <= {h.file, h.slot};
+        memory_data    <= {h.slot, h.file};
       end
     end
 
@@ -797,7 +797,7 @@ module resolver
         default:
           if (!abort_head_valid) begin
             fetch_state      <= abort_start ? FETCH_LOW : FETCH_IDLE;
-            abort_head       <= {kept_read[17:16], fetch_low[17:16], fetch_low[15:0], kept_read[15:0]};
+            abort_head       <= {kept_read[17:16], fetch_low[17:16], kept_read[15:0], fetch_low[15:0]};
             abort_head_valid <= 1'b1;
           end
       endcase

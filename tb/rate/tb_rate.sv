@@ -22,9 +22,20 @@ module tb_rate;
   logic link_clk = 1'b0;
   logic reset_n = 1'b0;
   int   link_ppm = 0;
+  int   osc_ppm = 0;
   real  link_edge_ps = 0.0;
+  real  osc_edge_ps = 0.0;
 
-  always #20000 osc_25m = ~osc_25m;
+  // Edges are kept as real times and rounded, so an offset of a few ppm
+  // builds up instead of vanishing in the 1 ps resolution.
+  initial begin
+    void'($value$plusargs("osc_ppm=%d", osc_ppm));
+    forever begin
+      osc_edge_ps = osc_edge_ps + 20000.0 / (1.0 + real'(osc_ppm) * 1.0e-6);
+      #(longint'(osc_edge_ps) - $time);
+      osc_25m = ~osc_25m;
+    end
+  end
 
   initial begin
     void'($value$plusargs("link_ppm=%d", link_ppm));
@@ -167,7 +178,12 @@ module tb_rate;
   logic        device_trained = 1'b0;
   int          expected_position = 0;        // E as an absolute chunk count
   int          limit_position = 0;           // L, absolute
-  logic [15:0] ack_offset = '0;              // R
+  logic [15:0] ack_offset = '0;              // next offset the bridge accepts
+  logic [15:0] returned_r = '0;              // R as sent to the device
+  int          turnaround_ns = 0;
+  longint      ack_due_ps [$];
+  logic [15:0] ack_due_offset [$];
+  int          unacked_words = 0;
   int          expect_pointer = 0;
   logic        in_frame = 1'b0;
   logic [63:0] frame_header;
@@ -249,9 +265,12 @@ module tb_rate;
         if (w[31:24] != 8'hFD || w[63:32] != ~frame_crc)
           fail($sformatf("bad outbound trailer %016h", w));
         if (frame_header[47:32] != ack_offset)
-          fail($sformatf("outbound frame at offset %0d, R is %0d", frame_header[47:32], ack_offset));
+          fail($sformatf("outbound frame at offset %0d, the bridge expects %0d", frame_header[47:32], ack_offset));
         for (int i = 0; i < count; i++) take_payload(frame_words[i]);
         ack_offset = ack_offset + 16'(count);
+        ack_due_ps.push_back($time + longint'(turnaround_ns) * 1000);
+        ack_due_offset.push_back(ack_offset);
+        if (int'(16'(ack_offset - returned_r)) > unacked_words) unacked_words = int'(16'(ack_offset - returned_r));
       end
     end else if (w[63:56] == 8'hBC) begin
       peer_seen = 1'b1;
@@ -290,6 +309,13 @@ module tb_rate;
     logic [63:0] w;
     logic [63:0] h;
     int count;
+    // bridge turnaround
+    while (ack_due_ps.size() > 0 && ack_due_ps[0] <= $time) begin
+      returned_r = ack_due_offset[0];
+      void'(ack_due_ps.pop_front());
+      void'(ack_due_offset.pop_front());
+    end
+
     if (!aligned || !peer_seen) begin
       w = train_word(train_index, aligned);
       train_index = (train_index + 1) % 4;
@@ -311,7 +337,7 @@ module tb_rate;
         end
       end
       if (sending < 0) begin
-        w = {32'hBC00_0000, 8'h00, ack_offset, 1'b1, 1'b0, 6'd0};
+        w = {32'hBC00_0000, 8'h00, returned_r, 1'b1, 1'b0, 6'd0};
       end else if (header_due) begin
         count = chunk_words[sending] - sent_words;
         if (count > FRAME) count = FRAME;
@@ -327,7 +353,7 @@ module tb_rate;
         sent_words++;
         frame_left--;
       end else begin
-        w = {~send_crc, 8'hFD, ack_offset, 1'b1, 1'b0, 6'd0};
+        w = {~send_crc, 8'hFD, returned_r, 1'b1, 1'b0, 6'd0};
         if (sent_words == chunk_words[sending]) sending = -1;
         else header_due = 1'b1;
       end
@@ -391,11 +417,32 @@ module tb_rate;
   longint core_edges = 0;
   longint core_first_ps = -1;
   longint core_last_ps = 0;
+  longint link_edges = 0;
+  longint link_first_ps = -1;
+  longint link_last_ps = 0;
+  longint tx_edges = 0;
+  longint tx_first_ps = -1;
+  longint tx_last_ps = 0;
 
   always @(posedge dut.core_clk) begin
     if (core_first_ps < 0) core_first_ps = $time;
     core_last_ps = $time;
     core_edges++;
+  end
+
+  always @(posedge link_clk) begin
+    if (link_first_ps < 0) link_first_ps = $time;
+    link_last_ps = $time;
+    link_edges++;
+  end
+
+  // counted from alignment, after the PLL has locked
+  always @(posedge tx_clk_pad) begin
+    if (aligned) begin
+      if (tx_first_ps < 0) tx_first_ps = $time;
+      tx_last_ps = $time;
+      tx_edges++;
+    end
   end
 
   // ==========================================================================
@@ -405,12 +452,16 @@ module tb_rate;
   int timeout_us = 40000;
 
   task automatic report();
-    real span_us, steady_us, out_us, core_mhz;
+    real span_us, steady_us, out_us, core_mhz, link_mhz, tx_mhz;
     span_us  = real'(last_commit_ps - first_send_ps) / 1.0e6;
     steady_us = real'(steady_to_ps - steady_from_ps) / 1.0e6;
     out_us   = real'(last_output_ps - first_output_ps) / 1.0e6;
     core_mhz = real'(core_edges - 1) * 1.0e6 / real'(core_last_ps - core_first_ps);
+    link_mhz = real'(link_edges - 1) * 1.0e6 / real'(link_last_ps - link_first_ps);
+    tx_mhz   = real'(tx_edges - 1) * 1.0e6 / real'(tx_last_ps - tx_first_ps);
     $display("RATE MEASURE core_MHz=%0.3f", core_mhz);
+    $display("RATE MEASURE link_MHz=%0.5f tx_MHz=%0.5f turnaround_ns=%0d unacked_words=%0d", link_mhz, tx_mhz,
+             turnaround_ns, unacked_words);
     $display("RATE MEASURE input_bytes=%0d span_us=%0.3f input_MBps=%0.1f", committed_bytes, span_us,
              real'(committed_bytes) / span_us);
     if (steady_from_ps >= 0 && steady_to_ps > steady_from_ps)
@@ -426,6 +477,7 @@ module tb_rate;
     logic [31:0] value;
     logic [3:0]  enable_mask;
     void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("turnaround_ns=%d", turnaround_ns));
     load_vectors();
     reset_n = 1'b0;
     #(2_000_000);

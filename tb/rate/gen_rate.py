@@ -180,6 +180,75 @@ def expansion_rows(rng):
         yield text(rng, 15) + "\n"
 
 
+# Rows of exactly 8 + 8n bytes that end in n empty scalar columns behind one
+# unprojected field, the slowest rows for a lane whose output fits.
+def empty_layout(count):
+    return [unprojected()] + [column("decimal", index % 4) if index % 2 else column("date") for index in range(count)]
+
+
+def empty_rows(count):
+    def rows(rng):
+        while True:
+            yield filler(rng, 7 * count + 7) + "," * count + "\n"
+    return rows
+
+
+def bare_rows(rng):
+    while True:
+        split = rng.randrange(7)
+        yield text(rng, split) + "," + text(rng, 6 - split) + "\n"
+
+
+def sized_number(rng, length):
+    """Decimal of exactly length characters, at most 18 digits."""
+    sign = "-" if length >= 20 else rng.choice(["", "-", "+"]) if length >= 3 else ""
+    digits = length - len(sign)
+    point = digits >= 2 and (digits > 18 or rng.random() < 0.8)
+    digits -= point
+    body = "".join(rng.choice(string.digits) for _ in range(digits))
+    if point:
+        place = rng.randrange(min(12, digits) + 1)
+        body = body[:place] + "." + body[place:]
+    return sign + body
+
+
+def sized_row(rng, layout, length):
+    """Row of exactly length bytes, the decimals taking up what is left."""
+    while True:
+        fields = []
+        for entry in layout:
+            if entry["type"] == "text":
+                fields.append(label(rng, 1, 8) if entry["projected"] else filler(rng, 4))
+            elif entry["type"] == "date":
+                fields.append(day(rng) if rng.random() < 0.2 else
+                              f"{rng.randrange(1900, 2100):04d}-{rng.randrange(1, 13):02d}-{rng.randrange(1, 29):02d}")
+            else:
+                fields.append(None)
+        decimals = [index for index, field in enumerate(fields) if field is None]
+        spare = length - len(fields) - sum(len(field) for field in fields if field is not None)
+        if len(decimals) <= spare <= 20 * len(decimals):
+            break
+    rng.shuffle(decimals)
+    for position, index in enumerate(decimals):
+        share = spare // len(decimals) + (1 if position < spare % len(decimals) else 0)
+        fields[index] = sized_number(rng, share)
+    return ",".join(fields) + "\n"
+
+
+def sized_shape(layout, length):
+    def rows(rng):
+        while True:
+            yield sized_row(rng, layout, length)
+    return rows
+
+
+# 16 pairs of a scalar and a short text, 49 output words in 392 bytes
+PAIR_LAYOUT = [entry for index in range(16) for entry in (column("decimal", index % 3), column("text"))]
+
+# 16 scalar columns, 17 output words in 136 bytes
+SIXTEEN_LAYOUT = [column("date") if index % 4 == 3 else column("decimal", index % 5) for index in range(16)]
+
+
 # ---------------------------------------------------------------- files
 def chunk_sizes(length):
     sizes = [CHUNK] * (length // CHUNK)
@@ -225,6 +294,14 @@ def case_files(name, rng, size):
         return {0: MIXED_LAYOUT}, [(0, alternating(rng, size // 4)) for _ in range(4)]
     if name == "expansion":
         return {0: [column("text")] * 21}, [(0, fill(expansion_rows(rng), size))]
+    if name in EMPTY:
+        return {0: empty_layout(EMPTY[name])}, [(0, fill(empty_rows(EMPTY[name])(rng), size))]
+    if name == "no_projected":
+        return {0: [unprojected(), unprojected()]}, [(0, fill(bare_rows(rng), size))]
+    if name == "pairs16":
+        return {0: PAIR_LAYOUT}, [(0, fill(sized_shape(PAIR_LAYOUT, 392)(rng), size))]
+    if name == "scalar16":
+        return {0: SIXTEEN_LAYOUT}, [(0, fill(sized_shape(SIXTEEN_LAYOUT, 136)(rng), size))]
     raise ValueError(f"no rate case {name}")
 
 
@@ -250,7 +327,15 @@ CASES = {
     "wide256":       (16, "input", "256 input columns, 5 projected"),
     "alternating":   (16, "input", "4 files, chunks alternately heavy and light"),
     "expansion":     (2,  "output", "16-byte rows, 1 text and 20 MISSING columns, twelve-fold"),
+    "empty8":        (4,  "input", "72-byte rows, 1 unprojected field and 8 empty scalar columns"),
+    "empty16":       (4,  "input", "136-byte rows, 1 unprojected field and 16 empty scalar columns"),
+    "empty32":       (4,  "input", "264-byte rows, 1 unprojected field and 32 empty scalar columns"),
+    "no_projected":  (4,  "input", "8-byte rows of a slot with no projected column"),
+    "pairs16":       (4,  "input", "392-byte rows, 16 pairs of a scalar and a short text"),
+    "scalar16":      (4,  "input", "136-byte rows, 16 scalar columns"),
 }
+
+EMPTY = {"empty8": 8, "empty16": 16, "empty32": 32}
 
 
 def main():

@@ -80,10 +80,15 @@ unit-table:
 	  --tsv $(UNIT_OUT)/units.tsv $(if $(UNIT_BASELINE),--compare $(UNIT_BASELINE))
 
 # ---------------------------------------------------------------- rate
-# Every case of tb/rate/gen_rate.py at both core clocks, six simulators at once
+# Every run of tb/rate/run.py, six simulators at once. CLOCKS=75 or
+# CLOCKS=90 keeps one core clock, and the bridge runs then take that clock.
+CLOCKS    ?= 90 75
+RATE_JOBS ?= 6
+
 rate:
 	@mkdir -p $(SIGNOFF_OUT)
-	python3 $(SIGNOFF_ROOT)/tb/rate/run.py --out $(SIGNOFF_OUT)/rate --jobs 6 > $(SIGNOFF_OUT)/rate.txt; \
+	python3 $(SIGNOFF_ROOT)/tb/rate/run.py --out $(SIGNOFF_OUT)/rate --jobs $(RATE_JOBS) \
+	  $(foreach clock,$(CLOCKS),--clock $(clock)) > $(SIGNOFF_OUT)/rate.txt; \
 	status=$$?; cat $(SIGNOFF_OUT)/rate.txt; exit $$status
 
 # ---------------------------------------------------------------- tools

@@ -374,8 +374,27 @@ word every 8 ns and the rest of the design is built unchanged. The core
 clock comes from the PLL model at 90 MHz, or at 75 MHz in the build with
 ``RATE_CORE_75MHZ=1``, and the bench measures it. The bench's bridge loads
 the schemas over QSPI, sends each chunk as soon as its sequence is below L,
-returns R in every inbound word, and compares every returned word with the
-model's ``expected.memh``.
+returns R in every inbound idle word and trailer, and compares every
+returned word with the model's ``expected.memh``. It accepts a frame only
+at the offset that follows the last one, so a lost, repeated or reordered
+word fails the run.
+
+By default the bridge puts a frame into R as soon as its trailer arrives,
+and both the link clock and the 25 MHz oscillator are nominal. The options
+below make it behave like a real bridge. The oscillator offset moves every
+PLL output, that is ``tx_clk``, ``core_clk`` and ``ctrl_clk``, while the
+link offset moves ``rx_clk`` and the inbound words. E and L are acted on at
+once in every case.
+
+.. table:: Bridge options of the rate bench
+
+   ====================  =======  ==============================================================
+   Plusarg               Default  Effect
+   ====================  =======  ==============================================================
+   ``+turnaround_ns=T``  0        R covers a frame only T ns after its trailer reached the bridge
+   ``+link_ppm=P``       0        link clock P ppm above its 125 MHz (negative is slow)
+   ``+osc_ppm=P``        0        oscillator P ppm above its 25 MHz (negative is slow)
+   ====================  =======  ==============================================================
 
 5.2 Cases
 ---------
@@ -388,26 +407,34 @@ the return stream, markers included.
 
 .. table:: Rate cases
 
-   =================  ======  =====================================================  ============
-   Case               Size    Rows                                                   Output/input
-   =================  ======  =====================================================  ============
-   ``equal``          16 MiB  20 decimals, 4 dates and 8 texts projected, 5 texts    1.000
-                              not, 328 bytes
-   ``scalar1``        16 MiB  1 decimal projected, 1 text not                        0.80
-   ``scalar1_close``  16 MiB  1 date projected, 1 text not                           0.98
-   ``scalar2``        16 MiB  a decimal and a date projected, 1 text not             0.80
-   ``scalar2_close``  16 MiB  a date and a decimal projected, 1 text not             0.98
-   ``scalar3``        16 MiB  a date and 2 decimals projected, 1 text not            0.80
-   ``scalar3_close``  16 MiB  2 decimals and a date projected, 1 text not            0.98
-   ``short_text``     16 MiB  1 projected text of 0 to 6 bytes in one file, 2 in     0.89
-                              the next
-   ``wide256``        16 MiB  256 input columns of 0 to 4 bytes, 5 projected         0.078
-   ``alternating``    16 MiB  4 files whose chunks alternate between 11 short        0.67
-                              scalar columns (output 1.33 times the input) and the
-                              same columns with 1.2 to 1.8 KiB of unprojected text
-                              (0.06)
-   ``expansion``      2 MiB   16-byte rows, 1 text and 20 ``MISSING`` columns        12.0
-   =================  ======  =====================================================  ============
+   ==================  ======  =====================================================  ============
+   Case                Size    Rows                                                   Output/input
+   ==================  ======  =====================================================  ============
+   ``equal``           16 MiB  20 decimals, 4 dates and 8 texts projected, 5 texts    1.000
+                               not, 328 bytes
+   ``scalar1``         16 MiB  1 decimal projected, 1 text not                        0.80
+   ``scalar1_close``   16 MiB  1 date projected, 1 text not                           0.98
+   ``scalar2``         16 MiB  a decimal and a date projected, 1 text not             0.80
+   ``scalar2_close``   16 MiB  a date and a decimal projected, 1 text not             0.98
+   ``scalar3``         16 MiB  a date and 2 decimals projected, 1 text not            0.80
+   ``scalar3_close``   16 MiB  2 decimals and a date projected, 1 text not            0.98
+   ``short_text``      16 MiB  1 projected text of 0 to 6 bytes in one file, 2 in     0.89
+                               the next
+   ``wide256``         16 MiB  256 input columns of 0 to 4 bytes, 5 projected         0.078
+   ``alternating``     16 MiB  4 files whose chunks alternate between 11 short        0.67
+                               scalar columns (output 1.33 times the input) and the
+                               same columns with 1.2 to 1.8 KiB of unprojected text
+                               (0.06)
+   ``expansion``       2 MiB   16-byte rows, 1 text and 20 ``MISSING`` columns        12.0
+   ``empty8``          4 MiB   1 unprojected field, then 8 empty scalar columns,      1.000
+                               72 bytes
+   ``empty16``         4 MiB   the same with 16 empty scalar columns, 136 bytes       1.000
+   ``empty32``         4 MiB   the same with 32 empty scalar columns, 264 bytes       1.000
+   ``no_projected``    4 MiB   2 unprojected texts, no projected column, 8 bytes      1.000
+   ``pairs16``         4 MiB   16 pairs of a decimal and a text of 1 to 8 bytes,      0.994
+                               392 bytes
+   ``scalar16``        4 MiB   12 decimals and 4 dates, 136 bytes                     1.000
+   ==================  ======  =====================================================  ============
 
 The scalar columns of every case hold empty fields, syntax errors, rounding
 ties and impossible dates among their values, so nulls are part of the
@@ -416,29 +443,96 @@ than 1,300 result queue words, more than the 1,024 that a queue holds, so
 its lane stalls whenever the packer is draining another lane. A light chunk
 needs about 80 words, so the lanes finish out of step.
 
-5.3 Figures and pass rules
+The last six cases are the slowest shapes of the specification's budgets,
+each at output equal to input, and every row of a case has the same length.
+The ``empty`` rows are the slowest fitting rows for a lane (specification,
+section 13.1). Their length is a multiple of four, so every row starts on a
+4-byte group boundary. ``no_projected`` and ``pairs16`` are the slowest
+shapes for the packer, 8.0 and 12.25 bytes a cycle, and ``scalar16`` gives
+the 17-word records of section 13.6. The budgets give the rates below. At
+75 MHz ``empty16``, ``empty32`` and ``no_projected`` are below the target
+and ``empty8`` reaches it with no margin, and at 90 MHz ``no_projected`` is
+below it.
+
+.. table:: Budgeted rates of the shape cases
+
+   ================  ==============  ==============  ==========================
+   Case              90 MHz          75 MHz          Limit
+   ================  ==============  ==============  ==========================
+   ``empty8``        1,080 MB/s      900 MB/s        lane, one field end a cycle
+   ``empty16``       1,064 MB/s      887 MB/s        lane
+   ``empty32``       1,056 MB/s      880 MB/s        lane
+   ``no_projected``  720 MB/s        600 MB/s        packer, one record a cycle
+   ``pairs16``       1,103 MB/s      919 MB/s        packer, 12.25 bytes a cycle
+   ``scalar16``      1,359 MB/s      1,133 MB/s      packer, 15.1 bytes a cycle
+   ================  ==============  ==============  ==========================
+
+Where a budget is above 960 MB/s, the inbound payload rate of the link sets
+the rate instead. At the start of a file the buffers fill at the link rate,
+so in a 4 MiB file the whole-file rate of a case that runs slower than the
+link is 1% to 2.5% above the rate of its middle half, and the middle half
+decides.
+
+5.3 Bridge runs
+---------------
+
+Three cases run again with the bridge options, on shorter files: ``equal``
+(4 MiB) for output equal to input, ``expansion`` (1 MiB) for a return link
+that is full, and ``empty32`` (4 MiB) for the slowest fitting row. Each
+takes the four bridges below and is judged as the case itself.
+``equal.turn25us`` (2 MiB) holds R back for longer than the transmit FIFO
+covers. The specification (section 13.3) derives a round trip of 1.98 us
+with a turnaround of 1 us and a rate that holds up to a turnaround of
+14.1 us. At 25 us the FIFO fills, the packer and then the lanes stop, and L
+must hold the bridge back. That run is judged on loss and on the hold, not
+on its rate. The bridge runs take the slowest core clock that is selected,
+which is 75 MHz unless ``make rate`` is limited to 90 MHz.
+
+.. table:: Bridges of the bridge runs
+
+   =============  ==========  ===========  =================  =============================
+   Bridge         Turnaround  Link clock   Oscillator         Judged on
+   =============  ==========  ===========  =================  =============================
+   ``turn1us``    1 us        nominal      nominal            rate of the case
+   ``turn10us``   10 us       nominal      nominal            rate of the case
+   ``link_fast``  1 us        +100 ppm     -100 ppm           rate of the case
+   ``link_slow``  1 us        -100 ppm     +100 ppm           rate of the case
+   ``turn25us``   25 us       nominal      nominal            no loss and a held bridge
+   =============  ==========  ===========  =================  =============================
+
+5.4 Figures and pass rules
 --------------------------
 
 The bench measures the committed input, that is the bytes of every chunk
 that E has passed. It gives the rate over the whole file, from the first
 chunk sent to the last commit, and over its middle half, from E reaching a
 quarter of the chunks to E reaching three quarters. It also gives the rate
-of returned words over the same spans and the time in which the bridge held
-a chunk back only because its sequence was not below L.
+of returned words over the same spans, the time in which the bridge held
+a chunk back only because its sequence was not below L, and the most
+words that the bridge had received but not yet acknowledged in R.
 
 A case with an output/input of 1 or less passes when the committed input
 reaches 900 MB/s over the whole file and over its middle half. The
 expansion case passes when the returned words reach 900 MB/s, against the
 960 MB/s payload limit of the link, over the whole stream and over the
 middle half, and L holds the bridge back for at least half of the span.
-Every run must return exactly the expected words, measure its core clock
-within 1% of the nominal, and print nothing that ``tb/rate/run.py`` does
-not recognize. A time-out, a missing figure or an unrecognized line fails
-the run.
+``equal.turn25us`` passes when L holds the bridge back at all. Every run
+must return exactly the expected words, measure its core clock within 1%
+of the nominal, measure the link clock and ``tx_clk`` within 10 ppm of the
+offsets asked for, report the turnaround asked for, and print nothing that
+``tb/rate/run.py`` does not recognize. A time-out, a missing figure or an
+unrecognized line fails the run.
 
-``make rate`` runs every case at both core clocks, six simulators at a
-time, and prints one line per run with both input rates, the output/input,
-the output rate, the share of the span held by L and the result.
+``make rate`` runs every case at both core clocks and the 13 bridge runs
+at 75 MHz, 47 runs, six simulators at a time, longest first.
+``make rate CLOCKS=75`` or ``CLOCKS=90`` runs the cases and the bridge runs
+at that clock only (30 runs), which is what the release of one grade
+needs. ``python3 tb/rate/run.py --only RUN`` runs one case or bridge run,
+``--list`` prints the runs, and ``--turnaround-ns``, ``--link-ppm`` and
+``--osc-ppm`` replace the bridge of every selected run. The target prints
+one line per run with both input rates, the output/input, the output rate,
+the share of the span held by L, the most unacknowledged words and the
+result, which names the first rule that failed.
 
 6. Checks of the checks
 =======================

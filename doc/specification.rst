@@ -791,11 +791,10 @@ never writes such a word, and the rule only keeps the stream framed.
 The transmit FIFO is written in beats of two words (``tx_two`` high), or of
 one word in word 0. A record is its header followed by its ring words. Its
 header is written in word 0 of a beat, with its first ring word beside it,
-or in word 1 directly after the last word of the record before. Its other
-ring words follow two a beat. Records of any length therefore leave at two
-words a cycle. A beat commits (``tx_commit`` high) exactly when its last
-word is the last word of a record, so the transmitter never sees part of a
-record.
+or in word 1 beside the last ring word of the record before. Its other ring
+words follow two a beat. A beat commits (``tx_commit`` high) exactly when
+its last word is the last word of a record, so the transmitter never sees
+part of a record.
 
 A record starts only when the registered ``tx_space`` is at least its
 length in words plus 10. The margin covers the words of the four cycles

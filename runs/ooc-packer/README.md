@@ -18,8 +18,9 @@ fails when a tool is missing, when synthesis gives no netlist, when a
 report or log has no figure, when a target is missed or when nextpnr exits
 with an error. `TARGET8` and `TARGET7` override the targets. Figures come
 from the nextpnr JSON report, the cell counts from its log. With
-`SEEDS=1 TARGET8=200` the script reports the grade 8 run (130.48 MHz) as
-missed and exits with status 1.
+`SEEDS=1 TARGET8=200` the script reports the grade 8 run as missed and
+exits with status 1, at 130.48 MHz for the packer of d7d7c8e and 134.73 MHz
+for that of 0b4e09a.
 
 ## 2. Results
 

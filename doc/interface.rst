@@ -529,9 +529,10 @@ the records below in this order:
    before the stop.
 
 A chunk below E gets no ``ABORT`` from the reset, because its file's
-``FILE_LOST`` covers it. Every chunk at or above E that was sent before the
-reset therefore ends with exactly one ``ABORT``, or with none if the
-receiver never saw its first header. The bridge restarts each lost file
+``FILE_LOST`` covers it. Every sending of a chunk at or above E whose first
+header the receiver took before the stop therefore gets exactly one
+``ABORT``, and a sending still on the link when the receiver stopped gets
+none. The bridge restarts each lost file
 from its first chunk and resends every other chunk from E, as section 4.2
 states. The record counts in the counters include the records of this
 section, each counted once.

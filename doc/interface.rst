@@ -456,7 +456,7 @@ a record's first word give its type.
    ====  ==============  =====  ==============================================
    Type  Record          Words  Written
    ====  ==============  =====  ==============================================
-   0x01  ``ROW``         2+     for every row, in file order
+   0x01  ``ROW``         1+     for every row, in file order
    0x02  ``CHUNK_DONE``  1      after the last row that ends in the chunk
    0x03  ``FILE_END``    1      after the last row of a file
    0x04  ``ABORT``       1      for every discarded or aborted chunk

@@ -264,9 +264,10 @@ which took `all_centred` off seed 1, and gave 172.21, 170.10, 180.64 and
 173.70 MHz, with the worst paths moved to the eye update, the event queue
 enable and the header checks. It was not kept.
 
-On 4117d74 (tested before a one-word comment change) the unit benches (6)
-and the device smoke list (40 runs) passed, and the whole design
-synthesizes and packs for grade 7. Grade 8 synthesis was not run. In the synthesized
+On 4117d74 the unit benches (6) and the device smoke list (40 runs)
+passed, both run one comment word before it, and the full device list (71
+runs, bit-exact against the model) passed on 4117d74 itself. The whole
+design synthesizes and packs for grade 7. Grade 8 synthesis was not run. In the synthesized
 design the word copy keeps its 64 flip-flops and the registered CRC error
 decision drives the 32 counter enables alone. The smoke list was also run
 on a scratch copy of the tree, not committed, in which csv_top places the

@@ -266,7 +266,8 @@ enable and the header checks. It was not kept.
 
 On 4117d74 the unit benches (6) and the device smoke list (40 runs)
 passed, both run one comment word before it, and the full device list (71
-runs, bit-exact against the model) passed on 4117d74 itself. The whole
+runs, bit-exact against the model) and the four-state Icarus run of the CI
+list passed on 4117d74 itself. The whole
 design synthesizes and packs for grade 7. Grade 8 synthesis was not run. In the synthesized
 design the word copy keeps its 64 flip-flops and the registered CRC error
 decision drives the 32 counter enables alone. The smoke list was also run

@@ -50,11 +50,13 @@ model:
 	$(PYTHON) formal/murphi/run_models.py
 
 # Run without -j, so that a missing tool ends the release before any run starts.
+# The rate runs take the core clock of the grade, 90 MHz on grade 8 and
+# 75 MHz on grade 7.
 release: tools seeds
 	$(MAKE) GRADE=$(GRADE) timing-report bit placement-png
 	$(MAKE) model
 	$(PYTHON) tb/run.py --list full --jobs 8
-	$(MAKE) GRADE=$(GRADE) signoff
+	$(MAKE) GRADE=$(GRADE) CLOCKS=$(if $(filter 7,$(GRADE)),75,90) signoff
 
 clean:
 	rm -rf $(BUILD)/*

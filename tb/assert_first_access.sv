@@ -279,57 +279,116 @@ module tb_first_access
   endtask
 
   // ==========================================================================
-  // core: a commit waiting in the descriptor FIFO through the core reset
+  // core: descriptors taken during the stop, and the chunk sent again
   // ==========================================================================
 
-  logic        core_commit_seen = 1'b0;
-  logic [15:0] core_commit_seq;
-  logic        core_watch = 1'b0;
-  int          core_popped = 0;
-  logic        core_waiting = 1'b0;
+  localparam int CORE_ABORTS = 64;
 
-  // sampled before the edge, the last time with the core out of reset
+  logic        core_watch = 1'b0;
+  logic        core_after = 1'b0;
+  int          core_popped = 0;
+  int          core_commits = 0;
+  int          core_aborted = 0;
+  logic        core_waiting = 1'b0;
+  logic        core_rx_reset = 1'b0;
+  logic        core_drained = 1'b0;
+  logic [15:0] core_abort_seq [CORE_ABORTS];
+  int          core_recommits [CORE_ABORTS];
+
+  // Sampled before the edge, the last time with the core out of reset. A
+  // receiver commit taken in the stop must become ABORT with CORE, and a
+  // receiver abort keeps its reason except RX_RESET, which the stop caused.
   always @(posedge core_clk)
     if (core_watch && core_rst_n) begin
       if (desc_pop_core) core_popped++;
-      core_waiting = !desc_empty_core;
+      if (u_resolver.commit_take) core_commits++;
+      if (u_resolver.abort_push) begin
+        logic [3:0]  want;
+        logic [15:0] seq;
+        string       source;
+        if (u_resolver.rx_abort_push) begin
+          want = 4'(csv_pkg::AB_CORE);
+          seq  = u_resolver.started_seq;
+        end else begin
+          want = (u_resolver.d.kind == csv_pkg::DESC_COMMIT || u_resolver.d.reason == csv_pkg::AB_RX_RESET)
+                 ? 4'(csv_pkg::AB_CORE) : 4'(u_resolver.d.reason);
+          seq  = u_resolver.d.header.seq;
+          if (u_resolver.d.kind != csv_pkg::DESC_COMMIT && u_resolver.d.kind != csv_pkg::DESC_ABORT)
+            fail($sformatf("ABORT entered for descriptor kind %0d of chunk %0d in the core stop",
+                           u_resolver.d.kind, seq));
+        end
+        if (u_resolver.abort_new.reason != want || u_resolver.abort_new.seq != seq)
+          fail($sformatf("core stop entered ABORT %s for chunk %0d, %s for chunk %0d expected",
+                         reason_name(8'(u_resolver.abort_new.reason)), u_resolver.abort_new.seq,
+                         reason_name(8'(want)), seq));
+        source = u_resolver.rx_abort_push ? "started, not ended" :
+                 u_resolver.d.kind == csv_pkg::DESC_COMMIT ? "DESC_COMMIT" : "DESC_ABORT";
+        $display("TB first access: chunk %0d taken in the core stop as ABORT %s (%s)", seq,
+                 reason_name(8'(want)), source);
+        if (want == 4'(csv_pkg::AB_CORE) && core_aborted < CORE_ABORTS) begin
+          core_abort_seq[core_aborted] = seq;
+          core_recommits[core_aborted] = 0;
+          core_aborted++;
+        end
+      end
+      core_waiting  = !desc_empty_core;
+      core_rx_reset = u_resolver.rx_reset;
+      core_drained  = u_crg.core_stopped;
     end
 
-  always @(posedge rx_clk)
-    if (core_watch && !core_commit_seen && desc_valid_rx && !desc_full_rx && desc_rx.kind == csv_pkg::DESC_COMMIT) begin
-      core_commit_seen = 1'b1;
-      core_commit_seq  = desc_rx.header.seq;
-    end
+  always @(posedge core_clk)
+    if (core_after && core_rst_n && u_resolver.commit_take)
+      for (int i = 0; i < core_aborted; i++)
+        if (u_resolver.h.seq == core_abort_seq[i]) core_recommits[i]++;
 
-  // The packer's stop answer is held low until a DESC_COMMIT written by the
-  // receiver shows at the core side of the descriptor FIFO, as a packer
-  // finishing a long record would. crg still ends the stop after 1024 cycles.
   task automatic core_access();
+    logic [15:0] expected_at_stop, seq;
+    int position, found;
+    longint deadline;
+
     @(posedge u_crg.core_stop_request);
     tb_top.bridge.core_reset_begin();
-    force u_crg.core_stopped = 1'b0;
+    expected_at_stop = u_resolver.expected_count;
     core_watch = 1'b1;
-    wait ((core_commit_seen && !desc_empty_core) || !u_crg.core_stop_request);
-    release u_crg.core_stopped;
-    if (!core_commit_seen) fail("no DESC_COMMIT written during the core stop");
-    $display("TB first access: DESC_COMMIT of chunk %0d written during the core stop (t=%0.3f us)",
-             core_commit_seq, $realtime / 1.0e6);
-
-    core_popped = 0;
     if (core_rst_n) @(negedge core_rst_n);
-    if (core_popped != 0) fail($sformatf("%0d descriptors popped during the core stop", core_popped));
-    if (!core_waiting) fail("the DESC_COMMIT was no longer waiting when the core reset was asserted");
-    $display("TB first access: DESC_COMMIT of chunk %0d still waiting when the core reset was asserted",
-             core_commit_seq);
+    core_watch = 1'b0;
+    $display("TB first access: %0d descriptors taken and %0d chunks aborted with CORE in the core stop",
+             core_popped, core_aborted);
+    if (core_commits != 0) fail($sformatf("%0d chunks committed during the core stop", core_commits));
+    if (u_resolver.expected_count != expected_at_stop)
+      fail($sformatf("E moved from %0d to %0d during the core stop", expected_at_stop, u_resolver.expected_count));
+    if (core_aborted == 0) fail("no chunk aborted with CORE during the core stop");
+    if (core_waiting) fail("descriptor still waiting when the core reset was asserted");
+    if (!core_rx_reset) fail("core reset asserted before the drain requested the rx reset");
+    if (!core_drained) fail("core stop ended by its time-out, not by core_stopped");
+
     @(posedge core_rst_n);
+    core_after = 1'b1;
     @(posedge core_clk);
     $display("TB first access: core reset ended with the descriptor FIFO read half %s",
              rx_reset_core_n ? "running" : "held in the rx reset");
     if (rx_reset_core_n && !desc_empty_core) fail("descriptor waiting at the core reset release was kept");
 
-    wait (seq_diff(16'(tb_top.bridge.position_expected), core_commit_seq) > 0);
-    $display("TB first access: chunk %0d committed again after the core reset (t=%0.3f us)", core_commit_seq,
-             $realtime / 1.0e6);
+    // Each aborted chunk is sent again from E, so it must reach the host as
+    // ABORT with CORE and then be committed exactly once.
+    for (int i = 0; i < core_aborted; i++) begin
+      seq = core_abort_seq[i];
+      wait (seq_diff(16'(tb_top.bridge.position_expected), seq) > 0);
+      position = seq_unwrap(seq, tb_top.bridge.position_expected);
+      deadline = $time + 64'd200_000_000;
+      found = 0;
+      while (found == 0 && $time < deadline) begin
+        foreach (tb_top.bridge.abort_position[k])
+          if (tb_top.bridge.abort_position[k] == position && tb_top.bridge.abort_reason[k] == 8'(csv_pkg::AB_CORE))
+            found = 1;
+        if (found == 0) #(1_000_000);
+      end
+      if (found == 0) fail($sformatf("no ABORT record with CORE reached the host for chunk %0d", seq));
+      if (core_recommits[i] != 1)
+        fail($sformatf("chunk %0d committed %0d times after the core reset", seq, core_recommits[i]));
+      $display("TB first access: chunk %0d reported ABORT CORE and committed once after the core reset (t=%0.3f us)",
+               seq, $realtime / 1.0e6);
+    end
     tb_top.first_access_done = 1'b1;
   endtask
 

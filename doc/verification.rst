@@ -230,8 +230,9 @@ below.
                          first cycle after training completes
    ``smoke_first_tx``    committed, unacknowledged words in the          no FIFO read in the first tx_clk cycle, every
                          transmit FIFO when ``tx_rst_n`` rises           waiting word sent and acknowledged
-   ``smoke_first_core``  ``DESC_COMMIT`` waiting in the descriptor       no pop during the stop or the reset, chunk sent
-                         FIFO when the core reset is asserted            again and committed once
+   ``smoke_first_core``  descriptors of a chunk cut by the core stop,    each taken during the stop as ``ABORT`` with
+                         and the descriptor FIFO read half in the first  ``CORE``, no commit in the stop, FIFO empty at
+                         core_clk cycle after ``core_rst_n`` rises       the reset, chunk sent again and committed once
    ``smoke_first_ctrl``  QSPI write of ``IRQ_ENABLE`` whose first SCK    the register reads back as written
                          edge falls in the first ctrl_clk cycle after
                          ``ctrl_rst_n`` rises
@@ -246,13 +247,21 @@ slot and the deframer, measured on the traffic before the reset and checked
 against the training word that verification expects. A bridge that
 follows the interface document would wait for ``TRAIN_LOCKED`` first.
 
-A core reset forces an rx reset, which clears both halves of the
-descriptor FIFO, so no descriptor can still be waiting when the core reset
-ends. The descriptor is therefore made to wait through the reset instead.
-The testbench holds the packer's stop answer low until a ``DESC_COMMIT``
-written during the stop is visible at the FIFO's read side, as a packer
-finishing a long record would. In the first core cycle after the reset the
-read half is still held by the rx reset.
+A core reset is preceded by the drain of the descriptor path
+(specification, section 3.3), so the core case checks the drain and then
+the chunk it aborted. The core reset is commanded 10 us into a long chunk,
+which the receiver cuts when the resolver stops it. Every ``ABORT`` entered
+during the stop must carry ``CORE`` when it comes from a ``DESC_COMMIT``, a
+``DESC_ABORT`` with ``RX_RESET`` or a chunk still marked started, and the
+receiver's own reason otherwise. No chunk may commit and E may not move
+during the stop. When the core reset is asserted the descriptor FIFO must
+be empty, the resolver must have requested the rx reset, and the stop must
+have ended by ``core_stopped`` rather than by its 1024-cycle time-out. In
+the first core cycle after the reset no descriptor may wait at a read half
+that is running. Each chunk aborted with ``CORE`` must then reach the host
+as an ``ABORT`` record with ``CORE`` and be committed exactly once after the
+reset. The run takes only the ``DESC_ABORT`` of the cut chunk, so the rule
+for a ``DESC_COMMIT`` taken in the stop is not exercised by it.
 
 The ctrl write lowers CS_N 80 ns before its first SCK edge, inside the
 reset. It fails today: the write is lost and ``IRQ_ENABLE`` reads 0. The

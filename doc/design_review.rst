@@ -22,7 +22,10 @@ by the corrected row shape table. The change that ends an empty projected
 field with the field before it, pairs the row ends of a slot without
 projected columns and lets the packer write two header-only rows a beat
 was reviewed by reading its RTL and by simulation (DR-28 to DR-32, and
-section 2). The last column names the test or run that shows the fix. The
+section 2). The drain of the descriptor path at a core stop and the abort
+list kept through the core reset were reviewed by reading and simulation
+(DR-33 to DR-38, and section 2). The last column names the test or run
+that shows the fix. The
 README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
@@ -194,6 +197,36 @@ README's status table says which of them have been run and passed.
      - The README still describes the lane and packer before the change. Its known issue 2 says that a lane ends one projected field a cycle and lists rows of many empty scalar columns as a miss at 75 MHz, issue 3 gives 720 MB/s for 8-byte rows of a slot without projected columns, issue 7 does not say that the stop now waits for room until cycle 897, and issue 16 omits the cycle of a partner that opens a second queue word. DR-23 is still recorded as fixed in part. The test plan does not name the lane bench's partner, bare-slot and timed groups.
      - Open for the README and the test plan, which must follow sections 8.1, 9.2, 9.4 and 13.1 of the specification. DR-23 is now fixed: its 40-byte row takes 11 cycles (1,091 MB/s at 75 MHz), and the slowest fitting row of section 13.1 keeps 966 MB/s.
      - lane bench timed chunks at commit 9920f5e (section 13.1 of the specification)
+   * - DR-33
+     - medium
+     - A core reset while the return link is stalled, so that the packer pops no ``ABORT``, at 75 MHz. A flood of refused one-word chunks fills the abort list to 64 entries, the first core stop drains 48 waiting descriptors and the one in the resolver's stage, and 113 entries are kept through the reset. After the reset ``DESC_ABORT`` is held back, as section 7.4 of the specification intends, but the receiver is released and the descriptor FIFO fills again. The next core stop takes 15 descriptors, the list is then full at 128 entries, and the drain waits in ``RX_DRAIN`` for good. ``stopped`` never rises, crg resets the core after 1024 cycles, and 33 descriptors are cleared without ``ABORT`` records or counts. No kept register is being written when the time-out lands, because the held descriptor cannot be taken. The 64 entries that section 7.4 keeps free for the drain are free only at the first stop after the list has drained.
+     - Open. Release ``rx_reset`` in ``RX_HOLD`` only while ``abort_room`` is set, so that the receiver writes no descriptor until the list holds at most 62 entries again. Every drain then starts with 64 entries free. The cost is one term in the release condition and a longer rx reset after a core reset with a stalled return link.
+     - resolver bench at 75 MHz with the order output held, run outside the repository at commit 48879e1. No device scenario keeps the return link stalled through two core resets.
+   * - DR-34
+     - low
+     - Section 3.3 of the specification says that the resolver raises its stopped flag when the receiver is in reset. ``stopped`` rises one cycle after the resolver asserts ``rx_reset``, which reaches ``rx_rst_n`` and ``rx_reset_core_n`` through ``rx_reset_hold`` in ``csv_top`` and ``rx_run`` in ``crg``. When the packer has already stopped, the rx reset and the core reset are therefore asserted after the same core_clk edge. In ``smoke_first_core`` the descriptor FIFO read half was still out of reset at the last edge before the core reset.
+     - No change needed for function, because the receiver has stopped or timed out by then and the core reset forces the rx reset. The specification should say that the flag rises once the rx reset is requested. If the stated order is wanted, ``core_stopped`` in ``csv_top`` can also require ``rx_reset_core_n`` low, which adds two cycles to the stop.
+     - ``smoke_first_core``, which requires ``rx_reset`` from the resolver at the core reset
+   * - DR-35
+     - low
+     - Section 7.4 of the specification takes a ``DESC_ABORT`` outside a stop only while the list holds at most 62 entries. ``abort_room`` is registered from pointers that move with the second word of an entry, so it lags two entries, and a flood of refusals leaves 64 entries. The reserve check lags the same way and stops the drain at exactly 128 entries, so the list never overflows.
+     - No change to the RTL. 64 entries stay free, more than the 49 a drain can write (48 descriptors and a started chunk). The specification should give 64 as the most the list holds outside a stop.
+     - resolver bench at 75 MHz, run outside the repository at commit 48879e1
+   * - DR-36
+     - low
+     - Two core reset commands back to back. ``crg`` looks at the command pulse only in ``CORE_RUN``, so a command that arrives during the stop or the 16-cycle hold of a core reset is dropped without an error bit. A second command after the hold finds the receiver still in ``RX_HOLD``, and the resolver stops at once with nothing to drain.
+     - No change to the RTL, because the reset under way has the effect of the dropped one while the host sends nothing. The interface document should say that a core reset command during a core reset is ignored, and that the host waits for ``QSPI`` to answer before it writes another.
+     - reading only
+   * - DR-37
+     - medium
+     - ``core_reset_burst`` and ``core_reset_burst_late`` were written for the flush. The core reset now lands 2.5 us after the start of the ``CONTROL`` write, so in ``core_reset_burst`` the burst is released after the reset and the device commits the second file's chunks 3 to 8 at E, while the bridge expects the first file sent again there and fails at record 0. ``core_reset_burst_late`` runs through: chunks 3 to 6 commit, chunks 7 and 8 get ``ABORT`` with ``CORE``, both files get ``FILE_LOST`` and are sent again bit-exact. It fails only on its own check that a descriptor was waiting when the reset cleared the FIFO, which the drain now prevents. The verification document (section 3.2) still describes the flush.
+     - Open in the testbench. The bridge should release the burst relative to ``core_stop_request`` and hold every chunk until the reset is over, and the waiting check should become a check that the FIFO is empty at the reset and that each chunk of the burst not committed got ``ABORT`` with ``CORE``. The verification document follows.
+     - ``core_reset_burst`` and ``core_reset_burst_late`` at commit 48879e1, both failing
+   * - DR-38
+     - low
+     - A core reset with the receive clock missing. The receiver stop times out after 1 us, and only descriptors already in the crossing are taken. Up to 16 descriptors in the receiver's own queue never cross, so their chunks get no ``ABORT``, except a chunk whose ``DESC_START`` crossed, which is still marked started and gets ``ABORT`` with ``CORE``. Section 3.3 of the specification counts those 16 among the descriptors taken.
+     - No change to the RTL, because the files are reported ``FILE_LOST`` and sent again from E. The specification should say that without a receive clock only the descriptors in the crossing are taken.
+     - reading only
 
 2. Cases worked through
 =======================
@@ -275,3 +308,53 @@ not timed again, because the lane timing record holds the run of the change
 (commit 0b02519). Not run for this review: the full device
 list, ``make rate``, a full place and route on either grade, the four-state
 run, line coverage and the planted faults.
+
+The drain of the descriptor path and the abort list (DR-33 to DR-38) were
+reviewed at commit 48879e1 by reading ``resolver.sv``, ``crg.sv`` and
+``csv_top.sv`` against sections 3.3, 3.4, 7.2, 7.4, 9.4 and 10.4 of the
+specification, by device testbench runs, and by a bench of the resolver
+alone at 75 MHz, written for the review and run outside the repository.
+That bench feeds refused chunks from a modelled FIFO, answers the receiver
+stop or leaves it to time out, and holds the order output so that no
+``ABORT`` is popped. The table lists each case, how it was worked and what
+it showed.
+
+.. list-table:: Cases of the drain review
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Case
+     - Method
+     - Result
+   * - Core reset during a burst of short chunks
+     - simulation (``core_reset_burst``, ``core_reset_burst_late``)
+     - In the late run chunks 3 to 6 commit before the stop, ``COMMIT 7``, ``START 8`` and ``COMMIT 8`` are taken in the drain, chunks 7 and 8 get ``ABORT`` with ``CORE``, and the files sent again return bit-exact. Both runs fail on testbench expectations written for the flush (DR-37).
+   * - Core reset while a chunk is half received
+     - reading, simulation (``smoke_core_in_chunk``, ``smoke_first_core``)
+     - The receiver cuts the chunk at its next word and writes ``DESC_ABORT`` with ``RX_RESET``, which the resolver enters as ``CORE``. The stop took 22 core cycles at 90 MHz, the chunk was reported and committed once after the reset. Both passed.
+   * - Core reset during an rx reset sequence in progress
+     - reading
+     - In ``RX_STOP`` and ``RX_DRAIN`` the sequence runs on with its own cause, so a ``DESC_ABORT`` keeps ``RX_RESET`` or ``LINK`` and a commit becomes ``CORE``. In ``RX_ABORT`` the started chunk is entered with the sequence's cause even while the files in flight are walked. In ``RX_HOLD`` the resolver stops at once, and in ``RX_SETTLE`` the drain starts when the 8 settle cycles end.
+   * - Core reset with the receive clock missing
+     - reading, resolver bench
+     - The stop times out after 75 cycles at 75 MHz while the crossing is drained in parallel, and 48 ``ABORT`` descriptors took 107 cycles with and without the receiver's answer. Descriptors in the receiver's own queue are not taken (DR-38).
+   * - Abort list nearly full of refused one-word chunks at 75 MHz
+     - resolver bench
+     - A flood outside a stop leaves 64 entries (DR-35), and the drain of 48 descriptors and the stage ends at 113. With the list not popped, the next stop fills it to 128 and the drain hangs until the crg time-out (DR-33). The list never overflowed.
+   * - Two core resets back to back
+     - reading, resolver bench
+     - A command during a stop or hold is dropped (DR-36). A second stop with the receiver still in ``RX_HOLD`` stops at once. A second stop after the receiver is released, with the list not popped, gave DR-33.
+   * - PLL B unlock during the drain
+     - reading
+     - ``core_por_n`` clears ``stop_held``, E, the list of files in flight, the abort list pointers and crg's stop state at once, as for a power-up (specification, section 3.3). The entries already written are lost with the pointers, so the host sees the return stream restart and no ``ABORT`` for the drained chunks. No finding beyond that documented behaviour.
+   * - Drain time against the 1024-cycle stop at 75 MHz with 48 descriptors
+     - reading, resolver bench
+     - By reading, at most the 75-cycle receiver time-out, two cycles for each ``COMMIT`` or ``ABORT``, 8 quiet cycles, the started chunk's entry and the flag, about 190 cycles. The bench took 107 cycles for 48 ``ABORT`` descriptors. The packer's bound of 981 cycles (section 9.4) sets the stop length, and the drain runs beside it.
+   * - Device runs of the core reset and the first-cycle checks
+     - simulation (``smoke_first_core``, ``smoke_reset_core``, ``expansion_core_reset``, ``smoke_first_rx``, ``smoke_first_tx``)
+     - All 5 passed with the rewritten first-cycle check. A resolver copy that enters ``RX_RESET`` in place of ``CORE`` fails ``smoke_first_core`` at the first entry.
+
+Not run for this review: the full device list, the four-state run, a
+75 MHz build of the device testbench, a core reset with the receive clock
+missing or a PLL B unlock in the device testbench, and formal checks of the
+drain.

@@ -24,7 +24,7 @@ projected columns and lets the packer write two header-only rows a beat
 was reviewed by reading its RTL and by simulation (DR-28 to DR-32, and
 section 2). The drain of the descriptor path at a core stop and the abort
 list kept through the core reset were reviewed by reading and simulation
-(DR-33 to DR-38, and section 2). The last column names the test or run
+(DR-33 to DR-39, and section 2). The last column names the test or run
 that shows the fix. The
 README's status table says which of them have been run and passed.
 
@@ -227,6 +227,11 @@ README's status table says which of them have been run and passed.
      - A core reset with the receive clock missing. The receiver stop times out after 1 us, and only descriptors already in the crossing are taken. Up to 16 descriptors in the receiver's own queue never cross, so their chunks get no ``ABORT``, except a chunk whose ``DESC_START`` crossed, which is still marked started and gets ``ABORT`` with ``CORE``. Section 3.3 of the specification counts those 16 among the descriptors taken.
      - No change to the RTL, because the files are reported ``FILE_LOST`` and sent again from E. The specification should say that without a receive clock only the descriptors in the crossing are taken.
      - reading only
+   * - DR-39
+     - low
+     - ``smoke_files`` with a core reset 5 us after traffic starts (``+reset=core +reset_at_us=5``), which is after the last chunk has committed. The main thread of ``tb_top`` sees the stream complete while the commanded reset has not yet raised ``scenario_busy``, and starts its final register report 5 us later. Its ``CONTROL`` write that takes the counter snapshot overlaps the ID read with which ``commanded_reset`` waits for QSPI after the reset, the write never reaches ``regbank``, and every counter reads 0. No reset of the device is involved. The same run passes once the main thread also waits for the commanded reset to end, with the counters of ``smoke_files``.
+     - Open in the testbench. ``tb_top`` should wait for the commanded reset task to finish before it declares the stream complete, and the QSPI tasks should take a lock and fail when a transaction starts inside another.
+     - ``smoke_files`` with those arguments at commit 48879e1, failing, and passing with the wait added in a copy outside the repository
 
 2. Cases worked through
 =======================
@@ -309,7 +314,7 @@ not timed again, because the lane timing record holds the run of the change
 list, ``make rate``, a full place and route on either grade, the four-state
 run, line coverage and the planted faults.
 
-The drain of the descriptor path and the abort list (DR-33 to DR-38) were
+The drain of the descriptor path and the abort list (DR-33 to DR-39) were
 reviewed at commit 48879e1 by reading ``resolver.sv``, ``crg.sv`` and
 ``csv_top.sv`` against sections 3.3, 3.4, 7.2, 7.4, 9.4 and 10.4 of the
 specification, by device testbench runs, and by a bench of the resolver
@@ -350,6 +355,9 @@ it showed.
    * - Drain time against the 1024-cycle stop at 75 MHz with 48 descriptors
      - reading, resolver bench
      - By reading, at most the 75-cycle receiver time-out, two cycles for each ``COMMIT`` or ``ABORT``, 8 quiet cycles, the started chunk's entry and the flag, about 190 cycles. The bench took 107 cycles for 48 ``ABORT`` descriptors. The packer's bound of 981 cycles (section 9.4) sets the stop length, and the drain runs beside it.
+   * - Core reset after the stream has ended
+     - simulation (``smoke_files`` with ``+reset=core +reset_at_us=5``), a register probe
+     - Every counter reads 0 because the testbench's snapshot write is lost in a QSPI collision (DR-39). The device takes the reset and returns every record.
    * - Device runs of the core reset and the first-cycle checks
      - simulation (``smoke_first_core``, ``smoke_reset_core``, ``expansion_core_reset``, ``smoke_first_rx``, ``smoke_first_tx``)
      - All 5 passed with the rewritten first-cycle check. A resolver copy that enters ``RX_RESET`` in place of ``CORE`` fails ``smoke_first_core`` at the first entry.

@@ -264,10 +264,10 @@ reset. The run takes only the ``DESC_ABORT`` of the cut chunk, so the rule
 for a ``DESC_COMMIT`` taken in the stop is not exercised by it.
 
 The ctrl write lowers CS_N 80 ns before its first SCK edge, inside the
-reset. It fails today: the write is lost and ``IRQ_ENABLE`` reads 0. The
-same write with its first SCK edge one cycle later is taken. ``qspi_slave``
-sees the start of the transfer and the first SCK edge in the same cycle and
-drops the edge.
+reset. ``qspi_slave`` sees the start of the transfer and the first SCK edge
+in the same cycle and takes that edge as the first nibble, so the write is
+taken and ``IRQ_ENABLE`` reads back as written (``smoke_first_ctrl`` passed
+at commit 48879e1, first SCK edge 10.0 ns after the release).
 
 3.4 Reset assertions
 --------------------

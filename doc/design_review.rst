@@ -200,7 +200,7 @@ README's status table says which of them have been run and passed.
    * - DR-33
      - medium
      - A core reset while the return link is stalled, so that the packer pops no ``ABORT``, at 75 MHz. A flood of refused one-word chunks fills the abort list to 64 entries, the first core stop drains 48 waiting descriptors and the one in the resolver's stage, and 113 entries are kept through the reset. After the reset ``DESC_ABORT`` is held back, as section 7.4 of the specification intends, but the receiver is released and the descriptor FIFO fills again. The next core stop takes 15 descriptors, the list is then full at 128 entries, and the drain waits in ``RX_DRAIN`` for good. ``stopped`` never rises, crg resets the core after 1024 cycles, and 33 descriptors are cleared without ``ABORT`` records or counts. No kept register is being written when the time-out lands, because the held descriptor cannot be taken. The 64 entries that section 7.4 keeps free for the drain are free only at the first stop after the list has drained.
-     - Open. Release ``rx_reset`` in ``RX_HOLD`` only while ``abort_room`` is set, so that the receiver writes no descriptor until the list holds at most 62 entries again. Every drain then starts with 64 entries free. The cost is one term in the release condition and a longer rx reset after a core reset with a stalled return link.
+     - Fixed. ``rx_reset`` is released in ``RX_HOLD`` only while ``abort_room`` is set, so that the receiver writes no descriptor until the list holds at most 62 entries again. Every drain then starts with 64 entries free. The cost is one term in the release condition and a longer rx reset after a core reset with a stalled return link (specification, section 3.3).
      - resolver bench at 75 MHz with the order output held, run outside the repository at commit 48879e1. No device scenario keeps the return link stalled through two core resets.
    * - DR-34
      - low

@@ -400,8 +400,9 @@ clock cannot acknowledge the stop.
    them while in reset. The top holds ``rx_reset`` until the core to rx
    value crossing has been idle for two core cycles, so that these values
    are in place in rx_clk before the receiver leaves reset.
-#. Release ``rx_reset`` once the receive clock has been present for 10 us.
-   The receiver then trains again.
+#. Release ``rx_reset`` once the receive clock has been present for 10 us
+   and the abort list (section 7.4) has room for the drain of a later core
+   stop. The receiver then trains again.
 
 3.4 Link loss
 -------------

@@ -583,7 +583,9 @@ module resolver
         RX_HOLD:
           if (slot_enable != mark_mask) rx_timer <= '0;
           else if (rx_timer != 10'(HOLD_CYCLES)) rx_timer <= rx_timer + 1'b1;
-          else if (rx_clock_present && kept_write) begin
+          // The receiver stays in reset while the abort list lacks room for
+          // the drain of a later core stop.
+          else if (rx_clock_present && kept_write && abort_room) begin
             rx_state <= RX_SETTLE;
             rx_timer <= '0;
             rx_reset <= 1'b0;

@@ -247,6 +247,8 @@ module tb_bridge #(
   int     burst_chunk = -1;
   int     burst_chunks = 6;
   int     burst_lead_ns = 0;
+  int     burst_committed = 0;                // burst chunks the resolver must commit before the stop
+  int     burst_drained = 1;                  // burst chunks whose descriptors the drain must take
   int     burst_start = -1;                   // positions of the burst
   int     burst_end = -1;
   int     burst_expected = -1;                // E once the reset is over
@@ -293,6 +295,8 @@ module tb_bridge #(
     void'($value$plusargs("burst_chunk=%d", burst_chunk));
     void'($value$plusargs("burst_chunks=%d", burst_chunks));
     void'($value$plusargs("burst_lead_ns=%d", burst_lead_ns));
+    void'($value$plusargs("burst_committed=%d", burst_committed));
+    void'($value$plusargs("burst_drained=%d", burst_drained));
 
     // narrow eye, 25 ps a DELAYF tap
     void'($value$plusargs("eye_taps=%d", eye_taps));
@@ -641,6 +645,7 @@ module tb_bridge #(
       $display("TB ABORT seq %0d file %0d reason %s (t=%0.3f us)",
                head[47:32], head[31:16], reason_name(head[55:48]), $realtime / 1.0e6);
       abort_position.push_back(seq_unwrap(head[47:32], position_expected));
+      if (burst_start >= 0 && burst_expected < 0 && burst_order == 1) burst_order = 2;
       abort_reason.push_back(head[55:48]);
       last_abort = head;
       if (watch_armed && seq_unwrap(head[47:32], position_expected) == watch_position) watched_abort(head);
@@ -667,6 +672,12 @@ module tb_bridge #(
       if (lost_file < 0) fail($sformatf("FILE_LOST for file %0d, which is not in flight", head[31:16]));
       lost_seen++;
       file_lost_seen[lost_file] = 1'b1;
+      if (burst_start >= 0 && burst_expected < 0) begin
+        if (burst_order == 2 && burst_order_fault == "")
+          burst_order_fault = $sformatf("FILE_LOST for file %0d after an ABORT that followed the reset's first FILE_LOST",
+                                        head[31:16]);
+        else if (burst_order == 0) burst_order = 1;
+      end
       $display("TB FILE_LOST file %0d reason CORE after %0d of its rows (t=%0.3f us)",
                head[31:16], (lost_file == current_file) ? row_in_file : 0, $realtime / 1.0e6);
       if (lost_file == current_file) begin
@@ -1164,27 +1175,68 @@ module tb_bridge #(
   endtask
 
   // ==========================================================================
-  // Core reset with descriptors waiting
+  // Core reset with a burst in the descriptor path
   // ==========================================================================
 
   // The bridge holds chunk burst_chunk, commands a core reset over QSPI and
   // releases burst_chunks short chunks back to back burst_lead_ns before the
-  // command's last SCK edge, so that their descriptors wait in the
-  // descriptor FIFO when the reset flushes it. It sends nothing more until
-  // the reset is over. A chunk that reached the receiver only after the
-  // reset would have no defined outcome, so the run fails on one.
+  // command's last SCK edge, so that the receiver takes every one of them
+  // before it stops and the drain takes some of their descriptors. It sends
+  // nothing more until the reset is over.
 
-  // descriptor FIFO probe (tb_desc_probe)
-  logic   probe_present = 1'b0;
-  longint desc_seen_ps [MAX_POSITIONS];       // START or ABORT written, by position
-  longint flush_ps = -1;
-  int     flush_waiting = -1;
-  string  flush_list = "";
+  // probes (tb_desc_probe, tb_core_stop_probe)
+  logic       probe_present = 1'b0;
+  logic       stop_probe_present = 1'b0;
+  longint     desc_seen_ps [MAX_POSITIONS];   // START or ABORT written, by position
+  logic [7:0] desc_abort_reason [MAX_POSITIONS];
+  longint     commit_taken_ps [MAX_POSITIONS];
+  longint     stop_begin_ps = -1;
+  longint     stop_end_ps = -1;
+  int         drained [MAX_POSITIONS];        // descriptors taken during the stop, by position
+  string      drain_list = "";
+  longint     flush_ps = -1;
+  int         flush_waiting = -1;
+  string      flush_list = "";
+  int         burst_order = 0;                // ABORT and FILE_LOST order after the reset
+  string      burst_order_fault = "";
 
-  task automatic desc_written(logic [1:0] kind, logic [15:0] seq);
+  function automatic logic burst_position(int position);
+    return burst_start >= 0 && position >= burst_start && position < burst_end;
+  endfunction
+
+  task automatic desc_written(logic [1:0] kind, logic [15:0] seq, logic [7:0] reason);
     int position;
     position = seq_unwrap(seq, position_expected);
-    if ((kind == 2'd0 || kind == 2'd2) && position >= 0 && position < MAX_POSITIONS) desc_seen_ps[position] = $time;
+    if (position < 0 || position >= MAX_POSITIONS) return;
+    if (kind == 2'd0 || kind == 2'd2) desc_seen_ps[position] = $time;
+    if (kind == 2'd2) desc_abort_reason[position] = reason;
+  endtask
+
+  task automatic desc_taken(logic [1:0] kind, logic [15:0] seq);
+    int position;
+    string name;
+    position = seq_unwrap(seq, position_expected);
+    if (!burst_position(position)) return;
+    if (stop_begin_ps >= 0 && stop_end_ps < 0) begin
+      case (kind)
+        2'd0:    name = "START";
+        2'd1:    name = "COMMIT";
+        2'd2:    name = "ABORT";
+        default: name = "MARK";
+      endcase
+      drained[position]++;
+      drain_list = {drain_list, " ", name, $sformatf(" %0d", position)};
+    end else if (kind == 2'd1 && stop_begin_ps < 0) begin
+      commit_taken_ps[position] = $time;
+    end
+  endtask
+
+  task automatic core_stop_changed(logic request);
+    if (burst_start < 0 || burst_expected >= 0) return;
+    if (request && stop_begin_ps < 0) stop_begin_ps = $time;
+    if (!request && stop_begin_ps >= 0 && stop_end_ps < 0) stop_end_ps = $time;
+    if (request) $display("TB core stop begins (t=%0.3f us)", $realtime / 1.0e6);
+    else         $display("TB core stop ends, core reset asserted (t=%0.3f us)", $realtime / 1.0e6);
   endtask
 
   task automatic desc_flushed(int waiting, string list);
@@ -1200,9 +1252,10 @@ module tb_bridge #(
 
   task automatic burst_core_reset();
     longint release_ps;
-    int retrains, position;
-    string missing;
+    int retrains, position, committed, taken, count;
+    logic [7:0] reason;
     if (!probe_present) fail("no descriptor FIFO probe in this build for the core reset burst");
+    if (!stop_probe_present) fail("no core stop probe in this build for the core reset burst");
     position = chunk_position[burst_chunk];
     while (!(enable && position_expected == position && next_position == position && sending_position < 0
              && position_limit - position >= burst_chunks))
@@ -1228,6 +1281,35 @@ module tb_bridge #(
         $display("TB burst released (t=%0.3f us)", $realtime / 1.0e6);
       end
     join
+
+    // premise: the receiver took the whole burst before it stopped, the
+    // resolver committed burst_committed chunks of it before the stop and the
+    // drain took descriptors of burst_drained chunks
+    for (int i = 0; i < 200 && stop_end_ps < 0; i++) #(100_000);
+    committed = 0;
+    taken = 0;
+    for (int p = burst_start; p < burst_end; p++) begin
+      if (commit_taken_ps[p] >= 0) committed++;
+      if (drained[p] > 0) taken++;
+    end
+    if (stop_end_ps < 0)
+      burst_verdict = "no core stop ended within 20 us of the core reset command";
+    else if (flush_ps < stop_begin_ps || flush_ps > stop_end_ps)
+      burst_verdict = "the descriptor FIFO was not reset during the core stop";
+    for (int p = burst_start; p < burst_end && burst_verdict == ""; p++)
+      if (desc_seen_ps[p] < 0 || desc_seen_ps[p] > flush_ps)
+        burst_verdict = $sformatf("burst chunk %0d did not reach the receiver before it stopped for the core reset", p);
+    if (burst_verdict == "" && committed < burst_committed)
+      burst_verdict = $sformatf("%0d burst chunks were committed before the core stop, at least %0d wanted",
+                                committed, burst_committed);
+    if (burst_verdict == "" && taken < burst_drained)
+      burst_verdict = $sformatf("the drain took descriptors of %0d burst chunks, at least %0d wanted", taken,
+                                burst_drained);
+    if (drain_list == "") drain_list = " none";
+    $display("TB burst: chunks %0d to %0d, %0d committed before the stop, taken by the drain:%s", burst_start,
+             burst_end - 1, committed, drain_list);
+    if (burst_verdict != "") fail(burst_verdict);
+
     while (device_retrains == retrains) #(100_000);
     committed_at_reset = position_expected;
     tb_top.access_after_reset("core", "core reset command");
@@ -1235,35 +1317,48 @@ module tb_bridge #(
     hold_position = -1;
     core_reset_finish();
 
-    // every chunk of the burst that E has not passed is aborted
-    if (flush_waiting <= 0) burst_verdict = "no descriptor was waiting when the core reset flushed the FIFO";
-    missing = "";
+    // outcome: the FIFO was empty at its reset, E stopped at the first chunk
+    // not committed, and each later chunk of the burst has one ABORT
+    if (burst_verdict == "" && flush_waiting != 0)
+      burst_verdict = $sformatf("the descriptor FIFO reset discarded %0d descriptors:%s", flush_waiting, flush_list);
+    if (burst_verdict == "" && burst_expected != burst_start + committed)
+      burst_verdict = $sformatf("E is %0d after the core reset, %0d burst chunks were committed from %0d",
+                                burst_expected, committed, burst_start);
     for (int p = burst_start; p < burst_end && burst_verdict == ""; p++) begin
-      if (desc_seen_ps[p] < 0 || desc_seen_ps[p] > flush_ps)
-        burst_verdict = $sformatf("burst chunk %0d did not reach the receiver before the core reset", p);
-      else if (p >= burst_expected && !aborted_since(p, burst_abort_base))
-        missing = {missing, $sformatf(" %0d", p)};
+      count = 0;
+      reason = 8'd0;
+      for (int i = burst_abort_base; i < abort_position.size(); i++)
+        if (abort_position[i] == p) begin
+          count++;
+          reason = abort_reason[i];
+        end
+      if (p < burst_expected && count != 0)
+        burst_verdict = $sformatf("committed chunk %0d got %0d ABORT records after the core reset", p, count);
+      else if (p >= burst_expected && count != 1)
+        burst_verdict = $sformatf("chunk %0d got %0d ABORT records after the core reset, one expected (E=%0d)", p,
+                                  count, burst_expected);
+      else if (p >= burst_expected && reason != REASON_CORE && !(desc_abort_reason[p] != 8'd0
+               && desc_abort_reason[p] != REASON_RX_RESET && reason == desc_abort_reason[p]))
+        burst_verdict = $sformatf("ABORT for chunk %0d has reason %s, CORE or the receiver's own reason expected", p,
+                                  reason_name(reason));
     end
-    if (burst_verdict == "" && missing != "")
-      burst_verdict = $sformatf("no ABORT record after the core reset for chunk%s (E=%0d)", missing, burst_expected);
-    $display("TB burst: chunks %0d to %0d, E=%0d after the core reset, %0d descriptors were waiting%s%s",
-             burst_start, burst_end - 1, burst_expected, flush_waiting, burst_verdict == "" ? "" : ": ",
-             burst_verdict);
+    if (burst_verdict == "" && burst_order_fault != "") burst_verdict = burst_order_fault;
+    $display("TB burst: E=%0d after the core reset", burst_expected);
+    if (burst_verdict != "") $display("TB burst: %s", burst_verdict);
     tb_top.scenario_busy = 1'b0;
   endtask
-
-  function automatic logic aborted_since(int position, int first_record);
-    for (int i = first_record; i < abort_position.size(); i++)
-      if (abort_position[i] == position) return 1'b1;
-    return 1'b0;
-  endfunction
 
   initial begin
     #3;
     if (burst_chunk >= 0) begin
       if (burst_chunk + burst_chunks > chunk_count || burst_chunks < 1)
         fail($sformatf("+burst_chunk=%0d +burst_chunks=%0d name no run of chunks", burst_chunk, burst_chunks));
-      for (int p = 0; p < MAX_POSITIONS; p++) desc_seen_ps[p] = -1;
+      for (int p = 0; p < MAX_POSITIONS; p++) begin
+        desc_seen_ps[p] = -1;
+        desc_abort_reason[p] = 8'd0;
+        commit_taken_ps[p] = -1;
+        drained[p] = 0;
+      end
       hold_position = chunk_position[burst_chunk];
       wait (enable);
       burst_core_reset();
@@ -1438,12 +1533,14 @@ module tb_desc_probe #(
   always @(posedge wr_clk)
     if (WIDTH > 64 && wr_rst_n && rd_rst_n && wr_en && !wr_full) begin
       waiting.push_back(wr_data);
-      tb_top.bridge.desc_written(wr_data[KIND -: 2], wr_data[SEQ -: 16]);
+      tb_top.bridge.desc_written(wr_data[KIND -: 2], wr_data[SEQ -: 16], wr_data[REASON -: 8]);
     end
 
   always @(posedge rd_clk)
-    if (WIDTH > 64 && rd_rst_n && wr_rst_n && rd_en && !rd_empty && waiting.size() > 0)
+    if (WIDTH > 64 && rd_rst_n && wr_rst_n && rd_en && !rd_empty && waiting.size() > 0) begin
+      tb_top.bridge.desc_taken(waiting[0][KIND -: 2], waiting[0][SEQ -: 16]);
       void'(waiting.pop_front());
+    end
 
   always @(negedge wr_rst_n or negedge rd_rst_n)
     if (WIDTH > 64 && !flushed) begin
@@ -1468,5 +1565,21 @@ module tb_desc_probe #(
 endmodule
 
 bind cdc_fifo tb_desc_probe #(.WIDTH(WIDTH)) u_desc_probe (.*);
+
+// ============================================================================
+// Core stop probe, bound into crg
+// ============================================================================
+
+module tb_core_stop_probe (
+  input logic core_stop_request
+);
+
+  initial tb_top.bridge.stop_probe_present = 1'b1;
+
+  always @(core_stop_request) tb_top.bridge.core_stop_changed(core_stop_request);
+
+endmodule
+
+bind crg tb_core_stop_probe u_core_stop_probe (.*);
 `endif
 `endif

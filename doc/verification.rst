@@ -182,30 +182,51 @@ run the twelve-fold expansion case under a link loss, a stall and a core
 reset.
 
 ``core_reset_burst`` and ``core_reset_burst_late`` command a core reset
-while descriptors wait in the descriptor FIFO. Their case,
+while a burst of short chunks is in the descriptor path. Their case,
 ``core_burst``, starts with a file that expands twelve-fold, so the packer
 still holds finished records when the core stop begins and the stop lasts
-long enough for the burst. The bridge holds the first chunk of the second
-file, writes the core reset bit of ``CONTROL`` and releases six short
-chunks back to back 1 us after the write's last SCK edge, or 200 ns before
-it in the late run.
-It sends nothing more until the reset is over. ``tb_desc_probe``, bound
-into ``cdc_fifo`` from ``tb/tb_bridge.sv``, follows every descriptor
-written and read and lists those still waiting when the reset clears the
-FIFO. The run fails unless a descriptor was waiting and every chunk of the
-burst reached the receiver before the reset. Every chunk of the burst that
-E has not passed once the reset is over must then have an ``ABORT``
-record, the abort audit must agree, every file in flight must be reported
-with ``FILE_LOST``, and the files sent again from their first chunk at E
-must return bit-exact. The probe is not in the Icarus, stand-in or
-gate-level builds, where these runs fail.
+long enough for the drain. The bridge holds the first chunk of the second
+file, writes the core reset bit of ``CONTROL`` and releases the burst back
+to back before the write's last SCK edge. It sends nothing more until the
+reset is over. The two runs differ as the table shows.
 
-Both runs fail today, which is a listed known issue. In
-``core_reset_burst`` the ``START`` and ``COMMIT`` descriptors of chunks 3
-to 8 are flushed, and none of the six chunks gets an ``ABORT`` record. In
-``core_reset_burst_late`` chunks 3 to 6 commit, ``COMMIT 7``, ``START 8``
-and ``COMMIT 8`` are flushed, and chunks 7 and 8 get no record, although
-the resolver had read ``START 7`` from the FIFO before the stop.
+.. table:: Core reset bursts
+
+   ===========================  ======  ============  ===============================================
+   Scenario                     Chunks  Released      Required before the reset
+   ===========================  ======  ============  ===============================================
+   ``core_reset_burst``         4       50 ns early   the drain takes descriptors of all four
+   ``core_reset_burst_late``    6       200 ns early  at least one committed before the stop and at
+                                                      least one taken by the drain
+   ===========================  ======  ============  ===============================================
+
+``tb_desc_probe``, bound into ``cdc_fifo`` from ``tb/tb_bridge.sv``, follows
+every descriptor written and read, and ``tb_core_stop_probe``, bound into
+``crg``, gives the bridge the edges of ``core_stop_request``. A descriptor
+read while the request is high is counted as taken by the drain. When the
+stop ends, the run fails at once unless the descriptor FIFO was reset
+during the stop, the receiver wrote a ``DESC_START`` or ``DESC_ABORT`` for
+every chunk of the burst before that reset, and the table's counts are met.
+
+Once the reset is over the run then requires the following: no descriptor
+was left in the FIFO at its reset, E is the first chunk of the burst whose
+``DESC_COMMIT`` was not taken before the stop, every chunk below E has no
+``ABORT`` record from the reset, and every chunk at or above E has exactly
+one, with reason ``CORE`` or the receiver's own reason other than
+``RX_RESET``. Every file in flight must be reported with ``FILE_LOST``, no
+``FILE_LOST`` may follow an ``ABORT`` that itself followed the reset's first
+``FILE_LOST``, the abort audit must agree, and the files sent again from
+their first chunk at E must return bit-exact. The probes are not in the
+Icarus, stand-in or gate-level builds, where these runs fail.
+
+Both runs pass on commit 1b99263. In ``core_reset_burst`` the stop begins
+while the burst arrives, the drain takes ``COMMIT 3``, the ``START`` and
+``COMMIT`` of chunks 4 and 5, and ``START 6`` with the receiver's
+``ABORT 6`` for the chunk that its stop cut, and chunks 3 to 6 get
+``ABORT`` with ``CORE`` at E = 3. In ``core_reset_burst_late`` chunks 3 to 6
+are committed before the stop, the drain takes the ``START`` and ``COMMIT``
+of chunks 7 and 8, file 1554 is reported with ``FILE_LOST`` and chunks 7 and
+8 get ``ABORT`` with ``CORE`` at E = 7.
 
 3.3 Transfers after a reset
 ---------------------------

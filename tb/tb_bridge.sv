@@ -254,6 +254,8 @@ module tb_bridge #(
   int     burst_expected = -1;                // E once the reset is over
   int     burst_abort_base = 0;               // first ABORT record logged after the burst began
   string  burst_verdict = "";
+  int     burst_order = 0;                    // ABORT and FILE_LOST order after the reset
+  string  burst_order_fault = "";
 
   // watched chunk: every ABORT for it while armed must carry watch_reason
   int         watch_position = -1;
@@ -1197,8 +1199,6 @@ module tb_bridge #(
   longint     flush_ps = -1;
   int         flush_waiting = -1;
   string      flush_list = "";
-  int         burst_order = 0;                // ABORT and FILE_LOST order after the reset
-  string      burst_order_fault = "";
 
   function automatic logic burst_position(int position);
     return burst_start >= 0 && position >= burst_start && position < burst_end;

@@ -219,7 +219,7 @@ one, with reason ``CORE`` or the receiver's own reason other than
 their first chunk at E must return bit-exact. The probes are not in the
 Icarus, stand-in or gate-level builds, where these runs fail.
 
-Both runs pass on commit 1b99263. In ``core_reset_burst`` the stop begins
+Both runs pass on commit 945b5ab. In ``core_reset_burst`` the stop begins
 while the burst arrives, the drain takes ``COMMIT 3``, the ``START`` and
 ``COMMIT`` of chunks 4 and 5, and ``START 6`` with the receiver's
 ``ABORT 6`` for the chunk that its stop cut, and chunks 3 to 6 get

@@ -650,7 +650,7 @@ module link_rx
   initial eye_taps = '0;
 
   always_ff @(posedge clk)
-    if (rst_n && go[TR_CENTRE_LOAD]) eye_taps <= narrowest;
+    if (go[TR_CENTRE_LOAD]) eye_taps <= narrowest;
 
   // ---------------------------------------------------------------- slips
   // Kept apart from the sequencer so that their enables are one state bit
@@ -1433,7 +1433,7 @@ module link_rx
   logic [31:0] crc_count = '0;
 
   always_ff @(posedge clk)
-    if (rst_n && take_crc_error) crc_count <= crc_count + 32'd1;
+    if (take_crc_error) crc_count <= crc_count + 32'd1;
 
   assign crc_errors = crc_count;
 

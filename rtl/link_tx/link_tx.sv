@@ -124,6 +124,7 @@ module link_tx
   // ---------------------------------------------------------------- next word
   mode_t       wanted;
   logic        toggle_seen;
+  logic        toggle_rewind;
   logic        resend_wanted;
   logic        starved;
   logic        rewind_request;
@@ -148,7 +149,7 @@ module link_tx
   // is a registered pulse, and an idle word is staged while it is applied.
   assign starved        = payload && !fifo_valid;
   assign rewind_request = !in_frame && mode == MODE_RUN && !rewinding
-                       && ((resend_due && !toggle_seen) || retrain_pending);
+                       && ((resend_due && !toggle_rewind) || retrain_pending);
   assign open           = !in_frame && open_allowed && frame_ready && fifo_valid;
 
   // Whether a frame may open is settled a cycle ahead. A late toggle or
@@ -195,12 +196,23 @@ module link_tx
     if (!rst_n) begin
       resend_held <= 1'b0;
       starting    <= 1'b0;
-      toggle_seen <= 1'b0;
     end else begin
       resend_held <= resend_toggle;
       starting    <= 1'b1;
-      toggle_seen <= starting && (resend_toggle != resend_held);
     end
+
+  // The rewind decision takes its own copy of the edge, so that the copy
+  // sits beside that logic and not at the centre of the framer's fan-out.
+  // Both blocks are kept, because yosys otherwise merges the two registers.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) toggle_seen <= 1'b0;
+    else        toggle_seen <= starting && (resend_toggle != resend_held);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) toggle_rewind <= 1'b0;
+    else        toggle_rewind <= starting && (resend_toggle != resend_held);
 
   // ---------------------------------------------------------------- framing
   // The stage register holds TRAIN word 0 through a reset and the phase

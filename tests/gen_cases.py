@@ -727,12 +727,169 @@ def file_cut():
     return case
 
 
+# ---------------------------------------------------------------- slots without projected columns
+def bare_line(rng, extra_rate=0.15):
+    """One row of a two-column slot with no projected column, or an empty line."""
+    draw = rng.random()
+    if draw < 0.4:
+        return rng.choice([b"\n", b"\n", b"\r\n"])
+    width = rng.choice([1, 2, 2, 2]) + (rng.randint(1, 3) if rng.random() < extra_rate else 0)
+    fields = [encode(random_text(rng, 0, 12), rng) for _ in range(width)]
+    return b",".join(fields) + rng.choice([b"\n", b"\n", b"\r\n"])
+
+
+def row_ends(data):
+    """Offsets just after every line feed outside quotes."""
+    parity = structural_parity(data)
+    return [offset + 1 for offset, byte in enumerate(data) if byte == 0x0A and not parity[offset]]
+
+
+def bare_file(rng, rows, tail=b""):
+    return b"".join(bare_line(rng) for _ in range(rows)) + tail
+
+
+def bare_slot(name, seed, smoke):
+    case = Case(name, "a slot without projected columns, with and without the header flag: "
+                "empty lines, odd and even row counts, rows ending at chunk edges, last "
+                "chunks without a final line break, and the design review's 113-byte "
+                "pattern of a row and 13 empty lines", seed)
+    rng = case.rng
+    columns = [column("text", projected=False), column("text", projected=False)]
+    case.slot(0, columns)
+    case.slot(1, columns, header=True)
+    scale = 1 if smoke else 6
+
+    # short files of every ending on both slots
+    for slot in (0, 1):
+        for data in [b"\n", b"\n\n", b"\n\n\n", b"\r\n\r\n", b"a,b\n", b"a,b\n\n",
+                     b"h,h\n\n\n\nx", b"h\nx,y", b"\n\nx", b"x,y,z\n,\n\n", b"\r", b"x\r",
+                     b"\n\r\n\n\r\n\n"]:
+            case.add_file(slot, data, [len(data)])
+        for data in [b"\n\n\n\n\n", b"h,1\n\n\n\n2\n"]:
+            case.add_file(slot, data, [1] * len(data))
+
+    # row counts of both parities in one chunk, with and without a final break
+    for rows in range(1, 9):
+        for slot in (0, 1):
+            tail = b"" if rows % 3 else b"last,row"
+            data = bare_file(rng, rows * scale, tail)
+            case.add_file(slot, data, [len(data)])
+
+    # chunk edges at row ends, between empty lines and inside CRLF
+    for slot in (0, 1):
+        data = bare_file(rng, 300 * scale, b"no,break")
+        ends = row_ends(data)
+        cuts = pick_cuts(rng, ends, 1, 60)
+        cuts += [offset - 1 for offset in ends[5::17] if data[offset - 2] == 0x0D]
+        case.add_file(slot, data, chunks_at(len(data), cuts))
+
+    # 100-byte rows each followed by 13 empty lines, in 16 KiB chunks
+    rows = []
+    for _ in range(160 if smoke else 700):
+        split = rng.randrange(1, 98)
+        rows.append(bytes(rng.choice(LETTERS[:62]) for _ in range(split)) + b"," +
+                    bytes(rng.choice(LETTERS[:62]) for _ in range(98 - split)) + b"\n" * 14)
+    data = b"".join(rows)
+    case.add_file(0, data, even_chunks(len(data)))
+    case.add_file(1, data[:CHUNK + 555], even_chunks(CHUNK + 555))
+    return case
+
+
+def bare_cases():
+    return [bare_slot("smoke_bare_slot", 71, smoke=True), bare_slot("bare_slot", 72, smoke=False)]
+
+
+# ---------------------------------------------------------------- runs of empty fields
+RUN_COLUMNS = [column("text"), column("decimal", 2), column("date"), column("text"),
+               column("decimal", 0), column("date"), column("text", projected=False),
+               column("decimal", 5), column("text"), column("date")]
+
+
+def run_row(rng, start, length):
+    """A row whose projected fields start..start+length-1 are empty."""
+    fields = []
+    for index, entry in enumerate(RUN_COLUMNS):
+        if start <= index < start + length and entry["projected"]:
+            fields.append(b'""' if entry["type"] == "text" and rng.random() < 0.2 else b"")
+        elif entry["type"] == "text":
+            fields.append(bytes(rng.choice(LETTERS[:62]) for _ in range(rng.randint(1, 6))))
+        else:
+            fields.append(encode(random_value(rng, entry["type"]), rng, 0.05))
+    return fields
+
+
+def run_starts(length):
+    """Column offsets where a run of length empty projected fields fits."""
+    starts = []
+    for start in range(len(RUN_COLUMNS) - length + 1):
+        if all(entry["projected"] for entry in RUN_COLUMNS[start:start + length]):
+            starts.append(start)
+    return starts
+
+
+def empty_runs(name, seed, smoke):
+    case = Case(name, "runs of 2 to 4 empty projected fields of mixed text, decimal and "
+                "date columns, at row starts and row ends, with a chunk edge at every byte "
+                "of the run and every chunk length modulo 4", seed)
+    rng = case.rng
+    case.slot(0, RUN_COLUMNS)
+    rounds = 1 if smoke else 4
+
+    # every edge position in the run against every chunk alignment
+    for _ in range(rounds):
+        data = bytearray()
+        cuts = []
+        previous = 0
+        for length in (2, 3, 4):
+            for start in run_starts(length):
+                for edge in range(length + 1):
+                    for alignment in range(4):
+                        head = b"".join(b",".join(run_row(rng, *random_run(rng))) + b"\n"
+                                        for _ in range(rng.randint(0, 3)))
+                        fields = run_row(rng, start, length)
+                        before = b",".join(fields[:start])
+                        prefix = len(data) + len(head) + len(before) + (1 if start else 0)
+                        cut = prefix + edge + (0 if start else 1)
+                        pad = (alignment - (cut - previous)) % 4
+                        if start:
+                            fields[0] += b"p" * pad
+                        else:
+                            head = head + b"q" * pad + b"\n"
+                        row = b",".join(fields) + rng.choice([b"\n", b"\r\n"])
+                        cut += pad
+                        data += head + row
+                        cuts.append(cut)
+                        previous = cut
+        data = bytes(data)
+        case.add_file(0, data, chunks_at(len(data), cuts))
+
+    # dense runs at random cuts, one file ending inside a run
+    rows = [b",".join(run_row(rng, *random_run(rng))) + rng.choice([b"\n", b"\r\n"])
+            for _ in range(100 if smoke else 3000)]
+    data = b"".join(rows)
+    gap = 400 if smoke else 200
+    cuts = pick_cuts(rng, edges_where(data, lambda d, o: d[o - 1] == 0x2C or d[o] == 0x2C), 3, gap)
+    case.add_file(0, data, chunks_at(len(data), cuts))
+    data = b"a,1,2024-01-01,b,2,2024-01-02,u,3,c,2024-01-03\nd,,,,"
+    case.add_file(0, data, [len(data) - 2, 2])
+    return case
+
+
+def random_run(rng):
+    length = rng.randint(2, 4)
+    return rng.choice(run_starts(length)), length
+
+
+def run_cases():
+    return [empty_runs("smoke_empty_runs", 73, smoke=True), empty_runs("empty_runs", 74, smoke=False)]
+
+
 CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, smoke_long, core_burst,
          quotes_case,
          edge_cases, decimal_ties, decimal_overflow, date_leap, malformed, last_record,
          rows_spanning, long_field, short_chunks, header_case, field_count, all_types,
          text_widths, dr_last_no_break, dr_short_last_chunk, dr_expansion, dr_stalled_head,
-         file_cut]
+         file_cut, bare_cases, run_cases]
 
 
 def all_cases():

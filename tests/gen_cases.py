@@ -785,13 +785,14 @@ def bare_slot(name, seed, smoke):
 
     # 100-byte rows each followed by 13 empty lines, in 16 KiB chunks
     rows = []
-    for _ in range(160 if smoke else 700):
+    for _ in range(40 if smoke else 700):
         split = rng.randrange(1, 98)
         rows.append(bytes(rng.choice(LETTERS[:62]) for _ in range(split)) + b"," +
                     bytes(rng.choice(LETTERS[:62]) for _ in range(98 - split)) + b"\n" * 14)
     data = b"".join(rows)
     case.add_file(0, data, even_chunks(len(data)))
-    case.add_file(1, data[:CHUNK + 555], even_chunks(CHUNK + 555))
+    size = 2000 if smoke else CHUNK + 555
+    case.add_file(1, data[:size], even_chunks(size, 1500 if smoke else CHUNK))
     return case
 
 

@@ -199,6 +199,25 @@ def bare_rows(rng):
         yield text(rng, split) + "," + text(rng, 6 - split) + "\n"
 
 
+# 264-byte rows of 32 one-byte decimals behind one unprojected field, 264
+# bytes out a row, the slowest fitting row of the lane rule
+ONES_LAYOUT = [unprojected()] + [column("decimal", index % 3) for index in range(32)]
+
+
+def ones_rows(rng):
+    while True:
+        digits = ",".join(rng.choice(string.digits) for _ in range(32))
+        yield filler(rng, 264 - 65) + "," + digits + "\n"
+
+
+# A 100-byte row and 13 empty lines on a slot without projected columns,
+# 113 bytes in and 112 bytes out
+def lines_rows(rng):
+    while True:
+        split = rng.randrange(1, 98)
+        yield text(rng, split) + "," + text(rng, 98 - split) + "\n" + "\n" * 13
+
+
 def sized_number(rng, length):
     """Decimal of exactly length characters, at most 18 digits."""
     sign = "-" if length >= 20 else rng.choice(["", "-", "+"]) if length >= 3 else ""
@@ -298,6 +317,10 @@ def case_files(name, rng, size):
         return {0: empty_layout(EMPTY[name])}, [(0, fill(empty_rows(EMPTY[name])(rng), size))]
     if name == "no_projected":
         return {0: [unprojected(), unprojected()]}, [(0, fill(bare_rows(rng), size))]
+    if name == "ones32":
+        return {0: ONES_LAYOUT}, [(0, fill(ones_rows(rng), size))]
+    if name == "empty_lines":
+        return {0: [unprojected(), unprojected()]}, [(0, fill(lines_rows(rng), size))]
     if name == "pairs16":
         return {0: PAIR_LAYOUT}, [(0, fill(sized_shape(PAIR_LAYOUT, 392)(rng), size))]
     if name == "scalar16":
@@ -333,6 +356,8 @@ CASES = {
     "no_projected":  (4,  "input", "8-byte rows of a slot with no projected column"),
     "pairs16":       (4,  "input", "392-byte rows, 16 pairs of a scalar and a short text"),
     "scalar16":      (4,  "input", "136-byte rows, 16 scalar columns"),
+    "ones32":        (4,  "input", "264-byte rows, 1 unprojected field and 32 one-byte decimals"),
+    "empty_lines":   (4,  "input", "a 100-byte row and 13 empty lines, no projected column"),
 }
 
 EMPTY = {"empty8": 8, "empty16": 16, "empty32": 32}

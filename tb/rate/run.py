@@ -50,6 +50,16 @@ BRIDGE_CASES = {"equal": 4, "expansion": 1, "empty32": 4}
 BRIDGE_RUNS  = ("turn1us", "turn10us", "link_fast", "link_slow")
 LOSSLESS     = {"equal.turn25us": ("equal", 2, "turn25us")}
 
+# Runs known to miss the target, as (run, core MHz). A listed run that
+# misses prints MISS and does not fail, and a listed run that meets the
+# target fails, so the list must be emptied once the design is fixed.
+# empty_lines: a slot without projected columns carries each empty line
+# as an item of its own (design review, DR-28).
+EXPECTED_MISSES = {
+    ("empty_lines", 75),
+}
+RATE_MISS = re.compile(r"(input_MBps|steady_MBps|output_MBps|steady_output_MBps) [\d.]+ is below [\d.]+$")
+
 
 def run_table(clocks):
     """Return {run name: (case, MiB, bridge, judged on, clocks)}."""
@@ -290,24 +300,32 @@ def main():
 
     print(f"{'Run':<20}{'Core MHz':>9}{'Input MB/s':>12}{'Middle MB/s':>13}{'Out/in':>8}"
           f"{'Output MB/s':>13}{'Held %':>8}{'Unacked':>9}{'Wall s':>8}  Result")
-    failed = 0
+    failed = missed = 0
     for key, (case_name, mib, bridge, kind) in selected.items():
         name, mhz = key
         case = cases[case_name, mib][0]
         ratio = f"{case['ratio']:.3f}" if case else "-"
         ok, reason, found, wall = runs[key]
+        verdict = "PASS" if ok else "FAIL"
+        if key in EXPECTED_MISSES:
+            if ok:
+                ok, verdict, reason = False, "FAIL", "listed as an expected miss but met the target"
+            elif RATE_MISS.match(reason):
+                ok, verdict, reason = True, "MISS", f"expected, {reason}"
+                missed += 1
         try:
             held = f"{100 * float(found['throttled_us']) / float(found['span_us']):.1f}"
         except (KeyError, ValueError, ZeroDivisionError):
             held = "-"
         print(f"{name:<20}{mhz:>9}{found.get('input_MBps', '-'):>12}{found.get('steady_MBps', '-'):>13}"
               f"{ratio:>8}{found.get('output_MBps', '-'):>13}{held:>8}{found.get('unacked_words', '-'):>9}"
-              f"{wall:>8.0f}  {'PASS' if ok else 'FAIL'} {reason}".rstrip())
+              f"{wall:>8.0f}  {verdict} {reason}".rstrip())
         failed += not ok
     total = len(runs)
     print(f"rate: target {TARGET_MBPS:.0f} MB/s of committed input where the output fits, "
           f"{TARGET_MBPS:.0f} MB/s returned where it does not, no loss and a held sender where the "
-          f"turnaround exceeds the transmit FIFO; {total - failed} of {total} runs met it, "
+          f"turnaround exceeds the transmit FIFO; {total - failed - missed} of {total} runs met it, "
+          f"{missed} listed runs missed it, "
           f"wall {time.time() - started:.0f} s")
     return 1 if failed else 0
 

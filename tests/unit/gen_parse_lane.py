@@ -580,6 +580,16 @@ def empty_rate_group():
     return slots, files, {}, timed
 
 
+def empty_lines_group():
+    """A slot without projected columns and a 100-byte row followed by 13
+    empty lines, repeated, one chunk timed against the claim (DR-28)."""
+    text = ColumnType.TEXT
+    slots = {0: Slot([Column(False, text)] * 2)}
+    row = lambda number: b"%049d,%049d\n" % (number, number * 7) + b"\n" * 13
+    files = [rate_file(0x700, 0, row)]
+    return slots, files, {}, {(0x700, 1)}
+
+
 # ---------------------------------------------------------------- script
 def lane_column_word(slot, index, ranks):
     column = slot.columns[index]
@@ -624,6 +634,7 @@ def main():
     groups.append(empty_group(directed))
     groups.append(bare_group(directed))
     groups.append(empty_rate_group())
+    groups.append(empty_lines_group())
 
     script = []
     expected = []

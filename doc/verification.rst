@@ -71,6 +71,11 @@ scenario on a ``smoke_`` case.
                                 offsets and drift
    ``smoke_files``              short files back to back, a file cut by the next, skew +600 ps
    ``smoke_values``             ties, overflow and impossible dates, skew -600 ps
+   ``smoke_empty_runs``         runs of 2 to 4 empty projected fields of mixed types, a chunk edge
+                                at every byte of the run and every chunk length modulo 4
+   ``smoke_bare_slot``          a slot without projected columns, with and without the header
+                                flag: empty lines, odd and even row counts, rows ending at chunk
+                                edges, no final line break (fails, see below)
    ``smoke_crc_inject``         bad CRC in a chunk, go-back-N resend
    ``smoke_link_loss``          forwarded clock dropped for 5 us, relock under 1 ms
    ``smoke_tx_corrupt``         return frame corrupted, resend from R
@@ -175,6 +180,12 @@ and Icarus forces the net of the flattened netlist. A netlist without
 ``crg`` leaves the lock untouched, and the scenario then fails its ctrl
 reset check. Counters are cleared by the ctrl reset, so this scenario and
 ``smoke_reset_ctrl`` do not compare them with the bridge.
+
+``smoke_bare_slot`` and ``bare_slot`` fail today, because the record
+checker refuses a row record of one word, and every row of a slot without
+projected columns is one word (interface, record table). With that check
+relaxed to one word or more outside the repository, ``smoke_bare_slot``
+passed at commit 65c5866.
 
 Outside CI, every other case runs with the same checks, and the scenarios
 ``expansion_link_loss``, ``expansion_stall`` and ``expansion_core_reset``
@@ -690,6 +701,10 @@ the return stream, markers included.
    ``pairs16``         4 MiB   16 pairs of a decimal and a text of 1 to 8 bytes,      0.994
                                392 bytes
    ``scalar16``        4 MiB   12 decimals and 4 dates, 136 bytes                     1.000
+   ``ones32``          4 MiB   1 unprojected field, then 32 one-byte decimals,        1.000
+                               264 bytes
+   ``empty_lines``     4 MiB   no projected column, a 100-byte row followed by 13     0.992
+                               empty lines
    ==================  ======  =====================================================  ============
 
 The scalar columns of every case hold empty fields, syntax errors, rounding
@@ -699,7 +714,7 @@ than 1,300 result queue words, more than the 1,024 that a queue holds, so
 its lane stalls whenever the packer is draining another lane. A light chunk
 needs about 80 words, so the lanes finish out of step.
 
-The last six cases are the slowest shapes of the specification's budgets,
+The six cases from ``empty8`` to ``scalar16`` are the slowest shapes of the specification's budgets,
 each at output equal to input, and every row of a case has the same length.
 The ``empty`` rows are the slowest fitting rows for a lane (specification,
 section 13.1). Their length is a multiple of four, so every row starts on a
@@ -721,7 +736,14 @@ below it.
    ``no_projected``  720 MB/s        600 MB/s        packer, one record a cycle
    ``pairs16``       1,103 MB/s      919 MB/s        packer, 12.25 bytes a cycle
    ``scalar16``      1,359 MB/s      1,133 MB/s      packer, 15.1 bytes a cycle
+   ``ones32``        1,159 MB/s      966 MB/s        lane
+   ``empty_lines``   1,071 MB/s      892 MB/s        lane, one row end a cycle
    ================  ==============  ==============  ==========================
+
+``ones32`` holds the slowest fitting row of the specification (section
+13.1). ``empty_lines`` is the file of review row DR-28, whose empty lines
+are rows that do not fit alone, so the budgets of sections 13.1 and 13.6
+do not cover it. It is an expected miss at 75 MHz.
 
 Where a budget is above 960 MB/s, the inbound payload rate of the link sets
 the rate instead. At the start of a file the buffers fill at the link rate,
@@ -779,10 +801,27 @@ offsets asked for, report the turnaround asked for, and print nothing that
 ``tb/rate/run.py`` does not recognize. A time-out, a missing figure or an
 unrecognized line fails the run.
 
+A run named with its core clock in the ``EXPECTED_MISSES`` list of
+``tb/rate/run.py`` that misses a rate prints ``MISS`` with its figures and
+does not fail, and such a run that meets the target fails, so the list must
+be emptied once the design is fixed. Any other failure of a listed run
+fails it as usual. The list holds ``empty_lines`` at 75 MHz.
+
+.. table:: Expected misses at commit 0f3c6d4
+
+   ===============  ========  ==========  ===========  ======
+   Run              Core MHz  Input MB/s  Middle MB/s  Result
+   ===============  ========  ==========  ===========  ======
+   ``empty_lines``  75        902.4       891.9        MISS
+   ``empty_lines``  90        959.6       959.6        PASS
+   ``ones32``       75        959.6       959.7        PASS
+   ``ones32``       90        959.6       959.5        PASS
+   ===============  ========  ==========  ===========  ======
+
 ``make rate`` runs every case at both core clocks and the 13 bridge runs
-at 75 MHz, 47 runs, six simulators at a time, longest first.
+at 75 MHz, 51 runs, six simulators at a time, longest first.
 ``make rate CLOCKS=75`` or ``CLOCKS=90`` runs the cases and the bridge runs
-at that clock only (30 runs), which is what the release of one grade
+at that clock only (32 runs), which is what the release of one grade
 needs. ``python3 tb/rate/run.py --only RUN`` runs one case or bridge run,
 ``--list`` prints the runs, and ``--turnaround-ns``, ``--link-ppm`` and
 ``--osc-ppm`` replace the bridge of every selected run. The target prints

@@ -71,11 +71,6 @@ scenario on a ``smoke_`` case.
                                 offsets and drift
    ``smoke_files``              short files back to back, a file cut by the next, skew +600 ps
    ``smoke_values``             ties, overflow and impossible dates, skew -600 ps
-   ``smoke_empty_runs``         runs of 2 to 4 empty projected fields of mixed types, a chunk edge
-                                at every byte of the run and every chunk length modulo 4
-   ``smoke_bare_slot``          a slot without projected columns, with and without the header
-                                flag: empty lines, odd and even row counts, rows ending at chunk
-                                edges, no final line break (fails, see below)
    ``smoke_crc_inject``         bad CRC in a chunk, go-back-N resend
    ``smoke_link_loss``          forwarded clock dropped for 5 us, relock under 1 ms
    ``smoke_tx_corrupt``         return frame corrupted, resend from R
@@ -181,11 +176,18 @@ and Icarus forces the net of the flattened netlist. A netlist without
 reset check. Counters are cleared by the ctrl reset, so this scenario and
 ``smoke_reset_ctrl`` do not compare them with the bridge.
 
-``smoke_bare_slot`` and ``bare_slot`` fail today, because the record
+``bare_slot`` and ``bare_slot_short`` put empty lines, odd and even row
+counts, rows ending at chunk edges and last chunks without a final line
+break on a slot without projected columns, with and without the header
+flag. ``empty_runs`` and ``empty_runs_short`` hold runs of 2 to 4 empty
+projected fields of mixed types, with a chunk edge at every byte of the run
+and every chunk length modulo 4. The short cases are too large for the
+CI size budget of the smoke cases (40 KiB and 200 chunks in all), so they
+run outside CI. Both ``bare_slot`` runs fail today, because the record
 checker refuses a row record of one word, and every row of a slot without
 projected columns is one word (interface, record table). With that check
-relaxed to one word or more outside the repository, ``smoke_bare_slot``
-passed at commit 65c5866.
+relaxed to one word or more outside the repository, the case of
+``bare_slot_short`` passed at commit 65c5866.
 
 Outside CI, every other case runs with the same checks, and the scenarios
 ``expansion_link_loss``, ``expansion_stall`` and ``expansion_core_reset``

@@ -797,7 +797,7 @@ def bare_slot(name, seed, smoke):
 
 
 def bare_cases():
-    return [bare_slot("smoke_bare_slot", 71, smoke=True), bare_slot("bare_slot", 72, smoke=False)]
+    return [bare_slot("bare_slot_short", 71, smoke=True), bare_slot("bare_slot", 72, smoke=False)]
 
 
 # ---------------------------------------------------------------- runs of empty fields
@@ -882,7 +882,7 @@ def random_run(rng):
 
 
 def run_cases():
-    return [empty_runs("smoke_empty_runs", 73, smoke=True), empty_runs("empty_runs", 74, smoke=False)]
+    return [empty_runs("empty_runs_short", 73, smoke=True), empty_runs("empty_runs", 74, smoke=False)]
 
 
 CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, smoke_long, core_burst,

@@ -186,8 +186,10 @@ CI size budget of the smoke cases (40 KiB and 200 chunks in all), so they
 run outside CI. Both ``bare_slot`` runs fail today, because the record
 checker refuses a row record of one word, and every row of a slot without
 projected columns is one word (interface, record table). With that check
-relaxed to one word or more outside the repository, the case of
-``bare_slot_short`` passed at commit 65c5866.
+relaxed to one word or more outside the repository, ``bare_slot_short``
+passed at commit 65c5866, where it was named ``smoke_bare_slot``, and
+``empty_runs_short`` passed there as ``smoke_empty_runs`` on the checker
+as it is.
 
 Outside CI, every other case runs with the same checks, and the scenarios
 ``expansion_link_loss``, ``expansion_stall`` and ``expansion_core_reset``

@@ -189,7 +189,8 @@ projected columns is one word (interface, record table). With that check
 relaxed to one word or more outside the repository, ``bare_slot_short``
 passed at commit 65c5866, where it was named ``smoke_bare_slot``, and
 ``empty_runs_short`` passed there as ``smoke_empty_runs`` on the checker
-as it is.
+as it is. At commit b90e2be ``bare_slot`` passed the same way (1,334
+chunks), and ``empty_runs`` passed on the checker as it is (5,966 chunks).
 
 Outside CI, every other case runs with the same checks, and the scenarios
 ``expansion_link_loss``, ``expansion_stall`` and ``expansion_core_reset``

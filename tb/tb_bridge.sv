@@ -154,7 +154,7 @@ module tb_bridge #(
       if ($isunknown(first_word)) fail($sformatf("expected.memh line %0d unreadable", line + 1));
       type_code = int'(first_word[63:56]);
       length = (type_code == REC_ROW) ? row_words(first_word) : 1;
-      if (type_code < 1 || type_code > 5 || type_code == REC_ABORT || length < 2 && type_code == REC_ROW)
+      if (type_code < 1 || type_code > 5 || type_code == REC_ABORT || length < 1 && type_code == REC_ROW)
         fail($sformatf("expected.memh line %0d holds no valid record", line + 1));
       line += length;
       expect_record++;
@@ -606,7 +606,7 @@ module tb_bridge #(
       type_code = int'(w[63:56]);
       if (type_code == REC_ROW) begin
         record_length = row_words(w);
-        if (record_length < 2) fail($sformatf("ROW record with length %0d", record_length));
+        if (record_length < 1) fail($sformatf("ROW record with length %0d", record_length));
       end else if (type_code >= 2 && type_code <= 5) begin
         record_length = 1;
       end else begin

@@ -190,8 +190,8 @@ README's status table says which of them have been run and passed.
    * - DR-31
      - low
      - No case in ``tests/cases`` has a slot without projected columns or a run of four empty fields (``,,,,``), and no rate case has either. The two-row beat, the header row dropped from a pair, the partner fields and the paired row end are therefore checked only by the lane and packer unit benches, and the rates of sections 13.1 and 13.6 for these shapes only by timed chunks of the lane bench, never through the device.
-     - Open. A generated case with a slot without projected columns (with and without the header flag), empty lines, and runs of empty fields cut at chunk edges must join the full list. Rate cases of 8-byte rows on such a slot and of the 264-byte rows of 32 one-byte decimals must join ``make rate``.
-     - none yet
+     - Fixed. The cases ``bare_slot``, ``bare_slot_short``, ``empty_runs`` and ``empty_runs_short`` are in the full list, and ``no_projected``, ``ones32`` and ``empty_lines`` in ``make rate``. The proposal was that a generated case with a slot without projected columns (with and without the header flag), empty lines, and runs of empty fields cut at chunk edges must join the full list. Rate cases of 8-byte rows on such a slot and of the 264-byte rows of 32 one-byte decimals must join ``make rate``.
+     - full list runs ``bare_slot``, ``bare_slot_short``, ``empty_runs``, ``empty_runs_short``, and the rate cases above
    * - DR-32
      - low
      - The README still describes the lane and packer before the change. Its known issue 2 says that a lane ends one projected field a cycle and lists rows of many empty scalar columns as a miss at 75 MHz, issue 3 gives 720 MB/s for 8-byte rows of a slot without projected columns, issue 7 does not say that the stop now waits for room until cycle 897, and issue 16 omits the cycle of a partner that opens a second queue word. DR-23 is still recorded as fixed in part. The test plan does not name the lane bench's partner, bare-slot and timed groups.
@@ -220,8 +220,8 @@ README's status table says which of them have been run and passed.
    * - DR-37
      - medium
      - ``core_reset_burst`` and ``core_reset_burst_late`` were written for the flush. The core reset now lands 2.5 us after the start of the ``CONTROL`` write, so in ``core_reset_burst`` the burst is released after the reset and the device commits the second file's chunks 3 to 8 at E, while the bridge expects the first file sent again there and fails at record 0. ``core_reset_burst_late`` runs through: chunks 3 to 6 commit, chunks 7 and 8 get ``ABORT`` with ``CORE``, both files get ``FILE_LOST`` and are sent again bit-exact. It fails only on its own check that a descriptor was waiting when the reset cleared the FIFO, which the drain now prevents. The verification document (section 3.2) still describes the flush.
-     - Open in the testbench. The bridge should release the burst relative to ``core_stop_request`` and hold every chunk until the reset is over, and the waiting check should become a check that the FIFO is empty at the reset and that each chunk of the burst not committed got ``ABORT`` with ``CORE``. The verification document follows.
-     - ``core_reset_burst`` and ``core_reset_burst_late`` at commit 48879e1, both failing
+     - Fixed in the testbench. The bridge releases the burst relative to ``core_stop_request``, checks that every burst chunk reached the receiver before it stopped, and then checks the ``ABORT`` records, E and the counters as the specification gives them (section 3.3). Before this, the proposal was that the bridge release the burst relative to ``core_stop_request`` and hold every chunk until the reset is over, and the waiting check should become a check that the FIFO is empty at the reset and that each chunk of the burst not committed got ``ABORT`` with ``CORE``. The verification document follows.
+     - ``core_reset_burst`` and ``core_reset_burst_late``, failing at commit 48879e1 and passing from commit 945b5ab
    * - DR-38
      - low
      - A core reset with the receive clock missing. The receiver stop times out after 1 us, and only descriptors already in the crossing are taken. Up to 16 descriptors in the receiver's own queue never cross, so their chunks get no ``ABORT``, except a chunk whose ``DESC_START`` crossed, which is still marked started and gets ``ABORT`` with ``CORE``. Section 3.3 of the specification counts those 16 among the descriptors taken.

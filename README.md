@@ -159,85 +159,109 @@ that do not depend on the grade were run once, for release 1.0.
 
 Each item says what is open, its best figure and what limits it.
 
-1. **Thin grade 7 margins.** Release 2.0 closes grade 7 on seeds 1 to 3
-   with 1.6% on rx_clk and 3.3% on core_clk on the committed seed, and
-   seed 4 misses rx_clk at 124.64 MHz (`runs/release-2.0`). The limit is
-   the fan-out of the receiver's registered stop decision to its counter
-   enables, almost all routing.
-2. **Rate at 75 MHz for rows ending in many empty scalar columns.** A lane
-   ends one projected field a cycle. Rows whose output equals their input
-   and that end in more than eight contiguous empty scalar columns drain at
-   less than 900 MB/s at 75 MHz, 887 MB/s for 16 and 880 MB/s for 32 such
-   columns (specification section 13.1, derived from the lane cycle rule of
-   section 8.1 and measured for 32 columns on a scratch lane bench case). Every such row
-   meets the rate at 90 MHz (1,056 MB/s at 32 columns). Ending two fields a
-   cycle would cost about 700 to 1,000 LUT4 a lane (estimate), beyond the
-   tenth of growth allowed on grade 7. Review row DR-23.
-3. **Slot with no projected column.** The packer writes one row header a
-   cycle, so rows of 8 input bytes on a slot that projects no column, whose
-   output of one header word equals their input, drain at 720 MB/s at
-   90 MHz and 600 MB/s at 75 MHz (specification section 13.6).
-4. **Crossing report depends on assumptions and z3.** Its proof of the
+1. **Grade 7 margins.** See the grade 7 table for the margins of the
+   release route. The receiver's stop decision no longer drives the
+   counter enables (commit 96ef184), but out of context about ten path
+   families of `link_rx` lie within 0.5 ns of the 6 ns period of its
+   167 MHz target, so a single fix mostly changes which of them leads on a
+   seed (`runs/ooc-scanner`).
+2. **Files whose output fits only as a whole.** On a slot without
+   projected columns every empty line is a row end that no field carries,
+   so four line feeds in one group take four lane cycles. A file of one
+   100-byte row followed by 13 empty lines, repeated, fits the return link
+   (112 output bytes for 113 input bytes) but runs at 892 MB/s with four
+   lanes at 75 MHz (lane bench chunk, review row DR-28). Every row whose own
+   output fits meets the target (specification, section 13.1). The fix is
+   to pair two row ends of such a slot in one group, as their queue word
+   already does. It was not attempted for this release because the parse
+   lane keeps only about 40 LUTs of its tenth of growth on grade 7 (unit
+   table of the release), so the fix has to be paid for inside the lane.
+3. **Crossing report depends on assumptions and z3.** Its proof of the
    schema request's held registers assumes at least two destination edges
    of synchronizer latency and a joint reset of both halves, and needs z3
    on the machine.
-5. **Coverage below 100% in places.** `csv_top.sv` is at 89.6%, `link_tx.sv` at 91.2% and
-   `link_rx.sv` at 94.6%; the design as a whole is at 97.8% (`runs/release-1.0`).
-6. **Aborts lost at a core reset.** Descriptors still in the descriptor FIFO
-   when a core reset lands are flushed, so their ``ABORT`` records and the
-   abort counter miss them. The files are still reported with ``FILE_LOST``.
-7. **Packer stop at a core reset.** Finished rows that do not fit the
-   transmit FIFO during the stop are dropped and their files are reported
-   ``FILE_LOST`` with reason ``CORE``. Rows already on their way into the
-   record list are now sent before the packer reports stopped.
-8. **PLL B unlock restarts the return stream.** PLL B unlock is a power-up of
-   the core, which clears E, R and the transmit FIFO.
-9. **Checks that see less than they seem.**
+4. **Coverage below 100% in places.** See the release checks for the
+   figure and the files below it.
+5. **ABORT records that a core reset can still miss.** Every chunk that
+   the receiver committed or started beyond E gets its ``ABORT`` with
+   ``CORE`` through the drain of the core stop (specification, sections
+   3.3 and 7.4). Chunks that the resolver committed before the stop are
+   below E and are reported only through their file's ``FILE_LOST``. An
+   ``ABORT`` record that the packer has taken but cannot fit into the
+   transmit FIFO by stop cycle 896 is counted but not sent (review row
+   DR-29). With the receive clock missing, the descriptors still in the
+   receiver's own queue (up to 16) get no ``ABORT`` (DR-38). A core reset
+   command that arrives during a stop or hold is dropped without an error
+   bit (DR-36).
+6. **Packer stop at a core reset.** During the stop the packer writes its
+   finished records as the transmit FIFO frees room, and starts none after
+   stop cycle 896. Records still held then, which happens only when the
+   return link is slow, in a tx reset, training or a resend, are dropped
+   and their files are reported ``FILE_LOST`` with reason ``CORE``.
+7. **PLL B unlock restarts the return stream.** PLL B unlock is a power-up
+   of the core, which clears E, R and the transmit FIFO. Keeping that state
+   would need a second clock and a proof of every crossing to it
+   (specification, section 3.3).
+8. **Checks that see less than they seem.**
    * The pairing rule's rank condition cannot be reached with the ranks the
      schema store writes. The lane bench reaches it only with a lane schema
-     written by hand, so the condition has no effect at device level.
+     written by hand.
    * The transmitter bench fails with a resend hold of 4 cycles or less,
      not at the 24 cycles that the derivation in the specification (section
-     10.3) gives as the minimum. The 63 cycles rest on that derivation.
+     10.3) gives as the minimum. Its words-sent check allows three words a
+     tx reset, so the counting point moved to the pad register (commit
+     97f645c) rests on reading the logic.
    * nextpnr lists hold paths only when they fail, so "met" means no path
      below 0 ns, not a positive figure.
    * The eye model of the testbench is ideal (an exact valid window, no
      jitter or drift), so the eye scenarios test the tap count and the
      refusal, not the margin.
-   * The rate bench's bridge answers with R at once and has no skew or
-     frequency offset, and the inbound payload rate (959.7 MB/s) caps every
+   * The rate bench's bridge acts on E and L at once and models no pair
+     skew or pad and board delay, and no run combines a long turnaround with
+     a clock offset. The inbound payload rate (959.7 MB/s) caps every
      input-bound case, so the core's margin beyond it is not shown.
    * The gate-level smoke run checks logic only. The reset assertions are
      not bound into the netlist, and the bit layout inside a block RAM row
      is not checked by the block RAM model test.
-   * There is no packer unit bench. That ``tx_commit`` falls only on record
-     boundaries is checked only through the bit-exact device runs.
-10. **Frames abandoned for another chunk.** Inside a frame only an index-0
-    header with exactly the fields of the frame in progress cuts it, so
-    that payload which looks like a header cannot cut a chunk on every
-    resend. A bridge that abandons a frame for another chunk without
-    training causes a framing loss and a retrain. The interface document
-    forbids it (review row DR-25).
-11. **Thin out-of-context margins.** The slowest link_rx seed passes 167 MHz
-    by 0.3 ns and the slowest link_tx seed by 0.93 MHz (`runs/ooc-scanner`,
-    `runs/ooc-tx`).
-12. **Words-sent counter at a tx reset.** Up to three words read from the
-    transmit FIFO just before a tx reset are counted but never sent.
-13. **Schema write meeting a reset.** A ctrl reset, PLL A unlock or board
+   * The four-state run covers one scenario (``smoke_values``), so resets
+     in the middle of a run and link loss are not run with four states, and
+     Icarus takes an unknown condition as false, so an unknown inside the
+     device is seen only when it reaches an output. The reasons in the
+     specification's table of registers without reset (section 3.2) were
+     checked by reading, not by proof.
+   * ``smoke_first_core`` takes only the receiver abort of the chunk that
+     the stop cuts, so the rule for a commit taken during the stop is run
+     only by the burst scenarios. No scenario keeps the return link stalled
+     through two core resets (review row DR-33).
+9. **Frames abandoned for another chunk.** Inside a frame only an index-0
+   header with exactly the fields of the frame in progress cuts it, so
+   that payload which looks like a header cannot cut a chunk on every
+   resend. A bridge that abandons a frame for another chunk without
+   training causes a framing loss and a retrain of about 224 us, which the
+   interface document forbids (review row DR-25). The device recovers with
+   every file bit-exact (scenarios ``smoke_abandon_frame`` and
+   ``smoke_abandon_on_abort``).
+10. **Thin margins of growth and out of context.** On grade 7 the parse
+    lanes use about 109% and the resolver about 109% of their release 1.0
+    LUTs, against a limit of 110%. The slowest link_rx seed passes 167 MHz
+    out of context by 0.29 ns (`runs/ooc-scanner`).
+11. **Schema write meeting a reset.** A ctrl reset, PLL A unlock or board
     reset while a schema write is answered can keep or drop the write. The
     read-back always equals the schema in use, so the host learns which by
     reading it back.
-14. **Registers without reset.** Registers that load on an enable and have
-    no reset can be unknown before their domain's first clock edge in a
-    four-state run. The reset chains power up asserted, which removed the
-    unknown on the QSPI output, but such registers were not all reviewed.
-15. **Caster count.** The requirements' unit table counts 12 decimal and 8
+12. **Caster count.** The requirements' unit table counts 12 decimal and 8
     date casters. The design has one of each a lane (4 and 4), because each
-    caster takes a field every cycle and a lane ends at most one projected
+    caster takes a field every cycle and a lane casts at most one projected
     field a cycle (review row DR-19, specification sections 8.2 and 13.6).
     A decimal caster is about 2,300 LUTs, 2.5 times the table's per-caster
     estimate (section 13.5).
-16. **Lane cycles beyond one a field.** A text field of more than 16 bytes
-    costs one extra lane cycle, and a row end costs a cycle when the row's
-    last field is unprojected and the next row's projected field ends in the
-    same 4-byte group (specification section 8.1).
+13. **Lane cycles beyond one a field.** A text field of more than 16 bytes
+    costs one extra lane cycle. An empty projected field shares the cycle
+    of the field before it in its group only when both results fit one
+    queue word, so after a text field or a row end it costs a cycle of its
+    own, and a text field followed by two empty fields takes three cycles
+    where two would do. A row end costs a cycle when the row's last field is
+    unprojected and the next row's projected field ends in the same 4-byte
+    group (specification, section 8.1).
+14. **Four-state run time.** The whole-scenario four-state run takes 6 to
+    10 minutes of the CI run under Icarus, against about 3 minutes planned.

@@ -490,6 +490,8 @@ module packer
       done_push            <= mark_push || (finish && (!drop_header || two_rows));
       done_row             <= finish;
       done_new             <= mark_new;
+      row_new.pop          <= 1'b0;
+      row_new.space        <= '0;
       row_new.row          <= 1'b1;
       row_new.pair         <= two_rows && !drop_header;
       row_new.second_extra <= in_entry.second_extra;

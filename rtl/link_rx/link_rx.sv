@@ -222,7 +222,7 @@ module link_rx
   } eye_ahead_t;
 
   logic [TR_STATES-1:0] state;
-  logic [TR_STATES-1:0] go;               // state entered after the transit cycle
+  logic [TR_STATES-1:0] go = '0;          // state entered after the transit cycle
   logic [6:0]   tick;
   logic [6:0]   tap;
   logic [6:0]   moves;                    // MOVE pulses sent, plus one
@@ -970,7 +970,10 @@ module link_rx
 
   // decisions
   logic          take_header, take_payload, take_trailer;  // registered
-  logic          take_ack, take_crc_error;                 // registered
+  logic          take_ack;                                 // registered
+  // Power-up value as well as the reset, because the kept CRC count loads
+  // on it from the first edge.
+  logic          take_crc_error = 1'b0;
   logic          old_ends, opens, accept;
   abort_reason_t new_reason, trailer_reason;
   logic          trailer_commit, trailer_abort;

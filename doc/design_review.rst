@@ -16,7 +16,7 @@ the caster design changed the caster count (DR-19), and the testbench and
 the budgets found three more (DR-20 to DR-22). The later changes to the
 result queue word and the packer, and the frame index in inbound headers,
 were reviewed in the same way (DR-23 to DR-27). Every finding up to DR-22
-changed the specification. DR-24 is fixed and DR-23 is fixed in part.
+changed the specification. DR-23 and DR-24 are fixed.
 DR-25 and DR-26 are fixed by rules in the interface document, and DR-27
 by the corrected row shape table. The change that ends an empty projected
 field with the field before it, pairs the row ends of a slot without
@@ -24,8 +24,9 @@ projected columns and lets the packer write two header-only rows a beat
 was reviewed by reading its RTL and by simulation (DR-28 to DR-32, and
 section 2). The drain of the descriptor path at a core stop and the abort
 list kept through the core reset were reviewed by reading and simulation
-(DR-33 to DR-39, and section 2). The last column names the test or run
-that shows the fix. The
+(DR-33 to DR-39, and section 2). DR-28 is open in the design and DR-39
+in the testbench, and the others are fixed or need no change. The last
+column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
@@ -150,8 +151,8 @@ README's status table says which of them have been run and passed.
    * - DR-23
      - high
      - Rows of 40 bytes whose output equals their input, a 35-byte unprojected text followed by four empty decimal columns. The lane spends a cycle on each projected field that ends in the same 4-byte group and one more on the row end, 14 cycles a row, so a 16 KiB chunk takes 5,727 cycles (2.86 bytes a cycle). Four lanes then carry 857 MB/s at 75 MHz, below the 900 MB/s target. Rows of one, two and three such columns give 960, 899.7 and 873 MB/s. The lane budget of the specification (section 13.1) assumes four bytes a cycle whenever the projected fields average four bytes, and its row shape budget (section 13.6) counts the packer only.
-     - Fixed in part. The row end is now issued with the last value word of its row, so these rows take 13 cycles (5,318 a chunk, 923 MB/s at 75 MHz and 1,108 MB/s at 90 MHz). Each projected field that ends in a group still costs a cycle, and the lane contract (specification, section 8.1) and the lane budget (section 13.1) now count it. Rows that end in eight or more empty scalar columns stay below 900 MB/s at 75 MHz, down to 880 MB/s for 32 columns, and this is a known miss. It needs a lane that ends two projected fields of one group a cycle, which is open.
-     - lane unit bench, timed chunk of 40-byte rows
+     - Fixed. The row end is issued with the last value word of its row (13 cycles a row), and an empty projected field now ends in the cycle of the field before it in its group (specification, section 8.1), so these rows take 11 cycles, 1,091 MB/s with four lanes at 75 MHz. The rows of eight, 16 and 32 empty scalar columns that stayed below 900 MB/s reach the inbound payload rate in ``make rate`` (cases ``empty8``, ``empty16`` and ``empty32``).
+     - lane unit bench, timed chunk of 40-byte rows, and the rate cases ``empty8``, ``empty16`` and ``empty32``
    * - DR-24
      - low
      - A 16 KiB chunk of one-digit decimals and dates (``1,2024-01-01,`` and so on, 32 columns a row) takes 4,759 lane cycles, where four bytes a cycle and one projected field a cycle give 4,682. Each row end that shares a 4-byte group with a projected field end costs a cycle that the lane contract (specification, section 8.1) does not state. The output of these rows is larger than their input, so no rate target is missed.
@@ -161,7 +162,7 @@ README's status table says which of them have been run and passed.
      - medium
      - Chunk 40 aborts with ``CRC`` in frame 3 while the bridge already sends chunk 41, which is refused with ``GAP``. On the abort record the bridge stops frame 2 of chunk 41 after 10 payload words and sends frame 0 of chunk 40. Inside a frame only index 0 of the same chunk is a header, so the receiver counts that header and its payload as the rest of the frame of chunk 41, finds no trailer marker, and then sees payload words outside a frame. The fourth of them is a framing loss, and the link retrains (about 224 us) where one resend was due.
      - Fixed in the interface document (section 3.2): the bridge sends every frame it starts whole, unless it trains or cuts the frame to send the same chunk again from index 0. The testbench bridge rewinds only between chunks.
-     - scenarios ``smoke_cut_in_frame`` and ``smoke_cut_frame_edge`` for the allowed cuts. No scenario cuts to another chunk.
+     - scenarios ``smoke_cut_in_frame`` and ``smoke_cut_frame_edge`` for the allowed cuts, and ``smoke_abandon_frame`` and ``smoke_abandon_on_abort`` for a cut to another chunk, which retrains and recovers
    * - DR-26
      - medium
      - The bridge cuts chunk 40 after frame 10 and sends frame 0 again without training. The receiver ends the open copy with ``FRAME`` and accepts the new one. The interface document (section 4.1) has the bridge resend from E after an abort record. E is still 40 when that record arrives, so a bridge that acts at once cuts the new copy and sends frame 0 again, which causes another ``FRAME`` record. Chunk 40 never commits while the record comes back sooner than the 17.07 us that a full chunk takes on the link.
@@ -171,7 +172,7 @@ README's status table says which of them have been run and passed.
      - low
      - Rows of 16 scalar columns, 17 words a record. Each record reaches its last word after 8 beats without a commit, so the forced commit sends that word alone every time and no record is joined. A row takes 9 beats, eight of two words and the lone last word, not the 8.5 of the row shape table. That is 15.1 bytes a cycle, as the text below the table says.
      - Fixed in the specification's row shape table: 9 cycles and 15.1 bytes a cycle. The rate still holds, 0.111 rows a cycle against 0.088 needed at 75 MHz.
-     - none yet, the packer has no unit bench
+     - packer unit bench, row shape timing group (16 scalar columns), and the rate case ``scalar16``
    * - DR-28
      - medium
      - A slot without projected columns and a file made of one 100-byte row followed by 13 empty lines, repeated. Its output is 112 bytes for every 113 input bytes, so it fits the return link. Each empty line is a row end that no projected field carries, so it is an item of its own, and a group of four line feeds takes four cycles. A 16 KiB chunk takes 5,510 lane cycles (2.97 bytes a cycle), and four lanes carry 892 MB/s at 75 MHz (1,071 MB/s at 90 MHz). The row shape budgets (specification, sections 13.1 and 13.6) count only rows whose own output fits, and an empty line (one byte in, eight out) does not.
@@ -185,7 +186,7 @@ README's status table says which of them have been run and passed.
    * - DR-30
      - medium
      - The packer unit bench lists its run ``packer_row_end_pairs`` as a known miss, because the packer it was written against read a ``QW_ROW_END`` of count 2 as one row. With this packer that run passes (228 two-row beats, 3,048 checks), and the unit runner fails every listed run that passes, so ``make test`` fails once the bench and this change are combined.
-     - Take ``packer_row_end_pairs`` off the list of known misses when the two are combined, and drop the README's note that the packer has no unit bench.
+     - Fixed. ``packer_row_end_pairs`` is off the list of known misses, and the README no longer says that the packer has no unit bench.
      - ``python3 tests/unit/run.py --only packer_row_end_pairs`` on the combined tree
    * - DR-31
      - low
@@ -195,7 +196,7 @@ README's status table says which of them have been run and passed.
    * - DR-32
      - low
      - The README still describes the lane and packer before the change. Its known issue 2 says that a lane ends one projected field a cycle and lists rows of many empty scalar columns as a miss at 75 MHz, issue 3 gives 720 MB/s for 8-byte rows of a slot without projected columns, issue 7 does not say that the stop now waits for room until cycle 897, and issue 16 omits the cycle of a partner that opens a second queue word. DR-23 is still recorded as fixed in part. The test plan does not name the lane bench's partner, bare-slot and timed groups.
-     - Open for the README and the test plan, which must follow sections 8.1, 9.2, 9.4 and 13.1 of the specification. DR-23 is now fixed: its 40-byte row takes 11 cycles (1,091 MB/s at 75 MHz), and the slowest fitting row of section 13.1 keeps 966 MB/s.
+     - Fixed. The README's known issues and the test plan follow sections 8.1, 9.2, 9.4 and 13.1 of the specification. DR-23 is now fixed: its 40-byte row takes 11 cycles (1,091 MB/s at 75 MHz), and the slowest fitting row of section 13.1 keeps 966 MB/s.
      - lane bench timed chunks at commit 9920f5e (section 13.1 of the specification)
    * - DR-33
      - medium
@@ -205,17 +206,17 @@ README's status table says which of them have been run and passed.
    * - DR-34
      - low
      - Section 3.3 of the specification says that the resolver raises its stopped flag when the receiver is in reset. ``stopped`` rises one cycle after the resolver asserts ``rx_reset``, which reaches ``rx_rst_n`` and ``rx_reset_core_n`` through ``rx_reset_hold`` in ``csv_top`` and ``rx_run`` in ``crg``. When the packer has already stopped, the rx reset and the core reset are therefore asserted after the same core_clk edge. In ``smoke_first_core`` the descriptor FIFO read half was still out of reset at the last edge before the core reset.
-     - No change needed for function, because the receiver has stopped or timed out by then and the core reset forces the rx reset. The specification should say that the flag rises once the rx reset is requested. If the stated order is wanted, ``core_stopped`` in ``csv_top`` can also require ``rx_reset_core_n`` low, which adds two cycles to the stop.
+     - No change needed for function, because the receiver has stopped or timed out by then and the core reset forces the rx reset. The specification (section 3.3) now says that the flag rises once the rx reset is requested. If the stated order is wanted, ``core_stopped`` in ``csv_top`` can also require ``rx_reset_core_n`` low, which adds two cycles to the stop.
      - ``smoke_first_core``, which requires ``rx_reset`` from the resolver at the core reset
    * - DR-35
      - low
      - Section 7.4 of the specification takes a ``DESC_ABORT`` outside a stop only while the list holds at most 62 entries. ``abort_room`` is registered from pointers that move with the second word of an entry, so it lags two entries, and a flood of refusals leaves 64 entries. The reserve check lags the same way and stops the drain at exactly 128 entries, so the list never overflows.
-     - No change to the RTL. 64 entries stay free, more than the 49 a drain can write (48 descriptors and a started chunk). The specification should give 64 as the most the list holds outside a stop.
+     - No change to the RTL. 64 entries stay free, more than the 49 a drain can write (48 descriptors and a started chunk). The specification (section 7.4) now gives 64 as the most the list holds outside a stop.
      - resolver bench at 75 MHz, run outside the repository at commit 48879e1
    * - DR-36
      - low
      - Two core reset commands back to back. ``crg`` looks at the command pulse only in ``CORE_RUN``, so a command that arrives during the stop or the 16-cycle hold of a core reset is dropped without an error bit. A second command after the hold finds the receiver still in ``RX_HOLD``, and the resolver stops at once with nothing to drain.
-     - No change to the RTL, because the reset under way has the effect of the dropped one while the host sends nothing. The interface document should say that a core reset command during a core reset is ignored, and that the host waits for ``QSPI`` to answer before it writes another.
+     - No change to the RTL, because the reset under way has the effect of the dropped one while the host sends nothing. The interface document (section 6.4) now says that a core reset command during a core reset is ignored, and that the host waits for QSPI to answer before it writes another.
      - reading only
    * - DR-37
      - medium
@@ -225,7 +226,7 @@ README's status table says which of them have been run and passed.
    * - DR-38
      - low
      - A core reset with the receive clock missing. The receiver stop times out after 1 us, and only descriptors already in the crossing are taken. Up to 16 descriptors in the receiver's own queue never cross, so their chunks get no ``ABORT``, except a chunk whose ``DESC_START`` crossed, which is still marked started and gets ``ABORT`` with ``CORE``. Section 3.3 of the specification counts those 16 among the descriptors taken.
-     - No change to the RTL, because the files are reported ``FILE_LOST`` and sent again from E. The specification should say that without a receive clock only the descriptors in the crossing are taken.
+     - No change to the RTL, because the files are reported ``FILE_LOST`` and sent again from E. The specification (section 3.3) now says that without a receive clock only the descriptors in the crossing are taken.
      - reading only
    * - DR-39
      - low

@@ -537,6 +537,11 @@ from its first chunk and resends every other chunk from E, as section 4.2
 states. The record counts in the counters include the records of this
 section, each counted once.
 
+A core reset command written while a core reset is under way (its stop or
+its hold) is ignored, because the reset under way has the same effect. The
+host waits for QSPI to answer after a core reset before it writes another
+command.
+
 7. Registers
 ============
 

@@ -361,11 +361,14 @@ A chunk still recorded as started when the FIFO is empty, which happens
 only when the receive clock is missing, gets ``ABORT`` with the cause of the
 sequence. Every ``ABORT`` is entered in the abort list (section 7.4), which
 is kept through the core reset, and counted as it is entered. The resolver
-raises its stopped flag when the list entries are written and the receiver
-is in reset. The drain takes at most about 210 core cycles at 90 MHz: 90
-for the receiver stop time-out of 1 us, two for each of at most 48
-descriptors (32 in the crossing and 16 in the receiver's own queue) and the
-settling of the crossing.
+raises its stopped flag when the list entries are written and the rx reset
+is requested, so the rx reset and the core reset can be asserted after the
+same core_clk edge. The drain takes at most about 210 core cycles at
+90 MHz: 90 for the receiver stop time-out of 1 us, two for each of at most
+48 descriptors (32 in the crossing and 16 in the receiver's own queue) and
+the settling of the crossing. Without a receive clock only the descriptors
+already in the crossing are taken, and the chunks of those still in the
+receiver's own queue are reported only through their files' ``FILE_LOST``.
 
 Chunks that the resolver committed before the stop are below E, so they
 cannot be sent again alone. A core reset reports them through the
@@ -820,8 +823,10 @@ refuses further chunks with ``LIMIT`` until the list drains. The write and
 read pointers are cleared only by ``core_por_n``. An entry leaves the list when
 the packer pops it, and the read after a core reset starts again from the
 oldest entry not popped. Outside a core stop a ``DESC_ABORT`` is taken only
-while the list holds at most 62 entries, so 64 stay free for the drain,
-more than the 48 descriptors that the receiver and the crossing can hold.
+while the list holds at most 62 entries. The room flag is registered from
+pointers that move with the second word of an entry, so the list can reach
+64 entries outside a stop, and 64 stay free for the drain, more than the
+49 entries that the 48 descriptors and a started chunk can need.
 
 8. Parse lanes
 ==============

@@ -79,17 +79,35 @@ enables (seven LUTs) then missed on seeds 2 and 4 (7.05 ns on seed 4). The
 toggle edge is now registered, with the same cycle timing as before, which
 takes one LUT out of that path.
 
-## 5. Earlier trial with PDPW16KD
+## 5. Rewind decision with its own copy of the edge (b36ca29)
+
+The full routes of commit 4b61cab had their worst tx_clk path at the
+registered toggle edge on every seed, and grade 7 seed 1 missed tx_clk at
+108.03 MHz with 3.78 ns on that register's output net
+(`runs/pnr-4b61cab`). Commit cb48ddc gives `rewind_request` a kept copy of
+the edge, so that the copy sits beside the rewind logic. Commit 97f645c
+had already moved the words-sent count to the pad register. The script on
+commit b36ca29 gives, on grade 7:
+
+| Seed | tx_clk (167 MHz) | core_clk (100 MHz) | COMB | FF | RAM |
+|---|---|---|---|---|---|
+| 1 | 175.35 | 128.52 | 1870 | 896 | 8 |
+| 2 | 171.44 | 129.18 | 1870 | 896 | 8 |
+| 3 | 169.38 | 141.60 | 1870 | 896 | 8 |
+| 4 | 180.60 | 130.06 | 1870 | 896 | 8 |
+
+## 6. Earlier trial with PDPW16KD
 
 The banks were once rebuilt as `PDPW16KD` blocks with `REGMODE` set to
 `OUTREG`. With the static placer the RAM overlap stayed at 50% for more
 than three minutes of iterations and the run was stopped, so that trial was
 not kept. The true dual-port `DP16KD` used now does not show this.
 
-## 6. Open items
+## 7. Open items
 
-* Seed 4 meets tx_clk by 0.93 MHz. Its worst path is the framer path from
-  the registered toggle edge through `rewind_request` into the stage
-  register enables, 5.96 ns with 4.25 ns of routing.
+* The slowest seed of b36ca29 (seed 3) meets tx_clk by 2.4 MHz. Before
+  cb48ddc, seed 4 met it by 0.93 MHz on the framer path from the
+  registered toggle edge through `rewind_request` into the stage register
+  enables.
 * Hold, the paths to and from the ports and the full-chip route were not
   examined.

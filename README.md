@@ -92,18 +92,20 @@ block RAM simulation model (f058d55), not the design.
 
 Each unit is timed alone with a target a third above its clock.
 
-| Unit | Grade and target | Seeds 1 to 4 (MHz) | Status | Record |
-|---|---|---|---|---|
-| chunk_scanner | 7 at 167 | 203.13 to 226.50 | met | `runs/ooc-scanner` |
-| link_rx (with scanner) | 7 at 167 | 174.98 to 182.08 | met | `runs/ooc-scanner` |
-| parse lane with compaction and casters | 8 at 120, 7 at 100 | 127.08 to 132.93, 110.30 to 115.49 | met | `runs/ooc-lane` |
-| decimal_cast | 8 at 120, 7 at 100 | 127.45 to 141.76, 115.49 to 124.88 | met | `runs/ooc-casters` |
-| date_cast | 8 at 120, 7 at 100 | 162.95 to 172.80, 141.42 to 149.68 | met | `runs/ooc-casters` |
-| packer | 8 at 120, 7 at 100 | 124.16 to 132.66, 112.03 to 118.12 | met | `runs/ooc-packer` |
-| link_tx with tx_fifo | 7 at 167 | 167.93 to 184.30 | met | `runs/ooc-tx` |
+| Unit | Grade and target | Seeds 1 to 4 (MHz) | Status | Commit | Record |
+|---|---|---|---|---|---|
+| chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | b36ca29 | `runs/ooc-scanner` |
+| link_rx (with scanner) | 7 at 167 | 174.83 to 182.78 | met | b36ca29 | `runs/ooc-scanner` |
+| parse lane with compaction and casters | 8 at 120, 7 at 100 | 125.96 to 129.67, 108.11 to 113.03 | met | 0b02519 | `runs/ooc-lane` |
+| decimal_cast | 8 at 120, 7 at 100 | 127.45 to 141.76, 115.49 to 124.88 | met | release 1.0 | `runs/ooc-casters` |
+| date_cast | 8 at 120, 7 at 100 | 162.95 to 172.80, 141.42 to 149.68 | met | release 1.0 | `runs/ooc-casters` |
+| packer | 8 at 120, 7 at 100 | 127.81 to 142.05, 118.86 to 122.43 | met | b36ca29 | `runs/ooc-packer` |
+| link_tx with tx_fifo | 7 at 167 | 169.38 to 180.60 (core_clk 128.52 to 141.60 at 100) | met | b36ca29 | `runs/ooc-tx` |
 
-The lane figures are of commit 202ae68, before each lane kept its own
-schema write register (632149d).
+The lane design files of b36ca29 differ from those of 0b02519 only in
+comments and alignment. The packer, link_rx and link_tx figures of b36ca29
+come from the scripts under `runs/` run on that commit, and the records
+there describe the changes before it.
 
 ### Full place and route on grade 8
 

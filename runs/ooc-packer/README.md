@@ -127,7 +127,18 @@ because both grades keep 12% or more above their targets.
 
 The change costs 104 LUT cells and 54 flip-flops.
 
-## 5. Not checked
+## 5. Release design (b36ca29)
+
+Commit b36ca29 loads the `pop` and `space` fields of the row record every
+cycle, which the four-state run found unknown (section 9 of the
+specification is unchanged). The script run on that commit gives:
+
+| Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | COMB | FF | RAM |
+|---|---|---|---|---|---|---|---|---|
+| 8 | 136.09 | 135.04 | 142.05 | 127.81 | 120 | 4235 | 2178 | 8 |
+| 7 | 118.86 | 121.94 | 122.43 | 121.05 | 100 | 4235 | 2178 | 8 |
+
+## 6. Not checked
 
 The packer was not timed inside a full route of the design. The run times
 the packer's core_clk logic only. The path from the transmit FIFO's write

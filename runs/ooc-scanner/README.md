@@ -287,7 +287,17 @@ The receiver grew to 4,254 COMB cells and 3,336 flip-flops, from 4,219 and
 routed net whose bit lies beyond the width of its synthesized namesake. It
 now falls back to the cell name.
 
-## 5. Open items
+## 5. Release design (b36ca29)
+
+Commit b36ca29 gives the CRC error decision and the training sequencer's
+entry flags a power-up value and drops the rx reset from the enables of
+the CRC error count and the eye width (commit cb48ddc), so that the reset
+tree no longer feeds logic. The script run on that commit printed the
+same figures as 4117d74: link_rx 175.04, 178.51, 174.83 and 182.78 MHz,
+chunk_scanner 219.15, 218.34, 218.48 and 207.99 MHz on grade 7 at
+167 MHz, 4,254 COMB and 3,336 FF.
+
+## 6. Open items
 
 The following remain open after these runs.
 

@@ -235,6 +235,10 @@ Each item says what is open, its best figure and what limits it.
      the stop cuts, so the rule for a commit taken during the stop is run
      only by the burst scenarios. No scenario keeps the return link stalled
      through two core resets (review row DR-33).
+   * A commanded reset that lands after the stream has ended can overlap
+     the testbench's final register report on QSPI, so that report reads
+     every counter as 0 (review row DR-39). No scenario of the lists does
+     this, and the testbench does not yet wait for the reset to finish.
 9. **Frames abandoned for another chunk.** Inside a frame only an index-0
    header with exactly the fields of the frame in progress cuts it, so
    that payload which looks like a header cannot cut a chunk on every

@@ -667,6 +667,27 @@ class Proof:
         return driver[0] if driver and design.net.cells[driver[0]]["type"] == "TRELLIS_FF" else None
 
     @staticmethod
+    def inverted_reset_flop(design, bit):
+        """cdc_reset flop behind a one-input inverter LUT, the form of its active-low output."""
+        driver = design.net.drivers.get(bit) if isinstance(bit, int) else None
+        if not driver or design.net.cells[driver[0]]["type"] != "LUT4":
+            return None
+        lut = design.net.cells[driver[0]]
+        pins = {pin: lut["connections"][pin][0] for pin in "ABCD"}
+        variable = [pin for pin, b in pins.items() if isinstance(b, int)]
+        if len(variable) != 1:
+            return None
+        init = str(lut["parameters"]["INIT"]).strip()
+        def value(level):
+            index = sum((level if pin == variable[0] else int(pins[pin])) << i for i, pin in enumerate("ABCD"))
+            return init[len(init) - 1 - index]
+        if (value(0), value(1)) != ("1", "0"):
+            return None
+        source = Proof.driver_flop(design, pins[variable[0]])
+        file = design.register.get(source, (None, None, None))[2] if source else None
+        return source if file and Path(file).stem == "cdc_reset" else None
+
+    @staticmethod
     def readers_through_logic(cells, readers, bit):
         """Flop and memory pins that a bit reaches through combinational cells."""
         found, stack, seen = set(), [bit], set()
@@ -866,7 +887,8 @@ def held_requests(design, records):
         register, path, file = design.register.get(name, (None, name, None))
         if cell["type"] != "TRELLIS_FF" or not file or Path(file).stem != "cdc_sync" or not path.endswith(".meta"):
             continue
-        source = Proof.driver_flop(design, cell["connections"]["DI"][0])
+        source = Proof.driver_flop(design, cell["connections"]["DI"][0]) \
+            or Proof.inverted_reset_flop(design, cell["connections"]["DI"][0])
         outputs = [r for r, port in readers[cell["connections"]["Q"][0]] if port == "DI" and cells[r]["type"] == "TRELLIS_FF"]
         if source and len(outputs) == 1:
             instance = path.rsplit(".", 1)[0]

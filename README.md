@@ -52,41 +52,53 @@ Runs outside CI:
 | `make model` | Murphi models and their planted faults (rumur) |
 | `make pnr GRADE=8 SEED=1` | full place and route, report under `build/fpga/8/seed1` |
 | `make seeds GRADE=8` | seeds 1 to 4 side by side |
-| `make rate` | full-length rate run at 90 and 75 MHz |
+| `make rate` | full-length rate runs at 90 and 75 MHz, or at one clock with `CLOCKS=90` or `CLOCKS=75` |
 | `make bit GRADE=8`, `make placement-png GRADE=8` | bitstream and placement picture of the committed seed's route |
 | `make crossings`, `make coverage`, `make gate-smoke` | crossing report of a routed run, line coverage, smoke test on the netlist |
 | `make unit-table GRADE=8` | resources per unit; with `GRADE=7` compared with the grade 8 baseline |
-| `make release` | every full-size run needed for a release, after checking that each tool is present |
+| `make release GRADE=8`, `make release GRADE=7` | every full-size run needed for a release of that grade, after checking that each tool is present, with the rate runs at the grade's core clock |
 
 `build/` holds every result and can be deleted. Each stage is redone when
 the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is the full product closed on grade 8, recorded at commit
-03c00be (`runs/release-1.0`). Release 2.0 is the same design re-closed on
-grade 7 with core_clk at 75 MHz, recorded at commit 6f2cfa1
-(`runs/release-2.0`). The repository holds no release tags, so a release
-is named by its commit. Figures below name the commit or run record they
-come from. The design files of both releases (`rtl/`, `constraints/`,
-`flow/synth.tcl`) are those of commit 632149d. The commits from 632149d
-up to 6f2cfa1 change records, documents, flow and test scripts, and the
-block RAM simulation model (f058d55), not the design.
+Release 2.1 is the design of commit b36ca29 on both grades, grade 8 with
+core_clk at 90 MHz and grade 7 with core_clk at 75 MHz, recorded in
+`runs/release-2.1`. Its release runs (`make release GRADE=8` and `make
+release GRADE=7`, each from a clean clone of b36ca29 with an empty HOME and
+an empty `build/`) did not complete as single runs, and the record says
+which stages ran where and which failed. Release 1.0 (commit 03c00be,
+`runs/release-1.0`) and release 2.0 (commit 6f2cfa1, `runs/release-2.0`)
+are the design of 632149d. The repository holds no release tags, so a
+release is named by its commit. Figures below name the commit or run
+record they come from.
+
+Release 2.1 adds to the design of release 1.0 a lane that ends an empty
+projected field with the field before it, two row ends of a slot without
+projected columns in one queue word and two header-only rows in one
+transmit beat, a packer stop that waits for room, the drain of the
+descriptor path into a kept abort list before a core reset, the
+receiver's and transmitter's registered decisions of the grade 7 routes,
+and resets or power-up values for every register that reaches an output
+or a decision.
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal and date casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 9 minutes | commit 632149d |
-| Device testbench, CI list (40 runs on `smoke_` cases, 12 of them checks seen to fail) plus the four-state run to 92 us | 40 passed, four-state run passed | commit 632149d |
-| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 71 passed, 0 failed | `runs/release-1.0` |
-| Unit benches (6) | 6 passed | commit 632149d |
-| Reference model tests | 180 passed | commit 632149d |
-| Murphi models and their 3 planted faults (`make model`) | 5 passed (2 models, 3 planted faults caught) | `runs/release-1.0` |
-| Planted faults in CI (9 runnable rows, 4 on constraints or flow, 1 equivalent) | 9 caught | commit 632149d |
-| Rate at 900 MB/s whenever the output fits, 11 full-length cases at 90 and 75 MHz | 22 of 22 runs met: every input-bound case 959.7 MB/s (the inbound payload rate) over the whole file and its middle half, expansion returns 960.0 MB/s with the input held back | `runs/release-1.0` |
-| Relock after link loss under 1 ms | 116.8 us in `smoke_link_loss`, 133.6 us in `expansion_link_loss` | `runs/release-1.0` |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 13.5 minutes on a loaded machine | commit 2edcd79 (design of b36ca29) |
+| Device testbench, CI list (44 runs on `smoke_` cases, 14 of them checks seen to fail) | 44 passed | commit 2edcd79 |
+| Four-state run (Icarus) of the whole `smoke_values` scenario, every output checked for unknowns after reset | passed | commit 2edcd79 |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 81 passed, 0 failed | b36ca29, `runs/release-2.1` |
+| Unit benches (8, the packer bench among them) | 8 passed | commit 2edcd79 |
+| Reference model tests | 185 passed | commit 2edcd79 |
+| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | b36ca29, `runs/release-2.1` |
+| Planted faults in CI (10 runnable rows, 4 on constraints or flow, 1 equivalent) | 10 caught | commit 2edcd79 |
+| Rate at 900 MB/s whenever the output fits, full-length cases | see the release checks; the file of review row DR-28 (`empty_lines`) misses at 75 MHz and is a listed miss | `runs/release-2.1` |
+| Relock after link loss under 1 ms | 116.8 us in `smoke_link_loss`, 133.6 us in `expansion_link_loss` | b36ca29, `runs/release-2.1` |
+| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 184 listed, 0 unlisted | commit 2edcd79 |
 
 ### Timing out of context
 
@@ -123,9 +135,14 @@ tx_clk, core_clk and ctrl_clk in MHz for seeds 1 to 4.
 | b88d88d | 123.12, 132.47, 141.88, 119.29 | 150.65, 168.66, 165.18, 159.08 | 100.19, 98.60, 95.97, 92.77 | 144.03, 130.84, 108.39, 116.89 | 2 and 3 | `runs/pnr-grade8-b88d88d` |
 | before d7d7c8e | 156.84, 144.38, 150.85, 140.75 | 164.47, 137.44, 152.09, 166.81 | 99.66, 100.20, 95.46, 88.46 | 139.26, 136.30, 156.08, 139.04 | 1, 2 and 3 | `runs/pnr-grade8-before-d7d7c8e` |
 | 632149d | 154.87, 153.87, 128.58, 135.57 | 157.80, 157.21, 168.66, 161.97 | 94.80, 104.34, 99.04, 98.75 | 135.46, 156.20, 149.84, 133.96 | 1 to 4 | `runs/release-1.0` |
+| 4b61cab | 138.83, 148.94, 163.69, 163.13 | 167.28, 171.12, 152.49, 159.64 | 106.22, 98.91, 97.64, 105.11 | 86.99, 145.96, 131.46, 162.52 | 1 to 4 | `runs/pnr-4b61cab` |
+| b36ca29 | 161.47, 168.72, 151.88, 149.28 | 170.10, 176.06, 176.46, 172.77 | 99.58, 100.92, 99.16, 99.31 | 157.83, 156.35, 162.50, 156.76 | 1 to 4 | `runs/release-2.1` |
 
 Hold is met on every seed of every run (nextpnr reports no hold path below
-0 ns). The release route (632149d) uses 46,298 TRELLIS_COMB of 83,640 (55.4%), 27,438 TRELLIS_FF (32.8%), 127 DP16KD of 208, 32 MULT18X18D of 156, 2 EHXPLLL and 47 I/O (seed 1).
+0 ns). The route of release 2.1 (b36ca29) uses 48,480 TRELLIS_COMB of
+83,640 (58.0%), 28,134 TRELLIS_FF (33.6%), 131 DP16KD of 208, 32
+MULT18X18D of 156, 2 EHXPLLL and 47 I/O (seed 1), where release 1.0 used
+46,298 TRELLIS_COMB and 127 DP16KD.
 
 ### Full place and route on grade 7
 
@@ -136,33 +153,38 @@ Grade 7 runs core_clk at 75 MHz. Figures as above, seeds 1 to 4.
 | d8f0c94 | 119.59, 93.38 | 116.66, 144.74 | 87.15, 84.03 | 118.86, 129.68 | none (seeds 1 and 2 reported) | `runs/pnr-grade7-d8f0c94` |
 | 632149d | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/pnr-grade7-632149d` |
 | 632149d, from 03c00be | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/release-2.0` |
+| 4b61cab | 134.37, 139.49, stopped, 143.31 | 108.03, 137.27, stopped, 132.61 | 80.56, 87.92, stopped, 90.47 | 134.19, 109.72, stopped, 114.56 | 2 and 4 (seed 1 misses tx_clk) | `runs/pnr-4b61cab` |
+| b36ca29 | 137.48, 134.35, 130.43, stopped | 151.47, 169.55, 153.96, stopped | 88.38, 86.00, 85.94, stopped | 132.59, 118.02, 123.02, stopped | 1, 2 and 3 | `runs/release-2.1` |
 
+A stopped seed was still routing with some hundreds of overused wires
+after about an hour and was stopped, so it has no figures.
 ### Release checks
 
-The grade 8 column is release 1.0 (`runs/release-1.0`), the grade 7 column
-release 2.0 (`runs/release-2.0`). Both are the design of 632149d. Checks
-that do not depend on the grade were run once, for release 1.0.
+Both columns are release 2.1 on the design of b36ca29 (`runs/release-2.1`).
+Checks that do not depend on the grade were run once for both.
 
 | Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
 |---|---|---|
 | every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
-| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1 to 3 (seed 4 rx_clk 124.64 MHz) |
-| crossings listed, synchronized and bounded in the routed delays | met: 102 crossings, 28 rows, 0 problems | met: 102 crossings, 28 rows, 0 problems |
-| 90% line coverage of the RTL by the testbench | met: 97.8% of 3,425 lines over 71 runs | same RTL |
-| full device list, bit-exact | 71 passed, 0 failed | same RTL |
-| rate, 11 cases, whole file and middle half | met at 90 MHz (11 of 11) | met at 75 MHz (11 of 11) |
-| smoke test on the synthesized netlist | met (commit f058d55) | met on the grade 7 netlist |
-| four-state run with no unknown control output after reset | met: `icarus_outputs` to 92 us in CI, `icarus_error_read` to 120 us, both on 632149d | same RTL |
+| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1 to 3, seed 4 stopped while routing |
+| crossings listed, synchronized and bounded in the routed delays | met: 104 crossings, 28 rows, 0 problems, with the report of 2abd2e7 (the report of b36ca29 failed on the reset synchronizer's new form) | the same |
+| 90% line coverage of the RTL by the testbench | met: 98.0% of 3,728 lines over 81 runs | same RTL |
+| full device list, bit-exact | 81 passed, 0 failed | same RTL, 81 passed in the grade 7 target |
+| rate, whole file and middle half | met on 32 of 32 runs at 90 MHz | 31 of 32 runs met at 75 MHz, `empty_lines` a listed miss at 891.9 MB/s |
+| smoke test on the synthesized netlist | met on the grade 8 netlist: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted, block RAM model check passed | met on the grade 7 netlist: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted, block RAM model check passed |
+| four-state run with no unknown on any output after reset | met: whole `smoke_values` scenario, in CI on 2edcd79 | same RTL |
 | external timing budgets, assumed figures marked | `doc/timing_budget.rst` | grade 7 receive margin 440 ps a side; transmit launch assumed equal to grade 8 |
 | bitstream packs from the closed committed-seed route | met | met |
-| per-unit resources | baseline of the specification, section 13.5 (22dc17d) | every unit at 100% of the baseline (limit 110%) |
+| per-unit resources | 47,892 LUTs in the kept hierarchy, 105% of the baseline of the specification, section 13.5 | every unit within 110% of the baseline: parse lanes and resolver 109%, crg 110% (199 of 181 LUTs) |
 
 ## Known issues
 
 Each item says what is open, its best figure and what limits it.
 
-1. **Grade 7 margins.** See the grade 7 table for the margins of the
-   release route. The receiver's stop decision no longer drives the
+1. **Grade 7 margins.** The release route keeps 10.0% on rx_clk, 21.2% on
+   tx_clk and 17.8% on core_clk on seed 1, and 4.3% on rx_clk on seed 3
+   (`runs/release-2.1`). Seed 4 was stopped after about an hour of
+   routing, because router congestion kept it from finishing. The receiver's stop decision no longer drives the
    counter enables (commit 96ef184), but out of context about ten path
    families of `link_rx` lie within 0.5 ns of the 6 ns period of its
    167 MHz target, so a single fix mostly changes which of them leads on a
@@ -182,8 +204,9 @@ Each item says what is open, its best figure and what limits it.
    schema request's held registers assumes at least two destination edges
    of synchronizer latency and a joint reset of both halves, and needs z3
    on the machine.
-4. **Coverage below 100% in places.** See the release checks for the
-   figure and the files below it.
+4. **Coverage below 100% in places.** `csv_top.sv` and `link_tx.sv` are at
+   91.6% and `link_rx.sv` at 95.7%; the design as a whole is at 98.0% of
+   3,728 lines over the 81 runs of the full list (`runs/release-2.1`).
 5. **ABORT records that a core reset can still miss.** Every chunk that
    the receiver committed or started beyond E gets its ``ABORT`` with
    ``CORE`` through the drain of the core stop (specification, sections

@@ -127,9 +127,19 @@ because both grades keep 12% or more above their targets.
 
 The change costs 104 LUT cells and 54 flip-flops.
 
-## 5. Not checked
+## 5. Full route and what was not checked
 
-The packer was not timed inside a full route of the design. The run times
-the packer's core_clk logic only. The path from the transmit FIFO's write
-pointer into `tx_space` belongs to the top level and ends at a register of
-the packer.
+One full route of the design with the packer of 0b4e09a was made, grade 8
+seed 1 (`make pnr GRADE=8 SEED=1`). It met every clock, core_clk at
+95.79 MHz against 94.80 MHz for the release route, with hold met. Its
+worst core_clk path no longer starts at `u_crg.core_stop_request`. It runs
+inside the packer from the input entry through the row end decision into
+the null bitmap, 10.44 ns with 8.24 ns of routing:
+
+    clk-to-q  0.40  0.40 Source u_packer.consume_LUT4_D_Z_TRELLIS_FF_DI.Q
+    setup     0.00 10.44 Source u_packer.nulls_next_LUT4_Z_3_B_TRELLIS_FF_Q.DI
+
+Seeds 2 to 4 and grade 7 were not routed with this packer. The
+out-of-context run times the packer's core_clk logic only. The path from
+the transmit FIFO's write pointer into `tx_space` belongs to the top level
+and ends at a register of the packer.

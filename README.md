@@ -88,7 +88,7 @@ or a decision.
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal and date casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 13.5 minutes on a loaded machine | commit 2edcd79 (design of b36ca29) |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 10 minutes | commit b640566 (design of b36ca29) |
 | Device testbench, CI list (44 runs on `smoke_` cases, 14 of them checks seen to fail) | 44 passed | commit 2edcd79 |
 | Four-state run (Icarus) of the whole `smoke_values` scenario, every output checked for unknowns after reset | passed | commit 2edcd79 |
 | Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 81 passed, 0 failed | b36ca29, `runs/release-2.1` |

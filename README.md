@@ -271,8 +271,9 @@ Each item says what is open, its best figure and what limits it.
    every file bit-exact (scenarios ``smoke_abandon_frame`` and
    ``smoke_abandon_on_abort``).
 10. **Thin margins of growth and out of context.** On grade 7 the parse
-    lanes use about 109% and the resolver about 109% of their release 1.0
-    LUTs, against a limit of 110%. The slowest link_rx seed passes 167 MHz
+    lanes and the resolver use 109% and crg 109.9% (199 of 181 LUTs) of
+    their release 1.0 LUTs, against a limit of 110% (unit table of
+    `runs/release-2.1`). The slowest link_rx seed passes 167 MHz
     out of context by 0.29 ns (`runs/ooc-scanner`).
 11. **Schema write meeting a reset.** A ctrl reset, PLL A unlock or board
     reset while a schema write is answered can keep or drop the write. The

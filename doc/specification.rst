@@ -847,7 +847,8 @@ at a field start. It then parses window bytes up to ``end_offset``, reports
 
 Parsing follows the interface document's CSV dialect. A lane reads one
 4-byte group a cycle and ends at most two projected fields a cycle, the
-second only when it is empty, stalling its input otherwise. Fields at or
+second only when it is empty, or two rows of a slot whose ``out_columns``
+is 0, stalling its input otherwise. Fields at or
 above the slot's input column count are dropped and set ``extra`` on the
 row's end. A lane ends a row at every structural line feed it parses and,
 for a last chunk, at the end when the open row holds a byte after the final
@@ -866,13 +867,17 @@ An empty projected field that starts inside the group, one with no kept
 byte such as ``,,`` or ``,"",``, is the partner of the item before it when
 that item is a projected field end and has no partner of its own. Partners
 are assigned from the group's first byte on, so the four empty fields of
-``,,,,`` form two items. A partner costs no cycle of its own, and its row
-end is carried with it. The two results of an item are issued in one cycle
+``,,,,`` form two items. In a slot whose ``out_columns`` is 0 a row end is
+likewise the partner of the row end item before it in the group when that
+item has no partner, so four empty lines in a group form two items. A
+partner costs no cycle of its own, and its row end is carried with it. The two results of an item are issued in one cycle
 when they open at most one queue word between them under the pairing rule
 of section 8.2, and in two cycles otherwise. Both open a word when the
 first result does not close a pair and the partner does not close the first
-one's, which is the case when the first field is text or ends its row. The
-table gives the cycles of a command while its queue has room.
+one's, which is the case when the first field is text or ends its row.
+Two row ends of a slot without projected columns open at most one word
+between them. The table gives the cycles of a command while its queue has
+room.
 
 .. table:: Lane cycles
 
@@ -1388,10 +1393,14 @@ beyond one a group were checked by the same measure. A text field whose
 empty partner needs a cycle of its own brings at least 24 output bytes,
 and a partner in the next row brings two cycles with 32 bytes. A row end
 that no field carries costs a cycle beyond its group's own only after a
-row that ended in the same group, which holds at most three bytes and does
-not fit. None gives fewer than 16 output bytes a cycle, so a fitting row
-reads at least 3.2 bytes a cycle. This rests on these cases, not on a
-search of every row shape.
+row that ended in the same group, which holds at most three bytes. Such a
+row fits only in a file of longer rows. In a slot with projected columns it
+returns its header and a word for each projected column, at least 16
+bytes. In a slot without projected columns its row end is the partner of
+the row end before it, so each cycle beyond one a group carries two row
+ends and 16 output bytes. None gives fewer than 16 output bytes a cycle, so
+a fitting file reads at least 3.2 bytes a cycle. This rests on these cases,
+not on a search of every row shape.
 
 The lane unit bench times 16 KiB chunks of the 40-byte row, of the rows of
 16 and 32 empty decimals and of the row of 32 one-byte decimals against

@@ -210,7 +210,9 @@ module lane_compact
         end
     end
 
-    // partners, paired from the first byte on
+    // partners, paired from the first byte on. In a slot without projected
+  // columns a row end is the partner of the row end before it, because the
+  // two share one QW_ROW_END.
     events    = staged.events[3:0] & ~taken[3:0];
     partnered = '0;
     absorbed.partner = '0;
@@ -220,8 +222,9 @@ module lane_compact
       for (int j = k - 1; j >= 0; j--)
         if (!found && events[j]) begin
           found = 1'b1;
-          if (events[k] && staged.projected[k] && staged.run_count[k] == '0 &&
-              staged.projected[j] && !partnered[j]) begin
+          if (events[k] && !partnered[j] &&
+              (staged.projected[k] && staged.run_count[k] == '0 && staged.projected[j] ||
+               staged.bare && staged.row_end[k] && staged.row_end[j])) begin
             partnered[k]        = 1'b1;
             absorbed.partner[j] = 4'b0001 << k;
           end
@@ -547,13 +550,16 @@ module lane_compact
 
     // pairing of the partner, which needs a cycle of its own only when
     // both results open a queue word
-    merge = work.second && first_single && {1'b0, finished.second_rank} == successor;
+    if (work.field)
+      merge = work.second && first_single && {1'b0, finished.second_rank} == successor;
+    else
+      merge = work.second && !joins;
     split = work.second && !merge && !joins;
 
     if (work.second) begin
       last_single    = !merge && !work.second_row_end;
       last_value     = !work.second_row_end;
-      last_bare      = 1'b0;
+      last_bare      = !work.field && joins;
       last_successor = {1'b0, finished.second_rank} + 6'd1;
     end else begin
       last_single    = first_single;

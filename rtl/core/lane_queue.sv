@@ -98,6 +98,10 @@ module lane_queue
       word.word.kind   = QW_ROW_END;
       word.word.length = 6'd1;
       word.word.extra  = event_q.extra;
+      if (event_q.merge) begin
+        word.word.length[1:0] = 2'd2;
+        word.word.length[4]   = event_q.second_extra;
+      end
     end else begin
       word.word.kind        = QW_CHUNK_END;
       word.word.data[15:0]  = event_q.seq;
@@ -120,7 +124,7 @@ module lane_queue
       word.word.extra        = event_q.second_extra;
       word.word.data[71:64]  = event_q.second_reason;
     end
-    word.single        = field_last && event_q.second && !event_q.merge && !event_q.split;
+    word.single        = (field_last || !event_q.field) && event_q.second && !event_q.merge && !event_q.split;
     word.single_rank   = event_q.second_rank;
     word.single_reason = 2'(event_q.second_reason);
     word.single_end    = event_q.second_row_end;
@@ -278,6 +282,12 @@ module lane_queue
     single.length    = scalar_tag_t'{count: 2'd1, first_null: result.single_reason != '0, default: '0};
     single.extra     = result.single_extra;
     single.data[1:0] = result.single_reason;
+    if (result.word.kind == QW_ROW_END) begin
+      single        = '0;
+      single.kind   = QW_ROW_END;
+      single.length = 6'd1;
+      single.extra  = result.single_extra;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -755,30 +755,31 @@ The ``empty`` rows are the slowest fitting rows for a lane (specification,
 section 13.1). Their length is a multiple of four, so every row starts on a
 4-byte group boundary. ``no_projected`` and ``pairs16`` are the slowest
 shapes for the packer, 8.0 and 12.25 bytes a cycle, and ``scalar16`` gives
-the 17-word records of section 13.6. The budgets give the rates below. At
-75 MHz ``empty16``, ``empty32`` and ``no_projected`` are below the target
-and ``empty8`` reaches it with no margin, and at 90 MHz ``no_projected`` is
-below it.
+the 17-word records of section 13.6. The budgets of the specification
+(sections 13.1 and 13.6) give the rates below, and every case is above the
+target at both clocks. The smallest margin is that of ``pairs16`` at
+75 MHz, 2%.
 
 .. table:: Budgeted rates of the shape cases
 
    ================  ==============  ==============  ==========================
    Case              90 MHz          75 MHz          Limit
    ================  ==============  ==============  ==========================
-   ``empty8``        1,080 MB/s      900 MB/s        lane, one field end a cycle
-   ``empty16``       1,064 MB/s      887 MB/s        lane
-   ``empty32``       1,056 MB/s      880 MB/s        lane
-   ``no_projected``  720 MB/s        600 MB/s        packer, one record a cycle
+   ``empty8``        1,296 MB/s      1,080 MB/s      lane, two field ends a cycle
+   ``empty16``       1,288 MB/s      1,074 MB/s      lane
+   ``empty32``       1,284 MB/s      1,070 MB/s      lane
+   ``no_projected``  1,440 MB/s      1,200 MB/s      lane, 4 bytes a cycle
    ``pairs16``       1,103 MB/s      919 MB/s        packer, 12.25 bytes a cycle
    ``scalar16``      1,359 MB/s      1,133 MB/s      packer, 15.1 bytes a cycle
    ``ones32``        1,159 MB/s      966 MB/s        lane
-   ``empty_lines``   1,071 MB/s      892 MB/s        lane, one row end a cycle
+   ``empty_lines``   1,291 MB/s      1,076 MB/s      lane, two row ends a cycle
    ================  ==============  ==============  ==========================
 
 ``ones32`` holds the slowest fitting row of the specification (section
 13.1). ``empty_lines`` is the file of review row DR-28, whose empty lines
-are rows that do not fit alone, so the budgets of sections 13.1 and 13.6
-do not cover it. It is an expected miss at 75 MHz.
+are rows that do not fit alone. Two of its row ends share a lane cycle
+(section 8.1), and its rate is the lane bench's timed chunk of this file,
+4,568 cycles for 16,384 bytes at commit 5df8a35.
 
 Where a budget is above 960 MB/s, the inbound payload rate of the link sets
 the rate instead. At the start of a file the buffers fill at the link rate,
@@ -840,18 +841,20 @@ A run named with its core clock in the ``EXPECTED_MISSES`` list of
 ``tb/rate/run.py`` that misses a rate prints ``MISS`` with its figures and
 does not fail, and such a run that meets the target fails, so the list must
 be emptied once the design is fixed. Any other failure of a listed run
-fails it as usual. The list holds ``empty_lines`` at 75 MHz.
+fails it as usual. The list is empty. It held ``empty_lines`` at 75 MHz
+until the row ends of a slot without projected columns were paired in the
+lane (commit 5df8a35), which the list then failed as a listed run that
+meets the target.
 
-.. table:: Expected misses at commit 0f3c6d4
+.. table:: The listed run before and after the row-end pairs
 
-   ===============  ========  ==========  ===========  ======
-   Run              Core MHz  Input MB/s  Middle MB/s  Result
-   ===============  ========  ==========  ===========  ======
-   ``empty_lines``  75        902.4       891.9        MISS
-   ``empty_lines``  90        959.6       959.6        PASS
-   ``ones32``       75        959.6       959.7        PASS
-   ``ones32``       90        959.6       959.5        PASS
-   ===============  ========  ==========  ===========  ======
+   ===============  ========  =======  ==========  ===========  ======
+   Run              Core MHz  Commit   Input MB/s  Middle MB/s  Result
+   ===============  ========  =======  ==========  ===========  ======
+   ``empty_lines``  75        0f3c6d4  902.4       891.9        MISS
+   ``empty_lines``  75        5df8a35  959.6       959.6        PASS
+   ``empty_lines``  90        5df8a35  959.6       959.7        PASS
+   ===============  ========  =======  ==========  ===========  ======
 
 ``make rate`` runs every case at both core clocks and the 13 bridge runs
 at 75 MHz, 51 runs, six simulators at a time, longest first.

@@ -53,10 +53,7 @@ LOSSLESS     = {"equal.turn25us": ("equal", 2, "turn25us")}
 # Runs known to miss the target, as (run, core MHz). A listed run that
 # misses prints MISS and does not fail, and a listed run that meets the
 # target fails, so the list must be emptied once the design is fixed.
-# empty_lines: a slot without projected columns carries each empty line
-# as an item of its own (design review, DR-28).
 EXPECTED_MISSES = {
-    ("empty_lines", 75),
 }
 RATE_MISS = re.compile(r"(input_MBps|steady_MBps|output_MBps|steady_output_MBps) [\d.]+ is below [\d.]+$")
 

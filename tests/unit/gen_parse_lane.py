@@ -374,13 +374,17 @@ def rate_file(file_id, slot, row):
 def claimed_cycles(data, slot):
     """Lane cycles of a chunk of unquoted fields by the cycle rule, with its
     projected field count. Items are projected field ends and row ends that
-    no projected field of the group carries. An empty projected field that
-    starts in the group joins the item before it, unless that item already
-    has a partner, and the pair costs a cycle more when both results open a
-    queue word. A text of more than 16 bytes costs a cycle more."""
+    no projected field of the group carries. Partners are taken from the
+    group's first byte on, and an item keeps at most one. An empty projected
+    field that starts in the group is the partner of a projected field end
+    item before it, and the pair costs a cycle more when both results open a
+    queue word. In a slot without projected columns a row end is the partner
+    of the row end item before it, and that pair never costs a cycle more. A
+    text of more than 16 bytes costs a cycle more."""
     if QUOTE in data:
         raise ValueError("timed chunks hold no quotes")
     ranks = slot_ranks(slot)
+    bare = not slot.projected
     cycles = COMMAND_CYCLES
     fields = 0
     column = 0
@@ -407,12 +411,20 @@ def claimed_cycles(data, slot):
                 continue
             events.append(dict(projected=projected, row_end=byte == LF, rank=ranks.get(index, 0),
                                text=text, long_text=text and length > 16, empty=length == 0,
-                               partner=None, taken=False))
-        for before, event in zip(events, events[1:]):
-            if event["projected"] and event["empty"] and before["projected"] and not before["taken"]:
+                               partner=None))
+        items = []
+        for event in events:
+            before = items[-1] if items else None
+            if before is None or before["partner"] is not None:
+                fits = False
+            elif bare:
+                fits = event["row_end"] and before["row_end"]
+            else:
+                fits = event["projected"] and event["empty"] and before["projected"]
+            if fits:
                 before["partner"] = event
-                event["taken"] = True
-        items = [event for event in events if not event["taken"]]
+            else:
+                items.append(event)
         cycles += max(len(items), 1)
 
         # the queue word held after each item decides the partner's cycle
@@ -426,7 +438,7 @@ def claimed_cycles(data, slot):
             first_single = scalar and not joins and not item["row_end"]
             single, value, successor = first_single, item["projected"] and not item["row_end"], item["rank"] + 1
             partner = item["partner"]
-            if partner:
+            if partner and not bare:
                 merge = first_single and partner["rank"] == successor
                 cycles += not merge and not joins
                 single = not merge and not partner["row_end"]

@@ -602,6 +602,48 @@ def empty_lines_group():
     return slots, files, {}, {(0x700, 1)}
 
 
+def paired_row_end_group():
+    """Full chunks of empty lines on slots without projected columns, timed
+    against the claim.
+
+    Runs of 1, 2, 3, 4, 5 and 7 empty lines follow rows of 8 bytes, so odd
+    runs leave a row end without a partner in its group and shift the rows
+    against the group boundaries. Rows of 8 bytes alone are the shortest
+    whose output fits, once with more fields than the slot's input columns.
+    Rows of 5 to 11 bytes with runs of every length put empty lines across
+    group boundaries, and CRLF empty lines put a carriage return before
+    every row end. The last file is the slowest whose output fits: a
+    22-byte row and two empty lines put three row ends in one group, which
+    costs a second cycle for 24 bytes in and out. Slot 1 has the header
+    flag, whose row the packer drops, so the lane's words and cycles are
+    those of slot 0.
+    """
+    text = ColumnType.TEXT
+    slots = {0: Slot([Column(False, text)] * 2), 1: Slot([Column(False, text)] * 2, header=True)}
+    runs = (1, 2, 3, 4, 5, 7)
+
+    def short(number):
+        return b"%03d,%03d\n" % (number % 1000, number * 7 % 1000)
+
+    def mixed(number):
+        width = (5, 6, 7, 9, 10, 11)[number % 6]
+        return b"%0*d\n" % (width - 1, number % 10 ** (width - 1)) + b"\n" * runs[number // 6 % 6]
+
+    shapes = [(0, lambda number, run=run: short(number) + b"\n" * run) for run in runs]
+    shapes += [
+        (1, lambda number: short(number) + b"\n" * 3),
+        (1, lambda number: b"%07d\n" % (number % 10 ** 7)),
+        (0, lambda number: b"%d,%02d,%02d\n" % (number % 10, number % 100, number * 3 % 100)),
+        (1, mixed),
+        (0, lambda number: b"%06d\n\n\n" % (number % 10 ** 6)),
+        (1, lambda number: b"%05d\r\n" % (number % 10 ** 5) + b"\r\n" * 3),
+        (0, lambda number: b"%021d\n\n\n" % number),
+    ]
+    files = [rate_file(0x800 + number, slot, row) for number, (slot, row) in enumerate(shapes)]
+    timed = {(spec.file_id, 1) for spec in files}
+    return slots, files, {}, timed
+
+
 # ---------------------------------------------------------------- script
 def lane_column_word(slot, index, ranks):
     column = slot.columns[index]
@@ -647,6 +689,7 @@ def main():
     groups.append(bare_group(directed))
     groups.append(empty_rate_group())
     groups.append(empty_lines_group())
+    groups.append(paired_row_end_group())
 
     script = []
     expected = []
@@ -667,7 +710,7 @@ def main():
                 mine = rng.random() < OURS or bool(timed)
                 if (spec.file_id, number) in timed:
                     cycles, fields = claimed_cycles(data, slots[spec.slot])
-                    script.append(f"T {cycles:x} {fields:x} {len(data):x}")
+                    script.append(f"T {cycles:x} {fields:x} {len(data):x} {spec.file_id:x}")
                     timings.append(f"{spec.file_id:x}:{len(data)}/{fields}/{cycles}")
 
                 # windows are reused after their command ends, and tail entry

@@ -175,6 +175,7 @@ module tb_parse_lane;
     int cycles;            // claimed by the cycle rule
     int fields;
     int bytes;
+    int file_id;
   } timing_t;
 
   timing_t timing_due [$];
@@ -188,11 +189,11 @@ module tb_parse_lane;
     taken = core_cycle - window_done_cycle;
     checks++;
     timed_chunks++;
-    $display("INFO timed chunk %0d: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f bytes a cycle",
-             due.command, due.bytes, due.fields, taken, due.cycles, real'(due.bytes) / taken);
+    $display("INFO timed chunk %0d of file %0h: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f bytes a cycle",
+             due.command, due.file_id, due.bytes, due.fields, taken, due.cycles, real'(due.bytes) / taken);
     if (taken > longint'(due.cycles) || taken < longint'(due.cycles) - 1)
-      fail($sformatf("timed chunk %0d took %0d cycles, claimed %0d (%.3f bytes a cycle, claimed %.3f)",
-                     due.command, taken, due.cycles, real'(due.bytes) / taken,
+      fail($sformatf("timed chunk %0d of file %0h took %0d cycles, claimed %0d (%.3f bytes a cycle, claimed %.3f)",
+                     due.command, due.file_id, taken, due.cycles, real'(due.bytes) / taken,
                      real'(due.bytes) / due.cycles));
   endtask
 
@@ -336,11 +337,11 @@ module tb_parse_lane;
           pop_always = a[0];
         end
         "T": begin
-          if ($sscanf(line, "%s %h %h %h", kind, a, b, c) != 4) begin
+          if ($sscanf(line, "%s %h %h %h %h", kind, a, b, c, d) != 5) begin
             $display("FAIL unparsed script line: %s", line);
             $finish;
           end
-          timing_due.push_back('{command: issued, cycles: a, fields: b, bytes: c});
+          timing_due.push_back('{command: issued, cycles: a, fields: b, bytes: c, file_id: d});
         end
         default: begin
           $display("FAIL unparsed script line: %s", line);

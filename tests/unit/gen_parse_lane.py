@@ -644,6 +644,58 @@ def paired_row_end_group():
     return slots, files, {}, timed
 
 
+def empty_line_cut_group(rng):
+    """Runs of empty lines on slots without projected columns, with chunk
+    cuts inside the runs.
+
+    Line ends are LF, CRLF or a mix of both, runs are odd and even, and a
+    row now and then holds a lone carriage return. Most cuts fall inside a
+    run of empty lines, some between the CR and the LF of one line end, so
+    row end pairs meet every chunk end. Some files end without a final line
+    break or in a run of empty lines.
+    """
+    text = ColumnType.TEXT
+    slots = {0: Slot([Column(False, text)] * 3), 1: Slot([Column(False, text)], header=True),
+             2: Slot([Column(False, text)] * 2)}
+
+    files = []
+    for number in range(12):
+        mode = number % 3
+        data = b""
+        inside = []                              # offsets between bytes of a run of empty lines
+
+        def line_end():
+            if mode == 0 or (mode == 2 and rng.random() < 0.5):
+                return b"\n"
+            return b"\r\n"
+
+        for _ in range(rng.randint(15, 50)):
+            fields = [rng.choice(("", "a", "bc", "def", "\r", "g\rh")) for _ in range(rng.choice((1, 2, 3, 4)))]
+            data += ",".join(fields).encode() + line_end()
+            for _ in range(rng.choice((0, 1, 2, 3, 4, 5, 6, 7, 8))):
+                end = line_end()
+                inside += range(len(data), len(data) + len(end))
+                data += end
+        data += rng.choice((b"", b"", b"x", b"y,z", b"\r")) if rng.random() < 0.4 else b""
+
+        sizes = []
+        position = 0
+        while position < len(data):
+            pick = rng.random()
+            cuts = [offset for offset in inside if offset > position]
+            if pick < 0.65 and cuts:
+                cut = cuts[min(rng.randint(0, 6), len(cuts) - 1)]
+            elif pick < 0.8:
+                cut = position + rng.randint(1, 3)
+            else:
+                cut = position + rng.randint(4, 60)
+            cut = min(cut, len(data))
+            sizes.append(cut - position)
+            position = cut
+        files.append(FileSpec(0x900 + number, number % 3, data, sizes))
+    return slots, files, {}, set()
+
+
 # ---------------------------------------------------------------- script
 def lane_column_word(slot, index, ranks):
     column = slot.columns[index]
@@ -690,6 +742,7 @@ def main():
     groups.append(empty_rate_group())
     groups.append(empty_lines_group())
     groups.append(paired_row_end_group())
+    groups.append(empty_line_cut_group(directed))
 
     script = []
     expected = []

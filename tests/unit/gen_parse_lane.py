@@ -610,13 +610,13 @@ def paired_row_end_group():
     runs leave a row end without a partner in its group and shift the rows
     against the group boundaries. Rows of 8 bytes alone are the shortest
     whose output fits, once with more fields than the slot's input columns.
-    Rows of 5 to 11 bytes with runs of every length put empty lines across
-    group boundaries, and CRLF empty lines put a carriage return before
-    every row end. The last file is the slowest whose output fits: a
-    22-byte row and two empty lines put three row ends in one group, which
-    costs a second cycle for 24 bytes in and out. Slot 1 has the header
-    flag, whose row the packer drops, so the lane's words and cycles are
-    those of slot 0.
+    Rows of 5 to 11 bytes with runs of every length, and 7-byte rows with
+    two empty lines, put empty lines across group boundaries. CRLF empty
+    lines put a carriage return before every row end. The last file is the
+    slowest by the cycle rule whose output fits: a 22-byte row and two
+    empty lines put three row ends in one group, which costs a second cycle
+    for 24 bytes in and 24 out. Slot 1 has the header flag, whose row the
+    packer drops, so the lane's words and cycles are those of slot 0.
     """
     text = ColumnType.TEXT
     slots = {0: Slot([Column(False, text)] * 2), 1: Slot([Column(False, text)] * 2, header=True)}

@@ -374,13 +374,17 @@ def rate_file(file_id, slot, row):
 def claimed_cycles(data, slot):
     """Lane cycles of a chunk of unquoted fields by the cycle rule, with its
     projected field count. Items are projected field ends and row ends that
-    no projected field of the group carries. An empty projected field that
-    starts in the group joins the item before it, unless that item already
-    has a partner, and the pair costs a cycle more when both results open a
-    queue word. A text of more than 16 bytes costs a cycle more."""
+    no projected field of the group carries. Partners are taken from the
+    group's first byte on, and an item keeps at most one. An empty projected
+    field that starts in the group is the partner of a projected field end
+    item before it, and the pair costs a cycle more when both results open a
+    queue word. In a slot without projected columns a row end is the partner
+    of the row end item before it, and that pair never costs a cycle more. A
+    text of more than 16 bytes costs a cycle more."""
     if QUOTE in data:
         raise ValueError("timed chunks hold no quotes")
     ranks = slot_ranks(slot)
+    bare = not slot.projected
     cycles = COMMAND_CYCLES
     fields = 0
     column = 0
@@ -407,12 +411,20 @@ def claimed_cycles(data, slot):
                 continue
             events.append(dict(projected=projected, row_end=byte == LF, rank=ranks.get(index, 0),
                                text=text, long_text=text and length > 16, empty=length == 0,
-                               partner=None, taken=False))
-        for before, event in zip(events, events[1:]):
-            if event["projected"] and event["empty"] and before["projected"] and not before["taken"]:
+                               partner=None))
+        items = []
+        for event in events:
+            before = items[-1] if items else None
+            if before is None or before["partner"] is not None:
+                fits = False
+            elif bare:
+                fits = event["row_end"] and before["row_end"]
+            else:
+                fits = event["projected"] and event["empty"] and before["projected"]
+            if fits:
                 before["partner"] = event
-                event["taken"] = True
-        items = [event for event in events if not event["taken"]]
+            else:
+                items.append(event)
         cycles += max(len(items), 1)
 
         # the queue word held after each item decides the partner's cycle
@@ -426,7 +438,7 @@ def claimed_cycles(data, slot):
             first_single = scalar and not joins and not item["row_end"]
             single, value, successor = first_single, item["projected"] and not item["row_end"], item["rank"] + 1
             partner = item["partner"]
-            if partner:
+            if partner and not bare:
                 merge = first_single and partner["rank"] == successor
                 cycles += not merge and not joins
                 single = not merge and not partner["row_end"]
@@ -590,6 +602,100 @@ def empty_lines_group():
     return slots, files, {}, {(0x700, 1)}
 
 
+def paired_row_end_group():
+    """Full chunks of empty lines on slots without projected columns, timed
+    against the claim.
+
+    Runs of 1, 2, 3, 4, 5 and 7 empty lines follow rows of 8 bytes, so odd
+    runs leave a row end without a partner in its group and shift the rows
+    against the group boundaries. Rows of 8 bytes alone are the shortest
+    whose output fits, once with more fields than the slot's input columns.
+    Rows of 5 to 11 bytes with runs of every length, and 7-byte rows with
+    two empty lines, put empty lines across group boundaries. CRLF empty
+    lines put a carriage return before every row end. The last file is the
+    slowest by the cycle rule whose output fits: a 22-byte row and two
+    empty lines put three row ends in one group, which costs a second cycle
+    for 24 bytes in and 24 out. Slot 1 has the header flag, whose row the
+    packer drops, so the lane's words and cycles are those of slot 0.
+    """
+    text = ColumnType.TEXT
+    slots = {0: Slot([Column(False, text)] * 2), 1: Slot([Column(False, text)] * 2, header=True)}
+    runs = (1, 2, 3, 4, 5, 7)
+
+    def short(number):
+        return b"%03d,%03d\n" % (number % 1000, number * 7 % 1000)
+
+    def mixed(number):
+        width = (5, 6, 7, 9, 10, 11)[number % 6]
+        return b"%0*d\n" % (width - 1, number % 10 ** (width - 1)) + b"\n" * runs[number // 6 % 6]
+
+    shapes = [(0, lambda number, run=run: short(number) + b"\n" * run) for run in runs]
+    shapes += [
+        (1, lambda number: short(number) + b"\n" * 3),
+        (1, lambda number: b"%07d\n" % (number % 10 ** 7)),
+        (0, lambda number: b"%d,%02d,%02d\n" % (number % 10, number % 100, number * 3 % 100)),
+        (1, mixed),
+        (0, lambda number: b"%06d\n\n\n" % (number % 10 ** 6)),
+        (1, lambda number: b"%05d\r\n" % (number % 10 ** 5) + b"\r\n" * 3),
+        (0, lambda number: b"%021d\n\n\n" % number),
+    ]
+    files = [rate_file(0x800 + number, slot, row) for number, (slot, row) in enumerate(shapes)]
+    timed = {(spec.file_id, 1) for spec in files}
+    return slots, files, {}, timed
+
+
+def empty_line_cut_group(rng):
+    """Runs of empty lines on slots without projected columns, with chunk
+    cuts inside the runs.
+
+    Line ends are LF, CRLF or a mix of both, runs are odd and even, and a
+    row now and then holds a lone carriage return. Most cuts fall inside a
+    run of empty lines, some between the CR and the LF of one line end, so
+    row end pairs meet every chunk end. Some files end without a final line
+    break or in a run of empty lines.
+    """
+    text = ColumnType.TEXT
+    slots = {0: Slot([Column(False, text)] * 3), 1: Slot([Column(False, text)], header=True),
+             2: Slot([Column(False, text)] * 2)}
+
+    files = []
+    for number in range(12):
+        mode = number % 3
+        data = b""
+        inside = []                              # offsets between bytes of a run of empty lines
+
+        def line_end():
+            if mode == 0 or (mode == 2 and rng.random() < 0.5):
+                return b"\n"
+            return b"\r\n"
+
+        for _ in range(rng.randint(15, 50)):
+            fields = [rng.choice(("", "a", "bc", "def", "\r", "g\rh")) for _ in range(rng.choice((1, 2, 3, 4)))]
+            data += ",".join(fields).encode() + line_end()
+            for _ in range(rng.choice((0, 1, 2, 3, 4, 5, 6, 7, 8))):
+                end = line_end()
+                inside += range(len(data), len(data) + len(end))
+                data += end
+        data += rng.choice((b"", b"", b"x", b"y,z", b"\r")) if rng.random() < 0.4 else b""
+
+        sizes = []
+        position = 0
+        while position < len(data):
+            pick = rng.random()
+            cuts = [offset for offset in inside if offset > position]
+            if pick < 0.65 and cuts:
+                cut = cuts[min(rng.randint(0, 6), len(cuts) - 1)]
+            elif pick < 0.8:
+                cut = position + rng.randint(1, 3)
+            else:
+                cut = position + rng.randint(4, 60)
+            cut = min(cut, len(data))
+            sizes.append(cut - position)
+            position = cut
+        files.append(FileSpec(0x900 + number, number % 3, data, sizes))
+    return slots, files, {}, set()
+
+
 # ---------------------------------------------------------------- script
 def lane_column_word(slot, index, ranks):
     column = slot.columns[index]
@@ -635,6 +741,8 @@ def main():
     groups.append(bare_group(directed))
     groups.append(empty_rate_group())
     groups.append(empty_lines_group())
+    groups.append(paired_row_end_group())
+    groups.append(empty_line_cut_group(directed))
 
     script = []
     expected = []
@@ -655,7 +763,7 @@ def main():
                 mine = rng.random() < OURS or bool(timed)
                 if (spec.file_id, number) in timed:
                     cycles, fields = claimed_cycles(data, slots[spec.slot])
-                    script.append(f"T {cycles:x} {fields:x} {len(data):x}")
+                    script.append(f"T {cycles:x} {fields:x} {len(data):x} {spec.file_id:x}")
                     timings.append(f"{spec.file_id:x}:{len(data)}/{fields}/{cycles}")
 
                 # windows are reused after their command ends, and tail entry

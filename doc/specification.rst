@@ -1397,15 +1397,20 @@ row that ended in the same group, which holds at most three bytes. Such a
 row fits only in a file of longer rows. In a slot with projected columns it
 returns its header and a word for each projected column, at least 16
 bytes. In a slot without projected columns its row end is the partner of
-the row end before it, so each cycle beyond one a group carries two row
-ends and 16 output bytes. None gives fewer than 16 output bytes a cycle, so
+the row end before it, so a group of row ends takes a cycle for every two,
+and each cycle beyond one a group brings at least two row ends and 16
+output bytes. None gives fewer than 16 output bytes a cycle, so
 a fitting file reads at least 3.2 bytes a cycle. This rests on these cases,
 not on a search of every row shape.
 
 The lane unit bench times 16 KiB chunks of the 40-byte row, of the rows of
 16 and 32 empty decimals and of the row of 32 one-byte decimals against
 the rule of section 8.1. At commit 9920f5e they took 3.64, 3.58, 3.57 and
-3.22 bytes a cycle, each within one cycle of the rule.
+3.22 bytes a cycle, each within one cycle of the rule. It also times chunks
+of empty lines in a slot without projected columns. At commit 14af192 the
+file of a 100-byte row and 13 empty lines took 3.59 bytes a cycle, and the
+slowest file that fits as a whole by the rule (a 22-byte row and two empty
+lines) took 3.43, also within one cycle of the rule.
 
 13.2 Result queues
 ------------------

@@ -52,16 +52,17 @@ module lane_queue
   logic       opens;
 
   always_comb begin
-    logic       text_valid;
-    logic [1:0] field_words;
-    logic       field_last;
+    logic [1:0] field_extra;
+    logic       field_word, field_last;
 
-    text_valid  = event_q.reason == NR_VALID && event_q.col_type == COL_TEXT;
-    field_words = !event_q.field ? 2'd0 : text_valid && event_q.length > 6'd16 ? 2'd2 : 2'd1;
-    field_last  = event_q.field && step == field_words - 2'd1;
+    // The field's own words are the event's words less a split partner,
+    // which keeps the text length and reason compares off this select.
+    field_extra = event_q.words_m1 - 2'(event_q.split);
+    field_word  = event_q.field && step <= field_extra;
+    field_last  = event_q.field && step == field_extra;
 
     word        = '0;
-    if (step < field_words) begin
+    if (field_word) begin
       word.word.column = event_q.rank;
       if (event_q.reason != NR_VALID) begin
         word.word.kind        = QW_SCALAR;

@@ -189,17 +189,15 @@ Each item says what is open, its best figure and what limits it.
    families of `link_rx` lie within 0.5 ns of the 6 ns period of its
    167 MHz target, so a single fix mostly changes which of them leads on a
    seed (`runs/ooc-scanner`).
-2. **Files whose output fits only as a whole.** On a slot without
-   projected columns every empty line is a row end that no field carries,
-   so four line feeds in one group take four lane cycles. A file of one
-   100-byte row followed by 13 empty lines, repeated, fits the return link
-   (112 output bytes for 113 input bytes) but runs at 892 MB/s with four
-   lanes at 75 MHz (lane bench chunk, review row DR-28). Every row whose own
-   output fits meets the target (specification, section 13.1). The fix is
-   to pair two row ends of such a slot in one group, as their queue word
-   already does. It was not attempted for this release because the parse
-   lane keeps only about 40 LUTs of its tenth of growth on grade 7 (unit
-   table of the release), so the fix has to be paid for inside the lane.
+2. **Files whose output fits only as a whole.** Rows that do not fit alone
+   (an empty line returns an 8-byte header for one input byte) are carried
+   by the rows around them. On a slot without projected columns two row ends
+   of a group now share a lane cycle (commit 5df8a35), so the file of review
+   row DR-28 (a 100-byte row and 13 empty lines, repeated) takes 3.59 bytes
+   a lane cycle, 1,076 MB/s with four lanes at 75 MHz, and its rate case
+   `empty_lines` passes at 959.6 MB/s at 75 MHz (lane bench and rate bench
+   at 5df8a35 and 14af192). The measure of the specification, section 13.1,
+   covers such files by cases, not by a search of every file shape.
 3. **Crossing report depends on assumptions and z3.** Its proof of the
    schema request's held registers assumes at least two destination edges
    of synchronizer latency and a joint reset of both halves, and needs z3
@@ -236,6 +234,11 @@ Each item says what is open, its best figure and what limits it.
      10.3) gives as the minimum. Its words-sent check allows three words a
      tx reset, so the counting point moved to the pad register (commit
      97f645c) rests on reading the logic.
+   * The lane bench's cycle claim counts a carriage return as a field byte,
+     so on a slot with projected columns and CRLF line ends its claim for an
+     empty last field could be wrong. No timed chunk has that shape. A timed
+     chunk passes at its claim or one cycle below it, so a lane exactly one
+     cycle faster than the rule goes unseen.
    * nextpnr lists hold paths only when they fail, so "met" means no path
      below 0 ns, not a positive figure.
    * The eye model of the testbench is ideal (an exact valid window, no

@@ -270,7 +270,7 @@ the table names one that has a reset.
                        ``partner_early`` ``partner_info``    ``event_valid`` is set, each with a reset.
                        ``event_q``
    ``lane_queue``      ``delay_ram`` ``delayed``             Cast delay line. A word is used only with its bit of
-                                                             ``delay_valid``, which has a reset.
+                       ``delay_word`` ``delay_address``      ``delay_valid``, which has a reset.
                        ``result`` ``held`` ``held_open``     Pairing data, used only with ``result_valid``,
                        ``stored``                            ``held_valid`` and ``stored_valid``, which have a reset.
                        ``queue_ram`` ``read_word``           Result queue. Read only between its pointers, and the read

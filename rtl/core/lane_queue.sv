@@ -186,16 +186,25 @@ module lane_queue
 
   // ================================================================ cast delay
   // Every issued word waits CAST_LATENCY cycles, so cast results and the
-  // words around them reach the queue in field order. The delay line is
-  // read a cycle early into a register, to keep the LUT RAM read off the
-  // result path.
+  // words around them reach the queue in field order. The word and its
+  // address are registered before the LUT RAM write, which keeps the
+  // dispatch select off the write port, and the line is read a cycle early
+  // into a register, to keep the LUT RAM read off the result path. The
+  // entry is written a cycle late, eight cycles before it is read.
   delayed_t                delay_ram [DELAY_DEPTH];
   logic [3:0]              delay_write;
   logic [CAST_LATENCY-1:0] delay_valid;
   delayed_t                delayed;
+  delayed_t                delay_word;
+  logic [3:0]              delay_address;
+
+  always_ff @(posedge clk) begin
+    delay_word    <= word;
+    delay_address <= delay_write;
+  end
 
   always_ff @(posedge clk)
-    delay_ram[delay_write] <= word;
+    delay_ram[delay_address] <= delay_word;
 
   always_ff @(posedge clk)
     delayed <= delay_ram[delay_write - 4'(CAST_LATENCY - 1)];

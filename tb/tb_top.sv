@@ -79,6 +79,7 @@ module tb_top;
   // ==========================================================================
 
   longint sck_half_ps = 80_000;             // 6.25 MHz
+  string  qspi_owner = "";                  // transaction on the bus
 
   task automatic qspi_nibble(logic [3:0] value);
     host_io = value;
@@ -86,7 +87,15 @@ module tb_top;
     #(sck_half_ps) qspi_sck = 1'b0;
   endtask
 
+  // Scenario threads share the bus, so a transaction that starts inside
+  // another fails the run instead of waiting, which would hide the overlap.
   task automatic qspi_start(logic [7:0] command, logic [15:0] address);
+    string name;
+    name = "read";
+    if (command == 8'h02) name = "write";
+    name = $sformatf("%s of 0x%04h", name, address);
+    if (qspi_owner != "") fail($sformatf("QSPI %s started during the %s", name, qspi_owner));
+    qspi_owner = name;
     qspi_cs_n = 1'b0;
     host_oe = 1'b1;
     qspi_nibble(command[7:4]);
@@ -99,6 +108,7 @@ module tb_top;
     qspi_cs_n = 1'b1;
     host_oe = 1'b0;
     #(4 * sck_half_ps);
+    qspi_owner = "";
   endtask
 
   task automatic qspi_write(logic [15:0] address, logic [31:0] data);
@@ -145,6 +155,9 @@ module tb_top;
   logic [47:0] register_list [4096];
   logic [3:0]  enable_mask = '0;
   logic        scenario_busy = 1'b0;
+  logic        reset_finished = 1'b0;
+  string       expect_counters = "";         // all eleven, comma-separated
+  int          counter_expected [11];
   int          sck_half_ns = 80;
   logic        first_access = 1'b0;
   longint      first_access_start_ps = -1;   // set by tb_first_access
@@ -233,6 +246,7 @@ module tb_top;
     #(sck_half_ps);
     qspi_cs_n = 1'b1;
     host_oe = 1'b0;
+    qspi_owner = "";
     wait (first_access_start_ps >= 0);
     if (first_access_start_ps > $time) #(first_access_start_ps - $time);
     qspi_write(REG_IRQ_ENABLE, 32'h0000_0015);
@@ -281,6 +295,7 @@ module tb_top;
       bridge.core_reset_finish();
     end
     scenario_busy = 1'b0;
+    reset_finished = 1'b1;
   endtask
 
   // Rewrites a projected decimal column while tb_schema_answer lands a ctrl
@@ -481,6 +496,7 @@ module tb_top;
 
   task automatic final_report();
     logic [31:0] value;
+    logic [31:0] counter [11];
     string text;
     qspi_write(REG_CONTROL, 32'h0000_0100);
     qspi_read(REG_STATUS, value);
@@ -492,10 +508,15 @@ module tb_top;
     $display("TB registers %s", text);
     text = "";
     for (int i = 0; i < 11; i++) begin
-      qspi_read(REG_COUNTER + 16'(i), value);
-      text = {text, $sformatf(" %0d", value)};
+      qspi_read(REG_COUNTER + 16'(i), counter[i]);
+      text = {text, $sformatf(" %0d", counter[i])};
     end
     $display("TB counters%s", text);
+    if (expect_counters != "")
+      for (int i = 0; i < 11; i++)
+        if (counter[i] !== 32'(counter_expected[i]))
+          fail($sformatf("counter 0x%04h reads %0d, +expect_counters gives %0d", REG_COUNTER + 16'(i), counter[i],
+                         counter_expected[i]));
     if (bridge.eye_taps > 0) eye_report();
     if (bridge.cut_chunk >= 0) begin
       qspi_read(REG_LAST_ABORT, value);
@@ -527,6 +548,12 @@ module tb_top;
     void'($value$plusargs("pll_a_unlock_at_us=%d", pll_a_unlock_at_us));
     void'($value$plusargs("pll_a_unlock_us=%d", pll_a_unlock_us));
     if ($test$plusargs("xcheck")) xcheck = 1'b1;
+    if ($value$plusargs("expect_counters=%s", expect_counters)
+        && $sscanf(expect_counters, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d,%d", counter_expected[0], counter_expected[1],
+                   counter_expected[2], counter_expected[3], counter_expected[4], counter_expected[5],
+                   counter_expected[6], counter_expected[7], counter_expected[8], counter_expected[9],
+                   counter_expected[10]) != 11)
+      fail($sformatf("+expect_counters=%s does not give eleven counters", expect_counters));
     if ($value$plusargs("sck_half_ns=%d", sck_half_ns)) sck_half_ps = longint'(sck_half_ns) * 1000;
     if (sck_half_ps < 80_000) fail("SCK above 6.25 MHz");
 
@@ -563,8 +590,11 @@ module tb_top;
       if (pll_a_unlock_at_us >= 0) pll_a_unlock_test();
     join_none
 
+    // A reset commanded after the last commit has not yet raised
+    // scenario_busy when the stream ends, so its own end is awaited too.
     #(1_000_000);
-    while (!(bridge.stream_done && bridge.all_committed() && !scenario_busy)) #(1_000_000);
+    while (!(bridge.stream_done && bridge.all_committed() && !scenario_busy
+             && (reset_kind == "" || reset_finished))) #(1_000_000);
     $display("TB stream complete (t=%0.3f us)", $realtime / 1.0e6);
     if (bridge.relock_from_ps >= 0 && bridge.relock_ps < 0) fail("no chunk accepted after the clock returned");
     if (bridge.cut_chunk >= 0) bridge.check_cut();

@@ -51,7 +51,9 @@ elaborated by Yosys. It contains:
   without training;
 - the bridge receiver, which aligns on the device's training, checks CRC
   and offsets, acknowledges with R and toggles resend on an error;
-- a QSPI master at 6.25 MHz that loads the schemas and reads registers;
+- a QSPI master at 6.25 MHz that loads the schemas and reads registers.
+  The scenario threads share it, and a transaction that starts while
+  another is in progress fails the run;
 - the record checker, which drops ``ABORT`` records and compares the rest
   with ``expected.memh``.
 
@@ -90,6 +92,8 @@ scenario on a ``smoke_`` case.
    ``smoke_reset_tx``           tx reset in mid-traffic, no output lost
    ``smoke_reset_core``         core reset in mid-traffic, files in flight lost and resent
    ``smoke_reset_ctrl``         ctrl reset in mid-traffic, schemas kept, QSPI access after it
+   ``smoke_reset_late``         core reset after the last commit, every counter as in
+                                ``smoke_files`` (review row DR-39)
    ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
    ``disabled_slot``            first chunk of a file on a disabled slot refused with
                                 ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
@@ -100,8 +104,9 @@ scenario on a ``smoke_`` case.
                                 lost
    ``smoke_first_*``            a transfer in the first cycle after each domain reset (3.3)
    ``smoke_schema_*``           schema read-back after a reset in a schema write answer (3.5)
-   ``smoke_neg_*``              the checker fails on a wrong word, a time-out and missing files,
-                                and each reset assertion group fires on its planted fault (3.4)
+   ``smoke_neg_*``              the checker fails on a wrong word, a wrong counter, a time-out and
+                                missing files, and each reset assertion group fires on its
+                                planted fault (3.4)
    ``smoke_neg_abort_*``        the abort audit fails on a wrong list of expected records and on a
                                 record dropped ahead of the checker
    ===========================  =================================================================
@@ -175,6 +180,14 @@ and Icarus forces the net of the flattened netlist. A netlist without
 ``crg`` leaves the lock untouched, and the scenario then fails its ctrl
 reset check. Counters are cleared by the ctrl reset, so this scenario and
 ``smoke_reset_ctrl`` do not compare them with the bridge.
+
+``smoke_reset_late`` commands the core reset 5 us after traffic starts, when
+every chunk of ``smoke_files`` has already committed. The stream is then
+complete before the reset begins, so the testbench waits for the reset and
+its QSPI reads of ``ID`` to end before the final register report. With
+``+expect_counters`` all eleven counters must read as in ``smoke_files``,
+because the core reset clears none of them. ``smoke_neg_counters`` expects
+one null field too many and must fail on that counter.
 
 ``bare_slot`` and ``bare_slot_short`` put empty lines, odd and even row
 counts, rows ending at chunk edges and last chunks without a final line

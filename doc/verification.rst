@@ -196,14 +196,9 @@ flag. ``empty_runs`` and ``empty_runs_short`` hold runs of 2 to 4 empty
 projected fields of mixed types, with a chunk edge at every byte of the run
 and every chunk length modulo 4. The short cases are too large for the
 CI size budget of the smoke cases (40 KiB and 200 chunks in all), so they
-run outside CI. Both ``bare_slot`` runs fail today, because the record
-checker refuses a row record of one word, and every row of a slot without
-projected columns is one word (interface, record table). With that check
-relaxed to one word or more outside the repository, ``bare_slot_short``
-passed at commit 65c5866, where it was named ``smoke_bare_slot``, and
-``empty_runs_short`` passed there as ``smoke_empty_runs`` on the checker
-as it is. At commit b90e2be ``bare_slot`` passed the same way (1,334
-chunks), and ``empty_runs`` passed on the checker as it is (5,966 chunks).
+run outside CI. The record checker takes a row record of one word, which
+is every row of a slot without projected columns (interface, record
+table). All four passed in the full list at commit b7e2094.
 
 Outside CI, every other case runs with the same checks, and the scenarios
 ``expansion_link_loss``, ``expansion_stall`` and ``expansion_core_reset``
@@ -392,8 +387,7 @@ command can follow a write that soon, so the ctrl reset is given as the
 one-cycle command pulse that a ``CONTROL`` write makes at ``crg``. The
 testbench then reads back every schema register of the case and sends the
 traffic. The rows prove which schema is in use, and every register must
-read back as that schema. Both runs fail today: the column reads back with
-the changed scale while the rows show the case's value.
+read back as that schema. Both runs passed at commit b7e2094.
 
 3.6 Gate-level netlist
 ----------------------

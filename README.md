@@ -261,10 +261,13 @@ Each item says what is open, its best figure and what limits it.
      the stop cuts, so the rule for a commit taken during the stop is run
      only by the burst scenarios. No scenario keeps the return link stalled
      through two core resets (review row DR-33).
-   * A commanded reset that lands after the stream has ended can overlap
-     the testbench's final register report on QSPI, so that report reads
-     every counter as 0 (review row DR-39). No scenario of the lists does
-     this, and the testbench does not yet wait for the reset to finish.
+   * The testbench waits for a commanded reset before its final register
+     report, and its QSPI tasks fail a transaction that starts inside
+     another (scenario ``smoke_reset_late``, review row DR-39). A schema
+     write started by ``schema_busy_test`` is not waited for in the same
+     way, and ``scenario_busy`` is one flag shared by every task, so no
+     scenario may run two such tasks at once. The QSPI lock has no
+     scenario of its own that must fail.
 9. **Frames abandoned for another chunk.** Inside a frame only an index-0
    header with exactly the fields of the frame in progress cuts it, so
    that payload which looks like a header cannot cut a chunk on every

@@ -245,3 +245,54 @@ included).
 
 `rx_clk` was met on every run with 285 MHz or more. Hold was not checked,
 as in the runs above.
+
+## 7. Paired row ends of a slot without projected columns
+
+A row end of a slot without projected columns is now the partner of the
+row end before it in the same group (commit 5df8a35). The change adds a
+term to the partner assignment and to the pairing state of the compaction
+stage, and a count-2 and a single row-end word to the dispatch. Its first
+run lost the grade 8 target on seed 3, and the fixes below followed. All
+runs use `run.sh` with the real casters. "Before" is commit 0b02519 from
+section 6.
+
+| Grade | RTL                         | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | Met    |
+|-------|-----------------------------|--------|--------|--------|--------|--------|--------|
+| 8     | before, 0b02519             | 128.65 | 128.35 | 129.67 | 125.96 | 120    | 4 of 4 |
+| 8     | row-end pairs, 5df8a35      | 126.81 | 123.58 | 119.08 | 127.40 | 120    | 3 of 4 |
+| 8     | field words, 0b574db        | 124.75 | 117.47 | 120.80 | 117.04 | 120    | 2 of 4 |
+| 8     | delay line write, 4776835   | 123.79 | 123.30 | 126.21 | 126.57 | 120    | 4 of 4 |
+| 7     | before, 0b02519             | 108.50 | 109.45 | 113.03 | 108.11 | 100    | 4 of 4 |
+| 7     | row-end pairs, 5df8a35      | 107.38 | 104.74 | 109.09 | 110.20 | 100    | 4 of 4 |
+| 7     | field words, 0b574db        | 100.25 | 102.72 | 106.41 | 106.76 | 100    | 4 of 4 |
+| 7     | delay line write, 4776835   | 111.83 | 107.27 | 110.05 | 115.26 | 100    | 4 of 4 |
+
+The miss of 5df8a35 ran from the event's null reason through the text
+length compare and the word select of the dispatch into the write port of
+the cast delay line, eight LUTs with 6.56 ns of routing:
+
+```
+clk-to-q  0.40  0.40 Source u_compact.event_q_TRELLIS_FF_Q_236.Q
+setup     0.00  8.40 Source u_queue.delay_ram.0.1$DPRAM_COMB1.WD
+```
+
+Commit 0b574db takes the field's word count from the event's registered
+word count less a split partner, which removes the compares from the select.
+The bench was seen to fail when the split partner was left out of that
+count (2,471 wrong words). The path family stayed in front, now from the
+word count bits, and two grade 8 seeds fell below the target, so the select
+itself was too deep for the placement. Commit 4776835 registers the word
+and its address in front of the LUT RAM write. The entry is written a cycle
+later, still eight cycles before it is read. The worst paths are then the
+dispatch hold into the pairing state (8.11 ns on grade 8 seed 2) and the
+event into the decimal caster enables (9.32 ns on grade 7 seed 2):
+
+```
+clk-to-q  0.40  0.40 Source u_compact.event_q_TRELLIS_FF_Q_126.Q
+setup     0.00  8.11 Source u_compact.held_valid_TRELLIS_FF_DI_Q_LUT4_A_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+```
+
+The netlist of 4776835 holds 5639 LUT4 (61 more than 0b02519), 519 CCU2C,
+264 TRELLIS_DPR16X4, 4915 TRELLIS_FF (164 more, most of them the delay
+line's write register) and 28 DP16KD. `rx_clk` was met on every run with
+274 MHz or more. Hold was not checked, as in the runs above.

@@ -24,9 +24,12 @@ projected columns and lets the packer write two header-only rows a beat
 was reviewed by reading its RTL and by simulation (DR-28 to DR-32, and
 section 2). The drain of the descriptor path at a core stop and the abort
 list kept through the core reset were reviewed by reading and simulation
-(DR-33 to DR-39, and section 2). DR-28 is open in the design and DR-39
-in the testbench, and the others are fixed or need no change. The last
-column names the test or run that shows the fix. The
+(DR-33 to DR-39, and section 2). The change that pairs the row ends of a
+slot without projected columns inside a 4-byte group, which fixes DR-28,
+was reviewed in the same way (DR-40 to DR-43, and section 2). DR-39, DR-41
+and DR-42 are open in the testbenches, DR-40 in the records of the rate
+and DR-43 in the lane's timing, and the others are fixed or need no
+change. The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
@@ -176,8 +179,8 @@ README's status table says which of them have been run and passed.
    * - DR-28
      - medium
      - A slot without projected columns and a file made of one 100-byte row followed by 13 empty lines, repeated. Its output is 112 bytes for every 113 input bytes, so it fits the return link. Each empty line is a row end that no projected field carries, so it is an item of its own, and a group of four line feeds takes four cycles. A 16 KiB chunk takes 5,510 lane cycles (2.97 bytes a cycle), and four lanes carry 892 MB/s at 75 MHz (1,071 MB/s at 90 MHz). The row shape budgets (specification, sections 13.1 and 13.6) count only rows whose own output fits, and an empty line (one byte in, eight out) does not.
-     - Open. In a slot whose ``out_columns`` is 0, a row end can be made the partner of the row end before it in the same group (``lane_compact.sv``, partner assignment), as their queue word already pairs them. Four empty lines then take two cycles, every cycle beyond one a group carries 16 output bytes, and the measure of section 13.1 gives at least 3.2 bytes a cycle. The parse lane has 39 LUTs of its tenth of growth left (section 2), so the fix must be paid for inside the lane. Until then the specification must state that the target is held per row and the README must list this miss at 75 MHz.
-     - lane bench chunk of this file at commit 8bc7794, 5,510 cycles against 5,511 by the rule of section 8.1, run outside the repository. The lane bench holds no such chunk yet.
+     - Fixed. In a slot whose ``out_columns`` is 0 a row end is now the partner of the row end item before it in the same group (specification, section 8.1). The first row end of the item joins a held ``QW_ROW_END`` of count 1 or opens one, and the partner closes that word or opens the next, so the item is issued in one cycle and the queue words are the same as before. Four empty lines in a group take two cycles, and a fitting file of such a slot reads at least 3.2 bytes a cycle (section 13.1). The lanes grew by 12 to 19 LUTs on grade 7, and lane 1 keeps 31 LUTs of its tenth of growth (section 2).
+     - lane bench timed chunk of this file, 4,568 cycles (3.59 bytes a cycle, 1,076 MB/s with four lanes at 75 MHz) at commit 5df8a35, against 4,569 by the rule of section 8.1 with row end partners, and the rate case ``empty_lines`` at 75 MHz at commit 5df8a35, 959.6 MB/s over the whole file and the middle half, bit-exact
    * - DR-29
      - low
      - A commanded core reset while the return link is slow (a transmit FIFO of 64 words drained at about a quarter word a cycle). At cycle 897 of the stop 31 finished records are still held and are dropped, one of them an ``ABORT``. Its ``ORD_ABORT`` order was popped when the record entered the list, so the stream carries one ``ABORT`` record fewer than the orders taken (21 against 22) while the abort counter counts it. The specification (section 9.4) says that the files of dropped records are reported ``FILE_LOST`` after the reset, which holds for rows and ``FILE_END`` but not for ``ABORT``.
@@ -233,6 +236,26 @@ README's status table says which of them have been run and passed.
      - ``smoke_files`` with a core reset 5 us after traffic starts (``+reset=core +reset_at_us=5``), which is after the last chunk has committed. The main thread of ``tb_top`` sees the stream complete while the commanded reset has not yet raised ``scenario_busy``, and starts its final register report 5 us later. Its ``CONTROL`` write that takes the counter snapshot overlaps the ID read with which ``commanded_reset`` waits for QSPI after the reset, the write never reaches ``regbank``, and every counter reads 0. No reset of the device is involved. The same run passes once the main thread also waits for the commanded reset to end, with the counters of ``smoke_files``.
      - Open in the testbench. ``tb_top`` should wait for the commanded reset task to finish before it declares the stream complete, and the QSPI tasks should take a lock and fail when a transaction starts inside another.
      - ``smoke_files`` with those arguments at commit 48879e1, failing, and passing with the wait added in a copy outside the repository
+   * - DR-40
+     - medium
+     - Commit 5df8a35 fixes DR-28, but the records of the miss stay behind. The lane bench's cycle rule (``claimed_cycles`` in its generator) has no row end partner, so it claims 5,511 cycles for the timed chunk of DR-28, which takes 4,568, and the bench fails, so ``make test`` fails. ``tb/rate/run.py`` lists ``empty_lines`` at 75 MHz among its expected misses, and a listed run that meets the target fails. The README (status, release checks and known issue 2) and the test plan (budgeted rates of the shape cases, expected misses) still give 892 MB/s at 75 MHz for that file and call it a miss.
+     - Open. The bench's rule must make a row end of a slot whose ``out_columns`` is 0 the partner of the row end item before it in the group, with no cycle of its own (section 8.1), which gives 4,569 cycles for that chunk. ``empty_lines`` leaves the expected misses, and the README and the test plan follow.
+     - lane unit bench at commit 5df8a35, failing only on that chunk, and ``python3 tb/rate/run.py --only empty_lines --clock 75`` at commit 5df8a35, which reaches 959.6 MB/s and fails as a listed miss that met the target
+   * - DR-41
+     - low
+     - A 16 KiB chunk of a slot with four unprojected columns whose rows cycle through ``""``, ``a``, ``ab,c``, ``abc,de,f,g``, ``""`` and ``x,y``, timed on the lane bench. The lane dispatches its ``QW_CHUNK_END`` 4,916 cycles after the one before, exactly the rule of section 8.1, but the bench measures from ``window_done`` to ``window_done`` and reads 4,907. ``window_done`` rises when the fetch stage leaves the window, ahead of the dispatch by the groups waiting in the staged FIFO and the stages before it, 11 to 32 cycles in these runs. The bench fails a chunk that is faster than its rule by more than one cycle, so this chunk fails although the lane follows the rule. The bench's own timed chunks are periodic and end with the same backlog, so they are not affected.
+     - Open in the testbench. A chunk should be timed between the pops of its ``QW_CHUNK_END`` and the one before, which lag the dispatch by a fixed latency while the queue is popped every cycle.
+     - review bench at commit 5df8a35 with the dispatch of each ``QW_CHUNK_END`` traced, run outside the repository
+   * - DR-42
+     - low
+     - A lane copy that writes column 3 and sets data bit 5 in every ``QW_ROW_END`` passes the lane bench at commit 5df8a35 (53,415 checks, with no error other than that of DR-40). The bench compares the kind, ``length`` and ``extra`` of a ``QW_ROW_END`` and only the kind of a ``QW_CHUNK_END``, so the zero column and data that section 8.2 gives the row end word, and the sequence number and flags of the chunk end word, are never checked. The packer reads none of these fields (section 9.2), so no record is wrong.
+     - Open in the testbench. The expected row end word should be compared in full, and the chunk end word with its sequence number and first and last flags. With these masks the review bench passed on 82,195 words of the lane at commit 5df8a35 and failed on the lane copy above at its first row end.
+     - review bench at commit 5df8a35, run outside the repository
+   * - DR-43
+     - medium
+     - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails. The same script on the parent commit fde04e9 meets all eight runs and gives exactly the figures of the lane timing record. The worst path of that seed, and of grade 7 seeds 1 and 2, runs from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 ns on grade 8 and up to 9.55 ns on grade 7, where the slowest grade 7 seed had 9.14 ns on a path from ``event_q`` into the delay line before. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist, the placement moves, and a path that was already near its limit crosses it.
+     - Open. The selects of the dispatch word (valid text, the field's word count and its last word) can be resolved in the compaction stage and registered with ``event_q``, so that the path into the delay line starts at registered selects. This was not tried. The lane timing record and the README's out-of-context row must be rerun on the lane that lands.
+     - ``runs/ooc-lane/run.sh``, seeds 1 to 4 on both grades, failing at commit 5df8a35 (section 2)
 
 2. Cases worked through
 =======================
@@ -367,3 +390,91 @@ Not run for this review: the full device list, the four-state run, a
 75 MHz build of the device testbench, a core reset with the receive clock
 missing or a PLL B unlock in the device testbench, and formal checks of the
 drain.
+
+The change that pairs the row ends of a slot without projected columns in
+a group (DR-28, DR-40 to DR-43) was reviewed at commit 5df8a35 by reading
+``lane_compact.sv`` and ``lane_queue.sv`` against sections 8.1, 8.2, 9.2,
+13.1, 13.2 and 13.6 of the specification, and by simulation. The lane unit
+bench ran with its own script and with a review bench outside the
+repository, which drives the same lane with files written for the review.
+Its expected words come from the lane bench's model, with full masks on
+``QW_ROW_END`` and ``QW_CHUNK_END`` (DR-42), and it checks at every cycle
+that the words written and not yet popped never exceed the reservation.
+Its timed chunks of slots without projected columns are claimed by the
+rule of section 8.1 with row end partners, written for the review. The
+review bench ran 2,862 chunks and 82,195 words, 41,837 of them
+``QW_ROW_END`` words of count 2, with 846 tail heads, 220 skipped heads and
+51 chunks that start inside quotes, once with the bench's pops and once
+with one pop in eight cycles. The table lists each case, how it was worked
+and what it showed.
+
+.. list-table:: Cases of the row end pair review
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Case
+     - Method
+     - Result
+   * - One to four row ends in a group, at every alignment, with and without a held ``QW_ROW_END`` of count 1
+     - reading, simulation (review bench, files of short rows and empty lines on every offset, chunks of 1 to 40 bytes)
+     - A group of n row ends forms ceil(n/2) items, paired from the first byte on. The first row end of an item with a held word of count 1 completes it, and the partner opens the next word, so the result stage writes one word and holds one. Without a held word the pair is one word of count 2. Every word equals the model.
+   * - Extra flag on one or both rows
+     - reading, simulation (rows of four fields on a slot of three columns)
+     - The first row's flag is in ``extra`` and the second row's in ``length[4]``, for a pair opened by the item, a pair completed from the held word and the partner's new word alike. Lane copies that take the partner's or the second row's flag from the first row failed at the first such word.
+   * - CRLF empty lines
+     - simulation, timed chunk
+     - The carriage return is dropped, so ``\r\n\r\n`` is one item of two row ends. A 16 KiB chunk of CRLF empty lines took 4,098 cycles, as the rule gives (4.0 bytes a cycle).
+   * - Last chunk ending in empty lines, without a final line break, or in a carriage return
+     - reading, simulation
+     - The row end of the end of file sits in the marker group, is never a partner, and completes the held word or opens one ahead of ``QW_CHUNK_END``. A final lone carriage return ends no row. Words equal the model.
+   * - Chunk ends inside runs of empty lines
+     - reading, simulation (chunks of 1 to 12 bytes cut inside runs of 1 to 9 empty lines)
+     - ``QW_CHUNK_END`` clears the held word state of the compaction stage and makes the result stage write the held word, so no pair spans a chunk end and no word is held past ``QW_CHUNK_END``. Words equal the model.
+   * - Tail and skipped heads, quoted line feeds
+     - simulation (fields of 129 to 400 bytes and quoted runs of line feeds, chunks of 1 to 300 bytes)
+     - A tail head holds no structural delimiter, and a skipped head's line feed pairs like any row end. Words equal the model.
+   * - Header flag of the slot
+     - reading, simulation (slots with the header flag in the review bench), device testbench
+     - The lane does not read the header flag. A chunk end clears the held word and a partner needs a row end item before it in its group, so the first row end of a file always opens its word, and the header row can only be the first row of a pair, as section 9.2 requires. The device testbench passed ``bare_slot_short``, whose second slot has the header flag, ``header`` and ``dr_last_no_break``.
+   * - Queue reservation, one write a cycle, stalls on a full queue
+     - reading, simulation (review bench, one pop in eight cycles)
+     - A bare item reserves one word when it opens one (a pair of its own, or the partner after a completed held word) and none when its only row end completes the held word. The result stage writes at most one word a cycle through its one output register. The queue was without credit for 99,771 cycles, 72,887 of them with a row end of a slot without projected columns waiting, the reservation never fell below the words written and not popped, and it returned to zero. A lane copy in which the partner's word reserves nothing failed that check at word 73, and the lane bench stalled on it.
+   * - Slots with projected columns
+     - reading, simulation (the same files on two slots with projected columns), timed chunk
+     - The partner term requires the slot's ``bare`` flag, so these slots pair as before. A 16 KiB chunk of empty lines on a slot with one unprojected and one projected column took 16,385 cycles, one an empty line, against 16,386. A lane copy without the ``bare`` term failed on both benches.
+   * - Content of single and paired ``QW_ROW_END`` words
+     - reading, simulation with full masks
+     - Column zero, ``length[1:0]`` the count, ``length[4]`` the second row's flag, the other length bits zero and data zero, as sections 8.2 and 9.2 give, for words opened by the dispatch and for the partner's word built in the result stage. The lane bench does not compare these fields (DR-42).
+   * - Timed chunks of slots without projected columns
+     - simulation (review bench, rule with row end partners)
+     - The file of DR-28 took 4,568 cycles against 4,569 (3.59 bytes a cycle, 1,076 MB/s with four lanes at 75 MHz, 1,291 MB/s at 90 MHz). A chunk of line feeds alone took 8,193 against 8,194 (2.0 bytes a cycle, output eight times the input). The mixed rows of DR-41 took 4,916 cycles between dispatches, as claimed. A claim two cycles short failed, and so did expected words with a data bit, a column bit or the second row's flag changed.
+   * - Rate measure of section 13.1 for a slot without projected columns
+     - reading
+     - A group of n row ends costs max(1, ceil(n/2)) cycles, so a cycle beyond one a group needs three or four rows in the group, at least 24 output bytes. A fitting file of such a slot then reads at least 3.43 bytes a cycle, above the 3.2 of the section. The section's sentence that each such cycle carries two row ends is loose for three row ends in a group, whose second item carries one, but the bound holds. A single chunk can be slower (2.0 bytes a cycle for line feeds alone) when the rest of its file makes the output fit.
+   * - Growth on grade 7
+     - ``make unit-table GRADE=7`` at commits 5df8a35 and fde04e9
+     - The parse lanes grew from 5,919 to 5,932 LUTs to 5,931 to 5,944 (109.3% to 109.4% of the baseline), 12 to 19 LUTs a lane. Over the four lanes the compaction stages grew by 23 LUTs and the queues by 32. Every unit is within 110%, and lane 1 keeps 31 LUTs below its limit of 5,962.
+   * - Out-of-context timing of the lane
+     - ``runs/ooc-lane/run.sh`` at commits fde04e9 and 5df8a35, seeds 1 to 4 on both grades
+     - The netlist grew from 5,578 to 5,599 LUT4 and from 512 to 516 CCU2C, with the same 4,751 flip-flops and 28 DP16KD. The figures are in the table below. Grade 8 seed 3 misses its target (DR-43). The new partner term sits between the staged group register and the staged FIFO's LUT RAM and leads no run, and no worst path runs through the new pairing state.
+   * - Rate of the DR-28 file through the device
+     - simulation (``python3 tb/rate/run.py --only empty_lines --clock 75``)
+     - The 4 MiB file returned all 519,910 words bit-exact at 959.6 MB/s over the whole file and the middle half, the inbound payload rate, where release 2.1 had 891.9 MB/s in the middle half. The runner fails the run, because it is still listed as an expected miss (DR-40).
+
+The out-of-context runs give these ``clk`` maxima in MHz.
+
+.. table:: Lane timing before and after the change
+
+   =====  ======  =======  ======  ======  ======  ======
+   Grade  Target  Commit   Seed 1  Seed 2  Seed 3  Seed 4
+   =====  ======  =======  ======  ======  ======  ======
+   8      120     fde04e9  128.65  128.35  129.67  125.96
+   8      120     5df8a35  126.81  123.58  119.08  127.40
+   7      100     fde04e9  108.50  109.45  113.03  108.11
+   7      100     5df8a35  107.38  104.74  109.09  110.20
+   =====  ======  =======  ======  ======  ======  ======
+
+Not run for this review: the device list beyond the runs named above,
+``make rate`` beyond the run of ``empty_lines`` at 75 MHz, a full place and
+route on either grade, the four-state run, line coverage and the planted
+faults.

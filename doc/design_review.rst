@@ -253,7 +253,7 @@ README's status table says which of them have been run and passed.
      - review bench at commit 5df8a35, run outside the repository
    * - DR-43
      - medium
-     - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails. The same script on the parent commit fde04e9 meets all eight runs and gives exactly the figures of the lane timing record. The worst path of that seed, and of grade 7 seeds 1 and 2, runs from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 ns on grade 8 and up to 9.55 ns on grade 7, where the slowest grade 7 seed had 9.14 ns on a path from ``event_q`` into the delay line before. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist, the placement moves, and a path that was already near its limit crosses it.
+     - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails. The same script on the parent commit fde04e9 meets all eight runs and gives exactly the figures of the lane timing record. The worst path of that seed, and of grade 7 seeds 1 and 2, runs from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 ns on grade 8 and up to 9.55 ns on grade 7, where the slowest grade 7 seed had 9.14 ns on a path from ``event_q`` into the delay line before. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist, the placement moves, and a path that was already near its limit crosses it. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.
      - Open. The selects of the dispatch word (valid text, the field's word count and its last word) can be resolved in the compaction stage and registered with ``event_q``, so that the path into the delay line starts at registered selects. This was not tried. The lane timing record and the README's out-of-context row must be rerun on the lane that lands.
      - ``runs/ooc-lane/run.sh``, seeds 1 to 4 on both grades, failing at commit 5df8a35 (section 2)
 
@@ -420,7 +420,7 @@ and what it showed.
      - A group of n row ends forms ceil(n/2) items, paired from the first byte on. The first row end of an item with a held word of count 1 completes it, and the partner opens the next word, so the result stage writes one word and holds one. Without a held word the pair is one word of count 2. Every word equals the model.
    * - Extra flag on one or both rows
      - reading, simulation (rows of four fields on a slot of three columns)
-     - The first row's flag is in ``extra`` and the second row's in ``length[4]``, for a pair opened by the item, a pair completed from the held word and the partner's new word alike. Lane copies that take the partner's or the second row's flag from the first row failed at the first such word.
+     - The first row's flag is in ``extra`` and the second row's in ``length[4]``, for a pair opened by the item, a pair completed from the held word and the partner's new word alike. Lane copies that take the partner's or the second row's flag from the first row failed on both benches.
    * - CRLF empty lines
      - simulation, timed chunk
      - The carriage return is dropped, so ``\r\n\r\n`` is one item of two row ends. A 16 KiB chunk of CRLF empty lines took 4,098 cycles, as the rule gives (4.0 bytes a cycle).
@@ -435,10 +435,10 @@ and what it showed.
      - A tail head holds no structural delimiter, and a skipped head's line feed pairs like any row end. Words equal the model.
    * - Header flag of the slot
      - reading, simulation (slots with the header flag in the review bench), device testbench
-     - The lane does not read the header flag. A chunk end clears the held word and a partner needs a row end item before it in its group, so the first row end of a file always opens its word, and the header row can only be the first row of a pair, as section 9.2 requires. The device testbench passed ``bare_slot_short``, whose second slot has the header flag, ``header`` and ``dr_last_no_break``.
+     - The lane does not read the header flag. A chunk end clears the held word and a partner needs a row end item before it in its group, so the first row end of a file always opens its word, and the header row can only be the first row of a pair, as section 9.2 requires. The device testbench passed ``bare_slot`` and ``bare_slot_short``, whose second slot has the header flag, ``header`` and ``dr_last_no_break``.
    * - Queue reservation, one write a cycle, stalls on a full queue
      - reading, simulation (review bench, one pop in eight cycles)
-     - A bare item reserves one word when it opens one (a pair of its own, or the partner after a completed held word) and none when its only row end completes the held word. The result stage writes at most one word a cycle through its one output register. The queue was without credit for 99,771 cycles, 72,887 of them with a row end of a slot without projected columns waiting, the reservation never fell below the words written and not popped, and it returned to zero. A lane copy in which the partner's word reserves nothing failed that check at word 73, and the lane bench stalled on it.
+     - A bare item reserves one word when it opens one (a pair of its own, or the partner after a completed held word) and none when its only row end completes the held word. The result stage writes at most one word a cycle through its one output register. The queue was without credit for 99,771 cycles, 72,887 of them with a row end of a slot without projected columns waiting, the reservation never fell below the words written and not popped, and it returned to zero. A lane copy in which the partner's word reserves nothing failed that check (72 words reserved against 73 written and not popped), and the lane bench stalled on it.
    * - Slots with projected columns
      - reading, simulation (the same files on two slots with projected columns), timed chunk
      - The partner term requires the slot's ``bare`` flag, so these slots pair as before. A 16 KiB chunk of empty lines on a slot with one unprojected and one projected column took 16,385 cycles, one an empty line, against 16,386. A lane copy without the ``bare`` term failed on both benches.
@@ -456,7 +456,7 @@ and what it showed.
      - The parse lanes grew from 5,919 to 5,932 LUTs to 5,931 to 5,944 (109.3% to 109.4% of the baseline), 12 to 19 LUTs a lane. Over the four lanes the compaction stages grew by 23 LUTs and the queues by 32. Every unit is within 110%, and lane 1 keeps 31 LUTs below its limit of 5,962.
    * - Out-of-context timing of the lane
      - ``runs/ooc-lane/run.sh`` at commits fde04e9 and 5df8a35, seeds 1 to 4 on both grades
-     - The netlist grew from 5,578 to 5,599 LUT4 and from 512 to 516 CCU2C, with the same 4,751 flip-flops and 28 DP16KD. The figures are in the table below. Grade 8 seed 3 misses its target (DR-43). The new partner term sits between the staged group register and the staged FIFO's LUT RAM and leads no run, and no worst path runs through the new pairing state.
+     - The netlist grew from 5,578 to 5,599 LUT4 and from 512 to 516 CCU2C, with the same 4,751 flip-flops and 28 DP16KD. The figures are in the table below. Grade 8 seed 3 misses its target (DR-43). The new partner term sits between the staged group register and the staged FIFO's LUT RAM and leads no run. Grade 7 seed 3 is led by the path from the slot fill through the null reason into the pairing marks (``joins`` and ``open_first``), 9.17 ns through a LUT shared with ``last_bare``, the path family that led grade 7 seed 4 before (9.25 ns in the lane timing record).
    * - Rate of the DR-28 file through the device
      - simulation (``python3 tb/rate/run.py --only empty_lines --clock 75``)
      - The 4 MiB file returned all 519,910 words bit-exact at 959.6 MB/s over the whole file and the middle half, the inbound payload rate, where release 2.1 had 891.9 MB/s in the middle half. The runner fails the run, because it is still listed as an expected miss (DR-40).

@@ -253,9 +253,9 @@ README's status table says which of them have been run and passed.
      - review bench at commit 5df8a35, run outside the repository
    * - DR-43
      - medium
-     - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails. The same script on the parent commit fde04e9 meets all eight runs and gives exactly the figures of the lane timing record. The worst path of that seed, and of grade 7 seeds 1 and 2, runs from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 ns on grade 8 and up to 9.55 ns on grade 7, where the slowest grade 7 seed had 9.14 ns on a path from ``event_q`` into the delay line before. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist, the placement moves, and a path that was already near its limit crosses it. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.
+     - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails, where the parent commit fde04e9 meets all eight runs and gives exactly the figures of the lane timing record. On seeds 5 to 8 each commit misses one grade 8 run (117.59 MHz on seed 5 after the change, 115.73 MHz on seed 6 before), so the grade 8 margin was already thin. Over the eight seeds the change lowers the mean by 3.3% on grade 8 (126.57 to 122.40 MHz) and by 1.9% on grade 7 (109.47 to 107.42 MHz). Both misses after the change, and grade 7 seeds 1 and 2, are led by the path from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 and 8.50 ns on grade 8 and up to 9.55 ns on grade 7. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist and the placement moves. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.
      - Open. The selects of the dispatch word (valid text, the field's word count and its last word) can be resolved in the compaction stage and registered with ``event_q``, so that the path into the delay line starts at registered selects. This was not tried. The lane timing record and the README's out-of-context row must be rerun on the lane that lands.
-     - ``runs/ooc-lane/run.sh``, seeds 1 to 4 on both grades, failing at commit 5df8a35 (section 2)
+     - ``runs/ooc-lane/run.sh``, seeds 1 to 8 on both grades at commits fde04e9 and 5df8a35 (section 2)
 
 2. Cases worked through
 =======================
@@ -455,8 +455,8 @@ and what it showed.
      - ``make unit-table GRADE=7`` at commits 5df8a35 and fde04e9
      - The parse lanes grew from 5,919 to 5,932 LUTs to 5,931 to 5,944 (109.3% to 109.4% of the baseline), 12 to 19 LUTs a lane. Over the four lanes the compaction stages grew by 23 LUTs and the queues by 32. Every unit is within 110%, and lane 1 keeps 31 LUTs below its limit of 5,962.
    * - Out-of-context timing of the lane
-     - ``runs/ooc-lane/run.sh`` at commits fde04e9 and 5df8a35, seeds 1 to 4 on both grades
-     - The netlist grew from 5,578 to 5,599 LUT4 and from 512 to 516 CCU2C, with the same 4,751 flip-flops and 28 DP16KD. The figures are in the table below. Grade 8 seed 3 misses its target (DR-43). The new partner term sits between the staged group register and the staged FIFO's LUT RAM and leads no run. Grade 7 seed 3 is led by the path from the slot fill through the null reason into the pairing marks (``joins`` and ``open_first``), 9.17 ns through a LUT shared with ``last_bare``, the path family that led grade 7 seed 4 before (9.25 ns in the lane timing record).
+     - ``runs/ooc-lane/run.sh`` at commits fde04e9 and 5df8a35, seeds 1 to 8 on both grades
+     - The netlist grew from 5,578 to 5,599 LUT4 and from 512 to 516 CCU2C, with the same 4,751 flip-flops and 28 DP16KD. The figures are in the table below. Grade 8 misses its target on seeds 3 and 5 after the change and on seed 6 before it (DR-43). The new partner term sits between the staged group register and the staged FIFO's LUT RAM and leads no run. Grade 7 seed 3 is led by the path from the slot fill through the null reason into the pairing marks (``joins`` and ``open_first``), 9.17 ns through a LUT shared with ``last_bare``, the path family that led grade 7 seed 4 before (9.25 ns in the lane timing record).
    * - Rate of the DR-28 file through the device
      - simulation (``python3 tb/rate/run.py --only empty_lines --clock 75``)
      - The 4 MiB file returned all 519,910 words bit-exact at 959.6 MB/s over the whole file and the middle half, the inbound payload rate, where release 2.1 had 891.9 MB/s in the middle half. The runner fails the run, because it is still listed as an expected miss (DR-40).
@@ -465,14 +465,16 @@ The out-of-context runs give these ``clk`` maxima in MHz.
 
 .. table:: Lane timing before and after the change
 
-   =====  ======  =======  ======  ======  ======  ======
-   Grade  Target  Commit   Seed 1  Seed 2  Seed 3  Seed 4
-   =====  ======  =======  ======  ======  ======  ======
-   8      120     fde04e9  128.65  128.35  129.67  125.96
-   8      120     5df8a35  126.81  123.58  119.08  127.40
-   7      100     fde04e9  108.50  109.45  113.03  108.11
-   7      100     5df8a35  107.38  104.74  109.09  110.20
-   =====  ======  =======  ======  ======  ======  ======
+   =====  ======  =======  ======  ======  ======  ======  ======  ======  ======  ======
+   Grade  Target  Commit   Seed 1  Seed 2  Seed 3  Seed 4  Seed 5  Seed 6  Seed 7  Seed 8
+   =====  ======  =======  ======  ======  ======  ======  ======  ======  ======  ======
+   8      120     fde04e9  128.65  128.35  129.67  125.96  128.83  115.73  123.15  132.22
+   8      120     5df8a35  126.81  123.58  119.08  127.40  117.59  120.21  121.08  123.46
+   7      100     fde04e9  108.50  109.45  113.03  108.11  110.46  103.34  116.70  106.15
+   7      100     5df8a35  107.38  104.74  109.09  110.20  108.93  107.75  107.47  103.82
+   =====  ======  =======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Seeds 5 to 8 were run with ``SEEDS="5 6 7 8"`` on the same script.
 
 Not run for this review: the device list beyond the runs named above,
 ``make rate`` beyond the run of ``empty_lines`` at 75 MHz, a full place and

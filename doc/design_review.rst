@@ -253,7 +253,7 @@ README's status table says which of them have been run and passed.
      - review bench at commit 5df8a35, run outside the repository
    * - DR-43
      - medium
-     - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails, where the parent commit fde04e9 meets all eight runs and gives exactly the figures of the lane timing record. On seeds 5 to 8 each commit misses one grade 8 run (117.59 MHz on seed 5 after the change, 115.73 MHz on seed 6 before), so the grade 8 margin was already thin. Over the eight seeds the change lowers the mean by 3.3% on grade 8 (126.57 to 122.40 MHz) and by 1.9% on grade 7 (109.47 to 107.42 MHz). Both misses after the change, and grade 7 seeds 1 and 2, are led by the path from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 and 8.50 ns on grade 8 and up to 9.55 ns on grade 7. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist and the placement moves. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.
+     - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails, where the parent commit fde04e9 meets all eight runs of seeds 1 to 4 and gives exactly the figures of the lane timing record. On seeds 5 to 8 each commit misses one grade 8 run (117.59 MHz on seed 5 after the change, 115.73 MHz on seed 6 before), so the grade 8 margin was already thin. Over the eight seeds the change lowers the mean by 3.3% on grade 8 (126.57 to 122.40 MHz) and by 1.9% on grade 7 (109.47 to 107.42 MHz). Both misses after the change, and grade 7 seeds 1 and 2, are led by the path from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 and 8.50 ns on grade 8 and up to 9.55 ns on grade 7. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist and the placement moves. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.
      - Open. The selects of the dispatch word (valid text, the field's word count and its last word) can be resolved in the compaction stage and registered with ``event_q``, so that the path into the delay line starts at registered selects. This was not tried. The lane timing record and the README's out-of-context row must be rerun on the lane that lands.
      - ``runs/ooc-lane/run.sh``, seeds 1 to 8 on both grades at commits fde04e9 and 5df8a35 (section 2)
 

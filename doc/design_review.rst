@@ -26,9 +26,8 @@ section 2). The drain of the descriptor path at a core stop and the abort
 list kept through the core reset were reviewed by reading and simulation
 (DR-33 to DR-39, and section 2). The change that pairs the row ends of a
 slot without projected columns inside a 4-byte group, which fixes DR-28,
-was reviewed in the same way (DR-40 to DR-43, and section 2). DR-39, DR-41
-and DR-42 are open in the testbenches, DR-40 in the records of the rate
-and DR-43 in the lane's timing, and the others are fixed or need no
+was reviewed in the same way (DR-40 to DR-43, and section 2). DR-41 and
+DR-42 are open in the lane bench, and the others are fixed or need no
 change. The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
@@ -234,13 +233,13 @@ README's status table says which of them have been run and passed.
    * - DR-39
      - low
      - ``smoke_files`` with a core reset 5 us after traffic starts (``+reset=core +reset_at_us=5``), which is after the last chunk has committed. The main thread of ``tb_top`` sees the stream complete while the commanded reset has not yet raised ``scenario_busy``, and starts its final register report 5 us later. Its ``CONTROL`` write that takes the counter snapshot overlaps the ID read with which ``commanded_reset`` waits for QSPI after the reset, the write never reaches ``regbank``, and every counter reads 0. No reset of the device is involved. The same run passes once the main thread also waits for the commanded reset to end, with the counters of ``smoke_files``.
-     - Open in the testbench. ``tb_top`` should wait for the commanded reset task to finish before it declares the stream complete, and the QSPI tasks should take a lock and fail when a transaction starts inside another.
-     - ``smoke_files`` with those arguments at commit 48879e1, failing, and passing with the wait added in a copy outside the repository
+     - Fixed in the testbench (commit b7e2094). ``tb_top`` waits for the commanded reset task to finish before it declares the stream complete, and the QSPI tasks take a lock and fail a transaction that starts inside another. With the wait removed in a copy outside the repository, the run fails on the lock at the snapshot write.
+     - scenario ``smoke_reset_late``, which checks the eleven counters of ``smoke_files``, passing from commit b7e2094
    * - DR-40
      - medium
      - Commit 5df8a35 fixes DR-28, but the records of the miss stay behind. The lane bench's cycle rule (``claimed_cycles`` in its generator) has no row end partner, so it claims 5,511 cycles for the timed chunk of DR-28, which takes 4,568, and the bench fails, so ``make test`` fails. ``tb/rate/run.py`` lists ``empty_lines`` at 75 MHz among its expected misses, and a listed run that meets the target fails. The README (status, release checks and known issue 2) and the test plan (budgeted rates of the shape cases, expected misses) still give 892 MB/s at 75 MHz for that file and call it a miss.
-     - Open. The bench's rule must make a row end of a slot whose ``out_columns`` is 0 the partner of the row end item before it in the group, with no cycle of its own (section 8.1), which gives 4,569 cycles for that chunk. ``empty_lines`` leaves the expected misses, and the README and the test plan follow.
-     - lane unit bench at commit 5df8a35, failing only on that chunk, and ``python3 tb/rate/run.py --only empty_lines --clock 75`` at commit 5df8a35, which reaches 959.6 MB/s and fails as a listed miss that met the target
+     - Fixed. The bench's rule makes a row end of a slot whose ``out_columns`` is 0 the partner of the row end item before it in the group, with no cycle of its own (section 8.1), and claims 4,569 cycles for that chunk (commit 8db8d02). ``empty_lines`` left the expected misses (commit cf065e1), and the README and the test plan follow.
+     - lane unit bench, failing at commit 5df8a35 only on that chunk and passing from commit 8db8d02, and ``python3 tb/rate/run.py --only empty_lines``, which reaches 959.6 MB/s at 75 MHz and fails as a listed miss that met the target at commit 5df8a35 and passes from cf065e1
    * - DR-41
      - low
      - A 16 KiB chunk of a slot with four unprojected columns whose rows cycle through ``""``, ``a``, ``ab,c``, ``abc,de,f,g``, ``""`` and ``x,y``, timed on the lane bench. The lane dispatches its ``QW_CHUNK_END`` 4,916 cycles after the one before, exactly the rule of section 8.1, but the bench measures from ``window_done`` to ``window_done`` and reads 4,907. ``window_done`` rises when the fetch stage leaves the window, ahead of the dispatch by the groups waiting in the staged FIFO and the stages before it, 11 to 32 cycles in these runs. The bench fails a chunk that is faster than its rule by more than one cycle, so this chunk fails although the lane follows the rule. The bench's own timed chunks are periodic and end with the same backlog, so they are not affected.
@@ -254,8 +253,8 @@ README's status table says which of them have been run and passed.
    * - DR-43
      - medium
      - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails, where the parent commit fde04e9 meets all eight runs of seeds 1 to 4 and gives exactly the figures of the lane timing record. On seeds 5 to 8 each commit misses one grade 8 run (117.59 MHz on seed 5 after the change, 115.73 MHz on seed 6 before), so the grade 8 margin was already thin. Over the eight seeds the change lowers the mean by 3.3% on grade 8 (126.57 to 122.40 MHz) and by 1.9% on grade 7 (109.47 to 107.42 MHz). Both misses after the change, and grade 7 seeds 1 and 2, are led by the path from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 and 8.50 ns on grade 8 and up to 9.55 ns on grade 7. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist and the placement moves. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.
-     - Open. The selects of the dispatch word (valid text, the field's word count and its last word) can be resolved in the compaction stage and registered with ``event_q``, so that the path into the delay line starts at registered selects. This was not tried. The lane timing record and the README's out-of-context row must be rerun on the lane that lands.
-     - ``runs/ooc-lane/run.sh``, seeds 1 to 8 on both grades at commits fde04e9 and 5df8a35 (section 2)
+     - Fixed. The field's word count of the dispatch is taken from the event's registered word count less a split partner (commit 0b574db), which alone was not enough (117.04 MHz on grade 8 seed 4), and the dispatch word and its address are registered in front of the delay line's write port (commit 4776835). All eight runs of seeds 1 to 4 then meet their targets, grade 8 at 123.30 to 126.57 MHz and grade 7 at 107.27 to 115.26 MHz. Seeds 5 to 8 were not rerun.
+     - ``runs/ooc-lane/run.sh``, seeds 1 to 8 on both grades at commits fde04e9 and 5df8a35 (section 2), and seeds 1 to 4 at commits 0b574db and 4776835 (lane timing record, section 7)
 
 2. Cases worked through
 =======================

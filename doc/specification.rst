@@ -848,9 +848,8 @@ at a field start. It then parses window bytes up to ``end_offset``, reports
 Parsing follows the interface document's CSV dialect. A lane reads one
 4-byte group a cycle and ends at most two projected fields a cycle, the
 second only when it is empty, or two rows of a slot whose ``out_columns``
-is 0, stalling its input otherwise. Fields at or
-above the slot's input column count are dropped and set ``extra`` on the
-row's end. A lane ends a row at every structural line feed it parses and,
+is 0, stalling its input otherwise. Fields at or above the slot's input
+column count are dropped and set ``extra`` on the row's end. A lane ends a row at every structural line feed it parses and,
 for a last chunk, at the end when the open row holds a byte after the final
 carriage return is dropped. The row end reaches the queue as ``QW_ROW_END``,
 folded into the row's last value word or paired with the row end before it

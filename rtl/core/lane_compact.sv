@@ -210,9 +210,9 @@ module lane_compact
         end
     end
 
-    // partners, paired from the first byte on. In a slot without projected
-  // columns a row end is the partner of the row end before it, because the
-  // two share one QW_ROW_END.
+    // Partners are paired from the first byte on. In a slot without
+    // projected columns a row end is the partner of the row end before it,
+    // because the two share one QW_ROW_END.
     events    = staged.events[3:0] & ~taken[3:0];
     partnered = '0;
     absorbed.partner = '0;

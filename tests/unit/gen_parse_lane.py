@@ -644,6 +644,26 @@ def paired_row_end_group():
     return slots, files, {}, timed
 
 
+def mixed_row_end_group():
+    """Full chunks of a slot with four unprojected columns, timed against the
+    claim, whose rows cycle through six shapes of 0 to 4 fields (DR-41).
+
+    The two files start the cycle at "ab,c" and at the second empty row, so
+    in each the first chunk ends on another row shape than the timed one
+    and leaves another backlog in the lane ahead of its chunk end. The
+    first timed chunk costs more than a cycle a group, the second exactly
+    one.
+    """
+    text = ColumnType.TEXT
+    slots = {0: Slot([Column(False, text)] * 4)}
+    shapes = (b"", b"a", b"ab,c", b"abc,de,f,g", b"", b"x,y")
+    files = [rate_file(0xA00 + number, 0,
+                       lambda row, shift=shift: shapes[(row + shift) % len(shapes)] + b"\n")
+             for number, shift in enumerate((2, 4))]
+    timed = {(spec.file_id, 1) for spec in files}
+    return slots, files, {}, timed
+
+
 def empty_line_cut_group(rng):
     """Runs of empty lines on slots without projected columns, with chunk
     cuts inside the runs.
@@ -743,6 +763,7 @@ def main():
     groups.append(empty_lines_group())
     groups.append(paired_row_end_group())
     groups.append(empty_line_cut_group(directed))
+    groups.append(mixed_row_end_group())
 
     script = []
     expected = []

@@ -120,6 +120,44 @@ module tb_parse_lane;
     else                               queue_pop = pattern[20:18] != 3'd0;
   end
 
+  // ---------------------------------------------------------------- timed chunks
+  // A timed chunk runs from the pop of the QW_CHUNK_END before it to the pop
+  // of its own. Timed groups pop the queue every cycle, so every pop lags
+  // its dispatch by the same latency and the difference is the time between
+  // dispatches, which the cycle rule claims. window_done is no reference
+  // because it leads the dispatch by whatever backlog the fetch leaves in
+  // the stages behind it. A chunk faster than its claim by more than one
+  // cycle fails as well, because the rule then no longer describes the lane.
+  typedef struct {
+    int command;
+    int cycles;            // claimed by the cycle rule
+    int fields;
+    int bytes;
+    int file_id;
+  } timing_t;
+
+  timing_t timing_due [$];
+  longint  chunk_end_cycle = 0;
+  int      timed_chunks = 0;
+
+  task automatic check_timing();
+    timing_t due;
+    longint  taken;
+    due   = timing_due.pop_front();
+    taken = core_cycle - chunk_end_cycle;
+    checks++;
+    timed_chunks++;
+    if (!pop_always || chunk_ends == 0)
+      fail($sformatf("timed chunk %0d of file %0h has no chunk end before it or a queue not popped every cycle",
+                     due.command, due.file_id));
+    $display("INFO timed chunk %0d of file %0h: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f bytes a cycle",
+             due.command, due.file_id, due.bytes, due.fields, taken, due.cycles, real'(due.bytes) / taken);
+    if (taken > longint'(due.cycles) || taken < longint'(due.cycles) - 1)
+      fail($sformatf("timed chunk %0d of file %0h took %0d cycles, claimed %0d (%.3f bytes a cycle, claimed %.3f)",
+                     due.command, due.file_id, taken, due.cycles, real'(due.bytes) / taken,
+                     real'(due.bytes) / due.cycles));
+  endtask
+
   // The reservation must cover every word written, and return to zero once
   // every word has been popped.
   int queue_most = 0;
@@ -153,6 +191,8 @@ module tb_parse_lane;
       popped++;
       word_in_chunk++;
       if (queue_data.kind == QW_CHUNK_END) begin
+        if (timing_due.size() != 0 && timing_due[0].command == chunk_ends) check_timing();
+        chunk_end_cycle = core_cycle;
         chunk_ends++;
         word_in_chunk = 0;
       end
@@ -165,38 +205,6 @@ module tb_parse_lane;
   int windows_done = 0;
   int tails_done = 0;
 
-  // Timed commands: the chunk time runs from the window_done of the command
-  // before, which the lane already held, so the command start is overlapped
-  // as in the device. The claim follows the lane cycle rule, and a chunk
-  // that is faster by more than one cycle fails as well, because the rule
-  // then no longer describes the lane.
-  typedef struct {
-    int command;
-    int cycles;            // claimed by the cycle rule
-    int fields;
-    int bytes;
-    int file_id;
-  } timing_t;
-
-  timing_t timing_due [$];
-  longint  window_done_cycle = 0;
-  int      timed_chunks = 0;
-
-  task automatic check_timing();
-    timing_t due;
-    longint  taken;
-    due   = timing_due.pop_front();
-    taken = core_cycle - window_done_cycle;
-    checks++;
-    timed_chunks++;
-    $display("INFO timed chunk %0d of file %0h: %0d bytes, %0d projected fields, %0d cycles, claimed %0d, %.3f bytes a cycle",
-             due.command, due.file_id, due.bytes, due.fields, taken, due.cycles, real'(due.bytes) / taken);
-    if (taken > longint'(due.cycles) || taken < longint'(due.cycles) - 1)
-      fail($sformatf("timed chunk %0d of file %0h took %0d cycles, claimed %0d (%.3f bytes a cycle, claimed %.3f)",
-                     due.command, due.file_id, taken, due.cycles, real'(due.bytes) / taken,
-                     real'(due.bytes) / due.cycles));
-  endtask
-
   always @(posedge clk) begin
     if (rst_n && window_done) begin
       progress_cycle = core_cycle;
@@ -205,8 +213,6 @@ module tb_parse_lane;
         fail($sformatf("window_done for window %0d without a command", window_done_index));
       else if (window_done_index != window_due.pop_front())
         fail($sformatf("command %0d: window_done names window %0d", windows_done, window_done_index));
-      if (timing_due.size() != 0 && timing_due[0].command == windows_done) check_timing();
-      window_done_cycle = core_cycle;
       windows_done++;
     end
     if (rst_n && tail_done) begin

@@ -102,7 +102,15 @@ def scalar_word(first, second=None):
 
 
 def row_end_word(extra):
-    return qword(QW_ROW_END, length=1, extra=int(extra)), qmask(length=True, extra=True)
+    return qword(QW_ROW_END, length=1, extra=int(extra)), \
+        qmask(column=True, length=True, extra=True, data=(1 << 128) - 1)
+
+
+def chunk_end_word(seq, first, last):
+    """The sequence number in data[15:0], then the first and last flags.
+    Column, length and data[127:18] are not compared."""
+    data = pack([(last, 1), (first, 1), (seq & 0xFFFF, 16)])
+    return qword(QW_CHUNK_END, data=data), qmask(extra=True, data=(1 << 18) - 1)
 
 
 def queue_words(entries, bare=False):
@@ -160,7 +168,7 @@ def slot_ranks(slot):
 
 
 def file_chunks(spec, slot, slot_number, ranks=None):
-    """Per chunk: (data, command fields, expected words) for the lane."""
+    """Per chunk: (data, command fields, expected words ahead of QW_CHUNK_END)."""
     chunking = Chunking(spec.chunks)
     rows = scan_file(spec.data, spec.complete).rows
     state, delimiters = structure(spec.data)
@@ -211,7 +219,7 @@ def file_chunks(spec, slot, slot_number, ranks=None):
                        prev_length=spec.chunks[index - 1] if index else 0,
                        q_start=0 if first else state[start], column=0 if first else column,
                        end_offset=end_offset)
-        words = queue_words(emitted[index] + [(qword(QW_CHUNK_END), qmask())], not slot.projected)
+        words = queue_words(emitted[index], not slot.projected)
         result.append((spec.data[start:end], command, words))
     return result
 
@@ -803,6 +811,7 @@ def main():
                 if mine:
                     packed = lane_command(seq, window, **command)
                     script.append(f"K {packed:x} {seq:x} {command['head']:x}")
+                    words = words + [chunk_end_word(seq, command["first"], command["last"])]
                     expected += [f"{word:036x} {mask:036x} {seq & 0xFFFF:x}" for word, mask in words]
                     window_user[window] = ours
                     our_seqs.append(seq)

@@ -126,8 +126,10 @@ module tb_parse_lane;
   // its dispatch by the same latency and the difference is the time between
   // dispatches, which the cycle rule claims. window_done is no reference
   // because it leads the dispatch by whatever backlog the fetch leaves in
-  // the stages behind it. A chunk faster than its claim by more than one
-  // cycle fails as well, because the rule then no longer describes the lane.
+  // the stages behind it. The bench checks that the latency from dispatch to
+  // pop is the same for every chunk end of the timed groups. A chunk faster
+  // than its claim by more than one cycle fails as well, because the rule
+  // then no longer describes the lane.
   typedef struct {
     int command;
     int cycles;            // claimed by the cycle rule
@@ -138,7 +140,24 @@ module tb_parse_lane;
 
   timing_t timing_due [$];
   longint  chunk_end_cycle = 0;
+  longint  chunk_end_dispatches [$];
+  longint  chunk_end_latency = -1;
   int      timed_chunks = 0;
+
+  task automatic check_latency();
+    longint latency;
+    if (chunk_end_dispatches.size() == 0) begin
+      fail("QW_CHUNK_END popped without its dispatch");
+      return;
+    end
+    latency = core_cycle - chunk_end_dispatches.pop_front();
+    if (!pop_always) return;
+    checks++;
+    if (chunk_end_latency < 0) chunk_end_latency = latency;
+    else if (latency != chunk_end_latency)
+      fail($sformatf("chunk end %0d popped %0d cycles after its dispatch, others %0d", chunk_ends, latency,
+                     chunk_end_latency));
+  endtask
 
   task automatic check_timing();
     timing_t due;
@@ -174,6 +193,8 @@ module tb_parse_lane;
 
   always @(posedge clk) begin
     core_cycle++;
+    if (rst_n && dut.u_queue.issue && dut.u_queue.word.word.kind == QW_CHUNK_END)
+      chunk_end_dispatches.push_back(core_cycle);
     if (rst_n && queue_valid && queue_pop) begin
       progress_cycle = core_cycle;
       if (popped >= want_words.size()) begin
@@ -191,6 +212,7 @@ module tb_parse_lane;
       popped++;
       word_in_chunk++;
       if (queue_data.kind == QW_CHUNK_END) begin
+        check_latency();
         if (timing_due.size() != 0 && timing_due[0].command == chunk_ends) check_timing();
         chunk_end_cycle = core_cycle;
         chunk_ends++;
@@ -395,6 +417,7 @@ module tb_parse_lane;
     if (dut.u_queue.reserved != '0)
       fail($sformatf("%0d queue words still reserved after the last pop", dut.u_queue.reserved));
     $display("INFO queue: at most %0d words held, %0d cycles without credit", queue_most, queue_full_cycles);
+    $display("INFO chunk ends of the timed groups pop %0d cycles after their dispatch", chunk_end_latency);
     $display("INFO %0d chunks written, %0d commands, %0d tails read, %0d core cycles",
              chunks, issued, tails_done, core_cycle);
     $display("INFO scalar words: %0d single, %0d paired, %0d with another count",

@@ -26,9 +26,8 @@ section 2). The drain of the descriptor path at a core stop and the abort
 list kept through the core reset were reviewed by reading and simulation
 (DR-33 to DR-39, and section 2). The change that pairs the row ends of a
 slot without projected columns inside a 4-byte group, which fixes DR-28,
-was reviewed in the same way (DR-40 to DR-43, and section 2). DR-41 and
-DR-42 are open in the lane bench, and the others are fixed or need no
-change. The last column names the test or run that shows the fix. The
+was reviewed in the same way (DR-40 to DR-43, and section 2). Every row is
+fixed or needs no change. The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
@@ -243,13 +242,13 @@ README's status table says which of them have been run and passed.
    * - DR-41
      - low
      - A 16 KiB chunk of a slot with four unprojected columns whose rows cycle through ``""``, ``a``, ``ab,c``, ``abc,de,f,g``, ``""`` and ``x,y``, timed on the lane bench. The lane dispatches its ``QW_CHUNK_END`` 4,916 cycles after the one before, exactly the rule of section 8.1, but the bench measures from ``window_done`` to ``window_done`` and reads 4,907. ``window_done`` rises when the fetch stage leaves the window, ahead of the dispatch by the groups waiting in the staged FIFO and the stages before it, 11 to 32 cycles in these runs. The bench fails a chunk that is faster than its rule by more than one cycle, so this chunk fails although the lane follows the rule. The bench's own timed chunks are periodic and end with the same backlog, so they are not affected.
-     - Open in the testbench. A chunk should be timed between the pops of its ``QW_CHUNK_END`` and the one before, which lag the dispatch by a fixed latency while the queue is popped every cycle.
-     - review bench at commit 5df8a35 with the dispatch of each ``QW_CHUNK_END`` traced, run outside the repository
+     - Fixed in the lane bench. A chunk is timed between the pops of its ``QW_CHUNK_END`` and the one before (commit d02c0d4), and the bench checks that every chunk end of a timed group pops the same number of cycles after its dispatch, 16 in every run (commit c48e149). Two timed chunks of these rows failed under the old measure (4,779 cycles against a claim of 4,781 and 4,100 against 4,098, commit b3ca38c) and take 4,780 and 4,097 under the new one. The rule gives 4,098, 4,780 or 4,781 cycles for a chunk of this row cycle at every starting offset, so the 4,916 cycles of the failing case could not be reproduced from the rows as given.
+     - review bench at commit 5df8a35 with the dispatch of each ``QW_CHUNK_END`` traced, run outside the repository, and the lane bench's timed chunks of these rows from commit b3ca38c
    * - DR-42
      - low
      - A lane copy that writes column 3 and sets data bit 5 in every ``QW_ROW_END`` passes the lane bench at commit 5df8a35 (53,415 checks, with no error other than that of DR-40). The bench compares the kind, ``length`` and ``extra`` of a ``QW_ROW_END`` and only the kind of a ``QW_CHUNK_END``, so the zero column and data that section 8.2 gives the row end word, and the sequence number and flags of the chunk end word, are never checked. The packer reads none of these fields (section 9.2), so no record is wrong.
-     - Open in the testbench. The expected row end word should be compared in full, and the chunk end word with its sequence number and first and last flags. With these masks the review bench passed on 82,195 words of the lane at commit 5df8a35 and failed on the lane copy above at its first row end.
-     - review bench at commit 5df8a35, run outside the repository
+     - Fixed in the lane bench (commit bd40fd7). A ``QW_ROW_END`` is compared in all 144 bits, and a ``QW_CHUNK_END`` in its kind, ``extra`` and ``data[17:0]``. Section 8.2 now gives the bits of the chunk end word. The lane copy above fails on all 80,055 row end words, and a copy that inverts the last flag of ``QW_CHUNK_END`` on all 2,134 chunk end words.
+     - lane bench from commit bd40fd7, with both lane copies run outside the repository
    * - DR-43
      - medium
      - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails, where the parent commit fde04e9 meets all eight runs of seeds 1 to 4 and gives exactly the figures of the lane timing record. On seeds 5 to 8 each commit misses one grade 8 run (117.59 MHz on seed 5 after the change, 115.73 MHz on seed 6 before), so the grade 8 margin was already thin. Over the eight seeds the change lowers the mean by 3.3% on grade 8 (126.57 to 122.40 MHz) and by 1.9% on grade 7 (109.47 to 107.42 MHz). Both misses after the change, and grade 7 seeds 1 and 2, are led by the path from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 and 8.50 ns on grade 8 and up to 9.55 ns on grade 7. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist and the placement moves. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.

@@ -959,8 +959,9 @@ listed below.
    2     ``QW_TEXT``        text length and bytes 0 to 15
    3     ``QW_TEXT_2``      text bytes 16 to 31
    4     ``QW_ROW_END``     one or two row ends with their ``extra`` flags
-   5     ``QW_CHUNK_END``   chunk end, with the chunk's sequence number and
-                            first and last flags in ``data[17:0]``
+   5     ``QW_CHUNK_END``   chunk end, with the chunk's sequence number in
+                            ``data[15:0]``, its first flag in ``data[16]`` and
+                            its last flag in ``data[17]``
    9     ``QW_SCALAR_END``  ``QW_SCALAR``, and the row ends after it
    10    ``QW_TEXT_END``    ``QW_TEXT``, and the row ends after it
    11    ``QW_TEXT_2_END``  ``QW_TEXT_2``, and the row ends after it
@@ -968,6 +969,8 @@ listed below.
 
 Bit 3 of the code marks the ``_END`` kinds. Their ``extra`` bit is the row's
 extra flag, as in ``QW_ROW_END``, and every other kind has ``extra`` zero.
+The ``QW_ROW_END`` and ``QW_CHUNK_END`` words have every bit zero that the
+table and the ``length`` field do not name, the column among them.
 The ``QW_SCALAR`` word is laid out as follows.
 
 .. table:: QW_SCALAR word

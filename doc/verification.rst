@@ -548,7 +548,8 @@ The unit benches in ``tests/unit`` run under Verilator.
    ``decimal_cast``    values and reasons from the model, exact latency
    ``date_cast``       every month end of every year, 29 February, exact latency
    ``chunk_scanner``   summaries for both entry states against an independent model
-   ``parse_lane``      queue words for all three head modes against the model's dialect
+   ``parse_lane``      queue words for all three head modes against the model's dialect,
+                       every bit of row end words, timed chunks against the cycle rule
    ``link_tx``         frames, CRC checked again with zlib, offsets, R, resends, resets
    ``regbank``         QSPI transfers at 6.25 MHz, every register, a cut transfer
    ``packer``          records from the packer rules, commits on record ends, beats,

@@ -152,6 +152,6 @@ the null bitmap, 10.44 ns with 8.24 ns of routing:
 
 Seeds 2 to 4 and grade 7 were not routed with this packer alone. The
 full routes of the joined design are in `runs/pnr-4b61cab` and
-`runs/release-2.1`. The out-of-context run times the packer's core_clk logic only. The path from
+`runs/release-2.1-b36ca29`. The out-of-context run times the packer's core_clk logic only. The path from
 the transmit FIFO's write pointer into `tx_space` belongs to the top level
 and ends at a register of the packer.

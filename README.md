@@ -63,42 +63,44 @@ the content of its inputs changes.
 
 ## Status
 
-Release 2.1 is the design of commit b36ca29 on both grades, grade 8 with
+Release 2.1 is the design of commit e2d6724 on both grades, grade 8 with
 core_clk at 90 MHz and grade 7 with core_clk at 75 MHz, recorded in
-`runs/release-2.1`. Its release runs (`make release GRADE=8` and `make
-release GRADE=7`, each from a clean clone of b36ca29 with an empty HOME and
-an empty `build/`) did not complete as single runs, and the record says
-which stages ran where and which failed. Release 1.0 (commit 03c00be,
+`runs/release-2.1`. `make release GRADE=8` and `make release GRADE=7`
+each ran through as one target from a clean clone of e2d6724 with an empty
+HOME and an empty `build/`. Release 1.0 (commit 03c00be,
 `runs/release-1.0`) and release 2.0 (commit 6f2cfa1, `runs/release-2.0`)
-are the design of 632149d. The repository holds no release tags, so a
+are the design of 632149d. An earlier attempt at release 2.1 on the design
+of b36ca29 stopped at the crossing report and is kept in
+`runs/release-2.1-b36ca29`. The repository holds no release tags, so a
 release is named by its commit. Figures below name the commit or run
-record they come from.
+record they come from. Commits after e2d6724 change the lane bench, the
+documents and the records only.
 
 Release 2.1 adds to the design of release 1.0 a lane that ends an empty
-projected field with the field before it, two row ends of a slot without
-projected columns in one queue word and two header-only rows in one
-transmit beat, a packer stop that waits for room, the drain of the
-descriptor path into a kept abort list before a core reset, the
-receiver's and transmitter's registered decisions of the grade 7 routes,
-and resets or power-up values for every register that reaches an output
-or a decision.
+projected field with the field before it and two row ends of a slot
+without projected columns in one cycle and one queue word, two
+header-only rows in one transmit beat, a packer stop that waits for room,
+the drain of the descriptor path into a kept abort list before a core
+reset, the receiver's and transmitter's registered decisions of the grade
+7 routes, and resets or power-up values for every register that reaches
+an output or a decision.
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal and date casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 10 minutes | commit b640566 (design of b36ca29) |
-| Device testbench, CI list (44 runs on `smoke_` cases, 14 of them checks seen to fail) | 44 passed | commit 2edcd79 |
-| Four-state run (Icarus) of the whole `smoke_values` scenario, every output checked for unknowns after reset | passed | commit 2edcd79 |
-| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 81 passed, 0 failed | b36ca29, `runs/release-2.1` |
-| Unit benches (8, the packer bench among them) | 8 passed | commit 2edcd79 |
-| Reference model tests | 185 passed | commit 2edcd79 |
-| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | b36ca29, `runs/release-2.1` |
-| Planted faults in CI (10 runnable rows, 4 on constraints or flow, 1 equivalent) | 10 caught | commit 2edcd79 |
-| Rate at 900 MB/s whenever the output fits, full-length cases | see the release checks; the file of review row DR-28 (`empty_lines`) misses at 75 MHz and is a listed miss | `runs/release-2.1` |
-| Relock after link loss under 1 ms | 116.8 us in `smoke_link_loss`, 133.6 us in `expansion_link_loss` | b36ca29, `runs/release-2.1` |
-| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 184 listed, 0 unlisted | commit 2edcd79 |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 10 minutes | commit e2d6724 |
+| Device testbench, CI list (46 runs on `smoke_` cases, 15 of them checks seen to fail) | 46 passed | commit e2d6724 |
+| Four-state run (Icarus) of the whole `smoke_values` scenario, every output checked for unknowns after reset | passed in 193 s | commit e2d6724 |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 83 passed, 0 failed on each grade | e2d6724, `runs/release-2.1` |
+| Unit benches (8, the packer bench among them) | 8 passed | commit e2d6724 |
+| Reference model tests | 185 passed | commit e2d6724 |
+| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | e2d6724, `runs/release-2.1` |
+| Planted faults in CI (10 runnable rows, 4 on constraints or flow, 1 equivalent) | 10 caught | commit e2d6724 |
+| Rate at 900 MB/s whenever the output fits, full-length cases | met on 32 of 32 runs at 90 MHz and 32 of 32 at 75 MHz, `empty_lines` (review row DR-28) among them | `runs/release-2.1` |
+| Relock after link loss under 1 ms | 116.8 us in `smoke_link_loss`, 133.6 us in `expansion_link_loss` | e2d6724, `runs/release-2.1` |
+| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 186 listed, 0 unlisted | commit e2d6724 |
 
 ### Timing out of context
 
@@ -108,16 +110,16 @@ Each unit is timed alone with a target a third above its clock.
 |---|---|---|---|---|---|
 | chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | b36ca29 | `runs/ooc-scanner` |
 | link_rx (with scanner) | 7 at 167 | 174.83 to 182.78 | met | b36ca29 | `runs/ooc-scanner` |
-| parse lane with compaction and casters | 8 at 120, 7 at 100 | 125.96 to 129.67, 108.11 to 113.03 | met | 0b02519 | `runs/ooc-lane` |
+| parse lane with compaction and casters | 8 at 120, 7 at 100 | 123.30 to 126.57, 107.27 to 115.26 | met | 4776835 | `runs/ooc-lane` |
 | decimal_cast | 8 at 120, 7 at 100 | 127.45 to 141.76, 115.49 to 124.88 | met | release 1.0 | `runs/ooc-casters` |
 | date_cast | 8 at 120, 7 at 100 | 162.95 to 172.80, 141.42 to 149.68 | met | release 1.0 | `runs/ooc-casters` |
 | packer | 8 at 120, 7 at 100 | 127.81 to 142.05, 118.86 to 122.43 | met | b36ca29 | `runs/ooc-packer` |
 | link_tx with tx_fifo | 7 at 167 | 169.38 to 180.60 (core_clk 128.52 to 141.60 at 100) | met | b36ca29 | `runs/ooc-tx` |
 
-The lane design files of b36ca29 differ from those of 0b02519 only in
-comments and alignment. The packer, link_rx and link_tx figures of b36ca29
-come from the scripts under `runs/` run on that commit, and the records
-there describe the changes before it.
+The lane design files of e2d6724 are those of 4776835 with one comment
+reworded, and every other unit's RTL in e2d6724 is that of b36ca29. The
+figures come from the scripts under `runs/` run on the commits named, and
+the records there describe the changes before them.
 
 ### Full place and route on grade 8
 
@@ -136,11 +138,12 @@ tx_clk, core_clk and ctrl_clk in MHz for seeds 1 to 4.
 | before d7d7c8e | 156.84, 144.38, 150.85, 140.75 | 164.47, 137.44, 152.09, 166.81 | 99.66, 100.20, 95.46, 88.46 | 139.26, 136.30, 156.08, 139.04 | 1, 2 and 3 | `runs/pnr-grade8-before-d7d7c8e` |
 | 632149d | 154.87, 153.87, 128.58, 135.57 | 157.80, 157.21, 168.66, 161.97 | 94.80, 104.34, 99.04, 98.75 | 135.46, 156.20, 149.84, 133.96 | 1 to 4 | `runs/release-1.0` |
 | 4b61cab | 138.83, 148.94, 163.69, 163.13 | 167.28, 171.12, 152.49, 159.64 | 106.22, 98.91, 97.64, 105.11 | 86.99, 145.96, 131.46, 162.52 | 1 to 4 | `runs/pnr-4b61cab` |
-| b36ca29 | 161.47, 168.72, 151.88, 149.28 | 170.10, 176.06, 176.46, 172.77 | 99.58, 100.92, 99.16, 99.31 | 157.83, 156.35, 162.50, 156.76 | 1 to 4 | `runs/release-2.1` |
+| b36ca29 | 161.47, 168.72, 151.88, 149.28 | 170.10, 176.06, 176.46, 172.77 | 99.58, 100.92, 99.16, 99.31 | 157.83, 156.35, 162.50, 156.76 | 1 to 4 | `runs/release-2.1-b36ca29` |
+| e2d6724 | 142.78, 162.36, 156.47, 163.16 | 180.73, 175.93, 195.69, 196.70 | 96.64, 86.30, 99.70, 100.22 | 146.76, 134.66, 133.35, 141.88 | 1, 3 and 4 (seed 2 misses core_clk) | `runs/release-2.1` |
 
 Hold is met on every seed of every run (nextpnr reports no hold path below
-0 ns). The route of release 2.1 (b36ca29) uses 48,480 TRELLIS_COMB of
-83,640 (58.0%), 28,134 TRELLIS_FF (33.6%), 131 DP16KD of 208, 32
+0 ns). The route of release 2.1 (e2d6724) uses 48,575 TRELLIS_COMB of
+83,640 (58.1%), 28,790 TRELLIS_FF (34.4%), 131 DP16KD of 208, 32
 MULT18X18D of 156, 2 EHXPLLL and 47 I/O (seed 1), where release 1.0 used
 46,298 TRELLIS_COMB and 127 DP16KD.
 
@@ -154,41 +157,49 @@ Grade 7 runs core_clk at 75 MHz. Figures as above, seeds 1 to 4.
 | 632149d | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/pnr-grade7-632149d` |
 | 632149d, from 03c00be | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/release-2.0` |
 | 4b61cab | 134.37, 139.49, stopped, 143.31 | 108.03, 137.27, stopped, 132.61 | 80.56, 87.92, stopped, 90.47 | 134.19, 109.72, stopped, 114.56 | 2 and 4 (seed 1 misses tx_clk) | `runs/pnr-4b61cab` |
-| b36ca29 | 137.48, 134.35, 130.43, stopped | 151.47, 169.55, 153.96, stopped | 88.38, 86.00, 85.94, stopped | 132.59, 118.02, 123.02, stopped | 1, 2 and 3 | `runs/release-2.1` |
+| b36ca29 | 137.48, 134.35, 130.43, stopped | 151.47, 169.55, 153.96, stopped | 88.38, 86.00, 85.94, stopped | 132.59, 118.02, 123.02, stopped | 1, 2 and 3 | `runs/release-2.1-b36ca29` |
+| e2d6724 | 142.29, 136.82, 136.72, 130.87 | 153.73, 167.73, 167.93, 145.29 | 81.61, 91.32, 91.06, 87.77 | 133.08, 110.72, 122.59, 131.11 | 1 to 4 | `runs/release-2.1` |
 
 A stopped seed was still routing with some hundreds of overused wires
 after about an hour and was stopped, so it has no figures.
+
 ### Release checks
 
-Both columns are release 2.1 on the design of b36ca29 (`runs/release-2.1`).
-Checks that do not depend on the grade were run once for both.
+Both columns are release 2.1 on the design of e2d6724 (`runs/release-2.1`),
+each from its own `make release` target.
 
 | Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
 |---|---|---|
 | every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
-| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1 to 3, seed 4 stopped while routing |
-| crossings listed, synchronized and bounded in the routed delays | met: 104 crossings, 28 rows, 0 problems, with the report of 2abd2e7 (the report of b36ca29 failed on the reset synchronizer's new form) | the same |
-| 90% line coverage of the RTL by the testbench | met: 98.0% of 3,728 lines over 81 runs | same RTL |
-| full device list, bit-exact | 81 passed, 0 failed | same RTL, 81 passed in the grade 7 target |
-| rate, whole file and middle half | met on 32 of 32 runs at 90 MHz | 31 of 32 runs met at 75 MHz, `empty_lines` a listed miss at 891.9 MB/s |
-| smoke test on the synthesized netlist | met on the grade 8 netlist: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted, block RAM model check passed | met on the grade 7 netlist: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted, block RAM model check passed |
-| four-state run with no unknown on any output after reset | met: whole `smoke_values` scenario, in CI on 2edcd79 | same RTL |
+| every clock met with hold, committed seed and one of three others | met: seeds 1, 3 and 4, seed 2 misses core_clk at 86.30 MHz | met: seeds 1 to 4 |
+| crossings listed, synchronized and bounded in the routed delays | met: 104 crossings, 28 rows, 0 problems | met: 104 crossings, 28 rows, 0 problems |
+| 90% line coverage of the RTL by the testbench | met: 98.0% of 3,740 lines over 83 runs | met: the same figure |
+| full device list, bit-exact | 83 passed, 0 failed | 83 passed, 0 failed |
+| rate, whole file and middle half | met on 32 of 32 runs at 90 MHz | met on 32 of 32 runs at 75 MHz, `empty_lines` at 959.6 MB/s |
+| smoke test on the synthesized netlist | met on the grade 8 netlist: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted, block RAM model check passed | met on the grade 7 netlist: the same three checks |
+| four-state run with no unknown on any output after reset | met: whole `smoke_values` scenario, in CI on e2d6724 | same RTL |
 | external timing budgets, assumed figures marked | `doc/timing_budget.rst` | grade 7 receive margin 440 ps a side; transmit launch assumed equal to grade 8 |
 | bitstream packs from the closed committed-seed route | met | met |
-| per-unit resources | 47,892 LUTs in the kept hierarchy, 105% of the baseline of the specification, section 13.5 | every unit within 110% of the baseline: parse lanes and resolver 109%, crg 110% (199 of 181 LUTs) |
+| per-unit resources | 47,964 LUTs in the kept hierarchy, 105% of the baseline of the specification, section 13.5 | every unit within 110% of the baseline: parse lanes 109.4% to 109.5% (lane 1 at 5,937 of 5,962 LUTs), resolver 108.5%, crg 109.9% (199 of 181 LUTs) |
 
 ## Known issues
 
 Each item says what is open, its best figure and what limits it.
 
-1. **Grade 7 margins.** The release route keeps 10.0% on rx_clk, 21.2% on
-   tx_clk and 17.8% on core_clk on seed 1, and 4.3% on rx_clk on seed 3
-   (`runs/release-2.1`). Seed 4 was stopped after about an hour of
-   routing, because router congestion kept it from finishing. The receiver's stop decision no longer drives the
-   counter enables (commit 96ef184), but out of context about ten path
-   families of `link_rx` lie within 0.5 ns of the 6 ns period of its
-   167 MHz target, so a single fix mostly changes which of them leads on a
-   seed (`runs/ooc-scanner`).
+1. **Core clock margins of the release routes.** On seed 1 core_clk keeps
+   7.4% on grade 8 and 8.8% on grade 7, and grade 8 seed 2 misses it at
+   86.30 MHz (`runs/release-2.1`). rx_clk keeps 13.8% and tx_clk 23.0% on
+   grade 7 seed 1. The worst core_clk paths run between units that the
+   placement spreads apart: the packer's pop into each lane's reservation
+   counter (grade 8 seed 1), the packer's `finish` into the resolver
+   (grade 7 seed 1), and the descriptor FIFO's read through the resolver's
+   commit, abort and order logic, ten LUTs (grade 8 seed 2). The resolver
+   and packer are unchanged since b36ca29, whose routes kept 10.6% and
+   17.8% on seed 1, so the losses follow placement. Counting a pop in the
+   reservation one cycle late and registering the resolver's take of a
+   descriptor would cut the first and third path; neither was tried for
+   this release. Out of context about ten path families of `link_rx` lie
+   within 0.5 ns of its 167 MHz target (`runs/ooc-scanner`).
 2. **Files whose output fits only as a whole.** Rows that do not fit alone
    (an empty line returns an 8-byte header for one input byte) are carried
    by the rows around them. On a slot without projected columns two row ends
@@ -204,7 +215,7 @@ Each item says what is open, its best figure and what limits it.
    on the machine.
 4. **Coverage below 100% in places.** `csv_top.sv` and `link_tx.sv` are at
    91.6% and `link_rx.sv` at 95.7%; the design as a whole is at 98.0% of
-   3,728 lines over the 81 runs of the full list (`runs/release-2.1`).
+   3,740 lines over the 83 runs of the full list (`runs/release-2.1`).
 5. **ABORT records that a core reset can still miss.** Every chunk that
    the receiver committed or started beyond E gets its ``ABORT`` with
    ``CORE`` through the drain of the core stop (specification, sections
@@ -277,10 +288,12 @@ Each item says what is open, its best figure and what limits it.
    every file bit-exact (scenarios ``smoke_abandon_frame`` and
    ``smoke_abandon_on_abort``).
 10. **Thin margins of growth and out of context.** On grade 7 the parse
-    lanes and the resolver use 109% and crg 109.9% (199 of 181 LUTs) of
-    their release 1.0 LUTs, against a limit of 110% (unit table of
-    `runs/release-2.1`). The slowest link_rx seed passes 167 MHz
-    out of context by 0.29 ns (`runs/ooc-scanner`).
+    lanes use 109.4% to 109.5% of their release 1.0 LUTs (lane 1 keeps 25
+    LUTs below its limit), the resolver 108.5% and crg 109.9% (199 of 181
+    LUTs), against a limit of 110% (unit table of `runs/release-2.1`). The
+    slowest lane seed out of context keeps 2.7% over 120 MHz on grade 8
+    (`runs/ooc-lane`), and the slowest link_rx seed passes 167 MHz by
+    0.29 ns (`runs/ooc-scanner`).
 11. **Schema write meeting a reset.** A ctrl reset, PLL A unlock or board
     reset while a schema write is answered can keep or drop the write. The
     read-back always equals the schema in use, so the host learns which by

@@ -206,9 +206,12 @@ Each item says what is open, its best figure and what limits it.
    of a group now share a lane cycle (commit 5df8a35), so the file of review
    row DR-28 (a 100-byte row and 13 empty lines, repeated) takes 3.59 bytes
    a lane cycle, 1,076 MB/s with four lanes at 75 MHz, and its rate case
-   `empty_lines` passes at 959.6 MB/s at 75 MHz (lane bench and rate bench
-   at 5df8a35 and 14af192). The measure of the specification, section 13.1,
-   covers such files by cases, not by a search of every file shape.
+   `empty_lines` passes at 959.6 MB/s at 75 MHz (lane bench at 14af192,
+   rate bench in the release runs of e2d6724). A chunk made only of line
+   feeds still takes a cycle for every two, 2.0 bytes a cycle, so a file
+   fits the rate only where its other chunks make up for such a chunk. The
+   measure of the specification, section 13.1, covers such files by cases,
+   not by a search of every file shape.
 3. **Crossing report depends on assumptions and z3.** Its proof of the
    schema request's held registers assumes at least two destination edges
    of synchronizer latency and a joint reset of both halves, and needs z3

@@ -90,11 +90,11 @@ an output or a decision.
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal and date casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 10 minutes | commit e2d6724 |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 10 minutes | commit c7567f9 (design of e2d6724), and e2d6724 |
 | Device testbench, CI list (46 runs on `smoke_` cases, 15 of them checks seen to fail) | 46 passed | commit e2d6724 |
-| Four-state run (Icarus) of the whole `smoke_values` scenario, every output checked for unknowns after reset | passed in 193 s | commit e2d6724 |
+| Four-state run (Icarus) of the whole `smoke_values` scenario, every output checked for unknowns after reset | passed in 208 s | commit c7567f9 |
 | Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 83 passed, 0 failed on each grade | e2d6724, `runs/release-2.1` |
-| Unit benches (8, the packer bench among them) | 8 passed | commit e2d6724 |
+| Unit benches (8, the packer bench among them) | 8 passed | commit c7567f9 |
 | Reference model tests | 185 passed | commit e2d6724 |
 | Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | e2d6724, `runs/release-2.1` |
 | Planted faults in CI (10 runnable rows, 4 on constraints or flow, 1 equivalent) | 10 caught | commit e2d6724 |

@@ -315,7 +315,7 @@ Each item says what is open, its best figure and what limits it.
     where two would do. A row end costs a cycle when the row's last field is
     unprojected and the next row's projected field ends in the same 4-byte
     group (specification, section 8.1).
-14. **Four-state run time.** The whole-scenario four-state run took 363 s
-    of the CI run of 2edcd79 under Icarus (up to 10 minutes on a loaded
-    machine), against about 3 minutes planned. It runs beside the other CI
-    stages, and the CI run took 13.5 minutes.
+14. **Four-state run time.** The whole-scenario four-state run took 208 s
+    of the CI run of c7567f9 under Icarus (363 s in that of 2edcd79 and up
+    to 10 minutes on a loaded machine), against about 3 minutes planned. It
+    runs beside the other CI stages, and the CI run took 9.8 minutes.

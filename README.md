@@ -196,10 +196,14 @@ Each item says what is open, its best figure and what limits it.
    commit, abort and order logic, ten LUTs (grade 8 seed 2). The resolver
    and packer are unchanged since b36ca29, whose routes kept 10.6% and
    17.8% on seed 1, so the losses follow placement. Counting a pop in the
-   reservation one cycle late and registering the resolver's take of a
-   descriptor would cut the first and third path; neither was tried for
-   this release. Out of context about ten path families of `link_rx` lie
-   within 0.5 ns of its 167 MHz target (`runs/ooc-scanner`).
+   reservation one cycle late removed the first path family in full routes
+   of a branch (10b8ae0, `runs/pnr-late-pop`), but seed 1 then kept 2.3%
+   on grade 8 and 7.2% on grade 7, led by paths inside one lane's tokenizer
+   with 7 to 9 ns of routing, so the change was not kept. The margin is set
+   by how far the placer spreads each unit, not by one path. Registering
+   the resolver's take of a descriptor was not tried. Out of context about
+   ten path families of `link_rx` lie within 0.5 ns of its 167 MHz target
+   (`runs/ooc-scanner`).
 2. **Files whose output fits only as a whole.** Rows that do not fit alone
    (an empty line returns an 8-byte header for one input byte) are carried
    by the rows around them. On a slot without projected columns two row ends

@@ -117,6 +117,12 @@ and the middle half (`rate-90mhz.txt`).
 
 ## Failed or not run
 
+* Release runs of both grades on commit fde04e9 (the design of b36ca29
+  with the fixed crossing report) were started at 00:46 UTC and stopped at
+  02:00, the grade 8 run while seed 1 was still routing and the grade 7 run
+  in its full device list after four closed seeds, because the lane change
+  above was to be released instead. They have no record.
+
 * Grade 8 seed 2 misses core_clk (above). It is reported as failed by the
   seeds stage, which the release rule allows.
 * Hold is read from nextpnr's list of violating paths, which is empty on

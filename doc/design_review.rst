@@ -26,8 +26,10 @@ section 2). The drain of the descriptor path at a core stop and the abort
 list kept through the core reset were reviewed by reading and simulation
 (DR-33 to DR-39, and section 2). The change that pairs the row ends of a
 slot without projected columns inside a 4-byte group, which fixes DR-28,
-was reviewed in the same way (DR-40 to DR-43, and section 2). Every row is
-fixed or needs no change. The last column names the test or run that shows the fix. The
+was reviewed in the same way (DR-40 to DR-43, and section 2). The plan for
+timestamp columns was reviewed by working cases through it before any
+design work (TS-1 to TS-5), and each finding changed the plan. Every row up
+to DR-43 is fixed or needs no change. The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
@@ -254,6 +256,31 @@ README's status table says which of them have been run and passed.
      - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails, where the parent commit fde04e9 meets all eight runs of seeds 1 to 4 and gives exactly the figures of the lane timing record. On seeds 5 to 8 each commit misses one grade 8 run (117.59 MHz on seed 5 after the change, 115.73 MHz on seed 6 before), so the grade 8 margin was already thin. Over the eight seeds the change lowers the mean by 3.3% on grade 8 (126.57 to 122.40 MHz) and by 1.9% on grade 7 (109.47 to 107.42 MHz). Both misses after the change, and grade 7 seeds 1 and 2, are led by the path from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 and 8.50 ns on grade 8 and up to 9.55 ns on grade 7. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist and the placement moves. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.
      - Fixed. The field's word count of the dispatch is taken from the event's registered word count less a split partner (commit 0b574db), which alone was not enough (117.04 MHz on grade 8 seed 4), and the dispatch word and its address are registered in front of the delay line's write port (commit 4776835). All eight runs of seeds 1 to 4 then meet their targets, grade 8 at 123.30 to 126.57 MHz and grade 7 at 107.27 to 115.26 MHz. Seeds 5 to 8 were not rerun.
      - ``runs/ooc-lane/run.sh``, seeds 1 to 8 on both grades at commits fde04e9 and 5df8a35 (section 2), and seeds 1 to 4 at commits 0b574db and 4776835 (lane timing record, section 7)
+   * - TS-1
+     - high
+     - At the stage depth of the present casters a timestamp needs days (stage 5), a product by 86,400, the time less the zone, a product by ``10^s`` on six multipliers, three adder levels and the range check: 12 cycles and 12 multipliers, not the 10 cycles and 8 multipliers first planned. ``decimal_cast`` stopped elaboration on any latency but 10.
+     - ``CAST_LATENCY`` rises to 12 for every caster, within the 16 entries of the lane's delay line. The decimal and date casters take the extra cycles as plain delay, and the reservation and queue derivations are redone (specification, section 8.2). A timestamp caster has 12 multipliers, 80 of 156 in the device.
+     - not yet run: the caster's out-of-context runs at 120 and 100 MHz, the lane bench and the device full list at the new latency
+   * - TS-2
+     - medium
+     - Release 2.1 sends every type other than text and decimal to the date caster and accepts any scale, so ``COLUMN_0_0 = 0xE6`` and ``2024-01-15`` return 19,737 there and 1,705,276,800,000,000 after the change, and a host cannot tell which device it has.
+     - ``VERSION`` reads 0x0001_0001. The interface document (section 5.7) records the earlier meaning of type 3, and a host writes type 3 only on a version with timestamps. A slot that projects a timestamp column of scale 10 or more is refused with ``SCHEMA_BAD`` (section 7.2).
+     - not yet run: a register scenario that reads the version and has a type 3 schema of scale 10 refused
+   * - TS-3
+     - medium
+     - A third 64-bit source in the lane's result select costs at least 64 LUTs and puts lane 1 at 6,001 of the 5,962 LUTs allowed on grade 7 (110.7%). A unit that is neither in the baseline nor in the caster list makes ``make unit-table GRADE=7`` fail or counts the caster in the lane (about 137%).
+     - The timestamp caster forwards the date caster's result when it has none of its own, so the lane keeps its two-way select and changes only in decoding type 3. The timestamp casters get a line of the unit table limited by their budget on both grades, and the check fails on a unit with neither a baseline nor a budget.
+     - not yet run: ``make unit-table GRADE=7`` on the release commit, and the check seen to fail on a unit without a baseline or budget
+   * - TS-4
+     - medium
+     - A row ``2024-01-15`` with its line feed in a timestamp column is 11 bytes in and 16 out (header and value), so the return link holds input to 660 MB/s, and two such columns to 880 MB/s. A 900 MB/s case of dates alone cannot pass.
+     - The fitting rate cases are full timestamps (20 bytes in, 16 out) and rows of three or more dates alone (33 in, 32 out). One and two dates alone a row join the expansion cases.
+     - not yet run: full-length rate runs of those shapes at 90 and 75 MHz, whole file and middle half
+   * - TS-5
+     - low
+     - The standard library's ISO parser truncates ``.123456789`` to microseconds and its zone conversion fails on ``9999-12-31T23:00:00-05:00``, so at scale 6 ``.0000015`` gives 1 against 2, and scales 7 to 9 are checked against nothing.
+     - The model's conversion is checked against an independent one in integers: proleptic ordinal days, half-even rounding of the fraction on its decimal digits, and zones as integer seconds.
+     - not yet run: model tests against the integer check, seen to fail once on a planted rounding fault
 
 2. Cases worked through
 =======================
@@ -287,7 +314,7 @@ how it was worked and what it showed.
      - The result stage writes the completed pair and holds the partner's word, and the partner reserves the one word it opens. Words equal the model.
    * - Empty text, empty decimal, empty date and ``""``
      - reading, simulation
-     - ``""`` is a zero length word in a text column and ``EMPTY`` in a decimal or date column, and a plain empty field is ``EMPTY`` in every column, as the interface document (sections 5.4 and 5.7) requires, for first results and partners alike.
+     - ``""`` is a zero length word in a text column and ``EMPTY`` in a decimal or date column, and a plain empty field is ``EMPTY`` in every column, as the interface document (sections 5.4 and 5.8) requires, for first results and partners alike.
    * - Fields beyond the slot's input columns
      - reading, simulation
      - Extra fields are never projected and never partners. An extra last field's row end is carried by the projected field or partner before it, with the ``extra`` flag.

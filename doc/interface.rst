@@ -417,7 +417,78 @@ proleptic Gregorian calendar. The value is the number of days since
 non-digit is ``SYNTAX``. A month outside 1 to 12 or a day outside the month,
 including 29 February of a year that is not a leap year, is ``DATE``.
 
-5.7 Null reasons
+5.7 Timestamps
+--------------
+
+A timestamp column (type 3) returns the instant in UTC as a signed 64-bit
+count from 1970-01-01T00:00:00Z in units of ``10^-s`` seconds, where the
+column's scale ``s`` is 0 to 9 (seconds at 0, milliseconds at 3,
+microseconds at 6, nanoseconds at 9). The accepted text is a date as in
+section 5.6, optionally followed by a time, in these forms:
+
+.. table:: Timestamp forms
+
+   ===============================  ==========================================
+   Part                             Form
+   ===============================  ==========================================
+   date                             ``YYYY-MM-DD``
+   separator                        ``T``, ``t`` or one space
+   time                             ``HH:MM:SS``
+   fraction (optional)              ``.`` and 1 to 9 digits
+   zone (optional)                  ``Z``, ``z``, ``+HH``, ``-HH``, ``+HHMM``,
+                                    ``-HHMM``, ``+HH:MM`` or ``-HH:MM``
+   ===============================  ==========================================
+
+A date alone is midnight UTC and takes no zone, and a time without a zone
+is taken as UTC. The year, month and day follow the date type. Hours run 00
+to 23, minutes and seconds 00 to 59, zone hours 00 to 23 and zone minutes
+00 to 59, so there is no leap second and no ``24:00:00``.
+
+The value is
+
+    v = (days * 86400 + HH * 3600 + MM * 60 + SS - zone) * 10^s + f
+
+where ``days`` counts from 1970-01-01 as in section 5.6, ``zone`` is the
+zone offset in seconds (positive east of UTC, 0 for ``Z``), and ``f`` is
+the fraction rounded half to even to ``s`` digits on the first dropped digit
+and the OR of all later dropped digits. The whole seconds are floored, so
+``f`` is never negative, and a rounding carry (``f = 10^s``) moves into the
+next second, day or year through the sum. A tie goes to the even ``v``:
+for a scale of 1 or more that is the parity of the kept fraction digits,
+and at scale 0 the parity of the whole seconds, negative ones included.
+Examples at scale 0 are ``1969-12-31T23:59:59.5``, which is 0, and
+``1969-12-31T23:59:58.5``, which is -2. At scale 3,
+``2024-02-29T23:59:59.9995Z`` is 1,709,251,200,000.
+
+The result must lie in the signed 64-bit range, which is checked on the
+final sum, or the field is null with reason ``OVERFLOW``. Only scales 8 and
+9 can overflow. The limits are listed below.
+
+.. table:: Timestamp range limits
+
+   =====  ======================================  ======================================
+   Scale  Lowest value                            Highest value
+   =====  ======================================  ======================================
+   9      ``1677-09-21T00:12:43.145224192Z``      ``2262-04-11T23:47:16.854775807Z``
+   8      every value of the grammar              ``4892-10-07T21:52:48.54775807Z``
+   0-7    every value of the grammar              every value of the grammar
+   =====  ======================================  ======================================
+
+A field outside the grammar is ``SYNTAX``, a field in the grammar with a
+date, time or zone outside its range is ``DATE``, and a value outside the
+64-bit range is ``OVERFLOW``, in that order of precedence. An empty field
+is ``EMPTY``. The longest accepted form, nine fraction digits with
+``+HH:MM``, is 35 bytes, while a field of more than 32 kept bytes is
+``LONG`` for every type. A timestamp with seven to nine fraction digits and
+a ``+HHMM`` or ``+HH:MM`` zone (33 to 35 bytes) is therefore always null
+with reason ``LONG``. This is a limit of the 32-byte field slot.
+
+Releases before version 1.1 (``VERSION`` 0x0001_0000) cast a type 3 column
+as a date and accepted any scale, so ``2024-01-15`` in a column written as
+``0xE6`` returned 19,737 there and returns 1,705,276,800,000,000 now. A host
+writes type 3 only after it has read a version of 1.1 or later.
+
+5.8 Null reasons
 ----------------
 
 Null reasons are coded as follows.
@@ -429,9 +500,9 @@ Null reasons are coded as follows.
    ====  ============  ================================================
    1     ``EMPTY``     empty unquoted field
    2     ``QUOTE``     malformed quoting
-   3     ``SYNTAX``    not a decimal or date
-   4     ``OVERFLOW``  scaled decimal outside signed 64 bits
-   5     ``DATE``      impossible date
+   3     ``SYNTAX``    not a decimal, date or timestamp
+   4     ``OVERFLOW``  scaled decimal or timestamp outside signed 64 bits
+   5     ``DATE``      impossible date, time or zone
    6     ``LONG``      field over 32 bytes or beyond the tail rule
    7     ``MISSING``   row has too few fields
    ====  ============  ================================================
@@ -439,8 +510,8 @@ Null reasons are coded as follows.
 Precedence, highest first: ``LONG``, ``QUOTE``, ``EMPTY``, then the cast's own
 reason. ``LONG`` applies when a field has more than 32 kept bytes or breaks
 the tail rule, for every column type. A field with no kept bytes is
-``EMPTY`` for decimal and date columns, and for text columns unless it was
-quoted.
+``EMPTY`` for decimal, date and timestamp columns, and for text columns
+unless it was quoted.
 
 6. Return stream records
 ========================
@@ -584,7 +655,7 @@ to trigger (reads zero).
    Address              Name         Access  Reset        Fields
    ===================  ===========  ======  ===========  ==========================================
    0x0000               ID           R       0x4353_5631  ASCII ``CSV1``
-   0x0001               VERSION      R       0x0001_0000  major in 31:16, minor in 15:0
+   0x0001               VERSION      R       0x0001_0001  major in 31:16, minor in 15:0
    0x0002               CONTROL      WS      0            0 rx reset, 1 tx reset, 2 core reset,
                                                           3 ctrl reset, 8 snapshot counters
    0x0003               STATUS       R       \-           see table Status register
@@ -601,15 +672,18 @@ to trigger (reads zero).
                                                           16 header flag
    0x0200 + 0x200k + i  COLUMN_k_i   R/W     0            column ``i`` (0 to 255) of slot ``k``:
                                                           7 projected, 6:5 type (0 text, 1 decimal,
-                                                          2 date), 4:0 scale (0 to 18)
+                                                          2 date, 3 timestamp), 4:0 scale (0 to 18
+                                                          for a decimal, 0 to 9 for a timestamp)
    ===================  ===========  ======  ===========  ==========================================
 
 Writes to ``SLOT_k`` and ``COLUMN_k_i`` are accepted only while slot ``k``
 is disabled and not busy. A slot is busy while a file on it is open or a
 chunk of it is being received or parsed. A rejected write leaves the schema
 unchanged and sets ``ERROR.SCHEMA_LOCKED``. Enabling a slot whose projected
-columns number more than 32, or whose input column count is 0, is refused
-and sets ``ERROR.SCHEMA_BAD``. Projected columns are numbered in input
+columns number more than 32, whose input column count is 0, or which
+projects a timestamp column of scale 10 or more, is refused and sets
+``ERROR.SCHEMA_BAD``. Columns at or above the input column count and
+columns that are not projected are not checked. Projected columns are numbered in input
 column order. A disable takes effect for first chunks that start after the
 write. A file already open on the slot completes under its schema.
 

@@ -22,8 +22,8 @@ quote parity and structural delimiters for both possible entry quote
 states. The resolver chains the summaries in chunk order, so every chunk
 starts with a known quote state and column, and hands the chunk to the lane
 that owns its window. Each of the four parse lanes tokenizes four bytes a
-cycle, strips quotes into 32-byte field slots, casts decimals and dates and
-writes results to its queue. The packer drains the lane queues in chunk
+cycle, strips quotes into 32-byte field slots, casts decimals, dates and
+timestamps and writes results to its queue. The packer drains the lane queues in chunk
 order, builds row records and writes them to the transmit FIFO, from which
 the link transmitter frames the return stream.
 
@@ -304,7 +304,8 @@ the table names one that has a reset.
                        ``answer_toggle`` ``state``           while ``link_up_core`` is low, so that no write to a kept
                        ``refused`` ``pending``               schema sees its inputs change inside a setup window. The
                        ``walk_slot`` ``walk_index``          walk registers are set before each walk.
-                       ``counted`` ``projected_count``
+                       ``counted`` ``scale_bad``
+                       ``projected_count``
                        ``read_index`` ``read_valid``
                        ``ram_valid`` ``schema_accept``
                        ``lane_write``
@@ -899,10 +900,24 @@ cycles.
 8.2 Casting and the result queue
 --------------------------------
 
-A projected decimal field goes to the lane's decimal casters in turn, a
-date field to its date casters in turn, and every other field (text and
-nulls found by the lane) through a delay of ``CAST_LATENCY`` cycles, so
-results leave in field order. A field the lane already knows to be null
+A projected decimal field goes to the lane's decimal caster, a date field
+to its date caster and a timestamp field to its timestamp caster, and every
+other field (text and nulls found by the lane) through a delay of
+``CAST_LATENCY`` cycles, so results leave in field order. ``CAST_LATENCY``
+is 12 cycles for every caster, set by the timestamp caster (section 8.3).
+The decimal caster computes in 10 cycles and the date caster in 5, and both
+take the rest as plain delay. The date caster's result leaves it after 11
+cycles and passes through the timestamp caster's output register, which
+takes it whenever it holds no result of its own, so the lane selects each
+cast result from two sources (the decimal caster or the timestamp caster).
+The lane issues at most one field a cycle, so a date and a timestamp result
+never reach that register in the same cycle.
+
+The delay line is a 16-entry LUT RAM. A word is written at the second edge
+after its issue and read in the cycle before it leaves, into a register, so
+at a latency of 12 it is read 9 cycles after it was written and its entry is
+written again 16 cycles after the first write. The line therefore serves any
+``CAST_LATENCY`` from 3 to 16. A field the lane already knows to be null
 (``LONG``, ``QUOTE``, ``EMPTY``) is not cast. A text field of one byte or
 more becomes ``QW_TEXT`` with its length and first 16 bytes, followed by
 ``QW_TEXT_2`` when it has more than 16 bytes. A decimal, date or null field
@@ -1015,7 +1030,9 @@ The result queue holds 1024 words of 144 bits. A word is reserved when the
 result that opens it is issued to the casters, and a result that joins the
 held word reserves nothing. Every word reserved is written exactly once, so
 the reservations count exactly the words in the delay, the result stage and
-the queue, and the queue cannot overflow. A full queue stalls the lane.
+the queue, and the queue cannot overflow. A full queue stalls the lane. The
+delay and the result stage hold at most ``CAST_LATENCY`` + 2 = 14 words, so
+at least 1,010 words of a full reservation are in the queue.
 
 9. Packer
 =========
@@ -1450,7 +1467,9 @@ gives the words that chunk n+1 needs when the output equals the input.
    slot without projected columns, 16 bytes a word  1,024            614            683
    ===============================================  ===============  =============  =============
 
-Every shape fits the 1024 words at both clocks. The rate of a slot without
+Every shape fits the 1024 words at both clocks, and within the 1,010 words
+that stay in the queue when the cast delay and the result stage are full
+(section 8.2). The rate of a slot without
 projected columns is set by the packer (section 13.6).
 
 13.3 Transmit FIFO

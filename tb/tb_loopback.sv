@@ -586,7 +586,7 @@ module tb_loopback #(
     for (int k = 0; k < 4; k++) busy[8 + k] = slot_busy(k);
     case (address)
       REG_ID:          return ID_VALUE;
-      REG_VERSION:     return 32'h0001_0000;
+      REG_VERSION:     return 32'h0001_0001;
       REG_STATUS:      return {24'd0, stream.size() == 0, file_open, core_ready, peer_seen, rx_aligned, 3'b111};
       REG_ERROR:       return error_bits;
       REG_IRQ_ENABLE:  return irq_enable;

@@ -67,7 +67,7 @@ module regbank
   localparam logic [15:0] ADDRESS_RX_EYE      = 16'h000A;
 
   localparam logic [31:0] VALUE_ID      = 32'h4353_5631;
-  localparam logic [31:0] VALUE_VERSION = 32'h0001_0000;
+  localparam logic [31:0] VALUE_VERSION = 32'h0001_0001;
 
   localparam int ERROR_ABORT         = 0;
   localparam int ERROR_FILE_LOST     = 1;

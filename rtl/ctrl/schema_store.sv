@@ -204,6 +204,7 @@ module schema_store
   logic [7:0]  read_index = '0;
   logic [5:0]  projected_count = '0;
   logic [8:0]  counted = '0;
+  logic        scale_bad = 1'b0;
   logic        schema_accept = 1'b0;
 
   logic [15:0] offset;
@@ -324,7 +325,8 @@ module schema_store
             end
           end
 
-        // first pass: count the projected columns inside the input count
+        // first pass: count the projected columns inside the input count, and
+        // find a projected timestamp column of a scale beyond nanoseconds
         COUNT: begin
           if (walk_index != 9'd256) walk_index <= walk_index + 9'd1;
           ram_valid  <= (walk_index != 9'd256);
@@ -332,11 +334,15 @@ module schema_store
           read_valid <= ram_valid;
           read_index <= ram_index;
           if (read_valid && read_inside && read_entry.projected) counted <= counted + 9'd1;
+          if (read_valid && read_inside && read_entry.projected && read_entry.col_type == COL_TIMESTAMP
+              && read_entry.scale > 5'd9)
+            scale_bad <= 1'b1;
           if (walk_index == 9'd256 && !ram_valid && !read_valid) state <= CHECK;
         end
 
         CHECK:
-          if (walk_in_columns == 9'd0 || walk_in_columns > 9'(IN_COLUMNS) || counted > 9'(OUT_COLUMNS)) begin
+          if (walk_in_columns == 9'd0 || walk_in_columns > 9'(IN_COLUMNS) || counted > 9'(OUT_COLUMNS)
+              || scale_bad) begin
             refused                <= 1'b1;
             pending[walk_slot]     <= 1'b0;
             state                  <= FINISH;
@@ -378,6 +384,7 @@ module schema_store
             walk_slot  <= first_pending;
             walk_index <= '0;
             counted    <= '0;
+            scale_bad  <= 1'b0;
             state      <= COUNT;
           end else
             state <= ANSWER;

@@ -65,7 +65,8 @@ package csv_pkg;
   typedef enum logic [1:0] {
     COL_TEXT    = 2'd0,
     COL_DECIMAL = 2'd1,
-    COL_DATE    = 2'd2
+    COL_DATE    = 2'd2,
+    COL_TIMESTAMP = 2'd3
   } col_type_t;
 
   // ---------------------------------------------------------------- record types

@@ -50,7 +50,7 @@ def main():
 
     # reset values and constant registers
     read(ID, 0x4353_5631)
-    read(VERSION, 0x0001_0000)
+    read(VERSION, 0x0001_0001)
     read(CONTROL, 0)
     read(ERROR, 0)
     read(IRQ_ENABLE, 0)

@@ -24,6 +24,7 @@ flow-check:
 	$(PYTHON) flow/pinplan.py constraints/csv_top.lpf > $(BUILD)/pinplan.txt || { cat $(BUILD)/pinplan.txt; exit 1; }
 	@tail -n 1 $(BUILD)/pinplan.txt
 	$(PYTHON) flow/noreset.py
+	$(PYTHON) flow/unit_table.py --self-test
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module csv_top flow/lint.vlt \

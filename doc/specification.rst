@@ -1612,6 +1612,27 @@ The parse lane rows include their compaction stage, and LUT RAMs counts
 the TRELLIS_DPR16X4 cells that the LUTs column already holds six times
 each.
 
+The timestamp casters came after the baseline and have no row in it. Their
+line of the unit table is limited by their budget instead, on both grades,
+which ``flow/unit_budget.tsv`` holds in the same format. The budget is
+given below.
+
+.. table:: Budget of units added after the baseline
+
+   =================  =========  ======  ==========  ===========
+   Unit               Instances  LUTs    Block RAMs  Multipliers
+   =================  =========  ======  ==========  ===========
+   timestamp casters  4          6,000   0           48
+   =================  =========  ======  ==========  ===========
+
+A caster's 1,500 LUTs and 12 multipliers bring the 48,575 TRELLIS_COMB and
+32 MULT18X18D of release 2.1 to about 54,600 of the 83,640 LUTs (65%) and 80
+of the 156 multipliers. ``make unit-table`` fails on a unit that is in
+neither the baseline nor the budget, on a baseline unit missing from the
+netlist, and on a budgeted unit over its budget. ``flow/unit_table.py
+--self-test``, run by the flow check, judges made-up tables with each of
+these faults.
+
 13.6 Row shapes
 ---------------
 

@@ -68,7 +68,8 @@ gate-smoke:
 
 # ---------------------------------------------------------------- unit table
 # A second synthesis that keeps every instance as its own module. The grade
-# 7 table is compared with the grade 8 baseline of the specification.
+# 7 table is compared with the grade 8 baseline of the specification, and
+# units added since the baseline with their budget on both grades.
 UNIT_OUT      := $(SIGNOFF_OUT)/units/$(GRADE)
 UNIT_BASELINE ?= $(if $(filter 7,$(GRADE)),$(SIGNOFF_ROOT)/flow/unit_baseline.tsv)
 
@@ -77,7 +78,8 @@ unit-table:
 	FPGA_TOP=csv_top FPGA_JSON=$(UNIT_OUT)/csv_top.json FPGA_RTL="$(FPGA_RTL)" FPGA_PARAMS="-G CORE_75MHZ=$(FPGA_CORE_75)" \
 	  yosys -q -l $(UNIT_OUT)/yosys.log -c $(SIGNOFF_ROOT)/flow/unit_table.tcl
 	python3 $(SIGNOFF_ROOT)/flow/unit_table.py $(UNIT_OUT)/csv_top.json --stat $(UNIT_OUT)/csv_top.stat \
-	  --tsv $(UNIT_OUT)/units.tsv $(if $(UNIT_BASELINE),--compare $(UNIT_BASELINE))
+	  --tsv $(UNIT_OUT)/units.tsv --budget $(SIGNOFF_ROOT)/flow/unit_budget.tsv \
+	  $(if $(UNIT_BASELINE),--compare $(UNIT_BASELINE))
 
 # ---------------------------------------------------------------- rate
 # Every run of tb/rate/run.py, six simulators at once. CLOCKS=75 or

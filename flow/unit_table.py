@@ -25,6 +25,7 @@ UNITS = [
     ("parse lane 3", ["g_lane[3].u_parse_lane"]),
     ("decimal casters", []),
     ("date casters", []),
+    ("timestamp casters", []),
     ("resolver", ["u_resolver"]),
     ("packer", ["u_packer"]),
     ("transmitter", ["u_tx_fifo", "u_link_tx", "u_link_tx_phy"]),
@@ -32,7 +33,7 @@ UNITS = [
     ("crg", ["u_crg"]),
     ("rest", []),
 ]
-CASTERS = {"decimal_cast": "decimal casters", "date_cast": "date casters"}
+CASTERS = {"decimal_cast": "decimal casters", "date_cast": "date casters", "timestamp_cast": "timestamp casters"}
 LANE_PARTS = [("fetch", "u_fetch"), ("tokenizer", "u_tokenizer"), ("compaction", "u_compact"), ("queue", "u_queue")]
 
 COLUMNS = ["instances", "luts", "lutram", "ffs", "rams", "multipliers"]
@@ -199,16 +200,40 @@ def read_tsv(path):
     return rows
 
 
-def compare(rows, baseline):
-    """Prints baseline, current and ratio per unit. Returns the units over 110%."""
+def check_budget(rows, budget):
+    """Returns the budgeted units over their budget, on any grade."""
     over = []
     current = dict(rows)
-    missing = sorted(set(baseline) ^ set(current))
-    if missing:
-        raise TableError(f"units in only one of the tables: {' '.join(missing)}")
+    unknown = sorted(set(budget) - set(current))
+    if unknown:
+        raise TableError(f"budgeted units missing from the table: {' '.join(unknown)}")
+    for unit in budget:
+        for column in CHECKED:
+            if current[unit][column] > budget[unit][column]:
+                over.append(f"{unit} {column} {current[unit][column]:,} of {budget[unit][column]:,}")
+    return over
+
+
+def compare(rows, baseline, budget):
+    """Prints baseline, current and ratio per unit. Returns the units over 110%.
+    A new unit is compared with its budget instead, and a unit with neither fails."""
+    over = []
+    current = dict(rows)
+    lost = sorted(set(baseline) - set(current))
+    if lost:
+        raise TableError(f"baseline units missing from the table: {' '.join(lost)}")
+    unlimited = sorted(set(current) - set(baseline) - set(budget))
+    if unlimited:
+        raise TableError(f"units with neither a baseline nor a budget: {' '.join(unlimited)}")
     print(f"{'':<26}" + "".join(f"{column:>24}" for column in ["luts", "ffs", "rams", "multipliers"]))
     print(f"{'unit':<26}" + f"{'baseline     now  ratio':>24}" * 4)
     for unit, values in rows:
+        if unit not in baseline:
+            cells = [f"{'budget':>8} {values[c]:>8,} {'':>6}" if c == "ffs" else
+                     f"{budget[unit][c]:>8,} {values[c]:>8,} {values[c] / budget[unit][c] if budget[unit][c] else 0:>5.0%} "
+                     for c in ["luts", "ffs", "rams", "multipliers"]]
+            print(f"{unit:<26}" + "".join(f"{cell:>24}" for cell in cells))
+            continue
         cells = []
         for column in ["luts", "ffs", "rams", "multipliers"]:
             old, new = baseline[unit][column], values[column]
@@ -221,13 +246,54 @@ def compare(rows, baseline):
     return over
 
 
+# ---------------------------------------------------------------- self-test
+def self_test():
+    """Each made-up table must be judged as stated, or the test fails."""
+    def row(luts, multipliers=0):
+        return {"instances": 1, "luts": luts, "lutram": 0, "ffs": 0, "rams": 0, "multipliers": multipliers}
+
+    baseline = {"lane": row(100), "total": row(100)}
+    budget = {"caster": row(50, 4)}
+    cases = [
+        ("within both", [("lane", row(110)), ("caster", row(50, 4)), ("total", row(160, 4))], "pass"),
+        ("lane over 110%", [("lane", row(111)), ("caster", row(50)), ("total", row(161))], "over"),
+        ("caster over budget", [("lane", row(100)), ("caster", row(51)), ("total", row(151))], "over"),
+        ("caster over its multipliers", [("lane", row(100)), ("caster", row(50, 5)), ("total", row(150, 5))], "over"),
+        ("unit without baseline or budget", [("lane", row(100)), ("caster", row(50)), ("other", row(1)),
+                                             ("total", row(151))], "error"),
+        ("baseline unit lost", [("caster", row(50)), ("total", row(50))], "error"),
+    ]
+    failed = 0
+    for name, rows, expected in cases:
+        try:
+            with open("/dev/null", "w") as sink:
+                stdout, sys.stdout = sys.stdout, sink
+                try:
+                    over = compare(rows, baseline, budget) + check_budget(rows, budget)
+                finally:
+                    sys.stdout = stdout
+            outcome = "over" if over else "pass"
+        except TableError:
+            outcome = "error"
+        mark = "ok" if outcome == expected else "FAIL"
+        failed += outcome != expected
+        print(f"unit table self-test: {name}: {outcome} ({mark})")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="resources per unit of csv_top")
-    parser.add_argument("netlist", help="JSON netlist of the hierarchical synthesis")
+    parser.add_argument("netlist", nargs="?", help="JSON netlist of the hierarchical synthesis")
     parser.add_argument("--stat", help="yosys stat -top report to check the totals against")
     parser.add_argument("--tsv", help="write the unit table here")
     parser.add_argument("--compare", metavar="BASELINE.tsv", help="fail when a unit grows past 110%% of the baseline")
+    parser.add_argument("--budget", metavar="BUDGET.tsv", help="fail when a new unit exceeds its budget")
+    parser.add_argument("--self-test", action="store_true", help="check the comparison on made-up tables")
     options = parser.parse_args()
+    if options.self_test:
+        return self_test()
+    if not options.netlist:
+        parser.error("a netlist is needed")
 
     try:
         modules, top = load(options.netlist)
@@ -244,13 +310,20 @@ def main():
         show(part_rows, "lane part (4 lanes)")
         if options.tsv:
             write_tsv(options.tsv, rows)
+        budget = read_tsv(options.budget) if options.budget else {}
         if options.compare:
             print()
-            over = compare(rows, read_tsv(options.compare))
+            over = compare(rows, read_tsv(options.compare), budget)
             if over:
                 print(f"ERROR: over 110% of the baseline: {', '.join(over)}")
                 return 1
             print("every unit within 110% of the baseline in LUTs, RAMs and multipliers")
+        if budget:
+            over = check_budget(rows, budget)
+            if over:
+                print(f"ERROR: over budget: {', '.join(over)}")
+                return 1
+            print(f"within budget in LUTs, RAMs and multipliers: {', '.join(budget)}")
     except TableError as error:
         print(f"ERROR: {error}")
         return 1

@@ -479,9 +479,12 @@ date, time or zone outside its range is ``DATE``, and a value outside the
 64-bit range is ``OVERFLOW``, in that order of precedence. An empty field
 is ``EMPTY``. The longest accepted form, nine fraction digits with
 ``+HH:MM``, is 35 bytes, while a field of more than 32 kept bytes is
-``LONG`` for every type. A timestamp with seven to nine fraction digits and
-a ``+HHMM`` or ``+HH:MM`` zone (33 to 35 bytes) is therefore always null
-with reason ``LONG``. This is a limit of the 32-byte field slot.
+``LONG`` for every type. A timestamp of 33 to 35 bytes is therefore always
+null with reason ``LONG``. These are the forms with seven fraction digits
+and a ``+HH:MM`` zone (33 bytes) and with eight or nine fraction digits and
+a ``+HHMM`` or ``+HH:MM`` zone (33 to 35 bytes). Seven fraction digits with
+``+HHMM`` are 32 bytes (19 for the date and time, 8 for the fraction, 5 for
+the zone) and are cast. This is a limit of the 32-byte field slot.
 
 Releases before version 1.1 (``VERSION`` 0x0001_0000) cast a type 3 column
 as a date and accepted any scale, so ``2024-01-15`` in a column written as

@@ -33,9 +33,10 @@ class AbortReason(IntEnum):
 
 
 class ColumnType(IntEnum):
-    TEXT    = 0
-    DECIMAL = 1
-    DATE    = 2
+    TEXT      = 0
+    DECIMAL   = 1
+    DATE      = 2
+    TIMESTAMP = 3
 
 
 class RecordType(IntEnum):
@@ -47,10 +48,12 @@ class RecordType(IntEnum):
 
 
 # ---------------------------------------------------------------- sizes
-TEXT_BYTES  = 32
-TAIL_REACH  = 128
-CHUNK_BYTES = 16384
-OUT_COLUMNS = 32
-IN_COLUMNS  = 256
-MAX_SCALE   = 18
-SLOTS       = 4
+TEXT_BYTES      = 32
+TAIL_REACH      = 128
+CHUNK_BYTES     = 16384
+OUT_COLUMNS     = 32
+IN_COLUMNS      = 256
+MAX_SCALE       = 18
+TIMESTAMP_SCALE = 9
+SCALE_FIELD     = 31
+SLOTS           = 4

@@ -5,9 +5,9 @@
 from dataclasses import dataclass, field as dataclass_field
 
 from . import records
-from .casts import cast_date, cast_decimal
+from .casts import cast_date, cast_decimal, cast_timestamp
 from .codes import (AbortReason, ColumnType, IN_COLUMNS, MAX_SCALE, NullReason,
-                    OUT_COLUMNS, SLOTS, TEXT_BYTES)
+                    OUT_COLUMNS, SCALE_FIELD, SLOTS, TEXT_BYTES, TIMESTAMP_SCALE)
 from .dialect import Chunking, scan_file
 
 
@@ -20,8 +20,9 @@ class Column:
 
     def __post_init__(self):
         object.__setattr__(self, "type", ColumnType(self.type))
-        if not 0 <= self.scale <= MAX_SCALE:
-            raise ValueError(f"scale {self.scale} outside 0 to {MAX_SCALE}")
+        limit = SCALE_FIELD if self.type == ColumnType.TIMESTAMP else MAX_SCALE
+        if not 0 <= self.scale <= limit:
+            raise ValueError(f"scale {self.scale} outside 0 to {limit}")
 
     def register(self) -> int:
         return (int(self.projected) << 7) | (int(self.type) << 5) | self.scale
@@ -38,6 +39,13 @@ class Slot:
             raise ValueError(f"{len(self.columns)} input columns, need 1 to {IN_COLUMNS}")
         if len(self.projected) > OUT_COLUMNS:
             raise ValueError(f"{len(self.projected)} projected columns, at most {OUT_COLUMNS}")
+
+        # The scale field holds up to 31, but the device refuses to enable a
+        # slot with a timestamp scale beyond nine digits (SCHEMA_BAD).
+        for index, column in enumerate(self.columns):
+            if column.type == ColumnType.TIMESTAMP and column.scale > TIMESTAMP_SCALE:
+                raise ValueError(f"timestamp column {index} has scale {column.scale}, "
+                                 f"at most {TIMESTAMP_SCALE}")
 
     @property
     def projected(self):
@@ -98,6 +106,8 @@ def field_value(item, column, breaks_tail):
         return NullReason.VALID, item.kept
     if column.type == ColumnType.DECIMAL:
         return cast_decimal(item.kept, column.scale)
+    if column.type == ColumnType.TIMESTAMP:
+        return cast_timestamp(item.kept, column.scale)
     return cast_date(item.kept)
 
 

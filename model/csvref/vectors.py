@@ -12,7 +12,8 @@ from .link import inbound_header, payload_words
 from .stream import Column, FileSpec, Slot, return_stream
 
 SLOT_ENABLE = 0x0006
-TYPE_NAMES  = {"text": ColumnType.TEXT, "decimal": ColumnType.DECIMAL, "date": ColumnType.DATE}
+TYPE_NAMES  = {"text": ColumnType.TEXT, "decimal": ColumnType.DECIMAL, "date": ColumnType.DATE,
+               "timestamp": ColumnType.TIMESTAMP}
 
 
 def slot_address(slot):

@@ -1,15 +1,17 @@
 # ============================================================================
-# test_casts.py : decimal and date casts against worked values
+# test_casts.py : decimal, date and timestamp casts against worked values
 # ============================================================================
 
 import pytest
 
-from csvref.casts import cast_date, cast_decimal
-from csvref.codes import NullReason
+from csvref.casts import cast_date, cast_decimal, cast_timestamp
+from csvref.codes import ColumnType, NullReason
+from csvref.stream import Column, Slot
 
 OVERFLOW = NullReason.OVERFLOW
 SYNTAX   = NullReason.SYNTAX
 DATE     = NullReason.DATE
+VALID    = NullReason.VALID
 
 INT64_MAX = 9223372036854775807
 INT64_MIN = -9223372036854775808
@@ -137,3 +139,174 @@ def test_date_impossible(text):
 ])
 def test_date_syntax(text):
     assert cast_date(text.encode()) == (SYNTAX, 0)
+
+
+# ---------------------------------------------------------------- timestamps
+def timestamp(text, scale):
+    reason, value = cast_timestamp(text.encode(), scale)
+    return value if reason == NullReason.VALID else reason
+
+
+@pytest.mark.parametrize("text, scale, expected", [
+    ("1970-01-01",                      0, 0),
+    ("1970-01-01T00:00:00Z",            9, 0),
+    ("2024-01-15",                      6, 1705276800000000),
+    ("2024-01-15T10:30:00",             0, 1705314600),
+    ("2024-01-15t10:30:00z",            0, 1705314600),
+    ("2024-01-15 10:30:00.5",           3, 1705314600500),
+    ("2024-01-15T10:30:00.123456789",   9, 1705314600123456789),
+    ("2024-01-15T10:30:00.1",           9, 1705314600100000000),
+    ("1969-12-31T23:59:59",             0, -1),
+    ("1969-12-31T23:59:59.25",          2, -75),
+    ("1969-12-31T23:59:59.999999999",   9, -1),
+    ("0000-01-01T00:00:00",             0, -62167219200),
+    ("9999-12-31T23:59:59",             0, 253402300799),
+    ("0000-01-01T00:00:00+23:59",       0, -62167305540),
+    ("9999-12-31T23:59:59-23:59",       0, 253402387139),
+    ("9999-12-31T23:59:59.999999999-23:59", 7, 2534023871400000000),
+])
+def test_timestamp_values(text, scale, expected):
+    assert timestamp(text, scale) == expected
+
+
+# ---------------------------------------------------------------- zones
+@pytest.mark.parametrize("text, expected", [
+    ("1970-01-01T01:00:00+01",      0),
+    ("1970-01-01T01:00:00+0100",    0),
+    ("1970-01-01T01:00:00+01:00",   0),
+    ("1969-12-31T19:00:00-05",      0),
+    ("1969-12-31T19:00:00-0500",    0),
+    ("1969-12-31T18:30:00-05:30",   0),
+    ("1970-01-01T00:30:00+01:00",   -1800),
+    ("2024-12-31T23:30:00-01:00",   1735691400),
+    ("2025-01-01T00:30:00+01:00",   1735687800),
+    ("2024-03-01T00:15:00+00:45",   1709249400),
+    ("2024-02-29T23:59:00-00:01",   1709251200),
+    ("2024-01-15T10:30:00-00:00",   1705314600),
+])
+def test_timestamp_zones(text, expected):
+    assert timestamp(text, 0) == expected
+
+
+# ---------------------------------------------------------------- half to even
+@pytest.mark.parametrize("text, scale, expected", [
+    ("1969-12-31T23:59:59.5",        0, 0),
+    ("1969-12-31T23:59:58.5",        0, -2),
+    ("1969-12-31T23:59:57.5",        0, -2),
+    ("1969-12-31T23:59:58.500000001", 0, -1),
+    ("1970-01-01T00:00:00.5",        0, 0),
+    ("1970-01-01T00:00:01.5",        0, 2),
+    ("1970-01-01T00:00:01.499999999", 0, 1),
+    ("1970-01-01T00:00:00.25",       1, 2),
+    ("1970-01-01T00:00:00.35",       1, 4),
+    ("1970-01-01T00:00:00.350000000", 1, 4),
+    ("1970-01-01T00:00:00.250000001", 1, 3),
+    ("1970-01-01T00:00:00.12345",    4, 1234),
+    ("1970-01-01T00:00:00.12355",    4, 1236),
+    ("1970-01-01T00:00:00.123456785", 8, 12345678),
+    ("1970-01-01T00:00:00.123456795", 8, 12345680),
+    ("1969-12-31T23:59:59.123456785", 8, -87654322),
+    ("1969-12-31T23:59:59.123456795", 8, -87654320),
+    ("2024-02-29T23:59:59.9995Z",    3, 1709251200000),
+    ("2024-02-29T23:59:59.9985Z",    3, 1709251199998),
+    ("2024-12-31T23:59:59.5",        0, 1735689600),
+    ("2023-12-31T23:59:59.5",        0, 1704067200),
+    ("1969-12-31T23:59:59.999999999", 8, 0),
+    ("1969-12-31T23:59:59.95",       1, 0),
+])
+def test_timestamp_rounding(text, scale, expected):
+    assert timestamp(text, scale) == expected
+
+
+# ---------------------------------------------------------------- 64-bit edges
+@pytest.mark.parametrize("text, scale, expected", [
+    ("1677-09-21T00:12:43.145224192Z", 9, INT64_MIN),
+    ("1677-09-21T00:12:43.145224191Z", 9, OVERFLOW),
+    ("1677-09-21T00:12:43.145224193Z", 9, INT64_MIN + 1),
+    ("1677-09-21T00:12:43Z",           9, OVERFLOW),
+    ("1677-09-21T00:12:44Z",           9, -9223372036000000000),
+    ("1677-09-21T01:12:43.145224192+01:00", 9, INT64_MIN),
+    ("2262-04-11T23:47:16.854775807Z", 9, INT64_MAX),
+    ("2262-04-11T23:47:16.854775808Z", 9, OVERFLOW),
+    ("2262-04-11T23:47:16.854775806Z", 9, INT64_MAX - 1),
+    ("2262-04-11T23:47:17Z",           9, OVERFLOW),
+    ("2262-04-11T18:47:16.854775807-05", 9, INT64_MAX),
+    ("4892-10-07T21:52:48.54775807Z",  8, INT64_MAX),
+    ("4892-10-07T21:52:48.54775808Z",  8, OVERFLOW),
+    ("4892-10-07T21:52:48.547758074Z", 8, INT64_MAX),
+    ("4892-10-07T21:52:48.547758075Z", 8, OVERFLOW),
+    ("4892-10-07T21:52:48.547758065Z", 8, INT64_MAX - 1),
+    ("9999-12-31T23:59:59.999999999Z", 8, OVERFLOW),
+    ("0000-01-01T00:00:00Z",           8, -6216721920000000000),
+    ("9999-12-31T23:59:59.9999999Z",   7, 2534023007999999999),
+    ("9999-12-31T23:59:59.99999999Z",  7, 2534023008000000000),
+])
+def test_timestamp_overflow(text, scale, expected):
+    assert timestamp(text, scale) == expected
+
+
+# ---------------------------------------------------------------- reasons
+@pytest.mark.parametrize("text", [
+    "2024-01-15Z", "2024-01-15+01:00", "2024-01-15T", "2024-01-15T10:30",
+    "2024-01-15T10:30:00.", "2024-01-15T10:30:00.1234567890", "2024-01-15T10:30:00,5",
+    "2024-01-15_10:30:00", "2024-01-15  10:30:00", "2024-01-15T10:30:00 Z",
+    "2024-01-15T10:30:00ZZ", "2024-01-15T10:30:00+1", "2024-01-15T10:30:00+013",
+    "2024-01-15T10:30:00+01:0", "2024-01-15T10:30:00+01:000", "2024-01-15T10:30:00+0:100",
+    "2024-01-15T10:30:00UTC", "2024-01-15T1:30:00", "2024-01-15T10-30-00",
+    "2024-01-15T10:30:00+01:00Z", "2024-1-15T10:30:00", "+2024-01-15T10:30:00",
+    " 2024-01-15T10:30:00", "2024-01-15T10:30:00 ", "20240115T103000Z",
+    "2024-01-15T10:30:0a", "2024-01-15T10:30:00.5a", "2024-01-15T10:30:00.-5",
+])
+def test_timestamp_syntax(text):
+    assert cast_timestamp(text.encode(), 3) == (SYNTAX, 0)
+
+
+@pytest.mark.parametrize("text", [
+    "1900-02-29T00:00:00", "2023-02-29", "2100-02-29 12:00:00", "2024-04-31T00:00:00Z",
+    "2024-13-01T00:00:00", "2024-00-01T00:00:00", "2024-01-00T00:00:00",
+    "2024-01-15T24:00:00", "2024-12-31T24:00:00Z", "2024-01-15T23:60:00",
+    "2016-12-31T23:59:60Z", "2024-01-15T10:30:99", "2024-01-15T10:30:00+24:00",
+    "2024-01-15T10:30:00-24", "2024-01-15T10:30:00+05:60", "2024-01-15T10:30:00-0099",
+])
+def test_timestamp_impossible(text):
+    assert cast_timestamp(text.encode(), 3) == (DATE, 0)
+
+
+@pytest.mark.parametrize("text, expected", [
+    ("2023-02-29T25:00:00x",             SYNTAX),
+    ("2024-13-45T99:99:99.1234567890Z",  SYNTAX),
+    ("2024-02-30T10:00:00+1",            SYNTAX),
+    ("9999-02-30T00:00:00Z",             DATE),
+    ("2262-04-11T24:00:00Z",             DATE),
+    ("9999-12-31T23:59:59+25:00",        DATE),
+    ("1677-09-21T00:12:60Z",             DATE),
+    ("9999-12-31T23:59:59Z",             OVERFLOW),
+])
+def test_timestamp_reason_order(text, expected):
+    assert cast_timestamp(text.encode(), 9) == (expected, 0)
+
+
+def test_timestamp_scale_range():
+    with pytest.raises(ValueError):
+        cast_timestamp(b"2024-01-15", 10)
+
+
+# ---------------------------------------------------------------- timestamp schema
+def test_timestamp_register():
+    assert Column(True, ColumnType.TIMESTAMP, 9).register() == 0xE9
+    assert Column(False, ColumnType.TIMESTAMP, 31).register() == 0x7F
+
+
+@pytest.mark.parametrize("scale", [10, 18, 31])
+def test_timestamp_scale_refused(scale):
+    with pytest.raises(ValueError):
+        Slot([Column(True, ColumnType.DECIMAL, 2), Column(True, ColumnType.TIMESTAMP, scale)])
+    with pytest.raises(ValueError):
+        Slot([Column(False, ColumnType.TIMESTAMP, scale)])
+
+
+def test_timestamp_scale_accepted():
+    Slot([Column(True, ColumnType.TIMESTAMP, scale) for scale in range(10)])
+    Slot([Column(True, ColumnType.DECIMAL, 18), Column(True, ColumnType.DATE, 31 % 19)])
+    with pytest.raises(ValueError):
+        Column(True, ColumnType.TIMESTAMP, 32)

@@ -11,6 +11,7 @@ from csvref.stream import Column, FileSpec, Slot, return_stream
 TEXT    = ColumnType.TEXT
 DECIMAL = ColumnType.DECIMAL
 DATE    = ColumnType.DATE
+STAMP   = ColumnType.TIMESTAMP
 
 
 def words(slots, files):
@@ -188,6 +189,23 @@ def test_null_precedence():
     ]
 
 
+def test_timestamp_fields():
+    slot = Slot([Column(True, STAMP, 0), Column(True, STAMP, 3), Column(True, STAMP, 6),
+                 Column(True, STAMP, 3)])
+    data = (b'"2024-01-15 10:30:00",2024-01-15T10:30:00.123,2024-01-15,""\n'
+            b'2024-01-15T10:30:00.123456789+01:00,"2024-01-15T10:30:00"x,'
+            b'2024-01-15T10:30:00.12345678+0100,2024-02-30\n')
+    assert words({0: slot}, [FileSpec(1, 0, data, [10, len(data) - 10])]) == [
+        0x0201000000010000,
+        0x0100000500000008, 0x0000000065A50928, 0x0000018D0CABC4BB,
+        0x00060EF0B1E86000, 0x0000000000000001,
+        0x010000050000000F, 0x0000000000000006, 0x0000000000000002,
+        0x0000000000000006, 0x0000000000000005,
+        0x0202000100010000,
+        0x0300000000010002,
+    ]
+
+
 # ---------------------------------------------------------------- schema checks
 def test_schema_limits():
     with pytest.raises(ValueError):
@@ -196,6 +214,8 @@ def test_schema_limits():
         Slot([])
     with pytest.raises(ValueError):
         Column(True, DECIMAL, 19)
+    with pytest.raises(ValueError):
+        Slot([Column(True, TEXT), Column(True, STAMP, 10)])
     with pytest.raises(ValueError):
         FileSpec(1, 0, b"abc", [2])
     with pytest.raises(ValueError):

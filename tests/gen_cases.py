@@ -8,6 +8,7 @@ import json
 import random
 import shutil
 import sys
+from datetime import date
 from pathlib import Path
 
 GENERATOR = "tests/gen_cases.py"
@@ -885,12 +886,342 @@ def run_cases():
     return [empty_runs("empty_runs_short", 73, smoke=True), empty_runs("empty_runs", 74, smoke=False)]
 
 
+# ---------------------------------------------------------------- timestamps
+EPOCH_ORDINAL = date(1970, 1, 1).toordinal()
+ZONE_FORMS    = [b"", b"Z", b"z", b"+HH", b"-HH", b"+HHMM", b"-HHMM", b"+HH:MM", b"-HH:MM"]
+SEPARATORS    = [b"T", b"t", b" "]
+STAMP_DIGITS  = b"0123456789"
+
+
+def civil(seconds):
+    """Date and time of day of a count of seconds from 1970, from year 1 on."""
+    days, rest = divmod(seconds, 86400)
+    day = date.fromordinal(days + EPOCH_ORDINAL)
+    return day.year, day.month, day.day, rest // 3600, rest // 60 % 60, rest % 60
+
+
+def zone_text(offset, form):
+    """Zone of offset seconds east of UTC. A minus form of a zero offset gives -00."""
+    if form in (b"", b"Z", b"z"):
+        if offset:
+            raise ValueError(f"zone form {form!r} cannot carry an offset of {offset} s")
+        return form
+    sign = b"-" if offset < 0 or (offset == 0 and form[:1] == b"-") else b"+"
+    hours, minutes = divmod(abs(offset) // 60, 60)
+    if form.endswith(b"HH"):
+        if minutes:
+            raise ValueError(f"zone form {form!r} cannot carry {minutes} minutes")
+        return sign + b"%02d" % hours
+    if form.endswith(b"HHMM"):
+        return sign + b"%02d%02d" % (hours, minutes)
+    return sign + b"%02d:%02d" % (hours, minutes)
+
+
+def stamp_text(instant, digits=b"", offset=0, form=b"Z", separator=b"T"):
+    """Text of a UTC instant in whole seconds, written as local time in a zone."""
+    year, month, day, hour, minute, second = civil(instant + offset)
+    text = b"%04d-%02d-%02d%s%02d:%02d:%02d" % (year, month, day, separator, hour, minute,
+                                                 second)
+    if digits:
+        text += b"." + digits
+    return text + zone_text(offset, form)
+
+
+def random_digits(rng, count):
+    return bytes(rng.choice(STAMP_DIGITS) for _ in range(count))
+
+
+def random_zone(rng, form):
+    if form in (b"", b"Z", b"z"):
+        return 0
+    hours = rng.randint(0, 23)
+    minutes = 0 if form.endswith(b"HH") else rng.choice([0, 15, 30, 45, rng.randint(0, 59)])
+    offset = 3600 * hours + 60 * minutes
+    return -offset if form[:1] == b"-" else offset
+
+
+def stamp_rows(texts, width):
+    """Rows holding each text in width columns, then the row number."""
+    return b"".join(b",".join([text] * width + [b"%d" % number]) + b"\n"
+                    for number, text in enumerate(texts))
+
+
+def tie_digits(rng, scale, parity, spare):
+    """Fraction digits that tie at the scale, with the last kept digit of a parity."""
+    kept = random_digits(rng, scale)
+    if scale:
+        kept = kept[:-1] + bytes([STAMP_DIGITS[2 * rng.randint(0, 4) + parity]])
+    return kept + b"5" + b"0" * rng.randint(0, spare)
+
+
+def timestamp_scales():
+    case = Case("timestamp_scales", "the same timestamp in columns of every scale 0 to 9: "
+                "0 to 9 fraction digits, ties at every scale of both parities on both sides "
+                "of the epoch, values next to a tie, and rounding carries into the next "
+                "second, day, month and year", seed=81)
+    rng = case.rng
+    case.slot(0, [column("timestamp", scale) for scale in range(10)] + [column("decimal", 0)])
+    texts = []
+
+    # every digit count, after and before the epoch
+    for count in range(10):
+        for instant in (rng.randint(0, 2 ** 31), -rng.randint(1, 2 ** 31)):
+            digits = random_digits(rng, count)
+            texts.append(stamp_text(instant, digits, form=rng.choice([b"", b"Z"])))
+
+    # ties: at scale 0 the parity of the whole seconds decides
+    for scale in range(9):
+        for parity in (0, 1):
+            instant = rng.randint(1, 2 ** 31)
+            if parity != scale % 2:
+                instant = -instant
+            if scale == 0:
+                instant += (instant ^ parity) & 1
+            texts.append(stamp_text(instant, tie_digits(rng, scale, parity, 8 - scale),
+                                    form=b""))
+
+    # next to a tie
+    for digits in [b"4999", b"5001", b"499999999", b"500000001", b"05", b"15"]:
+        texts.append(stamp_text(rng.randint(-2 ** 31, 2 ** 31), digits, form=b""))
+
+    # carries through the sum
+    texts += [b"2024-12-31T23:59:59.99995", b"2023-02-28T23:59:59.95", b"2024-02-28T23:59:59.5",
+              b"1969-12-31T23:59:59.999999999", b"1969-12-31T23:59:59.5",
+              b"1969-12-31T23:59:58.5", b"9999-12-31T23:59:59.999999999"]
+    data = stamp_rows(texts, 10)
+    case.add_file(0, data, even_chunks(len(data)))
+    return case
+
+
+LIMIT_STAMPS = [
+    b"1677-09-21T00:12:43.145224192Z", b"1677-09-21T00:12:43.145224191Z",
+    b"1677-09-21T00:12:43.145224193Z", b"1677-09-21T00:12:43Z", b"1677-09-21T00:12:44Z",
+    b"1677-09-21T01:12:43.145224192+01", b"1677-09-20T23:12:43.145224191-01",
+    b"1677-09-21T00:12:43.1452242", b"1677-09-21T00:12:43.14522419",
+    b"2262-04-11T23:47:16.854775807Z", b"2262-04-11T23:47:16.854775808Z",
+    b"2262-04-11T23:47:16.854775806Z", b"2262-04-11T23:47:17Z",
+    b"2262-04-12T00:47:16.854775807+01", b"2262-04-11T22:47:16.854775808-01",
+    b"2262-04-11T23:47:16.8547758", b"2262-04-11T23:47:16.85477581",
+    b"4892-10-07T21:52:48.54775807Z", b"4892-10-07T21:52:48.54775808Z",
+    b"4892-10-07T21:52:48.547758074Z", b"4892-10-07T21:52:48.547758075Z",
+    b"4892-10-07T21:52:48.547758065Z", b"4892-10-07T21:52:48.5477581Z",
+    b"4892-10-08T00:52:48.54775807+03", b"4892-10-07T18:52:48.54775808-03",
+    b"4892-10-07T21:52:48", b"4892-10-07T21:52:49",
+    b"0000-01-01T00:00:00+23:59", b"0000-01-01", b"0000-01-01T00:00:00.000000001",
+    b"9999-12-31T23:59:59-23:59", b"9999-12-31T23:59:59.999999999",
+    b"9999-12-31T23:59:59.9999999Z", b"9999-12-31T23:59:59.99999999Z", b"9999-12-31",
+]
+
+
+def timestamp_limits():
+    case = Case("timestamp_limits", "both limits of scale 9 exactly, one unit beyond each and "
+                "the same instants in other zones, the scale 8 crossover with and without "
+                "rounding, and the first and last instants of years 0000 and 9999, each "
+                "at scales 9, 8, 7 and 0", seed=82)
+    case.slot(1, [column("timestamp", 9), column("timestamp", 8), column("timestamp", 7),
+                  column("timestamp", 0)])
+    data = stamp_rows(LIMIT_STAMPS, 4)
+    case.add_file(1, data, [len(data)])
+    return case
+
+
+ZONE_BOUNDARIES = [0, 946684800, 1704067200, 1709251200, 1735689600, -2208988800, -1]
+ZONE_OFFSETS    = [3600, -3600, 19800, -34200, 50400, 86340, -86340, 60, -60, 0]
+
+
+def timestamp_zones():
+    case = Case("timestamp_zones", "every zone form of both signs on instants next to the "
+                "epoch, year ends, 1 March 2024 and 1900, so that the local date and the UTC "
+                "date differ across midnight, a year end, 29 February and the epoch", seed=83)
+    rng = case.rng
+    case.slot(0, [column("timestamp", 0), column("timestamp", 3), column("timestamp", 6)])
+    texts = []
+    for number, boundary in enumerate(ZONE_BOUNDARIES):
+        for offset in ZONE_OFFSETS:
+            forms = [form for form in ZONE_FORMS[3:] if (offset >= 0) == (form[:1] == b"+")
+                     and (offset % 3600 == 0 or not form.endswith(b"HH"))]
+            if offset == 0:
+                forms = ZONE_FORMS[:3] + [b"-HH", b"-HH:MM", b"+HHMM"]
+            form = forms[(number + len(texts)) % len(forms)]
+            instant = boundary + rng.choice([-1, 0, 0, 1])
+            texts.append(stamp_text(instant, random_digits(rng, rng.randint(0, 3)), offset,
+                                    form, SEPARATORS[len(texts) % 3]))
+    data = stamp_rows(texts, 3)
+    case.add_file(0, data, even_chunks(len(data)))
+    return case
+
+
+CALENDAR_STAMPS = [
+    b"1900-02-29T12:00:00Z", b"1900-02-29", b"1900-02-28T23:59:59.5", b"1900-03-01T00:00:00",
+    b"2000-02-29T12:00:00Z", b"2000-02-29", b"2000-02-29T23:59:59.999+00:00",
+    b"2023-02-29T00:00:00", b"2023-02-29", b"2023-02-28T23:59:59.5", b"2023-03-01 00:00:00",
+    b"2024-02-29T00:00:00", b"2024-02-29", b"2024-02-30T00:00:00", b"2100-02-29T00:00:00",
+    b"2400-02-29T00:00:00", b"0000-02-29T00:00:00", b"9999-02-29T00:00:00",
+    b"2023-03-01T00:30:00+01:00", b"2024-03-01T00:30:00+01:00", b"2023-02-29T23:30:00-01:00",
+    b"2023-04-31T00:00:00", b"2023-06-31", b"2023-09-31T00:00:00", b"2023-11-31T00:00:00",
+    b"2023-04-30T23:59:59", b"2023-12-31T23:59:59", b"2023-13-01T00:00:00",
+    b"2023-00-01T00:00:00", b"2023-01-00T00:00:00", b"2023-01-32T00:00:00",
+    b"2024-01-15T24:00:00", b"2024-12-31T24:00:00Z", b"2024-01-15T23:59:60",
+    b"2016-12-31T23:59:60Z", b"2024-01-15T23:60:00", b"2024-01-15T25:00:00",
+    b"2024-01-15T99:99:99", b"2024-01-15T23:59:59", b"2024-01-15T00:00:00",
+    b"2024-01-15T10:30:00+24:00", b"2024-01-15T10:30:00-24", b"2024-01-15T10:30:00+05:60",
+    b"2024-01-15T10:30:00-0099", b"2024-01-15T10:30:00+23:59", b"2024-01-15T10:30:00-2359",
+]
+
+
+def timestamp_calendar():
+    case = Case("timestamp_calendar", "29 February in 1900, 2000, 2023, 2024, 2100, 2400, "
+                "0000 and 9999, month ends, 24:00:00, second 60, minute 60 and zones out of "
+                "range, at scales 0 and 6", seed=84)
+    case.slot(2, [column("timestamp", 0), column("timestamp", 6)])
+    data = stamp_rows(CALENDAR_STAMPS, 2)
+    case.add_file(2, data, [len(data)])
+    return case
+
+
+FORM_BAD = [
+    b"2024-01-15Z", b"2024-01-15+01:00", b"2024-01-15T", b"2024-01-15T10:30",
+    b"2024-01-15T10:30:00.", b"2024-01-15T10:30:00.1234567890", b"2024-01-15T10:30:00,5",
+    b"2024-01-15_10:30:00", b"2024-01-15  10:30:00", b"2024-01-15T10:30:00 Z",
+    b"2024-01-15T10:30:00ZZ", b"2024-01-15T10:30:00+1", b"2024-01-15T10:30:00+013",
+    b"2024-01-15T10:30:00+01:0", b"2024-01-15T10:30:00+01:000", b"2024-01-15T10:30:00UTC",
+    b"2024-01-15T1:30:00", b"2024-01-15T10-30-00", b"2024-01-15T10:30:00+01:00Z",
+    b"2024-1-15T10:30:00", b"+2024-01-15T10:30:00", b" 2024-01-15T10:30:00",
+    b"2024-01-15T10:30:00 ", b"20240115T103000Z", b"2024-01-15T10:30:0a",
+    b"2024-01-15T10:30:00.5a", b"2024-01-15T10:30:00.-5", b"2024-01-15T10:30:00\t",
+    b"2024-01-15\x00", b"\xef\xbb\xbf2024-01-15", b"2024-02-30T10:30:00+1",
+]
+
+
+def timestamp_forms():
+    case = Case("timestamp_forms", "every separator against every zone form, a date alone, "
+                "values of 31 to 35 bytes around the 32-byte slot, quoted and malformed "
+                "timestamps, empty fields and text outside the grammar", seed=85)
+    rng = case.rng
+    case.slot(3, [column("timestamp", 0), column("timestamp", 3), column("timestamp", 9)])
+    rows = []
+
+    def row(text, raw=None):
+        raw = text if raw is None else raw
+        rows.append(b"%s,%s,%s\n" % (raw, raw, raw))
+
+    for separator in SEPARATORS:
+        for form in ZONE_FORMS:
+            instant = rng.randint(-2 ** 33, 2 ** 33)
+            digits = random_digits(rng, rng.randint(0, 6))
+            row(stamp_text(instant, digits, random_zone(rng, form), form, separator))
+    for _ in range(4):
+        row(random_date(rng))
+
+    # lengths around the slot: 32 bytes fit, 33 to 35 are LONG
+    for count, form in [(9, b"+HH"), (6, b"+HH:MM"), (7, b"+HHMM"), (7, b"-HH:MM"),
+                        (8, b"+HHMM"), (8, b"-HH:MM"), (9, b"-HHMM"), (9, b"+HH:MM"),
+                        (9, b"Z"), (8, b"-HH"), (9, b"-HH")]:
+        row(stamp_text(rng.randint(-2 ** 33, 2 ** 33), random_digits(rng, count),
+                       random_zone(rng, form), form, rng.choice(SEPARATORS)))
+
+    # quoted values count their kept bytes
+    for text in [b"2024-01-15T10:30:00Z", b"2024-01-15 10:30:00.5+01:00", b"2024-01-15",
+                 b"2024-12-31T23:59:59.999999999+01", b"2024-12-31T23:59:59.99999999+0100",
+                 b"1969-12-31T23:59:59.9999999-01:00"]:
+        row(text, quote(text))
+    for raw in [b'"2024-01-15""T10:30:00"', b'"2024-01-15T10:30:00"x', b'2024-01-15T10"":30:00',
+                b'"2024-01-15"T10:30:00', b'""', b'', b'"2024-01-15T10:30:00Z" ']:
+        rows.append(b"%s,%s,%s\n" % (raw, raw, raw))
+    for text in FORM_BAD:
+        row(text, encode(text, rng, 0.2))
+    data = b"".join(rows)
+    case.add_file(3, data, even_chunks(len(data)))
+    return case
+
+
+EDGE_STAMPS = [b"2024-12-31T23:59:59.999999999+01", b"1969-12-31T23:59:59.123456789-05:30",
+               b"2000-02-29", b'"2024-02-29 23:59:59.9995-00:30"', b"1970-01-01t00:00:00.5z"]
+
+
+def timestamp_edges():
+    case = Case("timestamp_edges", "a chunk edge at every byte of a 32-byte timestamp, a "
+                "35-byte one, a date alone, a quoted value and a short one, with the chunk "
+                "lengths modulo 4 varied, and timestamps spread over middle chunks of 1 and 5 "
+                "bytes, which the tail rule makes LONG", seed=86)
+    rng = case.rng
+    case.slot(0, [column("decimal", 0), column("timestamp", 9), column("timestamp", 3)])
+    data = bytearray()
+    cuts = []
+    for text in EDGE_STAMPS:
+        for position in range(len(text) + 1):
+            head = b"%0*d," % (1 + rng.randint(0, 3), position)
+            second = position % 2
+            cuts.append(len(data) + len(head) + second * (len(text) + 1) + position)
+            data += head + text + b"," + text + rng.choice([b"\n", b"\r\n"])
+
+    # timestamps over short middle chunks
+    for middle in [1, 5]:
+        for start in range(0, 30, 3):
+            text = EDGE_STAMPS[0]
+            head = b"%d," % start
+            first = len(data) + len(head) + start
+            cuts += [first, first + middle]
+            data += head + text + b"," + text + b"\n"
+    data = bytes(data)
+    case.add_file(0, data, chunks_at(len(data), cuts))
+    return case
+
+
+SMOKE_STAMPS = [
+    [b"1969-12-31T23:59:59.5", b"2024-02-29T23:59:59.9995Z", b"4892-10-07T21:52:48.54775807Z",
+     b"1677-09-21T00:12:43.145224192Z"],
+    [b"1969-12-31T23:59:58.5", b"1969-12-31T23:59:59.0005", b"4892-10-07T21:52:48.54775808Z",
+     b"1677-09-21T00:12:43.145224191Z"],
+    [b"2024-01-15T10:30:00-0530", b"2024-01-15t10:30:00.5z", b"2024-01-15 10:30:00.123+01",
+     b"2262-04-11T23:47:16.854775807Z"],
+    [b"1970-01-01T00:30:00+01:00", b"2025-01-01T00:30:00+0100", b"1969-12-31T23:30:00-00:30",
+     b"2262-04-11T23:47:16.854775808Z"],
+    [b"2024-12-31T23:00:00-01", b"1900-02-29T00:00:00", b"2000-02-29", b"2023-02-29"],
+    [b"2024-01-15T24:00:00", b"2016-12-31T23:59:60Z", b"2024-01-15T10:30:00.1234567+01:00",
+     b"2024-01-15T10:30:00.12345678+0100"],
+    [b"2024-01-15T10:30:00.123456789-01:00", b"2024-01-15T10:30", b"2024-01-15Z",
+     b"2024-01-15T10:30:00.1234567+0100"],
+    [b'"2024-01-15T10:30:00Z"', b'"2024-01-15"', b"", b'""'],
+    [b"2024-12-31T23:59:59.999999999+01", b'"2024-01-15T10:30:00"x', b"1",
+     b"2024-01-15T10:30:00.999999999Z"],
+    [b"2024-01-15T10:30:00.4", b"1969-12-31T23:59:59.0015", b"1970-01-01T00:00:00.123456785",
+     b"2024-01-15T10:30:00.12345678-01:00"],
+]
+
+SMOKE_CUTS = [
+    (b"2024-02-29T23:59:59.9995Z", 1), (b"1677-09-21T00:12:43.145224192Z", 20),
+    (b"2000-02-29", 4), (b"2024-01-15T10:30:00.12345678+0100", 16),
+    (b"2024-01-15T10:30:00.1234567+0100", 31), (b'"2024-01-15T10:30:00Z"', 1),
+    (b"2024-12-31T23:59:59.999999999+01", 11),
+]
+
+
+def smoke_timestamps():
+    case = Case("smoke_timestamps", "a few timestamps of each kind: ties, negative instants "
+                "with fractions, zones across midnight, a year end and the epoch, the scale 9 "
+                "limits, the scale 8 crossover, 29 February, 24:00:00, second 60, every "
+                "separator and zone form, a date alone, 32 to 35 bytes, quoted values and "
+                "chunk edges inside a timestamp", seed=87)
+    case.slot(0, [column("timestamp", 0), column("timestamp", 3), column("timestamp", 8),
+                  column("timestamp", 9)])
+    data = b"".join(b",".join(fields) + b"\n" for fields in SMOKE_STAMPS)
+    cuts = [data.index(text) + offset for text, offset in SMOKE_CUTS]
+    case.add_file(0, data, chunks_at(len(data), cuts))
+    return case
+
+
+def timestamp_cases():
+    return [smoke_timestamps(), timestamp_scales(), timestamp_limits(), timestamp_zones(),
+            timestamp_calendar(), timestamp_forms(), timestamp_edges()]
+
+
 CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, smoke_long, core_burst,
          quotes_case,
          edge_cases, decimal_ties, decimal_overflow, date_leap, malformed, last_record,
          rows_spanning, long_field, short_chunks, header_case, field_count, all_types,
          text_widths, dr_last_no_break, dr_short_last_chunk, dr_expansion, dr_stalled_head,
-         file_cut, bare_cases, run_cases]
+         file_cut, bare_cases, run_cases, timestamp_cases]
 
 
 def all_cases():

@@ -5,12 +5,15 @@
 import re
 import subprocess
 import sys
+from datetime import date
 from pathlib import Path
 
 import pytest
 
-from csvref.codes import ColumnType
+from csvref.casts import days_from_civil, parse_timestamp
+from csvref.codes import ColumnType, NullReason
 from csvref.dialect import Chunking, scan_file
+from csvref.stream import field_value
 from csvref.vectors import build, load_case
 
 ROOT      = Path(__file__).resolve().parents[2]
@@ -20,6 +23,8 @@ CASE_NAMES = sorted(folder.name for folder in CASES.iterdir() if folder.is_dir()
 
 HEX16 = re.compile(r"[0-9a-f]{16}")
 HEX12 = re.compile(r"[0-9a-f]{12}")
+
+EPOCH_ORDINAL = date(1970, 1, 1).toordinal()
 
 
 def files_under(folder):
@@ -225,3 +230,131 @@ def test_vectors_command_line_fails_on_bad_case(tmp_path):
                             env={"PYTHONPATH": str(ROOT / "model")})
     assert result.returncode != 0
     assert "vectors:" in result.stderr
+
+
+# ---------------------------------------------------------------- what the timestamp cases hold
+def timestamp_fields():
+    """(field, column, reason, value, chunking) of every projected timestamp field."""
+    found = []
+    for name in CASE_NAMES:
+        slots, files = load_case(CASES / name)
+        for spec in files:
+            slot = slots[spec.slot]
+            chunking = Chunking(spec.chunks)
+            for row in scan_file(spec.data, spec.complete).rows:
+                for index in slot.projected:
+                    column = slot.columns[index]
+                    if index >= len(row.fields) or column.type != ColumnType.TIMESTAMP:
+                        continue
+                    item = row.fields[index]
+                    reason, value = field_value(item, column, chunking.breaks_tail_rule(item))
+                    found.append((item, column, reason, value, chunking))
+    return found
+
+
+@pytest.fixture(scope="module")
+def stamps():
+    return timestamp_fields()
+
+
+def local_and_utc(parts):
+    """Local and UTC whole seconds of a parsed timestamp."""
+    (year, month, day), (hour, minute, second), _, (zone_hour, zone_minute, sign) = parts
+    local = days_from_civil(year, month, day) * 86400 + hour * 3600 + minute * 60 + second
+    return local, local - sign * (zone_hour * 3600 + zone_minute * 60)
+
+
+def test_timestamp_cases_hold_every_scale_and_digit_count(stamps):
+    seen = set()
+    ties = set()
+    for item, column, reason, value, _ in stamps:
+        parts = parse_timestamp(item.kept)
+        if reason != NullReason.VALID or parts is None:
+            continue
+        fraction = parts[2]
+        seen.add((column.scale, len(fraction)))
+        dropped = fraction[column.scale:]
+        if dropped[:1] == b"5" and not dropped[1:].strip(b"0"):
+            kept = fraction[column.scale - 1:column.scale] if column.scale else None
+            parity = int(kept) & 1 if kept else local_and_utc(parts)[1] & 1
+            ties.add((column.scale, parity, value < 0))
+    assert seen >= {(scale, count) for scale in range(10) for count in range(10)}
+    for scale in range(9):
+        assert {parity for tie_scale, parity, _ in ties if tie_scale == scale} == {0, 1}
+        assert {negative for tie_scale, _, negative in ties if tie_scale == scale} == {False, True}
+
+
+def test_timestamp_cases_hold_the_limits(stamps):
+    outcomes = {(column.scale, item.kept): (reason, value)
+                for item, column, reason, value, _ in stamps}
+    assert outcomes[(9, b"1677-09-21T00:12:43.145224192Z")] == (NullReason.VALID, -(1 << 63))
+    assert outcomes[(9, b"1677-09-21T00:12:43.145224191Z")][0] == NullReason.OVERFLOW
+    assert outcomes[(9, b"2262-04-11T23:47:16.854775807Z")] == (NullReason.VALID, (1 << 63) - 1)
+    assert outcomes[(9, b"2262-04-11T23:47:16.854775808Z")][0] == NullReason.OVERFLOW
+    assert outcomes[(8, b"4892-10-07T21:52:48.54775807Z")] == (NullReason.VALID, (1 << 63) - 1)
+    assert outcomes[(8, b"4892-10-07T21:52:48.54775808Z")][0] == NullReason.OVERFLOW
+
+
+def test_timestamp_cases_hold_the_calendar(stamps):
+    dates = {}
+    for item, column, reason, _, _ in stamps:
+        dates.setdefault(item.kept[:10], set()).add((reason, item.kept[10:19]))
+    for year in (b"1900", b"2023", b"2100"):
+        assert any(reason == NullReason.DATE for reason, _ in dates[year + b"-02-29"])
+    assert any(reason == NullReason.VALID for reason, _ in dates[b"2000-02-29"])
+    clocks = {clock for entries in dates.values() for reason, clock in entries
+              if reason == NullReason.DATE}
+    assert any(clock[1:] == b"24:00:00" for clock in clocks)
+    assert any(clock[7:] == b"60" for clock in clocks)
+
+
+def test_timestamp_cases_hold_every_form(stamps):
+    forms = set()
+    lengths = set()
+    for item, _, reason, value, _ in stamps:
+        lengths.add((len(item.kept), reason))
+        if reason != NullReason.VALID:
+            continue
+        text = item.kept
+        if len(text) == 10:
+            forms.add("date alone")
+            continue
+        forms.add(text[10:11])
+        zone = text[19:].lstrip(b".0123456789")
+        forms.add(zone[:1] + re.sub(rb"\d", b"9", zone[1:]))
+        if item.quoted:
+            forms.add("quoted")
+        if value < 0 and b"." in text:
+            forms.add("negative with fraction")
+    assert forms >= {b"T", b"t", b" ", b"", b"Z", b"z", b"+99", b"-99", b"+9999", b"-9999",
+                     b"+99:99", b"-99:99", "date alone", "quoted", "negative with fraction"}
+    assert {(32, NullReason.VALID), (33, NullReason.LONG), (34, NullReason.LONG),
+            (35, NullReason.LONG)} <= lengths
+
+
+def test_timestamp_cases_cross_days_years_and_the_epoch(stamps):
+    crossings = set()
+    for item, _, reason, _, _ in stamps:
+        parts = parse_timestamp(item.kept)
+        if reason != NullReason.VALID or parts is None or parts[3][:2] == (0, 0):
+            continue
+        year = parts[0][0]
+        local, utc = local_and_utc(parts)
+        if local // 86400 != utc // 86400:
+            crossings.add("midnight")
+            if 1 < year < 9999 and date.fromordinal(utc // 86400 + EPOCH_ORDINAL).year != year:
+                crossings.add("year end")
+        if (local < 0) != (utc < 0):
+            crossings.add("epoch")
+    assert crossings >= {"midnight", "epoch", "year end"}
+
+
+def test_timestamp_cases_split_a_long_value_at_every_byte(stamps):
+    splits = {}
+    for item, _, reason, _, chunking in stamps:
+        if len(item.kept) != 32 or reason != NullReason.VALID or item.quoted:
+            continue
+        for start in chunking.starts[1:]:
+            if item.start <= start <= item.end:
+                splits.setdefault(item.kept, set()).add(start - item.start)
+    assert any(offsets >= set(range(33)) for offsets in splits.values())

@@ -9,3 +9,12 @@ regenerate it, and `PYTHONPATH=model python3 -m csvref.vectors tests/cases/<case
 to turn one case into memory images for simulation. The model tests check that
 the committed files match their generator. Cases whose names begin with `smoke_`
 are small enough for a bit-level simulation of the whole device in CI.
+
+The `timestamp_` cases and `smoke_timestamps` hold timestamp columns (type 3).
+Most of their rows put the same text in columns of several scales, so that
+every value is checked at each of them. The model tests check that these
+cases still hold every scale with 0 to 9 fraction digits, ties of both
+parities and signs at scales 0 to 8, both limits of scale 9 and the scale 8
+crossover with one unit beyond, 29 February and the out-of-range times, every
+separator and zone form, values of 32 to 35 bytes, and a chunk edge at every
+byte of a 32-byte timestamp.

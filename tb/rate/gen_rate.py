@@ -84,7 +84,57 @@ def filler(rng, length):
     return text(rng, length)
 
 
-VALUES = {"decimal": number, "date": day}
+STAMP_ZONES = ["", "Z", "z", "+HH", "-HH", "+HHMM", "-HHMM", "+HH:MM", "-HH:MM"]
+
+
+def zone(rng, form):
+    if form in ("", "Z", "z"):
+        return form
+    hours = f"{rng.randrange(24):02d}"
+    minutes = f"{rng.choice([0, 0, 30, 45, rng.randrange(60)]):02d}"
+    if form.endswith("HH"):
+        return form[0] + hours
+    if form.endswith("HHMM"):
+        return form[0] + hours + minutes
+    return form[0] + hours + ":" + minutes
+
+
+def stamp(rng, shortest=19, longest=32):
+    """Full timestamp of shortest to longest bytes in any separator and zone form."""
+    draw = rng.random()
+    if draw < 0.02:
+        return ""
+    if draw < 0.03:
+        return rng.choice(["2024-01-15T24:00:00", "2023-02-29T10:30:00Z", "2024-01-15T10:30",
+                           "2024-01-15T10:30:00+5", "2016-12-31T23:59:60Z"])
+    while True:
+        offset = zone(rng, rng.choice(STAMP_ZONES))
+        digits = rng.randrange(10)
+        length = 19 + (digits + 1 if digits else 0) + len(offset)
+        if shortest <= length <= longest:
+            break
+    year = rng.randrange(1900, 2100) if rng.random() < 0.9 else rng.randrange(10000)
+    text = (f"{year:04d}-{rng.randrange(1, 13):02d}-{rng.randrange(1, 29):02d}"
+            f"{rng.choice('Tt ')}{rng.randrange(24):02d}:{rng.randrange(60):02d}:{rng.randrange(60):02d}")
+    if digits:
+        text += "." + "".join(rng.choice(string.digits) for _ in range(digits))
+    return text + offset
+
+
+def stamp_day(rng):
+    """Date alone of exactly 10 bytes, now and then impossible or malformed."""
+    draw = rng.random()
+    if draw < 0.02:
+        return rng.choice(["2023-02-29", "1900-02-29", "2024-13-01", "2024-04-31"])
+    if draw < 0.03:
+        return rng.choice(["2024/01/15", "2024-1-15Z", "20240115T0"])
+    if draw < 0.05:
+        return f"{rng.choice([1996, 2000, 2024, 2400]):04d}-02-29"
+    year = rng.randrange(1900, 2100) if rng.random() < 0.9 else rng.randrange(10000)
+    return f"{year:04d}-{rng.randrange(1, 13):02d}-{rng.randrange(1, 29):02d}"
+
+
+VALUES = {"decimal": number, "date": day, "timestamp": stamp}
 
 
 # ---------------------------------------------------------------- row shapes
@@ -261,6 +311,34 @@ def sized_shape(layout, length):
     return rows
 
 
+# Timestamp columns of every scale in mixed forms, 20 to 33 bytes a field
+# with its delimiter, and rows of date-alone timestamps. One date alone a
+# row (11 bytes in, 16 out) or two (22 in, 24 out) expand, three (33 in, 32
+# out) fit.
+STAMP_LAYOUT = [column("timestamp", 3), column("timestamp", 9), column("timestamp", 0)]
+
+
+def stamp_rows(rng):
+    while True:
+        yield ",".join(stamp(rng) for _ in STAMP_LAYOUT) + "\n"
+
+
+def day_layout(count):
+    return [column("timestamp", (0, 6, 9)[index % 3]) for index in range(count)]
+
+
+def day_rows(count):
+    def rows(rng):
+        while True:
+            yield ",".join(stamp_day(rng) for _ in range(count)) + "\n"
+    return rows
+
+
+STAMP_MIXED_LAYOUT = [column("decimal", 2), column("timestamp", 6), column("date"), column("text"),
+                      unprojected(), column("timestamp", 0), column("decimal", 0),
+                      column("timestamp", 9)]
+
+
 # 16 pairs of a scalar and a short text, 49 output words in 392 bytes
 PAIR_LAYOUT = [entry for index in range(16) for entry in (column("decimal", index % 3), column("text"))]
 
@@ -325,6 +403,13 @@ def case_files(name, rng, size):
         return {0: PAIR_LAYOUT}, [(0, fill(sized_shape(PAIR_LAYOUT, 392)(rng), size))]
     if name == "scalar16":
         return {0: SIXTEEN_LAYOUT}, [(0, fill(sized_shape(SIXTEEN_LAYOUT, 136)(rng), size))]
+    if name == "stamps":
+        return {0: STAMP_LAYOUT}, [(0, fill(stamp_rows(rng), size))]
+    if name in STAMP_DAYS:
+        count = STAMP_DAYS[name]
+        return {0: day_layout(count)}, [(0, fill(day_rows(count)(rng), size))]
+    if name == "stamps_mixed":
+        return {0: STAMP_MIXED_LAYOUT}, [(0, fill(scalar_shape(STAMP_MIXED_LAYOUT, 0.6)(rng), size))]
     raise ValueError(f"no rate case {name}")
 
 
@@ -358,9 +443,15 @@ CASES = {
     "scalar16":      (4,  "input", "136-byte rows, 16 scalar columns"),
     "ones32":        (4,  "input", "264-byte rows, 1 unprojected field and 32 one-byte decimals"),
     "empty_lines":   (4,  "input", "a 100-byte row and 13 empty lines, no projected column"),
+    "stamps":        (16, "input", "3 timestamps of mixed forms, 20 to 33 bytes a field"),
+    "stamp_days3":   (16, "input", "3 date-alone timestamps, 33 bytes in and 32 out"),
+    "stamps_mixed":  (16, "input", "2 decimals, a date, a text and 3 timestamps projected, 1 text not"),
+    "stamp_days1":   (4,  "held", "1 date-alone timestamp, 11 bytes in and 16 out"),
+    "stamp_days2":   (16, "held", "2 date-alone timestamps, 22 bytes in and 24 out"),
 }
 
 EMPTY = {"empty8": 8, "empty16": 16, "empty32": 32}
+STAMP_DAYS = {"stamp_days1": 1, "stamp_days2": 2, "stamp_days3": 3}
 
 
 def main():

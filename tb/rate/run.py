@@ -190,13 +190,19 @@ def judge(output, returncode, mhz, case, kind, bridge):
         return False, "committed input or returned words differ from the case", found
 
     # input rate wherever the output fits, else a busy return link and a held
-    # sender, and for a bridge too slow for the FIFO a held sender alone
+    # sender, and for a bridge too slow for the FIFO a held sender alone.
+    # A full return link holds a sender of equal payload rate for 1 - 1/ratio
+    # of the span, so a slight expansion (kind held) must show half of that.
+    # The buffers filled at the start and drained at the end take the rest.
     if kind == "lossless":
         if figures["throttled_us"] <= 0.0:
             return False, "the bridge was never held back by L", found
         return True, "no loss, rate not judged", found
     if kind == "input":
         checks = [("input_MBps", TARGET_MBPS), ("steady_MBps", TARGET_MBPS)]
+    elif kind == "held":
+        checks = [("output_MBps", TARGET_MBPS), ("steady_output_MBps", TARGET_MBPS),
+                  ("throttled_us", 0.5 * (1.0 - 1.0 / case["ratio"]) * figures["span_us"])]
     else:
         checks = [("output_MBps", TARGET_MBPS), ("steady_output_MBps", TARGET_MBPS),
                   ("throttled_us", 0.5 * figures["span_us"])]

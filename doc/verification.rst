@@ -73,6 +73,8 @@ scenario on a ``smoke_`` case.
                                 offsets and drift
    ``smoke_files``              short files back to back, a file cut by the next, skew +600 ps
    ``smoke_values``             ties, overflow and impossible dates, skew -600 ps
+   ``smoke_timestamps``         timestamps at scales 0, 3, 8 and 9: ties, the scale 9 limits,
+                                zones, 32 to 35 bytes, chunk edges inside a value
    ``smoke_crc_inject``         bad CRC in a chunk, go-back-N resend
    ``smoke_link_loss``          forwarded clock dropped for 5 us, relock under 1 ms
    ``smoke_tx_corrupt``         return frame corrupted, resend from R
@@ -748,11 +750,20 @@ the return stream, markers included.
                                264 bytes
    ``empty_lines``     4 MiB   no projected column, a 100-byte row followed by 13     0.992
                                empty lines
+   ``stamps``          16 MiB  3 timestamps of mixed forms, 20 to 33 bytes a field,   0.390
+                               82 bytes
+   ``stamp_days3``     16 MiB  3 date-alone timestamps, 33 bytes                      0.970
+   ``stamps_mixed``    16 MiB  2 decimals, a date, a text and 3 timestamps            0.597
+                               projected, 1 text not, 120 bytes
+   ``stamp_days1``     4 MiB   1 date-alone timestamp, 11 bytes                       1.455
+   ``stamp_days2``     16 MiB  2 date-alone timestamps, 22 bytes                      1.091
    ==================  ======  =====================================================  ============
 
 The scalar columns of every case hold empty fields, syntax errors, rounding
 ties and impossible dates among their values, so nulls are part of the
-stream. A heavy chunk of ``alternating`` holds about 225 rows and needs more
+stream. The date-alone timestamps keep their rows at a fixed length, so they
+hold impossible and malformed dates but no empty field and no fraction. A
+heavy chunk of ``alternating`` holds about 225 rows and needs more
 than 1,300 result queue words, more than the 1,024 that a queue holds, so
 its lane stalls whenever the packer is draining another lane. A light chunk
 needs about 80 words, so the lanes finish out of step.
@@ -838,6 +849,10 @@ reaches 900 MB/s over the whole file and over its middle half. The
 expansion case passes when the returned words reach 900 MB/s, against the
 960 MB/s payload limit of the link, over the whole stream and over the
 middle half, and L holds the bridge back for at least half of the span.
+``stamp_days1`` and ``stamp_days2`` expand only slightly. A full return
+link holds a sender of the same payload rate for ``1 - 1/r`` of the span at
+an output/input of ``r`` (31% and 8%), so they pass on the same output
+rates and a hold of at least half of that share.
 ``equal.turn25us`` passes when L holds the bridge back at all. Every run
 must return exactly the expected words, measure its core clock within 1%
 of the nominal, measure the link clock and ``tx_clk`` within 10 ppm of the
@@ -865,9 +880,9 @@ meets the target.
    ===============  ========  =======  ==========  ===========  ======
 
 ``make rate`` runs every case at both core clocks and the 13 bridge runs
-at 75 MHz, 51 runs, six simulators at a time, longest first.
+at 75 MHz, 61 runs, six simulators at a time, longest first.
 ``make rate CLOCKS=75`` or ``CLOCKS=90`` runs the cases and the bridge runs
-at that clock only (32 runs), which is what the release of one grade
+at that clock only (37 runs), which is what the release of one grade
 needs. ``python3 tb/rate/run.py --only RUN`` runs one case or bridge run,
 ``--list`` prints the runs, and ``--turnaround-ns``, ``--link-ppm`` and
 ``--osc-ppm`` replace the bridge of every selected run. The target prints

@@ -117,7 +117,10 @@ def stamp(rng, shortest=19, longest=32):
     text = (f"{year:04d}-{rng.randrange(1, 13):02d}-{rng.randrange(1, 29):02d}"
             f"{rng.choice('Tt ')}{rng.randrange(24):02d}:{rng.randrange(60):02d}:{rng.randrange(60):02d}")
     if digits:
-        text += "." + "".join(rng.choice(string.digits) for _ in range(digits))
+        fraction = "".join(rng.choice(string.digits) for _ in range(digits))
+        if rng.random() < 0.1:
+            fraction = fraction[:-1] + "5"
+        text += "." + fraction
     return text + offset
 
 

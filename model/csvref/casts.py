@@ -103,7 +103,7 @@ def digits_at(text: bytes, *positions) -> bool:
 
 
 def parse_zone(zone: bytes):
-    """Zone offset in seconds east of UTC as (hours, minutes, sign), or None."""
+    """Zone as (hours, minutes, sign), the sign +1 east of UTC, or None."""
     if zone in (b"", b"Z", b"z"):
         return 0, 0, 1
     if zone[:1] not in (b"+", b"-"):

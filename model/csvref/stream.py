@@ -41,9 +41,10 @@ class Slot:
             raise ValueError(f"{len(self.projected)} projected columns, at most {OUT_COLUMNS}")
 
         # The scale field holds up to 31, but the device refuses to enable a
-        # slot with a timestamp scale beyond nine digits (SCHEMA_BAD).
+        # slot that projects a timestamp scale beyond nine digits (SCHEMA_BAD).
+        # An unprojected column is never cast and is not checked.
         for index, column in enumerate(self.columns):
-            if column.type == ColumnType.TIMESTAMP and column.scale > TIMESTAMP_SCALE:
+            if column.projected and column.type == ColumnType.TIMESTAMP and column.scale > TIMESTAMP_SCALE:
                 raise ValueError(f"timestamp column {index} has scale {column.scale}, "
                                  f"at most {TIMESTAMP_SCALE}")
 

@@ -301,8 +301,7 @@ def test_timestamp_register():
 def test_timestamp_scale_refused(scale):
     with pytest.raises(ValueError):
         Slot([Column(True, ColumnType.DECIMAL, 2), Column(True, ColumnType.TIMESTAMP, scale)])
-    with pytest.raises(ValueError):
-        Slot([Column(False, ColumnType.TIMESTAMP, scale)])
+    Slot([Column(False, ColumnType.TIMESTAMP, scale)])
 
 
 def test_timestamp_scale_accepted():

@@ -4,7 +4,9 @@
 
 module date_cast
   import csv_pkg::*;
-(
+#(
+  parameter int LATENCY = CAST_LATENCY
+) (
   input  logic           clk,
   input  logic           rst_n,
 
@@ -12,28 +14,28 @@ module date_cast
   input  logic [255:0]   in_bytes,
   input  logic [5:0]     in_length,
 
-  output logic           out_valid,         // CAST_LATENCY cycles after in_valid
+  output logic           out_valid,         // LATENCY cycles after in_valid
   output logic [63:0]    out_value,         // sign-extended days
   output null_reason_t   out_reason         // NR_VALID, NR_SYNTAX or NR_DATE
 );
 
   // The input register and four compute stages, then a plain delay.
   localparam int COMPUTE_STAGES = 5;
-  localparam int DELAY_STAGES   = CAST_LATENCY - COMPUTE_STAGES;
+  localparam int DELAY_STAGES   = LATENCY - COMPUTE_STAGES;
 
   if (DELAY_STAGES < 1) begin : g_latency_check
-    $error("date_cast needs CAST_LATENCY of at least 6");
+    $error("date_cast needs a LATENCY of at least 6");
   end
 
   // Days from 0000-01-01 to 1970-01-01.
   localparam logic signed [23:0] EPOCH_DAYS = 24'sd719528;
 
   // ---------------------------------------------------------------- valid pipeline
-  logic [CAST_LATENCY:1] valid_pipe;
+  logic [LATENCY:1] valid_pipe;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) valid_pipe <= '0;
-    else        valid_pipe <= {valid_pipe[CAST_LATENCY-1:1], in_valid};
+    else        valid_pipe <= {valid_pipe[LATENCY-1:1], in_valid};
 
   // ---------------------------------------------------------------- stage 1: input register
   logic [79:0] raw_bytes;
@@ -143,7 +145,7 @@ module date_cast
     end
   end
 
-  // ---------------------------------------------------------------- delay to CAST_LATENCY
+  // ---------------------------------------------------------------- delay to LATENCY
   logic [31:0] result;             // reason in 31:24, days in 23:0
 
   always_comb
@@ -162,7 +164,7 @@ module date_cast
         if (valid_pipe[COMPUTE_STAGES + i]) delay_line[i] <= delay_line[i-1];
     end
 
-  assign out_valid  = valid_pipe[CAST_LATENCY];
+  assign out_valid  = valid_pipe[LATENCY];
   assign out_value  = 64'(signed'(delay_line[DELAY_STAGES-1][23:0]));
   assign out_reason = null_reason_t'(delay_line[DELAY_STAGES-1][31:24]);
 

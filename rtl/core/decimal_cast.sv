@@ -18,9 +18,13 @@ module decimal_cast
   output null_reason_t   out_reason         // NR_VALID, NR_SYNTAX or NR_OVERFLOW
 );
 
-  // The stages below are counted by hand: one input register, nine stages.
-  if (CAST_LATENCY != 10) begin : g_latency_check
-    $error("decimal_cast is built for CAST_LATENCY = 10");
+  // The stages below are counted by hand: one input register and nine
+  // stages, then a plain delay up to CAST_LATENCY.
+  localparam int COMPUTE_STAGES = 10;
+  localparam int DELAY_STAGES   = CAST_LATENCY - COMPUTE_STAGES;
+
+  if (DELAY_STAGES < 0) begin : g_latency_check
+    $error("decimal_cast needs CAST_LATENCY of at least 10");
   end
 
   // Units 10^0 to 10^18 of the scaled value fit in 64 bits.
@@ -286,22 +290,45 @@ module decimal_cast
     out_of_range = final_above || (adjusted[63] && !final_zero);
   end
 
+  logic [63:0]  result_value;
+  null_reason_t result_reason;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      out_value  <= '0;
-      out_reason <= NR_VALID;
+      result_value  <= '0;
+      result_reason <= NR_VALID;
     end else if (valid_pipe[9]) begin
       if (final_syntax) begin
-        out_value  <= '0;
-        out_reason <= NR_SYNTAX;
+        result_value  <= '0;
+        result_reason <= NR_SYNTAX;
       end else if (out_of_range) begin
-        out_value  <= '0;
-        out_reason <= NR_OVERFLOW;
+        result_value  <= '0;
+        result_reason <= NR_OVERFLOW;
       end else begin
-        out_value  <= final_zero ? 64'd0 : final_negative ? ~adjusted : adjusted;
-        out_reason <= NR_VALID;
+        result_value  <= final_zero ? 64'd0 : final_negative ? ~adjusted : adjusted;
+        result_reason <= NR_VALID;
       end
     end
+
+  // ---------------------------------------------------------------- delay to CAST_LATENCY
+  if (DELAY_STAGES == 0) begin : g_direct
+    assign out_value  = result_value;
+    assign out_reason = result_reason;
+  end else begin : g_delay
+    logic [71:0] delay_line [DELAY_STAGES];       // reason in 71:64, value in 63:0
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        for (int i = 0; i < DELAY_STAGES; i++) delay_line[i] <= '0;
+      end else begin
+        if (valid_pipe[COMPUTE_STAGES]) delay_line[0] <= {result_reason, result_value};
+        for (int i = 1; i < DELAY_STAGES; i++)
+          if (valid_pipe[COMPUTE_STAGES + i]) delay_line[i] <= delay_line[i-1];
+      end
+
+    assign out_value  = delay_line[DELAY_STAGES-1][63:0];
+    assign out_reason = null_reason_t'(delay_line[DELAY_STAGES-1][71:64]);
+  end
 
   assign out_valid = valid_pipe[CAST_LATENCY];
 

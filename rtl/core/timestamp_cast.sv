@@ -1,0 +1,527 @@
+// ============================================================================
+// timestamp_cast.sv : ISO timestamp to scaled seconds since 1970
+// ============================================================================
+
+module timestamp_cast
+  import csv_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+
+  input  logic           in_valid,          // one field a cycle
+  input  logic [255:0]   in_bytes,          // byte 0 in 7:0
+  input  logic [5:0]     in_length,         // 1 to 32
+  input  logic [4:0]     in_scale,          // 0 to 9
+
+  input  logic           forward_valid,     // never in the cycle before out_valid of a cast
+  input  logic [63:0]    forward_value,
+  input  null_reason_t   forward_reason,
+
+  output logic           out_valid,         // CAST_LATENCY cycles after in_valid, 1 after forward_valid
+  output logic [63:0]    out_value,
+  output null_reason_t   out_reason         // NR_VALID, NR_SYNTAX, NR_DATE or NR_OVERFLOW
+);
+
+  // The stages below are counted by hand: one input register, eleven stages.
+  if (CAST_LATENCY != 12) begin : g_latency_check
+    $error("timestamp_cast is built for CAST_LATENCY = 12");
+  end
+
+  // Days from 0000-01-01 to 1970-01-01.
+  localparam logic signed [23:0] EPOCH_DAYS = 24'sd719528;
+
+  // Digit products are table lookups, so that no multiplier is spent on them.
+  localparam logic [9:0] HUNDREDS [10] = '{0, 100, 200, 300, 400, 500, 600, 700, 800, 900};
+  localparam logic [6:0] TENS     [10] = '{0, 10, 20, 30, 40, 50, 60, 70, 80, 90};
+
+  function automatic logic [6:0] digit_pair(input logic [3:0] tens, input logic [3:0] ones);
+    return TENS[tens] + 7'(ones);
+  endfunction
+
+  // ---------------------------------------------------------------- valid pipeline
+  logic [CAST_LATENCY:1] valid_pipe;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) valid_pipe <= '0;
+    else        valid_pipe <= {valid_pipe[CAST_LATENCY-1:1], in_valid};
+
+  // ---------------------------------------------------------------- stage 1: input register
+  logic [255:0] raw_bytes;
+  logic [5:0]   raw_length;
+  logic [3:0]   raw_scale;
+
+  always_ff @(posedge clk)
+    if (in_valid) begin
+      raw_bytes  <= in_bytes;
+      raw_length <= in_length;
+      raw_scale  <= in_scale[3:0];
+    end
+
+  // ---------------------------------------------------------------- stage 2: classify bytes
+  // Bytes 0 to 18 have fixed roles. From byte 19 on the text holds an
+  // optional fraction and an optional zone, and each byte is classified
+  // for the grammar of stage 3.
+  logic [7:0]   character [32];
+  logic [31:0]  digit;
+  logic         date_wrong, time_wrong, time_range, date_only, timed;
+  logic [31:19] in_field, last, sign, minus, zulu, colon;
+  logic [3:0]   month_tens, month_ones;
+  logic [3:0]   month;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      character[i] = raw_bytes[8*i +: 8];
+      digit[i]     = character[i] >= "0" && character[i] <= "9";
+    end
+
+    date_wrong = !(&{digit[9:8], digit[6:5], digit[3:0]}) || character[4] != "-" || character[7] != "-";
+    time_wrong = !(&{digit[18:17], digit[15:14], digit[12:11]}) || character[13] != ":" || character[16] != ":"
+              || !(character[10] == "T" || character[10] == "t" || character[10] == " ");
+    date_only  = raw_length == 6'd10;
+    timed      = raw_length >= 6'd19 && raw_length <= 6'd32;
+
+    // Hours 00 to 23, minutes and seconds 00 to 59, on valid digits.
+    time_range = character[11][3:0] > 4'd2 || (character[11][3:0] == 4'd2 && character[12][3:0] > 4'd3)
+              || character[14][3:0] > 4'd5 || character[17][3:0] > 4'd5;
+
+    for (int i = 19; i < 32; i++) begin
+      in_field[i] = 6'(i) < raw_length;
+      last[i]     = 6'(i + 1) == raw_length;
+      sign[i]     = in_field[i] && (character[i] == "+" || character[i] == "-");
+      minus[i]    = in_field[i] && character[i] == "-";
+      zulu[i]     = in_field[i] && (character[i] == "Z" || character[i] == "z");
+      colon[i]    = character[i] == ":";
+    end
+
+    // Month 0 marks a month outside 01 to 12.
+    month_tens = character[5][3:0];
+    month_ones = character[6][3:0];
+    if (month_tens == 4'd0)                         month = month_ones;
+    else if (month_tens == 4'd1 && month_ones <= 2) month = 4'(month_ones + 4'd10);
+    else                                            month = 4'd0;
+  end
+
+  logic [6:0]   s2_century, s2_rest;
+  logic [3:0]   s2_month;
+  logic [4:0]   s2_hour;
+  logic [5:0]   s2_day, s2_minute, s2_second;
+  logic [31:19] s2_in_field, s2_last, s2_sign, s2_zulu, s2_colon, s2_digit;
+  logic [47:0]  s2_tail;            // low nibbles of bytes 20 to 31
+  logic [3:0]   s2_shift, s2_scale;
+  logic         s2_point, s2_minus, s2_timed, s2_syntax, s2_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[1]) begin
+      s2_century  <= digit_pair(character[0][3:0], character[1][3:0]);
+      s2_rest     <= digit_pair(character[2][3:0], character[3][3:0]);
+      s2_month    <= month;
+      s2_day      <= 6'(digit_pair({2'b00, character[8][1:0]}, character[9][3:0]));
+      s2_hour     <= 5'(digit_pair({2'b00, character[11][1:0]}, character[12][3:0]));
+      s2_minute   <= 6'(digit_pair({1'b0, character[14][2:0]}, character[15][3:0]));
+      s2_second   <= 6'(digit_pair({1'b0, character[17][2:0]}, character[18][3:0]));
+      s2_in_field <= in_field;
+      s2_last     <= last;
+      s2_sign     <= sign;
+      s2_zulu     <= zulu;
+      s2_colon    <= colon;
+      s2_digit    <= digit[31:19];
+      for (int i = 20; i < 32; i++) s2_tail[4*(i-20) +: 4] <= character[i][3:0];
+      s2_shift    <= 4'd9 - raw_scale;
+      s2_scale    <= raw_scale;
+      s2_point    <= character[19] == ".";
+      s2_minus    <= |minus;
+      s2_timed    <= timed;
+      s2_syntax   <= date_wrong || !(date_only || timed) || (timed && time_wrong);
+      s2_date     <= character[8][3:2] != 2'd0 || (timed && time_range);
+    end
+
+  // ---------------------------------------------------------------- stage 3: tail grammar, calendar, multipliers
+  // The tail is a point and 1 to 9 digits while no zone character has been
+  // seen, then at most one zone. Each zone form is recognized by where its
+  // zone character stands from the end of the field.
+  logic [31:19] seen, fraction_on, after, colon_place;
+  logic         zone_found, end_zulu, end_hours, end_minutes, end_colon, colon_at_end;
+  logic         fraction_wrong, zone_wrong;
+  logic [3:0]   zone_hour_tens, zone_hour_ones, zone_minute_tens, zone_minute_ones;
+  logic [35:0]  fraction;
+
+  always_comb begin
+    zone_found = 1'b0;
+    for (int i = 19; i < 32; i++) begin
+      zone_found |= s2_zulu[i] || s2_sign[i];
+      seen[i]     = zone_found;
+    end
+    fraction_on = s2_in_field & ~seen;
+    after       = s2_in_field & {seen[30:19], 1'b0};
+
+    end_zulu     = |(s2_zulu & s2_last);
+    end_hours    = |(s2_sign[29:19] & s2_last[31:21]);
+    end_minutes  = |(s2_sign[27:19] & s2_last[31:23]);
+    end_colon    = |(s2_sign[26:19] & s2_last[31:24]);
+    colon_at_end = |(s2_colon[29:19] & s2_last[31:21]);
+    colon_place  = {2'b00, s2_last[31:21]} & {13{end_colon}};
+
+    fraction_wrong = (fraction_on[19] && (!s2_point || !fraction_on[20])) || fraction_on[29]
+                  || |(fraction_on[28:20] & ~s2_digit[28:20]);
+    zone_wrong     = (seen[31] && !(end_zulu || end_hours || end_minutes || (end_colon && colon_at_end)))
+                  || |(after & ~s2_digit & ~(s2_colon & colon_place));
+
+    // Zone hours follow the sign, zone minutes end the field.
+    zone_hour_tens   = '0;
+    zone_hour_ones   = '0;
+    zone_minute_tens = '0;
+    zone_minute_ones = '0;
+    for (int i = 19; i < 30; i++)
+      if (s2_sign[i]) begin
+        zone_hour_tens |= s2_tail[4*(i-19) +: 4];
+        zone_hour_ones |= s2_tail[4*(i-18) +: 4];
+      end
+    for (int i = 23; i < 32; i++)
+      if (s2_last[i]) begin
+        zone_minute_tens |= s2_tail[4*(i-21) +: 4];
+        zone_minute_ones |= s2_tail[4*(i-20) +: 4];
+      end
+    if (!(end_minutes || end_colon)) begin
+      zone_minute_tens = '0;
+      zone_minute_ones = '0;
+    end
+
+    // Fraction digit k (1 to 9) goes to nibble 9 - k, and digits past the
+    // fraction are cleared.
+    for (int k = 1; k <= 9; k++)
+      fraction[4*(9-k) +: 4] = fraction_on[19+k] ? s2_tail[4*(k-1) +: 4] : 4'd0;
+  end
+
+  // Calendar as in the date caster. With year = 100 * century + rest, the
+  // leap days before the year are 24 * century + century / 4 + ceil(rest / 4)
+  // plus one when rest is 0 and the century is not a multiple of four.
+  logic       leap_year;
+  logic [4:0] rest_quarter;
+  logic [4:0] month_length;
+  logic [8:0] days_before_month;
+  logic       date_error;
+
+  always_comb begin
+    leap_year    = (s2_rest != 0) ? s2_rest[1:0] == 2'd0 : s2_century[1:0] == 2'd0;
+    rest_quarter = 5'((s2_rest + 7'd3) >> 2);
+
+    unique case (s2_month)
+      4'd1:    begin month_length = 5'd31; days_before_month = 9'd0;   end
+      4'd2:    begin month_length = leap_year ? 5'd29 : 5'd28; days_before_month = 9'd31; end
+      4'd3:    begin month_length = 5'd31; days_before_month = 9'd59;  end
+      4'd4:    begin month_length = 5'd30; days_before_month = 9'd90;  end
+      4'd5:    begin month_length = 5'd31; days_before_month = 9'd120; end
+      4'd6:    begin month_length = 5'd30; days_before_month = 9'd151; end
+      4'd7:    begin month_length = 5'd31; days_before_month = 9'd181; end
+      4'd8:    begin month_length = 5'd31; days_before_month = 9'd212; end
+      4'd9:    begin month_length = 5'd30; days_before_month = 9'd243; end
+      4'd10:   begin month_length = 5'd31; days_before_month = 9'd273; end
+      4'd11:   begin month_length = 5'd30; days_before_month = 9'd304; end
+      4'd12:   begin month_length = 5'd31; days_before_month = 9'd334; end
+      default: begin month_length = 5'd0;  days_before_month = 9'd0;   end
+    endcase
+
+    date_error = month_length == 0 || s2_day == 0 || s2_day > 6'(month_length);
+  end
+
+  logic [21:0] s3_century_days;
+  logic [15:0] s3_year_days;
+  logic [9:0]  s3_small_days;
+  logic [10:0] s3_clock;            // local minutes of the day
+  logic [5:0]  s3_second;
+  logic [3:0]  s3_zone_hour_tens, s3_zone_hour_ones, s3_zone_minute_tens, s3_zone_minute_ones;
+  logic [35:0] s3_fraction;
+  logic [3:0]  s3_shift, s3_scale;
+  logic        s3_minus, s3_syntax, s3_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[2]) begin
+      s3_century_days     <= 22'(s2_century * 17'd36524);
+      s3_year_days        <= 16'(s2_rest * 9'd365);
+      s3_small_days       <= 10'(s2_century[6:2]) + 10'(rest_quarter)
+                           + 10'(s2_rest == 0 && s2_century[1:0] != 0)
+                           + 10'(days_before_month) + 10'(leap_year && s2_month > 2)
+                           + 10'(s2_day) - 10'd1;
+      s3_clock            <= s2_timed ? 11'({s2_hour, 6'd0} - {s2_hour, 2'd0}) + 11'(s2_minute) : 11'd0;
+      s3_second           <= s2_timed ? s2_second : 6'd0;
+      s3_zone_hour_tens   <= zone_hour_tens;
+      s3_zone_hour_ones   <= zone_hour_ones;
+      s3_zone_minute_tens <= zone_minute_tens;
+      s3_zone_minute_ones <= zone_minute_ones;
+      s3_fraction         <= fraction;
+      s3_shift            <= s2_shift;
+      s3_scale            <= s2_scale;
+      s3_minus            <= s2_minus;
+      s3_syntax           <= s2_syntax || (s2_timed && (fraction_wrong || zone_wrong));
+      s3_date             <= s2_date || date_error;
+    end
+
+  // ---------------------------------------------------------------- stage 4: days, zone, fraction alignment
+  // Window nibble i holds fraction digit scale + 1 - i, so nibble 0 is the
+  // first dropped digit and nibbles 1 to 9 are the kept digits, units first.
+  logic [39:0] window;
+  logic        sticky;
+
+  always_comb begin
+    window = {s3_fraction, 4'd0};
+    for (int b = 3; b >= 0; b--)
+      if (s3_shift[b]) window = window >> (4 << b);
+
+    // Digits after the first dropped one stand below nibble s3_shift.
+    sticky = 1'b0;
+    for (int m = 1; m < 9; m++)
+      sticky |= 4'(m) < s3_shift && |s3_fraction[4*(m-1) +: 4];
+  end
+
+  logic        [22:0] s4_large_days;
+  logic signed [23:0] s4_small_days;
+  logic [4:0]  s4_zone_hour;
+  logic [5:0]  s4_zone_minute;
+  logic [10:0] s4_clock;
+  logic [5:0]  s4_second;
+  logic [39:0] s4_window;
+  logic [3:0]  s4_scale;
+  logic        s4_sticky, s4_minus, s4_syntax, s4_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[3]) begin
+      s4_large_days  <= 23'(s3_century_days) + 23'(s3_year_days);
+      s4_small_days  <= 24'(s3_small_days) - EPOCH_DAYS;
+      s4_zone_hour   <= 5'(digit_pair({2'b00, s3_zone_hour_tens[1:0]}, s3_zone_hour_ones));
+      s4_zone_minute <= 6'(digit_pair({1'b0, s3_zone_minute_tens[2:0]}, s3_zone_minute_ones));
+      s4_clock       <= s3_clock;
+      s4_second      <= s3_second;
+      s4_window      <= window;
+      s4_sticky      <= sticky;
+      s4_scale       <= s3_scale;
+      s4_minus       <= s3_minus;
+      s4_syntax      <= s3_syntax;
+      s4_date        <= s3_date || s3_zone_hour_tens > 4'd2
+                     || (s3_zone_hour_tens == 4'd2 && s3_zone_hour_ones > 4'd3) || s3_zone_minute_tens > 4'd5;
+    end
+
+  // ---------------------------------------------------------------- stage 5: days, zone minutes, fraction groups
+  // A tie rounds to the even result. From scale 1 that is the parity of the
+  // last kept digit. At scale 0 it is the parity of the whole seconds, which
+  // is that of SS because 86400, 3600 and 60 are even.
+  logic [3:0] kept [10];
+  logic       parity, round_up;
+  logic [9:0] triples [3];
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) kept[i] = s4_window[4*i +: 4];
+    parity   = kept[1][0] || (s4_scale == 4'd0 && s4_second[0]);
+    round_up = kept[0] > 4'd5 || (kept[0] == 4'd5 && (s4_sticky || parity));
+
+    // The rounding increment takes bit 0 of the tens term, which is always zero.
+    triples[0] = HUNDREDS[kept[3]] + 10'({TENS[kept[2]][6:1], round_up}) + 10'(kept[1]);
+    triples[1] = HUNDREDS[kept[6]] + 10'(TENS[kept[5]]) + 10'(kept[4]);
+    triples[2] = HUNDREDS[kept[9]] + 10'(TENS[kept[8]]) + 10'(kept[7]);
+  end
+
+  logic signed [23:0] s5_days;
+  logic [10:0] s5_zone_clock;       // zone offset in minutes
+  logic [10:0] s5_clock;
+  logic [5:0]  s5_second;
+  logic [9:0]  s5_triples [3];
+  logic [3:0]  s5_scale;
+  logic        s5_minus, s5_syntax, s5_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[4]) begin
+      s5_days       <= signed'(24'(s4_large_days)) + s4_small_days;
+      s5_zone_clock <= 11'({s4_zone_hour, 6'd0} - {s4_zone_hour, 2'd0}) + 11'(s4_zone_minute);
+      s5_clock      <= s4_clock;
+      s5_second     <= s4_second;
+      s5_triples    <= triples;
+      s5_scale      <= s4_scale;
+      s5_minus      <= s4_minus;
+      s5_syntax     <= s4_syntax;
+      s5_date       <= s4_date;
+    end
+
+  // ---------------------------------------------------------------- stage 6: multipliers, UTC minutes
+  // Days times 675 on two multipliers, the low 17 bits and the signed rest.
+  // The fraction groups are worth 1, 10^3 = 125 * 2^3 and 10^6 = 15625 * 2^6.
+  logic        [26:0] s6_day_low;
+  logic signed [16:0] s6_day_high;
+  logic signed [12:0] s6_clock;
+  logic [5:0]  s6_second;
+  logic [9:0]  s6_units;
+  logic [16:0] s6_thousands;
+  logic [23:0] s6_millions;
+  logic [3:0]  s6_scale;
+  logic        s6_syntax, s6_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[5]) begin
+      s6_day_low   <= 27'(s5_days[16:0] * 10'd675);
+      s6_day_high  <= 17'($signed(s5_days[23:17]) * $signed(11'sd675));
+      s6_clock     <= s5_minus ? 13'(s5_clock) + 13'(s5_zone_clock) : 13'(s5_clock) - 13'(s5_zone_clock);
+      s6_second    <= s5_second;
+      s6_units     <= s5_triples[0];
+      s6_thousands <= 17'(s5_triples[1] * 7'd125);
+      s6_millions  <= 24'(s5_triples[2] * 14'd15625);
+      s6_scale     <= s5_scale;
+      s6_syntax    <= s5_syntax;
+      s6_date      <= s5_date;
+    end
+
+  // ---------------------------------------------------------------- stage 7: days times 675, seconds of the day
+  logic signed [31:0] s7_day_seconds;    // days * 675, the seconds over 2^7
+  logic signed [18:0] s7_time;           // UTC seconds of the local day
+  logic [19:0] s7_fraction_low;
+  logic [23:0] s7_millions;
+  logic [3:0]  s7_scale;
+  logic        s7_syntax, s7_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[6]) begin
+      s7_day_seconds  <= {15'(s6_day_low[26:17]) + 15'(s6_day_high), s6_day_low[16:0]};
+      s7_time         <= {17'({s6_clock, 4'd0}) - 17'(s6_clock), 2'd0} + 19'(s6_second);
+      s7_fraction_low <= {17'(s6_thousands) + 17'(s6_units[9:3]), s6_units[2:0]};
+      s7_millions     <= s6_millions;
+      s7_scale        <= s6_scale;
+      s7_syntax       <= s6_syntax;
+      s7_date         <= s6_date;
+    end
+
+  // ---------------------------------------------------------------- stage 8: whole seconds, fraction, power of ten
+  logic [29:0] power;
+
+  always_comb
+    unique case (s7_scale)
+      4'd0:    power = 30'd1;
+      4'd1:    power = 30'd10;
+      4'd2:    power = 30'd100;
+      4'd3:    power = 30'd1000;
+      4'd4:    power = 30'd10000;
+      4'd5:    power = 30'd100000;
+      4'd6:    power = 30'd1000000;
+      4'd7:    power = 30'd10000000;
+      4'd8:    power = 30'd100000000;
+      4'd9:    power = 30'd1000000000;
+      default: power = 30'd0;
+    endcase
+
+  logic signed [38:0] s8_seconds;
+  logic [29:0] s8_fraction;
+  logic [29:0] s8_power;
+  logic        s8_syntax, s8_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[7]) begin
+      s8_seconds  <= {s7_day_seconds + 32'(signed'(s7_time[18:7])), s7_time[6:0]};
+      s8_fraction <= {24'(s7_millions) + 24'(s7_fraction_low[19:6]), s7_fraction_low[5:0]};
+      s8_power    <= power;
+      s8_syntax   <= s7_syntax;
+      s8_date     <= s7_date;
+    end
+
+  // ---------------------------------------------------------------- stage 9: multipliers
+  // The seconds are cut into 18, 18 and 3 signed bits, the power of ten
+  // into 17 and 13 bits, one MULT18X18D for each of the six products.
+  logic        [17:0] seconds_low, seconds_middle;
+  logic signed [2:0]  seconds_top;
+  logic        [16:0] power_low;
+  logic        [12:0] power_high;
+
+  assign seconds_low    = s8_seconds[17:0];
+  assign seconds_middle = s8_seconds[35:18];
+  assign seconds_top    = s8_seconds[38:36];
+  assign power_low      = s8_power[16:0];
+  assign power_high     = s8_power[29:17];
+
+  logic        [34:0] s9_low_low;        // weight 2^0
+  logic        [30:0] s9_low_high;       // weight 2^17
+  logic        [34:0] s9_middle_low;     // weight 2^18
+  logic        [30:0] s9_middle_high;    // weight 2^35
+  logic signed [19:0] s9_top_low;        // weight 2^36
+  logic signed [15:0] s9_top_high;       // weight 2^53
+  logic [29:0] s9_fraction;
+  logic        s9_syntax, s9_date;
+
+  always_ff @(posedge clk)
+    if (valid_pipe[8]) begin
+      s9_low_low     <= 35'(seconds_low * power_low);
+      s9_low_high    <= 31'(seconds_low * power_high);
+      s9_middle_low  <= 35'(seconds_middle * power_low);
+      s9_middle_high <= 31'(seconds_middle * power_high);
+      s9_top_low     <= 20'(seconds_top * $signed({1'b0, power_low}));
+      s9_top_high    <= 16'(seconds_top * $signed({1'b0, power_high}));
+      s9_fraction    <= s8_fraction;
+      s9_syntax      <= s8_syntax;
+      s9_date        <= s8_date;
+    end
+
+  // ---------------------------------------------------------------- stages 10 and 11: adder tree
+  // Each add covers only the bits where both operands can be nonzero; bits
+  // below pass straight through. The fraction, carry included, joins the
+  // lowest product.
+  logic        [35:0] s10_low;           // weight 2^0
+  logic        [36:0] s10_middle;        // weight 2^17
+  logic signed [32:0] s10_high;          // weight 2^35
+  logic signed [15:0] s10_top_high;      // weight 2^53
+  logic        [54:0] s11_low;           // weight 2^0
+  logic signed [34:0] s11_high;          // weight 2^35
+  logic        s10_syntax, s10_date, s11_syntax, s11_date;
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[9]) begin
+      s10_low      <= 36'(s9_low_low) + 36'(s9_fraction);
+      s10_middle   <= {36'(s9_low_high[30:1]) + 36'(s9_middle_low), s9_low_high[0]};
+      s10_high     <= {32'(s9_middle_high[30:1]) + 32'(s9_top_low), s9_middle_high[0]};
+      s10_top_high <= s9_top_high;
+      s10_syntax   <= s9_syntax;
+      s10_date     <= s9_date;
+    end
+    if (valid_pipe[10]) begin
+      s11_low    <= {38'(s10_low[35:17]) + 38'(s10_middle), s10_low[16:0]};
+      s11_high   <= {17'(signed'(s10_high[32:18])) + 17'(s10_top_high), s10_high[17:0]};
+      s11_syntax <= s10_syntax;
+      s11_date   <= s10_date;
+    end
+  end
+
+  // ---------------------------------------------------------------- stage 12: sum, range, output
+  // The value fits in 64 bits when bits 70 to 63 of the sum agree.
+  logic signed [35:0] upper;             // weight 2^35
+  logic               out_of_range;
+
+  always_comb begin
+    upper        = 36'(s11_low[54:35]) + 36'(s11_high);
+    out_of_range = !(upper[35:28] == 8'h00 || upper[35:28] == 8'hFF);
+  end
+
+  logic forwarded;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      forwarded  <= 1'b0;
+      out_value  <= '0;
+      out_reason <= NR_VALID;
+    end else begin
+      forwarded <= forward_valid;
+      if (valid_pipe[11]) begin
+        if (s11_syntax) begin
+          out_value  <= '0;
+          out_reason <= NR_SYNTAX;
+        end else if (s11_date) begin
+          out_value  <= '0;
+          out_reason <= NR_DATE;
+        end else if (out_of_range) begin
+          out_value  <= '0;
+          out_reason <= NR_OVERFLOW;
+        end else begin
+          out_value  <= {upper[28:0], s11_low[34:0]};
+          out_reason <= NR_VALID;
+        end
+      end else if (forward_valid) begin
+        out_value  <= forward_value;
+        out_reason <= forward_reason;
+      end
+    end
+
+  assign out_valid = valid_pipe[CAST_LATENCY] || forwarded;
+
+endmodule

@@ -27,15 +27,24 @@ module timestamp_cast
     $error("timestamp_cast is built for CAST_LATENCY = 12");
   end
 
-  // Days from 0000-01-01 to 1970-01-01.
-  localparam logic signed [23:0] EPOCH_DAYS = 24'sd719528;
-
   // Digit products are table lookups, so that no multiplier is spent on them.
-  localparam logic [9:0] HUNDREDS [10] = '{0, 100, 200, 300, 400, 500, 600, 700, 800, 900};
-  localparam logic [6:0] TENS     [10] = '{0, 10, 20, 30, 40, 50, 60, 70, 80, 90};
+  // The century is carried less 20, which keeps the day count of 1970 out
+  // of the adders (see stage 3).
+  localparam logic [9:0]        HUNDREDS [10] = '{0, 100, 200, 300, 400, 500, 600, 700, 800, 900};
+  localparam logic [6:0]        TENS     [10] = '{0, 10, 20, 30, 40, 50, 60, 70, 80, 90};
+  localparam logic signed [7:0] CENTURY  [10] = '{-20, -10, 0, 10, 20, 30, 40, 50, 60, 70};
 
+  // Ten times the tens digit is even, so bit 0 of a pair is that of the ones digit.
   function automatic logic [6:0] digit_pair(input logic [3:0] tens, input logic [3:0] ones);
-    return TENS[tens] + 7'(ones);
+    return {TENS[tens][6:1] + 6'(ones[3:1]), ones[0]};
+  endfunction
+
+  // Compares of a digit with a constant are written as table lookups, which
+  // keeps them out of carry chains.
+  function automatic logic digit_above(input logic [3:0] value, input int limit);
+    logic [15:0] above;
+    above = 16'hFFFE << limit;
+    return above[value];
   endfunction
 
   // ---------------------------------------------------------------- valid pipeline
@@ -62,77 +71,90 @@ module timestamp_cast
   // optional fraction and an optional zone, and each byte is classified
   // for the grammar of stage 3.
   logic [7:0]   character [32];
-  logic [31:0]  digit;
-  logic         date_wrong, time_wrong, time_range, date_only, timed;
-  logic [31:19] in_field, last, sign, minus, zulu, colon;
-  logic [3:0]   month_tens, month_ones;
-  logic [3:0]   month;
+  logic [31:0]  digit, byte_in_field;
+  logic [9:0]   date_marks;
+  logic [8:0]   time_marks;
+  logic [3:0]   time_limits;
+  logic         date_only, timed;
+  logic [31:19] last, sign, zulu, colon;
+  logic [3:0]   month_tens, month_ones, month;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       character[i] = raw_bytes[8*i +: 8];
-      digit[i]     = character[i] >= "0" && character[i] <= "9";
+      digit[i]     = character[i][7:4] == 4'h3 && !(character[i][3] && character[i][2:1] != 2'b00);
     end
+    byte_in_field = raw_length[5] ? '1 : ~({32{1'b1}} << raw_length[4:0]);
 
-    date_wrong = !(&{digit[9:8], digit[6:5], digit[3:0]}) || character[4] != "-" || character[7] != "-";
-    time_wrong = !(&{digit[18:17], digit[15:14], digit[12:11]}) || character[13] != ":" || character[16] != ":"
-              || !(character[10] == "T" || character[10] == "t" || character[10] == " ");
+    // Each mark is one byte in its place. The marks are combined in stage 3.
+    date_marks = {digit[9:8], digit[6:5], digit[3:0], character[4] == "-", character[7] == "-"};
+    time_marks = {digit[18:17], digit[15:14], digit[12:11], character[13] == ":", character[16] == ":",
+                  character[10] == "T" || character[10] == "t" || character[10] == " "};
     date_only  = raw_length == 6'd10;
-    timed      = raw_length >= 6'd19 && raw_length <= 6'd32;
+    timed      = byte_in_field[18] && (!raw_length[5] || raw_length[4:0] == 5'd0);
 
     // Hours 00 to 23, minutes and seconds 00 to 59, on valid digits.
-    time_range = character[11][3:0] > 4'd2 || (character[11][3:0] == 4'd2 && character[12][3:0] > 4'd3)
-              || character[14][3:0] > 4'd5 || character[17][3:0] > 4'd5;
+    time_limits = {digit_above(character[11][3:0], 2),
+                   character[11][3:0] == 4'd2 && digit_above(character[12][3:0], 3),
+                   digit_above(character[14][3:0], 5), digit_above(character[17][3:0], 5)};
 
+    // A zone character past the field end only marks bytes past the end,
+    // so only the sign, which selects the zone hours, is masked.
+    last = byte_in_field[31:19] & ~{1'b0, byte_in_field[31:20]};
     for (int i = 19; i < 32; i++) begin
-      in_field[i] = 6'(i) < raw_length;
-      last[i]     = 6'(i + 1) == raw_length;
-      sign[i]     = in_field[i] && (character[i] == "+" || character[i] == "-");
-      minus[i]    = in_field[i] && character[i] == "-";
-      zulu[i]     = in_field[i] && (character[i] == "Z" || character[i] == "z");
-      colon[i]    = character[i] == ":";
+      sign[i]  = byte_in_field[i] && (character[i] == "+" || character[i] == "-");
+      zulu[i]  = character[i] == "Z" || character[i] == "z";
+      colon[i] = character[i] == ":";
     end
 
     // Month 0 marks a month outside 01 to 12.
     month_tens = character[5][3:0];
     month_ones = character[6][3:0];
-    if (month_tens == 4'd0)                         month = month_ones;
-    else if (month_tens == 4'd1 && month_ones <= 2) month = 4'(month_ones + 4'd10);
-    else                                            month = 4'd0;
+    if (month_tens == 4'd0)                                     month = month_ones;
+    else if (month_tens == 4'd1 && !digit_above(month_ones, 2)) month = 4'(month_ones + 4'd10);
+    else                                                        month = 4'd0;
   end
 
-  logic [6:0]   s2_century, s2_rest;
+  logic signed [7:0] s2_century;      // century less 20
+  logic [6:0]   s2_rest;
   logic [3:0]   s2_month;
   logic [4:0]   s2_hour;
   logic [5:0]   s2_day, s2_minute, s2_second;
   logic [31:19] s2_in_field, s2_last, s2_sign, s2_zulu, s2_colon, s2_digit;
-  logic [47:0]  s2_tail;            // low nibbles of bytes 20 to 31
+  logic [51:0]  s2_tail;              // low nibbles of bytes 19 to 31
   logic [3:0]   s2_shift, s2_scale;
-  logic         s2_point, s2_minus, s2_timed, s2_syntax, s2_date;
+  logic [7:0]   s2_sticky_mask;
+  logic [9:0]   s2_date_marks;
+  logic [8:0]   s2_time_marks;
+  logic [3:0]   s2_time_limits;
+  logic         s2_point, s2_date_only, s2_timed, s2_day_tens;
 
   always_ff @(posedge clk)
     if (valid_pipe[1]) begin
-      s2_century  <= digit_pair(character[0][3:0], character[1][3:0]);
-      s2_rest     <= digit_pair(character[2][3:0], character[3][3:0]);
-      s2_month    <= month;
-      s2_day      <= 6'(digit_pair({2'b00, character[8][1:0]}, character[9][3:0]));
-      s2_hour     <= 5'(digit_pair({2'b00, character[11][1:0]}, character[12][3:0]));
-      s2_minute   <= 6'(digit_pair({1'b0, character[14][2:0]}, character[15][3:0]));
-      s2_second   <= 6'(digit_pair({1'b0, character[17][2:0]}, character[18][3:0]));
-      s2_in_field <= in_field;
-      s2_last     <= last;
-      s2_sign     <= sign;
-      s2_zulu     <= zulu;
-      s2_colon    <= colon;
-      s2_digit    <= digit[31:19];
-      for (int i = 20; i < 32; i++) s2_tail[4*(i-20) +: 4] <= character[i][3:0];
-      s2_shift    <= 4'd9 - raw_scale;
-      s2_scale    <= raw_scale;
-      s2_point    <= character[19] == ".";
-      s2_minus    <= |minus;
-      s2_timed    <= timed;
-      s2_syntax   <= date_wrong || !(date_only || timed) || (timed && time_wrong);
-      s2_date     <= character[8][3:2] != 2'd0 || (timed && time_range);
+      s2_century     <= CENTURY[character[0][3:0]] + 8'(character[1][3:0]);
+      s2_rest        <= digit_pair(character[2][3:0], character[3][3:0]);
+      s2_month       <= month;
+      s2_day         <= 6'(digit_pair({2'b00, character[8][1:0]}, character[9][3:0]));
+      s2_hour        <= 5'(digit_pair({2'b00, character[11][1:0]}, character[12][3:0]));
+      s2_minute      <= 6'(digit_pair({1'b0, character[14][2:0]}, character[15][3:0]));
+      s2_second      <= 6'(digit_pair({1'b0, character[17][2:0]}, character[18][3:0]));
+      s2_in_field    <= byte_in_field[31:19];
+      s2_last        <= last;
+      s2_sign        <= sign;
+      s2_zulu        <= zulu;
+      s2_colon       <= colon;
+      s2_digit       <= digit[31:19];
+      for (int i = 19; i < 32; i++) s2_tail[4*(i-19) +: 4] <= character[i][3:0];
+      s2_shift       <= 4'd9 - raw_scale;
+      s2_sticky_mask <= 8'hFF >> raw_scale;
+      s2_scale       <= raw_scale;
+      s2_point       <= character[19] == ".";
+      s2_date_marks  <= date_marks;
+      s2_time_marks  <= time_marks;
+      s2_time_limits <= time_limits;
+      s2_date_only   <= date_only;
+      s2_timed       <= timed;
+      s2_day_tens    <= character[8][3:2] != 2'd0;
     end
 
   // ---------------------------------------------------------------- stage 3: tail grammar, calendar, multipliers
@@ -141,9 +163,15 @@ module timestamp_cast
   // zone character stands from the end of the field.
   logic [31:19] seen, fraction_on, after, colon_place;
   logic         zone_found, end_zulu, end_hours, end_minutes, end_colon, colon_at_end;
-  logic         fraction_wrong, zone_wrong;
+  logic         zone_plus;
+  logic [12:0]  fraction_bad;
+  logic [31:19] zone_bad;
   logic [3:0]   zone_hour_tens, zone_hour_ones, zone_minute_tens, zone_minute_ones;
   logic [35:0]  fraction;
+
+  function automatic logic [3:0] tail_nibble(input logic [51:0] tail, input int position);
+    return tail[4*(position-19) +: 4];
+  endfunction
 
   always_comb begin
     zone_found = 1'b0;
@@ -161,99 +189,109 @@ module timestamp_cast
     colon_at_end = |(s2_colon[29:19] & s2_last[31:21]);
     colon_place  = {2'b00, s2_last[31:21]} & {13{end_colon}};
 
-    fraction_wrong = (fraction_on[19] && (!s2_point || !fraction_on[20])) || fraction_on[29]
-                  || |(fraction_on[28:20] & ~s2_digit[28:20]);
-    zone_wrong     = (seen[31] && !(end_zulu || end_hours || end_minutes || (end_colon && colon_at_end)))
-                  || |(after & ~s2_digit & ~(s2_colon & colon_place));
+    // Each set bit is a fault, and stage 4 combines them.
+    fraction_bad = {fraction_on[19] && (!s2_point || !fraction_on[20]), fraction_on[29], 2'b00,
+                    fraction_on[28:20] & ~s2_digit[28:20]};
+    zone_bad     = after & ~s2_digit & ~(s2_colon & colon_place);
+    zone_bad[19] = |(s2_last & seen) && !(end_zulu || end_hours || end_minutes || (end_colon && colon_at_end));
 
-    // Zone hours follow the sign, zone minutes end the field.
+    // Zone hours follow the sign and zone minutes end the field. Bit 1 of
+    // the sign's low nibble is set for '+' and clear for '-'.
+    zone_plus        = 1'b0;
     zone_hour_tens   = '0;
     zone_hour_ones   = '0;
     zone_minute_tens = '0;
     zone_minute_ones = '0;
     for (int i = 19; i < 30; i++)
-      if (s2_sign[i]) begin
-        zone_hour_tens |= s2_tail[4*(i-19) +: 4];
-        zone_hour_ones |= s2_tail[4*(i-18) +: 4];
+      if (s2_sign[i] && i != 20) begin
+        zone_plus      |= s2_tail[4*(i-19) + 1];
+        zone_hour_tens |= tail_nibble(s2_tail, i + 1);
+        zone_hour_ones |= tail_nibble(s2_tail, i + 2);
       end
     for (int i = 23; i < 32; i++)
       if (s2_last[i]) begin
-        zone_minute_tens |= s2_tail[4*(i-21) +: 4];
-        zone_minute_ones |= s2_tail[4*(i-20) +: 4];
+        zone_minute_tens |= tail_nibble(s2_tail, i - 1);
+        zone_minute_ones |= tail_nibble(s2_tail, i);
       end
-    if (!(end_minutes || end_colon)) begin
-      zone_minute_tens = '0;
-      zone_minute_ones = '0;
-    end
 
     // Fraction digit k (1 to 9) goes to nibble 9 - k, and digits past the
     // fraction are cleared.
     for (int k = 1; k <= 9; k++)
-      fraction[4*(9-k) +: 4] = fraction_on[19+k] ? s2_tail[4*(k-1) +: 4] : 4'd0;
+      fraction[4*(9-k) +: 4] = fraction_on[19+k] ? tail_nibble(s2_tail, 19 + k) : 4'd0;
   end
 
-  // Calendar as in the date caster. With year = 100 * century + rest, the
-  // leap days before the year are 24 * century + century / 4 + ceil(rest / 4)
-  // plus one when rest is 0 and the century is not a multiple of four.
-  logic       leap_year;
-  logic [4:0] rest_quarter;
-  logic [4:0] month_length;
-  logic [8:0] days_before_month;
-  logic       date_error;
+  // Days since 1970 follow the date caster's method. With year = 100 *
+  // century + rest, the leap days before the year are 24 * century +
+  // century / 4 + ceil(rest / 4), plus one when rest is 0 and the century is
+  // not a multiple of four. Carrying the century less 20 leaves 36524 * 20 +
+  // 20 / 4 - 1 - 719528 = 10956 days, which the month table adds along with
+  // the days before the month and the leap day.
+  logic        leap_year, leap_day, quarter_carry;
+  logic [4:0]  month_length;
+  logic [13:0] month_days;
+  logic        date_error;
 
   always_comb begin
-    leap_year    = (s2_rest != 0) ? s2_rest[1:0] == 2'd0 : s2_century[1:0] == 2'd0;
-    rest_quarter = 5'((s2_rest + 7'd3) >> 2);
+    leap_year     = (s2_rest != 0) ? s2_rest[1:0] == 2'd0 : s2_century[1:0] == 2'd0;
+    quarter_carry = s2_rest[1:0] != 2'd0 || (s2_rest == 0 && s2_century[1:0] != 2'd0);
 
     unique case (s2_month)
-      4'd1:    begin month_length = 5'd31; days_before_month = 9'd0;   end
-      4'd2:    begin month_length = leap_year ? 5'd29 : 5'd28; days_before_month = 9'd31; end
-      4'd3:    begin month_length = 5'd31; days_before_month = 9'd59;  end
-      4'd4:    begin month_length = 5'd30; days_before_month = 9'd90;  end
-      4'd5:    begin month_length = 5'd31; days_before_month = 9'd120; end
-      4'd6:    begin month_length = 5'd30; days_before_month = 9'd151; end
-      4'd7:    begin month_length = 5'd31; days_before_month = 9'd181; end
-      4'd8:    begin month_length = 5'd31; days_before_month = 9'd212; end
-      4'd9:    begin month_length = 5'd30; days_before_month = 9'd243; end
-      4'd10:   begin month_length = 5'd31; days_before_month = 9'd273; end
-      4'd11:   begin month_length = 5'd30; days_before_month = 9'd304; end
-      4'd12:   begin month_length = 5'd31; days_before_month = 9'd334; end
-      default: begin month_length = 5'd0;  days_before_month = 9'd0;   end
+      4'd1:    begin month_length = 5'd31; month_days = 14'd10956; end
+      4'd2:    begin month_length = leap_year ? 5'd29 : 5'd28; month_days = 14'd10987; end
+      4'd3:    begin month_length = 5'd31; month_days = 14'd11015; end
+      4'd4:    begin month_length = 5'd30; month_days = 14'd11046; end
+      4'd5:    begin month_length = 5'd31; month_days = 14'd11076; end
+      4'd6:    begin month_length = 5'd30; month_days = 14'd11107; end
+      4'd7:    begin month_length = 5'd31; month_days = 14'd11137; end
+      4'd8:    begin month_length = 5'd31; month_days = 14'd11168; end
+      4'd9:    begin month_length = 5'd30; month_days = 14'd11199; end
+      4'd10:   begin month_length = 5'd31; month_days = 14'd11229; end
+      4'd11:   begin month_length = 5'd30; month_days = 14'd11260; end
+      4'd12:   begin month_length = 5'd31; month_days = 14'd11290; end
+      default: begin month_length = 5'd0;  month_days = 14'd0; end
     endcase
+    leap_day = leap_year && s2_month != 4'd1 && s2_month != 4'd2;
 
     date_error = month_length == 0 || s2_day == 0 || s2_day > 6'(month_length);
   end
 
-  logic [21:0] s3_century_days;
+  logic signed [23:0] s3_century_days;
   logic [15:0] s3_year_days;
-  logic [9:0]  s3_small_days;
-  logic [10:0] s3_clock;            // local minutes of the day
-  logic [5:0]  s3_second;
+  logic [13:0] s3_small_days;
+  logic [8:0]  s3_clock;            // local minutes of the day over 4
+  logic [5:0]  s3_minute, s3_second;
   logic [3:0]  s3_zone_hour_tens, s3_zone_hour_ones, s3_zone_minute_tens, s3_zone_minute_ones;
   logic [35:0] s3_fraction;
+  logic [7:0]  s3_sticky_mask;
   logic [3:0]  s3_shift, s3_scale;
-  logic        s3_minus, s3_syntax, s3_date;
+  logic [12:0] s3_fraction_bad;
+  logic [31:19] s3_zone_bad;
+  logic        s3_zone_minutes, s3_plus, s3_timed, s3_syntax, s3_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[2]) begin
-      s3_century_days     <= 22'(s2_century * 17'd36524);
+      s3_century_days     <= 24'(s2_century * 18'sd36524);
       s3_year_days        <= 16'(s2_rest * 9'd365);
-      s3_small_days       <= 10'(s2_century[6:2]) + 10'(rest_quarter)
-                           + 10'(s2_rest == 0 && s2_century[1:0] != 0)
-                           + 10'(days_before_month) + 10'(leap_year && s2_month > 2)
-                           + 10'(s2_day) - 10'd1;
-      s3_clock            <= s2_timed ? 11'({s2_hour, 6'd0} - {s2_hour, 2'd0}) + 11'(s2_minute) : 11'd0;
-      s3_second           <= s2_timed ? s2_second : 6'd0;
+      s3_small_days       <= (month_days + 14'(s2_day) + 14'(leap_day))
+                           + (14'(s2_century >>> 2) + 14'(s2_rest[6:2]) + 14'(quarter_carry));
+      s3_clock            <= 9'({s2_hour, 4'd0} - {4'd0, s2_hour}) + 9'(s2_minute[5:2]);
+      s3_minute           <= s2_minute;
+      s3_second           <= s2_second;
       s3_zone_hour_tens   <= zone_hour_tens;
       s3_zone_hour_ones   <= zone_hour_ones;
       s3_zone_minute_tens <= zone_minute_tens;
       s3_zone_minute_ones <= zone_minute_ones;
       s3_fraction         <= fraction;
+      s3_sticky_mask      <= s2_sticky_mask;
       s3_shift            <= s2_shift;
       s3_scale            <= s2_scale;
-      s3_minus            <= s2_minus;
-      s3_syntax           <= s2_syntax || (s2_timed && (fraction_wrong || zone_wrong));
-      s3_date             <= s2_date || date_error;
+      s3_fraction_bad     <= fraction_bad;
+      s3_zone_bad         <= zone_bad;
+      s3_zone_minutes     <= end_minutes || end_colon;
+      s3_plus             <= zone_plus;
+      s3_timed            <= s2_timed;
+      s3_syntax           <= !(&s2_date_marks) || !(s2_date_only || s2_timed) || (s2_timed && !(&s2_time_marks));
+      s3_date             <= s2_day_tens || (s2_timed && |s2_time_limits) || date_error;
     end
 
   // ---------------------------------------------------------------- stage 4: days, zone, fraction alignment
@@ -267,82 +305,90 @@ module timestamp_cast
     for (int b = 3; b >= 0; b--)
       if (s3_shift[b]) window = window >> (4 << b);
 
-    // Digits after the first dropped one stand below nibble s3_shift.
+    // Digits after the first dropped one are those below nibble s3_shift.
     sticky = 1'b0;
     for (int m = 1; m < 9; m++)
-      sticky |= 4'(m) < s3_shift && |s3_fraction[4*(m-1) +: 4];
+      sticky |= s3_sticky_mask[m-1] && |s3_fraction[4*(m-1) +: 4];
   end
 
-  logic        [22:0] s4_large_days;
-  logic signed [23:0] s4_small_days;
+  logic signed [23:0] s4_large_days;
+  logic [13:0] s4_small_days;
   logic [4:0]  s4_zone_hour;
   logic [5:0]  s4_zone_minute;
-  logic [10:0] s4_clock;
+  logic [10:0] s4_clock;            // local minutes of the day
   logic [5:0]  s4_second;
   logic [39:0] s4_window;
   logic [3:0]  s4_scale;
-  logic        s4_sticky, s4_minus, s4_syntax, s4_date;
+  logic        s4_sticky, s4_plus, s4_syntax, s4_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[3]) begin
-      s4_large_days  <= 23'(s3_century_days) + 23'(s3_year_days);
-      s4_small_days  <= 24'(s3_small_days) - EPOCH_DAYS;
+      s4_large_days  <= s3_century_days + 24'(s3_year_days);
+      s4_small_days  <= s3_small_days;
       s4_zone_hour   <= 5'(digit_pair({2'b00, s3_zone_hour_tens[1:0]}, s3_zone_hour_ones));
-      s4_zone_minute <= 6'(digit_pair({1'b0, s3_zone_minute_tens[2:0]}, s3_zone_minute_ones));
-      s4_clock       <= s3_clock;
-      s4_second      <= s3_second;
+      s4_zone_minute <= s3_zone_minutes ? 6'(digit_pair({1'b0, s3_zone_minute_tens[2:0]}, s3_zone_minute_ones)) : 6'd0;
+      s4_clock       <= s3_timed ? {s3_clock, s3_minute[1:0]} : 11'd0;
+      s4_second      <= s3_timed ? s3_second : 6'd0;
       s4_window      <= window;
       s4_sticky      <= sticky;
       s4_scale       <= s3_scale;
-      s4_minus       <= s3_minus;
-      s4_syntax      <= s3_syntax;
-      s4_date        <= s3_date || s3_zone_hour_tens > 4'd2
-                     || (s3_zone_hour_tens == 4'd2 && s3_zone_hour_ones > 4'd3) || s3_zone_minute_tens > 4'd5;
+      s4_plus        <= s3_plus;
+      s4_syntax      <= s3_syntax || (s3_timed && |{s3_fraction_bad, s3_zone_bad});
+      s4_date        <= s3_date || digit_above(s3_zone_hour_tens, 2)
+                     || (s3_zone_hour_tens == 4'd2 && digit_above(s3_zone_hour_ones, 3))
+                     || (s3_zone_minutes && digit_above(s3_zone_minute_tens, 5));
     end
 
   // ---------------------------------------------------------------- stage 5: days, zone minutes, fraction groups
   // A tie rounds to the even result. From scale 1 that is the parity of the
   // last kept digit. At scale 0 it is the parity of the whole seconds, which
-  // is that of SS because 86400, 3600 and 60 are even.
+  // is that of SS because 86400, 3600 and 60 are even. The increment is
+  // added in stage 10 as a carry.
   logic [3:0] kept [10];
-  logic       parity, round_up;
+  logic [6:0] pairs [3];
   logic [9:0] triples [3];
+  logic       parity, round_up;
 
   always_comb begin
     for (int i = 0; i < 10; i++) kept[i] = s4_window[4*i +: 4];
     parity   = kept[1][0] || (s4_scale == 4'd0 && s4_second[0]);
-    round_up = kept[0] > 4'd5 || (kept[0] == 4'd5 && (s4_sticky || parity));
+    round_up = digit_above(kept[0], 5) || (kept[0] == 4'd5 && (s4_sticky || parity));
 
-    // The rounding increment takes bit 0 of the tens term, which is always zero.
-    triples[0] = HUNDREDS[kept[3]] + 10'({TENS[kept[2]][6:1], round_up}) + 10'(kept[1]);
-    triples[1] = HUNDREDS[kept[6]] + 10'(TENS[kept[5]]) + 10'(kept[4]);
-    triples[2] = HUNDREDS[kept[9]] + 10'(TENS[kept[8]]) + 10'(kept[7]);
+    for (int j = 0; j < 3; j++) begin
+      pairs[j]   = digit_pair(kept[3*j+2], kept[3*j+1]);
+      triples[j] = {HUNDREDS[kept[3*j+3]][9:2] + 8'(pairs[j][6:2]), pairs[j][1:0]};
+    end
   end
 
   logic signed [23:0] s5_days;
-  logic [10:0] s5_zone_clock;       // zone offset in minutes
+  logic [8:0]  s5_zone_clock;       // zone offset in minutes over 4
+  logic [5:0]  s5_zone_minute;
   logic [10:0] s5_clock;
   logic [5:0]  s5_second;
   logic [9:0]  s5_triples [3];
   logic [3:0]  s5_scale;
-  logic        s5_minus, s5_syntax, s5_date;
+  logic        s5_plus, s5_round_up, s5_syntax, s5_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[4]) begin
-      s5_days       <= signed'(24'(s4_large_days)) + s4_small_days;
-      s5_zone_clock <= 11'({s4_zone_hour, 6'd0} - {s4_zone_hour, 2'd0}) + 11'(s4_zone_minute);
-      s5_clock      <= s4_clock;
-      s5_second     <= s4_second;
-      s5_triples    <= triples;
-      s5_scale      <= s4_scale;
-      s5_minus      <= s4_minus;
-      s5_syntax     <= s4_syntax;
-      s5_date       <= s4_date;
+      s5_days        <= s4_large_days + 24'(s4_small_days);
+      s5_zone_clock  <= 9'({s4_zone_hour, 4'd0} - {4'd0, s4_zone_hour}) + 9'(s4_zone_minute[5:2]);
+      s5_zone_minute <= s4_zone_minute;
+      s5_clock       <= s4_clock;
+      s5_second      <= s4_second;
+      s5_triples     <= triples;
+      s5_scale       <= s4_scale;
+      s5_plus        <= s4_plus;
+      s5_round_up    <= round_up;
+      s5_syntax      <= s4_syntax;
+      s5_date        <= s4_date;
     end
 
   // ---------------------------------------------------------------- stage 6: multipliers, UTC minutes
   // Days times 675 on two multipliers, the low 17 bits and the signed rest.
   // The fraction groups are worth 1, 10^3 = 125 * 2^3 and 10^6 = 15625 * 2^6.
+  // A '+' zone is subtracted as the complement plus one in the carry.
+  logic        [10:0] zone_clock;
   logic        [26:0] s6_day_low;
   logic signed [16:0] s6_day_high;
   logic signed [12:0] s6_clock;
@@ -351,37 +397,45 @@ module timestamp_cast
   logic [16:0] s6_thousands;
   logic [23:0] s6_millions;
   logic [3:0]  s6_scale;
-  logic        s6_syntax, s6_date;
+  logic        s6_round_up, s6_syntax, s6_date;
+
+  assign zone_clock = {s5_zone_clock, s5_zone_minute[1:0]};
 
   always_ff @(posedge clk)
     if (valid_pipe[5]) begin
       s6_day_low   <= 27'(s5_days[16:0] * 10'd675);
       s6_day_high  <= 17'($signed(s5_days[23:17]) * $signed(11'sd675));
-      s6_clock     <= s5_minus ? 13'(s5_clock) + 13'(s5_zone_clock) : 13'(s5_clock) - 13'(s5_zone_clock);
+      s6_clock     <= 13'(s5_clock) + (13'(zone_clock) ^ {13{s5_plus}}) + 13'(s5_plus);
       s6_second    <= s5_second;
       s6_units     <= s5_triples[0];
       s6_thousands <= 17'(s5_triples[1] * 7'd125);
       s6_millions  <= 24'(s5_triples[2] * 14'd15625);
       s6_scale     <= s5_scale;
+      s6_round_up  <= s5_round_up;
       s6_syntax    <= s5_syntax;
       s6_date      <= s5_date;
     end
 
   // ---------------------------------------------------------------- stage 7: days times 675, seconds of the day
+  logic signed [16:0] quarter_minutes;   // 15 * minutes
+
+  assign quarter_minutes = 17'({s6_clock, 4'd0}) - 17'(s6_clock);
+
   logic signed [31:0] s7_day_seconds;    // days * 675, the seconds over 2^7
   logic signed [18:0] s7_time;           // UTC seconds of the local day
   logic [19:0] s7_fraction_low;
   logic [23:0] s7_millions;
   logic [3:0]  s7_scale;
-  logic        s7_syntax, s7_date;
+  logic        s7_round_up, s7_syntax, s7_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[6]) begin
       s7_day_seconds  <= {15'(s6_day_low[26:17]) + 15'(s6_day_high), s6_day_low[16:0]};
-      s7_time         <= {17'({s6_clock, 4'd0}) - 17'(s6_clock), 2'd0} + 19'(s6_second);
+      s7_time         <= {quarter_minutes + 17'(s6_second[5:2]), s6_second[1:0]};
       s7_fraction_low <= {17'(s6_thousands) + 17'(s6_units[9:3]), s6_units[2:0]};
       s7_millions     <= s6_millions;
       s7_scale        <= s6_scale;
+      s7_round_up     <= s6_round_up;
       s7_syntax       <= s6_syntax;
       s7_date         <= s6_date;
     end
@@ -407,13 +461,14 @@ module timestamp_cast
   logic signed [38:0] s8_seconds;
   logic [29:0] s8_fraction;
   logic [29:0] s8_power;
-  logic        s8_syntax, s8_date;
+  logic        s8_round_up, s8_syntax, s8_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[7]) begin
       s8_seconds  <= {s7_day_seconds + 32'(signed'(s7_time[18:7])), s7_time[6:0]};
       s8_fraction <= {24'(s7_millions) + 24'(s7_fraction_low[19:6]), s7_fraction_low[5:0]};
       s8_power    <= power;
+      s8_round_up <= s7_round_up;
       s8_syntax   <= s7_syntax;
       s8_date     <= s7_date;
     end
@@ -439,7 +494,7 @@ module timestamp_cast
   logic signed [19:0] s9_top_low;        // weight 2^36
   logic signed [15:0] s9_top_high;       // weight 2^53
   logic [29:0] s9_fraction;
-  logic        s9_syntax, s9_date;
+  logic        s9_round_up, s9_syntax, s9_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[8]) begin
@@ -450,14 +505,16 @@ module timestamp_cast
       s9_top_low     <= 20'(seconds_top * $signed({1'b0, power_low}));
       s9_top_high    <= 16'(seconds_top * $signed({1'b0, power_high}));
       s9_fraction    <= s8_fraction;
+      s9_round_up    <= s8_round_up;
       s9_syntax      <= s8_syntax;
       s9_date        <= s8_date;
     end
 
   // ---------------------------------------------------------------- stages 10 and 11: adder tree
   // Each add covers only the bits where both operands can be nonzero; bits
-  // below pass straight through. The fraction, carry included, joins the
-  // lowest product.
+  // below pass straight through. The fraction joins the lowest product with
+  // the rounding increment as its carry, so a carry into the next second
+  // needs no adder of its own.
   logic        [35:0] s10_low;           // weight 2^0
   logic        [36:0] s10_middle;        // weight 2^17
   logic signed [32:0] s10_high;          // weight 2^35
@@ -468,7 +525,7 @@ module timestamp_cast
 
   always_ff @(posedge clk) begin
     if (valid_pipe[9]) begin
-      s10_low      <= 36'(s9_low_low) + 36'(s9_fraction);
+      s10_low      <= 36'(s9_low_low) + 36'(s9_fraction) + 36'(s9_round_up);
       s10_middle   <= {36'(s9_low_high[30:1]) + 36'(s9_middle_low), s9_low_high[0]};
       s10_high     <= {32'(s9_middle_high[30:1]) + 32'(s9_top_low), s9_middle_high[0]};
       s10_top_high <= s9_top_high;
@@ -485,6 +542,8 @@ module timestamp_cast
 
   // ---------------------------------------------------------------- stage 12: sum, range, output
   // The value fits in 64 bits when bits 70 to 63 of the sum agree.
+  // A null result keeps whatever value the adders hold, so that the output
+  // select stays one LUT a bit. The lane reads the value only with NR_VALID.
   logic signed [35:0] upper;             // weight 2^35
   logic               out_of_range;
 
@@ -503,19 +562,11 @@ module timestamp_cast
     end else begin
       forwarded <= forward_valid;
       if (valid_pipe[11]) begin
-        if (s11_syntax) begin
-          out_value  <= '0;
-          out_reason <= NR_SYNTAX;
-        end else if (s11_date) begin
-          out_value  <= '0;
-          out_reason <= NR_DATE;
-        end else if (out_of_range) begin
-          out_value  <= '0;
-          out_reason <= NR_OVERFLOW;
-        end else begin
-          out_value  <= {upper[28:0], s11_low[34:0]};
-          out_reason <= NR_VALID;
-        end
+        out_value <= {upper[28:0], s11_low[34:0]};
+        if (s11_syntax)        out_reason <= NR_SYNTAX;
+        else if (s11_date)     out_reason <= NR_DATE;
+        else if (out_of_range) out_reason <= NR_OVERFLOW;
+        else                   out_reason <= NR_VALID;
       end else if (forward_valid) begin
         out_value  <= forward_value;
         out_reason <= forward_reason;

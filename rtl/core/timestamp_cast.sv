@@ -257,7 +257,8 @@ module timestamp_cast
 
   logic signed [23:0] s3_century_days;
   logic [15:0] s3_year_days;
-  logic [13:0] s3_small_days;
+  logic [13:0] s3_month_days;
+  logic [6:0]  s3_century_quarter;
   logic [8:0]  s3_clock;            // local minutes of the day over 4
   logic [5:0]  s3_minute, s3_second;
   logic [3:0]  s3_zone_hour_tens, s3_zone_hour_ones, s3_zone_minute_tens, s3_zone_minute_ones;
@@ -272,8 +273,8 @@ module timestamp_cast
     if (valid_pipe[2]) begin
       s3_century_days     <= 24'(s2_century * 18'sd36524);
       s3_year_days        <= 16'(s2_rest * 9'd365);
-      s3_small_days       <= (month_days + 14'(s2_day) + 14'(leap_day))
-                           + (14'(s2_century >>> 2) + 14'(s2_rest[6:2]) + 14'(quarter_carry));
+      s3_month_days       <= month_days + 14'(s2_day) + 14'(leap_day);
+      s3_century_quarter  <= 7'(s2_century >>> 2) + 7'(s2_rest[6:2]) + 7'(quarter_carry);
       s3_clock            <= 9'({s2_hour, 4'd0} - {4'd0, s2_hour}) + 9'(s2_minute[5:2]);
       s3_minute           <= s2_minute;
       s3_second           <= s2_second;
@@ -324,7 +325,7 @@ module timestamp_cast
   always_ff @(posedge clk)
     if (valid_pipe[3]) begin
       s4_large_days  <= s3_century_days + 24'(s3_year_days);
-      s4_small_days  <= s3_small_days;
+      s4_small_days  <= s3_month_days + 14'(signed'(s3_century_quarter));
       s4_zone_hour   <= 5'(digit_pair({2'b00, s3_zone_hour_tens[1:0]}, s3_zone_hour_ones));
       s4_zone_minute <= s3_zone_minutes ? 6'(digit_pair({1'b0, s3_zone_minute_tens[2:0]}, s3_zone_minute_ones)) : 6'd0;
       s4_clock       <= s3_timed ? {s3_clock, s3_minute[1:0]} : 11'd0;

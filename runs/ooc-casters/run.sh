@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run.sh : out-of-context timing of the decimal and date casters
+# run.sh : out-of-context timing of the casters
 # ============================================================================
 
 set -euo pipefail
@@ -8,9 +8,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/ooc-casters
 seeds=${*:-1 2 3 4}
+units=${UNITS:-decimal_cast date_cast timestamp_cast}
 freq_8=${FREQ_8:-120}
 freq_7=${FREQ_7:-100}
-jobs=2
+jobs=${JOBS:-2}
 
 for tool in yosys nextpnr-ecp5; do
   command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
@@ -20,7 +21,7 @@ cd "$out"
 rm -f ./*.log ./*.json ./*.rc summary.txt
 
 # ---------------------------------------------------------------- synthesis
-for unit in decimal_cast date_cast; do
+for unit in $units; do
   yosys -q -l $unit.yosys.log \
     -p "read_slang $root/rtl/pkg/csv_pkg.sv $root/rtl/core/$unit.sv --top $unit" \
     -p "synth_ecp5 -nowidelut -top $unit -json $unit.json" \
@@ -28,7 +29,7 @@ for unit in decimal_cast date_cast; do
 done
 
 # ---------------------------------------------------------------- place and route
-for unit in decimal_cast date_cast; do
+for unit in $units; do
   for seed in $seeds; do
     echo "$unit 8 $freq_8 $seed"
     echo "$unit 7 $freq_7 $seed"
@@ -68,9 +69,28 @@ while read -r unit grade freq seed; do
 done < jobs.txt
 
 cat summary.txt
-for unit in decimal_cast date_cast; do
+for unit in $units; do
   echo "$unit synthesis:"
   grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|MULT18X18D)$" $unit.stat.txt || { echo "FAIL: no cell counts for $unit"; status=1; }
 done
+# ---------------------------------------------------------------- timestamp caster budget
+# LUTs are LUT4 cells plus two for each CCU2C, as synthesis counts them.
+lut_budget=${LUT_BUDGET:-1500}
+mult_budget=12
+if [[ " $units " == *" timestamp_cast "* ]]; then
+  lut4=$(awk '$2 == "LUT4" {print $1}' timestamp_cast.stat.txt)
+  ccu2c=$(awk '$2 == "CCU2C" {print $1}' timestamp_cast.stat.txt)
+  mult=$(awk '$2 == "MULT18X18D" {print $1}' timestamp_cast.stat.txt)
+  if [ -z "$lut4" ] || [ -z "$ccu2c" ] || [ -z "$mult" ]; then
+    echo "FAIL: timestamp_cast cell counts missing"; status=1
+  else
+    luts=$((lut4 + 2 * ccu2c))
+    echo "timestamp_cast: $luts LUTs of $lut_budget, $mult MULT18X18D of $mult_budget"
+    if [ $luts -gt $lut_budget ] || [ $mult -gt $mult_budget ]; then
+      echo "FAIL: timestamp_cast exceeds its budget"; status=1
+    fi
+  fi
+fi
+
 [ $status = 0 ] && echo "PASS: every run met its target" || echo "FAIL"
 exit $status

@@ -25,7 +25,7 @@ module lane_queue
   // its own
   typedef struct packed {
     logic         decimal;
-    logic         date;
+    logic         date;          // date or timestamp result
     logic [1:0]   caster;
     logic         joins;
     logic         open;
@@ -150,12 +150,21 @@ module lane_queue
     end
 
   // ================================================================ casters
+  // The date caster's result passes through the timestamp caster, which
+  // keeps the result select at two sources.
+  if (DATE_CASTERS != 1) begin : g_caster_check
+    $error("lane_queue forwards exactly one date caster through the timestamp caster");
+  end
+
   logic [DEC_CASTERS-1:0]   decimal_valid;
   logic [63:0]              decimal_value  [DEC_CASTERS];
   null_reason_t             decimal_reason [DEC_CASTERS];
   logic [DATE_CASTERS-1:0]  date_valid;
   logic [63:0]              date_value     [DATE_CASTERS];
   null_reason_t             date_reason    [DATE_CASTERS];
+  logic                     timestamp_valid;
+  logic [63:0]              timestamp_value;
+  null_reason_t             timestamp_reason;
 
   for (genvar k = 0; k < DEC_CASTERS; k++) begin : g_decimal
     decimal_cast u_cast (
@@ -172,10 +181,10 @@ module lane_queue
   end
 
   for (genvar k = 0; k < DATE_CASTERS; k++) begin : g_date
-    date_cast u_cast (
+    date_cast #(.LATENCY(CAST_LATENCY - 1)) u_cast (
       .clk        (clk),
       .rst_n      (rst_n),
-      .in_valid   (issue && word.date && word.caster == 2'(k)),
+      .in_valid   (issue && word.date && !event_q.col_type[0] && word.caster == 2'(k)),
       .in_bytes   (event_q.bytes),
       .in_length  (event_q.length),
       .out_valid  (date_valid[k]),
@@ -184,13 +193,28 @@ module lane_queue
     );
   end
 
+  timestamp_cast u_timestamp_cast (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (issue && word.date && event_q.col_type == COL_TIMESTAMP),
+    .in_bytes       (event_q.bytes),
+    .in_length      (event_q.length),
+    .in_scale       (event_q.scale),
+    .forward_valid  (date_valid[0]),
+    .forward_value  (date_value[0]),
+    .forward_reason (date_reason[0]),
+    .out_valid      (timestamp_valid),
+    .out_value      (timestamp_value),
+    .out_reason     (timestamp_reason)
+  );
+
   // ================================================================ cast delay
   // Every issued word waits CAST_LATENCY cycles, so cast results and the
   // words around them reach the queue in field order. The word and its
   // address are registered before the LUT RAM write, which keeps the
   // dispatch select off the write port, and the line is read a cycle early
   // into a register, to keep the LUT RAM read off the result path. The
-  // entry is written a cycle late, eight cycles before it is read.
+  // entry is written a cycle late, CAST_LATENCY - 3 cycles before it is read.
   delayed_t                delay_ram [DELAY_DEPTH];
   logic [3:0]              delay_write;
   logic [CAST_LATENCY-1:0] delay_valid;
@@ -236,11 +260,10 @@ module lane_queue
         value       = decimal_value[k];
         cast_reason = decimal_reason[k];
       end
-    for (int k = 0; k < DATE_CASTERS; k++)
-      if (delayed.date && delayed.caster == 2'(k)) begin
-        value       = date_value[k];
-        cast_reason = date_reason[k];
-      end
+    if (delayed.date) begin
+      value       = timestamp_value;
+      cast_reason = timestamp_reason;
+    end
 
     result <= delayed;
     if (delayed.decimal || delayed.date) begin

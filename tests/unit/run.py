@@ -62,7 +62,7 @@ BENCHES = [
     Bench("date_cast", ["rtl/core/date_cast.sv"]),
     Bench("chunk_scanner", ["rtl/link_rx/chunk_scanner.sv"]),
     Bench("parse_lane", ["rtl/core/lane_pkg.sv", *CDC, "rtl/core/decimal_cast.sv",
-                         "rtl/core/date_cast.sv", "rtl/core/lane_fetch.sv",
+                         "rtl/core/date_cast.sv", "rtl/core/timestamp_cast.sv", "rtl/core/lane_fetch.sv",
                          "rtl/core/lane_tokenizer.sv", "rtl/core/lane_compact.sv",
                          "rtl/core/lane_queue.sv", "rtl/core/parse_lane.sv"], run_timeout=90),
     Bench("link_tx", [*CDC, "sim/prim/DP16KD.v", "rtl/link_tx/tx_fifo.sv", "rtl/link_tx/link_tx.sv"],

@@ -163,8 +163,8 @@ module timestamp_cast
   // zone character stands from the end of the field.
   logic [31:19] seen, fraction_on, after, colon_place;
   logic         zone_found, end_zulu, end_hours, end_minutes, end_colon, colon_at_end;
-  logic         zone_plus;
-  logic [12:0]  fraction_bad;
+  logic         zone_plus, zone_form_bad;
+  logic [10:0]  fraction_bad;
   logic [31:19] zone_bad;
   logic [3:0]   zone_hour_tens, zone_hour_ones, zone_minute_tens, zone_minute_ones;
   logic [35:0]  fraction;
@@ -190,10 +190,10 @@ module timestamp_cast
     colon_place  = {2'b00, s2_last[31:21]} & {13{end_colon}};
 
     // Each set bit is a fault, and stage 4 combines them.
-    fraction_bad = {fraction_on[19] && (!s2_point || !fraction_on[20]), fraction_on[29], 2'b00,
-                    fraction_on[28:20] & ~s2_digit[28:20]};
-    zone_bad     = after & ~s2_digit & ~(s2_colon & colon_place);
-    zone_bad[19] = |(s2_last & seen) && !(end_zulu || end_hours || end_minutes || (end_colon && colon_at_end));
+    fraction_bad  = {fraction_on[19] && (!s2_point || !fraction_on[20]), fraction_on[29],
+                     fraction_on[28:20] & ~s2_digit[28:20]};
+    zone_bad      = after & ~s2_digit & ~(s2_colon & colon_place);
+    zone_form_bad = |(s2_last & seen) && !(end_zulu || end_hours || end_minutes || (end_colon && colon_at_end));
 
     // Zone hours follow the sign and zone minutes end the field. Bit 1 of
     // the sign's low nibble is set for '+' and clear for '-'.
@@ -265,9 +265,9 @@ module timestamp_cast
   logic [35:0] s3_fraction;
   logic [7:0]  s3_sticky_mask;
   logic [3:0]  s3_shift, s3_scale;
-  logic [12:0] s3_fraction_bad;
+  logic [10:0] s3_fraction_bad;
   logic [31:19] s3_zone_bad;
-  logic        s3_zone_minutes, s3_plus, s3_timed, s3_syntax, s3_date;
+  logic        s3_zone_form_bad, s3_zone_minutes, s3_plus, s3_timed, s3_syntax, s3_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[2]) begin
@@ -288,6 +288,7 @@ module timestamp_cast
       s3_scale            <= s2_scale;
       s3_fraction_bad     <= fraction_bad;
       s3_zone_bad         <= zone_bad;
+      s3_zone_form_bad    <= zone_form_bad;
       s3_zone_minutes     <= end_minutes || end_colon;
       s3_plus             <= zone_plus;
       s3_timed            <= s2_timed;
@@ -334,7 +335,7 @@ module timestamp_cast
       s4_sticky      <= sticky;
       s4_scale       <= s3_scale;
       s4_plus        <= s3_plus;
-      s4_syntax      <= s3_syntax || (s3_timed && |{s3_fraction_bad, s3_zone_bad});
+      s4_syntax      <= s3_syntax || (s3_timed && |{s3_fraction_bad, s3_zone_bad, s3_zone_form_bad});
       s4_date        <= s3_date || digit_above(s3_zone_hour_tens, 2)
                      || (s3_zone_hour_tens == 4'd2 && digit_above(s3_zone_hour_ones, 3))
                      || (s3_zone_minutes && digit_above(s3_zone_minute_tens, 5));

@@ -1017,6 +1017,119 @@ held word reserves nothing. Every word reserved is written exactly once, so
 the reservations count exactly the words in the delay, the result stage and
 the queue, and the queue cannot overflow. A full queue stalls the lane.
 
+8.3 Timestamp caster
+--------------------
+
+Each lane has one timestamp caster (``timestamp_cast``) for type 3
+columns. It takes a field every cycle and returns its result exactly
+``CAST_LATENCY`` (12) cycles later. The grammar, the ranges and the value
+are those of the interface document. The caster also carries the result
+of the lane's date caster, which is built with a latency of
+``CAST_LATENCY - 1`` and drives the forward input, so the lane selects
+between only two result sources (the decimal caster and this one). A
+forwarded result leaves one cycle after it arrives. The lane issues at
+most one field a cycle, so a forwarded result and a cast result never
+reach the output in the same cycle. The ports are listed below.
+
+.. table:: Timestamp caster ports
+
+   ==================  =========  ==============================================================
+   Port                Direction  Function
+   ==================  =========  ==============================================================
+   ``in_valid``        in         a field is presented
+   ``in_bytes``        in         the kept bytes, byte 0 in bits 7:0
+   ``in_length``       in         kept bytes, 1 to 32
+   ``in_scale``        in         fraction digits of the result, 0 to 9
+   ``forward_valid``   in         a date caster result is presented
+   ``forward_value``   in         value of the date caster result
+   ``forward_reason``  in         reason of the date caster result
+   ``out_valid``       out        ``CAST_LATENCY`` cycles after ``in_valid``, or one cycle
+                                  after ``forward_valid``
+   ``out_value``       out        the result, defined only with ``NR_VALID``
+   ``out_reason``      out        ``NR_VALID``, ``NR_SYNTAX``, ``NR_DATE`` or ``NR_OVERFLOW``,
+                                  or the forwarded reason
+   ==================  =========  ==============================================================
+
+A null cast result leaves whatever the adders hold in ``out_value``,
+which keeps the output select at one LUT a bit. The lane reads only the
+reason of a null result.
+
+The form of the text follows from its length and a few byte positions.
+A field of 10 bytes is a date alone, and bytes 0 to 18 of a longer field
+have fixed roles. From byte 19 on, bytes belong to the fraction until the
+first zone character (``+``, ``-``, ``Z``, ``z``), and the zone form is
+recognized by the position of that character from the end of the field
+(``Z`` last, a sign 3, 5 or 6 bytes from the end, the last with a colon
+3 bytes from the end). The zone hours are the two bytes after the sign
+and the zone minutes the last two bytes. The stages are as follows.
+
+.. table:: Timestamp caster stages
+
+   =====  ======================================================================
+   Stage  Work
+   =====  ======================================================================
+   1      input register
+   2      byte classes, one mark for each fixed byte, digit pairs of the date
+          and time, century less 20, field mask from the length
+   3      tail grammar faults, zone digits, fraction digits past the fraction
+          cleared, calendar checks, century days and year days (multipliers),
+          the two parts of the remaining day sum, local minutes
+   4      faults combined, day sum, fraction aligned on the scale with its
+          sticky bit, zone digit pairs and zone ranges
+   5      days since 1970, zone minutes, kept digits in three groups of three
+          by table lookup, rounding decision
+   6      days times 675 (multipliers), UTC minutes of the local day, second
+          and third digit groups times 125 and 15625 (multipliers)
+   7      days times 675 joined, seconds of the day, low part of the fraction
+   8      whole seconds ``S``, fraction ``f``, ``10^s`` from the scale
+   9      six partial products of ``S * 10^s`` (multipliers)
+   10     first adder level, with ``f`` and the rounding carry
+   11     second adder level
+   12     final sum, range check, reason, output select with the forward path
+   =====  ======================================================================
+
+Days follow the date caster's method, with the century carried less 20 so
+that the days from 0000-01-01 to 1970-01-01 need no adder of their own.
+The table of days before each month holds the remaining ``36524 * 20 +
+20 / 4 - 1 - 719528 = 10956`` days as well. The whole seconds are then ``S = 128 * (675 *
+days) + 60 * minutes + SS``, where the minutes are the local minutes of
+the day less the zone offset for a ``+`` zone and plus it for a ``-``
+zone. ``S`` is a 39-bit signed value.
+
+The caster uses 12 MULT18X18D, listed below. Within a digit group the
+digit products are table lookups, and every adder covers only the bits
+where both of its operands can be nonzero.
+
+.. table:: Timestamp caster multipliers
+
+   =====  ===========================================================  =====
+   Stage  Products                                                     Count
+   =====  ===========================================================  =====
+   3      century less 20 times 36524, rest of the year times 365      2
+   6      days times 675, low 17 bits and signed high bits             2
+   6      second digit group times 125, third times 15625              2
+   9      ``S`` in 18, 18 and 3 signed bits times ``10^s`` in 17 and
+          13 bits                                                      6
+   =====  ===========================================================  =====
+
+The fraction is aligned in stage 4 so that one nibble holds the first
+dropped digit and nine hold the kept digits, with digits past the
+fraction already zero. The OR of the digits after the first dropped one
+is the sticky bit. The result rounds up when the first dropped digit is
+above 5, or 5 with the sticky bit or an odd result set. From scale 1 the
+result is odd when the last kept digit is. At scale 0 it is odd when
+``SS`` is, because 86400, 3600 and 60 are even, and this holds for
+negative seconds as well. The increment is not added to ``f`` but enters
+stage 10 as the carry of the adder that joins ``f`` to the lowest partial
+product. A kept fraction of all nines with an increment therefore carries
+into the seconds within the sum, and no adder tracks it separately.
+
+The range is checked on the final 71-bit sum, after ``f`` and the carry
+are added, because at the lower limit of scale 9 the product alone lies
+below the signed 64-bit range. The result is ``OVERFLOW`` unless bits 70
+to 63 of the sum agree. ``SYNTAX`` takes precedence over ``DATE`` and
+``DATE`` over ``OVERFLOW``.
+
 9. Packer
 =========
 

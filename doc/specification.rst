@@ -1130,6 +1130,12 @@ below the signed 64-bit range. The result is ``OVERFLOW`` unless bits 70
 to 63 of the sum agree. ``SYNTAX`` takes precedence over ``DATE`` and
 ``DATE`` over ``OVERFLOW``.
 
+Synthesized alone on commit 6adfeb3, the caster takes 1,363 LUTs (859
+LUT4 and 252 CCU2C) of its budget of 1,500, 1,673 flip-flops and 12
+MULT18X18D. Out of context it reaches 147.32 MHz or more on grade 8 and
+138.45 MHz or more on grade 7 over seeds 1 to 4, against targets of 120
+and 100 MHz (out-of-context run record of the casters, section 5).
+
 9. Packer
 =========
 

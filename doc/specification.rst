@@ -231,6 +231,67 @@ the table names one that has a reset.
                        ``s8_low`` ``s8_high`` ``s8_quad_4``
                        ``s8_flags`` ``s9_magnitude``
                        ``s9_flags``
+   ``timestamp_cast``  ``raw_bytes`` ``raw_length``          Pipeline data. A stage loads only with its bit of
+                       ``raw_scale`` ``s2_century``          ``valid_pipe``, which has a reset, and the output
+                       ``s2_colon`` ``s2_date_marks``        registers have a reset.
+                       ``s2_date_only`` ``s2_day``
+                       ``s2_day_tens`` ``s2_digit``
+                       ``s2_hour`` ``s2_in_field``
+                       ``s2_last`` ``s2_minute``
+                       ``s2_month`` ``s2_point``
+                       ``s2_rest`` ``s2_scale``
+                       ``s2_second`` ``s2_shift``
+                       ``s2_sign`` ``s2_sticky_mask``
+                       ``s2_tail`` ``s2_time_limits``
+                       ``s2_time_marks`` ``s2_timed``
+                       ``s2_zulu`` ``s3_century_days``
+                       ``s3_century_quarter`` ``s3_clock``
+                       ``s3_date`` ``s3_fraction``
+                       ``s3_fraction_bad`` ``s3_minute``
+                       ``s3_month_days`` ``s3_plus``
+                       ``s3_scale`` ``s3_second``
+                       ``s3_shift`` ``s3_sticky_mask``
+                       ``s3_syntax`` ``s3_timed``
+                       ``s3_year_days`` ``s3_zone_bad``
+                       ``s3_zone_form_bad``
+                       ``s3_zone_hour_ones``
+                       ``s3_zone_hour_tens``
+                       ``s3_zone_minute_ones``
+                       ``s3_zone_minute_tens``
+                       ``s3_zone_minutes`` ``s4_clock``
+                       ``s4_date`` ``s4_large_days``
+                       ``s4_plus`` ``s4_scale``
+                       ``s4_second`` ``s4_small_days``
+                       ``s4_sticky`` ``s4_syntax``
+                       ``s4_window`` ``s4_zone_hour``
+                       ``s4_zone_minute`` ``s5_clock``
+                       ``s5_date`` ``s5_days`` ``s5_plus``
+                       ``s5_round_up`` ``s5_scale``
+                       ``s5_second`` ``s5_syntax``
+                       ``s5_triples`` ``s5_zone_clock``
+                       ``s5_zone_minute`` ``s6_clock``
+                       ``s6_date`` ``s6_day_high``
+                       ``s6_day_low`` ``s6_millions``
+                       ``s6_round_up`` ``s6_scale``
+                       ``s6_second`` ``s6_syntax``
+                       ``s6_thousands`` ``s6_units``
+                       ``s7_date`` ``s7_day_seconds``
+                       ``s7_fraction_low`` ``s7_millions``
+                       ``s7_round_up`` ``s7_scale``
+                       ``s7_syntax`` ``s7_time``
+                       ``s8_date`` ``s8_fraction``
+                       ``s8_power`` ``s8_round_up``
+                       ``s8_seconds`` ``s8_syntax``
+                       ``s9_date`` ``s9_fraction``
+                       ``s9_low_high`` ``s9_low_low``
+                       ``s9_middle_high`` ``s9_middle_low``
+                       ``s9_round_up`` ``s9_syntax``
+                       ``s9_top_high`` ``s9_top_low``
+                       ``s10_date`` ``s10_high``
+                       ``s10_low`` ``s10_middle``
+                       ``s10_syntax`` ``s10_top_high``
+                       ``s11_date`` ``s11_high``
+                       ``s11_low`` ``s11_syntax``
    ``lane_tokenizer``  ``class_q`` ``walk_class``            Group data. The field state takes them only while
                        ``walks_q`` ``head_q``                ``walk_valid`` is set, and the compaction takes ``group``
                        ``line_before_q`` ``line_seen_q``     only with ``group_valid``. Both flags and ``class_valid``

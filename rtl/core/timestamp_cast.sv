@@ -443,22 +443,14 @@ module timestamp_cast
     end
 
   // ---------------------------------------------------------------- stage 8: whole seconds, fraction, power of ten
+  // A table rather than a case, so that the powers stay constants and do
+  // not become a ROM.
+  localparam logic [29:0] POWERS [16] = '{30'd1, 30'd10, 30'd100, 30'd1000, 30'd10000, 30'd100000,
+                                          30'd1000000, 30'd10000000, 30'd100000000, 30'd1000000000,
+                                          30'd0, 30'd0, 30'd0, 30'd0, 30'd0, 30'd0};
   logic [29:0] power;
 
-  always_comb
-    unique case (s7_scale)
-      4'd0:    power = 30'd1;
-      4'd1:    power = 30'd10;
-      4'd2:    power = 30'd100;
-      4'd3:    power = 30'd1000;
-      4'd4:    power = 30'd10000;
-      4'd5:    power = 30'd100000;
-      4'd6:    power = 30'd1000000;
-      4'd7:    power = 30'd10000000;
-      4'd8:    power = 30'd100000000;
-      4'd9:    power = 30'd1000000000;
-      default: power = 30'd0;
-    endcase
+  assign power = POWERS[s7_scale];
 
   logic signed [38:0] s8_seconds;
   logic [29:0] s8_fraction;

@@ -26,7 +26,8 @@ section 2). The drain of the descriptor path at a core stop and the abort
 list kept through the core reset were reviewed by reading and simulation
 (DR-33 to DR-39, and section 2). The change that pairs the row ends of a
 slot without projected columns inside a 4-byte group, which fixes DR-28,
-was reviewed in the same way (DR-40 to DR-43, and section 2). Every row is
+was reviewed in the same way (DR-40 to DR-43, and section 2). Reading the
+core reset command path for the fix of DR-36 found DR-44. Every row is
 fixed or needs no change. The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
@@ -217,8 +218,8 @@ README's status table says which of them have been run and passed.
    * - DR-36
      - low
      - Two core reset commands back to back. ``crg`` looks at the command pulse only in ``CORE_RUN``, so a command that arrives during the stop or the 16-cycle hold of a core reset is dropped without an error bit. A second command after the hold finds the receiver still in ``RX_HOLD``, and the resolver stops at once with nothing to drain.
-     - No change to the RTL, because the reset under way has the effect of the dropped one while the host sends nothing. The interface document (section 6.4) now says that a core reset command during a core reset is ignored, and that the host waits for QSPI to answer before it writes another.
-     - reading only
+     - Fixed. ``STATUS`` bit 8 shows a core reset under way, from the cycle after the stop begins until three core cycles after the hold. The register bank refuses a core reset command while it is set and sets ``ERROR.CORE_BUSY`` (bit 7), and the other commands of the write go out (interface document, sections 6.4 and 7.2, specification, section 3.3). The flag shows within 133 ns at 75 MHz, against 2.56 us between two QSPI writes. The reset sequence is unchanged, so the reset protocol model is unchanged. On grade 7 the register bank grew from 985 to 996 LUTs and crg stayed at 199 (``make unit-table GRADE=7``).
+     - scenario ``smoke_reset_core_busy``, whose second command falls 2.5 us into a stop of about 10 us and which fails on the RTL of commit ace51ef (``ERROR`` reads 0 after it), and the register bank unit bench, which fails on a copy that passes the command on or sets no bit
    * - DR-37
      - medium
      - ``core_reset_burst`` and ``core_reset_burst_late`` were written for the flush. The core reset now lands 2.5 us after the start of the ``CONTROL`` write, so in ``core_reset_burst`` the burst is released after the reset and the device commits the second file's chunks 3 to 8 at E, while the bridge expects the first file sent again there and fails at record 0. ``core_reset_burst_late`` runs through: chunks 3 to 6 commit, chunks 7 and 8 get ``ABORT`` with ``CORE``, both files get ``FILE_LOST`` and are sent again bit-exact. It fails only on its own check that a descriptor was waiting when the reset cleared the FIFO, which the drain now prevents. The verification document (section 3.2) still describes the flush.
@@ -254,6 +255,11 @@ README's status table says which of them have been run and passed.
      - ``runs/ooc-lane/run.sh`` at commit 5df8a35 misses the grade 8 target on seed 3 (119.08 MHz against 120 MHz) and fails, where the parent commit fde04e9 meets all eight runs of seeds 1 to 4 and gives exactly the figures of the lane timing record. On seeds 5 to 8 each commit misses one grade 8 run (117.59 MHz on seed 5 after the change, 115.73 MHz on seed 6 before), so the grade 8 margin was already thin. Over the eight seeds the change lowers the mean by 3.3% on grade 8 (126.57 to 122.40 MHz) and by 1.9% on grade 7 (109.47 to 107.42 MHz). Both misses after the change, and grade 7 seeds 1 and 2, are led by the path from ``event_q`` (the null reason) through the dispatch word into the cast delay line, 8.40 and 8.50 ns on grade 8 and up to 9.55 ns on grade 7. The lines that the change touches drive no data bit of the dispatch word, but the change adds 21 LUT4 and 4 CCU2C to the lane netlist and the placement moves. On grade 7 seed 3 the worst path (9.17 ns) runs from the slot fill through the null reason into the pairing marks of the compaction stage, whose logic the change extends.
      - Fixed. The field's word count of the dispatch is taken from the event's registered word count less a split partner (commit 0b574db), which alone was not enough (117.04 MHz on grade 8 seed 4), and the dispatch word and its address are registered in front of the delay line's write port (commit 4776835). All eight runs of seeds 1 to 4 then meet their targets, grade 8 at 123.30 to 126.57 MHz and grade 7 at 107.27 to 115.26 MHz. Seeds 5 to 8 were not rerun.
      - ``runs/ooc-lane/run.sh``, seeds 1 to 8 on both grades at commits fde04e9 and 5df8a35 (section 2), and seeds 1 to 4 at commits 0b574db and 4776835 (lane timing record, section 7)
+   * - DR-44
+     - low
+     - An odd number of core reset commands, then a PLL B unlock. The command crosses to core_clk in ``cdc_pulse``, whose core half ``core_por_n`` clears to 0 while the ctrl half keeps its toggle at 1. Two core cycles after the relock the synchronized toggle differs from the cleared last value, and crg takes a command that nobody wrote, so a core reset follows the power-up of the core.
+     - No change to the RTL. The power-up has already cleared what the core reset clears, and the receiver is still held for the 10 us of clock presence, so nothing is lost. Clearing the ctrl half would need logic in crg, which has no LUTs left of its tenth of growth. The specification (section 3.3) states the behaviour, and ``STATUS`` bit 8 shows the reset.
+     - reading only
 
 2. Cases worked through
 =======================

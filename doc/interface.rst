@@ -537,10 +537,13 @@ from its first chunk and resends every other chunk from E, as section 4.2
 states. The record counts in the counters include the records of this
 section, each counted once.
 
-A core reset command written while a core reset is under way (its stop or
-its hold) is ignored, because the reset under way has the same effect. The
-host waits for QSPI to answer after a core reset before it writes another
-command.
+``STATUS`` bit 8 is set while a core reset is under way, from within
+0.2 us of its command through its stop and its hold, and while PLL B is
+unlocked. A core reset command written while the bit is set is refused and
+sets ``ERROR.CORE_BUSY``, and the other commands of the same write are
+carried out. Two QSPI writes are at least 2.56 us apart, so a command always
+finds the bit set by the core reset that an earlier command started. The
+host reads the bit clear before it commands another core reset.
 
 7. Registers
 ============
@@ -630,6 +633,7 @@ answered can keep or drop that write, and a read-back shows which.
    5     core ready
    6     a file is open
    7     transmit FIFO empty
+   8     a core reset is under way
    ====  ==================================
 
 .. table:: Error register
@@ -644,6 +648,8 @@ answered can keep or drop that write, and a read-back shows which.
    4     ``SCHEMA_BAD``      a slot enable was refused
    5     ``BAD_ACK``         an R value outside the unacknowledged range
    6     ``EYE_NARROW``      a training scan was refused for a narrow eye
+   7     ``CORE_BUSY``       a core reset command was refused during a
+                             core reset (section 6.4)
    ====  ==================  ============================================
 
 Counters are 32 bits and wrap. A snapshot command copies every counter at
@@ -689,6 +695,8 @@ or resource.
    counter read while it counts                  the snapshot is read, so the value is consistent
    soft reset while a QSPI transfer is running   a ctrl reset ends the transfer without effect;
                                                  other resets do not touch QSPI
+   core reset command during a core reset        refused, ``CORE_BUSY`` set, the other commands
+                                                 of the write carried out
    ctrl reset or PLL unlock while a schema       order free: the write is kept or dropped, and
    write is answered                             the read-back shows which
    two ``resend`` toggles before the first ends  one resend from the latest R

@@ -376,6 +376,20 @@ cannot be sent again alone. A core reset reports them through the
 record that the packer had already taken from the resolver is sent only if
 it fits the transmit FIFO during the stop.
 
+crg takes a core reset command only in its run state, never during a stop
+or the 16-cycle hold. ``core_resetting``, registered in core_clk from
+``core_stop_request`` and set by the core reset, crosses to ctrl_clk with
+the status bits and is ``STATUS`` bit 8. The register bank refuses a core
+reset command while the flag is set and sets ``ERROR.CORE_BUSY``
+(interface document, section 6.4), so crg never drops a command without a
+record. The flag rises within 133 ns at 75 MHz of a command that crg takes:
+two ctrl cycles to the command toggle, at most four core cycles through the
+toggle synchronizer and crg's state to the flag, and two ctrl cycles of the
+status synchronizer. It falls three core cycles after the hold, when crg
+already runs again. Two QSPI writes are at least 2.56 us apart, so no
+command can arrive while the flag still lags. The reset sequence itself is
+unchanged.
+
 A PLL B unlock gives no warning, so no stop can precede it, and core_clk
 itself may run irregularly while the PLL relocks. Registers that keep
 state through the core reset (E, the transmit FIFO pointers and R, the files
@@ -383,6 +397,15 @@ in flight and the abort list) can therefore be corrupted in the middle of a
 write, and ``core_por_n`` clears them instead. Keeping them would need a
 second clock for that state and a proof of every crossing to it, which is
 far beyond a fix of a few LUTs.
+
+The core reset command crosses to core_clk in ``cdc_pulse``, whose core
+half ``core_por_n`` clears while the ctrl half keeps its toggle. After an
+odd number of core reset commands, the first cycles after a PLL B relock
+therefore see a command, and a core reset follows the power-up of the core.
+The power-up has already cleared everything that the reset clears, and the
+receiver is still held until the receive clock has been present for 10 us,
+so this second reset loses nothing. ``STATUS`` bit 8 is set while PLL B is
+unlocked and through that reset.
 
 For an rx reset, the resolver runs the sequence below. It is the same for a
 command, a link loss, a framing loss and a core reset, except that a lost

@@ -94,6 +94,8 @@ scenario on a ``smoke_`` case.
    ``smoke_reset_ctrl``         ctrl reset in mid-traffic, schemas kept, QSPI access after it
    ``smoke_reset_late``         core reset after the last commit, every counter as in
                                 ``smoke_files`` (review row DR-39)
+   ``smoke_reset_core_busy``    second core reset command in the first one's stop, refused with
+                                ``CORE_BUSY``, one core reset (review row DR-36)
    ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
    ``disabled_slot``            first chunk of a file on a disabled slot refused with
                                 ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
@@ -188,6 +190,19 @@ its QSPI reads of ``ID`` to end before the final register report. With
 ``+expect_counters`` all eleven counters must read as in ``smoke_files``,
 because the core reset clears none of them. ``smoke_neg_counters`` expects
 one null field too many and must fail on that counter.
+
+``smoke_reset_core_busy`` stalls the acknowledgements from 1 us after the
+first chunk until the bridge has been offered 2,000 words beyond its R
+(``+reset_offered``), so that the transmit FIFO is nearly full and the
+packer holds finished records through the stop. It then writes the core
+reset bit of ``CONTROL`` twice, back to back (``+core_reset_again``).
+``tb_core_stop_probe``, bound into ``crg``, gives the testbench the start of
+each stop and the release of ``core_rst_n``. The run fails unless the last
+SCK edge of the second write falls between the two, ``ERROR.CORE_BUSY``
+reads set after it and clear after writing one, ``STATUS`` bit 8 is clear
+once the reset is over, exactly one core stop was seen, and every file
+returns bit-exact. The probe is not in the Icarus or gate-level builds,
+where the run fails.
 
 ``bare_slot`` and ``bare_slot_short`` put empty lines, odd and even row
 counts, rows ending at chunk edges and last chunks without a final line

@@ -412,6 +412,7 @@ module tb_bridge #(
   logic        resend_waiting = 1'b0;
   longint      resend_time = 0;
   logic        stalled = 1'b0;
+  int          stall_offered = 0;           // most words offered beyond R during a stall
 
   longint      quiet_since_ps = -1;         // idle at R since, for draining
 
@@ -567,6 +568,7 @@ module tb_bridge #(
     offset_gap = seq_diff(frame_header[47:32], ack_offset);
     if (stalled) begin
       frames_refused++;
+      if (offset_gap + count > stall_offered) stall_offered = offset_gap + count;
       return;
     end
     if (offset_gap == 0) begin
@@ -1571,12 +1573,21 @@ bind cdc_fifo tb_desc_probe #(.WIDTH(WIDTH)) u_desc_probe (.*);
 // ============================================================================
 
 module tb_core_stop_probe (
-  input logic core_stop_request
+  input logic core_stop_request,
+  input logic core_rst_n
 );
 
   initial tb_top.bridge.stop_probe_present = 1'b1;
 
-  always @(core_stop_request) tb_top.bridge.core_stop_changed(core_stop_request);
+  always @(core_stop_request) begin
+    tb_top.bridge.core_stop_changed(core_stop_request);
+    if (core_stop_request) begin
+      tb_top.core_stops++;
+      tb_top.core_stop_begin_ps = $time;
+    end
+  end
+
+  always @(posedge core_rst_n) tb_top.core_reset_end_ps = $time;
 
 endmodule
 

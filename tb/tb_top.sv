@@ -80,10 +80,12 @@ module tb_top;
 
   longint sck_half_ps = 80_000;             // 6.25 MHz
   string  qspi_owner = "";                  // transaction on the bus
+  longint sck_rise_ps = -1;                 // last rising SCK edge of a write
 
   task automatic qspi_nibble(logic [3:0] value);
     host_io = value;
     #(sck_half_ps) qspi_sck = 1'b1;
+    sck_rise_ps = $time;
     #(sck_half_ps) qspi_sck = 1'b0;
   endtask
 
@@ -166,6 +168,11 @@ module tb_top;
   logic        schema_answer_armed = 1'b0;
   logic        schema_answer_fired = 1'b0;   // set by tb_schema_answer
   string       schema_answer_error = "";     // reported once the rows have been checked
+  logic        core_reset_again = 1'b0;
+  int          reset_offered = -1;
+  int          core_stops = 0;               // set by tb_core_stop_probe
+  longint      core_stop_begin_ps = -1;
+  longint      core_reset_end_ps = -1;
 
   task automatic fail(string message);
     bridge.fail(message);
@@ -260,9 +267,31 @@ module tb_top;
     qspi_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // A second core reset command, written back to back with the first, must
+  // land inside the first one's stop or hold and be refused with CORE_BUSY.
+  task automatic core_reset_repeat();
+    logic [31:0] status, value;
+    longint taken_ps;
+    if (!bridge.stop_probe_present) fail("no core stop probe in this build for +core_reset_again");
+    qspi_write(REG_CONTROL, 32'h0000_0004);
+    taken_ps = sck_rise_ps;
+    if (core_stop_begin_ps < 0 || core_stop_begin_ps > taken_ps
+        || (core_reset_end_ps > core_stop_begin_ps && core_reset_end_ps < taken_ps))
+      fail($sformatf("second core reset command at %0.3f us outside the stop from %0.3f us and the reset ending %0.3f us",
+                     real'(taken_ps) / 1.0e6, real'(core_stop_begin_ps) / 1.0e6, real'(core_reset_end_ps) / 1.0e6));
+    qspi_read(REG_STATUS, status);
+    qspi_read(REG_ERROR, value);
+    $display("TB second core reset command %0.3f us into the stop, STATUS %08h ERROR %08h (t=%0.3f us)",
+             real'(taken_ps - core_stop_begin_ps) / 1.0e6, status, value, $realtime / 1.0e6);
+    if (value[7] !== 1'b1) fail($sformatf("core reset command during a core reset not refused, ERROR %08h", value));
+    qspi_write(REG_ERROR, 32'h0000_0080);
+    qspi_read(REG_ERROR, value);
+    if (value[7] !== 1'b0) fail($sformatf("ERROR.CORE_BUSY not cleared by writing one, ERROR %08h", value));
+  endtask
+
   task automatic commanded_reset();
     logic [31:0] value;
-    int bit_number;
+    int bit_number, stops;
     if (reset_kind == "rx") bit_number = 0;
     else if (reset_kind == "tx") bit_number = 1;
     else if (reset_kind == "core") bit_number = 2;
@@ -271,7 +300,13 @@ module tb_top;
 
     wait (bridge.traffic_started);
     #(longint'(reset_at_us) * 1_000_000);
+    if (reset_offered >= 0) begin
+      wait (bridge.stall_offered >= reset_offered);
+      $display("TB %0d words offered beyond R during the stall (t=%0.3f us)", bridge.stall_offered,
+               $realtime / 1.0e6);
+    end
     scenario_busy = 1'b1;
+    stops = core_stops;
     if (bit_number == 1) bridge.allowed_crc_errors += 2;
     if (bit_number == 2 && !first_access) bridge.core_reset_begin();
     $display("TB %s reset commanded (t=%0.3f us)", reset_kind, $realtime / 1.0e6);
@@ -279,6 +314,7 @@ module tb_top;
       ctrl_first_access();
     end else begin
       qspi_write(REG_CONTROL, 32'd1 << bit_number);
+      if (core_reset_again) core_reset_repeat();
       access_after_reset(reset_kind, {reset_kind, " reset command"});
     end
 
@@ -293,6 +329,12 @@ module tb_top;
     if (bit_number == 2) begin
       #(30_000_000);
       bridge.core_reset_finish();
+    end
+    if (core_reset_again) begin
+      $display("TB core stop and hold took %0.3f us", real'(core_reset_end_ps - core_stop_begin_ps) / 1.0e6);
+      qspi_read(REG_STATUS, value);
+      if (value[8] !== 1'b0) fail($sformatf("STATUS %08h shows a core reset under way after the reset", value));
+      if (core_stops != stops + 1) fail($sformatf("%0d core stops for two core reset commands", core_stops - stops));
     end
     scenario_busy = 1'b0;
     reset_finished = 1'b1;
@@ -548,6 +590,8 @@ module tb_top;
     void'($value$plusargs("pll_a_unlock_at_us=%d", pll_a_unlock_at_us));
     void'($value$plusargs("pll_a_unlock_us=%d", pll_a_unlock_us));
     if ($test$plusargs("xcheck")) xcheck = 1'b1;
+    if ($test$plusargs("core_reset_again")) core_reset_again = 1'b1;
+    void'($value$plusargs("reset_offered=%d", reset_offered));
     if ($value$plusargs("expect_counters=%s", expect_counters)
         && $sscanf(expect_counters, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d,%d", counter_expected[0], counter_expected[1],
                    counter_expected[2], counter_expected[3], counter_expected[4], counter_expected[5],

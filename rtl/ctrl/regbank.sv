@@ -35,6 +35,7 @@ module regbank
 
   // status and events, already in ctrl_clk
   input  logic [7:0]  status,
+  input  logic        core_resetting,       // core stop or reset hold under way
   input  logic        abort_event,
   input  logic [31:0] last_abort,
   input  logic        lost_event,
@@ -76,7 +77,8 @@ module regbank
   localparam int ERROR_SCHEMA_BAD    = 4;
   localparam int ERROR_BAD_ACK       = 5;
   localparam int ERROR_EYE_NARROW    = 6;
-  localparam int ERROR_BITS          = 7;
+  localparam int ERROR_CORE_BUSY     = 7;
+  localparam int ERROR_BITS          = 8;
 
   // ---------------------------------------------------------------- schema address decode
   // SLOT_k sits at 0x0100 + 0x200k and COLUMN_k_i at 0x0200 + 0x200k + i, so
@@ -111,8 +113,15 @@ module regbank
   logic                  snapshot_pending;
   logic                  schema_pending;
   logic                  schema_collision;
+  logic                  core_refused;
 
   assign schema_collision = reg_write && (write_place.slot_register || write_place.column) && schema_pending;
+
+  // crg takes a core reset command only while the core runs, so one that
+  // comes during a stop or hold is refused here and flagged. The stop shows
+  // in core_resetting within 0.2 us of the command, and two QSPI writes are
+  // at least 2.56 us apart.
+  assign core_refused = reg_write && reg_address == ADDRESS_CONTROL && reg_wdata[2] && core_resetting;
 
   always_comb begin
     error_set                      = '0;
@@ -123,6 +132,7 @@ module regbank
     error_set[ERROR_SCHEMA_BAD]    = slot_enable_refused;
     error_set[ERROR_BAD_ACK]       = bad_ack_event;
     error_set[ERROR_EYE_NARROW]    = eye_narrow;
+    error_set[ERROR_CORE_BUSY]     = core_refused;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -159,7 +169,7 @@ module regbank
           ADDRESS_CONTROL: begin
             rx_reset_command   <= reg_wdata[0];
             tx_reset_command   <= reg_wdata[1];
-            core_reset_command <= reg_wdata[2];
+            core_reset_command <= reg_wdata[2] && !core_resetting;
             ctrl_reset_command <= reg_wdata[3];
           end
           ADDRESS_IRQ_ENABLE:
@@ -215,7 +225,7 @@ module regbank
         case (reg_address)
           ADDRESS_ID:          register_value <= VALUE_ID;
           ADDRESS_VERSION:     register_value <= VALUE_VERSION;
-          ADDRESS_STATUS:      register_value <= {24'd0, status};
+          ADDRESS_STATUS:      register_value <= {23'd0, core_resetting, status};
           ADDRESS_ERROR:       register_value <= 32'(error);
           ADDRESS_IRQ_ENABLE:  register_value <= 32'(irq_enable);
           ADDRESS_SLOT_ENABLE: register_value <= {20'd0, slot_busy, 4'd0, slot_enable};

@@ -371,6 +371,14 @@ module csv_top
     if (!core_rst_n) core_ready_core <= 1'b0;
     else             core_ready_core <= 1'b1;
 
+  // Set from the cycle after the stop begins until the reset has ended,
+  // and registered because it crosses to ctrl_clk.
+  logic core_resetting_core;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) core_resetting_core <= 1'b1;
+    else             core_resetting_core <= core_stop_request;
+
   // The core reset waits for both: the resolver drains the descriptor path
   // into its kept abort list while the packer finishes its records.
   assign core_stopped = resolver_stopped && packer_stopped;
@@ -590,7 +598,7 @@ module csv_top
   logic [31:0]    schema_wdata;
   logic [3:0]     slot_enable_request, slot_enable_ctrl, slot_busy_ctrl;
   logic           slot_enable_write, slot_enable_refused;
-  logic [8:0]     status_ctrl;
+  logic [9:0]     status_ctrl;
   logic           abort_event, lost_event, link_lost_event, bad_ack_event;
   logic           eye_narrow_ctrl;
   logic [6:0]     eye_taps_ctrl;
@@ -641,6 +649,7 @@ module csv_top
     .slot_enable          (slot_enable_ctrl),
     .slot_busy            (slot_busy_ctrl),
     .status               (status_ctrl[7:0]),
+    .core_resetting       (status_ctrl[9]),
     .abort_event          (abort_event),
     .last_abort           (last_abort_ctrl),
     .lost_event           (lost_event),
@@ -840,11 +849,11 @@ module csv_top
   );
 
   cdc_sync #(
-    .WIDTH              (9)
+    .WIDTH              (10)
   ) u_status (
     .clk                (ctrl_clk),
     .rst_n              (ctrl_rst_n),
-    .d                  ({ack_rx[1], tx_fifo_empty, file_open_core, core_ready_core,
+    .d                  ({core_resetting_core, ack_rx[1], tx_fifo_empty, file_open_core, core_ready_core,
                           rx_peer_aligned, rx_aligned, rx_clock_present, pll_b_locked, pll_a_locked}),
     .q                  (status_ctrl)
   );

@@ -83,6 +83,25 @@ def main():
     read(CONTROL, 0)
     pulses("ctrl", 0)
 
+    # a core reset command during a core reset is refused and flagged,
+    # while the other commands of the same write go out
+    script.append("B 1")
+    read(STATUS, 0x100 | STATUS_VALUE)
+    write(CONTROL, (1 << 0) | (1 << 2))
+    pulses("rx", 3)
+    pulses("core", 2)
+    read(ERROR, 0x80)
+    write(IRQ_ENABLE, 0x80)
+    script.append("I 1")
+    write(ERROR, 0x80)
+    read(ERROR, 0x00)
+    script.append("I 0")
+    write(IRQ_ENABLE, 0x7F)
+    script.append("B 0")
+    read(STATUS, STATUS_VALUE)
+    write(CONTROL, 1 << 2)
+    pulses("core", 3)
+
     # sticky errors, write one to clear, interrupt
     script.append("I 0")
     for name in EVENTS:

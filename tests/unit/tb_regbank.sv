@@ -59,6 +59,7 @@ module tb_regbank;
   logic        slot_enable_refused;
   logic [3:0]  slot_enable, slot_busy;
   logic [7:0]  status = '0;
+  logic        core_resetting = 1'b0;
   logic        abort_event = 1'b0, lost_event = 1'b0, link_lost_event = 1'b0, bad_ack_event = 1'b0;
   logic        eye_narrow = 1'b0;
   logic [6:0]  eye_taps = '0;
@@ -92,6 +93,7 @@ module tb_regbank;
     .slot_enable          (slot_enable),
     .slot_busy            (slot_busy),
     .status               (status),
+    .core_resetting       (core_resetting),
     .abort_event          (abort_event),
     .last_abort           (last_abort),
     .lost_event           (lost_event),
@@ -408,6 +410,11 @@ module tb_regbank;
         "E": begin
           void'($sscanf(line, "%s %s", kind, name));
           pulse_event(name);
+        end
+        "B": begin
+          void'($sscanf(line, "%s %d", kind, count));
+          @(negedge clk);
+          core_resetting = count[0];
         end
         "I": begin
           void'($sscanf(line, "%s %d", kind, count));

@@ -260,6 +260,11 @@ README's status table says which of them have been run and passed.
      - An odd number of core reset commands, then a PLL B unlock. The command crosses to core_clk in ``cdc_pulse``, whose core half ``core_por_n`` clears to 0 while the ctrl half keeps its toggle at 1. Two core cycles after the relock the synchronized toggle differs from the cleared last value, and crg takes a command that nobody wrote, so a core reset follows the power-up of the core.
      - No change to the RTL. The power-up has already cleared what the core reset clears, and the receiver is still held for the 10 us of clock presence, so nothing is lost. Clearing the ctrl half would need logic in crg, which has no LUTs left of its tenth of growth. The specification (section 3.3) states the behaviour, and ``STATUS`` bit 8 shows the reset.
      - reading only
+   * - DR-45
+     - medium
+     - The transmitter bench passes with a resend hold of 23 cycles, where the specification (section 10.3) derives 24 as the least safe hold at 75 MHz. Its linked resends move R 2, 4, 6 and 8 rx cycles ahead of the toggle at a core clock of 90.9 MHz, and the toggle crosses in the same ``cdc_value`` transfers as R, so the toggle waits with R. Copies of ``link_tx`` with holds of 23 and 5 pass the bench, and one with 4 fails it. The derivation adds the worst case of each step, which no single resend reaches.
+     - Fixed in the bench. It runs the core clock at 75 MHz, moves R 1 to 14 rx cycles ahead, and requires every rewind for a resend to come at least 27 tx cycles (the hold of 24 and three register stages) after the last toggle reached the transmitter. The derivation stays as the bound, and the specification (section 10.3) now says why it is not reached.
+     - transmitter bench, which fails on a copy of ``link_tx`` with a hold of 23 and passes with 24 (verification document, section 4.2)
 
 2. Cases worked through
 =======================

@@ -1238,6 +1238,20 @@ that is from 24 cycles at 75 MHz and 21 cycles at 90 MHz. The hold of 63
 cycles is the largest value of its 6-bit counter, 2.6 times the figure at
 75 MHz, and costs at most 504 ns of idle link per resend.
 
+The table adds the worst case of every step, which bounds the R path but
+is not a path that occurs. The toggle and R leave the receiver in one
+holding register and cross in two ``cdc_value`` cells that take every
+change of it, so a change that keeps the core crossing busy keeps the tx
+crossing busy as well, and the toggle then waits with R. In the
+transmitter bench at 75 MHz, resends whose R moved 1 to 14 rx cycles ahead
+of the toggle rewound to an older R only in copies of ``link_tx`` with a
+hold of 6 cycles or less (copies with holds of 5, 6, 8, 12 and 16 were
+run). The bench therefore also times the hold itself. Every rewind for a
+resend must come at least 27 tx cycles after the last toggle reached the
+transmitter, which is the hold of 24 cycles and the registers of the
+toggle, the hold load and the rewind. A copy with a hold of 23 fails that
+check, and a copy with 24 passes.
+
 Every toggle restarts the hold. A bridge that repeats a resend request
 before the resent frame has reached it delays that frame again, and a
 bridge that repeats it at a shorter interval than the resend takes stops

@@ -565,7 +565,8 @@ The unit benches in ``tests/unit`` run under Verilator.
    ``chunk_scanner``   summaries for both entry states against an independent model
    ``parse_lane``      queue words for all three head modes against the model's dialect,
                        every bit of row end words, timed chunks against the cycle rule
-   ``link_tx``         frames, CRC checked again with zlib, offsets, R, resends, resets
+   ``link_tx``         frames, CRC checked again with zlib, offsets, R, resends, the resend
+                       hold, resets
    ``regbank``         QSPI transfers at 6.25 MHz, every register, a cut transfer
    ``packer``          records from the packer rules, commits on record ends, beats,
                        a full transmit FIFO, the stop before a core reset, counters
@@ -685,6 +686,30 @@ two-word rows into two records, the two-row beat coverage on a stream
 without two-row flags, and the stop's order and record checks with the
 bench's record of orders taken moved to the show of an order or left
 uncleared.
+
+4.2 Transmitter bench
+---------------------
+
+The transmitter bench (``tb_link_tx.sv``) runs ``tx_fifo`` and ``link_tx``
+with the core clock at 75 MHz, the slower of the two, against a bridge
+model that checks every frame and takes a random part of them as bad. In
+17 settled rewinds the first frame must start exactly at R. Fourteen of
+them are linked resends, in which R and the toggle leave one rx_clk
+register through the crossings of the top level, after R moved one word
+1 to 14 rx cycles earlier, so that R's crossings are still busy. Every
+rewind for a resend that no training preceded must also come at least 27
+tx cycles after the last toggle reached the transmitter, which is the
+resend hold of 24 cycles that the specification derives (section 10.3) and
+three register stages.
+
+In copies of ``link_tx`` at commit ace51ef, with the bench of the same
+commit, the bench passed with holds of 23 and 5 cycles and failed with 4.
+The bench with the timed hold fails with a hold of 23 (the first rewind
+came 26 tx cycles after its toggle) and passes with 24, whose earliest
+rewind came after 27 cycles. With the hold of 63 of the design it passed
+with 453,951 checks, 158 rewinds timed and the earliest 66 cycles after its
+toggle. With the timed hold switched off, the linked resends at 75 MHz
+failed with holds of 5 and 6 cycles and passed with 8, 12 and 16.
 
 5. Rate bench
 =============

@@ -12,6 +12,8 @@ module tb_link_tx;
   localparam int RETOGGLE     = 3000;      // tx cycles before a lost resend request is repeated
   localparam int OUTPUT_DEPTH = 3;         // words between the FIFO read and the output register
   localparam int COUNT_RESET  = 5;         // tx cycles of the counter reset
+  localparam int HOLD_CYCLES  = 24;        // least resend hold, derived at 75 MHz
+  localparam int HOLD_EDGES   = 3;         // toggle register, hold load, rewind register
   localparam longint LIMIT_CYCLES = 600000;
 
   localparam logic [63:0] TRAIN_WORDS  [4] = '{64'h5555_5555_5555_5555, 64'h3333_3333_3333_3333,
@@ -23,7 +25,7 @@ module tb_link_tx;
   logic rd_clk = 1'b0;
   logic rx_clk = 1'b0;
 
-  always #5.5 wr_clk = ~wr_clk;
+  always #6.667 wr_clk = ~wr_clk;   // 75 MHz, the slower core clock
   always #4 rd_clk = ~rd_clk;
   always #3.95 rx_clk = ~rx_clk;
 
@@ -202,6 +204,11 @@ module tb_link_tx;
   longint      toggle_due [$];
   int          accepted_frames = 0, cut_frames = 0, resent_frames = 0, training_words = 0;
   longint      rewind_cycle = -100;
+  logic        toggle_last = 1'b0;
+  longint      toggle_arrival = -1;
+  int          toggle_training = 0;
+  int          hold_checked = 0;
+  longint      hold_least = -1;
   logic [31:0] pattern = 32'h0BAD_F00D;
 
   function automatic longint unwrap(input logic [15:0] offset);
@@ -306,6 +313,27 @@ module tb_link_tx;
     r_floor = floor_history[tx_cycle % FLOOR_DELAY];
     floor_history[tx_cycle % FLOOR_DELAY] = device_r;
     if (fifo_rewind) rewind_cycle = tx_cycle;
+
+    // The race between a toggle and its R is rarely at its worst here, so
+    // every rewind for a resend must also come at least the derived hold
+    // after the last toggle reached the transmitter. A rewind after
+    // training follows no hold and is not timed.
+    if (tx_rst_n && resend_toggle !== toggle_last) begin
+      toggle_arrival  = tx_cycle;
+      toggle_training = training_words;
+    end
+    toggle_last = resend_toggle;
+    if (fifo_rewind && toggle_arrival >= 0) begin
+      if (training_words == toggle_training) begin
+        checks++;
+        hold_checked++;
+        if (hold_least < 0 || tx_cycle - toggle_arrival < hold_least) hold_least = tx_cycle - toggle_arrival;
+        if (tx_cycle - toggle_arrival < HOLD_CYCLES + HOLD_EDGES)
+          fail($sformatf("rewind %0d tx cycles after the resend toggle, a hold of %0d needs %0d",
+                         tx_cycle - toggle_arrival, HOLD_CYCLES, HOLD_CYCLES + HOLD_EDGES));
+      end
+      toggle_arrival = -1;
+    end
 
     // resend requests reach the device after a delay
     if (toggle_due.size() != 0 && toggle_due[0] <= tx_cycle) begin
@@ -685,7 +713,7 @@ module tb_link_tx;
         ack_hold = 1'b0;
 
         // toggle and R in one inbound word, R busy in its crossings
-        for (int lead = 2; lead <= 8; lead += 2) linked_resend(lead);
+        for (int lead = 1; lead <= 14; lead++) linked_resend(lead);
 
         // settled tx reset
         repeat (8000) @(negedge rd_clk);
@@ -757,13 +785,16 @@ module tb_link_tx;
     if (resets_since_count == 0) fail("no tx reset after the counter reset");
     if (toggles_since_count > 1 && (resends == 0 || resends > toggles_since_count + 1))
       fail($sformatf("resends %0d for %0d toggles since the counter reset", resends, toggles_since_count));
-    if (exact_checked != 7) fail($sformatf("%0d of 7 settled rewinds checked", exact_checked));
+    if (exact_checked != 17) fail($sformatf("%0d of 17 settled rewinds checked", exact_checked));
     if (bad_sent == 0) fail("no bad R was sent");
+    if (hold_checked == 0) fail("no rewind for a resend was timed");
     $fclose(frame_log);
     $display("INFO %0d resends for %0d toggles, %0d words sent for %0d seen, since the counter reset",
              resends, toggles_since_count, words_sent, payload_since_count);
     $display("INFO %0d frames accepted, %0d resent frames discarded, %0d cut, %0d training words, %0d bad R",
              accepted_frames, resent_frames, cut_frames, training_words, bad_sent);
+    $display("INFO %0d rewinds for a resend timed, the earliest %0d tx cycles after its toggle", hold_checked,
+             hold_least);
     $display("RESULT link_tx checks=%0d errors=%0d", checks, errors);
     $finish;
   end

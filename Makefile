@@ -40,7 +40,7 @@ tb-smoke:
 	$(PYTHON) tb/run.py --jobs 6
 
 four-state:
-	$(PYTHON) tb/run.py --icarus
+	$(PYTHON) tb/run.py --icarus --jobs 3
 
 mutants:
 	$(PYTHON) tests/mutation/run.py

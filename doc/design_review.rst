@@ -27,7 +27,8 @@ list kept through the core reset were reviewed by reading and simulation
 (DR-33 to DR-39, and section 2). The change that pairs the row ends of a
 slot without projected columns inside a 4-byte group, which fixes DR-28,
 was reviewed in the same way (DR-40 to DR-43, and section 2). Reading the
-core reset command path for the fix of DR-36 found DR-44. Every row is
+core reset command path for the fix of DR-36 found DR-44, and the
+transmitter bench and the four-state run gave DR-45 and DR-46. Every row is
 fixed or needs no change. The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
 
@@ -265,6 +266,11 @@ README's status table says which of them have been run and passed.
      - The transmitter bench passes with a resend hold of 23 cycles, where the specification (section 10.3) derives 24 as the least safe hold at 75 MHz. Its linked resends move R 2, 4, 6 and 8 rx cycles ahead of the toggle at a core clock of 90.9 MHz, and the toggle crosses in the same ``cdc_value`` transfers as R, so the toggle waits with R. Copies of ``link_tx`` with holds of 23 and 5 pass the bench, and one with 4 fails it. The derivation adds the worst case of each step, which no single resend reaches.
      - Fixed in the bench. It runs the core clock at 75 MHz, moves R 1 to 14 rx cycles ahead, and requires every rewind for a resend to come at least 27 tx cycles (the hold of 24 and three register stages) after the last toggle reached the transmitter. The derivation stays as the bound, and the specification (section 10.3) now says why it is not reached.
      - transmitter bench, which fails on a copy of ``link_tx`` with a hold of 23 and passes with 24 (verification document, section 4.2)
+   * - DR-46
+     - medium
+     - The four-state run takes ``smoke_values`` alone, so no reset in mid-traffic and no link loss runs with four states. A register that a core reset or a loss of the receive clock leaves unknown, on the way to ``status_led``, passes every CI check.
+     - Fixed. ``make four-state`` runs ``smoke_reset_core`` and ``smoke_link_loss`` beside ``smoke_values`` under Icarus (``--jobs 3``), 7 min 19 s in all on a loaded machine (verification document, section 3.7). The other resets and the link faults still run with two states only.
+     - ``make four-state``, and copies of ``csv_top`` with such a register, which fail ``smoke_reset_core`` and ``smoke_link_loss`` and pass ``smoke_values``
 
 2. Cases worked through
 =======================

@@ -488,12 +488,18 @@ value and every other register starts unknown, as do memories. The
 primitives take the models of ``sim/prim``, whose registers start at zero as
 after configuration.
 
-In CI the run takes the whole ``smoke_values`` scenario: the ID read, the
-schema load with its read-back and the ``ERROR`` read, training, four
-chunks, every return record compared with the model, and the final reads of
-``STATUS``, ``ERROR``, ``LINK_STATE`` and the counters. From the release of
-``reset_n`` to the end of the run, the testbench fails on any X or Z on an
-output, as listed below.
+In CI the run takes three whole scenarios side by side (``--jobs 3``), each
+from the ID read to the final register reads with every return record
+compared with the model. ``smoke_values`` holds the schema load with its
+read-back and the ``ERROR`` read, training, four chunks and the final reads
+of ``STATUS``, ``ERROR``, ``LINK_STATE`` and the counters.
+``smoke_reset_core`` commands a core reset 2 us into the traffic, with its
+stop and drain, the rx reset and retraining that follow, the ``FILE_LOST``
+record and the file sent again. ``smoke_link_loss`` drops the forwarded
+clock for 5 us, so the link watch, the rx reset, the gearing restart, the
+retraining and the resend from E all run with four states. From the
+release of ``reset_n`` to the end of each run, the testbench fails on any X
+or Z on an output, as listed below.
 
 .. table:: Unknown output checks
 
@@ -528,6 +534,18 @@ without the data check, and run only when named with ``--only``.
    without power-up value (planted)                            173 s run
    ``icarus_neg_x_irq``, stand-in      0f29c72     60.1 us     40 s run       failed as expected: ``irq_n`` X
    device with ``irq_n`` forced to X                                          (``--icarus --loopback``)
+   ``smoke_values``                    c80df03     190.1 us    38 s build,    passed, every record bit-exact
+                                                               219 s run
+   ``smoke_reset_core``                c80df03     308.2 us    38 s build,    passed, every record bit-exact
+                                                               385 s run
+   ``smoke_link_loss``                 c80df03     331.1 us    38 s build,    passed, every record bit-exact,
+                                                               400 s run      relock in 116.8 us
+   ``smoke_reset_core``, register      c80df03     130.9 us    75 s build,    failed: ``status_led`` X at 130.9 us
+   unknown after a core reset                                  167 s run
+   (planted)
+   ``smoke_link_loss``, register       c80df03     131.4 us    62 s build,    failed: ``status_led`` X at 131.4 us
+   unknown after a link loss                                   180 s run
+   (planted)
    ==================================  ==========  ==========  =============  ==============================================
 
 The first run was of the RTL between commits 7e7b36e and d932dc5, with
@@ -541,14 +559,28 @@ register loads on every tx_clk edge and no unknown reaches a pad after
 ``reset_n`` is released. The wall times are of a machine shared with other
 runs, with 24 to 32 processes on 15 cores.
 
-The run takes 6 to 10 minutes on this machine, two to three times the 3
-minutes aimed at for this step of CI. The testbench alone, run against the stand-in device, takes a third
-of it, and Yosys optimization of the elaborated netlist (``opt -full``,
+The three runs of commit c80df03 went side by side on this machine at a
+load of 14 to 16 on 15 cores and took 7 min 19 s with the build, where
+``smoke_values`` alone took 208 s in the CI run of c7567f9. The step runs
+beside the other CI stages, and that CI run took 9.8 minutes in all. No CI
+run of this change has been made, so its CI time is not known.
+
+The planted runs of commit c80df03 use copies of ``csv_top`` in which the
+status bit of ``rx_clock_present``, which drives ``status_led[0]``, passes
+through one added register. In the first copy a commanded core reset
+loads that register with an unknown value until the reset ends, and in the
+second a heartbeat loss does until the receive clock has been present
+again for 10 us. ``smoke_values`` passed with each copy (227 s and 238 s),
+so only the new runs see these unknowns.
+
+A single run takes 4 to 10 minutes on this machine, more than the 3
+minutes first aimed at for this step of CI. The testbench alone, run
+against the stand-in device, takes a third of it, and Yosys optimization of the elaborated netlist (``opt -full``,
 ``wreduce``) did not shorten it. Icarus takes an unknown ``if`` condition
 as false, so an unknown write enable of a memory writes nothing and an
-unknown inside the device shows only when it reaches an output. Only one
-scenario runs with four states, so the resets, link loss and faults of the
-other scenarios are not checked for unknown outputs.
+unknown inside the device shows only when it reaches an output. The rx,
+tx and ctrl resets, the PLL A unlock, the return-link faults and the
+framing faults run with two states only.
 
 4. Unit benches
 ===============

@@ -93,9 +93,10 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
 
 
 # The four-state run of the device takes whole CI scenarios, from the schema
-# load to the last register read, with every output checked for X and Z.
+# load to the last register read, with every output checked for X and Z:
+# normal traffic, a core reset in mid-traffic and a link loss.
 # The icarus_ scenarios stop early and run only when named with --only.
-FOUR_STATE_RUNS = ["smoke_values"]
+FOUR_STATE_RUNS = ["smoke_values", "smoke_reset_core", "smoke_link_loss"]
 
 PRIMITIVES = ["CLKDIVF", "DELAYF", "DP16KD", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX2F"]
 

@@ -541,9 +541,9 @@ section, each counted once.
 0.2 us of its command through its stop and its hold, and while PLL B is
 unlocked. A core reset command written while the bit is set is refused and
 sets ``ERROR.CORE_BUSY``, and the other commands of the same write are
-carried out. Two QSPI writes are at least 2.56 us apart, so a command always
-finds the bit set by the core reset that an earlier command started. The
-host reads the bit clear before it commands another core reset.
+carried out. Two QSPI writes are at least 2.56 us apart, so a command
+written during a core reset always finds the bit set. The host reads the
+bit clear before it commands another core reset.
 
 7. Registers
 ============

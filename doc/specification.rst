@@ -377,9 +377,9 @@ record that the packer had already taken from the resolver is sent only if
 it fits the transmit FIFO during the stop.
 
 crg takes a core reset command only in its run state, never during a stop
-or the 16-cycle hold. ``core_resetting``, registered in core_clk from
-``core_stop_request`` and set by the core reset, crosses to ctrl_clk with
-the status bits and is ``STATUS`` bit 8. The register bank refuses a core
+or the 16-cycle hold. ``core_resetting_core``, registered in core_clk
+from ``core_stop_request`` and set by the core reset, crosses to ctrl_clk
+with the status bits as ``core_resetting`` and is ``STATUS`` bit 8. The register bank refuses a core
 reset command while the flag is set and sets ``ERROR.CORE_BUSY``
 (interface document, section 6.4), so crg never drops a command without a
 record. The flag rises within 133 ns at 75 MHz of a command that crg takes:
@@ -1239,7 +1239,7 @@ cycles is the largest value of its 6-bit counter, 2.6 times the figure at
 75 MHz, and costs at most 504 ns of idle link per resend.
 
 The table adds the worst case of every step, which bounds the R path but
-is not a path that occurs. The toggle and R leave the receiver in one
+was not reached by any resend that was simulated. The toggle and R leave the receiver in one
 holding register and cross in two ``cdc_value`` cells that take every
 change of it, so a change that keeps the core crossing busy keeps the tx
 crossing busy as well, and the toggle then waits with R. In the

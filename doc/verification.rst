@@ -202,7 +202,12 @@ SCK edge of the second write falls between the two, ``ERROR.CORE_BUSY``
 reads set after it and clear after writing one, ``STATUS`` bit 8 is clear
 once the reset is over, exactly one core stop was seen, and every file
 returns bit-exact. The probe is not in the Icarus or gate-level builds,
-where the run fails.
+where the run fails. At commit c80df03 the acknowledgements stalled with
+2,015 words offered, the second command fell 2.522 us into a stop and hold
+of 10.189 us, ``STATUS`` read ``0x127`` and ``ERROR`` ``0x80`` after it, and
+the file returned bit-exact after its ``FILE_LOST``. With the register bank
+and ``csv_top`` of commit ace51ef the run fails at that read, where
+``ERROR`` is 0.
 
 ``bare_slot`` and ``bare_slot_short`` put empty lines, odd and even row
 counts, rows ending at chunk edges and last chunks without a final line

@@ -96,6 +96,8 @@ scenario on a ``smoke_`` case.
    ``smoke_reset_ctrl``         ctrl reset in mid-traffic, schemas kept, QSPI access after it
    ``smoke_reset_late``         core reset after the last commit, every counter as in
                                 ``smoke_files`` (review row DR-39)
+   ``smoke_reset_core_busy``    second core reset command in the first one's stop, refused with
+                                ``CORE_BUSY``, one core reset (review row DR-36)
    ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
    ``disabled_slot``            first chunk of a file on a disabled slot refused with
                                 ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
@@ -190,6 +192,24 @@ its QSPI reads of ``ID`` to end before the final register report. With
 ``+expect_counters`` all eleven counters must read as in ``smoke_files``,
 because the core reset clears none of them. ``smoke_neg_counters`` expects
 one null field too many and must fail on that counter.
+
+``smoke_reset_core_busy`` stalls the acknowledgements from 1 us after the
+first chunk until the bridge has been offered 2,000 words beyond its R
+(``+reset_offered``), so that the transmit FIFO is nearly full and the
+packer holds finished records through the stop. It then writes the core
+reset bit of ``CONTROL`` twice, back to back (``+core_reset_again``).
+``tb_core_stop_probe``, bound into ``crg``, gives the testbench the start of
+each stop and the release of ``core_rst_n``. The run fails unless the last
+SCK edge of the second write falls between the two, ``ERROR.CORE_BUSY``
+reads set after it and clear after writing one, ``STATUS`` bit 8 is clear
+once the reset is over, exactly one core stop was seen, and every file
+returns bit-exact. The probe is not in the Icarus or gate-level builds,
+where the run fails. At commit c80df03 the acknowledgements stalled with
+2,015 words offered, the second command fell 2.522 us into a stop and hold
+of 10.189 us, ``STATUS`` read ``0x127`` and ``ERROR`` ``0x80`` after it, and
+the file returned bit-exact after its ``FILE_LOST``. With the register bank
+and ``csv_top`` of commit ace51ef the run fails at that read, where
+``ERROR`` is 0.
 
 ``bare_slot`` and ``bare_slot_short`` put empty lines, odd and even row
 counts, rows ending at chunk edges and last chunks without a final line
@@ -475,12 +495,18 @@ value and every other register starts unknown, as do memories. The
 primitives take the models of ``sim/prim``, whose registers start at zero as
 after configuration.
 
-In CI the run takes the whole ``smoke_values`` scenario: the ID read, the
-schema load with its read-back and the ``ERROR`` read, training, four
-chunks, every return record compared with the model, and the final reads of
-``STATUS``, ``ERROR``, ``LINK_STATE`` and the counters. From the release of
-``reset_n`` to the end of the run, the testbench fails on any X or Z on an
-output, as listed below.
+In CI the run takes three whole scenarios side by side (``--jobs 3``), each
+from the ID read to the final register reads with every return record
+compared with the model. ``smoke_values`` holds the schema load with its
+read-back and the ``ERROR`` read, training, four chunks and the final reads
+of ``STATUS``, ``ERROR``, ``LINK_STATE`` and the counters.
+``smoke_reset_core`` commands a core reset 2 us into the traffic, with its
+stop and drain, the rx reset and retraining that follow, the ``FILE_LOST``
+record and the file sent again. ``smoke_link_loss`` drops the forwarded
+clock for 5 us, so the link watch, the rx reset, the gearing restart, the
+retraining and the resend from E all run with four states. From the
+release of ``reset_n`` to the end of each run, the testbench fails on any X
+or Z on an output, as listed below.
 
 .. table:: Unknown output checks
 
@@ -515,6 +541,18 @@ without the data check, and run only when named with ``--only``.
    without power-up value (planted)                            173 s run
    ``icarus_neg_x_irq``, stand-in      0f29c72     60.1 us     40 s run       failed as expected: ``irq_n`` X
    device with ``irq_n`` forced to X                                          (``--icarus --loopback``)
+   ``smoke_values``                    c80df03     190.1 us    38 s build,    passed, every record bit-exact
+                                                               219 s run
+   ``smoke_reset_core``                c80df03     308.2 us    38 s build,    passed, every record bit-exact
+                                                               385 s run
+   ``smoke_link_loss``                 c80df03     331.1 us    38 s build,    passed, every record bit-exact,
+                                                               400 s run      relock in 116.8 us
+   ``smoke_reset_core``, register      c80df03     130.9 us    75 s build,    failed: ``status_led`` X at 130.9 us
+   unknown after a core reset                                  167 s run
+   (planted)
+   ``smoke_link_loss``, register       c80df03     131.4 us    62 s build,    failed: ``status_led`` X at 131.4 us
+   unknown after a link loss                                   180 s run
+   (planted)
    ==================================  ==========  ==========  =============  ==============================================
 
 The first run was of the RTL between commits 7e7b36e and d932dc5, with
@@ -528,14 +566,28 @@ register loads on every tx_clk edge and no unknown reaches a pad after
 ``reset_n`` is released. The wall times are of a machine shared with other
 runs, with 24 to 32 processes on 15 cores.
 
-The run takes 6 to 10 minutes on this machine, two to three times the 3
-minutes aimed at for this step of CI. The testbench alone, run against the stand-in device, takes a third
-of it, and Yosys optimization of the elaborated netlist (``opt -full``,
+The three runs of commit c80df03 went side by side on this machine at a
+load of 14 to 16 on 15 cores and took 7 min 19 s with the build, where
+``smoke_values`` alone took 208 s in the CI run of c7567f9. The step runs
+beside the other CI stages, and that CI run took 9.8 minutes in all. No CI
+run of this change has been made, so its CI time is not known.
+
+The planted runs of commit c80df03 use copies of ``csv_top`` in which the
+status bit of ``rx_clock_present``, which drives ``status_led[0]``, passes
+through one added register. In the first copy a commanded core reset
+loads that register with an unknown value until the reset ends, and in the
+second a heartbeat loss does until the receive clock has been present
+again for 10 us. ``smoke_values`` passed with each copy (227 s and 238 s),
+so only the new runs see these unknowns.
+
+A single run takes 4 to 10 minutes on this machine, more than the 3
+minutes first aimed at for this step of CI. The testbench alone, run
+against the stand-in device, takes a third of it, and Yosys optimization of the elaborated netlist (``opt -full``,
 ``wreduce``) did not shorten it. Icarus takes an unknown ``if`` condition
 as false, so an unknown write enable of a memory writes nothing and an
-unknown inside the device shows only when it reaches an output. Only one
-scenario runs with four states, so the resets, link loss and faults of the
-other scenarios are not checked for unknown outputs.
+unknown inside the device shows only when it reaches an output. The rx,
+tx and ctrl resets, the PLL A unlock, the return-link faults and the
+framing faults run with two states only.
 
 4. Unit benches
 ===============
@@ -552,7 +604,8 @@ The unit benches in ``tests/unit`` run under Verilator.
    ``chunk_scanner``   summaries for both entry states against an independent model
    ``parse_lane``      queue words for all three head modes against the model's dialect,
                        every bit of row end words, timed chunks against the cycle rule
-   ``link_tx``         frames, CRC checked again with zlib, offsets, R, resends, resets
+   ``link_tx``         frames, CRC checked again with zlib, offsets, R, resends, the resend
+                       hold, resets
    ``regbank``         QSPI transfers at 6.25 MHz, every register, a cut transfer
    ``packer``          records from the packer rules, commits on record ends, beats,
                        a full transmit FIFO, the stop before a core reset, counters
@@ -672,6 +725,30 @@ two-word rows into two records, the two-row beat coverage on a stream
 without two-row flags, and the stop's order and record checks with the
 bench's record of orders taken moved to the show of an order or left
 uncleared.
+
+4.2 Transmitter bench
+---------------------
+
+The transmitter bench (``tb_link_tx.sv``) runs ``tx_fifo`` and ``link_tx``
+with the core clock at 75 MHz, the slower of the two, against a bridge
+model that checks every frame and takes a random part of them as bad. In
+17 settled rewinds the first frame must start exactly at R. Fourteen of
+them are linked resends, in which R and the toggle leave one rx_clk
+register through the crossings of the top level, after R moved one word
+1 to 14 rx cycles earlier, so that R's crossings are still busy. Every
+rewind for a resend that no training preceded must also come at least 27
+tx cycles after the last toggle reached the transmitter, which is the
+resend hold of 24 cycles that the specification derives (section 10.3) and
+three register stages.
+
+In copies of ``link_tx`` at commit ace51ef, with the bench of the same
+commit, the bench passed with holds of 23 and 5 cycles and failed with 4.
+The bench with the timed hold fails with a hold of 23 (the first rewind
+came 26 tx cycles after its toggle) and passes with 24, whose earliest
+rewind came after 27 cycles. With the hold of 63 of the design it passed
+with 453,951 checks, 158 rewinds timed and the earliest 66 cycles after its
+toggle. With the timed hold switched off, the linked resends at 75 MHz
+failed with holds of 5 and 6 cycles and passed with 8, 12 and 16.
 
 5. Rate bench
 =============

@@ -682,6 +682,9 @@ to trigger (reads zero).
                                                           for a decimal, 0 to 9 for a timestamp)
    ===================  ===========  ======  ===========  ==========================================
 
+Version 1.1 (``VERSION`` 0x0001_0001) adds the timestamp column type
+(section 5.7), ``ERROR.CORE_BUSY`` and bit 8 of ``STATUS`` to version 1.0.
+
 Writes to ``SLOT_k`` and ``COLUMN_k_i`` are accepted only while slot ``k``
 is disabled and not busy. A slot is busy while a file on it is open or a
 chunk of it is being received or parsed. A rejected write leaves the schema

@@ -6,9 +6,11 @@
 import argparse
 import random
 import sys
+from collections import Counter
 from dataclasses import dataclass
 from pathlib import Path
 
+from csvref.casts import days_in_month
 from csvref.codes import CHUNK_BYTES, ColumnType, NullReason, TAIL_REACH, TEXT_BYTES
 from csvref.dialect import Chunking, scan_file
 from csvref.stream import Column, FileSpec, Slot, field_value
@@ -20,7 +22,9 @@ FIRST_SEQ  = 0xFFF0                # the sequence wraps during the run
 FILES      = 36
 OURS       = 0.65                  # share of chunks sent to the lane under test
 CASES      = ("smoke_basic", "smoke_edges", "smoke_files", "smoke_values", "edge_crlf",
-              "edge_quoted_newline", "edge_doubled_quote", "edge_comma_last", "text_widths")
+              "edge_quoted_newline", "edge_doubled_quote", "edge_comma_last", "text_widths",
+              "smoke_timestamps", "timestamp_calendar", "timestamp_edges", "timestamp_forms",
+              "timestamp_limits", "timestamp_scales", "timestamp_zones")
 
 QW_SCALAR, QW_TEXT, QW_TEXT_2, QW_ROW_END, QW_CHUNK_END = 1, 2, 3, 4, 5
 QW_ENDS_ROW = 8                    # added to a value kind whose row ends after it
@@ -168,7 +172,8 @@ def slot_ranks(slot):
 
 
 def file_chunks(spec, slot, slot_number, ranks=None):
-    """Per chunk: (data, command fields, expected words ahead of QW_CHUNK_END)."""
+    """Per chunk: (data, command fields, expected words ahead of QW_CHUNK_END,
+    model reasons of its timestamp fields)."""
     chunking = Chunking(spec.chunks)
     rows = scan_file(spec.data, spec.complete).rows
     state, delimiters = structure(spec.data)
@@ -177,12 +182,16 @@ def file_chunks(spec, slot, slot_number, ranks=None):
 
     # expected words by the chunk that emits them
     emitted = [[] for _ in spec.chunks]
+    reasons = [Counter() for _ in spec.chunks]
     for row in rows:
         for index, item in enumerate(row.fields):
             chunk = chunking.chunk_of(item.end)
             if index < len(slot.columns) and slot.columns[index].projected:
-                emitted[chunk] += field_words(ranks[index], slot.columns[index], item,
-                                              chunking.breaks_tail_rule(item))
+                column = slot.columns[index]
+                breaks_tail = chunking.breaks_tail_rule(item)
+                emitted[chunk] += field_words(ranks[index], column, item, breaks_tail)
+                if column.type == ColumnType.TIMESTAMP:
+                    reasons[chunk][field_value(item, column, breaks_tail)[0].name] += 1
         chunk = chunking.chunk_of(row.end)
         extra = len(row.fields) > len(slot.columns)
         emitted[chunk].append(row_end_word(extra))
@@ -220,7 +229,7 @@ def file_chunks(spec, slot, slot_number, ranks=None):
                        q_start=0 if first else state[start], column=0 if first else column,
                        end_offset=end_offset)
         words = queue_words(emitted[index], not slot.projected)
-        result.append((spec.data[start:end], command, words))
+        result.append((spec.data[start:end], command, words, reasons[index]))
     return result
 
 
@@ -253,6 +262,65 @@ def date_text(rng):
     return rng.choice(("2024/01/01", "2024-1-01", "20240101", "", "2024-01-011"))
 
 
+TIMESTAMP_CASES = (
+    "1969-12-31T23:59:59.5", "1969-12-31T23:59:58.5", "2024-02-29T23:59:59.9995Z",
+    "1970-01-01T00:00:00Z", "1969-12-31T23:59:59.999999999Z", "1970-01-01T00:00:00.000000001+00:00",
+    "1677-09-21T00:12:43.145224192Z", "1677-09-21T00:12:43.145224191Z",
+    "2262-04-11T23:47:16.854775807Z", "2262-04-11T23:47:16.854775808Z",
+    "4892-10-07T21:52:48.54775807Z", "4892-10-07T21:52:48.54775808Z",
+    "0000-01-01T00:00:00+23:59", "9999-12-31T23:59:59.9999999-2359", "9999-12-31T23:59:59-05:00",
+    "2023-12-31T23:30:00-01:00", "2024-01-01T00:30:00+01:00", "1900-02-29", "2000-02-29T12:00:00",
+    "2023-02-29T00:00:00Z", "2024-01-15T24:00:00", "2024-01-15T23:60:00", "2024-01-15T23:59:60",
+    "2024-01-15T10:30:00+24:00", "2024-01-15T10:30:00-05:60", "2024-01-15Z", "2024-01-15T10:30",
+    "2024-01-15T10:30:00.", "2024-01-15T10:30:00.1234567890", "2024-01-15T10:30:00+05:30:00",
+    "2024-01-15T10:30:00+5", "2024-01-15T10:30:00+053", "2024-01-15T10:30:00+05:3",
+    "2024-01-15T10:30:00UTC", "2024-01-15T10:30:00 Z", "2024-01-15T10:30:00Z+01",
+    "2024-01-15_10:30:00", "2024-01-15TT10:30:00", "2024-01-15T10:30:00.123456+0530",
+    "2024-01-15T10:30:00.1234567+0530", "2024-01-15T10:30:00.1234567+05:30",
+    "2024-01-15T10:30:00.12345678+0530", "2024-01-15T10:30:00.123456789-05:30",
+    "+2024-01-15", "2024-01-15 ", " 2024-01-15",
+)
+ZONE_FORMS = ("", "", "Z", "z", "{sign}{hour:02d}", "{sign}{hour:02d}{minute:02d}",
+              "{sign}{hour:02d}:{minute:02d}")
+
+
+def timestamp_text(rng):
+    """Timestamps of every form, out-of-range parts now and then."""
+    pick = rng.random()
+    if pick < 0.12:
+        return date_text(rng)
+    if pick < 0.27:
+        return rng.choice(TIMESTAMP_CASES)
+    if pick < 0.35:
+        return rng.choice(("1", "x", "Z", "T", "-", "2024", "12:30:00", "2024-01-1", "2024-01-15T",
+                           "2024-01-15T1", "99999-01-01"))
+
+    year = rng.choice((rng.randint(0, 9999), rng.randint(1960, 2280), 1969, 1970))
+    month = rng.randint(1, 12) if rng.random() < 0.97 else rng.choice((0, 13))
+    day = rng.randint(1, days_in_month(year, month) if 1 <= month <= 12 else 31)
+    if rng.random() < 0.04:
+        day = rng.choice((0, 29, 30, 31, 32))
+    hour = rng.randint(0, 23) if rng.random() < 0.97 else 24
+    minute = rng.randint(0, 59) if rng.random() < 0.97 else 60
+    second = rng.randint(0, 59) if rng.random() < 0.97 else 60
+    separator = rng.choice("Tt ") if rng.random() < 0.97 else rng.choice("_x:")
+    text = f"{year:04d}-{month:02d}-{day:02d}{separator}{hour:02d}:{minute:02d}:{second:02d}"
+
+    digits = rng.randint(0, 9) if rng.random() < 0.96 else rng.choice((0, 10))
+    if digits or rng.random() < 0.05:
+        fraction = "".join(rng.choice("0123456789") for _ in range(digits))
+        if digits > 1 and rng.random() < 0.3:
+            cut = rng.randint(1, digits - 1)
+            fraction = fraction[:cut] + "5" + "0" * (digits - cut - 1)     # a tie at some scale
+        text += "." + fraction
+
+    zone = rng.choice(ZONE_FORMS).format(sign=rng.choice("+-"), hour=rng.randint(0, 23),
+                                         minute=rng.randint(0, 59))
+    if rng.random() < 0.04:
+        zone = rng.choice(("+24", "-00:60", "+1", "+123", "+12:3", "Zz", "+12:30:00"))
+    return text + zone
+
+
 def text_value(rng):
     pick = rng.random()
     if pick < 0.5:
@@ -268,6 +336,8 @@ def field_text(rng, column):
         raw = decimal_text(rng)
     elif column is not None and column.type == ColumnType.DATE:
         raw = date_text(rng)
+    elif column is not None and column.type == ColumnType.TIMESTAMP:
+        raw = timestamp_text(rng)
     else:
         raw = text_value(rng)
 
@@ -724,6 +794,128 @@ def empty_line_cut_group(rng):
     return slots, files, {}, set()
 
 
+def timestamp_random_group(rng):
+    """Random files on slots that mix timestamp columns of every scale with
+    decimal, date and text columns, cut anywhere.
+
+    Slot 0 alternates timestamps and dates, slot 1 puts unprojected columns
+    between them (the last a timestamp of scale 12, which is never cast),
+    slot 2 has 31 projected columns of the three cast types and slot 3 has
+    the header flag.
+    """
+    text, decimal, date, stamp = ColumnType.TEXT, ColumnType.DECIMAL, ColumnType.DATE, ColumnType.TIMESTAMP
+    slots = {
+        0: Slot([Column(True, stamp, index // 2 % 10) if index % 2 == 0 else Column(True, date)
+                 for index in range(20)]),
+        1: Slot([Column(True, decimal, 3), Column(True, stamp, 9), Column(False, text), Column(True, date),
+                 Column(True, stamp, 0), Column(True, text), Column(True, stamp, 6), Column(True, decimal, 0),
+                 Column(False, stamp, 12)]),
+        2: Slot([Column(index % 7 != 6, (stamp, date, decimal, stamp)[index % 4], index % 10)
+                 for index in range(36)]),
+        3: Slot([Column(True, stamp, 3), Column(True, stamp, 8), Column(False, text), Column(True, stamp, 9)],
+                header=True),
+    }
+    files = []
+    for number in range(24):
+        slot_number = number % 4
+        data = random_file(rng, slots[slot_number])
+        files.append(FileSpec(0xB00 + number, slot_number, data, random_chunks(rng, data)))
+    return slots, files, {}, set()
+
+
+def cast_turn_group(rng):
+    """Date and timestamp results in consecutive cycles.
+
+    A field of one or two bytes that ends just after a long one is issued
+    in the next cycle, and short fields alone keep the casters busy every
+    cycle. Slot 0 alternates timestamp and date columns and slot 1 repeats
+    a decimal, a timestamp and a date. Short values in date and timestamp
+    columns are SYNTAX and the long ones differ from row to row, so a
+    result that leaves a cycle early or late gives a wrong word.
+    """
+    decimal, date, stamp = ColumnType.DECIMAL, ColumnType.DATE, ColumnType.TIMESTAMP
+    slots = {
+        0: Slot([Column(True, stamp, index // 2 % 10) if index % 2 == 0 else Column(True, date)
+                 for index in range(24)]),
+        1: Slot([Column(True, (decimal, stamp, date)[index % 3], index % 10) for index in range(30)]),
+    }
+
+    def day():
+        return f"{rng.randint(1700, 2250):04d}-{rng.randint(1, 12):02d}-{rng.randint(1, 28):02d}"
+
+    def value(column):
+        pick = rng.random()
+        if pick < 0.45:
+            return rng.choice("0123456789xZ-")
+        if column.type == decimal:
+            return str(rng.randint(-999, 999))
+        if column.type == date or pick < 0.55:
+            return day()
+        if pick < 0.65:
+            return timestamp_text(rng)
+        fraction = "." + str(rng.randint(0, 10 ** 9 - 1)) if rng.random() < 0.5 else ""
+        return day() + f"T{rng.randint(0, 23):02d}:{rng.randint(0, 59):02d}:{rng.randint(0, 59):02d}" + \
+            fraction + rng.choice(("", "Z", "+01:00", "-0800"))
+
+    files = []
+    for number in range(8):
+        slot_number = number % 2
+        slot = slots[slot_number]
+        rows = []
+        for _ in range(rng.randint(20, 50)):
+            short = rng.random() < 0.2
+            rows.append(",".join(rng.choice("0123456789xZ") if short else value(column)
+                                 for column in slot.columns))
+        data = ("\n".join(rows) + "\n").encode()
+        files.append(FileSpec(0xC00 + number, slot_number, data, random_chunks(rng, data)))
+    return slots, files, {}, set()
+
+
+def timestamp_rate_group():
+    """Full chunks of timestamp rows, timed against the claim.
+
+    Slot 0 has eight full timestamps a row at scales 0 to 7, and slot 1
+    alternates dates with dates alone in timestamp columns. Slot 2 repeats
+    a decimal, a timestamp and a date of one byte each, with every fifth
+    field a full value, so a field is cast every cycle and date and
+    timestamp results follow each other. Slot 3 has 32-byte timestamps of
+    nine fraction digits at scale 9, 34-byte ones (LONG) and dates alone.
+    """
+    decimal, date, stamp = ColumnType.DECIMAL, ColumnType.DATE, ColumnType.TIMESTAMP
+    slots = {
+        0: Slot([Column(True, stamp, index) for index in range(8)]),
+        1: Slot([Column(True, stamp, index // 2 % 10) if index % 2 else Column(True, date)
+                 for index in range(32)]),
+        2: Slot([Column(True, (decimal, stamp, date)[index % 3], index % 10) for index in range(30)]),
+        3: Slot([Column(True, stamp, 9), Column(True, stamp, 9), Column(True, date), Column(True, stamp, 6)]),
+    }
+
+    def day(number):
+        return f"{1900 + number % 300:04d}-{1 + number % 12:02d}-{1 + number * 7 % 28:02d}"
+
+    def stamp_text(number):
+        return day(number) + f"T{number % 24:02d}:{number * 7 % 60:02d}:{number * 13 % 60:02d}"
+
+    def short_or_full(index, number):
+        kind = index % 3
+        if (index + number) % 5:
+            return str((index + number) % 10)
+        return (str(number % 1000 - 500), stamp_text(number + index) + ".25Z", day(number + index))[kind]
+
+    rows = {
+        0: lambda number: ",".join(stamp_text(number * 8 + k) for k in range(8)) + "\n",
+        1: lambda number: ",".join(day(number * 32 + k) for k in range(32)) + "\n",
+        2: lambda number: ",".join(short_or_full(k, number) for k in range(30)) + "\n",
+        3: lambda number: f"{stamp_text(number)}.{number * 7919 % 10 ** 9:09d}+05,"
+                          f"{stamp_text(number + 1)}.{number * 31 % 10 ** 9:09d}+05:30,"
+                          f"{day(number + 2)},{day(number + 3)}\n",
+    }
+    files = [rate_file(0xD00 + slot, slot, lambda number, row=rows[slot]: row(number).encode())
+             for slot in sorted(rows)]
+    timed = {(spec.file_id, 1) for spec in files}
+    return slots, files, {}, timed
+
+
 # ---------------------------------------------------------------- script
 def lane_column_word(slot, index, ranks):
     column = slot.columns[index]
@@ -772,6 +964,10 @@ def main():
     groups.append(paired_row_end_group())
     groups.append(empty_line_cut_group(directed))
     groups.append(mixed_row_end_group())
+    stamps = random.Random(SEED + 2)
+    groups.append(timestamp_random_group(stamps))
+    groups.append(cast_turn_group(stamps))
+    groups.append(timestamp_rate_group())
 
     script = []
     expected = []
@@ -782,13 +978,14 @@ def main():
     heads = [0, 0, 0]
     scalars = [0, 0, 0]
     timings = []
+    timestamps = Counter()
     for slots, files, ranks, timed in groups:
         script.append("W")
         script += schema_lines(slots, ranks)
         script.append(f"P {int(bool(timed))}")
         for spec in files:
             chunks = file_chunks(spec, slots[spec.slot], spec.slot, ranks.get(spec.slot))
-            for number, (data, command, words) in enumerate(chunks):
+            for number, (data, command, words, reasons) in enumerate(chunks):
                 mine = rng.random() < OURS or bool(timed)
                 if (spec.file_id, number) in timed:
                     cycles, fields = claimed_cycles(data, slots[spec.slot])
@@ -816,6 +1013,7 @@ def main():
                     window_user[window] = ours
                     our_seqs.append(seq)
                     heads[command["head"]] += 1
+                    timestamps.update(reasons)
                     for word, _ in words:
                         if word >> 140 in (QW_SCALAR, QW_SCALAR + QW_ENDS_ROW):
                             scalars[(word >> 129) & 3] += 1
@@ -832,7 +1030,8 @@ def main():
     (arguments.out / "expected.hex").write_text("\n".join(expected) + "\n")
     print(f"{seq - FIRST_SEQ} chunks, {ours} for the lane, heads none/tail/skip {heads}, "
           f"{len(expected)} queue words, scalar words single/paired {scalars[1:]}, "
-          f"timed file:bytes/fields/cycles {' '.join(timings)}")
+          f"timed file:bytes/fields/cycles {' '.join(timings)}, "
+          f"timestamp fields {' '.join(f'{name} {count}' for name, count in sorted(timestamps.items()))}")
 
 
 if __name__ == "__main__":

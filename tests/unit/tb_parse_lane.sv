@@ -58,8 +58,11 @@ module tb_parse_lane;
   );
 
   // ---------------------------------------------------------------- reporting
-  int checks = 0;
-  int errors = 0;
+  string bench_name = "parse_lane";
+  int    checks = 0;
+  int    errors = 0;
+
+  initial void'($value$plusargs("name=%s", bench_name));
 
   task automatic fail(input string text);
     errors++;
@@ -178,17 +181,30 @@ module tb_parse_lane;
   endtask
 
   // The reservation must cover every word written, and return to zero once
-  // every word has been popped.
+  // every word has been popped. Words reserved and not yet written sit in
+  // the cast delay and the result stage, at most CAST_LATENCY + 2 of them
+  // by the specification. +unwritten_limit=0 only reports the most seen.
   int queue_most = 0;
   int queue_full_cycles = 0;
+  int unwritten_most = 0;
+  int unwritten_limit = CAST_LATENCY + 2;
+  int words_popped = 0;
+
+  initial void'($value$plusargs("unwritten_limit=%d", unwritten_limit));
 
   always @(posedge clk) begin
-    int present;
-    present = int'(11'(dut.u_queue.write_pointer - dut.u_queue.read_pointer));
+    int present, unwritten;
+    present   = int'(11'(dut.u_queue.write_pointer - dut.u_queue.read_pointer));
+    unwritten = int'(dut.u_queue.reserved) - int'(11'(dut.u_queue.write_pointer - 11'(words_popped)));
     if (present > queue_most) queue_most = present;
+    if (unwritten > unwritten_most) unwritten_most = unwritten;
     if (rst_n && !dut.u_queue.credit) queue_full_cycles++;
     if (rst_n && dut.u_queue.stored_valid && present >= QUEUE_WORDS)
       fail($sformatf("queue word written with %0d words in the queue", present));
+    if (rst_n && (unwritten < 0 || (unwritten_limit > 0 && unwritten > unwritten_limit)))
+      fail($sformatf("cycle %0d: %0d words reserved and not written, at most %0d allowed", core_cycle,
+                     unwritten, unwritten_limit));
+    if (rst_n && queue_valid && queue_pop) words_popped++;
   end
 
   always @(posedge clk) begin
@@ -219,6 +235,83 @@ module tb_parse_lane;
         word_in_chunk = 0;
       end
     end
+  end
+
+  // ---------------------------------------------------------------- cast timing
+  // Every cast result must leave its caster CAST_LATENCY cycles after its
+  // issue, a date result through the timestamp caster's output register.
+  // A result a cycle late would still be selected, but with the value the
+  // register held before, so the word compare catches it only where the two
+  // values differ. This check catches it on every field.
+  typedef enum logic [1:0] {CAST_NONE, CAST_DECIMAL, CAST_DATE, CAST_TIMESTAMP} cast_kind_t;
+
+  localparam int    TURN_RUN = 8;          // cast cycles in a row that the stimulus must reach
+  localparam string DUE_NAMES [4] = '{"no result", "a decimal result", "a date result", "a timestamp result"};
+
+  cast_kind_t  cast_due [CAST_LATENCY];
+  cast_kind_t  cast_before = CAST_NONE;
+  logic [63:0] word_before = '0;
+  int cast_counts [4] = '{0, 0, 0, 0};
+  int turns [4][4];                        // results in consecutive cycles, earlier kind first
+  int distinct_turns [4][4];               // the same with two different result words
+  int cast_run = 0;
+  int longest_run = 0;
+  int long_runs = 0;
+
+  initial begin
+    foreach (cast_due[k]) cast_due[k] = CAST_NONE;
+    foreach (turns[a, b]) begin
+      turns[a][b] = 0;
+      distinct_turns[a][b] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cast_kind_t   issued, leaving;
+    null_reason_t reason;
+    logic [63:0]  value, result_word;
+    logic         decimal_out, timestamp_out;
+
+    issued = CAST_NONE;
+    if (rst_n && dut.u_queue.issue && dut.u_queue.word.decimal) issued = CAST_DECIMAL;
+    else if (rst_n && dut.u_queue.issue && dut.u_queue.word.date)
+      issued = dut.u_queue.event_q.col_type == COL_TIMESTAMP ? CAST_TIMESTAMP : CAST_DATE;
+    if (issued != CAST_NONE) cast_counts[issued]++;
+
+    // results due now
+    leaving       = cast_due[CAST_LATENCY-1];
+    decimal_out   = |dut.u_queue.decimal_valid;
+    timestamp_out = dut.u_queue.timestamp_valid;
+    reason        = dut.u_queue.timestamp_reason;
+    value         = dut.u_queue.timestamp_value;
+    if (leaving == CAST_DECIMAL) begin
+      reason = dut.u_queue.decimal_reason[0];
+      value  = dut.u_queue.decimal_value[0];
+    end
+    result_word = reason == NR_VALID ? value : 64'(reason);
+    if (rst_n && (leaving != CAST_NONE || decimal_out || timestamp_out)) begin
+      checks++;
+      if (decimal_out != (leaving == CAST_DECIMAL) ||
+          timestamp_out != (leaving inside {CAST_DATE, CAST_TIMESTAMP}))
+        fail($sformatf("cycle %0d: out_valid %0b at the decimal caster and %0b at the timestamp caster, %s due",
+                       core_cycle, decimal_out, timestamp_out, DUE_NAMES[leaving]));
+    end
+
+    // consecutive results
+    if (leaving != CAST_NONE) begin
+      turns[cast_before][leaving]++;
+      if (cast_before != CAST_NONE && result_word != word_before) distinct_turns[cast_before][leaving]++;
+      cast_run++;
+      if (cast_run > longest_run) longest_run = cast_run;
+      if (cast_run == TURN_RUN) long_runs++;
+    end else begin
+      cast_run = 0;
+    end
+    cast_before = leaving;
+    word_before = result_word;
+
+    for (int k = CAST_LATENCY - 1; k > 0; k--) cast_due[k] = cast_due[k-1];
+    cast_due[0] = issued;
   end
 
   // ---------------------------------------------------------------- release monitor
@@ -253,7 +346,7 @@ module tb_parse_lane;
       if (core_cycle - progress_cycle > STALL_LIMIT) begin
         fail($sformatf("stalled %0d cycles waiting for %s: %0d of %0d windows done, %0d of %0d words",
                        STALL_LIMIT, reason, windows_done, done, popped, want_words.size()));
-        $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
+        $display("RESULT %s checks=%0d errors=%0d", bench_name, checks, errors);
         $finish;
       end
     end
@@ -316,7 +409,7 @@ module tb_parse_lane;
             @(posedge clk);
             if (core_cycle - progress_cycle > STALL_LIMIT) begin
               fail($sformatf("stalled with %0d of %0d chunk ends popped", chunk_ends, issued));
-              $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
+              $display("RESULT %s checks=%0d errors=%0d", bench_name, checks, errors);
               $finish;
             end
           end
@@ -414,9 +507,11 @@ module tb_parse_lane;
     if (timing_due.size() != 0) fail($sformatf("%0d timed chunks not measured", timing_due.size()));
     if (popped != want_words.size()) fail($sformatf("%0d queue words, want %0d", popped, want_words.size()));
     checks++;
+    if (unwritten_limit > 0) checks++;
     if (dut.u_queue.reserved != '0)
       fail($sformatf("%0d queue words still reserved after the last pop", dut.u_queue.reserved));
-    $display("INFO queue: at most %0d words held, %0d cycles without credit", queue_most, queue_full_cycles);
+    $display("INFO queue: at most %0d words held, %0d reserved and not written, %0d cycles without credit",
+             queue_most, unwritten_most, queue_full_cycles);
     $display("INFO chunk ends of the timed groups pop %0d cycles after their dispatch", chunk_end_latency);
     $display("INFO %0d chunks written, %0d commands, %0d tails read, %0d core cycles",
              chunks, issued, tails_done, core_cycle);
@@ -424,7 +519,23 @@ module tb_parse_lane;
              scalar_words[1], scalar_words[2], scalar_words[0] + scalar_words[3]);
     $display("INFO row ends: %0d alone, %0d in pairs, %0d folded into a value word",
              row_ends[0], row_ends[2], row_ends[1]);
-    $display("RESULT parse_lane checks=%0d errors=%0d", checks, errors);
+    $display("INFO casts issued: %0d decimal, %0d date, %0d timestamp", cast_counts[CAST_DECIMAL],
+             cast_counts[CAST_DATE], cast_counts[CAST_TIMESTAMP]);
+    $display("INFO results in consecutive cycles (with different words): date after timestamp %0d (%0d), timestamp after date %0d (%0d), timestamp after timestamp %0d (%0d), date after date %0d (%0d)",
+             turns[CAST_TIMESTAMP][CAST_DATE], distinct_turns[CAST_TIMESTAMP][CAST_DATE],
+             turns[CAST_DATE][CAST_TIMESTAMP], distinct_turns[CAST_DATE][CAST_TIMESTAMP],
+             turns[CAST_TIMESTAMP][CAST_TIMESTAMP], distinct_turns[CAST_TIMESTAMP][CAST_TIMESTAMP],
+             turns[CAST_DATE][CAST_DATE], distinct_turns[CAST_DATE][CAST_DATE]);
+    $display("INFO cast every cycle: longest run %0d cycles, %0d runs of %0d or more", longest_run,
+             long_runs, TURN_RUN);
+
+    // stimulus coverage of the timestamp caster's shared output register
+    checks++;
+    if (distinct_turns[CAST_TIMESTAMP][CAST_DATE] == 0 || distinct_turns[CAST_DATE][CAST_TIMESTAMP] == 0 ||
+        distinct_turns[CAST_TIMESTAMP][CAST_TIMESTAMP] == 0 || long_runs == 0)
+      fail("the stimulus never puts date and timestamp results in consecutive cycles both ways, or never casts every cycle for a run");
+
+    $display("RESULT %s checks=%0d errors=%0d", bench_name, checks, errors);
     $finish;
   end
 

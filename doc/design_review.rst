@@ -28,8 +28,8 @@ list kept through the core reset were reviewed by reading and simulation
 slot without projected columns inside a 4-byte group, which fixes DR-28,
 was reviewed in the same way (DR-40 to DR-43, and section 2). Reading the
 core reset command path for the fix of DR-36 found DR-44, and the
-transmitter bench and the four-state run gave DR-45 and DR-46. Every row up
-to DR-46 is fixed or needs no change. The plan for timestamp columns was
+transmitter bench and the four-state run gave DR-45 and DR-46. The lane
+bench with timestamp columns gave DR-47. Every row up to DR-47 is fixed or needs no change. The plan for timestamp columns was
 reviewed by working cases through it before any design work (TS-1 to
 TS-5), and each finding changed the plan. The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
@@ -273,6 +273,11 @@ README's status table says which of them have been run and passed.
      - The four-state run takes ``smoke_values`` alone, so no reset in mid-traffic and no link loss runs with four states. A register that a core reset or a loss of the receive clock leaves unknown, on the way to ``status_led``, passes every CI check.
      - Fixed. ``make four-state`` runs ``smoke_reset_core`` and ``smoke_link_loss`` beside ``smoke_values`` under Icarus (``--jobs 3``), 7 min 19 s in all on a loaded machine (verification document, section 3.7). The other resets and the link faults still run with two states only.
      - ``make four-state``, and copies of ``csv_top`` with such a register, which fail ``smoke_reset_core`` and ``smoke_link_loss`` and pass ``smoke_values``
+   * - DR-47
+     - low
+     - The lane bench with timestamp columns counts the words reserved but not yet written to the queue and finds 15 at CAST_LATENCY 12, where section 8.2 of the specification gave at most ``CAST_LATENCY`` + 2 = 14. The derivation left out the register in front of the queue's write port: a word can be in the 12-cycle cast delay, the result register, the hold register or that register. The first excess came in a chunk without timestamps, so the figure was wrong before the latency changed.
+     - Section 8.2 gives ``CAST_LATENCY`` + 3 = 15 and at least 1,009 words of a full reservation in the queue, which still covers the 911 words that section 13.2 needs. No change to the RTL, because the reservation counts every one of these words and the queue cannot overflow.
+     - lane unit bench, failing with the limit of 14 at commit 577ab60 and passing with the limit of 15
    * - TS-1
      - high
      - At the stage depth of the present casters a timestamp needs days (stage 5), a product by 86,400, the time less the zone, a product by ``10^s`` on six multipliers, three adder levels and the range check: 12 cycles and 12 multipliers, not the 10 cycles and 8 multipliers first planned. ``decimal_cast`` stopped elaboration on any latency but 10.

@@ -1114,9 +1114,12 @@ The result queue holds 1024 words of 144 bits. A word is reserved when the
 result that opens it is issued to the casters, and a result that joins the
 held word reserves nothing. Every word reserved is written exactly once, so
 the reservations count exactly the words in the delay, the result stage and
-the queue, and the queue cannot overflow. A full queue stalls the lane. The
-delay and the result stage hold at most ``CAST_LATENCY`` + 2 = 14 words, so
-at least 1,010 words of a full reservation are in the queue.
+the queue, and the queue cannot overflow. A full queue stalls the lane.
+Outside the queue a reserved word can be in the cast delay (one a cycle for
+``CAST_LATENCY`` cycles), in the result register, in the hold register and
+in the register in front of the queue's write port, so at most
+``CAST_LATENCY`` + 3 = 15 words, and at least 1,009 words of a full
+reservation are in the queue.
 
 8.3 Timestamp caster
 --------------------
@@ -1684,7 +1687,7 @@ gives the words that chunk n+1 needs when the output equals the input.
    slot without projected columns, 16 bytes a word  1,024            614            683
    ===============================================  ===============  =============  =============
 
-Every shape fits the 1024 words at both clocks, and within the 1,010 words
+Every shape fits the 1024 words at both clocks, and within the 1,009 words
 that stay in the queue when the cast delay and the result stage are full
 (section 8.2). The rate of a slot without
 projected columns is set by the packer (section 13.6).

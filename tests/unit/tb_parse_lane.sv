@@ -182,12 +182,12 @@ module tb_parse_lane;
 
   // The reservation must cover every word written, and return to zero once
   // every word has been popped. Words reserved and not yet written sit in
-  // the cast delay and the result stage, at most CAST_LATENCY + 2 of them
+  // the cast delay and the result stage, at most CAST_LATENCY + 3 of them
   // by the specification. +unwritten_limit=0 only reports the most seen.
   int queue_most = 0;
   int queue_full_cycles = 0;
   int unwritten_most = 0;
-  int unwritten_limit = CAST_LATENCY + 2;
+  int unwritten_limit = CAST_LATENCY + 3;
   int words_popped = 0;
 
   initial void'($value$plusargs("unwritten_limit=%d", unwritten_limit));

@@ -60,6 +60,7 @@ package tb_pkg;
   localparam logic [15:0] REG_LINK_STATE  = 16'h0009;
   localparam logic [15:0] REG_COUNTER     = 16'h0010;
   localparam logic [31:0] ID_VALUE        = 32'h4353_5631;
+  localparam logic [31:0] VERSION_VALUE   = 32'h0001_0001;
 
   // ---------------------------------------------------------------- CRC-32
   // IEEE 802.3, reflected, as zlib crc32; state is kept uninverted between words.

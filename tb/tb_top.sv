@@ -160,6 +160,7 @@ module tb_top;
   int          counter_expected [11];
   int          sck_half_ns = 80;
   logic        first_access = 1'b0;
+  logic        schema_scale = 1'b0;
   longint      first_access_start_ps = -1;   // set by tb_first_access
   logic        first_access_done = 1'b0;
   string       schema_answer_reset = "";     // ctrl or pll_a
@@ -351,6 +352,97 @@ module tb_top;
                $realtime / 1.0e6);
   endtask
 
+  // ---------------------------------------------------------------- timestamp scale refusal
+  logic [1:0]  scale_slot;
+  logic [15:0] scale_slot_address;
+
+  task automatic scale_column(int column, logic [7:0] entry);
+    logic [31:0] value;
+    qspi_write(scale_slot_address + 16'h0100 + 16'(column), {24'd0, entry});
+    qspi_read(scale_slot_address + 16'h0100 + 16'(column), value);
+    if (value !== {24'd0, entry})
+      fail($sformatf("COLUMN_%0d_%0d reads %08h after writing %02h", scale_slot, column, value, entry));
+  endtask
+
+  // The enable walks the slot's 256 columns twice before it answers, which
+  // is longer than one QSPI read, so ERROR and SLOT_ENABLE are polled.
+  task automatic scale_enable(string schema, logic refused);
+    logic [31:0] error, enables;
+    logic [3:0]  enabled;
+    enabled = enable_mask | (4'd1 << scale_slot);
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enabled});
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      qspi_read(REG_ERROR, error);
+      qspi_read(REG_SLOT_ENABLE, enables);
+      if (error[4] || enables[scale_slot]) break;
+    end
+
+    if (refused) begin
+      if (!error[4]) fail($sformatf("enable of slot %0d with %s not refused, ERROR %08h", scale_slot, schema, error));
+      if (enables[3:0] !== enable_mask)
+        fail($sformatf("SLOT_ENABLE reads %08h after refusing slot %0d with %s, %01h expected", enables, scale_slot,
+                       schema, enable_mask));
+      qspi_write(REG_ERROR, 32'h0000_0010);
+      qspi_read(REG_ERROR, error);
+      if (error[4]) fail("ERROR.SCHEMA_BAD not cleared by writing one");
+      $display("TB slot %0d with %s refused with SCHEMA_BAD (t=%0.3f us)", scale_slot, schema, $realtime / 1.0e6);
+      return;
+    end
+
+    if (error[4]) fail($sformatf("enable of slot %0d with %s refused, ERROR %08h", scale_slot, schema, error));
+    if (enables[3:0] !== enabled)
+      fail($sformatf("SLOT_ENABLE reads %08h after enabling slot %0d with %s, %01h expected", enables, scale_slot,
+                     schema, enabled));
+    $display("TB slot %0d with %s enabled (t=%0.3f us)", scale_slot, schema, $realtime / 1.0e6);
+
+    // disable again for the next schema write
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enable_mask});
+    qspi_read(REG_SLOT_ENABLE, enables);
+    if (enables[3:0] !== enable_mask)
+      fail($sformatf("SLOT_ENABLE reads %08h after disabling slot %0d", enables, scale_slot));
+  endtask
+
+  // Reads VERSION, then enables a slot that the case leaves free under
+  // timestamp columns of several scales. Only a projected column below the
+  // input column count is checked.
+  task automatic schema_scale_test();
+    logic [31:0] value;
+    int          free_slot;
+    qspi_read(REG_VERSION, value);
+    if (value !== VERSION_VALUE) fail($sformatf("VERSION reads %08h, %08h expected", value, VERSION_VALUE));
+    $display("TB VERSION %08h read (t=%0.3f us)", value, $realtime / 1.0e6);
+
+    free_slot = -1;
+    for (int k = 0; k < 4; k++)
+      if (!enable_mask[k]) free_slot = k;
+    if (free_slot < 0) fail("the case enables every slot, +schema_scale needs a free one");
+    scale_slot = 2'(free_slot);
+    scale_slot_address = 16'h0100 + 16'(scale_slot) * 16'h0200;
+
+    // four input columns, decimal then timestamp
+    qspi_write(scale_slot_address, 32'd4);
+    scale_column(0, 8'hA2);
+    scale_column(1, 8'hEA);
+    scale_enable("a projected timestamp of scale 10", 1'b1);
+    scale_column(1, 8'hFF);
+    scale_enable("a projected timestamp of scale 31", 1'b1);
+    scale_column(1, 8'hE9);
+    scale_enable("a projected timestamp of scale 9", 1'b0);
+    scale_column(1, 8'h6A);
+    scale_enable("an unprojected timestamp of scale 10", 1'b0);
+
+    // beyond the input column count, then inside it
+    scale_column(1, 8'hE9);
+    scale_column(4, 8'hEA);
+    scale_column(255, 8'hFF);
+    scale_enable("projected timestamps of scales 10 and 31 in columns 4 and 255 of 4", 1'b0);
+    qspi_write(scale_slot_address, 32'd5);
+    scale_enable("a projected timestamp of scale 10 in column 4 of 5", 1'b1);
+
+    qspi_read(REG_ERROR, value);
+    if (value[4:3] !== 2'b00) fail($sformatf("ERROR reads %08h after the scale checks", value));
+  endtask
+
   // Disables a slot in use, writes its schema, expects the write refused.
   task automatic schema_busy_test();
     logic [31:0] value, column;
@@ -538,6 +630,7 @@ module tb_top;
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "";
     if ($test$plusargs("first_access")) first_access = 1'b1;
+    if ($test$plusargs("schema_scale")) schema_scale = 1'b1;
     void'($value$plusargs("schema_answer_reset=%s", schema_answer_reset));
     void'($value$plusargs("reset=%s", reset_kind));
     void'($value$plusargs("reset_at_us=%d", reset_at_us));
@@ -572,6 +665,7 @@ module tb_top;
       load_registers();
       if (bridge.eye_taps > 0 && !bridge.eye_first) eye_wait_trained();
       if (schema_answer_reset != "") schema_answer_test();
+      if (schema_scale) schema_scale_test();
     end
     if (disabled_slot_file >= 0) begin
       if (disabled_slot_file == 0 || disabled_slot_file >= bridge.file_count)

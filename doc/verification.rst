@@ -95,6 +95,8 @@ scenario on a ``smoke_`` case.
    ``smoke_reset_late``         core reset after the last commit, every counter as in
                                 ``smoke_files`` (review row DR-39)
    ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
+   ``smoke_timestamp_scale``    ``VERSION`` 0x0001_0001, a timestamp scale of 10 or more refused
+                                with ``SCHEMA_BAD`` (3.8)
    ``disabled_slot``            first chunk of a file on a disabled slot refused with
                                 ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
    ``slot_change_mid_file``     a chunk of an open file sent once with another slot, refused with
@@ -534,6 +536,47 @@ as false, so an unknown write enable of a memory writes nothing and an
 unknown inside the device shows only when it reaches an output. Only one
 scenario runs with four states, so the resets, link loss and faults of the
 other scenarios are not checked for unknown outputs.
+
+3.8 Timestamp columns
+---------------------
+
+``smoke_timestamp_scale`` (``+schema_scale``) runs after the schema load of
+``smoke_basic`` and before any traffic. It reads ``VERSION``, which must be
+0x0001_0001, and then writes the schema of slot 3, which the case leaves
+disabled, with four input columns, a projected decimal in column 0 and the
+timestamp columns below. After each enable the testbench polls ``ERROR`` and
+``SLOT_ENABLE`` until one of them answers. A refused enable must set
+``ERROR.SCHEMA_BAD`` and leave ``SLOT_ENABLE`` as the case wrote it, and the
+bit must then clear when one is written to it. An accepted enable must leave
+``SCHEMA_BAD`` clear, and slot 3 is disabled again before the next write.
+
+.. table:: Timestamp scale enables
+
+   ================================================  ============  ========
+   Timestamp columns of slot 3                       Input count   Enable
+   ================================================  ============  ========
+   column 1 projected, scale 10 (``0xEA``)           4             refused
+   column 1 projected, scale 31 (``0xFF``)           4             refused
+   column 1 projected, scale 9 (``0xE9``)            4             accepted
+   column 1 not projected, scale 10 (``0x6A``)       4             accepted
+   column 1 scale 9, columns 4 and 255 projected     4             accepted
+   with scales 10 and 31
+   the same columns                                  5             refused
+   ================================================  ============  ========
+
+The run passed on commit 8d38bd8 (342 us simulated, 25 s). It was seen to
+fail on copies of that commit with one change each, as listed below.
+
+.. table:: Scale refusal checks seen to fail
+
+   =================================================  ==========================================================
+   Change in the copy                                 Failure
+   =================================================  ==========================================================
+   ``VERSION`` 0x0001_0000 in ``regbank``             ``VERSION reads 00010000, 00010001 expected``
+   scale test removed from ``schema_store``           enable with a projected timestamp of scale 10 not refused
+   scale tested on every column                       enable with an unprojected timestamp of scale 10 refused
+   scale tested at and above the input column count   enable with timestamps in columns 4 and 255 of 4 refused
+   =================================================  ==========================================================
 
 4. Unit benches
 ===============

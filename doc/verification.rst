@@ -97,6 +97,8 @@ scenario on a ``smoke_`` case.
    ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
    ``smoke_timestamp_scale``    ``VERSION`` 0x0001_0001, a timestamp scale of 10 or more refused
                                 with ``SCHEMA_BAD`` (3.8)
+   ``smoke_timestamp_reset``    core reset with timestamp fields in the casters, records after
+                                the reset and counters (3.8)
    ``disabled_slot``            first chunk of a file on a disabled slot refused with
                                 ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
    ``slot_change_mid_file``     a chunk of an open file sent once with another slot, refused with
@@ -190,6 +192,16 @@ its QSPI reads of ``ID`` to end before the final register report. With
 ``+expect_counters`` all eleven counters must read as in ``smoke_files``,
 because the core reset clears none of them. ``smoke_neg_counters`` expects
 one null field too many and must fail on that counter.
+
+After every core reset the final report also compares three counters with
+the return stream. The rows written counter must equal the ``ROW`` records
+received, the files lost counter the ``FILE_LOST`` records, and the null
+fields counter the null bits of the rows received, so that the records of a
+core reset are counted once (interface, section 6.4). Each comparison was
+seen to fail in ``smoke_reset_core`` on a copy of the design whose packer
+added one row, one null field or two lost files for every ``FILE_LOST``
+record (rows written 86 against 85 rows received, files lost 2 against 1,
+null fields 102 against 101).
 
 ``bare_slot`` and ``bare_slot_short`` put empty lines, odd and even row
 counts, rows ending at chunk edges and last chunks without a final line
@@ -577,6 +589,35 @@ fail on copies of that commit with one change each, as listed below.
    scale tested on every column                       enable with an unprojected timestamp of scale 10 refused
    scale tested at and above the input column count   enable with timestamps in columns 4 and 255 of 4 refused
    =================================================  ==========================================================
+
+``smoke_timestamp_reset`` commands a core reset while the lanes cast
+timestamps. Its case, ``smoke_timestamps``, is one file of 944 bytes in
+eight chunks of 3 to 380 bytes. The ``+reset=core`` scenarios pause the
+bridge as the ``CONTROL`` write starts, and the reset asserts about 2.5 us
+later, after the write and the core stop, when the lanes have finished every
+chunk sent. The run therefore uses the burst of section 3.2. The bridge
+holds chunk 2, writes the core reset bit of ``CONTROL`` and releases chunks
+2 to 4 800 ns before the write's last SCK edge. The receiver commits them
+before the core stop begins, and the lanes parse them during the stop, which
+lasts about 200 ns. The probe ``tb_timestamp_probe``, bound into every
+``timestamp_cast``, counts the fields that its caster holds and reports the
+count when the core reset asserts. The run fails if no probe is built, if a
+caster saw no reset within 30 us, or if no caster held a field. It then
+applies the checks of the burst runs (section 3.2), the abort audit and the
+counter checks above, and the file sent again from its first chunk must
+return bit-exact.
+
+The scenario can only pass once the timestamp casters are in the lanes.
+Before that the rows of ``smoke_timestamps`` differ from the model and no
+probe is built. The burst timing was chosen on a copy of the design in which
+the probe was bound into ``date_cast`` and the case's columns were of type
+date, so that the rows match the model. With ``+reset=core +reset_at_us=0``
+in place of the burst no caster held a field at the reset, and the run
+failed with ``no timestamp field in the 4 casters when the core reset
+arrived``. With the burst the run passed at every
+lead from 500 to 1200 ns with three chunks, and the core reset cleared 1 to
+3 fields in 1 or 2 of the 4 casters. At 800 ns all three chunks were
+committed before the stop and 3 fields were cleared in 2 casters.
 
 4. Unit benches
 ===============

@@ -597,6 +597,8 @@ module tb_bridge #(
   int          aborts_seen = 0;
   int          lost_seen = 0;
   int          rows_seen = 0;
+  int          nulls_seen = 0;
+  int          listed_lost_seen = 0;         // FILE_LOST records of the expected stream
   int          core_resets = 0;
   logic        stream_done = 1'b0;
 
@@ -707,7 +709,9 @@ module tb_bridge #(
     if (head[63:56] == REC_ROW) begin
       row_in_file++;
       rows_seen++;
+      nulls_seen += $countones(head[31:0]);
     end
+    if (head[63:56] == REC_FILE_LOST) listed_lost_seen++;
     expect_pointer += want_length;
     expect_record++;
     if (head[63:56] == REC_FILE_END || head[63:56] == REC_FILE_LOST) begin
@@ -1273,6 +1277,7 @@ module tb_bridge #(
 
     // last SCK rising edge of the write: 13.5 nibble periods after CS_N falls
     release_ps = $time + 27 * tb_top.sck_half_ps - longint'(burst_lead_ns) * 1000;
+    tb_top.core_reset_sent = 1'b1;
     fork
       tb_top.qspi_write(REG_CONTROL, 32'h0000_0004);
       begin
@@ -1314,6 +1319,7 @@ module tb_bridge #(
     committed_at_reset = position_expected;
     tb_top.access_after_reset("core", "core reset command");
     #(30_000_000);
+    if (tb_top.timestamp_in_flight) tb_top.timestamp_reset_check();
     hold_position = -1;
     core_reset_finish();
 

@@ -261,6 +261,32 @@ module tb_top;
     qspi_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // ---------------------------------------------------------------- timestamp fields at a core reset
+  logic timestamp_in_flight = 1'b0;
+  logic core_reset_sent = 1'b0;
+  int   timestamp_probes = 0;                // counted by tb_timestamp_probe
+  int   timestamp_resets = 0;
+  int   timestamp_busy = 0;
+  int   timestamp_fields = 0;
+
+  function automatic void timestamp_caster_reset(int fields);
+    if (!core_reset_sent) return;
+    timestamp_resets++;
+    if (fields > 0) timestamp_busy++;
+    timestamp_fields += fields;
+  endfunction
+
+  task automatic timestamp_reset_check();
+    if (timestamp_probes == 0) fail("no timestamp caster probe in this build for +timestamp_in_flight");
+    if (timestamp_resets < timestamp_probes)
+      fail($sformatf("the core reset reached %0d of %0d timestamp casters within 30 us", timestamp_resets,
+                     timestamp_probes));
+    if (timestamp_fields == 0)
+      fail($sformatf("no timestamp field in the %0d casters when the core reset arrived", timestamp_probes));
+    $display("TB core reset cleared %0d timestamp fields in %0d of %0d casters", timestamp_fields, timestamp_busy,
+             timestamp_probes);
+  endtask
+
   task automatic commanded_reset();
     logic [31:0] value;
     int bit_number;
@@ -279,6 +305,7 @@ module tb_top;
     if (bit_number == 3 && first_access) begin
       ctrl_first_access();
     end else begin
+      if (bit_number == 2) core_reset_sent = 1'b1;
       qspi_write(REG_CONTROL, 32'd1 << bit_number);
       access_after_reset(reset_kind, {reset_kind, " reset command"});
     end
@@ -293,6 +320,7 @@ module tb_top;
     end
     if (bit_number == 2) begin
       #(30_000_000);
+      if (timestamp_in_flight) timestamp_reset_check();
       bridge.core_reset_finish();
     end
     scenario_busy = 1'b0;
@@ -625,12 +653,28 @@ module tb_top;
     qspi_read(REG_COUNTER + 16'h0003, value);
     if (value != 32'(bridge.file_end_count))
       fail($sformatf("files ended counter %0d, expected stream ends %0d files", value, bridge.file_end_count));
+
+    // records of a core reset are counted once
+    if (bridge.core_resets == 0) return;
+    qspi_read(REG_COUNTER + 16'h0002, value);
+    if (value != 32'(bridge.rows_seen))
+      fail($sformatf("rows written counter %0d after a core reset, the return stream holds %0d rows", value,
+                     bridge.rows_seen));
+    qspi_read(REG_COUNTER + 16'h0004, value);
+    if (value != 32'(bridge.lost_seen + bridge.listed_lost_seen))
+      fail($sformatf("files lost counter %0d after a core reset, the return stream holds %0d FILE_LOST records", value,
+                     bridge.lost_seen + bridge.listed_lost_seen));
+    qspi_read(REG_COUNTER + 16'h000A, value);
+    if (value != 32'(bridge.nulls_seen))
+      fail($sformatf("null fields counter %0d after a core reset, the return stream holds %0d nulls", value,
+                     bridge.nulls_seen));
   endtask
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "";
     if ($test$plusargs("first_access")) first_access = 1'b1;
     if ($test$plusargs("schema_scale")) schema_scale = 1'b1;
+    if ($test$plusargs("timestamp_in_flight")) timestamp_in_flight = 1'b1;
     void'($value$plusargs("schema_answer_reset=%s", schema_answer_reset));
     void'($value$plusargs("reset=%s", reset_kind));
     void'($value$plusargs("reset_at_us=%d", reset_at_us));
@@ -806,5 +850,46 @@ module tb_pll_a_override;
 endmodule
 
 bind crg tb_pll_a_override u_pll_a_override ();
+`endif
+`endif
+
+// ============================================================================
+// Timestamp caster probe
+// ============================================================================
+
+// Counts the fields a caster holds, its own results leaving out_valid and
+// forwarded date results passing it in one cycle, and reports the count
+// when the core reset asserts. Builds without timestamp_cast have no probe.
+`ifndef TB_LOOPBACK
+`ifdef VERILATOR
+module tb_timestamp_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic in_valid,
+  input logic forward_valid,
+  input logic out_valid
+);
+
+  int   fields = 0;
+  logic forwarded = 1'b0;
+
+  initial tb_top.timestamp_probes++;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      fields = fields + int'(in_valid) - int'(out_valid && !forwarded);
+      if (fields < 0) tb_top.fail("a timestamp caster gave a result with no field in it");
+    end
+    forwarded = rst_n && forward_valid;
+  end
+
+  always @(negedge rst_n) begin
+    tb_top.timestamp_caster_reset(fields);
+    fields = 0;
+  end
+
+endmodule
+
+bind timestamp_cast tb_timestamp_probe u_timestamp_probe (.*);
 `endif
 `endif

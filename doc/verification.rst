@@ -609,7 +609,8 @@ return bit-exact.
 
 The scenario can only pass once the timestamp casters are in the lanes.
 Before that the rows of ``smoke_timestamps`` differ from the model and no
-probe is built. The burst timing was chosen on a copy of the design in which
+probe is built, and in the CI list on commit e3dd682 the run failed with
+``no timestamp caster probe in this build for +timestamp_in_flight``. The burst timing was chosen on a copy of the design in which
 the probe was bound into ``date_cast`` and the case's columns were of type
 date, so that the rows match the model. With ``+reset=core +reset_at_us=0``
 in place of the burst no caster held a field at the reset, and the run

@@ -857,9 +857,10 @@ bind crg tb_pll_a_override u_pll_a_override ();
 // Timestamp caster probe
 // ============================================================================
 
-// Counts the fields a caster holds, its own results leaving out_valid and
-// forwarded date results passing it in one cycle, and reports the count
-// when the core reset asserts. Builds without timestamp_cast have no probe.
+// Counts the fields that a caster holds and reports the count when the
+// core reset asserts. A forwarded date result leaves out_valid one cycle
+// after forward_valid and is not counted. Builds without timestamp_cast
+// have no probe, and the check then fails.
 `ifndef TB_LOOPBACK
 `ifdef VERILATOR
 module tb_timestamp_probe (

@@ -609,18 +609,32 @@ applies the checks of the burst runs (section 3.2), the abort audit and the
 counter checks above, and the file sent again from its first chunk must
 return bit-exact.
 
-The scenario can only pass once the timestamp casters are in the lanes.
-Before that the rows of ``smoke_timestamps`` differ from the model and no
-probe is built, and in the CI list on commit e3dd682 the run failed with
-``no timestamp caster probe in this build for +timestamp_in_flight``. The burst timing was chosen on a copy of the design in which
-the probe was bound into ``date_cast`` and the case's columns were of type
-date, so that the rows match the model. With ``+reset=core +reset_at_us=0``
-in place of the burst no caster held a field at the reset, and the run
-failed with ``no timestamp field in the 4 casters when the core reset
-arrived``. With the burst the run passed at every
-lead from 500 to 1200 ns with three chunks, and the core reset cleared 1 to
-3 fields in 1 or 2 of the 4 casters. At 800 ns all three chunks were
-committed before the stop and 3 fields were cleared in 2 casters.
+The run failed on commit e3dd682, before the timestamp casters were in the
+lanes, with ``no timestamp caster probe in this build for
++timestamp_in_flight``. On commit 568c61a, which has them, it passed. The
+core stop began at 129.057 us and the reset asserted at 129.257 us, when 3
+timestamp fields were in 2 of the 4 casters. The file was reported with
+``FILE_LOST`` and returned bit-exact from E = 5, and the counters read 13
+chunks, 10 rows, 1 file ended, 1 file lost and 17 null fields. The table
+gives the same run at other leads on that commit, and a run with
+``+reset=core +reset_at_us=0`` in place of the burst, which shows the probe
+check failing.
+
+.. table:: Core reset leads on commit 568c61a
+
+   ================  =====================  ======================  ================================================
+   Lead              Chunks committed       Fields in casters       Result
+                     before the stop        at the reset
+   ================  =====================  ======================  ================================================
+   500 ns            1 of 3                 1 in 1 caster           passed
+   600 ns            2 of 3                 4 in 2 casters          passed
+   700 ns            3 of 3                 4 in 2 casters          passed
+   800 ns (CI)       3 of 3                 3 in 2 casters          passed
+   900 ns            3 of 3                 2 in 1 caster           passed
+   1000 ns           3 of 3                 3 in 2 casters          passed
+   1200 ns           3 of 3                 2 in 1 caster           passed
+   no burst          \-                     none                    failed: ``no timestamp field in the 4 casters``
+   ================  =====================  ======================  ================================================
 
 4. Unit benches
 ===============

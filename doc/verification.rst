@@ -99,6 +99,10 @@ scenario on a ``smoke_`` case.
    ``smoke_reset_core_busy``    second core reset command in the first one's stop, refused with
                                 ``CORE_BUSY``, one core reset (review row DR-36)
    ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
+   ``smoke_timestamp_scale``    ``VERSION`` 0x0001_0001, a timestamp scale of 10 or more refused
+                                with ``SCHEMA_BAD`` (3.8)
+   ``smoke_timestamp_reset``    core reset with timestamp fields in the casters, records after
+                                the reset and counters (3.8)
    ``disabled_slot``            first chunk of a file on a disabled slot refused with
                                 ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
    ``slot_change_mid_file``     a chunk of an open file sent once with another slot, refused with
@@ -210,6 +214,16 @@ of 10.189 us, ``STATUS`` read ``0x127`` and ``ERROR`` ``0x80`` after it, and
 the file returned bit-exact after its ``FILE_LOST``. With the register bank
 and ``csv_top`` of commit ace51ef the run fails at that read, where
 ``ERROR`` is 0.
+
+After every core reset the final report also compares three counters with
+the return stream. The rows written counter must equal the ``ROW`` records
+received, the files lost counter the ``FILE_LOST`` records, and the null
+fields counter the null bits of the rows received, so that the records of a
+core reset are counted once (interface, section 6.4). Each comparison was
+seen to fail in ``smoke_reset_core`` on a copy of the design whose packer
+added one row, one null field or two lost files for every ``FILE_LOST``
+record (rows written 86 against 85 rows received, files lost 2 against 1,
+null fields 102 against 101).
 
 ``bare_slot`` and ``bare_slot_short`` put empty lines, odd and even row
 counts, rows ending at chunk edges and last chunks without a final line
@@ -588,6 +602,91 @@ as false, so an unknown write enable of a memory writes nothing and an
 unknown inside the device shows only when it reaches an output. The rx,
 tx and ctrl resets, the PLL A unlock, the return-link faults and the
 framing faults run with two states only.
+
+3.8 Timestamp columns
+---------------------
+
+``smoke_timestamp_scale`` (``+schema_scale``) runs after the schema load of
+``smoke_basic`` and before any traffic. It reads ``VERSION``, which must be
+0x0001_0001, and then writes the schema of slot 3, which the case leaves
+disabled, with four input columns, a projected decimal in column 0 and the
+timestamp columns below. After each enable the testbench polls ``ERROR`` and
+``SLOT_ENABLE`` until one of them answers. A refused enable must set
+``ERROR.SCHEMA_BAD`` and leave ``SLOT_ENABLE`` as the case wrote it, and the
+bit must then clear when one is written to it. An accepted enable must leave
+``SCHEMA_BAD`` clear, and slot 3 is disabled again before the next write.
+
+.. table:: Timestamp scale enables
+
+   ================================================  ============  ========
+   Timestamp columns of slot 3                       Input count   Enable
+   ================================================  ============  ========
+   column 1 projected, scale 10 (``0xEA``)           4             refused
+   column 1 projected, scale 31 (``0xFF``)           4             refused
+   column 1 projected, scale 9 (``0xE9``)            4             accepted
+   column 1 not projected, scale 10 (``0x6A``)       4             accepted
+   column 1 scale 9, columns 4 and 255 projected     4             accepted
+   with scales 10 and 31
+   the same columns                                  5             refused
+   ================================================  ============  ========
+
+The run passed on commit 8d38bd8 (342 us simulated, 25 s). It was seen to
+fail on copies of that commit with one change each, as listed below.
+
+.. table:: Scale refusal checks seen to fail
+
+   =================================================  ==========================================================
+   Change in the copy                                 Failure
+   =================================================  ==========================================================
+   ``VERSION`` 0x0001_0000 in ``regbank``             ``VERSION reads 00010000, 00010001 expected``
+   scale test removed from ``schema_store``           enable with a projected timestamp of scale 10 not refused
+   scale tested on every column                       enable with an unprojected timestamp of scale 10 refused
+   scale tested at and above the input column count   enable with timestamps in columns 4 and 255 of 4 refused
+   =================================================  ==========================================================
+
+``smoke_timestamp_reset`` commands a core reset while the lanes cast
+timestamps. Its case, ``smoke_timestamps``, is one file of 944 bytes in
+eight chunks of 3 to 380 bytes. The ``+reset=core`` scenarios pause the
+bridge as the ``CONTROL`` write starts, and the reset asserts about 2.5 us
+later, after the write and the core stop, when the lanes have finished every
+chunk sent. The run therefore uses the burst of section 3.2. The bridge
+holds chunk 2, writes the core reset bit of ``CONTROL`` and releases chunks
+2 to 4 800 ns before the write's last SCK edge. The receiver commits them
+before the core stop begins, and the lanes parse them during the stop, which
+lasts about 200 ns. The probe ``tb_timestamp_probe``, bound into every
+``timestamp_cast``, counts the fields that its caster holds and reports the
+count when the core reset asserts. The run fails if no probe is built, if a
+caster saw no reset within 30 us, or if no caster held a field. It then
+applies the checks of the burst runs (section 3.2), the abort audit and the
+counter checks above, and the file sent again from its first chunk must
+return bit-exact.
+
+The run failed on commit e3dd682, before the timestamp casters were in the
+lanes, with ``no timestamp caster probe in this build for
++timestamp_in_flight``. On commit 568c61a, which has them, it passed. The
+core stop began at 129.057 us and the reset asserted at 129.257 us, when 3
+timestamp fields were in 2 of the 4 casters. The file was reported with
+``FILE_LOST`` and returned bit-exact from E = 5, and the counters read 13
+chunks, 10 rows, 1 file ended, 1 file lost and 17 null fields. The table
+gives the same run at other leads on that commit, and a run with
+``+reset=core +reset_at_us=0`` in place of the burst, which shows the probe
+check failing.
+
+.. table:: Core reset leads on commit 568c61a
+
+   ================  =====================  ======================  ================================================
+   Lead              Chunks committed       Fields in casters       Result
+                     before the stop        at the reset
+   ================  =====================  ======================  ================================================
+   500 ns            1 of 3                 1 in 1 caster           passed
+   600 ns            2 of 3                 4 in 2 casters          passed
+   700 ns            3 of 3                 4 in 2 casters          passed
+   800 ns (CI)       3 of 3                 3 in 2 casters          passed
+   900 ns            3 of 3                 2 in 1 caster           passed
+   1000 ns           3 of 3                 3 in 2 casters          passed
+   1200 ns           3 of 3                 2 in 1 caster           passed
+   no burst          \-                     none                    failed: ``no timestamp field in the 4 casters``
+   ================  =====================  ======================  ================================================
 
 4. Unit benches
 ===============

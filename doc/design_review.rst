@@ -29,7 +29,10 @@ slot without projected columns inside a 4-byte group, which fixes DR-28,
 was reviewed in the same way (DR-40 to DR-43, and section 2). Reading the
 core reset command path for the fix of DR-36 found DR-44, and the
 transmitter bench and the four-state run gave DR-45 and DR-46. The lane
-bench with timestamp columns gave DR-47. Every row up to DR-47 is fixed or needs no change. The plan for timestamp columns was
+bench with timestamp columns gave DR-47. Every row up to DR-47 is fixed or needs no change.
+The timestamp caster, its place in the lane, the fix of DR-36 and the
+scale refusal of the schema store were reviewed by reading and simulation
+(DR-48 and DR-49, and section 2), and both rows are open. The plan for timestamp columns was
 reviewed by working cases through it before any design work (TS-1 to
 TS-5), and each finding changed the plan. The last column names the test or run that shows the fix. The
 README's status table says which of them have been run and passed.
@@ -278,6 +281,16 @@ README's status table says which of them have been run and passed.
      - The lane bench with timestamp columns counts the words reserved but not yet written to the queue and finds 15 at CAST_LATENCY 12, where section 8.2 of the specification gave at most ``CAST_LATENCY`` + 2 = 14. The derivation left out the register in front of the queue's write port: a word can be in the 12-cycle cast delay, the result register, the hold register or that register. The first excess came in a chunk without timestamps, so the figure was wrong before the latency changed.
      - Section 8.2 gives ``CAST_LATENCY`` + 3 = 15 and at least 1,009 words of a full reservation in the queue, which still covers the 911 words that section 13.2 needs. No change to the RTL, because the reservation counts every one of these words and the queue cannot overflow.
      - lane unit bench, failing with the limit of 14 at commit 577ab60 and passing with the limit of 15
+   * - DR-48
+     - low
+     - One core reset command, which leaves the command toggle of ``cdc_pulse`` at 1, then a PLL B unlock of 1 us. After the relock ``core_rst_n`` is released at the edge at which the toggle first shows as a command (DR-44), so ``core_resetting_core`` takes the ``core_stop_request`` of the cycle before crg starts its stop and is 0 for one core cycle. ``STATUS`` bit 8 then reads 0 for one ctrl cycle while crg is in ``CORE_STOP``, in 36 of 60 relocks at 75 MHz and 34 of 60 at 90 MHz. A ``CONTROL`` write of 0x4 whose last nibble falls in that cycle is not refused and sets no ``CORE_BUSY``, and crg drops it. The interface document (section 6.4, a command written during a core reset always finds the bit set) and the specification (section 3.3, the bit is set through that reset) do not hold for this reset.
+     - Open: register the flag in ``csv_top`` as ``core_stop_request || !core_ready_core``, which keeps it set in the first cycle after ``core_rst_n`` is released. This costs one LUT input outside crg, and the flag then falls four core cycles after the hold instead of three. With that term the bench below saw bit 8 clear in no ctrl cycle of 120 relocks.
+     - bench of ``crg.sv`` with the flag and its crossing as in ``csv_top``, run outside the repository. The device testbench has no PLL B unlock, so a scenario with one after an odd number of core reset commands and a command in the first cycles after the relock is still needed.
+   * - DR-49
+     - low
+     - A ``CONTROL`` write of 0xC (core reset and ctrl reset) 3 us into the stop of a core reset. The register bank refuses the core reset and sets ``ERROR.CORE_BUSY`` at the edge at which it issues the ctrl reset command, and the ctrl reset clears ``ERROR`` within two ctrl cycles. ``ERROR`` then reads 0 and crg starts no second stop, so the refused command leaves no record, where the interface document (sections 6.4 and 8) sets ``CORE_BUSY`` for every refused command and carries out the other commands of the write.
+     - Open: state in sections 6.4 and 8 of the interface document that a ctrl reset written with the refused command clears ``CORE_BUSY`` with the rest of ``ERROR``, so a host that writes both reads bit 8 of ``STATUS`` clear first. No change to the RTL is proposed, because a ctrl reset must still be accepted during a core reset.
+     - bench of ``crg.sv`` and ``regbank.sv`` with a stop that times out, run outside the repository
    * - TS-1
      - high
      - At the stage depth of the present casters a timestamp needs days (stage 5), a product by 86,400, the time less the zone, a product by ``10^s`` on six multipliers, three adder levels and the range check: 12 cycles and 12 multipliers, not the 10 cycles and 8 multipliers first planned. ``decimal_cast`` stopped elaboration on any latency but 10.

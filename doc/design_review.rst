@@ -540,3 +540,91 @@ Not run for this review: the device list beyond the runs named above,
 ``make rate`` beyond the run of ``empty_lines`` at 75 MHz, a full place and
 route on either grade, the four-state run, line coverage and the planted
 faults.
+
+The timestamp caster, its place in the lane, the fix of DR-36 and the
+scale refusal (DR-48 and DR-49) were reviewed at commit 9961f20 by reading
+``timestamp_cast.sv``, ``lane_queue.sv``, ``date_cast.sv``, ``crg.sv``,
+``csv_top.sv``, ``regbank.sv`` and ``schema_store.sv`` against sections
+5.7, 6.4, 7.2 and 8 of the interface document and sections 3.3, 8.2 and
+8.3 of the specification, and by simulation. The repository has no unit
+bench of the timestamp caster, so a check written for the review and run
+outside the repository drives ``timestamp_cast`` alone under Verilator,
+a field a cycle with random gaps, forwards and resets, and compares every
+output cycle with ``cast_timestamp`` of the reference model. Every field
+carries random digits, zone characters, separators, 0x00 and 0xFF after
+its last byte. The check failed on two planted copies of the caster, one
+without the seconds' parity at scale 0 (1,628 fields of 355,763) and one
+whose range check accepts a sum just below -2^63 (1,454 fields). The core
+reset cases ran on benches of ``crg.sv`` with the PLL model of ``sim/prim``,
+the flag and its crossing as in ``csv_top`` and, for DR-49, ``regbank.sv``.
+The table lists each case, how it was worked and what it showed.
+
+.. list-table:: Cases of the timestamp review
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Case
+     - Method
+     - Result
+   * - Every form with a wrong byte at every position
+     - caster check, 3,487,536 fields at each of two seeds
+     - The date alone and the 240 timed forms of at most 32 bytes (three separators, 0 to 9 fraction digits, nine zone forms), each from two random values, with every byte value at every position, every byte deleted, 12 grammar characters inserted at every position and every shorter length. Every reason and value equals the model.
+   * - Lengths 1 to 32 and bytes past ``in_length``
+     - caster check, the same fields
+     - Lengths 1 to 9 and 11 to 18 are ``SYNTAX``, 10 is a date alone and 19 to 32 follow the zone position rule. No byte after the field changed a result, a ``Z`` or sign just past the end included.
+   * - Ranges and reason precedence
+     - caster check, 500,000 and 1,000,000 random fields
+     - Months 00 and 13, days 00, 29 to 32 and 40, hours 24, 29 and 30, minutes 60 and 99, seconds 60 and 70, zone hours 24, 25, 30 and 99 and zone minutes 60, 70 and 99, alone, in pairs and with up to three bytes changed, inserted or deleted. Seed 4 gave 226,324 ``DATE``, 197,545 ``SYNTAX``, 10,979 ``OVERFLOW`` and 65,152 values, all equal to the model, so ``SYNTAX`` comes before ``DATE`` and ``DATE`` before ``OVERFLOW``.
+   * - Value formula
+     - caster check, 200,000 random values of every form and scale
+     - Equal to the model. The model itself agreed with a conversion through the standard library's proleptic ordinal and decimal half-even rounding on 300,000 values of years 1 to 9999.
+   * - Half-even ties at every scale
+     - caster check, 200,000 ties and near ties
+     - Kept digits of all nines, zeros, fours and random digits, followed by 5 and zeros, 5 and random digits, 4 and nines or 6, at scales 0 to 9 and around the epoch. At scale 0, ``1969-12-31T23:59:59.5`` is 0, ``23:59:58.5`` is -2 and ``23:59:57.5`` is -2. At scale 1, ``1969-12-31T23:59:59.25`` is -8, ``.35`` is -6 and ``.250000001`` is -7.
+   * - Carries into the next second, day and year
+     - caster check
+     - ``1999-12-31T23:59:59.95`` is 9,466,848,000 at scale 1 and 946,684,800 at scale 0, ``1999-12-31T23:59:59.999999999`` at scale 8 is 94,668,480,000,000,000, ``1900-02-28T23:59:59.5`` at scale 0 is -2,203,891,200 (1900-03-01, 1900-02-29 is ``DATE``) and ``2024-02-29T23:59:59.9995Z`` at scale 3 is 1,709,251,200,000.
+   * - 64-bit range at scales 8 and 9
+     - caster check
+     - Both scale 9 limits, the scale 8 crossover and three units either side of each, written with zones of 0, one hour, 90 minutes and 23:59 each way and with extra fraction digits that round across the limit. ``1677-09-21T00:12:43.145224192Z`` is -2^63, one unit less is ``OVERFLOW``, ``2262-04-11T23:47:16.854775807Z`` is 2^63 - 1 and ``4892-10-07T21:52:48.54775808Z`` at scale 8 is ``OVERFLOW``. ``0000-01-01T00:00:00.5+23:59`` is -62,167,305,540 at scale 0 and ``OVERFLOW`` at scale 9, and years 0000 and 9999 with zones of 23:59 either way are values at scale 7.
+   * - Forward path
+     - caster check, 300,000 cycles
+     - Each cycle casts a timestamp, forwards a date result 11 cycles later (random value, ``NR_VALID``, ``NR_SYNTAX`` or ``NR_DATE``) or is idle. All 267,389 results left in their cycle, each forward one cycle after ``forward_valid`` with its value and reason, and none was lost next to a cast.
+   * - Reset in mid-pipeline
+     - caster check, 396 reset cycles at random points of the same run
+     - No output for a field or forward that a reset caught, ``out_valid``, ``out_value`` and ``out_reason`` at their reset values in every reset cycle, and the first field after each reset correct.
+   * - Type 3 decode and result select in the lane
+     - reading, lane unit bench (195,190 checks), device scenarios
+     - Types 2 and 3 set the date flag of the dispatch word. The date caster takes only type 2 and the timestamp caster only type 3, a null or partner result reaches neither, and the result stage reads both through ``timestamp_value``. The date caster at a latency of 11 leaves its result a cycle before the timestamp caster registers it, and a date and a timestamp issued in consecutive cycles leave in consecutive cycles. ``smoke_timestamps``, ``smoke_timestamp_reset``, ``timestamp_calendar``, ``timestamp_edges``, ``timestamp_forms``, ``timestamp_limits``, ``timestamp_scales`` and ``timestamp_zones`` passed.
+   * - Cast delay line at ``CAST_LATENCY`` 12
+     - reading
+     - A word issued in cycle t is registered at the end of t, written into entry W at the end of t + 1, read in cycle t + 11 into ``delayed`` and leaves with the cast result in cycle t + 12. Entry W is written again at the end of t + 17. The comment and section 8.2 agree with this, and the range of 3 to 16 holds (the RTL would also serve 17).
+   * - Reservation bound
+     - reading, lane unit bench
+     - A reserved word can be in the 12-cycle delay, the result register, the hold register and the register in front of the write port, 15 in all, as DR-47 corrected. A result that joins the held word and opens a word for its partner adds one word, because the completed one was already counted. The credit stops issue at 1,024 reserved words, so the queue cannot overflow.
+   * - Core reset flag, rise and fall
+     - crg bench, 200 commands at 75 MHz and at 90 MHz
+     - Bit 8 was set in ctrl_clk at most 80 ns after the edge that registers the command, within the 133 ns of the specification (section 3.3). It cleared at most 80 ns (75 MHz) and 73.3 ns (90 MHz) after the hold. ``core_rst_n`` is released 27 ns after the hold, so for about 50 ns a command is refused and flagged while the core already runs. Section 3.3 states that the flag falls three core cycles after the hold, so no finding.
+   * - Two core reset commands 2.5 us apart
+     - device scenario ``smoke_reset_core_busy``
+     - Passed, with the second command 2.5 us into a stop of about 10 us.
+   * - Core reset after a PLL B relock (DR-44)
+     - crg bench, 60 relocks at each core clock
+     - Bit 8 drops for one core cycle when the reset starts (DR-48). By reading, without the toggle left at 1 no reset follows and the flag falls when the power-up ends.
+   * - Start of a PLL B unlock
+     - crg bench, reading
+     - Bit 8 reads 0 for two ctrl cycles after ``core_rst_n`` falls, the delay of its crossing. A command written then toggles the crossing, whose core half is in reset, and after the relock the DR-44 path takes it or cancels the reset of an odd toggle. The power-up has already cleared what a core reset clears, so nothing is lost and no row is raised.
+   * - First ctrl cycles after a ctrl reset
+     - reading
+     - The status crossing reads 0 for two ctrl cycles, but a QSPI write needs 14 SCK edges after the reset, so no command can meet a false 0.
+   * - A core reset written together with a ctrl reset
+     - crg and register bank bench
+     - ``CORE_BUSY`` is set and cleared by the ctrl reset of the same write (DR-49).
+   * - Scale refusal of the schema store
+     - reading, device scenario ``smoke_timestamp_scale``, register bank unit bench (190 checks)
+     - ``scale_bad`` is cleared for each slot walked and set only by a projected type 3 column inside the input count with a scale above 9. The scenario refuses projected timestamps of scales 10 and 31 and of scale 10 in column 4 of 5, and accepts scale 9, an unprojected scale 10 and columns 4 and 255 of a 4-column slot. Both passed. The register bank bench has no timestamp column.
+
+Not run for this review: synthesis or out-of-context timing of the caster
+or the lane, the full device list, ``make rate``, the four-state run,
+line coverage, the planted faults of CI and a device run with a PLL B
+unlock, which the device testbench cannot drive.

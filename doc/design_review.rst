@@ -29,12 +29,13 @@ slot without projected columns inside a 4-byte group, which fixes DR-28,
 was reviewed in the same way (DR-40 to DR-43, and section 2). Reading the
 core reset command path for the fix of DR-36 found DR-44, and the
 transmitter bench and the four-state run gave DR-45 and DR-46. The lane
-bench with timestamp columns gave DR-47. Every row up to DR-47 is fixed or needs no change.
-The timestamp caster, its place in the lane, the fix of DR-36 and the
-scale refusal of the schema store were reviewed by reading and simulation
-(DR-48 and DR-49, and section 2), and both rows are open. The plan for timestamp columns was
-reviewed by working cases through it before any design work (TS-1 to
-TS-5), and each finding changed the plan. The last column names the test or run that shows the fix. The
+bench with timestamp columns gave DR-47. The timestamp caster, its place in
+the lane, the fix of DR-36 and the scale refusal of the schema store were
+reviewed by reading and simulation (DR-48 and DR-49, and section 2). Every
+row up to DR-49 is fixed or needs no change. The plan for timestamp columns
+was reviewed by working cases through it before any design work (TS-1 to
+TS-5), and each finding changed the plan. The last column names the test or
+run that shows the fix. The
 README's status table says which of them have been run and passed.
 
 .. list-table:: Review findings
@@ -284,12 +285,12 @@ README's status table says which of them have been run and passed.
    * - DR-48
      - low
      - One core reset command, which leaves the command toggle of ``cdc_pulse`` at 1, then a PLL B unlock of 1 us. After the relock ``core_rst_n`` is released at the edge at which the toggle first shows as a command (DR-44), so ``core_resetting_core`` takes the ``core_stop_request`` of the cycle before crg starts its stop and is 0 for one core cycle. ``STATUS`` bit 8 then reads 0 for one ctrl cycle while crg is in ``CORE_STOP``, in 36 of 60 relocks at 75 MHz and 34 of 60 at 90 MHz. A ``CONTROL`` write of 0x4 whose last nibble falls in that cycle is not refused and sets no ``CORE_BUSY``, and crg drops it. The interface document (section 6.4, a command written during a core reset always finds the bit set) and the specification (section 3.3, the bit is set through that reset) do not hold for this reset.
-     - Open: register the flag in ``csv_top`` as ``core_stop_request || !core_ready_core``, which keeps it set in the first cycle after ``core_rst_n`` is released. This costs one LUT input outside crg, and the flag then falls four core cycles after the hold instead of three. With that term the bench below saw bit 8 clear in no ctrl cycle of 120 relocks.
+     - Fixed as proposed by the review: the flag is registered in ``csv_top`` as ``core_stop_request || !core_ready_core``, which keeps it set in the first cycle after ``core_rst_n`` is released. This costs one LUT input outside crg, and the flag then falls four core cycles after the hold instead of three. With that term the bench below saw bit 8 clear in no ctrl cycle of 120 relocks.
      - bench of ``crg.sv`` with the flag and its crossing as in ``csv_top``, run outside the repository. The device testbench has no PLL B unlock, so a scenario with one after an odd number of core reset commands and a command in the first cycles after the relock is still needed.
    * - DR-49
      - low
      - A ``CONTROL`` write of 0xC (core reset and ctrl reset) 3 us into the stop of a core reset. The register bank refuses the core reset and sets ``ERROR.CORE_BUSY`` at the edge at which it issues the ctrl reset command, and the ctrl reset clears ``ERROR`` within two ctrl cycles. ``ERROR`` then reads 0 and crg starts no second stop, so the refused command leaves no record, where the interface document (sections 6.4 and 8) sets ``CORE_BUSY`` for every refused command and carries out the other commands of the write.
-     - Open: state in sections 6.4 and 8 of the interface document that a ctrl reset written with the refused command clears ``CORE_BUSY`` with the rest of ``ERROR``, so a host that writes both reads bit 8 of ``STATUS`` clear first. No change to the RTL is proposed, because a ctrl reset must still be accepted during a core reset.
+     - Fixed in the interface document (sections 6.4 and 8), which now states that a ctrl reset written with the refused command clears ``CORE_BUSY`` with the rest of ``ERROR``, so a host that writes both reads bit 8 of ``STATUS`` clear first. No change to the RTL, because a ctrl reset must still be accepted during a core reset.
      - bench of ``crg.sv`` and ``regbank.sv`` with a stop that times out, run outside the repository
    * - TS-1
      - high

@@ -615,9 +615,11 @@ section, each counted once.
 0.2 us of its command through its stop and its hold, and while PLL B is
 unlocked. A core reset command written while the bit is set is refused and
 sets ``ERROR.CORE_BUSY``, and the other commands of the same write are
-carried out. Two QSPI writes are at least 2.56 us apart, so a command
-written during a core reset always finds the bit set. The host reads the
-bit clear before it commands another core reset.
+carried out. A ctrl reset in the same write clears ``CORE_BUSY`` with the
+rest of ``ERROR``, so the refusal of such a write is seen only in bit 8.
+Two QSPI writes are at least 2.56 us apart, so a command written during a
+core reset always finds the bit set. The host reads the bit clear before it
+commands another core reset.
 
 7. Registers
 ============
@@ -776,7 +778,8 @@ or resource.
    soft reset while a QSPI transfer is running   a ctrl reset ends the transfer without effect;
                                                  other resets do not touch QSPI
    core reset command during a core reset        refused, ``CORE_BUSY`` set, the other commands
-                                                 of the write carried out
+                                                 of the write carried out, and a ctrl reset among
+                                                 them clears ``CORE_BUSY`` again
    ctrl reset or PLL unlock while a schema       order free: the write is kept or dropped, and
    write is answered                             the read-back shows which
    two ``resend`` toggles before the first ends  one resend from the latest R

@@ -440,15 +440,18 @@ it fits the transmit FIFO during the stop.
 
 crg takes a core reset command only in its run state, never during a stop
 or the 16-cycle hold. ``core_resetting_core``, registered in core_clk
-from ``core_stop_request`` and set by the core reset, crosses to ctrl_clk
-with the status bits as ``core_resetting`` and is ``STATUS`` bit 8. The register bank refuses a core
+from ``core_stop_request``, set by the core reset and held in the first
+cycle after it, crosses to ctrl_clk with the status bits as
+``core_resetting`` and is ``STATUS`` bit 8. The register bank refuses a core
 reset command while the flag is set and sets ``ERROR.CORE_BUSY``
 (interface document, section 6.4), so crg never drops a command without a
 record. The flag rises within 133 ns at 75 MHz of a command that crg takes:
 two ctrl cycles to the command toggle, at most four core cycles through the
 toggle synchronizer and crg's state to the flag, and two ctrl cycles of the
-status synchronizer. It falls three core cycles after the hold, when crg
-already runs again. Two QSPI writes are at least 2.56 us apart, so no
+status synchronizer. It falls four core cycles after the hold, when crg
+already runs again. The cycle after the reset is held because a command
+toggle left by a PLL B unlock starts a stop in that cycle (review row
+DR-48). Two QSPI writes are at least 2.56 us apart, so no
 command can arrive while the flag still lags. The reset sequence itself is
 unchanged.
 

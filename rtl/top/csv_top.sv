@@ -372,12 +372,14 @@ module csv_top
     else             core_ready_core <= 1'b1;
 
   // Set from the cycle after the stop begins until the reset has ended,
-  // and registered because it crosses to ctrl_clk.
+  // and registered because it crosses to ctrl_clk. It stays set in the
+  // first cycle after the reset, where a command toggle that a PLL B
+  // unlock left behind starts the next stop (DR-48).
   logic core_resetting_core;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) core_resetting_core <= 1'b1;
-    else             core_resetting_core <= core_stop_request;
+    else             core_resetting_core <= core_stop_request || !core_ready_core;
 
   // The core reset waits for both: the resolver drains the descriptor path
   // into its kept abort list while the packer finishes its records.

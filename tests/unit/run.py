@@ -60,6 +60,7 @@ CDC = ["rtl/common/cdc_sync.sv", "rtl/common/cdc_reset.sv", "rtl/common/cdc_puls
 BENCHES = [
     Bench("decimal_cast", ["rtl/core/decimal_cast.sv"]),
     Bench("date_cast", ["rtl/core/date_cast.sv"]),
+    Bench("timestamp_cast", ["rtl/core/timestamp_cast.sv"]),
     Bench("chunk_scanner", ["rtl/link_rx/chunk_scanner.sv"]),
     Bench("parse_lane", ["rtl/core/lane_pkg.sv", *CDC, "rtl/core/decimal_cast.sv",
                          "rtl/core/date_cast.sv", "rtl/core/lane_fetch.sv",

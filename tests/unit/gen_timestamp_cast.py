@@ -330,35 +330,48 @@ def padding(rng, raw):
 # forward CAST_LATENCY - 1 cycles later.
 def schedule(rng, fields):
     lines = []
-    resets = {len(fields) // 3, 2 * len(fields) // 3}
     issued = 0
+
+    def field(gap):
+        nonlocal issued
+        length, scale, text, reason, value = fields[issued]
+        lines.append(f"{FIELD:x} {gap:x} {length:x} {scale:x} {text:064x} {int(reason):x} {value & MASK64:016x}")
+        issued += 1
+
+    def forward(gap):
+        reason = rng.choice(list(NullReason))
+        value = rng.randrange(1 << 64) if rng.random() < 0.7 else rng.choice((0, MASK64, 1 << 63))
+        lines.append(f"{FORWARD:x} {gap:x} 0 0 0 {int(reason):x} {value:016x}")
+
+    # Each reset follows 16 busy slots, the depth of the lane's delay line,
+    # so that forwards, casts or both are in flight when it is asserted.
+    resets = {len(fields) * part // 5: lead for part, lead in enumerate(("forward", "field", "mixed"), 1)}
+
     while issued < len(fields):
         phase = rng.choice(("burst", "burst", "mixed", "mixed", "sparse", "forward"))
         for _ in range(rng.randint(30, 600)):
             if issued == len(fields):
                 break
-            if issued in resets:
-                # a field in the first cycle after the reset ends
-                resets.discard(issued)
+            if issued in resets and issued + 17 < len(fields):
+                lead = resets.pop(issued)
+                for slot in range(16):
+                    if lead == "forward" or (lead == "mixed" and slot % 2):
+                        forward(0)
+                    else:
+                        field(0)
                 lines.append(f"{RESET:x} {rng.randint(2, 5):x} 0 0 0 0 0")
-                gap, forward = 0, False
-            elif phase == "burst":
-                gap, forward = 0, False
-            elif phase == "mixed":
-                gap, forward = 0, rng.random() < 0.4
-            elif phase == "sparse":
-                gap, forward = rng.choice((0, 1, 1, 2, 3, 5, 11, 12, 13, 20)), rng.random() < 0.3
+                field(0)
+                continue
+
+            # chance of a date slot, and idle cycles before the slot
+            share, gaps = {"burst": (0.0, (0,)), "mixed": (0.4, (0,)),
+                           "sparse": (0.3, (0, 1, 1, 2, 3, 5, 11, 12, 13, 20)),
+                           "forward": (0.8, (0, 0, 0, 1, 2))}[phase]
+            gap = rng.choice(gaps)
+            if rng.random() < share:
+                forward(gap)
             else:
-                gap, forward = rng.choice((0, 0, 0, 1, 2)), rng.random() < 0.8
-            if forward:
-                reason = rng.choice(list(NullReason))
-                value = rng.randrange(1 << 64) if rng.random() < 0.7 else rng.choice((0, MASK64, 1 << 63))
-                lines.append(f"{FORWARD:x} {gap:x} 0 0 0 {int(reason):x} {value:016x}")
-            else:
-                length, scale, field, reason, value = fields[issued]
-                lines.append(f"{FIELD:x} {gap:x} {length:x} {scale:x} {field:064x} {int(reason):x} "
-                             f"{value & MASK64:016x}")
-                issued += 1
+                field(gap)
     return lines
 
 

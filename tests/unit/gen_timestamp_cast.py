@@ -201,7 +201,7 @@ def syntax_errors():
                  ".1234567895", ".5000000000", "+5", "+053", "+05:3", "+05:300", "+05:30:00",
                  "+0530Z", "Z+05", "ZZ", "Zz", "+05-30", "+05.30", "++05", "+", "-", "UTC", "GMT",
                  "+5:30", "+05:", "+:30", "z0", "+05 ", " +05", "Z ", "+05:30Z", "+0530:", "-05:3a",
-                 "+a5", "+05:a0", "+0a30", "\x2b05", "+053O", " 05:30", ".5 Z", ",5", ".5,"):
+                 "+a5", "+05:a0", "+0a30", "+0", "+053O", " 05:30", ".5 Z", ",5", ".5,"):
         for scale in (0, 9):
             cases.append((stamp + tail, scale))
     for text in ("2024-2-29T12:34:56", "2024-02-9T12:34:56", "2024-02-29T2:34:56", "2024-02-29T12:4:56",
@@ -235,7 +235,7 @@ def out_of_range():
                 for fraction in ("", ".5", ".123456"):
                     for scale in (0, 6, 9):
                         cases.append((f"{date}T{time}{fraction}{zone}", scale))
-            if name in ("zone_hour",):
+            if name == "zone_hour":
                 for scale in (0, 9):
                     cases.append((f"{date}T{time}+{value}", scale))
                     cases.append((f"{date}T{time}-{value}", scale))

@@ -33,6 +33,19 @@ Cases whose names begin with ``smoke_`` are small enough for a bit-level
 run of the whole device in CI. The other cases hold 16 KiB chunks and run
 outside CI.
 
+The timestamp cast of the model is also compared with a second conversion
+written apart from it in ``tests/model/test_timestamp_check.py``. That one
+parses the text itself, takes days from the standard library's proleptic
+ordinal, rounds the fraction half to even by comparing its dropped digits
+as a string, and applies zones as integer seconds, because the library's
+ISO parser and zone conversion truncate fractions beyond microseconds and
+fail near year 9999. It compares the worked values of the interface
+document, every scale with 0 to 9 fraction digits and ties at each, and
+59,070 seeded random values of every form over years 0000 to 9999, with no
+mismatch. The same comparison run against the model's cast wrapped with a
+half-up rounding fault and with truncation must report mismatches (1,076
+and 8,946 of the 64,840 values), so the check is seen to fail in every run.
+
 3. Device testbench
 ===================
 
@@ -700,9 +713,15 @@ The unit benches in ``tests/unit`` run under Verilator.
    ==================  ===============================================================
    ``decimal_cast``    values and reasons from the model, exact latency
    ``date_cast``       every month end of every year, 29 February, exact latency
+   ``timestamp_cast``  values and reasons from the model for every form, scale, tie, limit
+                       and range fault, a field every cycle, date results forwarded one
+                       cycle later, exact latency, resets with casts and forwards in flight
    ``chunk_scanner``   summaries for both entry states against an independent model
    ``parse_lane``      queue words for all three head modes against the model's dialect,
-                       every bit of row end words, timed chunks against the cycle rule
+                       every bit of row end words, timed chunks against the cycle rule,
+                       timestamp columns with date and timestamp results in consecutive
+                       cycles, every cast leaving its caster after ``CAST_LATENCY``, words
+                       reserved outside the queue at most ``CAST_LATENCY`` + 3
    ``link_tx``         frames, CRC checked again with zlib, offsets, R, resends, the resend
                        hold, resets
    ``regbank``         QSPI transfers at 6.25 MHz, every register, a cut transfer

@@ -328,7 +328,6 @@ module lane_queue
   logic        popped;
   logic [10:0] reserved_next;
 
-  assign popped        = queue_pop && queue_valid;
   assign reserved_next = reserved + 11'(issue && opens) - 11'(popped);
 
   always_ff @(posedge clk)
@@ -377,7 +376,17 @@ module lane_queue
       out_count <= out_count + 3'(read_in_flight) - 3'(popped);
     end
 
-  assign queue_valid = out_count != '0;
-  assign queue_data  = out_buffer[out_read];
+  // A pop is registered here and counted a cycle later, so the packer's
+  // decision ends at one flop in the lane. The view skips the word already
+  // popped, and the count and the reservation lag by that cycle.
+  logic [1:0] view_read;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) popped <= 1'b0;
+    else        popped <= queue_pop && queue_valid;
+
+  assign view_read   = out_read + 2'(popped);
+  assign queue_valid = out_count > 3'(popped);
+  assign queue_data  = out_buffer[view_read];
 
 endmodule

@@ -125,6 +125,7 @@ module packer
   qword_t                in_word;
   logic                  end_taken;
   logic                  consume;
+  logic                  take_ready;
   logic                  take_word;
 
   logic [RING_LOG2:0]    write_pointer;
@@ -154,6 +155,8 @@ module packer
 
   logic                  early_pop;
   logic                  commit_pop;
+  logic                  order_taken;
+  logic                  order_seen;
   logic                  out_allowed;
 
   assign chunk_slot    = slot_info[order_data.slot];
@@ -170,17 +173,18 @@ module packer
   qword_t       lane_word;
   input_entry_t lane_entry;
 
-  assign lane_word = queue_data[current.lane];
-  assign take_word = run && a_state == A_CHUNK && !end_taken && queue_valid[current.lane] &&
-                     input_count != 2'd2;
-  assign in_valid  = input_count != 2'd0;
-  assign in_entry  = input_read ? input_entry[1] : input_entry[0];
-  assign in_word   = in_entry.word;
+  // The pop request is decoded from packer flops alone and each lane
+  // qualifies it with its own queue_valid, so no lane's state reaches
+  // another lane's pop.
+  assign lane_word  = queue_data[current.lane];
+  assign take_ready = run && a_state == A_CHUNK && !end_taken && input_count != 2'd2;
+  assign take_word  = take_ready && queue_valid[current.lane];
+  assign in_valid   = input_count != 2'd0;
+  assign in_entry   = input_read ? input_entry[1] : input_entry[0];
+  assign in_word    = in_entry.word;
 
-  always_comb begin
-    queue_pop = '0;
-    queue_pop[current.lane] = take_word;
-  end
+  always_comb
+    for (int l = 0; l < LANES; l++) queue_pop[l] = take_ready && current.lane == 2'(l);
 
   always_comb begin
     scalar_tag_t tag;
@@ -430,7 +434,7 @@ module packer
 
     case (a_state)
       A_IDLE:
-        if (run && order_valid) begin
+        if (run && order_seen) begin
           if (order_data.kind == ORD_FILE_LOST || (order_data.kind == ORD_CHUNK && order_data.first))
             row_drop = 1'b1;
           if (order_data.kind != ORD_CHUNK && order_data.kind != ORD_ABORT &&
@@ -527,7 +531,7 @@ module packer
 
       case (a_state)
         A_IDLE:
-          if (run && order_valid) begin
+          if (run && order_seen) begin
             current <= order_data;
             case (order_data.kind)
               ORD_CHUNK: begin
@@ -612,7 +616,7 @@ module packer
 
       // Columns still owed by the open row, kept beside next_column so the
       // row end needs no subtraction.
-      if (a_state == A_IDLE && run && order_valid && order_data.kind == ORD_CHUNK)
+      if (a_state == A_IDLE && run && order_seen && order_data.kind == ORD_CHUNK)
         columns_left <= chunk_columns - (order_data.first ? 6'd0 : next_column);
       else if (row_drop || finish)
         columns_left <= out_columns;
@@ -857,7 +861,15 @@ module packer
       else                tx_data <= {m_two ? word_second : 64'd0, word_first};
     end
 
-  assign order_ready = active && (early_pop || commit_pop);
+  // The order pop is registered, so the resolver's head load starts at a
+  // flop. The head stays valid in the cycle of the pop, and the assembly
+  // ignores it then.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) order_taken <= 1'b0;
+    else        order_taken <= active && (early_pop || commit_pop);
+
+  assign order_seen  = order_valid && !order_taken;
+  assign order_ready = order_taken;
 
   // ---------------------------------------------------------------- stop
   // Finished records, one still on its way into the list included, are

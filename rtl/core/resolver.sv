@@ -212,12 +212,18 @@ module resolver
   logic       d_valid;
   rx_desc_t   d;
   logic       d_take;
+  logic       process_open;
   logic       process_enable;
+  logic       commit_take;
 
-  assign process_enable = state_write && (draining || !walk_active) && !abort_second &&
+  // A commit is decided in one cycle and carried out in the next from the
+  // registered commit_take, which also frees the stage for the next
+  // descriptor. No other descriptor is decided in that cycle.
+  assign process_open   = state_write && (draining || !walk_active) && !abort_second &&
                           (rx_state == RX_RUN || rx_state == RX_STOP || rx_state == RX_DRAIN);
+  assign process_enable = process_open && !commit_take;
 
-  assign desc_pop = process_enable && desc_valid && (!d_valid || d_take);
+  assign desc_pop = process_open && desc_valid && (!d_valid || d_take);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)        d_valid <= 1'b0;
@@ -242,7 +248,7 @@ module resolver
   logic           cmd_free;
   logic           is_start, is_commit, is_abort, is_mark;
   logic           lose_open;
-  logic           commit_take;
+  logic           commit_ready;
   logic           abort_take;
   abort_reason_t  desc_reason;
 
@@ -283,13 +289,17 @@ module resolver
   // cut, which the receiver reports as an rx reset.
   assign cmd_free    = ~|(cmd_valid & ~cmd_ready);
   assign lose_open   = is_commit && h.first && file_open && !draining;
-  assign commit_take = process_enable && !draining && is_commit && !lose_open && cmd_free &&
-                       order_room && (!h.first || list_room);
+  assign commit_ready = process_enable && !draining && is_commit && !lose_open && cmd_free &&
+                        order_room && (!h.first || list_room);
   assign abort_take  = process_enable && (is_abort || (draining && is_commit)) &&
                        (draining ? abort_reserve : abort_room);
   assign desc_reason = abort_reason_t'((is_commit || (d.reason == AB_RX_RESET && rx_cause == AB_CORE))
                                        ? AB_CORE : d.reason);
   assign d_take      = commit_take || abort_take || (process_enable && (is_start || is_mark));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) commit_take <= 1'b0;
+    else        commit_take <= commit_ready;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -444,7 +454,7 @@ module resolver
   // ---------------------------------------------------------------- kept chunk state
   always_ff @(posedge clk or negedge por_n)
     if (!por_n) expected_count <= '0;
-    else if (kept_write && commit_take) expected_count <= expected_count + 16'd1;
+    else if (commit_take) expected_count <= expected_count + 16'd1;
 
   // A started chunk is remembered through a core reset so that the reset
   // can report it with ABORT.

@@ -433,13 +433,20 @@ module packer
     mark_new.space = 9'(1 + TX_MARGIN);
 
     case (a_state)
+      // An ABORT is written and popped from the head itself, because the
+      // registered pop leaves the next head a cycle late, and a pass
+      // through A_MARK would then take three cycles an ABORT.
       A_IDLE:
         if (run && order_seen) begin
           if (order_data.kind == ORD_FILE_LOST || (order_data.kind == ORD_CHUNK && order_data.first))
             row_drop = 1'b1;
-          if (order_data.kind != ORD_CHUNK && order_data.kind != ORD_ABORT &&
-              order_data.kind != ORD_FILE_LOST)
+          if (order_data.kind == ORD_ABORT) begin
+            mark_push     = done_ok;
+            mark_new.word = {REC_ABORT, order_data.reason, order_data.seq, order_data.file, 16'd0};
+            early_pop     = done_ok;
+          end else if (order_data.kind != ORD_CHUNK && order_data.kind != ORD_FILE_LOST) begin
             early_pop = 1'b1;
+          end
         end
       A_CHUNK:
         if (consume && in_entry.chunk_end && current.last)
@@ -461,14 +468,9 @@ module packer
         end
       A_MARK:
         if (run && done_ok) begin
-          mark_push = 1'b1;
-          if (current.kind == ORD_ABORT) begin
-            mark_new.word = {REC_ABORT, current.reason, current.seq, current.file, 16'd0};
-            early_pop     = 1'b1;
-          end else begin
-            mark_new.pop  = 1'b1;
-            mark_new.word = {REC_FILE_LOST, current.reason, 16'd0, current.file, 16'd0};
-          end
+          mark_push     = 1'b1;
+          mark_new.pop  = 1'b1;
+          mark_new.word = {REC_FILE_LOST, current.reason, 16'd0, current.file, 16'd0};
         end
       default: ;
     endcase
@@ -544,7 +546,7 @@ module packer
                   drop_header <= chunk_slot.header;
                 end
               end
-              ORD_ABORT, ORD_FILE_LOST:
+              ORD_FILE_LOST:
                 a_state <= A_MARK;
               default: ;
             endcase
@@ -560,7 +562,7 @@ module packer
         A_FILE_END:
           if (mark_push) a_state <= A_WAIT;
         A_MARK:
-          if (mark_push) a_state <= assemble_state_t'((current.kind == ORD_ABORT) ? A_IDLE : A_WAIT);
+          if (mark_push) a_state <= A_WAIT;
         default:
           if (commit_pop) a_state <= A_IDLE;
       endcase

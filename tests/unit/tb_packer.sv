@@ -641,6 +641,7 @@ module tb_packer;
       start_group();
       capacity      = int'(field_c);
       drain_profile = int'(field_d);
+      drain_left    = 0;                 // the group's own drain from its first cycle
       pace          = int'(field_e);
       needs         = int'(field_f);
       random_state  = 32'(field_g);

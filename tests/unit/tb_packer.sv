@@ -372,9 +372,11 @@ module tb_packer;
         if (lane_rate[lane] != 0 && draw(8) < lane_rate[lane]) lane_visible[lane]++;
         if (lane_visible[lane] > lane_words[lane].size()) lane_visible[lane] = lane_words[lane].size();
       end
+      // A lane without a word shows its next one anyway, so that a word
+      // taken without queue_valid is read twice and caught.
       queue_valid[lane] = lane_read[lane] < lane_visible[lane];
-      queue_data[lane]  = queue_valid[lane] ? qword_t'(lane_words[lane][lane_read[lane]])
-                                            : qword_t'({144{1'b1}});
+      queue_data[lane]  = (lane_read[lane] < lane_words[lane].size())
+                            ? qword_t'(lane_words[lane][lane_read[lane]]) : qword_t'({144{1'b1}});
     end
 
     // orders, held until taken

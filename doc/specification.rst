@@ -792,6 +792,16 @@ A first chunk while a file is open writes ``ORD_FILE_LOST`` with
 the lane of the chunk's window in sequence order. A lane takes a command
 while it has fewer than two.
 
+A ``DESC_COMMIT`` is decided in one cycle, from the lanes' ready flags,
+the room in the order queue and the list of files in flight, and carried
+out in the next cycle from a registered take. The lane command, the window
+and tail state, the order entry, the file state and E are written in that
+second cycle, and the descriptor stage is refilled from the FIFO in the
+same cycle. A commit therefore holds the stage for two cycles, and every
+other descriptor for one. A chunk brings two descriptors, so the resolver
+spends three cycles on a chunk that arrives every 1,638 cycles at 90 MHz
+and 1,365 at 75 MHz at the target rate.
+
 7.3 Files in flight
 -------------------
 
@@ -1017,6 +1027,15 @@ held word reserves nothing. Every word reserved is written exactly once, so
 the reservations count exactly the words in the delay, the result stage and
 the queue, and the queue cannot overflow. A full queue stalls the lane.
 
+The lane registers the packer's pop request, qualified by its own
+``queue_valid``, and moves its read position, its word count and its
+reservations a cycle later. In that cycle ``queue_valid`` and
+``queue_data`` already show the word after the one popped, so the packer
+can take a word every cycle. The count then lags by a cycle, and four
+words in the output buffer still keep one word a cycle flowing. The
+reservations read one word high for that cycle, which can only hold the
+lane back a cycle when its queue is full, never overflow it.
+
 9. Packer
 =========
 
@@ -1046,6 +1065,18 @@ whose first column is not the row's next column is dropped whole, and the
 second result of a pair is dropped when the row has no column left for it.
 The row end then fills what is missing, so a faulty queue cannot misframe
 the stream.
+
+The packer's requests to the lanes and to the resolver leave from its own
+flops. The pop request to a lane is high while the packer drains that
+lane's chunk and its input stage has room, whether or not the lane shows a
+word, and a word moves only in a cycle in which the lane's ``queue_valid``
+is high as well. The order pop (``order_ready``) is a register, high in the
+cycle after the packer's decision, while the head is still valid. The
+packer ignores the head in that cycle, and the resolver shows the next
+entry a cycle later, so every order entry costs the packer one cycle more
+than its own work. An ``ABORT`` is written and popped from the head
+without a state of its own, so the packer still takes one every two
+cycles (section 7.4).
 
 9.2 Rows of a slot with no projected column
 -------------------------------------------
@@ -1648,9 +1679,10 @@ leave at two rows a cycle, 1.44 GB/s of input at 90 MHz and 1.20 GB/s at
 bytes, which keeps 900 MB/s only for rows of at least 10 input bytes at
 90 MHz and 12 at 75 MHz.
 
-Chunk changes add about five packer cycles per chunk (order entry,
-``QW_CHUNK_END``, ``CHUNK_DONE`` and refilling the input stage), under 1%
-of the 1,024 cycles that a 16 KiB chunk takes at 16 bytes a cycle.
+Chunk changes add about six packer cycles per chunk (order entry and its
+registered pop, ``QW_CHUNK_END``, ``CHUNK_DONE`` and refilling the input
+stage), under 1% of the 1,024 cycles that a 16 KiB chunk takes at 16 bytes
+a cycle.
 
 The lanes keep up with these shapes as well. Every projected field adds at
 least one 8-byte word to the output and every row an 8-byte header, so when

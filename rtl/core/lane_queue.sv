@@ -350,7 +350,7 @@ module lane_queue
   qword_t     read_word;
   logic       read_issue, read_in_flight;
   qword_t     out_buffer [OUT_DEPTH];
-  logic [1:0] out_write, out_read;
+  logic [1:0] out_write, view_read;
   logic [2:0] out_count;
 
   assign read_issue = read_pointer != write_pointer && {1'b0, out_count} + 4'(read_in_flight) < 4'(OUT_DEPTH);
@@ -366,26 +366,30 @@ module lane_queue
       read_pointer   <= '0;
       read_in_flight <= 1'b0;
       out_write      <= '0;
-      out_read       <= '0;
       out_count      <= '0;
     end else begin
       read_in_flight <= read_issue;
       if (read_issue)     read_pointer <= read_pointer + 11'd1;
       if (read_in_flight) out_write    <= out_write + 2'd1;
-      if (popped)         out_read     <= out_read + 2'd1;
       out_count <= out_count + 3'(read_in_flight) - 3'(popped);
     end
 
-  // A pop is registered here and counted a cycle later, so the packer's
-  // decision ends at one flop in the lane. The view skips the word already
-  // popped, and the count and the reservation lag by that cycle.
-  logic [1:0] view_read;
+  // A pop moves the read position at once, so the view is read from a
+  // flop. The count and the reservation take the pop a cycle later from
+  // popped, so the packer's decision ends at three flops in the lane.
+  logic taken;
+
+  assign taken = queue_pop && queue_valid;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) popped <= 1'b0;
-    else        popped <= queue_pop && queue_valid;
+    if (!rst_n) begin
+      popped    <= 1'b0;
+      view_read <= '0;
+    end else begin
+      popped <= taken;
+      if (taken) view_read <= view_read + 2'd1;
+    end
 
-  assign view_read   = out_read + 2'(popped);
   assign queue_valid = out_count > 3'(popped);
   assign queue_data  = out_buffer[view_read];
 

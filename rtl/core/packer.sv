@@ -95,6 +95,9 @@ module packer
   // ---------------------------------------------------------------- run control
   // The stop request is registered before it reaches the assembly, because
   // it comes from crg across the die. The stop starts a cycle later.
+  // active loads rst_n, which is high whenever the flop is out of reset.
+  // With a constant the flop equals the run flags of csv_top and the lanes,
+  // and synthesis merges them into one flop far from the packer.
   logic active;
   logic run;
   logic stop_held;
@@ -105,7 +108,7 @@ module packer
       run       <= 1'b0;
       stop_held <= 1'b0;
     end else begin
-      active    <= 1'b1;
+      active    <= rst_n;
       run       <= !stop_request;
       stop_held <= stop_request;
     end

@@ -1027,14 +1027,15 @@ held word reserves nothing. Every word reserved is written exactly once, so
 the reservations count exactly the words in the delay, the result stage and
 the queue, and the queue cannot overflow. A full queue stalls the lane.
 
-The lane registers the packer's pop request, qualified by its own
-``queue_valid``, and moves its read position, its word count and its
-reservations a cycle later. In that cycle ``queue_valid`` and
-``queue_data`` already show the word after the one popped, so the packer
-can take a word every cycle. The count then lags by a cycle, and four
-words in the output buffer still keep one word a cycle flowing. The
-reservations read one word high for that cycle, which can only hold the
-lane back a cycle when its queue is full, never overflow it.
+The lane takes the packer's pop request where its own ``queue_valid`` is
+high. The pop moves the read position of the output buffer at once, so
+``queue_data`` is read at a registered address, and is registered to move
+the word count and the reservations a cycle later. ``queue_valid`` is high
+while the count exceeds that registered pop, so the packer can take a word
+every cycle. Four words in the output buffer still keep one word a cycle
+flowing with the late count. The reservations read one word high for that
+cycle, which can only hold the lane back a cycle when its queue is full,
+never overflow it.
 
 9. Packer
 =========

@@ -87,12 +87,8 @@ pack-check: $(FPGA_OUT)/pack.log
 	@echo "pack-check: grade $(GRADE) packed, log in $<"
 
 # ---------------------------------------------------------------- place and route
-# FPGA_FLOORPLAN names a script of placement regions, run before placement.
-FPGA_FLOORPLAN ?=
-FPGA_REGIONS   := $(if $(FPGA_FLOORPLAN),--pre-place $(abspath $(FPGA_FLOORPLAN)))
-
 $(FPGA_OUT)/seed%/pnr.stamp: fpga-always | $(FPGA_OUT)/pack.log
-	$(call fpga_stamp,$(FPGA_OUT)/csv_top.json $(FPGA_LPF) $(FPGA_OUT)/grade.lpf $(FPGA_ROOT)/flow/timing_report.py $(FPGA_FLOORPLAN),nextpnr-ecp5 --version 2>&1; echo seed=$*)
+	$(call fpga_stamp,$(FPGA_OUT)/csv_top.json $(FPGA_LPF) $(FPGA_OUT)/grade.lpf $(FPGA_ROOT)/flow/timing_report.py,nextpnr-ecp5 --version 2>&1; echo seed=$*)
 
 # The report runs after a failed nextpnr too, so that a missed clock is
 # shown with its figures. timing.txt exists only for a run that closed.
@@ -104,7 +100,7 @@ $(FPGA_OUT)/seed%/timing.txt: $(FPGA_OUT)/seed%/pnr.stamp $(FPGA_OUT)/pack.log
 	PLACE_DUMP=$(dir $@)placement.tsv \
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FPGA_OUT)/csv_top.json \
 	  --lpf $(FPGA_LPF) --lpf $(FPGA_OUT)/grade.lpf \
-	  --placer static --seed $* $(FPGA_REGIONS) --pre-route $(FPGA_ROOT)/flow/place_dump.py \
+	  --placer static --seed $* --pre-route $(FPGA_ROOT)/flow/place_dump.py \
 	  --report $(dir $@)report.json \
 	  --textcfg $(dir $@)csv_top.config -q -l $(dir $@)nextpnr.log; \
 	pnr_status=$$?; \

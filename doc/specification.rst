@@ -668,10 +668,26 @@ one colour a unit (``placement-seed1.png`` of the release run record).
 
 A region would be given to nextpnr by a script that it runs before
 placement (``--pre-place``), with ``createRectangularRegion`` and
-``constrainCellToRegion``. None is used, because the receiver and the
-transmitter already stay within 25 and 50 columns of their banks, and the
-failing paths of the routes since commit d7d7c8e ran between units, not
-across a unit that was spread.
+``constrainCellToRegion``. The static placer keeps a constrained cell in
+its region from legalisation on. None is used. The receiver and the
+transmitter already stay within 25 and 50 columns of their banks. Since
+the resolver, the packer and the lane queues register their takes at the
+cause (sections 7.2, 8.2 and 9.1), the worst core_clk paths of the routes
+of commit 300d599 lie inside one lane, mostly from the tokenizer's group
+through the compaction's column map to its staged word, in the row-stream
+monitor of ``csv_top``, or on a column map address register that
+synthesis shares among the four lanes.
+
+Regions were tried on that commit with each lane in a quarter of the
+device (x 3 to 63 or 64 to 124, y 2 to 46 or 47 to 93, each quarter
+spanning two rows of block RAM and at least one row of multipliers). On
+grade 8 seed 1 every lane then kept 90% of its cells within 46 by 37
+tiles, but core_clk reached 97.25 MHz against 98.44 MHz without regions.
+The worst path ran from the shared register in lane 3 into the column map
+of lane 2, 3.81 ns in one net across two quarters. On grade 7 seed 1 the
+placer had not finished legalising the constrained cells after more than
+20 minutes. Lane regions can only pay once every lane has its own copy of
+its registers.
 
 6. Link receiver
 ================

@@ -52,21 +52,24 @@ when it was stopped.
 | Grade | Seed | e2d6724 (release 2.1) | fc003f0 | 300d599 |
 |---|---|---|---|---|
 | 8 | 1 | 142.78, 180.73, 96.64, 146.76 | stalled (112,210 arcs left after 1,329 s of routing) | 144.15, 171.97, 98.44, 150.01 |
-| 8 | 2 | 162.36, 175.93, 86.30 fails, 134.66 | 167.39, 193.99, 85.44 fails, 133.30 | stalled (70,607 arcs left after about 2,600 s) |
+| 8 | 2 | 162.36, 175.93, 86.30 fails, 134.66 | 167.39, 193.99, 85.44 fails, 133.30 | 152.79, 189.25, 103.04, 146.86 (router 3,131 s) |
 | 8 | 3 | 156.47, 195.69, 99.70, 133.35 | 147.45, 198.85, 108.05, 137.76 | 152.95, 169.98, 93.76, 152.35 |
 | 8 | 4 | 163.16, 196.70, 100.22, 141.88 | 160.54, 190.22, 93.28, 141.86 | 136.13, 177.84, 105.57, 150.69 |
 | 7 | 1 | 142.29, 153.73, 81.61, 133.08 | 129.37, 151.26, 88.45, 124.49 | 142.67, 135.85, 91.08, 91.58 |
 | 7 | 2 | 136.82, 167.73, 91.32, 110.72 | 146.54, 163.85, 79.05, 131.42 | stalled (163,564 arcs left after 1,091 s), stopped to free a core |
 | 7 | 3 | 136.72, 167.93, 91.06, 122.59 | 132.42, 139.24, 84.08, 117.14 | 144.99, 136.87, 90.44, 133.32 |
-| 7 | 4 | 130.87, 145.29, 87.77, 131.11 | 128.80, 161.39, 80.83, 129.67 | stalled (87,551 arcs left after about 2,500 s) |
+| 7 | 4 | 130.87, 145.29, 87.77, 131.11 | 128.80, 161.39, 80.83, 129.67 | stalled (88,418 arcs left after 3,746 s) |
 
 On 300d599 the committed seed 1 closes every clock on both grades, with
 9.4% on core_clk at 90 MHz on grade 8 (7.4% on release 2.1) and 21.4% at
-75 MHz on grade 7 (8.8%). Seeds 3 and 4 of grade 8 and seed 3 of grade 7
-close as well, so both grades meet the release rule. The seeds vary by
-more than the change: fc003f0 closed all four seeds of grade 7 with lower
-core_clk figures than release 2.1 on three of them, and 300d599 stalled
-in the router on three of eight seeds, where release 2.1 stalled on none.
+75 MHz on grade 7 (8.8%). All four seeds of grade 8 close, seed 2 among
+them at 103.04 MHz where release 2.1 missed at 86.30 MHz on the
+descriptor take, and seed 3 of grade 7 closes as well, so both grades
+meet the release rule. The seeds vary by more than the change: fc003f0
+closed all four seeds of grade 7 with lower core_clk figures than release
+2.1 on three of them, and on 300d599 the router needed 3,131 s for grade
+8 seed 2 and did not converge on grade 7 seeds 2 and 4, where release 2.1
+routed every seed in 487 to 1,092 s.
 On grade 7 the two stalled seeds had the lowest core_clk estimates after
 placement (72.25 and 67.67 MHz against 74.90 and 76.61 MHz). On grade 8
 the four estimates lay within 3% of each other.
@@ -83,7 +86,9 @@ group through the compaction's column map to its staged word:
     10.16 ns, 8.14 ns of routing, 9 LUTs
 
 Grade 8 seed 3 has the same path in lane 2 and seed 4 a path from lane
-2's compaction into its decimal caster's `in_valid`. Grade 7 seed 1 runs
+2's compaction into its decimal caster's `in_valid`. Grade 8 seed 2 runs
+from the resolver's window state through the grant pick into the grant
+FIFO's write data (9.71 ns). Grade 7 seed 1 runs
 from `write_column` of lane 3's compaction into the column map of lane 2
 (3.06 ns in one net): synthesis shares that register among the four
 lanes, whose column maps it addresses. Grade 7 seed 3 runs through the
@@ -117,10 +122,12 @@ the attempt.
 
 * `make lint`: 0 findings. `make flow-check`: 0 violations, the noreset
   table complete.
-* `python3 tests/unit/run.py --only parse_lane`: 129,927 checks pass.
-  `--only packer`: 627,032 checks pass, `packer_row_end_pairs` passes.
+* `python3 tests/unit/run.py`: all 8 benches pass, the lane bench with
+  129,927 checks and the packer bench with 627,032.
 * `python3 tb/run.py --jobs 2`: 46 of 46 passed. `python3 tb/run.py
-  --icarus`: `smoke_values` passed.
+  --icarus`: `smoke_values` passed. The 38 runs of the full list that are
+  not in the CI list (`tb/run.py --list full --only ...`): 38 passed.
+* `python3 tests/mutation/run.py`: 10 of 10 runnable rows caught.
 * `make unit-table GRADE=7`: every unit within 110% of the baseline.
   Parse lanes 5,934 to 5,947 LUTs (109.5%, release 2.1 had 5,937 to
   5,950), resolver 1,715 (108.9%, was 1,709), packer 3,661 (103.2%, was
@@ -147,11 +154,12 @@ claimed, which a change of the packer's cycle count had exposed.
 
 ## Not run or open
 
-* Grade 8 seed 2 and grade 7 seeds 2 and 4 of 300d599 have no routed
-  figures. Stalls of the router were seen before (`runs/pnr-late-pop`);
-  whether the change makes them more likely was not checked.
-* The full device list, coverage and the netlist smoke run were not run.
-  Only the CI device list and the four-state run were.
+* Grade 7 seeds 2 and 4 of 300d599 have no routed figures. Seed 2 was
+  stopped after 1,091 s of routing with 163,564 arcs left, before grade
+  8 seed 2 showed that such a route can still converge. Stalls of the
+  router were seen before (`runs/pnr-late-pop`); whether the change makes
+  them more likely was not checked.
+* Coverage and the netlist smoke run were not run.
 * The shared lane registers (`write_column` in the compaction, `accepting`
   in the fetch stage, which also feeds the resolver's commit decision)
   are outside the files of this change and remain.

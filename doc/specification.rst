@@ -1045,13 +1045,13 @@ the queue, and the queue cannot overflow. A full queue stalls the lane.
 
 The lane takes the packer's pop request where its own ``queue_valid`` is
 high. The pop moves the read position of the output buffer at once, so
-``queue_data`` is read at a registered address, and is registered to move
-the word count and the reservations a cycle later. ``queue_valid`` is high
-while the count exceeds that registered pop, so the packer can take a word
-every cycle. Four words in the output buffer still keep one word a cycle
-flowing with the late count. The reservations read one word high for that
-cycle, which can only hold the lane back a cycle when its queue is full,
-never overflow it.
+that ``queue_data`` is read at a registered address. The pop is also
+registered, and the word count and the reservations take it a cycle
+later. ``queue_valid`` is high while the count exceeds that registered
+pop, so the packer can take a word every cycle, and four words in the
+output buffer still keep one word a cycle flowing with the late count.
+The reservations read one word high for that cycle, which can only hold
+the lane back a cycle when its queue is full, never overflow it.
 
 9. Packer
 =========
@@ -1166,7 +1166,8 @@ follows.
 Finished records, the one still on its way into the record list included,
 are written during the stop as in normal operation, each when the FIFO has
 room for it, and the orders of ``FILE_END`` and ``FILE_LOST`` records are
-popped at their commits. No record starts in cycle 897 or later.
+popped in the cycle after their commits. No record starts in cycle 897 or
+later.
 ``stopped`` rises in the cycle after one in which no record is in progress,
 no beat is in the write pipeline and no word is written to the FIFO, and
 either no finished record is held or the cycle is 897 or later. Records

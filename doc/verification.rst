@@ -655,8 +655,8 @@ beat committed, no commit on a lone last word, a lone word inside a
 record, ``tx_commit`` held high, the header flag ignored, ``MISSING``
 coded as ``LONG``, text bytes kept one past the length, a pair's second
 result kept with no column left, an input stage of one entry (which
-doubled the cycles of the timed rows), a word taken from a lane that showed none,
-``order_ready`` held high or raised while stopped, ``files_ended``
+doubled the cycles of the timed rows), a word taken from a lane that
+showed none, ``order_ready`` held high or raised while stopped, ``files_ended``
 counting ``FILE_LOST``, and ``stopped`` never raised, toggling, raised in
 the middle of a record, raised with a beat in the read pipeline, or
 letting words out. It passed with three changes to the stop condition:

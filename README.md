@@ -186,23 +186,23 @@ each from its own `make release` target.
 
 Each item says what is open, its best figure and what limits it.
 
-1. **Core clock margins of the release routes.** On seed 1 core_clk keeps
-   7.4% on grade 8 and 8.8% on grade 7, and grade 8 seed 2 misses it at
-   86.30 MHz (`runs/release-2.1`). rx_clk keeps 13.8% and tx_clk 23.0% on
-   grade 7 seed 1. The worst core_clk paths run between units that the
-   placement spreads apart: the packer's pop into each lane's reservation
-   counter (grade 8 seed 1), the packer's `finish` into the resolver
-   (grade 7 seed 1), and the descriptor FIFO's read through the resolver's
-   commit, abort and order logic, ten LUTs (grade 8 seed 2). The resolver
-   and packer are unchanged since b36ca29, whose routes kept 10.6% and
-   17.8% on seed 1, so the losses follow placement. Counting a pop in the
-   reservation one cycle late removed the first path family in full routes
-   of a branch (10b8ae0, `runs/pnr-late-pop`), but seed 1 then kept 2.3%
-   on grade 8 and 7.2% on grade 7, led by paths inside one lane's tokenizer
-   with 7 to 9 ns of routing, so the change was not kept. The margin is set
-   by how far the placer spreads each unit, not by one path. Registering
-   the resolver's take of a descriptor was not tried. Out of context about
-   ten path families of `link_rx` lie within 0.5 ns of its 167 MHz target
+1. **Core clock margins of the release routes.** On release 2.1 seed 1
+   core_clk keeps 7.4% on grade 8 and 8.8% on grade 7, and grade 8 seed 2
+   misses it at 86.30 MHz (`runs/release-2.1`), on paths between units:
+   the packer's pop into each lane's reservation, the packer's `finish`
+   into the resolver, and the descriptor FIFO's read through the
+   resolver's commit. Commit 300d599 registers or pre-decodes each of
+   these takes (specification, sections 7.2, 8.2 and 9.1). Its routes
+   keep 9.4% on grade 8 seed 1 and 21.4% on grade 7 seed 1, close all
+   four grade 8 seeds (seed 2 at 103.04 MHz) and grade 7 seed 3, and no
+   worst path passes the three takes (`runs/pnr-registered-takes`). The
+   worst paths now lie inside one lane, from the tokenizer's group
+   through the compaction's column map, or on registers that synthesis
+   shares among the four lanes (the compaction's column map address, the
+   fetch stage's `accepting`). Grade 7 seeds 2 and 4 did not finish
+   routing. Lane placement regions gave 97.25 MHz against 98.44 MHz on
+   grade 8 seed 1 and were not kept. Out of context about ten path
+   families of `link_rx` lie within 0.5 ns of its 167 MHz target
    (`runs/ooc-scanner`).
 2. **Files whose output fits only as a whole.** Rows that do not fit alone
    (an empty line returns an 8-byte header for one input byte) are carried

@@ -199,8 +199,8 @@ Each item says what is open, its best figure and what limits it.
    worst paths now lie inside one lane, from the tokenizer's group
    through the compaction's column map, or on registers that synthesis
    shares among the four lanes (the compaction's column map address, the
-   fetch stage's `accepting`). Grade 7 seeds 2 and 4 did not finish
-   routing. Lane placement regions gave 97.25 MHz against 98.44 MHz on
+   fetch stage's `accepting`). Grade 7 seeds 2 and 4 were stopped while
+   still routing. Lane placement regions gave 97.25 MHz against 98.44 MHz on
    grade 8 seed 1 and were not kept. Out of context about ten path
    families of `link_rx` lie within 0.5 ns of its 167 MHz target
    (`runs/ooc-scanner`).

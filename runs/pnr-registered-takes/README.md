@@ -58,7 +58,7 @@ when it was stopped.
 | 7 | 1 | 142.29, 153.73, 81.61, 133.08 | 129.37, 151.26, 88.45, 124.49 | 142.67, 135.85, 91.08, 91.58 |
 | 7 | 2 | 136.82, 167.73, 91.32, 110.72 | 146.54, 163.85, 79.05, 131.42 | stalled (163,564 arcs left after 1,091 s), stopped to free a core |
 | 7 | 3 | 136.72, 167.93, 91.06, 122.59 | 132.42, 139.24, 84.08, 117.14 | 144.99, 136.87, 90.44, 133.32 |
-| 7 | 4 | 130.87, 145.29, 87.77, 131.11 | 128.80, 161.39, 80.83, 129.67 | stalled (88,418 arcs left after 3,746 s) |
+| 7 | 4 | 130.87, 145.29, 87.77, 131.11 | 128.80, 161.39, 80.83, 129.67 | stalled (89,027 arcs left after 4,592 s of routing), stopped |
 
 On 300d599 the committed seed 1 closes every clock on both grades, with
 9.4% on core_clk at 90 MHz on grade 8 (7.4% on release 2.1) and 21.4% at
@@ -156,7 +156,9 @@ claimed, which a change of the packer's cycle count had exposed.
 
 * Grade 7 seeds 2 and 4 of 300d599 have no routed figures. Seed 2 was
   stopped after 1,091 s of routing with 163,564 arcs left, before grade
-  8 seed 2 showed that such a route can still converge. Stalls of the
+  8 seed 2 showed that such a route can still converge. Seed 4 was
+  stopped after 4,592 s with 89,027 arcs left, having gained almost
+  nothing in its last 2,000 s. Stalls of the
   router were seen before (`runs/pnr-late-pop`); whether the change makes
   them more likely was not checked.
 * Coverage and the netlist smoke run were not run.

@@ -157,8 +157,8 @@ claimed, which a change of the packer's cycle count had exposed.
 * Grade 7 seeds 2 and 4 of 300d599 have no routed figures. Seed 2 was
   stopped after 1,091 s of routing with 163,564 arcs left, before grade
   8 seed 2 showed that such a route can still converge. Seed 4 was
-  stopped after 4,592 s with 89,027 arcs left, having gained almost
-  nothing in its last 2,000 s. Stalls of the
+  stopped after 4,592 s with 89,027 arcs left, more than the 87,906 it
+  had left after 2,488 s. Stalls of the
   router were seen before (`runs/pnr-late-pop`); whether the change makes
   them more likely was not checked.
 * Coverage and the netlist smoke run were not run.

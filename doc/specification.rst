@@ -756,10 +756,26 @@ one colour a unit (``placement-seed1.png`` of the release run record).
 
 A region would be given to nextpnr by a script that it runs before
 placement (``--pre-place``), with ``createRectangularRegion`` and
-``constrainCellToRegion``. None is used, because the receiver and the
-transmitter already stay within 25 and 50 columns of their banks, and the
-failing paths of the routes since commit d7d7c8e ran between units, not
-across a unit that was spread.
+``constrainCellToRegion``. The static placer keeps a constrained cell in
+its region from legalisation on. None is used. The receiver and the
+transmitter already stay within 25 and 50 columns of their banks. Since
+the resolver, the packer and the lane queues register their takes at the
+cause (sections 7.2, 8.2 and 9.1), the worst core_clk paths of the routes
+of commit 300d599 lie inside one lane, mostly from the tokenizer's group
+through the compaction's column map to its staged word, in the row-stream
+monitor of ``csv_top``, or on a column map address register that
+synthesis shares among the four lanes.
+
+Regions were tried on that commit with each lane in a quarter of the
+device (x 3 to 63 or 64 to 124, y 2 to 46 or 47 to 93, each quarter
+spanning two rows of block RAM and at least one row of multipliers). On
+grade 8 seed 1 every lane then kept 90% of its cells within 46 by 37
+tiles, but core_clk reached 97.25 MHz against 98.44 MHz without regions.
+The worst path ran from the shared register in lane 3 into the column map
+of lane 2, 3.81 ns in one net across two quarters. On grade 7 seed 1 the
+placer had not finished legalising the constrained cells after more than
+20 minutes. Lane regions can only pay once every lane has its own copy of
+its registers.
 
 6. Link receiver
 ================
@@ -879,6 +895,16 @@ A first chunk while a file is open writes ``ORD_FILE_LOST`` with
 ``DESC_ABORT`` gives an entry in the abort list (section 7.4). Commands go to
 the lane of the chunk's window in sequence order. A lane takes a command
 while it has fewer than two.
+
+A ``DESC_COMMIT`` is decided in one cycle, from the lanes' ready flags,
+the room in the order queue and the list of files in flight, and carried
+out in the next cycle from a registered take. The lane command, the window
+and tail state, the order entry, the file state and E are written in that
+second cycle, and the descriptor stage is refilled from the FIFO in the
+same cycle. A commit therefore holds the stage for two cycles, and every
+other descriptor for one. A chunk brings two descriptors, so the resolver
+spends three cycles on a chunk that arrives every 1,638 cycles at 90 MHz
+and 1,365 at 75 MHz at the target rate.
 
 7.3 Files in flight
 -------------------
@@ -1243,6 +1269,16 @@ MULT18X18D. Out of context it reaches 147.32 MHz or more on grade 8 and
 138.45 MHz or more on grade 7 over seeds 1 to 4, against targets of 120
 and 100 MHz (out-of-context run record of the casters, section 5).
 
+The lane takes the packer's pop request where its own ``queue_valid`` is
+high. The pop moves the read position of the output buffer at once, so
+that ``queue_data`` is read at a registered address. The pop is also
+registered, and the word count and the reservations take it a cycle
+later. ``queue_valid`` is high while the count exceeds that registered
+pop, so the packer can take a word every cycle, and four words in the
+output buffer still keep one word a cycle flowing with the late count.
+The reservations read one word high for that cycle, which can only hold
+the lane back a cycle when its queue is full, never overflow it.
+
 9. Packer
 =========
 
@@ -1272,6 +1308,18 @@ whose first column is not the row's next column is dropped whole, and the
 second result of a pair is dropped when the row has no column left for it.
 The row end then fills what is missing, so a faulty queue cannot misframe
 the stream.
+
+The packer's requests to the lanes and to the resolver leave from its own
+flops. The pop request to a lane is high while the packer drains that
+lane's chunk and its input stage has room, whether or not the lane shows a
+word, and a word moves only in a cycle in which the lane's ``queue_valid``
+is high as well. The order pop (``order_ready``) is a register, high in the
+cycle after the packer's decision, while the head is still valid. The
+packer ignores the head in that cycle, and the resolver shows the next
+entry a cycle later, so every order entry costs the packer one cycle more
+than its own work. An ``ABORT`` is written and popped from the head
+without a state of its own, so the packer still takes one every two
+cycles (section 7.4).
 
 9.2 Rows of a slot with no projected column
 -------------------------------------------
@@ -1344,7 +1392,8 @@ follows.
 Finished records, the one still on its way into the record list included,
 are written during the stop as in normal operation, each when the FIFO has
 room for it, and the orders of ``FILE_END`` and ``FILE_LOST`` records are
-popped at their commits. No record starts in cycle 897 or later.
+popped in the cycle after their commits. No record starts in cycle 897 or
+later.
 ``stopped`` rises in the cycle after one in which no record is in progress,
 no beat is in the write pipeline and no word is written to the FIFO, and
 either no finished record is held or the cycle is 897 or later. Records
@@ -1911,9 +1960,10 @@ leave at two rows a cycle, 1.44 GB/s of input at 90 MHz and 1.20 GB/s at
 bytes, which keeps 900 MB/s only for rows of at least 10 input bytes at
 90 MHz and 12 at 75 MHz.
 
-Chunk changes add about five packer cycles per chunk (order entry,
-``QW_CHUNK_END``, ``CHUNK_DONE`` and refilling the input stage), under 1%
-of the 1,024 cycles that a 16 KiB chunk takes at 16 bytes a cycle.
+Chunk changes add about six packer cycles per chunk (order entry and its
+registered pop, ``QW_CHUNK_END``, ``CHUNK_DONE`` and refilling the input
+stage), under 1% of the 1,024 cycles that a 16 KiB chunk takes at 16 bytes
+a cycle.
 
 The lanes keep up with these shapes as well. Every projected field adds at
 least one 8-byte word to the output and every row an 8-byte header, so when

@@ -95,6 +95,9 @@ module packer
   // ---------------------------------------------------------------- run control
   // The stop request is registered before it reaches the assembly, because
   // it comes from crg across the die. The stop starts a cycle later.
+  // active loads rst_n, which is high whenever the flop is out of reset.
+  // With a constant the flop equals the run flags of csv_top and the lanes,
+  // and synthesis merges them into one flop far from the packer.
   logic active;
   logic run;
   logic stop_held;
@@ -105,7 +108,7 @@ module packer
       run       <= 1'b0;
       stop_held <= 1'b0;
     end else begin
-      active    <= 1'b1;
+      active    <= rst_n;
       run       <= !stop_request;
       stop_held <= stop_request;
     end
@@ -125,6 +128,7 @@ module packer
   qword_t                in_word;
   logic                  end_taken;
   logic                  consume;
+  logic                  take_ready;
   logic                  take_word;
 
   logic [RING_LOG2:0]    write_pointer;
@@ -154,6 +158,8 @@ module packer
 
   logic                  early_pop;
   logic                  commit_pop;
+  logic                  order_taken;
+  logic                  order_seen;
   logic                  out_allowed;
 
   assign chunk_slot    = slot_info[order_data.slot];
@@ -170,17 +176,18 @@ module packer
   qword_t       lane_word;
   input_entry_t lane_entry;
 
-  assign lane_word = queue_data[current.lane];
-  assign take_word = run && a_state == A_CHUNK && !end_taken && queue_valid[current.lane] &&
-                     input_count != 2'd2;
-  assign in_valid  = input_count != 2'd0;
-  assign in_entry  = input_read ? input_entry[1] : input_entry[0];
-  assign in_word   = in_entry.word;
+  // The pop request is decoded from packer flops alone and each lane
+  // qualifies it with its own queue_valid, so no lane's state reaches
+  // another lane's pop.
+  assign lane_word  = queue_data[current.lane];
+  assign take_ready = run && a_state == A_CHUNK && !end_taken && input_count != 2'd2;
+  assign take_word  = take_ready && queue_valid[current.lane];
+  assign in_valid   = input_count != 2'd0;
+  assign in_entry   = input_read ? input_entry[1] : input_entry[0];
+  assign in_word    = in_entry.word;
 
-  always_comb begin
-    queue_pop = '0;
-    queue_pop[current.lane] = take_word;
-  end
+  always_comb
+    for (int l = 0; l < LANES; l++) queue_pop[l] = take_ready && current.lane == 2'(l);
 
   always_comb begin
     scalar_tag_t tag;
@@ -429,13 +436,20 @@ module packer
     mark_new.space = 9'(1 + TX_MARGIN);
 
     case (a_state)
+      // An ABORT is written and popped from the head itself, because the
+      // registered pop leaves the next head a cycle late, and a pass
+      // through A_MARK would then take three cycles an ABORT.
       A_IDLE:
-        if (run && order_valid) begin
+        if (run && order_seen) begin
           if (order_data.kind == ORD_FILE_LOST || (order_data.kind == ORD_CHUNK && order_data.first))
             row_drop = 1'b1;
-          if (order_data.kind != ORD_CHUNK && order_data.kind != ORD_ABORT &&
-              order_data.kind != ORD_FILE_LOST)
+          if (order_data.kind == ORD_ABORT) begin
+            mark_push     = done_ok;
+            mark_new.word = {REC_ABORT, order_data.reason, order_data.seq, order_data.file, 16'd0};
+            early_pop     = done_ok;
+          end else if (order_data.kind != ORD_CHUNK && order_data.kind != ORD_FILE_LOST) begin
             early_pop = 1'b1;
+          end
         end
       A_CHUNK:
         if (consume && in_entry.chunk_end && current.last)
@@ -457,14 +471,9 @@ module packer
         end
       A_MARK:
         if (run && done_ok) begin
-          mark_push = 1'b1;
-          if (current.kind == ORD_ABORT) begin
-            mark_new.word = {REC_ABORT, current.reason, current.seq, current.file, 16'd0};
-            early_pop     = 1'b1;
-          end else begin
-            mark_new.pop  = 1'b1;
-            mark_new.word = {REC_FILE_LOST, current.reason, 16'd0, current.file, 16'd0};
-          end
+          mark_push     = 1'b1;
+          mark_new.pop  = 1'b1;
+          mark_new.word = {REC_FILE_LOST, current.reason, 16'd0, current.file, 16'd0};
         end
       default: ;
     endcase
@@ -527,7 +536,7 @@ module packer
 
       case (a_state)
         A_IDLE:
-          if (run && order_valid) begin
+          if (run && order_seen) begin
             current <= order_data;
             case (order_data.kind)
               ORD_CHUNK: begin
@@ -540,7 +549,7 @@ module packer
                   drop_header <= chunk_slot.header;
                 end
               end
-              ORD_ABORT, ORD_FILE_LOST:
+              ORD_FILE_LOST:
                 a_state <= A_MARK;
               default: ;
             endcase
@@ -556,7 +565,7 @@ module packer
         A_FILE_END:
           if (mark_push) a_state <= A_WAIT;
         A_MARK:
-          if (mark_push) a_state <= assemble_state_t'((current.kind == ORD_ABORT) ? A_IDLE : A_WAIT);
+          if (mark_push) a_state <= A_WAIT;
         default:
           if (commit_pop) a_state <= A_IDLE;
       endcase
@@ -612,7 +621,7 @@ module packer
 
       // Columns still owed by the open row, kept beside next_column so the
       // row end needs no subtraction.
-      if (a_state == A_IDLE && run && order_valid && order_data.kind == ORD_CHUNK)
+      if (a_state == A_IDLE && run && order_seen && order_data.kind == ORD_CHUNK)
         columns_left <= chunk_columns - (order_data.first ? 6'd0 : next_column);
       else if (row_drop || finish)
         columns_left <= out_columns;
@@ -857,7 +866,15 @@ module packer
       else                tx_data <= {m_two ? word_second : 64'd0, word_first};
     end
 
-  assign order_ready = active && (early_pop || commit_pop);
+  // The order pop is registered, so the resolver's head load starts at a
+  // flop. The head stays valid in the cycle of the pop, and the assembly
+  // ignores it then.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) order_taken <= 1'b0;
+    else        order_taken <= active && (early_pop || commit_pop);
+
+  assign order_seen  = order_valid && !order_taken;
+  assign order_ready = order_taken;
 
   // ---------------------------------------------------------------- stop
   // Finished records, one still on its way into the list included, are

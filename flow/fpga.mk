@@ -95,10 +95,15 @@ $(FPGA_OUT)/seed%/pnr.stamp: fpga-always | $(FPGA_OUT)/pack.log
 FPGA_REPORT = python3 $(FPGA_ROOT)/flow/timing_report.py --netlist $(FPGA_OUT)/csv_top.json \
   $(addprefix --clock ,$(FPGA_CLOCKS)) $(addprefix --gearing ,$(FPGA_GEARING))
 
+# Router1 can stall for hours on a congested placement. A run that has not
+# finished after PNR_WALL seconds is stopped and counts as a seed that did
+# not close.
+PNR_WALL ?= 4500
+
 $(FPGA_OUT)/seed%/timing.txt: $(FPGA_OUT)/seed%/pnr.stamp $(FPGA_OUT)/pack.log
 	rm -f $@ $(dir $@)csv_top.config $(dir $@)report.json $(dir $@)placement.tsv
 	PLACE_DUMP=$(dir $@)placement.tsv \
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FPGA_OUT)/csv_top.json \
+	timeout $(PNR_WALL) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FPGA_OUT)/csv_top.json \
 	  --lpf $(FPGA_LPF) --lpf $(FPGA_OUT)/grade.lpf \
 	  --placer static --seed $* --pre-route $(FPGA_ROOT)/flow/place_dump.py \
 	  --report $(dir $@)report.json \
@@ -107,7 +112,8 @@ $(FPGA_OUT)/seed%/timing.txt: $(FPGA_OUT)/seed%/pnr.stamp $(FPGA_OUT)/pack.log
 	$(FPGA_REPORT) --report $(dir $@)report.json --log $(dir $@)nextpnr.log > $@.tmp; \
 	report_status=$$?; \
 	cat $@.tmp; \
-	if [ $$pnr_status -ne 0 ]; then echo "nextpnr-ecp5 exited with $$pnr_status"; fi; \
+	if [ $$pnr_status -eq 124 ]; then echo "nextpnr-ecp5 stopped after $(PNR_WALL) s"; \
+	elif [ $$pnr_status -ne 0 ]; then echo "nextpnr-ecp5 exited with $$pnr_status"; fi; \
 	[ $$pnr_status -eq 0 ] && [ $$report_status -eq 0 ] && mv -f $@.tmp $@
 
 pnr: $(FPGA_RUN)/timing.txt

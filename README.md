@@ -4,8 +4,9 @@ SystemVerilog image of a CSV projection accelerator for the Lattice ECP5
 LFE5U-85F in the CABGA554 package. It takes 16 KiB chunks of CSV over a
 16-pair LVDS link at 500 Mb/s a pair, resolves quote parity across chunks,
 strips doubled quotes, compacts the projected columns into 32-byte slots,
-casts decimals to scaled 64-bit integers and ISO dates to days since
-1970-01-01, and returns typed rows with null bitmaps in file order over a
+casts decimals to scaled 64-bit integers, ISO dates to days since
+1970-01-01 and ISO timestamps to UTC instants in the column's unit, and
+returns typed rows with null bitmaps in file order over a
 second LVDS link. Registers, schemas and counters are reached over QSPI.
 
 ## Documents
@@ -65,42 +66,44 @@ the content of its inputs changes.
 
 Release 2.1 is the design of commit e2d6724 on both grades, grade 8 with
 core_clk at 90 MHz and grade 7 with core_clk at 75 MHz, recorded in
-`runs/release-2.1`. `make release GRADE=8` and `make release GRADE=7`
-each ran through as one target from a clean clone of e2d6724 with an empty
-HOME and an empty `build/`. Release 1.0 (commit 03c00be,
-`runs/release-1.0`) and release 2.0 (commit 6f2cfa1, `runs/release-2.0`)
-are the design of 632149d. An earlier attempt at release 2.1 on the design
-of b36ca29 stopped at the crossing report and is kept in
-`runs/release-2.1-b36ca29`. The repository holds no release tags, so a
-release is named by its commit. Figures below name the commit or run
-record they come from. Commits after e2d6724 change the lane bench, the
-documents and the records only.
+`runs/release-2.1`. It meets every target of the requirements and stays
+the commit that does so before timestamp columns. `make release GRADE=8`
+and `make release GRADE=7` each ran through as one target from a clean
+clone of e2d6724 with an empty HOME and an empty `build/`. Release 1.0
+(commit 03c00be, `runs/release-1.0`) and release 2.0 (commit 6f2cfa1,
+`runs/release-2.0`) are the design of 632149d. The repository holds no
+release tags, so a release is named by its commit. Figures below name the
+commit or run record they come from.
 
-Release 2.1 adds to the design of release 1.0 a lane that ends an empty
-projected field with the field before it and two row ends of a slot
-without projected columns in one cycle and one queue word, two
-header-only rows in one transmit beat, a packer stop that waits for room,
-the drain of the descriptor path into a kept abort list before a core
-reset, the receiver's and transmitter's registered decisions of the grade
-7 routes, and resets or power-up values for every register that reaches
-an output or a decision.
+Release 3.0 adds the timestamp column type (interface document, section
+5.7, version 1.1) on the design of commit bd14fc2: one timestamp caster a
+lane, which forwards the date caster's result, `CAST_LATENCY` 12 for every
+caster, the refusal of a projected timestamp scale of 10 or more, and
+`ERROR.CORE_BUSY` for a core reset command during a core reset (review row
+DR-36). The same commit registers the resolver's take of a commit, the
+packer's order pop and the lanes' pop at their cause
+(`runs/pnr-registered-takes`). `make release GRADE=8` and `make release
+GRADE=7` were started side by side on bd14fc2, each in a clean clone with
+an empty HOME and `build/`; their record is `runs/release-3.0`, and the
+tables below give release 3.0 figures only where that record has them.
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
-| Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal and date casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 10 minutes | commit c7567f9 (design of e2d6724), and e2d6724 |
-| Device testbench, CI list (46 runs on `smoke_` cases, 15 of them checks seen to fail) | 46 passed | commit e2d6724 |
-| Four-state run (Icarus) of the whole `smoke_values` scenario, every output checked for unknowns after reset | passed in 208 s | commit c7567f9 |
+| Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal, date and timestamp casters, packer, transmitter, QSPI and registers | built | `rtl/` |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 14.4 minutes | commit cfc75ee (timestamp casters, before the registered takes) |
+| Device testbench, CI list (50 runs on `smoke_` cases, 15 of them checks seen to fail), with `smoke_timestamps`, `smoke_timestamp_scale` (VERSION 1.1, scale 10 refused), `smoke_timestamp_reset` (core reset with fields in the casters) and `smoke_reset_core_busy` | 50 passed | commit 4154d8d (design of bd14fc2) |
+| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios, every output checked for unknowns after reset | passed, 7 min 19 s for the three side by side on a loaded machine | commit c80df03 and later, CI of cfc75ee |
 | Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 83 passed, 0 failed on each grade | e2d6724, `runs/release-2.1` |
-| Unit benches (8, the packer bench among them) | 8 passed | commit c7567f9 |
-| Reference model tests | 185 passed | commit e2d6724 |
+| Unit benches (9, the timestamp caster bench and the lane bench with timestamp columns among them) | 9 passed | commit 4154d8d |
+| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 359 passed | commit bd14fc2 |
 | Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | e2d6724, `runs/release-2.1` |
-| Planted faults in CI (10 runnable rows, 4 on constraints or flow, 1 equivalent) | 10 caught | commit e2d6724 |
+| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of cfc75ee |
 | Rate at 900 MB/s whenever the output fits, full-length cases | met on 32 of 32 runs at 90 MHz and 32 of 32 at 75 MHz, `empty_lines` (review row DR-28) among them | `runs/release-2.1` |
 | Relock after link loss under 1 ms | 116.8 us in `smoke_link_loss`, 133.6 us in `expansion_link_loss` | e2d6724, `runs/release-2.1` |
-| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 186 listed, 0 unlisted | commit e2d6724 |
+| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 305 listed, 0 unlisted | commit bd14fc2 |
+| Timestamp rate cases (three fitting shapes, two expansion shapes) at 90 and 75 MHz | 10 of 10 met | 4154d8d, `runs/rate-timestamps` |
 
 ### Timing out of context
 
@@ -113,6 +116,7 @@ Each unit is timed alone with a target a third above its clock.
 | parse lane with compaction and casters | 8 at 120, 7 at 100 | 123.30 to 126.57, 107.27 to 115.26 | met | 4776835 | `runs/ooc-lane` |
 | decimal_cast | 8 at 120, 7 at 100 | 127.45 to 141.76, 115.49 to 124.88 | met | release 1.0 | `runs/ooc-casters` |
 | date_cast | 8 at 120, 7 at 100 | 162.95 to 172.80, 141.42 to 149.68 | met | release 1.0 | `runs/ooc-casters` |
+| timestamp_cast (1,363 LUTs, 12 multipliers) | 8 at 120, 7 at 100 | 147.32 to 166.86, 138.45 to 151.22 | met | 6adfeb3 | `runs/ooc-casters`, section 5 |
 | packer | 8 at 120, 7 at 100 | 127.81 to 142.05, 118.86 to 122.43 | met | b36ca29 | `runs/ooc-packer` |
 | link_tx with tx_fifo | 7 at 167 | 169.38 to 180.60 (core_clk 128.52 to 141.60 at 100) | met | b36ca29 | `runs/ooc-tx` |
 

@@ -296,27 +296,27 @@ README's status table says which of them have been run and passed.
      - high
      - At the stage depth of the present casters a timestamp needs days (stage 5), a product by 86,400, the time less the zone, a product by ``10^s`` on six multipliers, three adder levels and the range check: 12 cycles and 12 multipliers, not the 10 cycles and 8 multipliers first planned. ``decimal_cast`` stopped elaboration on any latency but 10.
      - ``CAST_LATENCY`` rises to 12 for every caster, within the 16 entries of the lane's delay line. The decimal and date casters take the extra cycles as plain delay, and the reservation and queue derivations are redone (specification, section 8.2). A timestamp caster has 12 multipliers, 80 of 156 in the device.
-     - not yet run: the caster's out-of-context runs at 120 and 100 MHz, the lane bench and the device full list at the new latency
+     - ``timestamp_cast`` out of context at 120 MHz on grade 8 (147.32 to 166.86 MHz) and 100 MHz on grade 7 (138.45 to 151.22 MHz), seeds 1 to 4 at 6adfeb3 (run record ``runs/ooc-casters``, section 5); the timestamp caster bench and the lane bench with timestamp columns at ``CAST_LATENCY`` 12; the full device list of the release 3.0 runs (``runs/release-3.0``)
    * - TS-2
      - medium
      - Release 2.1 sends every type other than text and decimal to the date caster and accepts any scale, so ``COLUMN_0_0 = 0xE6`` and ``2024-01-15`` return 19,737 there and 1,705,276,800,000,000 after the change, and a host cannot tell which device it has.
      - ``VERSION`` reads 0x0001_0001. The interface document (section 5.7) records the earlier meaning of type 3, and a host writes type 3 only on a version with timestamps. A slot that projects a timestamp column of scale 10 or more is refused with ``SCHEMA_BAD`` (section 7.2).
-     - not yet run: a register scenario that reads the version and has a type 3 schema of scale 10 refused
+     - scenario ``smoke_timestamp_scale`` in the CI list, which reads ``VERSION`` 0x0001_0001 and has a projected type 3 column of scale 10 refused with ``SCHEMA_BAD``
    * - TS-3
      - medium
      - A third 64-bit source in the lane's result select costs at least 64 LUTs and puts lane 1 at 6,001 of the 5,962 LUTs allowed on grade 7 (110.7%). A unit that is neither in the baseline nor in the caster list makes ``make unit-table GRADE=7`` fail or counts the caster in the lane (about 137%).
      - The timestamp caster forwards the date caster's result when it has none of its own, so the lane keeps its two-way select and changes only in decoding type 3. The timestamp casters get a line of the unit table limited by their budget on both grades, and the check fails on a unit with neither a baseline nor a budget.
-     - not yet run: ``make unit-table GRADE=7`` on the release commit, and the check seen to fail on a unit without a baseline or budget
+     - ``make unit-table`` in the signoff step of the release 3.0 runs on both grades (``runs/release-3.0``), and ``unit_table.py --self-test`` in ``make flow-check``, which reports an error on a made-up unit without a baseline or budget and failed on a copy whose caster budget was doubled
    * - TS-4
      - medium
      - A row ``2024-01-15`` with its line feed in a timestamp column is 11 bytes in and 16 out (header and value), so the return link holds input to 660 MB/s, and two such columns to 880 MB/s. A 900 MB/s case of dates alone cannot pass.
      - The fitting rate cases are full timestamps (20 bytes in, 16 out) and rows of three or more dates alone (33 in, 32 out). One and two dates alone a row join the expansion cases.
-     - not yet run: full-length rate runs of those shapes at 90 and 75 MHz, whole file and middle half
+     - rate cases ``stamps``, ``stamp_days3`` and ``stamps_mixed`` at 959.7 MB/s and the expansion cases ``stamp_days1`` and ``stamp_days2`` at 955.5 MB/s or more out, at 90 and 75 MHz, whole file and middle half (``runs/rate-timestamps``, and the rate step of ``runs/release-3.0``)
    * - TS-5
      - low
      - The standard library's ISO parser truncates ``.123456789`` to microseconds and its zone conversion fails on ``9999-12-31T23:00:00-05:00``, so at scale 6 ``.0000015`` gives 1 against 2, and scales 7 to 9 are checked against nothing.
      - The model's conversion is checked against an independent one in integers: proleptic ordinal days, half-even rounding of the fraction on its decimal digits, and zones as integer seconds.
-     - not yet run: model tests against the integer check, seen to fail once on a planted rounding fault
+     - ``tests/model/test_timestamp_check.py``: the model against the integer check on 64,840 values, and two planted rounding faults (half up and truncation) that the check catches
 
 2. Cases worked through
 =======================

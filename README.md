@@ -236,8 +236,10 @@ Each item says what is open, its best figure and what limits it.
    transmit FIFO by stop cycle 896 is counted but not sent (review row
    DR-29). With the receive clock missing, the descriptors still in the
    receiver's own queue (up to 16) get no ``ABORT`` (DR-38). A core reset
-   command that arrives during a stop or hold is dropped without an error
-   bit (DR-36).
+   command that arrives during a stop or hold is refused and sets
+   ``ERROR.CORE_BUSY`` (DR-36, scenario ``smoke_reset_core_busy``); a ctrl
+   reset written with it clears that bit with the rest of ``ERROR``
+   (DR-49).
 6. **Packer stop at a core reset.** During the stop the packer writes its
    finished records as the transmit FIFO frees room, and starts none after
    stop cycle 896. Records still held then, which happens only when the
@@ -251,9 +253,12 @@ Each item says what is open, its best figure and what limits it.
    * The pairing rule's rank condition cannot be reached with the ranks the
      schema store writes. The lane bench reaches it only with a lane schema
      written by hand.
-   * The transmitter bench fails with a resend hold of 4 cycles or less,
-     not at the 24 cycles that the derivation in the specification (section
-     10.3) gives as the minimum. Its words-sent check allows three words a
+   * The transmitter bench now fails on a copy of ``link_tx`` with a
+     resend hold of 23 cycles and passes at the 24 of the specification
+     (section 10.3, review row DR-45), because it requires 27 tx cycles
+     between a toggle and a rewind, not because a word is lost: with the
+     earlier drive a hold of 5 lost nothing, so the derived minimum is a
+     bound that no run has shown to be needed. Its words-sent check allows three words a
      tx reset, so the counting point moved to the pad register (commit
      97f645c) rests on reading the logic.
    * The lane bench's cycle claim counts a carriage return as a field byte,
@@ -273,9 +278,10 @@ Each item says what is open, its best figure and what limits it.
    * The gate-level smoke run checks logic only. The reset assertions are
      not bound into the netlist, and the bit layout inside a block RAM row
      is not checked by the block RAM model test.
-   * The four-state run covers one scenario (``smoke_values``), so resets
-     in the middle of a run and link loss are not run with four states, and
-     Icarus takes an unknown condition as false, so an unknown inside the
+   * The four-state run covers three scenarios (``smoke_values``,
+     ``smoke_reset_core`` and ``smoke_link_loss``, review row DR-46). The
+     rx, tx and ctrl resets, the PLL unlocks and the link faults other
+     than loss run with two states only, and Icarus takes an unknown condition as false, so an unknown inside the
      device is seen only when it reaches an output. The reasons in the
      specification's table of registers without reset (section 3.2) were
      checked by reading, not by proof.
@@ -290,6 +296,11 @@ Each item says what is open, its best figure and what limits it.
      way, and ``scenario_busy`` is one flag shared by every task, so no
      scenario may run two such tasks at once. The QSPI lock has no
      scenario of its own that must fail.
+   * The device testbench has no PLL B unlock, so the fix of review row
+     DR-48 (``STATUS`` bit 8 held through the first core cycle after a
+     relock) was run only on a bench of crg outside the repository, and
+     the core reset that follows a relock after an odd number of core reset
+     commands (DR-44) is described, not run.
 9. **Frames abandoned for another chunk.** Inside a frame only an index-0
    header with exactly the fields of the frame in progress cuts it, so
    that payload which looks like a header cannot cut a chunk on every
@@ -323,7 +334,26 @@ Each item says what is open, its best figure and what limits it.
     where two would do. A row end costs a cycle when the row's last field is
     unprojected and the next row's projected field ends in the same 4-byte
     group (specification, section 8.1).
-14. **Four-state run time.** The whole-scenario four-state run took 208 s
-    of the CI run of c7567f9 under Icarus (363 s in that of 2edcd79 and up
-    to 10 minutes on a loaded machine), against about 3 minutes planned. It
-    runs beside the other CI stages, and the CI run took 9.8 minutes.
+14. **Four-state run time.** The three four-state scenarios take 7 to 8
+    minutes side by side under Icarus, against about 3 minutes planned for
+    one. They run beside the other CI stages; the CI run of b45c3d5 took
+    12.5 minutes and that of cfc75ee 14.4 minutes.
+15. **Timestamp limits.** A timestamp of 33 to 35 bytes (seven to nine
+    fraction digits with a ``+HHMM`` or ``+HH:MM`` zone, or seven with
+    ``+HH:MM``) is returned null with reason ``LONG``, because a lane
+    field holds 32 bytes (interface document, section 5.7). The caster's
+    value output is undefined in a cycle whose result is null; the lane
+    writes zeros for a null value, so nothing reaches the host, but the
+    caster bench checks the value only where the result is not null.
+16. **Registers shared across the lanes.** Synthesis merges equal
+    registers of the four lanes (the fetch stage's ``accepting`` and the
+    core's ready flag, the compaction's column write), so one register
+    drives all four lanes and its nets cross the device. These are among
+    the worst core_clk paths of the timestamp routes
+    (`runs/pnr-timestamp-integration`); keeping them apart was not tried.
+17. **Router stalls on grade 7.** The route of the timestamp design of
+    e6b0448 on grade 7 seed 1 stalled in the first router with 15,896 arcs
+    left and was stopped after 9,801 s; the second router finishes in
+    minutes but misses core_clk (57.78 MHz on grade 7, 73.30 MHz on grade
+    8). Since bd14fc2 `make seeds` stops a seed after `PNR_WALL` seconds
+    (4,500 by default) and counts it as not closed.

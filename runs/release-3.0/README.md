@@ -1,0 +1,59 @@
+# Release 3.0 on grades 8 and 7: timestamp columns
+
+## Run
+
+`make release GRADE=8` and `make release GRADE=7` were started side by
+side at 11:31 UTC, each in its own clean clone of b45c3d5 (the design of
+bd14fc2) with an empty HOME and an empty `build/`. A first start stopped
+in the tools stage because `rumur` was not installed on the new machine;
+it was installed with apt and both targets were started again from new
+clones. The grade 8 target ran through in 187 minutes. The grade 7 target
+stopped at the seeds stage after 80 minutes, because its committed seed
+did not close, and ran no later stage.
+
+## Place and route
+
+Figures are MHz from `timing-grade*-seed*.txt`. A seed marked stopped
+was still in nextpnr's first router when `PNR_WALL` (4,500 s) ended it,
+so it has no routed figures; the last router lines are in
+`route-grade*-seed*.txt`.
+
+| Grade | Seed | rx_clk (125) | tx_clk (125) | core_clk (90 / 75) | ctrl_clk (50) | Result |
+|---|---|---|---|---|---|---|
+| 8 | 1 | 149.75 | 178.60 | 98.13 | 142.55 | closed |
+| 8 | 2 | 148.10 | 187.37 | 95.89 | 123.35 | closed |
+| 8 | 3 | stopped | stopped | stopped | stopped | 202,309 arcs left |
+| 8 | 4 | 151.75 | 198.73 | 97.63 | 123.99 | closed |
+| 7 | 1 | stopped | stopped | stopped | stopped | 80,281 arcs left |
+| 7 | 2 | stopped | stopped | stopped | stopped | 18,381 arcs left |
+| 7 | 3 | stopped | stopped | stopped | stopped | 252,849 arcs left |
+| 7 | 4 | 134.92 | 169.92 | 79.21 | 118.91 | closed |
+
+Grade 8 meets the release rule: seed 1 and seeds 2 and 4 close every
+clock, with no hold path below 0 ns; core_clk keeps 9.0% on seed 1.
+Grade 7 does not: only seed 4 closes (core_clk 5.6% over 75 MHz), and
+the committed seed 1 stalled in routing. The grade 8 route of seed 1
+uses 54,460 TRELLIS_COMB of 83,640 (65%), 131 DP16KD of 208 and 80
+MULT18X18D of 156, against 48,575, 131 and 32 for release 2.1.
+
+## Release checks, grade 8 (90 MHz core)
+
+| Check | Result |
+|---|---|
+| seeds | 3 of 4 closed (1, 2 and 4) |
+| crossings | 104 crossings, 28 table rows, 0 problems (`crossings-grade8.txt`) |
+| line coverage | 98.3% of 4,024 RTL lines from 93 runs (`coverage.txt`) |
+| full device list, bit-exact | 93 passed, 0 failed |
+| netlist smoke run | 2 passed, 0 failed (`smoke_basic`, and `smoke_neg_mismatch` failing as planted) |
+| rate at 90 MHz | 37 of 37 runs met, the five timestamp cases among them (`rate-grade8.txt`) |
+| unit table | timestamp casters 5,448 LUTs and 48 multipliers for four, within budget; total 52,796 LUTs (`units-grade8.txt`) |
+
+## Grade 7
+
+The grade 7 checks after the seeds stage (crossings, coverage, full list,
+netlist smoke run, unit table on grade 7, rate at 75 MHz) were not run in
+this target. The rate of the timestamp cases at 75 MHz is in
+`runs/rate-timestamps`. Grade 7 seeds 1 to 3 and grade 8 seed 3 stalled
+in nextpnr's first router, as the grade 7 routes of e6b0448 did
+(`runs/pnr-timestamp-integration`); the timestamp casters add about
+6,000 LUTs and 48 multipliers to a device that release 2.1 filled to 58%.

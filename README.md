@@ -84,8 +84,16 @@ DR-36). The same commit registers the resolver's take of a commit, the
 packer's order pop and the lanes' pop at their cause
 (`runs/pnr-registered-takes`). `make release GRADE=8` and `make release
 GRADE=7` were started side by side on bd14fc2, each in a clean clone with
-an empty HOME and `build/`; their record is `runs/release-3.0`, and the
-tables below give release 3.0 figures only where that record has them.
+an empty HOME and `build/` (b45c3d5); their record is
+`runs/release-3.0`. Grade 8 closes seeds 1, 2 and 4 (core_clk 98.13,
+95.89 and 97.63 MHz; seed 3 stopped in routing) and passes every check:
+93 of 93 full-list runs bit-exact, 98.3% line coverage, 104 crossings
+with 0 problems, 37 of 37 rate runs at 90 MHz, netlist smoke run, unit
+table within budget. Grade 7 closes seed 4 only (core_clk 79.21 MHz);
+the committed seed 1 and seeds 2 and 3 stalled in routing and were
+stopped at 4,500 s, so its target stopped at the seeds stage and release
+3.0 is not met on grade 7 (known issue 18). The tables below give
+release 2.1 figures except where they name release 3.0.
 
 ### Function
 
@@ -357,3 +365,13 @@ Each item says what is open, its best figure and what limits it.
     minutes but misses core_clk (57.78 MHz on grade 7, 73.30 MHz on grade
     8). Since bd14fc2 `make seeds` stops a seed after `PNR_WALL` seconds
     (4,500 by default) and counts it as not closed.
+18. **Release 3.0 on grade 7.** On b45c3d5 (design of bd14fc2) grade 7
+    closes only seed 4 (rx_clk 134.92, tx_clk 169.92, core_clk 79.21 MHz);
+    seeds 1 to 3 were stopped at 4,500 s in nextpnr's first router with
+    80,281, 18,381 and 252,849 arcs left, and grade 8 seed 3 likewise
+    (`runs/release-3.0`). The timestamp casters raise the device to 65% of
+    its LUTs and 80 multipliers, and the stall comes from congestion, not
+    from a path. Attempts so far: registered takes at their cause
+    (300d599, `runs/pnr-registered-takes`), lane placement regions (not
+    kept), the second router (fast, but core_clk 57.78 MHz on grade 7).
+    The grade 7 checks after the seeds stage were not run on this commit.

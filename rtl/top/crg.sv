@@ -290,11 +290,19 @@ module crg #(
       endcase
     end
 
+  // The core reset reaches about 5,600 flops in every part of the device,
+  // and the rx reset below about 3,300. Each leaves its synchronizer on a
+  // global network, which reaches every flop's reset input, so that neither
+  // takes general routing across the device.
+  logic core_rst_local_n;
+
   cdc_reset u_core_rst (
     .clk    (core_clk),
     .arst_n (core_por_n & !core_hold),
-    .rst_n  (core_rst_n)
+    .rst_n  (core_rst_local_n)
   );
+
+  DCCA u_core_rst_global (.CLKI(core_rst_local_n), .CE(1'b1), .CLKO(core_rst_n));
 
   // --------------------------------------------------------------------------
   // rx domain
@@ -308,7 +316,10 @@ module crg #(
     if (!core_rst_n) rx_run <= 1'b0;
     else             rx_run <= !rx_reset;
 
-  cdc_reset u_rx_rst      (.clk(rx_clk),   .arst_n(rx_run), .rst_n(rx_rst_n));
+  logic rx_rst_local_n;
+
+  cdc_reset u_rx_rst      (.clk(rx_clk),   .arst_n(rx_run), .rst_n(rx_rst_local_n));
+  DCCA      u_rx_rst_global (.CLKI(rx_rst_local_n), .CE(1'b1), .CLKO(rx_rst_n));
   cdc_reset u_rx_rst_core (.clk(core_clk), .arst_n(rx_run), .rst_n(rx_reset_core_n));
 
   // --------------------------------------------------------------------------

@@ -1003,12 +1003,18 @@ module link_rx
   // that the stop register drives these flops and not the enables of every
   // counter. The CRC error counter and the acknowledgements get their own
   // decision for the same reason.
+  // The CRC error count takes the registered comparison of the frame
+  // stage (crc_good_c) a cycle later, so that the 32-bit compare and the
+  // decision are not one path into the counter's enable.
+  logic          crc_check = 1'b0;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       take_header    <= 1'b0;
       take_payload   <= 1'b0;
       take_trailer   <= 1'b0;
       take_ack       <= 1'b0;
+      crc_check      <= 1'b0;
       take_crc_error <= 1'b0;
     end else begin
       logic live, crc_match;
@@ -1019,7 +1025,8 @@ module link_rx
       take_payload   <= live && kind_b == K_PAYLOAD;
       take_trailer   <= live && kind_b == K_TRAILER;
       take_ack       <= live && ((kind_b == K_OUTSIDE && idle_b) || (kind_b == K_TRAILER && eof_b && crc_match));
-      take_crc_error <= live && kind_b == K_TRAILER && eof_b && !crc_match;
+      crc_check      <= live && kind_b == K_TRAILER && eof_b;
+      take_crc_error <= crc_check && !crc_good_c;
     end
 
   always_comb begin

@@ -227,11 +227,18 @@ module crg #(
       tx_held <= (tx_hold != 5'd1);
     end
 
+  // The tx reset reaches about 350 flops and the reset synchronizers of
+  // every crossing with the transmitter, across the device, so it leaves
+  // on a global network as the core and rx resets do (below).
+  logic tx_rst_local_n;
+
   cdc_reset u_tx_rst (
     .clk    (tx_clk),
     .arst_n (tx_por_n & !tx_held),
-    .rst_n  (tx_rst_n)
+    .rst_n  (tx_rst_local_n)
   );
+
+  DCCA u_tx_rst_global (.CLKI(tx_rst_local_n), .CE(1'b1), .CLKO(tx_rst_n));
 
   // --------------------------------------------------------------------------
   // core domain
@@ -293,7 +300,8 @@ module crg #(
   // The core reset reaches about 5,600 flops in every part of the device,
   // and the rx reset below about 3,300. Each leaves its synchronizer on a
   // global network, which reaches every flop's reset input, so that neither
-  // takes general routing across the device.
+  // takes general routing across the device. Globals 0 to 7 can drive
+  // logic inputs; the four clocks and the three resets take seven of them.
   logic core_rst_local_n;
 
   cdc_reset u_core_rst (

@@ -163,6 +163,19 @@ counter that only the ctrl power-up reset clears, because the register bank
 that sends the command is cleared by it. A flop, never a counter compare,
 drives each reset tree, to keep the tree free of glitches.
 
+The core, rx and tx resets leave their synchronizers through a DCCA onto a
+global network, one each. The core reset reaches about 5,600 flops and the
+rx reset about 3,300, spread over the whole device. From one flop through
+general routing, the core reset had the largest sum of driver-to-sink
+distances of all nets of the placement (12.6% of the total) and the rx
+reset the third (4.8%), and the core reset was the third most congested
+net in the first pass of the second router (``runs/pnr-congestion``). The tx reset reaches the reset synchronizers of
+every crossing with the transmitter, on both sides of the device. Globals 0
+to 7 of the ECP5 can drive logic inputs as well as clocks; the four clocks
+and these three resets take seven of them. The path from each
+synchronizer's last flop through one inverter and the DCCA stays in one
+clock domain and is timed as any other.
+
 Registers and memories without a reset are listed below. Each holds data
 that is used only while a flag with a reset marks it valid, or state that
 is kept through the domain resets and starts from a power-up value instead.
@@ -777,6 +790,24 @@ placer had not finished legalising the constrained cells after more than
 20 minutes. Lane regions can only pay once every lane has its own copy of
 its registers.
 
+Synthesis now keeps those copies: ``flow/synth.tcl`` marks the fetch
+stage's window-write registers (``write_en``, ``write_window``,
+``write_word``, ``write_entry``, ``write_data``) and the compaction's
+``write_column`` of every lane as kept before the coarse pass, 24
+registers checked by count, so that the merge of equal cells no longer
+leaves one copy driving all four lanes. Before that, 305 flops drove cells
+in two or more lanes, among them 64 bits of window-write data and 11 of
+word address from lane 3's copy into every lane. The window-write data
+now leaves the receiver's register once and reaches each lane's own
+register. The column register of lane 3 still drives the read addresses
+of the other lanes' projected-column maps (LUT RAM), 16 pins in each; the
+step of the memory passes that joins them was not traced. With
+the timestamp casters the device holds 65% of its LUTs and 80 multipliers,
+and nextpnr's first router stalled on most seeds of the merged design; the
+kept registers and the global resets of section 3.2 let every grade 7
+seed route in under 25 minutes (``runs/pnr-congestion``). No region is
+used.
+
 6. Link receiver
 ================
 
@@ -789,7 +820,9 @@ framing. After alignment it sends no training itself: it reports
 consecutive words that are neither training, idle nor a frame header raise
 ``framing_lost`` and restart alignment. The receiver takes R, locked and
 resend from every idle word and from the trailer of every frame whose CRC
-is good.
+is good. The CRC error count rises from the frame stage's registered
+comparison, one rx_clk cycle after the trailer's decision, so that the
+32-bit compare and the decision are not one path into the counter.
 
 A scan refused for a narrow eye gives one ``eye_narrow`` pulse in rx_clk.
 ``eye_taps`` changes once per completed scan and is kept through the rx

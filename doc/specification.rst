@@ -169,12 +169,18 @@ rx reset about 3,300, spread over the whole device. From one flop through
 general routing, the core reset had the largest sum of driver-to-sink
 distances of all nets of the placement (12.6% of the total) and the rx
 reset the third (4.8%), and the core reset was the third most congested
-net in the first pass of the second router (``runs/pnr-congestion``). The tx reset reaches the reset synchronizers of
-every crossing with the transmitter, on both sides of the device. Globals 0
-to 7 of the ECP5 can drive logic inputs as well as clocks; the four clocks
-and these three resets take seven of them. The path from each
-synchronizer's last flop through one inverter and the DCCA stays in one
-clock domain and is timed as any other.
+net in the first pass of the second router (``runs/pnr-congestion``). The
+tx reset reaches the reset synchronizers of every crossing with the
+transmitter, on both sides of the device. Globals 0 to 7 of the ECP5 can
+drive logic inputs as well as clocks; the four clocks and these three
+resets take seven of them.
+
+The DCCA carries the active-low reset, and the flops take an active-high
+reset, so synthesis inverts each global net in one LUT, and that LUT
+drives the loads through general routing. The global network therefore
+carries each reset only to its inverter, and the loads are still reached
+from one cell (``runs/pnr-congestion``). Carrying the active-high reset on
+the global network, so that the flops take it directly, is open.
 
 Registers and memories without a reset are listed below. Each holds data
 that is used only while a flag with a reset marks it valid, or state that

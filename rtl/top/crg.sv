@@ -299,9 +299,9 @@ module crg #(
 
   // The core reset reaches about 5,600 flops in every part of the device,
   // and the rx reset below about 3,300. Each leaves its synchronizer on a
-  // global network, which reaches every flop's reset input, so that neither
-  // takes general routing across the device. Globals 0 to 7 can drive
-  // logic inputs; the four clocks and the three resets take seven of them.
+  // global network. The flops take the reset active high, so synthesis
+  // inverts the global net in one LUT that drives them (specification,
+  // section 3.2). The clocks and the three resets take seven globals.
   logic core_rst_local_n;
 
   cdc_reset u_core_rst (

@@ -95,6 +95,17 @@ stopped at 4,500 s, so its target stopped at the seeds stage and release
 3.0 is not met on grade 7 (known issue 18). The tables below give
 release 2.1 figures except where they name release 3.0.
 
+Commit f761ec0 takes the grade 7 routes out of their stall
+(`runs/pnr-congestion`): synthesis keeps the window-write registers of
+each lane apart instead of merging them into one copy that drove all four
+lanes, the core, rx and tx resets pass through global buffers, and the
+receiver's CRC error count takes the registered compare a cycle later.
+With `make seeds` on f761ec0 every seed of both grades routed in 16 to 33
+minutes; grade 8 closes seeds 1 and 3 (core_clk 95.69 and 104.56 MHz) and
+grade 7 seeds 1, 3 and 4 (core_clk 80.43, 90.24 and 88.97 MHz). The
+release targets of both grades are run again on this design; until their
+record is in `runs/release-3.0`, release 3.0 stays unmet on grade 7.
+
 ### Function
 
 | Item | Status | Evidence |
@@ -152,6 +163,7 @@ tx_clk, core_clk and ctrl_clk in MHz for seeds 1 to 4.
 | 4b61cab | 138.83, 148.94, 163.69, 163.13 | 167.28, 171.12, 152.49, 159.64 | 106.22, 98.91, 97.64, 105.11 | 86.99, 145.96, 131.46, 162.52 | 1 to 4 | `runs/pnr-4b61cab` |
 | b36ca29 | 161.47, 168.72, 151.88, 149.28 | 170.10, 176.06, 176.46, 172.77 | 99.58, 100.92, 99.16, 99.31 | 157.83, 156.35, 162.50, 156.76 | 1 to 4 | `runs/release-2.1-b36ca29` |
 | e2d6724 | 142.78, 162.36, 156.47, 163.16 | 180.73, 175.93, 195.69, 196.70 | 96.64, 86.30, 99.70, 100.22 | 146.76, 134.66, 133.35, 141.88 | 1, 3 and 4 (seed 2 misses core_clk) | `runs/release-2.1` |
+| f761ec0 | 157.75, 162.47, 157.48, 164.34 | 161.06, 151.29, 157.51, 166.69 | 95.69, 84.12, 104.56, 88.21 | 160.95, 163.08, 145.56, 159.77 | 1 and 3 (seeds 2 and 4 miss core_clk) | `runs/pnr-congestion` |
 
 Hold is met on every seed of every run (nextpnr reports no hold path below
 0 ns). The route of release 2.1 (e2d6724) uses 48,575 TRELLIS_COMB of
@@ -171,6 +183,7 @@ Grade 7 runs core_clk at 75 MHz. Figures as above, seeds 1 to 4.
 | 4b61cab | 134.37, 139.49, stopped, 143.31 | 108.03, 137.27, stopped, 132.61 | 80.56, 87.92, stopped, 90.47 | 134.19, 109.72, stopped, 114.56 | 2 and 4 (seed 1 misses tx_clk) | `runs/pnr-4b61cab` |
 | b36ca29 | 137.48, 134.35, 130.43, stopped | 151.47, 169.55, 153.96, stopped | 88.38, 86.00, 85.94, stopped | 132.59, 118.02, 123.02, stopped | 1, 2 and 3 | `runs/release-2.1-b36ca29` |
 | e2d6724 | 142.29, 136.82, 136.72, 130.87 | 153.73, 167.73, 167.93, 145.29 | 81.61, 91.32, 91.06, 87.77 | 133.08, 110.72, 122.59, 131.11 | 1 to 4 | `runs/release-2.1` |
+| f761ec0 | 132.45, 119.30, 125.60, 128.83 | 156.10, 155.42, 148.37, 143.00 | 80.43, 87.81, 90.24, 88.97 | 140.47, 130.60, 120.92, 142.90 | 1, 3 and 4 (seed 2 misses rx_clk) | `runs/pnr-congestion` |
 
 A stopped seed was still routing with some hundreds of overused wires
 after about an hour and was stopped, so it has no figures.
@@ -353,25 +366,40 @@ Each item says what is open, its best figure and what limits it.
     value output is undefined in a cycle whose result is null; the lane
     writes zeros for a null value, so nothing reaches the host, but the
     caster bench checks the value only where the result is not null.
-16. **Registers shared across the lanes.** Synthesis merges equal
-    registers of the four lanes (the fetch stage's ``accepting`` and the
-    core's ready flag, the compaction's column write), so one register
-    drives all four lanes and its nets cross the device. These are among
-    the worst core_clk paths of the timestamp routes
-    (`runs/pnr-timestamp-integration`); keeping them apart was not tried.
-17. **Router stalls on grade 7.** The route of the timestamp design of
-    e6b0448 on grade 7 seed 1 stalled in the first router with 15,896 arcs
-    left and was stopped after 9,801 s; the second router finishes in
-    minutes but misses core_clk (57.78 MHz on grade 7, 73.30 MHz on grade
-    8). Since bd14fc2 `make seeds` stops a seed after `PNR_WALL` seconds
-    (4,500 by default) and counts it as not closed.
+16. **Registers shared across the lanes.** Synthesis merged equal
+    registers of the four lanes, so one copy drove all four lanes across
+    the device: 305 flops drove cells in two or more lanes, 64 bits of
+    window-write data and 11 of word address among them. Since 9cea624
+    `flow/synth.tcl` keeps the fetch stage's window-write registers and
+    the compaction's column register of each lane (24 registers, checked
+    by count). The column register of lane 3 still drives the read
+    addresses of the other lanes' projected-column maps, 16 pins in each;
+    the memory pass that joins them was not traced.
+17. **Router stalls.** The first router stalled on grade 7 seeds 1 to 3
+    and grade 8 seed 3 of the timestamp design (b45c3d5,
+    `runs/release-3.0`). The second router with timing-driven rip-up
+    routed grade 7 seed 1 of that design in 890 s but missed core_clk at
+    74.37 MHz, and on later netlists it kept ripping up timing failures
+    for over 400 iterations without ending (`runs/pnr-congestion`). On
+    f761ec0, with the lane registers kept, every seed of both grades
+    routed with the first router in 16 to 33 minutes. `make seeds` still
+    stops a seed after `PNR_WALL` seconds (4,500 by default) and counts
+    it as not closed.
 18. **Release 3.0 on grade 7.** On b45c3d5 (design of bd14fc2) grade 7
-    closes only seed 4 (rx_clk 134.92, tx_clk 169.92, core_clk 79.21 MHz);
-    seeds 1 to 3 were stopped at 4,500 s in nextpnr's first router with
-    80,281, 18,381 and 252,849 arcs left, and grade 8 seed 3 likewise
-    (`runs/release-3.0`). The timestamp casters raise the device to 65% of
-    its LUTs and 80 multipliers, and the stall comes from congestion, not
-    from a path. Attempts so far: registered takes at their cause
-    (300d599, `runs/pnr-registered-takes`), lane placement regions (not
-    kept), the second router (fast, but core_clk 57.78 MHz on grade 7).
-    The grade 7 checks after the seeds stage were not run on this commit.
+    closed only seed 4; seeds 1 to 3 stalled in routing
+    (`runs/release-3.0`). The design of f761ec0 closes grade 7 seeds 1, 3
+    and 4 and grade 8 seeds 1 and 3 with `make seeds`
+    (`runs/pnr-congestion`); the release targets of both grades on that
+    design are recorded in `runs/release-3.0` when they have run. Before
+    that: registered takes at their cause (300d599,
+    `runs/pnr-registered-takes`), lane placement regions (not kept), the
+    second router (item 17).
+19. **Resets on global networks reach only an inverter.** The core, rx and
+    tx resets pass through a DCCA, but the DCCA carries the active-low
+    reset and the flops take it active high, so synthesis inverts each
+    global net in one LUT that drives the 5,590 (core) and 3,263 (rx)
+    flop resets through general routing. In the grade 7 seed 1 placement
+    of f761ec0 the core reset from that LUT is still the net with the
+    second largest sum of driver-to-sink distances (9.7% of the total),
+    after the constant-zero net (14.3%). Carrying the active-high reset
+    on the global network was not yet run.

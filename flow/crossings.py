@@ -328,9 +328,66 @@ class Design:
                 line = re.search(r"(rtl/.*?\.sv:\d+)", cell.get("attributes", {}).get("src", ""))
                 full = options[0][0] if options else name
                 register = line[1] if line else full
+                if file and Path(file).stem == "cdc_reset" and not self.is_reset_instance(full.rsplit(".", 1)[0]):
+                    found = self.reset_instance(bit, full.rsplit(".", 1)[0])
+                    if found:
+                        register = full = found
             self.register[name] = (register, full, file)
             if file and "." in full:
                 self.instance_module.setdefault(full.rsplit(".", 1)[0], Path(file).stem)
+
+    def is_reset_instance(self, path):
+        """Whether a path names an instance with the output ``rst_n``."""
+        if not hasattr(self, "named_paths"):
+            self.named_paths = {n for names in self.net.names.values() for n, _, _ in names}
+        return f"{path}.rst_n" in self.named_paths
+
+    def reset_instance(self, bit, parent):
+        """Register name of a cdc_reset flop that kept only generated names.
+
+        When the synchronizer's output feeds a global buffer, synthesis names
+        its flops after the nets downstream. The instance is then read from
+        its named output ``rst_n``, which the last stage drives through one
+        inverter. An earlier stage reaches the last one through one LUT. Only
+        flops of cdc_reset are followed, and only an output inside the
+        instance that holds the flop's generated name is taken, so the name
+        found is that of the same synchronizer.
+        """
+        if not hasattr(self, "readers"):
+            self.readers = defaultdict(list)
+            for cell_name, cell in self.net.cells.items():
+                for port, bits in cell["connections"].items():
+                    if cell["port_directions"].get(port) == "input":
+                        for b in bits:
+                            if isinstance(b, int):
+                                self.readers[b].append((cell_name, cell["type"]))
+
+        def through_lut(current):
+            for reader, kind in self.readers.get(current, []):
+                if kind == "LUT4":
+                    out = self.net.cells[reader]["connections"]["Z"][0]
+                    if isinstance(out, int):
+                        yield out
+
+        def named_output(current):
+            for out in through_lut(current):
+                for full, _, width in self.net.names.get(out, []):
+                    if width == 1 and full.startswith(parent + ".") and full.endswith(".rst_n") \
+                            and not AUTONAME.search(full):
+                        return full.rsplit(".", 1)[0]
+            return None
+
+        found = named_output(bit)
+        if found:
+            return found + ".rst_q"
+        for out in through_lut(bit):
+            for reader, kind in self.readers.get(out, []):
+                cell = self.net.cells[reader]
+                if kind == "TRELLIS_FF" and Path(source_file(cell) or "").stem == "cdc_reset":
+                    found = named_output(cell["connections"]["Q"][0])
+                    if found:
+                        return found + ".chain"
+        return None
 
     def cdc_instance(self, path):
         """Outermost cdc cell that contains the instance path, or the path itself."""

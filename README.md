@@ -103,8 +103,14 @@ receiver's CRC error count takes the registered compare a cycle later.
 With `make seeds` on f761ec0 every seed of both grades routed in 16 to 33
 minutes; grade 8 closes seeds 1 and 3 (core_clk 95.69 and 104.56 MHz) and
 grade 7 seeds 1, 3 and 4 (core_clk 80.43, 90.24 and 88.97 MHz). The
-release targets of both grades are run again on this design; until their
-record is in `runs/release-3.0`, release 3.0 stays unmet on grade 7.
+release targets of both grades ran on f6cc703 (this design): both passed
+the seeds stage with the same figures, the Murphi models and the full
+list (93 of 93 bit-exact on each grade), and both stopped in the crossing
+check, which could not name the rx reset synchronizer once its flops
+kept only generated names (`runs/release-3.0`, second run). Commit
+c201c65 fixes the check, and both targets are run again whole on it;
+until their record is in `runs/release-3.0`, release 3.0 stays unmet on
+grade 7.
 
 ### Function
 
@@ -401,5 +407,12 @@ Each item says what is open, its best figure and what limits it.
     flop resets through general routing. In the grade 7 seed 1 placement
     of f761ec0 the core reset from that LUT is still the net with the
     second largest sum of driver-to-sink distances (9.7% of the total),
-    after the constant-zero net (14.3%). Carrying the active-high reset
-    on the global network was not yet run.
+    after the constant-zero net (14.3%). A trial that carries the
+    active-high resets on the global networks, so that every flop's
+    reset input takes its DCCA directly (checked on the grade 7
+    netlist), was not kept: on grade 7 the first router ripped up almost
+    every arc from its start on seed 1 (6,000 arcs routed in 1,739 s,
+    247,572 left, stopped), and seed 2 routed in 2,515 s but missed
+    rx_clk at 120.99 MHz (`runs/pnr-congestion`). The global routes of
+    the reset inputs take tile wires that the first router then has to
+    route around; the cause was not traced further.

@@ -108,6 +108,17 @@ through general routing (9.7% and 3.2% of the sum). Carrying the
 active-high reset on the global network is open (README, known issue
 19).
 
+A trial that carries the active-high resets on the global networks
+(the inversion after the DCCA in the RTL, so that synthesis folds both
+inversions into the flops and every reset input of the 5,590 core, 3,263
+rx and 340 tx flops takes its DCCA output, checked on the grade 7
+netlist) was routed on grade 7 seeds 1 and 2 at low priority beside the
+release runs. On seed 1 the first router rerouted 1,000 of every 1,000
+arcs with rip-up from its start, 6,000 arcs in 1,739 s with 247,572
+left, and was stopped. Seed 2 routed in 2,515 s; rx_clk missed at 120.99
+MHz (tx_clk 149.79, core_clk 89.00, ctrl_clk 126.26). The trial was not
+kept.
+
 ## Checks of this record's tools
 
 `flow/synth.tcl` stops synthesis unless 24 lane registers are kept; a run

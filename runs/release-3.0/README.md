@@ -57,3 +57,34 @@ this target. The rate of the timestamp cases at 75 MHz is in
 in nextpnr's first router, as the grade 7 routes of e6b0448 did
 (`runs/pnr-timestamp-integration`); the timestamp casters add about
 6,000 LUTs and 48 multipliers to a device that release 2.1 filled to 58%.
+
+## Second run, on f6cc703
+
+`make release GRADE=8` and `make release GRADE=7` were started again side
+by side at 19:05 UTC, each in a clean clone of f6cc703 (design of
+f761ec0, `runs/pnr-congestion`) with an empty HOME and an empty
+`build/`. The synthesized netlists equal those of f761ec0 cell for cell
+(connections and parameters), and the seeds reproduced its routes:
+
+| Grade | Seed | rx_clk (125) | tx_clk (125) | core_clk (90 / 75) | ctrl_clk (50) | Result |
+|---|---|---|---|---|---|---|
+| 8 | 1 | 157.75 | 161.06 | 95.69 | 160.95 | closed |
+| 8 | 2 | 162.47 | 151.29 | 84.12 | 163.08 | misses core_clk |
+| 8 | 3 | 157.48 | 157.51 | 104.56 | 145.56 | closed |
+| 8 | 4 | 164.34 | 166.69 | 88.21 | 159.77 | misses core_clk |
+| 7 | 1 | 132.45 | 156.10 | 80.43 | 140.47 | closed |
+| 7 | 2 | 119.30 | 155.42 | 87.81 | 130.60 | misses rx_clk |
+| 7 | 3 | 125.60 | 148.37 | 90.24 | 120.92 | closed |
+| 7 | 4 | 128.83 | 143.00 | 88.97 | 142.90 | closed |
+
+Both targets passed the seeds stage, the Murphi models (6 passed) and the
+full device list (93 passed, 0 failed on each grade), and both stopped
+after 70 minutes in the crossing check: "u_crg (core to rx, reset
+synchronizer): no row". With the rx reset feeding a global buffer,
+synthesis had named both flops of `u_crg.u_rx_rst` after the nets
+downstream, so the check placed the crossing under `u_crg`. Commit
+c201c65 reads the instance from the synchronizer's named `rst_n` output;
+on the netlists of this run the check then reports 104 crossings, 28
+rows and 0 problems on both grades. The coverage, netlist smoke, unit
+table and rate stages did not run in this attempt. Both targets are run
+again whole on c201c65.

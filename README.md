@@ -76,51 +76,37 @@ release tags, so a release is named by its commit. Figures below name the
 commit or run record they come from.
 
 Release 3.0 adds the timestamp column type (interface document, section
-5.7, version 1.1) on the design of commit bd14fc2: one timestamp caster a
-lane, which forwards the date caster's result, `CAST_LATENCY` 12 for every
-caster, the refusal of a projected timestamp scale of 10 or more, and
-`ERROR.CORE_BUSY` for a core reset command during a core reset (review row
-DR-36). The same commit registers the resolver's take of a commit, the
-packer's order pop and the lanes' pop at their cause
-(`runs/pnr-registered-takes`). `make release GRADE=8` and `make release
-GRADE=7` were started side by side on bd14fc2, each in a clean clone with
-an empty HOME and `build/` (b45c3d5); their record is
-`runs/release-3.0`. Grade 8 closes seeds 1, 2 and 4 (core_clk 98.13,
-95.89 and 97.63 MHz; seed 3 stopped in routing) and passes every check:
-93 of 93 full-list runs bit-exact, 98.3% line coverage, 104 crossings
-with 0 problems, 37 of 37 rate runs at 90 MHz, netlist smoke run, unit
-table within budget. Grade 7 closes seed 4 only (core_clk 79.21 MHz);
-the committed seed 1 and seeds 2 and 3 stalled in routing and were
-stopped at 4,500 s, so its target stopped at the seeds stage and release
-3.0 is not met on grade 7 (known issue 18). The tables below give
+5.7, version 1.1): one timestamp caster a lane, which forwards the date
+caster's result, `CAST_LATENCY` 12 for every caster, the refusal of a
+projected timestamp scale of 10 or more, and `ERROR.CORE_BUSY` for a core
+reset command during a core reset (review row DR-36). Its design is that
+of commit f761ec0, which keeps the window-write registers of each lane
+apart in synthesis, passes the core, rx and tx resets through global
+buffers and takes the receiver's CRC error count from the registered
+compare (`runs/pnr-congestion`). `make release GRADE=8` and `make release
+GRADE=7` each ran through as one target from a clean clone of c201c65
+with an empty HOME and an empty `build/` (`runs/release-3.0`, third run).
+Release 3.0 meets every target of the requirements on both grades:
+grade 8 closes seeds 1 and 3 (core_clk 95.69 and 104.56 MHz), grade 7
+seeds 1, 3 and 4 (core_clk 80.43, 90.24 and 88.97 MHz), and on each grade
+93 of 93 full-list runs are bit-exact, line coverage is 98.3%, 104
+crossings show 0 problems, the netlist smoke run passes, the unit table
+holds every unit within its baseline or budget, and the rate runs meet
+900 MB/s whenever the output fits (37 of 37 runs at 90 MHz on grade 8
+and 37 of 37 at 75 MHz on grade 7, the five timestamp cases among them).
+The earlier runs of release 3.0 (b45c3d5, stalled on grade 7; f6cc703, stopped in the
+crossing check) are recorded in the same file. The tables below give
 release 2.1 figures except where they name release 3.0.
-
-Commit f761ec0 takes the grade 7 routes out of their stall
-(`runs/pnr-congestion`): synthesis keeps the window-write registers of
-each lane apart instead of merging them into one copy that drove all four
-lanes, the core, rx and tx resets pass through global buffers, and the
-receiver's CRC error count takes the registered compare a cycle later.
-With `make seeds` on f761ec0 every seed of both grades routed in 16 to 33
-minutes; grade 8 closes seeds 1 and 3 (core_clk 95.69 and 104.56 MHz) and
-grade 7 seeds 1, 3 and 4 (core_clk 80.43, 90.24 and 88.97 MHz). The
-release targets of both grades ran on f6cc703 (this design): both passed
-the seeds stage with the same figures, the Murphi models and the full
-list (93 of 93 bit-exact on each grade), and both stopped in the crossing
-check, which could not name the rx reset synchronizer once its flops
-kept only generated names (`runs/release-3.0`, second run). Commit
-c201c65 fixes the check, and both targets are run again whole on it;
-until their record is in `runs/release-3.0`, release 3.0 stays unmet on
-grade 7.
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal, date and timestamp casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 14.4 minutes | commit cfc75ee (timestamp casters, before the registered takes) |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 18.3 minutes beside the two release targets | commit f013fcd (design of f761ec0) |
 | Device testbench, CI list (50 runs on `smoke_` cases, 15 of them checks seen to fail), with `smoke_timestamps`, `smoke_timestamp_scale` (VERSION 1.1, scale 10 refused), `smoke_timestamp_reset` (core reset with fields in the casters) and `smoke_reset_core_busy` | 50 passed | commit 4154d8d (design of bd14fc2) |
 | Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios, every output checked for unknowns after reset | passed, 7 min 19 s for the three side by side on a loaded machine | commit c80df03 and later, CI of cfc75ee |
-| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 83 passed, 0 failed on each grade | e2d6724, `runs/release-2.1` |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 93 passed, 0 failed on each grade | c201c65, `runs/release-3.0` |
 | Unit benches (9, the timestamp caster bench and the lane bench with timestamp columns among them) | 9 passed | commit 4154d8d |
 | Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 359 passed | commit bd14fc2 |
 | Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | e2d6724, `runs/release-2.1` |
@@ -391,15 +377,14 @@ Each item says what is open, its best figure and what limits it.
     routed with the first router in 16 to 33 minutes. `make seeds` still
     stops a seed after `PNR_WALL` seconds (4,500 by default) and counts
     it as not closed.
-18. **Release 3.0 on grade 7.** On b45c3d5 (design of bd14fc2) grade 7
-    closed only seed 4; seeds 1 to 3 stalled in routing
-    (`runs/release-3.0`). The design of f761ec0 closes grade 7 seeds 1, 3
-    and 4 and grade 8 seeds 1 and 3 with `make seeds`
-    (`runs/pnr-congestion`); the release targets of both grades on that
-    design are recorded in `runs/release-3.0` when they have run. Before
-    that: registered takes at their cause (300d599,
-    `runs/pnr-registered-takes`), lane placement regions (not kept), the
-    second router (item 17).
+18. **Thin seed margins of release 3.0.** Release 3.0 (c201c65) closes
+    two of four seeds on grade 8 and three on grade 7. Grade 8 seeds 2
+    and 4 miss core_clk (84.12 and 88.21 MHz) and grade 7 seed 2 misses
+    rx_clk (119.30 MHz), and grade 7 seed 3 keeps 0.5% on rx_clk. The
+    worst core_clk path of grade 7 seed 1 runs between one timestamp
+    caster's registers and a multiplier placed 80 tiles away
+    (`runs/pnr-congestion`); the placer spreads a caster's 12 multipliers
+    over the device's rows of multipliers.
 19. **Resets on global networks reach only an inverter.** The core, rx and
     tx resets pass through a DCCA, but the DCCA carries the active-low
     reset and the flops take it active high, so synthesis inverts each

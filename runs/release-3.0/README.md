@@ -1,5 +1,10 @@
 # Release 3.0 on grades 8 and 7: timestamp columns
 
+Release 3.0 is the design of f761ec0 as run from c201c65 (third run
+below), which meets the release rule and passes every check on both
+grades. The first run, on b45c3d5, closed grade 8 but stalled in routing
+on grade 7; the second, on f6cc703, stopped in the crossing check.
+
 ## Run
 
 `make release GRADE=8` and `make release GRADE=7` were started side by
@@ -88,3 +93,32 @@ on the netlists of this run the check then reports 104 crossings, 28
 rows and 0 problems on both grades. The coverage, netlist smoke, unit
 table and rate stages did not run in this attempt. Both targets are run
 again whole on c201c65.
+
+## Third run, on c201c65
+
+`make release GRADE=8` and `make release GRADE=7` were started again side
+by side at 20:24 UTC, each in a clean clone of c201c65 with an empty HOME
+and an empty `build/`, and both ran through as one target: grade 8 in
+177 minutes and grade 7 in 176 minutes. The design is that of f761ec0; the seeds
+gave the figures of the second run above, and the release rule holds on
+both grades: grade 8 closes the committed seed 1 and seed 3, grade 7
+closes seed 1 and seeds 3 and 4, with no hold path below 0 ns. Figures
+and excerpts are in `c201c65/`.
+
+| Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
+|---|---|---|
+| seeds | 2 of 4 closed (1 and 3); seeds 2 and 4 miss core_clk at 84.12 and 88.21 MHz | 3 of 4 closed (1, 3 and 4); seed 2 misses rx_clk at 119.30 MHz |
+| committed seed 1 | rx_clk 157.75, tx_clk 161.06, core_clk 95.69 (+6.3%), ctrl_clk 160.95 MHz | rx_clk 132.45, tx_clk 156.10, core_clk 80.43 (+7.2%), ctrl_clk 140.47 MHz |
+| route of seed 1 | 54,473 TRELLIS_COMB of 83,640 (65.1%), 36,375 TRELLIS_FF, 131 DP16KD, 80 MULT18X18D | 54,492 TRELLIS_COMB (65.2%), 36,375 TRELLIS_FF, 131 DP16KD, 80 MULT18X18D |
+| Murphi models and planted faults | 6 passed | 6 passed |
+| full device list, bit-exact | 93 passed, 0 failed | 93 passed, 0 failed |
+| crossings | 104 crossings, 28 table rows, 0 problems | 104 crossings, 28 table rows, 0 problems |
+| line coverage | 98.3% of 4,027 RTL lines from 93 runs | 98.3% of 4,027 RTL lines from 93 runs |
+| netlist smoke run | 2 passed, 0 failed (`smoke_basic`, and `smoke_neg_mismatch` failing as planted); block RAM model check passed on 76,025 reads | the same on the grade 7 netlist |
+| unit table | timestamp casters 5,448 LUTs and 48 multipliers for four, within budget; total 52,823 LUTs | every existing unit within 110% of the release 1.0 baseline (crg 199 of 181 LUTs, parse lanes 108%, resolver 108%), timestamp casters within budget |
+| rate | 37 of 37 runs met, the five timestamp cases among them | 37 of 37 runs met, the five timestamp cases among them |
+| bitstream and placement picture of seed 1 | written (`placement-grade8-seed1.png`) | written (`placement-grade7-seed1.png`) |
+
+The worst core_clk path of grade 7 seed 1 runs inside lane 0's timestamp
+caster from its power register at (90,68) to a multiplier at (9,58) and
+back to (78,59), 12.43 ns with 8.48 ns of routing (`runs/pnr-congestion`).

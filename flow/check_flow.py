@@ -20,6 +20,8 @@ REQUIRED = [
     ("flow/fpga.mk", r"--pre-route \$\(FPGA_ROOT\)/flow/place_dump\.py", "placement dump"),
     ("flow/fpga.mk", r"--lpf \$\(FPGA_LPF\) --lpf \$\(FPGA_OUT\)/grade\.lpf", "pin and clock constraints"),
     ("flow/fpga.mk", r"--85k --package CABGA554 --speed \$\(GRADE\)", "device, package and grade"),
+    ("flow/fpga.mk", r"pack\.stamp:.*\|.*\$\(FPGA_OUT\)/lane_sharing\.txt", "lane sharing check before packing"),
+    ("flow/synth.tcl", r"setattr -set keep 1 c:\*g_lane\*rdreg\*", "own read address registers of every lane"),
 ]
 
 # Options that would hide a failure.

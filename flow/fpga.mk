@@ -61,7 +61,15 @@ $(FPGA_OUT)/csv_top.json: $(FPGA_OUT)/synth.stamp
 	FPGA_TOP=csv_top FPGA_JSON=$@ FPGA_RTL="$(FPGA_RTL)" FPGA_PARAMS="-G CORE_75MHZ=$(FPGA_CORE_75)" \
 	  yosys -q -l $(FPGA_OUT)/yosys.log -c $(FPGA_ROOT)/flow/synth.tcl
 
-synth: $(FPGA_OUT)/csv_top.json
+# The netlist passes to placement only when no register reaches logic in
+# two lanes unless it is a listed broadcast.
+FPGA_BROADCASTS := $(FPGA_ROOT)/flow/lane_broadcasts.tsv
+
+$(FPGA_OUT)/lane_sharing.txt: $(FPGA_OUT)/csv_top.json $(FPGA_ROOT)/flow/lane_sharing.py $(FPGA_BROADCASTS)
+	python3 $(FPGA_ROOT)/flow/lane_sharing.py $< --broadcasts $(FPGA_BROADCASTS) > $@.tmp; \
+	status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv -f $@.tmp $@
+
+synth: $(FPGA_OUT)/csv_top.json $(FPGA_OUT)/lane_sharing.txt
 
 # ---------------------------------------------------------------- constraints
 # Grade 7 runs the core at 75 MHz. The later file overrides the core_clk
@@ -72,7 +80,7 @@ $(FPGA_OUT)/grade.lpf: fpga-always
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # ---------------------------------------------------------------- pack check
-$(FPGA_OUT)/pack.stamp: fpga-always | $(FPGA_OUT)/csv_top.json $(FPGA_OUT)/grade.lpf
+$(FPGA_OUT)/pack.stamp: fpga-always | $(FPGA_OUT)/csv_top.json $(FPGA_OUT)/grade.lpf $(FPGA_OUT)/lane_sharing.txt
 	$(call fpga_stamp,$(FPGA_OUT)/csv_top.json $(FPGA_LPF) $(FPGA_OUT)/grade.lpf $(FPGA_ROOT)/flow/pinplan.py,nextpnr-ecp5 --version 2>&1)
 
 $(FPGA_OUT)/pack.log: $(FPGA_OUT)/pack.stamp

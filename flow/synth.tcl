@@ -18,19 +18,35 @@ read_slang -v $library -I [file dirname $library] --allow-lib-module-redef \
 hierarchy -check -top $top
 
 # ---------------------------------------------------------------- map
-# Every lane registers the window writes and its compaction column from
-# the same inputs, so the merge of equal cells would leave one copy of
-# each register driving all four lanes across the device. These registers
-# are kept, one set a lane, before the coarse pass merges them: six
-# registers in each of the four lanes. A count other than 24 means that a
-# register was renamed or added, and synthesis stops.
-set lane_registers {w:*.u_fetch.write_* w:*.u_compact.write_column %u %ci1 t:\$dff %i}
 synth_ecp5 -nowidelut -top $top -run begin:coarse
 yosys proc
 yosys flatten
-select -assert-count 24 {*}$lane_registers
-setattr -set keep 1 {*}$lane_registers
-synth_ecp5 -nowidelut -top $top -json $json -run coarse:
+
+# Every lane registers the window writes and its compaction column from
+# the same inputs, so the merge of equal cells would leave one copy of
+# each register driving all four lanes across the device. These registers
+# are kept, one set a lane, before the coarse pass merges them.
+setattr -set keep 1 w:*.u_fetch.write_* w:*.u_compact.write_column %u %ci1 t:\$dff %i
+
+# Each cell of a lane is marked with its lane index, which the flip-flops
+# carry into the netlist for flow/lane_sharing.py. Synthesis names most
+# cells after a neighbouring net, so the name alone can point to another
+# unit.
+proc mark_lanes {} {
+  foreach lane {0 1 2 3} {
+    setattr -set lane_index $lane c:*g_lane?$lane?.* a:lane_index %d
+  }
+}
+mark_lanes
+synth_ecp5 -nowidelut -top $top -run coarse:map_ffram
+
+# The LUT RAM mapping takes a read address register out of the memory
+# again (the column register, which memory_dff had moved into the read
+# port of the projected-column map) as a new register without keep, and
+# the next merge joins the four lanes' copies into one. Each copy is kept.
+setattr -set keep 1 c:*g_lane*rdreg*
+mark_lanes
+synth_ecp5 -nowidelut -top $top -json $json -run map_ffram:
 
 # ---------------------------------------------------------------- report
 tee -o [file rootname $json].stat stat

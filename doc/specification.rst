@@ -796,23 +796,52 @@ placer had not finished legalising the constrained cells after more than
 20 minutes. Lane regions can only pay once every lane has its own copy of
 its registers.
 
-Synthesis now keeps those copies: ``flow/synth.tcl`` marks the fetch
-stage's window-write registers (``write_en``, ``write_window``,
-``write_word``, ``write_entry``, ``write_data``) and the compaction's
-``write_column`` of every lane as kept before the coarse pass, 24
-registers checked by count, so that the merge of equal cells no longer
-leaves one copy driving all four lanes. Before that, 305 flops drove cells
-in two or more lanes, among them 64 bits of window-write data and 11 of
-word address from lane 3's copy into every lane. The window-write data
-now leaves the receiver's register once and reaches each lane's own
-register. The column register of lane 3 still drives the read addresses
-of the other lanes' projected-column maps (LUT RAM), 16 pins in each; the
-step of the memory passes that joins them was not traced. With
-the timestamp casters the device holds 65% of its LUTs and 80 multipliers,
-and nextpnr's first router stalled on most seeds of the merged design; the
-kept registers and the global resets of section 3.2 let every grade 7
-seed route in under 25 minutes (``runs/pnr-congestion``). No region is
-used.
+Synthesis keeps those copies. ``flow/synth.tcl`` marks the fetch stage's
+window-write registers (``write_en``, ``write_window``, ``write_word``,
+``write_entry``, ``write_data``) and the compaction's ``write_column`` of
+every lane as kept before the coarse pass, so that the merge of equal
+cells does not leave one copy driving all four lanes. Before that, 305
+flops drove cells in two or more lanes, among them 64 bits of
+window-write data and 11 of word address from lane 3's copy into every
+lane. The window-write data now leaves the receiver's register once and
+reaches each lane's own register.
+
+The kept column register alone did not keep the lanes apart. The
+projected-column map is updated by reading its word at ``write_column``,
+and ``memory_dff`` moves the column register into that read port as a
+synchronous read address. The map is LUT RAM (TRELLIS_DPR16X4), whose
+reads are asynchronous, so the mapping takes the address register out of
+the memory again as a new register without keep. All four lanes' new
+registers have the same input, the schema store's column, and the next
+merge of equal cells joined them into the kept register of one lane. In
+release 3.0 lane 3's register drove the read addresses of every lane's
+map, 16 pins in each. Every register that the memory mapping takes out of
+a lane memory is therefore kept as well, so each lane reads its map from
+its own register.
+
+The synthesis target checks the mapped netlist with
+``flow/lane_sharing.py`` before it is packed. The check follows the output
+of every register (TRELLIS_FF, DP16KD, IDDRX2F and a MULT18X18D with an
+output register) through LUTs and carry cells to the registers and
+memories that it reaches, and fails when the register's own lane and the
+lanes that it reaches number two or more, unless it matches a broadcast
+listed in ``flow/lane_broadcasts.tsv`` with its reason. Synthesis names
+most cells after a neighbouring net, which can lie in another unit, so
+every lane cell is marked with its lane index before the coarse pass and
+the flip-flops carry that attribute into the netlist. A register without
+it belongs to a lane when its name lies under ``g_lane[k]`` and its source
+file is a lane module, and a mapped memory is placed by its name. The
+check fails on a missing netlist or section, an unknown cell type, a cell
+without a name and a lane register that cannot be placed in a lane. The
+listed broadcasts are the receiver's window-write bus, the resolver's lane
+command, the schema store's lane writes and slot information, and the
+packer's take state that is decoded into each lane's queue pop.
+
+With the timestamp casters the device holds 65% of its LUTs and 80
+multipliers, and nextpnr's first router stalled on most seeds of the
+merged design. The kept window-write registers and the global resets of
+section 3.2 let every grade 7 seed route in under 25 minutes
+(``runs/pnr-congestion``). No region is used.
 
 6. Link receiver
 ================
@@ -1895,8 +1924,7 @@ bank ``regbank``, ``schema_store`` and ``qspi_slave``. The rest is every
 other instance of ``csv_top`` (the crossings between units) and its own
 logic. ``make unit-table GRADE=7`` compares its table with these figures,
 which ``flow/unit_baseline.tsv`` holds, and fails when a unit exceeds 110%
-of its LUTs, block RAMs or multipliers. Flip-flops are shown but not
-limited.
+of its LUTs, slice footprint, block RAMs or multipliers.
 
 .. table:: Units as built, grade 8, commit 22dc17d
 
@@ -1923,6 +1951,28 @@ The parse lane rows include their compaction stage, and LUT RAMs counts
 the TRELLIS_DPR16X4 cells that the LUTs column already holds six times
 each.
 
+A slice of the ECP5 holds two LUTs and two flip-flops, so the slices that
+a unit needs are set by the larger of its LUTs and its flip-flops, its
+footprint. A unit with more flip-flops than LUTs (the date casters, 1,484
+against 1,228) grows in slices with every flip-flop, which the LUT limit
+alone would not see. Flip-flops are therefore not limited on their own but
+through the footprint. A unit whose flip-flops grow past 110% while its
+LUTs still set its footprint passes. The comparison shows, for every unit,
+the baseline, the present figure and their ratio in the columns below, and
+marks a limited ratio over 110% with ``*``.
+
+.. table:: Columns of the grade 7 comparison
+
+   ===========  =====================================  =======
+   Column       Figure                                 Limited
+   ===========  =====================================  =======
+   luts         LUTs as counted above                  yes
+   ffs          TRELLIS_FF cells                       no
+   footprint    larger of LUTs and flip-flops          yes
+   rams         DP16KD cells                           yes
+   multipliers  MULT18X18D cells                       yes
+   ===========  =====================================  =======
+
 The timestamp casters came after the baseline and have no row in it. Their
 line of the unit table is limited by their budget instead, on both grades,
 which ``flow/unit_budget.tsv`` holds in the same format. The budget is
@@ -1940,9 +1990,10 @@ A caster's 1,500 LUTs and 12 multipliers bring the 48,575 TRELLIS_COMB and
 32 MULT18X18D of release 2.1 to about 54,600 of the 83,640 LUTs (65%) and 80
 of the 156 multipliers. ``make unit-table`` fails on a unit that is in
 neither the baseline nor the budget, on a baseline unit missing from the
-netlist, and on a budgeted unit over its budget. ``flow/unit_table.py
---self-test``, run by the flow check, judges made-up tables with each of
-these faults.
+netlist, and on a budgeted unit over its budget, which is given in LUTs,
+block RAMs and multipliers only. ``flow/unit_table.py --self-test``, run by
+the flow check, judges made-up tables with each of these faults and with a
+footprint over 110% while the LUTs stay within.
 
 13.6 Row shapes
 ---------------

@@ -37,8 +37,20 @@ CASTERS = {"decimal_cast": "decimal casters", "date_cast": "date casters", "time
 LANE_PARTS = [("fetch", "u_fetch"), ("tokenizer", "u_tokenizer"), ("compaction", "u_compact"), ("queue", "u_queue")]
 
 COLUMNS = ["instances", "luts", "lutram", "ffs", "rams", "multipliers"]
-CHECKED = ["luts", "rams", "multipliers"]
 HEADER = "unit\t" + "\t".join(COLUMNS)
+
+# Growth over the baseline is limited in LUTs, slice footprint, block RAMs
+# and multipliers. A slice holds two LUTs and two flip-flops, so a unit
+# with more flip-flops than LUTs grows in slices with its flip-flops. A
+# budgeted unit keeps its budget in LUTs, block RAMs and multipliers.
+COMPARED = ["luts", "ffs", "footprint", "rams", "multipliers"]
+CHECKED = ["luts", "footprint", "rams", "multipliers"]
+BUDGETED = ["luts", "rams", "multipliers"]
+GROWTH = 1.10
+
+
+def footprint(values):
+    return max(values["luts"], values["ffs"])
 
 
 class TableError(Exception):
@@ -208,7 +220,7 @@ def check_budget(rows, budget):
     if unknown:
         raise TableError(f"budgeted units missing from the table: {' '.join(unknown)}")
     for unit in budget:
-        for column in CHECKED:
+        for column in BUDGETED:
             if current[unit][column] > budget[unit][column]:
                 over.append(f"{unit} {column} {current[unit][column]:,} of {budget[unit][column]:,}")
     return over
@@ -225,20 +237,26 @@ def compare(rows, baseline, budget):
     unlimited = sorted(set(current) - set(baseline) - set(budget))
     if unlimited:
         raise TableError(f"units with neither a baseline nor a budget: {' '.join(unlimited)}")
-    print(f"{'':<26}" + "".join(f"{column:>24}" for column in ["luts", "ffs", "rams", "multipliers"]))
-    print(f"{'unit':<26}" + f"{'baseline     now  ratio':>24}" * 4)
+
+    def value(values, column):
+        return footprint(values) if column == "footprint" else values[column]
+
+    print(f"{'':<26}" + "".join(f"{column:>24}" for column in COMPARED))
+    print(f"{'unit':<26}" + f"{'baseline     now  ratio':>24}" * len(COMPARED))
     for unit, values in rows:
-        if unit not in baseline:
-            cells = [f"{'budget':>8} {values[c]:>8,} {'':>6}" if c == "ffs" else
-                     f"{budget[unit][c]:>8,} {values[c]:>8,} {values[c] / budget[unit][c] if budget[unit][c] else 0:>5.0%} "
-                     for c in ["luts", "ffs", "rams", "multipliers"]]
-            print(f"{unit:<26}" + "".join(f"{cell:>24}" for cell in cells))
-            continue
         cells = []
-        for column in ["luts", "ffs", "rams", "multipliers"]:
-            old, new = baseline[unit][column], values[column]
+        for column in COMPARED:
+            new = value(values, column)
+            if unit not in baseline:
+                if column in BUDGETED:
+                    limit = budget[unit][column]
+                    cells.append(f"{limit:>8,} {new:>8,} {new / limit if limit else 0:>5.0%} ")
+                else:
+                    cells.append(f"{'budget':>8} {new:>8,} {'':>6}")
+                continue
+            old = value(baseline[unit], column)
             ratio = new / old if old else (1.0 if new == 0 else float("inf"))
-            flag = "*" if column in CHECKED and ratio > 1.10 else " "
+            flag = "*" if column in CHECKED and ratio > GROWTH else " "
             cells.append(f"{old:>8,} {new:>8,} {ratio:>5.0%}{flag}")
             if flag == "*" and unit != "total":
                 over.append(f"{unit} {column}")
@@ -249,19 +267,32 @@ def compare(rows, baseline, budget):
 # ---------------------------------------------------------------- self-test
 def self_test():
     """Each made-up table must be judged as stated, or the test fails."""
-    def row(luts, multipliers=0):
-        return {"instances": 1, "luts": luts, "lutram": 0, "ffs": 0, "rams": 0, "multipliers": multipliers}
+    def row(luts, multipliers=0, ffs=0):
+        return {"instances": 1, "luts": luts, "lutram": 0, "ffs": ffs, "rams": 0, "multipliers": multipliers}
 
-    baseline = {"lane": row(100), "total": row(100)}
+    baseline = {"lane": row(100), "register": row(100, ffs=130), "total": row(200, ffs=130)}
     budget = {"caster": row(50, 4)}
     cases = [
-        ("within both", [("lane", row(110)), ("caster", row(50, 4)), ("total", row(160, 4))], "pass"),
-        ("lane over 110%", [("lane", row(111)), ("caster", row(50)), ("total", row(161))], "over"),
-        ("caster over budget", [("lane", row(100)), ("caster", row(51)), ("total", row(151))], "over"),
-        ("caster over its multipliers", [("lane", row(100)), ("caster", row(50, 5)), ("total", row(150, 5))], "over"),
-        ("unit without baseline or budget", [("lane", row(100)), ("caster", row(50)), ("other", row(1)),
-                                             ("total", row(151))], "error"),
-        ("baseline unit lost", [("caster", row(50)), ("total", row(50))], "error"),
+        ("within both", [("lane", row(110)), ("register", row(100, ffs=130)), ("caster", row(50, 4)),
+                         ("total", row(260, 4, 130))], "pass"),
+        ("lane over 110%", [("lane", row(111)), ("register", row(100, ffs=130)), ("caster", row(50)),
+                            ("total", row(261, 0, 130))], "over"),
+        ("flip-flops over 110% below the LUTs", [("lane", row(108, ffs=95)), ("register", row(100, ffs=130)),
+                                                 ("caster", row(50)), ("total", row(258, 0, 225))], "pass"),
+        ("footprint over 110% with the LUTs within", [("lane", row(105, ffs=115)), ("register", row(100, ffs=130)),
+                                                      ("caster", row(50)), ("total", row(255, 0, 245))], "over"),
+        ("flip-flop unit over 110% in footprint", [("lane", row(100)), ("register", row(100, ffs=144)),
+                                                   ("caster", row(50)), ("total", row(250, 0, 144))], "over"),
+        ("caster over budget", [("lane", row(100)), ("register", row(100, ffs=130)), ("caster", row(51)),
+                                ("total", row(251, 0, 130))], "over"),
+        ("caster over its multipliers", [("lane", row(100)), ("register", row(100, ffs=130)),
+                                         ("caster", row(50, 5)), ("total", row(250, 5, 130))], "over"),
+        ("caster flip-flops without a budget", [("lane", row(100)), ("register", row(100, ffs=130)),
+                                                ("caster", row(50, 4, 900)), ("total", row(250, 4, 1030))], "pass"),
+        ("unit without baseline or budget", [("lane", row(100)), ("register", row(100, ffs=130)), ("caster", row(50)),
+                                             ("other", row(1)), ("total", row(251, 0, 130))], "error"),
+        ("baseline unit lost", [("register", row(100, ffs=130)), ("caster", row(50)),
+                                ("total", row(150, 0, 130))], "error"),
     ]
     failed = 0
     for name, rows, expected in cases:
@@ -286,7 +317,8 @@ def main():
     parser.add_argument("netlist", nargs="?", help="JSON netlist of the hierarchical synthesis")
     parser.add_argument("--stat", help="yosys stat -top report to check the totals against")
     parser.add_argument("--tsv", help="write the unit table here")
-    parser.add_argument("--compare", metavar="BASELINE.tsv", help="fail when a unit grows past 110%% of the baseline")
+    parser.add_argument("--compare", metavar="BASELINE.tsv",
+                        help="fail when a unit grows past 110%% of the baseline in LUTs, footprint, RAMs or multipliers")
     parser.add_argument("--budget", metavar="BUDGET.tsv", help="fail when a new unit exceeds its budget")
     parser.add_argument("--self-test", action="store_true", help="check the comparison on made-up tables")
     options = parser.parse_args()
@@ -317,7 +349,7 @@ def main():
             if over:
                 print(f"ERROR: over 110% of the baseline: {', '.join(over)}")
                 return 1
-            print("every unit within 110% of the baseline in LUTs, RAMs and multipliers")
+            print("every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers")
         if budget:
             over = check_budget(rows, budget)
             if over:

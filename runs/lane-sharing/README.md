@@ -64,11 +64,30 @@ state).
 |---|---|---|---|---|
 | release 3.0, grade 7 (c201c65) | 36,375 | 35,946 | 128 (8 of them `write_column`) | fails |
 | a4e4503, grade 8, flow before the fix | 36,375 | 35,899 | 96 by name (8 `write_column`, 84 `lane_queue`, 4 `lane_fetch` not placed in a lane) | fails |
+| c511e01 without the keep on the extracted registers, grade 8 | 36,375 | | 8 (`write_column` of lane 3, reaching lanes 0 to 3) | fails |
 | c511e01, grade 8 | 36,439 | 35,903 | 0 | passes |
 | c511e01, grade 7 | 36,439 | 35,892 | 0 | passes |
 
 The 64 added flip-flops are the kept registers taken out of lane memories,
 data registers of the lane queue's delay RAM among them.
+
+## Unit table, grade 7
+
+`make unit-table GRADE=7` on bdb7680 (hierarchical synthesis, RTL of
+a4e4503) passes with the footprint limit. Lines from its comparison
+(baseline, now, ratio):
+
+| Unit | LUTs | Flip-flops | Footprint |
+|---|---|---|---|
+| parse lane 1 | 5,420, 5,866, 108% | 2,952, 3,195, 108% | 5,420, 5,866, 108% |
+| decimal casters | 9,136, 8,804, 96% | 5,424, 5,960, 110% | 9,136, 8,804, 96% |
+| date casters | 1,228, 1,264, 103% | 1,484, 1,596, 108% | 1,484, 1,596, 108% |
+| resolver | 1,575, 1,708, 108% | 803, 941, 117% | 1,575, 1,708, 108% |
+| crg | 181, 199, 110% | 102, 102, 100% | 181, 199, 110% |
+
+The resolver's flip-flops are at 117% of the baseline while its footprint,
+set by its LUTs, is at 108%. The date casters' footprint is set by their
+flip-flops and is at 108%.
 
 ## Not checked
 

@@ -18,7 +18,8 @@ ROOT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("TB_BUILD", ROOT / "build" / "tb"))
 TB = ROOT / "tb"
 
-TB_SOURCES = ["tb_pkg.sv", "tb_link.sv", "tb_bridge.sv", "tb_top.sv"]
+TB_SOURCES = ["tb_pkg.sv", "tb_link.sv", "tb_bridge.sv", "tb_reset_tree.sv", "tb_top.sv"]
+LOOPBACK_SOURCES = ["tb_pkg.sv", "tb_link.sv", "tb_bridge.sv", "tb_reset_tree.sv", "tb_loopback.sv", "tb_top.sv"]
 ASSERT_SOURCES = sorted(TB.glob("assert_*.sv"))
 VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-TIMESCALEMOD", "--top-module", "tb_top", "-j", "2"]
@@ -65,7 +66,7 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
         sources = [Path(netlist), *map(Path, cells)] + prims + [TB / s for s in TB_SOURCES]
         flags = VERILATOR_FLAGS + GATE_FLAGS + [f"-I{Path(c).parent}" for c in cells]
     elif loopback:
-        sources = [TB / "tb_pkg.sv", TB / "tb_link.sv", TB / "tb_bridge.sv", TB / "tb_loopback.sv", TB / "tb_top.sv"]
+        sources = [TB / s for s in LOOPBACK_SOURCES]
         flags = VERILATOR_FLAGS + ["+define+TB_LOOPBACK"]
     else:
         if not (ROOT / "rtl" / "top" / "csv_top.sv").exists():
@@ -94,9 +95,12 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
 
 # The four-state run of the device takes whole CI scenarios, from the schema
 # load to the last register read, with every output checked for X and Z:
-# normal traffic, a core reset in mid-traffic and a link loss.
+# normal traffic, a core reset in mid-traffic and a link loss. The rx, tx
+# and ctrl resets in mid-traffic would double the time of the CI step, so
+# they run with --list full, as make release does.
 # The icarus_ scenarios stop early and run only when named with --only.
 FOUR_STATE_RUNS = ["smoke_values", "smoke_reset_core", "smoke_link_loss"]
+FOUR_STATE_RELEASE_RUNS = ["smoke_reset_rx", "smoke_reset_tx_traffic", "smoke_reset_ctrl"]
 
 PRIMITIVES = ["CLKDIVF", "DCCA", "DELAYF", "DP16KD", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX2F"]
 
@@ -106,6 +110,8 @@ def elaborate_for_icarus(out):
 
     The primitives are read as stubs holding only their parameters and ports,
     so they stay instances, and Icarus then takes the behavioural models.
+    reset_branch stays an instance too, so that the reset tree checker can be
+    placed beside it (tb/reset_tree_icarus.sv).
     """
     rtl = [p for p in design_sources() if p.suffix == ".sv"]
     prims = sorted((ROOT / "sim" / "prim").glob("*.v"))
@@ -118,7 +124,7 @@ def elaborate_for_icarus(out):
         stub = out / "stub" / prim.name
         stub.write_text(header.group(0) + "\nendmodule\n")
         stubs.append(stub)
-    blackboxes = " ".join(f"--blackboxed-module {m}" for m in PRIMITIVES)
+    blackboxes = " ".join(f"--blackboxed-module {m}" for m in PRIMITIVES + ["reset_branch"])
     files = " ".join(str(p) for p in stubs + rtl)
     netlist = out / "csv_top_elaborated.v"
     script = (f"read_slang {files} --top csv_top --allow-use-before-declare {blackboxes}; "
@@ -127,19 +133,79 @@ def elaborate_for_icarus(out):
         result = subprocess.run(["yosys", "-p", script], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not netlist.exists():
         return None, f"Yosys elaboration failed, see {out / 'yosys.log'}"
-    return [netlist, *prims], None
+    return [netlist, *prims, *reset_branch_for_icarus(out)], None
+
+
+def reset_branch_for_icarus(out):
+    """The RTL reset_branch renamed, and the wrapper that adds its checker."""
+    source = (ROOT / "rtl" / "common" / "reset_branch.sv").read_text()
+    renamed, count = re.subn(r"^module\s+reset_branch\b", "module reset_branch_design", source, flags=re.M)
+    if count != 1:
+        renamed = "rtl/common/reset_branch.sv holds no module reset_branch to rename\n"
+    design = out / "reset_branch_design.sv"
+    design.write_text(renamed)
+    return [design, TB / "reset_tree_icarus.sv"]
+
+
+def reset_branch_instances():
+    """True when the RTL instantiates reset_branch anywhere."""
+    pattern = re.compile(r"^\s*reset_branch\s*(#\s*\(|\w+\s*\()", re.M)
+    return any(pattern.search(p.read_text()) for p in (ROOT / "rtl").rglob("*.sv") if p.name != "reset_branch.sv")
+
+
+# ---------------------------------------------------------------- reset tree bench
+# The checker of tb/tb_reset_tree.sv on a bench of two domains: the correct
+# set must pass, and each planted fault (PLANT of tb/reset_tree_bench.sv)
+# must end the run with its own message.
+BENCH_RUNS = [
+    ("reset_tree_bench",              0, None),
+    ("reset_tree_neg_extra_stage",    1, "reset tree: tb_reset_tree_bench.u_reset_branch_lane1 released at"),
+    ("reset_tree_neg_depth",          2, "edges after its source, 2 is the reset plan's depth"),
+    ("reset_tree_neg_async_source",   3, "not on one"),
+]
+
+
+def run_bench(name, plant, expect, simulator):
+    out = BUILD / "reset_tree" / f"{simulator}_{name}"
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    common = [ROOT / "rtl" / "common" / "cdc_reset.sv"]
+    benches = [TB / "tb_reset_tree.sv", TB / "reset_tree_bench.sv"]
+    if simulator == "icarus":
+        sources = common + reset_branch_for_icarus(out) + benches
+        build = ["iverilog", "-g2012", "-s", "tb_reset_tree_bench", "-P", f"tb_reset_tree_bench.PLANT={plant}",
+                 "-o", str(out / "bench.vvp"), *map(str, sources)]
+        command = ["vvp", "-n", str(out / "bench.vvp")]
+    else:
+        sources = common + [ROOT / "rtl" / "common" / "reset_branch.sv", TB / "assert_reset_tree.sv"] + benches
+        build = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                 "-Wno-TIMESCALEMOD", "--top-module", "tb_reset_tree_bench", f"-GPLANT={plant}",
+                 "-Mdir", str(out / "obj"), "-o", "bench", *map(str, sources)]
+        command = [str(out / "obj" / "bench")]
+    with open(out / "build.log", "w") as log:
+        result = subprocess.run(build, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        return False, f"bench build failed, see {out / 'build.log'}"
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    except subprocess.TimeoutExpired:
+        return False, "bench time-out after 300 s"
+    output = result.stdout + result.stderr
+    (out / "run.log").write_text(output)
+    return judge(output, result.returncode, expect)
 
 
 def build_icarus(loopback):
     name = "icarus_loopback" if loopback else "icarus"
     out = BUILD / name
     if loopback:
-        inputs = [TB / "tb_pkg.sv", TB / "tb_link.sv", TB / "tb_bridge.sv", TB / "tb_loopback.sv", TB / "tb_top.sv"]
+        inputs = [TB / s for s in LOOPBACK_SOURCES]
         defines = ["-DTB_LOOPBACK"]
     else:
         if not (ROOT / "rtl" / "top" / "csv_top.sv").exists():
             return None, "rtl/top/csv_top.sv does not exist"
-        inputs = design_sources() + [TB / s for s in TB_SOURCES]
+        inputs = design_sources() + [TB / s for s in TB_SOURCES] + [TB / "reset_tree_icarus.sv"]
         defines = []
     image = out / "tb.vvp"
     stamp = out / "stamp"
@@ -263,11 +329,11 @@ def measures(output):
     return found
 
 
-def run_one(run, simulator, binary, wall_limit, four_state, coverage=False):
+def run_one(run, simulator, binary, wall_limit, four_state, coverage=False, extra=()):
     vectors, error = make_vectors(run["case"])
     if error:
         return False, error, {}
-    plusargs, expect, original = [], None, vectors
+    plusargs, expect, original = list(extra), None, vectors
     for arg in run["args"]:
         if arg.startswith("@mutate="):
             target = BUILD / "mutated" / run["name"]
@@ -321,6 +387,9 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="line coverage into build/tb/coverage")
     parser.add_argument("--netlist", help="gate-level netlist to run instead of the RTL")
     parser.add_argument("--cells", nargs="+", help="cell models for --netlist")
+    parser.add_argument("--reset-branches", choices=["auto", "on"], default="auto",
+                        help="fail a device run whose reset tree checker sees no reset_branch: auto when the RTL "
+                             "instantiates reset_branch, on always")
     options = parser.parse_args()
     if bool(options.netlist) != bool(options.cells) or options.netlist and (options.icarus or options.loopback):
         parser.error("--netlist needs --cells and runs under Verilator on the device only")
@@ -331,9 +400,12 @@ def main():
         print(f"cannot read scenarios: {error}")
         print("0 passed, 1 failed")
         return 1
+    benches = [b for b in BENCH_RUNS if options.only is not None and b[0] in options.only]
+    if options.only is None and not (options.loopback or options.netlist or options.coverage):
+        benches = BENCH_RUNS
     if options.only is not None:
         runs = [r for r in runs if r["name"] in options.only]
-        missing = set(options.only) - {r["name"] for r in runs}
+        missing = set(options.only) - {r["name"] for r in runs} - {b[0] for b in benches}
         if missing:
             print(f"unknown scenarios: {' '.join(sorted(missing))}")
             print("0 passed, 1 failed")
@@ -343,11 +415,15 @@ def main():
     if not options.loopback:
         runs = [r for r in runs if not any(a.startswith("+loop_") for a in r["args"])]
     if options.only is None and options.icarus and not options.loopback:
-        runs = [r for r in runs if r["name"] in FOUR_STATE_RUNS]
+        chosen = FOUR_STATE_RUNS + (FOUR_STATE_RELEASE_RUNS if options.list == "full" else [])
+        runs = [r for r in runs if r["name"] in chosen]
     elif options.only is None:
         runs = [r for r in runs if r["name"].startswith("icarus_") == options.icarus]
 
     simulator = "icarus" if options.icarus else "gate" if options.netlist else "verilator"
+    extra = []
+    if not (options.loopback or options.netlist) and (options.reset_branches == "on" or reset_branch_instances()):
+        extra.append("+reset_branches")
     started = time.time()
     if options.icarus:
         binary, error = build_icarus(options.loopback)
@@ -358,16 +434,21 @@ def main():
 
     def attempt(run):
         started = time.time()
-        if binary is None:
+        if "plant" in run:
+            ok, reason = run_bench(run["name"], run["plant"], run["expect"], simulator)
+            found = {}
+        elif binary is None:
             ok, reason, found = False, f"cannot start: {error}", {}
         else:
-            ok, reason, found = run_one(run, simulator, binary, options.wall, options.icarus, options.coverage)
+            ok, reason, found = run_one(run, simulator, binary, options.wall, options.icarus, options.coverage, extra)
         return ok, reason, found, time.time() - started
 
     # vectors are made once per case before runs go side by side
     for case in sorted({r["case"] for r in runs}):
         make_vectors(case)
 
+    runs = runs + [{"name": name, "case": "reset_tree_bench", "plant": plant, "expect": expect}
+                   for name, plant, expect in benches]
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
         results = list(pool.map(attempt, runs))

@@ -125,8 +125,9 @@ bind regbank tb_assert_regbank u_assert_regbank (.*);
 
 // ---------------------------------------------------------------- schema store
 // A request is given by the register bank to the ctrl side and taken on the
-// core side by the walk. Lane copies are kept through a core reset, so only
-// the core power-up reset clears their receivers.
+// core side by the walk, which acts on request_new only while link_up_core
+// is set. Lane copies are kept through a core reset, so only the core
+// power-up reset clears their receivers.
 module tb_assert_schema_store (
   input logic ctrl_clk,
   input logic ctrl_rst_n,
@@ -134,6 +135,7 @@ module tb_assert_schema_store (
   input logic slot_enable_write,
   input logic core_clk,
   input logic core_por_n,
+  input logic link_up_core,
   input logic request_new,
   input logic lane_write
 );
@@ -143,7 +145,7 @@ module tb_assert_schema_store (
     else tb_top.bridge.fail("reset assertion schema: request taken with the schema store's ctrl side in reset");
 
   always @(posedge core_clk) begin
-    walk_in_reset: assert (!(request_new && !core_por_n))
+    walk_in_reset: assert (!(request_new && link_up_core && !core_por_n))
     else tb_top.bridge.fail("reset assertion schema: request taken by the core side in reset");
     lane_copy_in_reset: assert (!(lane_write && !core_por_n))
     else tb_top.bridge.fail("reset assertion schema: lane copy written with the core in power-up reset");

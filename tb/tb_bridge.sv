@@ -9,7 +9,7 @@ module tb_bridge #(
   parameter int MAX_EXPECT_WORDS = 1 << 21,
   parameter int MAX_CHUNKS = 8192,
   parameter int MAX_FILES = 2048,
-  parameter int MAX_POSITIONS = 32768
+  parameter int MAX_POSITIONS = 1 << 17
 ) (
   output logic        rx_clk_pad,
   output logic [15:0] rx_data_pad,
@@ -416,6 +416,13 @@ module tb_bridge #(
 
   longint      quiet_since_ps = -1;         // idle at R since, for draining
 
+  // core power-up after a PLL B unlock
+  logic        restart_allowed = 1'b0;
+  logic        restart_first_frame = 1'b0;
+  int          restarts = 0;
+  int          aborts_at_restart = 0;
+  int          lost_at_restart = 0;
+
   // frame under reception
   logic        in_frame = 1'b0;
   logic [63:0] frame_header;
@@ -445,6 +452,7 @@ module tb_bridge #(
     device_trained = w[48];
     device_expected = w[31:16];
     device_limit = w[15:0];
+    if (device_ready && seq_diff(device_expected, 16'(position_expected)) < 0) core_restart();
     position = seq_unwrap(device_expected, position_expected);
     if (position > position_expected) begin
       position_expected = position;
@@ -565,6 +573,12 @@ module tb_bridge #(
 
   task automatic accept_frame(int count);
     int offset_gap;
+    if (restart_first_frame) begin
+      restart_first_frame = 1'b0;
+      if (frame_header[47:32] != 16'd0)
+        fail($sformatf("first frame after the core restart at offset %0d, the return stream starts again from 0",
+                       frame_header[47:32]));
+    end
     offset_gap = seq_diff(frame_header[47:32], ack_offset);
     if (stalled) begin
       frames_refused++;
@@ -1183,6 +1197,64 @@ module tb_bridge #(
   endtask
 
   // ==========================================================================
+  // Core power-up after a PLL B unlock
+  // ==========================================================================
+
+  // In words with the ready bit set, E falls only when the core has powered
+  // up again. Words sent while a tx reset holds the core to tx crossing
+  // carry E = 0 with the ready bit clear. The return stream then
+  // starts again from offset 0, and every file without an accepted FILE_END
+  // is sent again from its first chunk at sequence 0, which is a position
+  // past every earlier one with the same low 16 bits. The controller enables
+  // the slots again before tb_top clears the pause.
+
+  task automatic core_restart();
+    int base, position, chunk;
+    if (!restart_allowed)
+      fail($sformatf("E fell from %0d to %0d without a PLL B unlock", 16'(position_expected), device_expected));
+    restarts++;
+    $display("TB E fell from %0d to %0d: the core powered up again, R set to 0 (t=%0.3f us)",
+             16'(position_expected), device_expected, $realtime / 1.0e6);
+    ack_offset = '0;
+    resend_waiting = 1'b0;
+    restart_first_frame = 1'b1;
+    record.delete();
+    aborts_at_restart = aborts_seen;
+    lost_at_restart = lost_seen;
+    expect_pointer = file_expect_start[current_file];
+    expect_record = file_record_start[current_file];
+    row_in_file = 0;
+
+    base = (((position_count > next_position ? position_count : next_position) >> 16) + 1) << 16;
+    position = base;
+    for (int f = current_file; f < file_count; f++) begin
+      for (int i = 0; i < file_chunks[f]; i++) begin
+        chunk = file_first_chunk[f] + i;
+        if (position >= MAX_POSITIONS) fail("send positions exhausted");
+        send_chunk[position] = chunk;
+        chunk_position[chunk] = position;
+        sent_epoch[position] = -1;
+        sent_end_ps[position] = -1;
+        position++;
+      end
+      file_lost_seen[f] = 1'b0;
+    end
+    position_count = position;
+    position_expected = base;
+    position_limit = base;
+    last_counted = base;
+    next_position = base;
+    clear_words();
+    sending_position = -1;
+    sending_wrong_slot = 1'b0;
+    rewind_pending = 1'b0;
+    epoch++;
+    pause = 1'b1;
+    if (current_file < file_count)
+      $display("TB resending from file %0d at sequence 0 once the slots are enabled", file_id[current_file]);
+  endtask
+
+  // ==========================================================================
   // Core reset with a burst in the descriptor path
   // ==========================================================================
 
@@ -1450,6 +1522,11 @@ module tb_bridge #(
     if (expect_retrains >= 0 && device_retrains != expect_retrains)
       fail($sformatf("the device retrained %0d times, %0d expected", device_retrains, expect_retrains));
     if (burst_chunk >= 0 && burst_start < 0) fail("the burst and its core reset never ran");
+    if (restarts > 0 && aborts_seen != aborts_at_restart)
+      fail($sformatf("%0d ABORT records after the core power-up, none expected", aborts_seen - aborts_at_restart));
+    if (restarts > 0 && lost_seen != lost_at_restart)
+      fail($sformatf("%0d FILE_LOST records with CORE after the core power-up, none expected",
+                     lost_seen - lost_at_restart));
     if (burst_verdict != "") fail(burst_verdict);
 
     // the ABORT records are exactly the listed ones, in any order

@@ -151,6 +151,14 @@ module tb_top;
   int          pll_a_unlock_at_us = -1;
   int          pll_a_unlock_us = 4;
   logic        pll_a_force = 1'b0;
+  int          pll_b_unlock_at_us = -1;
+  int          pll_b_unlock_us = 8;
+  int          pll_b_commands = 1;           // core reset commands before the traffic
+  logic        pll_b_start = 1'b0;           // read by tb_pll_b_unlock
+  logic        pll_b_probe_present = 1'b0;
+  longint      pll_b_release_ps = -1;
+  longint      pll_b_write_ps = -1;
+  logic        pll_b_done = 1'b0;
   int          timeout_us = 4000;
   logic        xcheck = 1'b0;
   int          register_count = 0;
@@ -617,6 +625,92 @@ module tb_top;
     scenario_busy = 1'b0;
   endtask
 
+  // Core reset commands before the traffic, each one once the last is over.
+  task automatic pll_b_commands_first();
+    logic [31:0] value;
+    for (int i = 0; i < pll_b_commands; i++) begin
+      qspi_write(REG_CONTROL, 32'h0000_0004);
+      value = 32'h0000_0100;
+      for (int attempt = 0; attempt < 50 && value[8] !== 1'b0; attempt++) qspi_read(REG_STATUS, value);
+      if (value[8] !== 1'b0) fail($sformatf("core reset command %0d before the traffic not over, STATUS %08h", i + 1, value));
+    end
+    $display("TB %0d core reset commands before the traffic (t=%0.3f us)", pll_b_commands, $realtime / 1.0e6);
+  endtask
+
+  // Holds the PLL B lock low in mid-traffic (tb_pll_b_unlock). The core
+  // powers up again: E, R, the transmit FIFO, the files in flight and the
+  // slot enables are cleared, the schemas kept, and no record reports what
+  // was lost. The bridge sees E fall and sends every unfinished file again
+  // from sequence 0 once the slots are enabled again.
+  task automatic pll_b_unlock_test();
+    logic [31:0] value;
+    int stops, restarts;
+    longint deadline;
+    if (!pll_b_probe_present) fail("no PLL B probe in this build for +pll_b_unlock_at_us");
+    scenario_busy = 1'b1;
+    wait (bridge.traffic_started);
+    #(longint'(pll_b_unlock_at_us) * 1_000_000);
+    stops = core_stops;
+    restarts = bridge.restarts;
+    bridge.allowed_crc_errors += 2;
+    if (!$test$plusargs("pll_b_unannounced")) bridge.restart_allowed = 1'b1;
+    $display("TB PLL B lock forced low for %0d us after %0d core reset commands (t=%0.3f us)", pll_b_unlock_us,
+             pll_b_commands, $realtime / 1.0e6);
+    pll_b_start = 1'b1;
+
+    // status while unlocked
+    #(500_000);
+    bridge.audit_read(REG_STATUS, value);
+    if (value[1] !== 1'b0 || value[8] !== 1'b1)
+      fail($sformatf("STATUS reads %08h with PLL B unlocked, bit 1 clear and bit 8 set expected", value));
+    $display("TB STATUS %08h with PLL B unlocked (t=%0.3f us)", value, $realtime / 1.0e6);
+
+    wait (pll_b_done);
+    deadline = $time + 100_000_000;
+    value = '0;
+    while ((value[8] !== 1'b0 || value[5] !== 1'b1) && $time < deadline) qspi_read(REG_STATUS, value);
+    if (value[1] !== 1'b1 || value[5] !== 1'b1 || value[8] !== 1'b0)
+      fail($sformatf("STATUS reads %08h after the PLL B relock, core ready and no core reset expected", value));
+
+    // what the power-up cleared and kept
+    bridge.audit_read(REG_ERROR, value);
+    $display("TB ERROR %08h after the PLL B relock (t=%0.3f us)", value, $realtime / 1.0e6);
+    if (pll_b_write_ps >= 0 && value[7] !== 1'b1)
+      fail($sformatf("core reset command in the first core cycle after the PLL B relock not refused, ERROR %08h", value));
+    if (core_stops - stops != pll_b_commands % 2)
+      fail($sformatf("%0d core stops after the PLL B relock after %0d core reset commands", core_stops - stops,
+                     pll_b_commands));
+    if ((value & 32'h0000_005F) !== 32'd0 || (pll_b_write_ps < 0 && value[7] !== 1'b0))
+      fail($sformatf("ERROR reads %08h after the PLL B relock, BAD_ACK and a refused command alone expected", value));
+    qspi_write(REG_ERROR, value);
+    bridge.audit_read(REG_LINK_STATE, value);
+    if (value[31:16] !== 16'd0) fail($sformatf("LINK_STATE reads %08h after the PLL B relock, E = 0 expected", value));
+    bridge.audit_read(REG_SLOT_ENABLE, value);
+    if (value[3:0] !== 4'd0)
+      fail($sformatf("SLOT_ENABLE reads %08h after the PLL B relock, the core power-up clears the enables", value));
+    for (int i = 0; i < register_count; i++)
+      if (register_list[i][47:32] >= 16'h0100) begin
+        qspi_read(register_list[i][47:32], value);
+        if (value !== register_list[i][31:0])
+          fail($sformatf("schema register 0x%04h reads %08h after the PLL B relock, %08h was written",
+                         register_list[i][47:32], value, register_list[i][31:0]));
+      end
+
+    // the controller enables the slots again, then the bridge resends
+    qspi_write(REG_SLOT_ENABLE, {28'd0, enable_mask});
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      qspi_read(REG_SLOT_ENABLE, value);
+      if (value[3:0] === enable_mask) break;
+    end
+    if (value[3:0] !== enable_mask) fail($sformatf("SLOT_ENABLE reads %08h after enabling the slots again", value));
+    deadline = $time + 600_000_000;
+    while (bridge.restarts == restarts && $time < deadline) #(1_000_000);
+    if (bridge.restarts == restarts) fail("E never fell in the link words after the PLL B unlock");
+    $display("TB slots enabled again after the PLL B relock, traffic resumes (t=%0.3f us)", $realtime / 1.0e6);
+    bridge.pause = 1'b0;
+    scenario_busy = 1'b0;
+  endtask
+
   // Waits for the refusal of the narrow first eye, then opens the eye.
   task automatic eye_first_training();
     logic [31:0] value;
@@ -687,8 +781,9 @@ module tb_top;
       qspi_read(REG_COUNTER + 16'h0001, value);
       if (value != 32'd1) fail($sformatf("aborted chunks counter %0d after one cut", value));
     end
-    // a ctrl reset clears the counters
-    if (reset_kind == "ctrl" || pll_a_unlock_at_us >= 0 || schema_answer_reset != "") return;
+    // a ctrl reset clears the counters, and the counters are not specified
+    // across a PLL B unlock
+    if (reset_kind == "ctrl" || pll_a_unlock_at_us >= 0 || schema_answer_reset != "" || pll_b_unlock_at_us >= 0) return;
     qspi_read(REG_COUNTER + 16'h0000, value);
     if (value != 32'(bridge.position_expected))
       fail($sformatf("chunks committed counter %0d, bridge saw E=%0d", value, bridge.position_expected));
@@ -726,6 +821,9 @@ module tb_top;
     void'($value$plusargs("disabled_slot_file=%d", disabled_slot_file));
     void'($value$plusargs("pll_a_unlock_at_us=%d", pll_a_unlock_at_us));
     void'($value$plusargs("pll_a_unlock_us=%d", pll_a_unlock_us));
+    void'($value$plusargs("pll_b_unlock_at_us=%d", pll_b_unlock_at_us));
+    void'($value$plusargs("pll_b_unlock_us=%d", pll_b_unlock_us));
+    void'($value$plusargs("pll_b_commands=%d", pll_b_commands));
     if ($test$plusargs("xcheck")) xcheck = 1'b1;
     if ($test$plusargs("core_reset_again")) core_reset_again = 1'b1;
     void'($value$plusargs("reset_offered=%d", reset_offered));
@@ -763,6 +861,7 @@ module tb_top;
 `ifdef TB_LOOPBACK
     if (pll_a_unlock_at_us >= 0) fail("+pll_a_unlock_at_us needs the device");
 `endif
+    if (pll_b_unlock_at_us >= 0) pll_b_commands_first();
     bridge.enable = 1'b1;
 
     fork
@@ -770,6 +869,7 @@ module tb_top;
       if (schema_busy_at_us >= 0) schema_busy_test();
       if (disabled_slot_file >= 0) disabled_slot_test();
       if (pll_a_unlock_at_us >= 0) pll_a_unlock_test();
+      if (pll_b_unlock_at_us >= 0) pll_b_unlock_test();
     join_none
 
     // A reset commanded after the last commit has not yet raised
@@ -789,6 +889,7 @@ module tb_top;
     #(5_000_000);
     final_report();
     bridge.end_checks();
+    reset_tree_report();
     bridge.print_summary();
     $display("TB PASS");
     $finish;
@@ -802,6 +903,27 @@ module tb_top;
     bridge.print_summary();
     fail($sformatf("time-out after %0d us", timeout_us));
   end
+
+  // ==========================================================================
+  // Reset tree branches
+  // ==========================================================================
+
+  // run.py gives +reset_branches once the RTL instantiates reset_branch, so
+  // a build in which the checker of tb/tb_reset_tree.sv is not placed in the
+  // branches fails instead of checking nothing.
+  logic reset_branches = 1'b0;
+
+  initial begin
+    reset_branches = $test$plusargs("reset_branches");
+    #(1_000);
+    if (reset_branches && tb_reset_tree_pkg::branches == 0)
+      fail("no reset_branch seen by the reset tree checker");
+  end
+
+  task automatic reset_tree_report();
+    if (reset_branches && tb_reset_tree_pkg::releases == 0) fail("no reset_branch released in the run");
+    if (tb_reset_tree_pkg::branches > 0) $display("TB reset tree: %s", tb_reset_tree_pkg::summary());
+  endtask
 
   // ==========================================================================
   // PLL A lock
@@ -848,6 +970,7 @@ module tb_top;
       checked_until = $time + longint'(stop_us) * 1_000_000;
       forever begin
         if (stop_us > 0 && $time >= checked_until) begin
+          reset_tree_report();
           $display("TB PASS outputs known for %0d us; data not checked in this run", stop_us);
           $finish;
         end

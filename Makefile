@@ -57,6 +57,7 @@ release: tools seeds
 	$(MAKE) GRADE=$(GRADE) timing-report bit placement-png
 	$(MAKE) model
 	$(PYTHON) tb/run.py --list full --jobs 8
+	$(PYTHON) tb/run.py --icarus --list full --jobs 6
 	$(MAKE) GRADE=$(GRADE) CLOCKS=$(if $(filter 7,$(GRADE)),75,90) signoff
 
 clean:

@@ -621,6 +621,36 @@ Two QSPI writes are at least 2.56 us apart, so a command written during a
 core reset always finds the bit set. The host reads the bit clear before it
 commands another core reset.
 
+6.5 PLL B unlock
+----------------
+
+A PLL B unlock is a power-up of the core. It discards every chunk in a
+window, every open row and every record in the transmit FIFO, whole
+records included, and clears E, the return stream offsets, the files in
+flight, the list of due ``ABORT`` records and the slot enables. The schemas
+are kept. The return stream carries no ``ABORT`` or ``FILE_LOST`` record
+for anything the unlock discards.
+
+While PLL B is unlocked, ``STATUS`` bit 1 is clear and bit 8 is set. After
+an odd number of core reset commands taken since power-up or the last PLL A
+unlock, a core reset follows the relock, and bit 8 stays set until it has
+ended, so a core reset command written in that time is refused as section
+6.4 states. Once the core runs again, ``SLOT_ENABLE`` reads 0,
+``LINK_STATE`` reads E = 0, and the outbound header and idle words carry
+E = 0 with the ready bit set. After training the return stream starts
+again from offset 0.
+
+In words with the ready bit set E falls at no other time, so such a fall
+tells the bridge that the core has restarted. Words with the ready bit
+clear, which a transmitter reset also gives, may carry E = 0. On the fall
+the bridge sets R to 0, drops any record it holds only in part, and takes
+every file whose ``FILE_END`` it has not accepted as lost. Rows of such a
+file that it has accepted stand, as after ``FILE_LOST``. The R that the
+bridge sent before the fall lies outside the unacknowledged range, so it is
+ignored and can set ``ERROR.BAD_ACK``. When the controller has enabled the
+slots again, the bridge sends each lost file again from its first chunk,
+starting at sequence 0.
+
 7. Registers
 ============
 

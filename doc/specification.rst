@@ -130,6 +130,12 @@ the return stream and is a power-up of the core. The schemas sit in block
 and LUT RAM without a reset, so only configuration clears them and they
 are kept through PLL B unlock as well.
 
+The table gives the effects of a commanded core reset. A PLL B unlock
+discards the kept state as well, the abort list and the whole records of
+the transmit FIFO included, and writes no ``ABORT`` or ``FILE_LOST`` record
+for what it discards. The bridge learns of it from E, which falls to 0
+(interface document, section 6.5).
+
 3.2 Reset generation
 --------------------
 

@@ -123,6 +123,12 @@ scenario on a ``smoke_`` case.
    ``pll_a_unlock``             PLL A lock held low for 4 us in mid-traffic, ctrl reset seen,
                                 QSPI answers, slot enables kept, transmitter retrains, no output
                                 lost
+   ``smoke_pll_b_unlock``       PLL B lock held low for 8 us in mid-traffic after one core reset
+                                command: the second core reset, ``STATUS`` bit 8 in every cycle, a
+                                core reset command refused in the first core cycle, files sent
+                                again from sequence 0 bit-exact (3.9)
+   ``smoke_pll_b_unlock_even``  the same after two core reset commands, no core reset after the
+                                relock (3.9)
    ``smoke_first_*``            a transfer in the first cycle after each domain reset (3.3)
    ``smoke_schema_*``           schema read-back after a reset in a schema write answer (3.5)
    ``smoke_neg_*``              the checker fails on a wrong word, a wrong counter, a time-out and
@@ -130,6 +136,11 @@ scenario on a ``smoke_`` case.
                                 planted fault (3.4)
    ``smoke_neg_abort_*``        the abort audit fails on a wrong list of expected records and on a
                                 record dropped ahead of the checker
+   ``smoke_neg_pll_b_*``        the PLL B checks fail on a core reset flag cleared for one core
+                                cycle, a command given after the core reset and a fall of E that
+                                no unlock announced (3.9)
+   ``reset_tree_*``             the reset tree checker on its own bench, passing on the correct
+                                branches and failing on each planted fault (3.10)
    ===========================  =================================================================
 
 In ``disabled_slot`` the bridge holds the first chunk of a file until the
@@ -396,8 +407,17 @@ points are listed below.
    ``regbank``       ``regbank``        QSPI register write or read         the register bank
    ``schema``        ``schema_store``   schema write or slot enable         ctrl side of the schema store
    ``schema``        ``schema_store``   request taken by the core side      ``core_por_n``
+                                        (``request_new`` with
+                                        ``link_up_core``)
    ``schema``        ``schema_store``   lane schema copy write              ``core_por_n``
    ================  =================  ==================================  ==========================================
+
+The walk of the schema store acts on ``request_new`` only while
+``link_up_core`` is set. The assertion took ``request_new`` alone until the
+PLL B unlock scenario, in which it fired 40 ns into the unlock: the core
+side clears ``seen_toggle`` two cycles after ``core_por_n`` falls and the
+ctrl side clears its toggle later, so ``request_new`` is high for a few core
+cycles while the walk is held and takes nothing.
 
 Each group is seen to fire once on a fault planted by ``tb/assert_plant.sv``
 with ``+plant=<group>``, in the ``smoke_neg_assert_*`` runs of the CI list.
@@ -548,6 +568,13 @@ or Z on an output, as listed below.
                                                        device must drive the pins
    ==================================================  ==============================================================
 
+With ``--list full``, which ``make release`` runs, the rx, tx and ctrl
+resets in mid-traffic (``smoke_reset_rx``, ``smoke_reset_tx_traffic`` and
+``smoke_reset_ctrl``) run with four states as well, with the same output
+checks. The three took 13.7 minutes side by side with their build (commit
+2f65a29, machine load about 30 on 15 cores), and the CI step already takes
+7 to 9 minutes for its three, so they stay outside CI.
+
 The ``icarus_`` scenarios of ``tb/scenarios.txt`` end after a fixed time
 without the data check, and run only when named with ``--only``.
 
@@ -580,6 +607,18 @@ without the data check, and run only when named with ``--only``.
    ``smoke_link_loss``, register       c80df03     131.4 us    62 s build,    failed: ``status_led`` X at 131.4 us
    unknown after a link loss                                   180 s run
    (planted)
+   ``smoke_reset_rx``                  a4e4503     317.1 us    143 s build,   passed, every record bit-exact
+                                                               300 s run
+   ``smoke_reset_tx_traffic``          a4e4503     198.0 us    143 s build,   passed, every record bit-exact
+                                                               213 s run
+   ``smoke_reset_ctrl``                a4e4503     201.4 us    143 s build,   passed, every record bit-exact
+                                                               213 s run
+   ``smoke_reset_rx``                  2f65a29     317.1 us    237 s build,   passed, every record bit-exact, with
+                                                               585 s run      the reset tree wrapper in the build
+   ``smoke_reset_tx_traffic``          2f65a29     198.0 us    237 s build,   passed, every record bit-exact
+                                                               425 s run
+   ``smoke_reset_ctrl``                2f65a29     201.4 us    237 s build,   passed, every record bit-exact
+                                                               438 s run
    ==================================  ==========  ==========  =============  ==============================================
 
 The first run was of the RTL between commits 7e7b36e and d932dc5, with
@@ -612,9 +651,17 @@ minutes first aimed at for this step of CI. The testbench alone, run
 against the stand-in device, takes a third of it, and Yosys optimization of the elaborated netlist (``opt -full``,
 ``wreduce``) did not shorten it. Icarus takes an unknown ``if`` condition
 as false, so an unknown write enable of a memory writes nothing and an
-unknown inside the device shows only when it reaches an output. The rx,
-tx and ctrl resets, the PLL A unlock, the return-link faults and the
-framing faults run with two states only.
+unknown inside the device shows only when it reaches an output. The PLL A
+and PLL B unlocks, the return-link faults and the framing faults run with
+two states only, and the rx, tx and ctrl resets with four states only in
+the release list.
+
+Under Icarus the final report prints every counter as ``x``. The X check
+of ``qspi_io`` passes through those reads, and Icarus 13 does not copy a
+task's output into the element of a local array that a loop index names,
+which is how ``final_report`` reads the counters, so the unknowns are the
+testbench's. The
+counters are therefore not seen in the four-state runs.
 
 3.8 Timestamp columns
 ---------------------
@@ -700,6 +747,182 @@ check failing.
    1200 ns           3 of 3                 2 in 1 caster           passed
    no burst          \-                     none                    failed: ``no timestamp field in the 4 casters``
    ================  =====================  ======================  ================================================
+
+3.9 PLL B unlock
+----------------
+
+``smoke_pll_b_unlock`` and ``smoke_pll_b_unlock_even`` hold the lock output
+of PLL B inside ``crg`` low for 8 us, from 3 us after the first chunk of
+``smoke_basic``. Before the traffic the testbench writes the core reset bit
+of ``CONTROL`` once, or twice with ``+pll_b_commands=2``, each time after
+the last reset is over, so that the command toggle of the crossing to
+core_clk is left at 1 or at 0 (review rows DR-44 and DR-48). The module
+``tb_pll_b_unlock``, bound into ``csv_top``, forces the lock, stops
+core_clk for 1 us in the middle of the unlock and releases the lock just
+after a core edge chosen from the measured clock periods. The edge is
+chosen so that a ctrl_clk edge falls inside the core cycle that begins at
+the first core edge after ``core_rst_n`` is released. In that cycle the
+flag holds what the first cycle out of reset decided, and a toggle left at
+1 has just started the second core reset, which is the cycle in which
+review row DR-48 found the flag clear. With one command the module then
+gives the register bank a one-cycle write of ``CONTROL`` with the core
+reset bit, in the ctrl cycle that decides on the status sample taken in
+that core cycle, as the QSPI slave would give it. A QSPI command cannot be timed to one ctrl
+cycle. The checks are listed below.
+
+.. table:: PLL B unlock checks
+
+   ==========================  ==================================================================
+   Check                       Required
+   ==========================  ==================================================================
+   bit 8 in core_clk           ``core_resetting_core`` set before every core edge from the
+                               unlock until ``core_rst_n`` is released after the second core
+                               reset, or after the relock when no second reset follows
+   bit 8 in ctrl_clk           the status input of the register bank set at every ctrl edge over
+                               the same time, from the third edge after the unlock
+   ``STATUS`` while unlocked   bit 1 clear, bit 8 set
+   second core reset           after one command, a stop within 4 core edges of the release and
+                               no other stop; after two, no stop within 20 us
+   command in the first cycle  refused, ``ERROR.CORE_BUSY`` set
+   registers after the relock  ``STATUS`` bits 1 and 5 set and bit 8 clear, ``LINK_STATE`` E = 0,
+                               ``SLOT_ENABLE`` 0, every schema register as the case wrote it,
+                               ``ERROR`` with no bit but ``BAD_ACK`` and the refusal's
+                               ``CORE_BUSY``
+   link words                  E falls in a word with the ready bit set, and the first frame
+                               after the fall is at offset 0; the bridge fails on such a fall
+                               that no unlock announced
+   return stream               no ``ABORT`` and no ``FILE_LOST`` with ``CORE`` after the fall;
+                               every file without a ``FILE_END`` sent again from sequence 0 once
+                               the slots are enabled again, and bit-exact
+   ==========================  ==================================================================
+
+The bridge takes the fall of E as the interface document prescribes
+(section 6.5). It sets R to 0, drops a partial record, moves its expected
+stream back to the start of the first file without a ``FILE_END`` and
+sends from the position past every earlier one whose low 16 bits are 0.
+Words with the ready bit clear are not taken as a fall, because a tx reset
+or a PLL A unlock gives idle words with E = 0 while the core to tx crossing
+is held. The check first took every fall, and ``smoke_reset_tx``,
+``smoke_reset_tx_traffic``, ``smoke_first_tx`` and ``pll_a_unlock`` failed
+on it.
+Counters are not compared with the bridge, because the specification does
+not state them across a PLL B unlock. The probe and the forces are built
+only into the Verilator build of the device, and the scenarios fail in the
+other builds.
+
+The planted runs fail as listed below.
+
+.. table:: PLL B checks seen to fail
+
+   ===========================  ========================================  =================================================
+   Scenario                     Plant                                     Failure
+   ===========================  ========================================  =================================================
+   ``smoke_neg_pll_b_flag``     ``core_resetting_core`` forced clear      ``core reset flag (STATUS bit 8) clear before
+                                from just after the first core edge of    core edge 2 after the relock's release``
+                                the second reset, as before DR-48
+   ``smoke_neg_pll_b_write``    the register write given 1 us after the   ``core reset command in the first core cycle
+                                second core reset instead of in it        after the PLL B relock not refused``
+   ``smoke_neg_pll_b_quiet``    the bridge not told of the unlock         ``E fell from 8 to 0 without a PLL B unlock``
+   ===========================  ========================================  =================================================
+
+The register checks were seen to fail outside the scenario list, each in a
+run of ``smoke_pll_b_unlock`` with ``+audit_plant`` inverting one bit of the
+register as read: bit 0 of ``ERROR`` (``ERROR reads 000000a1``), bit 16 of
+``LINK_STATE`` (``E = 0 expected``), bit 0 of ``SLOT_ENABLE`` and bit 1 of
+``STATUS`` during the unlock.
+
+Both scenarios passed on the RTL of commit a4e4503 under Verilator (382.3
+and 388.2 us simulated, 43 to 61 s on a loaded machine). After one command
+the lock was released at 201.432 us, ``core_rst_n`` rose at the fourth core
+edge after it, and the stop of the second core reset began at the next core
+edge. The register write was decided on the ctrl sample taken 4.4 ns after
+that edge and refused, and ``ERROR`` read
+``0x000000A0`` (``CORE_BUSY`` and ``BAD_ACK``). The bridge saw E fall from 8
+to 0 at 317.3 us, once the device had trained again, the controller enabled
+the slot, and both files came back bit-exact from sequence 0. After two
+commands no stop followed and ``ERROR`` read ``0x00000020``.
+
+``BAD_ACK`` is set 0.36 us after the release, before the device's receiver
+has trained again. The receiver keeps the last R it took before the unlock
+through its reset, and the register that carries R to the core loads it
+again when ``core_por_n`` lets it run, so R = 95 meets an empty transmit
+FIFO. The bridge's own R would set the bit a little later in any case,
+because the bridge learns of the restart only from E.
+
+3.10 Reset tree release
+-----------------------
+
+The core and rx resets are to be carried by trees of ``reset_branch``, each
+branch a chain of registers asserted by the domain's reset source and
+released after a fixed number of its clock's edges. The checker
+``tb_reset_branch_check`` of ``tb/tb_reset_tree.sv`` is placed in every
+branch. Verilator builds of the device bind it with
+``tb/assert_reset_tree.sv``. Icarus has no bind, so Yosys keeps
+``reset_branch`` as an instance in the elaborated netlist, ``tb/run.py``
+renames the RTL module ``reset_branch_design``, and the wrapper of
+``tb/reset_tree_icarus.sv`` takes its place with the checker beside it.
+
+A branch's domain is its source. Branches whose ``arst_n`` has changed at
+exactly the same instants since time zero share a source, whatever their
+names, and two sources that never differ in a run cannot be told apart and
+need not be. A release is dated to the edge before the one that first
+samples ``rst_n`` high, so a release that the source cuts again within a
+cycle is never compared, and a source asserted again before its branches
+release starts a new history. The rules are listed below.
+
+.. table:: Reset tree rules
+
+   =================  ==========================================================================
+   Rule               Fails when
+   =================  ==========================================================================
+   source             the source is high before it was ever low, or releases other than on an
+                      edge of the branch's own clock, where the branch's stages would act as a
+                      synchronizer and branches could resolve in different cycles
+   depth              ``rst_n`` is released other than exactly 2 edges after the source, the
+                      depth of the reset plan (``RELEASE_EDGES`` of ``tb_reset_tree_pkg``)
+   same cycle         a branch releases at another edge than the first branch of its source
+   assertion          ``rst_n`` is high at an edge at which the source is low
+   =================  ==========================================================================
+
+The depth must follow the specification when the trees land. A branch fed
+by another net than its siblings forms a domain of its own, so only the
+source, depth and assertion rules see it.
+
+``tb/run.py`` gives the device runs under Verilator and Icarus
+``+reset_branches`` once a file of ``rtl/`` instantiates ``reset_branch``,
+or always with ``--reset-branches on``. A run with it fails if no branch
+has registered 1 ns after time zero or none has released by the end, and
+every run with branches prints their count, the sources, the releases and
+the comparisons. The gate-level netlist has no branches left and never gets
+the switch. With ``--reset-branches on`` and no branches in the RTL,
+``icarus_outputs`` under Icarus and ``smoke_basic`` under Verilator failed
+at 1 ns with ``no reset_branch seen by the reset tree checker``.
+
+The bench ``tb/reset_tree_bench.sv`` has a core domain (90 MHz, branches
+``lane0``, ``lane1`` and ``packer``) and an rx domain (125 MHz, two
+branches), each source a ``cdc_reset``. The core reset is asserted again
+after its source has released and before its branches have, and an rx
+reset falls inside it. The correct set must give 5 branches on 2 sources,
+15 releases and 9 comparisons, and each planted fault must end the run
+with its own message. ``tb/run.py`` runs the bench with the CI list under
+Verilator and with the four-state runs under Icarus.
+
+.. table:: Reset tree bench
+
+   ================================  ===========================  ====================================================
+   Run                               Fault                        Result (Verilator and Icarus)
+   ================================  ===========================  ====================================================
+   ``reset_tree_bench``              none                         passed, 5 branches on 2 sources, 15 releases, 9
+                                                                  compared
+   ``reset_tree_neg_extra_stage``    ``lane1`` with 3 stages      ``u_reset_branch_lane1 released at 149.985 ns,
+                                                                  u_reset_branch_lane0 of the same source at
+                                                                  138.875 ns``
+   ``reset_tree_neg_depth``          every core branch with 3     ``released 3 edges after its source, 2 is the reset
+                                     stages                       plan's depth``
+   ``reset_tree_neg_async_source``   ``packer`` fed by the        ``source released 5.898 ns after an edge of the
+                                     request before its           branch's clock, not on one``
+                                     synchronizer
+   ================================  ===========================  ====================================================
 
 4. Unit benches
 ===============

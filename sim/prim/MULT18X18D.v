@@ -4,8 +4,16 @@
 
 `timescale 1ps/1ps
 
-// Only the unregistered multiply is modelled, which is how synthesis maps
-// the casters. Any register or bypass setting stops the simulation.
+// The model follows the primitive's documentation (Lattice ECP5 and
+// ECP5-5G sysDSP Usage Guide) and has not been checked against the device.
+// The A and B input registers (with their sign inputs), the pipeline
+// register and the output register are modelled, each either bypassed or on
+// CLK0 with CE0 and RST0. A reset clears a register at once in ASYNC mode and
+// at the clock edge in SYNC mode, ahead of the clock enable. With GSR
+// enabled the registers start at zero, as after configuration, and
+// otherwise unknown. Any other clock, enable or reset select, the C input
+// register, the bypass, the cascade inputs and the shift modes stop the
+// simulation.
 
 module MULT18X18D #(
   parameter REG_INPUTA_CLK   = "NONE",
@@ -47,16 +55,60 @@ module MULT18X18D #(
 
   wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
   wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-  wire [35:0] product = $signed({SIGNEDA & a[17], a}) * $signed({SIGNEDB & b[17], b});
 
-  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
-  assign SIGNEDP = SIGNEDA | SIGNEDB;
+  // ---------------------------------------------------------------- registers
+  localparam START = GSR == "ENABLED" ? 1'b0 : 1'bx;
+
+  reg  [18:0] a_register = {19{START}};          // sign in bit 18
+  reg  [18:0] b_register = {19{START}};
+  reg  [35:0] pipeline_register = {36{START}};
+  reg  [35:0] output_register = {36{START}};
+
+  wire        async_clear = RESETMODE == "ASYNC" && RST0;
+  wire [18:0] a_operand = REG_INPUTA_CLK == "NONE" ? {SIGNEDA, a} : a_register;
+  wire [18:0] b_operand = REG_INPUTB_CLK == "NONE" ? {SIGNEDB, b} : b_register;
+  wire [35:0] product = $signed({a_operand[18] & a_operand[17], a_operand[17:0]})
+                      * $signed({b_operand[18] & b_operand[17], b_operand[17:0]});
+  wire [35:0] pipelined = REG_PIPELINE_CLK == "NONE" ? product : pipeline_register;
+  wire [35:0] result = REG_OUTPUT_CLK == "NONE" ? pipelined : output_register;
+
+  always @(posedge CLK0 or posedge async_clear)
+    if (async_clear || RST0) begin
+      a_register        <= 19'd0;
+      b_register        <= 19'd0;
+      pipeline_register <= 36'd0;
+      output_register   <= 36'd0;
+    end else if (CE0) begin
+      a_register        <= {SIGNEDA, a};
+      b_register        <= {SIGNEDB, b};
+      pipeline_register <= product;
+      output_register   <= pipelined;
+    end
+
+  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = result;
+  assign SIGNEDP = a_operand[18] | b_operand[18];
   assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0, SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0, ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0, ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0, ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = '0;
 
+  // ---------------------------------------------------------------- settings outside the model
+  function supported(input [8*8-1:0] clock, input [8*8-1:0] enable, input [8*8-1:0] reset);
+    supported = (clock == "NONE" || clock == "CLK0") && enable == "CE0" && reset == "RST0";
+  endfunction
+
   initial
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_PIPELINE_CLK != "NONE" ||
-        REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED" || SOURCEB_MODE != "B_SHIFT") begin
-      $display("MULT18X18D %m: only the unregistered multiply is modelled");
+    if (!supported(REG_INPUTA_CLK, REG_INPUTA_CE, REG_INPUTA_RST) ||
+        !supported(REG_INPUTB_CLK, REG_INPUTB_CE, REG_INPUTB_RST) ||
+        !supported(REG_PIPELINE_CLK, REG_PIPELINE_CE, REG_PIPELINE_RST) ||
+        !supported(REG_OUTPUT_CLK, REG_OUTPUT_CE, REG_OUTPUT_RST) ||
+        REG_INPUTC_CLK != "NONE" || HIGHSPEED_CLK != "NONE" || CAS_MATCH_REG != "FALSE" ||
+        MULT_BYPASS != "DISABLED" || SOURCEB_MODE != "B_SHIFT" ||
+        (RESETMODE != "SYNC" && RESETMODE != "ASYNC") || (GSR != "ENABLED" && GSR != "DISABLED")) begin
+      $display("MULT18X18D %m: a setting outside the model");
+      $finish;
+    end
+
+  always @(SOURCEA or SOURCEB)
+    if (SOURCEA === 1'b1 || SOURCEB === 1'b1) begin
+      $display("MULT18X18D %m: the cascade inputs are not modelled");
       $finish;
     end
 

@@ -15,16 +15,17 @@ module date_cast
   input  logic [5:0]     in_length,
 
   output logic           out_valid,         // LATENCY cycles after in_valid
-  output logic [63:0]    out_value,         // sign-extended days
+  output logic [63:0]    out_value,         // sign-extended days, defined only with NR_VALID
   output null_reason_t   out_reason         // NR_VALID, NR_SYNTAX or NR_DATE
 );
 
-  // The input register and four compute stages, then a plain delay.
-  localparam int COMPUTE_STAGES = 5;
+  // The input register and five compute stages, then a delay in LUT RAM.
+  localparam int COMPUTE_STAGES = 6;
   localparam int DELAY_STAGES   = LATENCY - COMPUTE_STAGES;
+  localparam int DELAY_DEPTH    = 16;
 
-  if (DELAY_STAGES < 1) begin : g_latency_check
-    $error("date_cast needs a LATENCY of at least 6");
+  if (DELAY_STAGES < 1 || DELAY_STAGES > DELAY_DEPTH) begin : g_latency_check
+    $error("date_cast needs a LATENCY of 7 to 22");
   end
 
   // Days from 0000-01-01 to 1970-01-01.
@@ -108,64 +109,78 @@ module date_cast
     date_error = month_length == 0 || s2_day == 0 || s2_day > 7'(month_length);
   end
 
-  logic [21:0] s3_century_days;
-  logic [15:0] s3_year_days;
   logic [9:0]  s3_small_days;
   logic        s3_syntax, s3_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[2]) begin
-      s3_century_days <= 22'(s2_century * 17'd36524);
-      s3_year_days    <= 16'(s2_rest * 9'd365);
-      s3_small_days   <= 10'(s2_century[6:2]) + 10'(rest_quarter)
-                       + 10'(s2_rest == 0 && s2_century[1:0] != 0)
-                       + 10'(days_before_month) + 10'(leap_year && s2_month > 2)
-                       + 10'(s2_day) - 10'd1;
-      s3_syntax       <= s2_syntax;
-      s3_date         <= date_error;
+      s3_small_days <= 10'(s2_century[6:2]) + 10'(rest_quarter)
+                     + 10'(s2_rest == 0 && s2_century[1:0] != 0)
+                     + 10'(days_before_month) + 10'(leap_year && s2_month > 2)
+                     + 10'(s2_day) - 10'd1;
+      s3_syntax     <= s2_syntax;
+      s3_date       <= date_error;
     end
 
-  // ---------------------------------------------------------------- stages 4 and 5: sum
-  logic        [22:0] s4_large_days;
-  logic signed [23:0] s4_small_days;
-  logic signed [23:0] s5_days;
-  logic               s4_syntax, s4_date, s5_syntax, s5_date;
+  // ---------------------------------------------------------------- stages 3 and 4: multipliers
+  // The century and the rest of the year load the multipliers' input
+  // registers in stage 3, and the products leave them in stage 4.
+  logic [35:0] century_days, year_days;
+
+  cast_multiply u_century_days (.clk, .a(18'(s2_century)), .b(18'd36524), .product(century_days));
+  cast_multiply u_year_days    (.clk, .a(18'(s2_rest)),    .b(18'd365),   .product(year_days));
+
+  // ---------------------------------------------------------------- stages 4 to 6: sum
+  logic [9:0]         s4_small_days;
+  logic        [22:0] s5_large_days;
+  logic signed [23:0] s5_small_days;
+  logic signed [23:0] s6_days;
+  logic               s4_syntax, s4_date, s5_syntax, s5_date, s6_syntax, s6_date;
 
   always_ff @(posedge clk) begin
     if (valid_pipe[3]) begin
-      s4_large_days <= 23'(s3_century_days) + 23'(s3_year_days);
-      s4_small_days <= 24'(s3_small_days) - EPOCH_DAYS;
+      s4_small_days <= s3_small_days;
       s4_syntax     <= s3_syntax;
       s4_date       <= s3_date;
     end
     if (valid_pipe[4]) begin
-      s5_days   <= signed'(24'(s4_large_days)) + s4_small_days;
-      s5_syntax <= s4_syntax;
-      s5_date   <= s4_date;
+      s5_large_days <= 23'(century_days[21:0]) + 23'(year_days[15:0]);
+      s5_small_days <= 24'(s4_small_days) - EPOCH_DAYS;
+      s5_syntax     <= s4_syntax;
+      s5_date       <= s4_date;
+    end
+    if (valid_pipe[5]) begin
+      s6_days   <= signed'(24'(s5_large_days)) + s5_small_days;
+      s6_syntax <= s5_syntax;
+      s6_date   <= s5_date;
     end
   end
 
   // ---------------------------------------------------------------- delay to LATENCY
-  logic [31:0] result;             // reason in 31:24, days in 23:0
+  // The result waits in a LUT RAM rather than in flip-flops, because the
+  // caster already has more flip-flops than LUTs. Every cycle writes an
+  // entry, so a result is read DELAY_STAGES cycles after its write without
+  // any bookkeeping. The entries have no reset: an entry is read only with
+  // its bit of valid_pipe.
+  logic [25:0] result;             // days in 23:0, syntax in 24, date in 25
 
-  always_comb
-    if (s5_syntax)    result = {NR_SYNTAX, 24'd0};
-    else if (s5_date) result = {NR_DATE, 24'd0};
-    else              result = {NR_VALID, s5_days};
+  assign result = {s6_date, s6_syntax, s6_days};
 
-  logic [31:0] delay_line [DELAY_STAGES];
+  logic [25:0] delay_ram [DELAY_DEPTH];
+  logic [3:0]  delay_write;
+  logic [25:0] delayed;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int i = 0; i < DELAY_STAGES; i++) delay_line[i] <= '0;
-    end else begin
-      if (valid_pipe[COMPUTE_STAGES]) delay_line[0] <= result;
-      for (int i = 1; i < DELAY_STAGES; i++)
-        if (valid_pipe[COMPUTE_STAGES + i]) delay_line[i] <= delay_line[i-1];
-    end
+    if (!rst_n) delay_write <= '0;
+    else        delay_write <= delay_write + 4'd1;
+
+  always_ff @(posedge clk)
+    delay_ram[delay_write] <= result;
+
+  assign delayed = delay_ram[delay_write - 4'(DELAY_STAGES)];
 
   assign out_valid  = valid_pipe[LATENCY];
-  assign out_value  = 64'(signed'(delay_line[DELAY_STAGES-1][23:0]));
-  assign out_reason = null_reason_t'(delay_line[DELAY_STAGES-1][31:24]);
+  assign out_value  = 64'(signed'(delayed[23:0]));
+  assign out_reason = delayed[24] ? NR_SYNTAX : delayed[25] ? NR_DATE : NR_VALID;
 
 endmodule

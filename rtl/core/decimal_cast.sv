@@ -18,13 +18,13 @@ module decimal_cast
   output null_reason_t   out_reason         // NR_VALID, NR_SYNTAX or NR_OVERFLOW
 );
 
-  // The stages below are counted by hand: one input register and nine
+  // The stages below are counted by hand: one input register and ten
   // stages, then a plain delay up to CAST_LATENCY.
-  localparam int COMPUTE_STAGES = 10;
+  localparam int COMPUTE_STAGES = 11;
   localparam int DELAY_STAGES   = CAST_LATENCY - COMPUTE_STAGES;
 
   if (DELAY_STAGES < 0) begin : g_latency_check
-    $error("decimal_cast needs CAST_LATENCY of at least 10");
+    $error("decimal_cast needs CAST_LATENCY of at least 11");
   end
 
   // Units 10^0 to 10^18 of the scaled value fit in 64 bits.
@@ -199,10 +199,12 @@ module decimal_cast
       s5_round_up <= round_up;
     end
 
-  // ---------------------------------------------------------------- stage 6: multipliers
+  // ---------------------------------------------------------------- stages 6 and 7: multipliers
   // Group j is worth 10^(4j) = 5^(4j) * 2^(4j). Each power of five is cut
   // into pieces of at most 18 bits, one MULT18X18D each. The top bit of 5^8
-  // and the top two bits of 5^16 become shifts.
+  // and the top two bits of 5^16 become shifts. The groups load the
+  // multipliers' input registers in stage 6 and the products leave their
+  // output registers in stage 7.
   localparam logic [17:0] POW5_4      = 18'h00271;
   localparam logic [17:0] POW5_8_LOW  = 18'h1F5E1;
   localparam logic [17:0] POW5_12_LOW = 18'h14A51;
@@ -210,72 +212,73 @@ module decimal_cast
   localparam logic [17:0] POW5_16_LOW = 18'h26FC1;
   localparam logic [17:0] POW5_16_MID = 18'h0E1BC;
 
-  logic [13:0] s6_quad_0, s6_quad_2;
-  logic [9:0]  s6_quad_4;
-  logic [22:0] s6_product_1;
-  logic [30:0] s6_product_2;
-  logic [29:0] s6_product_3a;
-  logic [23:0] s6_product_3b;
-  logic [27:0] s6_product_4a;
-  logic [25:0] s6_product_4b;
-  logic        s6_negative, s6_syntax, s6_above, s6_zero, s6_round_up;
+  logic [35:0] product_1, product_2, product_3a, product_3b, product_4a, product_4b;
 
-  always_ff @(posedge clk)
+  cast_multiply u_product_1  (.clk, .a(18'(s5_quads[1])), .b(POW5_4),      .product(product_1));
+  cast_multiply u_product_2  (.clk, .a(18'(s5_quads[2])), .b(POW5_8_LOW),  .product(product_2));
+  cast_multiply u_product_3a (.clk, .a(18'(s5_quads[3])), .b(POW5_12_LOW), .product(product_3a));
+  cast_multiply u_product_3b (.clk, .a(18'(s5_quads[3])), .b(POW5_12_TOP), .product(product_3b));
+  cast_multiply u_product_4a (.clk, .a(18'(s5_quads[4])), .b(POW5_16_LOW), .product(product_4a));
+  cast_multiply u_product_4b (.clk, .a(18'(s5_quads[4])), .b(POW5_16_MID), .product(product_4b));
+
+  logic [13:0] s6_quad_0, s6_quad_2, s7_quad_0, s7_quad_2;
+  logic [9:0]  s6_quad_4, s7_quad_4;
+  logic [4:0]  s6_flags, s7_flags;     // negative, syntax, above, zero, round up
+
+  always_ff @(posedge clk) begin
     if (valid_pipe[5]) begin
-      s6_quad_0     <= s5_quads[0];
-      s6_quad_2     <= s5_quads[2];
-      s6_quad_4     <= 10'(s5_quads[4]);
-      s6_product_1  <= 23'(s5_quads[1] * POW5_4);
-      s6_product_2  <= 31'(s5_quads[2] * POW5_8_LOW);
-      s6_product_3a <= 30'(s5_quads[3] * POW5_12_LOW);
-      s6_product_3b <= 24'(s5_quads[3] * POW5_12_TOP);
-      s6_product_4a <= 28'(s5_quads[4] * POW5_16_LOW);
-      s6_product_4b <= 26'(s5_quads[4] * POW5_16_MID);
-      s6_negative   <= s5_negative;
-      s6_syntax     <= s5_syntax;
-      s6_above      <= s5_above;
-      s6_zero       <= s5_zero;
-      s6_round_up   <= s5_round_up;
+      s6_quad_0 <= s5_quads[0];
+      s6_quad_2 <= s5_quads[2];
+      s6_quad_4 <= 10'(s5_quads[4]);
+      s6_flags  <= {s5_negative, s5_syntax, s5_above, s5_zero, s5_round_up};
     end
+    if (valid_pipe[6]) begin
+      s7_quad_0 <= s6_quad_0;
+      s7_quad_2 <= s6_quad_2;
+      s7_quad_4 <= s6_quad_4;
+      s7_flags  <= s6_flags;
+    end
+  end
 
-  // ---------------------------------------------------------------- stages 7 to 9: adder tree
+  // ---------------------------------------------------------------- stages 8 to 10: adder tree
   // Each add covers only the bits where both operands can be nonzero; bits
   // below pass straight through. Weights: quad 0 at bit 0, product 1 at 4,
   // product 2 at 8, quad 2 at 26, product 3a at 12, 3b at 30, 4a at 16,
-  // 4b at 34 and quad 4 at 53.
-  logic [27:0] s7_low;             // quad 0 + product 1
-  logic [40:8] s7_middle;          // product 2 + quad 2
-  logic [44:12] s7_upper;          // product 3a + product 4a
-  logic [60:30] s7_top;            // product 3b + product 4b
-  logic [9:0]  s7_quad_4;
-  logic [41:0] s8_low;
-  logic [61:12] s8_high;
+  // 4b at 34 and quad 4 at 53. Products 1, 2, 3a, 3b, 4a and 4b are 23,
+  // 31, 30, 24, 28 and 26 bits wide.
+  logic [27:0] s8_low;             // quad 0 + product 1
+  logic [40:8] s8_middle;          // product 2 + quad 2
+  logic [44:12] s8_upper;          // product 3a + product 4a
+  logic [60:30] s8_top;            // product 3b + product 4b
   logic [9:0]  s8_quad_4;
-  logic [63:0] s9_magnitude;
-  logic [4:0]  s7_flags, s8_flags, s9_flags;   // negative, syntax, above, zero, round up
+  logic [41:0] s9_low;
+  logic [61:12] s9_high;
+  logic [9:0]  s9_quad_4;
+  logic [63:0] s10_magnitude;
+  logic [4:0]  s8_flags, s9_flags, s10_flags;
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[6]) begin
-      s7_low    <= {24'(s6_product_1) + 24'(s6_quad_0[13:4]), s6_quad_0[3:0]};
-      s7_middle <= {15'(s6_product_2[30:18]) + 15'(s6_quad_2), s6_product_2[17:0]};
-      s7_upper  <= {29'(s6_product_3a[29:4]) + 29'(s6_product_4a), s6_product_3a[3:0]};
-      s7_top    <= {27'(s6_product_3b[23:4]) + 27'(s6_product_4b), s6_product_3b[3:0]};
-      s7_quad_4 <= s6_quad_4;
-      s7_flags  <= {s6_negative, s6_syntax, s6_above, s6_zero, s6_round_up};
-    end
     if (valid_pipe[7]) begin
-      s8_low    <= {34'(s7_low[27:8]) + 34'(s7_middle), s7_low[7:0]};
-      s8_high   <= {32'(s7_upper[44:30]) + 32'(s7_top), s7_upper[29:12]};
+      s8_low    <= {24'(product_1[22:0]) + 24'(s7_quad_0[13:4]), s7_quad_0[3:0]};
+      s8_middle <= {15'(product_2[30:18]) + 15'(s7_quad_2), product_2[17:0]};
+      s8_upper  <= {29'(product_3a[29:4]) + 29'(product_4a[27:0]), product_3a[3:0]};
+      s8_top    <= {27'(product_3b[23:4]) + 27'(product_4b[25:0]), product_3b[3:0]};
       s8_quad_4 <= s7_quad_4;
       s8_flags  <= s7_flags;
     end
     if (valid_pipe[8]) begin
-      s9_magnitude <= {52'({s8_quad_4, 11'd0, s8_low[41:12]}) + 52'(s8_high), s8_low[11:0]};
-      s9_flags     <= s8_flags;
+      s9_low    <= {34'(s8_low[27:8]) + 34'(s8_middle), s8_low[7:0]};
+      s9_high   <= {32'(s8_upper[44:30]) + 32'(s8_top), s8_upper[29:12]};
+      s9_quad_4 <= s8_quad_4;
+      s9_flags  <= s8_flags;
+    end
+    if (valid_pipe[9]) begin
+      s10_magnitude <= {52'({s9_quad_4, 11'd0, s9_low[41:12]}) + 52'(s9_high), s9_low[11:0]};
+      s10_flags     <= s9_flags;
     end
   end
 
-  // ---------------------------------------------------------------- stage 10: round, sign, range
+  // ---------------------------------------------------------------- stage 11: round, sign, range
   // A negative result is formed as the complement of (magnitude - 1), so the
   // increment and the negation share one adder. Bit 63 of that sum then marks
   // overflow for both signs, which lets -2^63 through.
@@ -284,9 +287,9 @@ module decimal_cast
   logic        out_of_range;
 
   always_comb begin
-    {final_negative, final_syntax, final_above, final_zero, final_round_up} = s9_flags;
+    {final_negative, final_syntax, final_above, final_zero, final_round_up} = s10_flags;
     adjust       = final_negative ? (final_round_up ? 64'd0 : '1) : 64'(final_round_up);
-    adjusted     = s9_magnitude + adjust;
+    adjusted     = s10_magnitude + adjust;
     out_of_range = final_above || (adjusted[63] && !final_zero);
   end
 
@@ -297,7 +300,7 @@ module decimal_cast
     if (!rst_n) begin
       result_value  <= '0;
       result_reason <= NR_VALID;
-    end else if (valid_pipe[9]) begin
+    end else if (valid_pipe[10]) begin
       if (final_syntax) begin
         result_value  <= '0;
         result_reason <= NR_SYNTAX;

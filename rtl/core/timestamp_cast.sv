@@ -22,9 +22,9 @@ module timestamp_cast
   output null_reason_t   out_reason         // NR_VALID, NR_SYNTAX, NR_DATE or NR_OVERFLOW
 );
 
-  // The stages below are counted by hand: one input register, eleven stages.
-  if (CAST_LATENCY != 12) begin : g_latency_check
-    $error("timestamp_cast is built for CAST_LATENCY = 12");
+  // The stages below are counted by hand: one input register, fourteen stages.
+  if (CAST_LATENCY != 15) begin : g_latency_check
+    $error("timestamp_cast is built for CAST_LATENCY = 15");
   end
 
   // Digit products are table lookups, so that no multiplier is spent on them.
@@ -157,7 +157,7 @@ module timestamp_cast
       s2_day_tens    <= character[8][3:2] != 2'd0;
     end
 
-  // ---------------------------------------------------------------- stage 3: tail grammar, calendar, multipliers
+  // ---------------------------------------------------------------- stage 3: tail grammar, calendar
   // The tail is a point and 1 to 9 digits while no zone character has been
   // seen, then at most one zone. Each zone form is recognized by where its
   // zone character stands from the end of the field.
@@ -255,8 +255,6 @@ module timestamp_cast
     date_error = month_length == 0 || s2_day == 0 || s2_day > 6'(month_length);
   end
 
-  logic signed [23:0] s3_century_days;
-  logic [15:0] s3_year_days;
   logic [13:0] s3_month_days;
   logic [6:0]  s3_century_quarter;
   logic [8:0]  s3_clock;            // local minutes of the day over 4
@@ -271,8 +269,6 @@ module timestamp_cast
 
   always_ff @(posedge clk)
     if (valid_pipe[2]) begin
-      s3_century_days     <= 24'(s2_century * 18'sd36524);
-      s3_year_days        <= 16'(s2_rest * 9'd365);
       s3_month_days       <= month_days + 14'(s2_day) + 14'(leap_day);
       s3_century_quarter  <= 7'(s2_century >>> 2) + 7'(s2_rest[6:2]) + 7'(quarter_carry);
       s3_clock            <= 9'({s2_hour, 4'd0} - {4'd0, s2_hour}) + 9'(s2_minute[5:2]);
@@ -296,7 +292,15 @@ module timestamp_cast
       s3_date             <= s2_day_tens || (s2_timed && |s2_time_limits) || date_error;
     end
 
-  // ---------------------------------------------------------------- stage 4: days, zone, fraction alignment
+  // ---------------------------------------------------------------- stages 3 and 4: century and year days
+  // The century and the rest of the year load the multipliers' input
+  // registers in stage 3, and the products leave them in stage 4.
+  logic [35:0] century_days, year_days;
+
+  cast_multiply #(.SIGNED(1'b1)) u_century_days (.clk, .a(18'(s2_century)), .b(18'd36524), .product(century_days));
+  cast_multiply                  u_year_days    (.clk, .a(18'(s2_rest)),    .b(18'd365),   .product(year_days));
+
+  // ---------------------------------------------------------------- stage 4: zone, fraction alignment
   // Window nibble i holds fraction digit scale + 1 - i, so nibble 0 is the
   // first dropped digit and nibbles 1 to 9 are the kept digits, units first.
   logic [39:0] window;
@@ -313,7 +317,6 @@ module timestamp_cast
       sticky |= s3_sticky_mask[m-1] && |s3_fraction[4*(m-1) +: 4];
   end
 
-  logic signed [23:0] s4_large_days;
   logic [13:0] s4_small_days;
   logic [4:0]  s4_zone_hour;
   logic [5:0]  s4_zone_minute;
@@ -325,7 +328,6 @@ module timestamp_cast
 
   always_ff @(posedge clk)
     if (valid_pipe[3]) begin
-      s4_large_days  <= s3_century_days + 24'(s3_year_days);
       s4_small_days  <= s3_month_days + 14'(signed'(s3_century_quarter));
       s4_zone_hour   <= 5'(digit_pair({2'b00, s3_zone_hour_tens[1:0]}, s3_zone_hour_ones));
       s4_zone_minute <= s3_zone_minutes ? 6'(digit_pair({1'b0, s3_zone_minute_tens[2:0]}, s3_zone_minute_ones)) : 6'd0;
@@ -341,11 +343,11 @@ module timestamp_cast
                      || (s3_zone_minutes && digit_above(s3_zone_minute_tens, 5));
     end
 
-  // ---------------------------------------------------------------- stage 5: days, zone minutes, fraction groups
+  // ---------------------------------------------------------------- stage 5: day sums, zone minutes, fraction groups
   // A tie rounds to the even result. From scale 1 that is the parity of the
   // last kept digit. At scale 0 it is the parity of the whole seconds, which
   // is that of SS because 86400, 3600 and 60 are even. The increment is
-  // added in stage 10 as a carry.
+  // added in stage 13 as a carry.
   logic [3:0] kept [10];
   logic [6:0] pairs [3];
   logic [9:0] triples [3];
@@ -362,7 +364,8 @@ module timestamp_cast
     end
   end
 
-  logic signed [23:0] s5_days;
+  logic signed [23:0] s5_large_days;
+  logic [13:0] s5_small_days;
   logic [8:0]  s5_zone_clock;       // zone offset in minutes over 4
   logic [5:0]  s5_zone_minute;
   logic [10:0] s5_clock;
@@ -373,7 +376,8 @@ module timestamp_cast
 
   always_ff @(posedge clk)
     if (valid_pipe[4]) begin
-      s5_days        <= s4_large_days + 24'(s4_small_days);
+      s5_large_days  <= 24'(century_days) + 24'(year_days[15:0]);
+      s5_small_days  <= s4_small_days;
       s5_zone_clock  <= 9'({s4_zone_hour, 4'd0} - {4'd0, s4_zone_hour}) + 9'(s4_zone_minute[5:2]);
       s5_zone_minute <= s4_zone_minute;
       s5_clock       <= s4_clock;
@@ -386,18 +390,13 @@ module timestamp_cast
       s5_date        <= s4_date;
     end
 
-  // ---------------------------------------------------------------- stage 6: multipliers, UTC minutes
-  // Days times 675 on two multipliers, the low 17 bits and the signed rest.
-  // The fraction groups are worth 1, 10^3 = 125 * 2^3 and 10^6 = 15625 * 2^6.
+  // ---------------------------------------------------------------- stage 6: days, UTC minutes
   // A '+' zone is subtracted as the complement plus one in the carry.
   logic        [10:0] zone_clock;
-  logic        [26:0] s6_day_low;
-  logic signed [16:0] s6_day_high;
+  logic signed [23:0] s6_days;
   logic signed [12:0] s6_clock;
   logic [5:0]  s6_second;
-  logic [9:0]  s6_units;
-  logic [16:0] s6_thousands;
-  logic [23:0] s6_millions;
+  logic [9:0]  s6_triples [3];
   logic [3:0]  s6_scale;
   logic        s6_round_up, s6_syntax, s6_date;
 
@@ -405,44 +404,78 @@ module timestamp_cast
 
   always_ff @(posedge clk)
     if (valid_pipe[5]) begin
-      s6_day_low   <= 27'(s5_days[16:0] * 10'd675);
-      s6_day_high  <= 17'($signed(s5_days[23:17]) * $signed(11'sd675));
-      s6_clock     <= 13'(s5_clock) + (13'(zone_clock) ^ {13{s5_plus}}) + 13'(s5_plus);
-      s6_second    <= s5_second;
-      s6_units     <= s5_triples[0];
-      s6_thousands <= 17'(s5_triples[1] * 7'd125);
-      s6_millions  <= 24'(s5_triples[2] * 14'd15625);
-      s6_scale     <= s5_scale;
-      s6_round_up  <= s5_round_up;
-      s6_syntax    <= s5_syntax;
-      s6_date      <= s5_date;
+      s6_days     <= s5_large_days + 24'(s5_small_days);
+      s6_clock    <= 13'(s5_clock) + (13'(zone_clock) ^ {13{s5_plus}}) + 13'(s5_plus);
+      s6_second   <= s5_second;
+      s6_triples  <= s5_triples;
+      s6_scale    <= s5_scale;
+      s6_round_up <= s5_round_up;
+      s6_syntax   <= s5_syntax;
+      s6_date     <= s5_date;
     end
 
-  // ---------------------------------------------------------------- stage 7: days times 675, seconds of the day
+  // ---------------------------------------------------------------- stages 7 and 8: multipliers, seconds of the day
+  // Days times 675 on two multipliers, the low 17 bits and the signed rest.
+  // The fraction groups are worth 1, 10^3 = 125 * 2^3 and 10^6 = 15625 * 2^6.
+  // The operands load the input registers in stage 7 and the products
+  // leave the output registers in stage 8, while the seconds of the local
+  // day are formed beside them.
+  logic [35:0] day_low, day_high, thousands, millions;
+
+  cast_multiply                  u_day_low   (.clk, .a(18'(s6_days[16:0])),          .b(18'd675),   .product(day_low));
+  cast_multiply #(.SIGNED(1'b1)) u_day_high  (.clk, .a(18'(signed'(s6_days[23:17]))), .b(18'd675),   .product(day_high));
+  cast_multiply                  u_thousands (.clk, .a(18'(s6_triples[1])),          .b(18'd125),   .product(thousands));
+  cast_multiply                  u_millions  (.clk, .a(18'(s6_triples[2])),          .b(18'd15625), .product(millions));
+
   logic signed [16:0] quarter_minutes;   // 15 * minutes
 
   assign quarter_minutes = 17'({s6_clock, 4'd0}) - 17'(s6_clock);
 
-  logic signed [31:0] s7_day_seconds;    // days * 675, the seconds over 2^7
-  logic signed [18:0] s7_time;           // UTC seconds of the local day
-  logic [19:0] s7_fraction_low;
-  logic [23:0] s7_millions;
-  logic [3:0]  s7_scale;
-  logic        s7_round_up, s7_syntax, s7_date;
+  logic signed [18:0] s7_time, s8_time;  // UTC seconds of the local day
+  logic [9:0]  s7_units, s8_units;
+  logic [3:0]  s7_scale, s8_scale;
+  logic        s7_round_up, s7_syntax, s7_date, s8_round_up, s8_syntax, s8_date;
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[6]) begin
+      s7_time     <= {quarter_minutes + 17'(s6_second[5:2]), s6_second[1:0]};
+      s7_units    <= s6_triples[0];
+      s7_scale    <= s6_scale;
+      s7_round_up <= s6_round_up;
+      s7_syntax   <= s6_syntax;
+      s7_date     <= s6_date;
+    end
+    if (valid_pipe[7]) begin
+      s8_time     <= s7_time;
+      s8_units    <= s7_units;
+      s8_scale    <= s7_scale;
+      s8_round_up <= s7_round_up;
+      s8_syntax   <= s7_syntax;
+      s8_date     <= s7_date;
+    end
+  end
+
+  // ---------------------------------------------------------------- stage 9: days times 675, low part of the fraction
+  logic signed [31:0] s9_day_seconds;    // days * 675, the seconds over 2^7
+  logic signed [18:0] s9_time;
+  logic [19:0] s9_fraction_low;
+  logic [23:0] s9_millions;
+  logic [3:0]  s9_scale;
+  logic        s9_round_up, s9_syntax, s9_date;
 
   always_ff @(posedge clk)
-    if (valid_pipe[6]) begin
-      s7_day_seconds  <= {15'(s6_day_low[26:17]) + 15'(s6_day_high), s6_day_low[16:0]};
-      s7_time         <= {quarter_minutes + 17'(s6_second[5:2]), s6_second[1:0]};
-      s7_fraction_low <= {17'(s6_thousands) + 17'(s6_units[9:3]), s6_units[2:0]};
-      s7_millions     <= s6_millions;
-      s7_scale        <= s6_scale;
-      s7_round_up     <= s6_round_up;
-      s7_syntax       <= s6_syntax;
-      s7_date         <= s6_date;
+    if (valid_pipe[8]) begin
+      s9_day_seconds  <= {15'(day_low[26:17]) + 15'(day_high[16:0]), day_low[16:0]};
+      s9_time         <= s8_time;
+      s9_fraction_low <= {17'(thousands[16:0]) + 17'(s8_units[9:3]), s8_units[2:0]};
+      s9_millions     <= millions[23:0];
+      s9_scale        <= s8_scale;
+      s9_round_up     <= s8_round_up;
+      s9_syntax       <= s8_syntax;
+      s9_date         <= s8_date;
     end
 
-  // ---------------------------------------------------------------- stage 8: whole seconds, fraction, power of ten
+  // ---------------------------------------------------------------- stage 10: whole seconds, fraction, power of ten
   // A table rather than a case, so that the powers stay constants and do
   // not become a ROM.
   localparam logic [29:0] POWERS [16] = '{30'd1, 30'd10, 30'd100, 30'd1000, 30'd10000, 30'd100000,
@@ -450,91 +483,98 @@ module timestamp_cast
                                           30'd0, 30'd0, 30'd0, 30'd0, 30'd0, 30'd0};
   logic [29:0] power;
 
-  assign power = POWERS[s7_scale];
+  assign power = POWERS[s9_scale];
 
-  logic signed [38:0] s8_seconds;
-  logic [29:0] s8_fraction;
-  logic [29:0] s8_power;
-  logic        s8_round_up, s8_syntax, s8_date;
+  logic signed [38:0] s10_seconds;
+  logic [29:0] s10_fraction;
+  logic [29:0] s10_power;
+  logic        s10_round_up, s10_syntax, s10_date;
 
   always_ff @(posedge clk)
-    if (valid_pipe[7]) begin
-      s8_seconds  <= {s7_day_seconds + 32'(signed'(s7_time[18:7])), s7_time[6:0]};
-      s8_fraction <= {24'(s7_millions) + 24'(s7_fraction_low[19:6]), s7_fraction_low[5:0]};
-      s8_power    <= power;
-      s8_round_up <= s7_round_up;
-      s8_syntax   <= s7_syntax;
-      s8_date     <= s7_date;
+    if (valid_pipe[9]) begin
+      s10_seconds  <= {s9_day_seconds + 32'(signed'(s9_time[18:7])), s9_time[6:0]};
+      s10_fraction <= {24'(s9_millions) + 24'(s9_fraction_low[19:6]), s9_fraction_low[5:0]};
+      s10_power    <= power;
+      s10_round_up <= s9_round_up;
+      s10_syntax   <= s9_syntax;
+      s10_date     <= s9_date;
     end
 
-  // ---------------------------------------------------------------- stage 9: multipliers
+  // ---------------------------------------------------------------- stages 11 and 12: multipliers
   // The seconds are cut into 18, 18 and 3 signed bits, the power of ten
-  // into 17 and 13 bits, one MULT18X18D for each of the six products.
+  // into 17 and 13 bits, one MULT18X18D for each of the six products. The
+  // operands load the input registers in stage 11 and the products leave
+  // the output registers in stage 12.
   logic        [17:0] seconds_low, seconds_middle;
   logic signed [2:0]  seconds_top;
   logic        [16:0] power_low;
   logic        [12:0] power_high;
 
-  assign seconds_low    = s8_seconds[17:0];
-  assign seconds_middle = s8_seconds[35:18];
-  assign seconds_top    = s8_seconds[38:36];
-  assign power_low      = s8_power[16:0];
-  assign power_high     = s8_power[29:17];
+  assign seconds_low    = s10_seconds[17:0];
+  assign seconds_middle = s10_seconds[35:18];
+  assign seconds_top    = s10_seconds[38:36];
+  assign power_low      = s10_power[16:0];
+  assign power_high     = s10_power[29:17];
 
-  logic        [34:0] s9_low_low;        // weight 2^0
-  logic        [30:0] s9_low_high;       // weight 2^17
-  logic        [34:0] s9_middle_low;     // weight 2^18
-  logic        [30:0] s9_middle_high;    // weight 2^35
-  logic signed [19:0] s9_top_low;        // weight 2^36
-  logic signed [15:0] s9_top_high;       // weight 2^53
-  logic [29:0] s9_fraction;
-  logic        s9_round_up, s9_syntax, s9_date;
+  logic [35:0] low_low, low_high, middle_low, middle_high, top_low, top_high;
 
-  always_ff @(posedge clk)
-    if (valid_pipe[8]) begin
-      s9_low_low     <= 35'(seconds_low * power_low);
-      s9_low_high    <= 31'(seconds_low * power_high);
-      s9_middle_low  <= 35'(seconds_middle * power_low);
-      s9_middle_high <= 31'(seconds_middle * power_high);
-      s9_top_low     <= 20'(seconds_top * $signed({1'b0, power_low}));
-      s9_top_high    <= 16'(seconds_top * $signed({1'b0, power_high}));
-      s9_fraction    <= s8_fraction;
-      s9_round_up    <= s8_round_up;
-      s9_syntax      <= s8_syntax;
-      s9_date        <= s8_date;
-    end
+  cast_multiply                  u_low_low     (.clk, .a(seconds_low),        .b(18'(power_low)),  .product(low_low));
+  cast_multiply                  u_low_high    (.clk, .a(seconds_low),        .b(18'(power_high)), .product(low_high));
+  cast_multiply                  u_middle_low  (.clk, .a(seconds_middle),     .b(18'(power_low)),  .product(middle_low));
+  cast_multiply                  u_middle_high (.clk, .a(seconds_middle),     .b(18'(power_high)), .product(middle_high));
+  cast_multiply #(.SIGNED(1'b1)) u_top_low     (.clk, .a(18'(seconds_top)),   .b(18'(power_low)),  .product(top_low));
+  cast_multiply #(.SIGNED(1'b1)) u_top_high    (.clk, .a(18'(seconds_top)),   .b(18'(power_high)), .product(top_high));
 
-  // ---------------------------------------------------------------- stages 10 and 11: adder tree
-  // Each add covers only the bits where both operands can be nonzero; bits
-  // below pass straight through. The fraction joins the lowest product with
-  // the rounding increment as its carry, so a carry into the next second
-  // needs no adder of its own.
-  logic        [35:0] s10_low;           // weight 2^0
-  logic        [36:0] s10_middle;        // weight 2^17
-  logic signed [32:0] s10_high;          // weight 2^35
-  logic signed [15:0] s10_top_high;      // weight 2^53
-  logic        [54:0] s11_low;           // weight 2^0
-  logic signed [34:0] s11_high;          // weight 2^35
-  logic        s10_syntax, s10_date, s11_syntax, s11_date;
+  logic [29:0] s11_fraction, s12_fraction;
+  logic        s11_round_up, s11_syntax, s11_date, s12_round_up, s12_syntax, s12_date;
 
   always_ff @(posedge clk) begin
-    if (valid_pipe[9]) begin
-      s10_low      <= 36'(s9_low_low) + 36'(s9_fraction) + 36'(s9_round_up);
-      s10_middle   <= {36'(s9_low_high[30:1]) + 36'(s9_middle_low), s9_low_high[0]};
-      s10_high     <= {32'(s9_middle_high[30:1]) + 32'(s9_top_low), s9_middle_high[0]};
-      s10_top_high <= s9_top_high;
-      s10_syntax   <= s9_syntax;
-      s10_date     <= s9_date;
-    end
     if (valid_pipe[10]) begin
-      s11_low    <= {38'(s10_low[35:17]) + 38'(s10_middle), s10_low[16:0]};
-      s11_high   <= {17'(signed'(s10_high[32:18])) + 17'(s10_top_high), s10_high[17:0]};
-      s11_syntax <= s10_syntax;
-      s11_date   <= s10_date;
+      s11_fraction <= s10_fraction;
+      s11_round_up <= s10_round_up;
+      s11_syntax   <= s10_syntax;
+      s11_date     <= s10_date;
+    end
+    if (valid_pipe[11]) begin
+      s12_fraction <= s11_fraction;
+      s12_round_up <= s11_round_up;
+      s12_syntax   <= s11_syntax;
+      s12_date     <= s11_date;
     end
   end
 
-  // ---------------------------------------------------------------- stage 12: sum, range, output
+  // ---------------------------------------------------------------- stages 13 and 14: adder tree
+  // Each add covers only the bits where both operands can be nonzero; bits
+  // below pass straight through. The fraction joins the lowest product with
+  // the rounding increment as its carry, so a carry into the next second
+  // needs no adder of its own. The products are 35, 31, 35 and 31 bits
+  // wide, and 20 and 16 signed bits from the top of the seconds.
+  logic        [35:0] s13_low;           // weight 2^0
+  logic        [36:0] s13_middle;        // weight 2^17
+  logic signed [32:0] s13_high;          // weight 2^35
+  logic signed [15:0] s13_top_high;      // weight 2^53
+  logic        [54:0] s14_low;           // weight 2^0
+  logic signed [34:0] s14_high;          // weight 2^35
+  logic        s13_syntax, s13_date, s14_syntax, s14_date;
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[12]) begin
+      s13_low      <= 36'(low_low[34:0]) + 36'(s12_fraction) + 36'(s12_round_up);
+      s13_middle   <= {36'(low_high[30:1]) + 36'(middle_low[34:0]), low_high[0]};
+      s13_high     <= {32'(middle_high[30:1]) + 32'(signed'(top_low[19:0])), middle_high[0]};
+      s13_top_high <= top_high[15:0];
+      s13_syntax   <= s12_syntax;
+      s13_date     <= s12_date;
+    end
+    if (valid_pipe[13]) begin
+      s14_low    <= {38'(s13_low[35:17]) + 38'(s13_middle), s13_low[16:0]};
+      s14_high   <= {17'(signed'(s13_high[32:18])) + 17'(s13_top_high), s13_high[17:0]};
+      s14_syntax <= s13_syntax;
+      s14_date   <= s13_date;
+    end
+  end
+
+  // ---------------------------------------------------------------- stage 15: sum, range, output
   // The value fits in 64 bits when bits 70 to 63 of the sum agree.
   // A null result keeps whatever value the adders hold, so that the output
   // select stays one LUT a bit. The lane reads the value only with NR_VALID.
@@ -542,7 +582,7 @@ module timestamp_cast
   logic               out_of_range;
 
   always_comb begin
-    upper        = 36'(s11_low[54:35]) + 36'(s11_high);
+    upper        = 36'(s14_low[54:35]) + 36'(s14_high);
     out_of_range = !(upper[35:28] == 8'h00 || upper[35:28] == 8'hFF);
   end
 
@@ -555,10 +595,10 @@ module timestamp_cast
       out_reason <= NR_VALID;
     end else begin
       forwarded <= forward_valid;
-      if (valid_pipe[11]) begin
-        out_value <= {upper[28:0], s11_low[34:0]};
-        if (s11_syntax)        out_reason <= NR_SYNTAX;
-        else if (s11_date)     out_reason <= NR_DATE;
+      if (valid_pipe[14]) begin
+        out_value <= {upper[28:0], s14_low[34:0]};
+        if (s14_syntax)        out_reason <= NR_SYNTAX;
+        else if (s14_date)     out_reason <= NR_DATE;
         else if (out_of_range) out_reason <= NR_OVERFLOW;
         else                   out_reason <= NR_VALID;
       end else if (forward_valid) begin

@@ -20,7 +20,7 @@ package csv_pkg;
   localparam int DATE_CASTERS   = 1;               // per lane, one field a cycle
   localparam int TXF_WORDS      = 2048;            // transmit FIFO, 64-bit words
   localparam int QUEUE_WORDS    = 1024;            // lane result queue, 144-bit words
-  localparam int CAST_LATENCY   = 12;              // decimal, date and timestamp casters, cycles
+  localparam int CAST_LATENCY   = 15;              // decimal, date and timestamp casters, cycles
   localparam int DEC_INTERVAL   = 1;               // cycles between inputs of one decimal caster
   localparam int DATE_INTERVAL  = 1;               // cycles between inputs of one date caster
   localparam int DESC_DEPTH_LOG2 = 5;              // rx to core descriptor FIFO

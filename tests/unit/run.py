@@ -57,12 +57,14 @@ class Bench:
 CDC = ["rtl/common/cdc_sync.sv", "rtl/common/cdc_reset.sv", "rtl/common/cdc_pulse.sv",
        "rtl/common/cdc_value.sv", "rtl/common/cdc_fifo.sv"]
 
+MULTIPLY = ["sim/prim/MULT18X18D.v", "rtl/core/cast_multiply.sv"]
+
 BENCHES = [
-    Bench("decimal_cast", ["rtl/core/decimal_cast.sv"]),
-    Bench("date_cast", ["rtl/core/date_cast.sv"]),
-    Bench("timestamp_cast", ["rtl/core/timestamp_cast.sv"]),
+    Bench("decimal_cast", [*MULTIPLY, "rtl/core/decimal_cast.sv"]),
+    Bench("date_cast", [*MULTIPLY, "rtl/core/date_cast.sv"]),
+    Bench("timestamp_cast", [*MULTIPLY, "rtl/core/timestamp_cast.sv"]),
     Bench("chunk_scanner", ["rtl/link_rx/chunk_scanner.sv"]),
-    Bench("parse_lane", ["rtl/core/lane_pkg.sv", *CDC, "rtl/core/decimal_cast.sv",
+    Bench("parse_lane", ["rtl/core/lane_pkg.sv", *CDC, *MULTIPLY, "rtl/core/decimal_cast.sv",
                          "rtl/core/date_cast.sv", "rtl/core/timestamp_cast.sv", "rtl/core/lane_fetch.sv",
                          "rtl/core/lane_tokenizer.sv", "rtl/core/lane_compact.sv",
                          "rtl/core/lane_queue.sv", "rtl/core/parse_lane.sv"], run_timeout=90),

@@ -213,8 +213,18 @@ module lane_queue
   // words around them reach the queue in field order. The word and its
   // address are registered before the LUT RAM write, which keeps the
   // dispatch select off the write port, and the line is read a cycle early
-  // into a register, to keep the LUT RAM read off the result path. The
-  // entry is written a cycle late, CAST_LATENCY - 3 cycles before it is read.
+  // into a register, to keep the LUT RAM read off the result path.
+  //
+  // A word issued in cycle t is written at edge t + 2 and read at edge
+  // t + CAST_LATENCY from the entry as it stands in the cycle before. The
+  // issue of cycle t + DELAY_DEPTH writes the same entry at edge
+  // t + 2 + DELAY_DEPTH, so a longer latency reads the later word without
+  // any error, and elaboration stops instead.
+  if (CAST_LATENCY < 3 || CAST_LATENCY > DELAY_DEPTH + 2) begin : g_delay_check
+    $error("lane_queue: CAST_LATENCY %0d is outside the cast delay line's 3 to %0d", CAST_LATENCY,
+           DELAY_DEPTH + 2);
+  end
+
   delayed_t                delay_ram [DELAY_DEPTH];
   logic [3:0]              delay_write;
   logic [CAST_LATENCY-1:0] delay_valid;

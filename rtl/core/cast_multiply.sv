@@ -11,6 +11,9 @@ module cast_multiply #(
   output logic [35:0] product            // two cycles after a and b
 );
 
+  // The cascade inputs and the unused clock, enable and reset pins are left
+  // open, because nextpnr fails to route the constant net to some of them.
+  //
   // The operands load the block's own input registers and the product its
   // output register, so that the routes to and from a multiplier placed far
   // from the caster each get a cycle. The registers load every cycle and
@@ -33,15 +36,13 @@ module cast_multiply #(
     .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0),
     .C1(1'b0), .C0(1'b0),
     .SIGNEDA(SIGNED), .SIGNEDB(SIGNED), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
-    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
-    .SRIA17(1'b0), .SRIA16(1'b0), .SRIA15(1'b0), .SRIA14(1'b0), .SRIA13(1'b0), .SRIA12(1'b0),
-    .SRIA11(1'b0), .SRIA10(1'b0), .SRIA9(1'b0), .SRIA8(1'b0), .SRIA7(1'b0), .SRIA6(1'b0),
-    .SRIA5(1'b0), .SRIA4(1'b0), .SRIA3(1'b0), .SRIA2(1'b0), .SRIA1(1'b0), .SRIA0(1'b0),
-    .SRIB17(1'b0), .SRIB16(1'b0), .SRIB15(1'b0), .SRIB14(1'b0), .SRIB13(1'b0), .SRIB12(1'b0),
-    .SRIB11(1'b0), .SRIB10(1'b0), .SRIB9(1'b0), .SRIB8(1'b0), .SRIB7(1'b0), .SRIB6(1'b0),
-    .SRIB5(1'b0), .SRIB4(1'b0), .SRIB3(1'b0), .SRIB2(1'b0), .SRIB1(1'b0), .SRIB0(1'b0),
+    .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+    .CLK1(), .CLK2(), .CLK3(), .CE1(), .CE2(), .CE3(), .RST1(), .RST2(), .RST3(),
+    .SRIA17(), .SRIA16(), .SRIA15(), .SRIA14(), .SRIA13(), .SRIA12(), .SRIA11(), .SRIA10(),
+    .SRIA9(), .SRIA8(), .SRIA7(), .SRIA6(), .SRIA5(), .SRIA4(), .SRIA3(), .SRIA2(), .SRIA1(),
+    .SRIA0(), .SRIB17(), .SRIB16(), .SRIB15(), .SRIB14(), .SRIB13(), .SRIB12(), .SRIB11(),
+    .SRIB10(), .SRIB9(), .SRIB8(), .SRIB7(), .SRIB6(), .SRIB5(), .SRIB4(), .SRIB3(), .SRIB2(),
+    .SRIB1(), .SRIB0(),
     .P35(product[35]), .P34(product[34]), .P33(product[33]), .P32(product[32]), .P31(product[31]),
     .P30(product[30]), .P29(product[29]), .P28(product[28]), .P27(product[27]), .P26(product[26]),
     .P25(product[25]), .P24(product[24]), .P23(product[23]), .P22(product[22]), .P21(product[21]),

@@ -28,8 +28,9 @@ module date_cast
     $error("date_cast needs a LATENCY of 7 to 22");
   end
 
-  // Days from 0000-01-01 to 1970-01-01.
-  localparam logic signed [23:0] EPOCH_DAYS = 24'sd719528;
+  // The century is carried less 20, which keeps the day count of 1970 out
+  // of the adders (see stage 3).
+  localparam logic signed [7:0] CENTURY [10] = '{-20, -10, 0, 10, 20, 30, 40, 50, 60, 70};
 
   // ---------------------------------------------------------------- valid pipeline
   logic [LATENCY:1] valid_pipe;
@@ -63,61 +64,63 @@ module date_cast
       if (i != 4 && i != 7 && (character[i] < "0" || character[i] > "9")) syntax_error = 1'b1;
   end
 
-  logic [6:0] s2_century, s2_rest, s2_month, s2_day;
+  logic signed [7:0] s2_century;      // century less 20
+  logic [6:0] s2_rest, s2_month, s2_day;
   logic       s2_syntax;
 
   always_ff @(posedge clk)
     if (valid_pipe[1]) begin
-      s2_century <= pair_value(character[0][3:0], character[1][3:0]);
+      s2_century <= CENTURY[character[0][3:0]] + 8'(character[1][3:0]);
       s2_rest    <= pair_value(character[2][3:0], character[3][3:0]);
       s2_month   <= pair_value(character[5][3:0], character[6][3:0]);
       s2_day     <= pair_value(character[8][3:0], character[9][3:0]);
       s2_syntax  <= syntax_error;
     end
 
-  // ---------------------------------------------------------------- stage 3: calendar checks, multipliers
+  // ---------------------------------------------------------------- stage 3: calendar checks
   // With year = 100 * century + rest, the leap days before the year are
   // 25 * century + ceil(rest / 4) - ceil(year / 100) + ceil(year / 400),
-  // which reduces to the terms below. 36524 = 365 * 100 + 25 - 1.
-  logic       leap_year;
-  logic [4:0] rest_quarter;
-  logic [4:0] month_length;
-  logic [8:0] days_before_month;
-  logic       date_error;
+  // which reduces to the terms below. 36524 = 365 * 100 + 25 - 1. Carrying
+  // the century less 20 leaves 36524 * 20 + 20 / 4 - 1 - 719528 = 10956
+  // days, which the month table adds along with the days before the month.
+  logic        leap_year;
+  logic [4:0]  rest_quarter;
+  logic [4:0]  month_length;
+  logic [13:0] month_days;
+  logic        date_error;
 
   always_comb begin
     leap_year    = (s2_rest != 0) ? s2_rest[1:0] == 2'd0 : s2_century[1:0] == 2'd0;
     rest_quarter = 5'((s2_rest + 7'd3) >> 2);
 
     unique case (s2_month)
-      7'd1:    begin month_length = 5'd31; days_before_month = 9'd0;   end
-      7'd2:    begin month_length = leap_year ? 5'd29 : 5'd28; days_before_month = 9'd31; end
-      7'd3:    begin month_length = 5'd31; days_before_month = 9'd59;  end
-      7'd4:    begin month_length = 5'd30; days_before_month = 9'd90;  end
-      7'd5:    begin month_length = 5'd31; days_before_month = 9'd120; end
-      7'd6:    begin month_length = 5'd30; days_before_month = 9'd151; end
-      7'd7:    begin month_length = 5'd31; days_before_month = 9'd181; end
-      7'd8:    begin month_length = 5'd31; days_before_month = 9'd212; end
-      7'd9:    begin month_length = 5'd30; days_before_month = 9'd243; end
-      7'd10:   begin month_length = 5'd31; days_before_month = 9'd273; end
-      7'd11:   begin month_length = 5'd30; days_before_month = 9'd304; end
-      7'd12:   begin month_length = 5'd31; days_before_month = 9'd334; end
-      default: begin month_length = 5'd0;  days_before_month = 9'd0;   end
+      7'd1:    begin month_length = 5'd31; month_days = 14'd10956; end
+      7'd2:    begin month_length = leap_year ? 5'd29 : 5'd28; month_days = 14'd10987; end
+      7'd3:    begin month_length = 5'd31; month_days = 14'd11015; end
+      7'd4:    begin month_length = 5'd30; month_days = 14'd11046; end
+      7'd5:    begin month_length = 5'd31; month_days = 14'd11076; end
+      7'd6:    begin month_length = 5'd30; month_days = 14'd11107; end
+      7'd7:    begin month_length = 5'd31; month_days = 14'd11137; end
+      7'd8:    begin month_length = 5'd31; month_days = 14'd11168; end
+      7'd9:    begin month_length = 5'd30; month_days = 14'd11199; end
+      7'd10:   begin month_length = 5'd31; month_days = 14'd11229; end
+      7'd11:   begin month_length = 5'd30; month_days = 14'd11260; end
+      7'd12:   begin month_length = 5'd31; month_days = 14'd11290; end
+      default: begin month_length = 5'd0;  month_days = 14'd0; end
     endcase
 
     // A day of 32 or more cannot pass the five-bit compare.
     date_error = month_length == 0 || s2_day == 0 || s2_day > 7'(month_length);
   end
 
-  logic [9:0]  s3_small_days;
+  logic [13:0] s3_small_days;
   logic        s3_syntax, s3_date;
 
   always_ff @(posedge clk)
     if (valid_pipe[2]) begin
-      s3_small_days <= 10'(s2_century[6:2]) + 10'(rest_quarter)
-                     + 10'(s2_rest == 0 && s2_century[1:0] != 0)
-                     + 10'(days_before_month) + 10'(leap_year && s2_month > 2)
-                     + 10'(s2_day) - 10'd1;
+      s3_small_days <= 14'(s2_century >>> 2) + 14'(rest_quarter)
+                     + 14'(s2_rest == 0 && s2_century[1:0] != 0)
+                     + month_days + 14'(leap_year && s2_month > 2) + 14'(s2_day);
       s3_syntax     <= s2_syntax;
       s3_date       <= date_error;
     end
@@ -127,13 +130,12 @@ module date_cast
   // registers in stage 3, and the products leave them in stage 4.
   logic [35:0] century_days, year_days;
 
-  cast_multiply u_century_days (.clk, .a(18'(s2_century)), .b(18'd36524), .product(century_days));
-  cast_multiply u_year_days    (.clk, .a(18'(s2_rest)),    .b(18'd365),   .product(year_days));
+  cast_multiply #(.SIGNED(1'b1)) u_century_days (.clk, .a(18'(s2_century)), .b(18'd36524), .product(century_days));
+  cast_multiply                  u_year_days    (.clk, .a(18'(s2_rest)),    .b(18'd365),   .product(year_days));
 
   // ---------------------------------------------------------------- stages 4 to 6: sum
-  logic [9:0]         s4_small_days;
-  logic        [22:0] s5_large_days;
-  logic signed [23:0] s5_small_days;
+  logic [13:0]        s4_small_days, s5_small_days;
+  logic signed [23:0] s5_large_days;
   logic signed [23:0] s6_days;
   logic               s4_syntax, s4_date, s5_syntax, s5_date, s6_syntax, s6_date;
 
@@ -144,13 +146,13 @@ module date_cast
       s4_date       <= s3_date;
     end
     if (valid_pipe[4]) begin
-      s5_large_days <= 23'(century_days[21:0]) + 23'(year_days[15:0]);
-      s5_small_days <= 24'(s4_small_days) - EPOCH_DAYS;
+      s5_large_days <= 24'(century_days) + 24'(year_days[15:0]);
+      s5_small_days <= s4_small_days;
       s5_syntax     <= s4_syntax;
       s5_date       <= s4_date;
     end
     if (valid_pipe[5]) begin
-      s6_days   <= signed'(24'(s5_large_days)) + s5_small_days;
+      s6_days   <= s5_large_days + 24'(s5_small_days);
       s6_syntax <= s5_syntax;
       s6_date   <= s5_date;
     end

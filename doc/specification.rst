@@ -215,15 +215,16 @@ the table names one that has a reset.
                        ``crc_error_new_rx``                  rx_por_n, which clears the count they feed, so that the
                                                              first edge after that reset counts no old error.
    ``date_cast``       ``raw_bytes`` ``raw_length``          Pipeline data. A stage loads only with its bit of
-                       ``s2_century`` ``s2_rest``            ``valid_pipe``, which has a reset, and the result leaves
-                       ``s2_month`` ``s2_day``               through ``delay_line``, which has a reset.
-                       ``s2_syntax`` ``s3_century_days``
-                       ``s3_year_days`` ``s3_small_days``
-                       ``s3_syntax`` ``s3_date``
-                       ``s4_large_days`` ``s4_small_days``
-                       ``s4_syntax`` ``s4_date``
-                       ``s5_days`` ``s5_syntax``
-                       ``s5_date``
+                       ``s2_century`` ``s2_day``             ``valid_pipe``, which has a reset. The delay line
+                       ``s2_month`` ``s2_rest``              is read only with its bit of ``valid_pipe``.
+                       ``s2_syntax`` ``s3_date``
+                       ``s3_small_days`` ``s3_syntax``
+                       ``s4_date`` ``s4_small_days``
+                       ``s4_syntax`` ``s5_date``
+                       ``s5_large_days`` ``s5_small_days``
+                       ``s5_syntax`` ``s6_date``
+                       ``s6_days`` ``s6_syntax``
+                       ``delay_ram``
    ``decimal_cast``    ``raw_bytes`` ``raw_length``          Pipeline data. A stage loads only with its bit of
                        ``raw_scale`` ``s2_length``           ``valid_pipe``, which has a reset, and the output
                        ``s2_negative`` ``s2_nibbles``        registers have a reset.
@@ -231,25 +232,22 @@ the table names one that has a reset.
                        ``s2_syntax`` ``s3_mark``
                        ``s3_negative`` ``s3_nibbles``
                        ``s3_scale`` ``s3_syntax``
-                       ``s4_window`` ``s4_integer``
-                       ``s4_above`` ``s4_kept_nonzero``
-                       ``s4_negative`` ``s4_sticky``
-                       ``s4_syntax`` ``s5_quads``
-                       ``s5_above`` ``s5_negative``
+                       ``s4_above`` ``s4_integer``
+                       ``s4_kept_nonzero`` ``s4_negative``
+                       ``s4_sticky`` ``s4_syntax``
+                       ``s4_window`` ``s5_above``
+                       ``s5_negative`` ``s5_quads``
                        ``s5_round_up`` ``s5_syntax``
-                       ``s5_zero`` ``s6_product_1``
-                       ``s6_product_2`` ``s6_product_3a``
-                       ``s6_product_3b`` ``s6_product_4a``
-                       ``s6_product_4b`` ``s6_quad_0``
-                       ``s6_quad_2`` ``s6_quad_4``
-                       ``s6_above`` ``s6_negative``
-                       ``s6_round_up`` ``s6_syntax``
-                       ``s6_zero`` ``s7_low`` ``s7_middle``
-                       ``s7_upper`` ``s7_top``
-                       ``s7_quad_4`` ``s7_flags``
-                       ``s8_low`` ``s8_high`` ``s8_quad_4``
-                       ``s8_flags`` ``s9_magnitude``
-                       ``s9_flags``
+                       ``s5_zero`` ``s6_flags``
+                       ``s6_quad_0`` ``s6_quad_2``
+                       ``s6_quad_4`` ``s7_flags``
+                       ``s7_quad_0`` ``s7_quad_2``
+                       ``s7_quad_4`` ``s8_flags``
+                       ``s8_low`` ``s8_middle``
+                       ``s8_quad_4`` ``s8_top``
+                       ``s8_upper`` ``s9_flags``
+                       ``s9_high`` ``s9_low`` ``s9_quad_4``
+                       ``s10_flags`` ``s10_magnitude``
    ``timestamp_cast``  ``raw_bytes`` ``raw_length``          Pipeline data. A stage loads only with its bit of
                        ``raw_scale`` ``s2_century``          ``valid_pipe``, which has a reset, and the output
                        ``s2_colon`` ``s2_date_marks``        registers have a reset.
@@ -263,54 +261,57 @@ the table names one that has a reset.
                        ``s2_sign`` ``s2_sticky_mask``
                        ``s2_tail`` ``s2_time_limits``
                        ``s2_time_marks`` ``s2_timed``
-                       ``s2_zulu`` ``s3_century_days``
-                       ``s3_century_quarter`` ``s3_clock``
-                       ``s3_date`` ``s3_fraction``
-                       ``s3_fraction_bad`` ``s3_minute``
-                       ``s3_month_days`` ``s3_plus``
-                       ``s3_scale`` ``s3_second``
-                       ``s3_shift`` ``s3_sticky_mask``
-                       ``s3_syntax`` ``s3_timed``
-                       ``s3_year_days`` ``s3_zone_bad``
+                       ``s2_zulu`` ``s3_century_quarter``
+                       ``s3_clock`` ``s3_date``
+                       ``s3_fraction`` ``s3_fraction_bad``
+                       ``s3_minute`` ``s3_month_days``
+                       ``s3_plus`` ``s3_scale``
+                       ``s3_second`` ``s3_shift``
+                       ``s3_sticky_mask`` ``s3_syntax``
+                       ``s3_timed`` ``s3_zone_bad``
                        ``s3_zone_form_bad``
                        ``s3_zone_hour_ones``
                        ``s3_zone_hour_tens``
                        ``s3_zone_minute_ones``
                        ``s3_zone_minute_tens``
                        ``s3_zone_minutes`` ``s4_clock``
-                       ``s4_date`` ``s4_large_days``
-                       ``s4_plus`` ``s4_scale``
+                       ``s4_date`` ``s4_plus`` ``s4_scale``
                        ``s4_second`` ``s4_small_days``
                        ``s4_sticky`` ``s4_syntax``
                        ``s4_window`` ``s4_zone_hour``
                        ``s4_zone_minute`` ``s5_clock``
-                       ``s5_date`` ``s5_days`` ``s5_plus``
-                       ``s5_round_up`` ``s5_scale``
-                       ``s5_second`` ``s5_syntax``
+                       ``s5_date`` ``s5_large_days``
+                       ``s5_plus`` ``s5_round_up``
+                       ``s5_scale`` ``s5_second``
+                       ``s5_small_days`` ``s5_syntax``
                        ``s5_triples`` ``s5_zone_clock``
                        ``s5_zone_minute`` ``s6_clock``
-                       ``s6_date`` ``s6_day_high``
-                       ``s6_day_low`` ``s6_millions``
+                       ``s6_date`` ``s6_days``
                        ``s6_round_up`` ``s6_scale``
                        ``s6_second`` ``s6_syntax``
-                       ``s6_thousands`` ``s6_units``
-                       ``s7_date`` ``s7_day_seconds``
-                       ``s7_fraction_low`` ``s7_millions``
+                       ``s6_triples`` ``s7_date``
                        ``s7_round_up`` ``s7_scale``
                        ``s7_syntax`` ``s7_time``
-                       ``s8_date`` ``s8_fraction``
-                       ``s8_power`` ``s8_round_up``
-                       ``s8_seconds`` ``s8_syntax``
-                       ``s9_date`` ``s9_fraction``
-                       ``s9_low_high`` ``s9_low_low``
-                       ``s9_middle_high`` ``s9_middle_low``
-                       ``s9_round_up`` ``s9_syntax``
-                       ``s9_top_high`` ``s9_top_low``
-                       ``s10_date`` ``s10_high``
-                       ``s10_low`` ``s10_middle``
-                       ``s10_syntax`` ``s10_top_high``
-                       ``s11_date`` ``s11_high``
-                       ``s11_low`` ``s11_syntax``
+                       ``s7_units`` ``s8_date``
+                       ``s8_round_up`` ``s8_scale``
+                       ``s8_syntax`` ``s8_time``
+                       ``s8_units`` ``s9_date``
+                       ``s9_day_seconds``
+                       ``s9_fraction_low`` ``s9_millions``
+                       ``s9_round_up`` ``s9_scale``
+                       ``s9_syntax`` ``s9_time``
+                       ``s10_date`` ``s10_fraction``
+                       ``s10_power`` ``s10_round_up``
+                       ``s10_seconds`` ``s10_syntax``
+                       ``s11_date`` ``s11_fraction``
+                       ``s11_round_up`` ``s11_syntax``
+                       ``s12_date`` ``s12_fraction``
+                       ``s12_round_up`` ``s12_syntax``
+                       ``s13_date`` ``s13_high``
+                       ``s13_low`` ``s13_middle``
+                       ``s13_syntax`` ``s13_top_high``
+                       ``s14_date`` ``s14_high``
+                       ``s14_low`` ``s14_syntax``
    ``lane_tokenizer``  ``class_q`` ``walk_class``            Group data. The field state takes them only while
                        ``walks_q`` ``head_q``                ``walk_valid`` is set, and the compaction takes ``group``
                        ``line_before_q`` ``line_seen_q``     only with ``group_valid``. Both flags and ``class_valid``
@@ -1056,20 +1057,46 @@ A projected decimal field goes to the lane's decimal caster, a date field
 to its date caster and a timestamp field to its timestamp caster, and every
 other field (text and nulls found by the lane) through a delay of
 ``CAST_LATENCY`` cycles, so results leave in field order. ``CAST_LATENCY``
-is 12 cycles for every caster, set by the timestamp caster (section 8.3).
-The decimal caster computes in 10 cycles and the date caster in 5, and both
-take the rest as plain delay. The date caster's result leaves it after 11
-cycles and passes through the timestamp caster's output register, which
-takes it whenever it holds no result of its own, so the lane selects each
-cast result from two sources (the decimal caster or the timestamp caster).
-The lane issues at most one field a cycle, so a date and a timestamp result
-never reach that register in the same cycle.
+is 15 cycles for every caster, set by the timestamp caster (section 8.3).
+The decimal caster computes in 11 cycles and takes the other 4 as plain
+delay in flip-flops. The date caster computes in 6 cycles and holds its
+result in a 16-entry LUT RAM for the rest, because the date casters have
+more flip-flops than LUTs and would grow in slice footprint with every
+delay register. Its result leaves it after 14 cycles and passes through
+the timestamp caster's output register, which takes it whenever it holds
+no result of its own, so the lane selects each cast result from two
+sources (the decimal caster or the timestamp caster). The lane issues at
+most one field a cycle, so a date and a timestamp result never reach that
+register in the same cycle.
 
-The delay line is a 16-entry LUT RAM. A word is written at the second edge
-after its issue and read in the cycle before it leaves, into a register, so
-at a latency of 12 it is read 9 cycles after it was written and its entry is
-written again 16 cycles after the first write. The line therefore serves any
-``CAST_LATENCY`` from 3 to 16. A field the lane already knows to be null
+Every multiplier of the casters is a MULT18X18D with its own input
+registers and output register on the core clock (``cast_multiply``). The
+operands come from a caster register, so the route to the multiplier has
+a cycle of its own, and the product leaves the block's output register
+with a cycle for the route back and the logic that takes it. A multiplier
+level therefore takes two stages of its caster. nextpnr times the A and B
+pins as register inputs and the P pins as register outputs in this
+setting. The path from the input registers through the multiplier to the
+output register lies inside the block and is not timed by nextpnr. The
+registers load every cycle and have no reset, since a product is read
+only in the stage that its valid bit marks, and ``flow/noreset.py`` does
+not see them because synthesis reads MULT18X18D as a black box.
+
+The cast delay line is a 16-entry LUT RAM (``DELAY_DEPTH``). The word
+issued in cycle t and its write address are registered at edge t + 1 and
+written at edge t + 2. The read address is presented in cycle
+t + ``CAST_LATENCY`` - 1, and the word is registered at edge
+t + ``CAST_LATENCY``, so that it is ready in the cycle in which its cast
+result leaves the caster. The issue of cycle
+t + 16 writes the same entry at edge t + 18. A read therefore finds its
+word when t + 2 <= t + ``CAST_LATENCY`` - 1 < t + 18, which gives
+
+    3 <= ``CAST_LATENCY`` <= ``DELAY_DEPTH`` + 2 = 18.
+
+A latency past the bound reads the later word and returns wrong results
+without any error, so ``lane_queue`` stops elaboration outside it. At 15
+a word is read 12 cycles after its write and 3 cycles before its entry is
+written again. A field the lane already knows to be null
 (``LONG``, ``QUOTE``, ``EMPTY``) is not cast. A text field of one byte or
 more becomes ``QW_TEXT`` with its length and first 16 bytes, followed by
 ``QW_TEXT_2`` when it has more than 16 bytes. A decimal, date or null field
@@ -1186,7 +1213,7 @@ the queue, and the queue cannot overflow. A full queue stalls the lane.
 Outside the queue a reserved word can be in the cast delay (one a cycle for
 ``CAST_LATENCY`` cycles), in the result register, in the hold register and
 in the register in front of the queue's write port, so at most
-``CAST_LATENCY`` + 3 = 15 words, and at least 1,009 words of a full
+``CAST_LATENCY`` + 3 = 18 words, and at least 1,006 words of a full
 reservation are in the queue.
 
 8.3 Timestamp caster
@@ -1194,7 +1221,7 @@ reservation are in the queue.
 
 Each lane has one timestamp caster (``timestamp_cast``) for type 3
 columns. It takes a field every cycle and returns its result exactly
-``CAST_LATENCY`` (12) cycles later. The grammar, the ranges and the value
+``CAST_LATENCY`` (15) cycles later. The grammar, the ranges and the value
 are those of the interface document. The caster also carries the result
 of the lane's date caster, which is built with a latency of
 ``CAST_LATENCY - 1`` and drives the forward input, so the lane selects
@@ -1244,20 +1271,24 @@ and the zone minutes the last two bytes. The stages are as follows.
    2      byte classes, one mark for each fixed byte, digit pairs of the date
           and time, century less 20, field mask from the length
    3      tail grammar faults, zone digits, fraction digits past the fraction
-          cleared, calendar checks, century days and year days (multipliers),
-          the two parts of the remaining day sum, local minutes
-   4      faults combined, day sum, fraction aligned on the scale with its
-          sticky bit, zone digit pairs and zone ranges
-   5      days since 1970, zone minutes, kept digits in three groups of three
-          by table lookup, rounding decision
-   6      days times 675 (multipliers), UTC minutes of the local day, second
-          and third digit groups times 125 and 15625 (multipliers)
-   7      days times 675 joined, seconds of the day, low part of the fraction
-   8      whole seconds ``S``, fraction ``f``, ``10^s`` from the scale
-   9      six partial products of ``S * 10^s`` (multipliers)
-   10     first adder level, with ``f`` and the rounding carry
-   11     second adder level
-   12     final sum, range check, reason, output select with the forward path
+          cleared, calendar checks, the two parts of the remaining day sum,
+          local minutes, century and year into the multipliers
+   4      faults combined, remaining day sum, fraction aligned on the scale
+          with its sticky bit, zone digit pairs and zone ranges, century days
+          and year days out of the multipliers
+   5      century and year days added, zone minutes, kept digits in three
+          groups of three by table lookup, rounding decision
+   6      days since 1970, UTC minutes of the local day
+   7      days and the second and third digit groups into the multipliers,
+          seconds of the local day
+   8      days times 675, groups times 125 and 15625 out of the multipliers
+   9      days times 675 joined, low part of the fraction
+   10     whole seconds ``S``, fraction ``f``, ``10^s`` from the scale
+   11     ``S`` and ``10^s`` into the multipliers
+   12     six partial products of ``S * 10^s`` out of the multipliers
+   13     first adder level, with ``f`` and the rounding carry
+   14     second adder level
+   15     final sum, range check, reason, output select with the forward path
    =====  ======================================================================
 
 Days follow the date caster's method, with the century carried less 20 so
@@ -1268,21 +1299,22 @@ days) + 60 * minutes + SS``, where the minutes are the local minutes of
 the day less the zone offset for a ``+`` zone and plus it for a ``-``
 zone. ``S`` is a 39-bit signed value.
 
-The caster uses 12 MULT18X18D, listed below. Within a digit group the
-digit products are table lookups, and every adder covers only the bits
-where both of its operands can be nonzero.
+The caster uses 12 MULT18X18D, listed below with the stages of their
+input and output registers. Within a digit group the digit products are
+table lookups, and every adder covers only the bits where both of its
+operands can be nonzero.
 
 .. table:: Timestamp caster multipliers
 
-   =====  ===========================================================  =====
-   Stage  Products                                                     Count
-   =====  ===========================================================  =====
-   3      century less 20 times 36524, rest of the year times 365      2
-   6      days times 675, low 17 bits and signed high bits             2
-   6      second digit group times 125, third times 15625              2
-   9      ``S`` in 18, 18 and 3 signed bits times ``10^s`` in 17 and
-          13 bits                                                      6
-   =====  ===========================================================  =====
+   ======  ======  ===========================================================  =====
+   Input   Output  Products                                                     Count
+   ======  ======  ===========================================================  =====
+   3       4       century less 20 times 36524, rest of the year times 365      2
+   7       8       days times 675, low 17 bits and signed high bits             2
+   7       8       second digit group times 125, third times 15625              2
+   11      12      ``S`` in 18, 18 and 3 signed bits times ``10^s`` in 17 and
+                   13 bits                                                      6
+   ======  ======  ===========================================================  =====
 
 The fraction is aligned in stage 4 so that one nibble holds the first
 dropped digit and nine hold the kept digits, with digits past the
@@ -1292,7 +1324,7 @@ above 5, or 5 with the sticky bit or an odd result set. From scale 1 the
 result is odd when the last kept digit is. At scale 0 it is odd when
 ``SS`` is, because 86400, 3600 and 60 are even, and this holds for
 negative seconds as well. The increment is not added to ``f`` but enters
-stage 10 as the carry of the adder that joins ``f`` to the lowest partial
+stage 13 as the carry of the adder that joins ``f`` to the lowest partial
 product. A kept fraction of all nines with an increment therefore carries
 into the seconds within the sum, and no adder tracks it separately.
 
@@ -1302,11 +1334,12 @@ below the signed 64-bit range. The result is ``OVERFLOW`` unless bits 70
 to 63 of the sum agree. ``SYNTAX`` takes precedence over ``DATE`` and
 ``DATE`` over ``OVERFLOW``.
 
-Synthesized alone on commit 6adfeb3, the caster takes 1,363 LUTs (859
-LUT4 and 252 CCU2C) of its budget of 1,500, 1,673 flip-flops and 12
-MULT18X18D. Out of context it reaches 147.32 MHz or more on grade 8 and
-138.45 MHz or more on grade 7 over seeds 1 to 4, against targets of 120
-and 100 MHz (out-of-context run record of the casters, section 5).
+Synthesized alone on commit bc39b38, the caster takes 1,360 LUTs (854
+LUT4 and 253 CCU2C) of its budget of 1,500, 1,526 flip-flops and 12
+MULT18X18D. Out of context it reaches 163.32 MHz or more on grade 8 and
+151.52 MHz or more on grade 7 over seeds 1 to 4, against targets of 120
+and 100 MHz (out-of-context run record of the casters with registered
+multipliers, section 3).
 
 The lane takes the packer's pop request where its own ``queue_valid`` is
 high. The pop moves the read position of the output buffer at once, so
@@ -1778,7 +1811,7 @@ gives the words that chunk n+1 needs when the output equals the input.
    slot without projected columns, 16 bytes a word  1,024            614            683
    ===============================================  ===============  =============  =============
 
-Every shape fits the 1024 words at both clocks, and within the 1,009 words
+Every shape fits the 1024 words at both clocks, and within the 1,006 words
 that stay in the queue when the cast delay and the result stage are full
 (section 8.2). The rate of a slot without
 projected columns is set by the packer (section 13.6).

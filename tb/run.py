@@ -98,7 +98,7 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
 # The icarus_ scenarios stop early and run only when named with --only.
 FOUR_STATE_RUNS = ["smoke_values", "smoke_reset_core", "smoke_link_loss"]
 
-PRIMITIVES = ["CLKDIVF", "DCCA", "DELAYF", "DP16KD", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX2F"]
+PRIMITIVES = ["CLKDIVF", "DELAYF", "DP16KD", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX2F"]
 
 
 def elaborate_for_icarus(out):

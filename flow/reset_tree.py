@@ -173,9 +173,9 @@ def check(design):
     for root, instances in roots.items():
         counts = {len(trees[i]) for i in instances}
         if len(counts) != 1:
-            problems.append(f"root {root}: branches with {sorted(counts)} stages")
+            problems.append(f"root {root_name(design, root)}: branches with {sorted(counts)} stages")
         if len(outside[root]) > ROOT_EXTRA:
-            problems.append(f"root {root}: resets {len(outside[root])} flops outside its branches, "
+            problems.append(f"root {root_name(design, root)}: resets {len(outside[root])} flops outside its branches, "
                             f"more than {ROOT_EXTRA} (first {sorted(outside[root])[0]})")
     return rows, outside, problems
 

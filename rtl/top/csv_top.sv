@@ -86,10 +86,6 @@ module csv_top
   // Crossing resets
   // ==========================================================================
 
-  // The rx halves of the crossings with the core sit next to their core
-  // halves, which the placer spreads over the device. The power-up reset
-  // of rx_clk therefore reaches them through a tree, one branch for the
-  // crossings at the receiver, one for the CRC count and one for the eye.
   logic rx_por_root_n, rx_por_n, rx_por_crc_n, rx_por_eye_n;
   logic core_tx_core_n, core_tx_tx_n;
   logic rx_tx_rx_n, rx_tx_tx_n;
@@ -108,6 +104,10 @@ module csv_top
   cdc_reset u_tx_ctrl_ctrl  (.clk(ctrl_clk), .arst_n(tx_rst_n & ctrl_rst_n),   .rst_n(tx_ctrl_ctrl_n));
   cdc_reset u_tx_count_rst  (.clk(tx_clk),   .arst_n(ctrl_rst_n),              .rst_n(tx_count_rst_n));
 
+  // The rx halves of the crossings with the core sit next to their core
+  // halves, which the placer spreads over the device. The power-up reset
+  // of rx_clk therefore reaches them through a tree, one branch for the
+  // crossings at the receiver, one for the CRC count and one for the eye.
   reset_branch u_reset_branch_por_link (.clk(rx_clk), .arst_n(rx_por_root_n), .rst_n(rx_por_n));
   reset_branch u_reset_branch_por_crc  (.clk(rx_clk), .arst_n(rx_por_root_n), .rst_n(rx_por_crc_n));
   reset_branch u_reset_branch_por_eye  (.clk(rx_clk), .arst_n(rx_por_root_n), .rst_n(rx_por_eye_n));

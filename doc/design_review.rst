@@ -34,7 +34,9 @@ the lane, the fix of DR-36 and the scale refusal of the schema store were
 reviewed by reading and simulation (DR-48 and DR-49, and section 2). Every
 row up to DR-49 is fixed or needs no change. The plan for timestamp columns
 was reviewed by working cases through it before any design work (TS-1 to
-TS-5), and each finding changed the plan. The last column names the test or
+TS-5), and each finding changed the plan. The plan for closure margins was
+reviewed in the same way before its design work (CM-1 to CM-4), and each
+finding changed the plan. The last column names the test or
 run that shows the fix. The
 README's status table says which of them have been run and passed.
 
@@ -317,6 +319,26 @@ README's status table says which of them have been run and passed.
      - The standard library's ISO parser truncates ``.123456789`` to microseconds and its zone conversion fails on ``9999-12-31T23:00:00-05:00``, so at scale 6 ``.0000015`` gives 1 against 2, and scales 7 to 9 are checked against nothing.
      - The model's conversion is checked against an independent one in integers: proleptic ordinal days, half-even rounding of the fraction on its decimal digits, and zones as integer seconds.
      - ``tests/model/test_timestamp_check.py``: the model against the integer check on 64,840 values, and two planted rounding faults (half up and truncation) that the check catches
+   * - CM-1
+     - high
+     - A register on each side of each of the timestamp caster's three multiplier levels gives a latency of 18, which is exactly the bound of the lane's cast delay line (written at t+2, overwritten at t+18), and nothing checks the bound, so a latency past it returns wrong results without an error.
+     - Each multiplier takes its A and B inputs through the MULT18X18D's own input registers and gives its product through the block's output register, so the timestamp caster gains one cycle a level and ``CAST_LATENCY`` is 15 for every caster. The bound 3 to DELAY_DEPTH + 2 = 18 is derived in the specification and checked at elaboration in ``lane_queue``.
+     - The elaboration check, seen to fail at ``CAST_LATENCY`` 19 (``runs/ooc-cast-margins``); the caster and lane unit benches and the device testbench at latency 15; the casters out of context on seeds 1 to 4 of both grades (``runs/ooc-cast-margins``)
+   * - CM-2
+     - high
+     - Plain delay for three more cycles puts the date casters, which have more flip-flops than LUTs, at about 130% of their baseline on grade 7, and the unit table limits only LUTs, block RAMs and multipliers, so it would not see it.
+     - The unit table limits the slice footprint, the larger of LUTs and flip-flops, within 110% of the baseline. The date caster holds its result in a 16-entry LUT RAM until the timestamp caster forwards it.
+     - ``flow/unit_table.py --self-test`` in CI, seen to fail on a made-up table whose footprint is over 110% with its LUTs within; ``make unit-table GRADE=7`` on the release commit
+   * - CM-3
+     - high
+     - Lane 3's ``write_column`` drives the projected-column map read addresses of every lane, although the count of kept registers before the memory passes finds a copy in every lane, so repeating the count would pass with the fault in place.
+     - The read address registers that the LUT RAM mapping takes out of a lane memory are kept, one copy a lane. ``flow/lane_sharing.py`` reads the mapped netlist and fails on any register that reaches cells of two lanes and is not a listed broadcast.
+     - ``flow/lane_sharing.py`` in every synthesis run (CI and release), seen to fail on the netlist of release 3.0 (``runs/lane-sharing``)
+   * - CM-4
+     - medium
+     - Branches of at most about 1,000 flops placed in crg would put it over 110% of its baseline, and an inverter LUT after each branch would bring the LUT back.
+     - Each branch is a kept two-stage ``reset_branch`` inside the unit that it serves, counted there, and carries the active-high polarity of the flops' reset input, so no LUT follows it.
+     - The reset tree checker of the device testbench, seen to fail on a branch with an extra stage (``reset_tree_*`` runs); ``make unit-table GRADE=7`` on the release commit
 
 2. Cases worked through
 =======================

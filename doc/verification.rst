@@ -852,9 +852,11 @@ because the bridge learns of the restart only from E.
 3.10 Reset tree release
 -----------------------
 
-The core and rx resets are to be carried by trees of ``reset_branch``, each
-branch a chain of registers asserted by the domain's reset source and
-released after a fixed number of its clock's edges. The checker
+A domain reset can be carried by a tree of ``reset_branch``, each branch a
+chain of registers asserted by the domain's reset source and released
+after a fixed number of its clock's edges. The design of release 3.1 has
+no such tree (its resets leave their synchronizers on global buffers), so
+the checker runs only on its own bench. The checker
 ``tb_reset_branch_check`` of ``tb/tb_reset_tree.sv`` is placed in every
 branch. Verilator builds of the device bind it with
 ``tb/assert_reset_tree.sv``. Icarus has no bind, so Yosys keeps

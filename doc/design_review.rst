@@ -328,7 +328,7 @@ README's status table says which of them have been run and passed.
      - high
      - Plain delay for three more cycles puts the date casters, which have more flip-flops than LUTs, at about 130% of their baseline on grade 7, and the unit table limits only LUTs, block RAMs and multipliers, so it would not see it.
      - The unit table limits the slice footprint, the larger of LUTs and flip-flops, within 110% of the baseline. The date caster holds its result in a 16-entry LUT RAM until the timestamp caster forwards it.
-     - ``flow/unit_table.py --self-test`` in CI, seen to fail on a made-up table whose footprint is over 110% with its LUTs within; ``make unit-table GRADE=7`` on the release commit
+     - ``flow/unit_table.py --self-test`` in CI, seen to fail on a made-up table whose footprint is over 110% with its LUTs within; ``make unit-table GRADE=7`` on release 3.1 (``runs/release-3.1``)
    * - CM-3
      - high
      - Lane 3's ``write_column`` drives the projected-column map read addresses of every lane, although the count of kept registers before the memory passes finds a copy in every lane, so repeating the count would pass with the fault in place.
@@ -338,7 +338,7 @@ README's status table says which of them have been run and passed.
      - medium
      - Branches of at most about 1,000 flops placed in crg would put it over 110% of its baseline, and an inverter LUT after each branch would bring the LUT back.
      - Each branch is a kept two-stage ``reset_branch`` inside the unit that it serves, counted there, and carries the active-high polarity of the flops' reset input, so no LUT follows it.
-     - The reset tree checker of the device testbench, seen to fail on a branch with an extra stage (``reset_tree_*`` runs); ``make unit-table GRADE=7`` on the release commit
+     - The reset tree checker of the device testbench, seen to fail on a branch with an extra stage (``reset_tree_*`` runs); ``flow/reset_tree.py`` on the mapped netlist, seen to fail on four bad netlists, and ``make unit-table GRADE=7`` on a7ff109, every unit within 110% (``runs/reset-trees``)
 
 2. Cases worked through
 =======================

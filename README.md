@@ -56,65 +56,91 @@ Runs outside CI:
 | `make rate` | full-length rate runs at 90 and 75 MHz, or at one clock with `CLOCKS=90` or `CLOCKS=75` |
 | `make bit GRADE=8`, `make placement-png GRADE=8` | bitstream and placement picture of the committed seed's route |
 | `make crossings`, `make coverage`, `make gate-smoke` | crossing report of a routed run, line coverage, smoke test on the netlist |
-| `make unit-table GRADE=8` | resources per unit; with `GRADE=7` compared with the grade 8 baseline |
-| `make release GRADE=8`, `make release GRADE=7` | every full-size run needed for a release of that grade, after checking that each tool is present, with the rate runs at the grade's core clock |
+| `make unit-table GRADE=8` | resources per unit; with `GRADE=7` compared with the release 1.0 baseline in LUTs, block RAMs, multipliers and slice footprint (the larger of LUTs and flip-flops), within 110% |
+| `make release GRADE=8`, `make release GRADE=7` | every full-size run needed for a release of that grade, after checking that each tool is present, with the rate runs at the grade's core clock and the four-state runs of the rx, tx and ctrl resets |
 
 `build/` holds every result and can be deleted. Each stage is redone when
 the content of its inputs changes.
 
 ## Status
 
-Release 2.1 is the design of commit e2d6724 on both grades, grade 8 with
-core_clk at 90 MHz and grade 7 with core_clk at 75 MHz, recorded in
-`runs/release-2.1`. It meets every target of the requirements and stays
-the commit that does so before timestamp columns. `make release GRADE=8`
-and `make release GRADE=7` each ran through as one target from a clean
-clone of e2d6724 with an empty HOME and an empty `build/`. Release 1.0
-(commit 03c00be, `runs/release-1.0`) and release 2.0 (commit 6f2cfa1,
-`runs/release-2.0`) are the design of 632149d. The repository holds no
-release tags, so a release is named by its commit. Figures below name the
-commit or run record they come from.
+Releases are named by commit, because the repository holds no tags.
+Release 1.0 is 03c00be and release 2.0 is 6f2cfa1, both the design of
+632149d. Release 2.1 is e2d6724, the commit that meets the requirements
+before timestamp columns. Release 3.0 is c201c65 (the design of f761ec0),
+which adds the timestamp column type and meets every target of the
+requirements on both grades: grade 8 closes seeds 1 and 3, grade 7 seeds
+1, 3 and 4 (`runs/release-3.0`). Their place and route histories and the
+release checks of release 2.1 are in `runs/pnr-history` and in each
+release's record.
 
-Release 3.0 adds the timestamp column type (interface document, section
-5.7, version 1.1): one timestamp caster a lane, which forwards the date
-caster's result, `CAST_LATENCY` 12 for every caster, the refusal of a
-projected timestamp scale of 10 or more, and `ERROR.CORE_BUSY` for a core
-reset command during a core reset (review row DR-36). Its design is that
-of commit f761ec0, which keeps the window-write registers of each lane
-apart in synthesis, passes the core, rx and tx resets through global
-buffers and takes the receiver's CRC error count from the registered
-compare (`runs/pnr-congestion`). `make release GRADE=8` and `make release
-GRADE=7` each ran through as one target from a clean clone of c201c65
-with an empty HOME and an empty `build/` (`runs/release-3.0`, third run).
-Release 3.0 meets every target of the requirements on both grades:
-grade 8 closes seeds 1 and 3 (core_clk 95.69 and 104.56 MHz), grade 7
-seeds 1, 3 and 4 (core_clk 80.43, 90.24 and 88.97 MHz), and on each grade
-93 of 93 full-list runs are bit-exact, line coverage is 98.3%, 104
-crossings show 0 problems, the netlist smoke run passes, the unit table
-holds every unit within its baseline or budget, and the rate runs meet
-900 MB/s whenever the output fits (37 of 37 runs at 90 MHz on grade 8
-and 37 of 37 at 75 MHz on grade 7, the five timestamp cases among them).
-The earlier runs of release 3.0 (b45c3d5, stalled on grade 7; f6cc703, stopped in the
-crossing check) are recorded in the same file. The tables below give
-release 2.1 figures except where they name release 3.0.
+Release 3.1 is commit ecfd03b. It changes no function and aims at wider
+closure margins: every caster multiplier takes its operands and gives its
+product through the MULT18X18D's own registers, with `CAST_LATENCY` 15
+for every caster and the cast delay line's bound checked at elaboration
+(`runs/ooc-cast-margins`); each lane keeps its own read address registers
+through the memory mapping, checked on the mapped netlist
+(`runs/lane-sharing`); and the unit table limits each unit's slice
+footprint. Register trees for the core, rx and tx resets were built and
+taken out again before the release runs, because the first router did
+not finish the committed seed of grade 7 with them (`runs/reset-trees`).
+`make release GRADE=8` and `make release GRADE=7` ran side by side from
+clean clones of ecfd03b with an empty HOME and an empty `build/`
+(`runs/release-3.1`). Grade 7 meets the
+release rule with seeds 1 and 2 (seeds 3 and 4 stalled in the first
+router and were stopped). Grade 8 does not: seeds 2 to 4 close, but the
+committed seed 1 misses core_clk at 85.05 MHz (known issue 18). Release
+3.1 therefore does not meet the requirements on grade 8, and release 3.0
+stays the last release that meets them on both grades.
+
+Commit 556c558, after release 3.1, puts the domain reset trees back on
+the design of release 3.1, with the core, rx, tx and rx power-up resets
+each released through kept two-stage branches in the units they serve
+(specification, section 3.2). Its routes of grade 8 seed 1 and grade 7
+seeds 1 and 2 close every clock (core_clk 97.13, 86.48 and 82.56 MHz,
+rx_clk 173.76, 138.33 and 144.40 MHz, `runs/reset-trees`, second run) and
+CI passes on it, but the whole release targets have not been run on it,
+so the release rule is not yet shown for it.
+
+### Release 3.1 place and route
+
+Figures are MHz from the timing reports of `runs/release-3.1`, against
+release 3.0 (c201c65, `runs/release-3.0`). A seed marked stopped was still
+in the first router when it was stopped and has no routed figures.
+
+| Grade | Seed | rx_clk 3.0 | rx_clk 3.1 | tx_clk 3.0 | tx_clk 3.1 | core_clk 3.0 | core_clk 3.1 | ctrl_clk 3.0 | ctrl_clk 3.1 | 3.1 result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 8 | 1 | 157.75 | 153.02 | 161.06 | 194.82 | 95.69 | 85.05 | 160.95 | 148.26 | misses core_clk |
+| 8 | 2 | 162.47 | 135.48 | 151.29 | 149.68 | 84.12 | 99.76 | 163.08 | 151.61 | closed |
+| 8 | 3 | 157.48 | 163.61 | 157.51 | 167.06 | 104.56 | 102.03 | 145.56 | 154.39 | closed |
+| 8 | 4 | 164.34 | 162.60 | 166.69 | 183.15 | 88.21 | 90.64 | 159.77 | 157.06 | closed |
+| 7 | 1 | 132.45 | 143.74 | 156.10 | 139.63 | 80.43 | 82.67 | 140.47 | 134.30 | closed |
+| 7 | 2 | 119.30 | 129.17 | 155.42 | 169.32 | 87.81 | 93.16 | 130.60 | 134.72 | closed |
+| 7 | 3 | 125.60 | stopped | 148.37 | stopped | 90.24 | stopped | 120.92 | stopped | stopped, 185 arcs left |
+| 7 | 4 | 128.83 | stopped | 143.00 | stopped | 88.97 | stopped | 142.90 | stopped | stopped, 139,750 arcs left |
+
+Hold is met on every routed seed (nextpnr lists no hold path below 0 ns).
+The grade 8 route of seed 1 uses 54,718 TRELLIS_COMB of 83,640 (65.4%),
+35,267 TRELLIS_FF (42.2%), 131 DP16KD of 208, 80 MULT18X18D of 156, 2
+EHXPLLL and 47 I/O.
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal, date and timestamp casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 18.3 minutes beside the two release targets | commit f013fcd (design of f761ec0) |
-| Device testbench, CI list (50 runs on `smoke_` cases, 15 of them checks seen to fail), with `smoke_timestamps`, `smoke_timestamp_scale` (VERSION 1.1, scale 10 refused), `smoke_timestamp_reset` (core reset with fields in the casters) and `smoke_reset_core_busy` | 50 passed | commit 4154d8d (design of bd14fc2) |
-| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios, every output checked for unknowns after reset | passed, 7 min 19 s for the three side by side on a loaded machine | commit c80df03 and later, CI of cfc75ee |
-| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 93 passed, 0 failed on each grade | c201c65, `runs/release-3.0` |
-| Unit benches (9, the timestamp caster bench and the lane bench with timestamp columns among them) | 9 passed | commit 4154d8d |
-| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 359 passed | commit bd14fc2 |
-| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | e2d6724, `runs/release-2.1` |
-| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of cfc75ee |
-| Rate at 900 MB/s whenever the output fits, full-length cases | met on 32 of 32 runs at 90 MHz and 32 of 32 at 75 MHz, `empty_lines` (review row DR-28) among them | `runs/release-2.1` |
-| Relock after link loss under 1 ms | 116.8 us in `smoke_link_loss`, 133.6 us in `expansion_link_loss` | e2d6724, `runs/release-2.1` |
-| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 305 listed, 0 unlisted | commit bd14fc2 |
-| Timestamp rate cases (three fitting shapes, two expansion shapes) at 90 and 75 MHz | 10 of 10 met | 4154d8d, `runs/rate-timestamps` |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 15.1 minutes beside the two release targets on ecfd03b; on the landing commit, with the reset trees, see the run below the table | ecfd03b |
+| Device testbench, CI list (59 runs on `smoke_` and `reset_tree_` cases, the PLL B unlock scenarios `smoke_pll_b_unlock` and `smoke_pll_b_unlock_even` among them, 21 of them checks seen to fail) | 59 passed | ecfd03b; the PLL B scenarios again on 556c558 |
+| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of ecfd03b |
+| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed with the seven runs of the CI list, on grade 7 | release 3.1 grade 7 target, `runs/release-3.1` |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 102 passed, 0 failed on grade 7; not run on grade 8 | `runs/release-3.1` |
+| Unit benches (9, the caster benches and the lane bench at `CAST_LATENCY` 15 among them) | 9 passed | CI of ecfd03b |
+| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 359 passed | CI of ecfd03b |
+| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | release 3.1 grade 7 target |
+| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of ecfd03b |
+| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis run) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | ecfd03b, `runs/lane-sharing` |
+| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz and 37 of 37 at 75 MHz, the timestamp cases among them | `runs/release-3.1` |
+| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 305 listed, 0 unlisted | CI of ecfd03b |
 
 ### Timing out of context
 
@@ -125,79 +151,40 @@ Each unit is timed alone with a target a third above its clock.
 | chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | b36ca29 | `runs/ooc-scanner` |
 | link_rx (with scanner) | 7 at 167 | 174.83 to 182.78 | met | b36ca29 | `runs/ooc-scanner` |
 | parse lane with compaction and casters | 8 at 120, 7 at 100 | 123.30 to 126.57, 107.27 to 115.26 | met | 4776835 | `runs/ooc-lane` |
-| decimal_cast | 8 at 120, 7 at 100 | 127.45 to 141.76, 115.49 to 124.88 | met | release 1.0 | `runs/ooc-casters` |
-| date_cast | 8 at 120, 7 at 100 | 162.95 to 172.80, 141.42 to 149.68 | met | release 1.0 | `runs/ooc-casters` |
-| timestamp_cast (1,363 LUTs, 12 multipliers) | 8 at 120, 7 at 100 | 147.32 to 166.86, 138.45 to 151.22 | met | 6adfeb3 | `runs/ooc-casters`, section 5 |
+| decimal_cast, registered multipliers | 8 at 120, 7 at 100 | 129.72 to 143.39, 110.01 to 121.64 | met | d43af5f | `runs/ooc-cast-margins` |
+| date_cast, registered multipliers | 8 at 120, 7 at 100 | 158.40 to 166.14, 132.19 to 138.81 | met | d43af5f | `runs/ooc-cast-margins` |
+| timestamp_cast, registered multipliers | 8 at 120, 7 at 100 | 163.32 to 181.82, 151.52 to 156.54 | met | d43af5f | `runs/ooc-cast-margins` |
 | packer | 8 at 120, 7 at 100 | 127.81 to 142.05, 118.86 to 122.43 | met | b36ca29 | `runs/ooc-packer` |
 | link_tx with tx_fifo | 7 at 167 | 169.38 to 180.60 (core_clk 128.52 to 141.60 at 100) | met | b36ca29 | `runs/ooc-tx` |
 
-The lane design files of e2d6724 are those of 4776835 with one comment
-reworded, and every other unit's RTL in e2d6724 is that of b36ca29. The
-figures come from the scripts under `runs/` run on the commits named, and
-the records there describe the changes before them.
-
-### Full place and route on grade 8
-
-Every full route was run with `make seeds GRADE=8` (seeds 1 to 4 side by
-side, static placer). Seed 1 is the committed seed. Each run has its record,
-timing reports and a placement picture under `runs/`. Figures are rx_clk,
-tx_clk, core_clk and ctrl_clk in MHz for seeds 1 to 4.
-
-| Commit | rx_clk (125 MHz) | tx_clk (125 MHz) | core_clk (90 MHz) | ctrl_clk (50 MHz) | Seeds closed | Record |
-|---|---|---|---|---|---|---|
-| d0ec6c7 | 122.59, 124.55 | 135.89, 145.14 | 89.13, 90.05 | 153.54, 131.56 | none (seeds 1 and 2 run) | `runs/pnr-grade8-d0ec6c7` |
-| d72d8d4 | 132.05, 121.88, 141.42, 124.66 | 168.10, 162.39, 154.54, 155.71 | 101.60, 82.30, 86.76, 92.12 | 141.58, 122.50, 112.46, 150.17 | 1 | `runs/pnr-grade8-d72d8d4` |
-| d6afd99 | 137.87, 139.22, 124.16, 122.93 | 139.31, 132.98, 163.88, 149.54 | 96.47, 97.84, 103.72, 91.84 | 142.61, 147.54, 155.33, 145.39 | 1 and 2 | `runs/pnr-grade8-d6afd99` |
-| 276a698 | 138.03, 138.37, 128.70, 127.78 | 122.32, 131.44, 152.51, 131.11 | 94.33, 96.58, 77.74, 73.67 | 141.14, 133.73, 142.03, 139.35 | 2 | `runs/pnr-grade8-276a698` |
-| b88d88d | 123.12, 132.47, 141.88, 119.29 | 150.65, 168.66, 165.18, 159.08 | 100.19, 98.60, 95.97, 92.77 | 144.03, 130.84, 108.39, 116.89 | 2 and 3 | `runs/pnr-grade8-b88d88d` |
-| before d7d7c8e | 156.84, 144.38, 150.85, 140.75 | 164.47, 137.44, 152.09, 166.81 | 99.66, 100.20, 95.46, 88.46 | 139.26, 136.30, 156.08, 139.04 | 1, 2 and 3 | `runs/pnr-grade8-before-d7d7c8e` |
-| 632149d | 154.87, 153.87, 128.58, 135.57 | 157.80, 157.21, 168.66, 161.97 | 94.80, 104.34, 99.04, 98.75 | 135.46, 156.20, 149.84, 133.96 | 1 to 4 | `runs/release-1.0` |
-| 4b61cab | 138.83, 148.94, 163.69, 163.13 | 167.28, 171.12, 152.49, 159.64 | 106.22, 98.91, 97.64, 105.11 | 86.99, 145.96, 131.46, 162.52 | 1 to 4 | `runs/pnr-4b61cab` |
-| b36ca29 | 161.47, 168.72, 151.88, 149.28 | 170.10, 176.06, 176.46, 172.77 | 99.58, 100.92, 99.16, 99.31 | 157.83, 156.35, 162.50, 156.76 | 1 to 4 | `runs/release-2.1-b36ca29` |
-| e2d6724 | 142.78, 162.36, 156.47, 163.16 | 180.73, 175.93, 195.69, 196.70 | 96.64, 86.30, 99.70, 100.22 | 146.76, 134.66, 133.35, 141.88 | 1, 3 and 4 (seed 2 misses core_clk) | `runs/release-2.1` |
-| f761ec0 | 157.75, 162.47, 157.48, 164.34 | 161.06, 151.29, 157.51, 166.69 | 95.69, 84.12, 104.56, 88.21 | 160.95, 163.08, 145.56, 159.77 | 1 and 3 (seeds 2 and 4 miss core_clk) | `runs/pnr-congestion` |
-
-Hold is met on every seed of every run (nextpnr reports no hold path below
-0 ns). The route of release 2.1 (e2d6724) uses 48,575 TRELLIS_COMB of
-83,640 (58.1%), 28,790 TRELLIS_FF (34.4%), 131 DP16KD of 208, 32
-MULT18X18D of 156, 2 EHXPLLL and 47 I/O (seed 1), where release 1.0 used
-46,298 TRELLIS_COMB and 127 DP16KD.
-
-### Full place and route on grade 7
-
-Grade 7 runs core_clk at 75 MHz. Figures as above, seeds 1 to 4.
-
-| Commit | rx_clk (125 MHz) | tx_clk (125 MHz) | core_clk (75 MHz) | ctrl_clk (50 MHz) | Seeds closed | Record |
-|---|---|---|---|---|---|---|
-| d8f0c94 | 119.59, 93.38 | 116.66, 144.74 | 87.15, 84.03 | 118.86, 129.68 | none (seeds 1 and 2 reported) | `runs/pnr-grade7-d8f0c94` |
-| 632149d | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/pnr-grade7-632149d` |
-| 632149d, from 03c00be | 127.02, 134.07, 130.62, 124.64 | 147.19, 137.76, 127.71, 149.99 | 77.49, 85.06, 84.34, 87.78 | 126.50, 129.32, 117.38, 125.71 | 1, 2 and 3 | `runs/release-2.0` |
-| 4b61cab | 134.37, 139.49, stopped, 143.31 | 108.03, 137.27, stopped, 132.61 | 80.56, 87.92, stopped, 90.47 | 134.19, 109.72, stopped, 114.56 | 2 and 4 (seed 1 misses tx_clk) | `runs/pnr-4b61cab` |
-| b36ca29 | 137.48, 134.35, 130.43, stopped | 151.47, 169.55, 153.96, stopped | 88.38, 86.00, 85.94, stopped | 132.59, 118.02, 123.02, stopped | 1, 2 and 3 | `runs/release-2.1-b36ca29` |
-| e2d6724 | 142.29, 136.82, 136.72, 130.87 | 153.73, 167.73, 167.93, 145.29 | 81.61, 91.32, 91.06, 87.77 | 133.08, 110.72, 122.59, 131.11 | 1 to 4 | `runs/release-2.1` |
-| f761ec0 | 132.45, 119.30, 125.60, 128.83 | 156.10, 155.42, 148.37, 143.00 | 80.43, 87.81, 90.24, 88.97 | 140.47, 130.60, 120.92, 142.90 | 1, 3 and 4 (seed 2 misses rx_clk) | `runs/pnr-congestion` |
-
-A stopped seed was still routing with some hundreds of overused wires
-after about an hour and was stopped, so it has no figures.
+The lane was last timed alone at 4776835, before the timestamp caster and
+the registered multipliers, and link_rx, the packer and link_tx at
+b36ca29. The figures come from the scripts under `runs/` run on the
+commits named.
 
 ### Release checks
 
-Both columns are release 2.1 on the design of e2d6724 (`runs/release-2.1`),
-each from its own `make release` target.
+Both columns are release 3.1 (ecfd03b, `runs/release-3.1`).
 
 | Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
 |---|---|---|
 | every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
-| every clock met with hold, committed seed and one of three others | met: seeds 1, 3 and 4, seed 2 misses core_clk at 86.30 MHz | met: seeds 1 to 4 |
-| crossings listed, synchronized and bounded in the routed delays | met: 104 crossings, 28 rows, 0 problems | met: 104 crossings, 28 rows, 0 problems |
-| 90% line coverage of the RTL by the testbench | met: 98.0% of 3,740 lines over 83 runs | met: the same figure |
-| full device list, bit-exact | 83 passed, 0 failed | 83 passed, 0 failed |
-| rate, whole file and middle half | met on 32 of 32 runs at 90 MHz | met on 32 of 32 runs at 75 MHz, `empty_lines` at 959.6 MB/s |
-| smoke test on the synthesized netlist | met on the grade 8 netlist: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted, block RAM model check passed | met on the grade 7 netlist: the same three checks |
-| four-state run with no unknown on any output after reset | met: whole `smoke_values` scenario, in CI on e2d6724 | same RTL |
-| external timing budgets, assumed figures marked | `doc/timing_budget.rst` | grade 7 receive margin 440 ps a side; transmit launch assumed equal to grade 8 |
-| bitstream packs from the closed committed-seed route | met | met |
-| per-unit resources | 47,964 LUTs in the kept hierarchy, 105% of the baseline of the specification, section 13.5 | every unit within 110% of the baseline: parse lanes 109.4% to 109.5% (lane 1 at 5,937 of 5,962 LUTs), resolver 108.5%, crg 109.9% (199 of 181 LUTs) |
+| every clock met with hold, committed seed and one of three others | not met: seeds 2, 3 and 4 close, seed 1 misses core_clk at 85.05 MHz | met: seeds 1 and 2; seeds 3 and 4 stopped in the first router |
+| crossings listed, synchronized and bounded in the routed delays | met on seed 1's route: 104 crossings, 28 rows, 0 problems | met: 104 crossings, 28 rows, 0 problems |
+| 90% line coverage of the RTL by the testbench | not run | met: 98.3% of 4,027 lines over 98 runs |
+| full device list, bit-exact | not run | 102 passed, 0 failed |
+| rate, whole file and middle half | met on 37 of 37 runs at 90 MHz (by hand) | met on 37 of 37 runs at 75 MHz (by hand) |
+| smoke test on the synthesized netlist | not run | met: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted, block RAM model check passed |
+| four-state runs with no unknown on any output after reset | CI list on the same RTL | met: 10 runs, the rx, tx and ctrl resets in mid-traffic among them |
+| external timing budgets, assumed figures marked | `doc/timing_budget.rst` | as release 2.1 |
+| bitstream packs from the closed committed-seed route | not met (seed 1 not closed) | met |
+| per-unit resources | 52,886 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108% to 109%, resolver 108% (flip-flops 117%), crg 110% (199 of 181 LUTs); timestamp casters 5,448 LUTs of their 6,000 budget |
+
+The grade 8 target stopped after its seeds stage. Its crossing check,
+unit table and rate runs were then run by hand in the same clone. The
+grade 7 target ran through its coverage stage; its netlist smoke run,
+unit table and rate runs were run by hand in the same clone, side by side,
+so that they ended within the session, and the target was stopped.
 
 ## Known issues
 
@@ -291,11 +278,16 @@ Each item says what is open, its best figure and what limits it.
    * The gate-level smoke run checks logic only. The reset assertions are
      not bound into the netlist, and the bit layout inside a block RAM row
      is not checked by the block RAM model test.
-   * The four-state run covers three scenarios (``smoke_values``,
-     ``smoke_reset_core`` and ``smoke_link_loss``, review row DR-46). The
-     rx, tx and ctrl resets, the PLL unlocks and the link faults other
+   * The four-state run of CI covers three scenarios (``smoke_values``,
+     ``smoke_reset_core`` and ``smoke_link_loss``, review row DR-46), and
+     ``make release`` adds the rx, tx and ctrl resets in mid-traffic
+     (``smoke_reset_rx``, ``smoke_reset_tx_traffic``, ``smoke_reset_ctrl``,
+     7 to 10 minutes each). The PLL unlocks and the link faults other
      than loss run with two states only, and Icarus takes an unknown condition as false, so an unknown inside the
-     device is seen only when it reaches an output. The reasons in the
+     device is seen only when it reaches an output. Under Icarus the
+     testbench prints every counter as unknown, because Icarus 13 does not
+     copy a task output into an array element chosen by a loop index, so
+     the counters are not compared in four-state runs. The reasons in the
      specification's table of registers without reset (section 3.2) were
      checked by reading, not by proof.
    * ``smoke_first_core`` takes only the receiver abort of the chunk that
@@ -309,11 +301,13 @@ Each item says what is open, its best figure and what limits it.
      way, and ``scenario_busy`` is one flag shared by every task, so no
      scenario may run two such tasks at once. The QSPI lock has no
      scenario of its own that must fail.
-   * The device testbench has no PLL B unlock, so the fix of review row
-     DR-48 (``STATUS`` bit 8 held through the first core cycle after a
-     relock) was run only on a bench of crg outside the repository, and
-     the core reset that follows a relock after an odd number of core reset
-     commands (DR-44) is described, not run.
+   * The PLL B unlock scenarios (``smoke_pll_b_unlock`` and
+     ``smoke_pll_b_unlock_even``) check review row DR-48 at one clock
+     phase a run, and force the core reset register write onto the
+     register bank for one ctrl cycle, because a QSPI command cannot be
+     timed to one cycle. Counters across a PLL B unlock are not specified
+     and not compared, and nothing sticky tells the controller that an
+     unlock happened.
 9. **Frames abandoned for another chunk.** Inside a frame only an index-0
    header with exactly the fields of the frame in progress cuts it, so
    that payload which looks like a header cannot cut a chunk on every
@@ -323,12 +317,12 @@ Each item says what is open, its best figure and what limits it.
    every file bit-exact (scenarios ``smoke_abandon_frame`` and
    ``smoke_abandon_on_abort``).
 10. **Thin margins of growth and out of context.** On grade 7 the parse
-    lanes use 109.4% to 109.5% of their release 1.0 LUTs (lane 1 keeps 25
-    LUTs below its limit), the resolver 108.5% and crg 109.9% (199 of 181
-    LUTs), against a limit of 110% (unit table of `runs/release-2.1`). The
-    slowest lane seed out of context keeps 2.7% over 120 MHz on grade 8
-    (`runs/ooc-lane`), and the slowest link_rx seed passes 167 MHz by
-    0.29 ns (`runs/ooc-scanner`).
+    lanes use 108% to 109% of their release 1.0 LUTs, the resolver 108%
+    and crg 110% (199 of 181 LUTs), against a limit of 110% (unit table
+    of `runs/release-3.1`). The slowest lane seed out of context keeps
+    2.7% over 120 MHz on grade 8 (`runs/ooc-lane`, before the timestamp
+    caster), and the slowest link_rx seed passes 167 MHz by 0.29 ns
+    (`runs/ooc-scanner`).
 11. **Schema write meeting a reset.** A ctrl reset, PLL A unlock or board
     reset while a schema write is answered can keep or drop the write. The
     read-back always equals the schema in use, so the host learns which by
@@ -358,46 +352,110 @@ Each item says what is open, its best figure and what limits it.
     value output is undefined in a cycle whose result is null; the lane
     writes zeros for a null value, so nothing reaches the host, but the
     caster bench checks the value only where the result is not null.
-16. **Registers shared across the lanes.** Synthesis merged equal
-    registers of the four lanes, so one copy drove all four lanes across
-    the device: 305 flops drove cells in two or more lanes, 64 bits of
-    window-write data and 11 of word address among them. Since 9cea624
-    `flow/synth.tcl` keeps the fetch stage's window-write registers and
-    the compaction's column register of each lane (24 registers, checked
-    by count). The column register of lane 3 still drives the read
-    addresses of the other lanes' projected-column maps, 16 pins in each;
-    the memory pass that joins them was not traced.
+16. **Registers shared across the lanes (closed in release 3.1).**
+    The column register of lane 3 drove the read addresses of every
+    lane's projected-column map, because the LUT RAM mapping took the
+    address register out of each lane memory again without its keep and
+    the next merge joined the four copies. Each extracted read register
+    is now kept, and `flow/lane_sharing.py` fails on any register of the
+    mapped netlist that reaches two lanes and is not a listed broadcast.
+    It failed on the netlist of release 3.0 (128 registers) and passes on
+    every synthesis of ecfd03b, CI and both release runs among them
+    (`runs/lane-sharing`, `runs/release-3.1`). The check attributes a
+    cell to a lane by an attribute set in synthesis and falls back on
+    names and source files for cells without it, which can name the
+    wrong lane. Two broadcast entries cover every register of the schema
+    store and of the packer's take state, and one packer flip-flop
+    without a source line is matched by its generated name. The keep
+    also covers the lane queues' delay RAM data registers, which did not
+    need it (64 flip-flops on grade 8).
 17. **Router stalls.** The first router stalled on grade 7 seeds 1 to 3
     and grade 8 seed 3 of the timestamp design (b45c3d5,
-    `runs/release-3.0`). The second router with timing-driven rip-up
-    routed grade 7 seed 1 of that design in 890 s but missed core_clk at
-    74.37 MHz, and on later netlists it kept ripping up timing failures
-    for over 400 iterations without ending (`runs/pnr-congestion`). On
-    f761ec0, with the lane registers kept, every seed of both grades
-    routed with the first router in 16 to 33 minutes. `make seeds` still
-    stops a seed after `PNR_WALL` seconds (4,500 by default) and counts
-    it as not closed.
-18. **Thin seed margins of release 3.0.** Release 3.0 (c201c65) closes
-    two of four seeds on grade 8 and three on grade 7. Grade 8 seeds 2
-    and 4 miss core_clk (84.12 and 88.21 MHz) and grade 7 seed 2 misses
-    rx_clk (119.30 MHz), and grade 7 seed 3 keeps 0.5% on rx_clk. The
-    worst core_clk path of grade 7 seed 1 runs between one timestamp
-    caster's registers and a multiplier placed 80 tiles away
-    (`runs/pnr-congestion`); the placer spreads a caster's 12 multipliers
-    over the device's rows of multipliers.
-19. **Resets on global networks reach only an inverter.** The core, rx and
-    tx resets pass through a DCCA, but the DCCA carries the active-low
-    reset and the flops take it active high, so synthesis inverts each
-    global net in one LUT that drives the 5,590 (core) and 3,263 (rx)
-    flop resets through general routing. In the grade 7 seed 1 placement
-    of f761ec0 the core reset from that LUT is still the net with the
-    second largest sum of driver-to-sink distances (9.7% of the total),
-    after the constant-zero net (14.3%). A trial that carries the
-    active-high resets on the global networks, so that every flop's
-    reset input takes its DCCA directly (checked on the grade 7
-    netlist), was not kept: on grade 7 the first router ripped up almost
-    every arc from its start on seed 1 (6,000 arcs routed in 1,739 s,
-    247,572 left, stopped), and seed 2 routed in 2,515 s but missed
-    rx_clk at 120.99 MHz (`runs/pnr-congestion`). The global routes of
-    the reset inputs take tile wires that the first router then has to
-    route around; the cause was not traced further.
+    `runs/release-3.0`), on grade 7 seeds 1 and 2 of the reset tree
+    trial (a7ff109, `runs/reset-trees`) and on grade 7 seeds 3 and 4 of
+    release 3.1. The stalled seeds rip up about half of every thousand
+    arcs while the count of arcs left stays flat; grade 7 seed 3 of
+    release 3.1 stopped writing progress with 185 arcs left. Both
+    release 3.1 seeds were stopped by hand after 11 minutes without
+    progress, so that the release checks could finish in the session,
+    and count as not closed. The cause was not traced. The second
+    router with timing-driven rip-up converges on overuse but kept
+    ripping up timing failures for over 400 iterations without ending
+    (`runs/pnr-congestion`). `make seeds` stops a seed after `PNR_WALL`
+    seconds (4,500 by default) and counts it as not closed.
+18. **Committed seed of grade 8 misses core_clk in release 3.1.**
+    Release 3.1 (ecfd03b) closes grade 8 seeds 2, 3 and 4 (core_clk
+    99.76, 102.03 and 90.64 MHz, where release 3.0 had 84.12, 104.56 and
+    88.21) but misses core_clk on the committed seed 1 at 85.05 MHz
+    (release 3.0: 95.69), so grade 8 does not meet the release rule with
+    this commit. The worst path runs inside lane 2, from the tokenizer's
+    group register at (21,30) through a LUT of the compaction's
+    projection placed at (105,30), inside lane 3's region, back to the
+    carry chain at (35,30) (9.67 ns of routing in 11.76 ns). No multiplier
+    lies on a worst core_clk path of the release 3.1 routes: grade 7 seed
+    1 ends in the packer's emit logic and grade 7 seed 2 in a decimal
+    caster's sticky flag. The path family from the tokenizer through the
+    column map was already the worst after 300d599 (item 1) and is
+    limited by the placer's spread of a lane's logic, not by the
+    multipliers. Three attempts at margin have been made (registered
+    takes, 300d599; kept lane registers, 9cea624; registered multipliers
+    and per-lane read registers, release 3.1). With the reset trees added
+    (556c558) grade 8 seed 1 closes core_clk at 97.13 MHz, its worst path
+    inside a lane's compaction (item 19); a register between the
+    tokenizer and the projection lookup would shorten this path family.
+19. **Reset trees not yet through a release.** Release 3.1 (ecfd03b)
+    carries the core, rx and tx resets on DCCAs, which synthesis follows
+    with one inverter LUT each that drives the 5,590 (core) and 3,263 (rx)
+    flop resets through general routing. Carrying the active-high resets
+    on the global networks made the first router rip up almost every arc
+    on grade 7 seed 1 (`runs/pnr-congestion`). Register trees, with a kept
+    two-stage branch of at most 1,000 flops in each unit group and no LUT
+    between a branch and its flops (`flow/reset_tree.py` checks the
+    netlist), first stalled grade 7 seeds 1 and 2 at the 4,500 s wall
+    (a7ff109) and were taken out of release 3.1. On the release 3.1
+    design (556c558) the same trees route every seed run, grade 8 seed 1
+    and grade 7 seeds 1 and 2, and close them (`runs/reset-trees`, second
+    run), while release 3.1 without them stalled on grade 7 seeds 3 and 4,
+    so the trees' part in the first stalls is doubtful. The whole release
+    targets have not been run on 556c558, so grade 8 seeds 2 to 4, grade
+    7 seeds 3 and 4, the full list, coverage, rate and the unit table
+    with the trees are not shown. `flow/reset_tree.py` is not yet called
+    by a make target, and the PLL B scenarios watch the core reset at its
+    root, because their plan counts its edges.
+20. **rx_clk reach of the power-up reset.** The rx_clk miss of release 3.0
+    grade 7 seed 2 (119.30 MHz) was one net: `rx_por_n` resets 183
+    flip-flops in three groups (at the receiver, the CRC count near the
+    top right, the eye crossing at the left), and its synchronizer was
+    placed 151 tiles from the eye group (`runs/reset-trees`). 556c558
+    gives each group a branch of its own; release 3.1, without it, closes
+    grade 7 seed 2 at 129.17 MHz by placement alone. The seed 2 route of
+    grade 7 with the branches is 144.40 MHz, but the seed's worst rx_clk
+    path there was not compared with the release 3.0 net.
+21. **Multiplier model.** The simulation model of MULT18X18D
+    (`sim/prim/MULT18X18D.v`) follows the primitive's documentation (the
+    Lattice ECP5 sysDSP usage guide) for its input, pipeline and output
+    registers and has not been checked against the device. The casters
+    use constant sign inputs, the clock enable held high and no reset,
+    so the model's sign registers, reset priority and power-up values
+    are not exercised. The registers inside the multipliers have no reset
+    and are not seen by `flow/noreset.py`, which reads MULT18X18D as a
+    black box; the specification lists them.
+22. **PLL B unlock and the return stream's acknowledge.** After a PLL B
+    unlock the device takes the last R that it received before the
+    unlock against its empty transmit FIFO, and the bridge learns of the
+    restart only when E falls, so ``ERROR.BAD_ACK`` can be set (interface
+    document, section 6.5, scenario ``smoke_pll_b_unlock``). The
+    interface document's register table says that ``SLOT_ENABLE`` is
+    cleared by a ctrl reset, while the specification keeps the enables
+    through one; the two were not reconciled.
+23. **Timestamp caster budget and footprint.** The timestamp casters'
+    budget is stated in LUTs (6,000 for four) and is met, but their
+    flip-flops (6,104 for four on grade 7, release 3.1) set their footprint, which the
+    budget does not limit. The decimal casters' flip-flops are at
+    111% of their baseline while their footprint, set by LUTs,
+    is within it.
+24. **Checks that depend on their host.** The planted-fault stage gives
+    the baseline run 470 s, which a loaded machine can exceed (seen on
+    one row at a load of about 25); the four-state build of
+    `tb/run.py` is cached on its inputs but not on `tb/run.py` itself,
+    so an edit to it needs `build/tb/icarus` removed.

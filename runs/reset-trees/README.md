@@ -63,7 +63,7 @@ netlist before the slip registers moved to their branch (training branch
 at 1,018 flip-flops), the release 3.0 netlist (no branch), and two edited
 copies of the grade 7 netlist, one with a LUT between the resolver's
 branch and one lane flip-flop, one with lane 2's flip-flops taken straight
-from the core root. `make crossings GRADE=7 SEED=3` reports 104 crossings,
+from the core root. `make unit-table GRADE=7` on a7ff109 holds every unit within 110% of its baseline (the resolver at 1,717 LUTs, 109%, with its branch), and `make crossings GRADE=7 SEED=3` reports 104 crossings,
 28 rows and 0 problems (`crossings-grade7-seed3.txt`).
 
 ## Not settled
@@ -77,9 +77,9 @@ clocks. The cause was not traced. Both seeds should be run again on an
 idle machine before the wall is judged. Grade 8 was synthesized and
 checked with `flow/reset_tree.py` but not routed.
 
-## Outcome
+## Outcome of the first run
 
-The trees were not kept. With the committed seed of grade 7 stopped at
+The trees were not kept in release 3.1. With the committed seed of grade 7 stopped at
 the wall, the release rule could not be met with them, and no time was
 left to trace the router's rip-ups before the release runs, so commit
 ecfd03b reverts 131b8dd whole, the `rx_por_n` branches included. Release
@@ -94,3 +94,28 @@ which carry the resets on their DCCAs, grade 7 seed 4 stalled the same
 way (`runs/release-3.1`): its remaining arcs stayed near 139,750 while
 the router took 80 to 260 s for each thousand arcs. Two seeds of four
 with trees and one of four without is too few to tell the trees' part.
+
+## Second run, on the release 3.1 design
+
+Commit 8450c4d puts the trees back on the design of release 3.1
+(registered caster multipliers, per-lane read address registers) and
+lists the core reset root as a broadcast of the lane sharing check,
+because it asserts each lane's branch. `make seeds` ran grade 7 seeds 1
+and 2 and grade 8 seed 1 side by side from 04:00 UTC, beside the release
+3.1 checks (load 8 to 11). Every seed routed with the first router, in
+17 to 25 minutes of routing, and closed every clock with hold met:
+
+| Grade | Seed | rx_clk | tx_clk | core_clk | ctrl_clk | Release 3.1 core_clk, without trees |
+|---|---|---|---|---|---|---|
+| 8 | 1 | 173.76 | 173.58 | 97.13 | 131.42 | 85.05 (misses) |
+| 7 | 1 | 138.33 | 159.72 | 86.48 | 122.84 | 82.67 |
+| 7 | 2 | 144.40 | 131.29 | 82.56 | 86.70 | 93.16 |
+
+(`timing-grade*-seed*-release31.txt`, placement picture
+`placement-grade8-seed1-release31.png`.) The worst core_clk paths run
+inside a lane's compaction (`work` register to a status synchronizer
+input, 8.10 ns of routing on grade 8 seed 1). Grade 8 seeds 2 to 4 and
+grade 7 seeds 3 and 4 were not run, nor any check after routing, so the
+release rule is not shown for this commit. Together with the stalls of
+release 3.1 without trees (grade 7 seeds 3 and 4), these routes make the
+trees' part in the first run's stalls doubtful.

@@ -249,6 +249,7 @@ class Design:
         "ALU54B": None,
         "DELAYF": ["A"],
         "ECLKBRIDGECS": None,
+        "DCCA": ["CLKI"],
     }
 
     def __init__(self, netlist):

@@ -157,8 +157,8 @@ table gives the sources that assert each one.
    ``tx_count_rst_n``   tx_clk       ``ctrl_rst_n``, for the transmitter counters only
    ===================  ===========  ================================================================
 
-Every ``cdc_reset`` chain and the rx reset request ``rx_run`` power up
-asserted, as the GSR leaves them, so a four-state simulation also sees each
+Every ``cdc_reset`` chain, every branch register of the reset trees and
+the rx reset request ``rx_run`` power up asserted, as the GSR leaves them, so a four-state simulation also sees each
 reset asserted before the first edge of its clock. Without that, the
 receiver's acknowledgement registers, which have no reset, take an unknown
 value from the rx_clk edges that come before the first core_clk edge.
@@ -169,24 +169,87 @@ counter that only the ctrl power-up reset clears, because the register bank
 that sends the command is cleared by it. A flop, never a counter compare,
 drives each reset tree, to keep the tree free of glitches.
 
-The core, rx and tx resets leave their synchronizers through a DCCA onto a
-global network, one each. The core reset reaches about 5,600 flops and the
-rx reset about 3,300, spread over the whole device. From one flop through
-general routing, the core reset had the largest sum of driver-to-sink
-distances of all nets of the placement (12.6% of the total) and the rx
-reset the third (4.8%), and the core reset was the third most congested
-net in the first pass of the second router (``runs/pnr-congestion``). The
-tx reset reaches the reset synchronizers of every crossing with the
-transmitter, on both sides of the device. Globals 0 to 7 of the ECP5 can
-drive logic inputs as well as clocks; the four clocks and these three
-resets take seven of them.
+The core, rx and tx resets and ``rx_por_n``, the power-up reset of the rx
+halves of the crossings with the core (section 4.2), are distributed as
+register trees. The ``cdc_reset`` that releases a reset is the root of its
+tree, and each branch is a ``reset_branch`` of two registers inside the
+unit group that it serves. Every register of a branch is asserted
+asynchronously by the root, so assertion stays immediate, and a branch
+releases its flip-flops two clock cycles after the root. Every branch of a
+tree has two stages, so all branches of a tree release in the same cycle,
+and every release of the reset plan comes two cycles of its clock later
+than it would from the root. The branch registers hold the reset active
+high, the polarity of the ECP5 LSR input, so the inverter that synthesis
+adds for an active-low reset cancels theirs and no LUT sits between a
+branch and the flip-flops that it resets. The registers are kept in
+synthesis, because the branches of a tree have identical inputs and would
+otherwise be merged into one.
 
-The DCCA carries the active-low reset, and the flops take an active-high
-reset, so synthesis inverts each global net in one LUT, and that LUT
-drives the loads through general routing. The global network therefore
-carries each reset only to its inverter, and the loads are still reached
-from one cell (``runs/pnr-congestion``). Carrying the active-high reset on
-the global network, so that the flops take it directly, is open.
+The table lists the branches and the flip-flops that each resets, as
+``flow/reset_tree.py`` counts them in the grade 7 netlist of commit
+a7ff109. A branch of the top level (``csv_top``) also drives
+the reset synchronizers of the crossings with its domain (section 4.2).
+
+.. table:: Reset branches
+
+   ====================  =========================================  =====================================  ==========
+   Root                  Branch                                     Logic served                           Flip-flops
+   ====================  =========================================  =====================================  ==========
+   ``u_crg.u_core_rst``  ``g_lane[k].u_parse_lane.u_reset_branch``  parse lane k with its casters          918 each
+   ``u_crg.u_core_rst``  ``u_resolver.u_reset_branch``              resolver                               574
+   ``u_crg.u_core_rst``  ``u_packer.u_reset_branch_assembly``       packer input, row assembly and ring    779
+   ``u_crg.u_core_rst``  ``u_packer.u_reset_branch_transmit``       packer records, transmit and stop      453
+   ``u_crg.u_core_rst``  ``u_reset_branch_core``                    top level, core_clk                    116
+   ``u_crg.u_rx_rst``    ``u_link_rx.u_reset_branch_slip``          receiver bit and word slip             880
+   ``u_crg.u_rx_rst``    ``u_link_rx.u_reset_branch_training``      receiver training and eye scan         954
+   ``u_crg.u_rx_rst``    ``u_link_rx.u_reset_branch_framing``       receiver word classes, framing, CRC    485
+   ``u_crg.u_rx_rst``    ``u_link_rx.u_reset_branch_chunk``         receiver acceptance and chunk scanner  906
+   ``u_crg.u_rx_rst``    ``u_reset_branch_rx``                      top level, rx_clk                      38
+   ``u_crg.u_tx_rst``    ``u_link_tx.u_reset_branch``               transmitter                            336
+   ``u_crg.u_tx_rst``    ``u_reset_branch_tx``                      top level, tx_clk                      4
+   ``u_rx_por``          ``u_reset_branch_por_link``                crossings at the receiver              105
+   ``u_rx_por``          ``u_reset_branch_por_crc``                 CRC error count and its crossing       67
+   ``u_rx_por``          ``u_reset_branch_por_eye``                 eye width and narrow eye crossings     11
+   ====================  =========================================  =====================================  ==========
+
+``flow/reset_tree.py`` reads the mapped netlist and fails on a branch of
+more than 1,000 flip-flops, on a branch whose stages differ in number from
+the rest of its tree, on a missing or merged stage, on a branch that is not
+asserted straight from a ``cdc_reset`` register, on logic between a branch
+and the reset input of a flip-flop other than a reset synchronizer, and on
+more than eight flip-flops that a root resets outside its branches. The
+core root resets one such flip-flop, ``rx_run`` in crg.
+
+Logic that reads a reset as a signal takes the branch of the logic beside
+it. The write freeze of the transmit FIFO (``!core_rst_n``),
+``core_ready_core`` and ``core_resetting_core`` take the core branch of the
+top level, so the FIFO stays frozen and ``core_ready`` stays low until the
+packer leaves reset. The receiver loads E, the open file and the slot
+enables while its chunk branch is low. ``rx_run`` takes the core root,
+because only its assertion matters. ``rx_reset`` stays high from the
+resolver's own reset until the rx reset sequence ends. The reset
+synchronizers of the crossings and the read half of the transmit FIFO take
+the branches of the top level, so each keeps its place in the release
+order. ``rx_reset_core_n`` is not a tree and releases as before.
+
+In release 3.0 the core, rx and tx resets left their synchronizers through
+a DCCA onto a global network. The DCCA carried the active-low reset, so
+synthesis inverted each global net in one LUT, which drove 5,590 (core),
+3,263 (rx) and 340 (tx) flip-flop resets through general routing
+(``runs/pnr-congestion``). The roots now drive only a few branch registers
+each, so no DCCA is used for a reset and the four clocks are the only
+globals of the design.
+
+``rx_por_n`` resets 183 flip-flops: the rx halves of the value and pulse
+crossings with the core, the CRC error count and the acknowledgement
+register. The placer puts each rx half beside its core half, and the core
+halves lie in different parts of the device, so in release 3.0 one
+synchronizer reached three groups up to 160 tiles apart in one rx_clk
+cycle. Grade 7 seed 2 missed rx_clk at 119.30 MHz on that net alone
+(``u_rx_por.rst_q`` at (101,14) to the eye width crossing at (13,77),
+7.57 ns of routing), and every other seed of both grades placed the same
+three groups as far apart. Each group now has its own branch beside it, and
+the root reaches only the six branch registers.
 
 Registers and memories without a reset are listed below. Each holds data
 that is used only while a flag with a reset marks it valid, or state that
@@ -474,7 +537,7 @@ reset command while the flag is set and sets ``ERROR.CORE_BUSY``
 record. The flag rises within 133 ns at 75 MHz of a command that crg takes:
 two ctrl cycles to the command toggle, at most four core cycles through the
 toggle synchronizer and crg's state to the flag, and two ctrl cycles of the
-status synchronizer. It falls four core cycles after the hold, when crg
+status synchronizer. It falls six core cycles after the hold, when crg
 already runs again. The cycle after the reset is held because a command
 toggle left by a PLL B unlock starts a stop in that cycle (review row
 DR-48). Two QSPI writes are at least 2.56 us apart, so no
@@ -609,8 +672,10 @@ netlist.
 
 Both halves of every crossing are reset together. The top derives one
 asynchronous reset source per pair of domains, asserted by either domain's
-reset, and releases it with ``cdc_reset`` in each of the two clocks. The
-table lists the sources.
+reset, and releases it with ``cdc_reset`` in each of the two clocks. A
+domain reset named here is the top-level branch of its tree (section 3.2),
+and the rx halves take the three branches of ``rx_por_n``. The table lists
+the sources.
 
 .. table:: Crossing resets
 

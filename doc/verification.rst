@@ -852,11 +852,13 @@ because the bridge learns of the restart only from E.
 3.10 Reset tree release
 -----------------------
 
-A domain reset can be carried by a tree of ``reset_branch``, each branch a
-chain of registers asserted by the domain's reset source and released
-after a fixed number of its clock's edges. The design of this commit has
-no such tree (its resets leave their synchronizers on global buffers), so
-the checker runs only on its own bench. The checker
+The core, rx, tx and rx power-up resets are carried by trees of
+``reset_branch``, each branch a chain of registers asserted by the
+domain's reset source and released after a fixed number of its clock's
+edges. In the first-access checks ``core_rst_n``, ``rx_rst_n`` and
+``tx_rst_n`` are the top-level branches of csv_top, which release with
+every unit's branch, and the PLL B scenarios watch the core reset at its
+root in crg. The checker
 ``tb_reset_branch_check`` of ``tb/tb_reset_tree.sv`` is placed in every
 branch. Verilator builds of the device bind it with
 ``tb/assert_reset_tree.sv``. Icarus has no bind, so Yosys keeps

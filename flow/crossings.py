@@ -249,7 +249,6 @@ class Design:
         "ALU54B": None,
         "DELAYF": ["A"],
         "ECLKBRIDGECS": None,
-        "DCCA": ["CLKI"],
     }
 
     def __init__(self, netlist):

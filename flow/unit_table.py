@@ -14,7 +14,7 @@ from pathlib import Path
 # takes two slices in RAM mode (4 LUTs) and half of the write slice (2 LUTs).
 LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 COUNTED = {"LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"}
-UNCOUNTED = {"DCCA", "DELAYF", "IDDRX2F", "ODDRX2F", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "$_TBUF_"}
+UNCOUNTED = {"DELAYF", "IDDRX2F", "ODDRX2F", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "$_TBUF_"}
 
 # Units by instance of csv_top. Casters are taken out of their lanes by type.
 UNITS = [

@@ -37,6 +37,7 @@ module tb_first_access
 
   localparam int VERIFY_START = 192;        // verify count at which the start is planned
   localparam int RING         = 64;
+  localparam int RX_RELEASE   = 4;          // rx_clk edges from rx_run to rx_rst_n: root and branch
 
   logic  enabled = 1'b0;
   string kind;
@@ -170,7 +171,7 @@ module tb_first_access
 
     // header at the reset release, which the untrained receiver must ignore
     @(posedge u_crg.rx_run);
-    release_ps = rx_edge_ps + 2 * rx_period_ps;
+    release_ps = rx_edge_ps + RX_RELEASE * rx_period_ps;
     while (release_ps <= $time) release_ps += rx_period_ps;
     position = seq_unwrap(reload_expected, tb_top.bridge.position_expected);
     chunk = tb_top.bridge.send_chunk[position];

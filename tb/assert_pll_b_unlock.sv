@@ -200,4 +200,6 @@ module tb_pll_b_unlock (
 
 endmodule
 
-bind csv_top tb_pll_b_unlock u_pll_b_unlock (.*);
+// The core reset is watched at its root in crg, whose release the plan
+// below counts. The tree's branches release a fixed two edges later.
+bind csv_top tb_pll_b_unlock u_pll_b_unlock (.core_rst_n(u_crg.core_rst_n), .*);

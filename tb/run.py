@@ -102,7 +102,7 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
 FOUR_STATE_RUNS = ["smoke_values", "smoke_reset_core", "smoke_link_loss"]
 FOUR_STATE_RELEASE_RUNS = ["smoke_reset_rx", "smoke_reset_tx_traffic", "smoke_reset_ctrl"]
 
-PRIMITIVES = ["CLKDIVF", "DCCA", "DELAYF", "DP16KD", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "MULT18X18D",
+PRIMITIVES = ["CLKDIVF", "DELAYF", "DP16KD", "ECLKBRIDGECS", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "MULT18X18D",
               "ODDRX2F"]
 
 

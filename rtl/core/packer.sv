@@ -6,7 +6,7 @@ module packer
   import csv_pkg::*;
 (
   input  logic           clk,               // core_clk
-  input  logic           rst_n,
+  input  logic           rst_n,             // core reset root
   input  logic           count_rst_n,       // power-up and ctrl reset: counters
 
   input  logic           order_valid,
@@ -92,23 +92,31 @@ module packer
       keep_bytes[8*i +: 8] = (6'(base + i) < length) ? word[8*i +: 8] : 8'h00;
   endfunction
 
+  // ---------------------------------------------------------------- reset branches
+  // The packer has more reset flops than one branch serves, so the row
+  // assembly and the record output each take their own.
+  logic assembly_rst_n, transmit_rst_n;
+
+  reset_branch u_reset_branch_assembly (.clk(clk), .arst_n(rst_n), .rst_n(assembly_rst_n));
+  reset_branch u_reset_branch_transmit (.clk(clk), .arst_n(rst_n), .rst_n(transmit_rst_n));
+
   // ---------------------------------------------------------------- run control
   // The stop request is registered before it reaches the assembly, because
   // it comes from crg across the die. The stop starts a cycle later.
-  // active loads rst_n, which is high whenever the flop is out of reset.
-  // With a constant the flop equals the run flags of csv_top and the lanes,
-  // and synthesis merges them into one flop far from the packer.
+  // active loads assembly_rst_n, which is high whenever the flop is out of
+  // reset. With a constant the flop equals the run flags of csv_top and the
+  // lanes, and synthesis merges them into one flop far from the packer.
   logic active;
   logic run;
   logic stop_held;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge assembly_rst_n)
+    if (!assembly_rst_n) begin
       active    <= 1'b0;
       run       <= 1'b0;
       stop_held <= 1'b0;
     end else begin
-      active    <= rst_n;
+      active    <= assembly_rst_n;
       run       <= !stop_request;
       stop_held <= stop_request;
     end
@@ -221,8 +229,8 @@ module packer
     if (scalar) lane_entry.text_count = 2'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge assembly_rst_n)
+    if (!assembly_rst_n) begin
       input_entry[0] <= '0;
       input_entry[1] <= '0;
       input_write <= 1'b0;
@@ -380,8 +388,8 @@ module packer
   assign write_pointer = w_base + (RING_LOG2+1)'(w_count);
   assign row_start_now = row_follow ? write_pointer : row_start;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge assembly_rst_n)
+    if (!assembly_rst_n) begin
       w_count <= '0;
       w_base  <= '0;
       w_word  <= '0;
@@ -488,8 +496,8 @@ module packer
 
   assign first_extra = (two_rows && drop_header) ? in_entry.second_extra : in_word.extra;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge assembly_rst_n)
+    if (!assembly_rst_n) begin
       done_push <= 1'b0;
       done_row  <= 1'b0;
       done_new  <= '0;
@@ -522,8 +530,8 @@ module packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge assembly_rst_n)
+    if (!assembly_rst_n) begin
       a_state     <= A_IDLE;
       current     <= '0;
       out_columns <= '0;
@@ -574,8 +582,8 @@ module packer
   // Row pointers and the row being built
   assign row_words_now = row_words + 8'(row_pending);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge assembly_rst_n)
+    if (!assembly_rst_n) begin
       row_start     <= '0;
       row_follow    <= 1'b0;
       row_words     <= '0;
@@ -633,9 +641,9 @@ module packer
 
   // Space is checked a cycle early, so it keeps room for one more cycle of
   // writes and the header slot.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) ring_ok <= 1'b0;
-    else        ring_ok <= (write_pointer - read_pointer) <= (RING_LOG2+1)'(RING_WORDS - 8);
+  always_ff @(posedge clk or negedge assembly_rst_n)
+    if (!assembly_rst_n) ring_ok <= 1'b0;
+    else                 ring_ok <= (write_pointer - read_pointer) <= (RING_LOG2+1)'(RING_WORDS - 8);
 
   // ---------------------------------------------------------------- finished records
   record_t done_memory [DONE_DEPTH];
@@ -647,8 +655,8 @@ module packer
   assign done_empty = (done_write == done_read);
 
   // One push may still sit in the register stage, hence the margin of three.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) begin
       done_write <= '0;
       done_read  <= '0;
       done_ok    <= 1'b0;
@@ -704,8 +712,8 @@ module packer
   assign done_pop    = !done_empty && (!front_valid || start);
   assign commit      = beat && left_next == 8'd0;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) begin
       front       <= '0;
       front_valid <= 1'b0;
       space_seen  <= '0;
@@ -753,8 +761,8 @@ module packer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) begin
       left         <= '0;
       open_beats   <= '0;
       read_pointer <= '0;
@@ -767,8 +775,8 @@ module packer
         open_beats <= open_beats + 4'd1;
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) begin
       b_valid        <= 1'b0;
       b_head         <= 1'b0;
       b_head_second  <= 1'b0;
@@ -817,8 +825,8 @@ module packer
   always_ff @(posedge clk)
     m_bank <= bank_read_data;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) begin
       m_valid        <= 1'b0;
       m_head         <= 1'b0;
       m_head_second  <= 1'b0;
@@ -848,8 +856,8 @@ module packer
   assign word_first  = m_bank[m_shift];
   assign word_second = m_bank[2'(m_shift + 2'd1)];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) begin
       tx_write   <= 1'b0;
       tx_data    <= '0;
       tx_two     <= 1'b0;
@@ -869,9 +877,9 @@ module packer
   // The order pop is registered, so the resolver's head load starts at a
   // flop. The head stays valid in the cycle of the pop, and the assembly
   // ignores it then.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) order_taken <= 1'b0;
-    else        order_taken <= active && (early_pop || commit_pop);
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) order_taken <= 1'b0;
+    else                 order_taken <= active && (early_pop || commit_pop);
 
   assign order_seen  = order_valid && !order_taken;
   assign order_ready = order_taken;
@@ -884,8 +892,8 @@ module packer
   // records still waiting then are dropped.
   logic [9:0] stop_count;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) begin
       stop_count <= '0;
       stop_late  <= 1'b0;
     end else if (!stop_held) begin
@@ -896,8 +904,8 @@ module packer
       if (stop_count == 10'(STOP_LATE - 1)) stop_late <= 1'b1;
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                stopped <= 1'b0;
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n)       stopped <= 1'b0;
     else if (!stop_held)       stopped <= 1'b0;
     else if (left == 8'd0 && !beat && !b_valid && !m_valid && !tx_write && !done_push &&
              ((!front_valid && done_empty) || stop_late))
@@ -909,8 +917,8 @@ module packer
   logic c_file_lost;
   logic [5:0] c_nulls;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge transmit_rst_n)
+    if (!transmit_rst_n) begin
       c_rows      <= '0;
       c_file_end  <= 1'b0;
       c_file_lost <= 1'b0;

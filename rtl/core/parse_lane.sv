@@ -8,7 +8,7 @@ module parse_lane
   parameter int LANE = 0
 ) (
   input  logic          clk,                // core_clk
-  input  logic          rst_n,              // core reset
+  input  logic          rst_n,              // core reset root
 
   // window and tail writes
   input  logic          rx_clk,
@@ -39,6 +39,11 @@ module parse_lane
 );
   import lane_pkg::*;
 
+  // ---------------------------------------------------------------- reset branch
+  logic branch_rst_n;
+
+  reset_branch u_reset_branch (.clk(clk), .arst_n(rst_n), .rst_n(branch_rst_n));
+
   // ---------------------------------------------------------------- pipeline enables
   // A hold from the dispatch stage stops the stages from the splitter on.
   // The tokenizer and the projection run ahead into a FIFO on their own
@@ -54,7 +59,7 @@ module parse_lane
 
   lane_fetch #(.LANE(LANE)) u_fetch (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (branch_rst_n),
     .rx_clk            (rx_clk),
     .win_write         (win_write),
     .cmd_valid         (cmd_valid),
@@ -76,7 +81,7 @@ module parse_lane
 
   lane_tokenizer u_tokenizer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (branch_rst_n),
     .advance     (go),
     .entry_ready (entry_ready),
     .entry       (entry),
@@ -92,7 +97,7 @@ module parse_lane
 
   lane_compact u_compact (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (branch_rst_n),
     .advance       (advance),
     .go            (go),
     .group_valid   (group_valid),
@@ -109,7 +114,7 @@ module parse_lane
   // ---------------------------------------------------------------- casting and queue
   lane_queue u_queue (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (branch_rst_n),
     .event_valid (event_valid),
     .event_q     (event_q),
     .hold        (hold),

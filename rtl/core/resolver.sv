@@ -8,7 +8,7 @@ module resolver
   parameter int CORE_MHZ = 90
 ) (
   input  logic           clk,               // core_clk
-  input  logic           rst_n,             // core reset (logic that a core reset clears)
+  input  logic           rst_n,             // core reset root (logic that a core reset clears)
   input  logic           por_n,             // power-up only, for state kept through a core reset
   input  logic           count_rst_n,       // power-up or ctrl reset, for the counters
   input  logic           stop_request,      // core stop: drain the descriptor path, then hold
@@ -135,18 +135,24 @@ module resolver
     logic [15:0] file;
   } list_entry_t;
 
+  // ---------------------------------------------------------------- reset branch
+  logic branch_rst_n;
+
+  reset_branch u_reset_branch (.clk(clk), .arst_n(rst_n), .rst_n(branch_rst_n));
+
   // ---------------------------------------------------------------- run control
   // Kept registers are written only while running, and during a core stop
   // only until the drain has finished and stopped is raised. The core reset
   // follows stopped, so it never meets a kept register in the middle of a write.
   logic running;
 
-  // por_n is high whenever rst_n is released, so this loads 1 exactly as a
-  // constant would. A constant would make the flop identical to other units'
-  // run flags, and synthesis would merge them into one flop across the die.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) running <= 1'b0;
-    else        running <= por_n;
+  // por_n is high whenever the branch is released, so this loads 1 exactly
+  // as a constant would. A constant would make the flop identical to other
+  // units' run flags, and synthesis would merge them into one flop across
+  // the die.
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) running <= 1'b0;
+    else               running <= por_n;
 
   // The stop request is registered here first: it comes from crg across the
   // die, and the core reset follows it only after the packer's answer.
@@ -225,13 +231,13 @@ module resolver
 
   assign desc_pop = process_open && desc_valid && (!d_valid || d_take);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)        d_valid <= 1'b0;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) d_valid <= 1'b0;
     else if (desc_pop) d_valid <= 1'b1;
     else if (d_take)   d_valid <= 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)        d <= '0;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) d <= '0;
     else if (desc_pop) d <= desc;
 
   // ---------------------------------------------------------------- lane command
@@ -297,12 +303,12 @@ module resolver
                                        ? AB_CORE : d.reason);
   assign d_take      = commit_take || abort_take || (process_enable && (is_start || is_mark));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) commit_take <= 1'b0;
-    else        commit_take <= commit_ready;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) commit_take <= 1'b0;
+    else               commit_take <= commit_ready;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       cmd_valid <= '0;
       cmd       <= '0;
     end else begin
@@ -327,8 +333,8 @@ module resolver
     end
 
   // ---------------------------------------------------------------- committed file state
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       file_open      <= 1'b0;
       open_file      <= '0;
       open_slot      <= '0;
@@ -378,12 +384,12 @@ module resolver
   assign grant_valid  = kept_write && rx_state == RX_RUN && grant_found && !grant_full;
   assign grant_window = free_window[grant_pick];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) grant_lane <= '0;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) grant_lane <= '0;
     else if (grant_valid) grant_lane <= grant_pick + 2'd1;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       for (int w = 0; w < WINDOWS; w++) window_state[w] <= WIN_FREE;
     end else begin
       for (int w = 0; w < WINDOWS; w++) begin
@@ -400,8 +406,8 @@ module resolver
     end
 
   // ---------------------------------------------------------------- tail entries
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) tail_busy <= '0;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) tail_busy <= '0;
     else begin
       for (int l = 0; l < LANES; l++)
         if (tail_done[l]) tail_busy[tail_done_seq[l][3:0]] <= 1'b0;
@@ -433,8 +439,8 @@ module resolver
       if (tail_ahead[i]) count_tails = 4'(i);
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       snap_windows  <= '0;
       snap_tails    <= '0;
       snap_expected <= '0;
@@ -519,8 +525,8 @@ module resolver
     end
 
   // Report every file in flight as lost after a core reset
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       walk_state   <= WALK_START;
       walk_pointer <= '0;
     end else begin
@@ -545,8 +551,8 @@ module resolver
   assign rx_abort_push = rx_state == RX_ABORT && started_valid && !abort_second &&
                          (draining ? abort_reserve : kept_write && !walk_active && abort_room);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       rx_state         <= RX_ABORT;
       rx_timer         <= '0;
       rx_cause         <= AB_CORE;
@@ -614,13 +620,13 @@ module resolver
     end
 
   // ---------------------------------------------------------------- slot use
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) mark_mask <= '1;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) mark_mask <= '1;
     else if (rx_state == RX_ABORT || rx_state == RX_HOLD) mark_mask <= slot_enable;
     else if (process_enable && is_mark) mark_mask <= d.mark;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) slot_busy <= '1;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) slot_busy <= '1;
     else
       for (int k = 0; k < SLOTS; k++)
         slot_busy[k] <= mark_mask[k] || slot_files[k] != '0 ||
@@ -664,8 +670,8 @@ module resolver
   logic                order_pending;
   order_entry_t        order_staged;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       order_pending <= 1'b0;
       order_staged  <= '0;
     end else begin
@@ -680,8 +686,8 @@ module resolver
 
   assign order_stored = (order_write != order_read);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       order_write <= '0;
       order_room  <= 1'b0;
       list_room   <= 1'b0;
@@ -713,8 +719,8 @@ module resolver
   logic                fetch_stall;
   logic [17:0]         fetch_low;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       memory_write   <= 1'b0;
       memory_address <= '0;
       memory_data    <= '0;
@@ -792,8 +798,8 @@ module resolver
     else if (!running) abort_fetch <= abort_read;
     else if (fetch_state == FETCH_LOW) abort_fetch <= abort_fetch + 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       fetch_state      <= FETCH_IDLE;
       fetch_low        <= '0;
       abort_head_valid <= 1'b0;
@@ -832,12 +838,12 @@ module resolver
 
   assign order_next = order_memory[order_read[ORDER_LOG2-1:0]];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) order_read <= '0;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) order_read <= '0;
     else if (order_load) order_read <= order_read + 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       order_out_valid <= 1'b0;
       order_head      <= '0;
       head_reason     <= '0;
@@ -861,8 +867,8 @@ module resolver
 
   // The walk's FILE_LOST entries are the first in the queue after a reset,
   // so the hold ends once the head is anything else.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) lost_first <= 1'b1;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) lost_first <= 1'b1;
     else if (walk_state == WALK_DONE && !order_pending &&
              (order_out_valid ? !(order_head.kind == 2'(ORD_FILE_LOST) && head_reason == 4'(AB_CORE))
                               : !order_stored))
@@ -883,10 +889,10 @@ module resolver
   end
 
   // ---------------------------------------------------------------- drain done
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) stopped <= 1'b0;
-    else        stopped <= running && stop_held && (rx_state == RX_ABORT || rx_state == RX_HOLD) &&
-                           !started_valid && !abort_push && !abort_writing;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) stopped <= 1'b0;
+    else               stopped <= running && stop_held && (rx_state == RX_ABORT || rx_state == RX_HOLD) &&
+                                  !started_valid && !abort_push && !abort_writing;
 
   // ---------------------------------------------------------------- counters
   // Increments are registered first and counted a cycle later, so the

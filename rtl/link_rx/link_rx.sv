@@ -6,7 +6,7 @@ module link_rx
   import csv_pkg::*;
 (
   input  logic           clk,               // rx_clk, 125 MHz
-  input  logic           rst_n,             // rx reset, released in rx_clk
+  input  logic           rst_n,             // rx reset root, released in rx_clk
 
   // gearing
   input  logic [63:0]    raw,               // IDDRX2F outputs, pair p in 4p+3:4p, bit 4p earliest
@@ -103,6 +103,19 @@ module link_rx
   localparam logic [31:0]       CRC_START  = crc_advance(32'hFFFF_FFFF, 64'd0);
 
   // ==========================================================================
+  // Reset branches
+  // ==========================================================================
+
+  // The receiver has more reset flops than one branch serves, so each
+  // stage of the pipeline below takes its own.
+  logic slip_rst_n, training_rst_n, framing_rst_n, chunk_rst_n;
+
+  reset_branch u_reset_branch_slip     (.clk(clk), .arst_n(rst_n), .rst_n(slip_rst_n));
+  reset_branch u_reset_branch_training (.clk(clk), .arst_n(rst_n), .rst_n(training_rst_n));
+  reset_branch u_reset_branch_framing  (.clk(clk), .arst_n(rst_n), .rst_n(framing_rst_n));
+  reset_branch u_reset_branch_chunk    (.clk(clk), .arst_n(rst_n), .rst_n(chunk_rst_n));
+
+  // ==========================================================================
   // Bit and word slip
   // ==========================================================================
 
@@ -128,8 +141,8 @@ module link_rx
     for (int p = 0; p < PAIRS; p++)
       selected[p] = slip_words[p][1] ? nibble[p][2] : nibble[p][{1'b0, slip_words[p][0]}];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge slip_rst_n)
+    if (!slip_rst_n) begin
       raw_q         <= '0;
       train_nibble  <= '{default: '0};
       locked_nibble <= '{default: '0};
@@ -162,16 +175,16 @@ module link_rx
   // own copy. Both blocks are kept, because yosys otherwise merges the two
   // registers into one.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge clk or negedge slip_rst_n)
+    if (!slip_rst_n)
       word_a <= '0;
     else
       for (int p = 0; p < PAIRS; p++)
         word_a[4*p +: 4] <= selected[p];
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+  always_ff @(posedge clk or negedge slip_rst_n)
+    if (!slip_rst_n)
       word_class_a <= '0;
     else
       for (int p = 0; p < PAIRS; p++)
@@ -309,8 +322,8 @@ module link_rx
   endfunction
 
   // ---------------------------------------------------------------- sequencer
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge training_rst_n)
+    if (!training_rst_n) begin
       state         <= TR_STATES'(1) << TR_LOAD;
       go            <= '0;
       tick          <= '0;
@@ -599,8 +612,8 @@ module link_rx
     end
 
   // ---------------------------------------------------------------- eye ring and tap measurement
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge training_rst_n)
+    if (!training_rst_n) begin
       eye_ahead <= '0;
       tap_error <= '0;
       tap_good  <= '0;
@@ -654,9 +667,10 @@ module link_rx
 
   // ---------------------------------------------------------------- slips
   // Kept apart from the sequencer so that their enables are one state bit
-  // and one select bit, not the whole state decode.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // and one select bit, not the whole state decode. They take the branch of
+  // the slip stage that they steer.
+  always_ff @(posedge clk or negedge slip_rst_n)
+    if (!slip_rst_n) begin
       for (int p = 0; p < PAIRS; p++) begin
         slip_bits[p]  <= '0;
         slip_words[p] <= '0;
@@ -695,8 +709,8 @@ module link_rx
   logic [7:0]  top_less3_s;              // top seven length bits minus three
   logic [3:0]  crc_part_s [32];          // data CRC of each 16-bit quarter of word_s
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge framing_rst_n)
+    if (!framing_rst_n) begin
       word_s      <= '0;
       crc_part_s  <= '{default: '0};
       is_header   <= 1'b0;
@@ -736,8 +750,8 @@ module link_rx
   logic         frame_last_b, frame_past_b;  // header of its chunk's last frame, or of none
   logic [31:0]  crc_data_b;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge framing_rst_n)
+    if (!framing_rst_n) begin
       frame_state   <= F_OUTSIDE;
       frame_left    <= '0;
       frame_fields  <= '0;
@@ -840,8 +854,8 @@ module link_rx
   logic        crc_good_c, eof_c;
   logic        frame_last_c, frame_past_c;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge framing_rst_n)
+    if (!framing_rst_n) begin
       crc_state  <= '1;
       kind_c     <= K_NONE;
       word_c     <= '0;
@@ -916,8 +930,8 @@ module link_rx
   assign header_c       = word_c[49:0];
   assign header_words_b = 12'(header_b.length_m1[13:3]) + 12'd1;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chunk_rst_n)
+    if (!chunk_rst_n) begin
       header_words_c   <= '0;
       same_fields_c    <= 1'b0;
       index_next_c     <= 1'b0;
@@ -1008,8 +1022,8 @@ module link_rx
   // decision are not one path into the counter's enable.
   logic          crc_check = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chunk_rst_n)
+    if (!chunk_rst_n) begin
       take_header    <= 1'b0;
       take_payload   <= 1'b0;
       take_trailer   <= 1'b0;
@@ -1089,8 +1103,8 @@ module link_rx
   logic [3:0]    capture_mask;
   logic [1:0]    capture_count;           // events captured, for the occupancy
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chunk_rst_n)
+    if (!chunk_rst_n) begin
       pair_q                 <= 1'b0;
       capture_old_ends       <= 1'b0;
       capture_open           <= 1'b0;
@@ -1183,8 +1197,8 @@ module link_rx
   end
 
   // ---------------------------------------------------------------- chunk state
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chunk_rst_n)
+    if (!chunk_rst_n) begin
       mode             <= M_NONE;
       chunk            <= '0;
       chunk_window     <= '0;
@@ -1288,7 +1302,7 @@ module link_rx
   // Loaded on every clock while the reset is held, so the receiver starts
   // with the core's view of E, the open file and the slot enables.
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!chunk_rst_n) begin
       expected      <= reload_expected;
       expected_next <= reload_expected + 16'd1;
       file_open <= reload_file_open;
@@ -1309,8 +1323,8 @@ module link_rx
     end
 
   // ---------------------------------------------------------------- window writes
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chunk_rst_n)
+    if (!chunk_rst_n) begin
       win_write <= '0;
     end else begin
       win_write.en         <= write_now;
@@ -1326,7 +1340,7 @@ module link_rx
 
   chunk_scanner u_scanner (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (chunk_rst_n),
     .in_valid    (write_now),
     .in_first    (write_index == 0),
     .in_last     (index_last),
@@ -1336,8 +1350,8 @@ module link_rx
     .out_summary (summary)
   );
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)             summary_q <= '0;
+  always_ff @(posedge clk or negedge chunk_rst_n)
+    if (!chunk_rst_n)       summary_q <= '0;
     else if (summary_valid) summary_q <= summary;
 
   // ==========================================================================
@@ -1367,8 +1381,8 @@ module link_rx
       queue[queue_write[3:0]] <= leaving;
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chunk_rst_n)
+    if (!chunk_rst_n) begin
       deferred_valid <= 1'b0;
       deferred       <= '0;
       queue_write    <= '0;
@@ -1428,7 +1442,7 @@ module link_rx
   end
 
   always_ff @(posedge clk)
-    if (rst_n && take_ack) begin
+    if (chunk_rst_n && take_ack) begin
       ack_offset <= word_c[23:8];
       ack_locked <= word_c[7];
       ack_resend <= word_c[6];

@@ -6,7 +6,7 @@ module link_tx
   import csv_pkg::*;
 (
   input  logic           clk,               // tx_clk, 125 MHz
-  input  logic           rst_n,             // tx reset
+  input  logic           rst_n,             // tx reset root
   input  logic           count_rst_n,       // power-up and ctrl reset only
 
   // link state, already in tx_clk
@@ -102,6 +102,11 @@ module link_tx
     return (mode == MODE_LOCKED) ? ~value : value;
   endfunction
 
+  // ---------------------------------------------------------------- reset branch
+  logic branch_rst_n;
+
+  reset_branch u_reset_branch (.clk(clk), .arst_n(rst_n), .rst_n(branch_rst_n));
+
   // ---------------------------------------------------------------- state
   mode_t       mode;
   logic [1:0]  phase;
@@ -155,17 +160,17 @@ module link_tx
   // Whether a frame may open is settled a cycle ahead. A late toggle or
   // loss of alignment only lets one more frame through, which the resend
   // or the training then follows.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) open_allowed <= 1'b0;
-    else        open_allowed <= mode == MODE_RUN && wanted == MODE_RUN && !rewinding
-                             && !rewind_request && !resend_wanted && !retrain_pending;
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) open_allowed <= 1'b0;
+    else               open_allowed <= mode == MODE_RUN && wanted == MODE_RUN && !rewinding
+                                    && !rewind_request && !resend_wanted && !retrain_pending;
 
   // The frame length is taken from the previous cycle's count. That cycle
   // never pops a word or rewinds, because a header only follows a trailer,
   // an idle or a training word, so the value is exact or, by a commit that
   // came in since, short.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       frame_words <= '0;
       frame_count <= '0;
       frame_ready <= 1'b0;
@@ -192,8 +197,8 @@ module link_tx
   // framer. Its edge is registered too, because it reaches every framing
   // register through rewind_request. starting keeps the first registered
   // value from being taken for a toggle.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       resend_held <= 1'b0;
       starting    <= 1'b0;
     end else begin
@@ -205,22 +210,22 @@ module link_tx
   // sits beside that logic and not at the centre of the framer's fan-out.
   // Both blocks are kept, because yosys otherwise merges the two registers.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) toggle_seen <= 1'b0;
-    else        toggle_seen <= starting && (resend_toggle != resend_held);
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) toggle_seen <= 1'b0;
+    else               toggle_seen <= starting && (resend_toggle != resend_held);
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) toggle_rewind <= 1'b0;
-    else        toggle_rewind <= starting && (resend_toggle != resend_held);
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) toggle_rewind <= 1'b0;
+    else               toggle_rewind <= starting && (resend_toggle != resend_held);
 
   // ---------------------------------------------------------------- framing
   // The stage register holds TRAIN word 0 through a reset and the phase
   // resets to 1, so the first staged word after a reset starts a whole
   // sequence. The later stages reset to zero, which is itself a training
   // word and must not be followed by anything but word 0.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       mode            <= MODE_TRAIN;
       phase           <= 2'd1;
       in_frame        <= 1'b0;
@@ -305,8 +310,8 @@ module link_tx
   logic [31:0] low_term;
   logic [31:0] high_term;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n) begin
       middle_word    <= '0;
       middle_kind    <= KIND_OTHER;
       middle_spoiled <= 1'b0;

@@ -35,11 +35,11 @@ module crg #(
 
   // resets
   output logic core_por_n,                  // core_clk, power-up and PLL B lock only
-  output logic core_rst_n,                  // core_clk
+  output logic core_rst_n,                  // core_clk, root of the core tree
   output logic ctrl_rst_n,                  // ctrl_clk
-  output logic tx_rst_n,                    // tx_clk
+  output logic tx_rst_n,                    // tx_clk, root of the tx tree
   input  logic rx_reset,                    // core_clk, from the resolver's sequence
-  output logic rx_rst_n,                    // rx_clk
+  output logic rx_rst_n,                    // rx_clk, root of the rx tree
   output logic rx_reset_core_n,             // core_clk view of the rx reset, for crossing halves
 
   // link watch, core_clk
@@ -227,18 +227,12 @@ module crg #(
       tx_held <= (tx_hold != 5'd1);
     end
 
-  // The tx reset reaches about 350 flops and the reset synchronizers of
-  // every crossing with the transmitter, across the device, so it leaves
-  // on a global network as the core and rx resets do (below).
-  logic tx_rst_local_n;
-
+  // Root of the tx reset tree. Its branches sit in the units they reset.
   cdc_reset u_tx_rst (
     .clk    (tx_clk),
     .arst_n (tx_por_n & !tx_held),
-    .rst_n  (tx_rst_local_n)
+    .rst_n  (tx_rst_n)
   );
-
-  DCCA u_tx_rst_global (.CLKI(tx_rst_local_n), .CE(1'b1), .CLKO(tx_rst_n));
 
   // --------------------------------------------------------------------------
   // core domain
@@ -297,37 +291,29 @@ module crg #(
       endcase
     end
 
-  // The core reset reaches about 5,600 flops in every part of the device,
-  // and the rx reset below about 3,300. Each leaves its synchronizer on a
-  // global network. The flops take the reset active high, so synthesis
-  // inverts the global net in one LUT that drives them (specification,
-  // section 3.2). The clocks and the three resets take seven globals.
-  logic core_rst_local_n;
-
+  // Root of the core reset tree, as for tx
   cdc_reset u_core_rst (
     .clk    (core_clk),
     .arst_n (core_por_n & !core_hold),
-    .rst_n  (core_rst_local_n)
+    .rst_n  (core_rst_n)
   );
-
-  DCCA u_core_rst_global (.CLKI(core_rst_local_n), .CE(1'b1), .CLKO(core_rst_n));
 
   // --------------------------------------------------------------------------
   // rx domain
   // --------------------------------------------------------------------------
 
   // The resolver's request is registered so that only a flop drives the
-  // asynchronous reset tree. A core reset forces the rx reset.
+  // asynchronous reset tree. A core reset forces the rx reset. rx_run takes
+  // the core root rather than a branch, because only its assertion matters.
+  // rx_reset stays high from the resolver's own reset until its rx reset
+  // sequence ends.
   logic rx_run = 1'b0;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) rx_run <= 1'b0;
     else             rx_run <= !rx_reset;
 
-  logic rx_rst_local_n;
-
-  cdc_reset u_rx_rst      (.clk(rx_clk),   .arst_n(rx_run), .rst_n(rx_rst_local_n));
-  DCCA      u_rx_rst_global (.CLKI(rx_rst_local_n), .CE(1'b1), .CLKO(rx_rst_n));
+  cdc_reset u_rx_rst      (.clk(rx_clk),   .arst_n(rx_run), .rst_n(rx_rst_n));
   cdc_reset u_rx_rst_core (.clk(core_clk), .arst_n(rx_run), .rst_n(rx_reset_core_n));
 
   // --------------------------------------------------------------------------

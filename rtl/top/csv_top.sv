@@ -30,7 +30,7 @@ module csv_top
   logic tx_eclk, tx_clk, rx_clk, core_clk, ctrl_clk;
   logic pll_a_locked, pll_b_locked;
   logic rx_eclk_stop, rx_div_reset, tx_eclk_stop, tx_div_reset;
-  logic core_por_n, core_rst_n, ctrl_rst_n, tx_rst_n, rx_rst_n, rx_reset_core_n;
+  logic core_por_n, core_rst_root_n, ctrl_rst_n, tx_rst_root_n, rx_rst_root_n, rx_reset_core_n;
   logic core_stop_request, core_stopped;
   logic rx_clk_seen, rx_clock_present, heartbeat_lost;
   logic rx_reset_request, rx_reset_hold;
@@ -59,28 +59,41 @@ module csv_top
     .core_stop_request  (core_stop_request),
     .core_stopped       (core_stopped),
     .core_por_n         (core_por_n),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (core_rst_root_n),
     .ctrl_rst_n         (ctrl_rst_n),
-    .tx_rst_n           (tx_rst_n),
+    .tx_rst_n           (tx_rst_root_n),
     .rx_reset           (rx_reset_hold),
-    .rx_rst_n           (rx_rst_n),
+    .rx_rst_n           (rx_rst_root_n),
     .rx_reset_core_n    (rx_reset_core_n),
     .rx_clock_present   (rx_clock_present),
     .link_lost          (heartbeat_lost)
   );
 
   // ==========================================================================
+  // Reset branches
+  // ==========================================================================
+
+  // The units take the roots and place their own branches. These branches
+  // serve the logic of this level, and release in the same cycle as those
+  // of the units.
+  logic core_rst_n, rx_rst_n, tx_rst_n;
+
+  reset_branch u_reset_branch_core (.clk(core_clk), .arst_n(core_rst_root_n), .rst_n(core_rst_n));
+  reset_branch u_reset_branch_rx   (.clk(rx_clk),   .arst_n(rx_rst_root_n),   .rst_n(rx_rst_n));
+  reset_branch u_reset_branch_tx   (.clk(tx_clk),   .arst_n(tx_rst_root_n),   .rst_n(tx_rst_n));
+
+  // ==========================================================================
   // Crossing resets
   // ==========================================================================
 
-  logic rx_por_n;
+  logic rx_por_root_n, rx_por_n, rx_por_crc_n, rx_por_eye_n;
   logic core_tx_core_n, core_tx_tx_n;
   logic rx_tx_rx_n, rx_tx_tx_n;
   logic core_ctrl_core_n, core_ctrl_ctrl_n;
   logic tx_ctrl_tx_n, tx_ctrl_ctrl_n;
   logic tx_count_rst_n;
 
-  cdc_reset u_rx_por        (.clk(rx_clk),   .arst_n(core_por_n),              .rst_n(rx_por_n));
+  cdc_reset u_rx_por        (.clk(rx_clk),   .arst_n(core_por_n),              .rst_n(rx_por_root_n));
   cdc_reset u_core_tx_core  (.clk(core_clk), .arst_n(core_por_n & tx_rst_n),   .rst_n(core_tx_core_n));
   cdc_reset u_core_tx_tx    (.clk(tx_clk),   .arst_n(core_por_n & tx_rst_n),   .rst_n(core_tx_tx_n));
   cdc_reset u_rx_tx_rx      (.clk(rx_clk),   .arst_n(core_por_n & tx_rst_n),   .rst_n(rx_tx_rx_n));
@@ -90,6 +103,14 @@ module csv_top
   cdc_reset u_tx_ctrl_tx    (.clk(tx_clk),   .arst_n(tx_rst_n & ctrl_rst_n),   .rst_n(tx_ctrl_tx_n));
   cdc_reset u_tx_ctrl_ctrl  (.clk(ctrl_clk), .arst_n(tx_rst_n & ctrl_rst_n),   .rst_n(tx_ctrl_ctrl_n));
   cdc_reset u_tx_count_rst  (.clk(tx_clk),   .arst_n(ctrl_rst_n),              .rst_n(tx_count_rst_n));
+
+  // The rx halves of the crossings with the core sit next to their core
+  // halves, which the placer spreads over the device. The power-up reset
+  // of rx_clk therefore reaches them through a tree, one branch for the
+  // crossings at the receiver, one for the CRC count and one for the eye.
+  reset_branch u_reset_branch_por_link (.clk(rx_clk), .arst_n(rx_por_root_n), .rst_n(rx_por_n));
+  reset_branch u_reset_branch_por_crc  (.clk(rx_clk), .arst_n(rx_por_root_n), .rst_n(rx_por_crc_n));
+  reset_branch u_reset_branch_por_eye  (.clk(rx_clk), .arst_n(rx_por_root_n), .rst_n(rx_por_eye_n));
 
   // ==========================================================================
   // Receive link
@@ -135,7 +156,7 @@ module csv_top
 
   link_rx u_link_rx (
     .clk                (rx_clk),
-    .rst_n              (rx_rst_n),
+    .rst_n              (rx_rst_root_n),
     .raw                (rx_raw),
     .delay_move         (delay_move),
     .delay_direction    (delay_direction),
@@ -272,9 +293,9 @@ module csv_top
   // the 32-bit increment sit in separate cycles.
   logic crc_error_new_rx;
 
-  // Power-up values instead of rx_por_n, which clears the count below. The
-  // seen value must outlast that reset, or the first edge after it would
-  // count an old error again.
+  // Power-up values instead of rx_por_crc_n, which clears the count below.
+  // The seen value must outlast that reset, or the first edge after it
+  // would count an old error again.
   initial begin
     crc_errors_seen_rx = '0;
     crc_error_new_rx   = 1'b0;
@@ -285,15 +306,15 @@ module csv_top
     crc_error_new_rx   <= crc_errors_rx != crc_errors_seen_rx;
   end
 
-  always_ff @(posedge rx_clk or negedge rx_por_n)
-    if (!rx_por_n) crc_errors_count_rx <= '0;
+  always_ff @(posedge rx_clk or negedge rx_por_crc_n)
+    if (!rx_por_crc_n) crc_errors_count_rx <= '0;
     else           crc_errors_count_rx <= crc_errors_count_rx + 32'(crc_error_new_rx);
 
   cdc_value #(
     .WIDTH              (32)
   ) u_crc_errors (
     .src_clk            (rx_clk),
-    .src_rst_n          (rx_por_n),
+    .src_rst_n          (rx_por_crc_n),
     .src_value          (crc_errors_count_rx),
     .src_busy           (),
     .dst_clk            (core_clk),
@@ -318,7 +339,7 @@ module csv_top
 
   cdc_pulse u_eye_narrow_core (
     .src_clk            (rx_clk),
-    .src_rst_n          (rx_por_n),
+    .src_rst_n          (rx_por_eye_n),
     .src_pulse          (eye_narrow_rx),
     .dst_clk            (core_clk),
     .dst_rst_n          (core_por_n),
@@ -329,7 +350,7 @@ module csv_top
     .WIDTH              (7)
   ) u_eye_taps_core (
     .src_clk            (rx_clk),
-    .src_rst_n          (rx_por_n),
+    .src_rst_n          (rx_por_eye_n),
     .src_value          (eye_taps_rx),
     .src_busy           (),
     .dst_clk            (core_clk),
@@ -389,7 +410,7 @@ module csv_top
     .CORE_MHZ           (CORE_75MHZ ? 75 : 90)
   ) u_resolver (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_root_n),
     .por_n              (core_por_n),
     .count_rst_n        (core_ctrl_core_n),
     .stop_request       (core_stop_request),
@@ -434,7 +455,7 @@ module csv_top
       .LANE               (lane)
     ) u_parse_lane (
       .clk                (core_clk),
-      .rst_n              (core_rst_n),
+      .rst_n              (core_rst_root_n),
       .rx_clk             (rx_clk),
       .win_write          (win_write),
       .cmd_valid          (cmd_valid[lane]),
@@ -457,7 +478,7 @@ module csv_top
 
   packer u_packer (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_root_n),
     .count_rst_n        (core_ctrl_core_n),
     .order_valid        (order_valid),
     .order_data         (order_data),
@@ -556,7 +577,7 @@ module csv_top
 
   link_tx u_link_tx (
     .clk                (tx_clk),
-    .rst_n              (tx_rst_n),
+    .rst_n              (tx_rst_root_n),
     .count_rst_n        (tx_count_rst_n),
     .rx_aligned         (rx_aligned_tx),
     .peer_aligned       (rx_peer_aligned_tx),

@@ -55,7 +55,7 @@ class Bench:
 
 
 CDC = ["rtl/common/cdc_sync.sv", "rtl/common/cdc_reset.sv", "rtl/common/cdc_pulse.sv",
-       "rtl/common/cdc_value.sv", "rtl/common/cdc_fifo.sv"]
+       "rtl/common/cdc_value.sv", "rtl/common/cdc_fifo.sv", "rtl/common/reset_branch.sv"]
 
 MULTIPLY = ["sim/prim/MULT18X18D.v", "rtl/core/cast_multiply.sv"]
 
@@ -72,8 +72,8 @@ BENCHES = [
           post_check="check_link_tx.py"),
     Bench("regbank", [*CDC, "rtl/common/cdc_snapshot.sv", "rtl/ctrl/qspi_slave.sv",
                       "rtl/ctrl/regbank.sv", "rtl/ctrl/schema_store.sv"]),
-    Bench("packer", ["rtl/core/packer.sv"], plusargs=["+option=0", "+name=packer"]),
-    Bench("packer_row_end_pairs", ["rtl/core/packer.sv"], unit="packer",
+    Bench("packer", ["rtl/common/reset_branch.sv", "rtl/core/packer.sv"], plusargs=["+option=0", "+name=packer"]),
+    Bench("packer_row_end_pairs", ["rtl/common/reset_branch.sv", "rtl/core/packer.sv"], unit="packer",
           plusargs=["+option=1", "+name=packer_row_end_pairs"]),
 ]
 

@@ -12,6 +12,7 @@ module tb_link_tx;
   localparam int RETOGGLE     = 3000;      // tx cycles before a lost resend request is repeated
   localparam int OUTPUT_DEPTH = 3;         // words between the FIFO read and the output register
   localparam int COUNT_RESET  = 5;         // tx cycles of the counter reset
+  localparam int RESET_DELAY  = 4;         // tx cycles after the reset with the word still at zero
   localparam int HOLD_CYCLES  = 24;        // least resend hold, derived at 75 MHz
   localparam int HOLD_EDGES   = 3;         // toggle register, hold load, rewind register
   localparam longint LIMIT_CYCLES = 600000;
@@ -58,6 +59,12 @@ module tb_link_tx;
   logic [15:0]  fifo_offset;
   logic [11:0]  fifo_count;
 
+  // The top level releases the read side through its own branch of the tx
+  // reset tree, in the same cycle as the transmitter.
+  logic fifo_rst_n;
+
+  reset_branch u_reset_branch (.clk(rd_clk), .arst_n(tx_rst_n), .rst_n(fifo_rst_n));
+
   tx_fifo u_fifo (
     .wr_clk     (wr_clk),
     .wr_por_n   (wr_por_n),
@@ -71,7 +78,7 @@ module tb_link_tx;
     .ack_offset (ack_offset),
     .bad_ack    (bad_ack),
     .rd_clk     (rd_clk),
-    .rd_rst_n   (tx_rst_n),
+    .rd_rst_n   (fifo_rst_n),
     .rd_rewind  (fifo_rewind),
     .rd_valid   (fifo_valid),
     .rd_data    (fifo_data),
@@ -353,7 +360,7 @@ module tb_link_tx;
       last_reset = tx_cycle;
       in_frame = 1'b0;
       train_phase = 0;
-    end else if (tx_cycle - last_reset <= 2) begin
+    end else if (tx_cycle - last_reset <= RESET_DELAY) begin
       // the output register still holds its reset value
     end else if (in_frame) begin
       // ------------------------------------------------ inside a frame
@@ -552,8 +559,11 @@ module tb_link_tx;
       if (!ack_hold) begin
         drive_update = 1'b1;
         if (draw[27:24] == 4'd0 && committed - device_r < 60000) begin
+          // The writer may commit two more words at this edge before the
+          // count here follows, so an R meant to lie above the committed
+          // words starts three above the written ones.
           drive_offset = draw[28] ? 16'(device_r - 1 - longint'(draw[7:0]))
-                                : 16'(committed + 1 + longint'(draw[7:0]));
+                                : 16'(written + 3 + longint'(draw[7:0]));
           bad_sent++;
         end else begin
           drive_offset = 16'(bridge_r);

@@ -102,7 +102,5 @@ at 129.17 MHz. Its cause (`runs/reset-trees`) is still in the design.
 
 The reset trees, taken out before these runs, were put back on this
 design in 556c558, whose routes of grade 8 seed 1 and grade 7 seeds 1 and
-2 close every clock (`runs/reset-trees`, second run). With them CI's
-planted-fault stage ran past its 470 s budget, so the commit after b690d59 took them out
-of the head again, and the whole release targets have not been run on
-them.
+2 close every clock (`runs/reset-trees`, second run). The whole release
+targets have not been run on it.

@@ -14,7 +14,10 @@ PRIM_V   := $(sort $(wildcard sim/prim/*.v))
 .PHONY: test docs flow-check lint model-tests unit tb-smoke four-state mutants model release rate coverage clean
 
 # ---------------------------------------------------------------- CI
-test: docs flow-check lint model-tests unit tb-smoke four-state synth pack-check mutants
+# The longest stages come first, so that under make -j 3 the four-state
+# runs, synthesis and the planted faults start together and the shorter
+# stages fill the slots that free up.
+test: four-state synth mutants tb-smoke unit pack-check docs flow-check lint model-tests
 
 docs:
 	for f in doc/*.rst; do $(PYTHON) -m docutils --halt=warning $$f /dev/null || exit 1; done
@@ -43,8 +46,11 @@ tb-smoke:
 four-state:
 	$(PYTHON) tb/run.py --icarus --jobs 3
 
+# Eight cores let the four device testbench checks (the baseline and three
+# planted faults, two cores each) run at once, so the one that runs to the
+# scenario's time-out does not wait for a first round of the others.
 mutants:
-	$(PYTHON) tests/mutation/run.py
+	$(PYTHON) tests/mutation/run.py --cores 8
 
 # ---------------------------------------------------------------- outside CI
 model:

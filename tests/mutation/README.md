@@ -76,8 +76,13 @@ by hand to one more likely to reach the fault.
 `build/mutation/snapshot`, and from there into `build/mutation/ID` for each
 row that runs, plants the fault and runs the check with stdin closed. Each
 check is also run once on an unchanged copy (`build/mutation/baseline-N`).
-Checks run side by side on 4 cores (`--cores`), a Verilator check counting
-as two, and the whole stage is cut off after 470 s (`--budget`). Add
+Checks run side by side on 4 cores (`--cores`; `make mutants` gives 8), a
+Verilator check counting as two, and the whole stage is cut off after 470 s
+(`--budget`). A planted fault that stops the device's output makes its
+device testbench check run to the scenario's time-out (M004 took 308 s alone
+on an idle machine, 135 s of it simulating to the time-out), so with 4 cores the stage ends
+within its budget only when that check starts in the first round; with 8
+cores every device testbench check starts at once. Add
 `--untracked` to copy files that are not yet committed.
 
 Every row prints one of the results below. Only `CAUGHT` counts as passed.

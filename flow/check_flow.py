@@ -21,6 +21,7 @@ REQUIRED = [
     ("flow/fpga.mk", r"--lpf \$\(FPGA_LPF\) --lpf \$\(FPGA_OUT\)/grade\.lpf", "pin and clock constraints"),
     ("flow/fpga.mk", r"--85k --package CABGA554 --speed \$\(GRADE\)", "device, package and grade"),
     ("flow/fpga.mk", r"pack\.stamp:.*\|.*\$\(FPGA_OUT\)/lane_sharing\.txt", "lane sharing check before packing"),
+    ("flow/fpga.mk", r"pack\.stamp:.*\|.*\$\(FPGA_OUT\)/reset_tree\.txt", "reset tree check before packing"),
     ("flow/synth.tcl", r"setattr -set keep 1 c:\*g_lane\*rdreg\*", "own read address registers of every lane"),
 ]
 

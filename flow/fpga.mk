@@ -69,7 +69,15 @@ $(FPGA_OUT)/lane_sharing.txt: $(FPGA_OUT)/csv_top.json $(FPGA_ROOT)/flow/lane_sh
 	python3 $(FPGA_ROOT)/flow/lane_sharing.py $< --broadcasts $(FPGA_BROADCASTS) > $@.tmp; \
 	status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv -f $@.tmp $@
 
-synth: $(FPGA_OUT)/csv_top.json $(FPGA_OUT)/lane_sharing.txt
+# It passes also only when every domain reset leaves its synchronizer
+# through kept branches of equal depth, each resetting at most 1,000 flops
+# with no logic before their reset pins; the self-test plants a fault of each
+# kind in copies of the netlist and requires each to be found.
+$(FPGA_OUT)/reset_tree.txt: $(FPGA_OUT)/csv_top.json $(FPGA_ROOT)/flow/reset_tree.py
+	python3 $(FPGA_ROOT)/flow/reset_tree.py $< --self-test > $@.tmp; \
+	status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv -f $@.tmp $@
+
+synth: $(FPGA_OUT)/csv_top.json $(FPGA_OUT)/lane_sharing.txt $(FPGA_OUT)/reset_tree.txt
 
 # ---------------------------------------------------------------- constraints
 # Grade 7 runs the core at 75 MHz. The later file overrides the core_clk
@@ -80,7 +88,7 @@ $(FPGA_OUT)/grade.lpf: fpga-always
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # ---------------------------------------------------------------- pack check
-$(FPGA_OUT)/pack.stamp: fpga-always | $(FPGA_OUT)/csv_top.json $(FPGA_OUT)/grade.lpf $(FPGA_OUT)/lane_sharing.txt
+$(FPGA_OUT)/pack.stamp: fpga-always | $(FPGA_OUT)/csv_top.json $(FPGA_OUT)/grade.lpf $(FPGA_OUT)/lane_sharing.txt $(FPGA_OUT)/reset_tree.txt
 	$(call fpga_stamp,$(FPGA_OUT)/csv_top.json $(FPGA_LPF) $(FPGA_OUT)/grade.lpf $(FPGA_ROOT)/flow/pinplan.py,nextpnr-ecp5 --version 2>&1)
 
 $(FPGA_OUT)/pack.log: $(FPGA_OUT)/pack.stamp

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import json
 import re
 import sys
@@ -107,7 +108,7 @@ def branches(design):
     return found
 
 
-def check(design):
+def check(design, limit=LIMIT):
     problems, rows = [], []
     trees = branches(design)
     if not trees:
@@ -166,8 +167,8 @@ def check(design):
     for row in rows:
         root, instance = row[0], row[1]
         row += [served[instance], synchronizers[instance]]
-        if served[instance] > LIMIT:
-            problems.append(f"{instance}: resets {served[instance]} flops, more than {LIMIT}")
+        if served[instance] > limit:
+            problems.append(f"{instance}: resets {served[instance]} flops, more than {limit}")
         if served[instance] == 0 and synchronizers[instance] == 0:
             problems.append(f"{instance}: resets nothing")
     for root, instances in roots.items():
@@ -186,13 +187,62 @@ def root_name(design, root):
     return min(names, key=len)[:-len(".rst_q")] if names else root
 
 
+# ---------------------------------------------------------------- self-test
+def self_test(module):
+    """Plant a fault in copies of the netlist; each must give its problem."""
+    design = Design(module)
+    rows, _, problems = check(design)
+    if problems:
+        raise TreeError(f"self-test needs a netlist that passes, it has {len(problems)} problems")
+    trees = branches(design)
+    instance, stages = sorted(trees.items())[0]
+    last = stages[len(stages) - 1]
+    served = next(name for name, cell in design.cells.items()
+                  if asynchronous(cell) and design.lsr_driver(name) == last)
+    most = max(row[4] for row in rows)
+
+    def unkept(copy_of):
+        copy_of["cells"][stages[0]]["attributes"]["keep"] = "0"
+
+    def stage_removed(copy_of):
+        del copy_of["cells"][stages[0]]
+
+    def inverter(copy_of):
+        new_bit = 1 + max(b for c in copy_of["cells"].values() for bits in c["connections"].values()
+                          for b in bits if isinstance(b, int))
+        copy_of["cells"]["reset_tree_self_test_lut"] = {
+            "type": "LUT4", "parameters": {"INIT": "0101010101010101"}, "attributes": {},
+            "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+            "connections": {"A": [design.q(last)], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [new_bit]}}
+        copy_of["cells"][served]["connections"]["LSR"] = [new_bit]
+
+    cases = [("stage flop without keep", unkept, LIMIT, "is not kept"),
+             ("stage removed", stage_removed, LIMIT, "a stage was removed"),
+             ("inverter after a branch", inverter, LIMIT, "logic between the branch"),
+             ("branch over the flop limit", None, most - 1, f"more than {most - 1}")]
+    failed = 0
+    for title, plant, limit, expected in cases:
+        copy_of = copy.deepcopy(module)
+        if plant:
+            plant(copy_of)
+        _, _, found = check(Design(copy_of), limit)
+        caught = any(expected in problem for problem in found)
+        failed += not caught
+        print(f"reset_tree self-test: {title} ({instance}): {'caught' if caught else 'MISSED'}")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the domain reset trees of the mapped netlist.")
     parser.add_argument("netlist", help="yosys JSON of the synthesized design")
+    parser.add_argument("--self-test", action="store_true",
+                        help="also plant a fault in copies of the netlist and require each to be found")
     args = parser.parse_args()
     try:
-        design = Design(load(args.netlist))
+        module = load(args.netlist)
+        design = Design(module)
         rows, outside, problems = check(design)
+        missed = self_test(module) if args.self_test and not problems else 0
     except TreeError as error:
         print(f"reset_tree: cannot check: {error}")
         return 1
@@ -211,7 +261,9 @@ def main():
     for problem in problems:
         print(f"ERROR: {problem}")
     print(f"reset_tree: {len(rows)} branches, {sum(r[4] for r in rows)} flops, {len(problems)} problems")
-    return 1 if problems else 0
+    if missed:
+        print(f"reset_tree: self-test missed {missed} planted faults")
+    return 1 if problems or missed else 0
 
 
 if __name__ == "__main__":

@@ -684,7 +684,9 @@ sent back to back with ``qspi_cs_n`` high for at least two SCK periods.
 
 Reset values are after power-up or a ctrl reset, except that ``SLOT_k``
 and ``COLUMN_k_i`` are 0 only at power-up and keep their values through
-every reset. Access: R read, W write, W1C write one to clear, WS write one
+every reset, and that the enables of ``SLOT_ENABLE`` (bits 3:0), which are
+held in the core domain, keep their values through a ctrl reset and are
+cleared by power-up and a PLL B unlock. Access: R read, W write, W1C write one to clear, WS write one
 to trigger (reads zero).
 
 .. table:: Registers

@@ -445,9 +445,10 @@ Each item says what is open, its best figure and what limits it.
     unlock against its empty transmit FIFO, and the bridge learns of the
     restart only when E falls, so ``ERROR.BAD_ACK`` can be set (interface
     document, section 6.5, scenario ``smoke_pll_b_unlock``). The
-    interface document's register table says that ``SLOT_ENABLE`` is
-    cleared by a ctrl reset, while the specification keeps the enables
-    through one; the two were not reconciled.
+    interface document's register map now states, as the specification
+    does, that the slot enables are kept through a ctrl reset and
+    cleared by power-up and a PLL B unlock; ``smoke_reset_ctrl`` reads
+    them back after the ctrl reset.
 23. **Timestamp caster budget and footprint.** The timestamp casters'
     budget is stated in LUTs (6,000 for four) and is met, but their
     flip-flops (6,104 for four on grade 7, release 3.1) set their footprint, which the
@@ -455,7 +456,14 @@ Each item says what is open, its best figure and what limits it.
     111% of their baseline while their footprint, set by LUTs,
     is within it.
 24. **Checks that depend on their host.** The planted-fault stage gives
-    the baseline run 470 s, which a loaded machine can exceed (seen on
-    one row at a load of about 25); the four-state build of
+    its checks 470 s in all. Planted fault M004 stops the device's output,
+    so its device testbench check runs to the scenario's time-out (308 s
+    alone on an idle machine); on four cores it ended in time only when it
+    started in the first round, and in CI of b690d59 it started in the
+    second and the stage ran out. `make mutants` now gives the stage eight
+    cores, so that the four device testbench checks start together, and
+    `make test` starts the four-state runs, synthesis and the planted
+    faults first. A machine loaded beyond its cores can still exceed the
+    budget (seen on one row at a load of about 25); the four-state build of
     `tb/run.py` is cached on its inputs but not on `tb/run.py` itself,
     so an edit to it needs `build/tb/icarus` removed.

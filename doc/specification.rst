@@ -187,7 +187,7 @@ otherwise be merged into one.
 
 The table lists the branches and the flip-flops that each resets, as
 ``flow/reset_tree.py`` counts them in the grade 7 netlist of commit
-a7ff109. A branch of the top level (``csv_top``) also drives
+b40d17e. A branch of the top level (``csv_top``) also drives
 the reset synchronizers of the crossings with its domain (section 4.2).
 
 .. table:: Reset branches
@@ -195,7 +195,7 @@ the reset synchronizers of the crossings with its domain (section 4.2).
    ====================  =========================================  =====================================  ==========
    Root                  Branch                                     Logic served                           Flip-flops
    ====================  =========================================  =====================================  ==========
-   ``u_crg.u_core_rst``  ``g_lane[k].u_parse_lane.u_reset_branch``  parse lane k with its casters          918 each
+   ``u_crg.u_core_rst``  ``g_lane[k].u_parse_lane.u_reset_branch``  parse lane k with its casters          904 each
    ``u_crg.u_core_rst``  ``u_resolver.u_reset_branch``              resolver                               574
    ``u_crg.u_core_rst``  ``u_packer.u_reset_branch_assembly``       packer input, row assembly and ring    779
    ``u_crg.u_core_rst``  ``u_packer.u_reset_branch_transmit``       packer records, transmit and stop      453
@@ -218,7 +218,11 @@ the rest of its tree, on a missing or merged stage, on a branch that is not
 asserted straight from a ``cdc_reset`` register, on logic between a branch
 and the reset input of a flip-flop other than a reset synchronizer, and on
 more than eight flip-flops that a root resets outside its branches. The
-core root resets one such flip-flop, ``rx_run`` in crg.
+core root resets one such flip-flop, ``rx_run`` in crg. The check runs on
+every synthesis (``make synth``) and must pass before the netlist is
+packed. Its self-test plants four faults in copies of the netlist (a stage
+without its keep, a removed stage, an inverter after a branch, and a flop
+limit one below the largest branch) and fails unless each is found.
 
 Logic that reads a reset as a signal takes the branch of the logic beside
 it. The write freeze of the transmit FIFO (``!core_rst_n``),
@@ -1617,7 +1621,13 @@ far side has not reported itself locked, then idle words and frames. A frame
 carries up to 48 committed words. A resend toggle lets the frame in progress
 finish, waits out the resend hold, rewinds the FIFO and resends from R.
 Every header and idle word carries ready, trained, the stream offset, E and
-L.
+L. A loss of alignment, of the receiver or of the far side, likewise lets
+the frame in progress finish. Whether a frame may open is registered a
+cycle ahead, so a loss in the cycle in which a frame opens lets that frame
+out whole as well, and the training follows it: the header word is staged
+in that cycle already, and a header without its frame would cost the
+bridge its framing. The transmitter bench drops the receiver's and then the
+far side's alignment in such a cycle.
 
 10.3 Resend hold
 ----------------

@@ -272,7 +272,10 @@ module link_tx
         retrain_pending <= 1'b1;
         if (phase == 2'd3) mode <= wanted;
 
-      end else if (wanted != MODE_RUN && !rewind_request && !rewinding) begin
+      end else if (wanted != MODE_RUN && !rewind_request && !rewinding && !open) begin
+        // A loss of alignment in the cycle in which a frame opens leaves
+        // the opening to the branch below, because the status word already
+        // carries the frame's header; the training follows the frame.
         stage_word <= status_word;
         stage_kind <= KIND_OTHER;
         mode       <= wanted;

@@ -271,6 +271,7 @@ module tb_link_tx;
   endtask
 
   logic [63:0] frame_header;
+  int          opening_losses = 0;
 
   task automatic end_frame(input logic [63:0] trailer, input bit cut);
     in_frame = 1'b0;
@@ -762,8 +763,27 @@ module tb_link_tx;
         rx_aligned = 1'b0;
         repeat (300) @(negedge rd_clk);
         rx_aligned = 1'b1;
+
+        // the receiver, then the far side, loses alignment in the cycle in
+        // which a frame opens: the header goes out, so the frame follows
+        // it whole before the training
+        repeat (8000) @(negedge rd_clk);
+        do @(negedge rd_clk); while (!u_link.open);
+        rx_aligned = 1'b0;
+        opening_losses++;
+        repeat (300) @(negedge rd_clk);
+        rx_aligned = 1'b1;
+        repeat (8000) @(negedge rd_clk);
+        do @(negedge rd_clk); while (!u_link.open);
+        peer_aligned = 1'b0;
+        opening_losses++;
+        repeat (300) @(negedge rd_clk);
+        peer_aligned = 1'b1;
+        repeat (400) @(negedge rd_clk);
+        ack_hold = 1'b0;
       end
     join
+    if (opening_losses != 2) fail($sformatf("%0d alignment losses in an opening cycle, want 2", opening_losses));
 
     // drain: every committed word acknowledged
     while (bridge_r < committed && tx_cycle < LIMIT_CYCLES) @(negedge rd_clk);

@@ -338,7 +338,7 @@ README's status table says which of them have been run and passed.
      - medium
      - Branches of at most about 1,000 flops placed in crg would put it over 110% of its baseline, and an inverter LUT after each branch would bring the LUT back.
      - Each branch is a kept two-stage ``reset_branch`` inside the unit that it serves, counted there, and carries the active-high polarity of the flops' reset input, so no LUT follows it.
-     - The reset tree checker of the device testbench, seen to fail on a branch with an extra stage (``reset_tree_*`` runs); ``flow/reset_tree.py`` on the mapped netlist, seen to fail on four bad netlists, and ``make unit-table GRADE=7`` on a7ff109, every unit within 110% (``runs/reset-trees``)
+     - The reset tree checker of the device testbench, seen to fail on a branch with an extra stage (``reset_tree_*`` runs); ``flow/reset_tree.py`` on the mapped netlist of every synthesis, whose self-test plants four faults in copies of the netlist and fails unless each is found; ``make unit-table GRADE=7`` on 9b01a74, every unit within 110%, and the release 3.1 routes (``runs/reset-trees``, ``runs/release-3.1``)
 
 2. Cases worked through
 =======================

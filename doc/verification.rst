@@ -950,7 +950,7 @@ The unit benches in ``tests/unit`` run under Verilator.
                        cycles, every cast leaving its caster after ``CAST_LATENCY``, words
                        reserved outside the queue at most ``CAST_LATENCY`` + 3
    ``link_tx``         frames, CRC checked again with zlib, offsets, R, resends, the resend
-                       hold, resets
+                       hold, resets, a loss of alignment in the cycle in which a frame opens
    ``regbank``         QSPI transfers at 6.25 MHz, every register, a cut transfer
    ``packer``          records from the packer rules, commits on record ends, beats,
                        a full transmit FIFO, the stop before a core reset, counters
@@ -1094,6 +1094,14 @@ rewind came after 27 cycles. With the hold of 63 of the design it passed
 with 453,951 checks, 158 rewinds timed and the earliest 66 cycles after its
 toggle. With the timed hold switched off, the linked resends at 75 MHz
 failed with holds of 5 and 6 cycles and passed with 8, 12 and 16.
+
+The bench also drops the receiver's alignment, and then the far side's, at
+a tx clock edge before which the transmitter's ``open`` is set, so that the loss
+meets a frame that opens. The frame must follow its header whole and the
+training come after it. On the transmitter of commit b40d17e, which took
+the branch for training in that cycle, the bench failed (a frame at offset
+67,350 whose trailer was a training word); it passes on 9b01a74. The bench
+counts both drops and fails if either is missing.
 
 5. Rate bench
 =============

@@ -43,7 +43,8 @@ The test command, run by CI, is
 It checks the documents, the flow settings and the pin plan, lints the RTL,
 runs the reference model's tests, the unit benches, the device testbench on
 the smoke scenarios (Verilator, bit level at the pads) and the four-state run
-(Icarus), synthesizes the whole design, runs the pack check for the device,
+(Icarus), synthesizes the whole design and checks the lane sharing and the
+reset trees of its netlist, runs the pack check for the device,
 and checks that every planted fault in `tests/mutation/mutants.tsv` is caught.
 
 Runs outside CI:
@@ -74,73 +75,77 @@ requirements on both grades: grade 8 closes seeds 1 and 3, grade 7 seeds
 release checks of release 2.1 are in `runs/pnr-history` and in each
 release's record.
 
-Release 3.1 is commit ecfd03b. It changes no function and aims at wider
+Release 3.1 is commit 9b01a74. It changes no function and aims at wider
 closure margins: every caster multiplier takes its operands and gives its
 product through the MULT18X18D's own registers, with `CAST_LATENCY` 15
 for every caster and the cast delay line's bound checked at elaboration
 (`runs/ooc-cast-margins`); each lane keeps its own read address registers
 through the memory mapping, checked on the mapped netlist
-(`runs/lane-sharing`); and the unit table limits each unit's slice
-footprint. Register trees for the core, rx and tx resets were built and
-taken out again before the release runs, because the first router did
-not finish the committed seed of grade 7 with them (`runs/reset-trees`).
-`make release GRADE=8` and `make release GRADE=7` ran side by side from
-clean clones of ecfd03b with an empty HOME and an empty `build/`
-(`runs/release-3.1`). Grade 7 meets the
-release rule with seeds 1 and 2 (seeds 3 and 4 stalled in the first
-router and were stopped). Grade 8 does not: seeds 2 to 4 close, but the
-committed seed 1 misses core_clk at 85.05 MHz (known issue 18). Release
-3.1 therefore does not meet the requirements on grade 8, and release 3.0
-stays the last release that meets them on both grades.
+(`runs/lane-sharing`); the unit table limits each unit's slice footprint;
+and the core, rx, tx and rx power-up resets leave their synchronizers
+through register trees, a kept two-stage branch in each unit group, with no
+DCCA for a reset (specification, section 3.2), checked on every netlist by
+`flow/reset_tree.py`. `make release GRADE=8` and `make release GRADE=7`
+ran side by side from clean clones of 9b01a74 with an empty HOME and an
+empty `build/` (`runs/release-3.1`, third run). Grade 8 meets the release
+rule with seeds 1 and 3; seed 2 misses core_clk at 86.33 MHz and seed 4
+stalled in the first router and was stopped at the 4,500 s wall. Grade 7
+closes all four seeds.
 
-Commit 556c558, after release 3.1, puts the domain reset trees back on
-the design of release 3.1, with the core, rx, tx and rx power-up resets
-each released through kept two-stage branches in the units they serve
-(specification, section 3.2). Its routes of grade 8 seed 1 and grade 7
-seeds 1 and 2 close every clock (core_clk 97.13, 86.48 and 82.56 MHz,
-rx_clk 173.76, 138.33 and 144.40 MHz, `runs/reset-trees`, second run) and
-CI passes on it, but the whole release targets have not been run on it,
-so the release rule is not yet shown for it.
+Two earlier runs of the release targets are recorded with it. On ecfd03b,
+without the reset trees, grade 8 missed core_clk on its committed seed
+(85.05 MHz). On b40d17e, with the trees, seven of eight seeds closed, but
+the four-state run of the rx reset in mid-traffic found a fault in the
+transmitter: a loss of alignment in the cycle in which a frame opened sent
+the frame's header and then training words, and the bridge failed on the
+frame's CRC. The fault is older than the trees, whose later release only
+moved the loss into that cycle. 9b01a74 lets such a frame out whole before
+the training (specification, section 10.2), and the transmitter bench
+drops each alignment in an opening cycle and failed on the old transmitter.
 
 ### Release 3.1 place and route
 
-Figures are MHz from the timing reports of `runs/release-3.1`, against
-release 3.0 (c201c65, `runs/release-3.0`). A seed marked stopped was still
-in the first router when it was stopped and has no routed figures.
+Figures are MHz from the timing reports of the third run of
+`runs/release-3.1` (9b01a74), against release 3.0 (c201c65,
+`runs/release-3.0`). A seed marked stopped was still in the first router
+at the wall and has no routed figures.
 
 | Grade | Seed | rx_clk 3.0 | rx_clk 3.1 | tx_clk 3.0 | tx_clk 3.1 | core_clk 3.0 | core_clk 3.1 | ctrl_clk 3.0 | ctrl_clk 3.1 | 3.1 result |
 |---|---|---|---|---|---|---|---|---|---|---|
-| 8 | 1 | 157.75 | 153.02 | 161.06 | 194.82 | 95.69 | 85.05 | 160.95 | 148.26 | misses core_clk |
-| 8 | 2 | 162.47 | 135.48 | 151.29 | 149.68 | 84.12 | 99.76 | 163.08 | 151.61 | closed |
-| 8 | 3 | 157.48 | 163.61 | 157.51 | 167.06 | 104.56 | 102.03 | 145.56 | 154.39 | closed |
-| 8 | 4 | 164.34 | 162.60 | 166.69 | 183.15 | 88.21 | 90.64 | 159.77 | 157.06 | closed |
-| 7 | 1 | 132.45 | 143.74 | 156.10 | 139.63 | 80.43 | 82.67 | 140.47 | 134.30 | closed |
-| 7 | 2 | 119.30 | 129.17 | 155.42 | 169.32 | 87.81 | 93.16 | 130.60 | 134.72 | closed |
-| 7 | 3 | 125.60 | stopped | 148.37 | stopped | 90.24 | stopped | 120.92 | stopped | stopped, 185 arcs left |
-| 7 | 4 | 128.83 | stopped | 143.00 | stopped | 88.97 | stopped | 142.90 | stopped | stopped, 139,750 arcs left |
+| 8 | 1 | 157.75 | 157.88 | 161.06 | 196.04 | 95.69 | 101.41 | 160.95 | 132.68 | closed |
+| 8 | 2 | 162.47 | 160.08 | 151.29 | 181.42 | 84.12 | 86.33 | 163.08 | 132.31 | misses core_clk |
+| 8 | 3 | 157.48 | 157.51 | 157.51 | 160.80 | 104.56 | 92.57 | 145.56 | 129.37 | closed |
+| 8 | 4 | 164.34 | stopped | 166.69 | stopped | 88.21 | stopped | 159.77 | stopped | stopped, 249 arcs left |
+| 7 | 1 | 132.45 | 144.01 | 156.10 | 174.28 | 80.43 | 89.90 | 140.47 | 123.64 | closed |
+| 7 | 2 | 119.30 | 135.78 | 155.42 | 155.67 | 87.81 | 92.61 | 130.60 | 118.69 | closed |
+| 7 | 3 | 125.60 | 137.65 | 148.37 | 150.13 | 90.24 | 76.59 | 120.92 | 140.69 | closed |
+| 7 | 4 | 128.83 | 141.62 | 143.00 | 167.73 | 88.97 | 78.11 | 142.90 | 99.71 | closed |
 
 Hold is met on every routed seed (nextpnr lists no hold path below 0 ns).
-The grade 8 route of seed 1 uses 54,718 TRELLIS_COMB of 83,640 (65.4%),
-35,267 TRELLIS_FF (42.2%), 131 DP16KD of 208, 80 MULT18X18D of 156, 2
-EHXPLLL and 47 I/O.
+On the committed seed core_clk keeps 12.7% on grade 8 and 19.9% on grade 7
+(release 3.0: 6.3% and 7.2%). The thinnest margins of the closed seeds are
+grade 7 seed 3 (core_clk 2.1%) and seed 4 (4.1%), both on a lane path from
+the tokenizer's group register through the compaction's projection, the
+family of grade 8 seed 2's miss (known issue 18).
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal, date and timestamp casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 15.1 minutes beside the two release targets on ecfd03b; on the landing commit, with the reset trees, see the run below the table | ecfd03b |
-| Device testbench, CI list (59 runs on `smoke_` and `reset_tree_` cases, the PLL B unlock scenarios `smoke_pll_b_unlock` and `smoke_pll_b_unlock_even` among them, 21 of them checks seen to fail) | 59 passed | ecfd03b; the PLL B scenarios again on 556c558 |
-| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of ecfd03b |
-| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed with the seven runs of the CI list, on grade 7 | release 3.1 grade 7 target, `runs/release-3.1` |
-| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 102 passed, 0 failed on grade 7; not run on grade 8 | `runs/release-3.1` |
-| Unit benches (9, the caster benches and the lane bench at `CAST_LATENCY` 15 among them) | 9 passed | CI of ecfd03b |
-| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 359 passed | CI of ecfd03b |
-| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) | release 3.1 grade 7 target |
-| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of ecfd03b |
-| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis run) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | ecfd03b, `runs/lane-sharing` |
-| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz and 37 of 37 at 75 MHz, the timestamp cases among them | `runs/release-3.1` |
-| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 305 listed, 0 unlisted | CI of ecfd03b |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 19.6 minutes on 9b01a74, beside the synthesis of both release targets | 9b01a74 |
+| Device testbench, CI list (59 runs on `smoke_` and `reset_tree_` cases, the PLL B unlock scenarios among them, 21 of them checks seen to fail) | 59 passed | CI of 9b01a74 |
+| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of 9b01a74 |
+| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed on each grade | release targets of 9b01a74, `runs/release-3.1` |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 102 passed, 0 failed on each grade | `runs/release-3.1` |
+| Unit benches (9, the transmitter bench with a loss of alignment in an opening cycle among them) | 9 passed | CI of 9b01a74 |
+| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 359 passed | CI of 9b01a74 |
+| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) on both release targets | `runs/release-3.1` |
+| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of 9b01a74 |
+| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | 9b01a74, `runs/lane-sharing` |
+| Reset tree check on the mapped netlist (`flow/reset_tree.py`, in every synthesis) | 18 branches, 9,324 flip-flops, 0 problems; its self-test finds an unkept stage, a removed stage, an inverter after a branch and a branch over the flop limit | 9b01a74 |
+| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 75 MHz (grade 7, 9b01a74); the 90 MHz runs of 9b01a74 had not ended when recorded (release 3.0 and ecfd03b: 37 of 37) | `runs/release-3.1` |
+| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 306 listed, 0 unlisted | CI of 9b01a74 |
 
 ### Timing out of context
 
@@ -164,27 +169,26 @@ commits named.
 
 ### Release checks
 
-Both columns are release 3.1 (ecfd03b, `runs/release-3.1`).
+Both columns are release 3.1 (9b01a74, `runs/release-3.1`, third run).
 
 | Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
 |---|---|---|
 | every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
-| every clock met with hold, committed seed and one of three others | not met: seeds 2, 3 and 4 close, seed 1 misses core_clk at 85.05 MHz | met: seeds 1 and 2; seeds 3 and 4 stopped in the first router |
-| crossings listed, synchronized and bounded in the routed delays | met on seed 1's route: 104 crossings, 28 rows, 0 problems | met: 104 crossings, 28 rows, 0 problems |
-| 90% line coverage of the RTL by the testbench | not run | met: 98.3% of 4,027 lines over 98 runs |
-| full device list, bit-exact | not run | 102 passed, 0 failed |
-| rate, whole file and middle half | met on 37 of 37 runs at 90 MHz (by hand) | met on 37 of 37 runs at 75 MHz (by hand) |
-| smoke test on the synthesized netlist | not run | met: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted, block RAM model check passed |
-| four-state runs with no unknown on any output after reset | CI list on the same RTL | met: 10 runs, the rx, tx and ctrl resets in mid-traffic among them |
+| every clock met with hold, committed seed and one of three others | met: seeds 1 and 3; seed 2 misses core_clk at 86.33 MHz, seed 4 stopped in the first router | met: seeds 1 to 4 |
+| crossings listed, synchronized and bounded in the routed delays | met: 104 crossings, 28 rows, 0 problems (by hand) | met: 104 crossings, 28 rows, 0 problems |
+| 90% line coverage of the RTL by the testbench | open: not finished when recorded | met: 98.3% of 4,031 lines over 98 runs |
+| full device list, bit-exact | 102 passed, 0 failed | 102 passed, 0 failed |
+| rate, whole file and middle half | open: the 90 MHz runs had not ended when recorded | met on 37 of 37 runs at 75 MHz (by hand) |
+| smoke test on the synthesized netlist | met (by hand): `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted | met (by hand), the same |
+| four-state runs with no unknown on any output after reset | met: 10 runs | met: 10 runs |
 | external timing budgets, assumed figures marked | `doc/timing_budget.rst` | as release 2.1 |
-| bitstream packs from the closed committed-seed route | not met (seed 1 not closed) | met |
-| per-unit resources | 52,886 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108% to 109%, resolver 108% (flip-flops 117%), crg 110% (199 of 181 LUTs); timestamp casters 5,448 LUTs of their 6,000 budget |
+| bitstream packs from the closed committed-seed route | met | met |
+| per-unit resources | 52,943 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108% to 109%, resolver 109% (flip-flops 117%), crg 110% (199 of 181 LUTs); timestamp casters 5,448 LUTs of their 6,000 budget |
 
-The grade 8 target stopped after its seeds stage. Its crossing check,
-unit table and rate runs were then run by hand in the same clone. The
-grade 7 target ran through its coverage stage; its netlist smoke run,
-unit table and rate runs were run by hand in the same clone, side by side,
-so that they ended within the session, and the target was stopped.
+The unit tables, netlist smoke runs, grade 8 crossing check and rate runs
+were started by hand in the release clones beside the targets, so that
+they ended within the session; the grade 8 coverage and 90 MHz rate runs
+had not ended when the record was written.
 
 ## Known issues
 
@@ -360,8 +364,8 @@ Each item says what is open, its best figure and what limits it.
     is now kept, and `flow/lane_sharing.py` fails on any register of the
     mapped netlist that reaches two lanes and is not a listed broadcast.
     It failed on the netlist of release 3.0 (128 registers) and passes on
-    every synthesis of ecfd03b, CI and both release runs among them
-    (`runs/lane-sharing`, `runs/release-3.1`). The check attributes a
+    every synthesis of ecfd03b and of 9b01a74, CI and the release runs
+    among them (`runs/lane-sharing`, `runs/release-3.1`). The check attributes a
     cell to a lane by an attribute set in synthesis and falls back on
     names and source files for cells without it, which can name the
     wrong lane. Two broadcast entries cover every register of the schema
@@ -371,66 +375,61 @@ Each item says what is open, its best figure and what limits it.
     need it (64 flip-flops on grade 8).
 17. **Router stalls.** The first router stalled on grade 7 seeds 1 to 3
     and grade 8 seed 3 of the timestamp design (b45c3d5,
-    `runs/release-3.0`), on grade 7 seeds 1 and 2 of the reset tree
-    trial (a7ff109, `runs/reset-trees`) and on grade 7 seeds 3 and 4 of
-    release 3.1. The stalled seeds rip up about half of every thousand
-    arcs while the count of arcs left stays flat; grade 7 seed 3 of
-    release 3.1 stopped writing progress with 185 arcs left. Both
-    release 3.1 seeds were stopped by hand after 11 minutes without
-    progress, so that the release checks could finish in the session,
-    and count as not closed. The cause was not traced. The second
-    router with timing-driven rip-up converges on overuse but kept
-    ripping up timing failures for over 400 iterations without ending
-    (`runs/pnr-congestion`). `make seeds` stops a seed after `PNR_WALL`
-    seconds (4,500 by default) and counts it as not closed.
-18. **Committed seed of grade 8 misses core_clk in release 3.1.**
-    Release 3.1 (ecfd03b) closes grade 8 seeds 2, 3 and 4 (core_clk
-    99.76, 102.03 and 90.64 MHz, where release 3.0 had 84.12, 104.56 and
-    88.21) but misses core_clk on the committed seed 1 at 85.05 MHz
-    (release 3.0: 95.69), so grade 8 does not meet the release rule with
-    this commit. The worst path runs inside lane 2, from the tokenizer's
-    group register at (21,30) through a LUT of the compaction's
-    projection placed at (105,30), inside lane 3's region, back to the
-    carry chain at (35,30) (9.67 ns of routing in 11.76 ns). No multiplier
-    lies on a worst core_clk path of the release 3.1 routes: grade 7 seed
-    1 ends in the packer's emit logic and grade 7 seed 2 in a decimal
-    caster's sticky flag. The path family from the tokenizer through the
-    column map was already the worst after 300d599 (item 1) and is
-    limited by the placer's spread of a lane's logic, not by the
-    multipliers. Three attempts at margin have been made (registered
-    takes, 300d599; kept lane registers, 9cea624; registered multipliers
-    and per-lane read registers, release 3.1). With the reset trees added
-    (556c558) grade 8 seed 1 closes core_clk at 97.13 MHz, its worst path
-    inside a lane's compaction (item 19); a register between the
-    tokenizer and the projection lookup would shorten this path family.
-19. **Reset trees not yet through a release.** Release 3.1 (ecfd03b)
-    carries the core, rx and tx resets on DCCAs, which synthesis follows
-    with one inverter LUT each that drives the 5,590 (core) and 3,263 (rx)
-    flop resets through general routing. Carrying the active-high resets
-    on the global networks made the first router rip up almost every arc
-    on grade 7 seed 1 (`runs/pnr-congestion`). Register trees, with a kept
-    two-stage branch of at most 1,000 flops in each unit group and no LUT
-    between a branch and its flops (`flow/reset_tree.py` checks the
-    netlist), first stalled grade 7 seeds 1 and 2 at the 4,500 s wall
-    (a7ff109) and were taken out of release 3.1. On the release 3.1
-    design (556c558) the same trees route every seed run, grade 8 seed 1
-    and grade 7 seeds 1 and 2, and close them (`runs/reset-trees`, second
-    run), while release 3.1 without them stalled on grade 7 seeds 3 and 4,
-    so the trees' part in the first stalls is doubtful. The whole release
-    targets have not been run on 556c558, so grade 8 seeds 2 to 4, grade
-    7 seeds 3 and 4, the full list, coverage, rate and the unit table
-    with the trees are not shown. `flow/reset_tree.py` is not yet called
-    by a make target, and the PLL B scenarios watch the core reset at its
-    root, because their plan counts its edges.
-20. **rx_clk reach of the power-up reset.** The rx_clk miss of release 3.0
-    grade 7 seed 2 (119.30 MHz) was one net: `rx_por_n` resets 183
-    flip-flops in three groups (at the receiver, the CRC count near the
-    top right, the eye crossing at the left), and its synchronizer was
-    placed 151 tiles from the eye group (`runs/reset-trees`). 556c558
-    gives each group a branch of its own; release 3.1, without it, closes
-    grade 7 seed 2 at 129.17 MHz by placement alone. The seed 2 route of
-    grade 7 with the branches is 144.40 MHz, but the seed's worst rx_clk
-    path there was not compared with the release 3.0 net.
+    `runs/release-3.0`), on grade 7 seeds 3 and 4 of ecfd03b, on grade 7
+    seed 4 of b40d17e and on grade 8 seed 4 of release 3.1 (9b01a74,
+    stopped at the 4,500 s wall with 249 arcs left). A stalled seed rips up
+    about half of every thousand arcs while the count of arcs left stays
+    flat. On grade 7 seed 4 of b40d17e the stall repeats with its
+    placement and was traced (`runs/router-stalls`): 827 of the 891 arcs
+    routed after it began were arcs of the core power-up reset
+    (`core_por_n`, one synchronizer driving 644 flip-flop resets across the
+    device, not carried by a tree) to the four slice reset inputs of one
+    tile, which holds a LUT RAM of the resolver's order memory, whose
+    write enable enters through the same tile's LSR wires, and six
+    flip-flops of the R crossing that `core_por_n` resets. Each search
+    visited up to 866,141 routing nodes. The other stalls were not traced,
+    and no fix is tried yet: a branch of `core_por_n` for each unit group,
+    or keeping such flip-flops out of LUT RAM tiles, are the candidates.
+    The second router routes that placement in 796 s but misses rx_clk
+    (105.57 MHz), tx_clk (111.14) and core_clk (67.95). The static placer
+    does not always repeat a placement for the same netlist and seed (the
+    release run of grade 7 seed 1 of b40d17e differed from two other runs
+    from the start of analytic placement), so a seed's result is not
+    always reproducible; the cause was not traced. `make seeds` stops a
+    seed after `PNR_WALL` seconds (4,500 by default) and counts it as not
+    closed.
+18. **Lane paths from the tokenizer through the projection.** Grade 8 seed
+    2 of release 3.1 misses core_clk at 86.33 MHz on a lane 1 path from
+    the tokenizer's group register at (26,55) through a LUT of the
+    compaction's projection placed at (99,54) and back to its carry chain
+    at (19,55) (9.55 ns of routing in 11.58 ns), and the thinnest closed
+    seeds, grade 7 seeds 3 and 4 (76.59 and 78.11 MHz), end on the same
+    family. The first run of release 3.1 (ecfd03b) missed the committed
+    seed of grade 8 on it (85.05 MHz). Its margin is set by the placer's
+    spread of a lane's logic: three attempts at margin have been made
+    (registered takes, 300d599; kept lane registers, 9cea624; registered
+    multipliers and per-lane read registers with the reset trees,
+    release 3.1), and the committed seeds now keep 12.7% (grade 8) and
+    19.9% (grade 7). A register between the tokenizer and the projection
+    lookup would shorten this family and was not tried.
+19. **Reset trees (closed in release 3.1).** The core, rx, tx and rx
+    power-up resets leave their synchronizers through kept two-stage
+    branches of at most 1,000 flip-flops in the units they serve, with no
+    LUT between a branch and its flops, and no DCCA carries a reset
+    (specification, section 3.2). `flow/reset_tree.py` checks every
+    netlist in the synthesis stage and its self-test fails on four
+    planted faults; the device testbench checks that every branch of a
+    domain releases in the same cycle. Release 3.1 closes both committed
+    seeds with them (`runs/release-3.1`). The PLL B scenarios watch the
+    core reset at its root, because their plan counts its edges, and the
+    core power-up reset is not a tree (item 17).
+20. **rx_clk reach of the power-up reset (closed in release 3.1).** The
+    rx_clk miss of release 3.0 grade 7 seed 2 (119.30 MHz) was one net:
+    `rx_por_n` reset 183 flip-flops in three groups from one synchronizer
+    placed 151 tiles from the eye group (`runs/reset-trees`). Release 3.1
+    gives each group a branch of its own, and grade 7 seed 2 closes rx_clk
+    at 135.78 MHz; its worst rx_clk path was not compared with the release
+    3.0 net.
 21. **Multiplier model.** The simulation model of MULT18X18D
     (`sim/prim/MULT18X18D.v`) follows the primitive's documentation (the
     Lattice ECP5 sysDSP usage guide) for its input, pipeline and output

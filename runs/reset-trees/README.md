@@ -119,3 +119,11 @@ grade 7 seeds 3 and 4 were not run, nor any check after routing, so the
 release rule is not shown for this commit. Together with the stalls of
 release 3.1 without trees (grade 7 seeds 3 and 4), these routes make the
 trees' part in the first run's stalls doubtful.
+
+## Afterwards
+
+The trees of the second run went into the release targets on b40d17e and,
+with a fix of the transmitter, into release 3.1 (9b01a74), which closes
+grade 8 seeds 1 and 3 and all four grade 7 seeds
+(`runs/release-3.1`). A stall of grade 7 seed 4 on b40d17e was traced to
+the core power-up reset, which is not a tree (`runs/router-stalls`).

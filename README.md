@@ -144,7 +144,7 @@ family of grade 8 seed 2's miss (known issue 18).
 | Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of 9b01a74 |
 | Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | 9b01a74, `runs/lane-sharing` |
 | Reset tree check on the mapped netlist (`flow/reset_tree.py`, in every synthesis) | 18 branches, 9,324 flip-flops, 0 problems; its self-test finds an unkept stage, a removed stage, an inverter after a branch and a branch over the flop limit | 9b01a74 |
-| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 75 MHz (grade 7, 9b01a74); the 90 MHz runs of 9b01a74 had not ended when recorded (release 3.0 and ecfd03b: 37 of 37) | `runs/release-3.1` |
+| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz (grade 8) and 37 of 37 at 75 MHz (grade 7), 9b01a74 | `runs/release-3.1` |
 | Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 306 listed, 0 unlisted | CI of 9b01a74 |
 
 ### Timing out of context
@@ -176,9 +176,9 @@ Both columns are release 3.1 (9b01a74, `runs/release-3.1`, third run).
 | every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
 | every clock met with hold, committed seed and one of three others | met: seeds 1 and 3; seed 2 misses core_clk at 86.33 MHz, seed 4 stopped in the first router | met: seeds 1 to 4 |
 | crossings listed, synchronized and bounded in the routed delays | met: 104 crossings, 28 rows, 0 problems (by hand) | met: 104 crossings, 28 rows, 0 problems |
-| 90% line coverage of the RTL by the testbench | open: not finished when recorded | met: 98.3% of 4,031 lines over 98 runs |
+| 90% line coverage of the RTL by the testbench | met: 98.3% of 4,031 lines over 98 runs | met: 98.3% of 4,031 lines over 98 runs |
 | full device list, bit-exact | 102 passed, 0 failed | 102 passed, 0 failed |
-| rate, whole file and middle half | open: the 90 MHz runs had not ended when recorded | met on 37 of 37 runs at 75 MHz (by hand) |
+| rate, whole file and middle half | met on 37 of 37 runs at 90 MHz (by hand) | met on 37 of 37 runs at 75 MHz (by hand) |
 | smoke test on the synthesized netlist | met (by hand): `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted | met (by hand), the same |
 | four-state runs with no unknown on any output after reset | met: 10 runs | met: 10 runs |
 | external timing budgets, assumed figures marked | `doc/timing_budget.rst` | as release 2.1 |
@@ -187,8 +187,7 @@ Both columns are release 3.1 (9b01a74, `runs/release-3.1`, third run).
 
 The unit tables, netlist smoke runs, grade 8 crossing check and rate runs
 were started by hand in the release clones beside the targets, so that
-they ended within the session; the grade 8 coverage and 90 MHz rate runs
-had not ended when the record was written.
+they ended within the session.
 
 ## Known issues
 

@@ -53,6 +53,11 @@ every word, and bit ``4p`` is sent first. The link carries one word every
 In all word formats below, byte ``i`` of a word is bits ``8i+7:8i``, so the
 byte stream of a chunk is little endian in its words.
 
+The bridge stops its forwarded clock only to take the link down, and then
+for at least 2.1 us, which the device always takes as a link loss
+(specification, section Link loss). A shorter break may go undetected, and
+the words sent around it can be corrupted.
+
 2.2 Training
 ------------
 
@@ -132,8 +137,9 @@ Every inbound frame carries bytes of one chunk only. A chunk of ``n`` bytes
 is ``w = ceil(n/8)`` payload words. Frame ``k`` of the chunk carries payload
 words ``48k`` to ``min(48k + 47, w - 1)``, so a chunk has ``ceil(w/48)``
 frames, at most 43, and each frame's word count follows from ``length`` and
-``index``. The frames of a chunk are sent in index order. The unused bytes
-of a chunk's last word are zero.
+``index``. A header whose index lies past its chunk's last frame opens a
+frame of one payload word. The frames of a chunk are sent in index order.
+The unused bytes of a chunk's last word are zero.
 
 .. table:: Inbound header word
 
@@ -363,10 +369,10 @@ reason ``QUOTE``. A quote still open at the end of the file (state
 malformed.
 
 A row ends at a structural line feed or at the end of its file. At the end
-of a file a final carriage return is dropped, and if the open row then holds
-no byte it is not a row. A file's trailing row without a line break is
-therefore a row, and an empty line inside a file is a row whose first field
-is empty.
+of a file a final carriage return is dropped, inside quotes too, and if the
+open row then holds no byte it is not a row. A file's trailing row without a
+line break is therefore a row, and an empty line inside a file is a row
+whose first field is empty.
 
 5.2 Columns
 -----------
@@ -651,6 +657,10 @@ ignored and can set ``ERROR.BAD_ACK``. When the controller has enabled the
 slots again, the bridge sends each lost file again from its first chunk,
 starting at sequence 0.
 
+A board reset (``reset_n`` low) restarts the core as a PLL B unlock does,
+and the bridge handles it in the same way. It also sets every register to
+its reset value (section 7.2).
+
 7. Registers
 ============
 
@@ -682,12 +692,14 @@ sent back to back with ``qspi_cs_n`` high for at least two SCK periods.
 7.2 Register map
 ----------------
 
-Reset values are after power-up or a ctrl reset, except that ``SLOT_k``
-and ``COLUMN_k_i`` are 0 only at power-up and keep their values through
-every reset, and that the enables of ``SLOT_ENABLE`` (bits 3:0), which are
-held in the core domain, keep their values through a ctrl reset and are
-cleared by power-up and a PLL B unlock. Access: R read, W write, W1C write one to clear, WS write one
-to trigger (reads zero).
+Reset values hold after configuration, a board reset or a ctrl reset, with
+two exceptions. ``SLOT_k`` and ``COLUMN_k_i`` are 0 after configuration and
+keep their values through every reset, the board reset included. The
+enables of ``SLOT_ENABLE`` (bits 3:0), which are held in the core domain,
+keep their values through a ctrl reset and are cleared by a board reset and
+a PLL B unlock. Access: R read, W write, W1C write one to clear, WS write
+one to trigger (reads zero). Other addresses read 0, and writes to them are
+ignored.
 
 .. table:: Registers
 
@@ -726,9 +738,14 @@ unchanged and sets ``ERROR.SCHEMA_LOCKED``. Enabling a slot whose projected
 columns number more than 32, whose input column count is 0, or which
 projects a timestamp column of scale 10 or more, is refused and sets
 ``ERROR.SCHEMA_BAD``. Columns at or above the input column count and
-columns that are not projected are not checked. Projected columns are numbered in input
-column order. A disable takes effect for first chunks that start after the
-write. A file already open on the slot completes under its schema.
+columns that are not projected are not checked. An enable takes effect,
+and shows in ``SLOT_ENABLE``, when the device has walked all 256 columns of
+the slot to check them and to copy them to the lanes. A write that enables
+several slots walks them one after another, lowest first, and the k-th of
+them shows within k × 7.2 us of the write (specification, section Control).
+Projected columns are numbered in input column order. A disable takes
+effect for first chunks that start after the write. A file already open on
+the slot completes under its schema.
 
 Reads of ``SLOT_k`` and ``COLUMN_k_i`` return the schema that the device
 holds. A ctrl reset or a PLL unlock that falls while a schema write is
@@ -774,21 +791,22 @@ that a tx reset cut.
 
 .. table:: Counters
 
-   =======  =====================================
+   =======  ===================================================
    Address  Counter
-   =======  =====================================
+   =======  ===================================================
    0x0010   chunks committed
    0x0011   chunks discarded or aborted (``ABORT`` records due)
    0x0012   rows written
    0x0013   files ended
    0x0014   files lost
-   0x0015   inbound CRC errors
+   0x0015   inbound frames with the ``EOF`` marker and a bad CRC,
+            of any chunk or of none
    0x0016   link losses
    0x0017   return-stream resends
    0x0018   input bytes committed
    0x0019   return-stream payload words put on the pads
-   0x001A   null fields written
-   =======  =====================================
+   0x001A   null columns of written rows, ``MISSING`` included
+   =======  ===================================================
 
 8. Concurrent requests
 ======================

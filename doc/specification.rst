@@ -598,7 +598,10 @@ and watches it through ``cdc_sync`` in core_clk. The divider is cleared only
 by ``reset_n``, because it must run while rx is in reset. A link loss is a
 toggle missing for 2 us, or a framing loss reported by the receiver. The
 heartbeat and the 10 us presence timer are outside the rx reset. The
-thresholds are counted in core cycles.
+thresholds are counted in core cycles. Because the divided heartbeat changes
+only every 32 ns and is counted in whole core cycles, a break of the receive
+clock becomes a loss within 0.05 us of 2 us. The bridge is therefore asked
+for breaks of at least 2.1 us (interface document, section 2.1).
 
 .. table:: Link watch thresholds
 
@@ -1727,6 +1730,18 @@ takes effect at the receiver's next ``DESC_MARK``. A slot is busy while the
 mask of the last ``DESC_MARK`` still enables it, while a file on it is open
 or in flight, or while a chunk of it has started and not been committed or
 aborted. The resolver computes ``slot_busy``.
+
+The walk reads all 256 columns of the slot twice, whatever its input
+column count, first to count and check them and then to write the lane
+copies. Each pass takes 259 core cycles with the two-cycle read of the
+column RAM, and with a cycle to start the slot and one for the check a
+slot takes 520 core cycles, 6.93 us at 75 MHz. The slots of one write are
+walked in turn, and each enable is set as its own walk ends. The request
+reaches the walk within 5 ctrl cycles and 4 core cycles of the last SCK
+edge of the write, and an enable reaches ``SLOT_ENABLE`` 2 ctrl cycles
+after it is set, 0.2 us in all at 75 MHz. The k-th slot that a write
+enables therefore shows within 0.2 + 6.93k us, which the interface
+document (section 7.2) rounds up to 7.2 us a slot.
 
 Every schema write that the store accepts is written in the same core_clk
 cycle into a read-back copy, a block RAM for the columns and a LUT RAM for

@@ -287,21 +287,32 @@ budgeted in section 2.
 ---------------
 
 ``reset_n`` on ball B16 is asynchronous, LVCMOS33 with a pull-up. It clears
-the reset flops of every domain at once, and each domain releases its own
-reset through two flops of its own clock, so the release needs no timing
-against any clock. The pulse needs no minimum width for the same reason, and
-any glitch resets the device, so the board must drive ``reset_n`` from a
-supervisor with a clean edge (assumed). ``reset_n`` does not reset the PLLs,
-so a board reset does not wait for lock. The table gives the time from the
-rising edge of ``reset_n`` to the release of each domain, all derived.
+the reset flops of every domain at once, and each domain releases its reset
+through flops of its own clock, so the release needs no timing against any
+clock. The pulse needs no minimum width for the same reason, and any glitch
+resets the device, so the board must drive ``reset_n`` from a supervisor
+with a clean edge (assumed). ``reset_n`` does not reset the PLLs, so a board
+reset does not wait for lock.
+
+A domain is released when the branches of its reset tree release their
+flip-flops (specification, section Reset generation). A synchronizer or a
+branch releases on the second edge of its clock after its input rises, so
+each is counted as two cycles of that clock. The transmitter's gearing
+start-up counts 32 ctrl_clk cycles after ``ctrl_por_n`` and sets its ready
+flop a cycle later. The table gives the time from the rising edge of
+``reset_n`` to the release of each domain, all derived.
 
 .. table:: Release after reset_n
 
-   ======  ===============================================================  ============
-   Domain  Released after                                                   Time
-   ======  ===============================================================  ============
-   ctrl    2 ctrl_clk cycles                                                40 ns
-   core    2 core_clk cycles for ``core_por_n``, 2 more for ``core_rst_n``  44 to 53 ns
-   tx      35 ctrl_clk cycles with the gearing start-up, 4 tx_clk cycles    732 ns
-   rx      receive clock present for 10 us, then the rx reset sequence      10 us or more
-   ======  ===============================================================  ============
+   ======  =====================================================================  ===============
+   Domain  Released after                                                         Time
+   ======  =====================================================================  ===============
+   ctrl    2 ctrl_clk cycles for ``ctrl_rst_n``, which has no tree                40 ns
+   core    6 core_clk cycles: 2 for ``core_por_n``, 2 for the root of             67 ns at 90 MHz,
+           ``core_rst_n`` and 2 for its branches                                  80 ns at 75 MHz
+   tx      35 ctrl_clk cycles with the gearing start-up, then 6 tx_clk cycles:    748 ns
+           2 for ``tx_por_n``, 2 for the root of ``tx_rst_n`` and 2 for its
+           branches
+   rx      receive clock present for 10 us, the rx reset sequence, then 4         10 us or more
+           rx_clk cycles for the root of ``rx_rst_n`` and its branches
+   ======  =====================================================================  ===============

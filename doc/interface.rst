@@ -55,7 +55,7 @@ byte stream of a chunk is little endian in its words.
 
 The bridge stops its forwarded clock only to take the link down, and then
 for at least 2.1 us, which the device always takes as a link loss
-(specification, section Link loss). A shorter break may go undetected, and
+(design specification, section 3.4). A shorter break may go undetected, and
 the words sent around it can be corrupted.
 
 2.2 Training
@@ -742,7 +742,7 @@ columns that are not projected are not checked. An enable takes effect,
 and shows in ``SLOT_ENABLE``, when the device has walked all 256 columns of
 the slot to check them and to copy them to the lanes. A write that enables
 several slots walks them one after another, lowest first, and the k-th of
-them shows within k × 7.2 us of the write (specification, section Control).
+them shows within k × 7.2 us of the write (design specification, section 11).
 Projected columns are numbered in input column order. A disable takes
 effect for first chunks that start after the write. A file already open on
 the slot completes under its schema.

@@ -212,8 +212,8 @@ README's status table says which of them have been run and passed.
    * - DR-33
      - medium
      - A core reset while the return link is stalled, so that the packer pops no ``ABORT``, at 75 MHz. A flood of refused one-word chunks fills the abort list to 64 entries, the first core stop drains 48 waiting descriptors and the one in the resolver's stage, and 113 entries are kept through the reset. After the reset ``DESC_ABORT`` is held back, as section 7.4 of the specification intends, but the receiver is released and the descriptor FIFO fills again. The next core stop takes 15 descriptors, the list is then full at 128 entries, and the drain waits in ``RX_DRAIN`` for good. ``stopped`` never rises, crg resets the core after 1024 cycles, and 33 descriptors are cleared without ``ABORT`` records or counts. No kept register is being written when the time-out lands, because the held descriptor cannot be taken. The 64 entries that section 7.4 keeps free for the drain are free only at the first stop after the list has drained.
-     - Fixed. ``rx_reset`` is released in ``RX_HOLD`` only while ``abort_room`` is set, so that the receiver writes no descriptor until the list holds at most 62 entries again. Every drain then starts with 64 entries free. The cost is one term in the release condition and a longer rx reset after a core reset with a stalled return link (specification, section 3.3).
-     - resolver bench at 75 MHz with the order output held, run outside the repository at commit 48879e1. No device scenario keeps the return link stalled through two core resets.
+     - Fixed. The abort list holds 256 entries, and its intake limits (specification, section 7.4) leave room for the drain of a core stop after any number of rx reset sequences, so no drain waits for room. The receiver is released whatever the list holds, and a stopped receiver still takes R until its stop request falls, so an rx reset sequence that waits for room in its drain waits only for the bridge's R (specification, section 3.3).
+     - device scenarios that stall the return link, fill the abort list with refused chunks and then reset the core or the receiver or stop the clock (verification document, section 3.2)
    * - DR-34
      - low
      - Section 3.3 of the specification says that the resolver raises its stopped flag when the receiver is in reset. ``stopped`` rises one cycle after the resolver asserts ``rx_reset``, which reaches ``rx_rst_n`` and ``rx_reset_core_n`` through ``rx_reset_hold`` in ``csv_top`` and ``rx_run`` in ``crg``. When the packer has already stopped, the rx reset and the core reset are therefore asserted after the same core_clk edge. In ``smoke_first_core`` the descriptor FIFO read half was still out of reset at the last edge before the core reset.
@@ -267,8 +267,8 @@ README's status table says which of them have been run and passed.
    * - DR-44
      - low
      - An odd number of core reset commands, then a PLL B unlock. The command crosses to core_clk in ``cdc_pulse``, whose core half ``core_por_n`` clears to 0 while the ctrl half keeps its toggle at 1. Two core cycles after the relock the synchronized toggle differs from the cleared last value, and crg takes a command that nobody wrote, so a core reset follows the power-up of the core.
-     - No change to the RTL. The power-up has already cleared what the core reset clears, and the receiver is still held for the 10 us of clock presence, so nothing is lost. Clearing the ctrl half would need logic in crg, which has no LUTs left of its tenth of growth. The specification (section 3.3) states the behaviour, and ``STATUS`` bit 8 shows the reset.
-     - reading only
+     - Fixed. Both halves of the command crossing are reset by ``reset_n`` and by the loss of either PLL's lock, from two synchronizers outside crg, so an unlock leaves no toggle behind and no core reset follows the relock or a PLL A unlock (specification, sections 3.3 and 4.2).
+     - ``smoke_pll_b_unlock`` and ``smoke_pll_b_unlock_even``, with no core stop after the relock, and the PLL A unlock runs after a core reset command (verification document, sections 3.2 and 3.9)
    * - DR-45
      - medium
      - The transmitter bench passes with a resend hold of 23 cycles, where the specification (section 10.3) derives 24 as the least safe hold at 75 MHz. Its linked resends move R 2, 4, 6 and 8 rx cycles ahead of the toggle at a core clock of 90.9 MHz, and the toggle crosses in the same ``cdc_value`` transfers as R, so the toggle waits with R. Copies of ``link_tx`` with holds of 23 and 5 pass the bench, and one with 4 fails it. The derivation adds the worst case of each step, which no single resend reaches.

@@ -85,7 +85,10 @@ times after the DELAYF taps are set.
 
 A side sends TRAIN while its receiver is not aligned, TRAIN_LOCKED while it
 is aligned but has not yet seen TRAIN_LOCKED, an idle word or a frame from
-the far side, and idle words and frames after that.
+the far side, and idle words and frames after that. After a transmitter
+reset (section 7.2, ``CONTROL`` bit 1, or a PLL A unlock) the device sends
+one whole training sequence before its idle words, TRAIN_LOCKED while its
+receiver is aligned and TRAIN while it is not.
 
 2.3 Receiver alignment
 ----------------------
@@ -637,11 +640,11 @@ flight, the list of due ``ABORT`` records and the slot enables. The schemas
 are kept. The return stream carries no ``ABORT`` or ``FILE_LOST`` record
 for anything the unlock discards.
 
-While PLL B is unlocked, ``STATUS`` bit 1 is clear and bit 8 is set. After
-an odd number of core reset commands taken since power-up or the last PLL A
-unlock, a core reset follows the relock, and bit 8 stays set until it has
-ended, so a core reset command written in that time is refused as section
-6.4 states. Once the core runs again, ``SLOT_ENABLE`` reads 0,
+While PLL B is unlocked, ``STATUS`` bit 1 is clear and bit 8 is set, and
+bit 8 stays set until the core runs again, so a core reset command written
+in that time is refused as section 6.4 states. No core reset follows the
+relock. Once the core runs again, ``SLOT_ENABLE`` reads 0, the counters
+kept in the core and their snapshot read 0,
 ``LINK_STATE`` reads E = 0, and the outbound header and idle words carry
 E = 0 with the ready bit set. After training the return stream starts
 again from offset 0.
@@ -784,7 +787,8 @@ answered can keep or drop that write, and a read-back shows which.
    ====  ==================  ============================================
 
 Counters are 32 bits and wrap. A snapshot command copies every counter at
-once, and reads return the snapshot. The abort count (0x0011) grows when an
+once, and reads return the snapshot until the next snapshot command, also
+through a tx reset. The abort count (0x0011) grows when an
 ``ABORT`` becomes due, which can be before its record is written. The
 words-sent count (0x0019) includes resent words and the words of a frame
 that a tx reset cut.

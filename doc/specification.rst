@@ -287,6 +287,9 @@ the table names one that has a reset.
    ``csv_top``         ``crc_errors_seen_rx``                Power-up value. They keep the receiver's CRC count through
                        ``crc_error_new_rx``                  rx_por_n, which clears the count they feed, so that the
                                                              first edge after that reset counts no old error.
+                       ``resend_last``                       Loads the kept resend toggle on every rx_clk edge, so the
+                                                             edge count behind it sees no false edge when its reset
+                                                             is released.
    ``date_cast``       ``raw_bytes`` ``raw_length``          Pipeline data. A stage loads only with its bit of
                        ``s2_century`` ``s2_day``             ``valid_pipe``, which has a reset. The delay line
                        ``s2_month`` ``s2_rest``              is read only with its bit of ``valid_pipe``.
@@ -495,7 +498,7 @@ its kept state. When both have stopped, ``core_stopped`` rises and crg
 asserts the core reset. The stop waits at most 1024 core cycles.
 ``core_stop_request`` falls as the reset is asserted.
 
-The resolver drains by running the rx reset sequence below up to step 3
+The resolver drains by running the rx reset sequence below up to step 4
 with the cause ``CORE``, or by finishing the sequence already in progress.
 No window is granted and no chunk is dispatched during the drain, and every
 descriptor is taken as the table shows.
@@ -518,10 +521,11 @@ sequence. Every ``ABORT`` is entered in the abort list (section 7.4), which
 is kept through the core reset, and counted as it is entered. The resolver
 raises its stopped flag when the list entries are written and the rx reset
 is requested, so the rx reset and the core reset can be asserted after the
-same core_clk edge. The drain takes at most about 210 core cycles at
-90 MHz: 90 for the receiver stop time-out of 1 us, two for each of at most
-48 descriptors (32 in the crossing and 16 in the receiver's own queue) and
-the settling of the crossing. Without a receive clock only the descriptors
+same core_clk edge. The drain never waits for room in the list (section
+7.4) and takes at most about 180 core cycles at 90 MHz: 90 for the receiver
+stop time-out of 1 us, one for each of at most 48 descriptors (32 in the
+crossing and 16 in the receiver's own queue), 8 to see the FIFO empty, 8
+for the last R and the settling of the crossing. Without a receive clock only the descriptors
 already in the crossing are taken, and the chunks of those still in the
 receiver's own queue are reported only through their files' ``FILE_LOST``.
 
@@ -542,9 +546,8 @@ record. The flag rises within 133 ns at 75 MHz of a command that crg takes:
 two ctrl cycles to the command toggle, at most four core cycles through the
 toggle synchronizer and crg's state to the flag, and two ctrl cycles of the
 status synchronizer. It falls six core cycles after the hold, when crg
-already runs again. The cycle after the reset is held because a command
-toggle left by a PLL B unlock starts a stop in that cycle (review row
-DR-48). Two QSPI writes are at least 2.56 us apart, so no
+already runs again, so a command sampled in the first cycle after the
+reset is refused (review row DR-48). Two QSPI writes are at least 2.56 us apart, so no
 command can arrive while the flag still lags. The reset sequence itself is
 unchanged.
 
@@ -556,14 +559,12 @@ write, and ``core_por_n`` clears them instead. Keeping them would need a
 second clock for that state and a proof of every crossing to it, which is
 far beyond a fix of a few LUTs.
 
-The core reset command crosses to core_clk in ``cdc_pulse``, whose core
-half ``core_por_n`` clears while the ctrl half keeps its toggle. After an
-odd number of core reset commands, the first cycles after a PLL B relock
-therefore see a command, and a core reset follows the power-up of the core.
-The power-up has already cleared everything that the reset clears, and the
-receiver is still held until the receive clock has been present for 10 us,
-so this second reset loses nothing. ``STATUS`` bit 8 is set while PLL B is
-unlocked and through that reset.
+The core reset command crosses to core_clk in ``cdc_pulse``. Both of its
+halves are reset by ``reset_n`` and by the loss of either PLL's lock
+(section 4.2), so an unlock leaves no toggle behind that the other half
+could take for a command. A PLL A unlock therefore causes no core reset,
+and none follows the power-up of the core after a PLL B relock. ``STATUS``
+bit 8 is set while PLL B is unlocked and until the core runs again.
 
 For an rx reset, the resolver runs the sequence below. It is the same for a
 command, a link loss, a framing loss and a core reset, except that a lost
@@ -572,7 +573,12 @@ clock cannot acknowledge the stop.
 #. Raise ``rx_stop_request``. The receiver aborts the chunk it is receiving
    at the next word, writes its ``DESC_ABORT``, stops accepting and raises
    ``stopped``. Without a receive clock the stop times out after 1 us.
-#. Drain the descriptor FIFO until it is empty after ``stopped``.
+#. Drain the descriptor FIFO until it is empty after ``stopped``. The
+   receiver takes R from idle words and good trailers while it is stopped,
+   so the transmit FIFO frees words and the abort list drains while this
+   step waits for room in the list (section 7.4).
+#. Lower ``rx_stop_request``, after which the receiver takes no more R,
+   and wait 8 core cycles for the last R to be taken.
 #. Assert ``rx_reset``, which resets the receiver and both halves of the
    descriptor and grant FIFOs. Windows granted and not committed stay
    granted and are written into the emptied grant FIFO again before the
@@ -584,9 +590,11 @@ clock cannot acknowledge the stop.
    them while in reset. The top holds ``rx_reset`` until the core to rx
    value crossing has been idle for two core cycles, so that these values
    are in place in rx_clk before the receiver leaves reset.
-#. Release ``rx_reset`` once the receive clock has been present for 10 us
-   and the abort list (section 7.4) has room for the drain of a later core
-   stop. The receiver then trains again.
+#. Release ``rx_reset`` once the receive clock has been present for 10 us.
+   The receiver then trains again. No step after the first waits for the
+   transmit FIFO while the receiver is stopped without taking R or is held
+   in reset, because the return stream drains only through the R it
+   receives.
 
 3.4 Link loss
 -------------
@@ -644,7 +652,7 @@ Every crossing is listed once, with its method.
    framing loss                          rx to core     ``cdc_pulse``
    eye width, narrow eye                 rx to core     ``cdc_value`` and ``cdc_pulse``
    rx stop request, stopped              core to rx     ``cdc_sync`` each way, each level held until answered
-   R, locked, resend                     rx to tx       ``cdc_value``
+   resend toggle                         rx to tx       Gray count of its edges, ``cdc_sync``
    aligned, peer aligned                 rx to tx       ``cdc_sync``
    E, L, core ready                      core to tx     ``cdc_value``
    return stream                         core to tx     transmit FIFO, gray pointers, whole records
@@ -694,19 +702,22 @@ the sources.
    rx to core values     ``core_por_n``                       R, locked, resend, CRC error count,
                                                               framing loss, eye width, narrow eye
    core to tx values     ``core_por_n`` and ``tx_rst_n``      E, L, core ready
-   rx to tx values       ``core_por_n`` and ``tx_rst_n``      R, locked, resend
+   rx to tx              ``core_por_n`` and ``tx_por_n``      resend count
    core to ctrl          ``core_por_n`` and ``ctrl_rst_n``    events, LAST_ABORT, LAST_LOST, LINK_STATE,
-                                                              RX_EYE, EYE_NARROW, counter snapshot,
+                                                              RX_EYE, EYE_NARROW, core counter snapshot,
                                                               rx reset command
-   tx to ctrl            ``tx_rst_n`` and ``ctrl_rst_n``      counter snapshot
+   tx to ctrl            ``ctrl_rst_n``                       transmitter counter snapshot
+   ctrl to core command  ``reset_n``, PLL A and PLL B lock    core reset command
    ====================  ===================================  ==========================================
 
 R, locked and resend are sampled into a holding register only while
 ``rx_rst_n`` is high, so the receiver's reset values never cross. The CRC
 error count crosses to core_clk and is snapshot there with the core
-counters, so a counter snapshot completes without a receive clock.
-``snapshot_done`` is high while both snapshot answers equal
-``snapshot_request``. Counter addresses 0x001B to 0x001F read zero.
+counters, so a counter snapshot completes without a receive clock. The
+transmitter's counters and their snapshot live through a tx reset. The
+core snapshot takes its own request toggle, which follows
+``snapshot_request`` and is cleared with the core to ctrl crossing, and
+``snapshot_done`` is high while both answers equal their requests. Counter addresses 0x001B to 0x001F read zero.
 
 5. Pins and banks
 =================
@@ -934,7 +945,7 @@ framing. After alignment it sends no training itself: it reports
 consecutive words that are neither training, idle nor a frame header raise
 ``framing_lost`` and restart alignment. The receiver takes R, locked and
 resend from every idle word and from the trailer of every frame whose CRC
-is good. The CRC error count rises from the frame stage's registered
+is good, also while it is stopped, until its stop request falls. The CRC error count rises from the frame stage's registered
 comparison, one rx_clk cycle after the trailer's decision, so that the
 32-bit compare and the decision are not one path into the counter.
 
@@ -1072,22 +1083,42 @@ of the next order queue entry whenever one waits. After a core reset the
 list is held until the walk's ``FILE_LOST`` entries have left the queue, so
 the host sees every ``FILE_LOST`` of the reset before its ``ABORT`` records.
 
-The list holds 128 entries in words 512 to 767 of the block RAM that holds
-the files in flight in words 0 to 127. An entry is two words, written in
-two cycles, during which no descriptor is taken, and read in two cycles,
-so the list passes an ``ABORT`` every two cycles, the rate at which the
-packer takes them. A refused chunk takes at least three words on the link
-(24 ns), so at 90 MHz the list keeps up with any flood of refusals. At
-75 MHz two cycles are 26.7 ns, and a flood of refused one-word chunks can
-fill the list. It then holds back the descriptor FIFO, and the receiver
-refuses further chunks with ``LIMIT`` until the list drains. The write and
-read pointers are cleared only by ``core_por_n``. An entry leaves the list when
-the packer pops it, and the read after a core reset starts again from the
-oldest entry not popped. Outside a core stop a ``DESC_ABORT`` is taken only
-while the list holds at most 62 entries. The room flag is registered from
-pointers that move with the second word of an entry, so the list can reach
-64 entries outside a stop, and 64 stay free for the drain, more than the
-49 entries that the 48 descriptors and a started chunk can need.
+The list holds 256 entries in words 256 to 511 of a block RAM of 36-bit
+words, which holds the files in flight in words 0 to 127. An entry is one
+word, staged for a cycle and written in the next, read in one cycle, and the packer writes a
+run of ``ABORT`` records at one a cycle (section 9.1), so the list passes an
+``ABORT`` every cycle. A refused chunk takes at least three words on the
+link (24 ns, 1.8 cycles at 75 MHz), so the list keeps up with any flood of
+refusals while the bridge acknowledges the return stream. The write and
+read pointers are cleared only by ``core_por_n``. An entry leaves the list
+when the packer pops it, and the read after a core reset starts again from
+the oldest entry not popped.
+
+A ``DESC_ABORT`` is taken only while the list holds at most the intake
+limit of the table below. The flag is registered from pointers that count
+an entry a cycle after it is taken, so the list can hold up to three
+entries more than the limit. The ``ABORT`` of a chunk left started at step
+4 of the rx reset sequence takes the limit of the core stop.
+
+.. table:: Abort list intake limits
+
+   ====================================  =====  ===============
+   Phase                                 Limit  Entries at most
+   ====================================  =====  ===============
+   normal operation                      127    130
+   rx reset sequence, steps 1 and 2      191    194
+   core stop                             251    254
+   ====================================  =====  ===============
+
+A drain adds at most 49 entries, for 48 descriptors and a started chunk.
+The first rx reset sequence after normal operation therefore never waits,
+and the drain of a core stop never waits whatever came before it (194 +
+1 + 49 = 244 entries). Only an rx reset sequence that finds the list above
+191 waits in step 2, while the stopped receiver takes R and the list
+drains. While the bridge withholds R, refusals wait in the list, the
+descriptor FIFO and the receiver's queue, about 170 in all. A chunk refused
+while the receiver's queue has no room gets no descriptor and no ``ABORT``
+record.
 
 8. Parse lanes
 ==============
@@ -1497,8 +1528,14 @@ cycle after the packer's decision, while the head is still valid. The
 packer ignores the head in that cycle, and the resolver shows the next
 entry a cycle later, so every order entry costs the packer one cycle more
 than its own work. An ``ABORT`` is written and popped from the head
-without a state of its own, so the packer still takes one every two
-cycles (section 7.4).
+without a state of its own. The resolver also shows the ``ABORT`` that its
+next head load will take (``next_abort_valid``), and in the cycle in which
+an ``ABORT`` is popped the packer writes that next one too and pops it a
+cycle later, so a run of ``ABORT`` records takes one cycle each (section
+7.4). The event pulses that these records give to the register bank leave
+at least eight core cycles apart, because two toggles of a ``cdc_pulse``
+inside one ctrl_clk sample cancel, and one pulse carries the records in
+between.
 
 9.2 Rows of a slot with no projected column
 -------------------------------------------
@@ -1620,7 +1657,11 @@ decoded a byte at a time over two cycles.
 ------------
 
 The transmitter sends training while the receiver is not aligned or the
-far side has not reported itself locked, then idle words and frames. A frame
+far side has not reported itself locked, then idle words and frames. After
+a tx reset it sends one whole training sequence first, TRAIN_LOCKED when
+the receiver is aligned and TRAIN when it is not. The alignment flags cross
+to tx_clk in a synchronizer that only the transmitter's power-up clears,
+so the sequence follows the receiver's state from the first cycle. A frame
 carries up to 48 committed words. A resend toggle lets the frame in progress
 finish, waits out the resend hold, rewinds the FIFO and resends from R.
 Every header and idle word carries ready, trained, the stream offset, E and
@@ -1637,7 +1678,11 @@ far side's alignment in such a cycle.
 
 The bridge sends a resend toggle together with its R, and both leave the
 receiver in one rx_clk register, but they reach the transmitter by
-different paths. The toggle crosses to ``tx_clk`` in one ``cdc_value``. R
+different paths. In rx_clk every change of the toggle advances a 2-bit
+Gray count, which crosses to ``tx_clk`` in ``cdc_sync``, and every change
+of the synchronized count changes the transmitter's toggle. At most two
+rx_clk edges fall in one tx_clk cycle, so the count never wraps between two
+samples and no toggle is lost, however close two toggles come. R
 crosses to ``core_clk``, is checked and loaded into the FIFO's acknowledged
 pointer, and crosses again to ``tx_clk``, where it becomes the rewind
 target. The transmitter therefore waits 63 ``tx_clk`` cycles after the last
@@ -1657,9 +1702,11 @@ its clocks.
    Step                                                75 MHz core      90 MHz core
    ==================================================  ===============  ===============
    toggle: rx holding register, 1 rx cycle             8 ns             8 ns
-   toggle: rx to tx transfer, at least 2 tx cycles     16 ns            16 ns
+   toggle: Gray count, 1 rx cycle                      8 ns             8 ns
+   toggle: rx to tx synchronizer, 2 tx cycles          16 ns            16 ns
+   toggle: tx toggle register, 1 tx cycle              8 ns             8 ns
    toggle: registered toggle and hold start            16 ns            16 ns
-   toggle path, shortest                               40 ns            40 ns
+   toggle path, shortest                               56 ns            56 ns
    R: rx holding register, 1 rx cycle                  8 ns             8 ns
    R: transfer in flight, 3 core and 3 rx cycles       64.0 ns          57.3 ns
    R: rx to core transfer, 3 core cycles               40.0 ns          33.3 ns
@@ -1670,24 +1717,17 @@ its clocks.
    ==================================================  ===============  ===============
 
 The rewind takes its target one cycle after the hold has run out, so a hold
-of H cycles is enough while 40 ns + 8 ns x H covers the longest R path,
-that is from 24 cycles at 75 MHz and 21 cycles at 90 MHz. The hold of 63
-cycles is the largest value of its 6-bit counter, 2.6 times the figure at
+of H cycles is enough while 56 ns + 8 ns x H covers the longest R path,
+that is from 22 cycles at 75 MHz and 19 cycles at 90 MHz. The hold of 63
+cycles is the largest value of its 6-bit counter, 2.9 times the figure at
 75 MHz, and costs at most 504 ns of idle link per resend.
 
 The table adds the worst case of every step, which bounds the R path but
-was not reached by any resend that was simulated. The toggle and R leave the receiver in one
-holding register and cross in two ``cdc_value`` cells that take every
-change of it, so a change that keeps the core crossing busy keeps the tx
-crossing busy as well, and the toggle then waits with R. In the
-transmitter bench at 75 MHz, resends whose R moved 1 to 14 rx cycles ahead
-of the toggle rewound to an older R only in copies of ``link_tx`` with a
-hold of 6 cycles or less (copies with holds of 5, 6, 8, 12 and 16 were
-run). The bench therefore also times the hold itself. Every rewind for a
-resend must come at least 27 tx cycles after the last toggle reached the
-transmitter, which is the hold of 24 cycles and the registers of the
-toggle, the hold load and the rewind. A copy with a hold of 23 fails that
-check, and a copy with 24 passes.
+was not reached by any resend that was simulated. The transmitter bench
+drives the toggle into ``link_tx`` directly and times the hold itself.
+Every rewind for a resend must come at least 27 tx cycles after the last
+toggle reached the transmitter, which covers the hold of 22 cycles and the
+registers of the toggle, the hold load and the rewind.
 
 Every toggle restarts the hold. A bridge that repeats a resend request
 before the resent frame has reached it delays that frame again, and a

@@ -60,10 +60,11 @@ elaborated by Yosys. It contains:
   bridge clock drifting slowly;
 - the bridge transmitter, which trains, frames chunks with their frame index
   and CRC-32, obeys L, resends from E, and skews every pair by up to 600 ps.
-  It can also narrow the eye of one pair or of all pairs, and cut a chunk
-  without training;
+  It can also narrow the eye of one pair or of all pairs, cut a chunk
+  without training and send floods of refused chunks;
 - the bridge receiver, which aligns on the device's training, checks CRC
-  and offsets, acknowledges with R and toggles resend on an error;
+  and offsets, acknowledges with R and toggles resend on an error. It can
+  also take every frame while it keeps sending an old R;
 - a QSPI master at 6.25 MHz that loads the schemas and reads registers.
   The scenario threads share it, and a transaction that starts while
   another is in progress fails the run;
@@ -103,19 +104,34 @@ scenario on a ``smoke_`` case.
    ``smoke_eye_first``          8-tap eye on pair 5 refused with ``EYE_NARROW``, retrain on an open
                                 eye
    ``smoke_eye_minimum``        14-tap eye on every pair accepted
+   ``smoke_resend_pair``        resend toggled one word after a move of R and toggled back 24 ns
+                                later with a new R: one resend from the latest R, counted once
+                                (3.12)
    ``smoke_reset_rx``           rx reset in mid-traffic, cut chunk resent after retraining
    ``smoke_reset_tx``           tx reset in mid-traffic, no output lost
+   ``smoke_reset_tx_in_frame``  tx reset half way through a 48-word frame, no TRAIN sequence
+                                while the receiver stays aligned (3.12)
    ``smoke_reset_core``         core reset in mid-traffic, files in flight lost and resent
    ``smoke_reset_ctrl``         ctrl reset in mid-traffic, schemas kept, QSPI access after it
    ``smoke_reset_late``         core reset after the last commit, every counter as in
                                 ``smoke_files`` (review row DR-39)
    ``smoke_reset_core_busy``    second core reset command in the first one's stop, refused with
                                 ``CORE_BUSY``, one core reset (review row DR-36)
+   ``smoke_snapshot_tx_*``      counters read again after a tx reset with no snapshot command,
+                                after an odd and an even number of them (3.12)
    ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
    ``smoke_timestamp_scale``    ``VERSION`` 0x0001_0001, a timestamp scale of 10 or more refused
                                 with ``SCHEMA_BAD`` (3.8)
    ``smoke_timestamp_reset``    core reset with timestamp fields in the casters, records after
                                 the reset and counters (3.8)
+   ``smoke_stale_reset_core``   transmit FIFO full under an old R, 80 ``DUP`` refusals, then a core
+                                reset: retraining, ``FILE_LOST``, the ``DUP`` records, the file
+                                sent again bit-exact (3.13)
+   ``smoke_stale_reset_rx``     the same with an rx reset, the file completed bit-exact (3.13)
+   ``smoke_stale_link_loss``    the same with the forwarded clock stopped for 5 us (3.13)
+   ``smoke_flood_75mhz``        1,100 refused one-byte chunks at 75 MHz, one ``ABORT`` each, the
+                                aborted chunks counter (3.13)
+   ``smoke_flood_90mhz``        the same at 90 MHz (3.13)
    ``disabled_slot``            first chunk of a file on a disabled slot refused with
                                 ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
    ``slot_change_mid_file``     a chunk of an open file sent once with another slot, refused with
@@ -124,11 +140,15 @@ scenario on a ``smoke_`` case.
                                 QSPI answers, slot enables kept, transmitter retrains, no output
                                 lost
    ``smoke_pll_b_unlock``       PLL B lock held low for 8 us in mid-traffic after one core reset
-                                command: the second core reset, ``STATUS`` bit 8 in every cycle, a
-                                core reset command refused in the first core cycle, files sent
-                                again from sequence 0 bit-exact (3.9)
+                                command: no core reset after the relock, ``STATUS`` bit 8 in every
+                                cycle, a core reset command refused in the first core cycle, files
+                                sent again from sequence 0 bit-exact (3.9)
    ``smoke_pll_b_unlock_even``  the same after two core reset commands, no core reset after the
                                 relock (3.9)
+   ``smoke_pll_a_unlock_odd``   PLL A lock held low for 2 us with a file in flight after one core
+                                reset command: no core reset, no ``FILE_LOST`` or ``ABORT`` with
+                                ``CORE``, ``STATUS`` bit 8 clear, the file bit-exact (3.11)
+   ``smoke_pll_a_unlock_even``  the same after two core reset commands (3.11)
    ``smoke_first_*``            a transfer in the first cycle after each domain reset (3.3)
    ``smoke_schema_*``           schema read-back after a reset in a schema write answer (3.5)
    ``smoke_neg_*``              the checker fails on a wrong word, a wrong counter, a time-out and
@@ -136,6 +156,7 @@ scenario on a ``smoke_`` case.
                                 planted fault (3.4)
    ``smoke_neg_abort_*``        the abort audit fails on a wrong list of expected records and on a
                                 record dropped ahead of the checker
+   ``smoke_neg_flood_counter``  the flood check fails on a wrong aborted chunks counter (3.13)
    ``smoke_neg_pll_b_*``        the PLL B checks fail on a core reset flag cleared for one core
                                 cycle, a command given after the core reset and a fall of E that
                                 no unlock announced (3.9)
@@ -410,6 +431,9 @@ points are listed below.
                                         (``request_new`` with
                                         ``link_up_core``)
    ``schema``        ``schema_store``   lane schema copy write              ``core_por_n``
+   ``ack``           ``link_rx``        R taken after the stop request      the receiver stopped, or the rx reset
+                                        fell, or the rx reset less than     itself
+                                        two rx cycles after the fall
    ================  =================  ==================================  ==========================================
 
 The walk of the schema store acts on ``request_new`` only while
@@ -441,7 +465,14 @@ power-up, inside the schema load.
    ``tx_read``     transmitter held in reset with ``fifo_read`` forced high
    ``regbank``     register bank held in reset during the schema load
    ``schema``      ctrl side of the schema store held in reset during the schema load
+   ``ack_freeze``  the resolver's stop request held high through the rx reset of
+                   ``smoke_reset_rx``, as a sequence without the freeze step would
    ==============  ================================================================
+
+The ``ack`` group's first assertion (R taken by a stopped receiver after
+its stop request fell) was seen to fire once outside the list, in
+``smoke_reset_rx`` on a copy of ``link_rx`` that took R whether or not it
+was stopped.
 
 3.5 Schema read-back after a reset
 ----------------------------------
@@ -756,19 +787,18 @@ of PLL B inside ``crg`` low for 8 us, from 3 us after the first chunk of
 ``smoke_basic``. Before the traffic the testbench writes the core reset bit
 of ``CONTROL`` once, or twice with ``+pll_b_commands=2``, each time after
 the last reset is over, so that the command toggle of the crossing to
-core_clk is left at 1 or at 0 (review rows DR-44 and DR-48). The module
-``tb_pll_b_unlock``, bound into ``csv_top``, forces the lock, stops
-core_clk for 1 us in the middle of the unlock and releases the lock just
-after a core edge chosen from the measured clock periods. The edge is
-chosen so that a ctrl_clk edge falls inside the core cycle that begins at
-the first core edge after ``core_rst_n`` is released. In that cycle the
-flag holds what the first cycle out of reset decided, and a toggle left at
-1 has just started the second core reset, which is the cycle in which
-review row DR-48 found the flag clear. With one command the module then
-gives the register bank a one-cycle write of ``CONTROL`` with the core
-reset bit, in the ctrl cycle that decides on the status sample taken in
-that core cycle, as the QSPI slave would give it. A QSPI command cannot be timed to one ctrl
-cycle. The checks are listed below.
+core_clk would be left at 1 or at 0 if the unlock cleared only its core
+half (review rows DR-44 and DR-48). The module ``tb_pll_b_unlock``, bound
+into ``csv_top``, forces the lock, stops core_clk for 1 us in the middle
+of the unlock and releases the lock just after a core edge chosen from the
+measured clock periods. The edge is chosen so that a ctrl_clk edge falls
+inside the core cycle that begins at the first core edge after
+``core_rst_n`` is released, the cycle in which the flag is held for review
+row DR-48. With one command the module then gives the register bank a
+one-cycle write of ``CONTROL`` with the core reset bit, in the ctrl cycle
+that decides on the status sample taken in that core cycle, as the QSPI
+slave would give it. A QSPI command cannot be timed to one ctrl cycle. The
+checks are listed below.
 
 .. table:: PLL B unlock checks
 
@@ -776,13 +806,12 @@ cycle. The checks are listed below.
    Check                       Required
    ==========================  ==================================================================
    bit 8 in core_clk           ``core_resetting_core`` set before every core edge from the
-                               unlock until ``core_rst_n`` is released after the second core
-                               reset, or after the relock when no second reset follows
+                               unlock until ``core_rst_n`` is released after the relock
    bit 8 in ctrl_clk           the status input of the register bank set at every ctrl edge over
                                the same time, from the third edge after the unlock
    ``STATUS`` while unlocked   bit 1 clear, bit 8 set
-   second core reset           after one command, a stop within 4 core edges of the release and
-                               no other stop; after two, no stop within 20 us
+   no second core reset        no core stop within 20 us of the release, after one command or
+                               two
    command in the first cycle  refused, ``ERROR.CORE_BUSY`` set
    registers after the relock  ``STATUS`` bits 1 and 5 set and bit 8 clear, ``LINK_STATE`` E = 0,
                                ``SLOT_ENABLE`` 0, every schema register as the case wrote it,
@@ -818,10 +847,10 @@ The planted runs fail as listed below.
    Scenario                     Plant                                     Failure
    ===========================  ========================================  =================================================
    ``smoke_neg_pll_b_flag``     ``core_resetting_core`` forced clear      ``core reset flag (STATUS bit 8) clear before
-                                from just after the first core edge of    core edge 2 after the relock's release``
-                                the second reset, as before DR-48
+                                for one core cycle after the lock is      core edge -1 after the relock's release``
+                                released, before ``core_rst_n``
    ``smoke_neg_pll_b_write``    the register write given 1 us after the   ``core reset command in the first core cycle
-                                second core reset instead of in it        after the PLL B relock not refused``
+                                reset instead of in its first cycle       after the PLL B relock not refused``
    ``smoke_neg_pll_b_quiet``    the bridge not told of the unlock         ``E fell from 8 to 0 without a PLL B unlock``
    ===========================  ========================================  =================================================
 
@@ -831,16 +860,12 @@ register as read: bit 0 of ``ERROR`` (``ERROR reads 000000a1``), bit 16 of
 ``LINK_STATE`` (``E = 0 expected``), bit 0 of ``SLOT_ENABLE`` and bit 1 of
 ``STATUS`` during the unlock.
 
-Both scenarios passed on the RTL of commit a4e4503 under Verilator (382.3
-and 388.2 us simulated, 43 to 61 s on a loaded machine). After one command
-the lock was released at 201.432 us, ``core_rst_n`` rose at the fourth core
-edge after it, and the stop of the second core reset began at the next core
-edge. The register write was decided on the ctrl sample taken 4.4 ns after
-that edge and refused, and ``ERROR`` read
-``0x000000A0`` (``CORE_BUSY`` and ``BAD_ACK``). The bridge saw E fall from 8
-to 0 at 317.3 us, once the device had trained again, the controller enabled
-the slot, and both files came back bit-exact from sequence 0. After two
-commands no stop followed and ``ERROR`` read ``0x00000020``.
+Both scenarios pass with no core stop after the relock (382.3 and 388.2 us
+simulated). After one command the register write in the first core cycle
+is refused and ``ERROR`` reads ``0x000000A0`` (``CORE_BUSY`` and
+``BAD_ACK``), after two it reads ``0x00000020``. The bridge sees E fall
+from 8 to 0 once the device has trained again, and both files come back
+bit-exact from sequence 0.
 
 ``BAD_ACK`` is set 0.36 us after the release, before the device's receiver
 has trained again. The receiver keeps the last R it took before the unlock
@@ -928,6 +953,259 @@ Verilator and with the four-state runs under Icarus.
                                      synchronizer
    ================================  ===========================  ====================================================
 
+3.11 PLL A unlock after core reset commands
+-------------------------------------------
+
+A PLL A unlock resets tx and ctrl only (specification, section 3.1), so it
+must not start a core reset whatever number of core reset commands came
+before it. ``smoke_pll_a_unlock_odd`` and ``smoke_pll_a_unlock_even`` run
+``smoke_basic`` with one and with two such commands, which leave the
+command toggle of the crossing to core_clk at 1 and at 0. From 1 us after
+the first chunk, the testbench waits until E has passed the first chunk of
+file 1068 but not its last, writes the core reset bit of ``CONTROL`` and
+polls ``STATUS`` until bit 8 is clear. The bridge then checks the
+``FILE_LOST`` record and sends the file again from its first chunk, as in
+the ``+reset=core`` scenarios, and each command must give exactly one core
+stop. Once the file sent again is in flight, the lock output of PLL A is
+forced low for 2 us, as in ``pll_a_unlock``, with PLL B locked. The checks
+after the unlock are listed below.
+
+.. table:: PLL A unlock checks
+
+   ==========================  ==================================================================
+   Check                       Required
+   ==========================  ==================================================================
+   return stream               no ``FILE_LOST`` and no ``ABORT`` with ``CORE``
+   core stops                  none from the unlock to the end of the run
+   bit 8 in core_clk           ``core_resetting_core`` clear at every core edge from the unlock
+                               to the end of the run
+   bit 8 in ctrl_clk           the status input of the register bank clear at every ctrl edge
+                               over the same time
+   ``STATUS`` after the lock   bit 0 set and bit 8 clear
+   as in ``pll_a_unlock``      ctrl reset seen, QSPI answers, slot enables kept, transmitter
+                               retrains
+   file in flight              completes bit-exact
+   ==========================  ==================================================================
+
+The bridge fails at the first record that shows a core reset. The module
+``tb_pll_a_unlock``, bound into ``csv_top``, notes the first core and ctrl
+edges with bit 8 set, and the testbench fails on them and on the count of
+``tb_core_stop_probe`` once the file has ended, or 200 us after the unlock
+if it has not, and again at the end of the run. The probe is needed
+because the return stream shows a core reset only through the files and
+chunks in flight, and ``STATUS`` read over QSPI shows it only while the
+reset outlasts the ctrl reset. The probes are built only into the
+Verilator build of the device, and the scenarios fail in the other builds.
+
+On the RTL of commit 1aa36c2 ``smoke_pll_a_unlock_even`` passed (433.4 us
+simulated, 33 to 40 s), and ``smoke_pll_a_unlock_odd`` failed (348.5 us
+simulated, 28 to 32 s). There the core stop began 0.031 us after the
+unlock at 241.685 us, and the stop and the reset were over before the ctrl
+reset ended. The rx reset that a core reset forces kept the device's
+receiver training until 347.9 us, and the first records after that ended
+the run with ``FILE_LOST with reason CORE for file 1068 after the PLL A
+unlock, a core reset that no command started``. The other checks were seen to fail in copies of the testbench,
+as listed below.
+
+.. table:: PLL A unlock checks seen to fail
+
+   =======================  ==================================  ================================================
+   Check                    Change in the copy, scenario        Failure
+   =======================  ==================================  ================================================
+   ``ABORT`` with ``CORE``  ``FILE_LOST`` check removed, odd    ``ABORT with reason CORE for chunk 5 after the
+                                                                PLL A unlock``
+   core stops               both record checks removed, odd     ``core stop 0.031 us after the unlock``
+   bit 8 in core_clk        record and stop checks removed,     ``core reset flag (STATUS bit 8) set in core_clk
+                            odd                                 0.053 us after the unlock``
+   bit 8 in ctrl_clk        the status input forced set for     ``STATUS bit 8 set at the register bank 8.026 us
+                            one ctrl cycle, even                after the unlock``
+   ``STATUS`` read          ``+audit_plant=3``                  ``STATUS reads 000001bf after the PLL A lock
+                            ``+audit_plant_mask=100``, even     returned``
+   =======================  ==================================  ================================================
+
+With the record, stop and core_clk checks removed, the ctrl_clk check did
+not fail the odd scenario, because the reset ended inside the ctrl reset.
+That run ended at the scenario's time-out of 1,000 us, with chunk 5 of the
+lost file refused with ``NOT_OPEN`` again and again.
+
+3.12 Transmitter resets and resend requests
+-------------------------------------------
+
+``smoke_reset_tx_in_frame`` stalls the acknowledgements for 10 us from 1 us
+after the first chunk of ``smoke_basic``, so that the transmit FIFO holds
+the return stream and the resend at the end of the stall sends it in
+48-word frames back to back. The smoke cases have no slot whose output
+outruns the link, so the stall is what fills the frames. The testbench
+reads ``STATUS`` during the stall and times the tx reset command from the
+header of a full frame, so that the reset reaches the pads half a frame
+after a later header. The latency from the last SCK edge of the command to
+the first reset word at the bridge is taken as 130 ns. From the command
+on, the bridge compares every word with the TRAIN sequence, inside a frame
+as well as outside. The frame that the reset cuts keeps the bridge's
+framing for the rest of its count, so the words that follow the reset fall
+inside it and the bridge's own alignment logic does not see them. The run
+requires the following:
+
+- ``STATUS`` bits 3 and 4 set before the reset, and bit 3 set in every read
+  after it until the link is up again;
+- a bad CRC on a 48-word frame after the command, which shows that the
+  reset cut a full frame;
+- no four TRAIN words in order from the device, from the command to the end
+  of the run;
+- every record bit-exact and the final checks, as in every run.
+
+``smoke_snapshot_tx_odd`` and ``smoke_snapshot_tx_even`` hold the second file
+of ``smoke_basic`` until the first has ended. The bridge corrupts one
+return word early in the first file (``+corrupt_at_us``), so the resend
+count is not zero. The testbench then writes the snapshot bit of
+``CONTROL`` once or twice (``+snapshot_tx_reset``) and reads the eleven
+counters. The second file is released, and once it has been returned the
+counters must still read as the snapshot. A tx reset is commanded, and once
+``STATUS`` shows the link aligned both ways the counters are read again
+with no snapshot command between. Every counter must read as the snapshot.
+A last snapshot command and a read of 0x0019 must then show that the
+words-sent count has moved on, without which the check would show nothing.
+
+``smoke_resend_pair`` places two resend toggles word by word in the
+bridge's idle words. The receiver takes R and the resend bit from every
+idle word, one word per rx_clk cycle, so the spacing on the pads is the
+spacing at the register in front of the two ``cdc_value`` crossings, and
+the pins can place the toggles without a unit bench. The testbench reads
+the resends counter (0x0017) after a snapshot command. The bridge then
+shows a frozen R in its idle words and trailers while it takes at least
+five more words, and then refuses every frame beyond its own R, here called
+R_latest, so that the device holds words to resend. The bridge sends no
+chunk and makes no toggle of its own until the counter has been read again.
+Once no frame has come for 2 us, the idle words carry the frozen R for 32
+more words and then the sequence below.
+
+.. table:: Resend toggles of smoke_resend_pair
+
+   ========================  ==============  ===========
+   Idle word                 R               Resend bit
+   ========================  ==============  ===========
+   first                     R_latest - 4    unchanged
+   second                    R_latest - 2    toggled
+   third and fourth          R_latest - 2    toggled
+   fifth and after           R_latest        toggled back
+   ========================  ==============  ===========
+
+The first frame within 4 us of the second toggle must start at R_latest, no
+frame may come below R after it, and the counter must have moved by one.
+With the move of R four words ahead of the first toggle
+(``+resend_pair_lead=4``) or with the toggles 64 ns apart
+(``+resend_pair_gap=8``) the run passed on commit 1aa36c2, with one resend
+from R_latest 0.74 to 0.76 us after the second toggle.
+
+On commit 1aa36c2 the four runs fail as listed below.
+
+.. table:: Transmitter checks seen to fail on commit 1aa36c2
+
+   ===========================  ==========================================================
+   Scenario                     Failure
+   ===========================  ==========================================================
+   ``smoke_reset_tx_in_frame``  the reset cut the frame at offset 288 after 25 payload
+                                words, then ``TRAIN sequence from the device 0.338 us
+                                after the last SCK edge of the tx reset command``,
+                                ``STATUS`` 0x7F before and 0xBF after
+   ``smoke_snapshot_tx_odd``    ``0x0019 reads 599 where the snapshot read 472``
+   ``smoke_snapshot_tx_even``   ``0x0017 reads 0 where the snapshot read 1, 0x0019 reads 0
+                                where the snapshot read 472``
+   ``smoke_resend_pair``        ``no frame within 4 us of resend toggles 24 ns apart (R
+                                391, then 393 with the toggle, then 395 with it back): no
+                                resend``, resends counter moved by 0
+   ===========================  ==========================================================
+
+The four runs passed in a copy of the same design with trial changes to
+``csv_top`` and ``link_tx``: the alignment synchronizer and both halves of
+the transmitter's counter snapshot reset by the ctrl reset alone, the first
+training sequence after a tx reset chosen from the alignment, and the
+resend bit taken to tx_clk through its own synchronizer. The copy is not
+part of the repository.
+
+3.13 Refusal floods
+-------------------
+
+A refused chunk of one byte takes three link words, so the bridge can
+send one every 24 ns. The flood runs check that every refused chunk gets
+its ``ABORT`` record when refusals come faster than the abort list
+drains, and that an rx or core reset completes while the list is full.
+
+With ``+flood_chunks=n`` the bridge sends n one-byte chunks back to back
+once E has settled, taking their kinds in turn from ``+flood_kinds``.
+Each chunk is a header, one payload word and a trailer. The kinds are
+built as the table shows.
+
+.. table:: Refused chunks of a flood
+
+   ============  ==================  ==================================================
+   Kind          Sequence            Header
+   ============  ==================  ==================================================
+   ``DUP``       E-1 down to E-n     neither first nor last, file and slot of the last
+                                     committed chunk, n from ``+flood_dup_depth`` (7 by
+                                     default)
+   ``GAP``       E+1 to E+5          first and last, a new file
+   ``SLOT_OFF``  E                   first, slot 2, which the case leaves disabled
+   ``NOT_OPEN``  E                   not first, file of the last committed chunk, no
+                                     file open
+   ============  ==================  ==================================================
+
+At the end of the run the ``ABORT`` records of the flood are counted by
+sequence and reason. Every sequence must get exactly one record for each
+chunk sent with it, with the reason of the chunk's kind, except that
+``LIMIT`` may take the place of ``SLOT_OFF`` or ``NOT_OPEN`` at E. The
+aborted chunks counter is read with a snapshot command before the flood
+and at the end, and in a flood without a reset it must have risen by n.
+
+``smoke_flood_75mhz`` and ``smoke_flood_90mhz`` send 1,100 chunks once
+the one file of ``smoke_timestamps`` has been acknowledged, with ``DUP``
+at E-1 to E-3. At 75 MHz the abort list passes one entry every 26.7 ns,
+slower than the flood (specification, section 7.4). The word
+``@core_75mhz`` in ``tb/scenarios.txt`` makes ``tb/run.py`` build the
+device a second time with ``CORE_75MHZ`` set through the define
+``TB_CORE_75MHZ``. The build is kept in ``build/tb/device_75mhz`` beside
+the 90 MHz one, and each is rebuilt only when its sources or flags change.
+It exists only under Verilator on the RTL, so such a run fails to start
+in the Icarus, stand-in and gate-level runs. ``smoke_neg_flood_counter``
+inverts bit 0 of the counter as read at the end and must fail on it.
+
+In the ``smoke_stale_`` runs the bridge takes every return frame but
+keeps sending the R it had before the traffic (``+stale_ack``). Their
+case, ``smoke_fifo_full``, is one file of 750 bytes in 10 chunks on three
+text columns, mostly empty lines. An empty line is a row of four words,
+so the file's 2,229 words of records exceed the 2,048 words of the
+transmit FIFO. The FIFO therefore fills while the file is open, and the
+packer stops with every chunk committed. Once E and the return stream
+have been still for 10 us, the bridge sends 80 ``DUP`` chunks at E-1 to
+E-7, waits 1 us so that a clock loss cuts no refusal still in the
+receiver, and gives the run's event. It sends its true R again 20 us
+after the event. The run fails at once if the file has already ended or
+fewer than 2,000 words are held beyond the old R when the flood starts.
+
+.. table:: Stale acknowledgement runs
+
+   ===========================  ==========================================
+   Scenario                     Event after the flood
+   ===========================  ==========================================
+   ``smoke_stale_reset_core``   core reset command (``CONTROL`` bit 2)
+   ``smoke_stale_reset_rx``     rx reset command (``CONTROL`` bit 0)
+   ``smoke_stale_link_loss``    forwarded clock stopped for 5 us
+   ===========================  ==========================================
+
+Each run then requires the following:
+
+- the device sends TRAIN after the event and is trained again within
+  110 us of the true R (``+retrain_within_us``);
+- all 80 ``DUP`` records arrive within 100 us of that training
+  (``+records_within_us``);
+- after the core reset the file's ``FILE_LOST`` comes before every one of
+  them, and the file sent again from its first chunk returns bit-exact,
+  while after the rx reset and the clock loss the file completes
+  bit-exact;
+- every chunk in flight at the event gets one ``ABORT`` after a core reset
+  if it is at or above E, none below, and at most one after the other
+  events, and the abort audit agrees with the records.
+
 4. Unit benches
 ===============
 
@@ -953,7 +1231,8 @@ The unit benches in ``tests/unit`` run under Verilator.
                        hold, resets, a loss of alignment in the cycle in which a frame opens
    ``regbank``         QSPI transfers at 6.25 MHz, every register, a cut transfer
    ``packer``          records from the packer rules, commits on record ends, beats,
-                       a full transmit FIFO, the stop before a core reset, counters
+                       a full transmit FIFO, the stop before a core reset, counters,
+                       ``ABORT`` records against the entries popped, one ``ABORT`` a cycle
    ==================  ===============================================================
 
 4.1 Packer bench
@@ -967,8 +1246,17 @@ random bytes past each text's length, which the packer must clear. The
 bench shows lane words and orders at rates that change in phases, and
 models the transmit FIFO with ``tx_space`` equal to its capacity less every
 word written and not yet read. The reader takes committed words at 0 to 2
-a cycle and pauses for up to 3,000 cycles at a time. The case groups are
-listed below.
+a cycle and pauses for up to 3,000 cycles at a time.
+
+The bench's order source stands in for the resolver's order head. Each
+entry is shown after a delay counted from the pop of the entry before it,
+and the delay is drawn one pop early, so the source knows in the cycle of
+a pop whether the next entry is loaded then. On ``next_abort_valid`` and
+the ``next_abort_*`` fields it offers the entry that its next head load
+takes, if that entry is an ``ORD_ABORT``. With a head shown, that is the
+entry after it when its delay is zero. With no head shown, it is the entry
+whose delay ends in the cycle. In all other cycles ``next_abort_valid`` is
+low and the fields carry random values. The case groups are listed below.
 
 .. table:: Packer bench groups
 
@@ -994,12 +1282,25 @@ listed below.
    ``rate_0``,        one file of 1000 rows for each of eleven shapes of the        2,048
    ``rate_1``         packer cycle table, lanes always ready, FIFO read at 2
                       words a cycle
+   ``abort_runs``     40 files with runs of 1 to 60 ``ORD_ABORT`` entries between   192
+                      chunks, after last chunks and after ``ORD_FILE_LOST``,
+                      orders mostly back to back, FIFO read slowly so that the
+                      record list fills inside runs
+   ``abort_stop``     120 segments of files and ``ORD_ABORT`` runs, each stopped    2,048
+                      and reset at cycle 5 to 300
+   ``abort_rate``     four runs of 200 to 300 ``ORD_ABORT`` entries back to back    2,048
+                      between files, lanes and orders always ready, FIFO read at
+                      2 words a cycle
    =================  ============================================================  ==========
 
 The bench checks the rules below on every beat. A group fails if it
 reaches no record started in the second word of a beat (``shapes``,
-``faults``, ``forced_commit``, ``small_room`` and ``stop``), no forced
-commit (``forced_commit``) or no two-row beat (``row_end_pairs``).
+``faults``, ``forced_commit``, ``small_room``, ``stop`` and
+``abort_runs``), no forced commit (``forced_commit``), no two-row beat
+(``row_end_pairs``), no ``ORD_ABORT`` popped in the cycle after another
+(the three ``abort`` groups), or no ``ORD_ABORT`` offered at the pop of an
+``ORD_ABORT`` and left unpopped in the next cycle (``abort_runs`` and
+``abort_stop``).
 
 * Every word equals the expected word at its place, so nothing is lost,
   added or reordered.
@@ -1010,12 +1311,17 @@ commit (``forced_commit``) or no two-row beat (``row_end_pairs``).
 * A one-word record never shares its beat with the record after it, except
   as the first row of a ``QW_ROW_END`` of count 2.
 * The FIFO never holds more words than its capacity.
+* The n-th ``ABORT`` record committed in a group equals the record of the
+  n-th ``ORD_ABORT`` entry popped, and is committed after that pop.
 * In the ``rate`` groups, rows 100 to 900 of each file are written within
   800 times the row cycles of the packer cycle table (specification,
   section 13.6), plus one cycle for the beat phase.
+* In ``abort_rate``, a run of n records is written within n + 3 cycles,
+  from the write of its first record to that of its last.
 * At the end of each group, ``rows_written``, ``files_ended``,
   ``files_lost`` and ``nulls_written`` equal the rows, ``FILE_END`` and
-  ``FILE_LOST`` records and null columns committed.
+  ``FILE_LOST`` records and null columns committed, and as many ``ABORT``
+  records are committed as ``ORD_ABORT`` entries were popped.
 
 In the ``stop`` group, ``stop_request`` rises at a random cycle and is held
 for 4 to 203 cycles after ``stopped``, with the FIFO read at 2 words a cycle
@@ -1026,20 +1332,17 @@ record committed, no file still in flight may have one, and every
 ``ORD_ABORT`` taken must have its ``ABORT`` committed. The bench then resets
 the packer for 16 cycles, drops the FIFO words not committed, and gives
 ``ORD_FILE_LOST`` with reason ``CORE`` for each file still in flight,
-oldest first. A record finished in the cycle before ``stop_request`` may be
-sent or dropped, so the bench cannot tell whether such a record was
-rightly sent.
+oldest first. The abort list is kept through a core reset, so the run of
+``ORD_ABORT`` entries at the head that were not popped follows them. A
+record finished in the cycle before ``stop_request`` may be sent or
+dropped, so the bench cannot tell whether such a record was rightly sent.
 
 The ``row_end_pairs`` group gives ``QW_ROW_END`` words that carry two row
 ends, on slots without projected columns: ``length[1:0]`` holds the number
 of row ends (1 or 2, 0 meaning 1), ``extra`` the first row's extra flag and
 ``length[4]`` the second row's. Both header-only rows must be written in
 one transmit beat, unless the first is a file's dropped header row. The
-packer does not decode this form yet, so the group runs as its own bench,
-``packer_row_end_pairs``, which ``tests/unit/run.py`` lists in
-``EXPECTED_MISSES``. A listed bench that fails is reported as ``MISS`` and
-does not fail the run. A listed bench that passes fails the run, so the
-entry must be removed when the packer decodes the form.
+group runs as its own bench, ``packer_row_end_pairs``.
 
 On commit 40b46a9, ``packer`` passed with 624,248 checks in 36 s from an
 empty build folder (generation, Verilator build and run), and every timed
@@ -1071,6 +1374,34 @@ without two-row flags, and the stop's order and record checks with the
 bench's record of orders taken moved to the show of an order or left
 uncleared.
 
+On commit 93d01de, ``packer`` passed with 686,556 checks in 9 s from an
+empty build folder, and ``packer_row_end_pairs`` with 3,055 checks. Every
+``abort_rate`` run was written at exactly one record a cycle. With
+``next_abort_valid`` tied low at the packer's port in the bench, the packer
+takes an ``ABORT`` every two cycles, and the bench failed: each
+``abort_rate`` run took twice its cycles, and the three ``abort`` groups
+saw no ``ORD_ABORT`` popped in the cycle after another. The cycles of the
+four runs, from the first record to the last, are listed below.
+
+.. table:: ``abort_rate`` runs with and without the ``ABORT`` fast path
+
+   =======  ======  ======  ===================================
+   Records  Limit   Cycles  Cycles, ``next_abort_valid`` low
+   =======  ======  ======  ===================================
+   267      270     266     532
+   287      290     286     572
+   253      256     252     504
+   248      251     247     494
+   =======  ======  ======  ===================================
+
+In copies of the packer changed by hand, the bench failed with each of
+these changes to the fast path: the record built from the head entry
+instead of ``next_abort_*``, the next ``ABORT`` written and not popped, or
+popped and not written, and the fast path taken with the record list full.
+The check of each ``ABORT`` record against the entries popped, the check
+that it is committed after its pop and the count at the end of a group
+each failed on at least one of them.
+
 4.2 Transmitter bench
 ---------------------
 
@@ -1082,9 +1413,10 @@ them are linked resends, in which R and the toggle leave one rx_clk
 register through the crossings of the top level, after R moved one word
 1 to 14 rx cycles earlier, so that R's crossings are still busy. Every
 rewind for a resend that no training preceded must also come at least 27
-tx cycles after the last toggle reached the transmitter, which is the
-resend hold of 24 cycles that the specification derives (section 10.3) and
-three register stages.
+tx cycles after the last toggle reached the transmitter, which covers the
+resend hold of 22 cycles that the specification derives (section 10.3) and
+three register stages. The toggle crosses as in the top level, as a Gray
+count of its edges.
 
 In copies of ``link_tx`` at commit ace51ef, with the bench of the same
 commit, the bench passed with holds of 23 and 5 cycles and failed with 4.

@@ -40,12 +40,12 @@ ROW_INSTANCES = {
     "window grants":                         ["u_grant_fifo"],
     "E, open file, L, slot enables":         ["u_reload_value"],
     "slot enable in force":                  "descriptors",
-    "R, locked, resend/rx to core":          ["u_ack_core"],
+    "R, locked, resend":                     ["u_ack_core"],
     "CRC error count":                       ["u_crc_errors"],
     "framing loss":                          ["u_framing_lost"],
     "eye width, narrow eye":                 ["u_eye_taps_core", "u_eye_narrow_core"],
     "rx stop request, stopped":              ["u_rx_stop_request", "u_rx_stopped"],
-    "R, locked, resend/rx to tx":            ["u_ack_tx"],
+    "resend toggle":                         ["u_resend_tx"],
     "aligned, peer aligned":                 ["u_rx_status_tx"],
     "E, L, core ready":                      ["u_link_state_tx"],
     "return stream":                         ["u_tx_fifo", "u_tx_fifo.*"],
@@ -75,9 +75,10 @@ RESET_ROW_INSTANCES = {
     "core to rx values":     ["u_rx_por"],
     "rx to core values":     [],
     "core to tx values":     ["u_core_tx_core", "u_core_tx_tx"],
-    "rx to tx values":       ["u_rx_tx_rx", "u_rx_tx_tx"],
+    "rx to tx":              ["u_rx_tx_rx", "u_rx_tx_tx"],
     "core to ctrl":          ["u_core_ctrl_core", "u_core_ctrl_ctrl"],
-    "tx to ctrl":            ["u_tx_ctrl_tx", "u_tx_ctrl_ctrl"],
+    "tx to ctrl":            ["u_tx_count_rst"],
+    "ctrl to core command":  ["u_command_ctrl", "u_command_core"],
 }
 
 # Method text of the table and the classes each method allows

@@ -94,10 +94,14 @@ class Design:
 def branches(design):
     """{instance: {stage: flop}} of every reset_branch, named by its register ``active``."""
     found = defaultdict(dict)
+    unnamed = []
     for name, cell in design.cells.items():
         if cell["type"] != "TRELLIS_FF" or source_file(cell) != BRANCH_FILE:
             continue
         options = [(net, index) for net, index in design.names[design.q(name)] if net.split(".")[-1] == "active"]
+        if not options:
+            unnamed.append(name)
+            continue
         if len(options) != 1:
             raise TreeError(f"branch flop {name} is not one bit of a register 'active' ({options})")
         net, index = options[0]
@@ -105,6 +109,24 @@ def branches(design):
         if index in found[instance]:
             raise TreeError(f"branch {instance} has two flops for stage {index}")
         found[instance][index] = name
+
+    # A stage whose output reaches logic alone can lose the register's name
+    # to that logic. It is then placed by its D input, the stage before it.
+    while unnamed:
+        placed = []
+        for name in unnamed:
+            data = design.cells[name]["connections"]["DI"][0]
+            before = [(instance, index) for instance, stages in found.items()
+                      for index, flop in stages.items() if design.q(flop) == data]
+            if len(before) == 1:
+                instance, index = before[0]
+                if index + 1 in found[instance]:
+                    raise TreeError(f"branch {instance} has two flops for stage {index + 1}")
+                found[instance][index + 1] = name
+                placed.append(name)
+        if not placed:
+            raise TreeError(f"branch flop {unnamed[0]} is not one bit of a register 'active' and follows no stage")
+        unnamed = [name for name in unnamed if name not in placed]
     return found
 
 

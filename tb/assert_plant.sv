@@ -32,6 +32,14 @@ module tb_assert_plant;
 
     case (plant)
       "": ;
+      // The resolver's stop request is held high through the rx reset of
+      // a link loss, as a sequence without the freeze step would hold it.
+      "ack_freeze": begin
+        force u_resolver.rx_stop_request = 1'b1;
+        wait (!u_crg.rx_rst_n);
+        #(1_000_000);
+        release u_resolver.rx_stop_request;
+      end
       "cdc_fifo": begin
         force u_desc_fifo.rd_rst_n = 1'b0;
         hold_for(3_000_000);

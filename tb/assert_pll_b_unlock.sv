@@ -7,12 +7,12 @@
 // Bound into csv_top. Once tb_top sets pll_b_start, it holds the lock output
 // of PLL B low for +pll_b_unlock_us, stops core_clk for 1 us in the middle,
 // and releases the lock at a core edge chosen so that a ctrl_clk edge falls
-// in the core cycle in which a command toggle left at 1 (an odd number of
-// core reset commands before) starts the second core reset. In that case a
-// register write of the core reset command is given to the register bank in
-// the ctrl cycle that samples that core cycle, as the QSPI slave would give
-// it. From the unlock until the core reset that follows the relock has
-// ended, STATUS bit 8 must be set in every core and every ctrl cycle.
+// in the first core cycle after the reset. After an odd number of core reset
+// commands before, a register write of the core reset command is given to
+// the register bank in the ctrl cycle that samples that core cycle, as the
+// QSPI slave would give it, and must be refused. From the unlock until the
+// core reset has ended, STATUS bit 8 must be set in every core and every
+// ctrl cycle, and no core reset may follow the relock.
 module tb_pll_b_unlock (
   input logic       core_clk,
   input logic       ctrl_clk,
@@ -51,19 +51,13 @@ module tb_pll_b_unlock (
     ctrl_edge_ps = $time;
   end
 
-  // The watch ends when core_rst_n is released after the relock, or after
-  // the second core reset when an odd number of commands came before.
+  // The watch ends when core_rst_n is released after the relock.
   logic odd = 1'b0;
-  int   releases = 0;
 
   always @(posedge core_rst_n)
     if (tb_top.pll_b_release_ps >= 0) begin
-      releases++;
-      if (!odd || releases == 2) begin
-        watch_core = 1'b0;
-        watch_ctrl = 1'b0;
-        if (releases == 2) $display("TB second core reset ended (t=%0.3f us)", $realtime / 1.0e6);
-      end
+      watch_core = 1'b0;
+      watch_ctrl = 1'b0;
     end
 
   // first core stop after the relock's release
@@ -148,6 +142,15 @@ module tb_pll_b_unlock (
     release u_crg.pll_b_locked;
     tb_top.pll_b_release_ps = $time;
     $display("TB PLL B lock released (t=%0.3f us)", $realtime / 1.0e6);
+    if (plant == "flag") begin
+      @(posedge core_clk);
+      #(1);
+      force core_resetting_core = 1'b0;
+      $display("TB planted: core reset flag forced clear for one core cycle before the release");
+      @(posedge core_clk);
+      #(1);
+      release core_resetting_core;
+    end
 
     @(posedge core_rst_n);
     first_ps = $time;
@@ -164,14 +167,6 @@ module tb_pll_b_unlock (
       if (sample_ps >= $time + core_period_ps)
         fail($sformatf("no ctrl edge in core cycle 1 after the release (%0.3f to %0.3f ns)", real'($time) / 1.0e3,
                        real'($time + core_period_ps) / 1.0e3));
-      if (plant == "flag") begin
-        #(1);
-        force core_resetting_core = 1'b0;
-        $display("TB planted: core reset flag forced clear for one core cycle");
-        @(posedge core_clk);
-        #(1);
-        release core_resetting_core;
-      end
       if (plant != "write_late") begin
         command_write(sample_ps + 2 * ctrl_period_ps);
         $display("TB core reset command given to the register bank at %0.3f ns on the sample of %0.3f ns",
@@ -179,15 +174,11 @@ module tb_pll_b_unlock (
       end
     end
 
-    // DR-44: the toggle left at 1 starts one stop in the first core cycles
+    // The unlock clears both halves of the command crossing, so no command
+    // is left to start a core reset after the relock.
     #(first_ps + 20_000_000 - $time);
-    if (odd && stop_ps < 0) fail("no core reset within 20 us of the relock after an odd number of core reset commands");
-    if (!odd && stop_ps >= 0) fail($sformatf("core stop %0d core edges after the relock after an even number of commands",
-                                             stop_cycle));
-    if (odd) begin
-      $display("TB second core reset: stop from core edge %0d after the release", stop_cycle);
-      if (stop_cycle > 4) fail($sformatf("the second core reset began %0d core edges after the relock's release", stop_cycle));
-    end
+    if (stop_ps >= 0) fail($sformatf("core stop %0d core edges after the relock after %0d core reset commands",
+                                     stop_cycle, tb_top.pll_b_commands));
     if (watch_core) fail("core reset after the relock not ended within 20 us");
     core_cycle = -1;
     if (plant == "write_late") begin

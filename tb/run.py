@@ -55,8 +55,12 @@ def digest(paths, extra=""):
     return h.hexdigest()
 
 
-def build_verilator(loopback, coverage=False, netlist=None, cells=None):
+def build_verilator(loopback, coverage=False, netlist=None, cells=None, core_75=False):
     name = "loopback" if loopback else "gate" if netlist else "device_coverage" if coverage else "device"
+    if core_75 and (loopback or netlist):
+        return None, "@core_75mhz needs the RTL of the device"
+    if core_75:
+        name += "_75mhz"
     out = BUILD / name
     if netlist:
         # gate-level netlist with the vendor cell models and the I/O primitives,
@@ -74,6 +78,8 @@ def build_verilator(loopback, coverage=False, netlist=None, cells=None):
         # reset assertions and first-cycle probes are bound into the RTL
         sources = design_sources() + [TB / s for s in TB_SOURCES] + ASSERT_SOURCES
         flags = VERILATOR_FLAGS + ["-Wno-MULTIDRIVEN", "--assert"]
+        if core_75:
+            flags = flags + ["+define+TB_CORE_75MHZ"]
     if coverage:
         flags = flags + ["--coverage-line"]
     binary = out / "obj" / "tb_sim"
@@ -344,6 +350,8 @@ def run_one(run, simulator, binary, wall_limit, four_state, coverage=False, extr
             expect = arg[len("@expect="):].replace("~", " ")
         elif arg.startswith("@wall_s="):
             wall_limit = int(arg[len("@wall_s="):])
+        elif arg == "@core_75mhz":
+            pass
         elif arg.startswith("+"):
             plusargs.append(arg)
         else:
@@ -425,16 +433,31 @@ def main():
     extra = []
     if not (options.loopback or options.netlist) and (options.reset_branches == "on" or reset_branch_instances()):
         extra.append("+reset_branches")
-    started = time.time()
-    if options.icarus:
-        binary, error = build_icarus(options.loopback)
-    else:
-        binary, error = build_verilator(options.loopback, options.coverage, options.netlist, options.cells)
-    print(f"build {simulator} {'loopback' if options.loopback else 'device'}: "
-          f"{'ok' if binary else error} ({time.time() - started:.0f} s)", flush=True)
+
+    # @core_75mhz runs take a second build with csv_top's CORE_75MHZ set,
+    # made beside the first
+    def build(core_75):
+        started = time.time()
+        if options.icarus and core_75:
+            made = None, "@core_75mhz needs the Verilator build"
+        elif options.icarus:
+            made = build_icarus(options.loopback)
+        else:
+            made = build_verilator(options.loopback, options.coverage, options.netlist, options.cells, core_75)
+        return made, time.time() - started
+
+    variants = sorted({"@core_75mhz" in r["args"] for r in runs} or {False})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        made = dict(zip(variants, pool.map(build, variants)))
+    builds = {}
+    for core_75, ((binary, error), seconds) in made.items():
+        builds[core_75] = binary, error
+        print(f"build {simulator} {'loopback' if options.loopback else 'device'}{' 75 MHz' if core_75 else ''}: "
+              f"{'ok' if binary else error} ({seconds:.0f} s)", flush=True)
 
     def attempt(run):
         started = time.time()
+        binary, error = builds.get("@core_75mhz" in run.get("args", []), (None, "no build"))
         if "plant" in run:
             ok, reason = run_bench(run["name"], run["plant"], run["expect"], simulator)
             found = {}

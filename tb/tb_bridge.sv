@@ -257,6 +257,38 @@ module tb_bridge #(
   int     burst_order = 0;                    // ABORT and FILE_LOST order after the reset
   string  burst_order_fault = "";
 
+  // two resend toggles close together, in words on the pads
+  int     pair_lead = 1;                      // from the move of R to the first toggle
+  int     pair_gap = 3;                       // from the first toggle to the second
+
+  // refusal flood
+  int         flood_chunks = 0;
+  string      flood_kinds = "DUP";
+  int         flood_dup_depth = 7;
+  int         flood_off_slot = 2;
+  string      flood_event = "";                // core, rx or clock
+  int         flood_resume_us = 20;
+  int         flood_quiet_us = 10;             // E and return stream still, +stale_ack
+  int         retrain_within_us = 110;
+  int         records_within_us = 100;         // flood records after the retrain
+  logic [7:0] flood_kind [$];
+  int         flood_base = -1;                 // E at the flood
+  int         flood_left = 0;
+  int         flood_index = 0;
+  int         flood_file = 0;                  // file of the chunk below E
+  int         flood_sent [17][16];             // by offset from flood_base + 8, and reason
+  int         flood_got [17][16];
+  int         flood_counter_before = 0;
+  longint     flood_event_ps = -1;
+  longint     flood_resume_ps = -1;
+  longint     flood_trained_ps = -1;
+  logic       flood_lost_seen = 1'b0;
+  string      flood_order_fault = "";
+  int         flood_event_expected = -1;       // E, N and ABORT records at the event
+  int         flood_event_next = -1;
+  int         flood_event_aborts = 0;
+  string      flood_event_name = "";
+
   // watched chunk: every ABORT for it while armed must carry watch_reason
   int         watch_position = -1;
   logic [7:0] watch_reason = '0;
@@ -299,6 +331,9 @@ module tb_bridge #(
     void'($value$plusargs("burst_lead_ns=%d", burst_lead_ns));
     void'($value$plusargs("burst_committed=%d", burst_committed));
     void'($value$plusargs("burst_drained=%d", burst_drained));
+    void'($value$plusargs("resend_pair_lead=%d", pair_lead));
+    void'($value$plusargs("resend_pair_gap=%d", pair_gap));
+    if (pair_lead < 1 || pair_gap < 1) fail("+resend_pair_lead and +resend_pair_gap must be at least 1");
 
     // narrow eye, 25 ps a DELAYF tap
     void'($value$plusargs("eye_taps=%d", eye_taps));
@@ -413,6 +448,8 @@ module tb_bridge #(
   longint      resend_time = 0;
   logic        stalled = 1'b0;
   int          stall_offered = 0;           // most words offered beyond R during a stall
+  logic        stale_ack = 1'b0;            // link words carry stale_offset in place of R
+  logic [15:0] stale_offset = '0;
 
   longint      quiet_since_ps = -1;         // idle at R since, for draining
 
@@ -437,6 +474,34 @@ module tb_bridge #(
   int          frames_refused = 0;
   int          resend_toggles = 0;
   longint      words_accepted = 0;
+
+  // training words after a tx reset, watched in and out of frames
+  logic        train_watch = 1'b0;
+  int          train_watch_run = 0;
+  int          train_sequences = 0;
+  longint      train_first_ps = -1;
+  longint      full_header_ps = -1;         // last header of a 48-word frame
+  int          full_frames_cut = 0;         // 48-word frames with a bad CRC while watched
+  logic [15:0] full_cut_offset = '0;
+  int          full_cut_word = -1;          // payload words before the reset's zero words
+  int          zero_run = 0;
+
+  // two resend toggles close together
+  int          pair_word = -1;              // filled word of the pair, -1 outside it
+  logic        pair_go = 1'b0;
+  logic        pair_quiet = 1'b0;           // no toggle of the bridge's own
+  logic [15:0] pair_frozen = '0;
+  logic [15:0] pair_latest = '0;
+  logic        pair_resend = 1'b0;
+  longint      pair_back_ps = -1;
+  int          pair_first_offset = -1;
+  longint      pair_first_ps = -1;
+  int          pair_refused = 0;            // frames below R after the pair
+  string       pair_fault = "";
+
+  function automatic logic may_toggle();
+    return !stalled && !pair_quiet;
+  endfunction
 
   task automatic toggle_resend(string why);
     resend = ~resend;
@@ -475,6 +540,8 @@ module tb_bridge #(
     logic [31:0] crc;
     int count;
 
+    if (train_watch) watch_training(w);
+
     // ---------------------------------------------------------------- alignment
     if (!aligned) begin
       if (w == train_word(train_index) || w == locked_word(train_index)) begin
@@ -505,6 +572,9 @@ module tb_bridge #(
         end
         frame_payload[frame_fill] = w;
         frame_fill++;
+        zero_run = (w == '0) ? zero_run + 1 : 0;
+        if (train_watch && count == FRAME_WORDS && zero_run == 8 && full_cut_word < 0)
+          full_cut_word = frame_fill - 8;
         return;
       end
       in_frame = 1'b0;
@@ -515,7 +585,11 @@ module tb_bridge #(
         if (crc_errors > allowed_crc_errors)
           fail($sformatf("CRC error in the return stream at offset %0d with no injected error",
                          frame_header[47:32]));
-        if (!stalled && !resend_waiting) toggle_resend("bad CRC");
+        if (train_watch && count == FRAME_WORDS) begin
+          if (full_frames_cut == 0) full_cut_offset = frame_header[47:32];
+          full_frames_cut++;
+        end
+        if (may_toggle() && !resend_waiting) toggle_resend("bad CRC");
         return;
       end
       take_link_fields(frame_header);
@@ -532,6 +606,11 @@ module tb_bridge #(
       in_frame = 1'b1;
       frame_header = w;
       frame_fill = 0;
+      if (w[55:50] == 6'(FRAME_WORDS - 1)) full_header_ps = $time;
+      if (pair_back_ps >= 0 && pair_first_offset < 0) begin
+        pair_first_offset = int'(w[47:32]);
+        pair_first_ps = $time;
+      end
     end else if (w[63:56] == MARK_IDLE && w[55:50] == 6'd0) begin
       bad_words = 0;
       peer_seen = 1'b1;
@@ -539,7 +618,7 @@ module tb_bridge #(
       if (w[47:32] == ack_offset) begin
         resend_waiting = 1'b0;
         if (quiet_since_ps < 0) quiet_since_ps = $time;
-      end else if (!stalled) begin
+      end else if (may_toggle()) begin
         if (!resend_waiting && seq_diff(w[47:32], ack_offset) > 0) toggle_resend("idle offset beyond R");
         else if (resend_waiting && $time - resend_time > 64'd20_000_000) toggle_resend("no resend after 20 us");
       end
@@ -554,6 +633,7 @@ module tb_bridge #(
     end else if (kind == 2) begin
       bad_words = 0;
       peer_seen = 1'b1;
+      if (w == 64'hAAAA_AAAA_AAAA_AAAA) device_locked_sequences++;
     end else if (kind == 3) begin
       bad_words = 0;
     end else begin
@@ -593,10 +673,12 @@ module tb_bridge #(
       words_accepted += count;
     end else if (offset_gap > 0) begin
       frames_refused++;
+      if (!may_toggle()) return;
       if (!resend_waiting) toggle_resend($sformatf("frame offset %0d above R", frame_header[47:32]));
       else if ($time - resend_time > 64'd20_000_000) toggle_resend("no resend after 20 us");
     end else begin
       frames_refused++;
+      if (pair_back_ps >= 0) pair_refused++;
     end
   endtask
 
@@ -616,6 +698,7 @@ module tb_bridge #(
   int          nulls_seen = 0;
   int          listed_lost_seen = 0;         // FILE_LOST records of the expected stream
   int          core_resets = 0;
+  logic        core_reset_barred = 1'b0;     // from a PLL A unlock on
   logic        stream_done = 1'b0;
 
   task automatic take_stream_word(logic [63:0] w);
@@ -662,12 +745,16 @@ module tb_bridge #(
       aborts_seen++;
       if (reason_name(head[55:48]) == "UNKNOWN")
         fail($sformatf("ABORT record with unknown reason %0d: %016h", head[55:48], head));
+      if (core_reset_barred && head[55:48] == REASON_CORE)
+        fail($sformatf("ABORT with reason CORE for chunk %0d after the PLL A unlock, a core reset that no command started: %016h",
+                       head[47:32], head));
       $display("TB ABORT seq %0d file %0d reason %s (t=%0.3f us)",
                head[47:32], head[31:16], reason_name(head[55:48]), $realtime / 1.0e6);
       abort_position.push_back(seq_unwrap(head[47:32], position_expected));
       if (burst_start >= 0 && burst_expected < 0 && burst_order == 1) burst_order = 2;
       abort_reason.push_back(head[55:48]);
       last_abort = head;
+      if (flood_base >= 0) flood_record(head);
       if (watch_armed && seq_unwrap(head[47:32], position_expected) == watch_position) watched_abort(head);
       if (cut_done && seq_unwrap(head[47:32], position_expected) == cut_position) begin
         cut_abort(head);
@@ -685,6 +772,9 @@ module tb_bridge #(
 
     // ---------------------------------------------------------------- files lost to a core reset
     if (head[63:56] == REC_FILE_LOST && head[55:48] == REASON_CORE) begin
+      if (core_reset_barred)
+        fail($sformatf("FILE_LOST with reason CORE for file %0d after the PLL A unlock, a core reset that no command started: %016h",
+                       head[31:16], head));
       if (core_resets == 0) fail($sformatf("FILE_LOST with reason CORE without a core reset: %016h", head));
       lost_file = -1;
       for (int f = current_file; f < file_count; f++)
@@ -692,6 +782,7 @@ module tb_bridge #(
       if (lost_file < 0) fail($sformatf("FILE_LOST for file %0d, which is not in flight", head[31:16]));
       lost_seen++;
       file_lost_seen[lost_file] = 1'b1;
+      if (flood_event_ps >= 0) flood_lost_seen = 1'b1;
       if (burst_start >= 0 && burst_expected < 0) begin
         if (burst_order == 2 && burst_order_fault == "")
           burst_order_fault = $sformatf("FILE_LOST for file %0d after an ABORT that followed the reset's first FILE_LOST",
@@ -754,6 +845,7 @@ module tb_bridge #(
   logic        wrong_slot_sent = 1'b0;
   logic        sending_wrong_slot = 1'b0;
   int          device_retrains = 0;
+  int          device_locked_sequences = 0;   // TRAIN_LOCKED sequences sent by the device
   int          next_position = 0;           // N
   int          epoch = 0;
   logic        rewind_pending = 1'b0;
@@ -975,8 +1067,12 @@ module tb_bridge #(
     end
   endtask
 
+  function automatic logic [15:0] offered_offset();
+    return stale_ack ? stale_offset : ack_offset;
+  endfunction
+
   function automatic logic [63:0] idle_word();
-    return {32'hBC00_0000, 8'h00, ack_offset, aligned, resend, 6'd0};
+    return {32'hBC00_0000, 8'h00, offered_offset(), aligned, resend, 6'd0};
   endfunction
 
   // Chooses the next words to send; called whenever the queue is empty.
@@ -1006,6 +1102,11 @@ module tb_bridge #(
 
     if (stalled && enable && next_position < position_count && next_position >= position_limit)
       stall_throttled = 1'b1;
+
+    if (sending_position < 0 && flood_left > 0) begin
+      queue_flood_chunk();
+      return;
+    end
 
     can_start = enable && !pause && device_trained && device_ready && next_position < position_count
                 && next_position < position_limit && next_position != hold_position;
@@ -1049,7 +1150,10 @@ module tb_bridge #(
     w = out_words.pop_front();
     position = out_position.pop_front();
     kind = out_kind.pop_front();
-    if (out_trailer.pop_front()) w[23:0] = {ack_offset, aligned, resend, 6'd0};
+    if (out_trailer.pop_front()) begin
+      w[23:0] = {offered_offset(), aligned, resend, 6'd0};
+      if (pair_word >= 0) pair_fields(w, kind);
+    end
     if (out_last.pop_front() && position >= 0) sent_end_ps[position] = $time;
     if (kind == OUT_HEADER) begin
       pad_frame_position = position;
@@ -1062,6 +1166,130 @@ module tb_bridge #(
     end
     next_word = w;
   end
+
+  // ==========================================================================
+  // Training after a tx reset
+  // ==========================================================================
+
+  // A TRAIN sequence is counted only whole and in order. Words of a
+  // misaligned TRAIN_LOCKED sequence never form it, because the pattern
+  // differs from every rotation of itself and of its complement.
+  task automatic watch_training(logic [63:0] w);
+    if (w == train_word(train_watch_run)) train_watch_run++;
+    else train_watch_run = (w == train_word(0)) ? 1 : 0;
+    if (train_watch_run == 4) begin
+      train_sequences++;
+      if (train_first_ps < 0) train_first_ps = $time;
+      $display("TB TRAIN sequence from the device (t=%0.3f us)", $realtime / 1.0e6);
+      train_watch_run = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Two resend toggles close together
+  // ==========================================================================
+
+  localparam int PAIR_SETTLE = 32;          // words of frozen R before the move
+
+  // R and resend of every filled word while the pair runs: the frozen R
+  // until pair_go and for PAIR_SETTLE words after it, then R_latest - 4,
+  // after pair_lead words R_latest - 2 with resend toggled, and after
+  // pair_gap more words R_latest with resend toggled back.
+  task automatic pair_fields(inout logic [63:0] w, input int kind);
+    int step;
+    w[23:8] = pair_frozen;
+    w[6] = pair_resend;
+    if (!pair_go) return;
+    if (kind != OUT_LINK && pair_fault == "") pair_fault = "a chunk frame went out between the resend toggles";
+    step = pair_word - PAIR_SETTLE;
+    pair_word++;
+    if (step < 0) return;
+    if (step < pair_lead) begin
+      w[23:8] = pair_latest - 16'd4;
+    end else if (step < pair_lead + pair_gap) begin
+      w[23:8] = pair_latest - 16'd2;
+      w[6] = ~pair_resend;
+    end else begin
+      w[23:8] = pair_latest;
+      pair_back_ps = $time;
+      pair_word = -1;
+      stalled = 1'b0;
+    end
+    if (step == 0 || step == pair_lead || step == pair_lead + pair_gap)
+      $display("TB idle word with R=%0d resend=%0b (t=%0.3f us)", w[23:8], w[6], $realtime / 1.0e6);
+  endtask
+
+  // The bridge shows a frozen R while it takes at least five more words,
+  // then refuses every frame beyond its R, so that the device holds words
+  // to resend. Once the device has been quiet for 2 us the pair goes out
+  // in idle words, and the first frame within 4 us of the second toggle
+  // must start at R_latest, with no frame below R after it.
+  task automatic resend_pair(output string verdict);
+    longint deadline, header_quiet_ps;
+    int offered;
+    verdict = "";
+    pause = 1'b1;
+    pair_quiet = 1'b1;
+    pair_frozen = ack_offset;
+    pair_resend = resend;
+    pair_word = 0;
+    deadline = $time + 50_000_000;
+    while (seq_diff(ack_offset, pair_frozen) < 5 && $time < deadline) #(100_000);
+    offered = stall_offered;
+    stalled = 1'b1;
+    pair_latest = ack_offset;
+    if (seq_diff(pair_latest, pair_frozen) < 5) begin
+      verdict = $sformatf("R moved only from %0d to %0d in 50 us before the resend toggles", pair_frozen, pair_latest);
+      return;
+    end
+    $display("TB R shown at %0d, frames taken to %0d and refused beyond (t=%0.3f us)", pair_frozen, pair_latest,
+             $realtime / 1.0e6);
+
+    header_quiet_ps = $time;
+    while ($time < deadline) begin
+      if (in_frame) header_quiet_ps = $time;
+      if (stall_offered > offered && sending_position < 0 && out_words.size() == 0
+          && $time - header_quiet_ps > 64'd2_000_000) break;
+      #(100_000);
+    end
+    if ($time >= deadline) begin
+      verdict = $sformatf("the device sent no words beyond R %0d to resend, or did not go quiet, within 50 us",
+                          pair_latest);
+      return;
+    end
+    pair_go = 1'b1;
+    deadline = $time + 10_000_000;
+    while (pair_word >= 0 && $time < deadline) #(8_000);
+    pair_go = 1'b0;
+    if (pair_word >= 0) begin
+      pair_word = -1;
+      stalled = 1'b0;
+      verdict = "the resend toggles never went out";
+      return;
+    end
+    #(4_000_000);
+
+    if (pair_fault != "")
+      verdict = pair_fault;
+    else if (pair_first_offset < 0)
+      verdict = $sformatf("no frame within 4 us of resend toggles %0d ns apart (R %0d, then %0d with the toggle, then %0d with it back): no resend, one from R %0d expected",
+                          pair_gap * 8, 16'(pair_latest - 16'd4), 16'(pair_latest - 16'd2), pair_latest, pair_latest);
+    else if (pair_first_offset != int'(pair_latest))
+      verdict = $sformatf("first frame after resend toggles %0d ns apart at offset %0d, one resend from R %0d expected",
+                          pair_gap * 8, pair_first_offset, pair_latest);
+    else if (pair_refused > 0)
+      verdict = $sformatf("%0d frames below R after the resend from R %0d: more than one resend", pair_refused,
+                          pair_latest);
+    else
+      $display("TB resend from R=%0d %0.3f us after the second toggle (t=%0.3f us)", pair_latest,
+               real'(pair_first_ps - pair_back_ps) / 1.0e6, $realtime / 1.0e6);
+  endtask
+
+  task automatic resend_pair_end();
+    pair_back_ps = -1;
+    pair_quiet = 1'b0;
+    pause = 1'b0;
+  endtask
 
   // ==========================================================================
   // Faults, time-out and the run summary
@@ -1446,6 +1674,322 @@ module tb_bridge #(
   end
 
   // ==========================================================================
+  // Refusal floods
+  // ==========================================================================
+
+  // Once E has settled, the bridge sends flood_chunks one-byte chunks back
+  // to back, each refused for the reason of its kind, in turn from
+  // +flood_kinds. DUP takes E-1 down to E-flood_dup_depth, GAP E+1 to E+5
+  // as a whole file, SLOT_OFF a first chunk at E on flood_off_slot and
+  // NOT_OPEN a later chunk at E. With +stale_ack the link words carry the R
+  // of before the traffic while every frame is taken, so the transmit FIFO
+  // fills and E stands still before the flood. The flood_event then follows
+  // the flood, and the bridge sends its true R again flood_resume_us after
+  // the event.
+
+  function automatic int flood_sent_at(int offset);
+    int count;
+    count = 0;
+    if (offset >= -8 && offset <= 8)
+      for (int r = 0; r < 16; r++) count += flood_sent[offset + 8][r];
+    return count;
+  endfunction
+
+  function automatic int flood_reason_total(logic [7:0] reason, logic received);
+    int count;
+    count = 0;
+    for (int o = 0; o < 17; o++) count += received ? flood_got[o][reason[3:0]] : flood_sent[o][reason[3:0]];
+    return count;
+  endfunction
+
+  function automatic int flood_dup_records();
+    return flood_reason_total(REASON_DUP, 1'b1);
+  endfunction
+
+  task automatic queue_flood_chunk();
+    logic [7:0]  reason;
+    logic [63:0] header, payload;
+    logic [31:0] crc;
+    logic [15:0] file;
+    logic [1:0]  slot;
+    logic        first, last;
+    int          offset, earlier;
+    reason  = flood_kind[flood_index % flood_kind.size()];
+    earlier = flood_index / flood_kind.size();
+    file    = file_id[flood_file];
+    slot    = chunk_mem[chunk_base[file_first_chunk[flood_file]]][33:32];
+    first   = 1'b0;
+    last    = 1'b0;
+    offset  = 0;
+    case (reason)
+      REASON_DUP: offset = -1 - earlier % flood_dup_depth;
+      REASON_GAP: begin
+        offset = 1 + earlier % 5;
+        first = 1'b1;
+        last = 1'b1;
+        file = file + 16'd1;
+      end
+      REASON_SLOT_OFF: begin
+        first = 1'b1;
+        slot = 2'(flood_off_slot);
+        file = file + 16'd2;
+      end
+      default: ;
+    endcase
+    header  = {MARK_SOF, 6'd0, 16'(flood_base + offset), slot, first, last, 14'd0, file};
+    payload = 64'h0000_0000_0000_0031;
+    crc = crc_final(crc_word(crc_word(CRC_INIT, header), payload));
+    push_word(header, 1'b0, 1'b0, -1, OUT_LINK);
+    push_word(payload, 1'b0, 1'b0, -1, OUT_LINK);
+    push_word({crc, MARK_EOF, 24'd0}, 1'b1, 1'b0, -1, OUT_LINK);
+    flood_sent[offset + 8][reason[3:0]]++;
+    flood_index++;
+    flood_left--;
+  endtask
+
+  function automatic void flood_record(logic [63:0] head);
+    int offset;
+    offset = seq_diff(head[47:32], 16'(flood_base));
+    if (flood_sent_at(offset) == 0) return;
+    flood_got[offset + 8][head[51:48]]++;
+    if (flood_event == "core" && flood_event_ps >= 0 && !flood_lost_seen && flood_order_fault == "")
+      flood_order_fault = $sformatf("ABORT %s of sequence %0d arrived before the core reset's FILE_LOST",
+                                    reason_name(head[55:48]), head[47:32]);
+  endfunction
+
+  task automatic flood_read_counter(output int value);
+    logic [31:0] word;
+    tb_top.qspi_write(REG_CONTROL, 32'h0000_0100);
+    tb_top.qspi_read(REG_COUNTER + 16'h0001, word);
+    value = int'(word);
+  endtask
+
+  task automatic refusal_flood();
+    logic [31:0] status, link_state;
+    longint      deadline;
+    int          retrains, held, counter;
+
+    wait (enable);
+    if (tb_top.enable_mask[flood_off_slot])
+      fail($sformatf("+flood_off_slot=%0d names a slot that the case enables", flood_off_slot));
+    if (flood_kinds != "" && flood_kind.size() == 0) fail($sformatf("+flood_kinds=%s names no refusal", flood_kinds));
+    if (flood_event != "" && flood_event != "core" && flood_event != "rx" && flood_event != "clock")
+      fail($sformatf("+flood_event=%s is not core, rx or clock", flood_event));
+    if ($test$plusargs("stale_ack")) begin
+      stale_offset = ack_offset;
+      stale_ack = 1'b1;
+      $display("TB bridge takes every frame but sends R=%0d from now on (t=%0.3f us)", stale_offset,
+               $realtime / 1.0e6);
+    end
+
+    // settled: E still under a stale R, else the whole stream acknowledged
+    wait (traffic_started);
+    if (stale_ack) begin
+      while (!(sending_position < 0 && last_commit_ps > traffic_start_ps && quiet_since_ps >= 0
+               && $time - last_commit_ps > longint'(flood_quiet_us) * 1_000_000
+               && $time - quiet_since_ps > longint'(flood_quiet_us) * 1_000_000))
+        #(100_000);
+      held = int'(ack_offset - stale_offset);
+      $display("TB E=%0d and the return stream still for %0d us, %0d words held beyond the stale R (t=%0.3f us)",
+               position_expected, flood_quiet_us, held, $realtime / 1.0e6);
+      if (file_ended[file_count - 1])
+        fail("premise: the file ended before the transmit FIFO filled");
+      if (held < 2000)
+        fail($sformatf("premise: %0d words held beyond the stale R, the transmit FIFO holds 2048", held));
+    end else begin
+      while (!(stream_done && all_committed() && sending_position < 0 && quiet_since_ps >= 0
+               && $time - quiet_since_ps > 64'd1_000_000))
+        #(100_000);
+    end
+    if (position_expected < flood_dup_depth || position_expected == 0)
+      fail($sformatf("premise: E=%0d leaves no %0d committed chunks for DUP", position_expected, flood_dup_depth));
+    flood_read_counter(flood_counter_before);
+
+    // flood
+    flood_file = chunk_file[send_chunk[position_expected - 1]];
+    flood_base = position_expected;
+    $display("TB flood of %0d refused chunks (%s) at E=%0d, aborted chunks counter %0d (t=%0.3f us)", flood_chunks,
+             flood_kinds, flood_base, flood_counter_before, $realtime / 1.0e6);
+    flood_left = flood_chunks;
+    while (!(flood_left == 0 && out_words.size() == 0)) #(8_000);
+
+    // Wait 1 us after the last word, so that a clock loss cuts no refusal
+    // still in the receiver's pipeline.
+    #(1_000_000);
+    $display("TB flood sent, %0d ABORT records so far (t=%0.3f us)", aborts_seen, $realtime / 1.0e6);
+
+    if (flood_event == "") begin
+      while (!(quiet_since_ps >= 0 && $time - quiet_since_ps > 64'd5_000_000)) #(100_000);
+      tb_top.scenario_busy = 1'b0;
+      return;
+    end
+
+    // event, then the true R again after flood_resume_us
+    retrains = device_retrains;
+    flood_event_expected = position_expected;
+    flood_event_next = next_position;
+    flood_event_aborts = abort_position.size();
+    if (flood_event == "clock") flood_event_name = "clock loss";
+    else flood_event_name = {flood_event, " reset"};
+    $display("TB %s after the flood, %0d chunks in flight (t=%0.3f us)", flood_event_name,
+             flood_event_next - flood_event_expected, $realtime / 1.0e6);
+    flood_event_ps = $time;
+    if (flood_event == "core") begin
+      core_reset_begin();
+      tb_top.core_reset_sent = 1'b1;
+      tb_top.qspi_write(REG_CONTROL, 32'h0000_0004);
+    end else if (flood_event == "rx") begin
+      tb_top.qspi_write(REG_CONTROL, 32'h0000_0001);
+    end else begin
+      clock_enable = 1'b0;
+      #(5_000_000);
+      clock_enable = 1'b1;
+      $display("TB forwarded clock returns (t=%0.3f us)", $realtime / 1.0e6);
+    end
+    deadline = $time + longint'(flood_resume_us + retrain_within_us) * 1_000_000;
+    fork
+      begin
+        #(longint'(flood_resume_us) * 1_000_000);
+        stale_ack = 1'b0;
+        flood_resume_ps = $time;
+        $display("TB bridge sends R=%0d again (t=%0.3f us)", ack_offset, $realtime / 1.0e6);
+      end
+      begin
+        while (!(device_retrains > retrains && device_trained && peer_seen) && $time < deadline) #(100_000);
+        if (device_retrains > retrains && device_trained && peer_seen) flood_trained_ps = $time;
+      end
+    join
+    if (flood_trained_ps < 0) begin
+      tb_top.qspi_read(REG_STATUS, status);
+      tb_top.qspi_read(REG_LINK_STATE, link_state);
+      flood_read_counter(counter);
+      fail({$sformatf("device receiver not trained again %0d us after the bridge sent R again ", retrain_within_us),
+            $sformatf("(%0d TRAIN since the %s, STATUS %08h, LINK_STATE %08h, aborted chunks counter %0d, ",
+                      device_retrains - retrains, flood_event_name, status, link_state, counter),
+            $sformatf("%0d of %0d DUP records)", flood_dup_records(), flood_reason_total(REASON_DUP, 1'b0))});
+      return;
+    end
+    $display("TB device receiver trained again %0.3f us after the bridge sent R again (t=%0.3f us)",
+             real'(flood_trained_ps - flood_resume_ps) / 1.0e6, $realtime / 1.0e6);
+
+    // the flood's records once the return link moves again
+    deadline = $time + longint'(records_within_us) * 1_000_000;
+    while (flood_dup_records() < flood_reason_total(REASON_DUP, 1'b0) && $time < deadline) #(100_000);
+    if (flood_dup_records() < flood_reason_total(REASON_DUP, 1'b0)) begin
+      tb_top.qspi_read(REG_STATUS, status);
+      tb_top.qspi_read(REG_LINK_STATE, link_state);
+      flood_read_counter(counter);
+      fail({$sformatf("%0d of %0d DUP records %0d us after the device receiver trained again ", flood_dup_records(),
+                      flood_reason_total(REASON_DUP, 1'b0), records_within_us),
+            $sformatf("(R=%0d, %0d records of the file, STATUS %08h, LINK_STATE %08h, aborted chunks counter %0d)",
+                      ack_offset, expect_record, status, link_state, counter)});
+      return;
+    end
+    $display("TB %0d DUP records of the flood received (t=%0.3f us)", flood_dup_records(), $realtime / 1.0e6);
+    if (flood_event == "core") core_reset_finish();
+    tb_top.scenario_busy = 1'b0;
+  endtask
+
+  initial begin
+    string text, item;
+    #3;
+    void'($value$plusargs("flood_chunks=%d", flood_chunks));
+    void'($value$plusargs("flood_kinds=%s", flood_kinds));
+    void'($value$plusargs("flood_dup_depth=%d", flood_dup_depth));
+    void'($value$plusargs("flood_off_slot=%d", flood_off_slot));
+    void'($value$plusargs("flood_event=%s", flood_event));
+    void'($value$plusargs("flood_resume_us=%d", flood_resume_us));
+    void'($value$plusargs("flood_quiet_us=%d", flood_quiet_us));
+    void'($value$plusargs("retrain_within_us=%d", retrain_within_us));
+    void'($value$plusargs("records_within_us=%d", records_within_us));
+    for (int o = 0; o < 17; o++)
+      for (int r = 0; r < 16; r++) begin
+        flood_sent[o][r] = 0;
+        flood_got[o][r] = 0;
+      end
+    if (flood_chunks > 0) begin
+      text = {flood_kinds, ","};
+      item = "";
+      for (int i = 0; i < text.len(); i++)
+        if (text[i] != ",") item = {item, text.substr(i, i)};
+        else if (item != "") begin
+          if (item != "DUP" && item != "GAP" && item != "SLOT_OFF" && item != "NOT_OPEN")
+            fail($sformatf("+flood_kinds item %s is not DUP, GAP, SLOT_OFF or NOT_OPEN", item));
+          flood_kind.push_back(reason_code(item));
+          item = "";
+        end
+      if (flood_dup_depth < 1 || flood_dup_depth > 8) fail("+flood_dup_depth outside 1 to 8");
+      if (flood_off_slot < 0 || flood_off_slot > 3) fail("+flood_off_slot outside 0 to 3");
+      tb_top.scenario_busy = 1'b1;
+      refusal_flood();
+    end
+  end
+
+  // Run from end_checks: one ABORT for every chunk of the flood, at its
+  // sequence and with its reason (LIMIT in place of it at E), and the
+  // reset's own records.
+  task automatic flood_check();
+    logic [31:0] value;
+    int          sent, got, wrong, count;
+    logic [7:0]  kind;
+    string       text;
+
+    if (flood_chunks == 0) return;
+    if (flood_base < 0) begin
+      fail("the refusal flood never started");
+      return;
+    end
+    sent = 0;
+    got = 0;
+    wrong = 0;
+    for (int o = 0; o < 17; o++)
+      for (int r = 0; r < 16; r++) begin
+        sent += flood_sent[o][r];
+        got += flood_got[o][r];
+        if (flood_got[o][r] > flood_sent[o][r] && !(r == int'(REASON_LIMIT) && o == 8)) wrong++;
+      end
+    for (int o = 0; o < 17; o++)
+      if (flood_sent_at(o - 8) != 0) begin
+        count = 0;
+        for (int r = 0; r < 16; r++) count += flood_got[o][r];
+        if (count != flood_sent_at(o - 8)) wrong++;
+      end
+    text = "";
+    foreach (flood_kind[i]) begin
+      count = 0;
+      for (int k = 0; k < i; k++) if (flood_kind[k] == flood_kind[i]) count++;
+      kind = flood_kind[i];
+      if (count == 0)
+        text = {text, $sformatf(" %s %0d of %0d,", reason_name(kind), flood_reason_total(kind, 1'b1),
+                                flood_reason_total(kind, 1'b0))};
+    end
+    text = {text, $sformatf(" LIMIT %0d", flood_reason_total(REASON_LIMIT, 1'b1))};
+    audit_read(REG_COUNTER + 16'h0001, value);
+    $display("TB flood: %0d ABORT records for %0d refused chunks:%s, aborted chunks counter %0d then %0d", got, sent,
+             text, flood_counter_before, value);
+    if (wrong > 0 || got != sent)
+      fail($sformatf("%0d ABORT records for a flood of %0d refused chunks (%s), aborted chunks counter rose by %0d",
+                     got, sent, text.substr(1, text.len() - 1), int'(value) - flood_counter_before));
+    if (flood_event == "" && int'(value) - flood_counter_before != flood_chunks)
+      fail($sformatf("aborted chunks counter rose by %0d over a flood of %0d refused chunks",
+                     int'(value) - flood_counter_before, flood_chunks));
+    if (flood_order_fault != "") fail(flood_order_fault);
+
+    // chunks in flight at the event
+    for (int p = flood_event_expected; p < flood_event_next; p++) begin
+      count = 0;
+      for (int i = flood_event_aborts; i < abort_position.size(); i++)
+        if (abort_position[i] == p) count++;
+      if (flood_event == "core" && p >= burst_expected && count != 1)
+        fail($sformatf("chunk %0d in flight at the core reset got %0d ABORT records, one expected", p, count));
+      if (flood_event == "core" && p < burst_expected && count != 0)
+        fail($sformatf("chunk %0d committed at the core reset got %0d ABORT records", p, count));
+      if (flood_event != "core" && count > 1)
+        fail($sformatf("chunk %0d in flight at the %s got %0d ABORT records", p, flood_event_name, count));
+    end
+  endtask
+
+  // ==========================================================================
   // Abort audit
   // ==========================================================================
 
@@ -1528,6 +2072,7 @@ module tb_bridge #(
       fail($sformatf("%0d FILE_LOST records with CORE after the core power-up, none expected",
                      lost_seen - lost_at_restart));
     if (burst_verdict != "") fail(burst_verdict);
+    flood_check();
 
     // the ABORT records are exactly the listed ones, in any order
     if (expect_aborts != "") begin

@@ -51,6 +51,8 @@ module tb_top;
 
 `ifdef TB_LOOPBACK
   tb_loopback dut (
+`elsif TB_CORE_75MHZ
+  csv_top #(.CORE_75MHZ(1'b1)) dut (
 `else
   csv_top dut (
 `endif
@@ -151,6 +153,13 @@ module tb_top;
   int          pll_a_unlock_at_us = -1;
   int          pll_a_unlock_us = 4;
   logic        pll_a_force = 1'b0;
+  int          pll_a_commands = 0;           // core reset commands before the unlock
+  logic        pll_a_watch = 1'b0;           // read by tb_pll_a_unlock
+  logic        pll_a_probe_present = 1'b0;
+  longint      pll_a_unlock_ps = -1;
+  longint      pll_a_flag_core_ps = -1;      // first core edge with the core reset flag set
+  longint      pll_a_flag_ctrl_ps = -1;      // first ctrl edge with STATUS bit 8 set
+  int          pll_a_stops = 0;
   int          pll_b_unlock_at_us = -1;
   int          pll_b_unlock_us = 8;
   int          pll_b_commands = 1;           // core reset commands before the traffic
@@ -182,6 +191,9 @@ module tb_top;
   int          core_stops = 0;               // set by tb_core_stop_probe
   longint      core_stop_begin_ps = -1;
   longint      core_reset_end_ps = -1;
+  logic        tx_reset_in_frame = 1'b0;
+  int          snapshot_commands = 0;        // before a tx reset, for +snapshot_tx_reset
+  int          resend_pair_at_us = -1;
 
   task automatic fail(string message);
     bridge.fail(message);
@@ -595,13 +607,29 @@ module tb_top;
   // Holds the PLL A lock low, which must reset tx and ctrl, not core.
   task automatic pll_a_unlock_test();
     logic [31:0] value;
-    int retrains;
+    int retrains, locked_sequences, file;
+    longint deadline;
     scenario_busy = 1'b1;
     qspi_write(REG_IRQ_ENABLE, 32'h0000_0020);
     wait (bridge.traffic_started);
     #(longint'(pll_a_unlock_at_us) * 1_000_000);
+
+    // core reset commands first, then the unlock with a file in flight
+    if (pll_a_commands > 0) begin
+      if (!pll_a_probe_present || !bridge.stop_probe_present)
+        fail("no PLL A probe or core stop probe in this build for +pll_a_commands");
+      for (int i = 1; i <= pll_a_commands; i++) core_command_in_flight(i);
+      wait_file_in_flight("the PLL A unlock");
+      file = bridge.current_file;
+      pll_a_stops = core_stops;
+      pll_a_unlock_ps = $time;
+      pll_a_watch = 1'b1;
+      bridge.core_reset_barred = 1'b1;
+    end
+
     bridge.allowed_crc_errors += 2;
     retrains = bridge.device_retrains;
+    locked_sequences = bridge.device_locked_sequences;
     $display("TB PLL A lock forced low for %0d us (t=%0.3f us)", pll_a_unlock_us, $realtime / 1.0e6);
     pll_a_force = 1'b1;
     #(longint'(pll_a_unlock_us) * 1_000_000);
@@ -617,12 +645,79 @@ module tb_top;
     qspi_write(REG_IRQ_ENABLE, 32'h0);
     qspi_read(REG_SLOT_ENABLE, value);
     if (value[3:0] !== enable_mask) fail($sformatf("slot enables %01h lost in the PLL A unlock", value[3:0]));
-    qspi_read(REG_STATUS, value);
+    bridge.audit_read(REG_STATUS, value);
     if (value[0] !== 1'b1) fail($sformatf("STATUS reads %08h after the PLL A lock returned", value));
-    if (bridge.device_retrains == retrains) fail("the device transmitter did not retrain after the PLL A unlock");
+    if (pll_a_commands > 0 && value[8] !== 1'b0)
+      fail($sformatf("STATUS reads %08h after the PLL A lock returned, bit 8 shows a core reset that no command started",
+                     value));
+    // The receiver stays aligned, so the transmitter trains again with
+    // TRAIN_LOCKED, unless the bridge lost the words during the unlock.
+    if (bridge.device_retrains == retrains && bridge.device_locked_sequences == locked_sequences)
+      fail("the device transmitter did not retrain after the PLL A unlock");
     if ($isunknown({irq_n, status_led, tx_clk_pad, tx_data_pad}))
       fail($sformatf("control output unknown after the PLL A unlock: irq_n %b status_led %b", irq_n, status_led));
+
+    // The bridge fails at once on a record of a core reset, which comes
+    // once the receiver has trained again. The probes are read when the
+    // file has ended, or after 200 us if the stream has stopped.
+    if (pll_a_commands > 0) begin
+      deadline = $time + 200_000_000;
+      while (bridge.current_file == file && $time < deadline) #(1_000_000);
+      pll_a_core_quiet();
+    end
     scenario_busy = 1'b0;
+  endtask
+
+  // Waits until E has passed the first chunk of the file under check but
+  // not its last chunk, so that the core holds the file open.
+  task automatic wait_file_in_flight(string purpose);
+    int file, first, last;
+    longint deadline;
+    deadline = $time + 200_000_000;
+    forever begin
+      file = bridge.current_file;
+      if (file < bridge.file_count) begin
+        first = bridge.chunk_position[bridge.file_first_chunk[file]];
+        last = bridge.chunk_position[bridge.file_first_chunk[file] + bridge.file_chunks[file] - 1];
+        if (bridge.position_expected > first && bridge.position_expected < last) break;
+      end
+      if ($time > deadline) fail($sformatf("no file in flight within 200 us for %s", purpose));
+      #(100_000);
+    end
+    $display("TB file %0d in flight at E=%0d for %s (t=%0.3f us)", bridge.file_id[file], bridge.position_expected,
+             purpose, $realtime / 1.0e6);
+  endtask
+
+  // A core reset command with a file in flight, and the file sent again
+  // once the reset is over.
+  task automatic core_command_in_flight(int number);
+    logic [31:0] value;
+    int stops;
+    wait_file_in_flight($sformatf("core reset command %0d", number));
+    stops = core_stops;
+    bridge.core_reset_begin();
+    core_reset_sent = 1'b1;
+    qspi_write(REG_CONTROL, 32'h0000_0004);
+    value = 32'h0000_0100;
+    for (int attempt = 0; attempt < 50 && value[8] !== 1'b0; attempt++) qspi_read(REG_STATUS, value);
+    if (value[8] !== 1'b0) fail($sformatf("core reset command %0d not over, STATUS %08h", number, value));
+    if (core_stops != stops + 1) fail($sformatf("%0d core stops for core reset command %0d", core_stops - stops, number));
+    bridge.core_reset_finish();
+  endtask
+
+  // Every sign of a core reset since the PLL A unlock fails the run.
+  task automatic pll_a_core_quiet();
+    string unwanted;
+    unwanted = "core reset after the PLL A unlock that no command started";
+    if (core_stops != pll_a_stops)
+      fail($sformatf("%s: core stop %0.3f us after the unlock", unwanted,
+                     real'(core_stop_begin_ps - pll_a_unlock_ps) / 1.0e6));
+    if (pll_a_flag_core_ps >= 0)
+      fail($sformatf("%s: core reset flag (STATUS bit 8) set in core_clk %0.3f us after the unlock", unwanted,
+                     real'(pll_a_flag_core_ps - pll_a_unlock_ps) / 1.0e6));
+    if (pll_a_flag_ctrl_ps >= 0)
+      fail($sformatf("%s: STATUS bit 8 set at the register bank %0.3f us after the unlock", unwanted,
+                     real'(pll_a_flag_ctrl_ps - pll_a_unlock_ps) / 1.0e6));
   endtask
 
   // Core reset commands before the traffic, each one once the last is over.
@@ -677,7 +772,7 @@ module tb_top;
     $display("TB ERROR %08h after the PLL B relock (t=%0.3f us)", value, $realtime / 1.0e6);
     if (pll_b_write_ps >= 0 && value[7] !== 1'b1)
       fail($sformatf("core reset command in the first core cycle after the PLL B relock not refused, ERROR %08h", value));
-    if (core_stops - stops != pll_b_commands % 2)
+    if (core_stops != stops)
       fail($sformatf("%0d core stops after the PLL B relock after %0d core reset commands", core_stops - stops,
                      pll_b_commands));
     if ((value & 32'h0000_005F) !== 32'd0 || (pll_b_write_ps < 0 && value[7] !== 1'b0))
@@ -708,6 +803,197 @@ module tb_top;
     if (bridge.restarts == restarts) fail("E never fell in the link words after the PLL B unlock");
     $display("TB slots enabled again after the PLL B relock, traffic resumes (t=%0.3f us)", $realtime / 1.0e6);
     bridge.pause = 1'b0;
+    scenario_busy = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- tx reset inside a full frame
+  // The acknowledgements stall (+stall_at_us), so that the resend at the
+  // end of the stall sends the waiting return stream in full frames back
+  // to back. The command is timed from the header of one of them so that
+  // the reset reaches the pads half a frame after a later header. The
+  // receiver stays aligned, so the device may send TRAIN_LOCKED or idle
+  // words after the reset, never TRAIN. The latency below was measured at
+  // 128 ns, and an error of up to 200 ns still lands inside the frame.
+  localparam longint FRAME_PS         = 400_000;   // 50 words
+  localparam longint RESET_LATENCY_PS = 130_000;   // last SCK edge to the first reset word at the bridge
+
+  logic [31:0] status_before_reset = 'x;
+  logic [31:0] status_after_reset = 'x;
+  longint      reset_edge_ps = -1;
+
+  task automatic train_check();
+    if (bridge.train_sequences > 0)
+      fail($sformatf("TRAIN sequence from the device %0.3f us after the last SCK edge of the tx reset command, its receiver aligned (STATUS %08h before the reset, %08h after); TRAIN_LOCKED or idle words expected",
+                     real'(bridge.train_first_ps - reset_edge_ps) / 1.0e6, status_before_reset,
+                     status_after_reset));
+  endtask
+
+  task automatic tx_reset_frame_test();
+    logic [31:0] value;
+    longint header_ps, land_ps, lead_ps, deadline;
+    scenario_busy = 1'b1;
+    if (bridge.stall_at_us < 0) fail("+tx_reset_in_frame needs +stall_at_us");
+    wait (bridge.stalled);
+    qspi_read(REG_STATUS, status_before_reset);
+    if (status_before_reset[4:3] !== 2'b11)
+      fail($sformatf("STATUS reads %08h before the tx reset, link not aligned both ways", status_before_reset));
+
+    // timed from a full frame of the resend
+    wait (!bridge.stalled);
+    header_ps = bridge.full_header_ps;
+    deadline = $time + 10_000_000;
+    while (bridge.full_header_ps == header_ps && $time < deadline) #(8_000);
+    if (bridge.full_header_ps == header_ps) fail("no 48-word frame within 10 us of the end of the stall");
+    header_ps = bridge.full_header_ps;
+    lead_ps = 27 * sck_half_ps + RESET_LATENCY_PS;
+    land_ps = header_ps + FRAME_PS / 2;
+    while (land_ps - lead_ps < $time) land_ps += FRAME_PS;
+    #(land_ps - lead_ps - $time);
+
+    bridge.allowed_crc_errors += 2;
+    bridge.train_watch = 1'b1;
+    $display("TB tx reset commanded to land %0d frames after a 48-word header (t=%0.3f us)",
+             (land_ps - header_ps) / FRAME_PS, $realtime / 1.0e6);
+    qspi_write(REG_CONTROL, 32'h0000_0002);
+    reset_edge_ps = sck_rise_ps;
+    access_after_reset("tx", "tx reset command");
+
+    // link up again, receiver aligned in every read
+    deadline = $time + 100_000_000;
+    value = '0;
+    while (!(value[4:3] === 2'b11 && bridge.peer_seen && bridge.device_trained) && $time < deadline) begin
+      qspi_read(REG_STATUS, value);
+      if (value[3] !== 1'b1) fail($sformatf("STATUS reads %08h after the tx reset, receiver not aligned", value));
+    end
+    status_after_reset = value;
+    if (value[4:3] !== 2'b11 || !bridge.peer_seen)
+      fail($sformatf("link not up 100 us after the tx reset, STATUS %08h", value));
+    else if (bridge.full_frames_cut == 0)
+      fail("the tx reset cut no 48-word frame, so the run does not show a reset inside a full frame");
+    else begin
+      $display("TB link up after the tx reset, STATUS %08h; the reset cut the 48-word frame at offset %0d after %0d payload words (t=%0.3f us)",
+               value, bridge.full_cut_offset, bridge.full_cut_word, $realtime / 1.0e6);
+      train_check();
+    end
+    scenario_busy = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- counter snapshot through a tx reset
+  // The first file is returned, snapshot_commands snapshots are taken and
+  // read, and the second file moves the live counts. Reads after a tx reset,
+  // with no snapshot between, must still give the snapshot.
+  logic [31:0] snapshot_read [11];
+  logic [31:0] counter_read [11];
+
+  task automatic read_counters();
+    logic [31:0] value;
+    for (int i = 0; i < 11; i++) begin
+      qspi_read(REG_COUNTER + 16'(i), value);
+      counter_read[i] = value;
+    end
+  endtask
+
+  function automatic string plural(int count);
+    string ending;
+    ending = (count == 1) ? "" : "s";
+    return ending;
+  endfunction
+
+  function automatic string counter_changes();
+    string text;
+    text = "";
+    for (int i = 0; i < 11; i++)
+      if (counter_read[i] !== snapshot_read[i])
+        text = {text, $sformatf(", 0x%04h reads %0d where the snapshot read %0d", REG_COUNTER + 16'(i),
+                                counter_read[i], snapshot_read[i])};
+    return text;
+  endfunction
+
+  task automatic snapshot_tx_reset_test();
+    logic [31:0] value;
+    string changes, text;
+    int position;
+    longint deadline;
+    scenario_busy = 1'b1;
+    position = bridge.hold_position;
+    while (!(bridge.current_file >= 1 && bridge.position_expected == position && bridge.sending_position < 0))
+      #(100_000);
+    #(5_000_000);
+
+    for (int i = 0; i < snapshot_commands; i++) qspi_write(REG_CONTROL, 32'h0000_0100);
+    read_counters();
+    for (int i = 0; i < 11; i++) snapshot_read[i] = counter_read[i];
+    text = "";
+    for (int i = 0; i < 11; i++) text = {text, $sformatf(" %0d", snapshot_read[i])};
+    $display("TB counters after %0d snapshot command%s:%s (t=%0.3f us)", snapshot_commands,
+             plural(snapshot_commands), text, $realtime / 1.0e6);
+
+    // second file
+    bridge.hold_position = -1;
+    deadline = $time + 200_000_000;
+    while (!(bridge.stream_done && bridge.all_committed() && bridge.quiet_since_ps >= 0
+             && $time - bridge.quiet_since_ps > 64'd2_000_000) && $time < deadline)
+      #(100_000);
+    if (!bridge.stream_done) fail("second file not returned within 200 us of its release");
+    read_counters();
+    changes = counter_changes();
+    if (changes != "") fail($sformatf("counters before the tx reset:%s", changes.substr(1, changes.len() - 1)));
+
+    bridge.allowed_crc_errors += 2;
+    $display("TB tx reset commanded (t=%0.3f us)", $realtime / 1.0e6);
+    qspi_write(REG_CONTROL, 32'h0000_0002);
+    access_after_reset("tx", "tx reset command");
+    deadline = $time + 100_000_000;
+    value = '0;
+    while (!(value[4:3] === 2'b11 && bridge.peer_seen && bridge.device_trained) && $time < deadline)
+      qspi_read(REG_STATUS, value);
+    if (value[4:3] !== 2'b11 || !bridge.peer_seen)
+      fail($sformatf("link not up 100 us after the tx reset, STATUS %08h", value));
+
+    read_counters();
+    changes = counter_changes();
+    if (changes != "")
+      fail($sformatf("counters after a tx reset, %0d snapshot command%s since the ctrl reset:%s", snapshot_commands,
+                     plural(snapshot_commands), changes.substr(1, changes.len() - 1)));
+
+    // words sent moved on after the snapshot
+    qspi_write(REG_CONTROL, 32'h0000_0100);
+    qspi_read(REG_COUNTER + 16'h0009, value);
+    if (value == snapshot_read[9])
+      fail($sformatf("words-sent counter still %0d after the second file, the check shows nothing", value));
+    else
+      $display("TB counters read as the snapshot after the tx reset, words sent %0d then and %0d now (t=%0.3f us)",
+               snapshot_read[9], value, $realtime / 1.0e6);
+    scenario_busy = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- two resend toggles close together
+  // The bridge sends two resend toggles 24 ns apart in idle words, the
+  // first one word after R moved, and R again with the second. The device
+  // must resend once, from the latest R, and count one resend.
+  task automatic resend_pair_test();
+    logic [31:0] first, last;
+    string verdict;
+    int toggles;
+    scenario_busy = 1'b1;
+    wait (bridge.traffic_started);
+    #(longint'(resend_pair_at_us) * 1_000_000);
+    qspi_write(REG_CONTROL, 32'h0000_0100);
+    qspi_read(REG_COUNTER + 16'h0007, first);
+    toggles = bridge.resend_toggles;
+    bridge.resend_pair(verdict);
+    qspi_write(REG_CONTROL, 32'h0000_0100);
+    qspi_read(REG_COUNTER + 16'h0007, last);
+    bridge.resend_pair_end();
+    if (bridge.resend_toggles != toggles)
+      fail($sformatf("the bridge toggled resend %0d times of its own around the pair", bridge.resend_toggles - toggles));
+    else if (verdict != "")
+      fail($sformatf("%s; resend counter 0x0017 moved by %0d", verdict, last - first));
+    else if (last - first != 32'd1)
+      fail($sformatf("resend counter 0x0017 moved by %0d for two resend toggles %0d ns apart, one resend expected",
+                     last - first, bridge.pair_gap * 8));
+    else
+      $display("TB one resend counted for two toggles (t=%0.3f us)", $realtime / 1.0e6);
     scenario_busy = 1'b0;
   endtask
 
@@ -821,11 +1107,16 @@ module tb_top;
     void'($value$plusargs("disabled_slot_file=%d", disabled_slot_file));
     void'($value$plusargs("pll_a_unlock_at_us=%d", pll_a_unlock_at_us));
     void'($value$plusargs("pll_a_unlock_us=%d", pll_a_unlock_us));
+    void'($value$plusargs("pll_a_commands=%d", pll_a_commands));
+    if (pll_a_commands > 0 && pll_a_unlock_at_us < 0) fail("+pll_a_commands needs +pll_a_unlock_at_us");
     void'($value$plusargs("pll_b_unlock_at_us=%d", pll_b_unlock_at_us));
     void'($value$plusargs("pll_b_unlock_us=%d", pll_b_unlock_us));
     void'($value$plusargs("pll_b_commands=%d", pll_b_commands));
     if ($test$plusargs("xcheck")) xcheck = 1'b1;
     if ($test$plusargs("core_reset_again")) core_reset_again = 1'b1;
+    if ($test$plusargs("tx_reset_in_frame")) tx_reset_in_frame = 1'b1;
+    void'($value$plusargs("snapshot_tx_reset=%d", snapshot_commands));
+    void'($value$plusargs("resend_pair_at_us=%d", resend_pair_at_us));
     void'($value$plusargs("reset_offered=%d", reset_offered));
     if ($value$plusargs("expect_counters=%s", expect_counters)
         && $sscanf(expect_counters, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d,%d", counter_expected[0], counter_expected[1],
@@ -836,6 +1127,9 @@ module tb_top;
     if ($value$plusargs("sck_half_ns=%d", sck_half_ns)) sck_half_ps = longint'(sck_half_ns) * 1000;
     if (sck_half_ps < 80_000) fail("SCK above 6.25 MHz");
 
+`ifdef TB_CORE_75MHZ
+    $display("TB core clock 75 MHz (CORE_75MHZ set)");
+`endif
     reset_n = 1'b0;
     #(2_000_000);
     reset_n = 1'b1;
@@ -862,6 +1156,10 @@ module tb_top;
     if (pll_a_unlock_at_us >= 0) fail("+pll_a_unlock_at_us needs the device");
 `endif
     if (pll_b_unlock_at_us >= 0) pll_b_commands_first();
+    if (snapshot_commands > 0) begin
+      if (bridge.file_count < 2) fail("+snapshot_tx_reset needs a case of two files");
+      bridge.hold_position = bridge.chunk_position[bridge.file_first_chunk[1]];
+    end
     bridge.enable = 1'b1;
 
     fork
@@ -870,6 +1168,9 @@ module tb_top;
       if (disabled_slot_file >= 0) disabled_slot_test();
       if (pll_a_unlock_at_us >= 0) pll_a_unlock_test();
       if (pll_b_unlock_at_us >= 0) pll_b_unlock_test();
+      if (tx_reset_in_frame) tx_reset_frame_test();
+      if (snapshot_commands > 0) snapshot_tx_reset_test();
+      if (resend_pair_at_us >= 0) resend_pair_test();
     join_none
 
     // A reset commanded after the last commit has not yet raised
@@ -879,6 +1180,7 @@ module tb_top;
              && (reset_kind == "" || reset_finished))) #(1_000_000);
     $display("TB stream complete (t=%0.3f us)", $realtime / 1.0e6);
     if (bridge.relock_from_ps >= 0 && bridge.relock_ps < 0) fail("no chunk accepted after the clock returned");
+    if (tx_reset_in_frame) train_check();
     if (bridge.cut_chunk >= 0) bridge.check_cut();
     if (bridge.wrong_slot_chunk >= 0 && bridge.watch_count == 0)
       fail($sformatf("no SLOT ABORT for chunk %0d sent with a wrong slot", bridge.wrong_slot_chunk));
@@ -887,6 +1189,7 @@ module tb_top;
     if (bridge.relock_ps >= longint'(1_000_000_000))
       fail($sformatf("relock took %0.3f us", real'(bridge.relock_ps) / 1.0e6));
     #(5_000_000);
+    if (pll_a_watch) pll_a_core_quiet();
     final_report();
     bridge.end_checks();
     reset_tree_report();
@@ -900,6 +1203,9 @@ module tb_top;
     #(longint'(timeout_us) * 1_000_000);
     $display("TB progress: record %0d of the expected stream, E=%0d of %0d chunks, %0d sent",
              bridge.expect_record, bridge.position_expected, bridge.position_count, bridge.chunks_sent);
+    if (bridge.flood_chunks > 0)
+      $display("TB progress: %0d of %0d flood chunks sent, %0d DUP records", bridge.flood_index, bridge.flood_chunks,
+               bridge.flood_dup_records());
     bridge.print_summary();
     fail($sformatf("time-out after %0d us", timeout_us));
   end

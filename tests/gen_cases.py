@@ -352,6 +352,21 @@ def smoke_long():
     return case
 
 
+def smoke_fifo_full():
+    case = Case("smoke_fifo_full", "empty lines and short rows of three text columns, more record "
+                "words than the transmit FIFO holds", seed=17)
+    case.slot(0, [column("text") for _ in range(3)])
+    rows = []
+    for _ in range(520):
+        if case.rng.random() < 0.08:
+            rows.append(b",".join(bytes([case.rng.choice(LETTERS[:62])]) for _ in range(3)) + b"\n")
+        else:
+            rows.append(b"\n")
+    data = b"".join(rows)
+    case.add_file(0, data, even_chunks(len(data), 80))
+    return case
+
+
 def core_burst():
     case = Case("core_burst", "a file expanding twelve-fold that keeps the return link "
                 "busy, then short chunks of a second file sent back to back, then a one-chunk file",
@@ -1216,7 +1231,7 @@ def timestamp_cases():
             timestamp_calendar(), timestamp_forms(), timestamp_edges()]
 
 
-CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, smoke_long, core_burst,
+CASES = [smoke_basic, smoke_edges, smoke_files, smoke_values, smoke_long, smoke_fifo_full, core_burst,
          quotes_case,
          edge_cases, decimal_ties, decimal_overflow, date_leap, malformed, last_record,
          rows_spanning, long_field, short_chunks, header_case, field_count, all_types,

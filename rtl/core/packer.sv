@@ -12,6 +12,10 @@ module packer
   input  logic           order_valid,
   input  order_t         order_data,
   output logic           order_ready,
+  input  logic           next_abort_valid,  // the ABORT that the resolver loads at the next pop
+  input  logic [3:0]     next_abort_reason,
+  input  logic [15:0]    next_abort_seq,
+  input  logic [15:0]    next_abort_file,
 
   input  logic [LANES-1:0] queue_valid,
   input  qword_t         queue_data [LANES],
@@ -165,6 +169,8 @@ module packer
   logic                  done_empty;
 
   logic                  early_pop;
+  logic                  abort_pop;       // early_pop is that of an ABORT
+  logic                  abort_taken;
   logic                  commit_pop;
   logic                  order_taken;
   logic                  order_seen;
@@ -440,21 +446,31 @@ module packer
     mark_push = 1'b0;
     mark_new  = '0;
     early_pop = 1'b0;
+    abort_pop = 1'b0;
     row_drop  = 1'b0;
     mark_new.space = 9'(1 + TX_MARGIN);
 
     case (a_state)
       // An ABORT is written and popped from the head itself, because the
       // registered pop leaves the next head a cycle late, and a pass
-      // through A_MARK would then take three cycles an ABORT.
+      // through A_MARK would then take three cycles an ABORT. In the cycle
+      // of an ABORT's pop the ABORT that the resolver loads next is written
+      // too, and popped a cycle later, so that a run of them takes one
+      // cycle each and keeps up with a flood of refused chunks.
       A_IDLE:
-        if (run && order_seen) begin
+        if (run && order_taken && abort_taken && next_abort_valid) begin
+          mark_push     = done_ok;
+          mark_new.word = {REC_ABORT, 4'd0, next_abort_reason, next_abort_seq, next_abort_file, 16'd0};
+          early_pop     = done_ok;
+          abort_pop     = done_ok;
+        end else if (run && order_seen) begin
           if (order_data.kind == ORD_FILE_LOST || (order_data.kind == ORD_CHUNK && order_data.first))
             row_drop = 1'b1;
           if (order_data.kind == ORD_ABORT) begin
             mark_push     = done_ok;
             mark_new.word = {REC_ABORT, order_data.reason, order_data.seq, order_data.file, 16'd0};
             early_pop     = done_ok;
+            abort_pop     = done_ok;
           end else if (order_data.kind != ORD_CHUNK && order_data.kind != ORD_FILE_LOST) begin
             early_pop = 1'b1;
           end
@@ -878,8 +894,13 @@ module packer
   // flop. The head stays valid in the cycle of the pop, and the assembly
   // ignores it then.
   always_ff @(posedge clk or negedge transmit_rst_n)
-    if (!transmit_rst_n) order_taken <= 1'b0;
-    else                 order_taken <= active && (early_pop || commit_pop);
+    if (!transmit_rst_n) begin
+      order_taken <= 1'b0;
+      abort_taken <= 1'b0;
+    end else begin
+      order_taken <= active && (early_pop || commit_pop);
+      abort_taken <= active && abort_pop;
+    end
 
   assign order_seen  = order_valid && !order_taken;
   assign order_ready = order_taken;

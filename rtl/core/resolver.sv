@@ -37,6 +37,10 @@ module resolver
   output logic           order_valid,
   output order_t         order_data,
   input  logic           order_ready,
+  output logic           next_abort_valid,  // the ABORT that the next head load takes
+  output logic [3:0]     next_abort_reason,
+  output logic [15:0]    next_abort_seq,
+  output logic [15:0]    next_abort_file,
 
   // link state
   output logic [15:0]    expected,          // E, committed chunks
@@ -69,11 +73,14 @@ module resolver
   localparam int ORDER_DEPTH   = 1 << ORDER_LOG2;
   localparam int LIST_LOG2     = 7;
   localparam int LIST_DEPTH    = 1 << LIST_LOG2;
-  localparam int ABORT_LOG2    = 7;
+  localparam int ABORT_LOG2    = 8;
   localparam int ABORT_DEPTH   = 1 << ABORT_LOG2;
-  localparam int ABORT_RESERVE = 64;             // entries kept free for the drain before a core reset
+  localparam int ABORT_RUN     = 127;            // intake limits, see the abort list flags
+  localparam int ABORT_RX      = 191;
+  localparam int ABORT_STOP    = 251;
   localparam int STOP_TIMEOUT  = CORE_MHZ;       // 1 us
   localparam int DRAIN_QUIET   = 8;
+  localparam int FREEZE_CYCLES = 8;
   localparam int HOLD_CYCLES   = 64;
   localparam int SETTLE_CYCLES = 8;
 
@@ -94,6 +101,7 @@ module resolver
     RX_RUN,
     RX_STOP,
     RX_DRAIN,
+    RX_FREEZE,
     RX_ABORT,
     RX_HOLD,
     RX_SETTLE
@@ -123,12 +131,6 @@ module resolver
     logic [15:0] seq;
     logic [15:0] file;
   } abort_entry_t;
-
-  typedef enum logic [1:0] {
-    FETCH_IDLE,
-    FETCH_LOW,
-    FETCH_HIGH
-  } fetch_state_t;
 
   typedef struct packed {
     logic [1:0]  slot;
@@ -201,9 +203,7 @@ module resolver
 
   logic               abort_push;
   abort_entry_t       abort_new;
-  logic               abort_room;
-  logic               abort_reserve;
-  logic               abort_second;
+  logic               abort_allow;
   logic               abort_writing;
   logic [ABORT_LOG2:0] abort_write;
   logic [ABORT_LOG2:0] abort_read;
@@ -225,7 +225,7 @@ module resolver
   // A commit is decided in one cycle and carried out in the next from the
   // registered commit_take, which also frees the stage for the next
   // descriptor. No other descriptor is decided in that cycle.
-  assign process_open   = state_write && (draining || !walk_active) && !abort_second &&
+  assign process_open   = state_write && (draining || !walk_active) &&
                           (rx_state == RX_RUN || rx_state == RX_STOP || rx_state == RX_DRAIN);
   assign process_enable = process_open && !commit_take;
 
@@ -297,8 +297,7 @@ module resolver
   assign lose_open   = is_commit && h.first && file_open && !draining;
   assign commit_ready = process_enable && !draining && is_commit && !lose_open && cmd_free &&
                         order_room && (!h.first || list_room);
-  assign abort_take  = process_enable && (is_abort || (draining && is_commit)) &&
-                       (draining ? abort_reserve : abort_room);
+  assign abort_take  = process_enable && (is_abort || (draining && is_commit)) && abort_allow;
   assign desc_reason = abort_reason_t'((is_commit || (d.reason == AB_RX_RESET && rx_cause == AB_CORE))
                                        ? AB_CORE : d.reason);
   assign d_take      = commit_take || abort_take || (process_enable && (is_start || is_mark));
@@ -548,8 +547,8 @@ module resolver
     end
 
   // ---------------------------------------------------------------- rx reset sequence
-  assign rx_abort_push = rx_state == RX_ABORT && started_valid && !abort_second &&
-                         (draining ? abort_reserve : kept_write && !walk_active && abort_room);
+  assign rx_abort_push = rx_state == RX_ABORT && started_valid && abort_allow &&
+                         (draining || (kept_write && !walk_active));
 
   always_ff @(posedge clk or negedge branch_rst_n)
     if (!branch_rst_n) begin
@@ -585,10 +584,20 @@ module resolver
           if (desc_valid || d_valid) rx_timer <= '0;
           else if (rx_timer != 10'(DRAIN_QUIET - 1)) rx_timer <= rx_timer + 1'b1;
           else begin
-            rx_state        <= RX_ABORT;
-            rx_reset        <= 1'b1;
+            rx_state        <= RX_FREEZE;
+            rx_timer        <= '0;
             rx_stop_request <= 1'b0;
           end
+        // The stopped receiver takes R until its stop request falls, so that
+        // the transmit FIFO can free room while the drain waits. The reset
+        // follows once the fall has crossed and the last R has been taken.
+        RX_FREEZE: begin
+          rx_timer <= rx_timer + 1'b1;
+          if (rx_timer == 10'(FREEZE_CYCLES - 1)) begin
+            rx_state <= RX_ABORT;
+            rx_reset <= 1'b1;
+          end
+        end
         RX_ABORT:
           if (kept_write && !walk_active && (!started_valid || rx_abort_push)) begin
             rx_state <= RX_HOLD;
@@ -599,9 +608,7 @@ module resolver
         RX_HOLD:
           if (slot_enable != mark_mask) rx_timer <= '0;
           else if (rx_timer != 10'(HOLD_CYCLES)) rx_timer <= rx_timer + 1'b1;
-          // The receiver stays in reset while the abort list lacks room for
-          // the drain of a later core stop.
-          else if (rx_clock_present && kept_write && abort_room) begin
+          else if (rx_clock_present && kept_write) begin
             rx_state <= RX_SETTLE;
             rx_timer <= '0;
             rx_reset <= 1'b0;
@@ -698,81 +705,71 @@ module resolver
     end
 
   // ---------------------------------------------------------------- kept list memory
-  // One block RAM holds the files in flight (words 0 to 127) and the abort
-  // list (words 512 to 767, two words an entry). Both survive a core reset.
-  // Every write is registered first. An abort entry takes two cycles, during
-  // which no descriptor is taken.
-  logic [17:0]    kept_memory [1024];
+  // One block RAM of 36-bit words holds the files in flight (words 0 to 127)
+  // and the abort list (words 256 to 511, one word an entry). Both survive
+  // a core reset. Every entry is staged for a cycle before its write, so
+  // that the abort write pointer moves from a register, and the fetch
+  // follows a copy of the pointer that moves with the write.
+  logic [35:0]    kept_memory [512];
   logic           memory_write;
-  logic [9:0]     memory_address;
-  logic [17:0]    memory_data;
-  logic [17:0]    abort_high;
-  logic [9:0]     read_address;
-  logic [17:0]    kept_read;
-  logic           stage_second;
-
-  fetch_state_t        fetch_state;
-  logic [ABORT_LOG2:0] abort_fetch;
-  logic                abort_head_valid;
-  abort_entry_t        abort_head;
-  logic                abort_start;
-  logic                fetch_stall;
-  logic [17:0]         fetch_low;
+  logic [8:0]     memory_address;
+  logic [35:0]    memory_data;
+  logic [8:0]     read_address;
+  logic [35:0]    kept_read;
+  logic           read_enable;
+  logic           list_writing;
+  logic [LIST_LOG2-1:0] list_staged;
+  logic [35:0]    entry_staged;
 
   always_ff @(posedge clk or negedge branch_rst_n)
     if (!branch_rst_n) begin
+      abort_writing  <= 1'b0;
+      list_writing   <= 1'b0;
+      list_staged    <= '0;
+      entry_staged   <= '0;
       memory_write   <= 1'b0;
       memory_address <= '0;
       memory_data    <= '0;
-      abort_high     <= '0;
-      abort_second   <= 1'b0;
-      stage_second   <= 1'b0;
     end else begin
-      memory_write <= list_insert || abort_push || abort_second;
-      abort_second <= abort_push;
-      stage_second <= abort_second;
-      if (abort_second) begin
-        memory_address <= {memory_address[9:1], 1'b1};
-        memory_data    <= abort_high;
-      end else if (abort_push) begin
-        memory_address <= {2'b10, abort_write[ABORT_LOG2-1:0], 1'b0};
-        memory_data    <= {abort_new.reason[1:0], abort_new.file};
-        abort_high     <= {abort_new.reason[3:2], abort_new.seq};
-      end else begin
-        memory_address <= {3'b000, list_tail[LIST_LOG2-1:0]};
-        memory_data    <= {h.slot, h.file};
-      end
+      abort_writing  <= abort_push;
+      list_writing   <= list_insert;
+      list_staged    <= list_tail[LIST_LOG2-1:0];
+      entry_staged   <= {abort_new.reason, abort_new.seq[15:2],
+                         abort_push ? abort_new.seq[1:0] : h.slot, abort_new.file};
+      memory_write   <= list_writing || abort_writing;
+      memory_address <= abort_writing ? {1'b1, abort_write[ABORT_LOG2-1:0]} : {2'b00, list_staged};
+      memory_data    <= entry_staged;
     end
-
-  assign abort_writing = abort_second || stage_second;
 
   always_ff @(posedge clk)
     if (memory_write) kept_memory[memory_address] <= memory_data;
 
-  // A fetched entry waits in the read register, which is not enabled, while
-  // the head it goes to is still full.
-  assign read_address = walk_active ? {3'b000, walk_pointer[LIST_LOG2-1:0]}
-                                    : {2'b10, abort_fetch[ABORT_LOG2-1:0], fetch_state == FETCH_LOW};
-
+  // The read register is the first stage of the abort fetch and is not
+  // enabled while its entry waits for the head register.
   always_ff @(posedge clk)
-    if (!fetch_stall) kept_read <= kept_memory[read_address];
+    if (read_enable) kept_read <= kept_memory[read_address];
 
-  assign walk_entry = list_entry_t'(kept_read);
+  assign walk_entry = list_entry_t'(kept_read[17:0]);
 
   // ---------------------------------------------------------------- abort list
   // ABORT records may stand anywhere between records, so they bypass the
   // order queue. Their list is kept through a core reset. An entry leaves it
   // only when the packer pops it, and the fetch restarts from there after
-  // the reset. An entry counts as written once its first word is, because
-  // the fetch reads its second word a cycle later than the first.
+  // the reset. The fetch reads one entry a cycle through the read register
+  // into abort_head, so the head can take an ABORT in every cycle.
   always_comb
     if (rx_abort_push) abort_new = {4'(rx_cause), started_seq, started_file};
     else               abort_new = {4'(desc_reason), h.seq, h.file};
 
-  assign abort_push  = abort_take || rx_abort_push;
-  assign fetch_stall = !walk_active && fetch_state == FETCH_HIGH && abort_head_valid;
-  assign abort_start = running && !walk_active && abort_fetch != abort_write &&
-                       (fetch_state == FETCH_IDLE || (fetch_state == FETCH_HIGH && !abort_head_valid));
+  assign abort_push = abort_take || rx_abort_push;
+
+  logic [ABORT_LOG2:0] abort_fetch;
+  logic [ABORT_LOG2:0] abort_written;
+  logic                read_valid;
+  logic                abort_head_valid;
+  abort_entry_t        abort_head;
+  logic                fetch_more;
+  logic                head_fill;
 
   logic head_abort;
   logic abort_load;
@@ -780,46 +777,50 @@ module resolver
   logic order_out_valid;
   logic lost_first;
 
+  assign fetch_more   = running && !walk_active && abort_fetch != abort_written;
+  assign head_fill    = read_valid && (!abort_head_valid || abort_load);
+  assign read_enable  = walk_active || !read_valid || head_fill;
+  assign read_address = walk_active ? {2'b00, walk_pointer[LIST_LOG2-1:0]}
+                                    : {1'b1, abort_fetch[ABORT_LOG2-1:0]};
+
+  // The intake limits leave room for the three entries that the registered
+  // flag does not yet count. An rx reset sequence may fill the list further
+  // than normal operation, and a core stop further still, so the drain of
+  // a core stop that follows any number of them always finds room.
   always_ff @(posedge clk or negedge por_n)
     if (!por_n) begin
       abort_write   <= '0;
+      abort_written <= '0;
       abort_read    <= '0;
-      abort_room    <= 1'b0;
-      abort_reserve <= 1'b0;
+      abort_allow   <= 1'b0;
     end else begin
-      if (abort_second)             abort_write <= abort_write + 1'b1;
+      if (abort_writing)            abort_write <= abort_write + 1'b1;
+      abort_written <= abort_write;
       if (order_pop && head_abort)  abort_read  <= abort_read + 1'b1;
-      abort_room    <= (abort_write - abort_read) <= (ABORT_LOG2+1)'(ABORT_DEPTH - ABORT_RESERVE - 2);
-      abort_reserve <= (abort_write - abort_read) <= (ABORT_LOG2+1)'(ABORT_DEPTH - 2);
+      abort_allow   <= (abort_write - abort_read) <=
+                       (ABORT_LOG2+1)'((draining || rx_state == RX_ABORT) ? ABORT_STOP :
+                                       (rx_state == RX_STOP || rx_state == RX_DRAIN) ? ABORT_RX : ABORT_RUN);
     end
 
   always_ff @(posedge clk or negedge por_n)
     if (!por_n)        abort_fetch <= '0;
     else if (!running) abort_fetch <= abort_read;
-    else if (fetch_state == FETCH_LOW) abort_fetch <= abort_fetch + 1'b1;
+    else if (read_enable && fetch_more) abort_fetch <= abort_fetch + 1'b1;
 
   always_ff @(posedge clk or negedge branch_rst_n)
     if (!branch_rst_n) begin
-      fetch_state      <= FETCH_IDLE;
-      fetch_low        <= '0;
+      read_valid       <= 1'b0;
       abort_head_valid <= 1'b0;
       abort_head       <= '0;
     end else begin
-      case (fetch_state)
-        FETCH_IDLE:
-          if (abort_start) fetch_state <= FETCH_LOW;
-        FETCH_LOW: begin
-          fetch_state <= FETCH_HIGH;
-          fetch_low   <= kept_read;
-        end
-        default:
-          if (!abort_head_valid) begin
-            fetch_state      <= abort_start ? FETCH_LOW : FETCH_IDLE;
-            abort_head       <= {kept_read[17:16], fetch_low[17:16], kept_read[15:0], fetch_low[15:0]};
-            abort_head_valid <= 1'b1;
-          end
-      endcase
-      if (abort_load) abort_head_valid <= 1'b0;
+      if (walk_active)      read_valid <= 1'b0;
+      else if (read_enable) read_valid <= fetch_more;
+      if (head_fill) begin
+        abort_head       <= abort_entry_t'(kept_read);
+        abort_head_valid <= 1'b1;
+      end else if (abort_load) begin
+        abort_head_valid <= 1'b0;
+      end
     end
 
   // ---------------------------------------------------------------- release order
@@ -832,6 +833,11 @@ module resolver
 
   assign abort_load = head_free && take_abort;
   assign order_load = head_free && !take_abort && order_stored;
+
+  assign next_abort_valid  = take_abort;
+  assign next_abort_reason = abort_head.reason;
+  assign next_abort_seq    = abort_head.seq;
+  assign next_abort_file   = abort_head.file;
 
   logic [3:0]   head_reason;
   order_entry_t order_next;

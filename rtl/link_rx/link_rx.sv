@@ -1031,14 +1031,18 @@ module link_rx
       crc_check      <= 1'b0;
       take_crc_error <= 1'b0;
     end else begin
-      logic live, crc_match;
+      logic live, ack_live, crc_match;
       live      = !stopping && !take_stop;
+      // A stopped receiver still takes R, so that the return stream can
+      // drain while the core waits for room in its abort list. It stops
+      // only when the stop request falls, before the rx reset.
+      ack_live  = !stopping || stop_request;
       crc_match = ~crc_state == word_b[63:32];
 
       take_header    <= live && kind_b == K_HEADER;
       take_payload   <= live && kind_b == K_PAYLOAD;
       take_trailer   <= live && kind_b == K_TRAILER;
-      take_ack       <= live && ((kind_b == K_OUTSIDE && idle_b) || (kind_b == K_TRAILER && eof_b && crc_match));
+      take_ack       <= ack_live && ((kind_b == K_OUTSIDE && idle_b) || (kind_b == K_TRAILER && eof_b && crc_match));
       crc_check      <= live && kind_b == K_TRAILER && eof_b;
       take_crc_error <= crc_check && !crc_good_c;
     end

@@ -114,6 +114,7 @@ module link_tx
   logic [5:0]  left;
   logic        payload;            // in a frame with payload words left
   logic        starting;
+  logic        first_sequence;
   logic        resend_held;
   logic        resend_pending;
   logic        retrain_pending;
@@ -220,14 +221,15 @@ module link_tx
     else               toggle_rewind <= starting && (resend_toggle != resend_held);
 
   // ---------------------------------------------------------------- framing
-  // The stage register holds TRAIN word 0 through a reset and the phase
-  // resets to 1, so the first staged word after a reset starts a whole
-  // sequence. The later stages reset to zero, which is itself a training
-  // word and must not be followed by anything but word 0.
+  // Every stage resets to zero, which is itself a training word and must
+  // not be followed by anything but word 0. The first staged word after a
+  // reset is word 0 of TRAIN or TRAIN_LOCKED, as the receiver's alignment
+  // asks, and starts a whole sequence.
   always_ff @(posedge clk or negedge branch_rst_n)
     if (!branch_rst_n) begin
       mode            <= MODE_TRAIN;
       phase           <= 2'd1;
+      first_sequence  <= 1'b1;
       in_frame        <= 1'b0;
       left            <= '0;
       payload         <= 1'b0;
@@ -236,7 +238,7 @@ module link_tx
       hold            <= '0;
       resend_due      <= 1'b0;
       rewinding       <= 1'b0;
-      stage_word      <= training_word(MODE_TRAIN, 2'd0);
+      stage_word      <= '0;
       stage_kind      <= KIND_OTHER;
       stage_spoiled   <= 1'b0;
     end else begin
@@ -264,6 +266,10 @@ module link_tx
           in_frame   <= 1'b0;
         end
 
+      end else if (first_sequence) begin
+        stage_word     <= training_word(rx_aligned ? MODE_LOCKED : MODE_TRAIN, 2'd0);
+        mode           <= rx_aligned ? MODE_LOCKED : MODE_TRAIN;
+        first_sequence <= 1'b0;
       end else if (mode != MODE_RUN) begin
         // training sequences are always sent whole
         stage_word      <= training_word(mode, phase);

@@ -29,6 +29,10 @@ module crg #(
   input  logic core_reset_command,
   input  logic ctrl_reset_command,
 
+  // core reset command crossing, reset by either PLL's unlock
+  input  logic command_ctrl_n,              // ctrl_clk
+  input  logic command_core_n,              // core_clk
+
   // core reset sequence
   output logic core_stop_request,           // core_clk: freeze before the core reset
   input  logic core_stopped,
@@ -38,6 +42,7 @@ module crg #(
   output logic core_rst_n,                  // core_clk, root of the core tree
   output logic ctrl_rst_n,                  // ctrl_clk
   output logic tx_rst_n,                    // tx_clk, root of the tx tree
+  output logic tx_por_n,                    // tx_clk, power-up and PLL A lock only
   input  logic rx_reset,                    // core_clk, from the resolver's sequence
   output logic rx_rst_n,                    // rx_clk, root of the rx tree
   output logic rx_reset_core_n,             // core_clk view of the rx reset, for crossing halves
@@ -199,7 +204,6 @@ module crg #(
   // tx domain
   // --------------------------------------------------------------------------
 
-  logic       tx_por_n;
   logic       tx_command;
   logic [4:0] tx_hold;
   logic       tx_held;
@@ -253,10 +257,10 @@ module crg #(
 
   cdc_pulse u_core_command (
     .src_clk   (ctrl_clk),
-    .src_rst_n (ctrl_por_n),
+    .src_rst_n (command_ctrl_n),
     .src_pulse (core_reset_command),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_por_n),
+    .dst_rst_n (command_core_n),
     .dst_pulse (core_command)
   );
 

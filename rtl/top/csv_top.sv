@@ -30,8 +30,9 @@ module csv_top
   logic tx_eclk, tx_clk, rx_clk, core_clk, ctrl_clk;
   logic pll_a_locked, pll_b_locked;
   logic rx_eclk_stop, rx_div_reset, tx_eclk_stop, tx_div_reset;
-  logic core_por_n, core_rst_root_n, ctrl_rst_n, tx_rst_root_n, rx_rst_root_n, rx_reset_core_n;
+  logic core_por_n, core_rst_root_n, ctrl_rst_n, tx_rst_root_n, tx_por_n, rx_rst_root_n, rx_reset_core_n;
   logic core_stop_request, core_stopped;
+  logic command_ctrl_n, command_core_n;
   logic rx_clk_seen, rx_clock_present, heartbeat_lost;
   logic rx_reset_request, rx_reset_hold;
   logic rx_reset_command, tx_reset_command, core_reset_command, ctrl_reset_command;
@@ -56,12 +57,15 @@ module csv_top
     .tx_reset_command   (tx_reset_command),
     .core_reset_command (core_reset_command),
     .ctrl_reset_command (ctrl_reset_command),
+    .command_ctrl_n     (command_ctrl_n),
+    .command_core_n     (command_core_n),
     .core_stop_request  (core_stop_request),
     .core_stopped       (core_stopped),
     .core_por_n         (core_por_n),
     .core_rst_n         (core_rst_root_n),
     .ctrl_rst_n         (ctrl_rst_n),
     .tx_rst_n           (tx_rst_root_n),
+    .tx_por_n           (tx_por_n),
     .rx_reset           (rx_reset_hold),
     .rx_rst_n           (rx_rst_root_n),
     .rx_reset_core_n    (rx_reset_core_n),
@@ -90,19 +94,22 @@ module csv_top
   logic core_tx_core_n, core_tx_tx_n;
   logic rx_tx_rx_n, rx_tx_tx_n;
   logic core_ctrl_core_n, core_ctrl_ctrl_n;
-  logic tx_ctrl_tx_n, tx_ctrl_ctrl_n;
   logic tx_count_rst_n;
 
   cdc_reset u_rx_por        (.clk(rx_clk),   .arst_n(core_por_n),              .rst_n(rx_por_root_n));
   cdc_reset u_core_tx_core  (.clk(core_clk), .arst_n(core_por_n & tx_rst_n),   .rst_n(core_tx_core_n));
   cdc_reset u_core_tx_tx    (.clk(tx_clk),   .arst_n(core_por_n & tx_rst_n),   .rst_n(core_tx_tx_n));
-  cdc_reset u_rx_tx_rx      (.clk(rx_clk),   .arst_n(core_por_n & tx_rst_n),   .rst_n(rx_tx_rx_n));
-  cdc_reset u_rx_tx_tx      (.clk(tx_clk),   .arst_n(core_por_n & tx_rst_n),   .rst_n(rx_tx_tx_n));
+  cdc_reset u_rx_tx_rx      (.clk(rx_clk),   .arst_n(core_por_n & tx_por_n),   .rst_n(rx_tx_rx_n));
+  cdc_reset u_rx_tx_tx      (.clk(tx_clk),   .arst_n(core_por_n & tx_por_n),   .rst_n(rx_tx_tx_n));
   cdc_reset u_core_ctrl_core(.clk(core_clk), .arst_n(core_por_n & ctrl_rst_n), .rst_n(core_ctrl_core_n));
   cdc_reset u_core_ctrl_ctrl(.clk(ctrl_clk), .arst_n(core_por_n & ctrl_rst_n), .rst_n(core_ctrl_ctrl_n));
-  cdc_reset u_tx_ctrl_tx    (.clk(tx_clk),   .arst_n(tx_rst_n & ctrl_rst_n),   .rst_n(tx_ctrl_tx_n));
-  cdc_reset u_tx_ctrl_ctrl  (.clk(ctrl_clk), .arst_n(tx_rst_n & ctrl_rst_n),   .rst_n(tx_ctrl_ctrl_n));
   cdc_reset u_tx_count_rst  (.clk(tx_clk),   .arst_n(ctrl_rst_n),              .rst_n(tx_count_rst_n));
+
+  // Either PLL's unlock clears both halves of the core reset command
+  // crossing in crg, so neither half keeps a toggle that the other takes
+  // for a new command.
+  cdc_reset u_command_ctrl  (.clk(ctrl_clk), .arst_n(reset_n & pll_a_locked & pll_b_locked), .rst_n(command_ctrl_n));
+  cdc_reset u_command_core  (.clk(core_clk), .arst_n(reset_n & pll_a_locked & pll_b_locked), .rst_n(command_core_n));
 
   // The rx halves of the crossings with the core sit next to their core
   // halves, which the placer spreads over the device. The power-up reset
@@ -373,6 +380,9 @@ module csv_top
   qword_t           queue_data [LANES];
   logic             order_valid, order_ready;
   order_t           order_data;
+  logic             next_abort_valid;
+  logic [3:0]       next_abort_reason;
+  logic [15:0]      next_abort_seq, next_abort_file;
   logic [3:0]       slot_busy_core;
   logic             rx_reset_command_core;
   logic [31:0]      chunks_committed, chunks_aborted, bytes_committed, link_losses;
@@ -431,6 +441,10 @@ module csv_top
     .order_valid        (order_valid),
     .order_data         (order_data),
     .order_ready        (order_ready),
+    .next_abort_valid   (next_abort_valid),
+    .next_abort_reason  (next_abort_reason),
+    .next_abort_seq     (next_abort_seq),
+    .next_abort_file    (next_abort_file),
     .expected           (expected_core),
     .limit              (limit_core),
     .file_open          (file_open_core),
@@ -483,6 +497,10 @@ module csv_top
     .order_valid        (order_valid),
     .order_data         (order_data),
     .order_ready        (order_ready),
+    .next_abort_valid   (next_abort_valid),
+    .next_abort_reason  (next_abort_reason),
+    .next_abort_seq     (next_abort_seq),
+    .next_abort_file    (next_abort_file),
     .queue_valid        (queue_valid),
     .queue_data         (queue_data),
     .queue_pop          (queue_pop),
@@ -514,8 +532,7 @@ module csv_top
   logic           rx_aligned_tx, rx_peer_aligned_tx;
   logic [15:0]    expected_tx, limit_tx;
   logic           core_ready_tx;
-  logic [15:0]    ack_offset_tx;
-  logic           ack_locked_tx, ack_resend_tx;
+  logic           resend_toggle_tx;
 
   tx_fifo u_tx_fifo (
     .wr_clk             (core_clk),
@@ -553,24 +570,48 @@ module csv_top
     .dst_update         ()
   );
 
-  cdc_value #(
-    .WIDTH              (18)
-  ) u_ack_tx (
-    .src_clk            (rx_clk),
-    .src_rst_n          (rx_tx_rx_n),
-    .src_value          (ack_rx),
-    .src_busy           (),
-    .dst_clk            (tx_clk),
-    .dst_rst_n          (rx_tx_tx_n),
-    .dst_value          ({ack_offset_tx, ack_locked_tx, ack_resend_tx}),
-    .dst_update         ()
+  // Resend toggles cross as a Gray count of their edges, so that two
+  // toggles closer than a transfer still reach the transmitter as an edge.
+  // At most two rx_clk edges fall in one tx_clk cycle, so the count cannot
+  // wrap between two samples. The edge register follows the kept toggle
+  // on every clock and needs no reset.
+  logic       resend_last;
+  logic [1:0] resend_count_rx;
+  logic [1:0] resend_count_tx;
+  logic [1:0] resend_count_seen;
+
+  always_ff @(posedge rx_clk)
+    resend_last <= ack_resend;
+
+  always_ff @(posedge rx_clk or negedge rx_tx_rx_n)
+    if (!rx_tx_rx_n)                 resend_count_rx <= '0;
+    else if (ack_resend != resend_last) resend_count_rx <= {resend_count_rx[0], !resend_count_rx[1]};
+
+  cdc_sync #(
+    .WIDTH              (2)
+  ) u_resend_tx (
+    .clk                (tx_clk),
+    .rst_n              (rx_tx_tx_n),
+    .d                  (resend_count_rx),
+    .q                  (resend_count_tx)
   );
 
+  always_ff @(posedge tx_clk or negedge rx_tx_tx_n)
+    if (!rx_tx_tx_n) begin
+      resend_count_seen <= '0;
+      resend_toggle_tx  <= 1'b0;
+    end else begin
+      resend_count_seen <= resend_count_tx;
+      if (resend_count_tx != resend_count_seen) resend_toggle_tx <= !resend_toggle_tx;
+    end
+
+  // Cleared only with the transmitter's power-up, so that after a tx reset
+  // the first training sequence already follows the receiver's alignment.
   cdc_sync #(
     .WIDTH              (2)
   ) u_rx_status_tx (
     .clk                (tx_clk),
-    .rst_n              (tx_rst_n),
+    .rst_n              (tx_por_n),
     .d                  ({rx_aligned, rx_peer_aligned}),
     .q                  ({rx_aligned_tx, rx_peer_aligned_tx})
   );
@@ -584,7 +625,7 @@ module csv_top
     .core_ready         (core_ready_tx),
     .expected           (expected_tx),
     .limit              (limit_tx),
-    .resend_toggle      (ack_resend_tx),
+    .resend_toggle      (resend_toggle_tx),
     .fifo_rewind        (fifo_rewind),
     .fifo_valid         (fifo_valid),
     .fifo_data          (fifo_data),
@@ -726,6 +767,8 @@ module csv_top
   logic [7:0]     abort_count, lost_count;
   logic [31:0]    last_abort_core, last_lost_core;
   logic           abort_event_core, lost_event_core;
+  logic           abort_waiting, lost_waiting;
+  logic [2:0]     abort_spacing, lost_spacing;
 
   // Seen one cycle after the packer writes, to keep this logic off the
   // packer's write path.
@@ -772,11 +815,35 @@ module csv_top
       last_lost_core   <= '0;
       abort_event_core <= 1'b0;
       lost_event_core  <= 1'b0;
+      abort_waiting    <= 1'b0;
+      lost_waiting     <= 1'b0;
+      abort_spacing    <= '0;
+      lost_spacing     <= '0;
     end else begin
       abort_count      <= abort_count + 8'(abort_record[0]) + 8'(abort_record[1]);
       lost_count       <= lost_count + 8'(lost_record[0]) + 8'(lost_record[1]);
-      abort_event_core <= abort_record[0] | abort_record[1];
-      lost_event_core  <= lost_record[0] | lost_record[1];
+
+      // Event pulses leave at least eight core cycles apart, because two
+      // toggles of a cdc_pulse inside one ctrl_clk sample cancel. Records
+      // in between are carried by one later pulse.
+      abort_event_core <= 1'b0;
+      if (abort_spacing != '0) abort_spacing <= abort_spacing - 1'b1;
+      if (abort_record[0] || abort_record[1]) abort_waiting <= 1'b1;
+      if (abort_spacing == '0 && (abort_waiting || abort_record[0] || abort_record[1])) begin
+        abort_event_core <= 1'b1;
+        abort_waiting    <= 1'b0;
+        abort_spacing    <= 3'd7;
+      end
+
+      lost_event_core <= 1'b0;
+      if (lost_spacing != '0) lost_spacing <= lost_spacing - 1'b1;
+      if (lost_record[0] || lost_record[1]) lost_waiting <= 1'b1;
+      if (lost_spacing == '0 && (lost_waiting || lost_record[0] || lost_record[1])) begin
+        lost_event_core <= 1'b1;
+        lost_waiting    <= 1'b0;
+        lost_spacing    <= 3'd7;
+      end
+
       if (abort_record[1])
         last_abort_core <= {seen_data[111:96], seen_data[119:112], abort_count + 8'(abort_record[0]) + 8'd1};
       else if (abort_record[0])
@@ -900,6 +967,21 @@ module csv_top
     if (!core_ctrl_core_n) crc_errors_count <= '0;
     else                   crc_errors_count <= crc_errors_count + crc_errors_step;
 
+  // Each snapshot crossing takes its own request toggle, reset together with
+  // both of its halves, so that a reset of one side neither clears the
+  // snapshot nor answers an old request again. The transmitter's counters
+  // live through a tx reset, and so does their crossing.
+  logic snapshot_seen;
+  logic core_snapshot_request;
+
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) snapshot_seen <= 1'b0;
+    else             snapshot_seen <= snapshot_request;
+
+  always_ff @(posedge ctrl_clk or negedge core_ctrl_ctrl_n)
+    if (!core_ctrl_ctrl_n)                   core_snapshot_request <= 1'b0;
+    else if (snapshot_request != snapshot_seen) core_snapshot_request <= !core_snapshot_request;
+
   cdc_snapshot #(
     .WIDTH              (9 * 32)
   ) u_core_snapshot (
@@ -909,7 +991,7 @@ module csv_top
                           files_ended, rows_written, chunks_aborted, chunks_committed}),
     .dst_clk            (ctrl_clk),
     .dst_rst_n          (core_ctrl_ctrl_n),
-    .dst_request        (snapshot_request),
+    .dst_request        (core_snapshot_request),
     .dst_done           (core_snapshot_done),
     .dst_value          ({core_counters[8], core_counters[7], core_counters[6], core_counters[5],
                           core_counters[4], core_counters[3], core_counters[2], core_counters[1],
@@ -920,10 +1002,10 @@ module csv_top
     .WIDTH              (2 * 32)
   ) u_tx_snapshot (
     .src_clk            (tx_clk),
-    .src_rst_n          (tx_ctrl_tx_n),
+    .src_rst_n          (tx_count_rst_n),
     .src_value          ({words_sent, resends}),
     .dst_clk            (ctrl_clk),
-    .dst_rst_n          (tx_ctrl_ctrl_n),
+    .dst_rst_n          (ctrl_rst_n),
     .dst_request        (snapshot_request),
     .dst_done           (tx_snapshot_done),
     .dst_value          ({tx_counters[1], tx_counters[0]})

@@ -22,7 +22,7 @@ rm -f "$OUT"/packer.json "$OUT"/stat.txt "$OUT"/g*_s*.*
 
 # ---------------------------------------------------------------- synthesis
 yosys -q -l "$OUT/synth.log" \
-  -p "read_slang $RTL/pkg/csv_pkg.sv $RTL/core/packer.sv --top packer" \
+  -p "read_slang $RTL/pkg/csv_pkg.sv $RTL/common/reset_branch.sv $RTL/core/packer.sv --top packer" \
   -p "synth_ecp5 -nowidelut -top packer -json $OUT/packer.json" \
   -p "tee -q -o $OUT/stat.txt stat" \
   > /dev/null || fail "yosys, see $OUT/synth.log"

@@ -22,7 +22,7 @@ done
 
 pkg=$root/rtl/pkg/csv_pkg.sv
 scanner=$root/rtl/link_rx/chunk_scanner.sv
-receiver=$root/rtl/link_rx/link_rx.sv
+receiver="$root/rtl/common/reset_branch.sv $root/rtl/link_rx/link_rx.sv"
 
 # ---------------------------------------------------------------- synthesis
 yosys -q -l "$out/chunk_scanner.synth.log" -p "read_slang $pkg $scanner --top chunk_scanner; \

@@ -24,7 +24,7 @@ rm -f ./*.log ./*.rc ./*.json clocks.py summary.txt
 # declared only in the simulation library, which is read as a library file.
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 library="-v $(yosys-config --datdir)/ecp5/cells_sim.v -I $(yosys-config --datdir)/ecp5 --allow-lib-module-redef"
-rtl="$root/rtl/pkg/csv_pkg.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv \
+rtl="$root/rtl/pkg/csv_pkg.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv $root/rtl/common/reset_branch.sv \
      $root/rtl/common/cdc_value.sv $root/rtl/link_tx/tx_fifo.sv $root/rtl/link_tx/link_tx.sv \
      $root/runs/ooc-tx/tx_ooc.sv"
 yosys -q -l tx_ooc.yosys.log \

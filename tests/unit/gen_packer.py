@@ -32,11 +32,14 @@ LINE_GROUP, LINE_SLOT, LINE_SEGMENT, LINE_ORDER, LINE_QUEUE, LINE_EXPECT, LINE_E
     range(1, 9)
 
 # coverage a group must reach
-NEED_FORCED, NEED_JOINED, NEED_PAIRS = 1, 2, 4
+NEED_FORCED, NEED_JOINED, NEED_PAIRS, NEED_ABORT_RUNS, NEED_ABORT_HELD = 1, 2, 4, 8, 16
 
 # transmit FIFO drain and lane pacing profiles, decoded by the bench
 DRAIN_FAST, DRAIN_MIXED, DRAIN_SLOW, DRAIN_FULL = 0, 1, 2, 3
-PACE_EAGER, PACE_MIXED = 0, 1
+PACE_EAGER, PACE_MIXED, PACE_RUNS = 0, 1, 2
+
+# Cycles that a timed run of ABORT records may take beyond one a record
+ABORT_START_UP = 4
 
 WORD_MASK = (1 << 64) - 1
 
@@ -387,6 +390,7 @@ class Stream:
         self.file_id = file_base
         self.seq = rng.randrange(1 << 16)
         self.windows = []             # (file, first row, last row, claimed cycles a row x 2)
+        self.abort_windows = []       # (order of the first ABORT, ABORT entries)
 
     def abort(self, file_id=None):
         reason = self.rng.choice(ABORT_REASONS)
@@ -394,9 +398,15 @@ class Stream:
                                 file=self.rng.randrange(1 << 16) if file_id is None else file_id,
                                 lane=0, slot=0, first=0, last=0))
 
+    def abort_run(self, count, timed=False):
+        if timed:
+            self.abort_windows.append((len(self.orders), count))
+        for _ in range(count):
+            self.abort()
+
     def add_file(self, slot_number, rows, rows_per_chunk=(1, 30), split_rate=0.3, faults=0.0,
-                 lose=False, abort_rate=0.05, unpair=0.1, unfold=0.1, pair_ends=0.0,
-                 text_rate=0.75, make_row=None):
+                 lose=False, abort_rate=0.05, abort_runs=None, unpair=0.1, unfold=0.1,
+                 pair_ends=0.0, text_rate=0.75, make_row=None):
         rng = self.rng
         slot = self.slots[slot_number]
         file_id = self.file_id
@@ -451,7 +461,7 @@ class Stream:
             self.orders.append(dict(kind=ORD_CHUNK, lane=lane, slot=slot_number, first=first,
                                     last=last, reason=0, seq=seq, file=file_id))
             if rng.random() < abort_rate:
-                self.abort()
+                self.abort_run(rng.randint(*abort_runs) if abort_runs else 1)
         if lose:
             reason = rng.choice((AB_NEW_FILE, AB_CORE, AB_LINK))
             self.orders.append(dict(kind=ORD_FILE_LOST, reason=reason, seq=0, file=file_id,
@@ -485,7 +495,9 @@ def slot_table(rng, shapes):
 def expected_lines(slots, stream):
     packer = Packer(slots)
     lanes = [list(words) for words in stream.lanes]
+    starts = []                       # first record of each order
     for order in stream.orders:
+        starts.append(len(packer.records))
         packer.order(order, lanes)
     lines = []
     for words, pair in packer.records:
@@ -498,15 +510,18 @@ def expected_lines(slots, stream):
                 if pair:
                     flags |= PAIR_FIRST
             lines.append((flags, word))
-    return lines, packer.records
+    return lines, packer.records, starts
 
 
-def rate_lines(stream, records):
-    """Word positions of the row headers that bound each timed window."""
+def rate_lines(stream, records, starts):
+    """Word positions of the records that bound each timed window: row
+    headers of a file, or the first and last record of an ABORT run."""
     headers = []                      # per file, the position of every row header
+    positions = []                    # of every record
     position = 0
     in_rows = False
     for words, _ in records:
+        positions.append(position)
         if words[0] >> 56 == REC_ROW:
             if not in_rows:
                 headers.append([])
@@ -515,12 +530,15 @@ def rate_lines(stream, records):
         else:
             in_rows = False
         position += len(words)
-    lines = []
+    windows = []
     for file_index, first, last, cycles_x2 in stream.windows:
         limit = ((last - first) * cycles_x2 + 1) // 2 + 1
-        lines.append(f"{LINE_RATE} {headers[file_index][first]:x} {headers[file_index][last]:x} "
-                     f"{limit:x}")
-    return lines
+        windows.append((headers[file_index][first], headers[file_index][last], limit))
+    for order, count in stream.abort_windows:
+        first = starts[order]
+        assert all(records[first + i][0][0] >> 56 == REC_ABORT for i in range(count))
+        windows.append((positions[first], positions[first + count - 1], count - 1 + ABORT_START_UP))
+    return [f"{LINE_RATE} {first:x} {last:x} {limit:x}" for first, last, limit in sorted(windows)]
 
 
 # ---------------------------------------------------------------- timed rows
@@ -635,6 +653,45 @@ def build_groups(rng):
                             abort_rate=0.0, unpair=0.0, unfold=0.0, make_row=make_row)
             stream.windows.append((index, 100, 900, cycles_x2))
         groups.append((f"rate_{number}", 0, slots, [(stream, 0)], 2048, DRAIN_FULL, PACE_EAGER, 0))
+
+    # Runs of 1 to 60 ABORT entries between chunks, after last chunks and
+    # after FILE_LOST, with orders mostly back to back. The FIFO is small and
+    # read slowly, so the record list fills and holds runs back midway.
+    slots = slot_table(rng, [(3, 0, 0.4), (8, 1, 0.5), (0, 0, 0.0), (20, 0, 0.3)])
+    stream = Stream(rng, slots, 0x9000)
+    for _ in range(40):
+        stream.add_file(rng.randrange(4), rng.randint(1, 20), lose=rng.random() < 0.2,
+                        abort_rate=0.3, abort_runs=(1, 40))
+        if rng.random() < 0.5:
+            stream.abort_run(rng.randint(1, 60))
+    groups.append(("abort_runs", 0, slots, [(stream, 0)], 192, DRAIN_SLOW, PACE_RUNS,
+                   NEED_JOINED | NEED_ABORT_RUNS | NEED_ABORT_HELD))
+
+    # stops that land in ABORT runs
+    segments = []
+    for number in range(120):
+        stream = Stream(rng, slots, 0xA000 + 0x40 * number)
+        for _ in range(rng.randint(1, 3)):
+            if rng.random() < 0.5:
+                stream.abort_run(rng.randint(1, 80))
+            stream.add_file(rng.randrange(4), rng.randint(1, 8), lose=rng.random() < 0.1,
+                            abort_rate=0.3, abort_runs=(1, 30))
+        stream.abort_run(rng.randint(1, 80))
+        segments.append((stream, rng.randint(5, 300)))
+    groups.append(("abort_stop", 0, slots, segments, 2048, DRAIN_MIXED, PACE_RUNS,
+                   NEED_ABORT_RUNS | NEED_ABORT_HELD))
+
+    # Runs of 200 to 300 ABORT entries back to back, lanes and orders always
+    # ready, FIFO never short of room. Each run is timed from its first
+    # record to its last.
+    slots = [Slot(8, 3, 0, ["scalar"] * 3), Slot(2, 1, 0, ["text"]), Slot(4, 0, 0, []),
+             Slot(5, 2, 1, ["scalar", "text"])]
+    stream = Stream(rng, slots, 0xB000)
+    for slot_number in range(4):
+        stream.add_file(slot_number, rng.randint(5, 40), lose=slot_number == 2, abort_rate=0.0)
+        stream.abort_run(rng.randint(200, 300), timed=True)
+    groups.append(("abort_rate", 0, slots, [(stream, 0)], 2048, DRAIN_FULL, PACE_EAGER,
+                   NEED_ABORT_RUNS))
     return groups
 
 
@@ -660,7 +717,7 @@ def main():
                          f"{slot.header:x}")
         words = records = pairs = 0
         for stream, stop in segments:
-            expected, packed = expected_lines(slots, stream)
+            expected, packed, starts = expected_lines(slots, stream)
             if arguments.plant and option not in planted:
                 planted.add(option)
                 index = len(expected) // 2
@@ -673,7 +730,7 @@ def main():
             for lane, queue in enumerate(stream.lanes):
                 lines += [f"{LINE_QUEUE} {lane:x} {word:036x}" for word in queue]
             lines += [f"{LINE_EXPECT} {flags:x} {word:016x}" for flags, word in expected]
-            lines += rate_lines(stream, packed)
+            lines += rate_lines(stream, packed, starts)
             words += len(expected)
             records += len(packed)
             pairs += sum(1 for _, pair in packed if pair)

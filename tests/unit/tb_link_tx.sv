@@ -120,7 +120,7 @@ module tb_link_tx;
   logic [15:0]  rx_offset = '0;
   logic [16:0]  ack_rx = '0;
   logic         link_update, link_toggle, link_unused;
-  logic [15:0]  link_offset, link_unused_tx;
+  logic [15:0]  link_offset;
 
   always @(posedge rx_clk) ack_rx <= {rx_offset, drive_toggle};
 
@@ -135,16 +135,26 @@ module tb_link_tx;
     .dst_update (link_update)
   );
 
-  cdc_value #(.WIDTH(17)) u_ack_tx (
-    .src_clk    (rx_clk),
-    .src_rst_n  (wr_por_n),
-    .src_value  (ack_rx),
-    .src_busy   (),
-    .dst_clk    (rd_clk),
-    .dst_rst_n  (wr_por_n),
-    .dst_value  ({link_unused_tx, link_toggle}),
-    .dst_update ()
-  );
+  // the toggle's Gray count crossing of the top level
+  logic       resend_last;
+  logic [1:0] toggle_count_rx, toggle_count_tx, toggle_count_seen;
+
+  always @(posedge rx_clk) resend_last <= ack_rx[0];
+
+  always @(posedge rx_clk or negedge wr_por_n)
+    if (!wr_por_n)                  toggle_count_rx <= '0;
+    else if (ack_rx[0] != resend_last) toggle_count_rx <= {toggle_count_rx[0], !toggle_count_rx[1]};
+
+  cdc_sync #(.WIDTH(2)) u_toggle_tx (.clk(rd_clk), .rst_n(wr_por_n), .d(toggle_count_rx), .q(toggle_count_tx));
+
+  always @(posedge rd_clk or negedge wr_por_n)
+    if (!wr_por_n) begin
+      toggle_count_seen <= '0;
+      link_toggle       <= 1'b0;
+    end else begin
+      toggle_count_seen <= toggle_count_tx;
+      if (toggle_count_tx != toggle_count_seen) link_toggle <= !link_toggle;
+    end
 
   assign ack_update    = linked ? link_update : drive_update;
   assign ack_offset    = linked ? link_offset : drive_offset;
@@ -361,8 +371,9 @@ module tb_link_tx;
       last_reset = tx_cycle;
       in_frame = 1'b0;
       train_phase = 0;
-    end else if (tx_cycle - last_reset <= RESET_DELAY) begin
-      // the output register still holds its reset value
+    end else if (tx_cycle - last_reset <= RESET_DELAY || (tx_cycle - last_reset == RESET_DELAY + 1 && word == '0)) begin
+      // the output register still holds its reset value, and the stage
+      // register's zero follows while the first sequence is chosen
     end else if (in_frame) begin
       // ------------------------------------------------ inside a frame
       if (frame_words.size() == frame_length) begin
@@ -403,9 +414,12 @@ module tb_link_tx;
           fail($sformatf("training word %016h out of sequence at phase %0d", word, train_phase));
         if (phase == 0) begin
           train_locked = locked;
-          if (!locked && tx_cycle - last_rx_low > TOLERANCE && tx_cycle - last_reset > TOLERANCE)
+          // The first sequence after a reset is TRAIN_LOCKED whenever the
+          // receiver is aligned, also when the far side is.
+          if (!locked && tx_cycle - last_rx_low > TOLERANCE)
             fail("TRAIN sent while the receiver is aligned");
-          if (locked && (tx_cycle - last_peer_low > TOLERANCE || tx_cycle - last_rx_low < 2))
+          if (locked && ((tx_cycle - last_peer_low > TOLERANCE && tx_cycle - last_reset > TOLERANCE)
+                         || tx_cycle - last_rx_low < 2))
             fail("TRAIN_LOCKED sent while the far side is aligned or the receiver is not");
         end
         train_phase = (phase + 1) % 4;

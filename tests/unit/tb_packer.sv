@@ -15,15 +15,18 @@ module tb_packer;
   localparam int PAIR_FIRST = 2;
   localparam int ONE_WORD   = 4;
 
-  localparam int NEED_FORCED = 1;
-  localparam int NEED_JOINED = 2;
-  localparam int NEED_PAIRS  = 4;
+  localparam int NEED_FORCED     = 1;
+  localparam int NEED_JOINED     = 2;
+  localparam int NEED_PAIRS      = 4;
+  localparam int NEED_ABORT_RUNS = 8;
+  localparam int NEED_ABORT_HELD = 16;
 
   localparam int DRAIN_FAST  = 0;
   localparam int DRAIN_MIXED = 1;
   localparam int DRAIN_SLOW  = 2;
   localparam int DRAIN_FULL  = 3;
   localparam int PACE_EAGER  = 0;
+  localparam int PACE_RUNS   = 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -35,6 +38,10 @@ module tb_packer;
   logic             order_valid = 1'b0;
   order_t           order_data = '0;
   logic             order_ready;
+  logic             next_abort_valid = 1'b0;
+  logic [3:0]       next_abort_reason = '0;
+  logic [15:0]      next_abort_seq = '0;
+  logic [15:0]      next_abort_file = '0;
   logic [LANES-1:0] queue_valid = '0;
   qword_t           queue_data [LANES];
   logic [LANES-1:0] queue_pop;
@@ -52,27 +59,31 @@ module tb_packer;
   logic [31:0]      nulls_written;
 
   packer dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .count_rst_n   (count_rst_n),
-    .order_valid   (order_valid),
-    .order_data    (order_data),
-    .order_ready   (order_ready),
-    .queue_valid   (queue_valid),
-    .queue_data    (queue_data),
-    .queue_pop     (queue_pop),
-    .slot_info     (slot_info),
-    .stop_request  (stop_request),
-    .stopped       (stopped),
-    .tx_write      (tx_write),
-    .tx_data       (tx_data),
-    .tx_two        (tx_two),
-    .tx_commit     (tx_commit),
-    .tx_space      (tx_space),
-    .rows_written  (rows_written),
-    .files_ended   (files_ended),
-    .files_lost    (files_lost),
-    .nulls_written (nulls_written)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .count_rst_n       (count_rst_n),
+    .order_valid       (order_valid),
+    .order_data        (order_data),
+    .order_ready       (order_ready),
+    .next_abort_valid  (next_abort_valid),
+    .next_abort_reason (next_abort_reason),
+    .next_abort_seq    (next_abort_seq),
+    .next_abort_file   (next_abort_file),
+    .queue_valid       (queue_valid),
+    .queue_data        (queue_data),
+    .queue_pop         (queue_pop),
+    .slot_info         (slot_info),
+    .stop_request      (stop_request),
+    .stopped           (stopped),
+    .tx_write          (tx_write),
+    .tx_data           (tx_data),
+    .tx_two            (tx_two),
+    .tx_commit         (tx_commit),
+    .tx_space          (tx_space),
+    .rows_written      (rows_written),
+    .files_ended       (files_ended),
+    .files_lost        (files_lost),
+    .nulls_written     (nulls_written)
   );
 
   // ---------------------------------------------------------------- reporting
@@ -94,6 +105,15 @@ module tb_packer;
     return (range == 0) ? 0 : (random_state >> 8) % range;
   endfunction
 
+  // Fields of next_abort_* while it is low come from a source of their own,
+  // so that they leave the other draws as they are.
+  logic [31:0] junk_state = 32'h6C07_8965;
+
+  function automatic logic [35:0] junk();
+    junk_state = junk_state * 32'd22695477 + 32'd1;
+    return {junk_state[31:28], junk_state[27:12], junk_state[15:0]};
+  endfunction
+
   // ---------------------------------------------------------------- segment stimulus
   order_t       orders [$];
   logic [143:0] lane_words [LANES][$];
@@ -101,6 +121,7 @@ module tb_packer;
   int           lane_visible [LANES];
   int           order_index = 0;
   int           order_delay = 0;
+  int           next_delay = 0;        // delay of the entry after the head, from its pop
   logic         order_shown = 1'b0;
   logic         feeding = 1'b0;        // stimulus of a segment is being applied
   int           pace = 0;
@@ -109,6 +130,11 @@ module tb_packer;
   int           in_flight [$];
   bit           final_taken [int];     // FILE_END or FILE_LOST order taken
   int           aborts_taken = 0;
+  logic [63:0]  abort_words [$];       // ABORT record of each ABORT taken, in order
+  bit           abort_popped = 1'b0;   // the last cycle popped an ABORT
+  bit           abort_offered = 1'b0;  // with next_abort_valid high
+  int           abort_pairs = 0;       // ABORTs popped in the cycle after another
+  int           abort_breaks = 0;      // offered ABORTs not popped in the cycle after
 
   // ---------------------------------------------------------------- expected stream
   logic [63:0]  expected [$];
@@ -187,7 +213,16 @@ module tb_packer;
           files_lost_committed++;
           final_committed[int'(word[31:16])] = 1'b1;
         end
-        REC_ABORT: aborts_committed++;
+        REC_ABORT: begin
+          aborts_committed++;
+          checks++;
+          if (aborts_committed > abort_words.size())
+            fail($sformatf("ABORT record %016h at word %0d committed before its entry was popped",
+                           word, position));
+          else if (word != abort_words[aborts_committed - 1])
+            fail($sformatf("ABORT record %0d at word %0d: got %016h, popped %016h", aborts_committed,
+                           position, word, abort_words[aborts_committed - 1]));
+        end
         default: ;
       endcase
     end
@@ -282,6 +317,12 @@ module tb_packer;
       for (int lane = 0; lane < LANES; lane++)
         if (queue_pop[lane] && queue_valid[lane]) lane_read[lane]++;
 
+      // ABORT runs: pops in consecutive cycles, and offers not taken
+      if (abort_offered && !order_ready) abort_breaks++;
+      if (abort_popped && order_ready && order_valid && order_data.kind == ORD_ABORT) abort_pairs++;
+      abort_popped  = order_ready && order_valid && order_data.kind == ORD_ABORT;
+      abort_offered = abort_popped && next_abort_valid;
+
       if (order_ready) begin
         if (!order_valid) begin
           fail("order_ready without an order");
@@ -290,7 +331,10 @@ module tb_packer;
           taken = order_data;
           progress = cycle;
           if (stopped) fail("order taken while stopped");
-          if (taken.kind == ORD_ABORT) aborts_taken++;
+          if (taken.kind == ORD_ABORT) begin
+            aborts_taken++;
+            abort_words.push_back({REC_ABORT, taken.reason, taken.seq, taken.file, 16'd0});
+          end
           if ((taken.kind == ORD_CHUNK && taken.last) || taken.kind == ORD_FILE_LOST) begin
             final_taken[int'(taken.file)] = 1'b1;
             foreach (in_flight[i])
@@ -301,7 +345,12 @@ module tb_packer;
           end
           order_index++;
           order_shown = 1'b0;
-          order_delay = (pace == PACE_EAGER) ? 0 : (draw(8) == 0 ? draw(40) : draw(3));
+          order_delay = next_delay;
+          case (pace)
+            PACE_EAGER: next_delay = 0;
+            PACE_RUNS:  next_delay = (draw(4) == 0) ? draw(4) : 0;
+            default:    next_delay = (draw(8) == 0) ? draw(40) : draw(3);
+          endcase
         end
       end
     end
@@ -391,6 +440,22 @@ module tb_packer;
     end
     order_valid = order_shown;
     order_data  = order_shown ? orders[order_index] : '0;
+
+    // The entry after the head is loaded at the head's pop if its delay is
+    // over, and an empty head loads its entry once the delay runs out. The
+    // ABORT that such a load takes is offered on next_abort_*.
+    begin
+      int next;
+      bit waiting;
+      next    = order_shown ? order_index + 1 : order_index;
+      waiting = feeding && (order_shown ? next_delay == 0 : order_delay == 0);
+      next_abort_valid = waiting && next < orders.size() && orders[next].kind == ORD_ABORT;
+      if (next_abort_valid)
+        {next_abort_reason, next_abort_seq, next_abort_file} =
+          {orders[next].reason[3:0], orders[next].seq, orders[next].file};
+      else
+        {next_abort_reason, next_abort_seq, next_abort_file} = junk();
+    end
   end
 
   // ---------------------------------------------------------------- script
@@ -460,6 +525,7 @@ module tb_packer;
     end
     order_index = 0;
     order_delay = 0;
+    next_delay = 0;
     order_shown = 1'b0;
   endtask
 
@@ -488,6 +554,7 @@ module tb_packer;
   int stops = 0;
   int stops_writing = 0;
   int records_dropped = 0;
+  int aborts_kept = 0;
 
   task automatic drop_uncommitted();
     for (int position = commit_position; position < expected.size(); position++)
@@ -504,6 +571,7 @@ module tb_packer;
   task automatic stop_and_reset();
     longint asked;
     int lost [$];
+    order_t kept [$];
     bit stalled;
     int beats_before;
 
@@ -551,9 +619,13 @@ module tb_packer;
                      aborts_committed));
 
     // The FIFO freeze drops uncommitted words, and the lanes and the
-    // resolver's orders are reset with the core.
+    // resolver's order queue are reset with the core. Its abort list is
+    // kept, so the ABORT entries at the head that were not popped come again
+    // after the FILE_LOST entries.
     drop_uncommitted();
     lost = in_flight;
+    for (int index = order_index; index < orders.size() && orders[index].kind == ORD_ABORT; index++)
+      kept.push_back(orders[index]);
     reset_packer();
     clear_stimulus();
     in_flight.delete();
@@ -569,6 +641,12 @@ module tb_packer;
       expected.push_back({REC_FILE_LOST, 8'(AB_CORE), 16'd0, 16'(lost[i]), 16'd0});
       expected_flags.push_back(3'(RECORD_END | ONE_WORD));
     end
+    foreach (kept[i]) begin
+      orders.push_back(kept[i]);
+      expected.push_back({REC_ABORT, kept[i].reason, kept[i].seq, kept[i].file, 16'd0});
+      expected_flags.push_back(3'(RECORD_END | ONE_WORD));
+    end
+    aborts_kept += kept.size();
     run_orders(0, stalled);
     clear_stimulus();
   endtask
@@ -599,6 +677,12 @@ module tb_packer;
     final_committed.delete();
     aborts_taken = 0;
     aborts_committed = 0;
+    abort_words.delete();
+    abort_popped = 1'b0;
+    abort_offered = 1'b0;
+    abort_pairs = 0;
+    abort_breaks = 0;
+    aborts_kept = 0;
     beats = 0;
     beats_open = 0;
     joined = 0;
@@ -702,10 +786,19 @@ module tb_packer;
         $display("INFO %s: %0d words in %0d beats, %0d joined, %0d forced commits, %0d row pairs, %0d markers as second word, %0d stops (%0d while writing), %0d records dropped",
                  group_name, commit_position, beats, joined, forced, pairs, marker_second, stops,
                  stops_writing, records_dropped);
-        checks++;
+        $display("INFO %s: %0d ABORT records, %0d popped in the cycle after another, %0d offered and not popped then, %0d kept through a reset",
+                 group_name, aborts_committed, abort_pairs, abort_breaks, aborts_kept);
+        checks += 2;
+        if (aborts_committed != aborts_taken)
+          fail($sformatf("%0d ABORT entries popped, %0d ABORT records committed", aborts_taken,
+                         aborts_committed));
         if ((needs & NEED_FORCED) && forced == 0) fail("no commit was forced after eight beats");
         if ((needs & NEED_JOINED) && joined == 0) fail("no record started in the second word of a beat");
         if ((needs & NEED_PAIRS) && pairs == 0) fail("no two rows of one row end word were seen");
+        if ((needs & NEED_ABORT_RUNS) && abort_pairs == 0)
+          fail("no ABORT was popped in the cycle after another");
+        if ((needs & NEED_ABORT_HELD) && abort_breaks == 0)
+          fail("no ABORT offered on next_abort_valid was held back");
         if (rate_from.size() != 0) fail($sformatf("%0d timed windows not reached", rate_from.size()));
         if (commit_position != expected.size())
           fail($sformatf("%0d of %0d expected words committed", commit_position, expected.size()));

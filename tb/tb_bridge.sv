@@ -440,6 +440,7 @@ module tb_bridge #(
   int          train_good = 0;
   int          train_index = 0;
   int          bad_words = 0;
+  int          device_locked_sequences = 0;   // TRAIN_LOCKED sequences sent by the device
 
   // acknowledgement
   logic [15:0] ack_offset = '0;             // R
@@ -845,7 +846,6 @@ module tb_bridge #(
   logic        wrong_slot_sent = 1'b0;
   logic        sending_wrong_slot = 1'b0;
   int          device_retrains = 0;
-  int          device_locked_sequences = 0;   // TRAIN_LOCKED sequences sent by the device
   int          next_position = 0;           // N
   int          epoch = 0;
   logic        rewind_pending = 1'b0;

@@ -75,77 +75,79 @@ requirements on both grades: grade 8 closes seeds 1 and 3, grade 7 seeds
 release checks of release 2.1 are in `runs/pnr-history` and in each
 release's record.
 
-Release 3.1 is commit 9b01a74. It changes no function and aims at wider
-closure margins: every caster multiplier takes its operands and gives its
-product through the MULT18X18D's own registers, with `CAST_LATENCY` 15
-for every caster and the cast delay line's bound checked at elaboration
-(`runs/ooc-cast-margins`); each lane keeps its own read address registers
-through the memory mapping, checked on the mapped netlist
-(`runs/lane-sharing`); the unit table limits each unit's slice footprint;
-and the core, rx, tx and rx power-up resets leave their synchronizers
-through register trees, a kept two-stage branch in each unit group, with no
-DCCA for a reset (specification, section 3.2), checked on every netlist by
-`flow/reset_tree.py`. `make release GRADE=8` and `make release GRADE=7`
-ran side by side from clean clones of 9b01a74 with an empty HOME and an
-empty `build/` (`runs/release-3.1`, third run). Grade 8 meets the release
-rule with seeds 1 and 3; seed 2 misses core_clk at 86.33 MHz and seed 4
-stalled in the first router and was stopped at the 4,500 s wall. Grade 7
-closes all four seeds.
+Release 3.1 is commit 9b01a74, which changes no function and widens the
+closure margins: registered caster multipliers (`runs/ooc-cast-margins`),
+per-lane read registers (`runs/lane-sharing`), a footprint limit in the
+unit table, and reset trees checked on every netlist by
+`flow/reset_tree.py` (`runs/release-3.1`, with two earlier runs).
 
-Two earlier runs of the release targets are recorded with it. On ecfd03b,
-without the reset trees, grade 8 missed core_clk on its committed seed
-(85.05 MHz). On b40d17e, with the trees, seven of eight seeds closed, but
-the four-state run of the rx reset in mid-traffic found a fault in the
-transmitter: a loss of alignment in the cycle in which a frame opened sent
-the frame's header and then training words, and the bridge failed on the
-frame's CRC. The fault is older than the trees, whose later release only
-moved the loss into that cycle. 9b01a74 lets such a frame out whole before
-the training (specification, section 10.2), and the transmitter bench
-drops each alignment in an opening cycle and failed on the old transmitter.
+Release 3.2 is commit a03af91, the design of c691bb5. It mends six
+defects found at the device pins of release 3.1: the rx reset sequence no
+longer deadlocks when the abort list is full and the return stream is not
+acknowledged (specification, sections 3.3 and 7.4), the abort path passes
+one ``ABORT`` a core cycle so that every refused chunk of a flood gets its
+record at 75 MHz, the transmitter's first sequence after a tx reset
+follows the receiver's alignment, two resend toggles inside one crossing
+transfer give one resend, a PLL A unlock no longer starts a core reset (nor
+a PLL B relock a second one), and a tx reset keeps the counter snapshot.
+a03af91 only declares a testbench variable earlier, for Icarus.
+`make release GRADE=8` and `make release GRADE=7` ran side by side from
+clean clones of c691bb5 with an empty HOME and an empty `build/`, and
+a03af91 was pulled into both clones during the seeds stage, before any
+testbench stage (`runs/release-3.2`). Grade 8 closes all four seeds, and
+grade 7 closes seeds 1 and 4; grade 7 seeds 2 and 3 miss rx_clk at
+122.34 and 122.67 MHz on the receiver's acceptance path into the grant
+FIFO. Both grades meet the release rule.
 
-### Release 3.1 place and route
+No ECO script or patch is used. The scripts kept under `runs/` are outside
+the build and CI and run at the commits their records name; the out of
+context scripts of the packer, link_tx and link_rx read the reset branch
+since c691bb5, and `runs/router-stalls` ran at b40d17e.
 
-Figures are MHz from the timing reports of the third run of
-`runs/release-3.1` (9b01a74), against release 3.0 (c201c65,
-`runs/release-3.0`). A seed marked stopped was still in the first router
-at the wall and has no routed figures.
+### Release 3.2 place and route
 
-| Grade | Seed | rx_clk 3.0 | rx_clk 3.1 | tx_clk 3.0 | tx_clk 3.1 | core_clk 3.0 | core_clk 3.1 | ctrl_clk 3.0 | ctrl_clk 3.1 | 3.1 result |
+Figures are MHz from the timing reports of `runs/release-3.2` (a03af91),
+against release 3.1 (9b01a74, `runs/release-3.1`). A seed marked stopped
+was still in the first router at the wall and has no routed figures.
+
+| Grade | Seed | rx_clk 3.1 | rx_clk 3.2 | tx_clk 3.1 | tx_clk 3.2 | core_clk 3.1 | core_clk 3.2 | ctrl_clk 3.1 | ctrl_clk 3.2 | 3.2 result |
 |---|---|---|---|---|---|---|---|---|---|---|
-| 8 | 1 | 157.75 | 157.88 | 161.06 | 196.04 | 95.69 | 101.41 | 160.95 | 132.68 | closed |
-| 8 | 2 | 162.47 | 160.08 | 151.29 | 181.42 | 84.12 | 86.33 | 163.08 | 132.31 | misses core_clk |
-| 8 | 3 | 157.48 | 157.51 | 157.51 | 160.80 | 104.56 | 92.57 | 145.56 | 129.37 | closed |
-| 8 | 4 | 164.34 | stopped | 166.69 | stopped | 88.21 | stopped | 159.77 | stopped | stopped, 249 arcs left |
-| 7 | 1 | 132.45 | 144.01 | 156.10 | 174.28 | 80.43 | 89.90 | 140.47 | 123.64 | closed |
-| 7 | 2 | 119.30 | 135.78 | 155.42 | 155.67 | 87.81 | 92.61 | 130.60 | 118.69 | closed |
-| 7 | 3 | 125.60 | 137.65 | 148.37 | 150.13 | 90.24 | 76.59 | 120.92 | 140.69 | closed |
-| 7 | 4 | 128.83 | 141.62 | 143.00 | 167.73 | 88.97 | 78.11 | 142.90 | 99.71 | closed |
+| 8 | 1 | 157.88 | 151.03 | 196.04 | 164.15 | 101.41 | 99.57 | 132.68 | 145.60 | closed |
+| 8 | 2 | 160.08 | 159.82 | 181.42 | 170.44 | 86.33 | 101.07 | 132.31 | 155.93 | closed |
+| 8 | 3 | 157.51 | 165.32 | 160.80 | 172.15 | 92.57 | 103.63 | 129.37 | 134.68 | closed |
+| 8 | 4 | stopped | 158.50 | stopped | 184.40 | stopped | 98.65 | stopped | 144.38 | closed |
+| 7 | 1 | 144.01 | 135.56 | 174.28 | 159.82 | 89.90 | 83.55 | 123.64 | 143.16 | closed |
+| 7 | 2 | 135.78 | 122.34 | 155.67 | 166.69 | 92.61 | 86.91 | 118.69 | 128.85 | misses rx_clk |
+| 7 | 3 | 137.65 | 122.67 | 150.13 | 172.18 | 76.59 | 84.64 | 140.69 | 132.22 | misses rx_clk |
+| 7 | 4 | 141.62 | 144.82 | 167.73 | 161.13 | 78.11 | 76.98 | 99.71 | 131.49 | closed |
 
 Hold is met on every routed seed (nextpnr lists no hold path below 0 ns).
-On the committed seed core_clk keeps 12.7% on grade 8 and 19.9% on grade 7
-(release 3.0: 6.3% and 7.2%). The thinnest margins of the closed seeds are
-grade 7 seed 3 (core_clk 2.1%) and seed 4 (4.1%), both on a lane path from
-the tokenizer's group register through the compaction's projection, the
-family of grade 8 seed 2's miss (known issue 18).
+On the committed seed core_clk keeps 10.6% on grade 8 and 11.4% on grade 7
+(release 3.1: 12.7% and 19.9%). No seed stalled in the router. The worst
+core_clk paths of every seed lie inside one lane (tokenizer into the
+compaction, the compaction's own registers, or a caster), and none passes
+the abort path that the mends changed. The thinnest closed seed is grade 7
+seed 4 (core_clk 2.6%), on the tokenizer-to-compaction family of known
+issue 18.
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal, date and timestamp casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 19.6 minutes on 9b01a74, beside the synthesis of both release targets | 9b01a74 |
-| Device testbench, CI list (59 runs on `smoke_` and `reset_tree_` cases, the PLL B unlock scenarios among them, 21 of them checks seen to fail) | 59 passed | CI of 9b01a74 |
-| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of 9b01a74 |
-| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed on each grade | release targets of 9b01a74, `runs/release-3.1` |
-| Device testbench, full list (every case in `tests/cases`, bit-exact against the model) | 102 passed, 0 failed on each grade | `runs/release-3.1` |
-| Unit benches (9, the transmitter bench with a loss of alignment in an opening cycle among them) | 9 passed | CI of 9b01a74 |
-| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 359 passed | CI of 9b01a74 |
-| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) on both release targets | `runs/release-3.1` |
-| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of 9b01a74 |
-| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | 9b01a74, `runs/lane-sharing` |
-| Reset tree check on the mapped netlist (`flow/reset_tree.py`, in every synthesis) | 18 branches, 9,324 flip-flops, 0 problems; its self-test finds an unkept stage, a removed stage, an inverter after a branch and a branch over the flop limit | 9b01a74 |
-| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz (grade 8) and 37 of 37 at 75 MHz (grade 7), 9b01a74 | `runs/release-3.1` |
-| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 306 listed, 0 unlisted | CI of 9b01a74 |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 8.0 minutes on a03af91, beside the seeds of both release targets | a03af91 |
+| Device testbench, CI list (72 runs on `smoke_` and `reset_tree_` cases, the stale-R, flood, tx reset, resend pair, snapshot and PLL unlock scenarios among them, 26 of them checks seen to fail) | 72 passed | CI of a03af91 |
+| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of a03af91 |
+| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed on each grade | release targets, `runs/release-3.2` |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model, and the CI list) | 115 passed, 0 failed on each grade | `runs/release-3.2` |
+| Unit benches (9, the transmitter bench's first sequence after a reset and the packer bench's ABORT runs at one a cycle among them) | 9 passed | CI of a03af91 |
+| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 360 passed | CI of a03af91 |
+| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) on both release targets | `runs/release-3.2` |
+| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of a03af91 |
+| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | a03af91, `runs/lane-sharing` |
+| Reset tree check on the mapped netlist (`flow/reset_tree.py`, in every synthesis) | 18 branches, 9,346 flip-flops, 0 problems on grade 8; its self-test finds an unkept stage, a removed stage, an inverter after a branch and a branch over the flop limit | a03af91 |
+| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz (grade 8) and 37 of 37 at 75 MHz (grade 7), a03af91 | `runs/release-3.2` |
+| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 307 listed, 0 unlisted | CI of a03af91 |
 
 ### Timing out of context
 
@@ -153,41 +155,42 @@ Each unit is timed alone with a target a third above its clock.
 
 | Unit | Grade and target | Seeds 1 to 4 (MHz) | Status | Commit | Record |
 |---|---|---|---|---|---|
-| chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | b36ca29 | `runs/ooc-scanner` |
-| link_rx (with scanner) | 7 at 167 | 174.83 to 182.78 | met | b36ca29 | `runs/ooc-scanner` |
+| chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | c691bb5 | `runs/ooc-scanner` |
+| link_rx (with scanner) | 7 at 167 | 163.37 to 175.07 | seed 3 misses | c691bb5 | `runs/ooc-scanner` |
 | parse lane with compaction and casters | 8 at 120, 7 at 100 | 123.30 to 126.57, 107.27 to 115.26 | met | 4776835 | `runs/ooc-lane` |
 | decimal_cast, registered multipliers | 8 at 120, 7 at 100 | 129.72 to 143.39, 110.01 to 121.64 | met | d43af5f | `runs/ooc-cast-margins` |
 | date_cast, registered multipliers | 8 at 120, 7 at 100 | 158.40 to 166.14, 132.19 to 138.81 | met | d43af5f | `runs/ooc-cast-margins` |
 | timestamp_cast, registered multipliers | 8 at 120, 7 at 100 | 163.32 to 181.82, 151.52 to 156.54 | met | d43af5f | `runs/ooc-cast-margins` |
-| packer | 8 at 120, 7 at 100 | 127.81 to 142.05, 118.86 to 122.43 | met | b36ca29 | `runs/ooc-packer` |
-| link_tx with tx_fifo | 7 at 167 | 169.38 to 180.60 (core_clk 128.52 to 141.60 at 100) | met | b36ca29 | `runs/ooc-tx` |
+| packer, with the ABORT fast path | 8 at 120, 7 at 100 | 131.53 to 141.50, 113.52 to 122.26 | met | c691bb5 | `runs/ooc-packer` |
+| link_tx with tx_fifo | 7 at 167 | 174.98 to 179.86 (core_clk 129.87 to 140.98 at 100) | met | c691bb5 | `runs/ooc-tx` |
 
 The lane was last timed alone at 4776835, before the timestamp caster and
-the registered multipliers, and link_rx, the packer and link_tx at
-b36ca29. The figures come from the scripts under `runs/` run on the
+the registered multipliers. The resolver has no out of context script;
+its new abort path is on no worst path of the release routes. The figures come from the scripts under `runs/` run on the
 commits named.
 
 ### Release checks
 
-Both columns are release 3.1 (9b01a74, `runs/release-3.1`, third run).
+Both columns are release 3.2 (a03af91, `runs/release-3.2`).
 
 | Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
 |---|---|---|
 | every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
-| every clock met with hold, committed seed and one of three others | met: seeds 1 and 3; seed 2 misses core_clk at 86.33 MHz, seed 4 stopped in the first router | met: seeds 1 to 4 |
-| crossings listed, synchronized and bounded in the routed delays | met: 104 crossings, 28 rows, 0 problems (by hand) | met: 104 crossings, 28 rows, 0 problems |
-| 90% line coverage of the RTL by the testbench | met: 98.3% of 4,031 lines over 98 runs | met: 98.3% of 4,031 lines over 98 runs |
-| full device list, bit-exact | 102 passed, 0 failed | 102 passed, 0 failed |
-| rate, whole file and middle half | met on 37 of 37 runs at 90 MHz (by hand) | met on 37 of 37 runs at 75 MHz (by hand) |
-| smoke test on the synthesized netlist | met (by hand): `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted | met (by hand), the same |
+| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1 and 4; seeds 2 and 3 miss rx_clk at 122.34 and 122.67 MHz |
+| crossings listed, synchronized and bounded in the routed delays | met: 105 crossings, 28 rows, 0 problems | met: 105 crossings, 28 rows, 0 problems |
+| 90% line coverage of the RTL by the testbench | met: 98.4% of 4,078 lines over 111 runs | met: 98.4% of 4,078 lines over 111 runs |
+| full device list, bit-exact | 115 passed, 0 failed | 115 passed, 0 failed |
+| rate, whole file and middle half | met on 37 of 37 runs at 90 MHz | met on 37 of 37 runs at 75 MHz |
+| smoke test on the synthesized netlist | met: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted | met, the same |
 | four-state runs with no unknown on any output after reset | met: 10 runs | met: 10 runs |
 | external timing budgets, assumed figures marked | `doc/timing_budget.rst` | as release 2.1 |
 | bitstream packs from the closed committed-seed route | met | met |
-| per-unit resources | 52,943 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108% to 109%, resolver 109% (flip-flops 117%), crg 110% (199 of 181 LUTs); timestamp casters 5,448 LUTs of their 6,000 budget |
+| per-unit resources | 52,934 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108%, resolver 109% (1,724 of its 1,732 LUTs, flip-flops 126%), crg 110% (199 of 181 LUTs); timestamp casters 5,456 LUTs of their 6,000 budget |
 
-The unit tables, netlist smoke runs, grade 8 crossing check and rate runs
-were started by hand in the release clones beside the targets, so that
-they ended within the session.
+The unit tables, rate runs, crossing checks and netlist smoke runs were
+also started by hand in the release clones beside the targets; both
+targets then ran every stage of their own signoff through, with the same
+figures.
 
 ## Known issues
 
@@ -227,9 +230,10 @@ Each item says what is open, its best figure and what limits it.
    schema request's held registers assumes at least two destination edges
    of synchronizer latency and a joint reset of both halves, and needs z3
    on the machine.
-4. **Coverage below 100% in places.** `csv_top.sv` and `link_tx.sv` are at
-   91.6% and `link_rx.sv` at 95.7%; the design as a whole is at 98.0% of
-   3,740 lines over the 83 runs of the full list (`runs/release-2.1`).
+4. **Coverage below 100% in places.** `link_tx.sv` is at 91.8%,
+   `csv_top.sv` at 94.2% and `link_rx.sv` at 95.7%; the design as a whole
+   is at 98.4% of 4,078 lines over 111 runs of the full list
+   (`runs/release-3.2`).
 5. **ABORT records that a core reset can still miss.** Every chunk that
    the receiver committed or started beyond E gets its ``ABORT`` with
    ``CORE`` through the drain of the core stop (specification, sections
@@ -238,7 +242,13 @@ Each item says what is open, its best figure and what limits it.
    ``ABORT`` record that the packer has taken but cannot fit into the
    transmit FIFO by stop cycle 896 is counted but not sent (review row
    DR-29). With the receive clock missing, the descriptors still in the
-   receiver's own queue (up to 16) get no ``ABORT`` (DR-38). A core reset
+   receiver's own queue (up to 16) get no ``ABORT`` (DR-38), refusals
+   among them. While the bridge withholds R, refusals wait in the abort
+   list, the descriptor FIFO and the receiver's queue, about 170 in all,
+   and a chunk refused while the receiver's queue has no room gets no
+   descriptor and no ``ABORT`` (specification, section 7.4); the flood
+   scenarios acknowledge the return stream, and the stale-R scenarios send
+   80 refusals. A core reset
    command that arrives during a stop or hold is refused and sets
    ``ERROR.CORE_BUSY`` (DR-36, scenario ``smoke_reset_core_busy``); a ctrl
    reset written with it clears that bit with the rest of ``ERROR``
@@ -256,12 +266,13 @@ Each item says what is open, its best figure and what limits it.
    * The pairing rule's rank condition cannot be reached with the ranks the
      schema store writes. The lane bench reaches it only with a lane schema
      written by hand.
-   * The transmitter bench now fails on a copy of ``link_tx`` with a
-     resend hold of 23 cycles and passes at the 24 of the specification
-     (section 10.3, review row DR-45), because it requires 27 tx cycles
-     between a toggle and a rewind, not because a word is lost: with the
-     earlier drive a hold of 5 lost nothing, so the derived minimum is a
-     bound that no run has shown to be needed. Its words-sent check allows three words a
+   * The transmitter bench requires 27 tx cycles between a toggle and a
+     rewind, which covers the resend hold of 22 cycles that the
+     specification derives (section 10.3, review row DR-45) with the Gray
+     count crossing of the toggle; with the earlier drive a hold of 5 lost
+     nothing, so the derived minimum is a bound that no run has shown to
+     be needed, and no copy with a shorter hold was run against the new
+     crossing. Its words-sent check allows three words a
      tx reset, so the counting point moved to the pad register (commit
      97f645c) rests on reading the logic.
    * The lane bench's cycle claim counts a carriage return as a field byte,
@@ -295,8 +306,19 @@ Each item says what is open, its best figure and what limits it.
      checked by reading, not by proof.
    * ``smoke_first_core`` takes only the receiver abort of the chunk that
      the stop cuts, so the rule for a commit taken during the stop is run
-     only by the burst scenarios. No scenario keeps the return link stalled
-     through two core resets (review row DR-33).
+     only by the burst scenarios. The stale-R scenarios hold the return
+     link unacknowledged through one core reset, rx reset or clock loss;
+     none holds it through two in a row (review row DR-33), and a third rx
+     reset sequence without R, which would wait in its drain, is argued in
+     the specification (section 7.4) but not run.
+   * The device testbench builds the 75 MHz design only for the runs marked
+     ``@core_75mhz`` (the two flood runs); every other device run is at
+     90 MHz, and the 75 MHz design otherwise runs in the rate bench and the
+     grade 7 netlist smoke run.
+   * The ack assertion's check that no R is taken after the stop request
+     falls was seen to fire on a copy of ``link_rx`` outside the scenario
+     list; its check of the reset's distance from the fall fires in
+     ``smoke_neg_assert_ack``.
    * The testbench waits for a commanded reset before its final register
      report, and its QSPI tasks fail a transaction that starts inside
      another (scenario ``smoke_reset_late``, review row DR-39). A schema
@@ -320,12 +342,20 @@ Each item says what is open, its best figure and what limits it.
    every file bit-exact (scenarios ``smoke_abandon_frame`` and
    ``smoke_abandon_on_abort``).
 10. **Thin margins of growth and out of context.** On grade 7 the parse
-    lanes use 108% to 109% of their release 1.0 LUTs, the resolver 108%
-    and crg 110% (199 of 181 LUTs), against a limit of 110% (unit table
-    of `runs/release-3.1`). The slowest lane seed out of context keeps
+    lanes use 108% of their release 1.0 LUTs, the resolver 109%
+    (1,724 of the 1,732 it may use) and crg 110% (199 of 181 LUTs),
+    against a limit of 110% (unit table of `runs/release-3.2`). The mends
+    of release 3.2 were fitted to the resolver's limit: a first form of the
+    one-word abort list took 1,743 LUTs. The slowest lane seed out of context keeps
     2.7% over 120 MHz on grade 8 (`runs/ooc-lane`, before the timestamp
-    caster), and the slowest link_rx seed passes 167 MHz by 0.29 ns
-    (`runs/ooc-scanner`).
+    caster), and link_rx seed 3 misses its 167 MHz out of context at
+    c691bb5 (163.37 MHz, on the framing loss decision), where its other
+    seeds keep 4% to 5% (`runs/ooc-scanner`). Grade 7 seeds 2 and 3 of release 3.2 miss rx_clk
+    at 122.34 and 122.67 MHz on another receiver path, from the header
+    decision through its acceptance into the grant FIFO's read, 8.2 ns
+    with 6.0 ns of routing and eight LUTs, a path the mends did not
+    change. The receiver's rx_clk margin is the thinnest of the design on
+    grade 7.
 11. **Schema write meeting a reset.** A ctrl reset, PLL A unlock or board
     reset while a schema write is answered can keep or drop the write. The
     read-back always equals the schema in use, so the host learns which by
@@ -396,7 +426,8 @@ Each item says what is open, its best figure and what limits it.
     from the start of analytic placement), so a seed's result is not
     always reproducible; the cause was not traced. `make seeds` stops a
     seed after `PNR_WALL` seconds (4,500 by default) and counts it as not
-    closed.
+    closed. No seed of release 3.2 stalled (first router 379 to 1,731 s),
+    and the core power-up reset is still not a tree.
 18. **Lane paths from the tokenizer through the projection.** Grade 8 seed
     2 of release 3.1 misses core_clk at 86.33 MHz on a lane 1 path from
     the tokenizer's group register at (26,55) through a LUT of the
@@ -409,8 +440,10 @@ Each item says what is open, its best figure and what limits it.
     (registered takes, 300d599; kept lane registers, 9cea624; registered
     multipliers and per-lane read registers with the reset trees,
     release 3.1), and the committed seeds now keep 12.7% (grade 8) and
-    19.9% (grade 7). A register between the tokenizer and the projection
-    lookup would shorten this family and was not tried.
+    19.9% (grade 7). In release 3.2 every grade 8 seed closes, the
+    committed seeds keep 10.6% and 11.4%, and grade 7 seed 4 keeps 2.6%
+    on this family. A register between the tokenizer and the projection
+    lookup would shorten it and was not tried.
 19. **Reset trees (closed in release 3.1).** The core, rx, tx and rx
     power-up resets leave their synchronizers through kept two-stage
     branches of at most 1,000 flip-flops in the units they serve, with no
@@ -465,3 +498,11 @@ Each item says what is open, its best figure and what limits it.
     budget (seen on one row at a load of about 25); the four-state build of
     `tb/run.py` is cached on its inputs but not on `tb/run.py` itself,
     so an edit to it needs `build/tb/icarus` removed.
+25. **Control writes during a slot walk.** An enable walks all 256
+    columns of each slot that it enables, about 7 us a slot (interface
+    document, section 7.2). Until the walk has been answered, a second
+    ``SLOT_ENABLE`` write, a disable included, is refused with
+    ``ERROR.SCHEMA_BAD`` and a schema write with ``ERROR.SCHEMA_LOCKED``.
+    QSPI writes can come 2.56 us apart, so a host must wait for the enable
+    to show in ``SLOT_ENABLE`` before its next control write. Found by
+    reading the schema store; no scenario writes in a walk.

@@ -155,3 +155,18 @@ full routes of the joined design are in `runs/pnr-4b61cab` and
 `runs/release-2.1-b36ca29`. The out-of-context run times the packer's core_clk logic only. The path from
 the transmit FIFO's write pointer into `tx_space` belongs to the top level
 and ends at a register of the packer.
+
+## 7. ABORT fast path (c691bb5)
+
+c691bb5 lets the packer write the ABORT that the resolver loads next in
+the cycle of an ABORT's pop (specification, section 9.1). The script,
+which since then also reads `rtl/common/reset_branch.sv` for the packer's
+reset branches, was run on the packer of c691bb5:
+
+| Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Target | COMB | FF | RAM |
+|---|---|---|---|---|---|---|---|---|
+| 8 | 133.10 | 141.50 | 138.89 | 131.53 | 120 | 4232 | 2181 | 8 |
+| 7 | 121.02 | 121.70 | 113.52 | 122.26 | 100 | 4232 | 2181 | 8 |
+
+The new inputs come from the resolver's head registers through one LUT,
+which this run does not time because it starts at the packer's ports.

@@ -319,3 +319,24 @@ The following remain open after these runs.
 * `run.sh` was seen to fail on an impossible target (400 MHz), on a
   synthesis error, and with a stand-in `nextpnr-ecp5` that writes no log
   ("figure missing" for every run), each with exit status 1.
+
+## 7. Release 3.2 design (c691bb5)
+
+The script, which now also reads `rtl/common/reset_branch.sv` for the
+receiver's reset branches of release 3.1, was run on c691bb5, where a
+stopped receiver still takes R until its stop request falls. Grade 7,
+target 167 MHz:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | COMB | FF |
+|---|---|---|---|---|---|---|
+| chunk_scanner | 219.15 | 218.34 | 218.48 | 207.99 | 346 | 216 |
+| link_rx | 173.70 | 174.49 | 163.37 | 175.07 | 4216 | 3345 |
+
+link_rx seed 3 misses the target. Its worst path runs from a phase
+register of the alignment through the framing loss decision, six LUTs
+and 6.12 ns with 4.41 ns of routing, and does not pass the
+acknowledgement logic that c691bb5 changed. The receiver was not timed
+alone with the reset branches before this run, so the share of the
+branches and of the change in the lower figure was not separated. In the
+release routes grade 7 seeds 2 and 3 miss rx_clk on another receiver
+path, the header decision into the grant FIFO (`runs/release-3.2`).

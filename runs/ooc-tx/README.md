@@ -111,3 +111,17 @@ not kept. The true dual-port `DP16KD` used now does not show this.
   enables.
 * Hold, the paths to and from the ports and the full-chip route were not
   examined.
+
+## 8. Release 3.2 design (c691bb5)
+
+The script, which now also reads `rtl/common/reset_branch.sv`, was run on
+c691bb5, whose transmitter chooses its first training sequence after a
+reset from the receiver's alignment. Grade 7, targets 167 MHz (tx_clk)
+and 100 MHz (core_clk), every seed met both:
+
+| Seed | tx_clk | core_clk | COMB | FF | RAM |
+|---|---|---|---|---|---|
+| 1 | 179.86 | 140.43 | 1884 | 899 | 8 |
+| 2 | 179.69 | 129.87 | 1884 | 899 | 8 |
+| 3 | 174.98 | 140.98 | 1884 | 899 | 8 |
+| 4 | 175.16 | 134.70 | 1884 | 899 | 8 |

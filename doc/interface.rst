@@ -241,7 +241,8 @@ resends from R. After a transmitter reset or retraining it also resends from
 R. A bridge that receives a frame whose offset is below R discards it.
 
 The R, locked and resend fields are taken from every inbound idle word and
-from the trailer of every inbound frame whose CRC is good. A value of R that
+from the trailer of every inbound frame whose CRC is good, except between a
+link loss and the end of the training that follows it. A value of R that
 lies outside the unacknowledged range is ignored and counted.
 
 4. Chunk protocol
@@ -735,7 +736,8 @@ Version 1.1 (``VERSION`` 0x0001_0001) adds the timestamp column type
 (section 5.7), ``ERROR.CORE_BUSY`` and bit 8 of ``STATUS`` to version 1.0.
 
 Writes to ``SLOT_k`` and ``COLUMN_k_i`` are accepted only while slot ``k``
-is disabled and not busy. A slot is busy while a file on it is open or a
+is disabled and not busy, and no ``SLOT_ENABLE`` write that enables it is
+waiting or being carried out. A slot is busy while a file on it is open or a
 chunk of it is being received or parsed. A rejected write leaves the schema
 unchanged and sets ``ERROR.SCHEMA_LOCKED``. Enabling a slot whose projected
 columns number more than 32, whose input column count is 0, or which
@@ -743,16 +745,22 @@ projects a timestamp column of scale 10 or more, is refused and sets
 ``ERROR.SCHEMA_BAD``. Columns at or above the input column count and
 columns that are not projected are not checked. An enable takes effect,
 and shows in ``SLOT_ENABLE``, when the device has walked all 256 columns of
-the slot to check them and to copy them to the lanes. A write that enables
-several slots walks them one after another, lowest first, and the k-th of
-them shows within k × 7.2 us of the write (design specification, section 11).
-Projected columns are numbered in input column order. A disable takes
-effect for first chunks that start after the write. A file already open on
-the slot completes under its schema.
+the slot to check them and to copy them to the lanes. ``SLOT_ENABLE``
+writes are carried out in the order written, each once the walks of the
+writes before it have ended. Up to four writes wait, and a further write
+takes the place of the last one waiting. A write that enables several
+slots walks them one after another, lowest first, and the k-th slot walked
+after a write, counting those of the writes before it, shows within
+k × 7.2 us of the write (design specification, section 11). Projected
+columns are numbered in input column order. A disable takes effect for
+first chunks that start after the write is carried out. A file already
+open on the slot completes under its schema.
 
 Reads of ``SLOT_k`` and ``COLUMN_k_i`` return the schema that the device
 holds. A ctrl reset or a PLL unlock that falls while a schema write is
-answered can keep or drop that write, and a read-back shows which.
+answered can keep or drop that write, and a read-back shows which. A ctrl
+reset also ends the walk in progress and drops the ``SLOT_ENABLE`` writes
+still waiting.
 
 .. table:: Status register
 
@@ -824,6 +832,8 @@ or resource.
    Requests                                      Outcome
    ============================================  ==============================================
    schema write while a file uses the slot       refused, ``SCHEMA_LOCKED`` set
+   ``SLOT_ENABLE`` write while slots are walked  carried out after the writes before it
+   schema write while other slots are walked     accepted
    slot disable while a first chunk arrives      order free: the chunk is accepted or
                                                  refused with ``SLOT_OFF``
    chunk at or beyond L                          discarded, ``ABORT`` with ``LIMIT``, E unchanged

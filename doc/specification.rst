@@ -459,13 +459,16 @@ the table names one that has a reset.
                                                              request toggle, which has a reset.
                        ``request_late`` ``seen_toggle``      Power-up value. The core side is cleared synchronously
                        ``answer_toggle`` ``state``           while ``link_up_core`` is low, so that no write to a kept
-                       ``refused`` ``pending``               schema sees its inputs change inside a setup window. The
-                       ``walk_slot`` ``walk_index``          walk registers are set before each walk.
+                       ``answering`` ``refused``             schema sees its inputs change inside a setup window. The
+                       ``bad_toggle`` ``queue_valid``        walk registers are set before each walk.
+                       ``pending``
+                       ``walk_slot`` ``walk_index``
                        ``counted`` ``scale_bad``
                        ``projected_count``
                        ``read_index`` ``read_valid``
                        ``ram_valid`` ``schema_accept``
                        ``lane_write``
+                       ``queue``                             Queued enable writes, used only with ``queue_valid``.
                        ``ram_index`` ``ram_entry``           Walk pipeline, used only with ``ram_valid`` and
                        ``read_entry``                        ``read_valid``.
                        ``lane_slot`` ``lane_column``         Lane copy write data, used only with ``lane_write``.
@@ -510,8 +513,8 @@ descriptor is taken as the table shows.
    ===============  ==============================================================
    ``DESC_START``   the chunk is recorded as started, as in normal operation
    ``DESC_COMMIT``  ``ABORT`` with ``CORE``, E unchanged, no lane command
-   ``DESC_ABORT``   ``ABORT`` with the receiver's reason, ``CORE`` in place of
-                    ``RX_RESET`` when the drain was started by the core stop
+   ``DESC_ABORT``   ``ABORT`` with the receiver's reason, the cause of the
+                    sequence in place of ``RX_RESET``
    ``DESC_MARK``    the slot mask is updated, nothing is written
    ===============  ==============================================================
 
@@ -571,12 +574,15 @@ command, a link loss, a framing loss and a core reset, except that a lost
 clock cannot acknowledge the stop.
 
 #. Raise ``rx_stop_request``. The receiver aborts the chunk it is receiving
-   at the next word, writes its ``DESC_ABORT``, stops accepting and raises
-   ``stopped``. Without a receive clock the stop times out after 1 us.
+   at the next word, writes its ``DESC_ABORT`` with ``RX_RESET``, stops
+   accepting and raises ``stopped``. The resolver enters that ``ABORT``
+   with the cause of the sequence. Without a receive clock the stop times
+   out after 1 us.
 #. Drain the descriptor FIFO until it is empty after ``stopped``. The
    receiver takes R from idle words and good trailers while it is stopped,
    so the transmit FIFO frees words and the abort list drains while this
-   step waits for room in the list (section 7.4).
+   step waits for room in the list (section 7.4). After a link loss it
+   takes R only once it has trained again (section 6.1).
 #. Lower ``rx_stop_request``, after which the receiver takes no more R,
    and wait 8 core cycles for the last R to be taken.
 #. Assert ``rx_reset``, which resets the receiver and both halves of the
@@ -651,7 +657,7 @@ Every crossing is listed once, with its method.
    CRC error count                       rx to core     ``cdc_value``
    framing loss                          rx to core     ``cdc_pulse``
    eye width, narrow eye                 rx to core     ``cdc_value`` and ``cdc_pulse``
-   rx stop request, stopped              core to rx     ``cdc_sync`` each way, each level held until answered
+   rx stop request, realign, stopped     core to rx     ``cdc_sync`` each way, each level held until answered
    resend toggle                         rx to tx       Gray count of its edges, ``cdc_sync``
    aligned, peer aligned                 rx to tx       ``cdc_sync``
    E, L, core ready                      core to tx     ``cdc_value``
@@ -949,6 +955,17 @@ is good, also while it is stopped, until its stop request falls. The CRC error c
 comparison, one rx_clk cycle after the trailer's decision, so that the
 32-bit compare and the decision are not one path into the counter.
 
+The words around a break of the receive clock can be corrupted, and a
+corrupted R inside the unacknowledged range would free return-stream words
+that the bridge never received. Every link loss therefore raises
+``rx_realign`` in the resolver, which crosses to rx_clk in ``cdc_sync`` and
+stands until the rx reset. Its rising edge restarts training from any
+state. From that edge, and from the receiver's own framing loss, the
+receiver takes no R, locked or resend until training has declared
+alignment again. The request reaches the receiver two rx_clk edges after
+the clock returns, and a word takes more edges than that from the pads to
+the decision.
+
 A scan refused for a narrow eye gives one ``eye_narrow`` pulse in rx_clk.
 ``eye_taps`` changes once per completed scan and is kept through the rx
 reset. Both pass through core_clk to the register bank, where they become
@@ -1115,10 +1132,11 @@ The first rx reset sequence after normal operation therefore never waits,
 and the drain of a core stop never waits whatever came before it (194 +
 1 + 49 = 244 entries). Only an rx reset sequence that finds the list above
 191 waits in step 2, while the stopped receiver takes R and the list
-drains. While the bridge withholds R, refusals wait in the list, the
-descriptor FIFO and the receiver's queue, about 170 in all. A chunk refused
-while the receiver's queue has no room gets no descriptor and no ``ABORT``
-record.
+drains. After a link loss the receiver takes R only once it has trained
+again (section 6.1). While the bridge withholds R, refusals wait in the
+list, the descriptor FIFO and the receiver's queue, about 170 in all. A
+chunk refused while the receiver's queue has no room gets no descriptor
+and no ``ABORT`` record.
 
 8. Parse lanes
 ==============
@@ -1761,12 +1779,18 @@ that frame.
 
 QSPI is sampled by ``ctrl_clk`` through two-flop synchronizers, so SCK is
 limited to 6.25 MHz, eight samples a bit. The register bank decodes the
-interface document's register map. Schema writes cross to the core by a
-request held until acknowledged. The schema store keeps the four slots in
-the core domain. A write is refused while its slot is enabled or busy. An
-enable first walks the slot's columns, numbers the projected columns in
-input order, refuses more than 32, and writes each lane's copy. A disable
-takes effect at the receiver's next ``DESC_MARK``. A slot is busy while the
+interface document's register map. Schema and enable writes cross to the
+core by a request held until acknowledged, and the core side answers each
+within a few cycles. The schema store keeps the four slots in the core
+domain. A schema write is refused while its slot is enabled, busy, being
+walked or named by a queued enable write. An enable write joins a queue of
+four, and the store carries the queued writes out in the order written.
+Each takes its disables at once and then walks its new slots. A write that
+finds the queue full takes the place of the last queued write. A walk
+numbers the projected columns in input order, refuses more than 32, and
+writes each lane's copy. A slot that its walk refuses is reported on a
+toggle that crosses back with the answers and sets ``ERROR.SCHEMA_BAD``. A
+disable takes effect at the receiver's next ``DESC_MARK``. A slot is busy while the
 mask of the last ``DESC_MARK`` still enables it, while a file on it is open
 or in flight, or while a chunk of it has started and not been committed or
 aborted. The resolver computes ``slot_busy``.
@@ -1777,11 +1801,12 @@ copies. Each pass takes 259 core cycles with the two-cycle read of the
 column RAM, and with a cycle to start the slot and one for the check a
 slot takes 520 core cycles, 6.93 us at 75 MHz. The slots of one write are
 walked in turn, and each enable is set as its own walk ends. The request
-reaches the walk within 5 ctrl cycles and 4 core cycles of the last SCK
+reaches the queue within 5 ctrl cycles and 4 core cycles of the last SCK
 edge of the write, and an enable reaches ``SLOT_ENABLE`` 2 ctrl cycles
-after it is set, 0.2 us in all at 75 MHz. The k-th slot that a write
-enables therefore shows within 0.2 + 6.93k us, which the interface
-document (section 7.2) rounds up to 7.2 us a slot.
+after it is set, 0.2 us in all at 75 MHz. The k-th slot walked after a
+write arrives, counting the slots of the writes queued or walked before
+it, therefore shows within 0.2 + 6.93k us, which the interface document
+(section 7.2) rounds up to 7.2 us a slot.
 
 Every schema write that the store accepts is written in the same core_clk
 cycle into a read-back copy, a block RAM for the columns and a LUT RAM for

@@ -120,6 +120,14 @@ scenario on a ``smoke_`` case.
    ``smoke_snapshot_tx_*``      counters read again after a tx reset with no snapshot command,
                                 after an odd and an even number of them (3.12)
    ``smoke_schema_busy``        schema write to a busy slot refused with ``SCHEMA_LOCKED``
+   ``smoke_enable_column``      ``COLUMN_1_1`` written in the QSPI transfer after
+                                ``SLOT_ENABLE`` = 1 is taken with no error bit, and a column
+                                write to enabled slot 0 is still refused with ``SCHEMA_LOCKED``
+   ``smoke_enable_pair``        ``SLOT_ENABLE`` = 3 and 7 in back to back transfers, 7 shown
+                                within 21.6 us with no error bit, and the same refusal
+   ``smoke_enable_disable``     ``SLOT_ENABLE`` = 3, 2 us later 7 and then 5: 7 shown within
+                                21.6 us, then 5, with no error bit, and the same refusal
+   ``smoke_enable_walk_75mhz``  the three in one run at 75 MHz
    ``smoke_timestamp_scale``    ``VERSION`` 0x0001_0001, a timestamp scale of 10 or more refused
                                 with ``SCHEMA_BAD`` (3.8)
    ``smoke_timestamp_reset``    core reset with timestamp fields in the casters, records after
@@ -132,6 +140,28 @@ scenario on a ``smoke_`` case.
    ``smoke_flood_75mhz``        1,100 refused one-byte chunks at 75 MHz, one ``ABORT`` each, the
                                 aborted chunks counter (3.13)
    ``smoke_flood_90mhz``        the same at 90 MHz (3.13)
+   ``smoke_stale_framing``      under an old R, 160 refusals, an rx reset, 40 refusals once the
+                                receiver has trained again and a framing loss whose drain finds
+                                the abort list full: retraining within 500 us of the true R,
+                                every ``ABORT`` record, the file bit-exact
+   ``smoke_idle_2113``          forwarded clock and data stopped for 2,113 ns with the link idle
+                                and a wrong R in the idle words of the first 1 us after it:
+                                ``BAD_ACK`` clear, R unchanged until realignment, the next file
+                                bit-exact
+   ``smoke_idle_2113_75mhz``    the same at 75 MHz
+   ``smoke_idle_2400``          the same with a 2.4 us break
+   ``smoke_idle_2400_75mhz``    the same with a 2.4 us break at 75 MHz
+   ``smoke_held_2113``          the same with 1,800 words held beyond R and R plus 900 after the
+                                break: the resend starts at R, every record bit-exact
+   ``smoke_chunk_2100``         forwarded clock stopped for 2.1 us in frame 10 of an 8,214-byte
+                                chunk: ``ABORT`` and ``LAST_ABORT`` with ``LINK``, the chunk
+                                resent bit-exact
+   ``smoke_chunk_2100_75mhz``   the same at 75 MHz
+   ``smoke_chunk_2700``         the same with a 2.7 us break, after which the receiver still
+                                answers its stop before the time-out
+   ``smoke_chunk_2700_75mhz``   the same with a 2.7 us break at 75 MHz
+   ``smoke_chunk_2800``         the same with a 2.8 us break, after which the stop times out
+                                before the receiver answers it
    ``disabled_slot``            first chunk of a file on a disabled slot refused with
                                 ``SLOT_OFF`` and E kept, resend accepted once the slot is enabled
    ``slot_change_mid_file``     a chunk of an open file sent once with another slot, refused with
@@ -434,6 +464,9 @@ points are listed below.
    ``ack``           ``link_rx``        R taken after the stop request      the receiver stopped, or the rx reset
                                         fell, or the rx reset less than     itself
                                         two rx cycles after the fall
+   ``ack_loss``      ``link_rx``        R, locked or resend moved after a   the receiver's training
+                                        link loss before ``aligned`` rose
+                                        again
    ================  =================  ==================================  ==========================================
 
 The walk of the schema store acts on ``request_new`` only while
@@ -467,12 +500,25 @@ power-up, inside the schema load.
    ``schema``      ctrl side of the schema store held in reset during the schema load
    ``ack_freeze``  the resolver's stop request held high through the rx reset of
                    ``smoke_reset_rx``, as a sequence without the freeze step would
+   ``ack_loss``    R moved 100 ns after the loss of a 5 us clock break, as in a
+                   receiver that takes R from words received after a link loss
    ==============  ================================================================
 
 The ``ack`` group's first assertion (R taken by a stopped receiver after
 its stop request fell) was seen to fire once outside the list, in
 ``smoke_reset_rx`` on a copy of ``link_rx`` that took R whether or not it
-was stopped.
+was stopped. Its second assertion checks only an rx reset that falls within
+16 ns of an rx_clk edge. After a clock break of about 2.1 us the gearing
+restart stops rx_clk while the fall of the stop request is still crossing,
+and a reset that lands then meets no edge that could take R.
+
+``tb/assert_ack_loss.sv`` holds R, locked and resend still from each
+``link_lost`` pulse of the heartbeat monitor until ``aligned`` rises again.
+The break scenarios reach a receiver that takes R after the loss only at
+the clock phase that ``+break_beat`` and ``+break_core_ps`` set, in a
+window of a few nanoseconds, so a change of timing inside the device can
+move them off it. They then still check the rule, but no longer reach the
+case that broke it.
 
 3.5 Schema read-back after a reset
 ----------------------------------

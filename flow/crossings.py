@@ -44,7 +44,7 @@ ROW_INSTANCES = {
     "CRC error count":                       ["u_crc_errors"],
     "framing loss":                          ["u_framing_lost"],
     "eye width, narrow eye":                 ["u_eye_taps_core", "u_eye_narrow_core"],
-    "rx stop request, stopped":              ["u_rx_stop_request", "u_rx_stopped"],
+    "rx stop request, realign, stopped":     ["u_rx_stop_request", "u_rx_realign", "u_rx_stopped"],
     "resend toggle":                         ["u_resend_tx"],
     "aligned, peer aligned":                 ["u_rx_status_tx"],
     "E, L, core ready":                      ["u_link_state_tx"],

@@ -40,6 +40,17 @@ module tb_assert_plant;
         #(1_000_000);
         release u_resolver.rx_stop_request;
       end
+      // R moves 100 ns after a link loss pulse, as it would in a receiver
+      // that took R from a word corrupted by the break.
+      "ack_loss": begin
+        logic [15:0] moved;
+        wait (u_crg.link_lost);
+        #(100_000);
+        moved = u_link_rx.ack_offset ^ 16'h0100;
+        force u_link_rx.ack_offset = moved;
+        #(100_000);
+        release u_link_rx.ack_offset;
+      end
       "cdc_fifo": begin
         force u_desc_fifo.rd_rst_n = 1'b0;
         hold_for(3_000_000);

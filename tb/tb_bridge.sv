@@ -271,6 +271,8 @@ module tb_bridge #(
   int         flood_quiet_us = 10;             // E and return stream still, +stale_ack
   int         retrain_within_us = 110;
   int         records_within_us = 100;         // flood records after the retrain
+  int         flood_framing = 0;               // refusals after the rx reset, then a framing loss
+  int         garbage_left = 0;                // words that are neither training, idle nor a header
   logic [7:0] flood_kind [$];
   int         flood_base = -1;                 // E at the flood
   int         flood_left = 0;
@@ -295,6 +297,28 @@ module tb_bridge #(
   logic       watch_armed = 1'b0;
   logic       watch_once = 1'b0;              // disarm at the first matching ABORT
   int         watch_count = 0;
+
+  // forwarded clock break with the bit stream held
+  int         break_ns = 0;
+  int         break_idle_file = -1;           // break with the link idle before this file
+  int         break_held_words = 0;           // break with this many words held beyond R
+  int         break_chunk = -1;               // break inside this chunk
+  int         break_frame = 0;
+  int         break_word = 24;
+  logic       break_r_low = 1'b0;             // idle words after it: R less its top set bit
+  int         break_r_ahead = 0;              // idle words after it: R plus this
+  int         break_beat = -1;                // heartbeat divider phase at the start, 0 to 3
+  int         break_core_ps = -1;             // restart this long after a core_clk edge
+  logic       beat_probe_present = 1'b0;      // tb_heartbeat_probe
+  int         beat_count = 0;
+  longint     core_edge_ps = -1;
+  int         break_count = 0;
+  logic       corrupt_r_pending = 1'b0;
+  longint     corrupt_until_ps = -1;
+  logic [15:0] break_r_true = '0;
+  logic [15:0] break_r_sent = '0;
+  int         break_r_words = 0;
+  logic       break_resend_check = 1'b0;      // the next frame must start at R
 
   task automatic read_knobs();
     string text;
@@ -360,6 +384,21 @@ module tb_bridge #(
     end
     if (clock_phase_ps < 0 || clock_phase_ps > 1399) fail("+clock_phase_ps outside 0 to 1399");
     if (corrupt_at_us >= 0) allowed_crc_errors++;
+
+    void'($value$plusargs("break_ns=%d", break_ns));
+    void'($value$plusargs("break_idle_file=%d", break_idle_file));
+    void'($value$plusargs("break_held_words=%d", break_held_words));
+    void'($value$plusargs("break_chunk=%d", break_chunk));
+    void'($value$plusargs("break_frame=%d", break_frame));
+    void'($value$plusargs("break_word=%d", break_word));
+    break_r_low = $test$plusargs("break_r_low");
+    void'($value$plusargs("break_r_ahead=%d", break_r_ahead));
+    if (break_ns != 0 && break_ns < 2100) fail("+break_ns below the 2,100 ns that the interface allows for a break");
+    if (break_ns > 0 && int'(break_idle_file >= 0) + int'(break_held_words > 0) + int'(break_chunk >= 0) != 1)
+      fail("+break_ns needs one of +break_idle_file, +break_held_words and +break_chunk");
+    if (break_ns == 0 && (break_idle_file >= 0 || break_held_words > 0 || break_chunk >= 0))
+      fail("a clock break needs +break_ns");
+    if ((break_r_low || break_r_ahead > 0) && break_chunk >= 0) fail("a clock break inside a chunk has no idle word to corrupt");
   endtask
 
   // ==========================================================================
@@ -386,6 +425,8 @@ module tb_bridge #(
 
   real   edge_time_ps = 0.0;
   real   ppm_now = 0.0;
+  int    edge_count = 0;
+  longint break_ps = 0;                      // requested break, taken at the next word boundary
 
   function automatic real drift_at(real t_ps);
     real phase;
@@ -405,7 +446,9 @@ module tb_bridge #(
       ppm_now = real'(bridge_ppm) + drift_at(edge_time_ps);
       edge_time_ps = edge_time_ps + 2000.0 / (1.0 + ppm_now * 1.0e-6);
       #(longint'(edge_time_ps) - $time);
+      if (break_ps > 0 && edge_count % 4 == 0 && (break_beat < 0 || beat_count % 4 == break_beat)) hold_stream();
       bit_edge = ~bit_edge;
+      edge_count++;
     end
   end
 
@@ -453,6 +496,7 @@ module tb_bridge #(
   logic [15:0] stale_offset = '0;
 
   longint      quiet_since_ps = -1;         // idle at R since, for draining
+  longint      device_frame_ps = -1;        // last header from the device
 
   // core power-up after a PLL B unlock
   logic        restart_allowed = 1'b0;
@@ -604,6 +648,7 @@ module tb_bridge #(
     if (w[63:56] == MARK_SOF) begin
       bad_words = 0;
       quiet_since_ps = -1;
+      device_frame_ps = $time;
       in_frame = 1'b1;
       frame_header = w;
       frame_fill = 0;
@@ -661,6 +706,12 @@ module tb_bridge #(
                        frame_header[47:32]));
     end
     offset_gap = seq_diff(frame_header[47:32], ack_offset);
+    if (break_resend_check) begin
+      break_resend_check = 1'b0;
+      if (offset_gap != 0)
+        fail($sformatf("first frame of the resend after the clock break at offset %0d, R is %0d: the device freed words that the bridge never acknowledged",
+                       frame_header[47:32], ack_offset));
+    end
     if (stalled) begin
       frames_refused++;
       if (offset_gap + count > stall_offered) stall_offered = offset_gap + count;
@@ -1103,6 +1154,11 @@ module tb_bridge #(
     if (stalled && enable && next_position < position_count && next_position >= position_limit)
       stall_throttled = 1'b1;
 
+    if (sending_position < 0 && garbage_left > 0) begin
+      for (; garbage_left > 0; garbage_left--) push_word(64'h0123_4567_89AB_CDEF, 1'b0, 1'b0, -1, OUT_LINK);
+      return;
+    end
+
     if (sending_position < 0 && flood_left > 0) begin
       queue_flood_chunk();
       return;
@@ -1153,6 +1209,7 @@ module tb_bridge #(
     if (out_trailer.pop_front()) begin
       w[23:0] = {offered_offset(), aligned, resend, 6'd0};
       if (pair_word >= 0) pair_fields(w, kind);
+      if (corrupt_r_pending && w[63:56] == MARK_IDLE) corrupt_r(w);
     end
     if (out_last.pop_front() && position >= 0) sent_end_ps[position] = $time;
     if (kind == OUT_HEADER) begin
@@ -1163,6 +1220,13 @@ module tb_bridge #(
       pad_frame_words++;
     end else begin
       pad_frame_words = 0;
+    end
+    if (break_chunk >= 0 && break_count == 0 && break_ps == 0 && kind == OUT_PAYLOAD
+        && position == chunk_position[break_chunk] && pad_frame_index == break_frame
+        && pad_frame_words == break_word + 1) begin
+      $display("TB clock break after %0d payload words of frame %0d of chunk %0d (t=%0.3f us)", break_word,
+               break_frame, position, $realtime / 1.0e6);
+      break_ps = longint'(break_ns) * 1000;
     end
     next_word = w;
   end
@@ -1366,6 +1430,164 @@ module tb_bridge #(
       $display("TB acknowledgements resume (t=%0.3f us)", $realtime / 1.0e6);
       $display("TB MEASURE stall_throttled=%0d", stall_throttled);
       toggle_resend("stall ended");
+    end
+  end
+
+  // ==========================================================================
+  // Clock breaks with the bit stream held
+  // ==========================================================================
+
+  // A break stops the forwarded clock and the data at a word boundary, and
+  // the bit stream goes on with the next word when the clock returns. With
+  // +break_r_low or +break_r_ahead every idle word of the first 1 us after
+  // the break carries a wrong R, as words decoded across the gearing
+  // restart would. The receiver decodes such words only where the gearing
+  // restart stops rx_clk before the receiver has answered its stop, and
+  // keeps the word alignment, which depends on the phase of the heartbeat
+  // divider and of core_clk at the restart. +break_beat and +break_core_ps
+  // fix both.
+  task automatic hold_stream();
+    longint length;
+    length = break_ps;
+    $display("TB forwarded clock and data stop for %0d ns (t=%0.3f us)", length / 1000, $realtime / 1.0e6);
+    #(length);
+    if (break_core_ps >= 0) begin
+      wait (core_edge_ps >= $time);
+      #(break_core_ps);
+    end
+    edge_time_ps = real'($time);
+    break_ps = 0;
+    break_count++;
+    if (break_r_low || break_r_ahead > 0) begin
+      corrupt_r_pending = 1'b1;
+      corrupt_until_ps = $time + 1_000_000;
+      break_r_words = 0;
+      if (next_word[63:56] == MARK_IDLE) corrupt_r(next_word);
+    end
+    if (!all_committed()) relock_from_ps = $time;
+    $display("TB forwarded clock and data resume where they stopped (t=%0.3f us)", $realtime / 1.0e6);
+  endtask
+
+  task automatic corrupt_r(inout logic [63:0] w);
+    if ($time >= corrupt_until_ps) begin
+      corrupt_r_pending = 1'b0;
+      $display("TB %0d idle words after the clock break carried R=%0d in place of %0d", break_r_words, break_r_sent,
+               break_r_true);
+      return;
+    end
+    break_r_true = w[23:8];
+    break_r_sent = w[23:8];
+    if (break_r_ahead > 0) begin
+      break_r_sent = w[23:8] + 16'(break_r_ahead);
+    end else begin
+      for (int b = 15; b >= 0 && break_r_sent == break_r_true; b--)
+        if (break_r_true[b]) break_r_sent[b] = 1'b0;
+      if (break_r_sent == break_r_true) fail("premise: R is 0 at the clock break, so no bit of it can be cleared");
+    end
+    w[23:8] = break_r_sent;
+    break_r_words++;
+  endtask
+
+  task automatic clock_break();
+    break_ps = longint'(break_ns) * 1000;
+    wait (break_ps == 0);
+  endtask
+
+  task automatic wait_trained_again(int retrains, string after);
+    longint deadline;
+    deadline = $time + 1_000_000_000;
+    while (!(device_retrains > retrains && device_trained && peer_seen) && $time < deadline) #(100_000);
+    if (!(device_retrains > retrains && device_trained && peer_seen))
+      fail($sformatf("device receiver not trained again within 1 ms of %s", after));
+    $display("TB device receiver trained again after %s (t=%0.3f us)", after, $realtime / 1.0e6);
+  endtask
+
+  // The file is held until the break is over, so that traffic resumes
+  // after it.
+  task automatic idle_break();
+    logic [31:0] error;
+    longint      deadline;
+    int          retrains;
+    wait (enable);
+    tb_top.scenario_busy = 1'b1;
+    deadline = $time + 1_000_000_000;
+    while (!(position_expected == hold_position && next_position == hold_position && sending_position < 0
+             && out_words.size() == 0 && current_file >= break_idle_file && !in_frame && quiet_since_ps >= 0
+             && $time - quiet_since_ps > 64'd5_000_000) && $time < deadline)
+      #(100_000);
+    if ($time >= deadline)
+      fail($sformatf("premise: records before file %0d not all acknowledged within 1 ms", file_id[break_idle_file]));
+    tb_top.qspi_read(REG_ERROR, error);
+    if (error[5]) fail($sformatf("premise: ERROR reads %08h before the clock break", error));
+    $display("TB link idle at R=%0d with every record acknowledged (t=%0.3f us)", ack_offset, $realtime / 1.0e6);
+
+    retrains = device_retrains;
+    clock_break();
+    wait_trained_again(retrains, $sformatf("a %0d ns clock break", break_ns));
+    tb_top.qspi_read(REG_ERROR, error);
+    if (error[5])
+      fail($sformatf("ERROR reads %08h after a %0d ns clock break whose idle words of the first 1 us after it carried R=%0d in place of %0d: BAD_ACK set",
+                     error, break_ns, break_r_sent, break_r_true));
+    hold_position = -1;
+    tb_top.scenario_busy = 1'b0;
+  endtask
+
+  // The bridge refuses every return frame from the start of the traffic,
+  // so R stays where it was and the device holds the words beyond it. After
+  // the break and the retraining it takes frames again and asks for a
+  // resend, which must start at R.
+  task automatic held_break();
+    longint deadline;
+    int     retrains;
+    wait (enable);
+    wait (traffic_started);
+    tb_top.scenario_busy = 1'b1;
+    stalled = 1'b1;
+    $display("TB bridge refuses every return frame beyond R=%0d from now on (t=%0.3f us)", ack_offset,
+             $realtime / 1.0e6);
+    deadline = $time + 1_000_000_000;
+    while (!(stall_offered >= break_held_words && sending_position < 0 && out_words.size() == 0 && !in_frame
+             && $time - device_frame_ps > 64'd2_000_000) && $time < deadline)
+      #(100_000);
+    if ($time >= deadline)
+      fail($sformatf("premise: %0d words offered beyond R=%0d within 1 ms, or the link not idle, %0d wanted",
+                     stall_offered, ack_offset, break_held_words));
+    if (break_r_ahead > 0 && break_r_ahead >= stall_offered)
+      fail($sformatf("premise: R plus %0d lies beyond the %0d words held", break_r_ahead, stall_offered));
+    $display("TB link idle with %0d words held beyond R=%0d (t=%0.3f us)", stall_offered, ack_offset,
+             $realtime / 1.0e6);
+
+    retrains = device_retrains;
+    clock_break();
+    wait_trained_again(retrains, $sformatf("a %0d ns clock break", break_ns));
+    deadline = $time + 100_000_000;
+    while ((in_frame || $time - device_frame_ps < 64'd2_000_000) && $time < deadline) #(100_000);
+    stalled = 1'b0;
+    break_resend_check = 1'b1;
+    toggle_resend("acknowledgements resume after the clock break");
+    tb_top.scenario_busy = 1'b0;
+  endtask
+
+  initial begin
+    #3;
+    void'($value$plusargs("break_beat=%d", break_beat));
+    void'($value$plusargs("break_core_ps=%d", break_core_ps));
+    if ((break_beat >= 0 || break_core_ps >= 0) && !beat_probe_present)
+      fail("no heartbeat probe in this build for +break_beat or +break_core_ps");
+    if (break_beat > 3) fail("+break_beat outside 0 to 3");
+    if (break_idle_file >= 0) begin
+      if (break_idle_file < 1 || break_idle_file >= file_count)
+        fail($sformatf("+break_idle_file=%0d needs a file after the first", break_idle_file));
+      hold_position = chunk_position[file_first_chunk[break_idle_file]];
+      idle_break();
+    end else if (break_held_words > 0) begin
+      held_break();
+    end else if (break_chunk >= 0) begin
+      if (break_chunk >= chunk_count) fail($sformatf("+break_chunk=%0d names no chunk", break_chunk));
+      if (break_frame < 0 || break_word < 0 || break_word >= FRAME_WORDS
+          || (break_frame * FRAME_WORDS + break_word + 1 > chunk_words[break_chunk]))
+        fail($sformatf("+break_frame=%0d +break_word=%0d leave no payload word of chunk %0d after the break",
+                       break_frame, break_word, break_chunk));
     end
   end
 
@@ -1840,6 +2062,7 @@ module tb_bridge #(
       tb_top.qspi_write(REG_CONTROL, 32'h0000_0004);
     end else if (flood_event == "rx") begin
       tb_top.qspi_write(REG_CONTROL, 32'h0000_0001);
+      if (flood_framing > 0) flood_framing_loss(retrains);
     end else begin
       clock_enable = 1'b0;
       #(5_000_000);
@@ -1850,11 +2073,20 @@ module tb_bridge #(
     fork
       begin
         #(longint'(flood_resume_us) * 1_000_000);
+        if (flood_framing > 0 && flood_reason_total(REASON_DUP, 1'b0) - flood_dup_records() <= 194)
+          fail($sformatf("premise: %0d of %0d DUP records held in the device at the true R, the abort list holds 194 in an rx reset sequence",
+                         flood_reason_total(REASON_DUP, 1'b0) - flood_dup_records(), flood_reason_total(REASON_DUP, 1'b0)));
         stale_ack = 1'b0;
         flood_resume_ps = $time;
         $display("TB bridge sends R=%0d again (t=%0.3f us)", ack_offset, $realtime / 1.0e6);
       end
       begin
+        // the receiver aligns again while the second drain waits, so only
+        // the training that follows its rx reset counts
+        if (flood_framing > 0) begin
+          wait (flood_resume_ps >= 0);
+          retrains = device_retrains;
+        end
         while (!(device_retrains > retrains && device_trained && peer_seen) && $time < deadline) #(100_000);
         if (device_retrains > retrains && device_trained && peer_seen) flood_trained_ps = $time;
       end
@@ -1902,6 +2134,8 @@ module tb_bridge #(
     void'($value$plusargs("flood_quiet_us=%d", flood_quiet_us));
     void'($value$plusargs("retrain_within_us=%d", retrain_within_us));
     void'($value$plusargs("records_within_us=%d", records_within_us));
+    void'($value$plusargs("flood_framing=%d", flood_framing));
+    if (flood_framing > 0 && flood_event != "rx") fail("+flood_framing needs +flood_event=rx");
     for (int o = 0; o < 17; o++)
       for (int r = 0; r < 16; r++) begin
         flood_sent[o][r] = 0;
@@ -1924,6 +2158,23 @@ module tb_bridge #(
       refusal_flood();
     end
   end
+
+  // With +flood_framing=n the receiver trains again under the stale R after
+  // the rx reset, n more refusals follow, and then four words that are
+  // neither training, idle nor a header, so that the receiver loses framing
+  // and the drain of the second rx reset sequence finds the abort list full.
+  task automatic flood_framing_loss(inout int retrains);
+    wait_trained_again(retrains, "the rx reset under the stale R");
+    flood_left = flood_framing;
+    while (!(flood_left == 0 && out_words.size() == 0)) #(8_000);
+    #(1_000_000);
+    retrains = device_retrains;
+    garbage_left = 4;
+    while (!(garbage_left == 0 && out_words.size() == 0)) #(8_000);
+    flood_event_name = "framing loss";
+    $display("TB %0d more refused chunks and four words that are neither training, idle nor a header sent, %0d DUP records so far (t=%0.3f us)",
+             flood_framing, flood_dup_records(), $realtime / 1.0e6);
+  endtask
 
   // Run from end_checks: one ABORT for every chunk of the flood, at its
   // sequence and with its reason (LIMIT in place of it at E), and the
@@ -2072,6 +2323,12 @@ module tb_bridge #(
       fail($sformatf("%0d FILE_LOST records with CORE after the core power-up, none expected",
                      lost_seen - lost_at_restart));
     if (burst_verdict != "") fail(burst_verdict);
+    if (break_ns > 0 && break_count == 0) fail("the clock break never came");
+    if (break_ns > 0) begin
+      audit_read(REG_ERROR, value);
+      if (value[5]) fail($sformatf("ERROR reads %08h at the end of a run with a %0d ns clock break: BAD_ACK set", value,
+                                   break_ns));
+    end
     flood_check();
 
     // the ABORT records are exactly the listed ones, in any order
@@ -2220,5 +2477,26 @@ module tb_core_stop_probe (
 endmodule
 
 bind crg tb_core_stop_probe u_core_stop_probe (.*);
+
+// ============================================================================
+// Heartbeat probe, bound into crg
+// ============================================================================
+
+// Counts the receive PHY's clk_seen toggles, which crg's heartbeat divider
+// also counts, and marks every core_clk edge, so that a clock break can
+// start and end at a chosen phase of both.
+module tb_heartbeat_probe (
+  input logic core_clk,
+  input logic rx_clk_seen
+);
+
+  initial tb_top.bridge.beat_probe_present = 1'b1;
+
+  always @(rx_clk_seen) tb_top.bridge.beat_count++;
+  always @(posedge core_clk) tb_top.bridge.core_edge_ps = $time;
+
+endmodule
+
+bind crg tb_heartbeat_probe u_heartbeat_probe (.*);
 `endif
 `endif

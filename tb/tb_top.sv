@@ -194,6 +194,7 @@ module tb_top;
   logic        tx_reset_in_frame = 1'b0;
   int          snapshot_commands = 0;        // before a tx reset, for +snapshot_tx_reset
   int          resend_pair_at_us = -1;
+  string       enable_walk = "";              // cases a, b and c of the enable walk test
 
   task automatic fail(string message);
     bridge.fail(message);
@@ -531,6 +532,147 @@ module tb_top;
 
     qspi_read(REG_ERROR, value);
     if (value[4:3] !== 2'b00) fail($sformatf("ERROR reads %08h after the scale checks", value));
+  endtask
+
+  // ---------------------------------------------------------------- writes during an enable's column walk
+  // tb_enable_probe records every value of the register bank's view of the
+  // enables, so that a value held for less than a QSPI read is seen too.
+  logic        enable_probe_present = 1'b0;
+  logic [3:0]  enable_view [$];
+  longint      enable_view_ps [$];
+  localparam longint WALK_PS = 7_200_000;   // one slot's enable walk at most
+
+  function automatic void enable_view_changed(logic [3:0] value);
+    enable_view.push_back(value);
+    enable_view_ps.push_back($time);
+  endfunction
+
+  // First time from start_ps on at which the view held value, or -1.
+  function automatic longint enable_shown(logic [3:0] value, longint start_ps);
+    logic [3:0] current;
+    current = 4'hx;
+    foreach (enable_view[i])
+      if (enable_view_ps[i] <= start_ps) current = enable_view[i];
+    if (current === value) return start_ps;
+    foreach (enable_view[i])
+      if (enable_view_ps[i] > start_ps && enable_view[i] === value) return enable_view_ps[i];
+    return -1;
+  endfunction
+
+  function automatic string enable_history(longint start_ps);
+    string text;
+    text = "";
+    foreach (enable_view[i])
+      if (enable_view_ps[i] >= start_ps)
+        text = {text, $sformatf(" %01h at +%0.3f us", enable_view[i], real'(enable_view_ps[i] - start_ps) / 1.0e6)};
+    if (text == "") text = " no change";
+    return text;
+  endfunction
+
+  task automatic walk_enables(logic [3:0] mask);
+    logic [31:0] value;
+    qspi_write(REG_SLOT_ENABLE, {28'd0, mask});
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      qspi_read(REG_SLOT_ENABLE, value);
+      if (value[3:0] === mask) break;
+    end
+    if (value[3:0] !== mask) fail($sformatf("SLOT_ENABLE reads %08h after writing %01h alone", value, mask));
+  endtask
+
+  task automatic walk_no_errors(string after);
+    logic [31:0] value;
+    qspi_read(REG_ERROR, value);
+    if (value !== 32'd0) fail($sformatf("ERROR reads %08h after %s", value, after));
+  endtask
+
+  // Slots 0 to 2 get two projected input columns (text, then decimal of
+  // scale 2). Each case sets up its own enables, then writes in back to
+  // back transfers, which leave qspi_cs_n high for two SCK periods.
+  task automatic enable_walk_test();
+    logic [31:0] value, error;
+    longint      written_ps, shown_ps, later_ps;
+    if (!enable_probe_present) fail("no SLOT_ENABLE probe in this build for +enable_walk");
+    walk_enables(4'h0);
+    for (int k = 0; k < 3; k++) begin
+      qspi_write(16'h0100 + 16'(k) * 16'h0200, 32'd2);
+      qspi_write(16'h0200 + 16'(k) * 16'h0200, 32'h0000_0080);
+      qspi_write(16'h0201 + 16'(k) * 16'h0200, 32'h0000_00A2);
+    end
+    qspi_write(REG_ERROR, 32'h0000_00FF);
+    walk_no_errors("the walk test's schema load");
+
+    for (int i = 0; i < enable_walk.len(); i++) begin
+      case (enable_walk[i])
+        "a": begin
+          walk_enables(4'h0);
+          qspi_write(REG_SLOT_ENABLE, 32'h0000_0001);
+          qspi_write(16'h0401, 32'h0000_00A4);
+          #(WALK_PS);
+          qspi_read(16'h0401, value);
+          qspi_read(REG_ERROR, error);
+          if (value !== 32'h0000_00A4)
+            fail($sformatf("COLUMN_1_1 reads %08h after writing A4 in the transfer after SLOT_ENABLE = 1, ERROR %08h",
+                           value, error));
+          qspi_read(REG_SLOT_ENABLE, value);
+          if (value[3:0] !== 4'h1) fail($sformatf("SLOT_ENABLE reads %08h after SLOT_ENABLE = 1 and a column write", value));
+          walk_no_errors("SLOT_ENABLE = 1 and COLUMN_1_1 = A4 in the next transfer");
+          $display("TB COLUMN_1_1 written in the transfer after SLOT_ENABLE = 1 (t=%0.3f us)", $realtime / 1.0e6);
+        end
+        "b": begin
+          walk_enables(4'h1);
+          qspi_write(REG_SLOT_ENABLE, 32'h0000_0003);
+          qspi_write(REG_SLOT_ENABLE, 32'h0000_0007);
+          written_ps = sck_rise_ps;
+          #(written_ps + 3 * WALK_PS - $time);
+          shown_ps = enable_shown(4'h7, written_ps);
+          qspi_read(REG_SLOT_ENABLE, value);
+          qspi_read(REG_ERROR, error);
+          if (shown_ps < 0 || shown_ps > written_ps + 3 * WALK_PS)
+            fail($sformatf("SLOT_ENABLE shows no 7 within 21.6 us of writing 7 in the transfer after 3 (view from the write:%s), ERROR %08h",
+                           enable_history(written_ps), error));
+          if (value[3:0] !== 4'h7)
+            fail($sformatf("SLOT_ENABLE reads %08h after 3 and 7 in back to back transfers, ERROR %08h", value, error));
+          walk_no_errors("SLOT_ENABLE = 3 and 7 in back to back transfers");
+          $display("TB SLOT_ENABLE 7 shown %0.3f us after its write in the transfer after 3 (t=%0.3f us)",
+                   real'(shown_ps - written_ps) / 1.0e6, $realtime / 1.0e6);
+        end
+        "c": begin
+          walk_enables(4'h7);
+          qspi_write(REG_SLOT_ENABLE, 32'h0000_0003);
+          #(2_000_000);
+          qspi_write(REG_SLOT_ENABLE, 32'h0000_0007);
+          written_ps = sck_rise_ps;
+          qspi_write(REG_SLOT_ENABLE, 32'h0000_0005);
+          #(written_ps + 3 * WALK_PS - $time);
+          shown_ps = enable_shown(4'h7, written_ps);
+          qspi_read(REG_SLOT_ENABLE, value);
+          qspi_read(REG_ERROR, error);
+          if (shown_ps < 0 || shown_ps > written_ps + 3 * WALK_PS)
+            fail($sformatf("SLOT_ENABLE shows no 7 within 21.6 us of writing 7 between 3 and 5 (view from the write:%s), ERROR %08h",
+                           enable_history(written_ps), error));
+          later_ps = enable_shown(4'h5, shown_ps);
+          if (later_ps < 0 || value[3:0] !== 4'h5)
+            fail($sformatf("SLOT_ENABLE reads %08h after 3, 7 and 5, 5 expected after 7 (view from the write of 7:%s), ERROR %08h",
+                           value, enable_history(written_ps), error));
+          walk_no_errors("SLOT_ENABLE = 3, then 7 and 5 in back to back transfers");
+          $display("TB SLOT_ENABLE 7 shown %0.3f us and 5 %0.3f us after the write of 7 (t=%0.3f us)",
+                   real'(shown_ps - written_ps) / 1.0e6, real'(later_ps - written_ps) / 1.0e6, $realtime / 1.0e6);
+        end
+        default: fail($sformatf("+enable_walk=%s holds a case other than a, b and c", enable_walk));
+      endcase
+    end
+
+    // the lock of an enabled slot is unchanged
+    qspi_write(16'h0201, 32'h0000_00A6);
+    qspi_read(REG_ERROR, value);
+    if (!value[3]) fail($sformatf("COLUMN_0_1 write to enabled slot 0 not refused, ERROR %08h", value));
+    qspi_read(16'h0201, value);
+    if (value !== 32'h0000_00A2) fail($sformatf("refused COLUMN_0_1 write changed it to %08h", value));
+    qspi_write(REG_ERROR, 32'h0000_0008);
+    walk_no_errors("the refused COLUMN_0_1 write");
+    walk_enables(4'h0);
+    $display("TB enable walk test done, COLUMN_0_1 of enabled slot 0 refused with SCHEMA_LOCKED (t=%0.3f us)",
+             $realtime / 1.0e6);
   endtask
 
   // Disables a slot in use, writes its schema, expects the write refused.
@@ -1098,6 +1240,7 @@ module tb_top;
     if ($test$plusargs("first_access")) first_access = 1'b1;
     if ($test$plusargs("schema_scale")) schema_scale = 1'b1;
     if ($test$plusargs("timestamp_in_flight")) timestamp_in_flight = 1'b1;
+    void'($value$plusargs("enable_walk=%s", enable_walk));
     void'($value$plusargs("schema_answer_reset=%s", schema_answer_reset));
     void'($value$plusargs("reset=%s", reset_kind));
     void'($value$plusargs("reset_at_us=%d", reset_at_us));
@@ -1142,6 +1285,7 @@ module tb_top;
     if (!$test$plusargs("skip_registers")) begin
       wait_for_id();
       if (bridge.eye_first) eye_first_training();
+      if (enable_walk != "") enable_walk_test();
       load_registers();
       if (bridge.eye_taps > 0 && !bridge.eye_first) eye_wait_trained();
       if (schema_answer_reset != "") schema_answer_test();
@@ -1323,6 +1467,33 @@ module tb_pll_a_override;
 endmodule
 
 bind crg tb_pll_a_override u_pll_a_override ();
+`endif
+`endif
+
+// ============================================================================
+// SLOT_ENABLE probe, bound into schema_store
+// ============================================================================
+
+`ifndef TB_LOOPBACK
+`ifdef VERILATOR
+module tb_enable_probe (
+  input logic       ctrl_clk,
+  input logic [3:0] slot_enable_ctrl
+);
+
+  logic [3:0] last = 4'hx;
+
+  initial tb_top.enable_probe_present = 1'b1;
+
+  always @(posedge ctrl_clk)
+    if (slot_enable_ctrl !== last) begin
+      tb_top.enable_view_changed(slot_enable_ctrl);
+      last = slot_enable_ctrl;
+    end
+
+endmodule
+
+bind schema_store tb_enable_probe u_enable_probe (.*);
 `endif
 `endif
 

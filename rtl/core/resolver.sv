@@ -58,6 +58,7 @@ module resolver
   input  logic           link_lost,         // pulse from the heartbeat monitor
   input  logic           rx_clock_present,
   output logic           rx_stop_request,
+  output logic           rx_realign,        // link lost: the receiver trains again before it takes R
   input  logic           rx_stopped,
   output logic           rx_reset,          // asserts the rx reset and the core halves of rx crossings
 
@@ -291,15 +292,15 @@ module resolver
   end
 
   // While draining for a core reset, a committed chunk is aborted instead,
-  // because the reset discards its window. So is the chunk that the stop
-  // cut, which the receiver reports as an rx reset.
+  // because the reset discards its window. The chunk that a stop cut is
+  // reported by the receiver as an rx reset and takes the cause of the
+  // sequence.
   assign cmd_free    = ~|(cmd_valid & ~cmd_ready);
   assign lose_open   = is_commit && h.first && file_open && !draining;
   assign commit_ready = process_enable && !draining && is_commit && !lose_open && cmd_free &&
                         order_room && (!h.first || list_room);
   assign abort_take  = process_enable && (is_abort || (draining && is_commit)) && abort_allow;
-  assign desc_reason = abort_reason_t'((is_commit || (d.reason == AB_RX_RESET && rx_cause == AB_CORE))
-                                       ? AB_CORE : d.reason);
+  assign desc_reason = is_commit ? AB_CORE : d.reason == AB_RX_RESET ? rx_cause : d.reason;
   assign d_take      = commit_take || abort_take || (process_enable && (is_start || is_mark));
 
   always_ff @(posedge clk or negedge branch_rst_n)
@@ -625,6 +626,14 @@ module resolver
         end
       endcase
     end
+
+  // Words that arrive after a loss of the receive clock can be corrupted, so
+  // the receiver trains again before it takes R, also while it is stopped.
+  // The request stands until the rx reset, which retrains it anyway.
+  always_ff @(posedge clk or negedge branch_rst_n)
+    if (!branch_rst_n)  rx_realign <= 1'b0;
+    else if (rx_reset)  rx_realign <= 1'b0;
+    else if (link_lost) rx_realign <= 1'b1;
 
   // ---------------------------------------------------------------- slot use
   always_ff @(posedge clk or negedge branch_rst_n)

@@ -60,6 +60,7 @@ module schema_store
 
   logic        request_toggle, request_busy;
   logic        answer_sync, answer_refused, answer_update;
+  logic        answer_bad, bad_seen;
   logic        request_enable;
   logic [15:0] request_address;
   logic [31:0] request_data;
@@ -68,6 +69,7 @@ module schema_store
     if (!ctrl_rst_n) begin
       request_toggle       <= 1'b0;
       request_busy         <= 1'b0;
+      bad_seen             <= 1'b0;
       schema_write_done    <= 1'b0;
       schema_write_refused <= 1'b0;
       slot_enable_refused  <= 1'b0;
@@ -79,15 +81,19 @@ module schema_store
       if (!core_up_ctrl) begin
         request_toggle       <= 1'b0;
         request_busy         <= 1'b0;
+        bad_seen             <= 1'b0;
         schema_write_refused <= schema_write;
         slot_enable_refused  <= slot_enable_write;
       end else begin
-        // answer
+        // answer, and a slot refused by its walk
         if (request_busy && answer_update && answer_sync == request_toggle) begin
           request_busy         <= 1'b0;
           schema_write_done    <= !request_enable && !answer_refused;
           schema_write_refused <= !request_enable && answer_refused;
-          slot_enable_refused  <= request_enable && answer_refused;
+        end
+        if (answer_update && answer_bad != bad_seen) begin
+          bad_seen            <= answer_bad;
+          slot_enable_refused <= 1'b1;
         end
 
         // new request, or refusal while one is open
@@ -182,21 +188,27 @@ module schema_store
 
   // ---------------------------------------------------------------- request decode
   typedef enum logic [2:0] {
-    IDLE,
+    WALK_IDLE,
+    WALK_NEXT,
     COUNT,
     CHECK,
-    COPY,
-    FINISH,
-    ANSWER
-  } state_t;
+    COPY
+  } walk_state_t;
+
+  localparam int QUEUE_DEPTH = 4;
 
   // The lane write strobe is kept out of every reset like the lane copies it
   // writes, and starts from its power-up value instead.
   initial lane_write = 1'b0;
 
-  state_t      state = IDLE;
+  walk_state_t state = WALK_IDLE;
+  logic        answering = 1'b0;
   logic        seen_toggle = 1'b0;
   logic        refused = 1'b0;
+  logic        bad_toggle = 1'b0;
+  logic [3:0]  queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_valid = '0;
+  logic [3:0]  queued;
   logic [3:0]  pending = '0;
   logic [1:0]  walk_slot = '0;
   logic [8:0]  walk_index = '0;
@@ -218,7 +230,13 @@ module schema_store
 
   logic request_new;
 
-  assign request_new = (state == IDLE) && (request_late != seen_toggle);
+  assign request_new = !answering && (request_late != seen_toggle);
+
+  always_comb begin
+    queued = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (queue_valid[i]) queued = queued | queue[i];
+  end
 
   // ---------------------------------------------------------------- schema writes
   always_ff @(posedge core_clk)
@@ -286,7 +304,72 @@ module schema_store
 
   assign read_inside = {1'b0, read_index} < walk_in_columns;
 
-  // ---------------------------------------------------------------- control
+  // ---------------------------------------------------------------- requests
+  // Every request is answered within a few cycles. An enable write joins a
+  // queue of enable writes, which are carried out in the order written, and
+  // a slot that its walk refuses is reported on a toggle of its own. A
+  // schema write is decided at once against the enables, the slots being
+  // walked and the slots named by queued writes.
+  logic                   pop, push;
+  logic [QUEUE_DEPTH-1:0] kept_valid;
+  logic [3:0]             kept [QUEUE_DEPTH];
+
+  assign pop  = state == WALK_IDLE && queue_valid[0];
+  assign push = link_up_core && !answering && request_new && request_enable;
+
+  always_comb begin
+    logic placed;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      kept[i]       = pop ? (i < QUEUE_DEPTH - 1 ? queue[i+1] : queue[i]) : queue[i];
+      kept_valid[i] = pop ? (i < QUEUE_DEPTH - 1 && queue_valid[i+1]) : queue_valid[i];
+    end
+    // A full queue takes the newest write in place of the last one.
+    placed = 1'b0;
+    if (push)
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        if (!placed && (!kept_valid[i] || i == QUEUE_DEPTH - 1)) begin
+          kept[i]       = request_data[3:0];
+          kept_valid[i] = 1'b1;
+          placed        = 1'b1;
+        end
+  end
+
+  always_ff @(posedge core_clk)
+    for (int i = 0; i < QUEUE_DEPTH; i++) queue[i] <= kept[i];
+
+  always_ff @(posedge core_clk) begin
+    schema_accept <= 1'b0;
+
+    if (!link_up_core) begin
+      answering     <= 1'b0;
+      seen_toggle   <= 1'b0;
+      answer_toggle <= 1'b0;
+      refused       <= 1'b0;
+      queue_valid   <= '0;
+    end else begin
+      queue_valid <= kept_valid;
+
+      // The answer toggles one cycle after the result settles, so the
+      // ctrl side reads a stable result.
+      if (answering) begin
+        answer_toggle <= seen_toggle;
+        answering     <= 1'b0;
+      end else if (request_new) begin
+        seen_toggle <= request_late;
+        refused     <= 1'b0;
+        answering   <= 1'b1;
+        if (!request_enable && (target_slot_register || target_column)) begin
+          if (slot_enable[target_slot] || slot_busy[target_slot] || pending[target_slot]
+              || queued[target_slot])
+            refused <= 1'b1;
+          else
+            schema_accept <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- column walk control
   logic [1:0] first_pending;
 
   always_comb begin
@@ -296,34 +379,32 @@ module schema_store
   end
 
   always_ff @(posedge core_clk) begin
-    schema_accept <= 1'b0;
-    ram_valid     <= 1'b0;
-    read_valid    <= 1'b0;
-    lane_write    <= 1'b0;
+    ram_valid  <= 1'b0;
+    read_valid <= 1'b0;
+    lane_write <= 1'b0;
 
     if (!link_up_core) begin
-      state         <= IDLE;
-      seen_toggle   <= 1'b0;
-      answer_toggle <= 1'b0;
-      refused       <= 1'b0;
-      pending       <= '0;
+      state      <= WALK_IDLE;
+      bad_toggle <= 1'b0;
+      pending    <= '0;
     end else
       case (state)
-        IDLE:
-          if (request_new) begin
-            seen_toggle <= request_late;
-            refused     <= 1'b0;
-            if (request_enable) begin
-              pending <= request_data[3:0] & ~slot_enable;
-              state   <= FINISH;
-            end else begin
-              if (target_slot_register || target_column) begin
-                if (slot_enable[target_slot] || slot_busy[target_slot]) refused <= 1'b1;
-                else                                                   schema_accept <= 1'b1;
-              end
-              state <= ANSWER;
-            end
+        // next queued write: its disables at once, then its new slots
+        WALK_IDLE:
+          if (pop) begin
+            pending <= queue[0] & ~slot_enable;
+            state   <= WALK_NEXT;
           end
+
+        WALK_NEXT:
+          if (pending != '0) begin
+            walk_slot  <= first_pending;
+            walk_index <= '0;
+            counted    <= '0;
+            scale_bad  <= 1'b0;
+            state      <= COUNT;
+          end else
+            state <= WALK_IDLE;
 
         // first pass: count the projected columns inside the input count, and
         // find a projected timestamp column of a scale beyond nanoseconds
@@ -343,9 +424,9 @@ module schema_store
         CHECK:
           if (walk_in_columns == 9'd0 || walk_in_columns > 9'(IN_COLUMNS) || counted > 9'(OUT_COLUMNS)
               || scale_bad) begin
-            refused                <= 1'b1;
-            pending[walk_slot]     <= 1'b0;
-            state                  <= FINISH;
+            bad_toggle         <= !bad_toggle;
+            pending[walk_slot] <= 1'b0;
+            state              <= WALK_NEXT;
           end else begin
             walk_index      <= '0;
             projected_count <= '0;
@@ -353,7 +434,7 @@ module schema_store
           end
 
         // second pass: number the projected columns and write the lane copies
-        COPY: begin
+        default: begin
           if (walk_index != 9'd256) walk_index <= walk_index + 9'd1;
           ram_valid  <= (walk_index != 9'd256);
           ram_index  <= walk_index[7:0];
@@ -374,26 +455,8 @@ module schema_store
           end
           if (walk_index == 9'd256 && !ram_valid && !read_valid) begin
             pending[walk_slot] <= 1'b0;
-            state              <= FINISH;
+            state              <= WALK_NEXT;
           end
-        end
-
-        // next newly enabled slot, or the answer
-        FINISH:
-          if (pending != '0) begin
-            walk_slot  <= first_pending;
-            walk_index <= '0;
-            counted    <= '0;
-            scale_bad  <= 1'b0;
-            state      <= COUNT;
-          end else
-            state <= ANSWER;
-
-        // The answer toggles one cycle after the result settles, so the
-        // ctrl side reads a stable result.
-        default: begin
-          answer_toggle <= seen_toggle;
-          state         <= IDLE;
         end
       endcase
   end
@@ -418,14 +481,14 @@ module schema_store
     .rst_n  (answer_reset_ctrl_n)
   );
 
-  cdc_value #(.WIDTH(2)) u_answer (
+  cdc_value #(.WIDTH(3)) u_answer (
     .src_clk    (core_clk),
     .src_rst_n  (answer_reset_core_n),
-    .src_value  ({answer_toggle, refused}),
+    .src_value  ({answer_toggle, refused, bad_toggle}),
     .src_busy   (),
     .dst_clk    (ctrl_clk),
     .dst_rst_n  (answer_reset_ctrl_n),
-    .dst_value  ({answer_sync, answer_refused}),
+    .dst_value  ({answer_sync, answer_refused, answer_bad}),
     .dst_update (answer_update)
   );
 
@@ -437,8 +500,8 @@ module schema_store
       slot_enable <= '0;
       for (int k = 0; k < SLOTS; k++) slot_info[k] <= '0;
     end else if (link_up_core) begin
-      if (request_new && request_enable)
-        slot_enable <= slot_enable & request_data[3:0];
+      if (pop)
+        slot_enable <= slot_enable & queue[0];
       else if (state == COPY && walk_index == 9'd256 && !ram_valid && !read_valid) begin
         slot_enable[walk_slot] <= 1'b1;
         slot_info[walk_slot]   <= {walk_in_columns, projected_count, slot_header[walk_slot]};

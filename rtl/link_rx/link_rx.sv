@@ -36,6 +36,7 @@ module link_rx
 
   // stop before a commanded reset
   input  logic           stop_request,
+  input  logic           realign,           // link lost: train again before taking R
   output logic           stopped,
 
   // window grants from the core
@@ -257,6 +258,9 @@ module link_rx
   logic [6:0]   narrowest;                // narrowest eye so far in the pick
   logic         framing_event;
   logic [3:0]   train_match;              // word k of either training sequence
+  logic         realign_seen;
+  logic         restart;                  // first cycle of a realign request
+  logic         ack_hold;                 // no R until trained again after a loss
 
   // pair controls, decoded a cycle ahead of the cycle they act in
   logic         eye_clear, eye_ring, eye_pick;
@@ -609,6 +613,28 @@ module link_rx
           go[TR_LOAD]      <= 1'b1;
         end
       end
+
+      // A link loss restarts training from any state, because the words
+      // around a break of the clock can look like training or idle words.
+      if (restart) begin
+        state    <= TR_STATES'(1) << TR_LOAD;
+        go       <= '0;
+        in_phase <= 1'b0;
+        aligned  <= 1'b0;
+      end
+    end
+
+  // ---------------------------------------------------------------- realign and R hold
+  assign restart = realign && !realign_seen;
+
+  always_ff @(posedge clk or negedge training_rst_n)
+    if (!training_rst_n) begin
+      realign_seen <= 1'b0;
+      ack_hold     <= 1'b0;
+    end else begin
+      realign_seen <= realign;
+      if (restart || framing_event) ack_hold <= 1'b1;
+      else if (go[TR_ALIGNED])      ack_hold <= 1'b0;
     end
 
   // ---------------------------------------------------------------- eye ring and tap measurement
@@ -1035,8 +1061,9 @@ module link_rx
       live      = !stopping && !take_stop;
       // A stopped receiver still takes R, so that the return stream can
       // drain while the core waits for room in its abort list. It stops
-      // only when the stop request falls, before the rx reset.
-      ack_live  = !stopping || stop_request;
+      // when the stop request falls, before the rx reset. After a link loss
+      // it takes R again only once it has trained again.
+      ack_live  = (!stopping || stop_request) && !ack_hold && !restart;
       crc_match = ~crc_state == word_b[63:32];
 
       take_header    <= live && kind_b == K_HEADER;

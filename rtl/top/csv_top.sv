@@ -131,6 +131,7 @@ module csv_top
   logic [15:0]    ack_offset;
   logic           ack_locked, ack_resend;
   logic           rx_stop_request_core, rx_stop_request_rx;
+  logic           rx_realign_core, rx_realign_rx;
   logic           rx_stopped_rx, rx_stopped_core;
   logic           grant_valid_core, grant_full_core, grant_empty_rx, grant_pop_rx;
   logic [2:0]     grant_window_core, grant_window_rx;
@@ -185,6 +186,7 @@ module csv_top
     .slot_enable_update (slot_enable_update),
     .core_ready         (core_ready_rx),
     .stop_request       (rx_stop_request_rx),
+    .realign            (rx_realign_rx),
     .stopped            (rx_stopped_rx),
     .grant_valid        (!grant_empty_rx),
     .grant_window       (grant_window_rx),
@@ -367,6 +369,7 @@ module csv_top
   );
 
   cdc_sync u_rx_stop_request (.clk(rx_clk),   .rst_n(rx_por_n),   .d(rx_stop_request_core), .q(rx_stop_request_rx));
+  cdc_sync u_rx_realign      (.clk(rx_clk),   .rst_n(rx_por_n),   .d(rx_realign_core),      .q(rx_realign_rx));
   cdc_sync u_rx_stopped      (.clk(core_clk), .rst_n(core_por_n), .d(rx_stopped_rx),        .q(rx_stopped_core));
 
   // ==========================================================================
@@ -456,6 +459,7 @@ module csv_top
     .link_lost          (heartbeat_lost | framing_lost_core),
     .rx_clock_present   (rx_clock_present),
     .rx_stop_request    (rx_stop_request_core),
+    .rx_realign         (rx_realign_core),
     .rx_stopped         (rx_stopped_core),
     .rx_reset           (rx_reset_request),
     .chunks_committed   (chunks_committed),

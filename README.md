@@ -307,14 +307,19 @@ Each item says what is open, its best figure and what limits it.
    * ``smoke_first_core`` takes only the receiver abort of the chunk that
      the stop cuts, so the rule for a commit taken during the stop is run
      only by the burst scenarios. The stale-R scenarios hold the return
-     link unacknowledged through one core reset, rx reset or clock loss;
-     none holds it through two in a row (review row DR-33), and a third rx
-     reset sequence without R, which would wait in its drain, is argued in
-     the specification (section 7.4) but not run.
+     link unacknowledged through one core reset, rx reset or clock loss,
+     and ``smoke_stale_framing`` through an rx reset and a framing loss
+     whose drain waits for R; a core reset after such sequences is argued
+     in the specification (section 7.4) but not run (review row DR-33).
    * The device testbench builds the 75 MHz design only for the runs marked
-     ``@core_75mhz`` (the two flood runs); every other device run is at
-     90 MHz, and the 75 MHz design otherwise runs in the rate bench and the
-     grade 7 netlist smoke run.
+     ``@core_75mhz`` (the flood runs and some clock break and enable walk
+     runs); every other device run is at 90 MHz, and the 75 MHz design
+     otherwise runs in the rate bench and the grade 7 netlist smoke run.
+   * The clock break runs reach a receiver that takes R after a loss only
+     at the clock phase set by ``+break_beat`` and ``+break_core_ps``, in
+     a window of a few nanoseconds (verification document, section 3.4).
+     The ``ack_loss`` assertion checks the rule in every run, but a change
+     of timing inside the device can move these runs off the case.
    * The ack assertion's check that no R is taken after the stop request
      falls was seen to fire on a copy of ``link_rx`` outside the scenario
      list; its check of the reset's distance from the fall fires in
@@ -498,11 +503,19 @@ Each item says what is open, its best figure and what limits it.
     budget (seen on one row at a load of about 25); the four-state build of
     `tb/run.py` is cached on its inputs but not on `tb/run.py` itself,
     so an edit to it needs `build/tb/icarus` removed.
-25. **Control writes during a slot walk.** An enable walks all 256
-    columns of each slot that it enables, about 7 us a slot (interface
-    document, section 7.2). Until the walk has been answered, a second
-    ``SLOT_ENABLE`` write, a disable included, is refused with
-    ``ERROR.SCHEMA_BAD`` and a schema write with ``ERROR.SCHEMA_LOCKED``.
-    QSPI writes can come 2.56 us apart, so a host must wait for the enable
-    to show in ``SLOT_ENABLE`` before its next control write. Found by
-    reading the schema store; no scenario writes in a walk.
+25. **Enable writes behind a walk.** ``SLOT_ENABLE`` writes are carried
+    out in the order written, each after the walks of the ones before it
+    (interface document, section 7.2). Four writes can wait, and a fifth
+    takes the place of the last one waiting, so the value of a replaced
+    write never shows and its slots are not checked. A value that shows
+    for less than a QSPI read (about 0.16 us between 7 and 5 in
+    ``smoke_enable_disable``) is seen only by the testbench's probe of
+    the schema store. No scenario fills the queue.
+26. **Training twice after a loss.** After a link loss the receiver
+    trains again while it is stopped and takes R only then (specification,
+    section 6.1), and the rx reset makes it train a second time. A drain
+    that waits for R therefore ends only after the first training, and
+    ``smoke_stale_framing`` trains again 192 us after the bridge's true R
+    (500 us allowed, 1 ms from relock required). A sequence whose drain
+    waits for nothing is reset before the first training ends and trains
+    once.

@@ -273,6 +273,13 @@ exceptions and start no resend: one for a chunk below E (such as the ``DUP``
 of a late resend), and the one ``FRAME`` record of a copy that the bridge cut
 and is already sending again from index 0.
 
+While the bridge withholds R, it may send at most 172 chunks that the device
+refuses; a chunk refused beyond them may get no ``ABORT`` record. The bound
+counts from a time when E has settled and every record has been
+acknowledged, and holds while the bridge sends no chunk that the device
+accepts and no ``SLOT_ENABLE`` write arrives (design specification,
+section 7.4).
+
 4.2 Acceptance
 --------------
 
@@ -543,7 +550,11 @@ a record's first word give its type.
    0x01  ``ROW``         1+     for every row, in file order
    0x02  ``CHUNK_DONE``  1      after the last row that ends in the chunk
    0x03  ``FILE_END``    1      after the last row of a file
-   0x04  ``ABORT``       1      for every discarded or aborted chunk
+   0x04  ``ABORT``       1      for every discarded or aborted chunk. While the
+                                bridge withholds R, it may send at most 172
+                                chunks that the device refuses; a chunk refused
+                                beyond them may get no ``ABORT`` record
+                                (section 4.1)
    0x05  ``FILE_LOST``   1      for every file that will not complete
    ====  ==============  =====  ==============================================
 

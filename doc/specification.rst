@@ -1133,10 +1133,23 @@ and the drain of a core stop never waits whatever came before it (194 +
 1 + 49 = 244 entries). Only an rx reset sequence that finds the list above
 191 waits in step 2, while the stopped receiver takes R and the list
 drains. After a link loss the receiver takes R only once it has trained
-again (section 6.1). While the bridge withholds R, refusals wait in the
-list, the descriptor FIFO and the receiver's queue, about 170 in all. A
-chunk refused while the receiver's queue has no room gets no descriptor
-and no ``ABORT`` record.
+again (section 6.1).
+
+While the bridge withholds R and the transmit FIFO is full, no entry leaves
+the list, and 172 refusals always get a descriptor and an ``ABORT`` record:
+at least 128 in the list, whose flag falls only above 127 entries, one in
+the descriptor stage, 32 in the descriptor FIFO and 11 in the receiver's
+queue. The receiver makes an event while its occupancy is at most 10, and
+the occupancy counts each refusal in time for the next, which comes at
+least three words later. A chunk refused while the receiver's queue has no
+room gets no descriptor and no ``ABORT`` record. The figure assumes that
+the refusals start with E settled and every record acknowledged, so that
+the list is empty, and that no chunk is accepted and no slot enable changes
+meanwhile. Any other descriptor or entry that waits takes the place of a
+refusal, and a ``DESC_COMMIT`` held in the stage or the walk after a core
+reset leaves only the 43 places of the FIFO and the queue. The interface
+document (section 4.1) gives the figure to the bridge with these
+conditions.
 
 8. Parse lanes
 ==============

@@ -1205,8 +1205,9 @@ and at the end, and in a flood without a reset it must have risen by n.
 
 ``smoke_flood_75mhz`` and ``smoke_flood_90mhz`` send 1,100 chunks once
 the one file of ``smoke_timestamps`` has been acknowledged, with ``DUP``
-at E-1 to E-3. At 75 MHz the abort list passes one entry every 26.7 ns,
-slower than the flood (specification, section 7.4). The word
+at E-1 to E-3. The abort list passes one entry a core cycle (13.3 ns at
+75 MHz), and the flood sends a chunk every 24 ns (specification, section
+7.4). The word
 ``@core_75mhz`` in ``tb/scenarios.txt`` makes ``tb/run.py`` build the
 device a second time with ``CORE_75MHZ`` set through the define
 ``TB_CORE_75MHZ``. The build is kept in ``build/tb/device_75mhz`` beside

@@ -243,10 +243,10 @@ Each item says what is open, its best figure and what limits it.
    transmit FIFO by stop cycle 896 is counted but not sent (review row
    DR-29). With the receive clock missing, the descriptors still in the
    receiver's own queue (up to 16) get no ``ABORT`` (DR-38), refusals
-   among them. While the bridge withholds R, refusals wait in the abort
-   list, the descriptor FIFO and the receiver's queue, about 170 in all,
-   and a chunk refused while the receiver's queue has no room gets no
-   descriptor and no ``ABORT`` (specification, section 7.4); the flood
+   among them. While the bridge withholds R, the device always records
+   172 refusals, and a chunk refused beyond them may get no descriptor
+   and no ``ABORT`` (specification, section 7.4), so the bridge sends no
+   more (interface document, section 4.1); the flood
    scenarios acknowledge the return stream, and the stale-R scenarios send
    80 refusals. A core reset
    command that arrives during a stop or hold is refused and sets

@@ -1068,9 +1068,22 @@ def prove_handshake(design, cells, readers, records, forward, backward, toggle, 
             and str(cells[cell]["parameters"].get("CEMUX", "1")).strip() == "1" \
             and cells[cell]["connections"].get("LSR", ["0"])[0] == "0"
 
+    # A flop without an enable pin can still load only in the handshake,
+    # through a feedback mux in its logic (a queue of requests). One whose
+    # next value does not depend on the held registers while quiet meets the
+    # rule of any other sink and is not taken for a copy.
+    candidates = sorted({sink for (sink, port), kind in sinks.items() if kind == "quiet" and plain_copy(sink)})
+    trial = Proof(design, held)
+    trial_quiet = conjunction([same(trial.flop(last, 0), trial.flop(recorder, 0))] +
+                              [f"(not {trial.flop(c, 0)})" for c in delayed])
+    for c in candidates:
+        trial.require(("loaded", c), implies(trial_quiet, same(trial.next(c, 0), trial.next(c, 1))))
+    trial_failed = set(trial.failures()) if candidates else set()
+    loaded = {c for c in candidates if ("loaded", c) not in trial_failed}
+
     copies = set()
     for level in ("quiet", "late"):
-        grown = {sink for (sink, port), kind in sinks.items() if kind == level and plain_copy(sink)} - copies
+        grown = {sink for (sink, port), kind in sinks.items() if kind == level and plain_copy(sink)} - copies - loaded
         for copy in sorted(grown):
             for sink, port in Proof.readers_through_logic(cells, readers, cells[copy]["connections"]["Q"][0]):
                 if design.cell_domain.get(sink) == core or cells[sink]["type"] == "DP16KD":

@@ -229,7 +229,12 @@ Each item says what is open, its best figure and what limits it.
 3. **Crossing report depends on assumptions and z3.** Its proof of the
    schema request's held registers assumes at least two destination edges
    of synchronizer latency and a joint reset of both halves, and needs z3
-   on the machine.
+   on the machine. A flop without an enable pin that reads a held register
+   counts as a copy taken on every edge unless its next value is proved
+   not to depend on the held registers outside the handshake; the schema
+   store's queue of enable writes is proved so. That rule was seen to fail
+   once, on a netlist whose queue loaded outside the handshake, and is not
+   part of the planted-fault list.
 4. **Coverage below 100% in places.** `link_tx.sv` is at 91.8%,
    `csv_top.sv` at 94.2% and `link_rx.sv` at 95.7%; the design as a whole
    is at 98.4% of 4,078 lines over 111 runs of the full list

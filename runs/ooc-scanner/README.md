@@ -340,3 +340,18 @@ alone with the reset branches before this run, so the share of the
 branches and of the change in the lower figure was not separated. In the
 release routes grade 7 seeds 2 and 3 miss rx_clk on another receiver
 path, the header decision into the grant FIFO (`runs/release-3.2`).
+
+## 8. Release 3.3 design (41efe62)
+
+The script was run on the RTL of 41efe62, where a link loss restarts
+training and holds R until alignment, before the tests of that commit were
+added (the `rtl/` tree is the same). Grade 7, target 167 MHz:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | COMB | FF |
+|---|---|---|---|---|---|---|
+| chunk_scanner | 219.15 | 218.34 | 218.48 | 207.99 | 346 | 216 |
+| link_rx | 177.27 | 173.28 | 178.64 | 173.82 | 4203 | 3347 |
+
+Every seed meets the target. Seed 3 gains 15.27 MHz over c691bb5 with
+13 LUTs fewer, which is placement spread rather than a path that the
+change shortened; its worst path was not looked at.

@@ -99,55 +99,75 @@ grade 7 closes seeds 1 and 4; grade 7 seeds 2 and 3 miss rx_clk at
 122.34 and 122.67 MHz on the receiver's acceptance path into the grant
 FIFO. Both grades meet the release rule.
 
+Release 3.3 is commit 54eabbc, the design of 41efe62. It mends three
+defects found at the device pins of release 3.2: after a link loss the
+receiver trains again before it takes R, also while it is stopped
+(specification, section 6.1), so corrupted words around a clock break no
+longer move R; a chunk cut by a link loss is reported with ``LINK``
+whenever the receiver answers its stop; and schema and ``SLOT_ENABLE``
+writes during an enable's column walk are taken, enable writes in a queue
+carried out in order (interface document, section 7.2). 54c9ace gives the
+bridge the number of refusals recorded while it withholds R (172,
+interface document, section 4.1), and 54eabbc lets the crossing check
+prove the queue of enable writes. `make release GRADE=8` and
+`make release GRADE=7` ran side by side from clean clones of 54c9ace with
+an empty HOME and an empty `build/` through seeds, models, the full list
+and the four-state runs, and failed in their crossing stage on that
+queue; after 54eabbc the crossing, coverage, netlist smoke, unit table
+and rate stages were run by hand in the same clones (`runs/release-3.3`).
+Grade 8 closes all four seeds and grade 7 seeds 1, 2 and 4; grade 7 seed
+3 misses core_clk at 72.00 MHz in lane 3 (known issue 18). Both grades
+meet the release rule.
+
 No ECO script or patch is used. The scripts kept under `runs/` are outside
 the build and CI and run at the commits their records name; the out of
 context scripts of the packer, link_tx and link_rx read the reset branch
 since c691bb5, and `runs/router-stalls` ran at b40d17e.
 
-### Release 3.2 place and route
+### Release 3.3 place and route
 
-Figures are MHz from the timing reports of `runs/release-3.2` (a03af91),
-against release 3.1 (9b01a74, `runs/release-3.1`). A seed marked stopped
-was still in the first router at the wall and has no routed figures.
+Figures are MHz from the timing reports of `runs/release-3.3` (routes of
+54c9ace, whose design 54eabbc keeps), against release 3.2 (a03af91,
+`runs/release-3.2`).
 
-| Grade | Seed | rx_clk 3.1 | rx_clk 3.2 | tx_clk 3.1 | tx_clk 3.2 | core_clk 3.1 | core_clk 3.2 | ctrl_clk 3.1 | ctrl_clk 3.2 | 3.2 result |
+| Grade | Seed | rx_clk 3.2 | rx_clk 3.3 | tx_clk 3.2 | tx_clk 3.3 | core_clk 3.2 | core_clk 3.3 | ctrl_clk 3.2 | ctrl_clk 3.3 | 3.3 result |
 |---|---|---|---|---|---|---|---|---|---|---|
-| 8 | 1 | 157.88 | 151.03 | 196.04 | 164.15 | 101.41 | 99.57 | 132.68 | 145.60 | closed |
-| 8 | 2 | 160.08 | 159.82 | 181.42 | 170.44 | 86.33 | 101.07 | 132.31 | 155.93 | closed |
-| 8 | 3 | 157.51 | 165.32 | 160.80 | 172.15 | 92.57 | 103.63 | 129.37 | 134.68 | closed |
-| 8 | 4 | stopped | 158.50 | stopped | 184.40 | stopped | 98.65 | stopped | 144.38 | closed |
-| 7 | 1 | 144.01 | 135.56 | 174.28 | 159.82 | 89.90 | 83.55 | 123.64 | 143.16 | closed |
-| 7 | 2 | 135.78 | 122.34 | 155.67 | 166.69 | 92.61 | 86.91 | 118.69 | 128.85 | misses rx_clk |
-| 7 | 3 | 137.65 | 122.67 | 150.13 | 172.18 | 76.59 | 84.64 | 140.69 | 132.22 | misses rx_clk |
-| 7 | 4 | 141.62 | 144.82 | 167.73 | 161.13 | 78.11 | 76.98 | 99.71 | 131.49 | closed |
+| 8 | 1 | 151.03 | 162.81 | 164.15 | 180.02 | 99.57 | 93.86 | 145.60 | 141.86 | closed |
+| 8 | 2 | 159.82 | 168.75 | 170.44 | 158.78 | 101.07 | 100.44 | 155.93 | 145.20 | closed |
+| 8 | 3 | 165.32 | 157.75 | 172.15 | 183.49 | 103.63 | 102.17 | 134.68 | 142.57 | closed |
+| 8 | 4 | 158.50 | 167.79 | 184.40 | 167.95 | 98.65 | 94.36 | 144.38 | 154.42 | closed |
+| 7 | 1 | 135.56 | 145.33 | 159.82 | 152.53 | 83.55 | 84.18 | 143.16 | 118.01 | closed |
+| 7 | 2 | 122.34 | 159.77 | 166.69 | 135.72 | 86.91 | 87.97 | 128.85 | 126.49 | closed |
+| 7 | 3 | 122.67 | 127.02 | 172.18 | 142.82 | 84.64 | 72.00 | 132.22 | 120.92 | misses core_clk |
+| 7 | 4 | 144.82 | 129.97 | 161.13 | 168.44 | 76.98 | 85.87 | 131.49 | 102.11 | closed |
 
-Hold is met on every routed seed (nextpnr lists no hold path below 0 ns).
-On the committed seed core_clk keeps 10.6% on grade 8 and 11.4% on grade 7
-(release 3.1: 12.7% and 19.9%). No seed stalled in the router. The worst
-core_clk paths of every seed lie inside one lane (tokenizer into the
-compaction, the compaction's own registers, or a caster), and none passes
-the abort path that the mends changed. The thinnest closed seed is grade 7
-seed 4 (core_clk 2.6%), on the tokenizer-to-compaction family of known
-issue 18.
+Hold is met on every seed (nextpnr lists no hold path below 0 ns). On the
+committed seed core_clk keeps 4.3% on grade 8 and 12.2% on grade 7
+(release 3.2: 10.6% and 11.4%). No seed stalled in the router (first
+router 432 to 2,615 s). The worst core_clk paths of every seed lie inside
+one lane (tokenizer into the compaction, the compaction's own registers,
+or a caster), and none passes the logic that the mends changed. The
+rx_clk misses of release 3.2 on grade 7 are gone, and the thinnest rx_clk
+seed is grade 7 seed 3 (1.6%).
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal, date and timestamp casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 8.0 minutes on a03af91, beside the seeds of both release targets | a03af91 |
-| Device testbench, CI list (72 runs on `smoke_` and `reset_tree_` cases, the stale-R, flood, tx reset, resend pair, snapshot and PLL unlock scenarios among them, 26 of them checks seen to fail) | 72 passed | CI of a03af91 |
-| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of a03af91 |
-| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed on each grade | release targets, `runs/release-3.2` |
-| Device testbench, full list (every case in `tests/cases`, bit-exact against the model, and the CI list) | 115 passed, 0 failed on each grade | `runs/release-3.2` |
-| Unit benches (9, the transmitter bench's first sequence after a reset and the packer bench's ABORT runs at one a cycle among them) | 9 passed | CI of a03af91 |
-| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 360 passed | CI of a03af91 |
-| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) on both release targets | `runs/release-3.2` |
-| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of a03af91 |
-| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | a03af91, `runs/lane-sharing` |
-| Reset tree check on the mapped netlist (`flow/reset_tree.py`, in every synthesis) | 18 branches, 9,346 flip-flops, 0 problems on grade 8; its self-test finds an unkept stage, a removed stage, an inverter after a branch and a branch over the flop limit | a03af91 |
-| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz (grade 8) and 37 of 37 at 75 MHz (grade 7), a03af91 | `runs/release-3.2` |
-| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 307 listed, 0 unlisted | CI of a03af91 |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 8.5 minutes on 54c9ace beside the seeds of both release targets, and in 14.3 minutes on 54eabbc beside the hand-started signoff stages | 54c9ace, 54eabbc |
+| Device testbench, CI list (88 runs on `smoke_` and `reset_tree_` cases, the stale-R, flood, clock break, enable walk, tx reset, resend pair, snapshot and PLL unlock scenarios among them, 27 of them checks seen to fail) | 88 passed | CI of 54c9ace |
+| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of 54c9ace |
+| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed on each grade | release targets, `runs/release-3.3` |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model, and the CI list) | 131 passed, 0 failed on each grade | `runs/release-3.3` |
+| Unit benches (9, the transmitter bench's first sequence after a reset and the packer bench's ABORT runs at one a cycle among them) | 9 passed | CI of 54c9ace |
+| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 360 passed | CI of 54c9ace |
+| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) on both release targets | `runs/release-3.3` |
+| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of 54c9ace |
+| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | 54c9ace, `runs/lane-sharing` |
+| Reset tree check on the mapped netlist (`flow/reset_tree.py`, in every synthesis) | 18 branches, 9,351 flip-flops, 0 problems on both grades; its self-test finds an unkept stage, a removed stage, an inverter after a branch and a branch over the flop limit | 54c9ace |
+| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz (grade 8) and 37 of 37 at 75 MHz (grade 7), 54c9ace | `runs/release-3.3` |
+| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 311 listed, 0 unlisted | CI of 54c9ace |
 
 ### Timing out of context
 
@@ -155,8 +175,8 @@ Each unit is timed alone with a target a third above its clock.
 
 | Unit | Grade and target | Seeds 1 to 4 (MHz) | Status | Commit | Record |
 |---|---|---|---|---|---|
-| chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | c691bb5 | `runs/ooc-scanner` |
-| link_rx (with scanner) | 7 at 167 | 163.37 to 175.07 | seed 3 misses | c691bb5 | `runs/ooc-scanner` |
+| chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | 41efe62 | `runs/ooc-scanner` |
+| link_rx (with scanner) | 7 at 167 | 173.28 to 178.64 | met | 41efe62 | `runs/ooc-scanner` |
 | parse lane with compaction and casters | 8 at 120, 7 at 100 | 123.30 to 126.57, 107.27 to 115.26 | met | 4776835 | `runs/ooc-lane` |
 | decimal_cast, registered multipliers | 8 at 120, 7 at 100 | 129.72 to 143.39, 110.01 to 121.64 | met | d43af5f | `runs/ooc-cast-margins` |
 | date_cast, registered multipliers | 8 at 120, 7 at 100 | 158.40 to 166.14, 132.19 to 138.81 | met | d43af5f | `runs/ooc-cast-margins` |
@@ -171,26 +191,27 @@ commits named.
 
 ### Release checks
 
-Both columns are release 3.2 (a03af91, `runs/release-3.2`).
+Both columns are release 3.3 (54eabbc, the routes and testbench stages of
+54c9ace, `runs/release-3.3`).
 
 | Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
 |---|---|---|
 | every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
-| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1 and 4; seeds 2 and 3 miss rx_clk at 122.34 and 122.67 MHz |
-| crossings listed, synchronized and bounded in the routed delays | met: 105 crossings, 28 rows, 0 problems | met: 105 crossings, 28 rows, 0 problems |
-| 90% line coverage of the RTL by the testbench | met: 98.4% of 4,078 lines over 111 runs | met: 98.4% of 4,078 lines over 111 runs |
-| full device list, bit-exact | 115 passed, 0 failed | 115 passed, 0 failed |
+| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1, 2 and 4; seed 3 misses core_clk at 72.00 MHz |
+| crossings listed, synchronized and bounded in the routed delays | met: 106 crossings, 28 rows, 0 problems | met: 106 crossings, 28 rows, 0 problems |
+| 90% line coverage of the RTL by the testbench | met: 98.4% of 4,127 lines over 127 runs | met: 98.4% of 4,127 lines over 127 runs |
+| full device list, bit-exact | 131 passed, 0 failed | 131 passed, 0 failed |
 | rate, whole file and middle half | met on 37 of 37 runs at 90 MHz | met on 37 of 37 runs at 75 MHz |
 | smoke test on the synthesized netlist | met: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted | met, the same |
 | four-state runs with no unknown on any output after reset | met: 10 runs | met: 10 runs |
 | external timing budgets, assumed figures marked | `doc/timing_budget.rst` | as release 2.1 |
 | bitstream packs from the closed committed-seed route | met | met |
-| per-unit resources | 52,934 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108%, resolver 109% (1,724 of its 1,732 LUTs, flip-flops 126%), crg 110% (199 of 181 LUTs); timestamp casters 5,456 LUTs of their 6,000 budget |
+| per-unit resources | 52,968 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108%, resolver 110% (1,732 of its 1,732 LUTs, flip-flops 126%), register bank 109% (1,066 of 1,078), crg 110% (199 of 181 LUTs); timestamp casters 5,456 LUTs of their 6,000 budget |
 
-The unit tables, rate runs, crossing checks and netlist smoke runs were
-also started by hand in the release clones beside the targets; both
-targets then ran every stage of their own signoff through, with the same
-figures.
+The crossing, coverage, netlist smoke, unit table and rate stages were
+run by hand in the release clones, because both targets stopped in their
+crossing stage before 54eabbc (`runs/release-3.3`). Neither target ran
+through as one.
 
 ## Known issues
 
@@ -236,9 +257,9 @@ Each item says what is open, its best figure and what limits it.
    once, on a netlist whose queue loaded outside the handshake, and is not
    part of the planted-fault list.
 4. **Coverage below 100% in places.** `link_tx.sv` is at 91.8%,
-   `csv_top.sv` at 94.2% and `link_rx.sv` at 95.7%; the design as a whole
-   is at 98.4% of 4,078 lines over 111 runs of the full list
-   (`runs/release-3.2`).
+   `csv_top.sv` at 94.2% and `link_rx.sv` at 95.8%; the design as a whole
+   is at 98.4% of 4,127 lines over 127 runs of the full list
+   (`runs/release-3.3`).
 5. **ABORT records that a core reset can still miss.** Every chunk that
    the receiver committed or started beyond E gets its ``ABORT`` with
    ``CORE`` through the drain of the core stop (specification, sections
@@ -352,20 +373,20 @@ Each item says what is open, its best figure and what limits it.
    every file bit-exact (scenarios ``smoke_abandon_frame`` and
    ``smoke_abandon_on_abort``).
 10. **Thin margins of growth and out of context.** On grade 7 the parse
-    lanes use 108% of their release 1.0 LUTs, the resolver 109%
-    (1,724 of the 1,732 it may use) and crg 110% (199 of 181 LUTs),
-    against a limit of 110% (unit table of `runs/release-3.2`). The mends
-    of release 3.2 were fitted to the resolver's limit: a first form of the
-    one-word abort list took 1,743 LUTs. The slowest lane seed out of context keeps
-    2.7% over 120 MHz on grade 8 (`runs/ooc-lane`, before the timestamp
-    caster), and link_rx seed 3 misses its 167 MHz out of context at
-    c691bb5 (163.37 MHz, on the framing loss decision), where its other
-    seeds keep 4% to 5% (`runs/ooc-scanner`). Grade 7 seeds 2 and 3 of release 3.2 miss rx_clk
-    at 122.34 and 122.67 MHz on another receiver path, from the header
-    decision through its acceptance into the grant FIFO's read, 8.2 ns
-    with 6.0 ns of routing and eight LUTs, a path the mends did not
-    change. The receiver's rx_clk margin is the thinnest of the design on
-    grade 7.
+    lanes use 108% of their release 1.0 LUTs, the resolver 110%
+    (1,732 of the 1,732 it may use, so it cannot grow by one LUT), the
+    register bank 109% (1,066 of 1,078) and crg 110% (199 of 181 LUTs),
+    against a limit of 110% (unit table of `runs/release-3.3`). The mends
+    of releases 3.2 and 3.3 were fitted to the resolver's limit: a first
+    form of the one-word abort list took 1,743 LUTs. The slowest lane seed
+    out of context keeps 2.7% over 120 MHz on grade 8 (`runs/ooc-lane`,
+    before the timestamp caster); link_rx meets its 167 MHz on every seed
+    at 41efe62 (173.28 to 178.64 MHz, `runs/ooc-scanner`). In release 3.3
+    grade 7 rx_clk keeps 1.6% on seed 3 and 4.0% on seed 4, on the
+    receiver's acceptance and word decisions; release 3.2 missed rx_clk
+    on seeds 2 and 3 on the header decision into the grant FIFO's read.
+    The receiver's rx_clk margin is the thinnest of the design on grade 7
+    after the lanes' core_clk.
 11. **Schema write meeting a reset.** A ctrl reset, PLL A unlock or board
     reset while a schema write is answered can keep or drop the write. The
     read-back always equals the schema in use, so the host learns which by
@@ -437,6 +458,7 @@ Each item says what is open, its best figure and what limits it.
     always reproducible; the cause was not traced. `make seeds` stops a
     seed after `PNR_WALL` seconds (4,500 by default) and counts it as not
     closed. No seed of release 3.2 stalled (first router 379 to 1,731 s),
+    nor of release 3.3 (432 to 2,615 s, the longest on grade 7 seed 3),
     and the core power-up reset is still not a tree.
 18. **Lane paths from the tokenizer through the projection.** Grade 8 seed
     2 of release 3.1 misses core_clk at 86.33 MHz on a lane 1 path from
@@ -452,8 +474,12 @@ Each item says what is open, its best figure and what limits it.
     release 3.1), and the committed seeds now keep 12.7% (grade 8) and
     19.9% (grade 7). In release 3.2 every grade 8 seed closes, the
     committed seeds keep 10.6% and 11.4%, and grade 7 seed 4 keeps 2.6%
-    on this family. A register between the tokenizer and the projection
-    lookup would shorten it and was not tried.
+    on this family. In release 3.3 grade 7 seed 3 misses core_clk at
+    72.00 MHz on it in lane 3 (13.89 ns, 11.56 ns of routing, one net of
+    3.63 ns), and the committed seed of grade 8 keeps 4.3%, its worst
+    path in a timestamp caster's zone stage. A register between the
+    tokenizer and the projection lookup would shorten the family and was
+    not tried.
 19. **Reset trees (closed in release 3.1).** The core, rx, tx and rx
     power-up resets leave their synchronizers through kept two-stage
     branches of at most 1,000 flip-flops in the units they serve, with no

@@ -581,8 +581,9 @@ clock cannot acknowledge the stop.
 #. Drain the descriptor FIFO until it is empty after ``stopped``. The
    receiver takes R from idle words and good trailers while it is stopped,
    so the transmit FIFO frees words and the abort list drains while this
-   step waits for room in the list (section 7.4). After a link loss it
-   takes R only once it has trained again (section 6.1).
+   step waits for room in the list (section 7.4). After every link loss,
+   also one during this step, it takes R only once it has trained again
+   (section 6.1).
 #. Lower ``rx_stop_request``, after which the receiver takes no more R,
    and wait 8 core cycles for the last R to be taken.
 #. Assert ``rx_reset``, which resets the receiver and both halves of the
@@ -657,7 +658,8 @@ Every crossing is listed once, with its method.
    CRC error count                       rx to core     ``cdc_value``
    framing loss                          rx to core     ``cdc_pulse``
    eye width, narrow eye                 rx to core     ``cdc_value`` and ``cdc_pulse``
-   rx stop request, realign, stopped     core to rx     ``cdc_sync`` each way, each level held until answered
+   rx stop request, stopped              core to rx     ``cdc_sync`` each way, each level held until answered
+   realign request                       core to rx     toggle, ``cdc_sync``
    resend toggle                         rx to tx       Gray count of its edges, ``cdc_sync``
    aligned, peer aligned                 rx to tx       ``cdc_sync``
    E, L, core ready                      core to tx     ``cdc_value``
@@ -957,12 +959,15 @@ comparison, one rx_clk cycle after the trailer's decision, so that the
 
 The words around a break of the receive clock can be corrupted, and a
 corrupted R inside the unacknowledged range would free return-stream words
-that the bridge never received. Every link loss therefore raises
-``rx_realign`` in the resolver, which crosses to rx_clk in ``cdc_sync`` and
-stands until the rx reset. Its rising edge restarts training from any
-state. From that edge, and from the receiver's own framing loss, the
+that the bridge never received. Every link loss therefore toggles
+``rx_realign`` in the resolver, which crosses to rx_clk in ``cdc_sync``.
+Each change of the synchronized toggle restarts training from any state,
+so a loss during the drain of an rx reset sequence retrains the receiver
+however many losses came before it. The last value of the toggle is
+cleared only by the rx power-up reset, so that an rx reset is not taken as
+a change. From each restart, and from the receiver's own framing loss, the
 receiver takes no R, locked or resend until training has declared
-alignment again. The request reaches the receiver two rx_clk edges after
+alignment again. The restart reaches the receiver two rx_clk edges after
 the clock returns, and a word takes more edges than that from the pads to
 the decision.
 

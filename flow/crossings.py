@@ -44,7 +44,8 @@ ROW_INSTANCES = {
     "CRC error count":                       ["u_crc_errors"],
     "framing loss":                          ["u_framing_lost"],
     "eye width, narrow eye":                 ["u_eye_taps_core", "u_eye_narrow_core"],
-    "rx stop request, realign, stopped":     ["u_rx_stop_request", "u_rx_realign", "u_rx_stopped"],
+    "rx stop request, stopped":              ["u_rx_stop_request", "u_rx_stopped"],
+    "realign request":                       ["u_rx_realign"],
     "resend toggle":                         ["u_resend_tx"],
     "aligned, peer aligned":                 ["u_rx_status_tx"],
     "E, L, core ready":                      ["u_link_state_tx"],
@@ -1185,7 +1186,52 @@ def routed_delays(log_path):
                           f"{summary[pair]} ns in the summary")
     if set(summary) != set(delays):
         raise Failure(f"{log_path}: cross-domain paths and the max delay summary list different clock pairs")
-    return targets, delays
+    setups = [float(m) for m in re.findall(r"^Info:\s+setup\s+(-?[0-9.]+)\s", final, re.M)]
+    if not setups:
+        raise Failure(f"{log_path}: no setup time in any path report")
+    return targets, delays, max(setups)
+
+
+# nextpnr writes one arrival per endpoint, launch domain and capture domain,
+# but names only one launch domain for each net. An endpoint's figure is
+# therefore the latest arrival from any launch, which can only overstate a
+# crossing. A LUT RAM is packed into cells named after it with a $DPRAM_
+# suffix, whose write ports all count.
+DATA_PORTS = {"DI", "M"}
+
+
+def endpoint_arrivals(report_path):
+    report = json.loads(Path(report_path).read_text())
+    nets = report.get("detailed_net_timings")
+    if not nets:
+        raise Failure(f"{report_path}: no detailed net timings (nextpnr --detailed-timing-report)")
+    arrivals = defaultdict(list)
+    for net in nets:
+        for endpoint in net["endpoints"]:
+            capture = re.fullmatch(r"(?:posedge|negedge) (\S+)", endpoint["event"])
+            if not capture:
+                continue
+            timing = (endpoint["port"], capture[1].replace("$glbnet$", ""), float(max(endpoint["delay"])))
+            arrivals[endpoint["cell"]].append(timing)
+            if "$DPRAM_" in endpoint["cell"]:
+                arrivals[endpoint["cell"].split("$DPRAM_")[0] + "$DPRAM"].append(timing)
+    return arrivals
+
+
+def crossing_arrival(arrivals, bits, clock):
+    """Latest arrival at the crossing's first registers, and the sinks without one."""
+    worst, missing = None, []
+    for sink, port, _ in sorted(bits):
+        if sink in arrivals:
+            found = [delay for endpoint_port, capture, delay in arrivals[sink]
+                     if capture == clock and (endpoint_port == port or {endpoint_port, port} <= DATA_PORTS)]
+        else:
+            found = [delay for _, capture, delay in arrivals.get(sink + "$DPRAM", []) if capture == clock]
+        if not found:
+            missing.append(f"{sink}.{port}")
+        else:
+            worst = max(found) if worst is None else max(worst, max(found))
+    return worst, missing
 
 
 # ---------------------------------------------------------------- report
@@ -1200,6 +1246,7 @@ def main():
     parser = argparse.ArgumentParser(description="List and check every clock crossing of the design.")
     parser.add_argument("--netlist", required=True, help="yosys JSON of the synthesized design")
     parser.add_argument("--log", required=True, help="nextpnr log of the routed design")
+    parser.add_argument("--report", help="nextpnr JSON report with detailed net timings, next to the log by default")
     parser.add_argument("--spec", default=str(ROOT / "doc" / "specification.rst"))
     parser.add_argument("--top", default=None)
     parser.add_argument("--verbose", action="store_true", help="list the registers of every crossing")
@@ -1213,7 +1260,11 @@ def main():
         methods = [method_classes(r[2]) for r in rows]
         if Path(args.netlist).stat().st_mtime > Path(args.log).stat().st_mtime:
             raise Failure(f"{args.log} is older than {args.netlist}, so it routed another netlist")
-        targets, delays = routed_delays(args.log)
+        targets, delays, setup = routed_delays(args.log)
+        report_path = Path(args.report or Path(args.log).with_name("report.json"))
+        if Path(args.netlist).stat().st_mtime > report_path.stat().st_mtime:
+            raise Failure(f"{report_path} is older than {args.netlist}, so it routed another netlist")
+        arrivals = endpoint_arrivals(report_path)
         design = Design(Netlist(args.netlist, args.top))
         found = design.crossings()
     except (OSError, ValueError, KeyError, Failure) as error:
@@ -1282,16 +1333,19 @@ def main():
                 row_hits[row_index] += 1
         delay_text, bound_text = "-", "-"
         if klass in BOUNDED:
-            figure = delays.get((clock_name(source), clock_name(target)))
+            # the worst path of the clock pair bounds the crossing too
+            arrival, missing = crossing_arrival(arrivals, entry["bits"], clock_name(target))
+            pair = delays.get((clock_name(source), clock_name(target)))
             periods = [1000.0 / targets[c] for c in (clock_name(source), clock_name(target)) if c in targets]
             if len(periods) != 2:
                 status.append("clock target missing from the log")
-            elif figure is None:
-                status.append("no routed figure")
+            elif missing:
+                status.append(f"no routed figure for {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
             else:
                 bound = min(periods)
-                delay_text, bound_text = f"{figure[0]:.2f}", f"{bound:.2f}"
-                if figure[0] >= bound:
+                figure = arrival + setup if pair is None else min(arrival + setup, pair[0])
+                delay_text, bound_text = f"{figure:.2f}", f"{bound:.2f}"
+                if figure >= bound:
                     status.append("unbounded")
         if entry["depth"] and klass in (SYNC, GRAY):
             status.append(f"{entry['depth']} LUTs before the first stage")
@@ -1309,7 +1363,7 @@ def main():
             problems.append(f"row '{key}' ({rows[index][1]}, {rows[index][2]}) has no crossing in the netlist")
 
     # Crossings
-    header = ("Instance", "Direction", "Class", "Bits", "Pair ns", "Bound ns", "Row", "Status")
+    header = ("Instance", "Direction", "Class", "Bits", "Routed ns", "Bound ns", "Row", "Status")
     table = [r[:8] for r in report]
     widths = [max(len(r[i]) for r in table + [header]) for i in range(len(header))]
     print("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
@@ -1321,7 +1375,9 @@ def main():
             print(f"    from {', '.join(sorted(entry['sources'])[:6])}{' ...' if len(entry['sources']) > 6 else ''}")
             print(f"    to   {', '.join(sorted(entry['sinks'])[:6])}{' ...' if len(entry['sinks']) > 6 else ''}")
     print()
-    print("Delay is the worst routed cross-domain path of the clock pair, bounded by the shorter period.")
+    print(f"Routed ns is the latest arrival at the crossing's first registers plus the largest setup time "
+          f"of the log ({setup:.2f} ns), or the worst path of the clock pair if that is shorter, bounded by "
+          f"the shorter period.")
     print()
     print(f"{'Clock pair':<24}{'Worst ns':>9}  Path")
     for (a, b), (total, start, end) in sorted(delays.items()):

@@ -122,7 +122,7 @@ $(FPGA_OUT)/seed%/timing.txt: $(FPGA_OUT)/seed%/pnr.stamp $(FPGA_OUT)/pack.log
 	timeout $(PNR_WALL) nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FPGA_OUT)/csv_top.json \
 	  --lpf $(FPGA_LPF) --lpf $(FPGA_OUT)/grade.lpf \
 	  --placer static --seed $* --pre-route $(FPGA_ROOT)/flow/place_dump.py \
-	  --report $(dir $@)report.json \
+	  --report $(dir $@)report.json --detailed-timing-report \
 	  --textcfg $(dir $@)csv_top.config -q -l $(dir $@)nextpnr.log; \
 	pnr_status=$$?; \
 	$(FPGA_REPORT) --report $(dir $@)report.json --log $(dir $@)nextpnr.log > $@.tmp; \

@@ -22,6 +22,7 @@ signoff: crossings coverage gate-smoke unit-table rate
 crossings:
 	@mkdir -p $(SIGNOFF_OUT)
 	python3 $(SIGNOFF_ROOT)/flow/crossings.py --netlist $(SIGNOFF_NET) --log $(SIGNOFF_ROUTED)/nextpnr.log \
+	  --report $(SIGNOFF_ROUTED)/report.json \
 	  --spec $(SIGNOFF_ROOT)/doc/specification.rst --verbose > $(SIGNOFF_OUT)/crossings.txt; \
 	status=$$?; grep -v '^    ' $(SIGNOFF_OUT)/crossings.txt | grep -v '^ERROR' | cut -c1-160; \
 	grep '^ERROR' $(SIGNOFF_OUT)/crossings.txt; exit $$status

@@ -58,7 +58,7 @@ module resolver
   input  logic           link_lost,         // pulse from the heartbeat monitor
   input  logic           rx_clock_present,
   output logic           rx_stop_request,
-  output logic           rx_realign,        // link lost: the receiver trains again before it takes R
+  output logic           rx_realign,        // toggles at each link loss
   input  logic           rx_stopped,
   output logic           rx_reset,          // asserts the rx reset and the core halves of rx crossings
 
@@ -629,11 +629,11 @@ module resolver
 
   // Words that arrive after a loss of the receive clock can be corrupted, so
   // the receiver trains again before it takes R, also while it is stopped.
-  // The request stands until the rx reset, which retrains it anyway.
+  // Every loss toggles the request, because a drain that waits for R can
+  // meet any number of losses within one rx reset sequence.
   always_ff @(posedge clk or negedge branch_rst_n)
     if (!branch_rst_n)  rx_realign <= 1'b0;
-    else if (rx_reset)  rx_realign <= 1'b0;
-    else if (link_lost) rx_realign <= 1'b1;
+    else if (link_lost) rx_realign <= !rx_realign;
 
   // ---------------------------------------------------------------- slot use
   always_ff @(posedge clk or negedge branch_rst_n)

@@ -36,7 +36,7 @@ module link_rx
 
   // stop before a commanded reset
   input  logic           stop_request,
-  input  logic           realign,           // link lost: train again before taking R
+  input  logic           restart,           // link lost: train again before taking R
   output logic           stopped,
 
   // window grants from the core
@@ -258,8 +258,6 @@ module link_rx
   logic [6:0]   narrowest;                // narrowest eye so far in the pick
   logic         framing_event;
   logic [3:0]   train_match;              // word k of either training sequence
-  logic         realign_seen;
-  logic         restart;                  // first cycle of a realign request
   logic         ack_hold;                 // no R until trained again after a loss
 
   // pair controls, decoded a cycle ahead of the cycle they act in
@@ -624,18 +622,11 @@ module link_rx
       end
     end
 
-  // ---------------------------------------------------------------- realign and R hold
-  assign restart = realign && !realign_seen;
-
+  // ---------------------------------------------------------------- R hold after a loss
   always_ff @(posedge clk or negedge training_rst_n)
-    if (!training_rst_n) begin
-      realign_seen <= 1'b0;
-      ack_hold     <= 1'b0;
-    end else begin
-      realign_seen <= realign;
-      if (restart || framing_event) ack_hold <= 1'b1;
-      else if (go[TR_ALIGNED])      ack_hold <= 1'b0;
-    end
+    if (!training_rst_n)               ack_hold <= 1'b0;
+    else if (restart || framing_event) ack_hold <= 1'b1;
+    else if (go[TR_ALIGNED])           ack_hold <= 1'b0;
 
   // ---------------------------------------------------------------- eye ring and tap measurement
   always_ff @(posedge clk or negedge training_rst_n)

@@ -131,7 +131,7 @@ module csv_top
   logic [15:0]    ack_offset;
   logic           ack_locked, ack_resend;
   logic           rx_stop_request_core, rx_stop_request_rx;
-  logic           rx_realign_core, rx_realign_rx;
+  logic           rx_realign_core, rx_realign_rx, rx_realign_last, rx_restart;
   logic           rx_stopped_rx, rx_stopped_core;
   logic           grant_valid_core, grant_full_core, grant_empty_rx, grant_pop_rx;
   logic [2:0]     grant_window_core, grant_window_rx;
@@ -186,7 +186,7 @@ module csv_top
     .slot_enable_update (slot_enable_update),
     .core_ready         (core_ready_rx),
     .stop_request       (rx_stop_request_rx),
-    .realign            (rx_realign_rx),
+    .restart            (rx_restart),
     .stopped            (rx_stopped_rx),
     .grant_valid        (!grant_empty_rx),
     .grant_window       (grant_window_rx),
@@ -371,6 +371,14 @@ module csv_top
   cdc_sync u_rx_stop_request (.clk(rx_clk),   .rst_n(rx_por_n),   .d(rx_stop_request_core), .q(rx_stop_request_rx));
   cdc_sync u_rx_realign      (.clk(rx_clk),   .rst_n(rx_por_n),   .d(rx_realign_core),      .q(rx_realign_rx));
   cdc_sync u_rx_stopped      (.clk(core_clk), .rst_n(core_por_n), .d(rx_stopped_rx),        .q(rx_stopped_core));
+
+  // Each change of the realign toggle restarts the receiver's training. The
+  // last value is kept through the rx reset, which must not count as a change.
+  always_ff @(posedge rx_clk or negedge rx_por_n)
+    if (!rx_por_n) rx_realign_last <= 1'b0;
+    else           rx_realign_last <= rx_realign_rx;
+
+  assign rx_restart = rx_realign_rx != rx_realign_last;
 
   // ==========================================================================
   // Core

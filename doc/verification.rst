@@ -144,6 +144,13 @@ scenario on a ``smoke_`` case.
                                 receiver has trained again and a framing loss whose drain finds
                                 the abort list full: retraining within 500 us of the true R,
                                 every ``ABORT`` record, the file bit-exact
+   ``smoke_stale_breaks*``      the same up to the 40 refusals, then forwarded clock and data
+                                stopped for 2,158 ns and, 150 us after the restart, for 2,372 ns
+                                while the drain waits for R, with an R outside the unacknowledged
+                                range in the idle words of the first 0.5 us after each:
+                                retraining within 500 us of each break with ``BAD_ACK`` clear and
+                                within 1 ms of the true R, every ``ABORT`` record, the file
+                                bit-exact, at 90 MHz and (``smoke_stale_breaks_75mhz``) at 75 MHz
    ``smoke_idle_2113``          forwarded clock and data stopped for 2,113 ns with the link idle
                                 and a wrong R in the idle words of the first 1 us after it:
                                 ``BAD_ACK`` clear, R unchanged until realignment, the next file
@@ -518,7 +525,8 @@ The break scenarios reach a receiver that takes R after the loss only at
 the clock phase that ``+break_beat`` and ``+break_core_ps`` set, in a
 window of a few nanoseconds, so a change of timing inside the device can
 move them off it. They then still check the rule, but no longer reach the
-case that broke it.
+case that broke it. In ``smoke_stale_breaks`` the second break falls inside
+a drain that waits for R, and there the case does not depend on the phase.
 
 3.5 Schema read-back after a reset
 ----------------------------------

@@ -272,6 +272,11 @@ module tb_bridge #(
   int         retrain_within_us = 110;
   int         records_within_us = 100;         // flood records after the retrain
   int         flood_framing = 0;               // refusals after the rx reset, then a framing loss
+  int         flood_breaks = 0;                // refusals after the rx reset, then clock breaks
+  int         flood_break_ns [$];              // +flood_break_ns=2158,2372
+  int         flood_break_r [$];               // R of the idle words after each break
+  int         flood_break_gap_us = 150;        // from one restart to the next break
+  int         flood_break_retrain_us = 500;
   int         garbage_left = 0;                // words that are neither training, idle nor a header
   logic [7:0] flood_kind [$];
   int         flood_base = -1;                 // E at the flood
@@ -307,6 +312,8 @@ module tb_bridge #(
   int         break_word = 24;
   logic       break_r_low = 1'b0;             // idle words after it: R less its top set bit
   int         break_r_ahead = 0;              // idle words after it: R plus this
+  int         break_r_value = -1;             // idle words after it: this R
+  longint     break_r_window_ps = 1_000_000;  // idle words with the wrong R after the restart
   int         break_beat = -1;                // heartbeat divider phase at the start, 0 to 3
   int         break_core_ps = -1;             // restart this long after a core_clk edge
   logic       beat_probe_present = 1'b0;      // tb_heartbeat_probe
@@ -1441,7 +1448,8 @@ module tb_bridge #(
   // the bit stream goes on with the next word when the clock returns. With
   // +break_r_low or +break_r_ahead every idle word of the first 1 us after
   // the break carries a wrong R, as words decoded across the gearing
-  // restart would. The receiver decodes such words only where the gearing
+  // restart would, and the breaks of a refusal flood carry a fixed R for
+  // 0.5 us. The receiver decodes such words only where the gearing
   // restart stops rx_clk before the receiver has answered its stop, and
   // keeps the word alignment, which depends on the phase of the heartbeat
   // divider and of core_clk at the restart. +break_beat and +break_core_ps
@@ -1458,9 +1466,9 @@ module tb_bridge #(
     edge_time_ps = real'($time);
     break_ps = 0;
     break_count++;
-    if (break_r_low || break_r_ahead > 0) begin
+    if (break_r_low || break_r_ahead > 0 || break_r_value >= 0) begin
       corrupt_r_pending = 1'b1;
-      corrupt_until_ps = $time + 1_000_000;
+      corrupt_until_ps = $time + break_r_window_ps;
       break_r_words = 0;
       if (next_word[63:56] == MARK_IDLE) corrupt_r(next_word);
     end
@@ -1477,7 +1485,9 @@ module tb_bridge #(
     end
     break_r_true = w[23:8];
     break_r_sent = w[23:8];
-    if (break_r_ahead > 0) begin
+    if (break_r_value >= 0) begin
+      break_r_sent = 16'(break_r_value);
+    end else if (break_r_ahead > 0) begin
       break_r_sent = w[23:8] + 16'(break_r_ahead);
     end else begin
       for (int b = 15; b >= 0 && break_r_sent == break_r_true; b--)
@@ -2062,7 +2072,7 @@ module tb_bridge #(
       tb_top.qspi_write(REG_CONTROL, 32'h0000_0004);
     end else if (flood_event == "rx") begin
       tb_top.qspi_write(REG_CONTROL, 32'h0000_0001);
-      if (flood_framing > 0) flood_framing_loss(retrains);
+      if (flood_framing > 0 || flood_breaks > 0) flood_second_loss(retrains);
     end else begin
       clock_enable = 1'b0;
       #(5_000_000);
@@ -2073,7 +2083,8 @@ module tb_bridge #(
     fork
       begin
         #(longint'(flood_resume_us) * 1_000_000);
-        if (flood_framing > 0 && flood_reason_total(REASON_DUP, 1'b0) - flood_dup_records() <= 194)
+        if ((flood_framing > 0 || flood_breaks > 0)
+            && flood_reason_total(REASON_DUP, 1'b0) - flood_dup_records() <= 194)
           fail($sformatf("premise: %0d of %0d DUP records held in the device at the true R, the abort list holds 194 in an rx reset sequence",
                          flood_reason_total(REASON_DUP, 1'b0) - flood_dup_records(), flood_reason_total(REASON_DUP, 1'b0)));
         stale_ack = 1'b0;
@@ -2083,7 +2094,7 @@ module tb_bridge #(
       begin
         // the receiver aligns again while the second drain waits, so only
         // the training that follows its rx reset counts
-        if (flood_framing > 0) begin
+        if (flood_framing > 0 || flood_breaks > 0) begin
           wait (flood_resume_ps >= 0);
           retrains = device_retrains;
         end
@@ -2124,6 +2135,7 @@ module tb_bridge #(
 
   initial begin
     string text, item;
+    int    number;
     #3;
     void'($value$plusargs("flood_chunks=%d", flood_chunks));
     void'($value$plusargs("flood_kinds=%s", flood_kinds));
@@ -2136,6 +2148,31 @@ module tb_bridge #(
     void'($value$plusargs("records_within_us=%d", records_within_us));
     void'($value$plusargs("flood_framing=%d", flood_framing));
     if (flood_framing > 0 && flood_event != "rx") fail("+flood_framing needs +flood_event=rx");
+
+    // clock breaks in place of the framing loss
+    void'($value$plusargs("flood_breaks=%d", flood_breaks));
+    if ($value$plusargs("flood_break_ns=%s", text))
+      for (int i = 0; i < list_length(text); i++) begin
+        list_number(text, i, "+flood_break_ns", number);
+        flood_break_ns.push_back(number);
+      end
+    if ($value$plusargs("flood_break_r=%s", text))
+      for (int i = 0; i < list_length(text); i++) begin
+        list_number(text, i, "+flood_break_r", number);
+        flood_break_r.push_back(number);
+      end
+    void'($value$plusargs("flood_break_gap_us=%d", flood_break_gap_us));
+    void'($value$plusargs("flood_break_retrain_us=%d", flood_break_retrain_us));
+    if (flood_breaks > 0 && (flood_event != "rx" || !$test$plusargs("stale_ack")))
+      fail("+flood_breaks needs +flood_event=rx and +stale_ack");
+    if (flood_breaks > 0 && (flood_framing > 0 || break_ns > 0))
+      fail("+flood_breaks excludes +flood_framing and +break_ns");
+    if (flood_breaks > 0 && (flood_break_ns.size() == 0 || flood_break_r.size() != flood_break_ns.size()))
+      fail("+flood_breaks needs +flood_break_ns and one +flood_break_r value for each break");
+    foreach (flood_break_ns[i])
+      if (flood_break_ns[i] < 2100) fail("+flood_break_ns below the 2,100 ns that the interface allows for a break");
+    foreach (flood_break_r[i])
+      if (flood_break_r[i] < 0 || flood_break_r[i] > 65535) fail("+flood_break_r outside 0 to 65535");
     for (int o = 0; o < 17; o++)
       for (int r = 0; r < 16; r++) begin
         flood_sent[o][r] = 0;
@@ -2159,21 +2196,122 @@ module tb_bridge #(
     end
   end
 
+  // Icarus has no ref arguments, so a comma list is read one item at a time
+  function automatic int list_length(string text);
+    int count;
+    count = (text.len() > 0) ? 1 : 0;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == ",") count++;
+    return count;
+  endfunction
+
+  task automatic list_number(input string text, input int index, input string name, output int value);
+    string item;
+    int    field;
+    item  = "";
+    field = 0;
+    value = 0;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == ",") field++;
+      else if (field == index) item = {item, text.substr(i, i)};
+    if (item == "" || $sscanf(item, "%d", value) != 1)
+      fail($sformatf("%s item %0d (%s) is not a number", name, index + 1, item));
+  endtask
+
   // With +flood_framing=n the receiver trains again under the stale R after
   // the rx reset, n more refusals follow, and then four words that are
   // neither training, idle nor a header, so that the receiver loses framing
   // and the drain of the second rx reset sequence finds the abort list full.
-  task automatic flood_framing_loss(inout int retrains);
+  // +flood_breaks=n sends the clock breaks of +flood_break_ns in place of
+  // the four words.
+  task automatic flood_second_loss(inout int retrains);
     wait_trained_again(retrains, "the rx reset under the stale R");
-    flood_left = flood_framing;
+    flood_left = flood_framing + flood_breaks;
     while (!(flood_left == 0 && out_words.size() == 0)) #(8_000);
     #(1_000_000);
     retrains = device_retrains;
+    if (flood_breaks > 0) begin
+      flood_clock_breaks();
+      return;
+    end
     garbage_left = 4;
     while (!(garbage_left == 0 && out_words.size() == 0)) #(8_000);
     flood_event_name = "framing loss";
     $display("TB %0d more refused chunks and four words that are neither training, idle nor a header sent, %0d DUP records so far (t=%0.3f us)",
              flood_framing, flood_dup_records(), $realtime / 1.0e6);
+  endtask
+
+  // The first break starts an rx reset sequence whose drain waits for R,
+  // and each later one falls inside that sequence, flood_break_gap_us after
+  // the restart of the break before it. The idle words of the first 0.5 us
+  // after a break carry the R of +flood_break_r. After every break the
+  // device must send TRAIN and train again, and ERROR must show LINK_LOST
+  // without BAD_ACK. LINK_LOST is cleared each time, so that every break
+  // must set it again.
+  task automatic flood_clock_breaks();
+    logic [31:0] status, error, losses;
+    longint      restart_ps, deadline;
+    int          retrains, held;
+    string       name;
+
+    tb_top.qspi_read(REG_ERROR, error);
+    if ((error & ~32'h0000_0001) != 0) fail($sformatf("premise: ERROR reads %08h before the first clock break", error));
+    held = int'(ack_offset - stale_offset);
+    restart_ps = -1;
+    retrains = device_retrains;
+    foreach (flood_break_ns[i]) begin
+      name = $sformatf("clock break %0d of %0d ns", i + 1, flood_break_ns[i]);
+      if (restart_ps >= 0) begin
+        if ($time < restart_ps + longint'(flood_break_gap_us) * 1_000_000)
+          #(restart_ps + longint'(flood_break_gap_us) * 1_000_000 - $time);
+        if (device_retrains != retrains || !(device_trained && peer_seen) || flood_dup_records() > 0)
+          fail($sformatf("premise: the device trained again or sent records between the breaks, the drain was to wait for R (%0d DUP records)",
+                         flood_dup_records()));
+      end
+      if (seq_diff(16'(flood_break_r[i]), stale_offset) >= 0 && seq_diff(16'(flood_break_r[i]), stale_offset) <= held)
+        fail($sformatf("premise: R=%0d lies inside the unacknowledged range %0d to %0d", flood_break_r[i], stale_offset,
+                       16'(stale_offset + 16'(held))));
+
+      // break, then TRAIN from the device
+      retrains = device_retrains;
+      break_r_value = flood_break_r[i];
+      break_r_window_ps = 500_000;
+      break_ps = longint'(flood_break_ns[i]) * 1000;
+      wait (break_ps == 0);
+      restart_ps = $time;
+      deadline = restart_ps + longint'(flood_break_retrain_us) * 1_000_000;
+      while (device_retrains == retrains && $time < deadline) #(100_000);
+      if (device_retrains == retrains) begin
+        tb_top.qspi_read(REG_STATUS, status);
+        tb_top.qspi_read(REG_ERROR, error);
+        tb_top.qspi_write(REG_CONTROL, 32'h0000_0100);
+        tb_top.qspi_read(REG_COUNTER + 16'h0006, losses);
+        fail($sformatf("device receiver not trained again within %0d us of %s: no TRAIN from the device (STATUS %08h, ERROR %08h, link losses counter %0d)",
+                       flood_break_retrain_us, name, status, error, losses));
+      end
+      tb_top.qspi_read(REG_STATUS, status);
+      if (status[3])
+        fail($sformatf("STATUS reads %08h while the device sends TRAIN after %s: receiver aligned", status, name));
+
+      // trained again, R and ERROR
+      while (!(device_trained && peer_seen) && $time < deadline) #(100_000);
+      tb_top.qspi_read(REG_STATUS, status);
+      tb_top.qspi_read(REG_ERROR, error);
+      if (!(device_trained && peer_seen && status[3]))
+        fail($sformatf("device receiver not trained again within %0d us of %s (STATUS %08h, ERROR %08h)",
+                       flood_break_retrain_us, name, status, error));
+      $display("TB device receiver trained again %0.3f us after %s, STATUS bit 3 clear in between, ERROR %08h (t=%0.3f us)",
+               real'($time - restart_ps) / 1.0e6, name, error, $realtime / 1.0e6);
+      if (error[5])
+        fail($sformatf("ERROR reads %08h after %s whose idle words of the first 0.5 us after it carried R=%0d in place of %0d: BAD_ACK set",
+                       error, name, break_r_sent, break_r_true));
+      if (!error[2]) fail($sformatf("ERROR reads %08h after %s: no LINK_LOST", error, name));
+      if ((error & ~32'h0000_0005) != 0)
+        fail($sformatf("ERROR reads %08h after %s, LINK_LOST and ABORT expected", error, name));
+      tb_top.qspi_write(REG_ERROR, 32'h0000_0004);
+      retrains = device_retrains;
+    end
+    flood_event_name = "clock breaks";
   endtask
 
   // Run from end_checks: one ABORT for every chunk of the flood, at its
@@ -2328,6 +2466,13 @@ module tb_bridge #(
       audit_read(REG_ERROR, value);
       if (value[5]) fail($sformatf("ERROR reads %08h at the end of a run with a %0d ns clock break: BAD_ACK set", value,
                                    break_ns));
+    end
+    if (flood_breaks > 0) begin
+      if (break_count != flood_break_ns.size())
+        fail($sformatf("%0d of %0d clock breaks of the flood came", break_count, flood_break_ns.size()));
+      audit_read(REG_ERROR, value);
+      if (value[5]) fail($sformatf("ERROR reads %08h at the end of a run with %0d clock breaks: BAD_ACK set", value,
+                                   flood_break_ns.size()));
     end
     flood_check();
 

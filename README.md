@@ -337,6 +337,12 @@ Each item says what is open, its best figure and what limits it.
      and ``smoke_stale_framing`` through an rx reset and a framing loss
      whose drain waits for R; a core reset after such sequences is argued
      in the specification (section 7.4) but not run (review row DR-33).
+     ``smoke_stale_breaks`` and its 75 MHz run send two clock breaks into
+     the drain that the first one starts, on ``smoke_fifo_full`` (E settles
+     at 10), although such a drain can meet any number of losses. Their
+     corrupted R lies outside the unacknowledged range, so a corrupted R
+     inside it after a second loss is seen only by the ``ack_loss``
+     assertion, which the Icarus and netlist builds do not include.
    * The device testbench builds the 75 MHz design only for the runs marked
      ``@core_75mhz`` (the flood runs and some clock break and enable walk
      runs); every other device run is at 90 MHz, and the 75 MHz design
@@ -345,7 +351,8 @@ Each item says what is open, its best figure and what limits it.
      at the clock phase set by ``+break_beat`` and ``+break_core_ps``, in
      a window of a few nanoseconds (verification document, section 3.4).
      The ``ack_loss`` assertion checks the rule in every run, but a change
-     of timing inside the device can move these runs off the case.
+     of timing inside the device can move these runs off the case. The
+     second break of ``smoke_stale_breaks`` reaches it at any phase.
    * The ack assertion's check that no R is taken after the stop request
      falls was seen to fire on a copy of ``link_rx`` outside the scenario
      list; its check of the reset's distance from the fall fires in
@@ -549,4 +556,13 @@ Each item says what is open, its best figure and what limits it.
     ``smoke_stale_framing`` trains again 192 us after the bridge's true R
     (500 us allowed, 1 ms from relock required). A sequence whose drain
     waits for nothing is reset before the first training ends and trains
-    once.
+    once. Every further loss inside a drain that waits for R adds a
+    training (about 111 us after each break in ``smoke_stale_breaks``).
+27. **Spacing of link losses.** Every link loss toggles the realign
+    request, and the receiver restarts on each change of its synchronized
+    copy (specification, section 6.1), so two toggles within one crossing
+    would cancel. After a loss the heartbeat monitor re-arms only once the
+    divided heartbeat has changed again, four rx_clk edges at least, and
+    the toggle crosses in two, so each change reaches the receiver before
+    the next loss can be declared. This is argued from the RTL, not proved
+    or asserted.

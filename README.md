@@ -119,55 +119,66 @@ Grade 8 closes all four seeds and grade 7 seeds 1, 2 and 4; grade 7 seed
 3 misses core_clk at 72.00 MHz in lane 3 (known issue 18). Both grades
 meet the release rule.
 
+Release 3.4 is commit 94916de, the design of 30bd460. Every link loss
+now toggles the realign request, so a second loss inside one rx reset
+sequence whose drain waits for R is also followed by training, and no R
+is taken from the corrupted words after it (specification, section 6.1).
+The crossing check now bounds each held value and gray pointer by the
+routed arrival at its own first registers, or by the worst path of its
+clock pair where that is shorter. `make release GRADE=8` and
+`make release GRADE=7` each ran through as one target, side by side from
+clean clones of 94916de with an empty HOME and an empty `build/`
+(`runs/release-3.4`). Grade 8 closes all four seeds and grade 7 seeds 1,
+2 and 4; grade 7 seed 3 misses rx_clk at 118.76 MHz on the receiver's
+restart path (known issue 28). Both grades meet the release rule.
+
 No ECO script or patch is used. The scripts kept under `runs/` are outside
 the build and CI and run at the commits their records name; the out of
 context scripts of the packer, link_tx and link_rx read the reset branch
 since c691bb5, and `runs/router-stalls` ran at b40d17e.
 
-### Release 3.3 place and route
+### Release 3.4 place and route
 
-Figures are MHz from the timing reports of `runs/release-3.3` (routes of
-54c9ace, whose design 54eabbc keeps), against release 3.2 (a03af91,
-`runs/release-3.2`).
+Figures are MHz from the timing reports of `runs/release-3.4` (routes of
+94916de), against release 3.3 (routes of 54c9ace, `runs/release-3.3`).
 
-| Grade | Seed | rx_clk 3.2 | rx_clk 3.3 | tx_clk 3.2 | tx_clk 3.3 | core_clk 3.2 | core_clk 3.3 | ctrl_clk 3.2 | ctrl_clk 3.3 | 3.3 result |
+| Grade | Seed | rx_clk 3.3 | rx_clk 3.4 | tx_clk 3.3 | tx_clk 3.4 | core_clk 3.3 | core_clk 3.4 | ctrl_clk 3.3 | ctrl_clk 3.4 | 3.4 result |
 |---|---|---|---|---|---|---|---|---|---|---|
-| 8 | 1 | 151.03 | 162.81 | 164.15 | 180.02 | 99.57 | 93.86 | 145.60 | 141.86 | closed |
-| 8 | 2 | 159.82 | 168.75 | 170.44 | 158.78 | 101.07 | 100.44 | 155.93 | 145.20 | closed |
-| 8 | 3 | 165.32 | 157.75 | 172.15 | 183.49 | 103.63 | 102.17 | 134.68 | 142.57 | closed |
-| 8 | 4 | 158.50 | 167.79 | 184.40 | 167.95 | 98.65 | 94.36 | 144.38 | 154.42 | closed |
-| 7 | 1 | 135.56 | 145.33 | 159.82 | 152.53 | 83.55 | 84.18 | 143.16 | 118.01 | closed |
-| 7 | 2 | 122.34 | 159.77 | 166.69 | 135.72 | 86.91 | 87.97 | 128.85 | 126.49 | closed |
-| 7 | 3 | 122.67 | 127.02 | 172.18 | 142.82 | 84.64 | 72.00 | 132.22 | 120.92 | misses core_clk |
-| 7 | 4 | 144.82 | 129.97 | 161.13 | 168.44 | 76.98 | 85.87 | 131.49 | 102.11 | closed |
+| 8 | 1 | 162.81 | 164.91 | 180.02 | 192.60 | 93.86 | 98.69 | 141.86 | 138.20 | closed |
+| 8 | 2 | 168.75 | 179.37 | 158.78 | 194.97 | 100.44 | 100.82 | 145.20 | 120.66 | closed |
+| 8 | 3 | 157.75 | 156.47 | 183.49 | 173.43 | 102.17 | 100.18 | 142.57 | 141.72 | closed |
+| 8 | 4 | 167.79 | 150.26 | 167.95 | 188.86 | 94.36 | 91.90 | 154.42 | 148.61 | closed |
+| 7 | 1 | 145.33 | 139.39 | 152.53 | 154.94 | 84.18 | 92.92 | 118.01 | 127.16 | closed |
+| 7 | 2 | 159.77 | 143.82 | 135.72 | 169.09 | 87.97 | 90.59 | 126.49 | 120.24 | closed |
+| 7 | 3 | 127.02 | 118.76 | 142.82 | 160.31 | 72.00 | 81.73 | 120.92 | 140.71 | misses rx_clk |
+| 7 | 4 | 129.97 | 148.08 | 168.44 | 147.06 | 85.87 | 76.27 | 102.11 | 139.35 | closed |
 
 Hold is met on every seed (nextpnr lists no hold path below 0 ns). On the
-committed seed core_clk keeps 4.3% on grade 8 and 12.2% on grade 7
-(release 3.2: 10.6% and 11.4%). No seed stalled in the router (first
-router 432 to 2,615 s). The worst core_clk paths of every seed lie inside
-one lane (tokenizer into the compaction, the compaction's own registers,
-or a caster), and none passes the logic that the mends changed. The
-rx_clk misses of release 3.2 on grade 7 are gone, and the thinnest rx_clk
-seed is grade 7 seed 3 (1.6%).
+committed seed core_clk keeps 9.7% on grade 8 and 23.9% on grade 7
+(release 3.3: 4.3% and 12.2%). No seed stalled in the router (first
+router 470 to 1,665 s). The thinnest closed seeds are grade 8 seed 4
+(core_clk 2.1%, lane 2 tokenizer into the compaction) and grade 7 seed 4
+(core_clk 1.7%, lane 0 fetch's `read_valid` into the enables of its
+held words, 11.61 ns of routing).
 
 ### Function
 
 | Item | Status | Evidence |
 |---|---|---|
 | Whole data path at full width: link receiver, scanner, resolver, 4 lanes with compaction, decimal, date and timestamp casters, packer, transmitter, QSPI and registers | built | `rtl/` |
-| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 8.5 minutes on 54c9ace beside the seeds of both release targets, and in 14.3 minutes on 54eabbc beside the hand-started signoff stages | 54c9ace, 54eabbc |
-| Device testbench, CI list (88 runs on `smoke_` and `reset_tree_` cases, the stale-R, flood, clock break, enable walk, tx reset, resend pair, snapshot and PLL unlock scenarios among them, 27 of them checks seen to fail) | 88 passed | CI of 54c9ace |
-| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of 54c9ace |
-| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed on each grade | release targets, `runs/release-3.3` |
-| Device testbench, full list (every case in `tests/cases`, bit-exact against the model, and the CI list) | 131 passed, 0 failed on each grade | `runs/release-3.3` |
-| Unit benches (9, the transmitter bench's first sequence after a reset and the packer bench's ABORT runs at one a cycle among them) | 9 passed | CI of 54c9ace |
-| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 360 passed | CI of 54c9ace |
-| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) on both release targets | `runs/release-3.3` |
-| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of 54c9ace |
-| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | 54c9ace, `runs/lane-sharing` |
-| Reset tree check on the mapped netlist (`flow/reset_tree.py`, in every synthesis) | 18 branches, 9,351 flip-flops, 0 problems on both grades; its self-test finds an unkept stage, a removed stage, an inverter after a branch and a branch over the flop limit | 54c9ace |
-| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz (grade 8) and 37 of 37 at 75 MHz (grade 7), 54c9ace | `runs/release-3.3` |
-| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 311 listed, 0 unlisted | CI of 54c9ace |
+| CI (`.ci/run` in a clean clone with an empty HOME) | passed in 12.8 minutes on 79be4e7 beside place and route runs (79be4e7 differs from 94916de only in `flow/crossings.py`, which CI does not run) | 79be4e7 |
+| Device testbench, CI list (90 runs on `smoke_` and `reset_tree_` cases, the stale-R, flood, clock break, enable walk, tx reset, resend pair, snapshot and PLL unlock scenarios among them, 27 of them checks seen to fail) | 90 passed | CI of 79be4e7 |
+| Four-state run (Icarus) of the whole `smoke_values`, `smoke_reset_core` and `smoke_link_loss` scenarios and the reset tree bench, every output checked for unknowns after reset | 7 passed | CI of 79be4e7 |
+| Four-state runs of the rx, tx and ctrl resets in mid-traffic (`make release`) | 10 passed on each grade | release targets, `runs/release-3.4` |
+| Device testbench, full list (every case in `tests/cases`, bit-exact against the model, and the CI list) | 133 passed, 0 failed on each grade | `runs/release-3.4` |
+| Unit benches (9, the transmitter bench's first sequence after a reset and the packer bench's ABORT runs at one a cycle among them) | 9 passed | CI of 79be4e7 |
+| Reference model tests, with the independent integer check of the timestamp cast (64,840 values, seen to fail on two planted rounding faults) | 360 passed | CI of 79be4e7 |
+| Murphi models and their 4 planted faults (`make model`) | 6 passed (2 models, 4 planted faults caught) on both release targets | `runs/release-3.4` |
+| Planted faults in CI (13 runnable rows, 4 on constraints or flow, 1 equivalent, 3 in the timestamp caster) | 13 caught | CI of 79be4e7 |
+| Lane sharing check on the mapped netlist (`flow/lane_sharing.py`, in every synthesis) | no register reaches two lanes unless listed; seen to fail on the netlist of release 3.0 | 94916de, `runs/lane-sharing` |
+| Reset tree check on the mapped netlist (`flow/reset_tree.py`, in every synthesis) | 18 branches, 9,351 flip-flops, 0 problems on both grades; its self-test finds an unkept stage, a removed stage, an inverter after a branch and a branch over the flop limit | 94916de |
+| Rate at 900 MB/s whenever the output fits, full-length cases | met on 37 of 37 runs at 90 MHz (grade 8) and 37 of 37 at 75 MHz (grade 7), 94916de | `runs/release-3.4` |
+| Registers without reset listed with a reason each (`flow/noreset.py`, in CI) | 311 listed, 0 unlisted | CI of 79be4e7 |
 
 ### Timing out of context
 
@@ -175,8 +186,8 @@ Each unit is timed alone with a target a third above its clock.
 
 | Unit | Grade and target | Seeds 1 to 4 (MHz) | Status | Commit | Record |
 |---|---|---|---|---|---|
-| chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | 41efe62 | `runs/ooc-scanner` |
-| link_rx (with scanner) | 7 at 167 | 173.28 to 178.64 | met | 41efe62 | `runs/ooc-scanner` |
+| chunk_scanner | 7 at 167 | 207.99 to 219.15 | met | 94916de | `runs/ooc-scanner`, `runs/release-3.4` |
+| link_rx (with scanner) | 7 at 167 | 178.32 to 186.01 on seeds 1 to 3, 163.67 on seed 4 | seed 4 missed (known issue 28) | 94916de | `runs/ooc-scanner`, `runs/release-3.4` |
 | parse lane with compaction and casters | 8 at 120, 7 at 100 | 123.30 to 126.57, 107.27 to 115.26 | met | 4776835 | `runs/ooc-lane` |
 | decimal_cast, registered multipliers | 8 at 120, 7 at 100 | 129.72 to 143.39, 110.01 to 121.64 | met | d43af5f | `runs/ooc-cast-margins` |
 | date_cast, registered multipliers | 8 at 120, 7 at 100 | 158.40 to 166.14, 132.19 to 138.81 | met | d43af5f | `runs/ooc-cast-margins` |
@@ -191,27 +202,22 @@ commits named.
 
 ### Release checks
 
-Both columns are release 3.3 (54eabbc, the routes and testbench stages of
-54c9ace, `runs/release-3.3`).
+Both columns are release 3.4 (94916de, `runs/release-3.4`), each from its
+own `make release` target run through as one.
 
 | Check | Grade 8, 90 MHz core | Grade 7, 75 MHz core |
 |---|---|---|
 | every port has its ball and I/O standard | met: 47 ports, 0 violations | same pin plan |
-| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1, 2 and 4; seed 3 misses core_clk at 72.00 MHz |
-| crossings listed, synchronized and bounded in the routed delays | met: 106 crossings, 28 rows, 0 problems | met: 106 crossings, 28 rows, 0 problems |
-| 90% line coverage of the RTL by the testbench | met: 98.4% of 4,127 lines over 127 runs | met: 98.4% of 4,127 lines over 127 runs |
-| full device list, bit-exact | 131 passed, 0 failed | 131 passed, 0 failed |
+| every clock met with hold, committed seed and one of three others | met: seeds 1 to 4 | met: seeds 1, 2 and 4; seed 3 misses rx_clk at 118.76 MHz |
+| crossings listed, synchronized and bounded in the routed delays | met: 106 crossings, 29 rows, 0 problems | met: 106 crossings, 29 rows, 0 problems |
+| 90% line coverage of the RTL by the testbench | met: 98.4% of 4,125 lines over 129 runs | met: 98.4% of 4,125 lines over 129 runs |
+| full device list, bit-exact | 133 passed, 0 failed | 133 passed, 0 failed |
 | rate, whole file and middle half | met on 37 of 37 runs at 90 MHz | met on 37 of 37 runs at 75 MHz |
 | smoke test on the synthesized netlist | met: `smoke_basic` bit-exact, `smoke_neg_mismatch` fails as planted | met, the same |
 | four-state runs with no unknown on any output after reset | met: 10 runs | met: 10 runs |
 | external timing budgets, assumed figures marked | `doc/timing_budget.rst` | as release 2.1 |
 | bitstream packs from the closed committed-seed route | met | met |
-| per-unit resources | 52,968 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108%, resolver 110% (1,732 of its 1,732 LUTs, flip-flops 126%), register bank 109% (1,066 of 1,078), crg 110% (199 of 181 LUTs); timestamp casters 5,456 LUTs of their 6,000 budget |
-
-The crossing, coverage, netlist smoke, unit table and rate stages were
-run by hand in the release clones, because both targets stopped in their
-crossing stage before 54eabbc (`runs/release-3.3`). Neither target ran
-through as one.
+| per-unit resources | 52,890 LUTs in the kept hierarchy | every unit within 110% of the baseline in LUTs, footprint, RAMs and multipliers: parse lanes 108%, resolver 109% (1,722 of its 1,732 LUTs, flip-flops 126%), register bank 109% (1,067 of 1,078), crg 110% (199 of 181 LUTs); timestamp casters 5,452 LUTs of their 6,000 budget |
 
 ## Known issues
 
@@ -257,9 +263,9 @@ Each item says what is open, its best figure and what limits it.
    once, on a netlist whose queue loaded outside the handshake, and is not
    part of the planted-fault list.
 4. **Coverage below 100% in places.** `link_tx.sv` is at 91.8%,
-   `csv_top.sv` at 94.2% and `link_rx.sv` at 95.8%; the design as a whole
-   is at 98.4% of 4,127 lines over 127 runs of the full list
-   (`runs/release-3.3`).
+   `csv_top.sv` at 94.3% and `link_rx.sv` at 95.8%; the design as a whole
+   is at 98.4% of 4,125 lines over 129 runs of the full list
+   (`runs/release-3.4`).
 5. **ABORT records that a core reset can still miss.** Every chunk that
    the receiver committed or started beyond E gets its ``ABORT`` with
    ``CORE`` through the drain of the core stop (specification, sections
@@ -381,14 +387,17 @@ Each item says what is open, its best figure and what limits it.
    ``smoke_abandon_on_abort``).
 10. **Thin margins of growth and out of context.** On grade 7 the parse
     lanes use 108% of their release 1.0 LUTs, the resolver 110%
-    (1,732 of the 1,732 it may use, so it cannot grow by one LUT), the
-    register bank 109% (1,066 of 1,078) and crg 110% (199 of 181 LUTs),
-    against a limit of 110% (unit table of `runs/release-3.3`). The mends
+    (1,722 of the 1,732 it may use), the register bank 109% (1,067 of
+    1,078) and crg 110% (199 of 181 LUTs), against a limit of 110% (unit
+    table of `runs/release-3.4`). The mends
     of releases 3.2 and 3.3 were fitted to the resolver's limit: a first
     form of the one-word abort list took 1,743 LUTs. The slowest lane seed
     out of context keeps 2.7% over 120 MHz on grade 8 (`runs/ooc-lane`,
-    before the timestamp caster); link_rx meets its 167 MHz on every seed
-    at 41efe62 (173.28 to 178.64 MHz, `runs/ooc-scanner`). In release 3.3
+    before the timestamp caster); link_rx meets its 167 MHz on seeds 1 to
+    3 at 94916de (178.32 to 186.01 MHz) and misses on seed 4 at 163.67 MHz
+    (known issue 28). In release 3.4 grade 7 seed 3 misses rx_clk on the
+    receiver's restart path (known issue 28) and the committed seed keeps
+    11.5%. In release 3.3
     grade 7 rx_clk keeps 1.6% on seed 3 and 4.0% on seed 4, on the
     receiver's acceptance and word decisions; release 3.2 missed rx_clk
     on seeds 2 and 3 on the header decision into the grant FIFO's read.
@@ -465,8 +474,9 @@ Each item says what is open, its best figure and what limits it.
     always reproducible; the cause was not traced. `make seeds` stops a
     seed after `PNR_WALL` seconds (4,500 by default) and counts it as not
     closed. No seed of release 3.2 stalled (first router 379 to 1,731 s),
-    nor of release 3.3 (432 to 2,615 s, the longest on grade 7 seed 3),
-    and the core power-up reset is still not a tree.
+    nor of release 3.3 (432 to 2,615 s, the longest on grade 7 seed 3) or
+    release 3.4 (470 to 1,665 s), and the core power-up reset is still not
+    a tree.
 18. **Lane paths from the tokenizer through the projection.** Grade 8 seed
     2 of release 3.1 misses core_clk at 86.33 MHz on a lane 1 path from
     the tokenizer's group register at (26,55) through a LUT of the
@@ -484,9 +494,13 @@ Each item says what is open, its best figure and what limits it.
     on this family. In release 3.3 grade 7 seed 3 misses core_clk at
     72.00 MHz on it in lane 3 (13.89 ns, 11.56 ns of routing, one net of
     3.63 ns), and the committed seed of grade 8 keeps 4.3%, its worst
-    path in a timestamp caster's zone stage. A register between the
-    tokenizer and the projection lookup would shorten the family and was
-    not tried.
+    path in a timestamp caster's zone stage. In release 3.4 every seed
+    meets core_clk, the committed seeds keep 9.7% (grade 8) and 23.9%
+    (grade 7), grade 8 seed 4 keeps 2.1% on this family in lane 2, and
+    grade 7 seed 4 keeps 1.7% on lane 0's fetch, from `read_valid` into
+    the enables of its held words (11.61 ns of routing). A register between
+    the tokenizer and the projection lookup would shorten the family and
+    was not tried.
 19. **Reset trees (closed in release 3.1).** The core, rx, tx and rx
     power-up resets leave their synchronizers through kept two-stage
     branches of at most 1,000 flip-flops in the units they serve, with no
@@ -566,3 +580,14 @@ Each item says what is open, its best figure and what limits it.
     the toggle crosses in two, so each change reaches the receiver before
     the next loss can be declared. This is argued from the RTL, not proved
     or asserted.
+28. **Receiver restart path.** The restart is the change of the realign
+    toggle's synchronizer output, used in the same rx_clk cycle to hold R
+    and to restart training. On grade 7 seed 3 of release 3.4 the
+    synchronizer sits at (50,28) and the receiver's take logic at (18,37),
+    and rx_clk misses at 118.76 MHz on this path (8.42 ns, 7.34 ns of
+    routing, one net of 4.43 ns). Out of context link_rx meets 167 MHz on
+    seeds 1 to 3 (178.32 to 186.01 MHz) and misses on seed 4 at
+    163.67 MHz, on a counter's carry chain through four LUTs into another
+    (`runs/release-3.4`). Registering the restart would cut the first
+    path and adds one rx_clk edge before the hold, which the words from
+    the pads to the decision take more than; it was not tried.
